@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 runs: clocks against their targets, hold, utilization, worst paths.
+"""Summarize nextpnr-ecp5 runs: setup and hold per clock, utilization, exit status.
 
-Every run folder must hold report.json and nextpnr.log; a missing file, a
-clock without a figure or an unparsed log is an error, never a pass.
+Every run folder must hold report.json, nextpnr.log and exit_status. A missing
+file, a clock without a figure, a log without the post-route timing report or
+an unparsed hold report is an error, never a pass.
 """
 import argparse
 import glob
@@ -14,6 +15,93 @@ import sys
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
              "EHXPLLL", "IOLOGIC", "SIOLOGIC", "ECLKSYNCB", "CLKDIVF"]
 
+# NEXTPNR 0.11.1 LOG TEXTS
+ROUTED = re.compile(r"^Info: Routing complete\.$")
+PATH_REPORT = re.compile(r"^Info: Critical path report for (clock|cross-domain path) ")
+HOLD_HEADER = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_TITLE = re.compile(r"^(ERROR|Warning): Hold/min time violation for "
+                        r"(?:clock '(?P<clock>[^']+)'|path '(?P<start>[^']+)' -> '(?P<end>[^']+)'):$")
+SEGMENT = re.compile(r"^Info: +([a-z-]+) +(-?\d+\.\d+) +(-?\d+\.\d+) (Source|Net) ")
+PATH_END = re.compile(r"^Info: -?\d+\.\d+ ns logic, -?\d+\.\d+ ns routing$")
+CONTINUATION = re.compile(r"^Info: {20,}\S")
+HOLD_WORD = re.compile(r"hold/min", re.IGNORECASE)
+
+
+class SummaryError(Exception):
+    pass
+
+
+def clock_name(event):
+    return re.sub(r"^(posedge|negedge) ", "", event)
+
+
+def parse_hold(lines, run):
+    """Return the post-route hold violations as (launch, capture, slack) tuples and the total count."""
+    routed = [i for i, line in enumerate(lines) if ROUTED.match(line)]
+    if not routed:
+        raise SummaryError(f"{run}: no 'Routing complete.' in nextpnr.log, hold analysis not shown")
+    post_route = lines[routed[-1] + 1:]
+
+    # The hold check runs in the same post-route pass that prints the critical paths, and nextpnr
+    # prints no hold line at all when it finds no violation. The path reports are the proof that
+    # the pass ran.
+    if not any(PATH_REPORT.match(line) for line in post_route):
+        raise SummaryError(f"{run}: no post-route critical path report, hold analysis not shown")
+
+    headers = [i for i, line in enumerate(post_route) if HOLD_HEADER.match(line)]
+    titles = [line for line in post_route if HOLD_TITLE.match(line)]
+    if len(headers) > 1:
+        raise SummaryError(f"{run}: {len(headers)} hold reports after routing")
+    if not headers:
+        stray = [line for line in post_route if HOLD_WORD.search(line)]
+        if stray:
+            raise SummaryError(f"{run}: unparsed hold line: {stray[0]}")
+        return [], 0
+
+    total = int(HOLD_HEADER.match(post_route[headers[0]]).group(1))
+    listed = min(total, 10)
+    violations = []
+    position = headers[0] + 1
+    while len(violations) < listed:
+        while position < len(post_route) and post_route[position].strip() == "":
+            position += 1
+        if position >= len(post_route):
+            raise SummaryError(f"{run}: hold report lists {len(violations)} of {listed} paths, then ends")
+        title = HOLD_TITLE.match(post_route[position])
+        if not title:
+            raise SummaryError(f"{run}: hold report lists {len(violations)} of {listed} paths, "
+                               f"then: {post_route[position]}")
+        if title.group("clock"):
+            launch = capture = clock_name(title.group("clock"))
+        else:
+            launch, capture = clock_name(title.group("start")), clock_name(title.group("end"))
+
+        # The running total of the last segment (the hold time) is the path's slack
+        slack = None
+        last_type = None
+        position += 1
+        while True:
+            if position >= len(post_route):
+                raise SummaryError(f"{run}: hold path into {capture} is cut short")
+            line = post_route[position]
+            position += 1
+            segment = SEGMENT.match(line)
+            if segment:
+                last_type, slack = segment.group(1), float(segment.group(3))
+            elif PATH_END.match(line):
+                break
+            elif line.strip() == "Info:       type curr  total name" or CONTINUATION.match(line):
+                continue
+            else:
+                raise SummaryError(f"{run}: unparsed hold line: {line}")
+        if last_type != "hold":
+            raise SummaryError(f"{run}: hold path into {capture} has no hold segment")
+        violations.append((launch, capture, slack))
+
+    if len(titles) != listed:
+        raise SummaryError(f"{run}: {len(titles)} hold paths printed, {listed} expected from the count")
+    return violations, total
+
 
 def summarize(run):
     report_path = os.path.join(run, "report.json")
@@ -21,42 +109,79 @@ def summarize(run):
     status_path = os.path.join(run, "exit_status")
     for path in (report_path, log_path, status_path):
         if not os.path.exists(path):
-            raise SystemExit(f"pnr_summary: {path} is missing")
-    report = json.load(open(report_path))
-    log = open(log_path).read()
-    status = int(open(status_path).read().strip())
+            raise SummaryError(f"{path} is missing")
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        with open(status_path) as handle:
+            status = int(handle.read().strip())
+    except ValueError as error:
+        raise SummaryError(f"{run}: unreadable report.json or exit_status ({error})")
+    with open(log_path) as handle:
+        lines = handle.read().splitlines()
 
-    clocks = []
-    for name, figures in sorted(report["fmax"].items()):
-        achieved, target = figures["achieved"], figures["constraint"]
-        clocks.append((name, achieved, target, achieved >= target))
+    # SETUP
+    clocks = {}
+    for name, figures in sorted(report.get("fmax", {}).items()):
+        clocks[name] = (figures["achieved"], figures["constraint"])
     if not clocks:
-        raise SystemExit(f"pnr_summary: {report_path} has no clock figures")
+        raise SummaryError(f"{report_path} has no clock figures")
 
-    hold = re.findall(r"(?m)^.*hold.*violation.*$", log, re.IGNORECASE)
-    slack = re.findall(r"Worst hold slack[^\n]*", log)
-    util = {k: report["utilization"][k] for k in RESOURCES if k in report["utilization"]}
-    return status, clocks, hold, slack, util
+    # HOLD
+    violations, total = parse_hold(lines, run)
+    hold = {}
+    for launch, capture, slack in violations:
+        hold.setdefault(capture, []).append((launch, slack))
+
+    util = {k: report["utilization"][k] for k in RESOURCES if k in report.get("utilization", {})}
+    return status, clocks, hold, total, util
+
+
+def print_run(run, status, clocks, hold, total, util):
+    setup_met = all(achieved >= target for achieved, target in clocks.values())
+    met = setup_met and total == 0 and status == 0
+    print(f"== {run}: {'met' if met else 'NOT MET'} (nextpnr exit {status})")
+    for name in sorted(set(clocks) | set(hold)):
+        if name in clocks:
+            achieved, target = clocks[name]
+            setup = f"{achieved:8.2f} MHz  target {target:8.2f}  {'ok' if achieved >= target else 'FAIL'}"
+        else:
+            setup = f"{'no setup figure':37s}"
+        paths = hold.get(name, [])
+        if paths:
+            worst = min(slack for _, slack in paths)
+            hold_text = f"hold {len(paths)} listed, worst {worst:.2f} ns  FAIL"
+        else:
+            hold_text = "hold no violation"
+        print(f"   {name:48s} {setup}  {hold_text}")
+    for name, paths in sorted(hold.items()):
+        for launch, slack in sorted(paths, key=lambda path: path[1]):
+            print(f"   hold {launch} -> {name}: slack {slack:.2f} ns")
+    if total > sum(len(paths) for paths in hold.values()):
+        print(f"   hold: {total} violations, nextpnr lists the 10 worst")
+    else:
+        print(f"   hold: {total} violations after routing")
+    print("   " + ", ".join(f"{k} {v['used']}/{v['available']}" for k, v in util.items()))
+    return met
 
 
 def main():
-    ap = argparse.ArgumentParser()
-    ap.add_argument("root")
-    args = ap.parse_args()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("root")
+    args = parser.parse_args()
     runs = sorted(glob.glob(os.path.join(args.root, "*", "seed*")))
     if not runs:
-        raise SystemExit(f"pnr_summary: no runs under {args.root}")
+        print(f"pnr_summary: no runs under {args.root}")
+        return 1
     failures = 0
     for run in runs:
-        status, clocks, hold, slack, util = summarize(run)
-        met = all(c[3] for c in clocks) and status == 0 and not hold
+        try:
+            met = print_run(run, *summarize(run))
+        except SummaryError as error:
+            print(f"== {run}: NOT MET (summary error)")
+            print(f"   pnr_summary: {error}")
+            met = False
         failures += 0 if met else 1
-        print(f"== {run}: {'met' if met else 'NOT MET'} (nextpnr exit {status})")
-        for name, achieved, target, ok in clocks:
-            print(f"   {name:48s} {achieved:8.2f} MHz  target {target:8.2f}  {'ok' if ok else 'FAIL'}")
-        for line in hold[:5] + slack[:2]:
-            print(f"   {line.strip()}")
-        print("   " + ", ".join(f"{k} {v['used']}/{v['available']}" for k, v in util.items()))
     print(f"{len(runs) - failures} passed, {failures} failed")
     return 1 if failures else 0
 

@@ -1,0 +1,12 @@
+// Black box of the ECP5 LUT4 so that synthesis keeps each instance.
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  input  logic D,
+  output logic Z
+);
+endmodule
