@@ -17,23 +17,31 @@ module fft_bfly #(
   output logic [35:0] out_data
 );
 
-  localparam int ABITS = $clog2(DELAY);
-  localparam int KIND  = (DELAY >= 128) ? 2 : 1;   // block RAM or LUT RAM
+  localparam int  ABITS = $clog2(DELAY);
+  localparam bit  BLOCK = DELAY >= 32;  // block RAM, else LUT RAM
+  localparam int  WIDTH = BLOCK ? 18 : 19;   // bits per part in the delay line
+
+  // Rounding half of the output shift, added to the delayed word
+  localparam int ROUND_FULL   = FINAL ? 2 : 0;
+  localparam int ROUND_HALVED = FINAL ? 4 : 1;
+
+  // A block RAM line holds shaped s18 differences, and in the lower half the delayed word goes
+  // through the sum path with the incoming word, rounding and halving held at zero. A LUT RAM
+  // line holds the exact 19-bit difference and shapes it on the way out, so its write side has
+  // no logic.
 
   // DELAY LINE
-  // Every kind writes by position one or two cycles after the word, which the next read of
-  // that address, DELAY words later, always sees.
-  logic [35:0] delayed;                 // word written DELAY valid words earlier
-  logic [35:0] write_data;
-  logic        write_en;
-  logic [ABITS-1:0] write_addr;
+  logic [2*WIDTH-1:0] delayed;          // word written DELAY valid words earlier
+  logic [2*WIDTH-1:0] write_data;
+  logic               write_en;
+  logic [ABITS-1:0]   write_addr;
 
-  if (KIND == 2) begin : g_block
-    (* ram_style = "block" *)
+  if (BLOCK) begin : g_block
+    // An address is written four cycles after its read and read again DELAY - 4 cycles after
+    // that, so no read meets a write and the collision bypass is left out
+    (* ram_style = "block", no_rw_check *)
     logic [35:0] mem [DELAY];
-    logic [35:0] read_raw, read_q, write_q;
-    logic        write_q_en;
-    logic [ABITS-1:0] write_q_addr;
+    logic [35:0] read_raw, read_q;
 
     // Read two cycles ahead of the word, so the data register is the operand
     always_ff @(posedge clk) begin
@@ -41,18 +49,14 @@ module fft_bfly #(
       read_q   <= read_raw;
     end
 
-    always_ff @(posedge clk) begin
-      write_q_en   <= write_en;
-      write_q_addr <= write_addr;
-      write_q      <= write_data;
-      if (write_q_en) mem[write_q_addr] <= write_q;
-    end
+    // Written one cycle after the shaped difference is registered
+    always_ff @(posedge clk) if (write_en) mem[write_addr] <= write_data;
 
     assign delayed = read_q;
 
   end else begin : g_small
     (* ram_style = "distributed" *)
-    logic [35:0] mem [DELAY];
+    logic [2*WIDTH-1:0] mem [DELAY];
 
     always_ff @(posedge clk) if (write_en) mem[write_addr] <= write_data;
 
@@ -60,72 +64,124 @@ module fft_bfly #(
   end
 
   // OPERANDS
-  // The rounding half is added to the delayed word here, so the next cycle has one adder
-  localparam int ROUND_FULL   = FINAL ? 2 : 0;
-  localparam int ROUND_HALVED = FINAL ? 4 : 1;
+  logic               upper, turn, round_on, halve;
+  logic signed [19:0] delayed_re, delayed_im, base_re, base_im;
+  logic signed [17:0] in_re, in_im;
 
-  logic               upper, turn;
-  logic               upper_q, half_q, valid_q;
-  logic [ABITS-1:0]   addr_q;
-  logic signed [18:0] base_re, base_im, y;
-  logic signed [17:0] delayed_re, delayed_im, in_re, in_im, x;
-  logic [35:0]        delayed_q, incoming_q;
-
-  assign delayed_re = delayed[35:18];
-  assign delayed_im = delayed[17:0];
+  assign delayed_re = 20'(signed'(delayed[2*WIDTH-1:WIDTH]));
+  assign delayed_im = 20'(signed'(delayed[WIDTH-1:0]));
   assign in_re      = in_data[35:18];
   assign in_im      = in_data[17:0];
 
-  assign upper = in_pos[ABITS];
-  assign turn  = SECOND && in_pos[ABITS+1];
+  assign upper    = in_pos[ABITS];
+  assign turn     = SECOND && upper && in_pos[ABITS+1];
+  assign halve    = divide && (upper || !BLOCK);
+  assign round_on = upper || !BLOCK;
 
+  // Where the rounding half is a single bit and the adder has no other carry, it enters as
+  // the carry of the sum adder rather than through an adder of its own
+  localparam bit CARRY_RE = !BLOCK && !FINAL;
+  localparam bit CARRY_IM = CARRY_RE && !SECOND;
+
+  logic [2:0] round_half;
+
+  assign round_half = 3'(!round_on ? 0 : halve ? ROUND_HALVED : ROUND_FULL);
+  assign base_re    = delayed_re + (CARRY_RE ? 20'd0 : 20'(round_half));
+  assign base_im    = delayed_im + (CARRY_IM ? 20'd0 : 20'(round_half));
+
+  logic signed [19:0] sum_base_re, sum_base_im, diff_base_re, diff_base_im;
+  logic signed [17:0] x, y;             // incoming word, turned, zero in the lower half
+  logic               turn_q, halve_q, valid_q;
+  logic [ABITS-1:0]   addr_q;
+
+  // Turning by -j gives x + jy = im - j re. y holds ~re there and the carry of both adders
+  // supplies the missing one.
   always_ff @(posedge clk) begin
-    valid_q    <= in_valid;
-    addr_q     <= in_pos[ABITS-1:0];
-    upper_q    <= upper;
-    half_q     <= divide;
-    delayed_q  <= delayed;
-    incoming_q <= in_data;
-    base_re    <= 19'(delayed_re) + 19'(divide ? ROUND_HALVED : ROUND_FULL);
-    base_im    <= 19'(delayed_im) + 19'(divide ? ROUND_HALVED : ROUND_FULL);
-    // Turning the incoming word by -j: x + jy = im - j re
-    x          <= turn ? in_im : in_re;
-    y          <= turn ? -19'(in_re) : 19'(in_im);
+    valid_q      <= in_valid;
+    addr_q       <= in_pos[ABITS-1:0];
+    turn_q       <= turn;
+    halve_q      <= halve;
+    sum_base_re  <= base_re;
+    sum_base_im  <= base_im;
+    diff_base_re <= upper ? (BLOCK ? base_re : delayed_re) : 20'(in_re);
+    diff_base_im <= upper ? (BLOCK ? base_im : delayed_im) : 20'(in_im);
+    x            <= !upper ? '0 : turn ? in_im : in_re;
+    y            <= !upper ? '0 : turn ? ~in_re : in_im;
   end
 
   // BUTTERFLY
-  // The last stage drops the two guard bits as well and saturates to s16, so the output is
-  // rounded once. The 20-bit value has the rounding half in it already.
-  function automatic logic signed [17:0] shape(input logic signed [19:0] value, input logic halve);
-    logic signed [19:0] scaled;
-    if (FINAL) begin
-      scaled = halve ? value >>> 3 : value >>> 2;
-      if (scaled[19:15] != {5{scaled[15]}}) return scaled[19] ? -18'sd32768 : 18'sd32767;
-      return 18'(scaled[15:0]);
-    end
-    if (halve) begin
-      if (value[19] != value[18]) return value[19] ? -18'sd131072 : 18'sd131071;
-      return value[18:1];
-    end
-    if (value[19:17] != {3{value[17]}}) return value[19] ? -18'sd131072 : 18'sd131071;
-    return value[17:0];
+  logic signed [19:0] plus_re, plus_im;
+  // The exact difference of a LUT RAM stage fits 19 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [19:0] minus_re, minus_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign plus_re  = sum_base_re + 20'(x) + 20'(CARRY_RE && halve_q);
+  assign plus_im  = sum_base_im + 20'(y) + 20'(turn_q || (CARRY_IM && halve_q));
+  assign minus_re = diff_base_re - 20'(x);
+  assign minus_im = diff_base_im - 20'(y) - 20'(turn_q);
+
+  // SHAPING
+  // Stages 0 to 8 give s18, halved and rounded when divide is set. The last stage drops the two
+  // guard bits as well and saturates to s16, so the output is rounded once. The value has the
+  // rounding half in it already.
+  localparam logic signed [17:0] HIGH = FINAL ? 18'sd32767 : 18'sd131071;
+  localparam logic signed [17:0] LOW  = FINAL ? -18'sd32768 : -18'sd131072;
+
+  function automatic logic signed [17:0] select(input logic [18:0] value, input logic half);
+    if (FINAL) return half ? 18'(signed'(value[18:3])) : 18'(signed'(value[17:2]));
+    return half ? value[18:1] : value[17:0];
   endfunction
 
-  logic signed [19:0] plus_re, minus_re, plus_im, minus_im;
-  logic [35:0]        sum, difference;
+  // Both formats overflow at the same bits
+  function automatic logic over(input logic [19:17] top, input logic half);
+    return half ? top[19] != top[18] : top[19:17] != {3{top[17]}};
+  endfunction
 
-  assign plus_re  = 20'(base_re) + 20'(x);
-  assign minus_re = 20'(base_re) - 20'(x);
-  assign plus_im  = 20'(base_im) + 20'(y);
-  assign minus_im = 20'(base_im) - 20'(y);
+  // The negative limit is loaded through the registers' synchronous set and reset, which leaves
+  // the data LUTs fewer inputs
+  logic over_plus_re, over_plus_im;
 
-  assign sum        = {shape(plus_re, half_q), shape(plus_im, half_q)};
-  assign difference = {shape(minus_re, half_q), shape(minus_im, half_q)};
+  assign over_plus_re = over(plus_re[19:17], halve_q);
+  assign over_plus_im = over(plus_im[19:17], halve_q);
 
-  assign write_en   = valid_q;
-  assign write_addr = addr_q;
-  assign write_data = upper_q ? difference : incoming_q;
+  always_ff @(posedge clk) begin
+    if (over_plus_re && plus_re[19])       out_data[35:18] <= LOW;
+    else if (over_plus_re)                 out_data[35:18] <= HIGH;
+    else                                   out_data[35:18] <= select(plus_re[18:0], halve_q);
+    if (over_plus_im && plus_im[19])       out_data[17:0] <= LOW;
+    else if (over_plus_im)                 out_data[17:0] <= HIGH;
+    else                                   out_data[17:0] <= select(plus_im[18:0], halve_q);
+  end
 
-  always_ff @(posedge clk) out_data <= upper_q ? sum : delayed_q;
+  if (BLOCK) begin : g_shaped
+    logic over_minus_re, over_minus_im;
+    logic [35:0] write_q;
+    logic [ABITS-1:0] write_q_addr;
+    logic write_q_en;
+
+    assign over_minus_re = over(minus_re[19:17], halve_q);
+    assign over_minus_im = over(minus_im[19:17], halve_q);
+
+    always_ff @(posedge clk) begin
+      write_q_en   <= valid_q;
+      write_q_addr <= addr_q;
+      if (over_minus_re && minus_re[19])   write_q[35:18] <= LOW;
+      else if (over_minus_re)              write_q[35:18] <= HIGH;
+      else                                 write_q[35:18] <= select(minus_re[18:0], halve_q);
+      if (over_minus_im && minus_im[19])   write_q[17:0] <= LOW;
+      else if (over_minus_im)              write_q[17:0] <= HIGH;
+      else                                 write_q[17:0] <= select(minus_im[18:0], halve_q);
+    end
+
+    assign write_en   = write_q_en;
+    assign write_addr = write_q_addr;
+    assign write_data = write_q;
+
+  end else begin : g_exact
+    assign write_en   = valid_q;
+    assign write_addr = addr_q;
+    assign write_data = {minus_re[WIDTH-1:0], minus_im[WIDTH-1:0]};
+  end
 
 endmodule

@@ -13,59 +13,26 @@ module fft_twiddle #(
 
   import fft_tables_pkg::*;
 
-  localparam int SIZE  = 10 - 2 * PAIR;  // log2 of the sub-transform length in samples
-  localparam int RBITS = SIZE - 2;       // log2 of the quarter-wave table length
-  localparam int QUARTER = 1 << RBITS;
+  localparam int SIZE   = 10 - 2 * PAIR;  // log2 of the sub-transform length in samples
+  localparam int POINTS = 1 << SIZE;
 
-  // EXPONENT
-  // Sample position: k1 and k2 on top, n3 below; the exponent is n3 * (k1 + 2 k2)
-  logic [SIZE-1:0]  sample;
-  logic [RBITS-1:0] n3;
-  logic [SIZE-1:0]  exponent;
-
-  assign sample = ahead_pos[SIZE:1];
-  assign n3     = sample[RBITS-1:0];
-
-  always_ff @(posedge clk) begin
-    case ({sample[SIZE-2], sample[SIZE-1]})   // {k2, k1}
-      2'b00:   exponent <= '0;
-      2'b01:   exponent <= SIZE'(n3);
-      2'b10:   exponent <= SIZE'(n3) << 1;
-      default: exponent <= SIZE'(n3) + (SIZE'(n3) << 1);
-    endcase
-  end
-
-  // QUARTER-WAVE TABLE
-  // Each word holds C[r] and C[QUARTER - r], so one read gives both parts
+  // TWIDDLE TABLE
+  // Indexed by the sample position {k1, k2, n3}, so the word is the twiddle itself:
+  // {c, w} with c + jw = exp(-j 2 pi n3 (k1 + 2 k2) / POINTS)
   localparam logic [TWIDDLE_BITS-1:0] TABLE = twiddle_table(PAIR);
 
-  logic [33:0] rom [QUARTER];
-  initial for (int r = 0; r < QUARTER; r++) rom[r] = TABLE[r*34 +: 34];
+  logic [35:0] rom [POINTS];
+  initial for (int i = 0; i < POINTS; i++) rom[i] = TABLE[i*36 +: 36];
 
-  logic [33:0] rom_raw, rom_q;
-  logic [1:0]  quadrant_d1, quadrant_d2;
+  logic [SIZE-1:0]    sample;
+  logic [35:0]        rom_raw, rom_q;
+  logic signed [17:0] cosine, w;
 
   always_ff @(posedge clk) begin
-    rom_raw     <= rom[exponent[RBITS-1:0]];
+    sample      <= ahead_pos[SIZE:1];
+    rom_raw     <= rom[sample];
     rom_q       <= rom_raw;
-    quadrant_d1 <= exponent[SIZE-1:SIZE-2];
-    quadrant_d2 <= quadrant_d1;
-  end
-
-  // FOLD
-  // c + jw = exp(-j theta): cos and -sin of the exponent from the quadrant
-  logic signed [17:0] near, far, cosine, w;
-
-  assign near = 18'(rom_q[33:17]);
-  assign far  = 18'(rom_q[16:0]);
-
-  always_ff @(posedge clk) begin
-    case (quadrant_d2)
-      2'd0:    begin cosine <= near;  w <= -far;  end
-      2'd1:    begin cosine <= -far;  w <= -near; end
-      2'd2:    begin cosine <= -near; w <= far;   end
-      default: begin cosine <= far;   w <= near;  end
-    endcase
+    {cosine, w} <= rom_q;
   end
 
   // MULTIPLY

@@ -65,7 +65,7 @@ With the front end's continuous windows, the last output word of window m leaves
 Butterflies
 -----------
 
-The input word is shifted left by two bits into s18 (exact). Radix-2 stage i has a delay line of D = 2^(10−i) words of 36 bits. A word at stage position u (its window position after the earlier delay lines) with u[log2 D] = 0 is written to the delay line, and the word read there leaves. A word with that bit set meets the delayed word d written D words earlier, the sum leaves and the difference is written back. In stage pair p = 0 … 4 (stages 2p and 2p + 1):
+The input word is shifted left by two bits into s18 (exact). Radix-2 stage i has a delay line of D = 2^(10−i) words. A word at stage position u (its window position after the earlier delay lines) with u[log2 D] = 0 is written to the delay line, and the word read there leaves. A word with that bit set meets the delayed word d written D words earlier, the sum leaves and the difference is written back. In stage pair p = 0 … 4 (stages 2p and 2p + 1):
 
 - BF2I (stage 2p): sum = d + x, difference = d − x.
 - BF2II (stage 2p + 1): the incoming word is first multiplied by −j when its k1 bit (u[log2 D + 1]) is set. That is, x becomes (x.im, −x.re).
@@ -80,7 +80,14 @@ where ``>>`` is the arithmetic shift and sat18 clips to −131,072 … 131,071. 
     out = sat16((v + 4) >> 3)   when scale[9] is set,
     out = sat16((v + 2) >> 2)   otherwise,
 
-where sat16 clips to −32,768 … 32,767. In a halving stage among 0 to 8 only v = 262,143 saturates. Stage 9, when it halves, saturates only for v ≥ 262,140. Stage 9 writes its differences to its delay line already in s16, so both of its outputs have the same format. The ``out_data`` word is the low 16 bits of each part.
+where sat16 clips to −32,768 … 32,767. In a halving stage among 0 to 8 only v = 262,143 saturates. Stage 9, when it halves, saturates only for v ≥ 262,140. The ``out_data`` word is the low 16 bits of each part.
+
+Where the difference is reduced depends on the delay line:
+
+- Stages 0 to 5 (block RAM) reduce the difference before it is written, so the line holds s18 words. The word that leaves from the line goes through the sum adder and its reduction with the incoming operand, the rounding half and the halving held at zero, which pass it unchanged, so no multiplexer follows the reduction.
+- Stages 6 to 9 (LUT RAM) write the exact 19-bit difference and reduce it when it leaves, with the same adder as the sum. Their lines are 38 bits wide and need no logic on the write side, which lets the two-word line of stage 9 be written in the cycle after its word.
+
+The result is the same as long as ``scale`` is steady. A change of ``scale`` reaches a stored difference of stages 6 to 9 when it leaves, up to D words after it was formed, where stages 0 to 5 used the value at the time of the write. The model has no change of ``scale`` in it, so the windows in the pipeline at the change do not match it in either design.
 
 Twiddle multipliers
 -------------------
@@ -115,7 +122,9 @@ The twiddle is c = cos and w = −sin, as s18 with 2^16 = 1. The product of the 
 
     im = sat18((a·w + b·c + 2^15) >> 16)
 
-from four 18 × 18 multiplies, one MULT18X18D each. The three-multiply form would need a 19-bit pre-added operand (a + b), which the multiplier cannot take. Every product and both sums are exact (|a·c − b·w| ≤ 2^34 fits 36 bits). Each ROM word holds the pair {C[r], C[R/4 − r]}, so one read gives both parts.
+from four 18 × 18 multiplies, one MULT18X18D each. The three-multiply form would need a 19-bit pre-added operand (a + b), which the multiplier cannot take. Every product and both sums are exact (|a·c − b·w| ≤ 2^34 fits 36 bits).
+
+The RTL does not fold the quarter wave at run time. Each pair has a table of R words {c, w} (s18 each) indexed directly by the sample position {k1, k2, n3}, generated from the quarter-wave table and the fold above, so its values are exactly those of the fold. This removes the exponent product, the quadrant multiplexers and the negations from the datapath. The table of pair 0 takes two DP16KD (1,024 × 18 each), pairs 1 and 2 one each, and the 16 words of pair 3 are logic.
 
 Stage scaling
 -------------
@@ -210,22 +219,24 @@ Memories
    * - Memory
      - Size
      - Kind
-   * - Delay lines, stages 0 to 3
-     - 1,024, 512, 256 and 128 words of 36 bits
-     - 5 DP16KD (512 × 36), read two cycles ahead, write one cycle late
-   * - Delay lines, stages 4 to 9
-     - 64, 32, 16, 8, 4 and 2 words of 36 bits
-     - 90 TRELLIS_DPR16X4, asynchronous read
-   * - Twiddle tables, pairs 0 and 1
-     - 256 and 64 words of 34 bits
-     - 2 DP16KD
-   * - Twiddle tables, pairs 2 and 3
-     - 16 and 4 words of 34 bits
+   * - Delay lines, stages 0 to 5
+     - 1,024, 512, 256, 128, 64 and 32 words of 36 bits (shaped s18 differences)
+     - 7 DP16KD (512 × 36), read two cycles ahead, written two cycles after the word
+   * - Delay lines, stages 6 to 9
+     - 16, 8, 4 and 2 words of 38 bits (exact s19 differences)
+     - 40 TRELLIS_DPR16X4, asynchronous read, written in the cycle after the word
+   * - Twiddle tables, pairs 0 to 2
+     - 1,024, 256 and 64 words of 36 bits
+     - 4 DP16KD
+   * - Twiddle table, pair 3
+     - 16 words of 36 bits
      - logic
 
-The tables are generated by ``scripts/fft_tables.py`` from ``model/cambric/fft.py`` and ``model/cambric/frontend.py`` into ``rtl/fft_tables_pkg.sv``. ``scripts/fft_tables.py --check`` fails when the file differs from the model.
+Every delay line longer than 16 words is in block RAM. The lines of stages 4 and 5 use only 64 and 32 of the 512 words of their DP16KD, which the estimate of 14 block RAMs per FFT in the Parts table of the requirements leaves room for. In LUT RAM they took 54 TRELLIS_DPR16X4 and the multiplexers behind them.
 
-A block-RAM delay line is read two cycles before its word arrives and written one cycle after, and a LUT-RAM line is written one cycle after. The same address is read again only D words later, so every read sees its write.
+A block RAM line is read two cycles before its word arrives, so the read data register is the operand, and is written from the shaped difference two cycles after the word. An address is therefore written four cycles after its read and read again D − 4 cycles after that (later still with idle cycles), and with D ≥ 32 a read never meets a write to its address. The lines carry the ``no_rw_check`` attribute so that synthesis adds no collision bypass. A LUT RAM line is read asynchronously by the word's own position and written at the end of the following cycle, which the next read of the address, D ≥ 2 words later, sees.
+
+The tables are generated by ``scripts/fft_tables.py`` from ``model/cambric/fft.py`` and ``model/cambric/frontend.py`` into ``rtl/fft_tables_pkg.sv``. ``scripts/fft_tables.py --check`` fails when the file differs from the model.
 
 Model
 -----
@@ -240,17 +251,97 @@ Model
 Resources and timing
 --------------------
 
-Synthesis of ``fft1024`` alone gives 8,031 LUT4, 970 CCU2C, 3,251 PFUMX, 1,864 L6MUX21, 3,444 TRELLIS_FF, 90 TRELLIS_DPR16X4, 16 MULT18X18D and 7 DP16KD. The twiddle multipliers are instantiated as MULT18X18D with their own input and output registers (under ``SYNTHESIS``), because synth_ecp5 leaves the multiplier registers in the fabric and the path from fabric to DSP then reaches only 157.8 MHz. With the registers in the DSP the unit reaches 172.6 MHz out of context against the 163 MHz target, but the LUT4 count doubles (3,888 with inferred multipliers), almost all of it in the saturation and write-data logic of the butterflies. That is far above the 4,400 LUTs of the budget. The command is:
+The unit is measured out of context with
 
 .. code-block:: sh
 
    python3 scripts/run_ooc.py --out build/ooc fft1024
 
-which runs ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5 -top fft1024``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``.
+which runs ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5 -top fft1024``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``, seed 1. A CCU2C counts as two LUTs in the total. The earlier design is the one recorded in ``runs/05-ooc`` (commit 7db2e91), and its figures were reproduced by the same command on that RTL. The estimate is the one per FFT in the Parts table of the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Earlier design
+     - This design
+   * - LUT4
+     -
+     - 8,031
+     - 1,712
+   * - CCU2C
+     -
+     - 970
+     - 788
+   * - LUTs in total
+     - 4,400
+     - 9,971
+     - 3,288
+   * - PFUMX, L6MUX21
+     -
+     - 3,251, 1,864
+     - 70, 18
+   * - LUT RAM (TRELLIS_DPR16X4)
+     -
+     - 90
+     - 40
+   * - TRELLIS_FF
+     -
+     - 3,444
+     - 3,100
+   * - DP16KD
+     - 14
+     - 7
+     - 11
+   * - MULT18X18D
+     - 16
+     - 16
+     - 16
+   * - Fmax out of context (target 163 MHz)
+     -
+     - 172.59 MHz
+     - 174.2 MHz
+
+The critical path of this design runs from the data output of a delay-line DP16KD to its read register in the fabric (4.26 ns clock to output, 1.48 ns routing).
+
+Most of the earlier LUTs were in the butterflies, 625 to 860 LUT4 each when synthesized with the hierarchy kept. Every bit of the sum and of the difference written back was a function of the halving select, the three top bits that decide saturation, the upper-half multiplexer and the delayed or incoming word, and synthesis built each from several LUT4 and the wide multiplexers. We changed the following:
+
+- The upper-half multiplexers moved in front of the adders, into the operand registers. The incoming operand is zero in the lower half (a synchronous reset), and the base of the difference is the incoming word there, so no multiplexer follows the shaping.
+- The negative limit of the saturation is loaded through the synchronous set and reset of the output and write registers.
+- The −j turn of BF2II feeds the inverted real part to the adders and supplies the missing one as their carry, so it needs no negation adder.
+- The LUT RAM lines of stages 6 to 9 hold exact differences, which removes their write shaping, and stages 6 and 8 (and the real part of stage 7) add the rounding half as the carry of the sum adder rather than by an adder of its own.
+- The delay lines of stages 4 and 5 moved into block RAM, and the block RAM lines lost their collision bypass (``no_rw_check``, see Memories).
+- The twiddle tables hold the twiddle of every sample position, which removes the exponent product, the fold multiplexers and two negations from each twiddle multiplier.
+
+The same synthesis with the hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``) gives the split below. It counts more than the flat synthesis of the runner because nothing is shared or removed across the module boundaries.
+
+.. list-table:: LUT4 and CCU2C per module, hierarchy kept
+   :header-rows: 1
+
+   * - Module
+     - Earlier design
+     - This design
+   * - ``fft_bfly``, stages 0 to 5 (each)
+     - 783 to 860, 60 to 70
+     - 232 to 248, 60
+   * - ``fft_bfly``, stages 6 to 9 (each)
+     - 625 to 795, 60 to 70
+     - 155 to 228, 40 to 60
+   * - ``fft_twiddle`` (each)
+     - 98 to 175, 76 to 81
+     - 34 to 60, 58
+   * - ``fft1024`` own logic
+     - 67, 55
+     - 65, 55
+
+The twiddle multipliers are instantiated as MULT18X18D with their own input and output registers (under ``SYNTHESIS``), because synth_ecp5 leaves the multiplier registers in the fabric and the path from fabric to DSP then reaches only 157.8 MHz.
 
 Verification
 ------------
 
-A unit testbench (not part of the repository) fed random windows (Gaussian at 2^12 and 2^14, uniform over s16, full-scale tones, and ±full-scale words that drive the saturation) and compared every output word (antenna, bin, symbol, data) with ``fft1024``. It passed in Verilator at scales 0x07F, 0x000, 0x3FF, 0x155, 0x2B6, 0x200, 0x0AA and 0x3F8, with random idle cycles inside windows (up to 20%) and with gaps of 0, 3, 7 and 256 cycles, on up to 8 windows. The run at 0x3F8 with ±full-scale words reaches the one saturating value of a halving stage. It passed in Icarus on 3 windows, and on the synthesized netlist (DSP primitives with their registers) in Verilator on 3 windows. Copies with the final rounding half changed, with a wrong saturation value in a twiddle, or without the saturation of a halving stage, failed it.
+For the earlier design, a unit testbench (not part of the repository) fed random windows (Gaussian at 2^12 and 2^14, uniform over s16, full-scale tones, and ±full-scale words that drive the saturation) and compared every output word (antenna, bin, symbol, data) with ``fft1024``. It passed in Verilator at scales 0x07F, 0x000, 0x3FF, 0x155, 0x2B6, 0x200, 0x0AA and 0x3F8, with random idle cycles inside windows (up to 20%) and with gaps of 0, 3, 7 and 256 cycles, on up to 8 windows. The run at 0x3F8 with ±full-scale words reaches the one saturating value of a halving stage. It passed in Icarus on 3 windows, and on the synthesized netlist (DSP primitives with their registers) in Verilator on 3 windows. Copies with the final rounding half changed, with a wrong saturation value in a twiddle, or without the saturation of a halving stage, failed it.
+
+For this design, a unit testbench of the same kind (not part of the repository) compared every output word with ``fft1024`` of the model and, cycle by cycle, with the trace of the earlier RTL on the same input. It passed in Verilator on 18 runs of 3 to 8 windows at scales 0x07F, 0x000, 0x3FF, 0x3F8, 0x155, 0x2B6, 0x200 and 0x0AA, with Gaussian, uniform, full-scale tone and ±full-scale input, idle cycles of up to 20% and gaps of 0, 3, 7 and 256 cycles. The output words, their cycles, ``out_valid``, ``out_bin``, ``out_antenna`` and ``out_symbol`` were identical to the earlier RTL in every run, so the latency is unchanged. It also passed on the netlist of the out-of-context synthesis with the cell models of the gate-level smoke run, on four of those runs, and in Icarus on two (0x07F and 0x3F8, 3 windows each). Copies with a wrong positive limit in stages 0 to 8, without the rounding carry of the real part in stages 6 to 8, or with one wrong word in the table of pair 2 failed it (571, 1,226 and 1,536 wrong words). The top-level cases ``short_768_1l`` and ``short_816_2l`` pass with this design. The other top-level cases, the gate-level smoke run and the four-state run of the whole image were not repeated for it.
 
 Not covered: a reset or a restart by ``in_first`` in the middle of a window. After an early ``in_first`` the window it cuts short is not flagged, and the words of the window before it that have not yet left are replaced by wrong ones.
