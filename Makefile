@@ -5,7 +5,7 @@ LAYERS_ship := 1
 LAYERS_upgrade := 2
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc crossings mutants results clean
+.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc units crossings mutants results clean
 
 # TEST COMMAND
 test: model-test unit-tb-test tb-test
@@ -69,6 +69,10 @@ scenarios:
 ooc:
 	$(PYTHON) scripts/run_ooc.py
 
+# RESOURCES OF EVERY UNIT, BOTH IMAGES
+units:
+	$(PYTHON) scripts/unit_resources.py
+
 # CLOCK CROSSINGS OF THE ROUTED RUNS
 crossings:
 	$(PYTHON) scripts/crossings.py build/pnr
@@ -78,7 +82,7 @@ mutants:
 	$(PYTHON) scripts/mutate.py run
 
 # EVERY RESULT FROM COMMITTED FILES
-results: release scenarios ooc mutants
+results: release scenarios ooc units mutants
 
 clean:
 	rm -rf build/*
