@@ -86,6 +86,12 @@ module cov_accum
   // OPERAND SELECT
   // Half 0 covers diagonal terms 0, 1 and pairs (1,0) (2,0) (2,1); half 1
   // covers 2, 3 and (3,0) (3,1) (3,2). Each pair uses three products.
+  // The chunk is counted in a register of its own rather than decoded from
+  // the sequencer, so that the select starts from a flip-flop.
+  logic [1:0] chunk;
+
+  always_ff @(posedge clk) chunk <= in_valid ? 2'd0 : chunk + 2'd1;
+
   logic signed [17:0] op_a [SLOTS];
   logic signed [17:0] op_b [SLOTS];
 
@@ -94,8 +100,8 @@ module cov_accum
     int d0, d1;
     int pi [3];
     int pj [3];
-    e = operand[ctl0.chunk[1]];
-    if (ctl0.chunk[0]) begin
+    e = operand[chunk[1]];
+    if (chunk[0]) begin
       d0 = 2; d1 = 3;
       pi = '{3, 3, 3}; pj = '{0, 1, 2};
     end else begin
@@ -151,7 +157,10 @@ module cov_accum
 
   // COVARIANCE STORE
   // Word {pair, chunk} holds one bin-half, so the update runs one chunk per
-  // cycle on a single read and a single write port.
+  // cycle on a single read and a single write port. A colliding read is
+  // skipped below, so synthesis is told to build no collision bypass, which
+  // would add registers and a multiplexer on every bit of both ports.
+  (* no_rw_check *)
   logic [CHUNK_BITS-1:0] store [2048];
   logic [10:0]           read_addr;
   logic [CHUNK_BITS-1:0] read_raw, read_q;
@@ -166,11 +175,16 @@ module cov_accum
     if (write_en && !freeze) store[write_addr] <= write_data;
   end
 
-  // The read is skipped on an address collision so that no bypass logic is
-  // built. Reads and writes of one pass never meet on an address.
+  // A read that meets a write on its address is skipped and keeps the
+  // previous data. Reads and writes of one pass never meet on an address.
+  // The compare is made a cycle early from the addresses about to be
+  // registered, because the read enable reaches every block RAM of the store.
+  logic read_skip;
+
   always_ff @(posedge clk) begin
     read_addr <= {ctl1.pair, ctl1.chunk};
-    if (!(write_en && write_addr == read_addr)) read_raw <= store[read_addr];
+    read_skip <= ctl7.valid && ctl7.write && {ctl7.pair, ctl7.chunk} == {ctl1.pair, ctl1.chunk};
+    if (!read_skip) read_raw <= store[read_addr];
     read_q <= read_raw;
   end
 
@@ -214,6 +228,13 @@ module cov_accum
   logic signed [25:0] stored_5 [VALUES];
   logic signed [25:0] stored_6 [VALUES];
   logic signed [25:0] stored_7 [VALUES];
+  logic [VALUES-1:0][3:0] step_mu;
+
+  // Each value has its own copy of the weight for its shifter.
+  for (genvar v = 0; v < VALUES; v++) begin : g_step_mu
+    (* keep *)
+    always_ff @(posedge clk) step_mu[v] <= ctl5.mu;
+  end
 
   always_ff @(posedge clk) begin
     half_step <= 36'sd1 <<< (5'(ctl3.mu) + 5'd5);
@@ -222,34 +243,51 @@ module cov_accum
       stored_5[v] <= stored[v];
       diff[v]     <= rounded[v] - (36'(stored_5[v]) <<< 6);
       stored_6[v] <= stored_5[v];
-      step[v]     <= 30'((diff[v] >>> 6) >>> ctl6.mu);
+      step[v]     <= 30'((diff[v] >>> 6) >>> step_mu[v]);
       stored_7[v] <= stored_6[v];
     end
   end
 
+  // The sum and its limit flags are registered and the saturation is applied
+  // between that register and the store, because limit compares behind the
+  // adder missed 175 MHz and a bit test in the same stage was folded into
+  // every output bit by synthesis.
   logic signed [30:0] sum [VALUES];
-  logic [23:0]        diag_new [2];
-  logic [24:0]        off_new [6];
+  logic [24:0]        sum_8 [VALUES];
+  logic [VALUES-1:0]  above_8, below_8;
 
   always_comb begin
     for (int v = 0; v < VALUES; v++) sum[v] = 31'(stored_7[v]) + 31'(step[v]);
-    for (int v = 0; v < 2; v++) begin
-      if (sum[v] < 0)                  diag_new[v] = '0;
-      else if (sum[v] > 31'sh00FF_FFFF) diag_new[v] = 24'hFF_FFFF;
-      else                             diag_new[v] = sum[v][23:0];
-    end
-    for (int v = 0; v < 6; v++) begin
-      if (sum[2 + v] < -31'sh0100_0000)     off_new[v] = 25'h100_0000;
-      else if (sum[2 + v] > 31'sh00FF_FFFF) off_new[v] = 25'h0FF_FFFF;
-      else                                  off_new[v] = sum[2 + v][24:0];
-    end
   end
 
   always_ff @(posedge clk) begin
+    for (int v = 0; v < VALUES; v++) begin
+      sum_8[v]   <= sum[v][24:0];
+      above_8[v] <= !sum[v][30] && |sum[v][29:24];
+      below_8[v] <= (v < 2) ? sum[v][30] : sum[v][30] && !(&sum[v][29:24]);
+    end
     write_addr <= {ctl7.pair, ctl7.chunk};
-    write_data <= {off_new[4], off_new[5], off_new[2], off_new[3], off_new[0], off_new[1],
-                   diag_new[1], diag_new[0]};
     write_en   <= ctl7.valid && ctl7.write;
   end
+
+  // SATURATE
+  logic [23:0] diag_new [2];
+  logic [24:0] off_new [6];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      if (below_8[v])      diag_new[v] = '0;
+      else if (above_8[v]) diag_new[v] = 24'hFF_FFFF;
+      else                 diag_new[v] = sum_8[v][23:0];
+    end
+    for (int v = 0; v < 6; v++) begin
+      if (below_8[2 + v])      off_new[v] = 25'h100_0000;
+      else if (above_8[2 + v]) off_new[v] = 25'h0FF_FFFF;
+      else                     off_new[v] = sum_8[2 + v];
+    end
+  end
+
+  assign write_data = {off_new[4], off_new[5], off_new[2], off_new[3], off_new[0], off_new[1],
+                       diag_new[1], diag_new[0]};
 
 endmodule

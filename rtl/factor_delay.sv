@@ -1,4 +1,4 @@
-// Fixed-occupancy delay queue in LUT RAM, written and read once per bin.
+// Fixed-occupancy delay queue in LUT RAM with an asynchronous read.
 module factor_delay #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 16
@@ -18,13 +18,17 @@ module factor_delay #(
 
   always_ff @(posedge clk) begin
     if (push) queue[write_ptr] <= push_data;
-    if (pop)  pop_data <= queue[read_ptr];
   end
+
+  // The read pointer names the entry popped last, so the output needs no
+  // register. The entry stays put until DEPTH later pushes, which every user
+  // keeps beyond its next pop.
+  assign pop_data = queue[read_ptr];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_ptr <= '0;
-      read_ptr  <= '0;
+      read_ptr  <= '1;
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (pop)  read_ptr  <= read_ptr + 1'b1;

@@ -48,12 +48,8 @@ module factor_engine
       always_ff @(posedge clk) if (in_valid) raw[b][i] <= 26'(in_r[b].diag[i]) + 26'(loading);
     end
     for (genvar k = 0; k < 6; k++) begin : g_off
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
-          raw[b][4 + 2*k] <= 26'($signed(in_r[b].off[k].re));
-          raw[b][5 + 2*k] <= 26'($signed(in_r[b].off[k].im));
-        end
-      end
+      always_ff @(posedge clk) if (in_valid) raw[b][4 + 2*k] <= 26'($signed(in_r[b].off[k].re));
+      always_ff @(posedge clk) if (in_valid) raw[b][5 + 2*k] <= 26'($signed(in_r[b].off[k].im));
     end
   end
 
@@ -93,53 +89,58 @@ module factor_engine
 
   // NORMALIZE
   // Eight shifters take the 32 terms of a pair in four phases, bin 0 first.
-  // Terms move to the 2^-32 grid, and off-diagonal terms outside [-1, 1)
-  // saturate. Diagonal terms never saturate.
-  logic [1:0] phase;
+  // The terms wait four cycles for their shift in a LUT-RAM queue, read into
+  // a register to keep the RAM off the saturation test. They move to the
+  // 2^-32 grid, and off-diagonal terms outside [-1, 1) saturate. Diagonal
+  // terms never saturate.
+  logic [7:0][1:0]  load_phase;
+  logic [7:0][25:0] load_terms, queue_out, wait_terms;
 
-  always_comb begin
-    phase = cyc[2] ? 2'd1 : cyc[3] ? 2'd2 : cyc[4] ? 2'd3 : 2'd0;
+  for (genvar s = 0; s < 8; s++) begin : g_load_phase
+    (* keep *) always_ff @(posedge clk) load_phase[s] <= in_valid ? 2'd0 : load_phase[s] + 2'd1;
+    assign load_terms[s] = raw[load_phase[s][1]][8 * int'(load_phase[s][0]) + s];
   end
 
-  logic signed [7:0][25:0] pick [5];
-  logic [4:0][1:0]         pick_phase;
-  logic [3:0]              pick_up;
-  logic [25:0]             pick_mask;
+  factor_delay #(.WIDTH(208), .DEPTH(16)) queue_terms (
+    .clk, .rst,
+    .push (|cyc[4:1]), .push_data (load_terms),
+    .pop  (|cyc[7:4]), .pop_data (queue_out)
+  );
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) pick[0][s] <= raw[phase[1]][8 * int'(phase[0]) + s];
-    pick_phase[0] <= phase;
-    for (int n = 1; n < 5; n++) begin
-      pick[n]       <= pick[n - 1];
-      pick_phase[n] <= pick_phase[n - 1];
-    end
-    pick_up   <= up_5[pick_phase[3][1]];
-    pick_mask <= over_mask_5[pick_phase[3][1]];
+  always_ff @(posedge clk) wait_terms <= queue_out;
+
+  logic [7:0][3:0] pick_up;
+  logic [25:0]     pick_mask;
+
+  for (genvar s = 0; s < 8; s++) begin : g_pick_up
+    (* keep *) always_ff @(posedge clk) pick_up[s] <= up_5[cyc[7] || cyc[8]];
   end
+
+  always_ff @(posedge clk) pick_mask <= over_mask_5[cyc[7] || cyc[8]];
 
   logic [7:0][32:0] shifted;
   logic [7:0]       over_high, over_low;
-  logic [1:0]       shifted_phase;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       logic signed [25:0] v;
-      v = pick[4][s];
-      shifted[s]   <= (33'(v) << 6) << (2 * pick_up);
+      v = wait_terms[s];
+      shifted[s]   <= (33'(v) << 6) << (2 * pick_up[s]);
       over_high[s] <= !v[25] && |(v & pick_mask);
       over_low[s]  <= v[25] && |(~v & pick_mask);
     end
-    shifted_phase <= pick_phase[4];
   end
 
   logic [1:0][15:0][35:0] normal;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (|cyc[10:7]) begin
-        normal[shifted_phase[1]][8 * int'(shifted_phase[0]) + s] <=
-          over_high[s] ? 36'h0_FFFF_FFFF :
-          over_low[s]  ? 36'hF_0000_0000 : 36'($signed(shifted[s]));
+    for (int p = 0; p < 4; p++) begin
+      if (cyc[7 + p]) begin
+        for (int s = 0; s < 8; s++) begin
+          normal[p / 2][8 * (p % 2) + s] <=
+            over_high[s] ? 36'h0_FFFF_FFFF :
+            over_low[s]  ? 36'hF_0000_0000 : 36'($signed(shifted[s]));
+        end
       end
     end
   end
@@ -156,11 +157,9 @@ module factor_engine
   for (genvar b = 0; b < 2; b++) begin : g_lane
     logic [5:0][35:0] off_re, off_im;
 
-    always_comb begin
-      for (int k = 0; k < 6; k++) begin
-        off_re[k] = normal[b][4 + 2*k];
-        off_im[k] = normal[b][5 + 2*k];
-      end
+    for (genvar k = 0; k < 6; k++) begin : g_off
+      assign off_re[k] = normal[b][4 + 2*k];
+      assign off_im[k] = normal[b][5 + 2*k];
     end
 
     factor_lane lane (
@@ -194,8 +193,9 @@ module factor_engine
   );
 
   // OUTPUT
-  // Lane results hold for five cycles, and the queues deliver one cycle after
-  // the pop, so the output register loads one cycle after the lanes finish.
+  // Lane results hold for four cycles from their done strobe, and the pass
+  // record and shift queues deliver one cycle after the pop, so the output
+  // register loads one cycle after the lanes finish.
   logic lane_done_1;
 
   always_ff @(posedge clk or posedge rst) begin

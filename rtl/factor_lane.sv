@@ -7,7 +7,7 @@ module factor_lane (
   input  logic [5:0][35:0]    off_re,        // (1,0) (2,0) (2,1) (3,0) (3,1) (3,2)
   input  logic [5:0][35:0]    off_im,
   input  logic [31:0]         floor_grid,
-  output logic                done,          // start + LATENCY
+  output logic                done,          // start + LATENCY, results hold for four cycles
   output logic [3:0][17:0]    inv_pivot,
   output logic [5:0][16:0]    l_re,
   output logic [5:0][16:0]    l_im,
@@ -72,11 +72,22 @@ module factor_lane (
   logic [0:0][35:0] s2_re, s2_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The request select is registered a cycle ahead, so that the pivot
+  // multiplexer starts from a flip-flop of this lane.
+  logic [1:0] pivot_sel;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pivot_sel <= cyc[T1 - 1] ? 2'd1 : cyc[T2 - 1] ? 2'd2 : cyc[T3 - 1] ? 2'd3 : 2'd0;
+  end
+
   always_comb begin
-    rs_pivot = $signed(diag[0]);
-    if (cyc[T1]) rs_pivot = $signed(s0_diag[0]);
-    if (cyc[T2]) rs_pivot = $signed(s1_diag[0]);
-    if (cyc[T3]) rs_pivot = $signed(s2_diag[0]);
+    case (pivot_sel)
+      2'd1:    rs_pivot = $signed(s0_diag[0]);
+      2'd2:    rs_pivot = $signed(s1_diag[0]);
+      2'd3:    rs_pivot = $signed(s2_diag[0]);
+      default: rs_pivot = $signed(diag[0]);
+    endcase
   end
 
   factor_rsqrt rsqrt (
@@ -281,14 +292,22 @@ module factor_lane (
   );
 
   // OUTPUT
+  // Only the last pivot is registered. The other results come straight from
+  // the queues, which hold them from cycle L3 until the next bin's pop.
+  logic [17:0] last_inv;
+  logic        last_low;
+
   always_ff @(posedge clk) begin
     if (cyc[L3]) begin
-      inv_pivot   <= {rs_inv, pivot_data[2][17:0], pivot_data[1][17:0], pivot_data[0][17:0]};
-      below_floor <= rs_low | pivot_data[2][18] | pivot_data[1][18] | pivot_data[0][18];
-      l_re <= {r2_data[0], r1_data[2], r0_data[4], r1_data[0], r0_data[2], r0_data[0]};
-      l_im <= {r2_data[1], r1_data[3], r0_data[5], r1_data[1], r0_data[3], r0_data[1]};
+      last_inv <= rs_inv;
+      last_low <= rs_low;
     end
   end
+
+  assign inv_pivot   = {last_inv, pivot_data[2][17:0], pivot_data[1][17:0], pivot_data[0][17:0]};
+  assign below_floor = last_low | pivot_data[2][18] | pivot_data[1][18] | pivot_data[0][18];
+  assign l_re = {r2_data[0], r1_data[2], r0_data[4], r1_data[0], r0_data[2], r0_data[0]};
+  assign l_im = {r2_data[1], r1_data[3], r0_data[5], r1_data[1], r0_data[3], r0_data[1]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) done <= 1'b0;

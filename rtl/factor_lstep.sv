@@ -40,12 +40,16 @@ module factor_lstep #(
   // SCALE AND ROUND THE OPERAND
   // Rounding and saturation take separate stages to meet 163 MHz.
   // x = sat18((N * 2^e + 2^14) >> 15), N on the 2^-32 grid, x on 2^-17.
-  logic [3:0] phase_on;
-  logic [1:0] phase;
+  // Each multiplier keeps its own phase register, so the column select
+  // comes straight from a flip-flop.
+  logic [3:0]            phase_on;
+  logic [MULTS-1:0][1:0] phase;
 
-  always_comb begin
-    phase_on = 4'(at[3:0]);
-    phase    = at[1] ? 2'd1 : at[2] ? 2'd2 : at[3] ? 2'd3 : 2'd0;
+  assign phase_on = 4'(at[3:0]);
+
+  for (genvar m = 0; m < MULTS; m++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk) phase[m] <= at[0] ? 2'd1 : at[1] ? 2'd2 : at[2] ? 2'd3 : 2'd0;
   end
 
   logic               on_1, on_2, on_3, on_4;
@@ -57,7 +61,7 @@ module factor_lstep #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MULTS; m++) begin
-      pick_1[m]    <= $signed(column[m * PER_MULT + ((int'(phase) < PER_MULT) ? int'(phase) : 0)]);
+      pick_1[m]    <= $signed(column[m * PER_MULT + ((int'(phase[m]) < PER_MULT) ? int'(phase[m]) : 0)]);
       scaled_2[m]  <= 43'(pick_1[m]) <<< e_1;
       rounded_3[m] <= 28'((scaled_2[m] + 43'sd16384) >>> 15);
     end

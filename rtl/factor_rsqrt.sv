@@ -99,8 +99,7 @@ module factor_rsqrt (
   logic [13:0] frac_4, frac_5, frac_6;
   logic [34:0] entry_5, entry_6;
   logic [21:0] base_7, base_8, base_9;
-  logic signed [17:0] slope_7, frac_7;
-  logic signed [35:0] product_8, product_9;
+  logic signed [35:0] product_9;
 
   always_ff @(posedge clk) begin
     index_4   <= mantissa_3[31:23];
@@ -110,13 +109,15 @@ module factor_rsqrt (
     entry_6   <= entry_5;
     frac_6    <= frac_5;
     base_7    <= entry_6[34:13];
-    slope_7   <= 18'(entry_6[12:0]);
-    frac_7    <= 18'(frac_6);
     base_8    <= base_7;
-    product_8 <= slope_7 * frac_7;
     base_9    <= base_8;
-    product_9 <= product_8;
   end
+
+  // The slope product uses the DSP's own registers, in place of the fabric
+  // registers around a combinational multiplier, which missed 175 MHz.
+  factor_mult #(.CLIENTS(1)) slope_mult (
+    .clk, .sel (1'b1), .a (18'(entry_6[12:0])), .b (18'(frac_6)), .product (product_9)
+  );
 
   always_ff @(posedge clk) begin
     {e_4, e_5, e_6, e_7, e_8, e_9, e_10} <= {e_3, e_4, e_5, e_6, e_7, e_8, e_9};

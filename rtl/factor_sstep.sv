@@ -1,10 +1,9 @@
 // Schur update of the factorization: subtract the outer product of one column.
 module factor_sstep #(
-  parameter  int TERMS     = 3,                // column terms below the pivot
+  parameter  int TERMS     = 3,                // column terms below the pivot, at most 3
   localparam int PAIRS     = TERMS * (TERMS - 1) / 2,
   localparam int PAIRS_ALL = (PAIRS > 0) ? PAIRS : 1,
-  localparam int PRODUCTS  = 2 * TERMS + 3 * PAIRS,
-  localparam int MULTS     = (PRODUCTS + 4) / 5
+  localparam int MULTS     = TERMS
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -23,12 +22,33 @@ module factor_sstep #(
   output logic [PAIRS_ALL-1:0][35:0]    new_im
 );
 
+  // Pair r is (pair_i(r), pair_j(r)) in the order (1,0), (2,0), (2,1).
+  function automatic int pair_i(input int r);
+    int n = 0;
+    for (int i = 1; i < TERMS; i++)
+      for (int j = 0; j < i; j++) begin
+        if (n == r) return i;
+        n++;
+      end
+    return 0;
+  endfunction
+
+  function automatic int pair_j(input int r);
+    int n = 0;
+    for (int i = 1; i < TERMS; i++)
+      for (int j = 0; j < i; j++) begin
+        if (n == r) return j;
+        n++;
+      end
+    return 0;
+  endfunction
+
   // STROBES
-  logic [11:0] at;
+  logic [10:0] at;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) at <= '0;
-    else     at <= {at[10:0], start};
+    else     at <= {at[9:0], start};
   end
 
   // HOLD AND PRE-ADD
@@ -48,45 +68,33 @@ module factor_sstep #(
     end
   end
 
-  // PRODUCT LIST
-  // Diagonal t uses re^2 and im^2. Pair (i, j) uses k1 = re_j (re_i + im_i),
-  // k2 = re_i (re_j + im_j) and k3 = im_i (re_j - im_j), so that
-  // L_i conj(L_j) = (k1 - k3) + j (k1 - k2).
-  logic signed [17:0] op_a [MULTS * 5];
-  logic signed [17:0] op_b [MULTS * 5];
-
-  always_comb begin
-    int n;
-    for (int q = 0; q < MULTS * 5; q++) begin
-      op_a[q] = '0;
-      op_b[q] = '0;
-    end
-    for (int t = 0; t < TERMS; t++) begin
-      op_a[2*t]     = re[t]; op_b[2*t]     = re[t];
-      op_a[2*t + 1] = im[t]; op_b[2*t + 1] = im[t];
-    end
-    n = 2 * TERMS;
-    for (int i = 1; i < TERMS; i++) begin
-      for (int j = 0; j < i; j++) begin
-        op_a[n]     = re[j]; op_b[n]     = sum[i];
-        op_a[n + 1] = re[i]; op_b[n + 1] = sum[j];
-        op_a[n + 2] = im[i]; op_b[n + 2] = dif[j];
-        n = n + 3;
-      end
-    end
-  end
-
   // MULTIPLIER FEED
-  logic [2:0] phase;
+  // Multiplier m takes diagonal term m in phases 0 and 1 (re^2, im^2) and
+  // pair m in phases 2 to 4: k1 = re_j (re_i + im_i), k2 = re_i (re_j + im_j)
+  // and k3 = im_i (re_j - im_j), so that L_i conj(L_j) = (k1 - k3) + j (k1 - k2).
+  // Each multiplier keeps its own phase register so that the operand select
+  // comes straight from a flip-flop next to its multiplier.
+  logic [MULTS-1:0][2:0] phase;
 
-  always_comb begin
-    phase = at[1] ? 3'd1 : at[2] ? 3'd2 : at[3] ? 3'd3 : at[4] ? 3'd4 : 3'd0;
+  for (genvar m = 0; m < MULTS; m++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      phase[m] <= at[0] ? 3'd1 : at[1] ? 3'd2 : at[2] ? 3'd3 : at[3] ? 3'd4 : 3'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MULTS; m++) begin
-      mul_a[m] <= op_a[5*m + int'(phase)];
-      mul_b[m] <= op_b[5*m + int'(phase)];
+      mul_a[m] <= '0;
+      mul_b[m] <= '0;
+      case (phase[m])
+        3'd0: begin mul_a[m] <= re[m]; mul_b[m] <= re[m]; end
+        3'd1: begin mul_a[m] <= im[m]; mul_b[m] <= im[m]; end
+        3'd2: if (m < PAIRS) begin mul_a[m] <= re[pair_j(m)]; mul_b[m] <= sum[pair_i(m)]; end
+        3'd3: if (m < PAIRS) begin mul_a[m] <= re[pair_i(m)]; mul_b[m] <= sum[pair_j(m)]; end
+        3'd4: if (m < PAIRS) begin mul_a[m] <= im[pair_i(m)]; mul_b[m] <= dif[pair_j(m)]; end
+        default: ;
+      endcase
     end
   end
 
@@ -95,41 +103,37 @@ module factor_sstep #(
       mul_sel <= '0;
     end else begin
       for (int m = 0; m < MULTS; m++) begin
-        mul_sel[m] <= |at[4:0] && (5*m + int'(phase) < PRODUCTS);
+        mul_sel[m] <= |at[4:0] && (int'(phase[m]) < ((m < PAIRS) ? 5 : 2));
       end
     end
   end
 
-  // PRODUCT CAPTURE
-  // Phase p is fed in cycle start + 2 + p and leaves in cycle start + 5 + p.
-  logic signed [35:0] result [MULTS * 5];
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 5; p++) begin
-      if (at[4 + p]) begin
-        for (int m = 0; m < MULTS; m++) result[5*m + p] <= $signed(product[m]);
-      end
-    end
-  end
-
-  // COMBINE AND SUBTRACT
+  // COMBINE
+  // Phase p is fed in cycle start + 2 + p and leaves in cycle start + 5 + p,
+  // so each term is complete one cycle after its last product.
+  logic signed [35:0] held [MULTS];
   logic signed [35:0] outer_diag [TERMS];
   logic signed [35:0] outer_re [PAIRS_ALL];
   logic signed [35:0] outer_im [PAIRS_ALL];
 
   always_ff @(posedge clk) begin
-    if (at[9]) begin
-      for (int t = 0; t < TERMS; t++) outer_diag[t] <= result[2*t] + result[2*t + 1];
-      for (int r = 0; r < PAIRS_ALL; r++) begin
-        outer_re[r] <= result[2*TERMS + 3*r] - result[2*TERMS + 3*r + 2];
-        outer_im[r] <= result[2*TERMS + 3*r] - result[2*TERMS + 3*r + 1];
-      end
+    for (int m = 0; m < MULTS; m++) begin
+      if (at[4] || at[6]) held[m] <= $signed(product[m]);
+      if (at[5])          outer_diag[m] <= held[m] + $signed(product[m]);
     end
+    for (int r = 0; r < PAIRS; r++) begin
+      if (at[7]) outer_im[r] <= held[r] - $signed(product[r]);
+      if (at[8]) outer_re[r] <= held[r] - $signed(product[r]);
+    end
+  end
+
+  // SUBTRACT
+  always_ff @(posedge clk) begin
     if (at[10]) begin
       for (int t = 0; t < TERMS; t++) new_diag[t] <= $signed(n_diag[t]) - outer_diag[t];
       for (int r = 0; r < PAIRS_ALL; r++) begin
-        new_re[r] <= $signed(n_re[r]) - outer_re[r];
-        new_im[r] <= $signed(n_im[r]) - outer_im[r];
+        new_re[r] <= (r < PAIRS) ? $signed(n_re[r]) - outer_re[r] : '0;
+        new_im[r] <= (r < PAIRS) ? $signed(n_im[r]) - outer_im[r] : '0;
       end
     end
   end

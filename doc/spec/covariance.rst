@@ -133,33 +133,50 @@ Cycles are counted from ``in_valid`` (cycle 0).
 Resources and timing
 --------------------
 
-Out of context, ``yosys`` 0.69 ``synth_ecp5`` and ``nextpnr-ecp5`` 0.11.1:
+``scripts/run_ooc.py`` synthesizes the unit with ``flow/ooc.tcl`` (``yosys`` 0.69, ``synth_ecp5``) and places and routes it alone with ``nextpnr-ecp5`` 0.11.1 on the LFE5U-85F, grade 8, CABGA756, static placer, against 163 MHz. We aim for 175 MHz on seeds 1 and 2 each, to keep a margin for placement inside the full datapath.
 
 .. list-table::
    :header-rows: 1
 
-   * - LUT4
+   * - RTL
+     - LUT4
      - CCU2C
      - TRELLIS_FF
      - MULT18X18D
      - DP16KD
-     - Fmax (163 MHz target)
-   * - 1,674
+     - Seed 1
+     - Seed 2
+   * - this revision
+     - 1,831
+     - 667
+     - 4,154
+     - 13
+     - 22
+     - 193.9 MHz
+     - 193.9 MHz
+   * - commit 7db2e91
+     - 1,675
      - 819
      - 4,107
      - 13
      - 22
-     - 173.9 MHz
+     - 140.1 MHz
+     - 143.5 MHz
 
-Each multiplier is a ``factor_mult`` with one client, which under synthesis uses the DSP's own input and output registers. The first run reached 131.6 MHz, limited by an adder that took the rounding constant and the stored term in one cycle, so that adder was split in two. The second reached 160.1 MHz, limited by the multiplier itself, because ``synth_ecp5`` leaves multiplier registers in the fabric and the fabric-to-DSP routing took 2.8 ns. Moving the registers into the DSP gave 166.6 MHz, and the final code gives the figure above.
+Each multiplier is a ``factor_mult`` with one client, which under synthesis uses the DSP's own input and output registers. The first run reached 131.6 MHz, limited by an adder that took the rounding constant and the stored term in one cycle, so that adder was split in two. The second reached 160.1 MHz, limited by the multiplier itself, because ``synth_ecp5`` leaves multiplier registers in the fabric and the fabric-to-DSP routing took 2.8 ns. Moving the registers into the DSP gave 166.6 MHz, and the code of that time reached 173.9 MHz.
+
+The run of commit 7db2e91 then gave 140.1 MHz on seed 1. Its worst path was the address compare that skips a colliding read: the registered read and write addresses were compared, and the result drove the read enable of all 22 block RAMs (7.14 ns, 5.77 ns of it routing). We now make the compare a cycle earlier on the addresses about to be registered, and count the chunk that selects the multiplier operands in a register of its own rather than decoding it from the sequencer. The next run reached 172.5 MHz, limited by the two saturation compares that synthesis chained behind the update adder (5.80 ns). Testing the limits on the upper bits of the sum in the same stage reached 178.7 and 180.8 MHz, but synthesis folded the test into every output bit at about 1,250 LUT4 more. The sum and two limit flags per term are therefore registered, and the saturation multiplexers sit between that register and the store's write port, so the write stays on the same edge. That design reached 179.0 and 181.5 MHz, limited by a multiplexer between the block RAM's read data and the fabric read register (5.59 ns). The multiplexer and 396 flip-flops were a collision bypass that synthesis had added to the store, because the early compare no longer shows it that a colliding read is skipped. The store is now marked ``no_rw_check``, which leaves the read data straight into its register.
+
+The worst path of the final runs is that read (5.16 ns, 4.26 ns of it the block RAM's clock-to-output, as the inferred RAMs have no output register). This revision uses 156 LUT4 more, 152 CCU2C fewer and 47 flip-flops more than commit 7db2e91.
 
 The unit uses 13 multipliers against a budget of 11. With 11 multipliers the 52 products of a pair would leave the multipliers out of step with the chunks, and a gather stage of about 900 LUTs would have to hold and select them. We judged two multipliers cheaper than that.
 
 The figures come from::
 
-  yosys -p "read_slang rtl/cambric_pkg.sv rtl/factor_mult.sv rtl/cov_accum.sv; synth_ecp5 -top cov_accum -json build/cov_accum/cov_accum.json"
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/cov_accum/cov_accum.json \
-    --out-of-context --freq 163 --placer static --threads 1
+  python3 scripts/run_ooc.py --seed 1 cov_accum
+  python3 scripts/run_ooc.py --seed 2 cov_accum
+
+Seed 2 of commit 7db2e91 was placed from the netlist of its seed 1 run with the same ``nextpnr-ecp5`` options and ``--seed 2``.
 
 Model
 -----

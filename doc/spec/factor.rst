@@ -90,7 +90,11 @@ saturated to 2^17 − 1 (u1.16). Against 1/sqrt(m), g is within 0.91 LSB over ev
 Schedule and resources
 ----------------------
 
-Cycles are counted from ``in_valid``. The engine loads the pair and finds both shifts in cycles 1 to 5, and eight shared shifters normalize the 32 terms of the pair in four phases, bin 0 first. Both lanes start in cycle 11. In a lane, column k asks for its pivot at T_k = 0, 41, 82 and 123, the column step starts 14 cycles later and takes 15, and the Schur step takes 12. The four pivot requests fall in different cycles of the five-cycle slot (0, 1, 2 and 3), so one table and one interpolation multiplier serve a lane. The column-2 steps share a multiplier, the column step in cycles 0 and 1 and the Schur step in cycles 2 and 3 of the slot. Values that wait for a later step travel in LUT-RAM queues written and read once per bin.
+Cycles are counted from ``in_valid``. The engine loads the pair and finds both shifts in cycles 1 to 5, and eight shared shifters normalize the 32 terms of the pair in four phases, bin 0 first. The terms wait for their shift in a LUT-RAM queue, written in cycles 1 to 4 and read into a register in cycles 5 to 8. Both lanes start in cycle 11. In a lane, column k asks for its pivot at T_k = 0, 41, 82 and 123, the column step starts 14 cycles later and takes 15, and the Schur step takes 12. The four pivot requests fall in different cycles of the five-cycle slot (0, 1, 2 and 3), so one table and one interpolation multiplier serve a lane. The column-2 steps share a multiplier, the column step in cycles 0 and 1 and the Schur step in cycles 2 and 3 of the slot.
+
+Multiplier m of a Schur step takes diagonal term m in the first two cycles of the slot and pair m in the other three. Each term of the outer product is therefore formed from one multiplier's output as its products arrive, and only the first product of a term is held.
+
+Values that wait for a later step travel in LUT-RAM queues written and read once per bin. A queue is read without an output register. Its read pointer names the entry popped last, so the entry is seen from the cycle after the pop until the next pop. An entry is overwritten only after as many pushes as the queue is deep, and every queue is at least two entries deeper than its wait in slots, which covers that hold. Each step and each lane keeps its own phase and select registers (marked ``keep``), because synthesis would otherwise merge the identical strobes of the two lanes into one flip-flop that drives both.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +121,7 @@ Cycles are counted from ``in_valid``. The engine loads the pair and finds both s
      - 2 + 2
      - 1
 
-That is 40 products and 10 multipliers per lane, 20 for the engine. A lane finishes 138 cycles after it starts, the output register loads two cycles later, and ``LATENCY`` = 151. Every multiplier is a ``factor_mult``, which under synthesis uses the DSP's own input and output registers.
+That is 40 products and 10 multipliers per lane, 20 for the engine. A lane finishes 138 cycles after it starts and holds its results for four cycles, the output register loads two cycles later, and ``LATENCY`` = 151. Every multiplier, the interpolation multiplier included, is a ``factor_mult``, which under synthesis uses the DSP's own input and output registers.
 
 Factor store
 ------------
@@ -129,28 +133,43 @@ A write lands on the edge that samples ``wr_valid``, and ``freeze`` on the same 
 Out-of-context results
 ----------------------
 
-``yosys`` 0.69 ``synth_ecp5`` and ``nextpnr-ecp5`` 0.11.1, LFE5U-85F grade 8, CABGA756:
+``scripts/run_ooc.py`` synthesizes each unit with ``flow/ooc.tcl`` (``yosys`` 0.69, ``synth_ecp5``) and places and routes it alone with ``nextpnr-ecp5`` 0.11.1 on the LFE5U-85F, grade 8, CABGA756, static placer, against 163 MHz. We aim for 175 MHz on seeds 1 and 2 each, to keep a margin for placement inside the full datapath.
 
 .. list-table::
    :header-rows: 1
 
    * - Module
+     - RTL
      - LUT4
      - CCU2C
      - DPR16X4
      - TRELLIS_FF
      - MULT18X18D
      - DP16KD
-     - Fmax (163 MHz target)
+     - Seed 1
+     - Seed 2
    * - ``factor_engine``
-     - 5,702
-     - 1,824
+     - this revision
+     - 5,991
+     - 1,640
+     - 726
+     - 10,523
+     - 20
+     - 2
+     - 189.3 MHz
+     - 184.3 MHz
+   * - ``factor_engine``
+     - commit 7db2e91
+     - 5,699
+     - 1,806
      - 674
      - 15,451
      - 20
      - 2
-     - 176.9 MHz
+     - 162.6 MHz
+     - 140.0 MHz
    * - ``factor_store``
+     - commit 7db2e91
      - 18
      - 0
      - 0
@@ -158,8 +177,11 @@ Out-of-context results
      - 0
      - 16
      - 272.9 MHz
+     - not run
 
-Closing the engine took six runs. Each fixed the worst path that the previous run reported:
+The worst path on seed 1 is the clock-to-output of the reciprocal square root table's block RAM into its fabric register (5.28 ns, 4.26 ns of it in the RAM). On seed 2 it is the Schur step of column 0, from the read pointer of its matrix queue through the LUT RAM into the 36-bit subtraction (5.42 ns, 3.27 ns of it routing).
+
+The engine was first closed in six runs, each fixing the worst path of the one before. The run of commit 7db2e91 then missed 163 MHz, and four more runs followed:
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +214,29 @@ Closing the engine took six runs. Each fixed the worst path that the previous ru
      - 176.9 MHz
      - Schur-step operand select into a multiplier input (5.65 ns)
      - none
+   * - 7 (commit 7db2e91, seed 1)
+     - 162.6 MHz
+     - the same select, now driven by a strobe flip-flop that synthesis had shared between the lanes (6.15 ns, 5.02 ns of it routing)
+     - phase and select registers of each step and lane kept apart, queues read without a register, Schur terms formed as products arrive, normalization wait in LUT RAM
+   * - 8 (seed 1)
+     - 156.9 MHz
+     - LUT-RAM read of the normalization queue straight into the saturation test (6.37 ns)
+     - queue read registered
+   * - 9 (seeds 1 and 2)
+     - 171.9 and 171.6 MHz
+     - interpolation multiplier, a DSP without registers between two fabric registers (5.82 ns)
+     - the interpolation multiplier made a ``factor_mult``
+   * - 10 (seeds 1 and 2)
+     - 189.3 and 184.3 MHz
+     - see above
+     - none
 
-The figures come from::
+Runs 8 and 9 were made on intermediate RTL that is not kept. The 4,928 flip-flops saved since commit 7db2e91 come from the queue output registers (about 2,400), the product capture of the Schur steps (about 1,300), the five-stage normalization wait (about 860) and the lane output registers (about 500), while the LUT RAM grew by 52 DPR16X4 for the normalization queue. The figures come from::
 
-  yosys -p "read_slang rtl/cambric_pkg.sv rtl/factor_mult.sv rtl/factor_delay.sv rtl/factor_rsqrt.sv \
-    rtl/factor_lstep.sv rtl/factor_sstep.sv rtl/factor_lane.sv rtl/factor_engine.sv; \
-    synth_ecp5 -top factor_engine -json build/factor_engine/factor_engine.json"
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/factor_engine/factor_engine.json \
-    --out-of-context --freq 163 --placer static --threads 1
+  python3 scripts/run_ooc.py --seed 1 factor_engine
+  python3 scripts/run_ooc.py --seed 2 factor_engine
 
-and the same two commands with ``rtl/factor_store.sv`` and ``-top factor_store``.
+Seed 2 of commit 7db2e91 was placed from the netlist of its seed 1 run with the same ``nextpnr-ecp5`` options and ``--seed 2``.
 
 Model
 -----
