@@ -146,7 +146,7 @@ Resources and timing
      - DP16KD
      - Seed 1
      - Seed 2
-   * - this revision
+   * - commit a7f3c8f
      - 1,831
      - 667
      - 4,154

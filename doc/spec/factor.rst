@@ -149,7 +149,7 @@ Out-of-context results
      - Seed 1
      - Seed 2
    * - ``factor_engine``
-     - this revision
+     - commit a7f3c8f
      - 5,991
      - 1,640
      - 726
