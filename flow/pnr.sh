@@ -9,6 +9,8 @@ synth=build/synth/$image
 out=build/pnr/$image/seed$seed
 mkdir -p "$out"
 
+nextpnr-ecp5 --version > "$out/version" 2>&1
+
 extra=()
 if [ "$mode" = explore ]; then
   extra+=(--timing-allow-fail)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Summarize nextpnr-ecp5 runs: setup and hold per clock, utilization, exit status.
 
-Every run folder must hold report.json, nextpnr.log and exit_status. A missing
+Every run folder must hold report.json, nextpnr.log, exit_status and version. A missing
 file, a clock without a figure, a log without the post-route timing report or
 an unparsed hold report is an error, never a pass.
 """
@@ -16,6 +16,7 @@ RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
              "EHXPLLL", "IOLOGIC", "SIOLOGIC", "ECLKSYNCB", "CLKDIVF"]
 
 # NEXTPNR 0.11.1 LOG TEXTS
+PARSED_VERSION = "0.11.1"
 ROUTED = re.compile(r"^Info: Routing complete\.$")
 PATH_REPORT = re.compile(r"^Info: Critical path report for (clock|cross-domain path) ")
 HOLD_HEADER = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
@@ -107,9 +108,16 @@ def summarize(run):
     report_path = os.path.join(run, "report.json")
     log_path = os.path.join(run, "nextpnr.log")
     status_path = os.path.join(run, "exit_status")
-    for path in (report_path, log_path, status_path):
+    version_path = os.path.join(run, "version")
+    for path in (report_path, log_path, status_path, version_path):
         if not os.path.exists(path):
             raise SummaryError(f"{path} is missing")
+
+    # The log texts parsed below are those of one nextpnr release
+    with open(version_path) as handle:
+        version = handle.read()
+    if "nextpnr-" + PARSED_VERSION not in version:
+        raise SummaryError(f"{run}: nextpnr version is not {PARSED_VERSION}: {version.strip()}")
     try:
         with open(report_path) as handle:
             report = json.load(handle)

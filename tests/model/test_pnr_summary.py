@@ -157,3 +157,21 @@ def test_no_runs_fails(tmp_path, monkeypatch, capsys):
     status, out = run_summary(tmp_path, monkeypatch, capsys)
     assert status == 1
     assert "no runs under" in out
+
+
+# NEXTPNR VERSION
+
+def test_missing_version_fails(tmp_path, monkeypatch, capsys):
+    root, run = copy_case("clean", tmp_path)
+    (run / "version").unlink()
+    status, out = run_summary(root, monkeypatch, capsys)
+    assert status == 1
+    assert "version is missing" in out
+
+
+def test_other_version_fails(tmp_path, monkeypatch, capsys):
+    root, run = copy_case("clean", tmp_path)
+    (run / "version").write_text('"nextpnr-ecp5" -- Next Generation Place and Route (Version nextpnr-0.12)\n')
+    status, out = run_summary(root, monkeypatch, capsys)
+    assert status == 1
+    assert "nextpnr version is not 0.11.1" in out
