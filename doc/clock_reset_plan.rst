@@ -137,7 +137,7 @@ Each row is one crossing as built. The bound is what must hold in the routed des
      - 2.84 and 2.49 ns (dp), 2.75 and 2.69 ns (link), 2.09 and 1.76 ns (sdram)
    * - dp, link, sdram → ctrl
      - acknowledge toggle, epoch toggle, ready level, held read data
-     - two flops each for the toggles and the level. The read data is registered with the acknowledge and stays until the next access
+     - two flops each for the toggles and the level. The read data is registered with the acknowledge and stays until the next access. Control takes it through one LUT whose other inputs are its own selects
      - read data under one control period (20 ns)
      - 1.72 and 1.70 ns (dp), 1.80 and 1.56 ns (link), 0.99 and 0.94 ns (sdram)
    * - ctrl → dp
@@ -157,16 +157,26 @@ Each row is one crossing as built. The bound is what must hold in the routed des
      - –
    * - dp → sdram
      - snapshot stream (``snapshot_fifo``, 1,024 × 32 bits in EBR)
-     - Gray-coded pointers that are never reset, two flops per bit each way; the SDRAM side flushes the FIFO before every capture
+     - Gray-coded pointers that are never reset, two flops per bit each way. The SDRAM side flushes the FIFO before every capture
      - every pointer bit under one period of its source clock (8.1 ns, 10 ns)
-     - not yet in the top level
+     - not placed
    * - dp → sdram, sdram → dp
-     - snapshot writer status (active, finished, triggered, cause, overflow) and its enable and trigger toggle
-     - levels and a toggle that is never reset, two flops each
+     - snapshot writer status (active, finished, triggered, cause, overflow, trigger valid) and its enable and trigger toggle
+     - levels from flops and a toggle that is never reset, two flops each. Active and finished are registered one cycle behind the writer state
      - none
-     - not yet in the top level
+     - not placed
+   * - sdram → dp
+     - snapshot settings (source, antenna, trigger enable, ``POST``, 19 bits)
+     - copies that follow the settings while the writer is disabled and stand still from the edge that raises its enable. The writer registers them in the cycle after it sees enable through two flops
+     - every bit under two datapath periods (16.3 ns)
+     - not placed
+   * - dp → sdram
+     - snapshot trigger address (23 bits)
+     - held by the writer from the edge that sets triggered until the next trigger, registered in the cycle after triggered is seen through two flops
+     - every bit under two SDRAM periods (20 ns)
+     - not placed
 
-Both trial placements put every reported path between two clocks under 3.8 ns, inside each bound. The datapath clock reached 133.8 and 139.5 MHz there against 122.88 MHz, with the stand-in in place of the datapath. The rows marked "not reported" have no figure from nextpnr and must be checked by other means before release (the clock insertion delays of the routed design, or a board measurement).
+The snapshot rows were added after the trial placements, so they have no trial figure. Both trial placements put every reported path between two clocks under 3.8 ns, inside each bound. The datapath clock reached 133.8 and 139.5 MHz there against 122.88 MHz, with the stand-in in place of the datapath. The rows marked "not reported" have no figure from nextpnr and must be checked by other means before release (the clock insertion delays of the routed design, or a board measurement).
 
 Resets
 ------
@@ -207,7 +217,7 @@ Host settings, the active allocation-table bank, the swap request and every RAM 
      - stops the timeline (it restarts at the next strobe), discards waiting and running passes, restarts the four capture readers, re-arms the history buffers, sets the frozen state with estimate bank 0, and clears ``PIVOT_COUNT``, ``SLIP_COUNT`` and the reader slip counts. Settings, table bank, swap request, retained RAMs and the output slot tags are kept, and the link keeps running, sending the symbols whose passes did not run as invalid
      - no ``rq_valid`` and crossing not ready, ``out_valid`` low, capture readers deliver zeros
    * - link
-     - clears the link timeline (restarted by the next strobe), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F. Settings are kept, and when the reset ends the remembered slot epochs are reloaded from the slots so that nothing written before it is sent as new
+     - clears the link timeline (restarted by the next strobe), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F. Settings are kept, and until its timeline runs again the remembered slot epochs are reloaded from the slots, so that nothing written before it is sent as new
      - all ten link pairs low (data, clock and frame), which the decoder board reads as no link, no ``rq_valid`` and crossing not ready
    * - sdram
      - resets the forwarding ODDRX1F. The controller and snapshot unit are not yet in the top level

@@ -77,12 +77,35 @@ module snapshot
     end
   end
 
+  // CAPTURE SETTINGS
+  // Copies for the writer that follow the host settings while the writer is disabled and stand
+  // still while it is enabled. They change at latest on the edge that raises enable, and the writer
+  // takes them once it sees enable through two flops, as the register crossing does with its fields.
+  logic        enable;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  held_source       = 2'd0;
+  logic [1:0]  held_antenna      = 2'd0;
+  logic        held_level_enable = 1'b0;
+  logic [13:0] held_post_pages   = 14'd8192;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!enable) begin
+      held_source       <= source;
+      held_antenna      <= antenna;
+      held_level_enable <= level_enable;
+      held_post_pages   <= post_pages;
+    end
+  end
+
   // WRITER AND FIFO
-  logic        enable, trigger_toggle;
+  logic        trigger_toggle;
   logic        fifo_write, fifo_full, flush;
   logic [31:0] fifo_data;
   logic [10:0] level;
   logic        writer_active, writer_finished, writer_triggered, writer_level_cause, writer_overflow;
+  logic        writer_trigger_valid;
   logic [22:0] writer_trigger_address;
 
   snapshot_writer #(.LAYERS(LAYERS)) u_writer (
@@ -96,10 +119,10 @@ module snapshot
     .level_trigger   (level_trigger),
     .enable          (enable),
     .host_trigger    (trigger_toggle),
-    .source          (source),
-    .antenna         (antenna),
-    .level_enable    (level_enable),
-    .post_pages      (post_pages),
+    .source          (held_source),
+    .antenna         (held_antenna),
+    .level_enable    (held_level_enable),
+    .post_pages      (held_post_pages),
     .fifo_write      (fifo_write),
     .fifo_data       (fifo_data),
     .fifo_full       (fifo_full),
@@ -108,7 +131,8 @@ module snapshot
     .triggered       (writer_triggered),
     .level_cause     (writer_level_cause),
     .overflow        (writer_overflow),
-    .trigger_address (writer_trigger_address)
+    .trigger_address (writer_trigger_address),
+    .trigger_valid   (writer_trigger_valid)
   );
 
   snapshot_fifo u_fifo (
@@ -124,13 +148,28 @@ module snapshot
   );
 
   // CROSSINGS FROM THE DATAPATH
-  logic active_seen, finished_seen, triggered_seen, level_cause_seen, overflow_seen;
+  logic active_seen, finished_seen, triggered_seen, level_cause_seen, overflow_seen, trigger_valid_seen;
 
   sync_bit u_active    (.clk, .d(writer_active),      .q(active_seen));
   sync_bit u_finished  (.clk, .d(writer_finished),    .q(finished_seen));
   sync_bit u_triggered (.clk, .d(writer_triggered),   .q(triggered_seen));
   sync_bit u_cause     (.clk, .d(writer_level_cause), .q(level_cause_seen));
   sync_bit u_overflow  (.clk, .d(writer_overflow),    .q(overflow_seen));
+  sync_bit u_valid     (.clk, .d(writer_trigger_valid), .q(trigger_valid_seen));
+
+  // The writer holds its trigger address from the trigger on, and sets triggered on the same edge.
+  // The address is taken once, in the cycle after triggered is first seen, and never straight
+  // from the datapath into the read data. A datapath reset clears the address there, which the
+  // read data follows through trigger_valid.
+  /* verilator lint_off PROCASSINIT */
+  logic        triggered_last  = 1'b0;
+  logic [22:0] trigger_address = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    triggered_last <= triggered_seen;
+    if (triggered_seen && !triggered_last) trigger_address <= writer_trigger_address;
+  end
 
   // CAPTURE CONTROL
   typedef enum logic [2:0] {C_IDLE, C_PREPARE, C_START, C_RUN, C_ABORT, C_DONE} cstate_t;
@@ -290,7 +329,7 @@ module snapshot
   assign status_word  = {23'd0, level_cause_seen, init_done, read_error, overflow_seen, aborted,
                          wrapped, triggered_seen, done, busy};
   assign end_word     = {9'd0, 23'({page_count[PAGE_BITS-1:0], 9'd0})};
-  assign trigger_word = {9'd0, 23'(writer_trigger_address[RING_BITS-1:0])};
+  assign trigger_word = trigger_valid_seen ? {9'd0, 23'(trigger_address[RING_BITS-1:0])} : 32'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

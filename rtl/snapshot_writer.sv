@@ -20,7 +20,7 @@ module snapshot_writer
   // FROM THE SDRAM DOMAIN
   input  logic                        enable,           // level, asynchronous
   input  logic                        host_trigger,     // toggle, asynchronous
-  input  logic [1:0]                  source,           // held while enable rises
+  input  logic [1:0]                  source,           // held from enable rising to falling
   input  logic [1:0]                  antenna,
   input  logic                        level_enable,
   input  logic [13:0]                 post_pages,
@@ -36,7 +36,8 @@ module snapshot_writer
   output logic                        triggered,
   output logic                        level_cause,      // the trigger came from the history buffer
   output logic                        overflow,
-  output logic [22:0]                 trigger_address   // held from the trigger on
+  output logic [22:0]                 trigger_address,  // held from the trigger on
+  output logic                        trigger_valid     // a trigger since the last reset
 );
 
   localparam logic [1:0] SOURCE_LAYER1 = 2'd0;
@@ -62,9 +63,15 @@ module snapshot_writer
   assign host_edge = toggle_seen != toggle_last;
 
   // SETTINGS
-  logic        raw_mode, use_level;
-  logic [1:0]  raw_antenna;
-  logic        layer_select;
+  // Taken straight from the SDRAM side in the cycle that enable is first seen, with no logic in
+  // front, because they are held there only from the edge that raises enable.
+  logic [1:0]  source_seen, raw_antenna;
+  logic [13:0] post_seen;
+  logic        use_level;
+  logic        raw_mode, layer_select;
+
+  assign raw_mode     = !(source_seen == SOURCE_LAYER1 || source_seen == SOURCE_LAYER2);
+  assign layer_select = LAYERS > 1 && source_seen == SOURCE_LAYER2;
 
   // WORD SOURCES
   // Layer stream: header, then bins 2p and 2p+1 of each pair. Pairs come 5 cycles apart, so
@@ -192,9 +199,9 @@ module snapshot_writer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state           <= W_IDLE;
-      raw_mode        <= 1'b0;
+      source_seen     <= '0;
       raw_antenna     <= '0;
-      layer_select    <= 1'b0;
+      post_seen       <= '0;
       use_level       <= 1'b0;
       post_zero       <= 1'b0;
       post_first      <= '0;
@@ -208,6 +215,7 @@ module snapshot_writer
       remaining_low   <= 1'b0;
       page_end        <= 1'b0;
       trigger_address <= '0;
+      trigger_valid   <= 1'b0;
       settle          <= '0;
       fifo_write      <= 1'b0;
       fifo_data       <= '0;
@@ -220,12 +228,10 @@ module snapshot_writer
       end else begin
         case (state)
           W_IDLE: if (enable_seen) begin
-            raw_mode      <= !(source == SOURCE_LAYER1 || source == SOURCE_LAYER2);
-            layer_select  <= LAYERS > 1 && source == SOURCE_LAYER2;
+            source_seen   <= source;
             raw_antenna   <= antenna;
             use_level     <= level_enable;
-            post_zero     <= post_pages == '0;
-            post_first    <= (post_pages == '0) ? '0 : {post_pages, 9'd0} - 1'b1;
+            post_seen     <= post_pages;
             pending       <= 1'b0;
             pending_level <= 1'b0;
             triggered     <= 1'b0;
@@ -238,7 +244,12 @@ module snapshot_writer
             state         <= W_WAIT_START;
           end
 
-          W_WAIT_START: if (start_now) state <= W_RUN;
+          // The stop counts are first needed in W_RUN, a cycle after this state at the earliest
+          W_WAIT_START: begin
+            post_zero  <= post_seen == '0;
+            post_first <= (post_seen == '0) ? '0 : {post_seen, 9'd0} - 1'b1;
+            if (start_now) state <= W_RUN;
+          end
 
           W_RUN: begin
             if (word_valid && fifo_full) overflow <= 1'b1;
@@ -250,6 +261,7 @@ module snapshot_writer
                 triggered       <= 1'b1;
                 level_cause     <= pending_level;
                 trigger_address <= count;
+                trigger_valid   <= 1'b1;
                 remaining       <= post_first;
                 remaining_low   <= post_zero;
               end else if (triggered && !(remaining_low && !remaining[0])) begin
@@ -284,7 +296,16 @@ module snapshot_writer
     end
   end
 
-  assign active   = state != W_IDLE;
-  assign finished = state == W_FINISHED;
+  // STATUS TO THE SDRAM DOMAIN
+  // Registered one cycle behind the state, so that its synchronizers never sample a decode glitch
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active   <= 1'b0;
+      finished <= 1'b0;
+    end else begin
+      active   <= state != W_IDLE;
+      finished <= state == W_FINISHED;
+    end
+  end
 
 endmodule

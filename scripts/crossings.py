@@ -22,37 +22,75 @@ T_CARRY = 0.06             # FCI to FCO
 HOP_BASE = 0.8
 HOP_TILE = 0.1
 
+# CELL MODELS
+# Packed cells (routed.json) and the cells that synth_ecp5 writes (cambric.json) are both known.
 CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKBRIDGECS": "CLK0"}
 CLOCK_SOURCES = {"EHXPLLL": ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"), "CLKDIVF": ("CDIVX",),
-                 "DCCA": ("CLKO",), "ECLKSYNCB": ("ECLKO",), "OSCG": ("OSC",)}
+                 "DCCA": ("CLKO",), "ECLKSYNCB": ("ECLKO",), "TRELLIS_ECLKBUF": ("ECLKO",),
+                 "ECLKBRIDGECS": ("ECSOUT",), "OSCG": ("OSC",)}
 ASYNC_OUTPUTS = {"EHXPLLL": ("LOCK", "INTLOCK")}
+_CCU_LOW = ("A0", "B0", "C0", "D0", "CIN")
 COMB_ARCS = {
-    "F": ("A", "B", "C", "D", "FCI"),
-    "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB"),
-    "FCO": ("A", "B", "C", "D", "FCI"),
+    "TRELLIS_COMB": {"F": ("A", "B", "C", "D", "FCI"),
+                     "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB"),
+                     "FCO": ("A", "B", "C", "D", "FCI")},
+    "LUT4": {"Z": ("A", "B", "C", "D")},
+    "PFUMX": {"Z": ("ALUT", "BLUT", "C0")},
+    "L6MUX21": {"Z": ("D0", "D1", "SD")},
+    "CCU2C": {"S0": _CCU_LOW, "S1": _CCU_LOW + ("A1", "B1", "C1", "D1"),
+              "COUT": _CCU_LOW + ("A1", "B1", "C1", "D1")},
+    "TRELLIS_DPR16X4": {"DO": ("RAD",)},
+    "DELAYF": {"Z": ("A",)},
+    "DELAYG": {"Z": ("A",)},
 }
+CARRY_ARCS = {("FCI", "FCO"), ("CIN", "COUT")}
+IO_REGISTERS = ("IOLOGIC", "SIOLOGIC", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "OSHX2A",
+                "ISHX2A", "IDDR71B", "ODDR71B", "TSHX2DQA")
+IO_DELAYS = ("DELAYF", "DELAYG")
+ARITHMETIC = ("MULT18X18D", "ALU54B")
 EBR_PORT = re.compile(r"^(?:AD|DI|CS)([AB])\d+$|^(?:CE|OCE|WE|RST)([AB])$")
+IGNORED = ("$scopeinfo",)
+
+# Kinds that a row of the list may name. Logic needs a row of its own.
+KINDS = {"direct", "logic", "ram", "ebr", "reset", "clock", "async", "*"}
+
+# First flops of a synchronizer by source, besides the two-flop chains found in the netlist
+SYNCHRONIZER_SOURCES = ("rtl/sync_bit.sv", "rtl/reset_sync.sv")
 
 
 class Design:
     def __init__(self, path):
         data = json.load(open(path))
-        modules = data["modules"]
+        modules = data.get("modules") or {}
         tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
-        module = tops[0] if tops else next(iter(modules.values()))
-        self.cells = module["cells"]
+        if not tops:
+            tops = [m for m in modules.values() if m.get("cells")]
+        if not tops:
+            raise ValueError(f"{path} has no module with cells")
+        module = tops[0]
+        self.cells = {n: c for n, c in module["cells"].items() if c["type"] not in IGNORED}
+        self.packed = any(c["type"] == "TRELLIS_COMB" for c in self.cells.values())
         self.names = defaultdict(list)
         for name, net in module["netnames"].items():
-            for bit in net["bits"]:
-                if isinstance(bit, int):
-                    self.names[bit].append((net.get("hide_name", 0), len(name), name))
+            bits = net["bits"]
+            offset = net.get("offset", 0)
+            upto = net.get("upto", 0)
+            for i, bit in enumerate(bits):
+                if not isinstance(bit, int):
+                    continue
+                if len(bits) > 1:
+                    index = offset + (len(bits) - 1 - i if upto else i)
+                    full = f"{name}[{index}]"
+                else:
+                    full = name
+                self.names[bit].append((net.get("hide_name", 0), len(full), full))
         for names in self.names.values():
             names.sort()
         self.driver = {}
         self.sinks = defaultdict(list)
         for name, cell in self.cells.items():
             for port, bits in cell["connections"].items():
-                direction = cell["port_directions"].get(port)
+                direction = cell.get("port_directions", {}).get(port)
                 for bit in bits:
                     if not isinstance(bit, int):
                         continue
@@ -71,6 +109,19 @@ class Design:
     def pin(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
         return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def pins(self, cell, direction):
+        """Every connected bit of a cell in one direction, as (port, bit)."""
+        info = self.cells[cell]
+        for port, bits in info["connections"].items():
+            if info.get("port_directions", {}).get(port) != direction:
+                continue
+            for bit in bits:
+                if isinstance(bit, int):
+                    yield port, bit
+
+    def port_bits(self, cell, port):
+        return [b for b in self.cells[cell]["connections"].get(port, []) if isinstance(b, int)]
 
     def source(self, cell):
         text = self.cells[cell]["attributes"].get("src", "").split("|")[0]
@@ -120,7 +171,9 @@ class Clocks:
             if kind in CLOCK_SOURCES:
                 name = f"{cell}.{port}"
             elif kind == "TRELLIS_IO":
-                name = cell.replace("$tr_io", "")
+                pad = self.design.pin(cell, "B")
+                name = cell.replace("$tr_io", "") if cell.endswith("$tr_io") or pad is None \
+                    else self.design.net_name(pad)
         for b in chain:
             self.roots[b] = name
             self.aliases[name].update(self.design.all_names(b))
@@ -134,11 +187,37 @@ class Crossings:
         self.clocks = Clocks(design)
         self.memo = {}
         self.ram_clock = {}
+        self.delay_clock = {}
         for name, cell in design.cells.items():
-            if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+            kind = cell["type"]
+            if (kind == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM") \
+                    or kind == "TRELLIS_DPR16X4":
                 clock = design.pin(name, "WCK")
                 if clock is not None:
                     self.ram_clock[name] = self.clocks.root(clock)
+        # An input delay works in the clock of the I/O register that it feeds
+        for name, cell in design.cells.items():
+            if cell["type"] in IO_DELAYS:
+                for bit in design.port_bits(name, "Z"):
+                    for sink, _ in design.sinks.get(bit, []):
+                        clock = self.register_clock(sink)
+                        if clock:
+                            self.delay_clock[name] = clock
+
+    def register_clock(self, cell):
+        """Clock domain of a clocked cell other than a flop or RAM, None if it has no clock."""
+        kind = self.design.cells[cell]["type"]
+        if kind in IO_REGISTERS:
+            ports = ("CLK", "SCLK")
+        elif kind in ARITHMETIC:
+            ports = ("CLK0", "CLK1", "CLK2", "CLK3")
+        else:
+            return None
+        for port in ports:
+            clock = self.design.pin(cell, port)
+            if clock is not None:
+                return self.clocks.root(clock)
+        return None
 
     def flop_clock(self, cell):
         clock = self.design.pin(cell, "CLK")
@@ -155,6 +234,15 @@ class Crossings:
             old = found.get((domain, kind))
             if old is None or delay > old[0]:
                 found[(domain, kind)] = (delay, luts, cell)
+
+        def through(cell, port, arcs):
+            for upstream_port in arcs.get(port, ()):
+                for upstream in self.design.port_bits(cell, upstream_port):
+                    step = T_CARRY if (upstream_port, port) in CARRY_ARCS else T_LUT
+                    driver = self.design.driver.get(upstream)
+                    hop = self.design.hop(driver[0], cell) if driver else 0.0
+                    for (domain, launch_kind), (delay, luts, launch) in self.launches(upstream).items():
+                        add(domain, launch_kind, delay + hop + step, luts + 1, launch)
 
         source = self.design.driver.get(bit)
         if source is not None:
@@ -174,22 +262,23 @@ class Crossings:
                 add(self.clocks.root(bit), "clock", 0.0, 0, cell)
             elif port in ASYNC_OUTPUTS.get(kind, ()):
                 add(f"{cell}.{port}", "async", 0.0, 0, cell)
-            elif kind == "TRELLIS_COMB":
-                if mode == "DPRAM" and cell in self.ram_clock:
+            elif kind == "TRELLIS_COMB" or kind == "TRELLIS_DPR16X4":
+                if (mode == "DPRAM" or kind == "TRELLIS_DPR16X4") and cell in self.ram_clock:
                     add(self.ram_clock[cell], "ram", T_RAM_READ, 0, cell)
-                for upstream_port in COMB_ARCS.get(port, ()):
-                    upstream = self.design.pin(cell, upstream_port)
-                    if upstream is None:
-                        continue
-                    step = T_CARRY if (upstream_port, port) == ("FCI", "FCO") else T_LUT
-                    driver = self.design.driver.get(upstream)
-                    hop = self.design.hop(driver[0], cell) if driver else 0.0
-                    for (domain, launch_kind), (delay, luts, launch) in self.launches(upstream).items():
-                        add(domain, launch_kind, delay + hop + step, luts + 1, launch)
-            elif kind in ("MULT18X18D", "ALU54B", "IOLOGIC", "SIOLOGIC"):
-                clock = self.design.pin(cell, "CLK0") or self.design.pin(cell, "CLK")
+                through(cell, port, COMB_ARCS[kind])
+            elif kind in COMB_ARCS:
+                if kind in IO_DELAYS and port != "Z" and cell in self.delay_clock:
+                    add(self.delay_clock[cell], "reg", T_CLOCK_TO_Q, 0, cell)
+                through(cell, port, COMB_ARCS[kind])
+            elif kind in IO_REGISTERS or kind in ARITHMETIC:
+                clock = self.register_clock(cell)
                 if clock is not None:
-                    add(self.clocks.root(clock), "reg", T_CLOCK_TO_Q, 0, cell)
+                    add(clock, "reg", T_CLOCK_TO_Q, 0, cell)
+                elif kind in ARITHMETIC:
+                    # A multiplier without registers is plain logic
+                    for upstream_port, upstream in self.design.pins(cell, "input"):
+                        for (domain, launch_kind), (delay, luts, launch) in self.launches(upstream).items():
+                            add(domain, launch_kind, delay + T_LUT, luts + 1, launch)
         self.memo[bit] = found
         return found
 
@@ -197,47 +286,67 @@ class Crossings:
         design = self.design
         for name, cell in design.cells.items():
             kind = cell["type"]
-            connections = cell["connections"]
             if kind == "TRELLIS_FF":
                 clock = self.flop_clock(name)
                 asynchronous = cell["parameters"].get("SRMODE") == "ASYNC"
                 for port in ("DI", "M", "CE", "LSR"):
                     if design.pin(name, port) is not None and clock:
-                        yield name, port, clock, "reset" if port == "LSR" and asynchronous else None
+                        yield name, port, design.pin(name, port), clock, \
+                            "reset" if port == "LSR" and asynchronous else None
             elif kind == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
                 if design.pin(name, "WRE") is not None and name in self.ram_clock:
-                    yield name, "WRE", self.ram_clock[name], None
+                    yield name, "WRE", design.pin(name, "WRE"), self.ram_clock[name], None
+            elif kind == "TRELLIS_DPR16X4":
+                if name in self.ram_clock:
+                    for port in ("DI", "WAD", "WRE"):
+                        for bit in design.port_bits(name, port):
+                            yield name, port, bit, self.ram_clock[name], None
             elif kind == "TRELLIS_RAMW":
                 clocks = {self.ram_clock[sink] for port in ("WDO0", "WADO0")
                           for sink, _ in design.sinks.get(design.pin(name, port), [])
                           if sink in self.ram_clock}
                 for clock in clocks:
-                    for port in connections:
-                        if cell["port_directions"].get(port) == "input" and design.pin(name, port) is not None:
-                            yield name, port, clock, None
+                    for port, bit in design.pins(name, "input"):
+                        yield name, port, bit, clock, None
             elif kind == "DP16KD":
-                for port in connections:
+                for port, bit in design.pins(name, "input"):
                     match = EBR_PORT.match(port)
                     clock = design.pin(name, "CLK" + (match.group(1) or match.group(2))) if match else None
-                    if clock is not None and design.pin(name, port) is not None:
-                        yield name, port, self.clocks.root(clock), None
-            elif kind in ("MULT18X18D", "ALU54B", "IOLOGIC", "SIOLOGIC"):
-                clock = design.pin(name, "CLK0") or design.pin(name, "CLK")
+                    if clock is not None:
+                        yield name, port, bit, self.clocks.root(clock), None
+            elif kind in IO_REGISTERS or kind in ARITHMETIC:
+                clock = self.register_clock(name)
                 if clock is None:
                     continue
-                for port in connections:
-                    if cell["port_directions"].get(port) == "input" and not port.startswith("CLK") \
-                            and design.pin(name, port) is not None:
-                        yield name, port, self.clocks.root(clock), None
+                for port, bit in design.pins(name, "input"):
+                    if not port.startswith("CLK") and port not in ("SCLK", "ECLK"):
+                        yield name, port, bit, clock, None
+            elif kind in IO_DELAYS:
+                if name in self.delay_clock:
+                    for port, bit in design.pins(name, "input"):
+                        if port != "A":
+                            yield name, port, bit, self.delay_clock[name], None
             elif kind == "CLKDIVF":
                 clock = design.pin(name, "CLKI")
                 if clock is not None and design.pin(name, "ALIGNWD") is not None:
-                    yield name, "ALIGNWD", self.clocks.root(clock), None
+                    yield name, "ALIGNWD", design.pin(name, "ALIGNWD"), self.clocks.root(clock), None
+
+    def is_synchronizer(self, cell, port):
+        """First flop of a synchronizer: by its source, or a flop whose only load is the D of a
+        second flop on the same clock."""
+        design = self.design
+        if design.cells[cell]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+            return False
+        if any(design.source(cell).startswith(s + ":") for s in SYNCHRONIZER_SOURCES):
+            return True
+        output = design.pin(cell, "Q")
+        loads = design.sinks.get(output, []) if output is not None else []
+        return len(loads) == 1 and design.cells[loads[0][0]]["type"] == "TRELLIS_FF" \
+            and loads[0][1] in ("DI", "M") and self.flop_clock(loads[0][0]) == self.flop_clock(cell)
 
     def find(self):
         found = []
-        for cell, port, clock, hint in self.capture_points():
-            bit = self.design.pin(cell, port)
+        for cell, port, bit, clock, hint in self.capture_points():
             driver = self.design.driver.get(bit)
             hop = self.design.hop(driver[0], cell) if driver else 0.0
             for (domain, launch_kind), (delay, luts, launch) in self.launches(bit).items():
@@ -250,7 +359,8 @@ class Crossings:
                 else:
                     kind = "direct" if luts == 0 else "logic"
                 found.append({"from": domain, "to": clock, "kind": kind, "cell": cell, "port": port,
-                              "launch": launch, "estimate": delay + hop, "delay": None, "source": "est"})
+                              "launch": launch, "estimate": delay + hop, "delay": None, "source": "est",
+                              "synchronizer": kind == "logic" and self.is_synchronizer(cell, port)})
 
         # Dual-clock block RAM, crossed inside the RAM with no fabric path
         for name, cell in self.design.cells.items():
@@ -261,11 +371,11 @@ class Crossings:
                 continue
             a, b = self.clocks.root(a), self.clocks.root(b)
             if a != b:
-                writes_a = any(self.design.pin(name, p) is not None and p.startswith("DIA")
-                               for p in cell["connections"])
+                writes_a = any(p.startswith("DIA") for p, _ in self.design.pins(name, "input"))
                 source, target = (a, b) if writes_a else (b, a)
                 found.append({"from": source, "to": target, "kind": "ebr", "cell": name, "port": "-",
-                              "launch": name, "estimate": None, "delay": None, "source": "-"})
+                              "launch": name, "estimate": None, "delay": None, "source": "-",
+                              "synchronizer": False})
         return found
 
 
@@ -283,17 +393,30 @@ def timed_arrivals(report):
 
 
 def read_rules(path):
-    rules = []
+    """Rows of the crossing list, and a message for every row that cannot be read."""
+    rules, errors = [], []
+    columns = ["from", "to", "kind", "destination", "method", "bound_ns"]
     with open(path, newline="") as f:
-        for number, row in enumerate(csv.DictReader(f), start=2):
-            bound = row["bound_ns"].strip()
-            rules.append({
-                "line": number,
-                "from": row["from"], "to": row["to"], "kind": row["kind"],
-                "destination": row["destination"], "method": row["method"],
-                "bound": None if bound == "none" else float(bound),
-            })
-    return rules
+        reader = csv.reader(f)
+        header = next(reader, None)
+        if header != columns:
+            return [], [f"{path}:1: header must be {','.join(columns)}"]
+        for number, row in enumerate(reader, start=2):
+            if len(row) != len(columns) or any(not field.strip() for field in row):
+                errors.append(f"{path}:{number}: expected {len(columns)} non-empty fields, got {row}")
+                continue
+            entry = dict(zip(columns, (field.strip() for field in row)))
+            if entry["kind"] not in KINDS:
+                errors.append(f"{path}:{number}: unknown kind '{entry['kind']}'")
+                continue
+            try:
+                bound = None if entry["bound_ns"] == "none" else float(entry["bound_ns"])
+            except ValueError:
+                errors.append(f"{path}:{number}: bound '{entry['bound_ns']}' is neither a number nor none")
+                continue
+            rules.append({"line": number, "from": entry["from"], "to": entry["to"], "kind": entry["kind"],
+                          "destination": entry["destination"], "method": entry["method"], "bound": bound})
+    return rules, errors
 
 
 def instance(cell):
@@ -309,45 +432,51 @@ def matches(pattern, names):
     return any(fnmatch.fnmatchcase(n, pattern) for n in names)
 
 
-def check_run(run, rules):
-    routed_path = os.path.join(run, "routed.json")
-    report_path = os.path.join(run, "report.json")
-    for path in (routed_path, report_path):
-        if not os.path.exists(path):
-            print(f"{run}: {path} is missing")
-            return 0, 1
-    design = Design(routed_path)
-    report = json.load(open(report_path))
-    if "detailed_net_timings" not in report:
-        print(f"{run}: {report_path} has no detailed net timings (run nextpnr with --detailed-timing-report)")
-        return 0, 1
+def kind_allowed(rule, kind):
+    # A wildcard row never admits logic in front of the first flop
+    return rule["kind"] == kind or (rule["kind"] == "*" and kind != "logic")
 
+
+def check_design(label, design, rules, used, arrivals=None):
+    """Judge every crossing of one design. Without arrivals only the structure is checked."""
     tracer = Crossings(design)
     crossings = tracer.find()
     aliases = tracer.clocks.aliases
-    arrivals = timed_arrivals(report)
+    routed = arrivals is not None
+    failed = 0
+
+    print(f"== {label} ({'routed: structure and bounds' if routed else 'netlist: structure only, bounds not checked'})")
+    clocks = sorted({c["from"] for c in crossings} | {c["to"] for c in crossings})
+    if not crossings or len(clocks) < 2:
+        print(f"    FAIL no crossing found ({len(clocks)} clock domains traced)")
+        return 0, 1
+    sources = sum(1 for c in design.cells.values() if c["type"] == "TRELLIS_FF" and c["attributes"].get("src"))
+    if not sources:
+        print("    FAIL no flop carries a source attribute, so rows by source cannot be matched")
+        return 0, 1
 
     # DELAYS
     # nextpnr's own arrival is used where it times the pair, otherwise the estimate.
-    seen = set()
-    for c in crossings:
-        launch_names = aliases.get(c["from"], {c["from"]})
-        for launch, _, value in arrivals.get((c["cell"], c["port"]), []):
-            if launch in launch_names and value is not None:
-                c["delay"] = value if c["delay"] is None else max(c["delay"], value)
-                c["source"] = "pnr"
-        if c["delay"] is None and c["estimate"] is not None:
-            c["delay"] = c["estimate"]
-        seen.add((c["cell"], c["port"]))
-
-    # Every cross-clock endpoint that nextpnr reports must have been found by the trace.
     missed = []
-    for (cell, port), entries in arrivals.items():
-        for launch, capture, value in entries:
-            if launch and capture and launch != capture and "<" not in launch + capture \
-                    and (cell, port) not in seen:
-                if not any(launch in names and capture in names for names in aliases.values()):
-                    missed.append((launch, capture, cell, port, value))
+    if routed:
+        seen = set()
+        for c in crossings:
+            launch_names = aliases.get(c["from"], {c["from"]})
+            for launch, _, value in arrivals.get((c["cell"], c["port"]), []):
+                if launch in launch_names and value is not None:
+                    c["delay"] = value if c["delay"] is None else max(c["delay"], value)
+                    c["source"] = "pnr"
+            if c["delay"] is None and c["estimate"] is not None:
+                c["delay"] = c["estimate"]
+            seen.add((c["cell"], c["port"]))
+
+        # Every cross-clock endpoint that nextpnr reports must have been found by the trace
+        for (cell, port), entries in arrivals.items():
+            for launch, capture, value in entries:
+                if launch and capture and launch != capture and "<" not in launch + capture \
+                        and (cell, port) not in seen:
+                    if not any(launch in names and capture in names for names in aliases.values()):
+                        missed.append((launch, capture, cell, port, value))
 
     # GROUPS
     groups = {}
@@ -355,7 +484,7 @@ def check_run(run, rules):
         rule = next((r for r in rules
                      if matches(r["from"], aliases.get(c["from"], {c["from"]}))
                      and matches(r["to"], aliases.get(c["to"], {c["to"]}))
-                     and r["kind"] in ("*", c["kind"])
+                     and kind_allowed(r, c["kind"])
                      and (fnmatch.fnmatchcase(c["cell"], r["destination"])
                           or fnmatch.fnmatchcase(design.source(c["cell"]), r["destination"]))), None)
         if rule:
@@ -364,8 +493,7 @@ def check_run(run, rules):
             key = (c["from"], c["to"], c["kind"], instance(c["cell"]) + "*")
         groups.setdefault(key, {"rule": rule, "members": []})["members"].append(c)
 
-    passed = failed = 0
-    print(f"== {run}")
+    passed = 0
     print(f"{'from':20s} {'to':20s} {'kind':6s} {'destination':40s} {'n':>4s} {'worst ns':>9s} "
           f"{'bound':>6s}  result")
     for key in sorted(groups, key=lambda k: (k[0], k[1], k[2], str(k[3]))):
@@ -373,12 +501,14 @@ def check_run(run, rules):
         rule, members = group["rule"], group["members"]
         worst = max((m for m in members if m["delay"] is not None), key=lambda m: m["delay"], default=None)
         figure = f"{worst['delay']:6.2f} {worst['source']}" if worst else "     -"
+        synchronized = [m for m in members if m["synchronizer"]]
         if rule is None:
             destination, bound, result = key[3], "-", "FAIL no row"
         else:
+            used.add(rule["line"])
             destination = rule["destination"]
             bound = "none" if rule["bound"] is None else f"{rule['bound']:.2f}"
-            if rule["bound"] is None:
+            if not routed or rule["bound"] is None:
                 result = "ok"
             elif any(m["delay"] is None for m in members):
                 result = "FAIL no delay"
@@ -386,6 +516,9 @@ def check_run(run, rules):
                 result = "FAIL over bound"
             else:
                 result = "ok"
+        if synchronized:
+            result = "FAIL logic before a synchronizer"
+            worst = synchronized[0]
         ok = result == "ok"
         passed += ok
         failed += not ok
@@ -398,17 +531,45 @@ def check_run(run, rules):
         failed += 1
         print(f"{launch[-20:]:20s} {capture[-20:]:20s} {'?':6s} {cell[:40]:40s} {1:4d} {value:6.2f} pnr"
               f" {'-':>6s}  FAIL timed by nextpnr, not found by the trace")
-    used = {g["rule"]["line"] for g in groups.values() if g["rule"]}
-    for rule in rules:
-        if rule["line"] not in used:
-            print(f"    note: row at line {rule['line']} ({rule['from']} -> {rule['to']}, "
-                  f"{rule['destination']}) matched nothing")
     return passed, failed
 
 
+def check_run(run, rules, used):
+    routed_path = os.path.join(run, "routed.json")
+    report_path = os.path.join(run, "report.json")
+    for path in (routed_path, report_path):
+        if not os.path.exists(path):
+            print(f"== {run}\n    FAIL {path} is missing")
+            return 0, 1
+    report = json.load(open(report_path))
+    if "detailed_net_timings" not in report:
+        print(f"== {run}\n    FAIL {report_path} has no detailed net timings "
+              "(run nextpnr with --detailed-timing-report)")
+        return 0, 1
+    return check_design(run, Design(routed_path), rules, used, timed_arrivals(report))
+
+
+def check_netlist(path, rules, used):
+    if not os.path.exists(path):
+        print(f"== {path}\n    FAIL netlist is missing")
+        return 0, 1
+    try:
+        design = Design(path)
+    except (ValueError, KeyError, json.JSONDecodeError) as error:
+        print(f"== {path}\n    FAIL cannot read the netlist: {error}")
+        return 0, 1
+    if design.packed:
+        print(f"== {path}\n    FAIL packed netlist without its timing report, give the run folder instead")
+        return 0, 1
+    return check_design(path, design, rules, used)
+
+
 def main():
-    ap = argparse.ArgumentParser(description="Clock-domain crossings of a routed design against the committed list")
-    ap.add_argument("run", help="folder with routed.json and report.json, or a folder of such runs")
+    ap = argparse.ArgumentParser(description="Clock-domain crossings against the committed list: structure "
+                                 "of a synthesized netlist, or structure and bounds of routed runs")
+    ap.add_argument("designs", nargs="+",
+                    help="a synthesized netlist (cambric.json), a folder with routed.json and report.json, "
+                         "or a folder of such runs")
     ap.add_argument("--list", default=os.path.join(ROOT, "flow", "crossings.csv"))
     args = ap.parse_args()
 
@@ -416,23 +577,38 @@ def main():
         print(f"crossings: {args.list} is missing")
         print("0 passed, 1 failed")
         return 1
-    rules = read_rules(args.list)
+    rules, errors = read_rules(args.list)
+    for error in errors:
+        print(f"FAIL {error}")
 
-    if os.path.exists(os.path.join(args.run, "routed.json")) or not os.path.isdir(args.run):
-        runs = [args.run]
-    else:
-        runs = sorted(os.path.dirname(p) for p in
-                      glob.glob(os.path.join(args.run, "**", "routed.json"), recursive=True))
-        if not runs:
-            runs = [args.run]
+    passed, failed = 0, len(errors)
+    used = set()
+    for target in args.designs:
+        if os.path.isfile(target) or target.endswith(".json"):
+            p, f = check_netlist(target, rules, used)
+            passed += p
+            failed += f
+            continue
+        if os.path.exists(os.path.join(target, "routed.json")) or not os.path.isdir(target):
+            runs = [target]
+        else:
+            # Every run that nextpnr started is checked, so a run without its routed design fails
+            runs = sorted({os.path.dirname(p) for marker in ("routed.json", "report.json", "exit_status",
+                                                              "nextpnr.log")
+                           for p in glob.glob(os.path.join(target, "**", marker), recursive=True)}) or [target]
+        for run in runs:
+            p, f = check_run(run, rules, used)
+            passed += p
+            failed += f
 
-    passed = failed = 0
-    for run in runs:
-        p, f = check_run(run, rules)
-        passed += p
-        failed += f
+    # A row that no design uses is stale or mistyped
+    for rule in rules:
+        if rule["line"] not in used:
+            failed += 1
+            print(f"FAIL row at line {rule['line']} ({rule['from']} -> {rule['to']} {rule['kind']}, "
+                  f"{rule['destination']}) matched no crossing")
     print(f"{passed} passed, {failed} failed")
-    return 1 if failed or not passed + failed else 0
+    return 1 if failed or not passed else 0
 
 
 if __name__ == "__main__":

@@ -283,30 +283,45 @@ Ports
 Clock crossings
 ---------------
 
+The writer runs on the datapath clock and the rest of the unit on the SDRAM clock. Every signal between the two leaves a flop in its own domain and reaches the first flop of the other domain with no logic in between, so a synchronizer never samples a decode glitch and a multi-bit value is only taken while it stands still. ``flow/crossings.csv`` lists each group with its bound, and ``scripts/crossings.py`` checks the structure on the synthesized netlist and the bounds on a routed one.
+
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - Direction
      - Method
+     - Bound
    * - FIFO write and read pointers
      - both
      - Gray code, two flops per bit. The pointers are never reset. ARM empties the FIFO by loading the read pointer from the write pointer while the writer is idle, and the writer is enabled 8 cycles later.
+     - one source period
    * - ``enable``
      - SDRAM to datapath
      - level, two flops
+     - none
    * - host trigger
      - SDRAM to datapath
      - toggle, two flops. The last-seen flop follows the synchronizer through resets.
-   * - source, antenna, trigger enable, ``POST``
+     - none
+   * - source, antenna, trigger enable, ``POST`` (19 bits)
      - SDRAM to datapath
-     - held, written with ARM and stable at least 16 SDRAM cycles before ``enable`` rises
-   * - active, finished, triggered, cause, overflow
+     - held copies, registered by the writer in the cycle after it first sees ``enable``
+     - 16.3 ns
+   * - active, finished, triggered, cause, overflow, trigger valid
      - datapath to SDRAM
-     - levels, two flops each. Finished is raised 8 datapath cycles after the last write.
-   * - trigger address
+     - levels from flops, two flops each. Finished is raised 8 datapath cycles after the last write.
+     - none
+   * - trigger address (23 bits)
      - datapath to SDRAM
-     - held, stable from the trigger and read only when done
+     - held, registered in the cycle after triggered is first seen
+     - 20 ns
+
+**Settings.** ``SNAP_CTRL`` can be written at any time, so the writer never reads the register itself. The SDRAM side keeps copies that follow the settings while ``enable`` is low and stand still while it is high, so they change at latest on the edge that raises ``enable``. The writer sees ``enable`` through two flops and registers the copies in the following cycle, which leaves the copies two datapath periods (16.3 ns) to arrive. The source is decoded, and the stop counts are derived from ``POST``, only after that register. A ``SNAP_CTRL`` write during a capture changes the readback but not the running capture.
+
+**Trigger address.** The writer sets triggered and the trigger address on the same edge and holds the address until the next trigger, which can only come in a later capture. The SDRAM side registers the address in the cycle after it first sees triggered, which leaves two SDRAM periods (20 ns), and ``SNAP_TRIGGER`` reads this copy. A datapath reset clears the address and trigger valid in the writer, and ``SNAP_TRIGGER`` reads zero while trigger valid is low, so it reads as it did when the read data came straight from the writer.
+
+**Status levels.** Active and finished come from flops one datapath cycle behind the writer state rather than from a decode of it. This moves the start of a capture's run state and its end by at most one SDRAM cycle, which the host, polling over QSPI at intervals above 1 µs, does not see.
 
 Memories and resources
 ----------------------
@@ -353,3 +368,10 @@ The unit testbench drives both parts with a timeline, raw samples and 816-bin pa
 - Round trips r of 3.5, 6.0 and 8.5 ns.
 
 Not covered: an SDRAM-domain reset during a capture or a readback, FIFO overflow, full-size ring wrap (the 2^23-word ring is only exercised at 16 pages), 768 bins, and the whole top level.
+
+After the crossing rework (registered status levels, held settings, registered trigger address) we ran:
+
+- the top-level cases ``short_768_1l`` and ``sdram_reset_768_1l`` on the RTL of commit 7f387df with the rework, which both pass,
+- ``scripts/crossings.py`` on the synthesized netlists of both images (``flow/synth.tcl``) of commits 7f387df and dc4244d with the rework, which finds 47 groups of crossings in each, all listed and none with logic in front of its first flop. On the shipping netlist without the rework the same check fails on four groups (``POST`` through the stop-count arithmetic, ``u_active``, ``u_finished`` and the read data register) and on the trigger address row, which matches nothing there.
+
+The unit testbench above was not run again, and the routed delays of the new rows are left to the next release run.
