@@ -5,7 +5,7 @@ LAYERS_ship := 1
 LAYERS_upgrade := 2
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc units crossings mutants results clean
+.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc units crossings crossings-synth mutants results clean
 
 # TEST COMMAND
 test: model-test unit-tb-test tb-test
@@ -76,6 +76,9 @@ units:
 # CLOCK CROSSINGS OF THE ROUTED RUNS
 crossings:
 	$(PYTHON) scripts/crossings.py build/pnr
+
+crossings-synth: synth
+	$(PYTHON) scripts/crossings.py build/synth/ship/cambric.json build/synth/upgrade/cambric.json
 
 # PLANTED FAULTS
 mutants:

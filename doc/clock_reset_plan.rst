@@ -40,7 +40,7 @@ Clocks
    * - ``sdram``
      - 100 MHz
      - PLL_OSC CLKOP: CLKI_DIV 1, CLKFB_DIV 4, CLKOP_DIV 6, CLKOP_CPHASE 5, FEEDBK_PATH CLKOP, VCO 600 MHz
-     - SDRAM controller and snapshot readback (``sdram_ctrl``, ``snapshot``, not yet in the top level, which forwards ``sdram_clk`` through an ODDRX1F), register crossing 3
+     - SDRAM controller and snapshot readback (``sdram_ctrl``, ``snapshot``), the ODDRX1F that forwards ``sdram_clk``, register crossing 3
    * - ``ctrl``
      - 50 MHz
      - PLL_OSC CLKOS: CLKOS_DIV 12, CLKOS_CPHASE 11
@@ -220,7 +220,7 @@ Host settings, the active allocation-table bank, the swap request and every RAM 
      - clears the link timeline (restarted by the next strobe), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F. Settings are kept, and until its timeline runs again the remembered slot epochs are reloaded from the slots, so that nothing written before it is sent as new
      - all ten link pairs low (data, clock and frame), which the decoder board reads as no link, no ``rq_valid`` and crossing not ready
    * - sdram
-     - resets the forwarding ODDRX1F. The controller and snapshot unit are not yet in the top level
+     - resets the SDRAM controller, which repeats its power-up sequence, the SDRAM side of the snapshot unit and the forwarding ODDRX1F. Snapshot settings keep their values
      - ``sdram_clk`` low, CKE low, NOP on the command pins, DQM high, DQ released, crossing not ready
 
 A crossing whose domain is in reset is not ready. Control holds a new access to it for up to 16 control cycles (320 ns) and then ends it with an error, and an access caught by the reset ends with an error at once (ready low or the epoch changed). When the reset ends the domain loads its last-seen request and its acknowledge from the synchronized request four cycles after the epoch flips, and reports ready four cycles later, so an access made in the first cycle after the reset waits for ready and then completes normally.
@@ -239,7 +239,7 @@ The first two are timed inputs. Their sampling edges are fixed against the refer
 Checks
 ------
 
-Bounds marked as paths are read from the ``Max delay`` lines of every release run of nextpnr. The release target calls a crossing report script for this, which does not exist yet, so the check is manual for now. The trial figures above come from::
+``scripts/crossings.py`` checks every crossing against ``flow/crossings.csv``. On a synthesized netlist (``make crossings-synth``) it checks the structure: every crossing listed, and no logic in front of the first flop of a synchronizer. On the routed runs of ``make release`` it also reads the routed delay of every crossing path and checks it against its bound. The trial figures above come from::
 
     yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v <rtl without datapath.sv> <datapath stand-in> --top cambric_top; \
               synth_ecp5 -top cambric_top -json top.json"
