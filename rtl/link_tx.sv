@@ -75,8 +75,15 @@ module link_tx
   logic        ended;                              // previous symbol ended at this position 0
   logic [7:0]  ended_symbol;
   logic [7:0]  ended_frame;
+  logic [7:0]  frame_symbols;                      // symbols between the last two strobes, 0 unknown
+  logic        wrap;
 
   assign restart = restart_pending && restart_count == '0;
+
+  // Without strobes the timeline starts a frame after as many symbols as the last two strobes
+  // were apart, since FRAME_LEN lives in the datapath domain. A strobe on its way always wins.
+  assign wrap = running && !restart_pending && frame_symbols != '0
+             && position == 11'(SYMBOL_LINK_CYCLES - 1) && symbol == frame_symbols - 8'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -89,6 +96,7 @@ module link_tx
       symbol          <= '0;
       frame           <= '0;
       frame_zero      <= 1'b0;
+      frame_symbols   <= '0;
       ended           <= 1'b0;
       ended_symbol    <= '0;
       ended_frame     <= '0;
@@ -108,13 +116,20 @@ module link_tx
       ended        <= running && position == 11'(SYMBOL_LINK_CYCLES - 1);
       ended_symbol <= symbol;
       ended_frame  <= frame;
-      frame_zero   <= restart;
+      frame_zero   <= restart || wrap;
 
+      // A strobe within symbol 0 of a frame started without one moves that frame and keeps its number
       if (restart) begin
-        running  <= 1'b1;
+        running       <= 1'b1;
+        position      <= '0;
+        symbol        <= '0;
+        frame         <= !running ? 8'd0 : (symbol == '0) ? frame : frame + 8'd1;
+        if (!running)            frame_symbols <= '0;
+        else if (symbol != '0)   frame_symbols <= symbol + 8'd1;
+      end else if (wrap) begin
         position <= '0;
         symbol   <= '0;
-        frame    <= running ? frame + 8'd1 : 8'd0;
+        frame    <= frame + 8'd1;
       end else if (running) begin
         if (position == 11'(SYMBOL_LINK_CYCLES - 1)) begin
           position <= '0;
@@ -202,8 +217,10 @@ module link_tx
   logic [1:0] fire_slot;
   logic       fire_extra;                          // a second timer in the same cycle
 
-  // Epochs seen at the last release of each slot. They are reloaded from the slots after a
-  // link reset instead of being cleared, so that nothing written before the reset looks new.
+  // Epochs seen at the last release of each slot. They are reloaded from the slots until the
+  // timeline runs, so that nothing written before its first strobe looks new. A reload only when
+  // the reset ends is not enough: a long frame can write a slot four times before that strobe,
+  // and the 2-bit epoch then comes round to the value last seen.
   /* verilator lint_off PROCASSINIT */
   logic [3:0][1:0] last_epoch = '0;
   /* verilator lint_on PROCASSINIT */
@@ -228,7 +245,7 @@ module link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (booting) last_epoch <= tag_epoch;
+    if (booting || !running) last_epoch <= tag_epoch;
     else if (fire_any) last_epoch[fire_slot] <= tag_epoch[fire_slot];
   end
 

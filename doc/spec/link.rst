@@ -148,6 +148,8 @@ Link timeline and release
 
 The link samples ``frame_strobe`` with one flop on the rising edge of the link clock. The timeline restarts on every rising edge of the sampled strobe, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe high. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles), so both timelines put position 0 of a frame at the same instant to within one link cycle. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
 
+Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
+
 The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,552 at 816 bins or 3,648 at 768 bins. The clamp uses the band of the datapath's latest pass, and until the first pass after power-up the link assumes 768 bins.
 
 A write to ``LATENCY`` takes effect at the next frame start of the link timeline. When the active value changes there, the last symbol of the frame that just ended is sent marked invalid. A release that falls while the previous symbol, including its trailing idle word slot, is still being sent is skipped. That symbol is not sent at all, and ``INVALID_COUNT`` counts it. This can only happen when the latency is lowered by more than 1,728 − 2N − 2 link cycles (94 at 816 bins, 190 at 768 bins), or when a frame strobe arrives early.
@@ -163,7 +165,11 @@ Otherwise the layer is sent with all-zero words and its valid bit clear. ``INVAL
 Latency floor
 ~~~~~~~~~~~~~
 
-The slot check samples the tags 7 link cycles before the first nibble leaves the pins, and the written count reaches the link through a 12-cycle hold in the datapath clock, two synchronizer flops and one more link register. With F the number of datapath cycles from a symbol's end on the datapath timeline to its first ``out_valid`` strobe, the lowest latency that passes is ⌊3F/4⌋ + 22 link cycles. We measured it exactly at F = 2,456, 2,506 and 2,556 (floors 1,864, 1,901 and 1,939), with the link clock on its aligned phase. F is ``PASS_OFFSET`` plus the datapath's own pipeline to its output. The maximum of 3,552 at 816 bins puts the end of bin 815 at 3,552 + 1,632 = 5,184 link cycles after the symbol's end, which is three symbol periods.
+The slot check samples the tags 7 link cycles before the first nibble leaves the pins, and the written count reaches the link through a 12-cycle hold in the datapath clock, two synchronizer flops and one more link register. With F the number of datapath cycles from a symbol's end on the datapath timeline to its first ``out_valid`` strobe, the lowest latency that passes is ⌊3F/4⌋ + 22 link cycles. We measured it exactly at F = 2,456, 2,506 and 2,556 (floors 1,864, 1,901 and 1,939), with the link clock on its aligned phase. F is ``PASS_OFFSET`` plus the datapath's own pipeline to its output.
+
+Those figures come from the link's unit bench, whose datapath clock stood at another phase to the link clock than in the top level, and the floor depends on that phase as well as on F. In the top level the datapath samples the strobe at 8.14 ns after the reference edge and the link at 5.43 ns, and the written count of pair 0 changes F + 15 datapath cycles after the symbol's end, on the datapath edge that lies (F mod 4) · 8.14 ns after a reference edge. The next link edge takes it, so the floor is ⌊(3F + 1)/4⌋ + 21 link cycles. The top-level testbench measured every stage of F at its documented latency: the pair strobe 2,400 cycles after the tick of sample 1151, the combiner input 3 cycles later, its output 61 cycles after that with one layer, and the datapath output one cycle later. That gives F = 2,463 and a floor of 1,868 with one layer, and F = 2,485 and 1,885 with two, which the floor and under-floor cases confirm. The earlier ⌊3F/4⌋ + 22 gives 1,869 with one layer, which was the one-cycle difference between the documented stages and the design.
+
+At F mod 4 = 3 (one layer) the count changes 2.71 ns before the link edge that takes it in simulation, and at F mod 4 = 2 both edges coincide. The simulation has no routing delay. A routed crossing path longer than that margin (the crossing bound allows 8.1 ns) takes the count one link cycle later, so in hardware the one-layer floor can be 1,869. With two layers the margin is 8.14 ns and the floor stays 1,885. The maximum of 3,552 at 816 bins puts the end of bin 815 at 3,552 + 1,632 = 5,184 link cycles after the symbol's end, which is three symbol periods.
 
 Output slots
 ------------
@@ -191,7 +197,7 @@ Every slot has a tag and a written count, both held in datapath flops that a dat
      - 9, Gray-coded
      - bin pairs written
 
-The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A symbol is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots when its reset ends, so that nothing written before a link reset is taken as new.
+The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A symbol is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots in every cycle from its reset until its timeline runs, so that nothing written before its first strobe is taken as new. Loading them only when the reset ends is not enough, because a slot can be written four times before a late strobe and its 2-bit epoch then comes round.
 
 Lane sources
 ------------
