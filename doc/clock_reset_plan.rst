@@ -214,7 +214,7 @@ Host settings, the active allocation-table bank, the swap request and every RAM 
      - clears the alignment (all delays back to tap 0, new eye scan and word lock), the FIFO write pointer and ``running``, and the pattern-error and alignment counts. The FIFO contents stay but are not read, and the activity divider keeps running for the monitor
      - ``wr_gray`` zero and ``running`` low, so the reader drops the antenna, delivers zeros and waits for ``running`` and a frame start
    * - dp
-     - stops the timeline (it restarts at the next strobe), discards waiting and running passes, restarts the four capture readers, re-arms the history buffers, sets the frozen state with estimate bank 0, and clears ``PIVOT_COUNT``, ``SLIP_COUNT`` and the reader slip counts. Settings, table bank, swap request, retained RAMs and the output slot tags are kept, and the link keeps running, sending the symbols whose passes did not run as invalid
+     - stops the timeline (it restarts at the next strobe), discards waiting and running passes, restarts the four capture readers, sets the frozen state with estimate bank 0, and clears ``PIVOT_COUNT``, ``SLIP_COUNT`` and the reader slip counts. Settings, table bank, swap request, retained RAMs, the history captures and the output slot tags are kept, and the link keeps running, sending the symbols whose passes did not run as invalid
      - no ``rq_valid`` and crossing not ready, ``out_valid`` low, capture readers deliver zeros
    * - link
      - clears the link timeline (restarted by the next strobe), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F. Settings are kept, and until its timeline runs again the remembered slot epochs are reloaded from the slots, so that nothing written before it is sent as new

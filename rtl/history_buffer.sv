@@ -83,21 +83,21 @@ module history_buffer
   assign trigger_out = level_hit || loss_hit;
 
   // CAPTURE AND FREEZE
-  // After a trigger, post_count more samples are written and the buffer then holds.
-  logic [9:0] write_address;
-  logic [9:0] remaining;
-  logic       triggered, frozen, full;
-  logic [2:0] cause;
+  // After a trigger, post_count more samples are written and the buffer then holds. The capture
+  // state has power-up values and no reset, so a frozen capture survives a datapath reset and
+  // only the host re-arms it. The reset stops tick, the triggers and the register port, so these
+  // flops simply hold while it lasts.
+  /* verilator lint_off PROCASSINIT */
+  logic [9:0] write_address = '0;
+  logic [9:0] remaining     = '0;
+  logic       triggered     = 1'b0;
+  logic       frozen        = 1'b0;
+  logic       full          = 1'b0;
+  logic [2:0] cause         = CAUSE_NONE;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_address <= '0;
-      remaining     <= '0;
-      triggered     <= 1'b0;
-      frozen        <= 1'b0;
-      full          <= 1'b0;
-      cause         <= CAUSE_NONE;
-    end else if (arm) begin
+  always_ff @(posedge clk) begin
+    if (arm) begin
       write_address <= '0;
       triggered     <= 1'b0;
       frozen        <= 1'b0;
