@@ -194,6 +194,13 @@ Frame strobe
 
 A rising edge of ``frame_strobe`` starts a frame. The ADC sample that completes first after the strobe edge becomes position 0 of the frame, and symbol m of a frame occupies samples 1,152·m to 1,152·m + 1,151. Strobes are expected every ``FRAME_LEN`` symbols. Without strobes both timelines run on, and a strobe away from the natural frame start restarts them and counts in ``SLIP_COUNT``. The strobe must change within the windows of the interface timing budgets.
 
+Clock loss and recovery
+-----------------------
+
+A stopped ADC bit clock or reference sets its bit of ``STATUS`` and ``FAULT`` within 1.43 µs, well inside one symbol period (18.75 µs). From then on the covariances are frozen and the outputs are sent invalid. A lost reference also holds the datapath and link in reset, so the link pairs go low, which the decoder board reads as invalid.
+
+When the clock returns, the alignment recovers without the host within 1 ms at every frame length. For an ADC that is its eye scan and word lock, seen as a step of the alignment count in ``HIST_STATUS``. For the reference it is the PLL_REF lock, the link clock phase and the two domain crossings, seen in ``STATUS``, and the PLL lock time is part of it (interface timing budgets, Reference loss and PLL lock). Outputs are valid again from the first frame whose two pilots were captured after the alignment: one to two frame periods after it for an ADC, two to three after it for the reference (datapath section, Recovery after a clock loss). Settings, both table banks and a pending swap are kept through either loss.
+
 Link
 ----
 
@@ -387,7 +394,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - ``FFT_SCALE``
      - [9:0] halve in radix-2 stage i when bit i is set
      - RW
-     - 0x155
+     - 0x07F
      - yes
    * - 0x1006
      - ``COV_MU``
@@ -442,7 +449,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - selected antenna: [0] frozen, [1] triggered, [2] full, [3] antenna ok, [6:4] cause, [15:8] slips, [23:16] pattern errors, [31:24] alignments
      - R
      - 0
-     - no
+     - [2:0] and [6:4] yes, slips no
    * - 0x100F
      - ``DP_STATUS``
      - [0] timeline running, [1] frozen, [2] fault freeze, [3] estimate bank, [4] table bank, [5] swap pending, [11:8] antenna ok, [23:16] frame count
@@ -472,9 +479,9 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - [23:12] I, [11:0] Q of sample i of the selected antenna, 0 oldest, 1,023 newest
      - R
      - –
-     - see below
+     - yes
 
-Terminal 0 is always unallocated, whatever its table entry says. The history cause code is 0 none, 1 host, 2 threshold on this antenna, 3 loss of this antenna, 4 another antenna. ``HIST_STATUS`` slips are cleared by a datapath reset, and its pattern-error and alignment counts by a reset of that capture domain. The history buffer section gives the triggers and the position of the triggering sample.
+Terminal 0 is always unallocated, whatever its table entry says. The history cause code is 0 none, 1 host, 2 threshold on this antenna, 3 loss of this antenna, 4 another antenna. ``HIST_STATUS`` slips are cleared by a datapath reset, and its pattern-error and alignment counts by a reset of that capture domain. Only a write of ``HIST_CTRL`` with arm set clears the frozen, triggered, full and cause fields. The history buffer section gives the triggers and the position of the triggering sample.
 
 .. list-table:: Link domain
    :header-rows: 1
@@ -572,7 +579,7 @@ Terminal 0 is always unallocated, whatever its table entry says. The history cau
 
 The source codes and the packing of the stream into SDRAM words belong to the snapshot section, which is not written yet. Addresses 0x3004 and 0x3005 are not in ``cambric_pkg``.
 
-Settings of every domain have power-up values from the bitstream and no reset, so a reference loss, which holds the datapath and link in reset, leaves them as the host set them. The bin map, terminal table and active table bank survive every reset in the same way. The history samples survive a datapath reset in the RAM, but the reset re-arms the buffers, the indices then count from the cleared write position, and the samples are overwritten once the timeline runs again. The host must read a capture before a datapath reset, or lose it.
+Settings of every domain have power-up values from the bitstream and no reset, so a reference loss, which holds the datapath and link in reset, leaves them as the host set them. The bin map, terminal table and active table bank survive every reset in the same way. A history capture survives a datapath reset as well, because a capture of a fault is usually read after the fault has been cleared by that reset. A frozen buffer keeps its samples, indices and status through the reset and until the host arms it again, and the reset neither arms nor triggers the buffers. A buffer that triggered but had not yet frozen completes its post-trigger samples once the timeline runs again.
 
 Where requests meet
 -------------------

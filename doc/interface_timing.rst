@@ -321,7 +321,7 @@ Reference loss and PLL lock
 
 The limits are those of the ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL Timing, as reproduced by the open-source PLL calculators that cite that section. We could not read the lock time from the data sheet in this work. We carry 15 ms as the PLL lock time (assumed, the figure for this family to our knowledge) and 0.1 ns as the output jitter (assumed), both to be confirmed against the same section.
 
-After the reference returns, recovery takes the PLL lock, the clock monitor's return time, the link phase search and the wait for the next frame strobe:
+After the reference returns, the alignment recovery of the datapath section (Recovery after a clock loss) takes the PLL lock, the clock monitor's return time and the link phase search. It waits for no frame strobe:
 
 .. list-table::
    :header-rows: 1
@@ -341,16 +341,13 @@ After the reference returns, recovery takes the PLL lock, the clock monitor's re
    * - Link phase check: 64-cycle settle, one slip and 16 good samples one per reference period
      - under 2 µs
      - link section
-   * - Wait for the next frame strobe, then ``CAPTURE_DELAY``
-     - up to one frame + 0.26 µs
-     - timeline
    * - Total
-     - t_lock + one frame + about 2 µs
+     - t_lock + about 2 µs
      -
 
-For the 1 ms of the requirements with the default frame of 32 symbols (600 µs) the lock must take at most 1,000 − 600 − 2 = 398 µs. The assumed data-sheet lock time of 15 ms is 38 times that, and alone exceeds the requirement 15-fold. This is an arithmetic contradiction between the requirement and the device, and we record it as such. The design keeps the requirement's 1 ms as its target and meets it whenever PLL_REF locks within 398 µs (the simulation model locks in 20 µs). Everything after the lock takes at most one frame and 2 µs, so the part of the recovery that the design controls fits the requirement. The worst case of the data sheet does not, and no change inside the FPGA can make it fit, since the datapath and link clocks must come from the reference.
+The alignment must end within 1 ms of the reference's return, so the lock must take at most 1,000 − 2 = 998 µs. The assumed data-sheet lock time of 15 ms alone exceeds the requirement 15-fold. This is an arithmetic contradiction between the requirement and the device, and we record it as such. The design keeps the requirement's 1 ms as its target and meets it whenever PLL_REF locks within 998 µs. With the simulation model's lock after 20 µs of steady input, the top-level case ``reference_loss_816_1l`` saw the alignment complete in ``STATUS`` 27.3 µs after the return, and ``reference_loss_frame252_768_1l`` the same at 252-symbol frames. The worst case of the data sheet does not fit, and no change inside the FPGA can make it fit, since the datapath and link clocks must come from the reference.
 
-The frame length bounds the recovery too. Even with an instant lock, the wait for the strobe fits 1 ms only for frames of at most 53 symbols ((1,000 − 2) / 18.75 µs). An ADC clock return needs no PLL but its eye scan and alignment (287 µs in simulation, capture section) plus one frame, which fits 1 ms only for ``FRAME_LEN`` ≤ 36. The register accepts values up to 252, so the 1 ms recovery holds only for ``FRAME_LEN`` ≤ 36, and after a reference loss only for ``FRAME_LEN`` ≤ 4 · ⌊(998 µs − t_lock) / 75 µs⌋.
+The frame length does not enter the alignment, after a reference loss or after an ADC clock loss, whose eye scan and word lock take 287 µs in simulation (capture section). The top-level cases measured 296 µs at 32-symbol frames and 294 µs at 252-symbol frames from the clock's return. The return of valid outputs waits for frame strobes: after an ADC clock loss it comes one to two frame periods after the alignment, and after a reference loss two to three, which is up to 14.2 ms after the lock at the longest frame the register accepts (``FRAME_LEN`` 252). The 1 ms of the requirements applies to the alignment, and the datapath section gives the return of valid outputs for each frame length.
 
 Routed delays to read
 ---------------------

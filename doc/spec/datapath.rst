@@ -65,6 +65,40 @@ A symbol is clean when no cycle between the tick of its sample 0 and the cycle b
 
 A frozen pass still runs. The symbol store, estimator and factor store are written as usual. Only the covariance update stops, and the outputs carry all-zero words with ``out_valid`` clear. The ``frozen`` output is the freeze state as of the last pass start.
 
+Recovery after a clock loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We split the recovery after a lost ADC clock or reference into two parts, because only the first can be bounded without regard to the frame length.
+
+- Alignment recovery brings back, without the host, everything that does not wait for a frame strobe. After an ADC clock returns, it ends when that ADC's capture has found its eye and word phase, which steps the alignment count of ``HIST_STATUS`` (287 µs in simulation, capture section). After the reference returns, it ends when PLL_REF is locked, the link clock phase is found and the datapath and link domains are out of reset with their crossings ready (``STATUS`` bit 4 clear, bits 5, 6, 8 and 9 set). That takes the PLL lock time and a few microseconds. Alignment recovery must end within 1 ms of the clock's return at every ``FRAME_LEN`` from 8 to 252.
+- Valid outputs resume at the first frame whose two pilots were captured after the realignment. After an ADC clock loss the capture writes again from the first frame strobe after its alignment, and the reader rejoins at that frame start with position 0 delivered as zero, so the pilot 0 of that frame is not clean and outputs are valid from the next frame. After a reference loss both timelines restart at the first strobe after the domains leave reset. The readers see the timeline running only from that frame start, so they rejoin at the next one, and outputs are valid from the frame after that.
+
+Until then the freeze rules above keep the covariances unchanged and every output invalid (or not sent at all while the link is in reset). The return of valid outputs grows with the frame length and has no bound of its own. With F the frame period, the latest times after the clock's return are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FRAME_LEN``
+     - F
+     - Alignment, ADC clock
+     - Valid outputs, ADC clock (287 µs + 2F)
+     - Valid outputs, reference (lock + 7 µs + 3F)
+   * - 8
+     - 150 µs
+     - 287 µs
+     - 587 µs
+     - lock + 457 µs
+   * - 32
+     - 600 µs
+     - 287 µs
+     - 1,487 µs
+     - lock + 1,807 µs
+   * - 252
+     - 4,725 µs
+     - 287 µs
+     - 9,737 µs
+     - lock + 14,182 µs
+
 Symbol store
 ------------
 

@@ -10,6 +10,15 @@ STROBE_TO_START = 2 * CAPTURE_DELAY    # strobe_sync first high to the tick of p
 PASS_OFFSET = 2400                     # tick of sample 1151 to the first pair strobe
 PAIR_CYCLES = 5
 PILOT_SYMBOLS = 2
+STORE_READ = 3                         # pair strobe to the store outputs at the combiner
+COMBINER_LATENCY = {1: 61, 2: 83}      # combiner in_valid to out_valid, by layer count
+OUTPUT_REGISTER = 1                    # zeroing of invalid words
+
+
+def first_output_cycles(layers):
+    """Datapath cycles from a symbol's end (two cycles after the tick of sample 1151) to the
+    datapath's first output strobe of its pass."""
+    return PASS_OFFSET - 2 + STORE_READ + COMBINER_LATENCY[layers] + OUTPUT_REGISTER
 
 
 def bins_of_band(band):

@@ -32,12 +32,13 @@ class Event:
     cov_pairs: int = None               # dp_reset: pairs written to each store, default pair
     factor_pairs: int = None
     estimate_pairs: int = None
-    antenna: int = 0                    # antenna_lost
+    antenna: int = 0                    # antenna_lost, antenna_slip
     end_frame: int = 0                  # antenna_lost, reference_lost: first frame after the return
     writes: list = field(default_factory=list)
+    samples: int = 0                    # antenna_slip: ADC samples the frame marks moved by
 
     FIELDS = {"dp_reset": ("pair", "cov_pairs", "factor_pairs", "estimate_pairs"),
-              "antenna_lost": ("antenna", "end_frame"),
+              "antenna_lost": ("antenna", "end_frame"), "antenna_slip": ("antenna", "samples"),
               "reference_lost": ("end_frame",), "write": ("writes",)}
 
     def as_dict(self):
@@ -226,9 +227,17 @@ class Receiver:
                 silent[start:restart] = True
                 restarts.append(event.end_frame)
                 dp_restarts.append(event.end_frame)
-            elif event.kind != "write":
+            elif event.kind not in ("write", "antenna_slip"):
                 raise ValueError("unknown event %r" % event.kind)
         return ok, held, silent, resets, restarts, dp_restarts
+
+    def sample_shift(self, frame):
+        """ADC samples each antenna's timeline is moved by, from frame marks that slipped."""
+        shift = np.zeros(4, dtype=np.int64)
+        for event in self.cfg.events:
+            if event.kind == "antenna_slip" and frame >= event.frame:
+                shift[event.antenna] += event.samples
+        return shift
 
     # RUN
     def run(self, adc, first_sample=0, frames=None):
@@ -253,6 +262,10 @@ class Receiver:
                 absolute = frame * frame_len + symbol
                 start = absolute * SYMBOL - first_sample
                 samples = adc[:, start:start + SYMBOL].copy()
+                # a frame mark one sample late puts the next ADC sample at every position
+                for antenna, shift in enumerate(self.sample_shift(frame)):
+                    if shift:
+                        samples[antenna] = adc[antenna, start + shift:start + shift + SYMBOL]
                 samples[~ok[absolute]] = 0
                 # a symbol that passes the slot check carries the datapath's frame count
                 out = SymbolOutput(index=(frame, symbol), frame=(frame - link_base) % 256, symbol=symbol,
@@ -275,6 +288,12 @@ class Receiver:
                 if pairs is not None:
                     self.passes.reset()
                 out.frame = (frame - self.dp_base) % 256
+                # A pass cut before its first pair reached the output slot leaves the slot tag of an
+                # older symbol, so the link's slot check fails: invalid, no pilot flag, link frame count.
+                if pairs is not None and pairs["output"] == 0:
+                    valid = False
+                    out.pilot = False
+                    out.frame = (frame - link_base) % 256
                 out.valid = valid
                 out.words = words
                 out.symbols = symbols if valid else out.symbols
