@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it.
+The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it, and one found by a top-level case.
 
-Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. All 24 cases were run on the design of this commit: 23 pass, and ``dp_reset_768_1l`` fails on the valid flag of one symbol after the restart (a known issue in the README). A row whose test does not exist says "not yet tested".
+Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. The 36 cases of ``tb/make_cases.py`` were run on the design of this commit and pass. Of the diagnostic and domain-reset cases, 15 of the 17 run pass, ``diag_counts_768_1l`` and ``diag_qspi_768_1l`` fail on the values they expect in ``INVALID_COUNT`` and ``ERROR_COUNT``, and ``diag_snap_stop_768_1l`` was not run. A row whose test does not exist says "not yet tested".
 
 Architecture review
 -------------------
@@ -31,7 +31,7 @@ Architecture review
      - serious
      - The pass runs a symbol behind the timeline, so a pilot-0 residual is formed before its frame's estimate exists, and a swap driven by the timeline slices symbols 30 and 31 with the next frame's table. A bin handed from one terminal to another at 25 dB loses about 19 dB for most of a frame.
      - Every pass carries its frame position, estimate bank and table bank. Pilot passes make no covariance update, and the table swaps at the first data pass of the frame that the request names.
-     - ``test_short_scenario_run`` in ``tests/model/test_scenarios.py`` runs the ``handover`` scenario against the floating-point twin with the 0.5 dB bar. A bit-exact top-level case with a handover and a swap is not yet tested.
+     - ``test_short_scenario_run`` in ``tests/model/test_scenarios.py`` runs the ``handover`` scenario against the floating-point twin with the 0.5 dB bar. ``handover_768_1l`` and ``handover_816_1l`` run it bit-exact at the top level, with the new table loaded over QSPI into the inactive bank and a ``TABLE_SWAP`` naming frame 10.
    * - DR-4
      - moderate
      - A pass offset tuned for 816 bins reads bins 640 to 855 of a 768-bin symbol about 108 cycles before the FFT writes them, from the bank that still holds symbol m − 2.
@@ -46,32 +46,32 @@ Architecture review
      - serious
      - A 500 ns bit-clock dropout removes about 31 samples, underflows the capture FIFO and moves that antenna's FFT window by 8 samples without tripping the clock monitor. A 10 ppm offset does the same after 13 ms, and a return on another word phase is never seen.
      - A FIFO fill that leaves its start value by more than 3 words on two ticks running, or any frame-clock pattern error, counts as a loss of that ADC and runs the realignment.
-     - ``dropout_768_1l`` (500 ns dropout), ``dropout_slip_768_1l`` (return two bits into a word), ``pattern_error_768_1l``, ``drift_816_2l`` (phase wander). A 10 ppm frequency offset is not yet tested in the repository.
+     - ``dropout_768_1l`` (500 ns dropout), ``dropout_slip_768_1l`` (return two bits into a word), ``pattern_error_768_1l``, ``drift_816_2l`` (phase wander), ``adc_offset_768_1l`` (ADC 0 10 ppm fast until its frame mark moves by one sample, every word matching the model with that move and no loss of the antenna).
    * - DR-7
      - serious
      - ADC 2 drops at symbol 30 and returns 300 µs later. The next frame's pilots were zeros, h₂ is zero, and the restored covariance writes put 59 % of the terminal's own power into R₂₂ while outputs are marked valid.
      - Covariance writes stay frozen and outputs invalid until both pilots of one frame have been captured cleanly after the restart.
-     - ``dropout_768_1l`` checks the rule with a loss at symbol 5 of 8-symbol frames. The sequence at symbol 30 with a 300 µs gap is not yet tested.
+     - ``dropout_768_1l`` checks the rule with a loss at symbol 5 of 8-symbol frames. ``adc_loss_frame32_768_1l`` stops ADC 2 in symbol 30 of a 32-symbol frame for 300 µs: flag within one symbol, alignment 296 µs after the return, outputs valid again from the second frame after it. ``adc_loss_frame252_768_1l`` shows the same alignment (294 µs) at 252-symbol frames.
    * - DR-8
      - serious
      - A datapath reset clears the toggle receiver's last-seen bit while the request is 1, so the next write is reported done but never executed, or the last one is repeated. A capture reset moves the Gray write pointer from 22 to 0 in one step, and the reader can see 31.
      - Receivers load last-seen from the synchronized request when their reset ends. Control tracks each domain's ready state, holds accesses until it is ready and ends an access caught by a reset with an error. The datapath runs the FIFO restart from the settled write pointer.
-     - ``cap_reset_768_1l``, ``dp_reset_768_1l`` (fails, see above), ``link_reset_768_1l``, ``sdram_reset_768_1l`` and ``ctrl_reset_768_1l`` reset one domain alone in mid-traffic, read during the reset (error bit expected) and access the domain right after the release. The release is itself a host write, so an access in the very first cycle after it cannot be made from the pins.
+     - ``cap_reset_768_1l``, ``dp_reset_768_1l``, ``link_reset_768_1l``, ``sdram_reset_768_1l`` and ``ctrl_reset_768_1l`` reset one domain alone in mid-traffic, read during the reset (error bit expected) and access the domain right after the release. The release is itself a host write, so an access in the very first cycle after it cannot be made from the pins. The testbench therefore asserts in every case that no request reaches a domain during its reset and that the first one after the release lands at least 10 domain cycles after it, and the unit bench ``tb_reg_xing`` (register bus, crossings and the datapath register port) presents an access in the first control cycle after each domain's release, which completes normally 18 to 22 domain cycles later. ``reset_dp_pass_768_1l`` resets the datapath in the middle of a pass, and ``reset_ctrl_odd_768_1l`` starts a QSPI read in the first control cycle after a control reset.
    * - DR-9
      - serious
      - Slots indexed by symbol mod 3 are reused after two symbols at a frame wrap and lose symbols 30 and 31 at long latencies. With a free-running index, a link reset alone sends symbol n − 1 as symbol n, marked valid.
      - Four slots indexed by symbol mod 4, frame lengths a multiple of 4, both timelines restarted by every strobe, and the symbol tag checked at release.
-     - ``latency_max_768_1l`` and ``latency_max_816_2l`` at 8-symbol frames. 32-symbol frames at the maximum latency and a link reset alone are not yet tested.
+     - ``latency_max_768_1l`` and ``latency_max_816_2l`` at 8-symbol frames, ``latency_max_frame32_768_1l`` and ``latency_max_frame32_816_2l`` at 32-symbol frames, and ``link_reset_frame32_768_1l``, a link reset alone at the maximum latency in a 32-symbol frame (see SR-5).
    * - DR-10
      - moderate
      - Lowering the latency by more than 96 link cycles while traffic runs releases a symbol before the previous one ends (52 bins cut for a 200-cycle drop).
      - A write to ``LATENCY`` takes effect at the next frame start of the link timeline, and the symbol that straddles the change is sent invalid. A release that falls inside the previous symbol is skipped and counted.
-     - ``latency_change_768_1l`` (a rise of 400 and a drop of 100 link cycles). A drop larger than the skip margin is not yet tested.
+     - ``latency_change_768_1l`` (a rise of 400 and a drop of 100 link cycles) and ``latency_drop_768_1l`` (a drop of 300, which must skip the straddling symbol, count it and set ``LINK_STATUS[1]``).
    * - DR-11
      - moderate
      - CLKDIVF starts on either edge of the edge clock, so after a relock the link timeline and every output word can move by 5.43 ns, or by a whole link cycle when the strobe lands in the input flop's window.
      - After every relock the link clock is sampled against the datapath clock and slipped with ALIGNWD to one phase, against which the strobe input is timed.
-     - Every case runs with the CLKDIVF model starting on one edge, alternating between cases (``clkdivf_start`` 0 in ``short_768_1l``, 1 in ``short_816_1l``), and checks word times against the strobe. A relock within one run is not yet tested. The strobe window is in the interface timing budgets and is not met by the testbench's strobe timing with the trial routing.
+     - Every case runs with the CLKDIVF model starting on one edge, alternating between cases (``clkdivf_start`` 0 in ``short_768_1l``, 1 in ``short_816_1l``), and checks word times against the strobe. ``reference_loss_816_1l`` relocks within one run: CLKDIVF is made to drop one edge-clock cycle while the reference is away, the phase check slips it back after the relock, and the word times after it equal those before. The strobe window is in the interface timing budgets and is not met by the testbench's strobe timing with the trial routing.
 
 The review left three figures open. The interface timing budgets settle them: the PLL lock time does not fit the 1 ms recovery (an arithmetic contradiction, recorded with what the design keeps), the IDDRX1F input window becomes a bound of 1.05 ns on the transition region that the eye scan can tolerate, and the QSPI clock is at most 10 MHz.
 
@@ -91,19 +91,24 @@ Later findings
      - serious
      - The two CLKDIVF phases look the same from the datapath clock, because four datapath cycles equal three link cycles and a 1.5-cycle link shift equals a 2-cycle datapath shift. A phase detector with no fixed starting point can accept the wrong phase.
      - ``link_phase`` counts datapath cycles modulo 4 from the reference toggle and samples the link clock only in cycle 3, 8.14 ns after a reference edge, where the wanted phase is high and both link edges are 2.7 ns away.
-     - The cases of DR-11, which start the CLKDIVF model on either edge and check word times against the strobe. A relock within one run is not yet tested.
+     - The cases of DR-11, which start the CLKDIVF model on either edge and check word times against the strobe, and ``reference_loss_816_1l`` and ``reference_loss_frame252_768_1l``, which relock within one run after CLKDIVF was put on the other phase.
    * - SR-2
      - serious
      - A reference loss holds the datapath and link in reset, which would clear the host's settings (latency, frame length, NCO, FFT scaling, loading) and the active table bank.
      - Settings and the active table bank (with a pending swap) have power-up values and no reset. Only register writes change them.
-     - Not yet tested. The testbench can stop the reference (``ref_stop``), but no case does it and reads the settings back.
+     - ``reference_loss_816_1l`` sets every setting away from its power-up value, swaps the table bank and leaves a swap pending, stops the reference in mid-traffic and reads all of them back after the relock.
    * - SR-3
      - serious
      - Resetting one side of a register crossing after an odd number of accesses gives a false access or a hang.
      - The request toggle and the held fields are not cleared by the control reset, and control reports a crossing ready only when the acknowledge matches the request. A receiver loads its last-seen value and its acknowledge from the request when its own reset ends.
-     - The domain-reset cases of DR-8 and ``ctrl_reset_768_1l``. They do not arrange an odd number of accesses before the reset, so the case as stated is not yet tested at the top level.
+     - ``reset_dp_pass_768_1l``, ``reset_link_odd_768_1l`` and ``reset_sdram_odd_768_1l`` leave the request toggle of the domain's crossing at 1 (an odd number of accesses, checked in the testbench) and reset that side alone, and ``reset_ctrl_odd_768_1l`` does the same on all three crossings before a control reset. Each then reads settings back and writes and reads a register. ``tb_reg_xing`` repeats both sides with odd and even counts at random reset phases and lengths, resets during an access and 3,000 random accesses, and checks that every access that ended without an error took effect exactly once and in order.
    * - SR-4
      - serious
      - The asynchronous datapath reset can corrupt a retained covariance word in the middle of a write.
      - The address, data and enable registers of the retained RAMs have no reset, and their writes are blocked by a ``freeze`` taken from a flop that samples the reset.
-     - Not yet tested.
+     - An assertion of the testbench (``tb/tb_assert.svh``) runs in every case: during a datapath reset a retained RAM (covariance, factor, estimate, bin map, terminal table) may only finish the write that was on its port at the reset edge, with the same address and data, and writes nothing else. ``reset_dp_pass_768_1l`` asserts the reset in the middle of the pass of a data symbol, while the covariance store is being written, asserts the pairs that each store had reached, and compares every output after the recovery, which depends on the covariance and factor words, with the model cut at the same pairs.
+   * - SR-5
+     - serious
+     - A link reset alone early in a 32-symbol frame at the maximum latency (``link_reset_frame32_768_1l``). The link reloads its remembered slot epochs when the reset ends, but its timeline waits for the next strobe, and meanwhile the datapath writes slots 0 to 2 four times each. The 2-bit epoch comes round to the value reloaded, so symbols 0 to 2 of the next frame fail the slot check and go out invalid.
+     - The link reloads the remembered epochs in every cycle until its timeline runs, so only slots written after its first strobe count as new.
+     - ``link_reset_frame32_768_1l``, which failed on those three symbols before the fix.

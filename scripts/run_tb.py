@@ -18,6 +18,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import linkcheck  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
+STARTED = time.time()
 CASES = ROOT / "tests" / "cases"
 SAMPLE_US = 1.0 / 61.44
 LATENCY_FLOOR = None                # link cycles, lowest LATENCY that gives valid symbols
@@ -55,9 +56,15 @@ def compile_verilator(layers, sources, folder, jobs, netlist=False):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1fs", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "tb_top", "-GLAYERS=%d" % layers, "-I%s" % (ROOT / "tb"),
                "--Mdir", str(folder), "-o", "sim", "-j", str(jobs), "-CFLAGS", "-O1"]
+    testbench = tb_sources()
     if netlist:
         command += ["-DTB_NETLIST"]
-    command += [str(path) for path in sources] + [str(path) for path in tb_sources()]
+    else:
+        # SDRAM model behind the pins, as a two-state copy that Verilator can build
+        import run_coverage
+        testbench = [run_coverage.sdram_model_two_state(folder)] + testbench
+        command += ["-DTB_SDRAM_MODEL"]
+    command += [str(path) for path in sources] + [str(path) for path in testbench]
     with open(folder / "build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     return folder / "sim" if result.returncode == 0 else None
@@ -88,6 +95,10 @@ def generate_stimulus(spec, folder):
     scenario = scenarios.make(setup["scenario"], setup["bins"], frame_len=setup.get("frame_len", 8),
                               frames=setup.get("frames", 3), quiet_frames=setup.get("quiet_frames", 0))
     scenario.events = [top.Event(**event) for event in setup.get("events", [])]
+    if "table_swaps" in setup:
+        scenario.table_swaps = [tuple(swap) for swap in setup["table_swaps"]]
+    for name, value in setup.get("settings", {}).items():
+        scenario.settings[name] = tuple(value) if isinstance(value, list) else value
     case = stimulus.write_case(str(folder), spec["name"], scenario)
     if case["layers"] != setup["layers"]:
         raise ValueError("scenario has %d layers, case asks for %d" % (case["layers"], setup["layers"]))
@@ -119,6 +130,22 @@ def register_write(address, data, preroll):
     return "write %x %x" % (address, data)
 
 
+# Field masks of the settings that a readback compares
+SETTING_MASKS = {0x1000: 0xFF, 0x1001: 0x1, 0x1002: 0x7F7F, 0x1003: 0xFFFFFFFF, 0x1004: 0xFFFFFFFF,
+                 0x1005: 0x3FF, 0x1006: 0xF, 0x1007: 0xFFFFFF, 0x1008: 0x3FFFF, 0x100D: 0xFFF,
+                 0x2000: 0xFFF, 0x2001: 0xFFFF, 0x2002: 0xFFFFFFFF, 0x2003: 0x7FFFFFFF}
+
+
+def readback(writes):
+    """Reads that compare every setting written so far with its last written value."""
+    last = {}
+    for address, data in writes:
+        if address in SETTING_MASKS:
+            last[address] = data
+    return "\n".join("read %x %x %x" % (address, SETTING_MASKS[address], last[address] & SETTING_MASKS[address])
+                     for address in sorted(last))
+
+
 def hex_lines(path):
     with open(path) as handle:
         return sum(1 for line in handle if line.strip())
@@ -144,10 +171,13 @@ def write_commands(spec, case, folder):
     else:
         lines.append("poll 2 60 60 100.0")          # STATUS: PLL_REF locked, link phase found
     preroll = spec.get("preroll_frames", PREROLL_FRAMES)
-    for address, data in case.get("registers", []):
+    written = []
+    for address, data in case.get("registers", []) + spec.get("link_settings", []):
         if address != 0x2000:
             lines.append(register_write(address, data, preroll))
+            written.append((address, data))
     lines.append("write 2000 %x" % case["latency"])
+    written.append((0x2000, case["latency"]))
     if spec.get("wait_alignment", True):
         # HIST_STATUS of each antenna through the HIST_CTRL select, settings at their power-up values
         for a in range(4):
@@ -155,7 +185,7 @@ def write_commands(spec, case, folder):
             lines.append("poll_any 100e ff000000 800.0")
         lines.append("write 100c 2000008")
     frames = case["frames"]
-    strobes = frames + spec.get("tail_frames", 1)
+    strobes = spec.get("strobes", frames + spec.get("tail_frames", 1))
     lines.append("frames %.2f %d %d %d" % (lead, case["frame_len"], strobes, preroll))
     actions = [(tuple(event["at"]), event["do"]) for event in spec.get("events", [])]
     for event in case.get("events", []):
@@ -164,7 +194,7 @@ def write_commands(spec, case, folder):
                             "\n".join(register_write(address, data, preroll) for address, data in event["writes"])))
     for (frame, symbol, offset), action in sorted(actions):
         lines.append("at %d %d %.3f" % (frame, symbol, offset))
-        lines.append(action)
+        lines.append(action.replace("readback", readback(written)) if "readback" in action.split("\n") else action)
     lines.append("at %d %d 0.0" % (frames + spec.get("tail_frames", 1) - 1, spec.get("tail_symbols", 4)))
     lines.append("finish")
     (folder / "commands.txt").write_text("\n".join(lines) + "\n")
@@ -190,22 +220,72 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
         return ["no testbench log"], []
     log = linkcheck.read_log(folder / "tb.log")
     options = spec.get("check", {})
+    # Both timelines run on after the last strobe, so later frames are placed where their strobes
+    # would have been
+    if log.strobes and log.cycles:
+        index = max(log.strobes) + 1
+        while True:
+            edge = log.strobe_first + (index + log.preroll) * log.strobe_period
+            if edge * linkcheck.REF_PERIOD > log.cycles[-1].time:
+                break
+            log.strobes[index] = int(round(edge * linkcheck.REF_PERIOD))
+            index += 1
     if "recovery" in options:
         try:
             folder, note = derive_recovery(spec, case, log, folder, options["recovery"])
         except RecoveryError as error:
             return [str(error)], []
+    if "slip_search" in options:
+        try:
+            folder, note = find_slip(spec, case, log, folder, options)
+        except RecoveryError as error:
+            return [str(error)], []
+        options = dict(options, recovery_note=note)
+    if (folder / "case.json").exists():
+        case = dict(json.loads((folder / "case.json").read_text()), latency=case["latency"])
     restarts = [event["end_frame"] for event in case.get("events", []) if event.get("kind") == "reference_lost"]
     expected, order = linkcheck.read_expected(folder / "expected.txt", case["bins"], restarts)
+    if "last_symbol" in options:
+        # the run ends inside a long frame, so the model's later symbols are never sent
+        last = tuple(options["last_symbol"])
+        order = [key for key in order if key <= last]
+        expected = {key: expected[key] for key in order}
     errors, notes = linkcheck.check_case(log, case, expected, order, options)
     if "recovery" in options:
         notes.append(note)
+    if "recovery_note" in options:
+        notes.append(options["recovery_note"])
     notes.append("%.0f s" % elapsed)
     return errors, notes
 
 
 class RecoveryError(Exception):
     pass
+
+
+def find_slip(spec, case, log, folder, options):
+    """Expected output for the frame at which an ADC's frame mark moved by one sample.
+
+    An ADC off frequency moves its sample boundaries through the strobe, and from some frame on the
+    capture marks the next sample. That frame depends on where the capture sees the strobe, so every
+    frame is tried, and the case passes only if one single slip gives every word and flag.
+    """
+    search = options["slip_search"]
+    tried = []
+    for frame in range(case["frames"]):
+        derived = dict(spec, stimulus=dict(spec["stimulus"]))
+        derived["stimulus"]["events"] = list(spec["stimulus"].get("events", [])) + [
+            {"kind": "antenna_slip", "frame": frame, "symbol": 0, "antenna": search["antenna"],
+             "samples": search["samples"]}]
+        target = folder / ("slip%d" % frame)
+        target.mkdir(exist_ok=True)
+        generate_stimulus(derived, target)
+        expected, order = linkcheck.read_expected(target / "expected.txt", case["bins"])
+        errors, _ = linkcheck.check_case(log, case, expected, order, options)
+        if not errors:
+            return target, "ADC %d marks one sample later from frame %d" % (search["antenna"], frame)
+        tried.append("frame %d: %d errors" % (frame, len(errors)))
+    raise RecoveryError("no single slip frame matches (%s)" % ", ".join(tried))
 
 
 RECOVERY_LIMIT_US = 1000.0
@@ -219,7 +299,8 @@ def derive_recovery(spec, case, log, folder, index):
     sent after the fault, checked against the 1 ms recovery limit, and the model is run again.
     """
     indices = index if isinstance(index, list) else [index]
-    event = dict(spec["stimulus"]["events"][indices[0]])
+    options = spec.get("check", {})
+    event = dict(spec["stimulus"]["events"][options.get("restart", indices[0])])
     found = linkcheck.first_valid_after(log, case["frame_len"], event["frame"], event["symbol"])
     if found is None:
         raise RecoveryError("no valid symbol after the fault at %d.%d before the run ended"
@@ -229,20 +310,54 @@ def derive_recovery(spec, case, log, folder, index):
         raise RecoveryError("first valid symbol after the fault is %d.%d, not a frame's first data symbol"
                             % found)
     fault_times = [time for time, text in log.events
-                   if text.split()[0] in ("dropout", "pattern", "osc_stop", "mark")]
+                   if text.split()[0] in ("dropout", "pattern", "osc_stop", "mark", "ref_stop")]
     back = log.strobes[frame] - (fault_times[0] if fault_times else 0)
-    if back > RECOVERY_LIMIT_US * 1e6:
+    note = "antenna back for frame %d, %.0f us after the fault" % (frame, back / 1e6)
+    if "frames_after_alignment" in options:
+        # valid again at the first frame whose pilots were captured after realignment
+        note = realignment(log, frame, options["frames_after_alignment"])
+    elif back > RECOVERY_LIMIT_US * 1e6:
         raise RecoveryError("antenna back %.0f us after the fault, limit %.0f us" % (back / 1e6, RECOVERY_LIMIT_US))
     derived = dict(spec, stimulus=dict(spec["stimulus"]))
     derived["stimulus"]["events"] = [dict(item) for item in spec["stimulus"]["events"]]
     for position in indices:
         derived["stimulus"]["events"][position]["end_frame"] = frame
+    if "restart" in options:
+        # the timelines restart at the first strobe after the link and datapath leave reset
+        restart = linkcheck.first_frame_after_gap(log)
+        if restart is None:
+            raise RecoveryError("no link symbol after the reference returned")
+        derived["stimulus"]["events"][options["restart"]]["end_frame"] = restart
+        for position in indices:
+            derived["stimulus"]["events"][position]["frame"] = restart
     target = folder / "derived"
     target.mkdir(exist_ok=True)
     generate_stimulus(derived, target)
     if (target / "adc.hex").read_bytes() != (folder / "adc.hex").read_bytes():
         raise RecoveryError("model run for the recovery frame gave different ADC samples")
-    return target, "antenna back for frame %d, %.0f us after the fault" % (frame, back / 1e6)
+    return target, note
+
+
+def realignment(log, frame, frames_after):
+    """Check that `frame` is the first whose pilots were captured after the realignment."""
+    found = [text.split() for time, text in log.events if text.startswith("recovered")]
+    if not found:
+        raise RecoveryError("no alignment recovery in the log")
+    returned, done, miss = int(found[-1][2]), [t for t, text in log.events if text.startswith("recovered")][-1], \
+        int(found[-1][3])
+    alignment = (done - returned) / 1e6
+    if alignment > RECOVERY_LIMIT_US:
+        raise RecoveryError("alignment %.0f us after the clock's return, limit %.0f us" % (alignment, RECOVERY_LIMIT_US))
+    # the frame frames_after before the valid one is the first to start after the alignment
+    later = [index for index in sorted(log.strobes) if log.strobes[index] > miss - 4e6]
+    if not later:
+        raise RecoveryError("no strobe after the alignment")
+    if frame - frames_after != later[0] and not (frame - frames_after == later[0] + 1
+                                                    and log.strobes[later[0]] < done):
+        raise RecoveryError("valid again at frame %d, expected %d frames after frame %d, the first after the alignment"
+                            % (frame, frames_after, later[0]))
+    return "aligned %.1f us after the clock's return, valid from frame %d (%.0f us)" % (
+        alignment, frame, (log.strobes[frame] - returned) / 1e6)
 
 
 # NETLISTS
@@ -387,7 +502,7 @@ def report(results):
         else:
             passed += 1
             print("PASS %s (%s)" % (name, ", ".join(notes)))
-    print("%d passed, %d failed" % (passed, failed))
+    print("%d passed, %d failed in %.0f s" % (passed, failed, time.time() - STARTED))
     return 1 if failed or not passed else 0
 
 

@@ -15,6 +15,9 @@ BENCHES = {
                   "factor_lstep.sv", "factor_sstep.sv", "factor_lane.sv", "factor_engine.sv",
                   "factor_store.sv"],
     "tb_pass": ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"],
+    "tb_reg_xing": ["cambric_pkg.sv", "sync_bit.sv", "reset_sync.sv", "reg_bus.sv", "reg_xing.sv", "dp_regs.sv"],
+    "tb_history": ["cambric_pkg.sv", "history_buffer.sv"],
+    "tb_snapshot_writer": ["cambric_pkg.sv", "sync_bit.sv", "snapshot_writer.sv"],
 }
 TIMEOUT = 150
 
@@ -57,7 +60,7 @@ def run_bench(name, rtl, work, plusargs, cases):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Unit testbenches of the factor engine and pass controller")
+    parser = argparse.ArgumentParser(description="Unit testbenches")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL directory under test")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "unit_tb", help="scratch directory")
     args = parser.parse_args()
@@ -75,6 +78,9 @@ def main():
                       ["factor_stim.hex", "factor_expect.hex"]),
         "tb_pass": (["+changes=%d" % passes["changes"], "+passes=%d" % passes["passes"],
                      "+cycles=%d" % passes["cycles"]], ["pass_stim.hex", "pass_expect.hex"]),
+        "tb_reg_xing": (["+seed=1"], []),
+        "tb_history": (["+seed=1"], []),
+        "tb_snapshot_writer": ([], []),
     }
 
     # BUILD AND RUN

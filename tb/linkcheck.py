@@ -334,7 +334,7 @@ def check_case(log, case, expected, order, options):
             continue
         if symbol.stopped:
             # the decoder board reads a stopped link as invalid, which only some cases allow
-            if (frame, symbol.symbol) not in missing_allowed:
+            if (frame, symbol.symbol) in expected and (frame, symbol.symbol) not in missing_allowed:
                 errors.append(where + ": link stopped after %d word slots" % symbol.slots)
             continue
         if frame < 0:
@@ -392,7 +392,13 @@ def check_case(log, case, expected, order, options):
                 errors.append(where + ": layer %d, %d words differ, first bin %d %08x expected %08x"
                               % (layer + 1, len(wrong), k, symbol.words[layer][k], words[k]))
 
+    if options.get("reference_loss"):
+        errors.extend(check_reference_loss(log, symbols, options, notes))
+
     # completeness and order
+    for key in options.get("must_be_missing", []):
+        if tuple(key) in received:
+            errors.append("symbol %d.%d sent, expected to be skipped" % tuple(key))
     missing = [key for key in order if key not in received and key not in missing_allowed]
     for key in missing[:5]:
         errors.append("symbol %d.%d never sent" % key)
@@ -409,12 +415,28 @@ def check_case(log, case, expected, order, options):
 
     # PRBS lanes of the shipping image
     if layers == 1 and options.get("prbs", True):
-        seed = case.get("prbs_seed", 1)
-        frames, prbs_errors = check_prbs(log, seed, range(4, 8), frame_len * SYMBOL_LINK)
+        seed = options.get("prbs_seed", case.get("prbs_seed", 1))
+        frames, prbs_errors = check_prbs(log, seed, options.get("prbs_lanes", range(4, 8)), frame_len * SYMBOL_LINK)
         errors.extend(prbs_errors)
         if frames == 0:
             errors.append("PRBS lanes: no complete frame to check")
         notes.append("PRBS %d frames" % frames)
+
+    # constant lanes from the first link cycle after both source and constant were written
+    written = [time for time, address, _ in log.writes if address in (0x2001, 0x2002)]
+    since = max(written) + 1e6 if written else 0
+    # a link cycle cut by a reset of the link is not checked
+    cut = {i for i in range(len(log.cycles) - 1) if not contiguous(log.cycles, i, i + 1)}
+    for lane, value in options.get("constant_lanes", {}).items():
+        wrong = sum(1 for i, cycle in enumerate(log.cycles)
+                    if cycle.time > since and i not in cut and nibble(cycle, int(lane)) != value)
+        if wrong:
+            errors.append("lane %s not the constant %x in %d link cycles" % (lane, value, wrong))
+
+    for time, text in log.events:
+        if text.startswith("recovered"):
+            fields = text.split()
+            notes.append("%s back %.1f us after the clock's return" % (fields[1], (time - int(fields[2])) / 1e6))
 
     notes.append("%d symbols, latency %s, grid %.2f" % (len(received), sorted(latencies), worst_fraction))
     return errors, notes
@@ -431,3 +453,78 @@ def first_valid_after(log, frame_len, frame, symbol):
         if key > (frame, symbol) and item.symbol >= 2 and item.flags(0) & 1:
             return key
     return None
+
+
+SYMBOL_PERIOD = 18.75e6             # ps
+
+
+def reference_stop(log):
+    """(stop, return) times of the first reference stop, or None."""
+    for time, text in log.events:
+        fields = text.split()
+        if fields[0] == "ref_stop":
+            return time, time + float(fields[1]) * 1e6
+    return None
+
+
+def first_frame_after_gap(log):
+    """Strobe index of the first link symbol sent after the reference returned."""
+    stop = reference_stop(log)
+    if stop is None:
+        return None
+    symbols, _ = decode_symbols(log.cycles)
+    for item in symbols:
+        placed = place(log, item)
+        if item.time_first > stop[1] and placed is not None:
+            return placed[0]
+    return None
+
+
+def check_reference_loss(log, symbols, options, notes):
+    """Link stopped through the loss, same word times and a link phase search after it."""
+    errors = []
+    stop = reference_stop(log)
+    if stop is None:
+        return ["no reference stop in the log"]
+    lost, back = stop
+    running = [cycle.time for cycle in log.cycles if lost + SYMBOL_PERIOD <= cycle.time <= back]
+    if running:
+        errors.append("link still running %.2f us after the reference stopped" % ((running[-1] - lost) / 1e6))
+    before = [cycle.time for cycle in log.cycles if cycle.time < lost + SYMBOL_PERIOD]
+    after = [cycle.time for cycle in log.cycles if cycle.time > back]
+    if not options.get("compare_word_times", True):
+        notes.append("link stopped %.2f us after the loss" % ((before[-1] - lost) / 1e6 if before else 0.0))
+    elif not after:
+        errors.append("no link cycle after the reference returned")
+    else:
+        notes.append("link stopped %.2f us after the loss, back %.1f us after the return"
+                     % ((before[-1] - lost) / 1e6 if before else 0.0, (after[0] - back) / 1e6))
+
+    # first-word times of the symbols on either side, as fractions of a link cycle and latencies
+    sides = ([], [])
+    for item in symbols if options.get("compare_word_times", True) else []:
+        placed = place(log, item)
+        if placed is None or item.cut or item.stopped:
+            continue
+        if item.time_first < lost:
+            sides[0].append((placed[1], placed[2]))
+        elif item.time_first > back:
+            sides[1].append((placed[1], placed[2]))
+    if not options.get("compare_word_times", True):
+        pass
+    elif not sides[0] or not sides[1]:
+        errors.append("no symbols on both sides of the reference loss to compare word times")
+    else:
+        fractions = [sum(f for _, f in side) / len(side) for side in sides]
+        if abs(fractions[0] - fractions[1]) > 0.05 or {l for l, _ in sides[0]} != {l for l, _ in sides[1]}:
+            errors.append("word times moved over the reference loss: latency %s, grid %.2f before, %s, %.2f after"
+                          % (sorted({l for l, _ in sides[0]}), fractions[0], sorted({l for l, _ in sides[1]}),
+                             fractions[1]))
+        notes.append("word times before and after the loss at latency %s" % sorted({l for l, _ in sides[1]}))
+    if options.get("phase_step"):
+        slips = [time for time, text in log.events if text == "alignwd" and time > lost]
+        if not slips:
+            errors.append("no link clock phase slip after the reference loss")
+        else:
+            notes.append("phase slipped %.1f us after the return" % ((slips[0] - back) / 1e6))
+    return errors

@@ -17,6 +17,8 @@ module tb_adc #(
   real         phase = 8000.0;                // start of sample 0 after time zero, ps
   real         drift_amplitude = 0.0;         // sinusoidal phase wander, ps
   real         drift_period = 1.0e8;          // ps
+  real         ppm = 0.0;                     // frequency offset, positive is fast
+  real         ppm_start = 0.0;               // time the offset starts, so the phase never jumps
   real         skew [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};  // data lanes 0-3, frame lane
   real         dco_skew = 0.0;
   longint      data_origin = 64'h4000_0000_0000_0000;  // sample index of the first stimulus word
@@ -35,6 +37,7 @@ module tb_adc #(
   function automatic real offset(input real t);
     real o;
     o = phase + drift_amplitude * $sin(TWO_PI * t / drift_period);
+    if (t > ppm_start) o = o - ppm * 1.0e-6 * (t - ppm_start);
     if (stop_until >= 0.0 && t >= stop_until) o = o + slip * BIT;
     else                                      o = o + slip_before * BIT;
     return o;

@@ -98,6 +98,15 @@ task automatic adc_pattern(input int a, input longint count);
   endcase
 endtask
 
+task automatic adc_offset(input int a, input real value);
+  case (a)
+    0: begin g_adc[0].adc.ppm_start = $realtime; g_adc[0].adc.ppm = value; end
+    1: begin g_adc[1].adc.ppm_start = $realtime; g_adc[1].adc.ppm = value; end
+    2: begin g_adc[2].adc.ppm_start = $realtime; g_adc[2].adc.ppm = value; end
+    default: begin g_adc[3].adc.ppm_start = $realtime; g_adc[3].adc.ppm = value; end
+  endcase
+endtask
+
 task automatic wait_until(input real t);
   if (t > $realtime) #(t - $realtime);
 endtask
@@ -115,6 +124,10 @@ initial begin
   logic [31:0] address, data, mask, expect_value, read_value;
   logic   error;
   real    deadline;
+  logic   handled;
+  real    return_time;                             // end of the last clock stop
+  real    last_miss;
+  return_time = 0.0;
 
   file = $fopen({case_dir, "/commands.txt"}, "r");
   if (file == 0) begin
@@ -212,6 +225,53 @@ initial begin
       $fwrite(log_file, "E %0d dropout %0d %0.1f %0d\n", now_ps(), a, value, slip);
       adc_dropout(a, value * 1.0e3, slip);
 
+    end else if (command == "dropout_us") begin
+      // a clock stop long enough to count as a loss, with its return time kept for recover
+      code = $fscanf(file, "%d %f", a, value);
+      $fwrite(log_file, "E %0d dropout %0d %0.1f 0\n", now_ps(), a, value * 1.0e3);
+      adc_dropout(a, value * 1.0e6, 0);
+      return_time = $realtime + value * 1.0e6;
+
+    end else if (command == "adc_ppm") begin
+      code = $fscanf(file, "%d %f", a, value);
+      $fwrite(log_file, "E %0d adc_ppm %0d %0.3f\n", now_ps(), a, value);
+      adc_offset(a, value);
+
+    end else if (command == "ref_stop") begin
+      code = $fscanf(file, "%f", value);
+      $fwrite(log_file, "E %0d ref_stop %0.3f\n", now_ps(), value);
+      ref_stop_from = $realtime;
+      ref_stop_until = $realtime + value * 1.0e6;
+      return_time = ref_stop_until;
+
+    end else if (command == "clkdivf_skip") begin
+      // CLKDIVF drops one edge-clock cycle, as when it restarts on the other edge after a relock
+`ifdef TB_NETLIST
+      fail("clkdivf_skip needs the RTL");
+`else
+      $fwrite(log_file, "E %0d clkdivf_skip\n", now_ps());
+      dut.u_output_link.u_clocking.u_div.skip = 1'b1;
+`endif
+
+    end else if (command == "recover") begin
+      // poll until the value shows, which must happen within the limit after the clock's return
+      code = $fscanf(file, "%h %h %h %f", address, mask, expect_value, value);
+      deadline = return_time + value * 1.0e6;
+      wait_until(return_time);
+      last_miss = $realtime;
+      forever begin
+        qspi_read(address[15:0], read_value, error);
+        if (error === 1'b0 && ((read_value ^ expect_value) & mask) === 32'h0) break;
+        last_miss = $realtime;
+        if ($realtime > deadline) break;
+      end
+      if (error !== 1'b0 || ((read_value ^ expect_value) & mask) !== 32'h0)
+        fail($sformatf("recover %04h: %08h %0.1f us after the clock's return, expected %08h under mask %08h",
+                       address[15:0], read_value, ($realtime - return_time) / 1.0e6, expect_value, mask));
+      else
+        $fwrite(log_file, "E %0d recovered %04h %0d %0d\n", now_ps(), address[15:0],
+                longint'(return_time), longint'(last_miss));
+
     end else if (command == "pattern") begin
       code = $fscanf(file, "%d %d", a, n);
       $fwrite(log_file, "E %0d pattern %0d %0d\n", now_ps(), a, n);
@@ -240,8 +300,11 @@ initial begin
       $finish;
 
     end else begin
-      fail({"unknown command ", command});
-      $finish;
+      diag_command(command, file, handled);
+      if (!handled) begin
+        fail({"unknown command ", command});
+        $finish;
+      end
     end
   end
 end

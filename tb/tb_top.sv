@@ -63,6 +63,14 @@ module tb_top #(
   endtask
 
   // REFERENCE CLOCK
+  // Edges stay on the k * REF_PERIOD grid. While stopped the pin stays low, as a lost reference.
+  real ref_stop_from = -1.0;
+  real ref_stop_until = -1.0;
+
+  function automatic logic ref_stopped(input real t);
+    return t >= ref_stop_from && t < ref_stop_until;
+  endfunction
+
   initial begin
     longint k;
     real t;
@@ -70,7 +78,7 @@ module tb_top #(
     forever begin
       t = k * REF_PERIOD;
       #(t - $realtime);
-      ref_clk = 1'b1;
+      ref_clk = !ref_stopped(t);
       #(REF_PERIOD / 2.0);
       ref_clk = 1'b0;
       k++;
@@ -118,11 +126,14 @@ module tb_top #(
     while (strobes_sent < strobe_count) begin
       t = (strobe_first + strobes_sent * strobe_period) * REF_PERIOD;
       #(t - $realtime);
-      $fwrite(log_file, "S %0d %0d\n", strobes_sent, now_ps());
-      #(STROBE_DELAY);
-      frame_strobe = 1'b1;
-      #(REF_PERIOD);
-      frame_strobe = 1'b0;
+      // The site timing unit sends no strobe without its reference
+      if (!ref_stopped(t)) begin
+        $fwrite(log_file, "S %0d %0d\n", strobes_sent, now_ps());
+        #(STROBE_DELAY);
+        frame_strobe = 1'b1;
+        #(REF_PERIOD);
+        frame_strobe = 1'b0;
+      end
       strobes_sent++;
     end
   end
@@ -221,6 +232,17 @@ module tb_top #(
       if (xcheck_errors <= 5) fail($sformatf("unknown value on control outputs %b", control_pins));
     end
   end
+
+  // LINK CLOCK PHASE
+  // ALIGNWD pulses are logged, so a case can show that the phase check slipped CLKDIVF.
+`ifndef TB_NETLIST
+  always @(posedge dut.u_output_link.u_phase.alignwd)
+    $fwrite(log_file, "E %0d alignwd\n", now_ps());
+`endif
+
+  // DIAGNOSTIC COMMANDS AND DESIGN ASSERTIONS
+  `include "tb_diag.svh"
+  `include "tb_assert.svh"
 
   // COMMANDS
   `include "tb_commands.svh"

@@ -1,0 +1,139 @@
+// Assertions on design internals that the pins cannot show.
+
+`ifndef TB_NETLIST
+
+// RETAINED RAM WRITES AGAINST THE DATAPATH RESET
+// A retained RAM may finish the write that was on its port when the reset arrived, with the same
+// address and data, and must write nothing else until the reset ends. Its port registers are
+// never reset, so they must not move between the reset edge and the first clock edge either.
+localparam int RAM_COUNT = 5;
+localparam int PORT_BITS = 1024;
+
+logic [PORT_BITS-1:0] ram_port [RAM_COUNT];
+logic [RAM_COUNT-1:0] ram_write;
+logic [PORT_BITS-1:0] ram_port_at_reset [RAM_COUNT];
+logic [RAM_COUNT-1:0] ram_written_in_reset;
+int                   ram_errors = 0;
+int                   dp_resets_seen = 0;
+string                ram_name [RAM_COUNT] = '{"covariance", "factor", "estimate", "bin map", "terminal table"};
+
+always_comb begin
+  ram_port[0] = PORT_BITS'({dut.u_datapath.u_cov.write_addr, dut.u_datapath.u_cov.write_data});
+  ram_port[1] = PORT_BITS'({dut.u_datapath.u_factor_store.wr_pair, dut.u_datapath.u_factor_store.wr_f});
+  ram_port[2] = PORT_BITS'({dut.u_datapath.u_pilot.write_addr, dut.u_datapath.u_pilot.write_data});
+  ram_port[3] = PORT_BITS'({dut.u_datapath.u_table.map_waddr, dut.u_datapath.u_table.map_wdata});
+  ram_port[4] = PORT_BITS'({dut.u_datapath.u_table.term_waddr, dut.u_datapath.u_table.term_wdata});
+  ram_write[0] = dut.u_datapath.u_cov.write_en && !dut.u_datapath.u_cov.freeze;
+  ram_write[1] = dut.u_datapath.u_factor_store.wr_valid && !dut.u_datapath.u_factor_store.freeze;
+  ram_write[2] = dut.u_datapath.u_pilot.write_en;
+  ram_write[3] = dut.u_datapath.u_table.map_we;
+  ram_write[4] = dut.u_datapath.u_table.term_we;
+end
+
+always @(posedge dut.dp_rst) begin
+  dp_resets_seen++;
+  for (int r = 0; r < RAM_COUNT; r++) ram_port_at_reset[r] = ram_port[r];
+  ram_written_in_reset = '0;
+end
+
+// Values before the edge: the design's flops update after this block has read them
+always @(posedge dut.dp_clk) begin
+  if (dut.dp_rst) begin
+    for (int r = 0; r < RAM_COUNT; r++) begin
+      if (ram_write[r]) begin
+        if (ram_written_in_reset[r] || ram_port[r] !== ram_port_at_reset[r]) begin
+          ram_errors++;
+          if (ram_errors <= 5)
+            fail($sformatf("%s RAM written during the datapath reset with a port that moved or twice", ram_name[r]));
+        end
+        ram_written_in_reset[r] = 1'b1;
+      end
+    end
+  end
+end
+
+// PASS POSITION AT A DATAPATH RESET
+// Pairs of the running pass that reached the output slots and the covariance, factor and
+// estimate stores when the reset arrived, for the model's cut pass.
+int  output_pairs = 0, cov_pairs = 0, factor_pairs = 0, estimate_pairs = 0;
+int  expect_pairs [4] = '{-1, -1, -1, -1};
+
+always @(posedge dut.dp_clk) begin
+  if (dut.u_output_link.u_slots.ram_we && dut.u_output_link.u_slots.ram_waddr[0])
+    output_pairs = int'(dut.u_output_link.u_slots.ram_waddr[9:1]) + 1;
+  if (dut.u_datapath.u_cov.write_en && dut.u_datapath.u_cov.write_addr[1:0] == 2'd3)
+    cov_pairs = (dut.u_datapath.u_cov.write_addr[10:2] == 0) ? 1 : cov_pairs + 1;
+  if (dut.u_datapath.u_factor_store.wr_valid)
+    factor_pairs = (dut.u_datapath.u_factor_store.wr_pair == 0) ? 1 : factor_pairs + 1;
+  if (dut.u_datapath.u_pilot.write_en)
+    estimate_pairs = (dut.u_datapath.u_pilot.write_addr == 0) ? 1 : estimate_pairs + 1;
+end
+
+always @(posedge dut.dp_rst) begin
+  $fwrite(log_file, "E %0d dp reset at pairs %0d %0d %0d %0d\n", now_ps(), output_pairs, cov_pairs, factor_pairs,
+          estimate_pairs);
+  if (expect_pairs[0] >= 0 && (output_pairs != expect_pairs[0] || cov_pairs != expect_pairs[1]
+                               || factor_pairs != expect_pairs[2]))
+    fail($sformatf("datapath reset at pairs %0d %0d %0d (output, covariance, factor), the case expects %0d %0d %0d",
+                   output_pairs, cov_pairs, factor_pairs, expect_pairs[0], expect_pairs[1], expect_pairs[2]));
+  expect_pairs[0] = -1;
+end
+
+// FIRST ACCESS AFTER A DOMAIN RESET
+// No request reaches a domain while it is in reset, and the first one after the release lands no
+// earlier than the cycle after the crossing reports ready (READY_GAP + 2 domain cycles).
+localparam int FIRST_ACCESS_MIN = 10;
+
+// Every request that a domain executes was started by control and is still outstanding there,
+// unless a control reset has cleared control's side since the start.
+for (genvar d = 1; d < 4; d++) begin : g_first
+  int   cycles = -1;                               // domain cycles since the release, -1 when idle
+  int   limit_high = 1 << 30;
+  logic control_reset_since_start = 1'b1;
+
+  always @(posedge dut.ctrl_clk or posedge dut.ctrl_rst) begin
+    if (dut.ctrl_rst) control_reset_since_start = 1'b1;
+    else if (dut.xq_start[d]) control_reset_since_start = 1'b0;
+  end
+
+  always @(posedge dut.domain_clk[d]) begin
+    if (dut.rq_valid[d] && !dut.g_xing[d].u_xing.busy && !control_reset_since_start)
+      fail($sformatf("domain %0d executed a request that control did not start", d));
+  end
+
+  always @(posedge dut.domain_clk[d]) begin
+    if (dut.domain_rst[d]) begin
+      if (dut.rq_valid[d]) fail($sformatf("domain %0d: rq_valid during its reset", d));
+      cycles = 0;
+    end else if (cycles >= 0) begin
+      cycles++;
+      if (dut.rq_valid[d]) begin
+        $fwrite(log_file, "E %0d first access to domain %0d lands %0d cycles after its reset\n", now_ps(), d, cycles);
+        if (cycles < FIRST_ACCESS_MIN || cycles > limit_high)
+          fail($sformatf("domain %0d: first access %0d cycles after its reset, expected %0d to %0d", d, cycles,
+                         FIRST_ACCESS_MIN, limit_high));
+        cycles = -1;
+      end
+    end
+  end
+end
+
+// CAPTURE RESET
+// The capture port has no register access: its FIFO must stop delivering to the reader, which
+// drops the antenna within a few datapath cycles of the reset and stays off while it lasts.
+for (genvar a = 0; a < 4; a++) begin : g_capture
+  int held = 0;                                    // datapath cycles with the capture reset seen
+
+  always @(posedge dut.dp_clk) begin
+    held = dut.cap_rst[a] ? held + 1 : 0;
+    if (held > 16 && dut.antenna_ok[a]) fail($sformatf("antenna %0d still ok %0d cycles into its capture reset", a, held));
+  end
+end
+
+task automatic expect_reset_pairs(input int output_count, input int cov_count, input int factor_count);
+  expect_pairs[0] = output_count;
+  expect_pairs[1] = cov_count;
+  expect_pairs[2] = factor_count;
+endtask
+
+`endif
