@@ -30,6 +30,23 @@ module adc_capture
   localparam int          TIMER_BITS   = $clog2(CHECK_CYCLES + SETTLE + 1) + 1;
   localparam int          LOCK_BITS    = $clog2(LOCK_SAMPLES + 1);
 
+  // LOCAL RESET
+  // The domain reset comes from across the die, so it is retimed by two flops of our own
+  // before it fans out. Each flop is set by the one before it rather than by rst, so that
+  // every reset net has two ends and the placer can spread the chain along the distance.
+  // Assertion still passes through without a clock edge, and release comes two cycles after rst.
+  logic reset_first, reset;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset_first <= 1'b1;
+    else     reset_first <= 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge reset_first) begin
+    if (reset_first) reset <= 1'b1;
+    else             reset <= 1'b0;
+  end
+
   // ACTIVITY
   // Power-up value only: the monitor must see this clock while the domain is held in reset.
   /* verilator lint_off PROCASSINIT */
@@ -119,6 +136,8 @@ module adc_capture
   logic [7:0]            best_start, best_length;
   logic [7:0]            half_length;
   logic [7:0]            target;
+  logic [7:0]            target_before;       // target - 1
+  logic                  target_zero;
   logic [2:0]            move_phase;          // MOVE pulse: two cycles high, then low
   logic                  longer;
   logic [1:0]            phase;               // cycle within a word, word complete at 2
@@ -128,6 +147,16 @@ module adc_capture
   logic                  locked;
   logic                  pattern_error;
 
+  // Registered compares. Each flag is set one cycle ahead from the counter's own next value,
+  // so it equals its compare in every cycle and keeps the wide compares off the state logic.
+  logic timer_at_load, timer_at_settle, timer_at_check, timer_at_find;
+  logic tap_last, tap_at_target;
+  logic run_empty, best_empty, good_last;
+
+  localparam logic [TIMER_BITS-1:0] LOAD_END  = TIMER_BITS'(7);
+  localparam logic [TIMER_BITS-1:0] CHECK_END = TIMER_BITS'(CHECK_CYCLES - 1);
+  localparam logic [LOCK_BITS-1:0]  GOOD_END  = LOCK_BITS'(LOCK_SAMPLES - 1);
+
   logic word_cycle, frame_ok;
   assign word_cycle = (phase == 2'd2);
   assign frame_ok   = slip ? word_at_1 : word_at_0;
@@ -135,8 +164,8 @@ module adc_capture
   // Word results reach the state machine one cycle late
   logic word_good, word_bad, found, found_slip;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       word_good  <= 1'b0;
       word_bad   <= 1'b0;
       found      <= 1'b0;
@@ -149,11 +178,92 @@ module adc_capture
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // Counter controls
+  logic timer_clear, timer_count, tap_clear, tap_count;
+
+  always_comb begin
+    timer_clear = 1'b0;
+    timer_count = 1'b0;
+    tap_clear   = 1'b0;
+    tap_count   = 1'b0;
+    case (state)
+      S_LOAD: begin
+        timer_count = 1'b1;
+        timer_clear = timer_at_load;
+        tap_clear   = 1'b1;
+      end
+      S_SETTLE, S_SEEK_SETTLE: begin
+        timer_count = 1'b1;
+        timer_clear = timer_at_settle;
+      end
+      S_CHECK: begin
+        timer_count = 1'b1;
+        timer_clear = timer_at_check;
+      end
+      S_STEP:   tap_count = (move_phase == 3'd7) && !tap_last;
+      S_CENTRE: begin
+        timer_clear = 1'b1;
+        tap_clear   = 1'b1;
+      end
+      S_SEEK: begin
+        if (!delay_loadn) begin
+          timer_count = 1'b1;
+          timer_clear = timer_at_load;
+        end else begin
+          tap_count = !tap_at_target && (move_phase == 3'd3);
+        end
+      end
+      S_FIND: begin
+        timer_count = 1'b1;
+        timer_clear = found || timer_at_find;
+      end
+      S_VERIFY, S_LOCKED: timer_clear = word_bad;
+      default: ;
+    endcase
+  end
+
+  // Timer and tap with their flags
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      timer           <= '0;
+      timer_at_load   <= 1'b0;
+      timer_at_settle <= 1'b0;
+      timer_at_check  <= 1'b0;
+      timer_at_find   <= 1'b0;
+      tap             <= '0;
+      tap_last        <= 1'b0;
+      tap_at_target   <= 1'b0;
+    end else begin
+      if (timer_clear) begin
+        timer           <= '0;
+        timer_at_load   <= 1'b0;
+        timer_at_settle <= 1'b0;
+        timer_at_check  <= 1'b0;
+        timer_at_find   <= 1'b0;
+      end else if (timer_count) begin
+        timer           <= timer + 1'b1;
+        timer_at_load   <= (timer == LOAD_END - 1'b1);
+        timer_at_settle <= (timer == TIMER_BITS'(SETTLE - 1));
+        timer_at_check  <= (timer == CHECK_END - 1'b1);
+        timer_at_find   <= (timer == TIMER_BITS'(FIND_CYCLES - 1));
+      end
+
+      // tap_at_target is only used in S_SEEK, which always starts from tap 0
+      if (tap_clear) begin
+        tap           <= '0;
+        tap_last      <= 1'b0;
+        tap_at_target <= target_zero;
+      end else if (tap_count) begin
+        tap           <= tap + 8'd1;
+        tap_last      <= (tap == 8'(TAPS - 2));
+        tap_at_target <= (tap == target_before);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       state         <= S_LOAD;
-      timer         <= '0;
-      tap           <= '0;
       tap_bad       <= 1'b0;
       run_start     <= '0;
       run_length    <= '0;
@@ -161,6 +271,11 @@ module adc_capture
       best_length   <= '0;
       half_length   <= '0;
       target        <= '0;
+      target_before <= '1;
+      target_zero   <= 1'b1;
+      run_empty     <= 1'b1;
+      best_empty    <= 1'b1;
+      good_last     <= (LOCK_SAMPLES == 1);
       move_phase    <= '0;
       longer        <= 1'b0;
       phase         <= '0;
@@ -181,34 +296,25 @@ module adc_capture
           locked      <= 1'b0;
           delay_loadn <= 1'b0;
           delay_move  <= 1'b0;
-          tap         <= '0;
           run_length  <= '0;
+          run_empty   <= 1'b1;
           best_length <= '0;
+          best_empty  <= 1'b1;
           best_start  <= '0;
-          timer       <= timer + 1'b1;
-          if (timer == TIMER_BITS'(7)) begin
+          if (timer_at_load) begin
             delay_loadn <= 1'b1;
-            timer       <= '0;
             state       <= S_SETTLE;
           end
         end
 
         S_SETTLE: begin
-          timer   <= timer + 1'b1;
           tap_bad <= 1'b0;
-          if (timer == TIMER_BITS'(SETTLE)) begin
-            timer <= '0;
-            state <= S_CHECK;
-          end
+          if (timer_at_settle) state <= S_CHECK;
         end
 
         S_CHECK: begin
-          timer   <= timer + 1'b1;
           tap_bad <= tap_bad | scan_bad;
-          if (timer == TIMER_BITS'(CHECK_CYCLES - 1)) begin
-            timer <= '0;
-            state <= S_STEP;
-          end
+          if (timer_at_check) state <= S_STEP;
         end
 
         // Record the run of good taps over the eight cycles of one MOVE pulse up
@@ -216,76 +322,61 @@ module adc_capture
           case (move_phase)
             3'd0: begin
               run_length <= tap_bad ? 8'd0 : run_length + 8'd1;
-              if (run_length == 8'd0) run_start <= tap;
+              run_empty  <= tap_bad;
+              if (run_empty) run_start <= tap;
             end
             3'd1: longer <= run_length > best_length;
             3'd2: begin
               if (longer) begin
                 best_length <= run_length;
+                best_empty  <= run_empty;
                 best_start  <= run_start;
               end
             end
-            3'd3:    half_length <= (best_length - 8'd1) >> 1;
-            3'd4:    target      <= best_start + half_length;
+            3'd3: half_length <= (best_length - 8'd1) >> 1;
+            3'd4: target      <= best_start + half_length;
+            3'd5: begin
+              target_before <= target - 8'd1;
+              target_zero   <= (target == 8'd0);
+            end
             default: ;
           endcase
           move_phase <= move_phase + 3'd1;
-          delay_move <= (tap != 8'(TAPS - 1)) && (move_phase == 3'd0 || move_phase == 3'd1);
-          if (move_phase == 3'd7) begin
-            if (tap == 8'(TAPS - 1)) begin
-              state <= S_CENTRE;
-            end else begin
-              tap   <= tap + 8'd1;
-              state <= S_SETTLE;
-            end
-          end
+          delay_move <= !tap_last && (move_phase == 3'd0 || move_phase == 3'd1);
+          if (move_phase == 3'd7) state <= tap_last ? S_CENTRE : S_SETTLE;
         end
 
         S_CENTRE: begin
-          tap         <= '0;
           delay_loadn <= 1'b0;
-          timer       <= '0;
-          if (best_length == 8'd0) state <= S_LOAD;
-          else                     state <= S_SEEK;
+          state       <= best_empty ? S_LOAD : S_SEEK;
         end
 
         // Reload tap 0 and step up to the centre of the widest good run
         S_SEEK: begin
           if (!delay_loadn) begin
-            timer <= timer + 1'b1;
-            if (timer == TIMER_BITS'(7)) begin
-              delay_loadn <= 1'b1;
-              timer       <= '0;
-            end
-          end else if (tap == target) begin
+            if (timer_at_load) delay_loadn <= 1'b1;
+          end else if (tap_at_target) begin
             state <= S_SEEK_SETTLE;
           end else begin
             move_phase <= (move_phase == 3'd3) ? 3'd0 : move_phase + 3'd1;
             delay_move <= (move_phase == 3'd0) || (move_phase == 3'd1);
-            if (move_phase == 3'd3) tap <= tap + 8'd1;
           end
         end
 
         S_SEEK_SETTLE: begin
-          timer <= timer + 1'b1;
           tries <= '0;
-          if (timer == TIMER_BITS'(SETTLE)) begin
-            timer <= '0;
-            state <= S_FIND;
-          end
+          if (timer_at_settle) state <= S_FIND;
         end
 
         // Word phase from the first 111000 seen on the frame lane
         S_FIND: begin
-          timer      <= timer + 1'b1;
           good_words <= '0;
+          good_last  <= (LOCK_SAMPLES == 1);
           if (found) begin
             slip  <= found_slip;
             phase <= 2'd1;
-            timer <= '0;
             state <= S_VERIFY;
-          end else if (timer == TIMER_BITS'(FIND_CYCLES)) begin
-            timer <= '0;
+          end else if (timer_at_find) begin
             state <= S_LOAD;
           end
         end
@@ -293,12 +384,12 @@ module adc_capture
         S_VERIFY: begin
           if (word_bad) begin
             tries <= tries + 3'd1;
-            timer <= '0;
             if (tries == 3'(FIND_TRIES - 1)) state <= S_LOAD;
             else                             state <= S_FIND;
           end else if (word_good) begin
             good_words <= good_words + 1'b1;
-            if (good_words == LOCK_BITS'(LOCK_SAMPLES - 1)) begin
+            good_last  <= (good_words == GOOD_END - 1'b1);
+            if (good_last) begin
               locked <= 1'b1;
               state  <= S_LOCKED;
             end
@@ -311,7 +402,6 @@ module adc_capture
           if (word_bad) begin
             pattern_error <= 1'b1;
             locked        <= 1'b0;
-            timer         <= '0;
             state         <= S_LOAD;
           end
         end
@@ -333,6 +423,7 @@ module adc_capture
   logic        word_frame_mark, word_symbol_mark;
   adc_sample_t word_sample;
   logic [10:0] word_count;                    // sample in symbol since the last frame mark
+  logic        symbol_last;                   // word_count at the last sample of a symbol, set ahead
   logic [4:0]  write_pointer;                 // next FIFO address to write
   logic        pointer_near_zero;
   logic        repeat_request;                // frame mark came one word early
@@ -341,8 +432,8 @@ module adc_capture
 
   // A frame mark normally finds the pointer at 0. One word either side is clock drift between
   // the ADC and the reference and is absorbed. A larger jump stops the FIFO until the next mark.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       strobe_seen      <= 1'b0;
       mark_pending     <= 1'b0;
       word_valid       <= 1'b0;
@@ -350,6 +441,7 @@ module adc_capture
       word_symbol_mark <= 1'b0;
       word_sample      <= '0;
       word_count       <= '0;
+      symbol_last      <= (SYMBOL_SAMPLES == 1);
       running          <= 1'b0;
       repeat_request   <= 1'b0;
     end else begin
@@ -365,9 +457,15 @@ module adc_capture
         word_sample.i    <= {lane_word[0], lane_word[1]};
         word_sample.q    <= {lane_word[2], lane_word[3]};
         word_frame_mark  <= mark_pending;
-        word_symbol_mark <= mark_pending || word_count == 11'(SYMBOL_SAMPLES - 1);
-        word_count       <= (mark_pending || word_count == 11'(SYMBOL_SAMPLES - 1)) ? 11'd0 : word_count + 11'd1;
+        word_symbol_mark <= mark_pending || symbol_last;
         mark_pending     <= 1'b0;
+        if (mark_pending || symbol_last) begin
+          word_count  <= '0;
+          symbol_last <= (SYMBOL_SAMPLES == 1);
+        end else begin
+          word_count  <= word_count + 11'd1;
+          symbol_last <= (word_count == 11'(SYMBOL_SAMPLES - 2));
+        end
         if (mark_pending) begin
           running     <= !running || pointer_near_zero;
           repeat_request <= running && write_pointer == 5'd31;
@@ -396,8 +494,8 @@ module adc_capture
 
   assign rd_data = fifo[rd_addr];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       write_pointer <= '0;
       wr_gray       <= '0;
       ram_write     <= 1'b0;
@@ -427,8 +525,8 @@ module adc_capture
   logic [7:0] error_count, align_count;
   logic       locked_seen;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       error_count <= '0;
       align_count <= '0;
       error_gray  <= '0;

@@ -6,41 +6,69 @@ import glob
 import json
 import os
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
+CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4"]
+HEADINGS = ["LUT4", "CCU2C", "FF", "DP16KD", "MULT", "LUTRAM"]
+WIDTHS = [6, 6, 6, 6, 4, 6]
+PLACERS = ("static", "heap", "sa")
 NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
-           "--placer", "static", "--threads", "1"]
+           "--threads", "1"]
 
 
 def read_units(path):
     units = []
     with open(path, newline="") as f:
-        for row in csv.DictReader(f):
-            clocks = row["clocks"].split()
-            if len(clocks) == 1 and "=" not in clocks[0]:
-                targets = {None: float(clocks[0])}
-            else:
-                targets = {net: float(mhz) for net, mhz in (c.split("=") for c in clocks)}
-            units.append({
-                "name": row["unit"],
-                "top": row["top"],
-                "params": row["params"].split(),
-                "targets": targets,
-                "stand_ins": row["stand_ins"] == "yes",
-            })
+        for line, row in enumerate(csv.DictReader(f), start=2):
+            try:
+                clocks = row["clocks"].split()
+                if len(clocks) == 1 and "=" not in clocks[0]:
+                    targets = {None: float(clocks[0])}
+                else:
+                    targets = {net: float(mhz) for net, mhz in (c.split("=") for c in clocks)}
+                if row["placer"] not in PLACERS:
+                    raise ValueError(f"placer {row['placer']!r} is not one of {', '.join(PLACERS)}")
+                if row["stand_ins"] not in ("yes", "no"):
+                    raise ValueError(f"stand_ins {row['stand_ins']!r} is not yes or no")
+                limit = float(row["limit_min"])
+                if limit <= 0:
+                    raise ValueError("limit_min must be positive")
+                units.append({
+                    "name": row["unit"],
+                    "top": row["top"],
+                    "params": row["params"].split(),
+                    "targets": targets,
+                    "stand_ins": row["stand_ins"] == "yes",
+                    "placer": row["placer"],
+                    "limit": limit * 60,
+                })
+            except (KeyError, TypeError, ValueError) as error:
+                sys.exit(f"run_ooc: {path} line {line}: {error}")
+    if not units:
+        sys.exit(f"run_ooc: no unit in {path}")
     return units
 
 
 def run(command, cwd, log, timeout, env=None):
+    # Each tool runs in its own process group, so that a time-out also ends the
+    # yosys.bin or nextpnr child behind a wrapper script.
+    if timeout <= 0:
+        with open(log, "w") as f:
+            f.write("run_ooc: no time left in the unit's limit\n")
+        return None
     with open(log, "w") as f:
+        process = subprocess.Popen(command, cwd=cwd, stdout=f, stderr=subprocess.STDOUT, env=env,
+                                   start_new_session=True)
         try:
-            return subprocess.run(command, cwd=cwd, stdout=f, stderr=subprocess.STDOUT,
-                                  env=env, timeout=timeout).returncode
+            return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            f.write(f"\nrun_ooc: timed out after {timeout} s\n")
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            f.write(f"\nrun_ooc: timed out after {timeout:.0f} s\n")
             return None
 
 
@@ -63,7 +91,7 @@ def synthesize(unit, src, out, timeout):
         status = run(["yosys", "-q", "-c", os.path.join(ROOT, "flow", "ooc.tcl")], src, log, timeout, env)
 
     if status is None:
-        return None, "synthesis timed out"
+        return None, f"synthesis ran past the unit's limit of {unit['limit'] / 60:g} min"
     if status != 0 or not os.path.exists(netlist):
         return None, f"synthesis failed, see {log}"
     return netlist, None
@@ -80,11 +108,11 @@ def count_cells(netlist):
     return counts
 
 
-def place_and_route(unit, netlist, out, timeout):
+def place_and_route(unit, netlist, out, timeout, seed):
     report = os.path.join(out, "report.json")
     if os.path.exists(report):
         os.remove(report)
-    command = NEXTPNR + ["--json", netlist, "--report", report]
+    command = NEXTPNR + ["--placer", unit["placer"], "--seed", str(seed), "--json", netlist, "--report", report]
     if None in unit["targets"]:
         command += ["--freq", f"{unit['targets'][None]:g}"]
     else:
@@ -95,7 +123,7 @@ def place_and_route(unit, netlist, out, timeout):
         command += ["--pre-pack", clocks]
     status = run(command, out, os.path.join(out, "nextpnr.log"), timeout)
     if status is None:
-        return None, "place and route timed out"
+        return None, f"place and route ran past the unit's limit of {unit['limit'] / 60:g} min"
     if not os.path.exists(report):
         return None, f"no timing report (nextpnr exit {status})"
     fmax = json.load(open(report)).get("fmax", {})
@@ -117,23 +145,30 @@ def judge(unit, fmax):
     return clocks, "; ".join(errors) or None
 
 
-def run_unit(unit, src, root, timeout):
+def run_unit(unit, src, root, seed):
     out = os.path.join(root, unit["name"])
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
-    result = {"unit": unit, "cells": None, "clocks": [], "error": None}
+    result = {"unit": unit, "cells": None, "clocks": [], "error": None, "seconds": None}
+    start = time.monotonic()
+    deadline = start + unit["limit"]
 
-    netlist, error = synthesize(unit, src, out, timeout)
-    if error:
-        result["error"] = error
-        return result
-    result["cells"] = count_cells(netlist)
+    try:
+        netlist, error = synthesize(unit, src, out, deadline - time.monotonic())
+        if error:
+            result["error"] = error
+            return result
+        result["cells"] = count_cells(netlist)
 
-    fmax, error = place_and_route(unit, netlist, out, timeout)
-    if error:
-        result["error"] = error
-        return result
-    result["clocks"], result["error"] = judge(unit, fmax)
+        fmax, error = place_and_route(unit, netlist, out, deadline - time.monotonic(), seed)
+        if error:
+            result["error"] = error
+            return result
+        result["clocks"], result["error"] = judge(unit, fmax)
+    except Exception as error:          # the unit fails, the others go on
+        result["error"] = f"{type(error).__name__}: {error}"
+    finally:
+        result["seconds"] = time.monotonic() - start
     return result
 
 
@@ -142,9 +177,11 @@ def main():
     ap.add_argument("units", nargs="*", help="unit names from the list (default all)")
     ap.add_argument("--list", default=os.path.join(ROOT, "flow", "ooc_units.csv"))
     ap.add_argument("--out", default=os.path.join(ROOT, "build", "ooc"))
-    ap.add_argument("--jobs", type=int, default=os.cpu_count())
-    ap.add_argument("--timeout", type=int, default=7200, help="seconds per tool run")
+    ap.add_argument("--jobs", type=int, default=4)
+    ap.add_argument("--seed", type=int, default=1, help="nextpnr placer seed")
     args = ap.parse_args()
+    if args.jobs < 1:
+        sys.exit("run_ooc: --jobs must be at least 1")
 
     for tool in ("yosys", "nextpnr-ecp5"):
         if shutil.which(tool) is None:
@@ -170,19 +207,21 @@ def main():
 
     # RUNS
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda u: run_unit(u, src, root, args.timeout), units))
+        results = list(pool.map(lambda u: run_unit(u, src, root, args.seed), units))
 
     # TABLE
-    header = f"{'unit':20s} {'LUT4':>6s} {'CCU2C':>6s} {'FF':>6s} {'DP16KD':>6s} {'MULT':>4s}  " \
-             f"{'clock':10s} {'MHz':>7s} {'target':>7s}  met"
+    print(f"seed {args.seed}, placer and limit per unit from {os.path.relpath(args.list, ROOT)}")
+    header = f"{'unit':20s} " + " ".join(f"{h:>{w}s}" for h, w in zip(HEADINGS, WIDTHS)) + \
+             f"  {'placer':6s} {'min':>5s}  {'clock':10s} {'MHz':>7s} {'target':>7s}  met"
     print(header)
     print("-" * len(header))
     passed = failed = 0
     for result in results:
         unit = result["unit"]
         cells = result["cells"]
-        counts = " ".join(f"{cells[c]:>{w}d}" for c, w in zip(CELLS, (6, 6, 6, 6, 4))) if cells \
-            else " ".join(f"{'-':>{w}s}" for w in (6, 6, 6, 6, 4))
+        counts = " ".join(f"{cells[c]:>{w}d}" for c, w in zip(CELLS, WIDTHS)) if cells \
+            else " ".join(f"{'-':>{w}s}" for w in WIDTHS)
+        counts += f"  {unit['placer']:6s} {result['seconds'] / 60:5.1f}"
         ok = result["error"] is None and bool(result["clocks"]) \
             and all(target is not None and achieved >= target for _, achieved, target in result["clocks"])
         rows = result["clocks"] or [("-", None, None)]

@@ -46,7 +46,7 @@ On the tick of position p, the reader sets the address of p + 1. The word is loa
 * the fill (synchronized write pointer minus read address, mod 32) stays within ±3 of its value at the start, on two ticks running;
 * the write side is ``running``.
 
-Any failure drops ``antenna_ok``, pulses ``fault`` and counts a slip. The reader then waits for the synchronized ``running``, and restarts on the next ``tl.frame_start`` whose word carries both marks, with a fill between 4 and 28. The first sample delivered after a restart is position 1 of that frame, and position 0 is delivered as zero. Until ``antenna_ok`` the samples are zero. The sample on which an error is found is itself already delivered, and zeros follow from the next tick.
+Any failure drops ``antenna_ok``, pulses ``fault`` and counts a slip. The reader then waits for the synchronized ``running``, and restarts on the next ``tl.frame_start`` whose word carries both marks, with a fill between 4 and 28. The first sample delivered after a restart is position 1 of that frame, and position 0 is delivered as zero. Until ``antenna_ok`` the samples are zero. The sample on which an error is found is itself already delivered, and zeros follow from the next tick. The datapath section (Recovery after a clock loss) gives the frame from which the outputs are valid again after a restart.
 
 A 500 ns bit-clock dropout stops the write pointer, and the fill check drops the antenna 100 to 130 ns after the clock stops (simulation). A return on another word phase gives a pattern error on the write side, a new scan, and a restart.
 
@@ -130,7 +130,15 @@ Ports
 History buffer
 --------------
 
-Each buffer writes the delivered sample on every tick into 1,024 words of two DP16KD until it is frozen. After a trigger, ``POST`` more samples are written and the buffer holds until the host arms it again. A trigger is taken once per arming. A datapath reset clears the buffer state (it re-arms), while the register settings survive it.
+Each buffer writes the delivered sample on every tick into 1,024 words of two DP16KD until it is frozen. After a trigger, ``POST`` more samples are written and the buffer holds until the host arms it again. A trigger is taken once per arming, and only a write of HIST_CTRL with ARM set re-arms a buffer.
+
+A capture is most often wanted from a fault that the host then clears with a datapath reset, so the capture state (write position, post-trigger count, TRIGGERED, FROZEN, FULL and CAUSE) has power-up values and no reset, like the register settings. A datapath reset stops ``tick``, the triggers and the register port while it lasts, so the state holds:
+
+* a frozen buffer keeps its samples, its read indices and its status through the reset, and reads back unchanged afterwards;
+* a buffer that has triggered but not yet frozen finishes its post-trigger count with the samples delivered after the reset;
+* an armed buffer that has not triggered goes on writing once the timeline runs again, and the reset itself is no trigger.
+
+The next state of a frozen buffer does not depend on ``tick`` or the triggers, so the asynchronous assertion of the reset cannot disturb it.
 
 Triggers:
 
@@ -170,7 +178,7 @@ With the threshold trigger and ``POST`` = P, the triggering sample is at index 1
      - i = 0 is the oldest sample and 1023 the newest, valid while FROZEN and FULL
      - none
 
-CAUSE is 0 none, 1 host, 2 threshold on this antenna, 3 loss of this antenna, 4 another antenna. FULL is set once 1,024 samples have been written since the last arming. The three counts wrap modulo 256. PATTERN_ERRORS and ALIGNMENTS are cleared by a capture reset, and SLIPS by a datapath reset.
+CAUSE is 0 none, 1 host, 2 threshold on this antenna, 3 loss of this antenna, 4 another antenna. FULL is set once 1,024 samples have been written since the last arming. The three counts wrap modulo 256. PATTERN_ERRORS and ALIGNMENTS are cleared by a capture reset, and SLIPS by a datapath reset. FROZEN, TRIGGERED, FULL and CAUSE are cleared only by ARM.
 
 Clocks and resets
 -----------------
@@ -199,7 +207,7 @@ Clocks and resets
 
 nextpnr places PLL_REF at EHXPLL_LR, next to its input pin on bank 3, where it reaches the right-side edge clocks, and PLL_OSC at EHXPLL_UR. ``ref_toggle`` is a flop on ``ref_clk`` itself, so the reference monitor never watches the PLL.
 
-Every domain reset comes from ``reset_sync`` (asserted asynchronously, released on the second edge of the domain clock) in ``reset_ctrl``:
+Every domain reset comes from ``reset_sync`` (asserted asynchronously, released on the third edge of the domain clock) in ``reset_ctrl``:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +225,7 @@ Every domain reset comes from ``reset_sync`` (asserted asynchronously, released 
    * - sdram
      - ctrl reset, ``sdram_reset_req``
 
-A capture reset clears the alignment and the FIFO pointer but not the FIFO contents, and the reader never uses the FIFO until the write side runs again. The activity divider and the reference toggle have power-up values and no reset, because the monitors must see those clocks while their domains are held.
+A capture reset clears the alignment and the FIFO pointer but not the FIFO contents, and the reader never uses the FIFO until the write side runs again. Inside ``adc_capture`` the domain reset passes through two more flops of its own (``reset_first``, then ``reset``) before it reaches the rest of the unit. ``rst`` sets the first and the first sets the second, both asynchronously, so assertion needs no clock edge, and release comes two bit-clock cycles (10.9 ns) after ``rst`` falls. Because each of these nets has only two ends, the placer can spread the chain over the distance from ``reset_ctrl`` to the capture logic. In the release route of the shipping image the last ``reset_sync`` flop was placed next to the control logic and its net to the capture flops took 5.6 ns of routing. The activity divider and the reference toggle have power-up values and no reset, because the monitors must see those clocks while their domains are held.
 
 The SDRAM controller is not built yet. Its pins are driven idle from the top level: the clock runs through an ODDRX1F, CKE is low, the command is NOP (CS_n low, RAS_n, CAS_n and WE_n high), DQM is high and DQ is released. The SDRAM domain's registers read as zero.
 
@@ -247,10 +255,21 @@ Verification
 
 The capture testbench (ADC serializer model, ``adc_capture``, ``capture_reader``, ``dp_timeline`` and the PLL model, 8-symbol frames) starts each run with a random board skew between the bit clock and the data, checks every delivered sample (Q follows I, I steps by one), checks that the ADC sample at position 1 of every frame keeps its offset, and runs a 504 ns dropout of 31 whole samples and a 103 ns dropout that returns 2 bits into a word. We ran 16 seeds with ``SCAN_SAMPLES`` = 8, 3 seeds with 128, and 12 runs with the ADC clock ±10 and ±50 ppm off the reference. All passed, with no data error, and every frequency-offset run showed only single repeated or dropped samples at frame edges. The same testbench fails when lanes 0 and 1 are swapped in a copy of ``adc_capture``.
 
-The history testbench checks a host trigger with POST = 100, the order and content of all readback indices, antenna selection, a threshold trigger whose spike is the newest sample with POST = 0, the cause seen from another antenna, and the antenna-loss trigger. It passed all 24 checks.
+The history unit bench (``tb/unit/tb_history.sv``, four buffers with a sample that names its own tick) checks a host trigger with POST = 100, the order and content of all 1,024 readback indices of every antenna, a threshold trigger on each antenna with POST = 0, 100, 512 and 1,023 and the spike at index 1,023 − POST, the cause seen from the other antennas, a frozen capture read back unchanged after three datapath resets of random length and phase with the timeline running after each, a trigger whose post-trigger samples straddle a reset, an armed buffer that a reset and an antenna loss during it leave untriggered, and ARM clearing the status. The same bench fails its frozen-capture checks on a buffer whose capture state is cleared by the reset.
+
+At the top level, ``diag_hist_host_768_1l`` and ``diag_hist_level_a0_768_1l`` to ``diag_hist_level_a3_768_1l`` read the buffers over QSPI and compare them with the samples the testbench drove, and ``diag_loss_768_1l`` checks the loss trigger.
 
 Resources and timing
 --------------------
+
+Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment logic has 5.43 ns per cycle. In the full device its flops spread from the pins at the left edge towards the rest of the design, far from the control logic that drives its reset. The alignment state machine therefore decides on registered flags only:
+
+* every compare that a state transition or a counter enable needs (the timer at the end of the load, settle, check and find waits, the last tap, the seek target, an empty run, the last lock word, the last sample of a symbol) is held in a flop;
+* each flag is set one cycle ahead from its counter's next value, so it equals its compare in every cycle and the behaviour is cycle for cycle that of the plain compares;
+* the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle;
+* the domain reset passes through the two local flops described under Clocks and resets.
+
+Out of context the critical path now has four LUT levels, where the capture paths of the release route had up to seven.
 
 Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` the DELAYF and IDDRX1F are replaced by fabric stand-ins in the synthesis run, because nextpnr does not pack them without top-level I/O, so the pad-to-IOLOGIC path is not in this figure.
 
@@ -266,13 +285,13 @@ Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` th
      - Target
      - Fmax
    * - ``adc_capture``
-     - 300
-     - 49
-     - 340
+     - 309
+     - 53
+     - 352
      - 14
      - 0
      - 245 MHz
-     - 264.7 MHz
+     - 275.5 MHz
    * - ``capture_reader``
      - 74
      - 15
@@ -296,4 +315,6 @@ The commands were, with ``$F`` the module's files::
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/X.json --out-of-context \
         --freq 245 --placer static --threads 1
 
-with ``--freq 163`` for the reader and the history buffer. In the placed top level (with a stand-in for the datapath), the four capture clocks reached 213.0 to 228.2 MHz against 184.32 MHz.
+with ``--freq 163`` for the reader and the history buffer. The ``adc_capture`` row comes from ``python3 scripts/run_ooc.py adc_capture`` on seed 1, for the RTL of the working tree on top of 9860382.
+
+In the full shipping image of 9860382 with this unit, seed 4 gave 211.28, 195.81, 186.29 and 168.95 MHz for capture 0 to 3 against 184.32 MHz, so the target is not met yet. Capture 3 is held by the enable of the word registers on the FIFO write side (``locked``, the word phase and ``frame_ok``), which fans out over a placement about 30 columns wide. Seeds 1 to 3 have no figure for this unit yet. The run and the planned fix (a registered enable, with the write side one cycle later) are in the out-of-context run record.
