@@ -28,7 +28,7 @@ What it decided:
 
 ## Per-unit placer and limit, symbol store, capture pipelining (2026-12-20)
 
-RTL: working tree on top of 9860382. The symbol store, the capture unit and everything they use are unchanged between 7f387df and 9860382 apart from `adc_capture` itself.
+RTL: commit 5fd282d. The symbol store, the capture unit and everything they use are unchanged between 7f387df and 9860382 apart from `adc_capture` itself.
 
 We changed `scripts/run_ooc.py` so that `make ooc` can no longer hang on one unit:
 
