@@ -1,12 +1,12 @@
 import numpy as np
 
 # FORMATS
-V_BITS = 17                 # whitened components, s17.8, symmetric saturation
-V_FRAC = 8
-X_BITS = 38                 # scaled input, 24 fractional bits
-X_FRAC = 24
+V_BITS = 18                 # whitened components, s18.9, symmetric saturation
+V_FRAC = 9
+X_BITS = 38                 # scaled input, 25 fractional bits
+X_FRAC = 25
 A_BITS = 18                 # scaled row residual, e - 1 fractional bits
-Z_BITS = 37                 # beta, z and rho carry 16 fractional bits
+Z_BITS = 38                 # beta, z and rho carry 18 fractional bits
 B_FRAC = 2 * V_FRAC
 N_BITS = 38                 # numerator into the divider
 S_BITS = 36                 # SINR into the divider and the code
@@ -74,14 +74,14 @@ def recip_table():
 
 
 def _ceil_threshold(k):
-    # smallest integer T with T >= 2^16 * 10^((2k - 81) / 80), exact
+    # smallest integer T with T >= 2^18 * 10^((2k - 81) / 80), exact
     num = 2 * k - 81
-    guess = int(65536 * 10.0 ** (num / 80.0))
+    guess = int((1 << B_FRAC) * 10.0 ** (num / 80.0))
 
     def at_least(t):
         if num >= 0:
-            return t ** 80 >= 65536 ** 80 * 10 ** num
-        return t ** 80 * 10 ** (-num) >= 65536 ** 80
+            return t ** 80 >= (1 << B_FRAC) ** 80 * 10 ** num
+        return t ** 80 * 10 ** (-num) >= (1 << B_FRAC) ** 80
 
     t = max(guess - 2, 0)
     while not at_least(t):
@@ -90,7 +90,7 @@ def _ceil_threshold(k):
 
 
 def sinr_thresholds():
-    """tau[k - 1] for codes k = 1..255, SINR in units of 2^-16."""
+    """tau[k - 1] for codes k = 1..255, SINR in units of 2^-18."""
     return np.array([_ceil_threshold(k) for k in range(1, 256)], dtype=np.int64)
 
 
@@ -111,7 +111,7 @@ def reciprocal(d):
 
 
 def divide(num, den):
-    """s12.10 quotient of num (s38) by den (u36), both in units of 2^-16; 0 when den is 0."""
+    """s12.10 quotient of num (s38) by den, both in the same units; 0 when den is 0."""
     num = np.asarray(num, dtype=np.int64)
     den = np.asarray(den, dtype=np.int64)
     n, r = reciprocal(np.maximum(den, 1))
@@ -121,7 +121,7 @@ def divide(num, den):
 
 
 def sinr_code(sinr):
-    """clamp(round(40 log10(sinr / 2^16)) + 40, 0, 255), exact, for sinr in units of 2^-16."""
+    """clamp(round(40 log10(sinr / 2^18)) + 40, 0, 255), exact, for sinr in units of 2^-18."""
     return np.searchsorted(SINR_THRESHOLDS, np.asarray(sinr, dtype=np.int64), side="right").astype(np.int64)
 
 
@@ -147,7 +147,7 @@ def _factor_fields(F):
 
 
 def whiten(x, F):
-    """v = L_true^-1 x in s17.8 for x int64[n, 4, 2] in y units."""
+    """v = L_true^-1 x in s18.9 for x int64[n, 4, 2] in y units."""
     pivot, off, shift = _factor_fields(F)
     x = np.asarray(x, dtype=np.int64)
     expo = np.clip(_msb(pivot), 10, 17)
@@ -159,11 +159,11 @@ def whiten(x, F):
         acc = scaled[:, i].copy()
         for j in range(i):
             acc -= _complex_mul(off[:, OFF_INDEX[(i, j)]], v[:, j])
-        k = (25 - expo[:, i])[:, None]
+        k = (26 - expo[:, i])[:, None]
         a = _sat((acc + (np.int64(1) << (k - 1))) >> k, A_BITS)
         e = expo[:, i][:, None]
         prod = a * pivot[:, i][:, None]
-        v[:, i] = _sat_sym((prod + (np.int64(1) << e)) >> (e + 1), V_BITS)
+        v[:, i] = _sat_sym((prod + (np.int64(1) << (e - 1))) >> e, V_BITS)
     return v
 
 
