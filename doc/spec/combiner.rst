@@ -92,12 +92,12 @@ The work is done by these units, in pipeline order:
      - ``β``, ``z`` and, for two layers, ``ρ``, one row at a time as the rows leave the pipelines
    * - pair stage
      - two layers only
-     - 8
+     - 7
      - ``w``, ``q`` and ``p`` of the two-layer solution
    * - dividers
+     - ``LAYERS``
      - 1
-     - 1 per layer
-     - reciprocal by table and interpolation in logic, one product per part
+     - reciprocal by table and interpolation by shift and add, one product per part
    * - SINR coder, slicer, residual, output register
      - 1
      - 0
@@ -108,13 +108,13 @@ The whitening pipelines run in lockstep, so the ``y`` pipeline and each ``h`` pi
 Operand memories
 ~~~~~~~~~~~~~~~~
 
-In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at the pair address, a 5-bit count of pair strobes, and the bin bit (64 entries). The operand address of a bin is ``{pair, b}``. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
+In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at the pair address, a count of pair strobes. The memories are banked by bin, so both bins are written in the same cycle, and a stage reads the bank of the bin it holds. Each memory is as deep as its reader needs: 16 pairs (80 cycles) for the fields read by the whitening pipelines and 32 pairs (160 cycles) for those read by the slicer and the residual. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
 
 - for each pivot, ``p'_i − 2^17`` (s18) and the exponent ``e_i − 10`` (3 bits), where ``p'_i = p_i · 2^(17 − e_i)``;
 - for each off-diagonal term ``o = c + jd``, ``c``, ``d − c`` and ``c + d`` (s18 each);
 - the left shift of the input scaling (below).
 
-Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, so the 32 pair addresses (160 cycles) cover them at both layer counts.
+Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, which the 32 pairs cover at both layer counts.
 
 Karatsuba products
 ~~~~~~~~~~~~~~~~~~
@@ -131,9 +131,9 @@ and is exact. With ``a + jb`` a whitened element (s18 parts) and ``c + jd`` a fa
 Whitening pipeline
 ~~~~~~~~~~~~~~~~~~
 
-Row ``i`` of a pipeline holds the input scaling of ``x_i``, the products ``o_ij · v_j`` for ``j < i``, the sum ``S_i``, the row value ``a_i`` and the scaling ``v_i = a_i · p_i``. The products of row ``i`` start as soon as each ``v_j`` leaves its own row, so the chain from one row to the next is one product, the subtraction, the rounding shift and the scaling. The scaling takes the real part of ``a_i`` at ``φ = 0`` and the imaginary part at ``φ = 1`` on one multiplier. The three products of one off-diagonal term take two multipliers, and row 3's nine operations take five. One multiplier serves the product of row 1 at ``φ = 0`` and one operation of row 3 at ``φ = 1``, which brings the count from 14 to 13.
+Row ``i`` of a pipeline holds the input scaling of ``x_i``, the products ``o_ij · v_j`` for ``j < i``, the sum ``S_i``, the row value ``a_i`` and the scaling ``v_i = a_i · p_i``. The products that use ``v_j`` start when ``v_j`` leaves its row: ``o_10 · v_0`` and ``o_20 · v_0`` after row 0, ``o_21 · v_1`` and ``o_31 · v_1`` after row 1, and ``o_32 · v_2`` after row 2. The product ``o_30 · v_0`` waits for row 2 as well, with ``v_0`` carried along, so that each of these three stages has two complex products, six operations on three multipliers. The chain from one row to the next is one product, the subtraction, the rounding shift and the scaling. The scaling takes the real part of ``a_i`` at ``φ = 0`` and the imaginary part at ``φ = 1`` on one multiplier. That gives 13 multipliers per pipeline. Both operations of a multiplier belong to the same bin in the same stage, so no two bins can ever ask for one multiplier in the same cycle, whatever the spacing of the pair strobes.
 
-The input scaling is a left shift ``u`` of the 16-bit input. Only the bits of ``x << u`` that survive are formed, and saturation is decided from ``u`` and the number of leading sign bits of ``x``. The shift and the row value ``a_i`` are each split over two stages, so that no stage has more than one carry chain and one shift level of 8 bits.
+The factor engine gives ``t`` from 3 to 16 (factor section), so the input scaling is a left shift by ``u = 25 − t``, from 9 to 22, and ``X = x << u`` fits 38 bits without saturation. The shift and the row value ``a_i`` are each split over two stages, so that no stage has more than one carry chain and one shift level of 8 bits.
 
 Inner products
 ~~~~~~~~~~~~~~
@@ -215,7 +215,7 @@ The reciprocal table has 513 entries ``T[k] = round(2^26 / (512 + k))`` (so ``T[
 2. ``k = (M >> 9) mod 512`` and ``φ = M mod 512``.
 3. ``r = T[k] − ((T[k] − T[k+1]) · φ >> 9)``.
 
-``r / 2^17`` approximates ``2^n / D`` to within about 2^−17.
+``r / 2^17`` approximates ``2^n / D`` to within about 2^−17. ``r`` reaches 2^17 when ``D`` is a power of two, so a multiplier takes ``r − 2^17`` (from −65536 to 0) and ``2^17`` times the other operand is added after the product, as for ``p'``.
 
 The division of a complex numerator ``N`` (s38) by a real ``D`` (u37), both with the same number of fractional bits, gives the combined symbol:
 
@@ -281,7 +281,7 @@ With ``λ_l = d_l · 2^(4 − q_l)`` (a value from −15 to 15 per part, 0 for a
    E = 16 · y − Σ_l h_l · λ_l        (complex, exact)
    e = sat_16((E + 8) >> 4)
 
-The RTL forms ``E + 8`` by shift and add, with no multipliers. The slicer gives each part of λ as a sign and a 4-bit magnitude. Four pipeline stages take one magnitude bit each, most significant first, and each doubles the running value and subtracts the terms ``± h`` whose bit is set. At two layers the two layers' terms of a stage are added in the stage before, so that no stage has more than two adders in series. The first stage starts from ``2y + 1``, which brings in the rounding half, so the final step is ``sat_16(E' >> 4)``.
+The RTL forms ``E + 8`` by shift and add, with no multipliers. The slicer gives each part of λ as a sign and a 4-bit magnitude. Four pipeline stages take one magnitude bit each, most significant first. The first forms ``2y + 1`` minus the terms ``± h`` whose bit 3 is set, which brings in the rounding half, and each of the next three doubles the running value and subtracts the terms of its bit, so the result is ``16y + 8 − Σ h λ``. At two layers the two layers' terms of a stage are added in the stage before, so that no stage has more than two adders in series. The final step is ``sat_16(E' >> 4)``.
 
 Output word
 -----------
@@ -323,8 +323,8 @@ Memories
      - 1 DP16KD per divider, 1024 × 18 with 513 entries, two read ports
      - ``T[k]`` and ``T[k+1]`` in one cycle, two-cycle read
    * - SINR thresholds
-     - 255 × 36 in logic or one DP16KD
-     - binary search
+     - 255 × 36 in logic, one table per search step
+     - pipelined binary search, one step per stage
 
 One layer has one divider. Two layers have two, one for ``w_l`` and one for the final division.
 
@@ -333,7 +333,7 @@ Resources and timing
 
 The budget is that of the specification's parts list: about 6,000 LUTs, 8 EBR and 18 multipliers per layer. The multiplier count of this structure is set by the work per bin and by the rule of two operations per multiplier and bin, 39 at one layer and 76 at two, and is above the parts list for that reason. With the other units' 71 multipliers the upgrade image uses 147 of the 156 MULT18X18D.
 
-Every path must meet 163 MHz out of context, a third above 122.88 MHz. The out-of-context runs use ``scripts/run_ooc.py`` with ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``:
+Every path must meet 163 MHz out of context, 33% above 122.88 MHz. The out-of-context runs use ``scripts/run_ooc.py`` with ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``:
 
 .. code-block:: text
 
@@ -345,4 +345,6 @@ Limits
 ------
 
 - A whitened element saturates at ±256 per part, so ``β`` stays below 2^19 (57 dB), and a channel concentrated on one antenna saturates near 51 dB. The code saturates at 53.75 dB anyway.
-- Icarus 13 does not elaborate the design (it rejects named assignment patterns in function returns and stops on an internal assertion on member selects of packed struct arrays). The unit testbench runs in Verilator.
+- The whitened ``y`` is ``u`` times the transmitted symbol, whose corner points reach 1.326 in magnitude at 256-QAM. It saturates when ``|u_i|`` exceeds 193, which is a SINR of 45.7 dB on one antenna or 51.7 dB spread evenly over four. Above that the combined symbol is compressed and the outer points of 256-QAM are decided wrongly, and the residual then feeds an error into the covariance. The mean SINR of every scenario is below 39 dB in the full scenario run.
+- The SINR is taken against the pilot, whose points have unit magnitude. The data points of ``d · 2^−q`` have a mean energy of 0.5 (QPSK) to 0.664 (256-QAM), so the SINR of a data symbol is 3.0 dB to 1.8 dB below the code. The two-layer solution uses the same unit energy in its ``+1`` terms, and the floating-point twin does the same.
+- The RTL avoids named assignment patterns in function returns and member selects of packed struct arrays, which Icarus 13 does not elaborate, so that the four-state run can take the combiner's RTL.
