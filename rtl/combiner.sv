@@ -18,24 +18,24 @@ module combiner
   output antvec_t      [1:0]               out_e
 );
 
-  // Ages count cycles from the one after start. Every shared unit serves its
-  // operations at distinct ages modulo 5, and phase is that age modulo 5.
-  localparam int SLICE_AGE = (LAYERS == 1) ? 53 : 75;
-  localparam int LATENCY   = SLICE_AGE + 8;      // in_valid to out_valid
-  localparam int DOT_DEPTH = (LAYERS == 1) ? 2 : 5;
+  localparam int LATENCY    = latency(LAYERS);
+  localparam int SLICE      = slice_stage(LAYERS);
+  localparam int RESIDUAL   = LATENCY - WRITE_DELAY - 4;
+  localparam int INNER      = inner_out(LAYERS);
+  localparam int TERM_DEPTH = (LAYERS == 1) ? 1 : 2;
+  localparam int TERMS      = SLICE + 4;              // first residual terms
 
   // INPUT REGISTER
-  // Every input is registered before any logic, so ages count from the cycle after start.
-  logic                          start;
-  pass_info_t                    start_info;
-  antvec_t      [1:0]            start_y;
-  factor_word_t [1:0]            start_f;
-  antvec_t      [1:0][LAYERS-1:0] start_h;
+  pass_info_t                          start_info;
+  antvec_t      [1:0]                  start_y;
+  factor_word_t [1:0]                  start_f;
+  antvec_t      [1:0][LAYERS-1:0]      start_h;
   logic         [1:0][LAYERS-1:0][2:0] start_mod;
+  logic [4:0]                          pair;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) start <= 1'b0;
-    else start <= in_valid;
+    if (rst) pair <= '0;
+    else if (in_valid) pair <= pair + 5'd1;
 
   always_ff @(posedge clk)
     if (in_valid) begin
@@ -46,479 +46,373 @@ module combiner
       start_mod  <= in_mod;
     end
 
-  // PAIR SLOT PHASE
-  // Units keep local copies of the phase, loaded from phase_next.
-  logic [2:0] phase, phase_next;
-  logic [3:0] slot;
-  logic       slot_end;
+  // PAIR SEQUENCE
+  // Cycle k after in_valid: operand forms at 1 and 2, whitening operands written at 3,
+  // y and h written at 3 and 4, bin 0 at stage 0 in cycles 4 and 5, bin 1 in 6 and 7.
+  logic [7:1]      pulse;
+  logic [7:1][4:0] pulse_pair;
+  logic [4:0]      token_pair;
+  token_t          token;
 
-  assign slot_end   = start || phase == 3'd4;
-  assign phase_next = slot_end ? 3'd0 : phase + 3'd1;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pulse <= '0;
+    else pulse <= {pulse[6:1], in_valid};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      phase <= '0;
-      slot  <= '0;
-    end else begin
-      phase <= phase_next;
-      if (slot_end) slot <= slot + 4'd1;
-    end
+  always_ff @(posedge clk) pulse_pair <= {pulse_pair[6:1], pair};
+
+  // the token is registered from the pulses one cycle ahead, as every stage-0 read takes its address
+  always_comb begin
+    token_pair = pulse_pair[6];
+    for (int k = 3; k < 6; k++) if (pulse[k]) token_pair = pulse_pair[k];
   end
 
-  // Units after the inner products run one cycle behind, on a late copy of the phase.
-  logic [2:0] late_next;
-  (* keep *) always_ff @(posedge clk) late_next <= phase_next;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) token.valid <= 1'b0;
+    else token.valid <= |pulse[6:3];
 
-  logic [1:0] hold_shift;
-  for (genvar b = 0; b < 2; b++) begin : g_hold_shift
-    (* keep *) always_ff @(posedge clk) hold_shift[b] <= (phase_next == 3'd4);
-  end
-
-  // INPUT HOLDS
-  factor_hold_t [1:0][HOLD_DEPTH-1:0]          factor_hold;
-  antvec_t      [1:0][LAYERS:0][VECTOR_DEPTH-1:0] vector_hold; // vector 0 is y, 1 + l is h of layer l
-
-  // Entry 0 loads at start. The others move at the end of every slot, which is
-  // also the start cycle while a pass runs. Each pivot is held shifted left by 7 - expo,
-  // so that the scaling of a row ends in a fixed shift by 18.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (start) begin
-        factor_hold[b][0].word        <= start_f[b];
-        factor_hold[b][0].input_shift <= input_shift(start_f[b].shift);
-        factor_hold[b][0].first_shift <= first_shift(pivot_expo(start_f[b].inv_pivot[0]), start_f[b].shift);
-        for (int i = 0; i < 4; i++) begin
-          factor_hold[b][0].expo[i]           <= pivot_expo(start_f[b].inv_pivot[i]);
-          factor_hold[b][0].word.inv_pivot[i] <= start_f[b].inv_pivot[i] << (3'd7 - pivot_expo(start_f[b].inv_pivot[i]));
-        end
-        for (int k = 0; k < 6; k++)
-          factor_hold[b][0].off_sum[k] <= 18'(start_f[b].off[k].re) + 18'(start_f[b].off[k].im);
-        vector_hold[b][0][0] <= start_y[b];
-        for (int l = 0; l < LAYERS; l++) vector_hold[b][1+l][0] <= start_h[b][l];
+    token.phase <= pulse[4] | pulse[6];
+    token.addr  <= {token_pair, pulse[5] | pulse[6]};
+  end
+
+  // OPERAND FORMS
+  // e - 10, c, d - c, c + d and the input shift in the first cycle, p' in the second.
+  function automatic logic [2:0] pivot_expo(input logic [17:0] p);
+    for (int bit_index = 17; bit_index >= 11; bit_index--)
+      if (p[bit_index]) return 3'(bit_index - 10);
+    return 3'd0;
+  endfunction
+
+  logic [1:0][3:0][2:0]  form_expo;
+  logic [1:0][3:0][17:0] form_pivot;
+  logic [1:0][5:0][17:0] form_re, form_dif, form_sum;
+  logic [1:0][5:0]       form_scale;
+  operands_t [1:0]       operands;
+
+  for (genvar b = 0; b < 2; b++) begin : g_form
+    factor_word_t     f;
+    logic [3:0][17:0] pivot_form;
+
+    assign f = start_f[b];
+
+    for (genvar i = 0; i < 4; i++) begin : g_pivot
+      always_ff @(posedge clk) begin
+        form_expo[b][i]  <= pivot_expo(f.inv_pivot[i]);
+        form_pivot[b][i] <= f.inv_pivot[i];
       end
-      if (hold_shift[b]) begin
-        for (int k = 1; k < HOLD_DEPTH; k++) factor_hold[b][k] <= factor_hold[b][k-1];
-        for (int k = 1; k < VECTOR_DEPTH; k++)
-          for (int vec = 0; vec <= LAYERS; vec++) vector_hold[b][vec][k] <= vector_hold[b][vec][k-1];
+      assign pivot_form[i] = form_pivot[b][i] << (3'd7 - form_expo[b][i]);
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_term
+      cplx17_t term;
+      assign term = f.off[k];
+      always_ff @(posedge clk) begin
+        form_re[b][k]  <= 18'(term.re);
+        form_dif[b][k] <= 18'(term.im) - 18'(term.re);
+        form_sum[b][k] <= 18'(term.re) + 18'(term.im);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (f.shift < -6'sd12) form_scale[b] <= 6'd43;
+      else form_scale[b] <= 6'(7'sd31 - 7'(f.shift));
+      operands[b] <= {form_scale[b], form_expo[b], pivot_form, form_re[b], form_dif[b], form_sum[b]};
     end
   end
 
-  // PASS DELAY
-  // Inputs the residual needs again wait in LUT RAM, addressed by slot count.
-  typedef struct packed {
-    pass_info_t                        info;
-    antvec_t [1:0]                     y;
-    antvec_t [1:0][LAYERS-1:0]         h;
-    logic    [1:0][LAYERS-1:0][2:0]    modulation;
-  } pass_entry_t;
+  // WHITENING
+  antvec_t [1:0][LAYERS:0]    write_x;
+  logic [LAYERS:0][3:0][17:0] white;
 
-  pass_entry_t pass_ram [16];
-  pass_entry_t pass_read, pass_entry;
-  logic [3:0]  read_slot;
+  assign write_x = {start_h[1], start_y[1], start_h[0], start_y[0]};
 
-  always_ff @(posedge clk)
-    if (start) pass_ram[slot] <= {start_info, start_y, start_h, start_mod};
+  combiner_whiten #(.VECTORS(1 + LAYERS)) whiten (
+    .clk, .token_phase(token.phase), .token_addr(token.addr), .write(pulse[3]), .write_pair(pulse_pair[3][3:0]), .write_operands(operands),
+    .write_x, .v(white));
 
-  assign read_slot = slot - 4'(1 + (SLICE_AGE - 1) / 5);
-  assign pass_read = pass_ram[read_slot];
+  // INNER PRODUCTS
+  logic [LAYERS-1:0][36:0] beta;
+  logic [LAYERS-1:0][37:0] z;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [37:0]             rho;         // two layers only
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) pass_entry <= pass_read;
+  combiner_inner #(.LAYERS(LAYERS)) inner (.clk, .token_phase(token.phase), .v(white), .beta, .z, .rho);
 
-  // WHITENING AND INNER PRODUCTS
-  white_t  [1:0][LAYERS:0][3:0]                white;
-  cplx37_t [1:0][LAYERS-1:0][DOT_DEPTH-1:0]    z;
-  logic    [1:0][LAYERS-1:0][DOT_DEPTH-1:0][35:0] beta;
+  // TOKEN CHAIN
+  logic [RESIDUAL:1]      valid_chain, phase_chain;
+  logic [RESIDUAL:1][5:0] addr_chain;
+  logic [RESIDUAL:0]      tok_valid, tok_phase;
+  logic [RESIDUAL:0][5:0] tok_addr;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bin
-    for (genvar vec = 0; vec <= LAYERS; vec++) begin : g_vector
-      combiner_whiten whiten (.clk, .phase_next, .factor(factor_hold[b]), .x(vector_hold[b][vec]),
-                              .v(white[b][vec]));
-    end
-    for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-      combiner_dot #(.SQUARES(1'b1), .DEPTH(DOT_DEPTH)) inner (
-        .clk, .phase_next, .a(white[b][1+l]), .b(white[b][0]), .dot(z[b][l]), .square(beta[b][l]));
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid_chain <= '0;
+    else valid_chain <= {valid_chain[RESIDUAL-1:1], token.valid};
+
+  always_ff @(posedge clk) begin
+    phase_chain <= {phase_chain[RESIDUAL-1:1], token.phase};
+    addr_chain  <= {addr_chain[RESIDUAL-1:1], token.addr};
   end
 
-  // COMBINED SYMBOLS AND SINR
-  logic signed [16:0] symbol_re [2][LAYERS], symbol_im [2][LAYERS];
-  logic [7:0]         code [2][LAYERS];
+  assign tok_valid = {valid_chain, token.valid};
+  assign tok_phase = {phase_chain, token.phase};
+  assign tok_addr  = {addr_chain, token.addr};
+
+  // SYMBOLS AND CODES
+  logic [LAYERS-1:0][11:0] symbol;      // streams at SLICE
+  logic [7:0]              code;        // stream at SLICE, layer l in phase l
 
   if (LAYERS == 1) begin : g_one
+    logic [0:0][37:0] num;
+    logic [7:0]       code_early;
 
-    logic [2:0] phase_one;
-    combiner_phase one_phase (.clk, .phase_next(late_next), .phase(phase_one));
-
-    logic               div_bin;
-    logic signed [16:0] div_re, div_im;
-    logic [35:0]        sinr_in;
-    logic [7:0]         sinr_code;
-
-    // bin b divides at age 38 + b and codes at 42 + b
-    assign div_bin = (phase_one == 3'd4);
-    assign sinr_in = (phase_one == 3'd2) ? beta[0][0][0] : beta[1][0][1];
-
-    // the exponent output only serves the pair stage
-    /* verilator lint_off PINCONNECTEMPTY */
-    combiner_divide divide (
-      .clk, .mantissa(1'b0),
-      .num_re(38'(z[div_bin][0][0].re)), .num_im(38'(z[div_bin][0][0].im)),
-      .den(37'(beta[div_bin][0][0])),
-      .out_re(div_re), .out_im(div_im), .out_msb());
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    combiner_sinr sinr_coder (.clk, .sinr(sinr_in), .code(sinr_code));
-
-    always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++)
-        if (phase_one == 3'(b)) begin
-          symbol_re[b][0] <= div_re;
-          symbol_im[b][0] <= div_im;
-          code[b][0]      <= sinr_code;
-        end
-    end
-
+    combiner_delay #(.WIDTH(38), .STAGES(5)) num_delay (.clk, .d(z), .q(num));
+    combiner_divide #(.LAYERS(1)) divide (.clk, .phase(tok_phase[INNER]), .den(beta[0]), .num, .quotient(symbol));
+    combiner_sinr coder (.clk, .sinr(beta[0]), .code(code_early));
+    combiner_delay #(.WIDTH(8), .STAGES(SLICE - INNER - 10)) code_delay (.clk, .d(code_early), .q(code));
   end else begin : g_two
+    combiner_pair pair_stage (.clk, .token_phase(token.phase), .beta, .z, .rho, .symbol, .code);
+  end
 
-    logic [2:0] phase_norm, phase_w, phase_alu, phase_sub, phase_fin;
-    combiner_phase norm_phase (.clk, .phase_next(late_next), .phase(phase_norm));
-    combiner_phase w_phase (.clk, .phase_next(late_next), .phase(phase_w));
-    combiner_phase alu_phase (.clk, .phase_next(late_next), .phase(phase_alu));
-    combiner_phase sub_phase (.clk, .phase_next(late_next), .phase(phase_sub));
-    logic [2:0] later_next;             // the final stage runs one more cycle behind
-    (* keep *) always_ff @(posedge clk) later_next <= late_next;
-    combiner_phase fin_phase (.clk, .phase_next(later_next), .phase(phase_fin));
+  // LATE OPERANDS
+  // y and h in EBR, bin 0 written in cycle 3 and bin 1 in cycle 4, read at the residual.
+  localparam int LATE_WIDTH = 128 * (1 + LAYERS);
 
-    // PAIR STAGE
-    cplx37_t [1:0][DOT_DEPTH-1:0]  rho;
-    // rho needs no squares
-    /* verilator lint_off PINCONNECTEMPTY */
-    for (genvar b = 0; b < 2; b++) begin : g_rho
-      combiner_dot #(.SQUARES(1'b0), .DEPTH(DOT_DEPTH)) inner (
-        .clk, .phase_next, .a(white[b][1]), .b(white[b][2]), .dot(rho[b]), .square());
-    end
-    /* verilator lint_on PINCONNECTEMPTY */
+  logic [LAYERS-1:0][2:0] modulation_word, modulation;
+  logic [LATE_WIDTH-1:0]  late_word, late_out, late, late_write;
+  logic [5:0]             late_addr;
+  logic                   late_bin, late_enable;
+  pass_info_t             info_word;
 
-    // smallest c with both parts of x >> c in s17
-    function automatic logic [4:0] norm_shift(input cplx37_t x);
-      logic [36:0] magnitude;
-      magnitude = (x.re[36] ? ~x.re : x.re) | (x.im[36] ? ~x.im : x.im);
-      for (int bit_index = 35; bit_index >= 16; bit_index--)
-        if (magnitude[bit_index]) return 5'(bit_index - 15);
-      return 5'd0;
-    endfunction
+  assign late_bin = pulse[4];
 
-    // Normalization shifts at age 38, mantissas at 39. Index 0 of rho, 1 and 2 of z.
-    logic [1:0][2:0][3:0][4:0] norm_hold;     // entry k holds ages 39+5k to 43+5k
-    white_t [1:0][2:0][3:0]    mant_hold;     // entry k holds ages 40+5k to 44+5k
-    logic [1:0][1:0][36:0]     loaded;        // beta + 1, ages 39 to 43
+  // the EBR's write side takes its data from a register
+  always_ff @(posedge clk) begin
+    late_write  <= {start_h[pulse[3]], start_y[pulse[3]]};
+    late_addr   <= {pulse[3] ? pulse_pair[3] : pulse_pair[2], pulse[3]};
+    late_enable <= pulse[2] | pulse[3];
+  end
 
-    always_ff @(posedge clk) begin
-      if (phase_norm == 3'd3) begin
-        for (int b = 0; b < 2; b++) begin
-          norm_hold[b][0][0] <= norm_shift(rho[b][0]);
-          norm_hold[b][1][0] <= norm_shift(z[b][0][0]);
-          norm_hold[b][2][0] <= norm_shift(z[b][1][0]);
-          for (int k = 1; k < 4; k++) norm_hold[b][0][k] <= norm_hold[b][0][k-1];
-          for (int k = 1; k < 4; k++) norm_hold[b][1][k] <= norm_hold[b][1][k-1];
-          for (int k = 1; k < 4; k++) norm_hold[b][2][k] <= norm_hold[b][2][k-1];
-          for (int l = 0; l < 2; l++) loaded[b][l] <= 37'(beta[b][l][0]) + 37'd65536;
-        end
-      end
-      if (phase_norm == 3'd4) begin
-        for (int b = 0; b < 2; b++) begin
-          mant_hold[b][0][0].re <= 17'(rho[b][0].re >>> norm_hold[b][0][0]);
-          mant_hold[b][0][0].im <= 17'(rho[b][0].im >>> norm_hold[b][0][0]);
-          for (int l = 0; l < 2; l++) begin
-            mant_hold[b][1+l][0].re <= 17'(z[b][l][0].re >>> norm_hold[b][1+l][0]);
-            mant_hold[b][1+l][0].im <= 17'(z[b][l][0].im >>> norm_hold[b][1+l][0]);
-          end
-          for (int k = 1; k < 4; k++)
-            for (int m = 0; m < 3; m++) mant_hold[b][m][k] <= mant_hold[b][m][k-1];
-        end
-      end
-    end
+  combiner_ram #(.WIDTH(3 * LAYERS), .DEPTH(64)) modulation_ram (
+    .clk, .write(pulse[3] | pulse[4]), .write_addr({late_bin ? pulse_pair[4] : pulse_pair[3], late_bin}),
+    .write_data(start_mod[late_bin]), .read_addr(tok_addr[SLICE-1]), .read_data(modulation_word));
 
-    // w_l = rho / (beta_other + 1) as a mantissa, operation (b, l) at age 40 + 2b + l
-    logic               w_bin, w_layer;
-    logic signed [16:0] w_re, w_im;
-    logic [5:0]         w_msb;
+  combiner_ram #(.WIDTH(LATE_WIDTH), .DEPTH(64), .BLOCK(1'b1)) late_ram (
+    .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read_addr(tok_addr[TERMS-4]),
+    .read_data(late_word));
 
-    always_comb begin
-      w_bin   = (phase_w == 3'd2) || (phase_w == 3'd3);
-      w_layer = (phase_w == 3'd1) || (phase_w == 3'd3);
-    end
+  combiner_ram #(.WIDTH($bits(pass_info_t)), .DEPTH(32)) info_ram (
+    .clk, .write(pulse[1]), .write_addr(pulse_pair[1]), .write_data(start_info),
+    .read_addr(tok_addr[RESIDUAL-1][5:1]), .read_data(info_word));
 
-    combiner_divide divide_w (
-      .clk, .mantissa(1'b1),
-      .num_re(38'(mant_hold[w_bin][0][0].re)), .num_im(38'(mant_hold[w_bin][0][0].im)),
-      .den(loaded[w_bin][!w_layer]),
-      .out_re(w_re), .out_im(w_im), .out_msb(w_msb));
-
-    // q = Re(conj(rho) w) and p = w z_other or conj(w) z_other at age 52 + 2b + l
-    logic               alu_bin, alu_layer;
-    white_t             alu_rho, alu_z;
-    logic signed [37:0] p_re, p_im;
-    logic signed [16:0] q_rho_re_1, q_rho_im_1, q_w_re_1, q_w_im_1;
-    logic signed [33:0] q_re_2, q_im_2;
-    logic signed [35:0] q_3;
-    logic [5:0]         n_1, n_2;
-
-    always_comb begin
-      alu_bin   = (phase_alu == 3'd4) || (phase_alu == 3'd0);
-      alu_layer = (phase_alu == 3'd3) || (phase_alu == 3'd0);
-      alu_rho   = mant_hold[alu_bin][0][(phase_alu == 3'd0) ? 3 : 2];
-      alu_z     = mant_hold[alu_bin][alu_layer ? 1 : 2][(phase_alu == 3'd0) ? 3 : 2];
-    end
-
-    combiner_cmu #(.USE_SCALE(1'b0)) cmu_p (.clk, .mode({1'b0, alu_layer}), .a_re(18'(w_re)), .a_im(18'(w_im)),
-                        .b_re(alu_z.re), .b_im(alu_z.im), .a_sum('0), .b_dif('0), .b_sum('0),
-                        .p('0), .operand('0),
-                        .re(p_re), .im(p_im));
-
-    always_ff @(posedge clk) begin
-      q_rho_re_1 <= alu_rho.re;
-      q_rho_im_1 <= alu_rho.im;
-      q_w_re_1   <= w_re;
-      q_w_im_1   <= w_im;
-      q_re_2     <= q_rho_re_1 * q_w_re_1;
-      q_im_2     <= q_rho_im_1 * q_w_im_1;
-      q_3        <= 36'(q_re_2) + 36'(q_im_2);
-      n_1 <= w_msb;
-      n_2 <= n_1;
-    end
-
-    // SINR and numerator: amounts at ages 55 + 2b + l, shift over the next two cycles,
-    // subtract at 58 + 2b + l. The amount is registered one cycle ahead, and the shift is
-    // split into a fine step by s mod 8 and a coarse step by 8 * floor(s / 8), to meet timing.
-    // x * 2^s rounded half up is (w + 1) >> 1 with w = floor(x * 2^(s+1)), so
-    // y - round(x * 2^s) = (2y - w) >> 1 needs a single adder.
-    function automatic logic signed [44:0] shift_fine(input logic signed [37:0] x, input logic [2:0] low);
-      return 45'(x) <<< low;
-    endfunction
-
-    function automatic logic signed [41:0] shift_coarse(input logic signed [44:0] x,
-                                                        input logic signed [4:0] high);
-      logic signed [71:0] wide;
-      wide = (high >= 0) ? (72'(x) <<< (8 * high)) : (72'(x) >>> (-8 * high));
-      if (&wide[71:41] || ~|wide[71:41]) return 42'(wide);
-      return wide[71] ? -42'sd2199023255552 : 42'sd2199023255551;
-    endfunction
-
-    logic               early_bin, early_layer;
-    logic [4:0]         c_rho, c_other;
-    logic signed [7:0]  s_q, s_p;
-    logic signed [4:0]  high_q, high_p;
-    logic signed [44:0] fine_q, fine_p_re, fine_p_im;
-    logic signed [41:0] w_q_4, w_p_re_4, w_p_im_4;
-    logic [35:0]        sinr_5;
-    logic signed [37:0] num_re_5, num_im_5;
-
-    // operation (b, l) one cycle before its shift
-    always_comb begin
-      early_bin   = (phase_sub == 3'd1) || (phase_sub == 3'd2);
-      early_layer = (phase_sub == 3'd0) || (phase_sub == 3'd2);
-      c_rho       = norm_hold[early_bin][0][3];
-      c_other     = norm_hold[early_bin][early_layer ? 1 : 2][3];
-    end
-
-    always_ff @(posedge clk) begin
-      s_q       <= 8'(2 * c_rho) - 8'(n_2) + 8'sd1;
-      s_p       <= 8'(c_rho) + 8'(c_other) - 8'(n_2) + 8'sd1;
-      fine_q    <= shift_fine(38'(q_3), s_q[2:0]);
-      fine_p_re <= shift_fine(p_re, s_p[2:0]);
-      fine_p_im <= shift_fine(p_im, s_p[2:0]);
-      high_q    <= 5'(s_q >>> 3);
-      high_p    <= 5'(s_p >>> 3);
-    end
-
-    logic               fin_bin, fin_layer;
-    logic [2:0]         fin_index;
-    logic signed [42:0] sinr_diff, num_re_diff, num_im_diff;
-    cplx37_t            fin_z;
-
-    always_comb begin
-      fin_bin   = (phase_fin == 3'd3) || (phase_fin == 3'd4);
-      fin_layer = (phase_fin == 3'd2) || (phase_fin == 3'd4);
-      fin_index = (fin_bin || fin_layer) ? 3'd4 : 3'd3;
-      fin_z     = z[fin_bin][fin_layer][fin_index];
-      sinr_diff   = ((43'($signed({1'b0, beta[fin_bin][fin_layer][fin_index]})) <<< 1) - 43'(w_q_4)) >>> 1;
-      num_re_diff = ((43'(fin_z.re) <<< 1) - 43'(w_p_re_4)) >>> 1;
-      num_im_diff = ((43'(fin_z.im) <<< 1) - 43'(w_p_im_4)) >>> 1;
-    end
-
-    function automatic logic signed [37:0] sat38(input logic signed [42:0] x);
-      if (&x[42:37] || ~|x[42:37]) return 38'(x);
-      return x[42] ? -38'sd137438953472 : 38'sd137438953471;
-    endfunction
-
-    always_ff @(posedge clk) begin
-      w_q_4    <= shift_coarse(fine_q, high_q);
-      w_p_re_4 <= shift_coarse(fine_p_re, high_p);
-      w_p_im_4 <= shift_coarse(fine_p_im, high_p);
-
-      if (sinr_diff[42]) sinr_5 <= '0;
-      else if (|sinr_diff[41:36]) sinr_5 <= '1;
-      else sinr_5 <= 36'(sinr_diff);
-      num_re_5 <= sat38(num_re_diff);
-      num_im_5 <= sat38(num_im_diff);
-    end
-
-    // FINAL DIVISION AND CODE
-    // (b, l) divides at age 57 + 2b + l and codes at 61 + 2b + l
-    logic [1:0][1:0][35:0] sinr_hold;
-    logic signed [16:0]    div_re, div_im;
-    logic [35:0]           sinr_in;
-    logic [7:0]            sinr_code;
-
-    always_ff @(posedge clk)
-      for (int op = 0; op < 4; op++)
-        if (phase_fin == 3'((2 + op) % 5)) sinr_hold[op / 2][op % 2] <= sinr_5;
-
-    always_comb begin
-      unique case (phase_fin)
-        3'd1: sinr_in = sinr_hold[0][0];
-        3'd2: sinr_in = sinr_hold[0][1];
-        3'd3: sinr_in = sinr_hold[1][0];
-        default: sinr_in = sinr_hold[1][1];
-      endcase
-    end
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    combiner_divide divide_s (
-      .clk, .mantissa(1'b0), .num_re(num_re_5), .num_im(num_im_5), .den({1'b0, sinr_5}),
-      .out_re(div_re), .out_im(div_im), .out_msb());
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    combiner_sinr sinr_coder (.clk, .sinr(sinr_in), .code(sinr_code));
-
-    always_ff @(posedge clk) begin
-      for (int op = 0; op < 4; op++)
-        if (phase_fin == 3'((4 + op) % 5)) begin
-          symbol_re[op / 2][op % 2] <= div_re;
-          symbol_im[op / 2][op % 2] <= div_im;
-          code[op / 2][op % 2]      <= sinr_code;
-        end
-    end
-
+  // The EBR output goes through two registers before any logic: its clock-to-output time leaves
+  // no room for routing, so the first register has no other load and is placed by the EBR.
+  always_ff @(posedge clk) begin
+    modulation <= modulation_word;
+    late_out   <= late_word;
+    late       <= late_out;
   end
 
   // SLICER
   // A decision is kept as sign and magnitude of its level d * 2^(4-q), 0 for codes outside 1 to 4.
-  // With m = symbol >> (11 - q) limited to [-2^(q-1), 2^(q-1) - 1], d = 2m + 1 and |d| = 2(m ^ sign) + 1.
-  function automatic logic [4:0] level(input logic signed [11:0] symbol, input logic [2:0] q);
-    logic signed [11:0] m;
-    logic [3:0]         top;
-    logic [3:0]         magnitude;
-    if (q == 3'd0 || q > 3'd4) return '0;
-    m   = symbol >>> (4'd11 - 4'(q));
-    top = 4'((5'd1 << (q - 3'd1)) - 5'd1);
-    if (!(&(m[11:0] | 12'(top)) || ~|(m[11:0] & ~12'(top)))) m = m[11] ? ~12'(top) : 12'(top);
-    magnitude = {m[2:0] ^ {3{m[11]}}, 1'b1} << (3'd4 - q);
-    return {m[11], magnitude};      // sign, magnitude
+  // With m = symbol >> (11 - q), d = 2m + 1 and |d| = 2(m ^ sign) + 1, so the magnitude takes
+  // bits 9 down to 11 - q of the symbol, inverted when it is negative. m leaves its range
+  // [-2^(q-1), 2^(q-1) - 1] exactly when bits 11 and 10 differ, whatever q, and the bits are then ones.
+  function automatic logic [4:0] level(input logic [11:7] symbol_top, input logic [2:0] q);
+    logic [2:0] bits;
+    bits = (symbol_top[9:7] ^ {3{symbol_top[11]}}) | {3{symbol_top[11] ^ symbol_top[10]}};
+    unique case (q)
+      3'd1: return {symbol_top[11], 4'b1000};
+      3'd2: return {symbol_top[11], bits[2], 3'b100};
+      3'd3: return {symbol_top[11], bits[2:1], 2'b10};
+      3'd4: return {symbol_top[11], bits, 1'b1};
+      default: return '0;
+    endcase
   endfunction
 
-  logic [LATENCY-3:0]   valid_pipe;
-  logic                 slice, first_step, finish;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) valid_pipe <= '0;
-    else valid_pipe <= {valid_pipe[LATENCY-4:0], start};
-  end
-
-  assign slice      = valid_pipe[SLICE_AGE];
-  assign first_step = valid_pipe[SLICE_AGE+1];
-  assign finish     = valid_pipe[LATENCY-3];
-
-  // DECISION HOLD
-  // The slice strobe loads everything the residual needs for the next four cycles.
-  out_word_t  [1:0][LAYERS-1:0]       word_hold;
-  pass_info_t                         info_hold;
-  antvec_t    [1:0]                   y_hold;
-  antvec_t    [1:0][LAYERS-1:0]       h_hold;
-  logic signed [16:0]                 minus_re [2][LAYERS][4], minus_im [2][LAYERS][4];
-  logic       [1:0][LAYERS-1:0]       sign_re, sign_im;
-  logic       [1:0][LAYERS-1:0][3:0]  bits_re, bits_im;
+  // levels as streams at SLICE + 1 and per bin at SLICE + 3, words per bin at SLICE + 2
+  logic [LAYERS-1:0][4:0]  level_s, level_d, level_re, level_im;
+  logic [LAYERS-1:0][11:0] symbol_d;
+  logic [7:0]              code_d;
+  out_word_t [LAYERS-1:0]  word;
 
   always_ff @(posedge clk) begin
-    if (slice) begin
-      info_hold <= pass_entry.info;
-      y_hold    <= pass_entry.y;
-      h_hold    <= pass_entry.h;
-      for (int b = 0; b < 2; b++)
-        for (int l = 0; l < LAYERS; l++) begin
-          {sign_re[b][l], bits_re[b][l]} <= level(12'(symbol_re[b][l]), pass_entry.modulation[b][l]);
-          {sign_im[b][l], bits_im[b][l]} <= level(12'(symbol_im[b][l]), pass_entry.modulation[b][l]);
-          word_hold[b][l] <= pass_entry.info.out_valid
-                             ? {12'(symbol_re[b][l]), 12'(symbol_im[b][l]), code[b][l]} : '0;
-          for (int i = 0; i < 4; i++) begin
-            minus_re[b][l][i] <= -17'(pass_entry.h[b][l][i].re);
-            minus_im[b][l][i] <= -17'(pass_entry.h[b][l][i].im);
-          end
-        end
-    end else begin
-      for (int b = 0; b < 2; b++)
-        for (int l = 0; l < LAYERS; l++) begin
-          bits_re[b][l] <= bits_re[b][l] << 1;
-          bits_im[b][l] <= bits_im[b][l] << 1;
-        end
+    level_d  <= level_s;
+    symbol_d <= symbol;
+    code_d   <= code;
+    if (!tok_phase[SLICE+2]) begin
+      level_re <= level_d;
+      level_im <= level_s;
+    end
+  end
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_slice
+    always_ff @(posedge clk) begin
+      level_s[l] <= level(symbol[l][11:7], modulation[l]);
+      if (!tok_phase[SLICE+1]) word[l] <= {symbol_d[l], symbol[l], (LAYERS == 1 || l == 1) ? code : code_d};
     end
   end
 
   // RESIDUAL
-  // E = 16 y + 8 - sum h * level, most significant magnitude bit first over four cycles.
-  // Per step E <- 2E - |re level| bit * sign_re h - |im level| bit * sign_im h, as complex parts.
-  // The first step starts from 2y + 1, which brings in the rounding half 8 of the final >> 4.
-  logic signed [24:0] err_re [2][4], err_im [2][4];
+  // E + 8 = 16 y + 8 - sum h * level, one magnitude bit of the levels per stage, most significant
+  // first, each stage after the first doubling the running value. The terms of a stage are summed
+  // ahead of it. Per part, re takes +lr h_re - li h_im and im takes +li h_re + lr h_im.
+  // Every h is held with its negation, so that a term is a selection ahead of one adder.
+  logic [LAYERS-1:0][3:0][33:0]      h_re_in, h_im_in;        // -h and h
+  logic [3:1][LAYERS-1:0][3:0][33:0] h_re_hold, h_im_hold;
+  logic [3:1][LAYERS-1:0][4:0]       lam_re_hold, lam_im_hold;
+  logic [3:0][15:0]                  y_re, y_im;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++)
-      for (int i = 0; i < 4; i++) begin
-        logic signed [24:0] sum_re, sum_im;
-        logic signed [16:0] h_re, h_im, n_re, n_im;
-        sum_re = first_step ? {24'(y_hold[b][i].re), 1'b1} : err_re[b][i] <<< 1;
-        sum_im = first_step ? {24'(y_hold[b][i].im), 1'b1} : err_im[b][i] <<< 1;
-        for (int l = 0; l < LAYERS; l++) begin
-          h_re = 17'(h_hold[b][l][i].re);
-          h_im = 17'(h_hold[b][l][i].im);
-          n_re = minus_re[b][l][i];
-          n_im = minus_im[b][l][i];
-          // re: |lr| (sr ? -h_re : h_re) + |li| (si ? h_im : -h_im)
-          if (bits_re[b][l][3]) sum_re = sum_re - 25'(sign_re[b][l] ? n_re : h_re);
-          if (bits_im[b][l][3]) sum_re = sum_re - 25'(sign_im[b][l] ? h_im : n_im);
-          // im: |li| (si ? -h_re : h_re) + |lr| (sr ? -h_im : h_im)
-          if (bits_im[b][l][3]) sum_im = sum_im - 25'(sign_im[b][l] ? n_re : h_re);
-          if (bits_re[b][l][3]) sum_im = sum_im - 25'(sign_re[b][l] ? n_im : h_im);
-        end
-        err_re[b][i] <= sum_re;
-        err_im[b][i] <= sum_im;
+  for (genvar ant = 0; ant < 4; ant++) begin : g_late
+    logic [15:0] y_re_late, y_im_late;
+    assign {y_re_late, y_im_late} = late[32*ant +: 32];
+    always_ff @(posedge clk) {y_re[ant], y_im[ant]} <= {y_re_late, y_im_late};
+    for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+      logic signed [15:0] re, im;
+      assign {re, im} = late[128 + 128*l + 32*ant +: 32];
+      always_ff @(posedge clk) begin
+        h_re_in[l][ant] <= {-17'(re), 17'(re)};
+        h_im_in[l][ant] <= {-17'(im), 17'(im)};
       end
-  end
-
-  function automatic logic signed [15:0] sat_residual(input logic signed [24:0] e);
-    logic signed [24:0] rounded;
-    rounded = e >>> 4;
-    if (&rounded[24:15] || ~|rounded[24:15]) return 16'(rounded);
-    return rounded[24] ? -16'sd32768 : 16'sd32767;
-  endfunction
-
-  // OUTPUT
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) out_valid <= 1'b0;
-    else out_valid <= finish;
-  end
-
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      out_info <= info_hold;
-      out_word <= word_hold;
-      for (int b = 0; b < 2; b++)
-        for (int i = 0; i < 4; i++) begin
-          out_e[b][i].re <= sat_residual(err_re[b][i]);
-          out_e[b][i].im <= sat_residual(err_im[b][i]);
-        end
     end
   end
+
+  always_ff @(posedge clk) begin
+    h_re_hold   <= {h_re_hold[2:1], h_re_in};
+    h_im_hold   <= {h_im_hold[2:1], h_im_in};
+    lam_re_hold <= {lam_re_hold[2:1], level_re};
+    lam_im_hold <= {lam_im_hold[2:1], level_im};
+  end
+
+  function automatic logic signed [17:0] signed_term(input logic take, input logic negate,
+                                                     input logic [33:0] x);
+    if (!take) return '0;
+    return negate ? 18'($signed(x[33:17])) : 18'($signed(x[16:0]));
+  endfunction
+
+  logic [3:0][4:0][24:0]  running;      // [antenna][step], step 0 is the start value
+  logic [3:0][15:0]       residual_part;
+
+  for (genvar step = 0; step < 4; step++) begin : g_step
+    localparam int BIT = 3 - step;
+    localparam int AT  = TERMS + step;
+
+    logic [LAYERS-1:0][3:0][33:0] h_re, h_im;
+    logic [LAYERS-1:0][4:0]       lam_re, lam_im;       // one stage ahead of the terms
+
+    if (step == 0) begin : g_first
+      assign {h_re, h_im, lam_re, lam_im} = {h_re_in, h_im_in, level_re, level_im};
+    end else begin : g_later
+      assign {h_re, h_im, lam_re, lam_im} = {h_re_hold[step], h_im_hold[step], lam_re_hold[step], lam_im_hold[step]};
+    end
+
+    for (genvar ant = 0; ant < 4; ant++) begin : g_ant
+      logic [LAYERS-1:0][18:0] pair_sum;
+      logic signed [19:0]      term_total;
+      logic signed [24:0]      next;
+
+      for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+        logic       take_re, take_im, negate_re, negate_im;
+        logic [4:0] lr, li;
+        logic signed [18:0] pair_l;
+
+        assign lr = lam_re[l];
+        assign li = lam_im[l];
+
+        // re part: lr on h_re, -li on h_im; im part: li on h_re, lr on h_im. The selects are
+        // registered one stage ahead, with a copy for every antenna, to keep them off the adders' path.
+        (* keep *) always_ff @(posedge clk) begin
+          take_re   <= tok_phase[AT-1] ? li[BIT] : lr[BIT];
+          negate_re <= tok_phase[AT-1] ? li[4]   : lr[4];
+          take_im   <= tok_phase[AT-1] ? lr[BIT] : li[BIT];
+          negate_im <= tok_phase[AT-1] ? lr[4]   : !li[4];
+        end
+
+        always_ff @(posedge clk)
+          pair_l <= 19'(signed_term(take_re, negate_re, h_re[l][ant]))
+                    + 19'(signed_term(take_im, negate_im, h_im[l][ant]));
+        assign pair_sum[l] = pair_l;
+      end
+
+      if (LAYERS == 1) begin : g_one
+        assign term_total = 20'($signed(pair_sum[0]));
+      end else begin : g_two
+        always_ff @(posedge clk) term_total <= 20'($signed(pair_sum[0])) + 20'($signed(pair_sum[1]));
+      end
+
+      always_ff @(posedge clk)
+        next <= ((step == 0) ? $signed(running[ant][0]) : ($signed(running[ant][step]) <<< 1)) - 25'(term_total);
+      assign running[ant][step+1] = next;
+    end
+  end
+
+  // start value 2y + 1 at the stage of the first difference
+  for (genvar ant = 0; ant < 4; ant++) begin : g_start
+    logic signed [15:0] y_part;
+    logic signed [24:4] last;
+    logic signed [15:0] residual_ant;
+
+    combiner_delay #(.WIDTH(16), .STAGES(TERM_DEPTH)) y_delay (
+      .clk, .d(tok_phase[TERMS] ? y_im[ant] : y_re[ant]), .q(y_part));
+    assign running[ant][0] = {24'(y_part), 1'b1};
+    assign last = running[ant][4][24:4];
+
+    always_ff @(posedge clk)
+      residual_ant <= (&last[24:19] || ~|last[24:19]) ? last[19:4] : (last[24] ? -16'sd32768 : 16'sd32767);
+    assign residual_part[ant] = residual_ant;
+  end
+
+  // OUTPUT
+  // Bin 0 waits in the hold for bin 1, and both leave in the out_valid cycle. The strobes are
+  // registered a stage ahead, one copy for each group of output registers, because each drives
+  // some hundred enables.
+  out_word_t [LAYERS-1:0] word_late, word_hold;
+  antvec_t                residual_hold, residual_now;
+  logic [3:0][15:0]       residual_d;
+  pass_info_t             info;
+  logic                   hold, finish_info, finish_word, finish_e, finish;
+
+  combiner_delay #(.WIDTH($bits(word)), .STAGES(RESIDUAL - SLICE - 2)) word_delay (
+    .clk, .d(word), .q(word_late));
+
+  always_comb
+    for (int ant = 0; ant < 4; ant++) residual_now[ant] = {residual_d[ant], residual_part[ant]};
+
+  always_ff @(posedge clk) begin
+    info <= info_word;
+    hold <= tok_phase[RESIDUAL-1] && !tok_addr[RESIDUAL-1][0];
+  end
+
+  // The strobes are cleared by the reset like the valid bits, so that no output moves under it.
+  logic finish_next;
+  assign finish_next = tok_valid[RESIDUAL-1] && tok_phase[RESIDUAL-1] && tok_addr[RESIDUAL-1][0];
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) finish_info <= 1'b0;
+    else finish_info <= finish_next;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) finish_word <= 1'b0;
+    else finish_word <= finish_next;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) finish_e <= 1'b0;
+    else finish_e <= finish_next;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) finish <= 1'b0;
+    else finish <= finish_next;
+
+  always_ff @(posedge clk) begin
+    residual_d <= residual_part;
+    if (hold) begin
+      residual_hold <= residual_now;
+      word_hold     <= word_late;
+    end
+    if (finish_info) out_info <= info;
+    if (finish_word) out_word <= info.out_valid ? {word_late, word_hold} : '0;
+    if (finish_e) out_e <= {residual_now, residual_hold};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) out_valid <= 1'b0;
+    else out_valid <= finish;
 
 endmodule

@@ -1,187 +1,123 @@
-// Pipelined complex-by-real division through a reciprocal table, one operation per cycle.
-module combiner_divide (
-  input  logic               clk,
-  input  logic               mantissa,    // 0: s12.10 quotient, 1: (num * r) >> 17 of a normalized num
-  input  logic signed [37:0] num_re,      // s38, or s17 in mantissa mode
-  input  logic signed [37:0] num_im,
-  input  logic [36:0]        den,
-  output logic signed [16:0] out_re,      // twelve cycles later, s12.10 or s17 mantissa
-  output logic signed [16:0] out_im,
-  output logic [5:0]         out_msb      // leading-one position of den
+// Complex-by-real division of every layer's numerator by its own denominator.
+module combiner_divide #(
+  parameter int LAYERS = 1
+) (
+  input  logic                     clk,
+  input  logic                     phase,       // of the denominator stage
+  input  logic [36:0]              den,         // layer l in phase l, or one value in both
+  input  logic [LAYERS-1:0][37:0]  num,         // streams, four stages after den
+  output logic [LAYERS-1:0][11:0]  quotient     // s12.10 streams, eighteen stages after den
 );
 
-  // RECIPROCAL TABLE
-  // T[k] = round(2^26 / (512 + k)), 513 entries, read at k and k + 1
-  logic [17:0] recip_rom [1024];
-  initial
-    for (int k = 0; k < 1024; k++)
-      recip_rom[k] = (k <= 512) ? 18'((((64'd1 << 27) / 64'(512 + k)) + 64'd1) >> 1) : 18'd0;
+  logic [5:0]  msb;
+  logic        zero;
+  logic [17:0] recip;
+  logic [5:0]  phase_d;
 
-  // NORMALIZE
-  logic               mode_1, mode_2, mode_3, mode_4, mode_5, mode_6, mode_7, mode_8, mode_9, mode_10;
-  logic signed [37:0] num_re_1, num_im_1, num_re_2, num_im_2;
-  logic [36:0]        den_1, den_2;
-  logic [5:0]         msb_2, msb_3, msb_4, msb_5, msb_6, msb_7, msb_8, msb_9, msb_10, msb_11;
-  logic               zero_2, zero_3, zero_4, zero_5, zero_6, zero_7, zero_8, zero_9, zero_10;
-  logic [8:0]         index_3;
-  logic [8:0]         frac_3, frac_4, frac_5;
-  logic [5:0]         run_re_2, run_im_2;
-  logic               over_re_3, over_im_3, sign_re_3, sign_im_3;
-  logic signed [18:0] wide_re_3, wide_im_3;
-  logic signed [17:0] num_re_3, num_im_3;
-  logic signed [17:0] scaled_re_4, scaled_im_4, scaled_re_5, scaled_im_5, scaled_re_6, scaled_im_6;
-  logic signed [17:0] scaled_re_7, scaled_im_7;
+  combiner_recip recip_unit (.clk, .den, .msb, .zero, .recip);
 
-  // bits below the sign bit that repeat it
-  function automatic logic [5:0] sign_run(input logic signed [37:0] x);
-    for (int bit_index = 36; bit_index >= 0; bit_index--)
-      if (x[bit_index] != x[37]) return 6'(36 - bit_index);
-    return 6'd37;
-  endfunction
+  always_ff @(posedge clk) phase_d <= {phase_d[4:0], phase};
 
-  // (wide + 1) >> 1 saturated to s18
-  function automatic logic signed [17:0] round_sat18(input logic over, input logic sign,
-                                                     input logic signed [18:0] wide);
-    logic signed [19:0] rounded;
-    if (over) return sign ? -18'sd131072 : 18'sd131071;
-    rounded = (20'(wide) + 20'sd1) >>> 1;
-    if (rounded == 20'sd131072) return 18'sd131071;
-    return 18'(rounded);
-  endfunction
-
-  // leading one of each byte, combined in the next stage
-  logic [4:0]      byte_any_1;
-  logic [4:0][2:0] byte_msb_1;
-  logic [39:0]     den_bytes;
-  assign den_bytes = 40'(den);
-
-  function automatic logic [2:0] msb8(input logic [7:0] x);
-    for (int bit_index = 7; bit_index >= 1; bit_index--)
-      if (x[bit_index]) return 3'(bit_index);
-    return 3'd0;
-  endfunction
-
-  function automatic logic [5:0] leading_one(input logic [4:0] any, input logic [4:0][2:0] pos,
-                                             input logic [5:0] offset);
-    for (int byte_index = 4; byte_index >= 1; byte_index--)
-      if (any[byte_index]) return 6'(8 * byte_index) + 6'(pos[byte_index]) + offset;
-    return 6'(pos[0]) + offset;
-  endfunction
+  // PER-BIN VALUES
+  // msb and zero of layer l at stage 4, r at stage 14
+  logic [5:0]       msb_d;
+  logic             zero_d;
+  logic [17:0]      recip_d;
+  // one layer reads only the first of each pair
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][5:0]  msb_bin;
+  logic [1:0]       zero_bin, zero_late;
+  logic [1:0][17:0] recip_bin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]       phase_late;
 
   always_ff @(posedge clk) begin
-    mode_1   <= mantissa;
-    num_re_1 <= num_re;
-    num_im_1 <= num_im;
-    den_1    <= den;
-    for (int byte_index = 0; byte_index < 5; byte_index++) begin
-      byte_any_1[byte_index] <= |den_bytes[8*byte_index +: 8];
-      byte_msb_1[byte_index] <= msb8(den_bytes[8*byte_index +: 8]);
+    msb_d  <= msb;
+    zero_d <= zero;
+    if (!phase_d[2]) begin
+      msb_bin  <= {msb, msb_d};
+      zero_bin <= {zero, zero_d};
+    end
+    phase_late <= {phase_late[5:0], phase_d[5]};
+    recip_d    <= recip;
+    if (!phase_late[6]) recip_bin <= {recip, recip_d};
+  end
+
+  combiner_delay #(.WIDTH(2), .STAGES(12)) zero_delay (.clk, .d(zero_bin), .q(zero_late));
+
+  // bits below the sign bit that repeat it, by byte of x[36:5] and then over the bytes
+  function automatic logic [3:0] byte_run(input logic [7:0] x, input logic sign);
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      if (x[bit_index] != sign) return 4'(7 - bit_index);
+    return 4'd8;
+  endfunction
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    // NUMERATOR SCALING
+    // N' = sat18(round(N 2^(15 - n))) as the rounded bits 38 to 20 of N << (36 - n), which
+    // leave s39 exactly when 36 - n exceeds the sign run plus one.
+    logic signed [37:0] num_5;
+    logic [3:0][3:0]    byte_run_5;
+    logic [5:0]         run_6, shift_5, shift_6;
+    logic [2:0]         coarse_7;
+    logic signed [44:0] fine_7;
+    logic               over_7, over_8, sign_6, sign_7, sign_8;
+    logic signed [18:0] wide_8;
+    logic signed [17:0] scaled_9, scaled_late;
+
+    always_ff @(posedge clk) begin
+      num_5   <= num[l];
+      for (int byte_index = 0; byte_index < 4; byte_index++)
+        byte_run_5[byte_index] <= byte_run(num[l][5 + 8*byte_index +: 8], num[l][37]);
+      shift_5 <= 6'd36 - msb_bin[l];
     end
 
-    mode_2   <= mode_1;
-    num_re_2 <= num_re_1;
-    num_im_2 <= num_im_1;
-    run_re_2 <= sign_run(num_re_1);
-    run_im_2 <= sign_run(num_im_1);
-    den_2    <= den_1;
-    msb_2    <= leading_one(byte_any_1, byte_msb_1, 6'd0);
-    zero_2   <= (den_1 == '0);
+    logic signed [37:0] num_6;
+    always_ff @(posedge clk) begin
+      num_6   <= num_5;
+      shift_6 <= shift_5;
+      sign_6  <= num_5[37];
+      // the run counts from bit 36 down, so the top byte of the four comes first
+      if (byte_run_5[3] != 4'd8) run_6 <= 6'(byte_run_5[3]);
+      else if (byte_run_5[2] != 4'd8) run_6 <= 6'd8 + 6'(byte_run_5[2]);
+      else if (byte_run_5[1] != 4'd8) run_6 <= 6'd16 + 6'(byte_run_5[1]);
+      else if (byte_run_5[0] != 4'd8) run_6 <= 6'd24 + 6'(byte_run_5[0]);
+      else run_6 <= 6'd32 + 6'(byte_run(8'(num_5[4:0]) << 3, num_5[37]));
 
-    // den * 2^(18 - n) lies in [2^18, 2^19)
-    mode_3  <= mode_2;
-    msb_3   <= msb_2;
-    zero_3  <= zero_2;
-    {index_3, frac_3} <= 18'((56'(den_2) << 18) >> msb_2);
-    // num * 2^(15 - n) with one extra bit for the rounding, taken as bits 38 to 20 of
-    // num << (36 - n), which leaves s39 exactly when 36 - n exceeds the sign run plus one
-    num_re_3  <= 18'(num_re_2);
-    num_im_3  <= 18'(num_im_2);
-    wide_re_3 <= 19'((75'(num_re_2) <<< (6'd36 - msb_2)) >>> 20);
-    wide_im_3 <= 19'((75'(num_im_2) <<< (6'd36 - msb_2)) >>> 20);
-    over_re_3 <= (6'd36 - msb_2) > run_re_2 + 6'd1;
-    over_im_3 <= (6'd36 - msb_2) > run_im_2 + 6'd1;
-    sign_re_3 <= num_re_2[37];
-    sign_im_3 <= num_im_2[37];
-  end
+      fine_7   <= 45'(num_6) <<< shift_6[2:0];
+      over_7   <= shift_6 > run_6 + 6'd1;
+      sign_7   <= sign_6;
+      coarse_7 <= shift_6[5:3];
 
-  // TABLE READ AND INTERPOLATION
-  logic [17:0] t0_4, t1_4, t0_5, t1_5, t0_6, t0_7;
-  logic [17:0] slope_6, frac_6;
-  logic [35:0] interp_7;
-  logic [17:0] recip_8;
+      wide_8  <= 19'((82'(fine_7) <<< (6'd8 * 6'(coarse_7))) >>> 20);
+      over_8  <= over_7;
+      sign_8  <= sign_7;
 
-  always_ff @(posedge clk) begin
-    t0_4        <= recip_rom[{1'b0, index_3}];
-    t1_4        <= recip_rom[{1'b0, index_3} + 10'd1];
-    frac_4      <= frac_3;
-    mode_4      <= mode_3;
-    msb_4       <= msb_3;
-    zero_4      <= zero_3;
-    scaled_re_4 <= mode_3 ? num_re_3 : round_sat18(over_re_3, sign_re_3, wide_re_3);
-    scaled_im_4 <= mode_3 ? num_im_3 : round_sat18(over_im_3, sign_im_3, wide_im_3);
+      if (over_8) scaled_9 <= sign_8 ? -18'sd131072 : 18'sd131071;
+      else if (wide_8 == 19'sd262143) scaled_9 <= 18'sd131071;
+      else scaled_9 <= 18'((20'(wide_8) + 20'sd1) >>> 1);
+    end
 
-    t0_5 <= t0_4; t1_5 <= t1_4; frac_5 <= frac_4;
-    mode_5 <= mode_4; msb_5 <= msb_4; zero_5 <= zero_4;
-    scaled_re_5 <= scaled_re_4; scaled_im_5 <= scaled_im_4;
+    combiner_delay #(.WIDTH(18), .STAGES(5)) scaled_delay (.clk, .d(scaled_9), .q(scaled_late));
 
-    slope_6 <= t0_5 - t1_5;
-    frac_6  <= 18'(frac_5);
-    t0_6    <= t0_5;
-    mode_6 <= mode_5; msb_6 <= msb_5; zero_6 <= zero_5;
-    scaled_re_6 <= scaled_re_5; scaled_im_6 <= scaled_im_5;
+    // SCALE BY THE RECIPROCAL
+    logic signed [35:0] product;
+    logic signed [13:0] rounded_17;
+    logic               zero_17;
+    logic signed [11:0] quotient_18;
 
-    interp_7 <= slope_6 * frac_6;
-    t0_7     <= t0_6;
-    mode_7 <= mode_6; msb_7 <= msb_6; zero_7 <= zero_6;
-    scaled_re_7 <= scaled_re_6; scaled_im_7 <= scaled_im_6;
+    combiner_mult #(.SIGNED_B(1'b0)) scale (.clk, .a(scaled_late), .b(recip_bin[l]), .p(product));
 
-    recip_8 <= t0_7 - 18'(interp_7 >> 9);
-    mode_8 <= mode_7; msb_8 <= msb_7; zero_8 <= zero_7;
-  end
+    always_ff @(posedge clk) begin
+      rounded_17 <= 14'((product + 36'sd2097152) >>> 22);
+      zero_17    <= zero_late[l];
+      if (zero_17) quotient_18 <= '0;
+      else if (rounded_17 > 14'sd2047) quotient_18 <= 12'sd2047;
+      else if (rounded_17 < -14'sd2048) quotient_18 <= -12'sd2048;
+      else quotient_18 <= 12'(rounded_17);
+    end
 
-  // SCALE BY THE RECIPROCAL
-  logic signed [17:0] factor_re_8, factor_im_8;
-  logic signed [17:0] operand_re_9, operand_im_9, recip_9;
-  logic signed [35:0] prod_re_10, prod_im_10;
-  logic signed [38:0] add_re_10, add_im_10;
-  logic signed [38:0] total_re_11, total_im_11;
-  logic               mode_11, zero_11;
-
-  always_ff @(posedge clk) begin
-    factor_re_8 <= scaled_re_7;
-    factor_im_8 <= scaled_im_7;
-
-    // r - 2^17 fits a signed port, r * num = (r - 2^17) * num + num * 2^17
-    operand_re_9 <= factor_re_8;
-    operand_im_9 <= factor_im_8;
-    recip_9      <= $signed({~recip_8[17], recip_8[16:0]});
-    mode_9 <= mode_8; msb_9 <= msb_8; zero_9 <= zero_8;
-
-    prod_re_10 <= operand_re_9 * recip_9;
-    prod_im_10 <= operand_im_9 * recip_9;
-    add_re_10  <= (39'(operand_re_9) <<< 17) + (mode_9 ? 39'sd0 : 39'sd2097152);
-    add_im_10  <= (39'(operand_im_9) <<< 17) + (mode_9 ? 39'sd0 : 39'sd2097152);
-    mode_10 <= mode_9; msb_10 <= msb_9; zero_10 <= zero_9;
-
-    total_re_11 <= 39'(prod_re_10) + add_re_10;
-    total_im_11 <= 39'(prod_im_10) + add_im_10;
-    mode_11 <= mode_10; msb_11 <= msb_10; zero_11 <= zero_10;
-  end
-
-  function automatic logic signed [16:0] finish(input logic signed [38:0] total, input logic mode,
-                                                input logic zero);
-    logic signed [38:0] quotient;
-    if (mode) return 17'(total >>> 17);
-    if (zero) return '0;
-    quotient = total >>> 22;
-    if (&quotient[38:11] || ~|quotient[38:11]) return 17'(quotient);
-    return quotient[38] ? -17'sd2048 : 17'sd2047;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    out_re  <= finish(total_re_11, mode_11, zero_11);
-    out_im  <= finish(total_im_11, mode_11, zero_11);
-    out_msb <= msb_11;
+    assign quotient[l] = quotient_18;
   end
 
 endmodule

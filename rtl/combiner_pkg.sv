@@ -1,63 +1,84 @@
-// Internal types and helpers of the combiner.
+// Internal types, stage plan and functions of the combiner.
 package combiner_pkg;
 
   import cambric_pkg::*;
 
-  // WHITENED VALUES
+  // STAGE TOKEN
+  // Every bin takes two consecutive cycles at each stage, real part first.
   typedef struct packed {
-    logic signed [16:0] re;             // s17.8, symmetric saturation
-    logic signed [16:0] im;
-  } white_t;
+    logic       valid;
+    logic       phase;
+    logic [5:0] addr;                   // pair count and bin
+  } token_t;
 
+  // FACTOR OPERANDS
+  // One bin's factor in the form the multipliers take.
   typedef struct packed {
-    logic signed [36:0] re;             // 16 fractional bits
-    logic signed [36:0] im;
-  } cplx37_t;
+    logic [5:0]       scale;            // input shift 25 - t limited to [-6, 37], plus 6
+    logic [3:0][2:0]  expo;             // e_i - 10
+    logic [3:0][17:0] pivot;            // p_i * 2^(17 - e_i), unsigned
+    logic [5:0][17:0] re;               // c of each off-diagonal term
+    logic [5:0][17:0] dif;              // d - c
+    logic [5:0][17:0] sum;              // c + d
+  } operands_t;
 
-  // factor word with the pivot exponents e - 10 worked out at the input
-  typedef struct packed {
-    logic signed [5:0][17:0] off_sum;   // re + im of each off-diagonal term
-    logic [5:0]        first_shift;     // 31 + e_0 - 10 - t limited to [0, 40]
-    logic [5:0]        input_shift;     // 31 - t limited to [0, 46]
-    logic [3:0][2:0]   expo;
-    factor_word_t      word;
-  } factor_hold_t;
+  // STAGES
+  // Stage 0 is the first read of the operand memories, four cycles after in_valid for bin 0.
+  localparam int WRITE_DELAY = 4;
 
-  localparam int HOLD_DEPTH = 7;        // factor holds cover ages 0 to 34
-  localparam int VECTOR_DEPTH = 4;      // vector holds cover ages 0 to 19
-
-  function automatic logic [2:0] pivot_expo(input logic [17:0] p);
-    for (int bit_index = 17; bit_index >= 11; bit_index--)
-      if (p[bit_index]) return 3'(bit_index - 10);
-    return 3'd0;
+  // whitening: input read of row i, X + half four stages later
+  function automatic int head_stage(input int i);
+    return (i == 0) ? 0 : (i == 1) ? 12 : (i == 2) ? 13 : 26;
   endfunction
 
-  // Input shifts are held as left shifts u >= 0 of x, the result taken above a fixed bit.
-  // rows 1 to 3: X = (x << u) >> 7 with u = 31 - t limited to [0, 46]
-  function automatic logic [5:0] input_shift(input logic signed [5:0] t);
-    logic signed [7:0] u;
-    u = 8'sd31 - 8'(t);
-    return (u > 8'sd46) ? 6'd46 : 6'(u);
+  // whitening: D_i of row i, a_i two stages later, v_i six stages later
+  function automatic int round_stage(input int i);
+    return (i == 0) ? 4 : (i == 1) ? 17 : (i == 2) ? 30 : 44;
   endfunction
 
-  // first row: x * 2^(e_0 - 1 - t) as (x << u) >> 21 with u = 31 + expo - t limited to [0, 40]
-  function automatic logic [5:0] first_shift(input logic [2:0] expo, input logic signed [5:0] t);
-    logic signed [7:0] u;
-    u = 8'sd31 + 8'(expo) - 8'(t);
-    return (u > 8'sd40) ? 6'd40 : 6'(u);
+  // whitening: operands of the products after row j
+  function automatic int product_stage(input int j);
+    return (j == 0) ? 12 : (j == 1) ? 25 : 38;
   endfunction
 
-  // number of bits below the sign bit that repeat it
+  // element streams of row i
+  function automatic int row_out(input int i);
+    return round_stage(i) + 6;
+  endfunction
+
+  // beta, both cycles, and the inner-product streams one stage earlier
+  function automatic int inner_out(input int layers);
+    return (layers == 1) ? 56 : 59;
+  endfunction
+
+  // combined symbols and SINR codes, as streams
+  function automatic int slice_stage(input int layers);
+    return (layers == 1) ? 74 : 105;
+  endfunction
+
+  // residual streams
+  function automatic int residual_stage(input int layers);
+    return slice_stage(layers) + ((layers == 1) ? 10 : 11);
+  endfunction
+
+  // in_valid to out_valid: the residual of bin 1 in its second cycle, then the output register
+  function automatic int latency(input int layers);
+    return residual_stage(layers) + WRITE_DELAY + 4;
+  endfunction
+
+  // FUNCTIONS
+  // leading sign bits below the sign bit of a 16-bit value
   function automatic logic [3:0] sign_run(input logic signed [15:0] x);
     for (int bit_index = 14; bit_index >= 0; bit_index--)
       if (x[bit_index] != x[15]) return 4'(14 - bit_index);
     return 4'd15;
   endfunction
 
-  function automatic logic signed [16:0] sat_white(input logic signed [37:0] x);
-    if (!(&x[37:16] || ~|x[37:16])) return x[37] ? -17'sd65535 : 17'sd65535;
-    if (x[16:0] == 17'h10000) return -17'sd65535;
-    return 17'(x);
+  // leading one of a byte, 0 for 0
+  function automatic logic [2:0] msb8(input logic [7:0] x);
+    for (int bit_index = 7; bit_index >= 1; bit_index--)
+      if (x[bit_index]) return 3'(bit_index);
+    return 3'd0;
   endfunction
 
 endpackage

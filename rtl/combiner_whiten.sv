@@ -1,299 +1,281 @@
-// Forward substitution v = L_true^-1 x of one vector per pair slot on two complex multipliers.
+// Forward substitution of y and every h in lockstep, one element per row and part.
 module combiner_whiten
   import cambric_pkg::*, combiner_pkg::*;
-(
-  input  logic                                clk,
-  input  logic [2:0]                          phase_next,
-  input  factor_hold_t [HOLD_DEPTH-1:0]       factor,   // entry k holds ages 5k to 5k+4
-  input  antvec_t      [VECTOR_DEPTH-1:0]     x,
-  output white_t       [3:0]                  v         // element i at ages 7+9i to 11+9i
+#(
+  parameter int VECTORS = 2
+) (
+  input  logic                             clk,
+  input  logic                             token_phase,     // stage 0
+  input  logic [5:0]                       token_addr,
+  input  logic                             write,
+  input  logic [3:0]                       write_pair,
+  input  operands_t [1:0]                  write_operands,  // bin 1 in the top half
+  input  antvec_t [1:0][VECTORS-1:0]       write_x,         // vector 0 is y, 1 + l is h of layer l
+  output logic [VECTORS-1:0][3:0][17:0]    v                // element streams at row_out(i)
 );
 
-  // Every unit below serves the four rows of one vector at distinct phases, so the
-  // vector that entered k slots earlier is the one that owns a given cycle.
+  localparam int LAST = row_out(3);
 
-  // LOCAL PHASES
-  logic [2:0] phase, phase_row, phase_cmu;
-  combiner_phase local_phase (.clk, .phase_next, .phase);
-  combiner_phase row_phase (.clk, .phase_next, .phase(phase_row));
-  combiner_phase cmu_phase (.clk, .phase_next, .phase(phase_cmu));
-
-  // FIRST ROW
-  // a_0 = sat18(round(x_0 * 2^(e_0-1-t))) straight from the input, which equals the
-  // general rule because its rounding threshold is a whole number in X units.
-  // W = x_0 << u holds it in bits 39 to 21, and it saturates exactly when W leaves s40.
-  // The saturation test is made one cycle after the shift, from the registered sign run.
-  typedef struct packed {
-    logic               nonzero;
-    logic [3:0]         run;            // bits below the sign bit that repeat it
-    logic [5:0]         shift;          // u
-    logic               sign;
-    logic signed [18:0] wide;           // 2 * a_0 before rounding
-  } first_t;
-
-  first_t             first_re, first_im;
-  logic signed [17:0] row_re [4], row_im [4];
-
-  function automatic first_t first_scale(input logic signed [15:0] value, input logic [5:0] u);
-    logic signed [39:0] w;
-    w = 40'(value) <<< u;
-    return '{nonzero: value != '0, run: sign_run(value), shift: u, sign: value[15], wide: 19'(w >>> 21)};
-  endfunction
-
-  // (wide + 1) >> 1 saturated to s18
-  function automatic logic signed [17:0] round_sat18(input first_t first);
-    logic signed [19:0] rounded;
-    if (first.nonzero && first.shift > 6'd24 + 6'(first.run)) return first.sign ? -18'sd131072 : 18'sd131071;
-    rounded = (20'(first.wide) + 20'sd1) >>> 1;
-    if (rounded == 20'sd131072) return 18'sd131071;
-    return 18'(rounded);
-  endfunction
+  logic [LAST:1]      phase_chain;
+  logic [LAST:1][5:0] addr_chain;
+  logic [LAST:0]      phase;
+  logic [LAST:0][5:0] addr;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd0) begin
-      first_re <= first_scale(x[0][0].re, factor[0].first_shift);
-      first_im <= first_scale(x[0][0].im, factor[0].first_shift);
-    end
-    if (phase == 3'd1) begin
-      row_re[0] <= round_sat18(first_re);
-      row_im[0] <= round_sat18(first_im);
-    end
+    phase_chain <= {phase_chain[LAST-1:1], token_phase};
+    addr_chain  <= {addr_chain[LAST-1:1], token_addr};
   end
 
-  // INPUT SCALING OF ROWS 1 TO 3
-  // X = sat38(x * 2^(24-t)) with 24 fractional bits, plus the rounding half of its row:
-  // shift at age 7, 13, 19, clamp one cycle later, add the half one cycle after that.
-  // W = x << u holds X in bits 44 to 7, and X saturates exactly when W leaves s45.
-  typedef struct packed {
-    logic               nonzero;
-    logic [3:0]         run;
-    logic [5:0]         shift;
-    logic               sign;
-    logic signed [37:0] value;
-  } scaled_t;
+  assign phase = {phase_chain, token_phase};
+  assign addr  = {addr_chain, token_addr};
 
-  logic signed [15:0] scale_re, scale_im;
-  logic [5:0]         scale_shift;
-  scaled_t            wide_re, wide_im;
-  logic signed [37:0] clamp_re, clamp_im;
-  logic signed [38:0] half;
-  logic signed [38:0] xh_re [1:3], xh_im [1:3];
+  // PER-BIN FIELDS
+  logic [1:0][5:0]       scale_in;
+  logic [1:0][3:0][2:0]  expo_in;
+  logic [1:0][3:0][17:0] pivot_in;
+  logic [1:0][5:0][17:0] re_in, dif_in, sum_in;
 
-  always_comb begin
-    unique case (phase)
-      3'd2: begin scale_re = x[1][1].re; scale_im = x[1][1].im; scale_shift = factor[1].input_shift; end
-      3'd3: begin scale_re = x[2][2].re; scale_im = x[2][2].im; scale_shift = factor[2].input_shift; end
-      default: begin scale_re = x[3][3].re; scale_im = x[3][3].im; scale_shift = factor[3].input_shift; end
-    endcase
+  for (genvar b = 0; b < 2; b++) begin : g_fields
+    assign {scale_in[b], expo_in[b], pivot_in[b], re_in[b], dif_in[b], sum_in[b]} = write_operands[b];
   end
 
-  function automatic scaled_t scale_input(input logic signed [15:0] value, input logic [5:0] u);
-    logic signed [44:0] w;
-    w = 45'(value) <<< u;
-    return '{nonzero: value != '0, run: sign_run(value), shift: u, sign: value[15], value: 38'(w >>> 7)};
-  endfunction
+  // INPUT SCALING
+  // X = sat38(x << u) with u held as scale - 6, and the rounding half of the row added.
+  localparam int HEAD_WIDTH = 9 + 32 * VECTORS;
 
-  function automatic logic signed [37:0] clamp38(input scaled_t wide);
-    if (!wide.nonzero || wide.shift <= 6'd29 + 6'(wide.run)) return wide.value;
-    return wide.sign ? -38'sd137438953472 : 38'sd137438953471;
-  endfunction
+  logic [3:0][2:0]             expo_early;  // e_i - 10 one stage ahead of round_stage(i)
+  logic [3:0][VECTORS-1:0][38:0] head;      // X + half at head_stage(i) + 4
 
-  // the half is 2^(k-1) for the row shift k = 15 - expo
-  function automatic logic signed [38:0] row_half(input logic [2:0] expo);
-    return 39'sd1 <<< (5'd14 - 5'(expo));
-  endfunction
+  for (genvar i = 0; i < 4; i++) begin : g_head
+    localparam int H = head_stage(i);
+    logic [HEAD_WIDTH-1:0]      head_word;
+    logic [1:0][HEAD_WIDTH-1:0] head_write;
+    logic [5:0]                 scale_1, excess_2;
+    logic [2:0]                 coarse_2;
+    logic                       large_2;
+    logic [2:0]                 expo_1, expo_2, expo_3;
 
-  always_ff @(posedge clk) begin
-    wide_re  <= scale_input(scale_re, scale_shift);
-    wide_im  <= scale_input(scale_im, scale_shift);
-    clamp_re <= clamp38(wide_re);
-    clamp_im <= clamp38(wide_im);
-    unique case (phase)
-      3'd3: half <= row_half(factor[1].expo[1]);
-      3'd4: half <= row_half(factor[2].expo[2]);
-      default: half <= row_half(factor[4].expo[3]);
-    endcase
-    unique case (phase)
-      3'd4: begin xh_re[1] <= 39'(clamp_re) + half; xh_im[1] <= 39'(clamp_im) + half; end
-      3'd0: begin xh_re[2] <= 39'(clamp_re) + half; xh_im[2] <= 39'(clamp_im) + half; end
-      3'd1: begin xh_re[3] <= 39'(clamp_re) + half; xh_im[3] <= 39'(clamp_im) + half; end
-      default: ;
-    endcase
-  end
-
-  // MULTIPLIERS
-  // The schedule hands each multiplier its six operands directly, x1 lowest.
-  typedef logic [5:0][17:0] operands_t;
-
-  logic [1:0]         mode_a, mode_b;
-  operands_t          operand_a, operand_b;
-  logic signed [37:0] res_re_a, res_im_a, res_re_b, res_im_b;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  combiner_cmu #(.DIRECT(1'b1), .USE_CONJ(1'b0)) cmu_a (
-    .clk, .mode(mode_a), .a_re('0), .a_im('0), .b_re('0), .b_im('0), .a_sum('0), .b_dif('0), .b_sum('0),
-    .p('0), .operand(operand_a), .re(res_re_a), .im(res_im_a));
-  combiner_cmu #(.DIRECT(1'b1), .USE_CONJ(1'b0)) cmu_b (
-    .clk, .mode(mode_b), .a_re('0), .a_im('0), .b_re('0), .b_im('0), .a_sum('0), .b_dif('0), .b_sum('0),
-    .p('0), .operand(operand_b), .re(res_re_b), .im(res_im_b));
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // ROW RESIDUALS AND SCALED ROWS
-  logic signed [38:0] acc2_re, acc2_im, acc3_re, acc3_im, acc3b_re, acc3b_im;
-
-  always_ff @(posedge clk) begin
-    if (phase == 3'd1) begin
-      acc2_re <= xh_re[2] - 39'(res_re_b);
-      acc2_im <= xh_im[2] - 39'(res_im_b);
-    end
-    if (phase == 3'd2) begin
-      acc3_re  <= xh_re[3] - 39'(res_re_a);
-      acc3_im  <= xh_im[3] - 39'(res_im_a);
-      acc3b_re <= acc3_re - 39'(res_re_b);
-      acc3b_im <= acc3_im - 39'(res_im_b);
-    end
-  end
-
-  // a = sat18(D >> k), k = 15 - expo, D already holds the rounding half.
-  // D >> k fits s18 exactly when D[38:17+k] repeat the sign, so only 18 bits are shifted.
-  // The shift k - 8 and the mask of the bits below D[25+k-8] come registered with D.
-  function automatic logic signed [17:0] row_scale(input logic signed [38:0] d, input logic [2:0] drop,
-                                                   input logic [12:0] below);
-    logic signed [30:0] coarse;
-    logic [12:0]        same;
-    coarse = 31'(d >>> 8);
-    same   = ~(d[37:25] ^ {13{d[38]}});
-    if (&(same | below)) return 18'(coarse >>> drop);
-    return d[38] ? -18'sd131072 : 18'sd131071;
-  endfunction
-
-  // The row input is chosen when it is written, so the scaling sees registers only.
-  logic signed [38:0] row_in_re, row_in_im;
-  logic [2:0]         row_drop;
-  logic [12:0]        row_below;
-
-  function automatic logic [12:0] below_mask(input logic [2:0] expo);
-    return (13'd1 << (3'd7 - expo)) - 13'd1;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    unique case (phase_row)
-      3'd0: begin row_in_re <= xh_re[1] - 39'(res_re_a); row_in_im <= xh_im[1] - 39'(res_im_a);
-                  row_drop <= 3'd7 - factor[2].expo[1]; row_below <= below_mask(factor[2].expo[1]); end
-      3'd4: begin row_in_re <= acc2_re - 39'(res_re_a); row_in_im <= acc2_im - 39'(res_im_a);
-                  row_drop <= 3'd7 - factor[3].expo[2]; row_below <= below_mask(factor[3].expo[2]); end
-      3'd3: begin row_in_re <= acc3b_re - 39'(res_re_a); row_in_im <= acc3b_im - 39'(res_im_a);
-                  row_drop <= 3'd7 - factor[5].expo[3]; row_below <= below_mask(factor[5].expo[3]); end
-      default: ;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    unique case (phase_row)
-      3'd1: begin row_re[1] <= row_scale(row_in_re, row_drop, row_below); row_im[1] <= row_scale(row_in_im, row_drop, row_below); end
-      3'd0: begin row_re[2] <= row_scale(row_in_re, row_drop, row_below); row_im[2] <= row_scale(row_in_im, row_drop, row_below); end
-      3'd4: begin row_re[3] <= row_scale(row_in_re, row_drop, row_below); row_im[3] <= row_scale(row_in_im, row_drop, row_below); end
-      default: ;
-    endcase
-  end
-
-  // WHITENED ELEMENTS
-  // v0 comes from multiplier A, v1 to v3 from B.
-  white_t v0 [3], v1 [2], v2, v3;
-  white_t v_a, v_b;
-
-  // v = sat17(P >> 18) with the pivot held normalized, the rounding half is already in P
-  function automatic logic signed [16:0] white_scale(input logic signed [37:0] p);
-    return sat_white(p >>> 18);
-  endfunction
-
-  always_comb begin
-    v_a.re = white_scale(res_re_a);
-    v_a.im = white_scale(res_im_a);
-    v_b.re = white_scale(res_re_b);
-    v_b.im = white_scale(res_im_b);
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == 3'd1) begin
-      v0[0] <= v_a;
-      v0[1] <= v0[0];
-      v0[2] <= v0[1];
-    end
-    if (phase == 3'd0) begin
-      v1[0] <= v_b;
-      v1[1] <= v1[0];
-    end
-    if (phase == 3'd4) v2 <= v_b;
-    if (phase == 3'd3) v3 <= v_b;
-  end
-
-  // ELEMENT PRE-ADDS
-  // Newest elements are pre-added ahead of the operand multiplexer, older copies carry their sums.
-  typedef struct packed {
-    logic signed [17:0] dif;            // im - re
-    logic signed [17:0] sum;            // re + im
-  } pre_t;
-
-  function automatic pre_t pre_add(input white_t element);
-    return '{dif: 18'(element.im) - 18'(element.re), sum: 18'(element.re) + 18'(element.im)};
-  endfunction
-
-  pre_t pre_v0, pre_v1, pre_v2, pre_v0_1, pre_v0_2, pre_v1_1;
-
-  assign pre_v0 = pre_add(v0[0]);
-  assign pre_v1 = pre_add(v1[0]);
-  assign pre_v2 = pre_add(v2);
-
-  always_ff @(posedge clk) begin
-    if (phase == 3'd1) begin
-      pre_v0_1 <= pre_v0;
-      pre_v0_2 <= pre_v0_1;
-    end
-    if (phase == 3'd0) pre_v1_1 <= pre_v1;
-  end
-
-  assign v[0] = v0[0];
-  assign v[1] = v1[0];
-  assign v[2] = v2;
-  assign v[3] = v3;
-
-  // OPERAND SCHEDULE
-  // off * v as c(a+b), a(d-c), b(c+d) with a + jb the factor term and c + jd the element
-  function automatic operands_t product(input cplx17_t off, input logic signed [17:0] off_sum,
-                                        input logic signed [16:0] element_re, input pre_t pre);
-    return {pre.sum, 18'(off.im), pre.dif, 18'(off.re), off_sum, 18'(element_re)};
-  endfunction
-
-  // row * p with p offset by 2^17 onto the signed port
-  function automatic operands_t scale(input logic signed [17:0] re, input logic signed [17:0] im,
-                                      input logic [17:0] p);
-    return {18'd0, 18'd0, {~p[17], p[16:0]}, im, {~p[17], p[16:0]}, re};
-  endfunction
-
-  always_comb begin
-    unique case (phase_cmu)
-      3'd0: begin   // m32 on A, s3 on B
-        mode_a = 2'd0; operand_a = product(factor[5].word.off[5], factor[5].off_sum[5], v2.re, pre_v2);
-        mode_b = 2'd2; operand_b = scale(row_re[3], row_im[3], factor[6].word.inv_pivot[3]);
+    for (genvar b = 0; b < 2; b++) begin : g_write
+      assign head_write[b][HEAD_WIDTH-1 -: 9] = {expo_in[b][i], scale_in[b]};
+      for (genvar vec = 0; vec < VECTORS; vec++) begin : g_vec
+        assign head_write[b][32*vec +: 32] = write_x[b][vec][i];
       end
-      3'd1: begin   // m21 on A, s2 on B
-        mode_a = 2'd0; operand_a = product(factor[3].word.off[2], factor[3].off_sum[2], v1[0].re, pre_v1);
-        mode_b = 2'd2; operand_b = scale(row_re[2], row_im[2], factor[4].word.inv_pivot[2]);
+    end
+
+    combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16)) ram (
+      .clk, .write, .write_pair, .write_data(head_write),
+      .read_addr(addr[H][4:0]), .read_data(head_word));
+
+    always_ff @(posedge clk) begin
+      {expo_1, scale_1} <= head_word[HEAD_WIDTH-1 -: 9];
+      coarse_2 <= scale_1[5:3];
+      // the shift beyond 28 that the sign run of x must cover
+      excess_2 <= scale_1 - 6'd28;
+      large_2  <= scale_1 > 6'd28;
+      expo_2  <= expo_1;
+      expo_3  <= expo_2;
+    end
+
+    if (i == 0) begin : g_expo_now
+      assign expo_early[i] = expo_3;
+    end else begin : g_expo_late
+      logic [2:0] expo_4, expo_late;
+      always_ff @(posedge clk) expo_4 <= expo_3;
+      combiner_delay #(.WIDTH(3), .STAGES(round_stage(i) - H - 5)) expo_delay (
+        .clk, .d(expo_4), .q(expo_late));
+      assign expo_early[i] = expo_late;
+    end
+
+    for (genvar vec = 0; vec < VECTORS; vec++) begin : g_vec
+      logic signed [15:0] part_1;
+      logic signed [22:0] fine_2;
+      logic [3:0]         run_2;
+      logic signed [37:0] shifted_3;
+      logic               over_3, sign_3;
+      logic signed [43:0] wide;
+      logic signed [38:0] sum_4;
+      logic signed [15:0] x_re, x_im;
+
+      assign {x_re, x_im} = head_word[32*vec +: 32];
+      assign wide = 44'(fine_2) <<< (8 * coarse_2);
+
+      always_ff @(posedge clk) begin
+        part_1    <= phase[H] ? x_im : x_re;
+        fine_2    <= 23'(part_1) <<< scale_1[2:0];
+        run_2     <= sign_run(part_1);
+        shifted_3 <= 38'(wide >>> 6);
+        over_3    <= large_2 && excess_2 > 6'(run_2);
+        sign_3    <= fine_2[22];
+        sum_4     <= (over_3 ? (sign_3 ? -39'sd137438953472 : 39'sd137438953471) : 39'(shifted_3))
+                     + (39'sd256 <<< ~expo_3);
       end
-      3'd2: begin   // m10 on A, s1 on B
-        mode_a = 2'd0; operand_a = product(factor[1].word.off[0], factor[1].off_sum[0], v0[0].re, pre_v0);
-        mode_b = 2'd2; operand_b = scale(row_re[1], row_im[1], factor[2].word.inv_pivot[1]);
+
+      assign head[i][vec] = sum_4;
+    end
+  end
+
+  // FACTOR TERMS AND PIVOTS
+  // Products after rows 0, 1 and 2 take the terms (1,0) (2,0), (2,1) (3,1) and (3,0) (3,2).
+  function automatic int term_p(input int j);
+    return (j == 0) ? 0 : (j == 1) ? 2 : 3;
+  endfunction
+
+  function automatic int term_q(input int j);
+    return (j == 0) ? 1 : (j == 1) ? 4 : 5;
+  endfunction
+
+  logic [2:0][1:0][17:0] term_re, term_dif, term_sum;   // [product][P or Q]
+  logic [3:0][17:0]      pivot;
+
+  for (genvar j = 0; j < 3; j++) begin : g_terms
+    logic [1:0][107:0] term_write;
+    logic [107:0]      term_word;
+
+    for (genvar b = 0; b < 2; b++) begin : g_write
+      assign term_write[b] = {sum_in[b][term_q(j)], sum_in[b][term_p(j)], dif_in[b][term_q(j)],
+                              dif_in[b][term_p(j)], re_in[b][term_q(j)], re_in[b][term_p(j)]};
+    end
+
+    combiner_bank_ram #(.WIDTH(108), .PAIRS(16)) ram (
+      .clk, .write, .write_pair, .write_data(term_write),
+      .read_addr(addr[product_stage(j)-1][4:0]), .read_data(term_word));
+
+    always_ff @(posedge clk) {term_sum[j], term_dif[j], term_re[j]} <= term_word;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_pivot
+    logic [1:0][17:0] pivot_write;
+    logic [17:0]      pivot_word;
+
+    assign pivot_write = {pivot_in[1][i], pivot_in[0][i]};
+
+    combiner_bank_ram #(.WIDTH(18), .PAIRS(16)) ram (
+      .clk, .write, .write_pair, .write_data(pivot_write),
+      .read_addr(addr[round_stage(i)+1][4:0]), .read_data(pivot_word));
+
+    always_ff @(posedge clk) pivot[i] <= pivot_word;
+  end
+
+  // PIPELINES
+  // An element is kept as re, im, (re + im) >> 1 and the parity of re + im.
+  function automatic logic [54:0] pack_element(input logic signed [17:0] re, input logic signed [17:0] im);
+    logic signed [18:0] total;
+    total = 19'(re) + 19'(im);
+    return {re, im, total[18:1], total[0]};
+  endfunction
+
+  for (genvar vec = 0; vec < VECTORS; vec++) begin : g_vector
+    logic [3:0][38:0]   row_in;             // D_i at round_stage(i)
+    logic [2:0][37:0]   first, second;
+    logic [2:0][54:0]   element;            // v_0, v_1, v_2 at product_stage(j)
+    logic [54:0]        late_v0;            // v_0 again at product_stage(2)
+
+    // ROW VALUE AND SCALING
+    for (genvar i = 0; i < 4; i++) begin : g_row
+      logic signed [38:0] row;
+      logic signed [17:0] shifted_1, value_2;
+      logic               fits_1, sign_1;
+      logic signed [35:0] product;
+      logic signed [19:0] rounded_5;
+      logic signed [17:0] white_6;
+      logic [11:0]        same;
+      logic [2:0]         drop;
+
+      // a = sat18(D >> k) with k = 9 + drop and drop = 7 - (e - 10), which fits exactly when
+      // D[38:26+drop] repeat the sign. Every pipeline takes its own copy of drop.
+      (* keep *) always_ff @(posedge clk) drop <= ~expo_early[i];
+
+      assign row  = row_in[i];
+      assign same = ~(row[37:26] ^ {12{row[38]}});
+
+      always_ff @(posedge clk) begin
+        shifted_1 <= 18'((row >>> 9) >>> drop);
+        fits_1    <= &(same | ~(12'hfff << drop));
+        sign_1    <= row[38];
+        value_2   <= fits_1 ? shifted_1 : (sign_1 ? -18'sd131072 : 18'sd131071);
       end
-      3'd3: begin   // s0 on A, m20 on B
-        mode_a = 2'd2; operand_a = scale(row_re[0], row_im[0], factor[0].word.inv_pivot[0]);
-        mode_b = 2'd0; operand_b = product(factor[2].word.off[1], factor[2].off_sum[1], v0[1].re, pre_v0_1);
+
+      combiner_mult #(.SIGNED_B(1'b0)) scale (.clk, .a(value_2), .b(pivot[i]), .p(product));
+
+      // v = round(a p' / 2^17), symmetric saturation
+      always_ff @(posedge clk) begin
+        rounded_5 <= 20'(product >>> 17) + 20'(product[16]);
+        if (rounded_5 > 20'sd131071) white_6 <= 18'sd131071;
+        else if (rounded_5 < -20'sd131071) white_6 <= -18'sd131071;
+        else white_6 <= 18'(rounded_5);
       end
-      default: begin   // m30 on A, m31 on B
-        mode_a = 2'd0; operand_a = product(factor[3].word.off[3], factor[3].off_sum[3], v0[2].re, pre_v0_2);
-        mode_b = 2'd0; operand_b = product(factor[4].word.off[4], factor[4].off_sum[4], v1[1].re, pre_v1_1);
+
+      assign v[vec][i] = white_6;
+    end
+
+    // ELEMENTS FOR THE PRODUCTS
+    // Real part in the first cycle, imaginary in the second: both are at hand in the second.
+    logic [17:0]      v_late, v_late_d;
+    logic [2:0][17:0] v_d;
+
+    combiner_delay #(.WIDTH(18), .STAGES(product_stage(2) - 2 - row_out(0))) v0_delay (
+      .clk, .d(v[vec][0]), .q(v_late));
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 3; j++) begin
+        v_d[j] <= v[vec][j];
+        if (!phase[product_stage(j)-1]) element[j] <= pack_element(v_d[j], v[vec][j]);
       end
-    endcase
+      v_late_d <= v_late;
+      if (!phase[product_stage(2)-1]) late_v0 <= pack_element(v_late_d, v_late);
+    end
+
+    // PRODUCTS
+    // k1 = c (a + b) is taken as 2 c ((a + b) >> 1) plus c when a + b is odd.
+    for (genvar j = 0; j < 3; j++) begin : g_product
+      logic [54:0]        p_el, q_el;
+      logic signed [17:0] p_re, p_im, p_half, q_re, q_im, q_half;
+      logic               p_low, q_low;
+      logic [5:0][17:0]   a_in, b_in;
+      logic [5:0][18:0]   corr;
+
+      assign p_el = (j == 2) ? late_v0 : element[j];
+      assign q_el = element[j];
+      assign {p_re, p_im, p_half, p_low} = p_el;
+      assign {q_re, q_im, q_half, q_low} = q_el;
+
+      always_comb begin
+        a_in = {q_re, q_im, term_re[j][1], p_im, p_re, term_re[j][0]};
+        b_in = {term_dif[j][1], term_sum[j][1], q_half, term_sum[j][0], term_dif[j][0], p_half};
+        corr = '0;
+        if (p_low) corr[0] = 19'($signed(term_re[j][0]));
+        if (q_low) corr[3] = 19'($signed(term_re[j][1]));
+      end
+
+      logic signed [37:0] first_j, second_j;
+      combiner_kara #(.DOUBLE(6'b001001)) kara (
+        .clk, .phase_early(phase[product_stage(j)-1]), .a(a_in), .b(b_in), .corr,
+        .first(first_j), .second(second_j));
+      assign first[j]  = first_j;
+      assign second[j] = second_j;
+    end
+
+    // ROW SUMS
+    logic signed [38:0] row_1, row_2, row_3, sum_2, sum_2_late, sum_3, sum_3_late, sum_3b;
+
+    combiner_delay #(.WIDTH(39), .STAGES(product_stage(1) + 4 - head_stage(2) - 5)) sum_2_delay (
+      .clk, .d(sum_2), .q(sum_2_late));
+    combiner_delay #(.WIDTH(39), .STAGES(product_stage(2) + 4 - head_stage(3) - 5)) sum_3_delay (
+      .clk, .d(sum_3), .q(sum_3_late));
+
+    always_ff @(posedge clk) begin
+      row_1  <= $signed(head[1][vec]) - 39'($signed(first[0]));
+      sum_2  <= $signed(head[2][vec]) - 39'($signed(second[0]));
+      row_2  <= sum_2_late - 39'($signed(first[1]));
+      sum_3  <= $signed(head[3][vec]) - 39'($signed(second[1]));
+      sum_3b <= sum_3_late - 39'($signed(first[2]));
+      row_3  <= sum_3b - 39'($signed(second[2]));
+    end
+
+    assign row_in[0] = head[0][vec];
+    assign row_in[1] = row_1;
+    assign row_in[2] = row_2;
+    assign row_in[3] = row_3;
   end
 
 endmodule

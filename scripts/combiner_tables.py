@@ -12,7 +12,7 @@ def main():
     lines = ["// SINR code thresholds, written by scripts/combiner_tables.py.",
              "package combiner_sinr_rom;",
              "",
-             "  // smallest SINR in units of 2^-16 that gives code k, k = 1..255",
+             "  // smallest SINR in units of 2^-18 that gives code k, k = 1..255",
              "  function automatic logic [35:0] threshold(input logic [7:0] k);",
              "    unique case (k)"]
     for k, tau in enumerate(SINR_THRESHOLDS, start=1):

@@ -11,12 +11,20 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tb" / "unit"))
 
 BENCHES = {
-    "tb_factor": ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_rsqrt.sv",
-                  "factor_lstep.sv", "factor_sstep.sv", "factor_lane.sv", "factor_engine.sv",
-                  "factor_store.sv"],
-    "tb_pass": ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"],
+    "tb_factor": ("tb_factor", ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_rsqrt.sv",
+                                "factor_lstep.sv", "factor_sstep.sv", "factor_lane.sv", "factor_engine.sv",
+                                "factor_store.sv"], []),
+    "tb_pass": ("tb_pass", ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"], []),
+    "tb_combiner_1l": ("tb_combiner", None, ["-GLAYERS=1"]),
+    "tb_combiner_2l": ("tb_combiner", None, ["-GLAYERS=2"]),
 }
-TIMEOUT = 150
+TIMEOUT = 300
+
+
+def combiner_sources(rtl):
+    # every combiner unit, packages first
+    units = sorted(f.name for f in rtl.glob("combiner_*.sv") if f.name != "combiner_pkg.sv")
+    return ["cambric_pkg.sv", "combiner_pkg.sv"] + units + ["combiner.sv"]
 
 
 def run_bench(name, rtl, work, plusargs, cases):
@@ -26,7 +34,9 @@ def run_bench(name, rtl, work, plusargs, cases):
     bench_dir.mkdir(parents=True)
     for case in cases:
         shutil.copy(work / "cases" / case, bench_dir / case)
-    sources = [rtl / f for f in BENCHES[name]] + [ROOT / "tb" / "unit" / (name + ".sv")]
+    top, files, options = BENCHES[name]
+    files = combiner_sources(rtl) if files is None else files
+    sources = [rtl / f for f in files] + [ROOT / "tb" / "unit" / (top + ".sv")]
     missing = [str(f) for f in sources if not f.is_file()]
     if missing:
         return False, "missing " + ", ".join(missing)
@@ -34,14 +44,14 @@ def run_bench(name, rtl, work, plusargs, cases):
     start = time.time()
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--top-module", name, "-Mdir", "obj", "-j", "4"] + [str(f) for f in sources],
+         "--top-module", top, "-Mdir", "obj", "-j", "2"] + options + [str(f) for f in sources],
         cwd=bench_dir, capture_output=True, text=True, timeout=TIMEOUT)
     (bench_dir / "build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:
         return False, "build failed, see %s" % (bench_dir / "build.log")
 
     try:
-        sim = subprocess.run(["./obj/V" + name] + plusargs, cwd=bench_dir, capture_output=True,
+        sim = subprocess.run(["./obj/V" + top] + plusargs, cwd=bench_dir, capture_output=True,
                              text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return False, "timed out after %d s" % TIMEOUT
@@ -57,28 +67,39 @@ def run_bench(name, rtl, work, plusargs, cases):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Unit testbenches of the factor engine and pass controller")
+    parser = argparse.ArgumentParser(description="Unit testbenches of the factor engine, pass controller and combiner")
+    parser.add_argument("benches", nargs="*", default=list(BENCHES), help="benches to run (default: all)")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL directory under test")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "unit_tb", help="scratch directory")
+    parser.add_argument("--jobs", type=int, default=2, help="benches built and run at the same time")
     args = parser.parse_args()
+    unknown = [name for name in args.benches if name not in BENCHES]
+    if unknown:
+        parser.error("unknown bench %s" % ", ".join(unknown))
     rtl = args.rtl.resolve()
     work = args.work.resolve()
     (work / "cases").mkdir(parents=True, exist_ok=True)
 
     # STIMULUS FROM THE MODEL
     import unit_cases
-    factor = unit_cases.factor_cases(work / "cases")
-    passes = unit_cases.pass_cases(work / "cases")
-
-    jobs = {
-        "tb_factor": (["+records=%d" % factor["records"], "+below=%d" % factor["below"]],
-                      ["factor_stim.hex", "factor_expect.hex"]),
-        "tb_pass": (["+changes=%d" % passes["changes"], "+passes=%d" % passes["passes"],
-                     "+cycles=%d" % passes["cycles"]], ["pass_stim.hex", "pass_expect.hex"]),
-    }
+    jobs = {}
+    if "tb_factor" in args.benches:
+        factor = unit_cases.factor_cases(work / "cases")
+        jobs["tb_factor"] = (["+records=%d" % factor["records"], "+below=%d" % factor["below"]],
+                             ["factor_stim.hex", "factor_expect.hex"])
+    if "tb_pass" in args.benches:
+        passes = unit_cases.pass_cases(work / "cases")
+        jobs["tb_pass"] = (["+changes=%d" % passes["changes"], "+passes=%d" % passes["passes"],
+                            "+cycles=%d" % passes["cycles"]], ["pass_stim.hex", "pass_expect.hex"])
+    for layers in (1, 2):
+        name = "tb_combiner_%dl" % layers
+        if name in args.benches:
+            cases = unit_cases.combiner_cases(work / "cases", layers)
+            jobs[name] = (["+records=%d" % cases["records"]],
+                          ["combiner_%dl_stim.hex" % layers, "combiner_%dl_expect.hex" % layers])
 
     # BUILD AND RUN
-    with ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+    with ThreadPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
         futures = {name: pool.submit(run_bench, name, rtl, work, *job) for name, job in jobs.items()}
         results = {}
         for name, future in futures.items():
@@ -89,7 +110,7 @@ def main():
 
     failed = 0
     for name, (passed, detail) in results.items():
-        print("%-10s %s  %s" % (name, "PASS" if passed else "FAIL", detail))
+        print("%-15s %s  %s" % (name, "PASS" if passed else "FAIL", detail))
         failed += not passed
     print("%d passed, %d failed" % (len(results) - failed, failed))
     return 1 if failed else 0

@@ -10,9 +10,9 @@ MAX_LATENCY = {768: 3648, 816: 3552}
 
 # Lowest LATENCY that passes the link's slot check, floor(3F/4) + 22 link cycles, where F counts
 # datapath cycles from a symbol's end to its first output strobe: the pass offset less the 2 cycles
-# from the tick of sample 1151 to the symbol's end, the 3-cycle store reads, the combiner (61 cycles
-# with one layer, 83 with two) and one output register.
-COMBINER_LATENCY = {1: 61, 2: 83}
+# from the tick of sample 1151 to the symbol's end, the 3-cycle store reads, the combiner (92 cycles
+# with one layer, 124 with two) and one output register.
+COMBINER_LATENCY = {1: 92, 2: 124}
 
 
 def latency_floor(layers):

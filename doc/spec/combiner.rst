@@ -18,7 +18,7 @@ Ports
    * - ``clk``, ``rst``
      - in
      - logic
-     - datapath clock, active-high reset (clears only the valid bits of the pipeline and the output)
+     - datapath clock, active-high reset (clears the valid bits of the pipeline, the pair count and the output)
    * - ``in_valid``
      - in
      - logic
@@ -110,11 +110,54 @@ Operand memories
 
 In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at the pair address, a count of pair strobes. The memories are banked by bin, so both bins are written in the same cycle, and a stage reads the bank of the bin it holds. Each memory is as deep as its reader needs: 16 pairs (80 cycles) for the fields read by the whitening pipelines and 32 pairs (160 cycles) for those read by the slicer and the residual. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
 
-- for each pivot, ``p'_i − 2^17`` (s18) and the exponent ``e_i − 10`` (3 bits), where ``p'_i = p_i · 2^(17 − e_i)``;
+- for each pivot, ``p'_i`` (u18) and the exponent ``e_i − 10`` (3 bits), where ``p'_i = p_i · 2^(17 − e_i)``;
 - for each off-diagonal term ``o = c + jd``, ``c``, ``d − c`` and ``c + d`` (s18 each);
 - the left shift of the input scaling (below).
 
 Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, which the 32 pairs cover at both layer counts.
+
+The operand forms take two register stages after the input register, so the whitening memories are written in cycle 3 after ``in_valid``, both banks at once, and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products. ``y`` and ``h`` for the residual sit in EBR, which has one write port, so they are not banked: bin 0 is written in cycle 3 and bin 1 in cycle 4 at the address ``{pair, b}``, while the input register still holds both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Fields per bin
+     - Bits per bin
+     - Depth
+     - Read at stage
+   * - row head ``i`` (4)
+     - ``x_i`` of ``y`` and every ``h``, input shift, ``e_i − 10``
+     - 32 · (1 + ``LAYERS``) + 9
+     - 16 pairs, 2 banks
+     - 0, 12, 13, 26
+   * - pivot ``i`` (4)
+     - ``p'_i``
+     - 18
+     - 16 pairs, 2 banks
+     - 5, 18, 31, 45
+   * - product terms (3)
+     - ``c``, ``d − c``, ``c + d`` of two terms
+     - 108
+     - 16 pairs, 2 banks
+     - 11, 24, 37
+   * - modulation
+     - codes of every layer
+     - 3 · ``LAYERS``
+     - 64 entries
+     - ``SLICE − 1``
+   * - residual vectors (EBR)
+     - ``y`` and every ``h``
+     - 128 · (1 + ``LAYERS``)
+     - 64 entries
+     - ``SLICE``
+   * - pass record
+     - ``pass_info_t``, per pair
+     - 36
+     - 32 pairs
+     - ``RESIDUAL − 1``
+
+The input shift is held as ``min(25 − t, 37) + 6``, so the scaling is also exact for ``t`` outside 3 to 16: it saturates ``X`` from the shift and the sign run of ``x``, which costs one compare.
 
 Karatsuba products
 ~~~~~~~~~~~~~~~~~~
@@ -126,7 +169,7 @@ A complex product ``(a + jb)(c + jd)`` takes three real products,
    k1 = c · (a + b)      k2 = a · (d − c)      k3 = b · (c + d)
    Re = k1 − k3          Im = k1 + k2
 
-and is exact. With ``a + jb`` a whitened element (s18 parts) and ``c + jd`` a factor term (s17 parts), ``d − c`` and ``c + d`` fit 18 bits but ``a + b`` needs 19. That product is formed as ``2 · c · ((a + b) >> 1) + c · ((a + b) mod 2)``: the multiplier takes the upper 18 bits and the low bit adds ``c`` or nothing after it. An inner product of two whitened elements has 19-bit sums on both sides and splits each of them the same way.
+and is exact. With ``a + jb`` a whitened element (s18 parts) and ``c + jd`` a factor term (s17 parts), ``d − c`` and ``c + d`` fit 18 bits but ``a + b`` needs 19. That product is formed as ``2 · c · ((a + b) >> 1) + c · ((a + b) mod 2)``: the multiplier takes the upper 18 bits and the low bit adds ``c`` or nothing after it. An inner product of two whitened elements has a 19-bit sum in each of its three products and splits each of them the same way. Products of two s17 values (the mantissas and ``w`` of the pair stage) need no split.
 
 Whitening pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -135,15 +178,74 @@ Row ``i`` of a pipeline holds the input scaling of ``x_i``, the products ``o_ij 
 
 The factor engine gives ``t`` from 3 to 16 (factor section), so the input scaling is a left shift by ``u = 25 − t``, from 9 to 22, and ``X = x << u`` fits 38 bits without saturation. The shift and the row value ``a_i`` are each split over two stages, so that no stage has more than one carry chain and one shift level of 8 bits.
 
+The pipelines carry each complex value as a stream, the real part in the ``φ = 0`` cycle and the imaginary part in the ``φ = 1`` cycle of its stage, so one adder serves both parts. A product stage needs both parts of ``v_j`` at once: they are packed into a per-bin register (``Re``, ``Im``, ``(Re + Im) >> 1`` and the parity) two stages after the stream. The three multipliers of a product stage are shared by its two products, the first taking the ``x`` multiplier and ``φ = 0`` of ``y``, the second the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - ``φ = 0``
+     - ``φ = 1``
+   * - scaling ``i`` (4)
+     - ``Re a_i · p'_i``
+     - ``Im a_i · p'_i``
+   * - ``x``
+     - ``c_1 · ((Re v + Im v) >> 1)``, doubled, plus ``c_1`` if odd
+     - ``Re v · (d_1 − c_1)``
+   * - ``y``
+     - ``Im v · (c_1 + d_1)``
+     - ``c_2 · ((Re v' + Im v') >> 1)``, doubled, plus ``c_2`` if odd
+   * - ``z``
+     - ``Im v' · (c_2 + d_2)``
+     - ``Re v' · (d_2 − c_2)``
+
+After row 0 the terms are ``o_10`` and ``o_20`` with ``v = v' = v_0``, after row 1 ``o_21`` and ``o_31`` with ``v_1``, and after row 2 ``o_30`` with ``v_0`` and ``o_32`` with ``v' = v_2``. The first product leaves as a stream four stages after its operands and the second five, so the critical product of rows 1 and 2 takes the first place, and row 3, whose critical ``o_32 · v_2`` comes second, subtracts ``o_30 · v_0`` one stage earlier.
+
+One bin passes these stages (bin 0 is at stage ``s`` in cycles ``s + 4`` and ``s + 5`` after ``in_valid``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - row 0 input read
+   * - 4, 17, 30, 44
+     - ``X_i + 2^(k_i − 1) − S_i`` complete for rows 0 to 3
+   * - 6, 19, 32, 46
+     - ``a_i`` into the scaling multiplier
+   * - 10, 23, 36, 50
+     - ``v_i`` and every ``u_li``, as streams
+   * - 12, 25, 38
+     - product operands after rows 0, 1 and 2
+   * - 12, 13, 26
+     - input reads of rows 1, 2 and 3
+   * - 55 (58), 56 (59)
+     - ``z`` and ``ρ`` streams, ``β`` per bin, at one (two) layers
+   * - 56
+     - one layer: ``β`` into the divider and the coder
+   * - 65, 74, 77, 79
+     - two layers: mantissas, ``w``, ``q`` and ``p`` products
+   * - 83, 87
+     - two layers: shifts of ``q`` and ``p``, ``SINR_l`` into the divider and the coder
+   * - 74 (105)
+     - symbols and codes at one (two) layers, slicer
+   * - 78 (109)
+     - residual terms of bit 3
+   * - 84 (116)
+     - residual streams, ``RESIDUAL``
+
 Inner products
 ~~~~~~~~~~~~~~
 
-Row ``i`` of every vector leaves its pipeline in the same cycle, so the row's terms of ``β``, ``z`` and ``ρ`` are formed there, and each row's terms are added to a running sum that travels with the bin. At one layer a row takes three multipliers: ``β_i = Re² + Im²`` on one (``φ`` picks the part) and ``conj(u_i) · v_i`` on two, with its three Karatsuba operations. At two layers a row takes seven: ``β_1i`` and ``β_2i`` on two, and the nine Karatsuba operations of ``z_1i``, ``z_2i`` and ``ρ_i`` on five.
+Row ``i`` of every vector leaves its pipeline in the same cycle, so the row's terms of ``β``, ``z`` and ``ρ`` are formed there, and each row's terms are added to a running sum that travels with the bin. At one layer a row takes three multipliers: ``β_i = Re² + Im²`` on one (``φ`` picks the part) and ``conj(u_i) · v_i`` on two. The three Karatsuba operations would leave one of the four slots free, so the two multipliers take the four real products instead, which need no split: the first ``Re u · Re v`` and ``Re u · Im v``, the second ``Im u · Im v`` and ``−Im u · Re v``, and their sum is the stream of the row's term. At two layers a row takes seven: ``β_1i`` and ``β_2i`` on two, ``ρ_i`` by the four real products on two, and ``z_1i`` and ``z_2i``, which share ``v``, by the six Karatsuba operations on three, laid out as the product stages of the whitening with ``conj(u_l)`` in place of the factor term.
 
 Latency
 ~~~~~~~
 
 ``LATENCY``, from the ``in_valid`` cycle to the ``out_valid`` cycle, is a constant of each image, given in the package ``combiner_pkg`` and in the model's top level from one place. It does not depend on the data or on the gaps between passes. It must stay below 160 cycles so that the operand memories cover it. Bin 0's results wait two cycles for bin 1's, and both leave in the ``out_valid`` cycle.
+
+``LATENCY`` is 92 cycles at one layer and 124 at two (``latency()`` in ``combiner_pkg``): bin 1 is at stage ``RESIDUAL`` in cycle ``RESIDUAL + 7``, and the output register adds one.
 
 Formats
 -------
@@ -164,7 +266,7 @@ Formats
    * - ``z``, ``ρ``
      - s38 with 18 fractional bits
    * - SINR into the code and the divider
-     - u37 (one layer) or u36 (two layers) with 18 fractional bits
+     - u37 with 18 fractional bits
    * - numerator into the divider
      - s38 with 18 fractional bits
    * - combined symbol
@@ -242,7 +344,7 @@ We work it out in block floating point. ``norm(x)`` of a complex s38 value is th
 
 1. ``w_1 = (ρ_m · r_2) >> 17`` and ``w_2 = (ρ_m · r_1) >> 17``, per part, both s17.
 2. ``q_1 = Re ρ_m · Re w_1 + Im ρ_m · Im w_1``, and ``q_2`` likewise with ``w_2``.
-3. ``SINR_1 = clamp(β_1 − min(sh(q_1, 2c_ρ − n_2), 2^37), 0, 2^36 − 1)``, and ``SINR_2`` likewise with ``q_2`` and ``n_1``.
+3. ``SINR_1 = clamp(β_1 − min(sh(q_1, 2c_ρ − n_2), 2^37), 0, 2^37 − 1)``, and ``SINR_2`` likewise with ``q_2`` and ``n_1``.
 4. ``p_1 = w_1 · z_2m`` and ``p_2 = conj(w_2) · z_1m``, exact.
 5. ``N_1 = sat_38(z_1 − sat_39(sh(p_1, c_ρ + c_2 − n_2)))``, and ``N_2`` likewise with ``p_2``, ``c_1`` and ``n_1``.
 6. ``s_l = divide(N_l, SINR_l)``.
@@ -317,14 +419,14 @@ Memories
      - Size
      - Use
    * - operand memories
-     - 64 entries (32 pairs, 2 bins) in LUT RAM, one memory per reading stage
+     - LUT RAM banked by bin, one memory per reading stage, and 64 × 128 · (1 + ``LAYERS``) of ``y`` and ``h`` in EBR (under Operand memories)
      - factor operands, ``y``, ``h``, modulation codes and pass record
    * - reciprocal table
      - 1 DP16KD per divider, 1024 × 18 with 513 entries, two read ports
      - ``T[k]`` and ``T[k+1]`` in one cycle, two-cycle read
    * - SINR thresholds
      - 255 × 36 in logic, one table per search step
-     - pipelined binary search, one step per stage
+     - pipelined binary search, one step per stage, each step reading both thresholds the next step may need
 
 One layer has one divider. Two layers have two, one for ``w_l`` and one for the final division.
 
@@ -339,7 +441,39 @@ Every path must meet 163 MHz out of context, 33% above 122.88 MHz. The out-of-co
 
    python3 scripts/run_ooc.py --out build/ooc combiner_1l combiner_2l
 
-The figures of the present design are in the run records.
+The out-of-context runs of this revision (on commit cf2338e, seed 1) gave the figures below. DPR16X4 is counted from the netlist, which the script does not list. Every MULT18X18D has its input and output registers. The two-layer run was made before the last two changes, which add a second register behind the EBR of the residual vectors and drop yosys's read-during-write bypass of that EBR, so its figures are not those of the present RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - MULT18X18D
+     - Fmax, MHz
+   * - one layer
+     - 8,424
+     - 2,522
+     - 15,285
+     - 506
+     - 9
+     - 39
+     - 186.4
+   * - two layers
+     - 16,084
+     - 4,810
+     - 28,733
+     - 806
+     - 13
+     - 76
+     - 150.1 (missed)
+
+At two layers the worst path runs from the output of a product multiplier of the whitening, through 3.3 ns of routing, to the doubling and correction adder behind it (``combiner_op``). With 76 multipliers in the columns the fabric after them is spread out, so that adder needs a register of its own after the multiplier, at one cycle per product. That change and its run are not done.
+
+The LUT count is above the 6,000 per layer of the parts list at both layer counts, and the LUT RAM adds about 6 LUT sites per DPR16X4, most of it for the whitening memories, which the banking by bin doubles. The EBR count is 9 at one layer, one above the parts list: 8 for ``y`` and ``h`` of the residual and one reciprocal table.
 
 Limits
 ------

@@ -1,3 +1,4 @@
+import math
 import sys
 from pathlib import Path
 
@@ -5,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from cambric import covariance, factor, passes, scenarios, top  # noqa: E402
+from cambric import combiner, covariance, factor, formats, passes, scenarios, top  # noqa: E402
 
 FACTOR_LATENCY = 151
 SYMBOL_CYCLES = passes.SYMBOL_CYCLES
@@ -282,8 +283,321 @@ def pass_cases(out_dir):
     return {"changes": len(stim.changes), "passes": len(records), "cycles": finish + 10}
 
 
+
+# COMBINER CASES
+COMBINER_GAPS = (5, 6, 7, 11, 26)
+RESET_AT_LATENCY = 252                  # the bench reads 251 to 253 as LATENCY - 1 to LATENCY + 1
+
+
+def pack_vectors(x):
+    """antvec_t words of int64[..., 4, 2], antenna 0 lowest, real part above imaginary."""
+    x = np.asarray(x, dtype=np.int64)
+    flat = x.reshape(-1, 4, 2)
+    words = []
+    for vector in flat:
+        word = 0
+        for antenna in range(4):
+            re, im = (int(v) & 0xFFFF for v in vector[antenna])
+            word |= ((re << 16) | im) << (32 * antenna)
+        words.append(word)
+    return words
+
+
+def two_squares(total, top):
+    """(a, b) with a^2 + b^2 = total and both at most top, or None."""
+    a = min(math.isqrt(total), top)
+    while a >= 0 and 2 * a * a >= total:
+        b = math.isqrt(total - a * a)
+        if b * b == total - a * a and b <= top:
+            return a, b
+        a -= 1
+    return None
+
+
+def squares(total, count, top):
+    """count integers at most top whose squares add up to total, or None."""
+    if total > count * top * top:
+        return None
+    if count == 2:
+        pair = two_squares(total, top)
+        return None if pair is None else list(pair)
+    if count == 3:
+        # Legendre: 4^a (8b + 7) is never a sum of three squares
+        reduced = total
+        while reduced and reduced % 4 == 0:
+            reduced //= 4
+        if reduced % 8 == 7:
+            return None
+    first = min(math.isqrt(total), top)
+    for a in range(first, max(first - 200, -1), -1):
+        rest = squares(total - a * a, count - 1, top)
+        if rest is not None:
+            return [a] + rest
+    return None
+
+
+def beta_vector(target, rng):
+    """h and a factor word under which the whitened energy of h is exactly target (2^-18 units).
+
+    Antennas 0 and 1 are whitened 1:1 and antennas 2 and 3 by 4, so
+    beta = |h_0|^2 + |h_1|^2 + 16 (|h_2|^2 + |h_3|^2), and four squares reach every integer.
+    Above 6.5 * 10^10 every antenna is whitened by 4 and target must be a multiple of 16.
+    """
+    top = 32767
+    if target > 65 * 10 ** 9:
+        assert target % 16 == 0
+        parts = squares(target // 16, 8, top)
+        F = np.array([1024] * 4 + [0] * 12 + [7], dtype=np.int64)
+    else:
+        start = max(target - (1 << 22), 0) // 16
+        tries = list(range(start, max(start - 50, -1), -1)) + list(range(start + 1, min(start + 50, target // 16) + 1))
+        for coarse in tries:
+            fine = squares(target - 16 * coarse, 4, top)
+            rest = squares(coarse, 4, top)
+            if fine is not None and rest is not None:
+                break
+        else:
+            raise ValueError("no whitened vector of energy %d" % target)
+        parts = fine + rest
+        # t = 7: pivot 256 whitens by 1 and pivot 1024 by 4, both exact
+        F = np.array([256, 256, 1024, 1024] + [0] * 12 + [7], dtype=np.int64)
+    h = (np.array(parts, dtype=np.int64) * rng.choice([-1, 1], 8)).reshape(4, 2)
+    assert (combiner.whiten(h[None], F[None]) ** 2).sum() == target
+    return h, F
+
+
+def random_factor(rng, n):
+    F = np.zeros((n, 17), dtype=np.int64)
+    F[:, :4] = rng.integers(0, 1 << 18, (n, 4)) >> rng.integers(0, 18, (n, 4))
+    F[:, 4:16] = rng.integers(-(1 << 16), 1 << 16, (n, 12)) >> rng.integers(0, 17, (n, 1))
+    F[:, 16] = rng.integers(3, 17, n)
+    return F
+
+
+def random_vectors(rng, shape):
+    return rng.integers(-32768, 32768, shape + (4, 2)) >> rng.integers(0, 16, shape + (1, 1))
+
+
+def scenario_passes(name, bins, passes_wanted):
+    """(y, F, h, modulation) of the given passes of a model scenario."""
+    scenario = scenarios.make(name, bins, frames=2)
+    capture = scenarios.generate(scenario)
+    receiver = top.Receiver(scenario.config(capture))
+    grabbed = []
+    combine = receiver.combine
+
+    def grab(y, h, modulation):
+        grabbed.append((y.copy(), receiver.fac.copy(), h.copy(), modulation.copy()))
+        return combine(y, h, modulation)
+
+    receiver.combine = grab
+    receiver.run(capture.adc, capture.first_sample, 2)
+    return [grabbed[k] for k in passes_wanted]
+
+
+class CombinerPlan:
+    """Bins, pass records and strobe timing of the combiner bench, pair by pair."""
+
+    def __init__(self, layers, rng):
+        self.layers = layers
+        self.rng = rng
+        self.y, self.F, self.h, self.mod = [], [], [], []
+        self.info, self.gap, self.reset = [], [], []
+
+    def add(self, y, F, h, modulation, gaps, info=None, out_valid=None):
+        """Bins in pass order: y [2n, 4, 2], F [2n, 17], h [layers, 2n, 4, 2], modulation [layers, 2n]."""
+        n = len(y) // 2
+        gaps = np.broadcast_to(np.asarray(gaps), (n,))
+        frame, symbol = (int(v) for v in self.rng.integers(0, 256, 2))
+        for p in range(n):
+            if info is None:
+                bits = self.rng.integers(0, 2, 8)
+                valid = bits[6] if out_valid is None else out_valid
+                word = pack_info(p == 0, p == n - 1, p, symbol, frame, *bits[:6], valid, bits[7])
+            else:
+                word = info(p, n)
+            self.info.append(word)
+            self.gap.append(int(gaps[p]))
+            self.reset.append((0, 0))
+        self.y.append(np.asarray(y, dtype=np.int64))
+        self.F.append(np.asarray(F, dtype=np.int64))
+        self.h.append(np.asarray(h, dtype=np.int64))
+        self.mod.append(np.asarray(modulation, dtype=np.int64))
+
+    def reset_after(self, cycles, length):
+        """Reset `cycles` after the strobe of the last pair added, held for `length` cycles."""
+        self.reset[-1] = (cycles, length)
+
+    def write(self, out_dir):
+        y = np.concatenate(self.y)
+        F = np.concatenate(self.F)
+        h = np.concatenate(self.h, axis=1)
+        modulation = np.concatenate(self.mod, axis=1)
+        words, e = combiner.combine(y, F, h, modulation, self.layers)
+        valid = np.repeat([(word >> 1) & 1 for word in self.info], 2)
+        words = np.where(valid[None] == 1, words, 0)
+
+        ys = pack_vectors(y)
+        es = pack_vectors(e)
+        hs = np.array(pack_vectors(h), dtype=object).reshape(self.layers, -1)
+        fs = formats.pack_factor(F)
+        stim, expect = [], []
+        for p in range(len(self.info)):
+            word_h = word_mod = word_out = 0
+            for b in range(2):
+                for layer in range(self.layers):
+                    slot = b * self.layers + layer
+                    word_h |= int(hs[layer, 2 * p + b]) << (128 * slot)
+                    word_mod |= (int(modulation[layer, 2 * p + b]) & 7) << (3 * slot)
+                    word_out |= int(words[layer, 2 * p + b]) << (32 * slot)
+            word_y = ys[2 * p] | (ys[2 * p + 1] << 128)
+            word_f = fs[2 * p] | (fs[2 * p + 1] << formats.FACTOR_BITS)
+            word_e = es[2 * p] | (es[2 * p + 1] << 128)
+            control = (self.gap[p] << 16) | (self.reset[p][0] << 8) | self.reset[p][1]
+            line = 0
+            for value, bits in ((control, 32), (self.info[p], 36), (word_y, 256),
+                                (word_f, 2 * formats.FACTOR_BITS), (word_h, 256 * self.layers),
+                                (word_mod, 6 * self.layers)):
+                line = (line << bits) | value
+            stim.append(hex_line(line, 32 + 36 + 256 + 2 * formats.FACTOR_BITS + 262 * self.layers))
+            expect.append(hex_line((word_out << 256) | word_e, 64 * self.layers + 256))
+        name = "combiner_%dl" % self.layers
+        (out_dir / (name + "_stim.hex")).write_text("\n".join(stim) + "\n")
+        (out_dir / (name + "_expect.hex")).write_text("\n".join(expect) + "\n")
+        return {"records": len(stim), "resets": sum(1 for r in self.reset if r[0])}
+
+
+def combiner_cases(out_dir, layers, seed=9):
+    rng = np.random.default_rng(seed + layers)
+    plan = CombinerPlan(layers, rng)
+    L = layers
+
+    def bins(n, F=None, y=None, h=None, modulation=None):
+        F = random_factor(rng, n) if F is None else F
+        y = random_vectors(rng, (n,)) if y is None else y
+        h = random_vectors(rng, (L, n)) if h is None else h
+        modulation = rng.integers(0, 8, (L, n)) if modulation is None else modulation
+        return y, F, h, modulation
+
+    # scenario passes, whole bands at the pass rate
+    if layers == 1:
+        first, second = ("strong", 768, 12), ("mixed", 816, 13)
+    else:
+        first, second = ("two_layer", 768, 12), ("two_layer", 816, 13)
+    band_passes = []
+    for name, band, index in (first, second):
+        y, F, h, modulation = scenario_passes(name, band, [index])[0]
+        band_passes.append((y, F, h, modulation, int(band == 816), index))
+
+    def scenario_info(band, symbol, out_valid=1):
+        return lambda p, n: pack_info(p == 0, p == n - 1, p, symbol, 1, 0, 0, symbol & 1, 1, 0, 1,
+                                      out_valid, band)
+
+    y, F, h, modulation, band, symbol = band_passes[0]
+    plan.add(y, F, h, modulation, [200] + [5] * (len(y) // 2 - 1), info=scenario_info(band, symbol))
+
+    # whole input ranges at the pass rate, then at irregular spacings
+    plan.add(*bins(600), [900] + [5] * 299)
+    gaps = rng.choice(COMBINER_GAPS, 240)
+    gaps[rng.choice(240, 12, replace=False)] = rng.choice([161, 170, 400, 1500], 12)
+    plan.add(*bins(480), gaps)
+
+    # every SINR threshold and the value below it, back to back through the search
+    targets = []
+    for tau in combiner.SINR_THRESHOLDS:
+        targets += [int(tau) - 1, int(tau), int(tau), int(tau) - 1]
+    # 8 * 131068^2 is near the largest energy that a whitened vector can have
+    targets += [0, 1, (1 << 36) + 4096, 8 * 131068 ** 2]
+    made = [beta_vector(t, rng) for t in targets]
+    vectors = np.array([v for v, _ in made])
+    F = np.array([f for _, f in made])
+    n = len(targets) * L
+    h = np.zeros((L, n, 4, 2), dtype=np.int64)
+    for layer in range(L):
+        # the other layer is zero, so rho = 0 and the SINR is beta itself
+        h[layer, layer * len(targets):(layer + 1) * len(targets)] = vectors
+    plan.add(*bins(n, F=np.tile(F, (L, 1)), h=h), [333] + [5] * (n // 2 - 1), out_valid=1)
+
+    # D a power of two, so r = 2^17: beta = 2^k, and beta_2 + 2^18 = 2^k at two layers
+    if L == 1:
+        made = [beta_vector(1 << k, rng) for k in range(37)] + [beta_vector(3 << 34, rng)]
+        h = np.array([v for v, _ in made])[None]
+        F = np.array([f for _, f in made])
+        n = len(made)
+        y = random_vectors(rng, (n,))
+    else:
+        n = 4 * 19
+        h = np.zeros((2, n, 4, 2), dtype=np.int64)
+        F = np.zeros((n, 17), dtype=np.int64)
+        for k in range(18, 37):
+            # layer 2 with beta_2 = 2^k - 2^18 against a random layer 1, so rho is not zero
+            for slot, scale in ((2 * (k - 18), 0), (2 * (k - 18) + 1, 6)):
+                h[1, slot], F[slot] = beta_vector((1 << k) - (1 << 18), rng)
+                h[0, slot] = random_vectors(rng, ()) >> scale
+            # layer 1 alone, so SINR_1 = beta_1 = 2^k into the final division
+            h[0, 38 + 2 * (k - 18)], F[38 + 2 * (k - 18)] = beta_vector(1 << k, rng)
+            h[0, 39 + 2 * (k - 18)], F[39 + 2 * (k - 18)] = beta_vector(1 << (k - 18), rng)
+        y = random_vectors(rng, (n,)) >> 2
+    plan.add(*bins(n, F=F, y=y, h=h, modulation=rng.integers(1, 5, (L, n))),
+             rng.choice(COMBINER_GAPS, n // 2), out_valid=1)
+    plan.reset_after(45, 20)
+
+    # saturating inputs
+    n = 96
+    extremes = np.array([-32768, -32767, 32767, 0, 1, -1])
+    F = random_factor(rng, n)
+    F[:, :4] = rng.choice([0, 1, 1023, 1024, (1 << 17) - 1, 1 << 17, (1 << 18) - 1], (n, 4))
+    F[:, 4:16] = rng.choice([-(1 << 16), (1 << 16) - 1, 0, -1], (n, 12))
+    F[: n // 2, 16] = 3
+    y = rng.choice(extremes, (n, 4, 2))
+    h = rng.choice(extremes, (L, n, 4, 2))
+    plan.add(*bins(n, F=F, y=y, h=h, modulation=rng.integers(1, 5, (L, n))), [7] + [5] * (n // 2 - 1))
+
+    # residual saturation: symbols decided far from y, with identity factors
+    n = 32
+    F = np.tile(np.array([1024] * 4 + [0] * 12 + [16]), (n, 1))
+    y = rng.choice([-32768, 32767], (n, 4, 2))
+    h = rng.choice([-32768, 32767], (L, n, 4, 2))
+    plan.add(*bins(n, F=F, y=y, h=h, modulation=np.full((L, n), 4)), 5)
+    plan.reset_after(37, 3)
+
+    # every pivot exponent 10 to 17 and below 2^10, every shift t, all-zero factor words
+    n = 9 * 14 * 2
+    classes = np.repeat(np.arange(9), 28)
+    low = np.where(classes == 8, 0, 1 << (10 + np.minimum(classes, 7)))
+    high = np.where(classes == 8, 1 << 10, 2 << (10 + np.minimum(classes, 7)))
+    F = random_factor(rng, n)
+    for i in range(4):
+        order = rng.permutation(n)
+        F[:, i] = rng.integers(low[order], high[order])
+    F[:, 16] = np.tile(np.arange(3, 17), 18)
+    F[rng.choice(n, 12, replace=False)] = 0
+    F[rng.choice(n, 6, replace=False), :4] = 0
+    y = random_vectors(rng, (n,))
+    plan.add(*bins(n, F=F, y=y), [1] + [5] * (n // 2 - 1))
+    plan.reset_after(3, 1)
+
+    # every modulation code on every layer, with out_valid clear on some records
+    codes = np.array(np.meshgrid(*[np.arange(8)] * L, indexing="ij")).reshape(L, -1)
+    codes = np.concatenate([codes, codes[:, ::-1]], axis=1)
+    n = codes.shape[1]
+    plan.add(*bins(n, modulation=codes), rng.choice(COMBINER_GAPS, n // 2))
+    plan.reset_after(RESET_AT_LATENCY, 2)
+    plan.add(*bins(80), [2000] + [5] * 39, out_valid=0)
+    plan.reset_after(120, 20)
+
+    y, F, h, modulation, band, symbol = band_passes[1]
+    plan.add(y, F, h, modulation, [1] + [5] * (len(y) // 2 - 1), info=scenario_info(band, symbol))
+    plan.reset_after(RESET_AT_LATENCY - 1, 1)
+    plan.add(*bins(64), [26] + [5] * 31, out_valid=0)
+    plan.reset_after(RESET_AT_LATENCY + 1, 1)
+    plan.add(*bins(8), [1] + [5] * 3)
+    return plan.write(out_dir)
+
 if __name__ == "__main__":
     target = Path(sys.argv[1])
     target.mkdir(parents=True, exist_ok=True)
     print(factor_cases(target))
     print(pass_cases(target))
+    for layers in (1, 2):
+        print(combiner_cases(target, layers))

@@ -84,32 +84,41 @@ def test_slicer_unallocated_codes(q):
 
 # SINR CODE
 def test_sinr_code_known_points():
-    points = {0: 0, 1: 0, 6744: 0, 6745: 1, 65536: 40, 655360: 80, 6553600: 120,
-              15100103727: 254, 15100103728: 255, (1 << 36) - 1: 255}
+    points = {0: 0, 1: 0, 26979: 0, 26980: 1, 1 << 18: 40, 10 << 18: 80, 100 << 18: 120,
+              60400414911: 254, 60400414912: 255, (1 << 36) - 1: 255, (1 << 37) - 1: 255}
     for sinr, code in points.items():
         assert combiner.sinr_code(np.array([sinr]))[0] == code
 
 
 def test_sinr_code_thresholds_and_random():
     for k in (1, 255):
-        exact = Decimal(65536) * Decimal(10) ** (Decimal(2 * k - 81) / 80)
-        assert int(exact.to_integral_value(rounding="ROUND_CEILING")) == {1: 6745, 255: 15100103728}[k]
+        exact = Decimal(1 << 18) * Decimal(10) ** (Decimal(2 * k - 81) / 80)
+        assert int(exact.to_integral_value(rounding="ROUND_CEILING")) == {1: 26980, 255: 60400414912}[k]
+    assert combiner.SINR_THRESHOLDS[0] == 26980 and combiner.SINR_THRESHOLDS[-1] == 60400414912
     rng = np.random.default_rng(1)
-    sinr = np.concatenate([rng.integers(1, 1 << 36, 3000), (2.0 ** rng.uniform(12, 36, 3000)).astype(np.int64)])
+    sinr = np.concatenate([rng.integers(1, 1 << 37, 3000), (2.0 ** rng.uniform(14, 37, 3000)).astype(np.int64)])
     codes = combiner.sinr_code(sinr)
     for s, c in zip(sinr, codes):
-        assert c == code_of(Decimal(int(s)) / 65536)
+        assert c == code_of(Decimal(int(s)) / (1 << 18))
 
 
 # RECIPROCAL AND DIVISION
 def test_reciprocal_accuracy():
     rng = np.random.default_rng(2)
-    d = np.concatenate([rng.integers(1, 1 << 36, 5000), [1, 2, 3, 511, 512, 513, (1 << 36) - 1]])
+    d = np.concatenate([rng.integers(1, 1 << 37, 5000), [1, 2, 3, 511, 512, 513, (1 << 37) - 1]])
     n, r = combiner.reciprocal(d)
     for dv, nv, rv in zip(d, n, r):
         assert nv == int(dv).bit_length() - 1
         assert abs(int(rv) - 2 ** (17 + int(nv)) / int(dv)) <= 2
         assert 65536 <= rv <= 131072
+
+
+def test_reciprocal_of_power_of_two_is_one():
+    # r = 2^17 needs 18 unsigned bits, one more than a signed multiplier port takes
+    d = np.int64(1) << np.arange(37)
+    n, r = combiner.reciprocal(d)
+    assert np.array_equal(n, np.arange(37))
+    assert np.all(r == 1 << 17)
 
 
 def test_divide_by_zero_gives_zero():
@@ -208,7 +217,7 @@ def float_mmse(y, F, h, layers):
     L = true_factor(F)
     v = np.linalg.solve(L, to_complex(y))
     u = [np.linalg.solve(L, to_complex(h[layer])) for layer in range(layers)]
-    # whitened parts stay inside s17.8, where nothing saturates
+    # whitened parts stay inside s18.9, where nothing saturates
     assert max(np.abs(np.concatenate([v] + u).view(float)).max(), 0) < 250
     beta = [np.vdot(u[layer], u[layer]).real for layer in range(layers)]
     z = [np.vdot(u[layer], v) for layer in range(layers)]
@@ -243,7 +252,7 @@ def test_whitening_against_float():
     y, F, _ = random_case(rng, n, 1)
     v = combiner.whiten(y, F)
     for b in range(n):
-        exact = np.linalg.solve(true_factor(F[b]), to_complex(y[b])) * 256
+        exact = np.linalg.solve(true_factor(F[b]), to_complex(y[b])) * 512
         assert np.all(np.abs(to_complex(v[b]) - exact) <= 4)
 
 
@@ -262,3 +271,198 @@ def test_two_layer_residual_uses_both_decisions():
         expected = np.clip(np.floor((residual + 8 + 8j).real / 16), -32768, 32767) + \
             1j * np.clip(np.floor((residual + 8 + 8j).imag / 16), -32768, 32767)
         assert np.array_equal(to_complex(e[b]), expected)
+
+
+# REVIEW CASES
+QAM256 = np.arange(-15, 16, 2)
+
+
+def identity_factor(n, pivot=1024, shift=3):
+    """Factor words with L_true = 2^shift * 1024 / pivot times the identity."""
+    return np.tile(factor_word([pivot] * 4, shift=shift), (n, 1))
+
+
+def to_pairs(x):
+    x = np.asarray(x)
+    return np.stack([np.round(x.real), np.round(x.imag)], axis=-1).astype(np.int64)
+
+
+def fixed_symbols(words):
+    i, q, _ = np.vectorize(unpack, otypes=[int, int, int])(words)
+    return i + 1j * q
+
+
+def test_two_layer_56db_decision_matches_float():
+    # u1 = 222(1+j)(1,1,1,1) and u2 = 222(1+j)(1,-1,1,-1) with L_true = 8 I, so rho = 0
+    # and beta = 1.504 * 2^36, which only the u37 SINR keeps unclamped
+    x2 = (QAM256[:, None] + 1j * QAM256[None, :]).reshape(-1) / 16
+    n = len(x2)
+    x1 = np.full(n, (3 + 3j) / 16)
+    h1 = np.full((n, 4), 1776 * (1 + 1j))
+    h2 = h1 * np.array([1, -1, 1, -1])
+    h = np.stack([to_pairs(h1), to_pairs(h2)])
+    y = to_pairs(h1 * x1[:, None] + h2 * x2[:, None])
+    assert np.array_equal(y[..., 0] + 1j * y[..., 1], h1 * x1[:, None] + h2 * x2[:, None])
+    F = identity_factor(n)
+    q = np.full((2, n), 4)
+    u1 = combiner.whiten(h[0], F)
+    assert np.all(u1 == 222 * 512)
+    beta = (u1 * u1).sum(axis=(-1, -2))
+    assert np.all(beta == 103356039168) and np.all(beta > 1 << 36)
+
+    # |u_i| = 314 is above the y saturation limit, so only the sums x1 +- x2 that keep
+    # every whitened part of y below 256 are expected to decide right
+    v = combiner.whiten(y, F)
+    inside = np.all(np.abs(y) * 64 < 131071, axis=(-1, -2))
+    assert np.array_equal(np.any(np.abs(v) == 131071, axis=(-1, -2)), ~inside)
+    assert inside.sum() == 124
+
+    words, e = combiner.combine(y, F, h, q, 2)
+    symbols, sinr, decisions, residual = combiner.combine_float(y, F, h, q, 2)
+    assert np.allclose(decisions[0], 3 + 3j) and np.allclose(decisions[1], x2 * 16)
+    for layer in range(2):
+        got = fixed_symbols(words[layer])
+        level = combiner.slice_decision(np.stack([got.real, got.imag], -1).astype(np.int64), 4)
+        level = level[:, 0] + 1j * level[:, 1]
+        assert np.array_equal(level[inside], decisions[layer][inside])
+        assert np.all(np.abs(got.real - symbols[layer].real * 1024)[inside] <= 1)
+        assert np.all(np.abs(got.imag - symbols[layer].imag * 1024)[inside] <= 1)
+        assert np.all(words[layer] & 0xFF == 255)
+    assert np.all(e[inside] == 0)
+
+
+UNIT_WHITENED = [[1, 0, 0, 0], [1j, 0, 0, 0], [0, 0, 0, -1], [0.5, 0.5, 0.5, 0.5],
+                 [0.5 + 0.5j, 0.5 - 0.5j, 0, 0], [0, -0.5 - 0.5j, 0.5, 0.5j]]
+
+
+def test_power_of_two_divisor_one_layer():
+    # every u has |u|^2 = 1, so beta = 2^18 and r = 2^17
+    rng = np.random.default_rng(31)
+    count = 400
+    u = np.repeat(np.array(UNIT_WHITENED), count, axis=0)
+    n = len(u)
+    x = rng.uniform(-1.95, 1.95, n) + 1j * rng.uniform(-1.95, 1.95, n)
+    noise = rng.normal(0, 0.02, (n, 4)) + 1j * rng.normal(0, 0.02, (n, 4))
+    h = to_pairs(8 * u)
+    y = to_pairs(8 * (u * x[:, None] + noise))
+    F = identity_factor(n)
+    q = rng.integers(1, 5, (1, n))
+    uw = combiner.whiten(h, F)
+    assert np.all((uw * uw).sum(axis=(-1, -2)) == 1 << 18)
+    words, _ = combiner.combine(y, F, h[None], q, 1)
+    symbols, _, _, _ = combiner.combine_float(y, F, h[None], q, 1)
+    got = fixed_symbols(words[0])
+    want = symbols[0] * 1024
+    assert np.all(np.abs(got.real - want.real) <= 1) and np.all(np.abs(got.imag - want.imag) <= 1)
+    clear = (np.abs(want.real) > 1) & (np.abs(want.imag) > 1)
+    assert np.all(np.sign(got.real[clear]) == np.sign(want.real[clear]))
+    assert np.all(np.sign(got.imag[clear]) == np.sign(want.imag[clear]))
+    assert np.all(words[0] & 0xFF == 40)
+
+
+THREE_WHITENED = [[1, 1, 1, 0], [1 + 1j, 1, 0, 0], [0, 1j, -1, 1j], [1 + 1j, 0, 0, -1]]
+
+
+@pytest.mark.parametrize("beta2", [0, 1 << 18, 3 << 18])
+def test_power_of_two_divisor_two_layers(beta2):
+    # D_2 = beta_2 + 2^18 is 2^18, 2^19 or 2^20, so r_2 = 2^17 scales rho into w_1
+    rng = np.random.default_rng(40 + beta2 % 97)
+    n = 600
+    F = identity_factor(n)
+    h1 = rng.integers(-400, 400, (n, 4)) + 1j * rng.integers(-400, 400, (n, 4))
+    shapes = {0: [[0, 0, 0, 0]], 1 << 18: UNIT_WHITENED, 3 << 18: THREE_WHITENED}[beta2]
+    u2 = np.array(shapes)[rng.integers(0, len(shapes), n)]
+    h2 = 8 * u2
+    x = rng.choice(QAM256, (2, n, 2)) / 16
+    x = x[..., 0] + 1j * x[..., 1]
+    y = h1 * x[0][:, None] + h2 * x[1][:, None]
+    y += rng.normal(0, 4, (n, 4)) + 1j * rng.normal(0, 4, (n, 4))
+    h = np.stack([to_pairs(h1), to_pairs(h2)])
+    y = to_pairs(y)
+    q = np.full((2, n), 4)
+    u = combiner.whiten(h[1], F)
+    assert np.all((u * u).sum(axis=(-1, -2)) == beta2)
+    words, _ = combiner.combine(y, F, h, q, 2)
+    symbols, _, _, _ = combiner.combine_float(y, F, h, q, 2)
+
+    # Layer 1 is the one whose solution goes through r_2. Layer 2 divides by its own SINR
+    # near 0 dB, where the whitening rounding alone moves the symbol by several LSBs.
+    got = fixed_symbols(words[0])
+    want = symbols[0] * 1024
+    inside = (np.abs(want.real) < 2047) & (np.abs(want.imag) < 2047)
+    assert inside.sum() > n // 2
+    assert np.all(np.abs(got.real - want.real)[inside] <= 1)
+    assert np.all(np.abs(got.imag - want.imag)[inside] <= 1)
+    clear = inside & (np.abs(want.real) > 1) & (np.abs(want.imag) > 1)
+    assert np.all(np.sign(got.real[clear]) == np.sign(want.real[clear]))
+    assert np.all(np.sign(got.imag[clear]) == np.sign(want.imag[clear]))
+    if beta2 == 0:
+        # no second layer at all, so its SINR and symbol are zero
+        assert np.all(words[1] == 0)
+
+
+@pytest.mark.parametrize("shift", range(3, 17))
+def test_input_scaling_never_saturates(shift, monkeypatch):
+    # X = x << (25 - t) for every s16 part and t = 3..16 must stay inside s38
+    values = np.arange(-32768, 32768, dtype=np.int64)
+    assert (32767 << (25 - shift)) <= (1 << 37) - 1 and (-32768 << (25 - shift)) >= -(1 << 37)
+    clipped = []
+    plain = combiner._sat
+
+    def watch(x, bits):
+        out = plain(x, bits)
+        if bits == combiner.X_BITS:
+            clipped.append(int(np.count_nonzero(out != x)))
+        return out
+
+    monkeypatch.setattr(combiner, "_sat", watch)
+    x = np.zeros((len(values), 4, 2), dtype=np.int64)
+    x[:, 0, 0] = values
+    x[:, 1, 1] = values[::-1]
+    x[:, 2, 0] = np.roll(values, 1)
+    x[:, 3, 1] = np.roll(values, 7)
+    rng = np.random.default_rng(shift)
+    F = np.zeros((len(values), 17), dtype=np.int64)
+    F[:, :4] = rng.integers(1, 1 << 18, (len(values), 4)) >> rng.integers(0, 17, (len(values), 4))
+    F[:, 4:16] = rng.integers(-(1 << 16), 1 << 16, (len(values), 12))
+    F[:, 16] = shift
+    combiner.whiten(x, F)
+    assert clipped and sum(clipped) == 0
+
+
+def y_limit_case(h0):
+    # F = diag(p = 2048) with t = 4 gives L_true = 8 I, x = (15 + 15j) / 16 at 256-QAM
+    F = identity_factor(1, pivot=2048, shift=4)
+    h = np.zeros((1, 1, 4, 2), dtype=np.int64)
+    h[0, 0, 0] = (h0, h0)
+    y = np.zeros((1, 4, 2), dtype=np.int64)
+    y[0, 0] = (0, 2 * h0 * 15 // 16)
+    assert 2 * h0 * 15 % 16 == 0
+    q = np.full((1, 1), 4)
+    words, e = combiner.combine(y, F, h, q, 1)
+    symbols, sinr, decisions, residual = combiner.combine_float(y, F, h, q, 1)
+    got = fixed_symbols(words[0])[0]
+    fixed = combiner.slice_decision(np.array([got.real, got.imag], dtype=np.int64), 4)
+    return F, y, got, fixed, symbols[0, 0], sinr[0, 0], decisions[0, 0], e, residual
+
+
+def test_whitened_y_saturation_limit_48db():
+    # limit test: |u_0| = 256 is above the stated 193, so the whitened y clips at 256 and
+    # the corner point is compressed into the wrong decision
+    F, y, got, fixed, symbol, sinr, decision, e, residual = y_limit_case(1448)
+    assert 10 * np.log10(sinr) == pytest.approx(48.16, abs=0.01)
+    v = combiner.whiten(y, F)
+    assert v[0, 0, 1] == 131071 and 2 * 1448 * 15 / 16 / 8 * 512 > 131071
+    assert decision == 15 + 15j and symbol == pytest.approx(15 / 16 * (1 + 1j))
+    assert abs(got.real - 724) <= 1 and abs(got.imag - 724) <= 1
+    assert tuple(fixed) == (11, 11)
+    assert np.all(residual == 0) and np.any(e != 0)
+
+
+def test_whitened_y_below_limit_44db():
+    F, y, got, fixed, symbol, sinr, decision, e, residual = y_limit_case(896)
+    assert 10 * np.log10(sinr) == pytest.approx(43.99, abs=0.01)
+    assert np.abs(combiner.whiten(y, F)).max() < 131071
+    assert decision == 15 + 15j
+    assert got == 960 + 960j and tuple(fixed) == (15, 15)
+    assert np.all(e == 0)
