@@ -18,11 +18,11 @@ Ports
    * - ``clk``, ``rst``
      - in
      - logic
-     - datapath clock, active-high reset (clears only the slot phase and the output valid)
+     - datapath clock, active-high reset (clears the valid bits of the pipeline, the pair count and the output)
    * - ``in_valid``
      - in
      - logic
-     - pair strobe, exactly every 5 cycles during a pass
+     - pair strobe, at least 5 cycles apart (exactly 5 during a pass)
    * - ``in_info``
      - in
      - ``pass_info_t``
@@ -62,43 +62,190 @@ Ports
 
 The inputs are sampled only in the cycle of ``in_valid`` and go into an input register before any logic, so ``in_f`` can come straight from the factor store's EBR output. The outputs hold their value until the next ``out_valid``.
 
-Latency and schedule
---------------------
+Structure and schedule
+----------------------
 
-``LATENCY`` is 61 cycles for one layer and 83 for two, from the ``in_valid`` cycle to the ``out_valid`` cycle. It does not depend on the data or on the gaps between passes.
+The two bins of a pair go through the combiner one after the other. At every pipeline stage a bin occupies two consecutive cycles, its bin slot: bin 0 in cycles 0 and 1 after the pair enters, bin 1 in cycles 2 and 3, and cycle 4 is empty. Each stage register carries a valid bit, the sub-cycle bit ``φ`` (0 in the first cycle of a bin slot, 1 in the second), the bin's operand address and its data. No counter is shared by the whole module, so the pair strobe may come at any spacing of 5 cycles or more, and nothing depends on the gaps between passes.
 
-Every multiplier and most adders serve several operations of the same pair slot. The inputs are registered in the cycle after ``in_valid`` (the start cycle). A slot phase counter restarts at 0 in the cycle after the start cycle and counts modulo 5, and each shared unit picks its operands by phase. Each unit keeps its own registered copy of the phase (``combiner_phase``, marked keep) so that no phase net reaches the whole module. The phase keeps running between passes so that the last pairs drain. A new pass restarts the phase, so the first strobe of a pass must come at least ``LATENCY`` cycles after the last strobe of the previous one. The pass schedule leaves 264 cycles at 816 bins, so this always holds.
+Every multiplier does at most two operations per bin, one for each value of ``φ``, and each of its two inputs picks between at most two sources by ``φ``. Every MULT18X18D uses its input and output registers, and the sources of a multiplier input are registers, never the outputs of an adder or a shifter in the same cycle. A product that needs more than 18 bits on one input is split as described under Karatsuba products.
 
-The whitening of one vector runs on two complex multipliers (``combiner_whiten``), one vector per pair slot. Its ten operations (four scalings by ``p_i`` and six products ``o_ij · v_j``) sit at distinct ages modulo 5, two per phase, and values that live longer than a slot move along short hold chains. There is one such engine for ``y`` and one per layer for ``h``, in each bin. The inner products run on one more complex multiplier and, for ``β``, two real ones (``combiner_dot``). The dividers (``combiner_divide``) and the SINR coder (``combiner_sinr``) accept one operation per cycle and are shared by both bins and both layers.
-
-Complex products use three multipliers, ``c(a+b)``, ``a(d−c)`` and ``b(c+d)``, whose pre-added operands fit 18 bits because every complex operand has 17-bit parts. Scaling by an unsigned 18-bit ``p`` or ``r`` uses ``p − 2^17`` on the signed port and adds ``2^17`` times the other operand after the product.
-
-Several choices keep the multiplier inputs and the shifters short:
-
-- The pre-added operands of the whitening products are stored, never formed in front of a multiplier. The factor hold keeps ``Re o + Im o`` with every off-diagonal term, and each whitened element gets its sum and difference as soon as it is written. The inner-product units register their operands after the element multiplexer and pre-add in the next cycle, so everything after the inner products runs one cycle later on a late copy of the phase.
-- The factor hold keeps each pivot shifted left by ``7 − (e_i − 10)``, so ``a_i · p_i / 2^(e_i + 1)`` becomes a product with a fixed shift by 18 and a fixed rounding half ``2^17``.
-- The input shifts are held as left shifts ``u ≥ 0`` (``31 − t`` limited to 46 for rows 1 to 3, ``31 + e_0 − 10 − t`` limited to 40 for row 0). Only the bits of ``x << u`` that survive are formed, and saturation is decided from ``u`` and the number of leading sign bits of ``x``. The dividers form the scaled numerator in the same way.
-- In the pair stage the shift amounts of ``q_l`` and ``p_l`` are registered one cycle ahead, and the shift runs over two cycles (by ``s mod 8``, then by ``8 · floor(s / 8)``).
-
-The pipeline of one pair, with age 0 the cycle after the start cycle (two cycles after ``in_valid``):
+The work is done by these units, in pipeline order:
 
 .. list-table::
    :header-rows: 1
 
-   * - Age
-     - Step
-   * - 0 to 34
-     - whitening, element i of every vector ready at age 7 + 9i
-   * - 7 to 38
-     - inner products, complete at age 39
-   * - 39 to 74
-     - division and SINR code (one layer 39 to 52, two layers 39 to 74)
-   * - 53 or 75
-     - slicer, decisions and pass record loaded for the residual
-   * - 54 to 57 or 76 to 79
-     - residual, one magnitude bit per cycle
-   * - 58 or 80
-     - output register
+   * - Unit
+     - Instances
+     - Multipliers each
+     - Work per bin
+   * - operand memories
+     - 1
+     - 0
+     - the pair's inputs written once at the pair strobe, read by each stage at the bin's address
+   * - whitening pipeline
+     - 1 + ``LAYERS`` (``y`` and every layer's ``h``)
+     - 13
+     - the forward substitution of one vector, rows 0 to 3
+   * - inner products
+     - 1
+     - 12 (one layer), 28 (two layers)
+     - ``β``, ``z`` and, for two layers, ``ρ``, one row at a time as the rows leave the pipelines
+   * - pair stage
+     - two layers only
+     - 7
+     - ``w``, ``q`` and ``p`` of the two-layer solution
+   * - dividers
+     - ``LAYERS``
+     - 1
+     - reciprocal by table and interpolation by shift and add, one product per part
+   * - SINR coder, slicer, residual, output register
+     - 1
+     - 0
+     - the code by binary search, the decisions, ``E`` by shift and add
+
+The whitening pipelines run in lockstep, so the ``y`` pipeline and each ``h`` pipeline hold the same bin in the same stage. Each stage reads the factor operands it needs once, and all pipelines take them from the same register. The multiplier counts are 39 for one layer and 76 for two.
+
+Operand memories
+~~~~~~~~~~~~~~~~
+
+In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at the pair address, a count of pair strobes. The memories are banked by bin, so both bins are written in the same cycle, and a stage reads the bank of the bin it holds. Each memory is as deep as its reader needs: 16 pairs (80 cycles) for the fields read by the whitening pipelines and 32 pairs (160 cycles) for those read by the slicer and the residual. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
+
+- for each pivot, ``p'_i`` (u18) and the exponent ``e_i − 10`` (3 bits), where ``p'_i = p_i · 2^(17 − e_i)``;
+- for each off-diagonal term ``o = c + jd``, ``c``, ``d − c`` and ``c + d`` (s18 each);
+- the left shift of the input scaling (below).
+
+Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, which the 32 pairs cover at both layer counts.
+
+The operand forms take two register stages after the input register, so the whitening memories are written in cycle 3 after ``in_valid``, both banks at once, and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products. ``y`` and ``h`` for the residual sit in EBR, which has one write port, so they are not banked: bin 0 is written in cycle 3 and bin 1 in cycle 4 at the address ``{pair, b}``, while the input register still holds both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Fields per bin
+     - Bits per bin
+     - Depth
+     - Read at stage
+   * - row head ``i`` (4)
+     - ``x_i`` of ``y`` and every ``h``, input shift, ``e_i − 10``
+     - 32 · (1 + ``LAYERS``) + 9
+     - 16 pairs, 2 banks
+     - 0, 12, 13, 26
+   * - pivot ``i`` (4)
+     - ``p'_i``
+     - 18
+     - 16 pairs, 2 banks
+     - 5, 18, 31, 45
+   * - product terms (3)
+     - ``c``, ``d − c``, ``c + d`` of two terms
+     - 108
+     - 16 pairs, 2 banks
+     - 11, 24, 37
+   * - modulation
+     - codes of every layer
+     - 3 · ``LAYERS``
+     - 64 entries
+     - ``SLICE − 1``
+   * - residual vectors (EBR)
+     - ``y`` and every ``h``
+     - 128 · (1 + ``LAYERS``)
+     - 64 entries
+     - ``SLICE``
+   * - pass record
+     - ``pass_info_t``, per pair
+     - 36
+     - 32 pairs
+     - ``RESIDUAL − 1``
+
+The input shift is held as ``min(25 − t, 37) + 6``, so the scaling is also exact for ``t`` outside 3 to 16: it saturates ``X`` from the shift and the sign run of ``x``, which costs one compare.
+
+Karatsuba products
+~~~~~~~~~~~~~~~~~~
+
+A complex product ``(a + jb)(c + jd)`` takes three real products,
+
+.. code-block:: text
+
+   k1 = c · (a + b)      k2 = a · (d − c)      k3 = b · (c + d)
+   Re = k1 − k3          Im = k1 + k2
+
+and is exact. With ``a + jb`` a whitened element (s18 parts) and ``c + jd`` a factor term (s17 parts), ``d − c`` and ``c + d`` fit 18 bits but ``a + b`` needs 19. That product is formed as ``2 · c · ((a + b) >> 1) + c · ((a + b) mod 2)``: the multiplier takes the upper 18 bits and the low bit adds ``c`` or nothing after it. An inner product of two whitened elements has a 19-bit sum in each of its three products and splits each of them the same way. Products of two s17 values (the mantissas and ``w`` of the pair stage) need no split.
+
+Whitening pipeline
+~~~~~~~~~~~~~~~~~~
+
+Row ``i`` of a pipeline holds the input scaling of ``x_i``, the products ``o_ij · v_j`` for ``j < i``, the sum ``S_i``, the row value ``a_i`` and the scaling ``v_i = a_i · p_i``. The products that use ``v_j`` start when ``v_j`` leaves its row: ``o_10 · v_0`` and ``o_20 · v_0`` after row 0, ``o_21 · v_1`` and ``o_31 · v_1`` after row 1, and ``o_32 · v_2`` after row 2. The product ``o_30 · v_0`` waits for row 2 as well, with ``v_0`` carried along, so that each of these three stages has two complex products, six operations on three multipliers. The chain from one row to the next is one product, the subtraction, the rounding shift and the scaling. The scaling takes the real part of ``a_i`` at ``φ = 0`` and the imaginary part at ``φ = 1`` on one multiplier. That gives 13 multipliers per pipeline. Both operations of a multiplier belong to the same bin in the same stage, so no two bins can ever ask for one multiplier in the same cycle, whatever the spacing of the pair strobes.
+
+The factor engine gives ``t`` from 3 to 16 (factor section), so the input scaling is a left shift by ``u = 25 − t``, from 9 to 22, and ``X = x << u`` fits 38 bits without saturation. The shift and the row value ``a_i`` are each split over two stages, so that no stage has more than one carry chain and one shift level of 8 bits.
+
+The pipelines carry each complex value as a stream, the real part in the ``φ = 0`` cycle and the imaginary part in the ``φ = 1`` cycle of its stage, so one adder serves both parts. A product stage needs both parts of ``v_j`` at once: they are packed into a per-bin register (``Re``, ``Im``, ``(Re + Im) >> 1`` and the parity) two stages after the stream. The three multipliers of a product stage are shared by its two products, the first taking the ``x`` multiplier and ``φ = 0`` of ``y``, the second the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - ``φ = 0``
+     - ``φ = 1``
+   * - scaling ``i`` (4)
+     - ``Re a_i · p'_i``
+     - ``Im a_i · p'_i``
+   * - ``x``
+     - ``c_1 · ((Re v + Im v) >> 1)``, doubled, plus ``c_1`` if odd
+     - ``Re v · (d_1 − c_1)``
+   * - ``y``
+     - ``Im v · (c_1 + d_1)``
+     - ``c_2 · ((Re v' + Im v') >> 1)``, doubled, plus ``c_2`` if odd
+   * - ``z``
+     - ``Im v' · (c_2 + d_2)``
+     - ``Re v' · (d_2 − c_2)``
+
+After row 0 the terms are ``o_10`` and ``o_20`` with ``v = v' = v_0``, after row 1 ``o_21`` and ``o_31`` with ``v_1``, and after row 2 ``o_30`` with ``v_0`` and ``o_32`` with ``v' = v_2``. The first product leaves as a stream four stages after its operands and the second five, so the critical product of rows 1 and 2 takes the first place, and row 3, whose critical ``o_32 · v_2`` comes second, subtracts ``o_30 · v_0`` one stage earlier.
+
+One bin passes these stages (bin 0 is at stage ``s`` in cycles ``s + 4`` and ``s + 5`` after ``in_valid``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - row 0 input read
+   * - 4, 17, 30, 44
+     - ``X_i + 2^(k_i − 1) − S_i`` complete for rows 0 to 3
+   * - 6, 19, 32, 46
+     - ``a_i`` into the scaling multiplier
+   * - 10, 23, 36, 50
+     - ``v_i`` and every ``u_li``, as streams
+   * - 12, 25, 38
+     - product operands after rows 0, 1 and 2
+   * - 12, 13, 26
+     - input reads of rows 1, 2 and 3
+   * - 55 (58), 56 (59)
+     - ``z`` and ``ρ`` streams, ``β`` per bin, at one (two) layers
+   * - 56
+     - one layer: ``β`` into the divider and the coder
+   * - 65, 74, 77, 79
+     - two layers: mantissas, ``w``, ``q`` and ``p`` products
+   * - 83, 87
+     - two layers: shifts of ``q`` and ``p``, ``SINR_l`` into the divider and the coder
+   * - 74 (105)
+     - symbols and codes at one (two) layers, slicer
+   * - 78 (109)
+     - residual terms of bit 3
+   * - 84 (116)
+     - residual streams, ``RESIDUAL``
+
+Inner products
+~~~~~~~~~~~~~~
+
+Row ``i`` of every vector leaves its pipeline in the same cycle, so the row's terms of ``β``, ``z`` and ``ρ`` are formed there, and each row's terms are added to a running sum that travels with the bin. At one layer a row takes three multipliers: ``β_i = Re² + Im²`` on one (``φ`` picks the part) and ``conj(u_i) · v_i`` on two. The three Karatsuba operations would leave one of the four slots free, so the two multipliers take the four real products instead, which need no split: the first ``Re u · Re v`` and ``Re u · Im v``, the second ``Im u · Im v`` and ``−Im u · Re v``, and their sum is the stream of the row's term. At two layers a row takes seven: ``β_1i`` and ``β_2i`` on two, ``ρ_i`` by the four real products on two, and ``z_1i`` and ``z_2i``, which share ``v``, by the six Karatsuba operations on three, laid out as the product stages of the whitening with ``conj(u_l)`` in place of the factor term.
+
+Latency
+~~~~~~~
+
+``LATENCY``, from the ``in_valid`` cycle to the ``out_valid`` cycle, is a constant of each image, given in the package ``combiner_pkg`` and in the model's top level from one place. It does not depend on the data or on the gaps between passes. It must stay below 160 cycles so that the operand memories cover it. Bin 0's results wait two cycles for bin 1's, and both leave in the ``out_valid`` cycle.
+
+``LATENCY`` is 92 cycles at one layer and 124 at two (``latency()`` in ``combiner_pkg``): bin 1 is at stage ``RESIDUAL`` in cycle ``RESIDUAL + 7``, and the output register adds one.
 
 Formats
 -------
@@ -109,17 +256,19 @@ Formats
    * - Quantity
      - Format
    * - scaled input ``X``
-     - s38 with 24 fractional bits (units of y)
+     - s38 with 25 fractional bits (units of y)
    * - row value ``a_i``
      - s18 with ``e_i − 1`` fractional bits
    * - whitened element ``v_i``, ``u_i``
-     - s17.8, saturated to ±65535
-   * - ``β``, ``z``, ``ρ``
-     - u36 and s37 with 16 fractional bits
+     - s18.9, saturated to ±131071
+   * - ``β``
+     - u37 with 18 fractional bits
+   * - ``z``, ``ρ``
+     - s38 with 18 fractional bits
    * - SINR into the code and the divider
-     - u36 with 16 fractional bits
+     - u37 with 18 fractional bits
    * - numerator into the divider
-     - s38 with 16 fractional bits
+     - s38 with 18 fractional bits
    * - combined symbol
      - s12.10
    * - reciprocal ``r``
@@ -127,22 +276,24 @@ Formats
 
 In the rules below ``>>`` is an arithmetic shift (floor), ``sat_N`` clamps to the signed N-bit range and ``round(x / 2^k)`` means ``(x + 2^(k−1)) >> k``, which rounds half up.
 
+We chose 9 fractional bits and 18 bits for the whitened elements from the full scenario run. With a strong interferer the rounding of each fed-back ``v_j`` is multiplied by ``|L_ij| / L_ii``, and 8 fractional bits lost up to 0.55 dB against the floating-point twin. Ten fractional bits in 18 bits saturate on the high-SINR scenarios.
+
 Factor word
 -----------
 
 The factor word of a bin gives ``R + δI = 2^(2t) · L · L^H`` with ``L_ii = 2^10 / p_i`` and ``L_ij = o_ij / 2^16``, so whitening applies ``L_true^−1 = 2^−t · L^−1``. The model takes it as ``F[n, 17]``: columns 0 to 3 are ``p_0`` to ``p_3``, columns ``4 + 2k`` and ``5 + 2k`` are the real and imaginary parts of off-diagonal term k in the order (1,0), (2,0), (2,1), (3,0), (3,1), (3,2), and column 16 is ``t``.
 
-Each pivot has an exponent ``e_i = min(max(msb(p_i), 10), 17)``, where ``msb`` is the position of the leading one (0 for 0). It sets the row shift ``k_i = 25 − e_i``.
+Each pivot has an exponent ``e_i = min(max(msb(p_i), 10), 17)``, where ``msb`` is the position of the leading one (0 for 0). It sets the row shift ``k_i = 26 − e_i``.
 
 Whitening
 ---------
 
 The same forward substitution gives ``v = L_true^−1 y`` and ``u_l = L_true^−1 h_l``. For an input vector ``x`` (s16 per part) and every part separately:
 
-1. ``X_i = sat_38(x_i · 2^(24 − t))``. For ``t > 24`` this is ``x_i >> (t − 24)``.
-2. ``S_i = Σ_(j<i) o_ij · v_j``, exact complex products with 24 fractional bits.
+1. ``X_i = sat_38(x_i · 2^(25 − t))``. For ``t > 25`` this is ``x_i >> (t − 25)``.
+2. ``S_i = Σ_(j<i) o_ij · v_j``, exact complex products with 25 fractional bits.
 3. ``a_i = sat_18(round((X_i − S_i) / 2^(k_i)))``.
-4. ``v_i = sat_17(round(a_i · p_i / 2^(e_i + 1)))`` with the symmetric bound ±65535.
+4. ``v_i = sat_18(round(a_i · p_i / 2^(e_i)))`` with the symmetric bound ±131071, which is ``round(a_i · p'_i / 2^17)``.
 
 The exponent trick in step 3 keeps ``a_i`` at the precision that step 4 needs. A small pivot gives a small ``L_ii``, a small row value and a large ``p_i``, and ``a_i`` then carries up to 16 fractional bits. The saturation of ``X`` at 38 bits never changes a result, because any ``X`` beyond it saturates ``a_i`` in either case.
 
@@ -155,7 +306,7 @@ Inner products
    z_l = Σ_i conj(u_li) · v_i
    ρ   = Σ_i conj(u_1i) · u_2i          (two layers)
 
-All sums are exact and carry 16 fractional bits.
+All sums are exact and carry 18 fractional bits. ``β`` fits u37 and ``z`` and ``ρ`` fit s38, because every part of a whitened element is at most 2^17 − 1 in magnitude.
 
 Reciprocal and division
 -----------------------
@@ -166,9 +317,9 @@ The reciprocal table has 513 entries ``T[k] = round(2^26 / (512 + k))`` (so ``T[
 2. ``k = (M >> 9) mod 512`` and ``φ = M mod 512``.
 3. ``r = T[k] − ((T[k] − T[k+1]) · φ >> 9)``.
 
-``r / 2^17`` approximates ``2^n / D`` to within about 2^−17.
+``r / 2^17`` approximates ``2^n / D`` to within about 2^−17. ``r`` reaches 2^17 when ``D`` is a power of two, so a multiplier takes ``r − 2^17`` (from −65536 to 0) and ``2^17`` times the other operand is added after the product, as for ``p'``.
 
-The division of a complex numerator ``N`` (s38) by a real ``D`` (u36), both with the same number of fractional bits, gives the combined symbol:
+The division of a complex numerator ``N`` (s38) by a real ``D`` (u37), both with the same number of fractional bits, gives the combined symbol:
 
 1. ``N' = sat_18(round(N · 2^(15 − n)))``, exact when ``15 − n ≥ 0``.
 2. ``s = sat_12(round(N' · r / 2^22))``, per part.
@@ -189,11 +340,11 @@ The unbiased 2×2 MMSE in the whitened space is
    SINR_1 = β_1 − |ρ|^2 / (β_2 + 1)      s_1 = (z_1 − ρ · z_2 / (β_2 + 1)) / SINR_1
    SINR_2 = β_2 − |ρ|^2 / (β_1 + 1)      s_2 = (z_2 − conj(ρ) · z_1 / (β_1 + 1)) / SINR_2
 
-We work it out in block floating point. ``norm(x)`` of a complex s37 value is the smallest ``c ≥ 0`` for which both parts of ``x >> c`` fit s17, and the mantissa is ``x >> c``. With ``ρ_m, c_ρ = norm(ρ)``, ``z_lm, c_l = norm(z_l)`` and ``(n_l, r_l)`` the reciprocal of ``D_l = β_l + 2^16``:
+We work it out in block floating point. ``norm(x)`` of a complex s38 value is the smallest ``c ≥ 0`` for which both parts of ``x >> c`` fit s17, and the mantissa is ``x >> c``. With ``ρ_m, c_ρ = norm(ρ)``, ``z_lm, c_l = norm(z_l)`` and ``(n_l, r_l)`` the reciprocal of ``D_l = β_l + 2^18``:
 
 1. ``w_1 = (ρ_m · r_2) >> 17`` and ``w_2 = (ρ_m · r_1) >> 17``, per part, both s17.
 2. ``q_1 = Re ρ_m · Re w_1 + Im ρ_m · Im w_1``, and ``q_2`` likewise with ``w_2``.
-3. ``SINR_1 = clamp(β_1 − min(sh(q_1, 2c_ρ − n_2), 2^37), 0, 2^36 − 1)``, and ``SINR_2`` likewise with ``q_2`` and ``n_1``.
+3. ``SINR_1 = clamp(β_1 − min(sh(q_1, 2c_ρ − n_2), 2^37), 0, 2^37 − 1)``, and ``SINR_2`` likewise with ``q_2`` and ``n_1``.
 4. ``p_1 = w_1 · z_2m`` and ``p_2 = conj(w_2) · z_1m``, exact.
 5. ``N_1 = sat_38(z_1 − sat_39(sh(p_1, c_ρ + c_2 − n_2)))``, and ``N_2`` likewise with ``p_2``, ``c_1`` and ``n_1``.
 6. ``s_l = divide(N_l, SINR_l)``.
@@ -203,13 +354,13 @@ We work it out in block floating point. ``norm(x)`` of a complex s37 value is th
 SINR code
 ---------
 
-The code is ``clamp(round(40 · log10(SINR)) + 40, 0, 255)`` for ``SINR = S / 2^16``, exactly. It equals the number of thresholds ``τ_k ≤ S`` for ``k = 1 … 255``, with
+The code is ``clamp(round(40 · log10(SINR)) + 40, 0, 255)`` for ``SINR = S / 2^18``, exactly. It equals the number of thresholds ``τ_k ≤ S`` for ``k = 1 … 255``, with
 
 .. code-block:: text
 
-   τ_k = ceil(2^16 · 10^((2k − 81) / 80))
+   τ_k = ceil(2^18 · 10^((2k − 81) / 80))
 
-which is never an integer before the ceiling, so no value lies on a rounding boundary. The first and last thresholds are ``τ_1 = 6745`` and ``τ_255 = 15100103728``. The RTL finds the count by an eight-step binary search over a table of the 255 thresholds, which ``scripts/combiner_tables.py`` writes into ``rtl/combiner_sinr_rom.sv`` from the model with exact integer arithmetic.
+which is never an integer before the ceiling, so no value lies on a rounding boundary. The first and last thresholds are ``τ_1 = 26980`` and ``τ_255 = 60400414912``. The RTL finds the count by an eight-step binary search over a table of the 255 thresholds, which ``scripts/combiner_tables.py`` writes into ``rtl/combiner_sinr_rom.sv`` from the model with exact integer arithmetic.
 
 Slicer
 ------
@@ -232,7 +383,7 @@ With ``λ_l = d_l · 2^(4 − q_l)`` (a value from −15 to 15 per part, 0 for a
    E = 16 · y − Σ_l h_l · λ_l        (complex, exact)
    e = sat_16((E + 8) >> 4)
 
-The RTL forms ``E + 8`` bit-serially, with no multipliers. The slicer gives each part of λ as a sign and a 4-bit magnitude, and over four cycles, most significant magnitude bit first, each residual part becomes ``2E`` minus the terms ``± h`` whose bit is set. The first step starts from ``2y + 1``, which brings in the rounding half, so the final step is ``sat_16(E' >> 4)``.
+The RTL forms ``E + 8`` by shift and add, with no multipliers. The slicer gives each part of λ as a sign and a 4-bit magnitude. Four pipeline stages take one magnitude bit each, most significant first. The first forms ``2y + 1`` minus the terms ``± h`` whose bit 3 is set, which brings in the rounding half, and each of the next three doubles the running value and subtracts the terms of its bit, so the result is ``16y + 8 − Σ h λ``. At two layers the two layers' terms of a stage are added in the stage before, so that no stage has more than two adders in series. The final step is ``sat_16(E' >> 4)``.
 
 Output word
 -----------
@@ -254,7 +405,7 @@ Model
    * - ``slice_decision(symbol, modulation)``
      - odd level per part of an s12.10 symbol
    * - ``sinr_code(sinr)``
-     - code of a SINR in units of 2^−16
+     - code of a SINR in units of 2^−18
    * - ``whiten(x, F)``, ``reciprocal(d)``, ``divide(num, den)``
      - the steps above, for tests
 
@@ -267,118 +418,67 @@ Memories
    * - Memory
      - Size
      - Use
+   * - operand memories
+     - LUT RAM banked by bin, one memory per reading stage, and 64 × 128 · (1 + ``LAYERS``) of ``y`` and ``h`` in EBR (under Operand memories)
+     - factor operands, ``y``, ``h``, modulation codes and pass record
    * - reciprocal table
      - 1 DP16KD per divider, 1024 × 18 with 513 entries, two read ports
      - ``T[k]`` and ``T[k+1]`` in one cycle, two-cycle read
-   * - pass delay
-     - 16 × 554 bits (one layer) or 16 × 816 bits (two layers) in LUT RAM
-     - ``y``, ``h``, modulation and pass record until the residual
+   * - SINR thresholds
+     - 255 × 36 in logic, one table per search step
+     - pipelined binary search, one step per stage, each step reading both thresholds the next step may need
 
 One layer has one divider. Two layers have two, one for ``w_l`` and one for the final division.
 
 Resources and timing
 --------------------
 
-The out-of-context figures come from the unit runner, which synthesizes with ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5``) and places and routes with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``:
+The budget is that of the specification's parts list: about 6,000 LUTs, 8 EBR and 18 multipliers per layer. The multiplier count of this structure is set by the work per bin and by the rule of two operations per multiplier and bin, 39 at one layer and 76 at two, and is above the parts list for that reason. With the other units' 71 multipliers the upgrade image uses 147 of the 156 MULT18X18D.
+
+Every path must meet 163 MHz out of context, 33% above 122.88 MHz. The out-of-context runs use ``scripts/run_ooc.py`` with ``flow/ooc.tcl`` (``read_slang`` of ``rtl/*.sv``, ``synth_ecp5``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 163 --placer static --threads 1``:
 
 .. code-block:: text
 
    python3 scripts/run_ooc.py --out build/ooc combiner_1l combiner_2l
 
+The out-of-context runs of this revision (on commit cf2338e, seed 1) gave the figures below. DPR16X4 is counted from the netlist, which the script does not list. Every MULT18X18D has its input and output registers. The two-layer run was made before the last two changes, which add a second register behind the EBR of the residual vectors and drop yosys's read-during-write bypass of that EBR, so its figures are not those of the present RTL.
+
 .. list-table::
    :header-rows: 1
 
-   * - ``LAYERS``
+   * - Image
      - LUT4
      - CCU2C
-     - TRELLIS_FF
-     - TRELLIS_COMB
-     - MULT18X18D
+     - FF
+     - DPR16X4
      - DP16KD
-     - LUT RAM (DPR16X4)
-     - Fmax out of context
-   * - 1
-     - 13,443
-     - 3,317
-     - 19,163
-     - 21,961
-     - 37
-     - 1
-     - 139
-     - 112.64 MHz (fails 163)
-   * - 2
-     - 24,770
-     - 5,945
-     - 33,339
-     - 39,710
-     - 73
-     - 2
-     - 204
-     - 65.92 MHz (fails 163)
-
-The two-layer figures were taken before the saturation mask of the row scaling was registered, so they predate the last change to ``combiner_whiten``.
-
-The breakdown by unit at one layer comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``). The counts cover all instances of a unit, with its multiplier and phase submodules, and the totals are a little above the flat synthesis, which optimizes across unit boundaries. The first figure of each pair is the design before the closure work, the second the present one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Instances
-     - LUT4
-     - CCU2C
-     - TRELLIS_FF
      - MULT18X18D
-   * - ``combiner_whiten``
-     - 4
-     - 15,692 / 9,221
-     - 2,436 / 1,884
-     - 8,212 / 7,608
-     - 24
-   * - ``combiner_dot``
-     - 2
-     - 1,094 / 868
-     - 678 / 520
-     - 2,896 / 2,764
-     - 10
-   * - ``combiner_divide``
-     - 1
-     - 1,544 / 1,087
-     - 81 / 94
-     - 1,040 / 979
-     - 3
-   * - ``combiner_sinr``
-     - 1
-     - 491 / 486
-     - 143 / 143
-     - 288 / 288
-     - 0
-   * - ``combiner`` (holds, pass delay, slicer, residual)
-     - 1
-     - 3,518 / 3,018
-     - 1,464 / 692
-     - 11,811 / 11,314
-     - 0
-   * - total
-     -
-     - 22,339 / 14,680
-     - 4,802 / 3,333
-     - 24,247 / 22,953
-     - 37
+     - Fmax, MHz
+   * - one layer
+     - 8,424
+     - 2,522
+     - 15,285
+     - 506
+     - 9
+     - 39
+     - 186.4
+   * - two layers
+     - 16,084
+     - 4,810
+     - 28,733
+     - 806
+     - 13
+     - 76
+     - 150.1 (missed)
 
-The whitening engines still hold most of the logic. What remains in each is mainly the five-way operand schedule of its two multipliers (about 108 operand bits per multiplier), the row arithmetic at 39 bits, and the input scaling. The top level holds the factor words in flip-flops for 35 cycles (seven slot entries of 308 bits per bin) and the vectors for 20, which is most of its TRELLIS_FF count.
+At two layers the worst path runs from the output of a product multiplier of the whitening, through 3.3 ns of routing, to the doubling and correction adder behind it (``combiner_op``). With 76 multipliers in the columns the fabric after them is spread out, so that adder needs a register of its own after the multiplier, at one cycle per product. That change and its run are not done.
 
-The multipliers split as follows: 6 per whitening engine (4 engines for one layer, 6 for two), 5 per inner product with ``β`` (2 or 4), 3 per ``ρ`` (two layers, 2), 3 per divider (1 or 2), and 5 for the pair stage products. The budget is about 31 and 64. The remaining multiplier slots (phase 3 of every inner product unit, and the fifth slot of the pair stage multiplier) are not used yet.
-
-Neither image meets 163 MHz yet. At one layer the known worst paths, in the order they were removed, were the operand multiplexer and pre-add in front of the inner-product multipliers (8.2 ns), the saturation test of the input scaling of rows 1 to 3 (10.5 ns, now split over its two pipeline stages) and the saturation mask of the row scaling (9.4 ns, now registered with the row value). In each case more than three quarters of the delay is routing, because the whitening engines are large and spread over the device.
-
-- One layer now reaches 112.64 MHz. The worst path runs from a local phase register through the row multiplexer of the input scaling and the 45-bit shifter into ``wide_re`` (8.9 ns, 7.2 ns of it routing). The next step is to select the row one cycle earlier, from the slot hold, so that the shifter starts from a register.
-- Two layers reach 65.92 MHz. The worst path is the residual step, which subtracts four terms in series at two layers (15.2 ns). It needs the two layers' terms summed in the cycle before, or a carry-save step. The pair-stage shift, the worst path before, no longer limits.
+The LUT count is above the 6,000 per layer of the parts list at both layer counts, and the LUT RAM adds about 6 LUT sites per DPR16X4, most of it for the whitening memories, which the banking by bin doubles. The EBR count is 9 at one layer, one above the parts list: 8 for ``y`` and ``h`` of the residual and one reciprocal table.
 
 Limits
 ------
 
-- A whitened element saturates at ±256 per part, so ``β`` stays below 2^19 (57 dB) and a channel concentrated on one antenna saturates near 51 dB. The code saturates at 53.75 dB anyway.
-- With a strong interferer the quantization of the fed-back elements ``v_j`` is multiplied by ``|L_ij| / L_ii``. On our test scenarios the combined symbol stays within 1 LSB (median) of the floating-point twin.
-- The resources are still well above the budget of the architecture (about 6,000 LUTs and 20 multipliers per layer, and about 14,000 TRELLIS_COMB at one layer and 26,000 at two for this unit). The next steps are to share the factor operands of the whitening multipliers between the engines of a bin, to move the factor and vector holds into LUT RAM, and to give the whitening engine a narrower row datapath.
-- Icarus 13 does not elaborate the design (it rejects named assignment patterns in function returns and stops on an internal assertion on member selects of packed struct arrays). The unit testbench runs in Verilator.
+- A whitened element saturates at ±256 per part, so ``β`` stays below 2^19 (57 dB), and a channel concentrated on one antenna saturates near 51 dB. The code saturates at 53.75 dB anyway.
+- The whitened ``y`` is ``u`` times the transmitted symbol, whose corner points reach 1.326 in magnitude at 256-QAM. It saturates when ``|u_i|`` exceeds 193, which is a SINR of 45.7 dB on one antenna or 51.7 dB spread evenly over four. Above that the combined symbol is compressed and the outer points of 256-QAM are decided wrongly, and the residual then feeds an error into the covariance. The mean SINR of every scenario is below 39 dB in the full scenario run.
+- The SINR is taken against the pilot, whose points have unit magnitude. The data points of ``d · 2^−q`` have a mean energy of 0.5 (QPSK) to 0.664 (256-QAM), so the SINR of a data symbol is 3.0 dB to 1.8 dB below the code. The two-layer solution uses the same unit energy in its ``+1`` terms, and the floating-point twin does the same.
+- The RTL avoids named assignment patterns in function returns and member selects of packed struct arrays, which Icarus 13 does not elaborate, so that the four-state run can take the combiner's RTL.
