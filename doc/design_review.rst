@@ -112,3 +112,93 @@ Later findings
      - A link reset alone early in a 32-symbol frame at the maximum latency (``link_reset_frame32_768_1l``). The link reloads its remembered slot epochs when the reset ends, but its timeline waits for the next strobe, and meanwhile the datapath writes slots 0 to 2 four times each. The 2-bit epoch comes round to the value reloaded, so symbols 0 to 2 of the next frame fail the slot check and go out invalid.
      - The link reloads the remembered epochs in every cycle until its timeline runs, so only slots written after its first strobe count as new.
      - ``link_reset_frame32_768_1l``, which failed on those three symbols before the fix.
+
+Combiner structure review
+-------------------------
+
+The third combiner structure (combiner section: lockstep whitening pipelines, operands in LUT RAM, two operations per multiplier and bin) was reviewed against the requirements and the revised section before its RTL was written. The review worked rates, latencies, memory depths, the lag rule, both layer counts and both bands through it. Rates, the lag rule, the memory depth against the latency, the bounds of ``β``, ``z`` and ``ρ``, the SINR thresholds at 2^18 and the other units' 71 multipliers held. The faults it showed and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - high
+     - 13 multipliers per pipeline needed one multiplier shared by a row-1 and a row-3 stage, which hold different bins. Strobes at 0, 5, 10, 15, 20 and 26 (allowed) ask for it twice in one cycle.
+     - ``o_30 · v_0`` waits for row 2, so the stages after rows 0, 1 and 2 each have two complex products on three multipliers, and both operations of a multiplier belong to one bin in one stage.
+     - ``tb_combiner_1l`` and ``tb_combiner_2l`` with strobe spacings of 5, 6, 7, 11 and 26 cycles and long gaps; the multiplier counts of the out-of-context runs (39 and 76).
+   * - CR-2
+     - high
+     - The whitened ``y`` is ``u`` times the symbol, up to 1.326 at 256-QAM corners, so it saturates from ``|u_i|`` = 193 (45.7 dB on one antenna). A 48 dB bin decides 11 for 15 and feeds a residual of 724 into the covariance.
+     - No change. The limit is stated in the combiner section, well above the scenarios' SINR (mean below 39 dB).
+     - ``test_whitened_y_saturation_limit_48db`` (shows the compression) and ``test_whitened_y_below_limit_44db``.
+   * - CR-3
+     - high
+     - Icarus 13 does not elaborate named assignment patterns in function returns or member selects of packed struct arrays, so the four-state run could not take the combiner's RTL.
+     - The combiner avoids both constructs.
+     - The combiner elaborates alone in Icarus 13 at both layer counts (a 30-pair four-state run per layer matched the model). The four-state run of the whole top level is in the README.
+   * - CR-4
+     - medium
+     - At two layers the SINR was clamped to 2^36 − 1 before the divider, so a 55.96 dB bin (``β`` = 1.504 · 2^36, ``ρ`` = 0) gave the symbol 0.282 and decision 5 for 3.
+     - The SINR is clamped to 2^37 − 1, and the code is unaffected because its last threshold is below 2^36.
+     - ``test_two_layer_56db_decision_matches_float``.
+   * - CR-5
+     - medium
+     - Operand memories of 64 entries cost about 10 LUT sites per stored bit, about 9,600 LUTs at one layer.
+     - Memories banked by bin and as deep as their reader needs (16 pairs for the whitening fields, 32 or EBR for the residual's).
+     - The out-of-context runs of the combiner (resources in the combiner section).
+   * - CR-6
+     - medium
+     - One DP16KD of SINR thresholds gives 5 lookups per pair, against 16 (one layer) or 32 (two) for an 8-step search.
+     - A pipelined search, one step per stage, each with its own table slice in logic.
+     - ``tb_combiner_1l`` and ``tb_combiner_2l``, which send SINRs of ``τ_k`` and ``τ_k − 1`` back to back on both bins and every layer, so every code is seen.
+   * - CR-7
+     - medium
+     - Yosys maps the 8 × 9 bit interpolation product of the reciprocal to a MULT18X18D, one more per divider than counted.
+     - Shift and add in logic.
+     - The multiplier counts of the out-of-context runs (39 and 76).
+   * - CR-8
+     - medium
+     - ``r`` reaches 2^17 for ``D`` a power of two, which wraps to −2^17 on a signed 18-bit port and flips the symbol's sign.
+     - The ``r`` and ``p'`` products use an unsigned port.
+     - ``test_power_of_two_divisor_one_layer``, ``test_power_of_two_divisor_two_layers`` and the ``r`` = 2^17 records of ``tb_combiner_1l`` and ``tb_combiner_2l``.
+   * - CR-9
+     - medium
+     - Both bins of a pair were written into one single-port memory in one cycle.
+     - The memories are banked by bin.
+     - ``tb_combiner_1l`` and ``tb_combiner_2l``.
+   * - CR-10
+     - medium
+     - The SINR and the ``+1`` of the two-layer solution assume unit symbol energy, but data points have a mean energy of 0.5 (QPSK) to 0.664 (256-QAM) against the pilot, so the code reads 3.0 dB to 1.8 dB above the SINR of a data symbol.
+     - No change. The combiner section states that the SINR is taken against the pilot, and the floating-point twin uses the same definition.
+     - Definition only, not a test.
+   * - CR-11
+     - low
+     - The unit table summed to 77 multipliers at two layers, not 76, and gave one divider where two are needed.
+     - Pair stage 7, one divider per layer.
+     - The multiplier counts of the out-of-context runs.
+   * - CR-12
+     - low
+     - The input scaling was given as a left shift with no range, while ``t`` up to 31 would need a right shift.
+     - The factor engine gives ``t`` from 3 to 16, so the shift is 9 to 22 and never saturates.
+     - ``test_input_scaling_never_saturates``.
+   * - CR-13
+     - low
+     - The residual text, read literally, gave ``32y + 16 − λh``.
+     - Reworded to the Horner form that the RTL uses.
+     - The residual checks of ``tb_combiner_1l`` and ``tb_combiner_2l`` and of every top-level case.
+   * - CR-14
+     - low
+     - The zero gate on invalid words was specified both in the combiner and one register after it.
+     - Both stay: the combiner gates, and the datapath's register adds its fixed cycle, which is part of the stage latencies.
+     - Top-level cases with invalid symbols (``dp_reset_768_1l``, ``latency_under_floor_768_1l``).
+   * - CR-15
+     - low
+     - "A third above 122.88 MHz" is 163.84 MHz, but the runs use 163 MHz.
+     - The target is stated as 163 MHz, 33% above.
+     - Text only.
