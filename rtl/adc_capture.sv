@@ -142,6 +142,7 @@ module adc_capture
   logic                  longer;
   logic [1:0]            phase;               // cycle within a word, word complete at 2
   logic                  slip;                // frame word found one bit earlier in the history
+  logic                  slip_lanes;          // copy of slip for the lane word select
   logic [2:0]            tries;
   logic [LOCK_BITS-1:0]  good_words;
   logic                  locked;
@@ -417,9 +418,54 @@ module adc_capture
 
   sync_bit u_strobe_sync (.clk(clk), .d(strobe), .q(strobe_sync));
 
-  assign lane_word = slip ? lane_word_1 : lane_word_0;
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)                         slip_lanes <= 1'b0;
+    else if (state == S_FIND && found) slip_lanes <= found_slip;
+  end
 
-  logic        word_valid;
+  assign lane_word = slip_lanes ? lane_word_1 : lane_word_0;
+
+  // Write-side retiming
+  // The word enable, the lock, the strobe edge and the lane words are registered here, so
+  // the write side runs exactly one cycle behind them and its enables come straight from
+  // flops. Each wide enable is kept in one copy per register group, because the groups are
+  // placed far apart in the full device and synthesis would otherwise merge the copies.
+  logic        word_locked;                   // locked, one cycle late
+  logic        strobe_rise;                   // strobe edge, one cycle late
+  adc_sample_t lane_sample;                   // lane words, one cycle late
+  logic        take_sample;                   // word enable for the sample registers
+  logic        take_mark;                     // word enable for marks, counts and running
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      word_locked <= 1'b0;
+      strobe_rise <= 1'b0;
+    end else begin
+      word_locked <= locked;
+      strobe_rise <= strobe_sync && !strobe_seen;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) take_sample <= 1'b0;
+    else       take_sample <= locked && word_cycle && frame_ok;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) take_mark <= 1'b0;
+    else       take_mark <= locked && word_cycle && frame_ok;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_sample.i <= {lane_word[0], lane_word[1]};
+    lane_sample.q <= {lane_word[2], lane_word[3]};
+  end
+
+  logic        word_valid;                    // write enable for address, data and pointer
+  logic        history_valid;                 // write enable for the repeat history
   logic        word_frame_mark, word_symbol_mark;
   adc_sample_t word_sample;
   logic [10:0] word_count;                    // sample in symbol since the last frame mark
@@ -430,32 +476,43 @@ module adc_capture
 
   assign pointer_near_zero = (write_pointer == 5'd31) || (write_pointer == 5'd0) || (write_pointer == 5'd1);
 
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)            word_sample <= '0;
+    else if (take_sample) word_sample <= lane_sample;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) word_valid <= 1'b0;
+    else       word_valid <= word_locked && take_mark && (running || mark_pending);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) history_valid <= 1'b0;
+    else       history_valid <= word_locked && take_mark && (running || mark_pending);
+  end
+
   // A frame mark normally finds the pointer at 0. One word either side is clock drift between
   // the ADC and the reference and is absorbed. A larger jump stops the FIFO until the next mark.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       strobe_seen      <= 1'b0;
       mark_pending     <= 1'b0;
-      word_valid       <= 1'b0;
       word_frame_mark  <= 1'b0;
       word_symbol_mark <= 1'b0;
-      word_sample      <= '0;
       word_count       <= '0;
       symbol_last      <= (SYMBOL_SAMPLES == 1);
       running          <= 1'b0;
       repeat_request   <= 1'b0;
     end else begin
-      strobe_seen <= strobe_sync;
-      word_valid  <= 1'b0;
+      strobe_seen    <= strobe_sync;
       repeat_request <= 1'b0;
 
-      if (!locked) begin
+      if (!word_locked) begin
         running      <= 1'b0;
         mark_pending <= 1'b0;
-      end else if (word_cycle && frame_ok) begin
-        word_valid       <= running || mark_pending;
-        word_sample.i    <= {lane_word[0], lane_word[1]};
-        word_sample.q    <= {lane_word[2], lane_word[3]};
+      end else if (take_mark) begin
         word_frame_mark  <= mark_pending;
         word_symbol_mark <= mark_pending || symbol_last;
         mark_pending     <= 1'b0;
@@ -467,13 +524,13 @@ module adc_capture
           symbol_last <= (word_count == 11'(SYMBOL_SAMPLES - 2));
         end
         if (mark_pending) begin
-          running     <= !running || pointer_near_zero;
+          running        <= !running || pointer_near_zero;
           repeat_request <= running && write_pointer == 5'd31;
         end
       end
 
       // A strobe seen in a word cycle marks the next word
-      if (locked && strobe_sync && !strobe_seen) mark_pending <= 1'b1;
+      if (word_locked && strobe_rise) mark_pending <= 1'b1;
     end
   end
 
@@ -496,13 +553,21 @@ module adc_capture
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
+      last_sample   <= '0;
+      repeat_sample <= '0;
+    end else if (history_valid) begin
+      last_sample   <= word_sample;
+      repeat_sample <= last_sample;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       write_pointer <= '0;
       wr_gray       <= '0;
       ram_write     <= 1'b0;
       ram_address   <= '0;
       ram_data      <= '0;
-      last_sample   <= '0;
-      repeat_sample <= '0;
       repeat_write  <= 1'b0;
     end else begin
       repeat_write <= repeat_request;
@@ -511,8 +576,6 @@ module adc_capture
         ram_address   <= word_frame_mark ? 5'd0 : write_pointer;
         ram_data      <= {word_frame_mark, word_symbol_mark, word_sample};
         write_pointer <= word_frame_mark ? 5'd1 : write_pointer + 5'd1;
-        last_sample   <= word_sample;
-        repeat_sample <= last_sample;
       end else if (repeat_write) begin
         ram_address <= 5'd31;
         ram_data    <= {2'b00, repeat_sample};

@@ -33,7 +33,7 @@ The FIFO holds 32 words of 26 bits, ``{frame_mark, symbol_mark, adc_sample_t}``,
 * A mark that finds the pointer further away clears ``running`` until the next mark, so the reader restarts.
 * The write pointer leaves the domain in Gray code, from a register. ``running``, the pattern-error count and the alignment count leave it from registers too, the counts in Gray code. Each changes at most once per sample, which is slower than the reader clock.
 
-The read side reads the address ``(timeline position) mod 32``. The datapath timeline starts a frame ``CAPTURE_DELAY`` = 16 samples after the datapath samples the strobe, and the write side marks the frame about 1 to 2 samples after the strobe, so the reader normally runs 12 to 14 words behind the writer.
+The read side reads the address ``(timeline position) mod 32``. The datapath timeline starts a frame ``CAPTURE_DELAY`` = 16 samples after the datapath samples the strobe, and the write side marks the frame about 1 to 2 samples after the strobe, so the reader normally runs 12 to 14 words behind the writer. The write-side enables are registered (see Resources and timing), so every FIFO write, the write pointer and ``running`` come one bit-clock cycle (5.43 ns, a third of a sample) after the word is complete. The marked sample is the same as without this register, because the strobe edge is delayed by the same cycle. The extra cycle takes a third of a word from the reader's distance to the writer, and the 12 to 14 words above have not been measured again with it.
 
 Capture reader
 --------------
@@ -269,6 +269,8 @@ Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment
 * the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle;
 * the domain reset passes through the two local flops described under Clocks and resets.
 
+The FIFO write side also takes its enables straight from flops. The word enable (``locked``, the word phase and ``frame_ok``) is registered together with ``locked``, the strobe edge and the lane words, so the whole write side, from the word registers to the FIFO write port, ``wr_gray`` and ``running``, runs exactly one cycle later and is otherwise unchanged. The word enable, the write enable and ``slip`` each have one flop per group of registers they drive (the sample registers, the marks and counts, the write port, the repeat history and the lane word select). These flops carry ``keep`` because synthesis would merge the copies otherwise.
+
 Out of context the critical path now has four LUT levels, where the capture paths of the release route had up to seven.
 
 Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` the DELAYF and IDDRX1F are replaced by fabric stand-ins in the synthesis run, because nextpnr does not pack them without top-level I/O, so the pad-to-IOLOGIC path is not in this figure.
@@ -285,13 +287,13 @@ Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` th
      - Target
      - Fmax
    * - ``adc_capture``
-     - 309
+     - 313
      - 53
-     - 352
+     - 380
      - 14
      - 0
      - 245 MHz
-     - 275.5 MHz
+     - 258.7 MHz
    * - ``capture_reader``
      - 74
      - 15
@@ -315,6 +317,6 @@ The commands were, with ``$F`` the module's files::
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/X.json --out-of-context \
         --freq 245 --placer static --threads 1
 
-with ``--freq 163`` for the reader and the history buffer. The ``adc_capture`` row comes from ``python3 scripts/run_ooc.py adc_capture`` on seed 1, for the RTL of the working tree on top of 9860382.
+with ``--freq 163`` for the reader and the history buffer. The ``adc_capture`` row comes from ``python3 scripts/run_ooc.py adc_capture`` on seed 1, for the RTL of the working tree on top of 05e12a1 with the registered write side. The same run on 05e12a1 itself gave 275.5 MHz, with 309 LUT4 and 352 flops. The extra flops are the 24 lane-word registers and the kept copies. Seeds 2 and 3 gave 263.2 and 255.0 MHz on 05e12a1, and 293.4 and 252.7 MHz with the registered write side, so the difference at seed 1 is placement spread. At seed 1 the worst path of both runs is in the alignment logic and ends on the enables of the timer and tap registers, which the change does not touch. The out-of-context figure therefore does not measure the write-side fix, which only the full device can show.
 
-In the full shipping image of 9860382 with this unit, seed 4 gave 211.28, 195.81, 186.29 and 168.95 MHz for capture 0 to 3 against 184.32 MHz, so the target is not met yet. Capture 3 is held by the enable of the word registers on the FIFO write side (``locked``, the word phase and ``frame_ok``), which fans out over a placement about 30 columns wide. Seeds 1 to 3 have no figure for this unit yet. The run and the planned fix (a registered enable, with the write side one cycle later) are in the out-of-context run record.
+In the full shipping image of 9860382 with this unit, seed 4 gave 211.28, 195.81, 186.29 and 168.95 MHz for capture 0 to 3 against 184.32 MHz, so the target was not met. Capture 3 was held by the enable of the word registers on the FIFO write side (``locked``, the word phase and ``frame_ok``), which fanned out over a placement about 30 columns wide. That enable is now registered as described above. The full image has not been placed and routed with it, so there is no full-device figure for the registered write side yet. The run is in the out-of-context run record.
