@@ -13,7 +13,7 @@ module combiner_inner
 );
 
   localparam int LAST = inner_out(LAYERS);
-  localparam int Z_AT = (LAYERS == 1) ? 4 : 7;      // row terms of z after the element streams
+  localparam int Z_AT = (LAYERS == 1) ? 4 : KARA_FIRST + 3;      // row terms of z after the element streams
 
   logic [LAST:1] phase_chain;
   logic [LAST:0] phase;
@@ -25,7 +25,7 @@ module combiner_inner
   // conj(a + jb) (c + jd) = (ac + bd) + j(ad - bc) as a stream on two multipliers, the first
   // taking a against c, d and the second b, -b against d, c, four stages after the streams.
   // The squares Re^2, Im^2 come out of one multiplier three stages after the streams.
-  // At two layers z_1 and z_2 share v and take the three-product unit, seven stages after.
+  // At two layers z_1 and z_2 share v and take the three-product unit, eight stages after.
   logic [3:0][LAYERS-1:0][37:0] z_term;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][37:0]             rho_term;   // two layers only

@@ -7,12 +7,12 @@ module combiner_kara #(
   input  logic [5:0][17:0]        a,                // x0 x1 y0 y1 z0 z1
   input  logic [5:0][17:0]        b,
   input  logic [5:0][18:0]        corr,
-  output logic signed [37:0]      first,            // x0 - y0, x0 + x1, four cycles later
-  output logic signed [37:0]      second            // y1 - z0, y1 + z1, five cycles later
+  output logic signed [37:0]      first,            // x0 - y0, x0 + x1, five cycles later
+  output logic signed [37:0]      second            // y1 - z0, y1 + z1, six cycles later
 );
 
   logic signed [37:0] kx, ky, kz, kx_d, ky_d, kz_d;
-  logic [4:0]         phase_d;                      // phase of the operand stage and the four after
+  logic [5:0]         phase_d;                      // phase of the operand stage and the five after
 
   combiner_op #(.DOUBLE_0(DOUBLE[0]), .DOUBLE_1(DOUBLE[1])) op_x (
     .clk, .phase_early, .a0(a[0]), .b0(b[0]), .a1(a[1]), .b1(b[1]), .corr0(corr[0]), .corr1(corr[1]), .k(kx));
@@ -22,12 +22,12 @@ module combiner_kara #(
     .clk, .phase_early, .a0(a[4]), .b0(b[4]), .a1(a[5]), .b1(b[5]), .corr0(corr[4]), .corr1(corr[5]), .k(kz));
 
   always_ff @(posedge clk) begin
-    phase_d <= {phase_d[3:0], phase_early};
+    phase_d <= {phase_d[4:0], phase_early};
     kx_d    <= kx;
     ky_d    <= ky;
     kz_d    <= kz;
-    first   <= phase_d[3] ? kx_d + kx : kx - ky;
-    second  <= phase_d[4] ? ky_d + kz_d : ky - kz_d;
+    first   <= phase_d[4] ? kx_d + kx : kx - ky;
+    second  <= phase_d[5] ? ky_d + kz_d : ky - kz_d;
   end
 
 endmodule

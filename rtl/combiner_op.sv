@@ -12,12 +12,12 @@ module combiner_op #(
   input  logic [17:0]        b1,
   input  logic signed [18:0] corr0,
   input  logic signed [18:0] corr1,
-  output logic signed [37:0] k          // three cycles after the operands
+  output logic signed [37:0] k          // four cycles after the operands
 );
 
-  logic signed [35:0] p;
-  logic signed [18:0] corr_1, corr_2;
-  logic               double_1, double_2;
+  logic signed [35:0] p, product;
+  logic signed [18:0] corr_1, corr_2, corr_3;
+  logic               double_1, double_2, double_3;
   logic               phase;
 
   // Every multiplier keeps its own copy of the phase, so that no phase net drives the operand
@@ -26,12 +26,17 @@ module combiner_op #(
 
   combiner_mult #(.SIGNED_B(SIGNED_B)) mult (.clk, .a(phase ? a1 : a0), .b(phase ? b1 : b0), .p);
 
+  // The product is registered in the fabric before the adder, because the route out of the
+  // multiplier column alone takes more than half the clock period.
   always_ff @(posedge clk) begin
     corr_1   <= phase ? corr1 : corr0;
     double_1 <= phase ? DOUBLE_1 : DOUBLE_0;
     corr_2   <= corr_1;
     double_2 <= double_1;
-    k        <= (double_2 ? 38'(p) <<< 1 : 38'(p)) + 38'(corr_2);
+    corr_3   <= corr_2;
+    double_3 <= double_2;
+    product  <= p;
+    k        <= (double_3 ? 38'(product) <<< 1 : 38'(product)) + 38'(corr_3);
   end
 
 endmodule

@@ -77,7 +77,7 @@ module combiner_pair
   logic [36:0]      loaded;
   logic [5:0]       msb, msb_d;
   logic [17:0]      recip, recip_d;
-  logic [1:0][5:0]  msb_bin;              // n_1, n_2 at RECIP + 4
+  logic [1:0][7:0]  msb_bin;              // 1 - n_1, 1 - n_2 at RECIP + 4
   logic [1:0][17:0] recip_bin;            // r_1, r_2 at RECIP + 14
   logic             zero_unused;
 
@@ -91,7 +91,7 @@ module combiner_pair
   always_ff @(posedge clk) begin
     msb_d   <= msb;
     recip_d <= recip;
-    if (!phase[RECIP+3]) msb_bin <= {msb, msb_d};
+    if (!phase[RECIP+3]) msb_bin <= {8'd1 - 8'(msb), 8'd1 - 8'(msb_d)};
     if (!phase[RECIP+13]) recip_bin <= {recip, recip_d};
   end
 
@@ -123,7 +123,7 @@ module combiner_pair
     assign q_bin[l] = q_l;
   end
 
-  // p_1 = w_1 z_2m and p_2 = conj(w_2) z_1m by three products each, streams at P_OP + 4 and + 5.
+  // p_1 = w_1 z_2m and p_2 = conj(w_2) z_1m by three products each, streams at P_OP + 5 and + 6.
   // The element side (a + jb) is kept as re, im, re + im and the other side (c + jd) as
   // re, im - re, re + im: z_2m and conj(w_2) are elements, w_1 and z_1m the other sides, so
   // that every sum fits 18 bits.
@@ -200,19 +200,22 @@ module combiner_pair
   endfunction
 
   // s + 1 for the SINR (2 c_rho - n_other) and the numerator (c_rho + c_other - n_other), at MANT
+  // One adder per stage: c_rho + c_other and 1 - n_other are each formed a stage ahead.
   logic [1:0][7:0] shift_q, shift_p, shift_q_late, shift_p_late;
-  logic [2:0][4:0] shift_c_d;
+  logic [4:0]      shift_rho;
+  logic [1:0][5:0] shift_sum;
 
   always_ff @(posedge clk) begin
-    shift_c_d <= shift_c;
+    shift_rho <= shift_c[0];
     for (int l = 0; l < 2; l++) begin
-      shift_q[l] <= 8'(2 * shift_c_d[0]) - 8'(msb_bin[1-l]) + 8'd1;
-      shift_p[l] <= 8'(shift_c_d[0]) + 8'(shift_c_d[2-l]) - 8'(msb_bin[1-l]) + 8'd1;
+      shift_sum[l] <= 6'(shift_c[0]) + 6'(shift_c[2-l]);
+      shift_q[l]   <= 8'(2 * shift_rho) + msb_bin[1-l];
+      shift_p[l]   <= 8'(shift_sum[l]) + msb_bin[1-l];
     end
   end
 
   combiner_delay #(.WIDTH(16), .STAGES(SHIFT - 2 - MANT)) shift_q_delay (.clk, .d(shift_q), .q(shift_q_late));
-  combiner_delay #(.WIDTH(16), .STAGES(SHIFT + 1 - MANT)) shift_p_delay (.clk, .d(shift_p), .q(shift_p_late));
+  combiner_delay #(.WIDTH(16), .STAGES(SHIFT + 2 - MANT)) shift_p_delay (.clk, .d(shift_p), .q(shift_p_late));
 
   // SINR stream, layer l in phase l, at DEN = SHIFT + 4
   logic signed [7:0]  sq;
@@ -247,7 +250,7 @@ module combiner_pair
 
   combiner_delay #(.WIDTH(37), .STAGES(SHIFT - INNER)) beta_delay (.clk, .d(beta_stream), .q(beta_late));
 
-  // numerators, streams at DEN + 2
+  // numerators, streams at DEN + 3
   logic [1:0][37:0] numerator, p_stream;
   logic signed [37:0] p_first_d;
 
@@ -265,7 +268,7 @@ module combiner_pair
 
     assign sp = shift_p_late[l];
 
-    combiner_delay #(.WIDTH(38), .STAGES(SHIFT + 4 - INNER)) z_delay (.clk, .d(z[l]), .q(z_now));
+    combiner_delay #(.WIDTH(38), .STAGES(SHIFT + 5 - INNER)) z_delay (.clk, .d(z[l]), .q(z_now));
 
     always_ff @(posedge clk) begin
       fine <= shift_fine(p_stream[l], sp[2:0]);
@@ -289,7 +292,7 @@ module combiner_pair
   logic [1:0][37:0] num_late;
   logic [7:0]       code_early;
 
-  combiner_delay #(.WIDTH(76), .STAGES(2)) num_delay (.clk, .d(numerator), .q(num_late));
+  combiner_delay #(.WIDTH(76), .STAGES(1)) num_delay (.clk, .d(numerator), .q(num_late));
 
   combiner_divide #(.LAYERS(2)) divide (.clk, .phase(phase[DEN]), .den(sinr), .num(num_late), .quotient(symbol));
   combiner_sinr sinr_coder (.clk, .sinr, .code(code_early));

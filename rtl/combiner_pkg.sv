@@ -26,19 +26,23 @@ package combiner_pkg;
   // Stage 0 is the first read of the operand memories, four cycles after in_valid for bin 0.
   localparam int WRITE_DELAY = 4;
 
-  // whitening: input read of row i, X + half four stages later
+  // three-product unit: first sum after the operands, second one cycle later
+  localparam int KARA_FIRST = 5;
+
+  // whitening: operands of the products after row j, eight stages after D_j
+  function automatic int product_stage(input int j);
+    return 12 + j * (KARA_FIRST + 9);
+  endfunction
+
+  // whitening: input read of row i, X + half four stages later, in time for the products
   function automatic int head_stage(input int i);
-    return (i == 0) ? 0 : (i == 1) ? 12 : (i == 2) ? 13 : 26;
+    return (i == 0) ? 0 : (i == 1) ? product_stage(0) + KARA_FIRST - 4 :
+           (i == 2) ? product_stage(0) + KARA_FIRST - 3 : product_stage(1) + KARA_FIRST - 3;
   endfunction
 
   // whitening: D_i of row i, a_i two stages later, v_i six stages later
   function automatic int round_stage(input int i);
-    return (i == 0) ? 4 : (i == 1) ? 17 : (i == 2) ? 30 : 44;
-  endfunction
-
-  // whitening: operands of the products after row j
-  function automatic int product_stage(input int j);
-    return (j == 0) ? 12 : (j == 1) ? 25 : 38;
+    return (i == 0) ? 4 : (i == 3) ? product_stage(2) + KARA_FIRST + 2 : product_stage(i - 1) + KARA_FIRST + 1;
   endfunction
 
   // element streams of row i
@@ -48,12 +52,12 @@ package combiner_pkg;
 
   // beta, both cycles, and the inner-product streams one stage earlier
   function automatic int inner_out(input int layers);
-    return (layers == 1) ? 56 : 59;
+    return (layers == 1) ? 59 : 63;
   endfunction
 
   // combined symbols and SINR codes, as streams
   function automatic int slice_stage(input int layers);
-    return (layers == 1) ? 74 : 105;
+    return (layers == 1) ? 77 : 109;
   endfunction
 
   // residual streams

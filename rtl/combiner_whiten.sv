@@ -62,9 +62,15 @@ module combiner_whiten
       end
     end
 
-    combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16)) ram (
-      .clk, .write, .write_pair, .write_data(head_write),
-      .read_addr(addr[H][4:0]), .read_data(head_word));
+    if (H == 0) begin : g_first
+      combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16)) ram (
+        .clk, .write, .write_pair, .write_data(head_write),
+        .read_addr(addr[H][4:0]), .read_data(head_word));
+    end else begin : g_later
+      combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16), .EARLY(1'b1)) ram (
+        .clk, .write, .write_pair, .write_data(head_write),
+        .read_addr(addr[H-1][4:0]), .read_data(head_word));
+    end
 
     always_ff @(posedge clk) begin
       {expo_1, scale_1} <= head_word[HEAD_WIDTH-1 -: 9];
@@ -136,9 +142,9 @@ module combiner_whiten
                               dif_in[b][term_p(j)], re_in[b][term_q(j)], re_in[b][term_p(j)]};
     end
 
-    combiner_bank_ram #(.WIDTH(108), .PAIRS(16)) ram (
+    combiner_bank_ram #(.WIDTH(108), .PAIRS(16), .EARLY(1'b1)) ram (
       .clk, .write, .write_pair, .write_data(term_write),
-      .read_addr(addr[product_stage(j)-1][4:0]), .read_data(term_word));
+      .read_addr(addr[product_stage(j)-2][4:0]), .read_data(term_word));
 
     always_ff @(posedge clk) {term_sum[j], term_dif[j], term_re[j]} <= term_word;
   end
@@ -149,9 +155,9 @@ module combiner_whiten
 
     assign pivot_write = {pivot_in[1][i], pivot_in[0][i]};
 
-    combiner_bank_ram #(.WIDTH(18), .PAIRS(16)) ram (
+    combiner_bank_ram #(.WIDTH(18), .PAIRS(16), .EARLY(1'b1)) ram (
       .clk, .write, .write_pair, .write_data(pivot_write),
-      .read_addr(addr[round_stage(i)+1][4:0]), .read_data(pivot_word));
+      .read_addr(addr[round_stage(i)][4:0]), .read_data(pivot_word));
 
     always_ff @(posedge clk) pivot[i] <= pivot_word;
   end
@@ -258,9 +264,9 @@ module combiner_whiten
     // ROW SUMS
     logic signed [38:0] row_1, row_2, row_3, sum_2, sum_2_late, sum_3, sum_3_late, sum_3b;
 
-    combiner_delay #(.WIDTH(39), .STAGES(product_stage(1) + 4 - head_stage(2) - 5)) sum_2_delay (
+    combiner_delay #(.WIDTH(39), .STAGES(product_stage(1) + KARA_FIRST - head_stage(2) - 5)) sum_2_delay (
       .clk, .d(sum_2), .q(sum_2_late));
-    combiner_delay #(.WIDTH(39), .STAGES(product_stage(2) + 4 - head_stage(3) - 5)) sum_3_delay (
+    combiner_delay #(.WIDTH(39), .STAGES(product_stage(2) + KARA_FIRST - head_stage(3) - 5)) sum_3_delay (
       .clk, .d(sum_3), .q(sum_3_late));
 
     always_ff @(posedge clk) begin

@@ -67,7 +67,7 @@ Structure and schedule
 
 The two bins of a pair go through the combiner one after the other. At every pipeline stage a bin occupies two consecutive cycles, its bin slot: bin 0 in cycles 0 and 1 after the pair enters, bin 1 in cycles 2 and 3, and cycle 4 is empty. Each stage register carries a valid bit, the sub-cycle bit ``φ`` (0 in the first cycle of a bin slot, 1 in the second), the bin's operand address and its data. No counter is shared by the whole module, so the pair strobe may come at any spacing of 5 cycles or more, and nothing depends on the gaps between passes.
 
-Every multiplier does at most two operations per bin, one for each value of ``φ``, and each of its two inputs picks between at most two sources by ``φ``. Every MULT18X18D uses its input and output registers, and the sources of a multiplier input are registers, never the outputs of an adder or a shifter in the same cycle. A product that needs more than 18 bits on one input is split as described under Karatsuba products.
+Every multiplier does at most two operations per bin, one for each value of ``φ``, and each of its two inputs picks between at most two sources by ``φ``. Every MULT18X18D uses its input and output registers, and the sources of a multiplier input are registers, never the outputs of an adder or a shifter in the same cycle. In the three-product units (``combiner_op``) the product goes through one more register in the fabric before the doubling and correction adder, because at two layers the route out of the multiplier columns alone takes about 3.3 ns. A product that needs more than 18 bits on one input is split as described under Karatsuba products.
 
 The work is done by these units, in pipeline order:
 
@@ -130,17 +130,17 @@ The operand forms take two register stages after the input register, so the whit
      - ``x_i`` of ``y`` and every ``h``, input shift, ``e_i − 10``
      - 32 · (1 + ``LAYERS``) + 9
      - 16 pairs, 2 banks
-     - 0, 12, 13, 26
+     - 0, 13, 14, 28
    * - pivot ``i`` (4)
      - ``p'_i``
      - 18
      - 16 pairs, 2 banks
-     - 5, 18, 31, 45
+     - 5, 19, 33, 48
    * - product terms (3)
      - ``c``, ``d − c``, ``c + d`` of two terms
      - 108
      - 16 pairs, 2 banks
-     - 11, 24, 37
+     - 11, 25, 39
    * - modulation
      - codes of every layer
      - 3 · ``LAYERS``
@@ -156,6 +156,8 @@ The operand forms take two register stages after the input register, so the whit
      - 36
      - 32 pairs
      - ``RESIDUAL − 1``
+
+Every whitening memory except row head 0 takes its read address one stage early and registers it once per bank and once for the bank select, so that no single address net reaches all the LUT RAM of a wide memory.
 
 The input shift is held as ``min(25 − t, 37) + 6``, so the scaling is also exact for ``t`` outside 3 to 16: it saturates ``X`` from the shift and the sign run of ``x``, which costs one compare.
 
@@ -199,7 +201,7 @@ The pipelines carry each complex value as a stream, the real part in the ``φ = 
      - ``Im v' · (c_2 + d_2)``
      - ``Re v' · (d_2 − c_2)``
 
-After row 0 the terms are ``o_10`` and ``o_20`` with ``v = v' = v_0``, after row 1 ``o_21`` and ``o_31`` with ``v_1``, and after row 2 ``o_30`` with ``v_0`` and ``o_32`` with ``v' = v_2``. The first product leaves as a stream four stages after its operands and the second five, so the critical product of rows 1 and 2 takes the first place, and row 3, whose critical ``o_32 · v_2`` comes second, subtracts ``o_30 · v_0`` one stage earlier.
+After row 0 the terms are ``o_10`` and ``o_20`` with ``v = v' = v_0``, after row 1 ``o_21`` and ``o_31`` with ``v_1``, and after row 2 ``o_30`` with ``v_0`` and ``o_32`` with ``v' = v_2``. The first product leaves as a stream five stages after its operands and the second six, so the critical product of rows 1 and 2 takes the first place, and row 3, whose critical ``o_32 · v_2`` comes second, subtracts ``o_30 · v_0`` one stage earlier.
 
 One bin passes these stages (bin 0 is at stage ``s`` in cycles ``s + 4`` and ``s + 5`` after ``in_valid``):
 
@@ -210,29 +212,29 @@ One bin passes these stages (bin 0 is at stage ``s`` in cycles ``s + 4`` and ``s
      - Work
    * - 0
      - row 0 input read
-   * - 4, 17, 30, 44
+   * - 4, 18, 32, 47
      - ``X_i + 2^(k_i − 1) − S_i`` complete for rows 0 to 3
-   * - 6, 19, 32, 46
+   * - 6, 20, 34, 49
      - ``a_i`` into the scaling multiplier
-   * - 10, 23, 36, 50
+   * - 10, 24, 38, 53
      - ``v_i`` and every ``u_li``, as streams
-   * - 12, 25, 38
+   * - 12, 26, 40
      - product operands after rows 0, 1 and 2
-   * - 12, 13, 26
+   * - 13, 14, 28
      - input reads of rows 1, 2 and 3
-   * - 55 (58), 56 (59)
+   * - 58 (62), 59 (63)
      - ``z`` and ``ρ`` streams, ``β`` per bin, at one (two) layers
-   * - 56
+   * - 59
      - one layer: ``β`` into the divider and the coder
-   * - 65, 74, 77, 79
+   * - 69, 78, 81, 83
      - two layers: mantissas, ``w``, ``q`` and ``p`` products
-   * - 83, 87
+   * - 87, 91
      - two layers: shifts of ``q`` and ``p``, ``SINR_l`` into the divider and the coder
-   * - 74 (105)
+   * - 77 (109)
      - symbols and codes at one (two) layers, slicer
-   * - 78 (109)
+   * - 81 (113)
      - residual terms of bit 3
-   * - 84 (116)
+   * - 87 (120)
      - residual streams, ``RESIDUAL``
 
 Inner products
@@ -245,7 +247,7 @@ Latency
 
 ``LATENCY``, from the ``in_valid`` cycle to the ``out_valid`` cycle, is a constant of each image, given in the package ``combiner_pkg`` and in the model's top level from one place. It does not depend on the data or on the gaps between passes. It must stay below 160 cycles so that the operand memories cover it. Bin 0's results wait two cycles for bin 1's, and both leave in the ``out_valid`` cycle.
 
-``LATENCY`` is 92 cycles at one layer and 124 at two (``latency()`` in ``combiner_pkg``): bin 1 is at stage ``RESIDUAL`` in cycle ``RESIDUAL + 7``, and the output register adds one.
+``LATENCY`` is 95 cycles at one layer and 128 at two (``latency()`` in ``combiner_pkg``): bin 1 is at stage ``RESIDUAL`` in cycle ``RESIDUAL + 7``, and the output register adds one.
 
 Formats
 -------
@@ -439,9 +441,9 @@ Every path must meet 163 MHz out of context, 33% above 122.88 MHz. The out-of-co
 
 .. code-block:: text
 
-   python3 scripts/run_ooc.py --out build/ooc combiner_1l combiner_2l
+   python3 scripts/run_ooc.py --out build/ooc --seed 1 combiner_1l combiner_2l
 
-The out-of-context runs of this revision (on commit cf2338e, seed 1) gave the figures below. DPR16X4 is counted from the netlist, which the script does not list. Every MULT18X18D has its input and output registers. The two-layer run was made before the last two changes, which add a second register behind the EBR of the residual vectors and drop yosys's read-during-write bypass of that EBR, so its figures are not those of the present RTL.
+We ran both images on seeds 1 and 2, first on commit 9ef06d5 and then on this revision's sources over it, before they were committed. DPR16X4 is counted from the netlist. The figures of this revision are these:
 
 .. list-table::
    :header-rows: 1
@@ -453,25 +455,48 @@ The out-of-context runs of this revision (on commit cf2338e, seed 1) gave the fi
      - DPR16X4
      - DP16KD
      - MULT18X18D
-     - Fmax, MHz
    * - one layer
-     - 8,424
-     - 2,522
-     - 15,285
+     - 8,427
+     - 2,435
+     - 16,231
      - 506
      - 9
      - 39
-     - 186.4
    * - two layers
-     - 16,084
-     - 4,810
-     - 28,733
+     - 15,686
+     - 4,933
+     - 30,536
      - 806
      - 13
      - 76
-     - 150.1 (missed)
 
-At two layers the worst path runs from the output of a product multiplier of the whitening, through 3.3 ns of routing, to the doubling and correction adder behind it (``combiner_op``). With 76 multipliers in the columns the fabric after them is spread out, so that adder needs a register of its own after the multiplier, at one cycle per product. That change and its run are not done.
+The register behind each product of the three-product units and the early address copies add 946 flip-flops (6.2%) at one layer and 2,195 (7.7%) at two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Seed
+     - Fmax on 9ef06d5, MHz
+     - Fmax of this revision, MHz
+   * - one layer
+     - 1
+     - 168.7
+     - 189.0
+   * - one layer
+     - 2
+     - 173.3
+     - 187.9
+   * - two layers
+     - 1
+     - 147.0 (missed)
+     - 181.5
+   * - two layers
+     - 2
+     - 142.0 (missed)
+     - 174.2
+
+On 9ef06d5 the worst two-layer path of seed 2 ran from a whitening product multiplier, through 3.4 ns of routing and a LUT, into the doubling and correction adder of ``combiner_op``. That of seed 1 ran through the two carry chains in series that formed the shift of ``p`` in the pair stage. The first is now broken by the fabric register after the product, the second by forming ``c_ρ + c_other`` and ``1 − n_other`` one stage ahead. The worst path at one layer is now the EBR read of the residual vectors (4.26 ns clock to output) into its fabric register, which leaves 0.8 ns of slack. At two layers the worst path of seed 1 is now the read of the row 3 head memory, from its own address copy through the LUT RAM and the bank select (0.6 ns of slack). That of seed 2 is an operand select of a row multiplier of the inner products (``second_mult``), whose LUT sits 3.5 ns of routing away from the multiplier (0.4 ns of slack).
 
 The LUT count is above the 6,000 per layer of the parts list at both layer counts, and the LUT RAM adds about 6 LUT sites per DPR16X4, most of it for the whitening memories, which the banking by bin doubles. The EBR count is 9 at one layer, one above the parts list: 8 for ``y`` and ``h`` of the residual and one reciprocal table.
 

@@ -11,7 +11,7 @@ PASS_OFFSET = 2400                     # tick of sample 1151 to the first pair s
 PAIR_CYCLES = 5
 PILOT_SYMBOLS = 2
 STORE_READ = 3                         # pair strobe to the store outputs at the combiner
-COMBINER_LATENCY = {1: 92, 2: 124}     # combiner in_valid to out_valid, by layer count
+COMBINER_LATENCY = {1: 95, 2: 128}     # combiner in_valid to out_valid, by layer count
 OUTPUT_REGISTER = 1                    # zeroing of invalid words
 
 
