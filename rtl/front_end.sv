@@ -125,29 +125,25 @@ module front_end
   end
 
   // MULTIPLY
-  // re = c (a + b) - b (c + w), im = c (a + b) + a (w - c), antenna 0 then antenna 1
+  // re = c (a + b) - b (c + w), im = c (a + b) + a (w - c), antenna 0 then antenna 1.
+  // The sample side is registered inside each MULT18X18D and the product leaves its output
+  // register, so no routing hop of the full device lies between a fabric flop and the product.
   adc_sample_t        operand;
-  logic signed [12:0] mul_a_plus_b;
-  logic signed [11:0] mul_a, mul_b;
   logic signed [12:0] operand_i, operand_q;
-  logic signed [30:0] k1, k2, k3;
+  logic signed [35:0] k1, k2, k3;
   logic signed [31:0] full_re, full_im;
 
   assign operand   = tick_d[4] ? sample_d4[0] : sample_d4[1];
   assign operand_i = {operand.i[11], operand.i};
   assign operand_q = {operand.q[11], operand.q};
 
+  combiner_mult #(.REG_A(1'b0)) u_k1 (.clk, .a(mul_c),         .b(18'(operand_i + operand_q)), .p(k1));
+  combiner_mult #(.REG_A(1'b0)) u_k2 (.clk, .a(mul_w_minus_c), .b(18'(operand_i)),             .p(k2));
+  combiner_mult #(.REG_A(1'b0)) u_k3 (.clk, .a(mul_c_plus_w),  .b(18'(operand_q)),             .p(k3));
+
   always_ff @(posedge clk) begin
-    mul_a        <= operand.i;
-    mul_b        <= operand.q;
-    mul_a_plus_b <= operand_i + operand_q;
-
-    k1 <= mul_c * mul_a_plus_b;
-    k2 <= mul_w_minus_c * mul_a;
-    k3 <= mul_c_plus_w * mul_b;
-
-    full_re <= k1 - k3;
-    full_im <= k1 + k2;
+    full_re <= 32'(k1 - k3);
+    full_im <= 32'(k1 + k2);
   end
 
   // ROUND AND SATURATE
