@@ -16,7 +16,7 @@ module factor_store
 
   localparam int WORD_BITS = 2 * FACTOR_BITS;
 
-  logic [WORD_BITS-1:0] store [512];
+  (* no_rw_check *) logic [WORD_BITS-1:0] store [512];
 
   // Contents power up to zero like the EBR, and survive every reset.
   initial for (int k = 0; k < 512; k++) store[k] = '0;
@@ -30,8 +30,9 @@ module factor_store
   // The address is registered twice and the EBR read register drives rd_f,
   // with no fabric output register. The placer could not legalize 564 flops
   // around the EBR row, and the consumer registers rd_f anyway.
-  // A read that meets a write to the same pair on the same edge keeps the
-  // previous output. The pass reads a bin long before writing it.
+  // The read enable leaves a flop straight for the EBR clock enables. The pass
+  // reads a bin thousands of cycles before writing it, so a read never meets
+  // a write to its pair, which a testbench assertion checks in every case.
   logic [8:0]           read_addr, read_addr_2;
   logic                 read_en, read_en_2;
   logic [WORD_BITS-1:0] read_raw;
@@ -41,7 +42,7 @@ module factor_store
     read_en     <= rd_valid;
     read_addr_2 <= read_addr;
     read_en_2   <= read_en;
-    if (read_en_2 && !(wr_valid && wr_pair[8:0] == read_addr_2)) read_raw <= store[read_addr_2];
+    if (read_en_2) read_raw <= store[read_addr_2];
   end
 
   assign rd_f = read_raw;

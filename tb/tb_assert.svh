@@ -79,6 +79,15 @@ always @(posedge dut.dp_rst) begin
   expect_pairs[0] = -1;
 end
 
+// FACTOR STORE
+// The store has no collision bypass, so a read must never meet a write to its pair.
+always @(posedge dut.dp_clk) begin
+  if (dut.u_datapath.u_factor_store.read_en_2 && dut.u_datapath.u_factor_store.wr_valid
+      && dut.u_datapath.u_factor_store.wr_pair[8:0] == dut.u_datapath.u_factor_store.read_addr_2)
+    fail($sformatf("factor store: read of pair %0d meets a write to it",
+                   dut.u_datapath.u_factor_store.read_addr_2));
+end
+
 // FIRST ACCESS AFTER A DOMAIN RESET
 // No request reaches a domain while it is in reset, and the first one after the release lands no
 // earlier than the cycle after the crossing reports ready (READY_GAP + 2 domain cycles).
