@@ -35,16 +35,25 @@ module adc_capture
   // before it fans out. Each flop is set by the one before it rather than by rst, so that
   // every reset net has two ends and the placer can spread the chain along the distance.
   // Assertion still passes through without a clock edge, and release comes two cycles after rst.
-  logic reset_first, reset;
+  // The alignment logic sits by the pins and the write side by the FIFO, so each group has its
+  // own kept copy of the second flop.
+  logic reset_first, reset, reset_write;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) reset_first <= 1'b1;
     else     reset_first <= 1'b0;
   end
 
+  (* keep *)
   always_ff @(posedge clk or posedge reset_first) begin
     if (reset_first) reset <= 1'b1;
     else             reset <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset_first) begin
+    if (reset_first) reset_write <= 1'b1;
+    else             reset_write <= 1'b0;
   end
 
   // ACTIVITY
@@ -437,8 +446,8 @@ module adc_capture
   logic        take_sample;                   // word enable for the sample registers
   logic        take_mark;                     // word enable for marks, counts and running
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) begin
       word_locked <= 1'b0;
       strobe_rise <= 1'b0;
     end else begin
@@ -448,14 +457,14 @@ module adc_capture
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) take_sample <= 1'b0;
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) take_sample <= 1'b0;
     else       take_sample <= locked && word_cycle && frame_ok;
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) take_mark <= 1'b0;
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) take_mark <= 1'b0;
     else       take_mark <= locked && word_cycle && frame_ok;
   end
 
@@ -476,27 +485,27 @@ module adc_capture
 
   assign pointer_near_zero = (write_pointer == 5'd31) || (write_pointer == 5'd0) || (write_pointer == 5'd1);
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)            word_sample <= '0;
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write)            word_sample <= '0;
     else if (take_sample) word_sample <= lane_sample;
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) word_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) word_valid <= 1'b0;
     else       word_valid <= word_locked && take_mark && (running || mark_pending);
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) history_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) history_valid <= 1'b0;
     else       history_valid <= word_locked && take_mark && (running || mark_pending);
   end
 
   // A frame mark normally finds the pointer at 0. One word either side is clock drift between
   // the ADC and the reference and is absorbed. A larger jump stops the FIFO until the next mark.
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) begin
       strobe_seen      <= 1'b0;
       mark_pending     <= 1'b0;
       word_frame_mark  <= 1'b0;
@@ -551,8 +560,8 @@ module adc_capture
 
   assign rd_data = fifo[rd_addr];
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) begin
       last_sample   <= '0;
       repeat_sample <= '0;
     end else if (history_valid) begin
@@ -561,8 +570,8 @@ module adc_capture
     end
   end
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_write) begin
+    if (reset_write) begin
       write_pointer <= '0;
       wr_gray       <= '0;
       ram_write     <= 1'b0;
