@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
 import sys
 
@@ -24,8 +25,19 @@ def main():
               "endpackage",
               ""]
     out = ROOT / "rtl" / "combiner_sinr_rom.sv"
-    out.write_text("\n".join(lines))
+    text = "\n".join(lines)
+
+    parser = argparse.ArgumentParser(description="Write or check rtl/combiner_sinr_rom.sv.")
+    parser.add_argument("--check", action="store_true", help="fail if the file differs from the model")
+    if parser.parse_args().check:
+        if not out.exists() or out.read_text() != text:
+            print("%s is out of date; run scripts/combiner_tables.py" % out.relative_to(ROOT))
+            return 1
+        print("%s matches the model" % out.relative_to(ROOT))
+        return 0
+    out.write_text(text)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
