@@ -88,6 +88,29 @@ always @(posedge dut.dp_clk) begin
                    dut.u_datapath.u_factor_store.read_addr_2));
 end
 
+// PAIR STROBE SPACING
+// The per-bin engines keep their delay lines in LUT RAM written once per pair, which is only
+// safe while no pair strobe follows another within 5 cycles.
+int since_pass = 100, since_combiner = 100, since_cov = 100;
+
+always @(posedge dut.dp_clk) begin
+  since_pass++;
+  since_combiner++;
+  since_cov++;
+  if (dut.u_datapath.pass_valid) begin
+    if (since_pass < 5) fail($sformatf("pass strobe %0d cycles after the last", since_pass));
+    since_pass = 0;
+  end
+  if (dut.u_datapath.read_valid[3]) begin
+    if (since_combiner < 5) fail($sformatf("combiner strobe %0d cycles after the last", since_combiner));
+    since_combiner = 0;
+  end
+  if (dut.u_datapath.cov_valid) begin
+    if (since_cov < 5) fail($sformatf("factor engine strobe %0d cycles after the last", since_cov));
+    since_cov = 0;
+  end
+end
+
 // FIRST ACCESS AFTER A DOMAIN RESET
 // No request reaches a domain while it is in reset, and the first one after the release lands no
 // earlier than the cycle after the crossing reports ready (READY_GAP + 2 domain cycles).
