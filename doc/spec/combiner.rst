@@ -245,7 +245,7 @@ Row ``i`` of every vector leaves its pipeline in the same cycle, so the row's te
 Latency
 ~~~~~~~
 
-``LATENCY``, from the ``in_valid`` cycle to the ``out_valid`` cycle, is a constant of each image, given in the package ``combiner_pkg`` and in the model's top level from one place. It does not depend on the data or on the gaps between passes. It must stay below 160 cycles so that the operand memories cover it. Bin 0's results wait two cycles for bin 1's, and both leave in the ``out_valid`` cycle.
+``LATENCY``, from the ``in_valid`` cycle to the ``out_valid`` cycle, is a constant of each image, given by ``latency()`` in ``combiner_pkg`` and, for the model and the testbench, by ``COMBINER_LATENCY`` in ``model/cambric/passes.py``, which must agree. It does not depend on the data or on the gaps between passes. It must stay below 160 cycles so that the operand memories cover it. Bin 0's results wait two cycles for bin 1's, and both leave in the ``out_valid`` cycle.
 
 ``LATENCY`` is 95 cycles at one layer and 128 at two (``latency()`` in ``combiner_pkg``): bin 1 is at stage ``RESIDUAL`` in cycle ``RESIDUAL + 7``, and the output register adds one.
 
