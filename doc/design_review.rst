@@ -3,7 +3,7 @@ Design review
 
 The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it, and one found by a top-level case.
 
-Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. The 36 cases of ``tb/make_cases.py`` were run on the design of this commit and pass. Of the diagnostic and domain-reset cases, 15 of the 17 run pass, ``diag_counts_768_1l`` and ``diag_qspi_768_1l`` fail on the values they expect in ``INVALID_COUNT`` and ``ERROR_COUNT``, and ``diag_snap_stop_768_1l`` was not run. A row whose test does not exist says "not yet tested".
+Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. All 54 cases were run on commit 3ae4fee (``scripts/run_coverage.py``): 53 pass, and ``reset_dp_pass_768_1l`` fails on two words after the datapath reset, a known issue in the README. A row whose test does not exist says "not yet tested".
 
 Architecture review
 -------------------
@@ -41,7 +41,7 @@ Architecture review
      - serious
      - The layer unit's multipliers cover u, β and z but not the division or h·d, three-multiply products of 18-bit terms need 19-bit sums, the factor word has no room for the shift and one table cannot serve four lookups per bin. Recounted, the upgrade needs 135 to 143 multipliers.
      - Factor terms of 17 + 17 bits, h·d by shift and add, a reciprocal square root table per factor lane, and a recounted budget of 93 and 126 multipliers and 105 and 125 EBR.
-     - ``make synth`` synthesizes both images in CI, and the unit sections give out-of-context timing per engine. No check compares the counts with the budget yet, so not yet tested. The covariance unit (13 multipliers against 11) and the estimate store (15 EBR per layer against 8) are already over their lines.
+     - ``make synth`` synthesizes both images in CI, and ``make units`` gives every unit's multipliers and EBR beside its estimate (README, Resources by unit). The third combiner structure counts 39 and 76 multipliers (review rows CR-1 and CR-11), so the images use 110 and 147 of 156. No check fails on a count over its line. The covariance unit (13 multipliers against 11) and the estimate store (15 EBR per layer against 8) are over their lines.
    * - DR-6
      - serious
      - A 500 ns bit-clock dropout removes about 31 samples, underflows the capture FIFO and moves that antenna's FFT window by 8 samples without tripping the clock monitor. A 10 ppm offset does the same after 13 ms, and a return on another word phase is never seen.
