@@ -83,9 +83,12 @@ Events let the model follow the testbench's fault cases. Their frames count from
    * - ``antenna_lost``
      - ``frame``, ``symbol``, ``antenna``, ``end_frame``
      - the antenna reads zero and is not ok from that symbol until the start of ``end_frame``, when the capture restarts
+   * - ``antenna_slip``
+     - ``frame``, ``antenna``, ``samples``
+     - from that frame on, the antenna's timeline positions hold the stimulus samples moved by ``samples``, as when an ADC off frequency has its frame mark moved
    * - ``dp_reset``
      - ``frame``, ``symbol``, ``pair``, and optionally ``cov_pairs``, ``factor_pairs``, ``estimate_pairs``
-     - the reset cuts the pass of that symbol, which runs in the timeline's symbol m + 2. ``pair`` pairs of it reached the output slots and are sent with the pass's flags, the rest of the symbol as zeros. The other counts give the pairs written to each store (``pair`` when absent), which differ by the units' latencies. No pass runs until the next frame start after the reset, those symbols are sent invalid without the pilot flag, and the pass controller is reset, so the state stays frozen until two clean pilots.
+     - the reset cuts the pass of that symbol, which runs in the timeline's symbol m + 2. ``pair`` pairs of it reached the output slots and are sent with the pass's flags, the rest of the symbol as zeros. The other counts give the pairs written to each store (``pair`` when absent), which differ by the units' latencies. No pass runs until the next frame start after the reset, those symbols are sent invalid without the pilot flag, and the pass controller is reset, so the state stays frozen until two clean pilots. With ``pair`` 0 the slot never took the pass's tag, so that symbol is sent invalid too, without the pilot flag and with the link's frame count.
    * - ``reference_lost``
      - ``frame``, ``symbol``, ``end_frame``
      - both domains are held from the passes that would run after the loss until the start of ``end_frame``. Symbols whose last word the link has not sent by the loss are missing from the output, and the link frame count restarts at 0 at ``end_frame``.
