@@ -1,18 +1,18 @@
 # Release run 2: shipping image closes on seed 1
 
-`make -j8 -k pnr` on a clean export of commit 3ae4fee: the design of the first release run with the fixes it called for (factor store read enable from a flop, NCO products on registered multipliers, capture write side retimed with its own reset copy) and the combiner's registered products (`runs/06-engines-ooc`). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, no allow-fail option, eight seeds side by side with the coverage, gate-level and CI runs sharing the machine. The picture is shipping seed 1 (red combiner, green factor engine, yellow and blue the front ends and FFTs, orange covariance).
+`make -j8 -k pnr` on a clean export of commit 3ae4fee: the design of the first release run with the fixes it called for (factor store read enable from a flop, NCO products on registered multipliers, capture write side retimed with its own reset copy) and the combiner's registered products (`runs/06-engines-ooc`). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, no allow-fail option, eight seeds side by side with the coverage, gate-level and CI runs sharing the machine. Shipping seeds 3 and 4 were still routing (about 80,000 and 15,000 arcs left after 65 minutes of routing) when the runs were stopped, so they have no figure. The picture is shipping seed 1 (red combiner, green factor engine, yellow and blue the front ends and FFTs, orange covariance).
 
-| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 (not finished) | Seed 4 (not finished) |
 |---|---|---|---|---|---|
-| datapath | 122.88 | **124.02** | 102.25 | R2_S3_DP | R2_S4_DP |
-| capture 0 | 184.32 | 218.87 | 236.46 | R2_S3_C0 | R2_S4_C0 |
-| capture 1 | 184.32 | 237.19 | 208.81 | R2_S3_C1 | R2_S4_C1 |
-| capture 2 | 184.32 | 190.26 | 228.21 | R2_S3_C2 | R2_S4_C2 |
-| capture 3 | 184.32 | 207.08 | 227.43 | R2_S3_C3 | R2_S4_C3 |
-| link | 92.16 | 129.20 | 142.55 | R2_S3_L | R2_S4_L |
-| SDRAM | 100 | 158.93 | 166.11 | R2_S3_S | R2_S4_S |
-| control | 50 | 188.04 | 195.12 | R2_S3_K | R2_S4_K |
-| hold violations | 0 | 0 | 0 | R2_S3_H | R2_S4_H |
+| datapath | 122.88 | **124.02** | 102.25 | – | – |
+| capture 0 | 184.32 | 218.87 | 236.46 | – | – |
+| capture 1 | 184.32 | 237.19 | 208.81 | – | – |
+| capture 2 | 184.32 | 190.26 | 228.21 | – | – |
+| capture 3 | 184.32 | 207.08 | 227.43 | – | – |
+| link | 92.16 | 129.20 | 142.55 | – | – |
+| SDRAM | 100 | 158.93 | 166.11 | – | – |
+| control | 50 | 188.04 | 195.12 | – | – |
+| hold violations | 0 | 0 | 0 | – | – |
 
 `scripts/pnr_summary.py`: seed 1 met (nextpnr exit 0), every clock and hold. Utilization of the shipping image: 53,492 TRELLIS_COMB (64%), 46,452 TRELLIS_FF, 1,356 LUT-RAM write ports, 126 DP16KD, 110 MULT18X18D. Seed 1's configuration packs into a bitstream with `ecppack --compress` (not kept). The crossing report on seeds 1 and 2 (`scripts/crossings.py`): every group of seed 1 within its bound; on seed 2 the reference-clock toggle into the reference PLL's domain took 7.55 ns against its 7.50 ns bound.
 
