@@ -45,14 +45,14 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-The figures below come from the RTL of commit 3ae4fee and the runs recorded in `runs/`, each of which names its commit. One later commit changes the RTL: d2f35c6 moves the front end's multiplier operands out of the multipliers' input registers (eight main cases pass, 207.2 MHz out of context), and it has not been placed and routed. The other later commits change tests, assertions, records and documents.
+The figures below come from the RTL of commit 3ae4fee, which the present RTL equals, and the runs recorded in `runs/`, each of which names its commit. Later commits change tests, assertions, records and documents. Commit d2f35c6 moved the front end's multiplier operands out of the multipliers' input registers (eight main cases pass, 207.2 MHz out of context) and was taken back out, because it has not been placed and routed and the gate-level and four-state runs were made without it.
 
 ### Met
 
 - **Bit-exact top level.** All 54 top-level cases were run on 3ae4fee (`scripts/run_coverage.py`, `runs/08-coverage`) and 53 pass word for word against the model, with every word time checked against `LATENCY`: short frames at both bands and layer counts, the latency floor, middle, maximum, below-floor and drop cases, 32- and 252-symbol frames, ADC clock dropouts with and without a slip, an ADC clock loss at symbol 30 of a 32-symbol frame, a 10 ppm ADC, frame-clock pattern errors, phase wander, reference loss and relock with every setting away from its default, a table swap and terminal handover, strobes that stop, each domain's reset alone in mid-traffic after an odd number of accesses, history triggers on every ADC, both snapshot sources through the SDRAM model, lane sources in both images, status counters and QSPI faults. `reset_dp_pass_768_1l` fails (known issues).
 - **Recovery.** Alignment after an ADC clock loss finishes 294 to 296 µs after the clock returns at every frame length, and 27.3 µs after a reference loss with the PLL model's assumed lock time. Valid outputs then resume at the first frame whose pilots were captured after alignment (datapath section).
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee).
-- **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`), front end 207.2 MHz at d2f35c6. The other units meet their targets in `runs/05-ooc`.
+- **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`). The other units meet their targets in `runs/05-ooc`.
 - **Line coverage** of the top-level cases: 96.8% of the RTL (`runs/08-coverage`).
 - **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s); the Icarus run now takes the combiner's own RTL.
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
@@ -96,7 +96,7 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Datapath clock met on one shipping seed only.** The second release run (`runs/09-release-r2`, commit 3ae4fee) meets 122.88 MHz on seed 1 (124.02 MHz) and misses on seed 2 (102.25 MHz), and seeds 3 and 4 were still routing when the runs were stopped. The finished seeds are held by the front end's operand select and pre-add in front of the multiplier's 2.63 ns input-register setup, which commit d2f35c6 removes (front end 207.2 MHz out of context); that change has not been placed and routed yet. This is the third structure of the combiner and its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
+1. **Datapath clock met on one shipping seed only.** The second release run (`runs/09-release-r2`, commit 3ae4fee) meets 122.88 MHz on seed 1 (124.02 MHz) and misses on seed 2 (102.25 MHz), and seeds 3 and 4 were still routing when the runs were stopped. The finished seeds are held by the front end's operand select and pre-add in front of the multiplier's 2.63 ns input-register setup, which commit d2f35c6 removed (front end 207.2 MHz out of context, eight main cases passing); it was taken back out because it has not been placed and routed, and is the first change for the next release run. This is the third structure of the combiner and its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
 2. **Upgrade image not routed.** In both release runs the upgrade placed at 82% of the logic cells (69,239 TRELLIS_COMB) and 147 of 156 multipliers, with the placer estimating its datapath at 45 to 53 MHz, and did not finish routing within 70 to 75 minutes (more than 150,000 arcs left) while the shipping image routed in 36 to 60. Two seeds of the second run stayed 35 minutes in strict legalisation. The estimate names no path, so the cause is not traced. The next steps are a placement-only run (`--no-route`) for the post-placement critical path, nextpnr's `router2`, and fewer flip-flops in the two-layer combiner (32,216).
 3. **Capture clocks.** All four capture clocks meet 184.32 MHz on both finished seeds of the second release run, 1 and 2 (worst 190.26 MHz, seed 1), after the capture's compares, local reset and FIFO write side were retimed (`runs/05-ooc`, `runs/07-release-r1`). They have not been seen on every seed.
 4. **Units over their estimates.** The combiner (14,316 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,295 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.

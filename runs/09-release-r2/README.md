@@ -23,6 +23,6 @@ seed 2  u_front_end.tick_d[4] -> operand select -> pre-add (CCU2C) -> u_k1.dsp.B
 seed 1  the same path, 3.89 ns logic, 4.17 ns routing, 8.06 ns against 8.14
 ```
 
-Putting the NCO products on the multiplier's input registers moved the operand select and the sample pre-add in front of a 2.63 ns register setup. Commit d2f35c6 feeds both operands from fabric flops straight into the multiplier and keeps only its output register; the front end then reaches 207.2 MHz out of context (178.2 before), and the eight main cases pass. It has not been placed and routed in the full device yet.
+Putting the NCO products on the multiplier's input registers moved the operand select and the sample pre-add in front of a 2.63 ns register setup. Commit d2f35c6 fed both operands from fabric flops straight into the multiplier and kept only its output register; the front end then reached 207.2 MHz out of context (178.2 before), and the eight main cases passed. It has not been placed and routed in the full device, so it was taken back out of the design until the next release run.
 
 The upgrade image placed again at 82% of the logic cells (69,239 TRELLIS_COMB) and 147 of 156 multipliers, with the placer's datapath estimate at 49.6 to 53.0 MHz. Seeds 3 and 4 stayed in strict legalisation for 35 minutes and were stopped; seeds 1 and 2 still had more than 200,000 arcs to route after 75 minutes of routing when the runs were stopped. The estimate names no path, so the cause is not traced; the next run should place it with `--no-route` to get the post-placement critical path before anything else is changed.
