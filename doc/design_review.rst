@@ -141,7 +141,7 @@ The third combiner structure (combiner section: lockstep whitening pipelines, op
      - high
      - Icarus 13 does not elaborate named assignment patterns in function returns or member selects of packed struct arrays, so the four-state run could not take the combiner's RTL.
      - The combiner avoids both constructs.
-     - The combiner elaborates alone in Icarus 13 at both layer counts (a 30-pair four-state run per layer matched the model). The four-state run of the whole top level is in the README.
+     - A 30-pair four-state Icarus 13 run of the combiner alone at each layer count matched the model; it was run outside the repository, so no committed test repeats it. The four-state run of the whole top level takes the RTL as Yosys elaborates it, because the covariance and factor RTL still do not parse in Icarus.
    * - CR-4
      - medium
      - At two layers the SINR was clamped to 2^36 − 1 before the divider, so a 55.96 dB bin (``β`` = 1.504 · 2^36, ``ρ`` = 0) gave the symbol 0.282 and decision 5 for 3.

@@ -54,7 +54,7 @@ The figures below come from the RTL of commit 3ae4fee, which the present RTL equ
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee).
 - **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`). The other units meet their targets in `runs/05-ooc`.
 - **Line coverage** of the top-level cases: 96.8% of the RTL (`runs/08-coverage`).
-- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s); the Icarus run now takes the combiner's own RTL.
+- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s).
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on the four routed shipping seeds of `runs/07-release-r1` (188 groups within their bounds) and on seed 1 of `runs/09-release-r2`.
 - **CI** (`.ci/run`) passed on a clean clone of commit ad7db0b with an empty HOME in 771 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
@@ -106,7 +106,7 @@ Each item gives its reason. Targets are the specification's; none has been eased
 8. **Failing test: `reset_dp_pass_768_1l`.** A datapath reset in the middle of a data pass. Since the combiner latency changed (61 to 95 cycles) the pairs reached at the reset edge are 169, 167 and 137 (output, covariance, factor), and with the model cut there the outputs after the recovery differ in two words of pairs 167 and 168 (bin 334 from the second recovered frame, bin 336 once). Moving the reset by one to four cycles moves the counts but not the mismatch. The retained-RAM assertion holds throughout, so no RAM is written after the reset edge; the cause, in the design or in the model's cut at whole pairs, is not traced.
 9. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins (the release is itself a host write), so only `tb_reg_xing` does that, and its link and SDRAM ports are stand-in register files. The 0.18 s snapshot depth is shown by the arithmetic and by `tb_snapshot_writer`; the 2^23-word ring wrap of `snapshot` and `sdram_ctrl` never runs at the top level. The reset and history cases run at 768 bins and one layer only. The data lanes are not checked during the lane-source windows.
 10. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches, and `reg_xing` (87.7%) misses the accesses that only its unit bench reaches (`runs/08-coverage`).
-11. **Runs outside CI.** The gate-level smoke run and the four-state Icarus run take 36 minutes together and run only on request (`scripts/run_tb.py --no-cases --gate --icarus`). Icarus 13 still cannot parse the covariance and factor RTL, so the four-state run takes those as Yosys elaborates them.
+11. **Runs outside CI.** The gate-level smoke run and the four-state Icarus run take 36 minutes together and run only on request (`scripts/run_tb.py --no-cases --gate --icarus`). Icarus 13 cannot parse the covariance and factor RTL, so the four-state run takes the whole design as Yosys elaborates it; the new combiner elaborates in Icarus on its own (review row CR-3).
 12. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions and have not been checked against silicon or data-sheet figures.
 13. **Latency floor.** The floor is ⌊(3F + 1)/4⌋ + 21 link cycles with F the datapath cycles from a symbol's end to its first output strobe: 1,894 at one layer and 1,918 at two. In simulation the written count changes 2.71 ns before the link edge that takes it, so in hardware the one-layer floor may be one cycle higher.
 14. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, so a new crossing into a file that already has a row for the same clocks and kind passes. Logic in front of an asynchronous reset input is not judged (`reset_ctrl` combines the reset causes in one or two LUTs before each `reset_sync`), a `logic` row is taken on its word, a synchronizer is recognised by its file or its shape, and pin-to-domain crossings (`frame_strobe`) and PLL control inputs are not traced. The routed delays of the snapshot rows are checked only on the release routes.
