@@ -50,7 +50,7 @@ The figures below come from the RTL of commit 3ae4fee, which the present RTL equ
 ### Met
 
 - **Bit-exact top level.** All 54 top-level cases were run on 3ae4fee (`scripts/run_coverage.py`, `runs/08-coverage`) and 53 pass word for word against the model, with every word time checked against `LATENCY`: short frames at both bands and layer counts, the latency floor, middle, maximum, below-floor and drop cases, 32- and 252-symbol frames, ADC clock dropouts with and without a slip, an ADC clock loss at symbol 30 of a 32-symbol frame, a 10 ppm ADC, frame-clock pattern errors, phase wander, reference loss and relock with every setting away from its default, a table swap and terminal handover, strobes that stop, each domain's reset alone in mid-traffic after an odd number of accesses, history triggers on every ADC, both snapshot sources through the SDRAM model, lane sources in both images, status counters and QSPI faults. `reset_dp_pass_768_1l` fails (known issues).
-- **Recovery.** Alignment after an ADC clock loss finishes 294 to 296 µs after the clock returns at every frame length, and 27.3 µs after a reference loss with the PLL model's assumed lock time. Valid outputs then resume at the first frame whose pilots were captured after alignment (datapath section).
+- **Recovery.** Alignment after an ADC clock loss finishes 294 to 296 µs after the clock returns, at 32- and at 252-symbol frames, and 27.3 µs after a reference loss with the PLL model's assumed lock time. Valid outputs then resume at the first frame whose pilots were captured after alignment (datapath section).
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee).
 - **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`). The other units meet their targets in `runs/05-ooc`.
 - **Line coverage** of the top-level cases: 96.8% of the RTL (`runs/08-coverage`).
