@@ -54,7 +54,7 @@ The figures below come from the RTL of commit 3ae4fee, which the present RTL equ
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee).
 - **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`). The other units meet their targets in `runs/05-ooc`.
 - **Line coverage** of the top-level cases: 96.8% of the RTL (`runs/08-coverage`).
-- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s).
+- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s, `runs/10-gate-fourstate`).
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on the four routed shipping seeds of `runs/07-release-r1` (188 groups within their bounds) and on seed 1 of `runs/09-release-r2`.
 - **CI** (`.ci/run`) passed on a clean clone of commit ad7db0b with an empty HOME in 771 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
