@@ -57,12 +57,12 @@ The figures below come from the RTL of commit 3ae4fee, which the present RTL equ
 - **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 3ae4fee (`scripts/run_tb.py --no-cases --gate --icarus`, 2,184 s, `runs/10-gate-fourstate`).
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on the four routed shipping seeds of `runs/07-release-r1` (188 groups within their bounds) and on seed 1 of `runs/09-release-r2`.
-- **CI** (`.ci/run`) passed on a clean clone of commit ad7db0b with an empty HOME in 771 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
+- **CI** (`.ci/run`) passed on a clean clone of commit fdfe05c with an empty HOME in 714 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
 - Every port has its pin and I/O standard, checked against the Trellis database by `scripts/check_pins.py`, and both images synthesize and pack.
 
 ### Open
 
-- **Datapath clock on one shipping seed.** In the second release run (commit 3ae4fee, `runs/09-release-r2`) the shipping image meets every clock, hold too, on seed 1, the seed the release packs (datapath 124.02 MHz, capture 190.26 MHz worst, no hold violation, crossing report clean), and its bitstream packs. Seed 2 misses on the datapath (102.25 MHz) and seeds 3 and 4 were still routing when the runs were stopped, so the second seed that the release asks for is not there yet.
+- **Datapath clock on one shipping seed.** In the second release run (commit 3ae4fee, `runs/09-release-r2`) the shipping image meets every clock, hold too, on seed 1, the seed the release packs (datapath 124.02 MHz, capture 190.26 MHz worst, no hold violation, crossing report clean), and its bitstream packs. Seeds 2 and 4 miss on the datapath (102.25 and 106.79 MHz) and seed 3 was still routing when the runs were stopped, so the second seed that the release asks for is not there yet.
 - **Upgrade image not routed.** Both release runs placed it (82% of the logic cells, 147 of 156 multipliers) but it did not finish routing in the time the shipping image takes, and the placer estimates its datapath at 45 to 53 MHz.
 - **A crossing over its bound on seed 2.** In the second release run the reference-clock toggle into the reference PLL's domain took 7.55 ns against its 7.50 ns bound on seed 2 (seed 1 is within every bound).
 - The items below are open as well.
@@ -96,9 +96,9 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Datapath clock met on one shipping seed only.** The second release run (`runs/09-release-r2`, commit 3ae4fee) meets 122.88 MHz on seed 1 (124.02 MHz) and misses on seed 2 (102.25 MHz), and seeds 3 and 4 were still routing when the runs were stopped. The finished seeds are held by the front end's operand select and pre-add in front of the multiplier's 2.63 ns input-register setup, which commit d2f35c6 removed (front end 207.2 MHz out of context, eight main cases passing); it was taken back out because it has not been placed and routed, and is the first change for the next release run. This is the third structure of the combiner and its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
+1. **Datapath clock met on one shipping seed only.** The second release run (`runs/09-release-r2`, commit 3ae4fee) meets 122.88 MHz on seed 1 (124.02 MHz) and misses on seeds 2 and 4 (102.25 and 106.79 MHz), and seed 3 was still routing when the runs were stopped. The finished seeds are held by the front end's operand select and pre-add in front of the multiplier's 2.63 ns input-register setup, which commit d2f35c6 removed (front end 207.2 MHz out of context, eight main cases passing); it was taken back out because it has not been placed and routed, and is the first change for the next release run. This is the third structure of the combiner and its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
 2. **Upgrade image not routed.** In both release runs the upgrade placed at 82% of the logic cells (69,239 TRELLIS_COMB) and 147 of 156 multipliers, with the placer estimating its datapath at 45 to 53 MHz, and did not finish routing within 70 to 75 minutes (more than 150,000 arcs left) while the shipping image routed in 36 to 60. Two seeds of the second run stayed 35 minutes in strict legalisation. The estimate names no path, so the cause is not traced. The next steps are a placement-only run (`--no-route`) for the post-placement critical path, nextpnr's `router2`, and fewer flip-flops in the two-layer combiner (32,216).
-3. **Capture clocks.** All four capture clocks meet 184.32 MHz on both finished seeds of the second release run, 1 and 2 (worst 190.26 MHz, seed 1), after the capture's compares, local reset and FIFO write side were retimed (`runs/05-ooc`, `runs/07-release-r1`). They have not been seen on every seed.
+3. **Capture clocks.** All four capture clocks meet 184.32 MHz on the three finished seeds of the second release run, 1, 2 and 4 (worst 190.26 MHz, seed 1), after the capture's compares, local reset and FIFO write side were retimed (`runs/05-ooc`, `runs/07-release-r1`). They have not been seen on every seed.
 4. **Units over their estimates.** The combiner (14,316 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,295 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
 5. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 checks hold within one clock and between clocks that it finds to share one driver through logic, so paths between PLL outputs are not hold-checked. It treats the global clock network as having no skew and gives no slack for a clock without a violation. On the test design of `tests/cases/pnr_hold_demo`, whose clock passes through six fabric LUTs, it leaves out the clock routing ahead of the LUTs and applies their delay with the opposite sign, so it reported the safe late-to-early path (−4.36 ns) and not the early-to-late one. nextpnr finds no such related clock pair in either image.
 6. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure that the interface timing budgets record would not fit the 1 ms recovery after a reference loss, and the arithmetic stays there.
