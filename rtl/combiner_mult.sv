@@ -2,7 +2,8 @@
 module combiner_mult #(
   parameter bit SIGNED_A = 1'b1,
   parameter bit SIGNED_B = 1'b1,
-  parameter bit REG_A    = 1'b1         // 0: a is taken straight from a fabric register
+  parameter bit REG_A    = 1'b1,        // 0: a is taken straight from a fabric register
+  parameter bit REG_B    = 1'b1         // 0: b likewise
 ) (
   input  logic               clk,
   input  logic [17:0]        a,
@@ -14,7 +15,7 @@ module combiner_mult #(
   // synth_ecp5 leaves multiplier registers in the fabric, so the cell is placed by hand
   MULT18X18D #(
     .REG_INPUTA_CLK   (REG_A ? "CLK0" : "NONE"),
-    .REG_INPUTB_CLK   ("CLK0"),
+    .REG_INPUTB_CLK   (REG_B ? "CLK0" : "NONE"),
     .REG_PIPELINE_CLK ("NONE"),
     .REG_OUTPUT_CLK   ("CLK0"),
     .GSR              ("DISABLED")
@@ -40,15 +41,16 @@ module combiner_mult #(
     .P33(p[33]), .P34(p[34]), .P35(p[35])
   );
 `else
-  logic [17:0] a_q, a_in, b_q;
+  logic [17:0] a_q, a_in, b_q, b_in;
 
   always_ff @(posedge clk) begin
     a_q <= a;
     b_q <= b;
-    p   <= 36'($signed({SIGNED_A & a_in[17], a_in}) * $signed({SIGNED_B & b_q[17], b_q}));
+    p   <= 36'($signed({SIGNED_A & a_in[17], a_in}) * $signed({SIGNED_B & b_in[17], b_in}));
   end
 
   assign a_in = REG_A ? a_q : a;
+  assign b_in = REG_B ? b_q : b;
 `endif
 
 endmodule

@@ -126,10 +126,12 @@ module front_end
 
   // MULTIPLY
   // re = c (a + b) - b (c + w), im = c (a + b) + a (w - c), antenna 0 then antenna 1.
-  // The sample side is registered inside each MULT18X18D and the product leaves its output
-  // register, so no routing hop of the full device lies between a fabric flop and the product.
+  // Both operands leave fabric flops straight into the MULT18X18D, whose input registers would
+  // put the operand select and pre-add in front of a 2.6 ns setup, and the product leaves the
+  // multiplier's output register, so only one routing hop lies on each path.
   adc_sample_t        operand;
-  logic signed [12:0] operand_i, operand_q;
+  logic signed [12:0] operand_i, operand_q, mul_a_plus_b;
+  logic signed [11:0] mul_a, mul_b;
   logic signed [35:0] k1, k2, k3;
   logic signed [31:0] full_re, full_im;
 
@@ -137,9 +139,15 @@ module front_end
   assign operand_i = {operand.i[11], operand.i};
   assign operand_q = {operand.q[11], operand.q};
 
-  combiner_mult #(.REG_A(1'b0)) u_k1 (.clk, .a(mul_c),         .b(18'(operand_i + operand_q)), .p(k1));
-  combiner_mult #(.REG_A(1'b0)) u_k2 (.clk, .a(mul_w_minus_c), .b(18'(operand_i)),             .p(k2));
-  combiner_mult #(.REG_A(1'b0)) u_k3 (.clk, .a(mul_c_plus_w),  .b(18'(operand_q)),             .p(k3));
+  always_ff @(posedge clk) begin
+    mul_a        <= operand.i;
+    mul_b        <= operand.q;
+    mul_a_plus_b <= operand_i + operand_q;
+  end
+
+  combiner_mult #(.REG_A(1'b0), .REG_B(1'b0)) u_k1 (.clk, .a(mul_c),         .b(18'(mul_a_plus_b)), .p(k1));
+  combiner_mult #(.REG_A(1'b0), .REG_B(1'b0)) u_k2 (.clk, .a(mul_w_minus_c), .b(18'(mul_a)),        .p(k2));
+  combiner_mult #(.REG_A(1'b0), .REG_B(1'b0)) u_k3 (.clk, .a(mul_c_plus_w),  .b(18'(mul_b)),        .p(k3));
 
   always_ff @(posedge clk) begin
     full_re <= 32'(k1 - k3);
