@@ -10,14 +10,14 @@ module dp_regs
   input  logic         rq_write,
   input  logic [11:0]  rq_addr,
   input  logic [31:0]  rq_wdata,
-  output logic [31:0]  rq_rdata,              // 2 cycles after rq_valid
+  output logic [31:0]  rq_rdata,              // 3 cycles after rq_valid, from a register
 
   // HISTORY BUFFERS
   output logic         hist_rq_valid,
   output logic         hist_rq_write,
   output logic [11:0]  hist_rq_addr,
   output logic [31:0]  hist_rq_wdata,
-  input  logic [31:0]  hist_rq_rdata,         // 1 cycle after hist_rq_valid
+  input  logic [31:0]  hist_rq_rdata,         // 2 cycles after hist_rq_valid
 
   // ALLOCATION TABLE
   output logic         table_valid,
@@ -159,9 +159,11 @@ module dp_regs
     endcase
   end
 
-  // RAM outputs go straight into registers, and the crossing samples the final selection,
-  // to keep the EBR output paths short.
-  logic [31:0] local_qq, hist_q;
+  // Every source arrives from a register 2 cycles after the request: the table's RAM output
+  // register, the history buffers' read registers (ORed across the four) and local_qq. The final
+  // selection is registered once more, so no EBR output and no path from the history buffers at
+  // the ADC banks reaches the crossing's capture register in the same cycle.
+  logic [31:0] local_qq;
   logic [1:0]  source_qq;
 
   always_ff @(posedge clk) begin
@@ -169,14 +171,10 @@ module dp_regs
     source_q  <= history ? 2'd2 : table_range ? 2'd1 : 2'd0;
     local_qq  <= local_q;
     source_qq <= source_q;
-    hist_q    <= hist_rq_rdata;
-  end
-
-  always_comb begin
     case (source_qq)
-      2'd1:    rq_rdata = table_rdata;
-      2'd2:    rq_rdata = hist_q;
-      default: rq_rdata = local_qq;
+      2'd1:    rq_rdata <= table_rdata;
+      2'd2:    rq_rdata <= hist_rq_rdata;
+      default: rq_rdata <= local_qq;
     endcase
   end
 

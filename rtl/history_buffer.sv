@@ -22,7 +22,7 @@ module history_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] rq_wdata,         // unassigned bits are ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0] rq_rdata          // 1 cycle after rq_valid, zero when not addressed
+  output logic [31:0] rq_rdata          // 2 cycles after rq_valid from a register, zero when not addressed
 );
 
   localparam logic [11:0] ADDR_CTRL   = REG_HIST_CTRL[11:0];
@@ -166,6 +166,7 @@ module history_buffer
     end
   end
 
-  assign rq_rdata = sample_read ? {8'd0, read_word} : register_word;
+  // The EBR output is registered before it leaves the unit, since the readers sit far away
+  always_ff @(posedge clk) rq_rdata <= sample_read ? {8'd0, read_word} : register_word;
 
 endmodule

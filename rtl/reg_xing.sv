@@ -1,6 +1,7 @@
 // Register request crossing from the control domain into one clock domain.
 module reg_xing #(
-  parameter int TIMEOUT = 200                      // ctrl cycles before an access ends with an error
+  parameter int TIMEOUT    = 200,                  // ctrl cycles before an access ends with an error
+  parameter int READ_DELAY = 2                     // domain cycles from rq_valid to the read data, 2 or more
 ) (
   // CONTROL SIDE
   input  logic        ctrl_clk,
@@ -21,7 +22,7 @@ module reg_xing #(
   output logic        rq_write,
   output logic [11:0] rq_addr,
   output logic [31:0] rq_wdata,
-  input  logic [31:0] rq_rdata                     // sampled 2 cycles after rq_valid
+  input  logic [31:0] rq_rdata                     // sampled READ_DELAY cycles after rq_valid
 );
 
   localparam int START_GAP = 4;                    // domain cycles from the epoch change to loading ack
@@ -103,7 +104,7 @@ module reg_xing #(
   // DOMAIN SIDE
   logic       req_seen;
   logic [3:0] wake;                                // domain cycles since reset release, saturating
-  logic [1:0] pending;                             // rq_valid delayed, read data taken at pending[1]
+  logic [READ_DELAY-1:0] pending;                  // rq_valid delayed, read data taken at the last stage
 
   /* verilator lint_off PROCASSINIT */
   logic last_seen = 1'b0;
@@ -137,14 +138,14 @@ module reg_xing #(
       if (wake == 4'(READY_GAP)) domain_ready <= 1'b1;
 
       rq_valid <= 1'b0;
-      pending  <= {pending[0], rq_valid};
+      pending  <= {pending[READ_DELAY-2:0], rq_valid};
       if (domain_ready && req_seen != last_seen && pending == '0 && !rq_valid) begin
         rq_valid <= 1'b1;
         rq_write <= held_write;
         rq_addr  <= held_addr;
         rq_wdata <= held_wdata;
       end
-      if (pending[1]) held_rdata <= rq_rdata;
+      if (pending[READ_DELAY-1]) held_rdata <= rq_rdata;
     end
   end
 
@@ -157,7 +158,7 @@ module reg_xing #(
       ack_q     <= req_seen;
     end else if (!rst && domain_ready && req_seen != last_seen && pending == '0 && !rq_valid) begin
       last_seen <= req_seen;
-    end else if (!rst && pending[1]) begin
+    end else if (!rst && pending[READ_DELAY-1]) begin
       ack_q <= last_seen;
     end
   end

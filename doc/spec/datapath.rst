@@ -217,7 +217,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
      - forwarded
      - to the history buffers
 
-History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 1 cycle later. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
+History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 2 cycles later. Every read source (local registers, allocation table, history) is a register 2 cycles after the request, and the selection is registered once more, so read data leaves ``dp_regs`` 3 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 3. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
 
 Datapath top
 ------------
@@ -246,10 +246,10 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
      - reference or ADC lost, synchronized
    * - ``rq_*``
      - in, out
-     - register port, read data 2 cycles after ``rq_valid``
+     - register port, read data 3 cycles after ``rq_valid``
    * - ``hist_rq_*``
      - out, in
-     - forwarded register port, read data 1 cycle after ``hist_rq_valid``
+     - forwarded register port, read data 2 cycles after ``hist_rq_valid``
    * - ``out_valid``, ``out_info``, ``out_word``
      - out
      - output stream, one strobe per pair

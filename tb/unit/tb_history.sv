@@ -89,6 +89,7 @@ module tb_history;
     rq_addr = address;
     @(negedge clk);
     rq_valid = 1'b0;
+    @(negedge clk);
     value = rq_rdata;
     repeat (2) @(negedge clk);
   endtask
