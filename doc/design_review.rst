@@ -106,7 +106,7 @@ Later findings
      - serious
      - The asynchronous datapath reset can corrupt a retained covariance word in the middle of a write.
      - The address, data and enable registers of the retained RAMs have no reset, and their writes are blocked by a ``freeze`` taken from a flop that samples the reset.
-     - An assertion of the testbench (``tb/tb_assert.svh``) runs in every case: during a datapath reset a retained RAM (covariance, factor, estimate, bin map, terminal table) may only finish the write that was on its port at the reset edge, with the same address and data, and writes nothing else. ``reset_dp_pass_768_1l`` asserts the reset in the middle of the pass of a data symbol, while the covariance store is being written, asserts the pairs that each store had reached, and compares every output after the recovery, which depends on the covariance and factor words, with the model cut at the same pairs.
+     - An assertion of the testbench (``tb/tb_assert.svh``) runs in every case: during a datapath reset a retained RAM (covariance, factor, estimate, bin map, terminal table) may only finish the write that was on its port at the reset edge, with the same address and data, and writes nothing else. ``reset_dp_pass_768_1l`` asserts the reset in the middle of the pass of a data symbol, while the covariance store is being written, asserts how far each store got (pairs published to the link, covariance chunks of half a bin each, factor pairs, including the write that finishes after the reset edge), and compares every output after the recovery, which depends on the covariance and factor words, with the model cut at the same points. The reset lands after the first chunk of pair 167, so one bin is left half updated, as the model reproduces.
    * - SR-5
      - serious
      - A link reset alone early in a 32-symbol frame at the maximum latency (``link_reset_frame32_768_1l``). The link reloads its remembered slot epochs when the reset ends, but its timeline waits for the next strobe, and meanwhile the datapath writes slots 0 to 2 four times each. The 2-bit epoch comes round to the value reloaded, so symbols 0 to 2 of the next frame fail the slot check and go out invalid.

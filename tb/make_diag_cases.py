@@ -45,8 +45,8 @@ def reset_cases():
     # The write is aimed at pair 190 of the pass. The pairs that the testbench reported at the
     # reset edge of this design are kept in cut, and the assertion fails if the design moves them.
     reset_at = symbol_end(4) + 19.53 + 5 * 190 / 122.88 - WRITE_US
-    cut = {"output": 169, "cov": 167, "factor": 137}
-    events = [{"kind": "dp_reset", "frame": 1, "symbol": 4, "pair": cut["output"], "cov_pairs": cut["cov"],
+    cut = {"output": 168, "cov": 669, "factor": 137}
+    events = [{"kind": "dp_reset", "frame": 1, "symbol": 4, "pair": cut["output"], "cov_chunks": cut["cov"],
                "factor_pairs": cut["factor"]}] + lost_all(2, 4)
     cases.append(case(
         "reset_dp_pass_768_1l", dict(stimulus("neighbor", 768, 1, events), frames=6), 1,

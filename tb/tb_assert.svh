@@ -53,30 +53,45 @@ always @(posedge dut.dp_clk) begin
 end
 
 // PASS POSITION AT A DATAPATH RESET
-// Pairs of the running pass that reached the output slots and the covariance, factor and
-// estimate stores when the reset arrived, for the model's cut pass.
-int  output_pairs = 0, cov_pairs = 0, factor_pairs = 0, estimate_pairs = 0;
+// How far the running pass got in the output slots (pairs published to the link: the slot's count,
+// which keeps its value through the reset, not the pairs written to the slot RAM, since a pair
+// is published some cycles after its write), the covariance store (chunks, four per
+// pair: two per bin, the first holding diagonal terms 0 and 1 and off-diagonal terms 0 to 2) and
+// the factor and estimate stores (pairs) when the reset arrived, for the model's cut pass. A write
+// counts when it lands in its RAM: the retained RAMs' write enables are not reset, so the write
+// presented at the first clock edge after the reset asserts still lands, before the sampled guard
+// blocks the next. The counts are taken at the fourth edge of the reset, when no write can follow.
+int  output_pairs = 0, cov_chunks = 0, factor_pairs = 0, estimate_pairs = 0;
 int  expect_pairs [4] = '{-1, -1, -1, -1};
+int  reset_edges = 0;
+int  cut_slot = 0;
+
+function automatic int gray_value(input int gray);
+  int value = gray;
+  for (int shift = 1; shift < 32; shift *= 2) value ^= value >> shift;
+  return value;
+endfunction
 
 always @(posedge dut.dp_clk) begin
-  if (dut.u_output_link.u_slots.ram_we && dut.u_output_link.u_slots.ram_waddr[0])
-    output_pairs = int'(dut.u_output_link.u_slots.ram_waddr[9:1]) + 1;
-  if (dut.u_datapath.u_cov.write_en && dut.u_datapath.u_cov.write_addr[1:0] == 2'd3)
-    cov_pairs = (dut.u_datapath.u_cov.write_addr[10:2] == 0) ? 1 : cov_pairs + 1;
-  if (dut.u_datapath.u_factor_store.wr_valid)
-    factor_pairs = (dut.u_datapath.u_factor_store.wr_pair == 0) ? 1 : factor_pairs + 1;
+  if (!dut.dp_rst) cut_slot = int'(dut.u_output_link.u_slots.slot);
+  output_pairs = gray_value(int'(dut.u_output_link.u_slots.count_dp[cut_slot]));
+  if (dut.u_datapath.u_cov.write_en && !dut.u_datapath.u_cov.freeze)
+    cov_chunks = int'(dut.u_datapath.u_cov.write_addr) + 1;
+  if (dut.u_datapath.u_factor_store.wr_valid && !dut.u_datapath.u_factor_store.freeze)
+    factor_pairs = int'(dut.u_datapath.u_factor_store.wr_pair[8:0]) + 1;
   if (dut.u_datapath.u_pilot.write_en)
-    estimate_pairs = (dut.u_datapath.u_pilot.write_addr == 0) ? 1 : estimate_pairs + 1;
-end
+    estimate_pairs = int'(dut.u_datapath.u_pilot.write_addr[8:0]) + 1;
 
-always @(posedge dut.dp_rst) begin
-  $fwrite(log_file, "E %0d dp reset at pairs %0d %0d %0d %0d\n", now_ps(), output_pairs, cov_pairs, factor_pairs,
-          estimate_pairs);
-  if (expect_pairs[0] >= 0 && (output_pairs != expect_pairs[0] || cov_pairs != expect_pairs[1]
-                               || factor_pairs != expect_pairs[2]))
-    fail($sformatf("datapath reset at pairs %0d %0d %0d (output, covariance, factor), the case expects %0d %0d %0d",
-                   output_pairs, cov_pairs, factor_pairs, expect_pairs[0], expect_pairs[1], expect_pairs[2]));
-  expect_pairs[0] = -1;
+  reset_edges = dut.dp_rst ? reset_edges + 1 : 0;
+  if (reset_edges == 4) begin
+    $fwrite(log_file, "E %0d dp reset at pairs %0d, chunks %0d, pairs %0d %0d\n", now_ps(), output_pairs, cov_chunks,
+            factor_pairs, estimate_pairs);
+    if (expect_pairs[0] >= 0 && (output_pairs != expect_pairs[0] || cov_chunks != expect_pairs[1]
+                                 || factor_pairs != expect_pairs[2]))
+      fail($sformatf("datapath reset at output pairs %0d, covariance chunks %0d, factor pairs %0d, the case expects %0d %0d %0d",
+                     output_pairs, cov_chunks, factor_pairs, expect_pairs[0], expect_pairs[1], expect_pairs[2]));
+    expect_pairs[0] = -1;
+  end
 end
 
 // FACTOR STORE
@@ -163,6 +178,7 @@ for (genvar a = 0; a < 4; a++) begin : g_capture
 end
 
 task automatic expect_reset_pairs(input int output_count, input int cov_count, input int factor_count);
+  // output pairs, covariance chunks, factor pairs
   expect_pairs[0] = output_count;
   expect_pairs[1] = cov_count;
   expect_pairs[2] = factor_count;

@@ -29,15 +29,16 @@ class Event:
     frame: int                          # frame and symbol where it starts
     symbol: int = 0
     pair: int = 0                       # dp_reset: pairs written to the output slots
-    cov_pairs: int = None               # dp_reset: pairs written to each store, default pair
-    factor_pairs: int = None
+    cov_chunks: int = None              # dp_reset: chunks written to the covariance store, 4 per pair,
+                                        # default 4 * pair
+    factor_pairs: int = None            # dp_reset: pairs written to the other stores, default pair
     estimate_pairs: int = None
     antenna: int = 0                    # antenna_lost, antenna_slip
     end_frame: int = 0                  # antenna_lost, reference_lost: first frame after the return
     writes: list = field(default_factory=list)
     samples: int = 0                    # antenna_slip: ADC samples the frame marks moved by
 
-    FIELDS = {"dp_reset": ("pair", "cov_pairs", "factor_pairs", "estimate_pairs"),
+    FIELDS = {"dp_reset": ("pair", "cov_chunks", "factor_pairs", "estimate_pairs"),
               "antenna_lost": ("antenna", "end_frame"), "antenna_slip": ("antenna", "samples"),
               "reference_lost": ("end_frame",), "write": ("writes",)}
 
@@ -48,10 +49,12 @@ class Event:
         return record
 
     def stage_pairs(self):
-        """Pairs that reached the output slots and the covariance, factor and estimate stores."""
-        return {stage: self.pair if count is None else count for stage, count in
-                (("output", self.pair), ("cov", self.cov_pairs), ("factor", self.factor_pairs),
-                 ("estimate", self.estimate_pairs))}
+        """How far the cut pass got: pairs in the output slots and the factor and estimate stores,
+        chunks in the covariance store."""
+        cut = {stage: self.pair if count is None else count for stage, count in
+               (("output", self.pair), ("factor", self.factor_pairs), ("estimate", self.estimate_pairs))}
+        cut["cov_chunks"] = 4 * self.pair if self.cov_chunks is None else self.cov_chunks
+        return cut
 
 
 @dataclass
@@ -158,7 +161,8 @@ class Receiver:
         info = self.passes.step(frame - self.dp_base, symbol, self.cfg.band, clean)
         index = np.arange(self.cfg.bins)
         limit = {stage: self.cfg.bins if pairs is None else 2 * pairs[stage]
-                 for stage in ("output", "cov", "factor", "estimate")}
+                 for stage in ("output", "factor", "estimate")}
+        chunks = 2 * self.cfg.bins if pairs is None else pairs["cov_chunks"]
 
         h = self.est[info.est_bank]
         modulation = self.table_banks[info.table_bank].modulation(self.cfg.layers)
@@ -168,8 +172,13 @@ class Receiver:
         previous = self.cov
         updated = self.update(previous, e, bool(info.cov_write))
         new_factor, below = self.factorize(previous)
-        keep = index < limit["cov"]
+        # The covariance store takes two chunks per bin: diagonal terms 0 and 1 with off-diagonal
+        # terms 0 to 2 first, then the rest, so a cut may leave one bin half written.
+        keep = index < chunks // 2
         self.cov = np.where(self.expand(keep, updated), updated, previous)
+        if chunks % 2 and chunks // 2 < self.cfg.bins:
+            half = np.r_[0:2, 4:10]
+            self.cov[chunks // 2, half] = updated[chunks // 2, half]
         keep = index < limit["factor"]
         self.fac = np.where(self.expand(keep, new_factor), new_factor, self.fac)
         below_count = int(np.sum(np.asarray(below)[keep]))
