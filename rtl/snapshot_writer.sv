@@ -7,15 +7,15 @@ module snapshot_writer
   input  logic                        clk,              // datapath
   input  logic                        rst,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  timeline_t                   tl,               // tick, sample and running
+  input  timeline_t                   tl_in,            // tick, sample and running
   /* verilator lint_on UNUSEDSIGNAL */
-  input  adc_sample_t [3:0]           sample,           // on tl.tick
-  input  logic                        out_valid,
+  input  adc_sample_t [3:0]           sample_in,        // on tl.tick
+  input  logic                        out_valid_in,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  pass_info_t                  out_info,         // first pair and header fields
+  input  pass_info_t                  out_info_in,      // first pair and header fields
   /* verilator lint_on UNUSEDSIGNAL */
-  input  out_word_t [1:0][LAYERS-1:0] out_word,
-  input  logic                        level_trigger,    // history buffer trigger pulse
+  input  out_word_t [1:0][LAYERS-1:0] out_word_in,
+  input  logic                        level_trigger_in, // history buffer trigger pulse
 
   // FROM THE SDRAM DOMAIN
   input  logic                        enable,           // level, asynchronous
@@ -46,6 +46,28 @@ module snapshot_writer
   localparam int         SETTLE        = 8;             // cycles from the last word to finished
 
   typedef enum logic [2:0] {W_IDLE, W_WAIT_START, W_RUN, W_STOPPING, W_FINISHED} wstate_t;
+
+  // INPUT REGISTERS
+  // The writer sits by the SDRAM pins, away from the datapath, so every datapath input is
+  // registered once on arrival and the whole stream runs one cycle later. With the trigger
+  // delayed alike, the words and marks are those of the unregistered inputs.
+  /* verilator lint_off UNUSEDSIGNAL */
+  timeline_t                   tl;
+  pass_info_t                  out_info;
+  /* verilator lint_on UNUSEDSIGNAL */
+  adc_sample_t [3:0]           sample;
+  logic                        out_valid;
+  out_word_t [1:0][LAYERS-1:0] out_word;
+  logic                        level_trigger;
+
+  always_ff @(posedge clk) begin
+    tl            <= tl_in;
+    sample        <= sample_in;
+    out_valid     <= out_valid_in;
+    out_info      <= out_info_in;
+    out_word      <= out_word_in;
+    level_trigger <= level_trigger_in;
+  end
 
   // CROSSINGS IN
   logic enable_seen, toggle_seen;

@@ -47,7 +47,8 @@ module tb_snapshot_writer;
   logic [22:0] trigger_address;
 
   snapshot_writer #(.LAYERS(1)) u_writer (
-    .clk, .rst, .tl, .sample, .out_valid (1'b0), .out_info ('0), .out_word ('0), .level_trigger (1'b0),
+    .clk, .rst, .tl_in (tl), .sample_in (sample), .out_valid_in (1'b0), .out_info_in ('0), .out_word_in ('0),
+    .level_trigger_in (1'b0),
     .enable, .host_trigger, .source (2'd2), .antenna (2'd2), .level_enable (1'b0), .post_pages,
     .fifo_write, .fifo_data, .fifo_full (1'b0),
     .active, .finished, .triggered, .level_cause, .overflow, .trigger_address, .trigger_valid
