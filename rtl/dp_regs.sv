@@ -109,11 +109,16 @@ module dp_regs
   assign swap_write = write && rq_addr == A_TABLE_SWAP;
 
   // COUNTERS
+  // The factor engine's flags are registered here before the count, because the engine may be
+  // placed far from the register port; the count then saturates on the adder's carry.
   logic [31:0] pivot_count;
   logic [15:0] slip_count;
   logic [1:0]  floor_bins;
+  logic [32:0] pivot_sum;
 
-  assign floor_bins = 2'(below_floor_valid[0]) + 2'(below_floor_valid[1]);
+  always_ff @(posedge clk) floor_bins <= 2'(below_floor_valid[0]) + 2'(below_floor_valid[1]);
+
+  assign pivot_sum = 33'(pivot_count) + 33'(floor_bins);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -122,10 +127,10 @@ module dp_regs
     end else begin
       if (write && rq_addr == A_PIVOT_COUNT)
         pivot_count <= '0;
-      else if (pivot_count > 32'hFFFF_FFFF - 32'(floor_bins))
+      else if (pivot_sum[32])
         pivot_count <= 32'hFFFF_FFFF;
       else
-        pivot_count <= pivot_count + 32'(floor_bins);
+        pivot_count <= pivot_sum[31:0];
 
       if (write && rq_addr == A_SLIP_COUNT) slip_count <= '0;
       else if (slip && slip_count != 16'hFFFF) slip_count <= slip_count + 16'd1;
