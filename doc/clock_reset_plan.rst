@@ -92,7 +92,7 @@ Each row is one crossing as built. The bound is what must hold in the routed des
      - 0.77 to 1.20 ns
    * - ref → ctrl, ref → dp
      - ``ref_toggle`` (``ref_clk`` ÷ 2)
-     - toggle from a flop on the reference pin clock, two flops in the monitor and in ``link_phase``
+     - toggle from a flop on the reference pin clock, taken through a global buffer (DCCA) so that its clock arrival does not depend on where the flop is placed; two flops in the monitor and in ``link_phase``
      - the toggle must change 0 to 7.5 ns after the reference edge at the PLL input (``link_phase`` counts its cycles from it): reference clock insertion plus clock-to-output plus path under 7.5 ns
      - path 0.94 ns in both, insertion not reported
    * - pin → dp, pin → link

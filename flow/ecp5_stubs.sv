@@ -58,6 +58,14 @@ module ODDRX2F #(
 endmodule
 
 // CLOCKING
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
+
 module ECLKSYNCB (
   input  logic ECLKI,
   input  logic STOP,

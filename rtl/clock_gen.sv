@@ -93,11 +93,18 @@ module clock_gen (
 
   // REFERENCE ACTIVITY
   // Power-up value only: the monitor must see the reference pin itself, never the PLL.
+  // The toggle flop takes the reference through a global buffer: routed through the fabric,
+  // the reference reached the flop up to 7 ns late wherever the placer put it, and link_phase
+  // must see the toggle change within 7.5 ns of the reference edge (clock and reset plan).
+  logic ref_global;
+
+  DCCA u_ref_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_global));
+
   /* verilator lint_off PROCASSINIT */
   logic toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge ref_clk) toggle <= !toggle;
+  always_ff @(posedge ref_global) toggle <= !toggle;
 
   assign ref_toggle = toggle;
 

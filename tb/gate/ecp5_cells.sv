@@ -408,12 +408,7 @@ module MULT18X18D #(
 endmodule
 
 // CLOCK BUFFERS
-module DCCA (
-  input  logic CLKI, CE,
-  output logic CLKO
-);
-  assign CLKO = CLKI & CE;
-endmodule
+// DCCA is in sim/ecp5/dcca.sv, since the RTL instantiates it.
 
 module DCSC #(
   parameter string DCSMODE = "POS"
