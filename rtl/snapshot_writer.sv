@@ -59,6 +59,7 @@ module snapshot_writer
   logic                        out_valid;
   out_word_t [1:0][LAYERS-1:0] out_word;
   logic                        level_trigger;
+  logic                        layer_event, raw_event;   // start events, decoded on arrival
 
   always_ff @(posedge clk) begin
     tl            <= tl_in;
@@ -67,6 +68,8 @@ module snapshot_writer
     out_info      <= out_info_in;
     out_word      <= out_word_in;
     level_trigger <= level_trigger_in;
+    layer_event   <= out_valid_in && out_info_in.first;
+    raw_event     <= tl_in.tick && tl_in.running && tl_in.sample == '0;
   end
 
   // CROSSINGS IN
@@ -100,7 +103,6 @@ module snapshot_writer
   // the three-word queue is always empty when a pair arrives.
   wstate_t     state;
   logic        start_now, take;
-  logic        layer_event, raw_event;
   out_word_t   layer_word0, layer_word1;
   logic [31:0] header;
 
@@ -108,8 +110,6 @@ module snapshot_writer
   logic [2:0][31:0] queue_word;
   logic             queue_mark;
 
-  assign layer_event = out_valid && out_info.first;
-  assign raw_event   = tl.tick && tl.running && tl.sample == '0;
   assign start_now   = state == W_WAIT_START && (raw_mode ? raw_event : layer_event);
   assign take        = state == W_RUN || start_now;
 
