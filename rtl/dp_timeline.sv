@@ -40,54 +40,79 @@ module dp_timeline
   // COUNTERS
   // A strobe that restarts the timeline within the first symbol of a frame moves that frame
   // and keeps its number, so a late strobe does not count a frame twice.
-  logic       phase;
-  logic [7:0] symbols;                    // frame length in force
+  // The counters run on their own registers (tl_q) and the output is a second register loaded
+  // with the same next value, so that the output's fanout across the device does not pull the
+  // counters' own loop apart. The counters' copy is stored inverted, because synthesis merges
+  // registers with the same input and drops a keep attribute on them.
+  timeline_t  tl_q, tl_q_n, tl_next;
+  logic       phase, phase_next;
+  logic [7:0] symbols, symbols_next;      // frame length in force
+  logic       slip_next;
   logic       last_sample, last_symbol, wrap, advance;
 
-  assign advance     = tl.running && phase;
-  assign last_sample = tl.sample == 11'(SYMBOL_SAMPLES - 1);
-  assign last_symbol = tl.symbol == symbols - 8'd1;
+  assign advance     = tl_q.running && phase;
+  assign last_sample = tl_q.sample == 11'(SYMBOL_SAMPLES - 1);
+  assign last_symbol = tl_q.symbol == symbols - 8'd1;
   assign wrap        = advance && last_sample && last_symbol;
 
   function automatic logic [7:0] legal_length(input logic [7:0] value);
     return (value < 8'd8) ? 8'd8 : {value[7:2], 2'b00};
   endfunction
 
+  always_comb begin
+    tl_next             = tl_q;
+    tl_next.tick        = 1'b0;
+    tl_next.frame_start = 1'b0;
+    tl_next.symbol_end  = 1'b0;
+    slip_next           = 1'b0;
+    phase_next          = !phase;
+    symbols_next        = symbols;
+    if (restart || wrap) begin
+      tl_next.tick        = 1'b1;
+      tl_next.frame_start = 1'b1;
+      tl_next.sample      = '0;
+      tl_next.symbol      = '0;
+      tl_next.frame       = !tl_q.running ? 8'd0 : (restart && !wrap && tl_q.symbol == '0) ? tl_q.frame
+                                                                                      : tl_q.frame + 8'd1;
+      tl_next.running     = 1'b1;
+      symbols_next        = legal_length(frame_len);
+      phase_next          = 1'b0;
+      slip_next           = restart && tl_q.running && !wrap;
+    end else if (advance) begin
+      tl_next.tick       = 1'b1;
+      tl_next.symbol_end = tl_q.sample == 11'(SYMBOL_SAMPLES - 2);
+      if (last_sample) begin
+        tl_next.sample = '0;
+        tl_next.symbol = tl_q.symbol + 8'd1;
+      end else begin
+        tl_next.sample = tl_q.sample + 11'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tl      <= '0;
+      tl_q_n  <= '1;
       phase   <= 1'b0;
       symbols <= 8'd8;
       slip    <= 1'b0;
     end else begin
-      tl.tick        <= 1'b0;
-      tl.frame_start <= 1'b0;
-      tl.symbol_end  <= 1'b0;
-      slip           <= 1'b0;
-      phase          <= !phase;
-
-      if (restart || wrap) begin
-        tl.tick        <= 1'b1;
-        tl.frame_start <= 1'b1;
-        tl.sample      <= '0;
-        tl.symbol      <= '0;
-        tl.frame       <= !tl.running ? 8'd0 : (restart && !wrap && tl.symbol == '0) ? tl.frame
-                                                                                 : tl.frame + 8'd1;
-        tl.running     <= 1'b1;
-        symbols        <= legal_length(frame_len);
-        phase          <= 1'b0;
-        slip           <= restart && tl.running && !wrap;
-      end else if (advance) begin
-        tl.tick       <= 1'b1;
-        tl.symbol_end <= tl.sample == 11'(SYMBOL_SAMPLES - 2);
-        if (last_sample) begin
-          tl.sample <= '0;
-          tl.symbol <= tl.symbol + 8'd1;
-        end else begin
-          tl.sample <= tl.sample + 11'd1;
-        end
-      end
+      tl_q_n  <= ~tl_next;
+      phase   <= phase_next;
+      symbols <= symbols_next;
+      slip    <= slip_next;
     end
   end
+
+  assign tl_q = ~tl_q_n;
+
+  timeline_t tl_out;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) tl_out <= '0;
+    else     tl_out <= tl_next;
+  end
+
+  assign tl = tl_out;
 
 endmodule
