@@ -85,7 +85,7 @@ module datapath
       .out_symbol(fe_symbol[u]), .out_data(fe_data[u])
     );
 
-    fft1024 u_fft (
+    fft1024 #(.UNIT(1'(u))) u_fft (
       .clk, .rst,
       .in_valid(fe_valid[u]), .in_antenna(fe_antenna[u]), .in_first(fe_first[u]),
       .in_symbol(fe_symbol[u]), .in_data(fe_data[u]), .scale(settings.fft_scale),

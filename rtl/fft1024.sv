@@ -1,7 +1,9 @@
 // 1,024-point radix-2^2 delay-feedback FFT over two interleaved antennas.
 module fft1024
   import cambric_pkg::*;
-(
+#(
+  parameter bit UNIT = 1'b0              // which of the two FFTs, see SCALE
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -16,6 +18,16 @@ module fft1024
   output logic [7:0]  out_symbol,
   output cplx16_t     out_data
 );
+
+  // SCALE
+  // FFT_SCALE is taken into a register of this FFT, so that the butterflies are not fed from the
+  // one settings register across the device. The second FFT stores its copy inverted, because
+  // synthesis would otherwise merge the two FFTs' copies back into one register.
+  logic [9:0] scale_q, stage_scale;
+
+  always_ff @(posedge clk) scale_q <= scale ^ {10{UNIT}};
+
+  assign stage_scale = scale_q ^ {10{UNIT}};
 
   // Every word moves one register per cycle. A word's slot carries its input position t
   // (sample in bits 10:1, antenna in bit 0), and the delay lines change only for valid slots.
@@ -91,7 +103,7 @@ module fft1024
 
     fft_bfly #(.DELAY(1 << (10 - STAGE)), .SECOND(STAGE % 2 == 1), .FINAL(STAGE == 9)) u_bfly (
       .clk,
-      .divide(scale[STAGE]),
+      .divide(stage_scale[STAGE]),
       .ahead_pos,
       .in_valid(slot_valid[OFFSET]),
       .in_pos(pos),
