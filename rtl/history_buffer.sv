@@ -45,20 +45,37 @@ module history_buffer
   logic [11:0] threshold    = 12'd2047;
   /* verilator lint_on PROCASSINIT */
 
-  logic ctrl_write, arm, host_trigger;
+  // Writes are decoded from registered copies of the request and act one cycle later, because
+  // the request comes combinationally from the register port across the device and the arm
+  // reaches every capture register of the four buffers.
+  logic        ctrl_write, thresh_write, arm, host_trigger;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0] wdata_q;                // bits 15:12 and 31:26 are not fields
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign ctrl_write   = rq_valid && rq_write && rq_addr == ADDR_CTRL;
-  assign arm          = ctrl_write && rq_wdata[0];
-  assign host_trigger = ctrl_write && rq_wdata[1];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ctrl_write   <= 1'b0;
+      thresh_write <= 1'b0;
+    end else begin
+      ctrl_write   <= rq_valid && rq_write && rq_addr == ADDR_CTRL;
+      thresh_write <= rq_valid && rq_write && rq_addr == ADDR_THRESH;
+    end
+  end
+
+  always_ff @(posedge clk) wdata_q <= rq_wdata[25:0];
+
+  assign arm          = ctrl_write && wdata_q[0];
+  assign host_trigger = ctrl_write && wdata_q[1];
 
   always_ff @(posedge clk) begin
     if (ctrl_write) begin
-      level_enable <= rq_wdata[2];
-      loss_enable  <= rq_wdata[3];
-      select       <= rq_wdata[5:4];
-      post_count   <= rq_wdata[25:16];
+      level_enable <= wdata_q[2];
+      loss_enable  <= wdata_q[3];
+      select       <= wdata_q[5:4];
+      post_count   <= wdata_q[25:16];
     end
-    if (rq_valid && rq_write && rq_addr == ADDR_THRESH) threshold <= rq_wdata[11:0];
+    if (thresh_write) threshold <= wdata_q[11:0];
   end
 
   // TRIGGER SOURCES
