@@ -58,8 +58,17 @@ module pass_ctrl
   logic        slot_next;
   logic [1:0]  slot_fire;
 
+  // A slot fires in the cycle its count reaches zero. The flag is registered a cycle ahead, from
+  // count 1, so that the wide compare is off the path through the start decisions; the
+  // testbench asserts in every cycle that it equals active && count == 0.
+  logic [1:0] slot_load;
+
   for (genvar s = 0; s < 2; s++) begin : g_fire
-    assign slot_fire[s] = slot[s].active && slot[s].count == '0;
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) slot_fire[s] <= 1'b0;
+      else     slot_fire[s] <= !slot_load[s] && slot[s].active && !slot_fire[s]
+                               && slot[s].count == COUNT_BITS'(1);
+    end
   end
 
   logic symbol_done;
@@ -72,10 +81,12 @@ module pass_ctrl
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_load[s] = symbol_done && slot_next == 1'(s);
+
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         slot[s] <= '0;
-      end else if (symbol_done && slot_next == 1'(s)) begin
+      end else if (slot_load[s]) begin
         slot[s].active <= 1'b1;
         slot[s].count  <= START_COUNT;
         slot[s].symbol <= tl.symbol;

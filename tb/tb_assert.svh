@@ -94,6 +94,17 @@ always @(posedge dut.dp_clk) begin
   end
 end
 
+// PASS START FLAGS
+// pass_ctrl registers each slot's fire flag a cycle ahead; it must equal the compare it stands for.
+for (genvar s = 0; s < 2; s++) begin : g_slot_fire
+  always @(posedge dut.dp_clk) begin
+    if (!dut.dp_rst && dut.u_datapath.u_pass.slot_fire[s]
+        != (dut.u_datapath.u_pass.slot[s].active && dut.u_datapath.u_pass.slot[s].count == 0))
+      fail($sformatf("pass_ctrl: slot %0d fire flag %0b differs from its count", s,
+                     dut.u_datapath.u_pass.slot_fire[s]));
+  end
+end
+
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin
