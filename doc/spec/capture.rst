@@ -147,7 +147,7 @@ Triggers:
 * antenna loss: ``antenna_ok`` falling, when enabled;
 * any other antenna's threshold or loss trigger.
 
-With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Reads return data two cycles after ``rq_valid``, from a register that follows the EBR output, since the datapath's register port lies far from the ADC banks. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
+With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data two cycles after ``rq_valid``, from a register that follows the EBR output, since the datapath's register port lies far from the ADC banks. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
 
 .. list-table:: Registers (datapath domain, word addresses)
    :header-rows: 1

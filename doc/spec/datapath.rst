@@ -16,11 +16,12 @@ Timeline
 - ``tl.frame`` is 0 for the first frame after a reset and counts frame starts modulo 256. A strobe restart that falls within symbol 0 of a frame, and is not itself the natural frame start, moves that frame and keeps its number, so a strobe that is a few cycles late does not count a frame twice.
 - ``tl.running`` is set by the first frame start after a reset. Before it there are no ticks.
 - A restart that does not coincide with the natural frame start is counted in ``SLIP_COUNT``.
+- The counters run on registers of their own, and ``tl`` is a second register loaded with the same next value, so the output's fanout over the whole device does not stretch the counters' loop. Synthesis merges registers that share their input, so the counters' copy is stored inverted.
 
 Pass schedule
 -------------
 
-When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, with N = 768 (``BAND`` 0) or 816 (``BAND`` 1), where ``BAND`` is the value taken at the start of that symbol's frame. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes.
+When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, with N = 768 (``BAND`` 0) or 816 (``BAND`` 1), where ``BAND`` is the value taken at the start of that symbol's frame. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
 
 ``pass_ctrl`` also sends a lead strobe 5 cycles before every pair strobe, with the same record. Only the allocation table uses it.
 

@@ -129,7 +129,7 @@ The RTL does not fold the quarter wave at run time. Each pair has a table of R w
 Stage scaling
 -------------
 
-We set ``FFT_SCALE`` to **0x07F** by default: stages 0 to 6 halve, stages 7 to 9 do not. The front end delivers at most 2^14·√2 in magnitude. A halving butterfly never raises the largest magnitude, and the twiddles only rotate, so stages 0 to 6 cannot saturate on front-end data. The unscaled stages at the end grow a noise-like signal by 2^1.5 in rms.
+Each FFT takes ``FFT_SCALE`` into a register of its own, the second one inverted so that synthesis does not merge the two copies into one register fed to both FFTs. We set ``FFT_SCALE`` to **0x07F** by default: stages 0 to 6 halve, stages 7 to 9 do not. The front end delivers at most 2^14·√2 in magnitude. A halving butterfly never raises the largest magnitude, and the twiddles only rotate, so stages 0 to 6 cannot saturate on front-end data. The unscaled stages at the end grow a noise-like signal by 2^1.5 in rms.
 
 The guard bits sit below the s16 integer range, so the saturation levels of every stage, and this headroom, are those of an s16 pipeline. For a noise-like input of σ rms per part, the output has 2^(5 − S)·σ rms per part, which is σ/4 for 0x07F:
 
