@@ -19,3 +19,5 @@
 Seeds 2 to 4 are held by the snapshot writer's raw start path of the fourth run (8.98 to 9.54 ns, 7.4 to 7.9 ns of it routing), which this commit did not yet change; it is changed in commit 9403823. Capture 3 on seed 2 (181.98 MHz) is held by the eye-scan state machine: from a state register through six LUT levels to a scan register, 1.48 ns logic and 4.02 ns routing.
 
 What it decided: the DCCA buffer removes the placement dependence of the reference toggle (seed 1 of the third run was 0.14 ns over its bound). The capture state machine's six LUT levels miss 184.32 MHz on some placements (third run seed 2, this run seed 2) and need a shallower decode.
+
+The upgrade image of this commit was synthesized and placed once more with the release settings and `router1` (static placer, seed 1, allow-fail, as a diagnostic): the placer reached strict legalisation of 68,165 cells 12 minutes after it started and was still in it 112 minutes later, when the run was stopped. Two seeds of the second run had stayed 35 minutes in the same step.
