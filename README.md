@@ -97,7 +97,7 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Datapath clock of the present RTL.** The shipping image has met every clock and hold on two seeds of commit d7a8b5a (seeds 1 and 4, 125.28 and 130.68 MHz, `runs/11-release-r3`) and on seed 1 of commit 20983ff (129.35 MHz, `runs/13-release-r5`), but not on a finished seed of the present RTL (commit f236e8e: 109.30 and 121.91 MHz on seeds 2 and 4, seeds 1 and 3 unfinished, `runs/18-release-r8`). The per-bin engines are not the limit. Six release runs since the second have each been held by control paths between units that the placer puts far apart, with 6 to 8 ns of routing and one to eight LUT levels: the front end's operand select, the history readback, the snapshot writer's start and stop logic, the pivot count, the timeline's counter loop, one FFT_SCALE register feeding both FFTs, the history arm, the pass start decisions, the timeline restart and the capture reader's fill compare. Each was changed in turn (`runs/11-release-r3` to `runs/18-release-r8`), and each run found the next; synthesis also merges equal registers of different units into one, which two of these paths showed. Not yet changed: the timeline restart from the strobe start-delay counter, the snapshot writer's overflow and stop decisions, and the capture reader's fill compare. This is the third structure of the combiner with its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
+1. **Datapath clock of the present RTL.** The shipping image has met every clock and hold on two seeds of commit d7a8b5a (seeds 1 and 4, 125.28 and 130.68 MHz, `runs/11-release-r3`) and on seed 1 of commit 20983ff (129.35 MHz, `runs/13-release-r5`), but not on a finished seed of the present RTL (commit f236e8e: 109.30 and 121.91 MHz on seeds 2 and 4, seeds 1 and 3 unfinished, `runs/18-release-r8`). The per-bin engines are not the limit. Seed by seed, the eight release runs have been held by control paths between units that the placer puts far apart, with 6 to 8 ns of routing and one to eight LUT levels: the front end's operand select, the history readback, the snapshot writer's start and stop logic, the pivot count, the timeline's counter loop, one FFT_SCALE register feeding both FFTs, the history arm, the pass start decisions, the timeline restart and the capture reader's fill compare. Each was changed in turn (`runs/07-release-r1` to `runs/18-release-r8`), and each run found the next; synthesis also merges equal registers of different units into one, which two of these paths showed. Not yet changed: the timeline restart from the strobe start-delay counter, the snapshot writer's overflow and stop decisions, and the capture reader's fill compare. This is the third structure of the combiner with its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
 2. **Upgrade image not routed.** It places at 82% of the logic cells (69,239 TRELLIS_COMB) and 94% of the multipliers (147 of 156) with a placer estimate of 50 to 59 MHz, and no run has finished routing it. The cause is routing demand: with `router1` 150,000 to 200,000 arcs were left after 70 to 75 minutes (`runs/07-release-r1`, `runs/09-release-r2`); with `router2` the overused wires fell from 113,122 to about 46,000 in six iterations and then rose again, after both the static and the heap placer (`runs/11-release-r3`); on commit 20983ff the static placer stayed 112 minutes in strict legalisation before the run was stopped (`runs/13-release-r5`). A placement-only run has no critical path, so `scripts/long_nets.py` measured the placement instead: 1,353 nets span 60 tiles or more (900 in a shipping placement that met timing), mostly between fabric flops and multipliers of an FFT, the whitening engine and the factor lanes, because the device's 156 multipliers sit in three rows and every unit's multipliers spread over most of the width. Seeds and routers do not resolve this; the image needs less routing demand, first fewer multipliers and less logic in the two-layer combiner (76 multipliers, 27,771 LUTs and 32,216 flip-flops against an estimate of 36, about 12,000 and no flip-flop figure).
 3. **Capture clocks not met on every seed.** All four capture clocks met 184.32 MHz on 18 of the 20 finished shipping seeds of the third to eighth release runs; capture 2 on seed 2 of the third run (166.67 MHz) and capture 3 on seed 2 of the fifth (181.98 MHz) missed. Both are held by the eye-scan state machine of `adc_capture`: from a state or word-compare register through six LUT levels of state decode to a scan register, with 4.0 to 4.5 ns of routing between LUTs a few tiles apart (`runs/11-release-r3`, `runs/13-release-r5`). The state machine is already one-hot; a shallower decode (registered per-state flags) is the next step and is not done.
 4. **Units over their estimates.** The combiner (14,316 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,295 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
@@ -105,7 +105,7 @@ Each item gives its reason. Targets are the specification's; none has been eased
 6. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure that the interface timing budgets record would not fit the 1 ms recovery after a reference loss, and the arithmetic stays there.
 7. **Frame strobe window.** The strobe's pin-to-flop delays are not constrained by the flow, and the testbench's strobe timing lies in the window where a relock can move every output by one link cycle (interface timing budgets, Frame strobe).
 8. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins (the release is itself a host write), so only `tb_reg_xing` does that, and its link and SDRAM ports are stand-in register files. The 0.18 s snapshot depth is shown by the arithmetic and by `tb_snapshot_writer`; the 2^23-word ring wrap of `snapshot` and `sdram_ctrl` never runs at the top level. The reset and history cases run at 768 bins and one layer only. The data lanes are not checked during the lane-source windows.
-9. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches, and `reg_xing` (87.7%) misses the accesses that only its unit bench reaches (`runs/08-coverage`).
+9. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches, and `reg_xing` (87.7%) misses the accesses that only its unit bench reaches (`runs/15-coverage-r5`, the same four as in `runs/08-coverage`).
 10. **Runs outside CI.** The gate-level smoke run and the four-state Icarus run take 23 to 36 minutes together and run only on request (`scripts/run_tb.py --no-cases --gate --icarus`). Icarus 13 cannot parse the covariance and factor RTL, so the four-state run takes the whole design as Yosys elaborates it; the new combiner elaborates in Icarus on its own (review row CR-3).
 11. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions and have not been checked against silicon or data-sheet figures.
 12. **Latency floor.** The floor is ⌊(3F + 1)/4⌋ + 21 link cycles with F the datapath cycles from a symbol's end to its first output strobe: 1,894 at one layer and 1,918 at two. In simulation the written count changes 2.71 ns before the link edge that takes it, so in hardware the one-layer floor may be one cycle higher.
