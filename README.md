@@ -63,7 +63,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 
 ### Open
 
-- **Shipping image of the present RTL.** The eighth release run (commit f236e8e, `runs/18-release-r8`) finished seeds 2 and 4 at 109.30 and 121.91 MHz; seeds 1 and 3 were still routing when the runs stopped. Seed 1 of d7a8b5a's crossing report has the reference toggle 0.14 ns over its bound, which the DCCA buffer of 20983ff removed (known issue 1).
+- **Shipping image of the present RTL.** The eighth release run (commit f236e8e, `runs/18-release-r8`) finished seeds 1, 2 and 4 at 116.70, 109.30 and 121.91 MHz; seed 3 stopped making routing progress and was stopped. Seed 1 of d7a8b5a's crossing report has the reference toggle 0.14 ns over its bound, which the DCCA buffer of 20983ff removed (known issue 1).
 - **Upgrade image not routed.** It places at 82% of the logic cells and 94% of the multipliers, and neither router finishes: the congestion does not resolve (known issue 2).
 - **Capture clocks not met on every seed** (known issue 3).
 - The items below are open as well.
@@ -97,9 +97,9 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Datapath clock of the present RTL.** The shipping image has met every clock and hold on two seeds of commit d7a8b5a (seeds 1 and 4, 125.28 and 130.68 MHz, `runs/11-release-r3`) and on seed 1 of commit 20983ff (129.35 MHz, `runs/13-release-r5`), but not on a finished seed of the present RTL (commit f236e8e: 109.30 and 121.91 MHz on seeds 2 and 4, seeds 1 and 3 unfinished, `runs/18-release-r8`). The per-bin engines are not the limit. Seed by seed, the eight release runs have been held by control paths between units that the placer puts far apart, with 6 to 8 ns of routing and one to eight LUT levels: the front end's operand select, the history readback, the snapshot writer's start and stop logic, the pivot count, the timeline's counter loop, one FFT_SCALE register feeding both FFTs, the history arm, the pass start decisions, the timeline restart and the capture reader's fill compare. Each was changed in turn (`runs/07-release-r1` to `runs/18-release-r8`), and each run found the next; synthesis also merges equal registers of different units into one, which two of these paths showed. Not yet changed: the timeline restart from the strobe start-delay counter, the snapshot writer's overflow and stop decisions, and the capture reader's fill compare. This is the third structure of the combiner with its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
+1. **Datapath clock of the present RTL.** The shipping image has met every clock and hold on two seeds of commit d7a8b5a (seeds 1 and 4, 125.28 and 130.68 MHz, `runs/11-release-r3`) and on seed 1 of commit 20983ff (129.35 MHz, `runs/13-release-r5`), but not on a finished seed of the present RTL (commit f236e8e: 116.70, 109.30 and 121.91 MHz on seeds 1, 2 and 4, seed 3 unfinished, `runs/18-release-r8`). The per-bin engines are not the limit. Seed by seed, the eight release runs have been held by control paths between units that the placer puts far apart, with 6 to 8 ns of routing and one to eight LUT levels: the front end's operand select, the history readback, the snapshot writer's start and stop logic, the pivot count, the timeline's counter loop, one FFT_SCALE register feeding both FFTs, the history arm, the pass start decisions, the timeline restart and the capture reader's fill compare. Each was changed in turn (`runs/07-release-r1` to `runs/18-release-r8`), and each run found the next; synthesis also merges equal registers of different units into one, which two of these paths showed. Not yet changed: the timeline restart from the strobe start-delay counter, the snapshot writer's overflow and stop decisions, and the capture reader's fill compare. This is the third structure of the combiner with its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
 2. **Upgrade image not routed.** It places at 82% of the logic cells (69,239 TRELLIS_COMB) and 94% of the multipliers (147 of 156) with a placer estimate of 50 to 59 MHz, and no run has finished routing it. The cause is routing demand: with `router1` 150,000 to 200,000 arcs were left after 70 to 75 minutes (`runs/07-release-r1`, `runs/09-release-r2`); with `router2` the overused wires fell from 113,122 to about 46,000 in six iterations and then rose again, after both the static and the heap placer (`runs/11-release-r3`); on commit 20983ff the static placer stayed 112 minutes in strict legalisation before the run was stopped (`runs/13-release-r5`). A placement-only run has no critical path, so `scripts/long_nets.py` measured the placement instead: 1,353 nets span 60 tiles or more (900 in a shipping placement that met timing), mostly between fabric flops and multipliers of an FFT, the whitening engine and the factor lanes, because the device's 156 multipliers sit in three rows and every unit's multipliers spread over most of the width. Seeds and routers do not resolve this; the image needs less routing demand, first fewer multipliers and less logic in the two-layer combiner (76 multipliers, 27,771 LUTs and 32,216 flip-flops against an estimate of 36, about 12,000 and no flip-flop figure).
-3. **Capture clocks not met on every seed.** All four capture clocks met 184.32 MHz on 20 of the 22 finished shipping seeds of the third to eighth release runs; capture 2 on seed 2 of the third run (166.67 MHz) and capture 3 on seed 2 of the fifth (181.98 MHz) missed. Both are held by the eye-scan state machine of `adc_capture`: from a state or word-compare register through six LUT levels of state decode to a scan register, with 4.0 to 4.5 ns of routing between LUTs a few tiles apart (`runs/11-release-r3`, `runs/13-release-r5`). The state machine is already one-hot; a shallower decode (registered per-state flags) is the next step and is not done.
+3. **Capture clocks not met on every seed.** All four capture clocks met 184.32 MHz on 21 of the 23 finished shipping seeds of the third to eighth release runs; capture 2 on seed 2 of the third run (166.67 MHz) and capture 3 on seed 2 of the fifth (181.98 MHz) missed. Both are held by the eye-scan state machine of `adc_capture`: from a state or word-compare register through six LUT levels of state decode to a scan register, with 4.0 to 4.5 ns of routing between LUTs a few tiles apart (`runs/11-release-r3`, `runs/13-release-r5`). The state machine is already one-hot; a shallower decode (registered per-state flags) is the next step and is not done.
 4. **Units over their estimates.** The combiner (14,316 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,295 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
 5. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 checks hold within one clock and between clocks that it finds to share one driver through logic, so paths between PLL outputs are not hold-checked. It treats the global clock network as having no skew and gives no slack for a clock without a violation. On the test design of `tests/cases/pnr_hold_demo`, whose clock passes through six fabric LUTs, it leaves out the clock routing ahead of the LUTs and applies their delay with the opposite sign, so it reported the safe late-to-early path (−4.36 ns) and not the early-to-late one. nextpnr finds no such related clock pair in either image.
 6. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure that the interface timing budgets record would not fit the 1 ms recovery after a reference loss, and the arithmetic stays there.
