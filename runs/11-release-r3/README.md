@@ -38,7 +38,7 @@ The upgrade was synthesized in this run but not placed with the release settings
 - Placement only (`--no-route`, static placer, seed 1, netlist of commit 3ae4fee): 82% of TRELLIS_COMB and 94% of the MULT18X18D, placer estimate 49.95 MHz for the datapath. nextpnr writes no critical path for a placement-only run, so `scripts/long_nets.py` measured the placement: 1,353 nets have a sink 60 or more tiles from their driver (900 in shipping seed 4 of this run, which met timing), most of them between fabric flops and multipliers of the second FFT (215), the whitening engine (90) and the factor lanes (162). The multipliers sit in three rows (y = 10, 34 and 58) of 52 sites each; the upgrade fills 47, 48 and 52 of them, and each unit's multipliers span most of the device's width (combiner x 4 to 119, second FFT x 4 to 106).
 - `router2` (static placer, seed 1, this run's netlist, allow-fail): overused wires fell from 113,122 to 46,105 in six iterations and then rose again, to 56,375 at iteration 9, about 50 minutes into routing, when the run was stopped. The same with the heap placer (placer estimate 59.49 MHz): 48,288 at iteration 5, then 48,513 and 50,423, when it was stopped. `router1` in the first two runs still had 150,000 to 200,000 arcs to route after 70 to 75 minutes.
 
-The upgrade's routing demand exceeds what the device offers at this fill: the congestion does not resolve with either router.
+The upgrade's routing demand exceeds what the device offers at this fill: the congestion does not resolve with either router. `upgrade_placement.png` is the placement-only run, drawn by `scripts/placement_png.py` from its placed JSON: the two-layer combiner (red) fills most of the upper half of the device, around the first two multiplier rows.
 
 ## What it decided
 
