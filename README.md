@@ -58,7 +58,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on seed 4 of `runs/11-release-r3` and on seed 1 of `runs/13-release-r5` (47 groups each). On seed 1 of `runs/11-release-r3` the reference toggle was 0.14 ns over its 7.5 ns bound, the case that the DCCA buffer of commit 20983ff removed.
 - **Shipping image, two seeds of one commit.** On commit d7a8b5a the shipping image meets every clock with no hold violation on seed 1, the seed the release packs (datapath 125.28 MHz, captures at least 196.62 MHz), and on seed 4 (130.68 MHz, captures at least 212.27 MHz, crossing report clean), and seed 1's bitstream packs (`runs/11-release-r3`). On commit 20983ff it meets every clock on seed 1 (129.35 MHz) with the crossing report clean and the bitstream packing (`runs/13-release-r5`). These are not the present RTL (see below).
-- **CI** (`.ci/run`) passed on a clean clone of commit 6e4d1b0, whose RTL is the present RTL, with an empty HOME in 627 s with place-and-route runs sharing the machine: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
+- **CI** (`.ci/run`) passed on a clean clone of commit 5fe7864, whose RTL is the present RTL, with an empty HOME in 546 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
 - Every port has its pin and I/O standard, checked against the Trellis database by `scripts/check_pins.py`, and both images synthesize and pack.
 
 ### Open
