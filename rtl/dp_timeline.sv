@@ -13,29 +13,44 @@ module dp_timeline
   localparam int START_DELAY = 2 * CAPTURE_DELAY;
 
   // STROBE EDGE AND START DELAY
+  // The strobe comes from a flop at its pin, which may sit far from the counters. It passes two
+  // more registers here, so the route across the device is a register-to-register path, and the
+  // start delay is shortened by the same two cycles. The restart is itself a register, set from
+  // the count one cycle ahead (delay == 1 and no new edge is what makes the delay reach 0 with
+  // waiting still set), so no compare sits in front of the counters' next value. The timing is
+  // that of the strobe edge counted in cycle S: restart in cycle S + START_DELAY - 1, and the
+  // tick of frame position 0 in the cycle after (datapath section, Timeline).
+  logic       strobe_d1, strobe_d2;
   logic       strobe_last;
   logic       waiting;
   logic [5:0] delay;
+  logic       edge_seen;
   logic       restart;
+
+  assign edge_seen = strobe_d2 && !strobe_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      strobe_d1   <= 1'b0;
+      strobe_d2   <= 1'b0;
       strobe_last <= 1'b0;
       waiting     <= 1'b0;
       delay       <= '0;
+      restart     <= 1'b0;
     end else begin
-      strobe_last <= strobe_sync;
-      if (strobe_sync && !strobe_last) begin
+      strobe_d1   <= strobe_sync;
+      strobe_d2   <= strobe_d1;
+      strobe_last <= strobe_d2;
+      restart     <= waiting && delay == 6'd1 && !edge_seen;
+      if (edge_seen) begin
         waiting <= 1'b1;
-        delay   <= 6'(START_DELAY - 2);
+        delay   <= 6'(START_DELAY - 4);
       end else if (waiting) begin
         if (delay == 0) waiting <= 1'b0;
         else            delay   <= delay - 6'd1;
       end
     end
   end
-
-  assign restart = waiting && delay == 0;
 
   // COUNTERS
   // A strobe that restarts the timeline within the first symbol of a frame moves that frame

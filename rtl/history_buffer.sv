@@ -36,14 +36,34 @@ module history_buffer
   localparam logic [2:0] CAUSE_OTHER  = 3'd4;
 
   // HOST SETTINGS
-  // Power-up values, kept through a datapath reset. Every buffer holds the same copy.
+  // Power-up values, kept through a datapath reset. Every buffer holds the same values, but
+  // synthesis merges registers that share their input, which would leave one copy of the
+  // threshold for four buffers at both ends of the device. Buffers 2 and 3 therefore store
+  // their settings inverted (MASK), so there is one copy for buffers 0 and 1 and one for 2 and 3.
+  localparam logic [27:0] MASK = {28{ANTENNA[1]}};
+
+  logic        level_enable;           // HIST_CTRL[2]
+  logic        loss_enable;            // HIST_CTRL[3]
+  logic [1:0]  select;                 // HIST_CTRL[5:4]
+  logic [9:0]  post_count;             // HIST_CTRL[25:16]
+  logic [11:0] threshold;
+  logic [12:0] threshold_neg;          // -threshold, for the level compare
+
   /* verilator lint_off PROCASSINIT */
-  logic        level_enable = 1'b0;    // HIST_CTRL[2]
-  logic        loss_enable  = 1'b1;    // HIST_CTRL[3]
-  logic [1:0]  select       = 2'd0;    // HIST_CTRL[5:4]
-  logic [9:0]  post_count   = 10'd512; // HIST_CTRL[25:16]
-  logic [11:0] threshold    = 12'd2047;
+  logic        level_enable_s  = 1'b0 ^ MASK[0];
+  logic        loss_enable_s   = 1'b1 ^ MASK[0];
+  logic [1:0]  select_s        = 2'd0 ^ MASK[1:0];
+  logic [9:0]  post_count_s    = 10'd512 ^ MASK[9:0];
+  logic [11:0] threshold_s     = 12'd2047 ^ MASK[11:0];
+  logic [12:0] threshold_neg_s = 13'h1801 ^ MASK[12:0];
   /* verilator lint_on PROCASSINIT */
+
+  assign level_enable  = level_enable_s ^ MASK[0];
+  assign loss_enable   = loss_enable_s ^ MASK[0];
+  assign select        = select_s ^ MASK[1:0];
+  assign post_count    = post_count_s ^ MASK[9:0];
+  assign threshold     = threshold_s ^ MASK[11:0];
+  assign threshold_neg = threshold_neg_s ^ MASK[12:0];
 
   // Writes are decoded from registered copies of the request and act one cycle later, because
   // the request comes combinationally from the register port across the device and the arm
@@ -70,20 +90,29 @@ module history_buffer
 
   always_ff @(posedge clk) begin
     if (ctrl_write) begin
-      level_enable <= wdata_q[2];
-      loss_enable  <= wdata_q[3];
-      select       <= wdata_q[5:4];
-      post_count   <= wdata_q[25:16];
+      level_enable_s <= wdata_q[2] ^ MASK[0];
+      loss_enable_s  <= wdata_q[3] ^ MASK[0];
+      select_s       <= wdata_q[5:4] ^ MASK[1:0];
+      post_count_s   <= wdata_q[25:16] ^ MASK[9:0];
     end
-    if (thresh_write) threshold <= wdata_q[11:0];
+    if (thresh_write) begin
+      threshold_s     <= wdata_q[11:0] ^ MASK[11:0];
+      threshold_neg_s <= (13'd0 - {1'b0, wdata_q[11:0]}) ^ MASK[12:0];
+    end
   end
 
   // TRIGGER SOURCES
-  logic [11:0] magnitude_i, magnitude_q;
+  // |x| > threshold is tested as x > threshold or x < -threshold on the signed sample, which
+  // is the same test for every 12-bit x and puts one carry chain, not two, in the path.
   logic        level_hit, loss_hit, ok_seen;
+  logic [3:0]  over;
 
-  assign magnitude_i = sample.i[11] ? 12'(-sample.i) : 12'(sample.i);
-  assign magnitude_q = sample.q[11] ? 12'(-sample.q) : 12'(sample.q);
+  always_comb begin
+    over[0] = $signed({sample.i[11], sample.i}) > $signed({1'b0, threshold});
+    over[1] = $signed({sample.i[11], sample.i}) < $signed(threshold_neg);
+    over[2] = $signed({sample.q[11], sample.q}) > $signed({1'b0, threshold});
+    over[3] = $signed({sample.q[11], sample.q}) < $signed(threshold_neg);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -92,7 +121,7 @@ module history_buffer
       ok_seen     <= 1'b0;
     end else begin
       ok_seen   <= antenna_ok;
-      level_hit <= level_enable && tick && antenna_ok && (magnitude_i > threshold || magnitude_q > threshold);
+      level_hit <= level_enable && tick && antenna_ok && |over;
       loss_hit  <= loss_enable && ok_seen && !antenna_ok;
     end
   end

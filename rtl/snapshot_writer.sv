@@ -45,12 +45,13 @@ module snapshot_writer
   localparam logic [7:0] HEADER_MARK   = 8'h5A;
   localparam int         SETTLE        = 8;             // cycles from the last word to finished
 
-  typedef enum logic [2:0] {W_IDLE, W_WAIT_START, W_RUN, W_STOPPING, W_FINISHED} wstate_t;
+  typedef enum logic [2:0] {W_IDLE, W_ARM, W_WAIT_START, W_RUN, W_STOPPING, W_FINISHED} wstate_t;
 
   // INPUT REGISTERS
-  // The writer sits by the SDRAM pins, away from the datapath, so every datapath input is
-  // registered once on arrival and the whole stream runs one cycle later. With the trigger
-  // delayed alike, the words and marks are those of the unregistered inputs.
+  // The writer sits by the SDRAM pins, away from the datapath, so every datapath input passes
+  // two registers, one that the placer can put near the datapath and one near the writer, and
+  // the whole stream runs two cycles later. With the trigger delayed alike, the words and marks
+  // are those of the unregistered inputs. The start events are decoded between the two.
   /* verilator lint_off UNUSEDSIGNAL */
   timeline_t                   tl;
   pass_info_t                  out_info;
@@ -61,15 +62,31 @@ module snapshot_writer
   logic                        level_trigger;
   logic                        layer_event, raw_event;   // start events, decoded on arrival
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  timeline_t                   tl_p;
+  pass_info_t                  out_info_p;
+  /* verilator lint_on UNUSEDSIGNAL */
+  adc_sample_t [3:0]           sample_p;
+  logic                        out_valid_p;
+  out_word_t [1:0][LAYERS-1:0] out_word_p;
+  logic                        level_trigger_p;
+
   always_ff @(posedge clk) begin
-    tl            <= tl_in;
-    sample        <= sample_in;
-    out_valid     <= out_valid_in;
-    out_info      <= out_info_in;
-    out_word      <= out_word_in;
-    level_trigger <= level_trigger_in;
-    layer_event   <= out_valid_in && out_info_in.first;
-    raw_event     <= tl_in.tick && tl_in.running && tl_in.sample == '0;
+    tl_p            <= tl_in;
+    sample_p        <= sample_in;
+    out_valid_p     <= out_valid_in;
+    out_info_p      <= out_info_in;
+    out_word_p      <= out_word_in;
+    level_trigger_p <= level_trigger_in;
+
+    tl            <= tl_p;
+    sample        <= sample_p;
+    out_valid     <= out_valid_p;
+    out_info      <= out_info_p;
+    out_word      <= out_word_p;
+    level_trigger <= level_trigger_p;
+    layer_event   <= out_valid_p && out_info_p.first;
+    raw_event     <= tl_p.tick && tl_p.running && tl_p.sample == '0;
   end
 
   // CROSSINGS IN
@@ -89,14 +106,13 @@ module snapshot_writer
 
   // SETTINGS
   // Taken straight from the SDRAM side in the cycle that enable is first seen, with no logic in
-  // front, because they are held there only from the edge that raises enable.
+  // front, because they are held there only from the edge that raises enable. The source is
+  // decoded into registers in the next cycle (W_ARM), so the stream's selects and the start
+  // test have no decode in front of them.
   logic [1:0]  source_seen, raw_antenna;
   logic [13:0] post_seen;
   logic        use_level;
   logic        raw_mode, layer_select;
-
-  assign raw_mode     = !(source_seen == SOURCE_LAYER1 || source_seen == SOURCE_LAYER2);
-  assign layer_select = LAYERS > 1 && source_seen == SOURCE_LAYER2;
 
   // WORD SOURCES
   // Layer stream: header, then bins 2p and 2p+1 of each pair. Pairs come 5 cycles apart, so
@@ -222,6 +238,8 @@ module snapshot_writer
     if (rst) begin
       state           <= W_IDLE;
       source_seen     <= '0;
+      raw_mode        <= 1'b0;
+      layer_select    <= 1'b0;
       raw_antenna     <= '0;
       post_seen       <= '0;
       use_level       <= 1'b0;
@@ -263,7 +281,13 @@ module snapshot_writer
             remaining     <= '0;
             remaining_low <= 1'b0;
             page_end      <= 1'b0;
-            state         <= W_WAIT_START;
+            state         <= W_ARM;
+          end
+
+          W_ARM: begin
+            raw_mode     <= !(source_seen == SOURCE_LAYER1 || source_seen == SOURCE_LAYER2);
+            layer_select <= LAYERS > 1 && source_seen == SOURCE_LAYER2;
+            state        <= W_WAIT_START;
           end
 
           // The stop counts are first needed in W_RUN, a cycle after this state at the earliest
@@ -306,7 +330,7 @@ module snapshot_writer
         endcase
 
         // Trigger events wait for the next symbol start in the stream
-        if ((state == W_WAIT_START || state == W_RUN) && !pending && !triggered) begin
+        if ((state == W_ARM || state == W_WAIT_START || state == W_RUN) && !pending && !triggered) begin
           if (host_edge) begin
             pending <= 1'b1;
           end else if (use_level && level_trigger) begin

@@ -147,7 +147,7 @@ Triggers:
 * antenna loss: ``antenna_ok`` falling, when enabled;
 * any other antenna's threshold or loss trigger.
 
-With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data two cycles after ``rq_valid``, from a register that follows the EBR output, since the datapath's register port lies far from the ADC banks. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
+With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data two cycles after ``rq_valid``, from a register that follows the EBR output, since the datapath's register port lies far from the ADC banks. The threshold test ``|x| > T`` is made as ``x > T`` or ``x < −T`` on the signed sample, with ``−T`` stored when the threshold is written, which is the same test and puts one carry chain in the path instead of two. Every buffer holds the same settings, and synthesis merges registers with the same input, so buffers 2 and 3 store theirs inverted: one copy serves buffers 0 and 1 and one serves 2 and 3, instead of one copy for all four at both ends of the device. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
 
 .. list-table:: Registers (datapath domain, word addresses)
    :header-rows: 1

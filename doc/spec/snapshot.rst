@@ -3,7 +3,7 @@ Snapshot capture and SDRAM controller
 
 The snapshot unit records one combined layer or one raw antenna into the 256-Mbit SDRAM as a ring, stops a set number of pages after a trigger and lets the host read the frozen ring over the register bus. It has three parts:
 
-- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so it registers every datapath input on arrival (timeline, samples, output stream, history trigger) and decodes its two start events into those registers; the whole stream runs one cycle later with the same words and marks.
+- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so every datapath input (timeline, samples, output stream, history trigger) passes two registers, one the placer can put near the datapath and one near the writer, and its two start events are decoded between them; the whole stream runs two cycles later with the same words and marks. The source setting is decoded into registers in one cycle of its own (``W_ARM``) after enable is seen, so no decode sits in front of the stream's selects and the start test.
 - ``snapshot_fifo`` carries the stream into the SDRAM clock, 1,024 words of 32 bits in two EBR with Gray-coded pointers.
 - ``snapshot`` (SDRAM clock) holds the registers, drains the FIFO a page at a time into ``sdram_ctrl`` and fetches words for readback.
 
