@@ -13,38 +13,46 @@ module dp_timeline
   localparam int START_DELAY = 2 * CAPTURE_DELAY;
 
   // STROBE EDGE AND START DELAY
-  // The strobe comes from a flop at its pin, which may sit far from the counters. It passes two
-  // more registers here, so the route across the device is a register-to-register path, and the
-  // start delay is shortened by the same two cycles. The restart is itself a register, set from
-  // the count one cycle ahead (delay == 1 and no new edge is what makes the delay reach 0 with
-  // waiting still set), so no compare sits in front of the counters' next value. The timing is
-  // that of the strobe edge counted in cycle S: restart in cycle S + START_DELAY - 1, and the
-  // tick of frame position 0 in the cycle after (datapath section, Timeline).
-  logic       strobe_d1, strobe_d2;
+  // The strobe comes from a flop at its pin, and the counters' logic may sit on the far side of
+  // the device. The strobe passes three registers before its edge is taken, and the restart reaches
+  // the counters through two registers with nothing between them, so that the placer can spread
+  // both hops and no logic shares a cycle with the long routes. The restart is decided three
+  // cycles ahead from the start-delay count, and a strobe edge in any of those cycles cancels it,
+  // as the edge would reload the count. The start delay is three cycles shorter to match, and the
+  // restart stays in cycle S + START_DELAY - 1 for a strobe edge counted in cycle S.
+  logic       strobe_d0, strobe_d1, strobe_d2;
   logic       strobe_last;
   logic       waiting;
   logic [5:0] delay;
-  logic       edge_seen;
-  logic       restart;
+  logic       edge_now, edge_next, edge_after;
+  logic       restart_early, restart_late, restart;
 
-  assign edge_seen = strobe_d2 && !strobe_last;
+  assign edge_now   = strobe_d2 && !strobe_last;
+  assign edge_next  = strobe_d1 && !strobe_d2;
+  assign edge_after = strobe_d0 && !strobe_d1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      strobe_d1   <= 1'b0;
-      strobe_d2   <= 1'b0;
-      strobe_last <= 1'b0;
-      waiting     <= 1'b0;
-      delay       <= '0;
-      restart     <= 1'b0;
+      strobe_d0     <= 1'b0;
+      strobe_d1     <= 1'b0;
+      strobe_d2     <= 1'b0;
+      strobe_last   <= 1'b0;
+      waiting       <= 1'b0;
+      delay         <= '0;
+      restart_early <= 1'b0;
+      restart_late  <= 1'b0;
+      restart       <= 1'b0;
     end else begin
-      strobe_d1   <= strobe_sync;
-      strobe_d2   <= strobe_d1;
-      strobe_last <= strobe_d2;
-      restart     <= waiting && delay == 6'd1 && !edge_seen;
-      if (edge_seen) begin
+      strobe_d0     <= strobe_sync;
+      strobe_d1     <= strobe_d0;
+      strobe_d2     <= strobe_d1;
+      strobe_last   <= strobe_d2;
+      restart_early <= waiting && delay == 6'd3 && !edge_now && !edge_next && !edge_after;
+      restart_late  <= restart_early;
+      restart       <= restart_late;
+      if (edge_now) begin
         waiting <= 1'b1;
-        delay   <= 6'(START_DELAY - 4);
+        delay   <= 6'(START_DELAY - 5);
       end else if (waiting) begin
         if (delay == 0) waiting <= 1'b0;
         else            delay   <= delay - 6'd1;

@@ -16,7 +16,7 @@ Timeline
 - ``tl.frame`` is 0 for the first frame after a reset and counts frame starts modulo 256. A strobe restart that falls within symbol 0 of a frame, and is not itself the natural frame start, moves that frame and keeps its number, so a strobe that is a few cycles late does not count a frame twice.
 - ``tl.running`` is set by the first frame start after a reset. Before it there are no ticks.
 - A restart that does not coincide with the natural frame start is counted in ``SLIP_COUNT``.
-- The strobe passes two registers in ``dp_timeline`` before its edge is taken, so the route from the strobe pin's flop to the counters is register to register, and the start delay is two cycles shorter to match. The restart is a register set from the start-delay count one cycle ahead, so no compare sits in front of the counters' next value. The cycle of ``tl.frame_start`` is unchanged.
+- The strobe passes three registers in ``dp_timeline`` before its edge is taken, and the start delay is three cycles shorter to match. The restart is decided three cycles ahead from the start-delay count and reaches the counters through two registers with no logic between them, so both long routes (from the strobe pin's flop and to the counters) are register to register. A strobe edge in any of those three cycles cancels the restart, as it reloads the count. The cycle of ``tl.frame_start`` is unchanged.
 - The counters run on registers of their own, and ``tl`` is a second register loaded with the same next value, so the output's fanout over the whole device does not stretch the counters' loop. Synthesis merges registers that share their input, so the counters' copy is stored inverted.
 
 Pass schedule
