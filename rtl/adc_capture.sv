@@ -22,12 +22,17 @@ module adc_capture
 );
 
   localparam int          TAPS         = 128;
+  localparam int          LOAD_CYCLES  = 8;                   // cycles of LOADN low
   localparam int          SETTLE       = 16;                  // cycles after a tap move before checking
   localparam int          CHECK_CYCLES = 3 * SCAN_SAMPLES;
   localparam int          FIND_CYCLES  = 48;                  // a frame word must show up within this
   localparam int          FIND_TRIES   = 4;
   localparam logic [5:0]  FRAME_WORD   = 6'b111000;
-  localparam int          TIMER_BITS   = $clog2(CHECK_CYCLES + SETTLE + 1) + 1;
+  localparam int          LOAD_END     = LOAD_CYCLES - 1;
+  localparam int          CHECK_END    = CHECK_CYCLES - 1;
+  localparam int          LOAD_BITS    = $clog2(LOAD_END);
+  localparam int          SETTLE_BITS  = $clog2(SETTLE);
+  localparam int          CHECK_BITS   = $clog2(CHECK_END > FIND_CYCLES ? CHECK_END : FIND_CYCLES);
   localparam int          LOCK_BITS    = $clog2(LOCK_SAMPLES + 1);
 
   // LOCAL RESET
@@ -133,13 +138,21 @@ module adc_capture
   end
 
   // ALIGNMENT STATE
-  typedef enum logic [3:0] {
-    S_LOAD, S_SETTLE, S_CHECK, S_STEP, S_CENTRE, S_SEEK, S_SEEK_SETTLE, S_FIND, S_VERIFY, S_LOCKED
-  } state_t;
+  // One flag per state, so no register decodes a state. The step has a flag per move phase,
+  // and the seek is split into the reload, the phases of a tap step and the arrival.
+  logic       in_load, in_settle, in_check, in_centre;
+  logic [7:0] in_step;                        // one flag per move phase
+  logic       in_seek_load;                   // seek with LOADN low
+  logic [3:0] in_seek_step;                   // seek stepping up, one flag per move phase
+  logic       in_seek_end;                    // seek at the target
+  logic       in_seek_settle, in_find, in_verify;
+  logic       locked;
 
-  state_t                state;
-  logic [TIMER_BITS-1:0] timer;
+  logic [LOAD_BITS:0]    load_timer;          // LOADN low, in the load and the seek
+  logic [SETTLE_BITS:0]  settle_timer;        // both settle waits
+  logic [CHECK_BITS:0]   check_timer;         // tap check and frame word search
   logic [7:0]            tap;                 // current DELAYF setting
+  logic                  tap_step;            // tap moves up at the end of this cycle
   logic                  tap_bad;
   logic [7:0]            run_start, run_length;
   logic [7:0]            best_start, best_length;
@@ -147,25 +160,21 @@ module adc_capture
   logic [7:0]            target;
   logic [7:0]            target_before;       // target - 1
   logic                  target_zero;
-  logic [2:0]            move_phase;          // MOVE pulse: two cycles high, then low
   logic                  longer;
   logic [1:0]            phase;               // cycle within a word, word complete at 2
   logic                  slip;                // frame word found one bit earlier in the history
   logic                  slip_lanes;          // copy of slip for the lane word select
   logic [2:0]            tries;
   logic [LOCK_BITS-1:0]  good_words;
-  logic                  locked;
   logic                  pattern_error;
 
-  // Registered compares. Each flag is set one cycle ahead from the counter's own next value,
-  // so it equals its compare in every cycle and keeps the wide compares off the state logic.
+  // Flags. The try and lock-word counts hold for at least one cycle before their flag is read,
+  // so those compares are simply registered and read one cycle late.
   logic timer_at_load, timer_at_settle, timer_at_check, timer_at_find;
-  logic tap_last, tap_at_target;
-  logic run_empty, best_empty, good_last;
+  logic tap_last, tap_before_last, tap_before_target;
+  logic run_empty, best_empty, tries_last, good_last;
 
-  localparam logic [TIMER_BITS-1:0] LOAD_END  = TIMER_BITS'(7);
-  localparam logic [TIMER_BITS-1:0] CHECK_END = TIMER_BITS'(CHECK_CYCLES - 1);
-  localparam logic [LOCK_BITS-1:0]  GOOD_END  = LOCK_BITS'(LOCK_SAMPLES - 1);
+  localparam logic [LOCK_BITS-1:0] GOOD_END = LOCK_BITS'(LOCK_SAMPLES - 1);
 
   logic word_cycle, frame_ok;
   assign word_cycle = (phase == 2'd2);
@@ -181,243 +190,204 @@ module adc_capture
       found      <= 1'b0;
       found_slip <= 1'b0;
     end else begin
-      word_good  <= (state == S_VERIFY || state == S_LOCKED) && word_cycle && frame_ok;
-      word_bad   <= (state == S_VERIFY || state == S_LOCKED) && word_cycle && !frame_ok;
-      found      <= (state == S_FIND) && (word_at_0 || word_at_1);
+      word_good  <= (in_verify || locked) && word_cycle && frame_ok;
+      word_bad   <= (in_verify || locked) && word_cycle && !frame_ok;
+      found      <= in_find && (word_at_0 || word_at_1);
       found_slip <= word_at_1;
     end
   end
 
-  // Counter controls
-  logic timer_clear, timer_count, tap_clear, tap_count;
-
-  always_comb begin
-    timer_clear = 1'b0;
-    timer_count = 1'b0;
-    tap_clear   = 1'b0;
-    tap_count   = 1'b0;
-    case (state)
-      S_LOAD: begin
-        timer_count = 1'b1;
-        timer_clear = timer_at_load;
-        tap_clear   = 1'b1;
-      end
-      S_SETTLE, S_SEEK_SETTLE: begin
-        timer_count = 1'b1;
-        timer_clear = timer_at_settle;
-      end
-      S_CHECK: begin
-        timer_count = 1'b1;
-        timer_clear = timer_at_check;
-      end
-      S_STEP:   tap_count = (move_phase == 3'd7) && !tap_last;
-      S_CENTRE: begin
-        timer_clear = 1'b1;
-        tap_clear   = 1'b1;
-      end
-      S_SEEK: begin
-        if (!delay_loadn) begin
-          timer_count = 1'b1;
-          timer_clear = timer_at_load;
-        end else begin
-          tap_count = !tap_at_target && (move_phase == 3'd3);
-        end
-      end
-      S_FIND: begin
-        timer_count = 1'b1;
-        timer_clear = found || timer_at_find;
-      end
-      S_VERIFY, S_LOCKED: timer_clear = word_bad;
-      default: ;
-    endcase
-  end
-
-  // Timer and tap with their flags
+  // State flags
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      timer           <= '0;
-      timer_at_load   <= 1'b0;
-      timer_at_settle <= 1'b0;
-      timer_at_check  <= 1'b0;
-      timer_at_find   <= 1'b0;
-      tap             <= '0;
-      tap_last        <= 1'b0;
-      tap_at_target   <= 1'b0;
+      in_load        <= 1'b1;
+      in_settle      <= 1'b0;
+      in_check       <= 1'b0;
+      in_step        <= '0;
+      in_centre      <= 1'b0;
+      in_seek_load   <= 1'b0;
+      in_seek_step   <= '0;
+      in_seek_end    <= 1'b0;
+      in_seek_settle <= 1'b0;
+      in_find        <= 1'b0;
+      in_verify      <= 1'b0;
+      locked         <= 1'b0;
     end else begin
-      if (timer_clear) begin
-        timer           <= '0;
-        timer_at_load   <= 1'b0;
-        timer_at_settle <= 1'b0;
-        timer_at_check  <= 1'b0;
-        timer_at_find   <= 1'b0;
-      end else if (timer_count) begin
-        timer           <= timer + 1'b1;
-        timer_at_load   <= (timer == LOAD_END - 1'b1);
-        timer_at_settle <= (timer == TIMER_BITS'(SETTLE - 1));
-        timer_at_check  <= (timer == CHECK_END - 1'b1);
-        timer_at_find   <= (timer == TIMER_BITS'(FIND_CYCLES - 1));
-      end
+      in_load        <= (in_load && !timer_at_load) || (in_centre && best_empty)
+                      || (in_find && !found && timer_at_find)
+                      || (word_bad && ((in_verify && tries_last) || locked));
+      in_settle      <= (in_load && timer_at_load) || (in_step[7] && !tap_last)
+                      || (in_settle && !timer_at_settle);
+      in_check       <= (in_settle && timer_at_settle) || (in_check && !timer_at_check);
+      in_step        <= {in_step[6:0], in_check && timer_at_check};
+      in_centre      <= in_step[7] && tap_last;
+      in_seek_load   <= (in_centre && !best_empty) || (in_seek_load && !timer_at_load);
+      in_seek_step   <= {in_seek_step[2:0], (in_seek_load && timer_at_load && !target_zero)
+                                            || (in_seek_step[3] && !tap_before_target)};
+      in_seek_end    <= (in_seek_load && timer_at_load && target_zero)
+                      || (in_seek_step[3] && tap_before_target);
+      in_seek_settle <= in_seek_end || (in_seek_settle && !timer_at_settle);
+      in_find        <= (in_seek_settle && timer_at_settle) || (in_find && !found && !timer_at_find)
+                      || (in_verify && word_bad && !tries_last);
+      in_verify      <= (in_find && found) || (in_verify && !word_bad && !(word_good && good_last));
+      locked         <= !word_bad && ((in_verify && word_good && good_last) || locked);
+    end
+  end
 
-      // tap_at_target is only used in S_SEEK, which always starts from tap 0
-      if (tap_clear) begin
-        tap           <= '0;
-        tap_last      <= 1'b0;
-        tap_at_target <= target_zero;
-      end else if (tap_count) begin
-        tap           <= tap + 8'd1;
-        tap_last      <= (tap == 8'(TAPS - 2));
-        tap_at_target <= (tap == target_before);
+  // Wait timers
+  // Each timer runs only in its own waits and is preset in every other cycle. No wait follows
+  // another of the same timer, so every wait starts from the preset, which is chosen so that
+  // the top bit rises in exactly the last cycle of the wait. The top bits are the flags, and
+  // the states that read them qualify them.
+  localparam logic [LOAD_BITS:0]   LOAD_START   = (LOAD_BITS + 1)'(2 ** LOAD_BITS - LOAD_END);
+  localparam logic [SETTLE_BITS:0] SETTLE_START = (SETTLE_BITS + 1)'(2 ** SETTLE_BITS - SETTLE);
+  localparam logic [CHECK_BITS:0]  CHECK_START  = (CHECK_BITS + 1)'(2 ** CHECK_BITS - CHECK_END);
+  localparam logic [CHECK_BITS:0]  FIND_START   = (CHECK_BITS + 1)'(2 ** CHECK_BITS - FIND_CYCLES);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      load_timer   <= LOAD_START;
+      settle_timer <= SETTLE_START;
+      check_timer  <= FIND_START;
+    end else begin
+      load_timer   <= (in_load || in_seek_load) ? load_timer + 1'b1 : LOAD_START;
+      settle_timer <= (in_settle || in_seek_settle) ? settle_timer + 1'b1 : SETTLE_START;
+      check_timer  <= (in_check || in_find) ? check_timer + 1'b1
+                    : in_settle ? CHECK_START : FIND_START;
+    end
+  end
+
+  assign timer_at_load   = load_timer[LOAD_BITS];
+  assign timer_at_settle = settle_timer[SETTLE_BITS];
+  assign timer_at_check  = check_timer[CHECK_BITS];
+  assign timer_at_find   = check_timer[CHECK_BITS];
+
+  // Tap with its flags
+  // The tap holds for at least two cycles before tap_last or the arrival at the target is
+  // decided, so both compares are registered in two steps.
+  logic [1:0] tap_last_half;                  // halves of tap == TAPS - 2
+  logic [3:0] tap_target_pair;                // bit pairs of tap == target_before
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      tap               <= '0;
+      tap_step          <= 1'b0;
+      tap_last          <= 1'b0;
+      tap_last_half     <= '0;
+      tap_before_last   <= 1'b0;
+      tap_target_pair   <= '0;
+      tap_before_target <= 1'b0;
+    end else begin
+      tap_step          <= (in_step[6] && !tap_last) || in_seek_step[2];
+      tap_last_half     <= {tap[7:4] == 4'((TAPS - 2) >> 4), tap[3:0] == 4'(TAPS - 2)};
+      tap_before_last   <= &tap_last_half;
+      tap_before_target <= &tap_target_pair;
+      for (int pair = 0; pair < 4; pair++)
+        tap_target_pair[pair] <= (tap[2 * pair +: 2] == target_before[2 * pair +: 2]);
+
+      if (in_load || in_centre) begin
+        tap      <= '0;
+        tap_last <= 1'b0;
+      end else if (tap_step) begin
+        tap      <= tap + 8'd1;
+        tap_last <= tap_before_last;
       end
     end
   end
 
+  // DELAYF controls
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state         <= S_LOAD;
+      delay_loadn <= 1'b0;
+      delay_move  <= 1'b0;
+    end else begin
+      delay_loadn <= !(((in_load || in_seek_load) && !timer_at_load) || in_centre);
+      delay_move  <= ((in_step[0] || in_step[1]) && !tap_last) || in_seek_step[0] || in_seek_step[1];
+    end
+  end
+
+  // Scan record
+  // The run of good taps is updated over the eight cycles of one step. The length compare is
+  // taken from the borrow of a subtraction, which keeps it on the carry chain alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] length_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign length_difference = {1'b0, best_length} - {1'b0, run_length};
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       tap_bad       <= 1'b0;
       run_start     <= '0;
       run_length    <= '0;
+      run_empty     <= 1'b1;
       best_start    <= '0;
       best_length   <= '0;
+      best_empty    <= 1'b1;
+      longer        <= 1'b0;
       half_length   <= '0;
       target        <= '0;
       target_before <= '1;
       target_zero   <= 1'b1;
-      run_empty     <= 1'b1;
-      best_empty    <= 1'b1;
-      good_last     <= (LOCK_SAMPLES == 1);
-      move_phase    <= '0;
-      longer        <= 1'b0;
+    end else begin
+      if (in_settle)     tap_bad <= 1'b0;
+      else if (in_check) tap_bad <= tap_bad | scan_bad;
+
+      if (in_load) begin
+        run_length  <= '0;
+        run_empty   <= 1'b1;
+        best_length <= '0;
+        best_empty  <= 1'b1;
+        best_start  <= '0;
+      end
+
+      if (in_step[0]) begin
+        run_length <= tap_bad ? 8'd0 : run_length + 8'd1;
+        run_empty  <= tap_bad;
+        if (run_empty) run_start <= tap;
+      end
+
+      longer <= length_difference[8];
+
+      if (in_step[2] && longer) begin
+        best_length <= run_length;
+        best_empty  <= run_empty;
+        best_start  <= run_start;
+      end
+
+      if (in_step[3]) half_length <= (best_length - 8'd1) >> 1;
+      if (in_step[4]) target      <= best_start + half_length;
+
+      if (in_step[5]) begin
+        target_before <= target - 8'd1;
+        target_zero   <= (target == 8'd0);
+      end
+    end
+  end
+
+  // Word phase and lock count
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       phase         <= '0;
       slip          <= 1'b0;
       tries         <= '0;
+      tries_last    <= 1'b0;
       good_words    <= '0;
-      locked        <= 1'b0;
+      good_last     <= (LOCK_SAMPLES == 1);
       pattern_error <= 1'b0;
-      delay_loadn   <= 1'b0;
-      delay_move    <= 1'b0;
     end else begin
-      pattern_error <= 1'b0;
-      phase         <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      phase         <= (in_find && found) ? 2'd1 : (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      tries_last    <= (tries == 3'(FIND_TRIES - 1));
+      good_last     <= (good_words == GOOD_END);
+      pattern_error <= locked && word_bad;
 
-      case (state)
-        // Back to tap 0 with LOADN held low for a few cycles
-        S_LOAD: begin
-          locked      <= 1'b0;
-          delay_loadn <= 1'b0;
-          delay_move  <= 1'b0;
-          run_length  <= '0;
-          run_empty   <= 1'b1;
-          best_length <= '0;
-          best_empty  <= 1'b1;
-          best_start  <= '0;
-          if (timer_at_load) begin
-            delay_loadn <= 1'b1;
-            state       <= S_SETTLE;
-          end
-        end
+      if (in_find && found) slip <= found_slip;
 
-        S_SETTLE: begin
-          tap_bad <= 1'b0;
-          if (timer_at_settle) state <= S_CHECK;
-        end
+      if (in_seek_settle)              tries <= '0;
+      else if (in_verify && word_bad) tries <= tries + 3'd1;
 
-        S_CHECK: begin
-          tap_bad <= tap_bad | scan_bad;
-          if (timer_at_check) state <= S_STEP;
-        end
-
-        // Record the run of good taps over the eight cycles of one MOVE pulse up
-        S_STEP: begin
-          case (move_phase)
-            3'd0: begin
-              run_length <= tap_bad ? 8'd0 : run_length + 8'd1;
-              run_empty  <= tap_bad;
-              if (run_empty) run_start <= tap;
-            end
-            3'd1: longer <= run_length > best_length;
-            3'd2: begin
-              if (longer) begin
-                best_length <= run_length;
-                best_empty  <= run_empty;
-                best_start  <= run_start;
-              end
-            end
-            3'd3: half_length <= (best_length - 8'd1) >> 1;
-            3'd4: target      <= best_start + half_length;
-            3'd5: begin
-              target_before <= target - 8'd1;
-              target_zero   <= (target == 8'd0);
-            end
-            default: ;
-          endcase
-          move_phase <= move_phase + 3'd1;
-          delay_move <= !tap_last && (move_phase == 3'd0 || move_phase == 3'd1);
-          if (move_phase == 3'd7) state <= tap_last ? S_CENTRE : S_SETTLE;
-        end
-
-        S_CENTRE: begin
-          delay_loadn <= 1'b0;
-          state       <= best_empty ? S_LOAD : S_SEEK;
-        end
-
-        // Reload tap 0 and step up to the centre of the widest good run
-        S_SEEK: begin
-          if (!delay_loadn) begin
-            if (timer_at_load) delay_loadn <= 1'b1;
-          end else if (tap_at_target) begin
-            state <= S_SEEK_SETTLE;
-          end else begin
-            move_phase <= (move_phase == 3'd3) ? 3'd0 : move_phase + 3'd1;
-            delay_move <= (move_phase == 3'd0) || (move_phase == 3'd1);
-          end
-        end
-
-        S_SEEK_SETTLE: begin
-          tries <= '0;
-          if (timer_at_settle) state <= S_FIND;
-        end
-
-        // Word phase from the first 111000 seen on the frame lane
-        S_FIND: begin
-          good_words <= '0;
-          good_last  <= (LOCK_SAMPLES == 1);
-          if (found) begin
-            slip  <= found_slip;
-            phase <= 2'd1;
-            state <= S_VERIFY;
-          end else if (timer_at_find) begin
-            state <= S_LOAD;
-          end
-        end
-
-        S_VERIFY: begin
-          if (word_bad) begin
-            tries <= tries + 3'd1;
-            if (tries == 3'(FIND_TRIES - 1)) state <= S_LOAD;
-            else                             state <= S_FIND;
-          end else if (word_good) begin
-            good_words <= good_words + 1'b1;
-            good_last  <= (good_words == GOOD_END - 1'b1);
-            if (good_last) begin
-              locked <= 1'b1;
-              state  <= S_LOCKED;
-            end
-          end
-        end
-
-        // Any frame-pattern error drops the lock and rescans. The bad word itself is never
-        // written, because the FIFO write checks the frame word directly.
-        S_LOCKED: begin
-          if (word_bad) begin
-            pattern_error <= 1'b1;
-            locked        <= 1'b0;
-            state         <= S_LOAD;
-          end
-        end
-
-        default: state <= S_LOAD;
-      endcase
+      if (in_find)                                      good_words <= '0;
+      else if (in_verify && !word_bad && word_good) good_words <= good_words + 1'b1;
     end
   end
 
@@ -430,7 +400,7 @@ module adc_capture
   (* keep *)
   always_ff @(posedge clk or posedge reset) begin
     if (reset)                         slip_lanes <= 1'b0;
-    else if (state == S_FIND && found) slip_lanes <= found_slip;
+    else if (in_find && found)       slip_lanes <= found_slip;
   end
 
   assign lane_word = slip_lanes ? lane_word_1 : lane_word_0;

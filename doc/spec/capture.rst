@@ -262,16 +262,19 @@ At the top level, ``diag_hist_host_768_1l`` and ``diag_hist_level_a0_768_1l`` to
 Resources and timing
 --------------------
 
-Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment logic has 5.43 ns per cycle. In the full device its flops spread from the pins at the left edge towards the rest of the design, far from the control logic that drives its reset. The alignment state machine therefore decides on registered flags only:
+Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment logic has 5.43 ns per cycle. In the full device its flops spread from the pins at the left edge towards the rest of the design, far from the control logic that drives its reset. The alignment state machine is therefore built so that each of its registers depends on flops through at most a few LUTs, with no state decode:
 
-* every compare that a state transition or a counter enable needs (the timer at the end of the load, settle, check and find waits, the last tap, the seek target, an empty run, the last lock word, the last sample of a symbol) is held in a flop;
-* each flag is set one cycle ahead from its counter's next value, so it equals its compare in every cycle and the behaviour is cycle for cycle that of the plain compares;
-* the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle;
+* the state is one-hot, with one flop for each move phase of a step, and the seek split into the reload, the four phases of a tap step and the arrival at the target;
+* each wait has a timer that runs only in its own states and is preset in all others, so that its top bit rises in exactly the last cycle of the wait and is itself the flag (the check and find waits share one timer, and no wait follows another of the same timer);
+* the last-tap and seek-target compares are registered in two steps, and the try and lock-word compares in one, because each of those counters holds at least that long before its flag is read;
+* the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle, and the run-length compare is the borrow of a subtraction, so it stays on the carry chain;
 * the domain reset passes through the two local flops described under Clocks and resets.
+
+The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a. We checked this with SymbiYosys by k-induction (depth 4, with the equality of the common registers and the mapping of the one-hot flags onto the old state as proved invariants). Both designs start from the same reset and get the same pads and DDR bits. Every output, the DELAYF controls and the FIFO write port are compared in every cycle, except the FIFO read data, which follows from the write port through the unchanged RAM. The proof was run for ``SCAN_SAMPLES`` of 128, 8 and 1 (the last with ``LOCK_SAMPLES`` of 1). On a copy in which the load wait leads straight to the tap check, the induction fails, and ``abc pdr`` finds ``delay_move`` differing 61 cycles after reset. The check itself is not kept in the repository. In a synthesis of the shipping image (``synth_ecp5`` as in the flow) no alignment register of the four capture units is more than three LUT levels (PFUMX and L6MUX21 counted) from a flop, against up to six in d69d88a.
 
 The FIFO write side also takes its enables straight from flops. The word enable (``locked``, the word phase and ``frame_ok``) is registered together with ``locked``, the strobe edge and the lane words, so the whole write side, from the word registers to the FIFO write port, ``wr_gray`` and ``running``, runs exactly one cycle later and is otherwise unchanged. The word enable, the write enable and ``slip`` each have one flop per group of registers they drive (the sample registers, the marks and counts, the write port, the repeat history and the lane word select). These flops carry ``keep`` because synthesis would merge the copies otherwise.
 
-Out of context the critical path now has four LUT levels, where the capture paths of the release route had up to seven.
+Out of context on seed 1, d69d88a reaches 278.6 MHz, limited by four LUT levels from the tap counter to a timer enable. With the one-hot state machine the unit reaches 328.2 MHz (274 LUT4, 57 CCU2C, 404 flops), and the worst path is the symbol counter of the write side, a carry chain and one LUT. The full device has not been placed and routed with it.
 
 Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` the DELAYF and IDDRX1F are replaced by fabric stand-ins in the synthesis run, because nextpnr does not pack them without top-level I/O, so the pad-to-IOLOGIC path is not in this figure.
 
