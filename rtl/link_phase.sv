@@ -44,6 +44,7 @@ module link_phase #(
   logic [4:0] good_count;
   logic [2:0] bad_count;
   logic [6:0] hold;
+  logic       phase_good;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -51,18 +52,18 @@ module link_phase #(
       bad_count  <= '0;
       hold       <= 7'(SETTLE_CYCLES);
       alignwd    <= 1'b0;
-      phase_ok   <= 1'b0;
+      phase_good <= 1'b0;
     end else if (hold != '0) begin
       hold    <= hold - 7'd1;
       alignwd <= hold > 7'(SETTLE_CYCLES);
     end else if (take) begin
       if (clk_sample == WANTED) begin
         bad_count <= '0;
-        if (good_count == 5'(GOOD_RUN - 1)) phase_ok <= 1'b1;
+        if (good_count == 5'(GOOD_RUN - 1)) phase_good <= 1'b1;
         else good_count <= good_count + 5'd1;
       end else begin
         good_count <= '0;
-        phase_ok   <= 1'b0;
+        phase_good <= 1'b0;
         if (bad_count == 3'(BAD_RUN - 1)) begin
           bad_count <= '0;
           hold      <= 7'(SETTLE_CYCLES + SLIP_CYCLES);
@@ -72,5 +73,11 @@ module link_phase #(
       end
     end
   end
+
+  // The flag's readers (control and the reset logic) sit far from the link pins, so it leaves
+  // through a register of its own with no logic in front.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) phase_ok <= 1'b0;
+    else phase_ok <= phase_good;
 
 endmodule

@@ -231,6 +231,7 @@ CLKDIVF can start on either edge of the edge clock, so the link clock has two ph
 - 16 high samples in a row (one per reference period) set ``phase_ok``.
 - 4 low samples in a row pulse ``ALIGNWD`` for 4 datapath cycles, which slips CLKDIVF by one edge clock cycle, and the check then waits 64 datapath cycles before it samples again.
 - Any low sample clears ``phase_ok`` again.
+- ``phase_ok`` leaves through a register of its own, one cycle after the decision, because its readers (control and the reset logic) are placed far from the link pins.
 
 The check is reset only by the loss of PLL_REF lock, so a datapath reset does not disturb the link.
 
