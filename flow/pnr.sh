@@ -15,6 +15,9 @@ extra=()
 if [ "$mode" = explore ]; then
   extra+=(--timing-allow-fail)
 fi
+if [ -f "flow/floorplan_$image.py" ]; then
+  extra+=(--pre-place "flow/floorplan_$image.py")
+fi
 
 set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
