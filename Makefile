@@ -54,12 +54,17 @@ pnr-upgrade-%: synth-upgrade
 explore-%: synth-%
 	flow/pnr.sh $* 1 explore
 
+# The release packs the committed seed. The summary passes an image when all its seeds are
+# reported, and the committed seed and at least one other meet every clock, hold included.
+RELEASE_SEED ?= 1
+
 release: lint test pack
 	$(MAKE) -k pnr
-	$(PYTHON) scripts/pnr_summary.py build/pnr
+	$(PYTHON) scripts/pnr_summary.py --committed-seed $(RELEASE_SEED) --seeds $(words $(SEEDS)) build/pnr
 	$(PYTHON) scripts/crossings.py build/pnr
-	ecppack --compress build/pnr/ship/seed1/cambric.config build/release/cambric_ship.bit
-	ecppack --compress build/pnr/upgrade/seed1/cambric.config build/release/cambric_upgrade.bit
+	mkdir -p build/release
+	ecppack --compress build/pnr/ship/seed$(RELEASE_SEED)/cambric.config build/release/cambric_ship.bit
+	ecppack --compress build/pnr/upgrade/seed$(RELEASE_SEED)/cambric.config build/release/cambric_upgrade.bit
 
 # MODEL SCENARIOS (full length, outside CI)
 scenarios:

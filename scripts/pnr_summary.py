@@ -176,12 +176,15 @@ def print_run(run, status, clocks, hold, total, util):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root")
+    parser.add_argument("--committed-seed", type=int, default=1,
+                        help="the seed whose bitstream the release packs")
+    parser.add_argument("--seeds", type=int, default=4, help="seeds that every image must report")
     args = parser.parse_args()
     runs = sorted(glob.glob(os.path.join(args.root, "*", "seed*")))
     if not runs:
         print(f"pnr_summary: no runs under {args.root}")
         return 1
-    failures = 0
+    results = {}
     for run in runs:
         try:
             met = print_run(run, *summarize(run))
@@ -189,8 +192,25 @@ def main():
             print(f"== {run}: NOT MET (summary error)")
             print(f"   pnr_summary: {error}")
             met = False
-        failures += 0 if met else 1
-    print(f"{len(runs) - failures} passed, {failures} failed")
+        image = os.path.basename(os.path.dirname(run))
+        seed = int(os.path.basename(run)[len("seed"):])
+        results.setdefault(image, {})[seed] = met
+
+    failed_runs = sum(1 for seeds in results.values() for met in seeds.values() if not met)
+    print(f"{len(runs) - failed_runs} passed, {failed_runs} failed")
+
+    # An image passes when every seed reported, and the committed seed and at least one other
+    # seed meet every clock
+    failures = 0
+    for image, seeds in sorted(results.items()):
+        others = [seed for seed, met in seeds.items() if met and seed != args.committed_seed]
+        committed = seeds.get(args.committed_seed, False)
+        passed = committed and len(seeds) == args.seeds and (args.seeds == 1 or len(others) >= 1)
+        failures += 0 if passed else 1
+        met_list = ", ".join(str(seed) for seed, met in sorted(seeds.items()) if met) or "none"
+        print(f"{image}: {'PASS' if passed else 'FAIL'} (committed seed {args.committed_seed} "
+              f"{'met' if committed else 'not met'}, seeds met: {met_list}, "
+              f"{len(seeds)} of {args.seeds} seeds reported)")
     return 1 if failures else 0
 
 

@@ -14,8 +14,8 @@ pnr_summary = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(pnr_summary)
 
 
-def run_summary(root, monkeypatch, capsys):
-    monkeypatch.setattr(sys, "argv", ["pnr_summary.py", str(root)])
+def run_summary(root, monkeypatch, capsys, *options):
+    monkeypatch.setattr(sys, "argv", ["pnr_summary.py", str(root), *(options or ("--seeds", "1"))])
     status = pnr_summary.main()
     return status, capsys.readouterr().out
 
@@ -175,3 +175,48 @@ def test_other_version_fails(tmp_path, monkeypatch, capsys):
     status, out = run_summary(root, monkeypatch, capsys)
     assert status == 1
     assert "nextpnr version is not 0.11.1" in out
+
+
+# COMMITTED SEED AND ONE OTHER
+
+def four_seeds(tmp_path, failing):
+    root = tmp_path / "four"
+    for seed in range(1, 5):
+        run = root / "tiny" / f"seed{seed}"
+        shutil.copytree(os.path.join(CASES, "clean", "tiny", "seed1"), run)
+        if seed in failing:
+            (run / "exit_status").write_text("1\n")
+    return root
+
+
+def test_committed_seed_and_one_other_pass(tmp_path, monkeypatch, capsys):
+    status, out = run_summary(four_seeds(tmp_path, {2, 3}), monkeypatch, capsys, "--seeds", "4")
+    assert status == 0
+    assert "tiny: PASS (committed seed 1 met, seeds met: 1, 4, 4 of 4 seeds reported)" in out
+
+
+def test_committed_seed_missing_fails(tmp_path, monkeypatch, capsys):
+    status, out = run_summary(four_seeds(tmp_path, {1}), monkeypatch, capsys, "--seeds", "4")
+    assert status == 1
+    assert "tiny: FAIL (committed seed 1 not met" in out
+
+
+def test_committed_seed_alone_fails(tmp_path, monkeypatch, capsys):
+    status, out = run_summary(four_seeds(tmp_path, {2, 3, 4}), monkeypatch, capsys, "--seeds", "4")
+    assert status == 1
+    assert "tiny: FAIL (committed seed 1 met, seeds met: 1," in out
+
+
+def test_other_committed_seed(tmp_path, monkeypatch, capsys):
+    root = four_seeds(tmp_path, {1, 2})
+    status, out = run_summary(root, monkeypatch, capsys, "--seeds", "4", "--committed-seed", "3")
+    assert status == 0
+    assert "tiny: PASS (committed seed 3 met" in out
+
+
+def test_missing_seed_fails(tmp_path, monkeypatch, capsys):
+    root = four_seeds(tmp_path, set())
+    shutil.rmtree(root / "tiny" / "seed4")
+    status, out = run_summary(root, monkeypatch, capsys, "--seeds", "4")
+    assert status == 1
+    assert "3 of 4 seeds reported" in out
