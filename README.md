@@ -18,7 +18,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 | `tests/mutants.csv` | planted-fault table, drawn by `scripts/mutate.py` |
 | `flow/` | synthesis, place-and-route, out-of-context and lint set-up, crossing list |
 | `scripts/` | runners and checks |
-| `doc/` | specification, interface, clock and reset plan, pin plan, timing budgets, review table |
+| `doc/` | specification, interface, clock and reset plan, pin plan, floorplan, timing budgets, review table |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
 
 ## Building and testing
@@ -31,8 +31,8 @@ The test command is `make test`. It runs the model unit tests and the short scen
 | `make lint` | Verilator lint of both images |
 | `make synth`, `make pack` | `synth_ecp5` of both images, `nextpnr-ecp5 --pack-only` and the pin check |
 | `make crossings-synth` | the crossing check on both synthesized netlists |
-| `make pnr` | place and route of both images on seeds 1 to 4, no allow-fail option |
-| `make release` | lint, tests, packing, every seed, the run summary with hold, the crossing report and the bitstreams |
+| `make pnr` | place and route of both images on seeds 1 to 4, no allow-fail option, the upgrade with the regions of `flow/floorplan_upgrade.py` |
+| `make release` | lint, tests, packing, every seed, the run summary with hold and the release rule, the crossing report and the bitstreams of the committed seed (`RELEASE_SEED`) |
 | `make scenarios` | the full-length model scenarios against the floating-point twin |
 | `make ooc` | out-of-context timing of every per-bin engine and the capture unit |
 | `make units` | LUTs, LUT RAM, flip-flops, EBR and multipliers of every unit of both images |
