@@ -41,6 +41,6 @@ The datapath path is the read select of the datapath registers, whose status inp
 
 ## What it decided
 
-The floorplan makes the upgrade routable: its first complete route reaches 113.30 MHz on the datapath, limited by a control path of the register read select and not by a per-bin engine. That run is a diagnostic on an older netlist (9e03a78, with `--timing-allow-fail`); the release seeds of f3b878b were stopped before they finished, so no release-grade figure exists for the upgrade. The remaining global congestion (the run needed 102 minutes of routing, against 15 to 25 for the shipping image) calls for less logic and fewer flip-flops in the two-layer combiner (27,628 LUTs and 32,216 flip-flops against an estimate of about 12,000 LUTs) and the factor engine, for example by forming the residual's four shift-and-add steps as one tree instead of a pipeline that carries both signs of every `h` for three cycles.
+The floorplan makes the upgrade routable: its first complete route reaches 113.30 MHz on the datapath, limited by a control path of the register read select and not by a per-bin engine. That run is a diagnostic on an older netlist (9e03a78, with `--timing-allow-fail`); the release seeds of f3b878b were stopped before they finished, so no release-grade figure exists for the upgrade. The remaining global congestion (the run needed 102 minutes of routing, against 17 to 50 for the shipping seeds of the ninth to twelfth runs on a loaded machine) calls for less logic and fewer flip-flops in the two-layer combiner (27,628 LUTs and 32,216 flip-flops against an estimate of about 12,000 LUTs) and the factor engine, for example by forming the residual's four shift-and-add steps as one tree instead of a pipeline that carries both signs of every `h` for three cycles.
 
 Not checked: a second region layout (the covariance accumulator in the middle), tried with `router1` and stopped during placement.
