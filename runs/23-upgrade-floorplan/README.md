@@ -1,6 +1,6 @@
 # Upgrade image with a floorplan: first complete route, 113.30 MHz
 
-The upgrade image had never finished routing (`runs/04-release-upgrade`, `runs/07-release-r1`, `runs/09-release-r2`, `runs/11-release-r3`, `runs/13-release-r5`). This run tried region constraints (`flow/floorplan_upgrade.py`, described in the floorplan document), first as diagnostics on the netlist of commit 9e03a78 and then as release seeds of commit f3b878b (the RTL of commit 2ac6ab3). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, seed 1 for the diagnostics, which also used `--timing-allow-fail`.
+The upgrade image had never finished routing (`runs/04-release-upgrade`, `runs/07-release-r1`, `runs/09-release-r2`, `runs/11-release-r3`, `runs/13-release-r5`). This run tried region constraints (`flow/floorplan_upgrade.py`, now `flow/floorplan.py`, described in the floorplan document), first as diagnostics on the netlist of commit 9e03a78 and then as release seeds of commit f3b878b (the RTL of commit 2ac6ab3). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, seed 1 for the diagnostics, which also used `--timing-allow-fail`.
 
 ## Congestion before the floorplan
 
