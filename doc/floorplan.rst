@@ -76,10 +76,10 @@ Control signals between units cross up to 190 tiles, which is 5 to 8 ns of routi
 - A signal that leaves one unit for another far away goes from a register to a register, with no logic on the long route. Where the placer pulled a decision register towards its inputs and left the long route in front of the logic that reads it, a second register with nothing in front is added, so that the placer can split the route (timeline restart, snapshot writer inputs, link phase flag).
 - A value held identically in several units is not one register. Synthesis merges registers with the same input, so the copies are made different (stored inverted in some units) to keep one per region (FFT scale, timeline counters, history settings).
 
-Regions
--------
+Upgrade regions
+---------------
 
-The upgrade fills 82% of the logic cells and 147 of the 156 multipliers. Without constraints the placer spreads the two-layer combiner over the upper half of the device and every unit's multipliers over most of the width, and neither router converges. In the shipping image a single multiplier can still land far from its unit: on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers, which cost that seed the datapath clock. ``flow/floorplan.py`` therefore puts four units of both images into regions before placement, following the order of the data flow and the multiplier budget of each side (needs given for the upgrade, the shipping image's combiner needs 39):
+The upgrade fills 82% of the logic cells and 147 of the 156 multipliers. Without constraints the placer spreads the two-layer combiner over the upper half of the device and every unit's multipliers over most of the width, and neither router converges. ``flow/floorplan_upgrade.py`` therefore puts four units into regions before placement, following the order of the data flow and the multiplier budget of each side:
 
 .. list-table::
    :header-rows: 1
@@ -105,4 +105,6 @@ The upgrade fills 82% of the logic cells and 147 of the 156 multipliers. Without
      - 52 to 126
      - 90 / 76
 
-Each region spans the full height, so that it holds a share of all three multiplier rows. The other units are not constrained. ``flow/pnr.sh`` passes the script to nextpnr with ``--pre-place`` for both images, and it stops with an error when a region matches no cell. The regions cut the upgrade's placed wirelength by 13% and gave its first complete route.
+Each region spans the full height, so that it holds a share of all three multiplier rows. The other units are not constrained. ``flow/pnr.sh`` passes the script to nextpnr with ``--pre-place`` for every image that has one, and it stops with an error when a region matches no cell. The regions cut the upgrade's placed wirelength by 13% and gave its first complete route.
+
+The same regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, `runs/26-release-r13`). The shipping image therefore has no regions, and a floorplan for it would need the captures kept apart from the FFTs.

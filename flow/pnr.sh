@@ -15,13 +15,15 @@ extra=()
 if [ "$mode" = explore ]; then
   extra+=(--timing-allow-fail)
 fi
+if [ -f "flow/floorplan_$image.py" ]; then
+  extra+=(--pre-place "flow/floorplan_$image.py")
+fi
 
 set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/cambric.json" \
   --lpf constraints/cambric.lpf \
   --placer static --seed "$seed" --threads 1 \
-  --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/cambric.config" --write "$out/routed.json" \
   "${extra[@]}" > "$out/nextpnr.log" 2>&1

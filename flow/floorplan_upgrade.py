@@ -1,10 +1,9 @@
-# Placement regions of both images, applied by nextpnr before placement (--pre-place).
+# Placement regions of the upgrade image, applied by nextpnr before placement (--pre-place).
 # The device's 156 multipliers sit in three rows that span its width. Without regions the
-# upgrade's two-layer combiner and the engines ahead of it spread their multipliers over the
-# whole width and routing does not converge, and in the shipping image a multiplier can land
-# on the far side of the device from its operands. The data flow runs from the ADC pins on
-# the left edge to the link pins on the right, so the front ends and FFTs take the left part,
-# the combiner the right part, and the factor engine the middle. Coordinates are tiles.
+# two-layer combiner and the engines ahead of it spread their multipliers over the whole
+# width, and routing does not converge. The data flow runs from the ADC pins on the left
+# edge to the link pins on the right, so the front ends and FFTs take the left part, the
+# combiner the right part, and the factor engine the middle. Coordinates are tiles.
 import re
 
 REGIONS = [

@@ -31,7 +31,7 @@ The test command is `make test`. It runs the model unit tests and the short scen
 | `make lint` | Verilator lint of both images |
 | `make synth`, `make pack` | `synth_ecp5` of both images, `nextpnr-ecp5 --pack-only` and the pin check |
 | `make crossings-synth` | the crossing check on both synthesized netlists |
-| `make pnr` | place and route of both images on seeds 1 to 4, no allow-fail option, with the regions of `flow/floorplan.py` |
+| `make pnr` | place and route of both images on seeds 1 to 4, no allow-fail option, the upgrade with the regions of `flow/floorplan_upgrade.py` |
 | `make release` | lint, tests, packing, every seed, the run summary with hold and the release rule, the crossing report and the bitstreams of the committed seed (`RELEASE_SEED`) |
 | `make scenarios` | the full-length model scenarios against the floating-point twin |
 | `make ooc` | out-of-context timing of every per-bin engine and the capture unit |

@@ -1,6 +1,6 @@
 # Upgrade image with a floorplan: first complete route, 113.30 MHz
 
-The upgrade image had never finished routing (`runs/04-release-upgrade`, `runs/07-release-r1`, `runs/09-release-r2`, `runs/11-release-r3`, `runs/13-release-r5`). This run tried region constraints (`flow/floorplan_upgrade.py`, now `flow/floorplan.py`, described in the floorplan document), first as diagnostics on the netlist of commit 9e03a78 and then as release seeds of commit f3b878b (the RTL of commit 2ac6ab3). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, seed 1 for the diagnostics, which also used `--timing-allow-fail`.
+The upgrade image had never finished routing (`runs/04-release-upgrade`, `runs/07-release-r1`, `runs/09-release-r2`, `runs/11-release-r3`, `runs/13-release-r5`). This run tried region constraints (`flow/floorplan_upgrade.py`, described in the floorplan document), first as diagnostics on the netlist of commit 9e03a78 and then as release seeds of commit f3b878b (the RTL of commit 2ac6ab3). nextpnr-ecp5 0.11.1, `--placer static --threads 1`, seed 1 for the diagnostics, which also used `--timing-allow-fail`.
 
 ## Congestion before the floorplan
 
@@ -33,7 +33,7 @@ datapath   register port address (reg_xing.sv:126) -> 2 LUTs -> 63 tiles -> read
 capture 3  word compare -> alignment state decode over 29 tiles (the enumerated state machine that 7516986 replaced)                       5.82 ns
 ```
 
-The datapath path is the read select of the datapath registers, whose status inputs come from units all over the device, so the select's LUTs were placed 63 and 49 tiles apart. Commit 289a59a registers those inputs before the select. The capture path is in the state machine that the one-hot version of 7516986 replaced. The capture clocks' estimates were 127 to 155 MHz against 184.32, because the left region holds the captures, the front ends, the FFTs and the covariance accumulator.
+The datapath path is the read select of the datapath registers, whose status inputs come from units all over the device, so the select's LUTs were placed 63 and 49 tiles apart. Registering those inputs before the select was tried in commit 289a59a and taken back with the shipping floorplan of the same commit (`runs/26-release-r13`); it has not been placed and routed in the upgrade. The capture path is in the state machine that the one-hot version of 7516986 replaced. The capture clocks' estimates were 127 to 155 MHz against 184.32, because the left region holds the captures, the front ends, the FFTs and the covariance accumulator.
 
 ## Release seeds of f3b878b
 
