@@ -45,51 +45,53 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its commit. The present RTL is that of commit f236e8e; later commits change records and documents only.
+The figures below come from the runs recorded in `runs/`, each of which names its commit. The present RTL is that of commit 2ac6ab3; later commits change the flow, records and documents only. Commit 7516986 differs from it only in the link phase flag's output register.
 
 ### Met
 
-- **Bit-exact top level.** All 54 top-level cases pass word for word against the model on f236e8e (`scripts/run_tb.py`, 2,070 s), with every word time checked against `LATENCY`: short frames at both bands and layer counts, the latency floor, middle, maximum, below-floor and drop cases, 32- and 252-symbol frames, ADC clock dropouts with and without a slip, an ADC clock loss at symbol 30 of a 32-symbol frame, a 10 ppm ADC, frame-clock pattern errors, phase wander, reference loss and relock with every setting away from its default, a table swap and terminal handover, strobes that stop, each domain's reset alone in mid-traffic after an odd number of accesses, a datapath reset in the middle of a pass with the retained stores checked afterwards, history triggers on every ADC, both snapshot sources through the SDRAM model, lane sources in both images, status counters and QSPI faults.
+- **Bit-exact top level.** All 54 top-level cases pass word for word against the model on 2ac6ab3 (`scripts/run_tb.py`, 2,146 s) and on 7516986 (1,802 s), with every word time checked against `LATENCY`: short frames at both bands and layer counts, the latency floor, middle, maximum, below-floor and drop cases, 32- and 252-symbol frames, ADC clock dropouts with and without a slip, an ADC clock loss at symbol 30 of a 32-symbol frame, a 10 ppm ADC, frame-clock pattern errors, phase wander, reference loss and relock with every setting away from its default, a table swap and terminal handover, strobes that stop, each domain's reset alone in mid-traffic after an odd number of accesses, a datapath reset in the middle of a pass with the retained stores checked afterwards, history triggers on every ADC, both snapshot sources through the SDRAM model, lane sources in both images, status counters and QSPI faults.
+- **Shipping image closes.** On commit 2ac6ab3 the shipping image meets every clock with no hold violation on seed 1, the committed seed that the release packs (datapath 139.06 MHz), and on seeds 2 and 4 (134.63 and 142.84 MHz); seed 3 reached 119.98 MHz. All four seeds are reported, the crossing report is clean on each, the bitstreams of the met seeds pack, and `scripts/pnr_summary.py --committed-seed 1 --seeds 4` passes the image (`runs/25-release-r12`). Commit 7516986 met on seeds 1, 2 and 3 (127.49, 132.64 and 136.48 MHz, `runs/21-release-r11`), and the ninth and tenth runs met on seeds 3 and 4 of 9e03a78 and seeds 2 and 3 of 64f62a7 (`runs/19-release-r9`, `runs/20-release-r10`).
+- **Capture clocks.** With the one-hot alignment state machine (since 7516986) the four capture clocks reach 217.20 to 315.26 MHz on the four seeds of `runs/25-release-r12`, against 184.32. They met on every routed seed of the ninth to twelfth runs (14 seeds). Out of context, `adc_capture` reaches 328.2 MHz on seed 1 (`scripts/run_ooc.py adc_capture`, 278.6 MHz before the change).
 - **Recovery.** Alignment after an ADC clock loss finishes 294 to 296 µs after the clock returns, at 32- and at 252-symbol frames, and 27.3 µs after a reference loss with the PLL model's assumed lock time. Valid outputs then resume at the first frame whose pilots were captured after alignment (datapath section).
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee; the model's signal path has not changed since).
-- **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer), capture 275.5 MHz against 245 (`runs/05-ooc`). The front end with its multiplier operands from fabric flops reached 207.2 MHz (commit d2f35c6, whose front end the present one equals). The other units meet their targets in `runs/05-ooc`.
-- **Line coverage** of the top-level cases: 96.8% of the RTL on commit 20983ff (`runs/15-coverage-r5`), not measured again on the later commits.
-- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on f236e8e (`runs/16-gate-fourstate-f236e8e`).
+- **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer) (`runs/05-ooc`). The front end with its multiplier operands from fabric flops reached 207.2 MHz (commit d2f35c6, whose front end the present one equals). The other units meet their targets in `runs/05-ooc`.
+- **Line coverage** of the top-level cases: 97.0% of the RTL on commit 2ac6ab3 (`runs/24-coverage-2ac6ab3`), against the release target of 90%.
+- **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 2ac6ab3 (`runs/22-gate-fourstate-2ac6ab3`).
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
-- **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on seed 4 of `runs/11-release-r3` and on seed 1 of `runs/13-release-r5` (47 groups each). On seed 1 of `runs/11-release-r3` the reference toggle was 0.14 ns over its 7.5 ns bound, the case that the DCCA buffer of commit 20983ff removed.
-- **Shipping image, two seeds of one commit.** On commit d7a8b5a the shipping image meets every clock with no hold violation on seed 1, the seed the release packs (datapath 125.28 MHz, captures at least 196.62 MHz), and on seed 4 (130.68 MHz, captures at least 212.27 MHz, crossing report clean), and seed 1's bitstream packs (`runs/11-release-r3`). On commit 20983ff it meets every clock on seed 1 (129.35 MHz) with the crossing report clean and the bitstream packing (`runs/13-release-r5`). These are not the present RTL (see below).
-- **CI** (`.ci/run`) passed on a clean clone of commit 5fe7864, whose RTL is the present RTL, with an empty HOME in 546 s: lint of both images, the model tests, seven unit benches, the eight main top-level cases, synthesis and packing of both images, the pin check, the crossing check on both images, and all five planted faults caught.
+- **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI and on every routed seed of the ninth to twelfth runs (47 groups each).
+- **Release rule.** `scripts/pnr_summary.py --committed-seed N --seeds 4` passes an image only when all four seeds are reported and the committed seed (`RELEASE_SEED` in the Makefile, 1) and at least one other meet every clock with no hold violation; its tests show it failing when the committed seed misses, when only the committed seed meets and when a seed is missing.
+- **Floorplan.** The device rows, the unit positions of the met shipping seeds, the rule for routes between units and the upgrade's regions are in `doc/floorplan.rst`.
+- **CI** (`.ci/run`) passed on a clean clone of commit edbb4c6, whose RTL is that of 2ac6ab3, with an empty HOME: 713 s from the first check to the end, 12 minutes with the installation, with place-and-route runs sharing the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, and catches all five planted faults.
 - Every port has its pin and I/O standard, checked against the Trellis database by `scripts/check_pins.py`, and both images synthesize and pack.
 
 ### Open
 
-- **Shipping image of the present RTL.** The eighth release run (commit f236e8e, `runs/18-release-r8`) finished seeds 1, 2 and 4 at 116.70, 109.30 and 121.91 MHz; seed 3 stopped making routing progress and was stopped. Seed 1 of d7a8b5a's crossing report has the reference toggle 0.14 ns over its bound, which the DCCA buffer of 20983ff removed (known issue 1).
-- **Upgrade image not routed.** It places at 82% of the logic cells and 94% of the multipliers, and neither router finishes: the congestion does not resolve (known issue 2).
-- **Capture clocks not met on every seed** (known issue 3).
+- **Upgrade image below 122.88 MHz.** With region constraints it routes completely, at 113.30 MHz on the datapath in a diagnostic run on an older netlist, and no release seed of it has finished (known issue 2).
+- **Shipping closure depends on the seed.** One seed in each release run has missed or not finished routing (known issue 1).
 - The items below are open as well.
 
 ## Resources by unit
 
-From `make units` on commit 3ae4fee: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit 2ac6ab3: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
-| Unit | LUTs 1 / 2 layers | LUT RAM | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
+| Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,626 | 56 | 2,580 | 8 | 0 | 3,600, 8, 0 |
-| Timing, frequency correction, prefix strip (x2) | 1,050 | 0 | 1,111 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 8,196 | 80 | 6,448 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,842 / 2,888 | 0 | 2,568 / 3,689 | 35 / 52 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,152 / 3,175 | 0 | 4,154 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,295 | 750 | 10,996 | 18 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,316 / 27,771 | 506 / 806 | 17,259 / 32,216 | 9 / 13 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,461 / 4,626 | 0 | 2,305 / 2,370 | 10 / 18 | 0 | 4,000, 8, 0 |
-| Register bus, sync, clock and link monitors | 1,126 / 1,131 | 0 | 1,142 | 0 | 0 | 1,500, 0, 0 |
-| Top-level glue | 701 | 0 | 509 / 573 | 0 | 0 | |
-| Total | 48,765 / 63,459 | 1,392 / 1,692 | 49,072 / 65,279 | 126 / 155 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| ADC lane capture, alignment, history buffer (x4) | 3,289 | 56 | 2,944 | 8 | 0 | 3,600, 8, 0 |
+| Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
+| 1,024-point FFT (x2) | 8,210 | 80 | 6,468 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,768 / 2,814 | 0 | 2,570 / 3,691 | 35 / 52 | 0 | 4,700, 32, 8 |
+| Covariance accumulator | 3,146 / 3,153 | 0 | 4,154 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,313 | 750 | 10,996 | 18 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,152 / 27,628 | 506 / 806 | 17,259 / 32,216 | 9 / 13 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,525 / 4,777 | 0 | 2,687 / 2,881 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Register bus, sync, clock and link monitors | 1,127 / 1,132 | 0 | 1,143 | 0 | 0 | 1,500, 0, 0 |
+| Top-level glue | 811 | 0 | 511 / 575 | 0 | 0 | |
+| Total | 48,528 / 63,314 | 1,392 / 1,692 | 49,951 / 66,287 | 126 / 155 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,316 LUTs and 39 multipliers per layer against about 6,000 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the banked LUT-RAM operand memories (about 6 LUT sites per DPR16X4), the post-adders with their 19-bit corrections and the registers behind every product. The flip-flops are the pipeline of 95 or 128 cycles.
-- **Cholesky and factor store**, 10,295 LUTs against 7,500: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and 750 LUT-RAM queues that carry values between steps.
+- **Combiner**, 14,152 LUTs and 39 multipliers per layer against about 6,000 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the banked LUT-RAM operand memories (about 6 LUT sites per DPR16X4), the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,313 LUTs against 7,500: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and 750 LUT-RAM queues that carry values between steps.
 - **Pilot estimator and symbol store**, 35 and 52 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
@@ -97,15 +99,15 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Datapath clock of the present RTL.** The shipping image has met every clock and hold on two seeds of commit d7a8b5a (seeds 1 and 4, 125.28 and 130.68 MHz, `runs/11-release-r3`) and on seed 1 of commit 20983ff (129.35 MHz, `runs/13-release-r5`), but not on a finished seed of the present RTL (commit f236e8e: 116.70, 109.30 and 121.91 MHz on seeds 1, 2 and 4, seed 3 unfinished, `runs/18-release-r8`). The per-bin engines are not the limit. Seed by seed, the eight release runs have been held by control paths between units that the placer puts far apart, with 6 to 8 ns of routing and one to eight LUT levels: the front end's operand select, the history readback, the snapshot writer's start and stop logic, the pivot count, the timeline's counter loop, one FFT_SCALE register feeding both FFTs, the history arm, the pass start decisions, the timeline restart and the capture reader's fill compare. Each was changed in turn (`runs/07-release-r1` to `runs/18-release-r8`), and each run found the next; synthesis also merges equal registers of different units into one, which two of these paths showed. Not yet changed: the timeline restart from the strobe start-delay counter, the snapshot writer's overflow and stop decisions, and the capture reader's fill compare. This is the third structure of the combiner with its full-device fixes; the first two structures reached 100.13 MHz at best (`runs/03-release-ship`).
-2. **Upgrade image not routed.** It places at 82% of the logic cells (69,239 TRELLIS_COMB) and 94% of the multipliers (147 of 156) with a placer estimate of 50 to 59 MHz, and no run has finished routing it. The cause is routing demand: with `router1` 150,000 to 200,000 arcs were left after 70 to 75 minutes (`runs/07-release-r1`, `runs/09-release-r2`); with `router2` the overused wires fell from 113,122 to about 46,000 in six iterations and then rose again, after both the static and the heap placer (`runs/11-release-r3`); on commit 20983ff the static placer stayed 112 minutes in strict legalisation before the run was stopped (`runs/13-release-r5`). A placement-only run has no critical path, so `scripts/long_nets.py` measured the placement instead: 1,353 nets span 60 tiles or more (900 in a shipping placement that met timing), mostly between fabric flops and multipliers of an FFT, the whitening engine and the factor lanes, because the device's 156 multipliers sit in three rows and every unit's multipliers spread over most of the width. Seeds and routers do not resolve this; the image needs less routing demand, first fewer multipliers and less logic in the two-layer combiner (76 multipliers, 27,771 LUTs and 32,216 flip-flops against an estimate of 36, about 12,000 and no flip-flop figure).
-3. **Capture clocks not met on every seed.** All four capture clocks met 184.32 MHz on 21 of the 23 finished shipping seeds of the third to eighth release runs; capture 2 on seed 2 of the third run (166.67 MHz) and capture 3 on seed 2 of the fifth (181.98 MHz) missed. Both are held by the eye-scan state machine of `adc_capture`: from a state or word-compare register through six LUT levels of state decode to a scan register, with 4.0 to 4.5 ns of routing between LUTs a few tiles apart (`runs/11-release-r3`, `runs/13-release-r5`). The state machine is already one-hot; a shallower decode (registered per-state flags) is the next step and is not done.
-4. **Units over their estimates.** The combiner (14,316 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,295 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
+1. **Shipping closure depends on the seed.** The present design meets every clock on the committed seed and two of the other three (`runs/25-release-r12`), but every release run so far has had a seed that missed or did not route: on 2ac6ab3 seed 3 missed at 119.98 MHz because the placer put a combiner multiplier 133 tiles from its operand registers (the upgrade's region constraints, tried on the shipping image to exclude that, pushed the capture logic out of the crowded left region and cost two seeds their capture clocks, `runs/26-release-r13`); seed 4 of the eleventh run and seed 1 of the tenth stopped making routing progress and were stopped after 25 and 35 minutes without it. The met seeds of the twelfth run have 0.71 to 1.14 ns of slack, and their worst paths are the factor store's block RAM outputs reaching the combiner's input register 25 to 55 tiles away (known issue 17) and a covariance multiplier's operand select 94 tiles from the multiplier. The twelve release runs were limited in turn by control routes between units that the placer puts far apart, each fixed at its cause (floorplan document, Shipping image).
+2. **Upgrade image does not meet 122.88 MHz.** It places at 82% of the logic cells and 94% of the multipliers (147 of 156). Three different attempts have been made: the third combiner structure, which brought the image from 97% of the logic cells, where placement did not legalise, to 82% (`runs/07-release-r1`); both routers with both placers on the unconstrained placement, where `router1` left 150,000 to 200,000 arcs after 70 to 75 minutes and `router2`'s overuse fell to about 46,000 and rose again (`runs/09-release-r2`, `runs/11-release-r3`); and region constraints along the data flow (`flow/floorplan_upgrade.py`), which cut the placed wirelength by 13% and gave the image's first complete route (`runs/23-upgrade-floorplan`). The best figure is that route, a diagnostic on the netlist of commit 9e03a78: datapath 113.30 MHz, capture 3 171.76 MHz, every other clock met, no hold violation. Its datapath is limited by the read select of the datapath registers (1.25 ns of logic, 7.57 ns of routing over 63 and 49 tiles), whose status inputs come from units all over the device (registering them before the select was tried in commit 289a59a and taken back with that commit's shipping regions, `runs/26-release-r13`), and its capture 3 by the enumerated alignment state machine that 7516986 replaced. No release seed of the upgrade has finished: the four of f3b878b were stopped to give the machine to the shipping runs. The routing demand stays high over the whole device (the congestion maps show no hot spot, and the complete route took 102 minutes of routing), from 82% of the logic cells and 79% of the flip-flops. The next step is less logic in the two-layer combiner and the factor engine (27,628 and 10,313 LUTs against estimates of about 12,000 and 7,500).
+3. **Capture state machine.** The one-hot alignment state machine has no way back from an illegal state (no flag or two flags set, as after an upset): only a capture-domain reset recovers, where the enumerated machine it replaced went back to its load state. Its equivalence with that machine at every port was proved by k-induction with SymbiYosys, and the proof was seen to fail on a copy with one wrong transition, but the proof is not kept in the repository. The alignment count's enable was the closest capture path on seed 1 of the eleventh run (185.60 MHz), through 82 tiles to a register placed towards its readers in the datapath domain.
+4. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
 5. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 checks hold within one clock and between clocks that it finds to share one driver through logic, so paths between PLL outputs are not hold-checked. It treats the global clock network as having no skew and gives no slack for a clock without a violation. On the test design of `tests/cases/pnr_hold_demo`, whose clock passes through six fabric LUTs, it leaves out the clock routing ahead of the LUTs and applies their delay with the opposite sign, so it reported the safe late-to-early path (−4.36 ns) and not the early-to-late one. nextpnr finds no such related clock pair in either image.
 6. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure that the interface timing budgets record would not fit the 1 ms recovery after a reference loss, and the arithmetic stays there.
-7. **Frame strobe window.** The strobe's pin-to-flop delays are not constrained by the flow, and the testbench's strobe timing lies in the window where a relock can move every output by one link cycle (interface timing budgets, Frame strobe).
+7. **Frame strobe window.** The strobe's pin-to-flop delays are not constrained by the flow, and the testbench's strobe timing lies in the window where a relock can move every output by one link cycle (interface timing budgets, Frame strobe). The datapath flop's route from the pin ranged from 1.19 to 8.32 ns over the routed seeds of the ninth to twelfth runs. Marking the register for the I/O cell (`syn_useioff`, which nextpnr-ecp5 honours) would fix the delay, but the datapath and link domains each sample the pin and only one of them can use the I/O register.
 8. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins (the release is itself a host write), so only `tb_reg_xing` does that, and its link and SDRAM ports are stand-in register files. The 0.18 s snapshot depth is shown by the arithmetic and by `tb_snapshot_writer`; the 2^23-word ring wrap of `snapshot` and `sdram_ctrl` never runs at the top level. The reset and history cases run at 768 bins and one layer only. The data lanes are not checked during the lane-source windows.
-9. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches, and `reg_xing` (87.7%) misses the accesses that only its unit bench reaches (`runs/15-coverage-r5`, the same four as in `runs/08-coverage`).
+9. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches, and `reg_xing` (87.7%) misses the accesses that only its unit bench reaches (`runs/24-coverage-2ac6ab3`, the same four as in `runs/08-coverage` and `runs/15-coverage-r5`).
 10. **Runs outside CI.** The gate-level smoke run and the four-state Icarus run take 23 to 36 minutes together and run only on request (`scripts/run_tb.py --no-cases --gate --icarus`). Icarus 13 cannot parse the covariance and factor RTL, so the four-state run takes the whole design as Yosys elaborates it; the new combiner elaborates in Icarus on its own (review row CR-3).
 11. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions and have not been checked against silicon or data-sheet figures.
 12. **Latency floor.** The floor is ⌊(3F + 1)/4⌋ + 21 link cycles with F the datapath cycles from a symbol's end to its first output strobe: 1,894 at one layer and 1,918 at two. In simulation the written count changes 2.71 ns before the link edge that takes it, so in hardware the one-layer floor may be one cycle higher.
@@ -113,5 +115,7 @@ Each item gives its reason. Targets are the specification's; none has been eased
 14. **Link without strobes.** Without strobes the link timeline follows the spacing of the last two strobes, not `FRAME_LEN` (link section).
 15. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start; letting them start from their waiting state would save a frame of recovery.
 16. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), above which 256-QAM corners are decided wrongly, and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10). The combiner bench uses fixed seeds, and a whitened format one bit wider is not caught by the 48 dB limit test.
-17. **Block RAM clock to output.** The FFT, factor engine, covariance accumulator and combiner are each limited out of context by an inferred DP16KD's 4.26 ns clock-to-output, since the inferred block RAMs do not use their output register.
+17. **Block RAM clock to output.** The inferred block RAMs do not use their output register, so a DP16KD's 4.26 ns clock-to-output and the route to its first fabric register share one cycle. The FFT, factor engine, covariance accumulator and combiner are each limited by it out of context, and in the full device the factor store's outputs into the combiner's input register, the history buffers and the pilot estimate store are among the worst met paths (7.19, 7.84 and 7.66 ns, `runs/25-release-r12`, `runs/21-release-r11`, `runs/20-release-r10`).
 18. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 13 minutes because the unit benches catch the present faults first.
+19. **Floorplan regions by name.** `flow/floorplan_upgrade.py` assigns cells to regions by the start of their name. Synthesis names a LUT after the net it drives, so a cell whose output is a port of another unit falls into that unit's region or none. The shipping image has no regions (floorplan document).
+20. **Stopped seeds.** A seed that stops making routing progress is stopped by hand and reported as not routed; the flow has no time-out of its own (eighth run seed 3, tenth run seed 1, eleventh run seed 4).
