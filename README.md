@@ -61,7 +61,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI and on every routed seed of the ninth to twelfth runs (47 groups each).
 - **Release rule.** `scripts/pnr_summary.py --committed-seed N --seeds 4` passes an image only when all four seeds are reported and the committed seed (`RELEASE_SEED` in the Makefile, 1) and at least one other meet every clock with no hold violation; its tests show it failing when the committed seed misses, when only the committed seed meets and when a seed is missing.
 - **Floorplan.** The device rows, the unit positions of the met shipping seeds, the rule for routes between units and the upgrade's regions are in `doc/floorplan.rst`.
-- **CI** (`.ci/run`) passed on a clean clone of commit edbb4c6, whose RTL is that of 2ac6ab3, with an empty HOME: 713 s from the first check to the end, 12 minutes with the installation, with place-and-route runs sharing the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, and catches all five planted faults.
+- **CI** (`.ci/run`) passed on a clean clone of commit efc6677, whose RTL is that of 2ac6ab3, with an empty HOME: 552 s from the first check to the end, 9 minutes 20 seconds with the installation, with place-and-route runs starting on the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, and catches all five planted faults.
 - Every port has its pin and I/O standard, checked against the Trellis database by `scripts/check_pins.py`, and both images synthesize and pack.
 
 ### Open
