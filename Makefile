@@ -5,7 +5,7 @@ LAYERS_ship := 1
 LAYERS_upgrade := 2
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc units crossings crossings-synth mutants results clean
+.PHONY: test model-test unit-tb-test tb-test lint synth pack pnr explore release scenarios ooc units crossings crossings-synth mutants formal results clean
 
 # TEST COMMAND
 test: model-test unit-tb-test tb-test
@@ -89,8 +89,13 @@ crossings-synth: synth
 mutants:
 	$(PYTHON) scripts/mutate.py run
 
+# EQUIVALENCE PROOF OF THE CAPTURE STATE MACHINE, AND ITS PLANTED FAULT
+formal:
+	$(PYTHON) scripts/run_formal.py
+	$(PYTHON) scripts/run_formal.py --mutant
+
 # EVERY RESULT FROM COMMITTED FILES
-results: release scenarios ooc units mutants
+results: release scenarios ooc units mutants formal
 
 clean:
 	rm -rf build/*

@@ -270,7 +270,7 @@ Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment
 * the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle, and the run-length compare is the borrow of a subtraction, so it stays on the carry chain;
 * the domain reset passes through the two local flops described under Clocks and resets.
 
-The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a. We checked this with SymbiYosys by k-induction (depth 4, with the equality of the common registers and the mapping of the one-hot flags onto the old state as proved invariants). Both designs start from the same reset and get the same pads and DDR bits. Every output, the DELAYF controls and the FIFO write port are compared in every cycle, except the FIFO read data, which follows from the write port through the unchanged RAM. The proof was run for ``SCAN_SAMPLES`` of 128, 8 and 1 (the last with ``LOCK_SAMPLES`` of 1). On a copy in which the load wait leads straight to the tap check, the induction fails, and ``abc pdr`` finds ``delay_move`` differing 61 cycles after reset. The check itself is not kept in the repository. In a synthesis of the shipping image (``synth_ecp5`` as in the flow) no alignment register of the four capture units is more than three LUT levels (PFUMX and L6MUX21 counted) from a flop, against up to six in d69d88a.
+The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a, which is kept as ``adc_capture_ref`` in ``formal/``. ``make formal`` proves this with SymbiYosys by k-induction (``formal/adc_capture_equiv.sby``, ten solver steps of half a bit clock each, of which six are enough for the induction). Both units start from the same reset and get the same pads, and the registers that have neither reset nor initial value (the FIFO, the repeat history and the lane words) start equal. Every output, the FIFO read data at a free address and the DELAYF controls are compared in every step. The equality of the common registers, the mapping of the one-hot flags onto the old state and move phase, and the old timer against the three new ones are proved as invariants. The same target then runs the proof on a copy whose load state is left after its first cycle, and passes only if that proof fails, which it does in the base case at step 7. The kept proof covers the default parameters of the top level. A run before the proof was kept also covered ``SCAN_SAMPLES`` of 8 and 1 (the last with ``LOCK_SAMPLES`` of 1). In a synthesis of the shipping image (``synth_ecp5`` as in the flow) no alignment register of the four capture units is more than three LUT levels (PFUMX and L6MUX21 counted) from a flop, against up to six in d69d88a.
 
 The FIFO write side also takes its enables straight from flops. The word enable (``locked``, the word phase and ``frame_ok``) is registered together with ``locked``, the strobe edge and the lane words, so the whole write side, from the word registers to the FIFO write port, ``wr_gray`` and ``running``, runs exactly one cycle later and is otherwise unchanged. The word enable, the write enable and ``slip`` each have one flop per group of registers they drive (the sample registers, the marks and counts, the write port, the repeat history and the lane word select). These flops carry ``keep`` because synthesis would merge the copies otherwise.
 

@@ -17,6 +17,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 | `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py` and `tb/make_diag_cases.py`, and small inputs of the run-summary tests |
 | `tests/mutants.csv` | planted-fault table, drawn by `scripts/mutate.py` |
 | `flow/` | synthesis, place-and-route, out-of-context and lint set-up, crossing list |
+| `formal/` | equivalence proof of the capture unit's alignment state machine against its enumerated predecessor |
 | `scripts/` | runners and checks |
 | `doc/` | specification, interface, clock and reset plan, pin plan, floorplan, timing budgets, review table |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
@@ -37,11 +38,12 @@ The test command is `make test`. It runs the model unit tests and the short scen
 | `make ooc` | out-of-context timing of every per-bin engine and the capture unit |
 | `make units` | LUTs, LUT RAM, flip-flops, EBR and multipliers of every unit of both images |
 | `make mutants` | the planted faults of `tests/mutants.csv` |
+| `make formal` | the capture unit's equivalence proof (SymbiYosys, k-induction) and the same proof on a planted fault, which must fail |
 | `make results` | every result above from committed files |
 
-CI (`.ci/run`) installs what it uses, lints, runs `make test`, synthesizes and packs both images, checks their crossings and checks that every planted fault is caught. Full-size place and route runs outside CI. `build/` may be a link to a scratch folder; every stage there reruns when the content of its inputs changes.
+CI (`.ci/run`) installs what it uses, lints, runs `make test`, synthesizes and packs both images, checks their crossings, checks that every planted fault is caught and runs `make formal`. Full-size place and route runs outside CI. `build/` may be a link to a scratch folder; every stage there reruns when the content of its inputs changes.
 
-The tools are the ones installed on the project's machines: Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog. Python needs numpy and pytest.
+The tools are the ones installed on the project's machines: Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, and SymbiYosys with Yices. Python needs numpy and pytest.
 
 ## Status
 
@@ -101,7 +103,7 @@ Each item gives its reason. Targets are the specification's; none has been eased
 
 1. **Shipping closure depends on the seed.** The present design meets every clock on the committed seed and two of the other three (`runs/25-release-r12`), but every release run so far has had a seed that missed or did not route: on 2ac6ab3 seed 3 missed at 119.98 MHz because the placer put a combiner multiplier 133 tiles from its operand registers (the upgrade's region constraints, tried on the shipping image to exclude that, pushed the capture logic out of the crowded left region and cost two seeds their capture clocks, `runs/26-release-r13`); seed 4 of the eleventh run and seed 1 of the tenth stopped making routing progress and were stopped after 25 and 35 minutes without it. The met seeds of the twelfth run have 0.71 to 1.14 ns of slack, and their worst paths are the factor store's block RAM outputs reaching the combiner's input register 25 to 55 tiles away (known issue 17) and a covariance multiplier's operand select 94 tiles from the multiplier. The twelve release runs were limited in turn by control routes between units that the placer puts far apart, each fixed at its cause (floorplan document, Shipping image).
 2. **Upgrade image does not meet 122.88 MHz.** It places at 82% of the logic cells and 94% of the multipliers (147 of 156). Three different attempts have been made: the third combiner structure, which brought the image from 97% of the logic cells, where placement did not legalise, to 82% (`runs/07-release-r1`); both routers with both placers on the unconstrained placement, where `router1` left 150,000 to 200,000 arcs after 70 to 75 minutes and `router2`'s overuse fell to about 46,000 and rose again (`runs/09-release-r2`, `runs/11-release-r3`); and region constraints along the data flow (`flow/floorplan_upgrade.py`), which cut the placed wirelength by 13% and gave the image's first complete route (`runs/23-upgrade-floorplan`). The best figure is that route, a diagnostic on the netlist of commit 9e03a78: datapath 113.30 MHz, capture 3 171.76 MHz, every other clock met, no hold violation. Its datapath is limited by the read select of the datapath registers (1.25 ns of logic, 7.57 ns of routing over 63 and 49 tiles), whose status inputs come from units all over the device (registering them before the select was tried in commit 289a59a and taken back with that commit's shipping regions, `runs/26-release-r13`), and its capture 3 by the enumerated alignment state machine that 7516986 replaced. No release seed of the upgrade has finished: the four of f3b878b were stopped to give the machine to the shipping runs. The routing demand stays high over the whole device (the congestion maps show no hot spot, and the complete route took 102 minutes of routing), from 82% of the logic cells and 79% of the flip-flops. The next step is less logic in the two-layer combiner and the factor engine (27,628 and 10,313 LUTs against estimates of about 12,000 and 7,500).
-3. **Capture state machine.** The one-hot alignment state machine has no way back from an illegal state (no flag or two flags set, as after an upset): only a capture-domain reset recovers, where the enumerated machine it replaced went back to its load state. Its equivalence with that machine at every port was proved by k-induction with SymbiYosys, and the proof was seen to fail on a copy with one wrong transition, but the proof is not kept in the repository. The alignment count's enable was the closest capture path on seed 1 of the eleventh run (185.60 MHz), through 82 tiles to a register placed towards its readers in the datapath domain.
+3. **Capture state machine.** The one-hot alignment state machine has no way back from an illegal state (no flag or two flags set, as after an upset): only a capture-domain reset recovers, where the enumerated machine it replaced went back to its load state. Its equivalence with that machine at every port is proved by `make formal` (k-induction, 52 s on two cores) for the default parameters only, and the same proof fails on a planted fault as it must (capture section). The alignment count's enable was the closest capture path on seed 1 of the eleventh run (185.60 MHz), through 82 tiles to a register placed towards its readers in the datapath domain.
 4. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
 5. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 checks hold within one clock and between clocks that it finds to share one driver through logic, so paths between PLL outputs are not hold-checked. It treats the global clock network as having no skew and gives no slack for a clock without a violation. On the test design of `tests/cases/pnr_hold_demo`, whose clock passes through six fabric LUTs, it leaves out the clock routing ahead of the LUTs and applies their delay with the opposite sign, so it reported the safe late-to-early path (−4.36 ns) and not the early-to-late one. nextpnr finds no such related clock pair in either image.
 6. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure that the interface timing budgets record would not fit the 1 ms recovery after a reference loss, and the arithmetic stays there.
