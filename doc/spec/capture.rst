@@ -274,7 +274,7 @@ The behaviour at the ports is cycle for cycle that of the enumerated state machi
 
 The FIFO write side also takes its enables straight from flops. The word enable (``locked``, the word phase and ``frame_ok``) is registered together with ``locked``, the strobe edge and the lane words, so the whole write side, from the word registers to the FIFO write port, ``wr_gray`` and ``running``, runs exactly one cycle later and is otherwise unchanged. The word enable, the write enable and ``slip`` each have one flop per group of registers they drive (the sample registers, the marks and counts, the write port, the repeat history and the lane word select). These flops carry ``keep`` because synthesis would merge the copies otherwise.
 
-Out of context on seed 1, d69d88a reaches 278.6 MHz, limited by four LUT levels from the tap counter to a timer enable. With the one-hot state machine the unit reaches 328.2 MHz (274 LUT4, 57 CCU2C, 404 flops), and the worst path is the symbol counter of the write side, a carry chain and one LUT. The full device has not been placed and routed with it.
+Out of context on seed 1, d69d88a reaches 278.6 MHz, limited by four LUT levels from the tap counter to a timer enable. With the one-hot state machine the unit reaches 328.2 MHz (274 LUT4, 57 CCU2C, 404 flops), and the worst path is the symbol counter of the write side, a carry chain and one LUT. In the full device the four capture clocks met on every seed of the eleventh and twelfth release runs, which have it, and missed on one seed of the fourteenth (capture 2 at 171.50 MHz, a write-side LUT placed 22 rows from its flops).
 
 Out of context, grade 8, ``--placer static --threads 1``. For ``adc_capture`` the DELAYF and IDDRX1F are replaced by fabric stand-ins in the synthesis run, because nextpnr does not pack them without top-level I/O, so the pad-to-IOLOGIC path is not in this figure.
 

@@ -53,7 +53,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 
 - **Bit-exact top level.** All 54 top-level cases pass word for word against the model on 2ac6ab3 (`scripts/run_tb.py`, 2,146 s) and on 7516986 (1,802 s), with every word time checked against `LATENCY`: short frames at both bands and layer counts, the latency floor, middle, maximum, below-floor and drop cases, 32- and 252-symbol frames, ADC clock dropouts with and without a slip, an ADC clock loss at symbol 30 of a 32-symbol frame, a 10 ppm ADC, frame-clock pattern errors, phase wander, reference loss and relock with every setting away from its default, a table swap and terminal handover, strobes that stop, each domain's reset alone in mid-traffic after an odd number of accesses, a datapath reset in the middle of a pass with the retained stores checked afterwards, history triggers on every ADC, both snapshot sources through the SDRAM model, lane sources in both images, status counters and QSPI faults.
 - **Shipping image closes.** On commit 2ac6ab3 the shipping image meets every clock with no hold violation on seed 1, the committed seed that the release packs (datapath 139.06 MHz), and on seeds 2 and 4 (134.63 and 142.84 MHz); seed 3 reached 119.98 MHz. All four seeds are reported, the crossing report is clean on each, the bitstreams of the met seeds pack, and `scripts/pnr_summary.py --committed-seed 1 --seeds 4` passes the image (`runs/25-release-r12`). Commit 7516986 met on seeds 1, 2 and 3 (127.49, 132.64 and 136.48 MHz, `runs/21-release-r11`), and the ninth and tenth runs met on seeds 3 and 4 of 9e03a78 and seeds 2 and 3 of 64f62a7 (`runs/19-release-r9`, `runs/20-release-r10`).
-- **Capture clocks.** With the one-hot alignment state machine (since 7516986) the four capture clocks reach 217.20 to 315.26 MHz on the four seeds of `runs/25-release-r12`, against 184.32. They met on every routed seed of the ninth to twelfth runs (14 seeds). Out of context, `adc_capture` reaches 328.2 MHz on seed 1 (`scripts/run_ooc.py adc_capture`, 278.6 MHz before the change).
+- **Capture clocks.** With the one-hot alignment state machine (since 7516986) the four capture clocks reach 217.20 to 315.26 MHz on the four seeds of `runs/25-release-r12`, against 184.32. They met on every routed seed of the ninth to twelfth runs (14 seeds). On seed 1 of the fourteenth run, whose design differs only in the datapath status register, capture 2 missed at 171.50 MHz (`runs/27-release-r14`, known issue 1). Out of context, `adc_capture` reaches 328.2 MHz on seed 1 (`scripts/run_ooc.py adc_capture`, 278.6 MHz before the change).
 - **Recovery.** Alignment after an ADC clock loss finishes 294 to 296 µs after the clock returns, at 32- and at 252-symbol frames, and 27.3 µs after a reference loss with the PLL model's assumed lock time. Valid outputs then resume at the first frame whose pilots were captured after alignment (datapath section).
 - **0.5 dB bar.** The fixed-point model is within 0.5 dB of its floating-point twin on every scenario at both bands over the full length (worst: strong interferer, 0.38 dB at 816 bins; `runs/02-scenarios`, commit 3ae4fee; the model's signal path has not changed since).
 - **Out of context** (163 MHz target, 33% above 122.88): combiner 189.0 / 187.9 MHz at one layer and 181.5 / 174.2 MHz at two (seeds 1 / 2, `runs/06-engines-ooc`), factor engine 189.3 / 184.3, covariance accumulator 193.9 / 193.9, FFT 174.2, symbol store 195.0 (heap placer) (`runs/05-ooc`). The front end with its multiplier operands from fabric flops reached 207.2 MHz (commit d2f35c6, whose front end the present one equals). The other units meet their targets in `runs/05-ooc`.
@@ -63,7 +63,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 - **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI and on every routed seed of the ninth to twelfth runs (47 groups each).
 - **Release rule.** `scripts/pnr_summary.py --committed-seed N --seeds 4` passes an image only when all four seeds are reported and the committed seed (`RELEASE_SEED` in the Makefile, 1) and at least one other meet every clock with no hold violation; its tests show it failing when the committed seed misses, when only the committed seed meets and when a seed is missing.
 - **Floorplan.** The device rows, the unit positions of the met shipping seeds, the rule for routes between units and the upgrade's regions are in `doc/floorplan.rst`.
-- **CI** (`.ci/run`) passed on a clean clone of commit efc6677, whose RTL is that of 2ac6ab3, with an empty HOME: 552 s from the first check to the end, 9 minutes 20 seconds with the installation, with place-and-route runs starting on the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, and catches all five planted faults.
+- **CI** (`.ci/run`) passed on a clean clone of commit e457229, whose RTL is that of 2ac6ab3, with an empty HOME: 760 s from the first check to the end, 12 minutes 47 seconds with the installation, with eight place-and-route runs sharing the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, catches all five planted faults, and proves the capture state machine equal to its predecessor (50 s) and catches the planted fault of that proof (31 s).
 - Every port has its pin and I/O standard, checked against the Trellis database by `scripts/check_pins.py`, and both images synthesize and pack.
 
 ### Open
@@ -101,7 +101,7 @@ Units well over their line, and why:
 
 Each item gives its reason. Targets are the specification's; none has been eased.
 
-1. **Shipping closure depends on the seed.** The present design meets every clock on the committed seed and two of the other three (`runs/25-release-r12`), but every release run so far has had a seed that missed or did not route: on 2ac6ab3 seed 3 missed at 119.98 MHz because the placer put a combiner multiplier 133 tiles from its operand registers (the upgrade's region constraints, tried on the shipping image to exclude that, pushed the capture logic out of the crowded left region and cost two seeds their capture clocks, `runs/26-release-r13`); seed 4 of the eleventh run and seed 1 of the tenth stopped making routing progress and were stopped after 25 and 35 minutes without it. The met seeds of the twelfth run have 0.71 to 1.14 ns of slack, and their worst paths are the factor store's block RAM outputs reaching the combiner's input register 25 to 55 tiles away (known issue 17) and a covariance multiplier's operand select 94 tiles from the multiplier. The twelve release runs were limited in turn by control routes between units that the placer puts far apart, each fixed at its cause (floorplan document, Shipping image).
+1. **Shipping closure depends on the seed.** The present design meets every clock on the committed seed and two of the other three (`runs/25-release-r12`), but every release run so far has had a seed that missed or did not route: on 2ac6ab3 seed 3 missed at 119.98 MHz because the placer put a combiner multiplier 133 tiles from its operand registers (the upgrade's region constraints, tried on the shipping image to exclude that, pushed the capture logic out of the crowded left region and cost two seeds their capture clocks, `runs/26-release-r13`); seed 4 of the eleventh run and seed 1 of the tenth stopped making routing progress and were stopped after 25 and 35 minutes without it. The met seeds of the twelfth run have 0.71 to 1.14 ns of slack, and their worst paths are the factor store's block RAM outputs reaching the combiner's input register 25 to 55 tiles away (known issue 17) and a covariance multiplier's operand select 94 tiles from the multiplier. The fourteenth run (`runs/27-release-r14`) added only the 26 flip-flops of a datapath status register and met on seeds 2 and 3 but not on the committed seed 1 (datapath 118.37 MHz through a snapshot-writer LUT placed next to the combiner, capture 2 171.50 MHz) nor on seed 4 (117.97 MHz through a SINR-code select LUT placed 58 tiles from its compare), so that change was not taken. The release runs were limited in turn by control routes between units that the placer puts far apart, each fixed at its cause (floorplan document, Shipping image).
 2. **Upgrade image does not meet 122.88 MHz.** It places at 82% of the logic cells and 94% of the multipliers (147 of 156). Three different attempts have been made: the third combiner structure, which brought the image from 97% of the logic cells, where placement did not legalise, to 82% (`runs/07-release-r1`); both routers with both placers on the unconstrained placement, where `router1` left 150,000 to 200,000 arcs after 70 to 75 minutes and `router2`'s overuse fell to about 46,000 and rose again (`runs/09-release-r2`, `runs/11-release-r3`); and region constraints along the data flow (`flow/floorplan_upgrade.py`), which cut the placed wirelength by 13% and gave the image's first complete route (`runs/23-upgrade-floorplan`). The best figure is that route, a diagnostic on the netlist of commit 9e03a78: datapath 113.30 MHz, capture 3 171.76 MHz, every other clock met, no hold violation. Its datapath is limited by the read select of the datapath registers (1.25 ns of logic, 7.57 ns of routing over 63 and 49 tiles), whose status inputs come from units all over the device (registering them before the select was tried in commit 289a59a and taken back with that commit's shipping regions, `runs/26-release-r13`), and its capture 3 by the enumerated alignment state machine that 7516986 replaced. No release seed of the upgrade has finished: the four of f3b878b were stopped to give the machine to the shipping runs. The routing demand stays high over the whole device (the congestion maps show no hot spot, and the complete route took 102 minutes of routing), from 82% of the logic cells and 79% of the flip-flops. The next step is less logic in the two-layer combiner and the factor engine (27,628 and 10,313 LUTs against estimates of about 12,000 and 7,500).
 3. **Capture state machine.** The one-hot alignment state machine has no way back from an illegal state (no flag or two flags set, as after an upset): only a capture-domain reset recovers, where the enumerated machine it replaced went back to its load state. Its equivalence with that machine at every port is proved by `make formal` (k-induction, 52 s on two cores) for the default parameters only, and the same proof fails on a planted fault as it must (capture section). The alignment count's enable was the closest capture path on seed 1 of the eleventh run (185.60 MHz), through 82 tiles to a register placed towards its readers in the datapath domain.
 4. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
