@@ -107,4 +107,6 @@ The upgrade fills 82% of the logic cells and 147 of the 156 multipliers. Without
 
 Each region spans the full height, so that it holds a share of all three multiplier rows. The other units are not constrained. ``flow/pnr.sh`` passes the script to nextpnr with ``--pre-place`` for every image that has one, and it stops with an error when a region matches no cell. The regions cut the upgrade's placed wirelength by 13% and gave its first complete route.
 
+The region of the front ends and FFTs also covers the tiles next to the ADC pins, and the capture units are not constrained, so in the release runs of the upgrade single alignment LUTs of the capture units were placed 20 to 60 tiles from their flops, and one to four capture clocks missed on every finished seed (``runs/27-release-r14``, ``runs/28-release-r15-upgrade``). The upgrade's floorplan must leave the capture units room beside their pins.
+
 The same regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, `runs/26-release-r13`). The shipping image therefore has no regions, and a floorplan for it would need the captures kept apart from the FFTs.

@@ -47,7 +47,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its commit. The present RTL is that of commit 2ac6ab3; later commits change the flow, records and documents only. Commit 7516986 differs from it only in the link phase flag's output register.
+The figures below come from the runs recorded in `runs/`, each of which names its commit. The present RTL is that of commit 2ac6ab3; later commits change the flow, checks, records and documents only. Commit 7516986 differs from it only in the link phase flag's output register.
 
 ### Met
 
@@ -68,8 +68,8 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 
 ### Open
 
-- **Upgrade image below 122.88 MHz.** With region constraints it routes completely, at 113.30 MHz on the datapath in a diagnostic run on an older netlist, and no release seed of it has finished (known issue 2).
-- **Shipping closure depends on the seed.** One seed in each release run has missed or not finished routing (known issue 1).
+- **Upgrade image misses its capture clocks, and its datapath clock on the present RTL.** Release seeds of the present RTL reach 91.54 MHz at best on the datapath. With the datapath status register, which the present RTL does not have, the datapath met on two seeds (126.65 and 129.43 MHz) and the captures missed (known issue 2).
+- **Shipping closure depends on the seed.** One seed in each release run has missed or not finished routing, and a change of 26 flip-flops moved the met seeds from 1, 2 and 4 to 2 and 3 (known issue 1).
 - The items below are open as well.
 
 ## Resources by unit
@@ -102,7 +102,7 @@ Units well over their line, and why:
 Each item gives its reason. Targets are the specification's; none has been eased.
 
 1. **Shipping closure depends on the seed.** The present design meets every clock on the committed seed and two of the other three (`runs/25-release-r12`), but every release run so far has had a seed that missed or did not route: on 2ac6ab3 seed 3 missed at 119.98 MHz because the placer put a combiner multiplier 133 tiles from its operand registers (the upgrade's region constraints, tried on the shipping image to exclude that, pushed the capture logic out of the crowded left region and cost two seeds their capture clocks, `runs/26-release-r13`); seed 4 of the eleventh run and seed 1 of the tenth stopped making routing progress and were stopped after 25 and 35 minutes without it. The met seeds of the twelfth run have 0.71 to 1.14 ns of slack, and their worst paths are the factor store's block RAM outputs reaching the combiner's input register 25 to 55 tiles away (known issue 17) and a covariance multiplier's operand select 94 tiles from the multiplier. The fourteenth run (`runs/27-release-r14`) added only the 26 flip-flops of a datapath status register and met on seeds 2 and 3 but not on the committed seed 1 (datapath 118.37 MHz through a snapshot-writer LUT placed next to the combiner, capture 2 171.50 MHz) nor on seed 4 (117.97 MHz through a SINR-code select LUT placed 58 tiles from its compare), so that change was not taken. The release runs were limited in turn by control routes between units that the placer puts far apart, each fixed at its cause (floorplan document, Shipping image).
-2. **Upgrade image does not meet 122.88 MHz.** It places at 82% of the logic cells and 94% of the multipliers (147 of 156). Three different attempts have been made: the third combiner structure, which brought the image from 97% of the logic cells, where placement did not legalise, to 82% (`runs/07-release-r1`); both routers with both placers on the unconstrained placement, where `router1` left 150,000 to 200,000 arcs after 70 to 75 minutes and `router2`'s overuse fell to about 46,000 and rose again (`runs/09-release-r2`, `runs/11-release-r3`); and region constraints along the data flow (`flow/floorplan_upgrade.py`), which cut the placed wirelength by 13% and gave the image's first complete route (`runs/23-upgrade-floorplan`). The best figure is that route, a diagnostic on the netlist of commit 9e03a78: datapath 113.30 MHz, capture 3 171.76 MHz, every other clock met, no hold violation. Its datapath is limited by the read select of the datapath registers (1.25 ns of logic, 7.57 ns of routing over 63 and 49 tiles), whose status inputs come from units all over the device (registering them before the select was tried in commit 289a59a and taken back with that commit's shipping regions, `runs/26-release-r13`), and its capture 3 by the enumerated alignment state machine that 7516986 replaced. No release seed of the upgrade has finished: the four of f3b878b were stopped to give the machine to the shipping runs. The routing demand stays high over the whole device (the congestion maps show no hot spot, and the complete route took 102 minutes of routing), from 82% of the logic cells and 79% of the flip-flops. The next step is less logic in the two-layer combiner and the factor engine (27,628 and 10,313 LUTs against estimates of about 12,000 and 7,500).
+2. **Upgrade image does not meet every clock.** It places at 82% of the logic cells and 94% of the multipliers (147 of 156). Three different attempts at its routability have been made: the third combiner structure, which brought the image from 97% of the logic cells, where placement did not legalise, to 82% (`runs/07-release-r1`); both routers with both placers on the unconstrained placement, which did not converge (`runs/09-release-r2`, `runs/11-release-r3`); and region constraints along the data flow (`flow/floorplan_upgrade.py`), which cut the placed wirelength by 13% and made the image routable (`runs/23-upgrade-floorplan`). On the present RTL the release seeds that finished routing reach only 79.78 and 91.54 MHz on the datapath (`runs/28-release-r15-upgrade`), limited by the read select of the datapath registers, whose LUTs are placed among the units that drive the status inputs (up to 11.21 ns of routing). The fourth attempt registers those status inputs before the select (`runs/27-release-r14`, the present RTL with the status register of commit 289a59a). With it the datapath met 122.88 MHz on both of its finished upgrade seeds, and the best figure is seed 4: datapath 126.65 MHz, link 109.73, SDRAM 157.80, control 165.95, captures 2 and 3 at 191.90 and 205.25, no hold violation, but captures 0 and 1 at 167.39 and 156.84 MHz against 184.32. The capture misses come from the floorplan: the front-end and FFT region spans the full height next to the ADC pins, and single LUTs of the capture alignment (`scan_bad`, `adc_capture.sv` line 125) are placed 20 to 60 tiles from their flops. The status register is not in the present RTL because the shipping image missed its committed seed with it (known issue 1). The next step is the status register in both images with room for the capture units beside their pins in the upgrade's floorplan, and a fresh release run of both. Routing the upgrade takes 2.4 to 3.3 hours a seed on a loaded machine, and seeds that had not finished after about four and a half hours were stopped (known issue 20).
 3. **Capture state machine.** The one-hot alignment state machine has no way back from an illegal state (no flag or two flags set, as after an upset): only a capture-domain reset recovers, where the enumerated machine it replaced went back to its load state. Its equivalence with that machine at every port is proved by `make formal` (k-induction, 52 s on two cores) for the default parameters only, and the same proof fails on a planted fault as it must (capture section). The alignment count's enable was the closest capture path on seed 1 of the eleventh run (185.60 MHz), through 82 tiles to a register placed towards its readers in the datapath domain.
 4. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10). The causes are under "Resources by unit". The upgrade uses 147 of the 156 MULT18X18D.
 5. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 checks hold within one clock and between clocks that it finds to share one driver through logic, so paths between PLL outputs are not hold-checked. It treats the global clock network as having no skew and gives no slack for a clock without a violation. On the test design of `tests/cases/pnr_hold_demo`, whose clock passes through six fabric LUTs, it leaves out the clock routing ahead of the LUTs and applies their delay with the opposite sign, so it reported the safe late-to-early path (−4.36 ns) and not the early-to-late one. nextpnr finds no such related clock pair in either image.
