@@ -60,7 +60,7 @@ The figures below come from the runs recorded in `runs/`, each of which names it
 - **Line coverage** of the top-level cases: 97.0% of the RTL on commit 2ac6ab3 (`runs/24-coverage-2ac6ab3`), against the release target of 90%.
 - **Gate level and four states.** The gate-level smoke run on the synthesized shipping netlist and the four-state Icarus run after reset both pass on 2ac6ab3 (`runs/22-gate-fourstate-2ac6ab3`).
 - **Hold.** `scripts/pnr_summary.py` reads nextpnr's post-route hold report, fails on any violation and fails when the analysis is not shown. It fails on a real run with a hold violation (`tests/cases/pnr_hold_demo`). No release seed has shown a hold violation.
-- **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI and on every routed seed of the ninth to twelfth runs (47 groups each).
+- **Crossings.** Every crossing is listed in `flow/crossings.csv`. The crossing check passes on both synthesized images in CI, on every routed seed of the ninth to twelfth runs (47 groups each) and on the two met shipping seeds of the fourteenth run. The upgrade has no routed seed that met, so its routed crossings have not been checked.
 - **Release rule.** `scripts/pnr_summary.py --committed-seed N --seeds 4` passes an image only when all four seeds are reported and the committed seed (`RELEASE_SEED` in the Makefile, 1) and at least one other meet every clock with no hold violation; its tests show it failing when the committed seed misses, when only the committed seed meets and when a seed is missing.
 - **Floorplan.** The device rows, the unit positions of the met shipping seeds, the rule for routes between units and the upgrade's regions are in `doc/floorplan.rst`.
 - **CI** (`.ci/run`) passed on a clean clone of commit e457229, whose RTL is that of 2ac6ab3, with an empty HOME: 760 s from the first check to the end, 12 minutes 47 seconds with the installation, with eight place-and-route runs sharing the machine. It lints both images, runs the model tests (with the run summary tests), seven unit benches and the eight main top-level cases, synthesizes and packs both images, checks the pins and the crossings of both images, catches all five planted faults, and proves the capture state machine equal to its predecessor (50 s) and catches the planted fault of that proof (31 s).
@@ -120,4 +120,4 @@ Each item gives its reason. Targets are the specification's; none has been eased
 17. **Block RAM clock to output.** The inferred block RAMs do not use their output register, so a DP16KD's 4.26 ns clock-to-output and the route to its first fabric register share one cycle. The FFT, factor engine, covariance accumulator and combiner are each limited by it out of context, and in the full device the factor store's outputs into the combiner's input register, the history buffers and the pilot estimate store are among the worst met paths (7.19, 7.84 and 7.66 ns, `runs/25-release-r12`, `runs/21-release-r11`, `runs/20-release-r10`).
 18. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 13 minutes because the unit benches catch the present faults first.
 19. **Floorplan regions by name.** `flow/floorplan_upgrade.py` assigns cells to regions by the start of their name. Synthesis names a LUT after the net it drives, so a cell whose output is a port of another unit falls into that unit's region or none. The shipping image has no regions (floorplan document).
-20. **Stopped seeds.** A seed that stops making routing progress is stopped by hand and reported as not routed; the flow has no time-out of its own (eighth run seed 3, tenth run seed 1, eleventh run seed 4).
+20. **Stopped seeds.** A seed that stops making routing progress is stopped by hand and reported as not routed; the flow has no time-out of its own (eighth run seed 3, tenth run seed 1, eleventh run seed 4). In the fourteenth and fifteenth runs the upgrade seeds still routing after about four and a half hours were stopped at once, to land the results (seeds 1 and 3, and seeds 1 and 4, with 257 to 36,568 arcs left).
