@@ -123,6 +123,13 @@ The static placer's analytic phase does not see regions, and its final legaliser
 
 The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no regions.
 
+Legalisation order
+~~~~~~~~~~~~~~~~~~
+
+The static placer ends with a strict legalisation that takes single cells from a queue ordered by the size of their placement group and then by their name's index in nextpnr's string table, largest first. The JSON frontend reads the cells in sorted name order, so the cells whose names sort last get their sites first. Left alone, the capture units (``g_adc[*]``) and history buffers (``g_history[*]``) come after every datapath unit (``u_*``), and by the time they are legalised the slices beside the ADC pins are taken.
+
+``flow/legalise_order.py`` therefore prefixes those cells' names with ``~``, which sorts after every letter, right after synthesis and in both images. Only the names change, and the prefixed names still end in the original ones. In placement-only runs of the seventeenth run's netlists this improved the worst capture estimate and the datapath estimate of every placement tried (``runs/34-legalisation-order``). The eighteenth release run is the first with the step in the flow.
+
 Assignment
 ~~~~~~~~~~
 

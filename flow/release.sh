@@ -25,9 +25,12 @@ step() {
   fi
 }
 
-# A seed that misses a clock ends nextpnr with an error, so make goes on (-k) and the summary
-# below tells the seeds apart.
-step "place and route" "$make_cmd" -k pnr
+# A seed that misses a clock ends nextpnr with an error, so make goes on (-k) and its status is
+# only shown. The release rule allows missed seeds, and the seed summary below judges every seed,
+# one that crashed or left no report as not reported.
+echo "release: place and route"
+"$make_cmd" -k pnr
+echo "release: place and route ended with status $?, seeds judged by the seed summary"
 step "seed summary" "$python" scripts/pnr_summary.py --committed-seed "$seed" --seeds 4 build/pnr
 step "routed crossings" "$python" scripts/crossings.py build/pnr
 step "frame strobe delays" "$python" scripts/strobe_delay.py build/pnr

@@ -537,6 +537,13 @@ def check_design(label, design, rules, used, arrivals=None):
 def check_run(run, rules, used):
     routed_path = os.path.join(run, "routed.json")
     report_path = os.path.join(run, "report.json")
+    timed_out = os.path.join(run, "timed_out")
+    # A seed that flow/pnr.sh ended at its limit has no routed design and counts neither way; the
+    # seed summary reports it as not routed
+    if os.path.exists(timed_out) and not os.path.exists(routed_path):
+        limit = open(timed_out).read().strip()
+        print(f"== {run}\n    not routed: ended by the flow after {limit}, no routed design to check")
+        return 0, 0
     for path in (routed_path, report_path):
         if not os.path.exists(path):
             print(f"== {run}\n    FAIL {path} is missing")

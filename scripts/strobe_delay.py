@@ -3,7 +3,8 @@
 
 Reads the detailed net timing of report.json (nextpnr --detailed-timing-report). A run
 folder without the report, without the strobe's net or with a sink that is not a flip-flop
-input is an error.
+input is an error, unless flow/pnr.sh ended that seed at its limit (timed_out), which is listed
+as not routed. A root with no routed run is an error.
 """
 import argparse
 import glob
@@ -42,8 +43,13 @@ def main():
         print(f"strobe_delay: no runs under {args.root}")
         return 1
     failures = 0
+    reported = 0
     for run in runs:
         report_path = os.path.join(run, "report.json")
+        timed_out = os.path.join(run, "timed_out")
+        if os.path.exists(timed_out) and not os.path.exists(report_path):
+            print(f"== {run}: not routed, ended by the flow after {open(timed_out).read().strip()}")
+            continue
         if not os.path.exists(report_path):
             print(f"== {run}: no report.json")
             failures += 1
@@ -54,10 +60,13 @@ def main():
             print(f"== {run}: {error}")
             failures += 1
             continue
+        reported += 1
         print(f"== {run}")
         for cell, clock, low, high in sorted(sinks):
             print(f"   {low:6.3f} ns  {cell}  ({clock})")
-    return 1 if failures else 0
+    if not reported:
+        print(f"strobe_delay: no routed run under {args.root}")
+    return 1 if failures or not reported else 0
 
 
 if __name__ == "__main__":
