@@ -22,7 +22,8 @@ PALETTE = [
 
 def unit_of(name, attributes, depth):
     path = attributes.get("hdlname", "")
-    parts = path.split(" ") if path else re.split(r"[.]", name)
+    # flow/legalise_order.py marks the capture and history cells with a leading '~'
+    parts = path.split(" ") if path else re.split(r"[.]", name.lstrip("~"))
     parts = [p for p in parts if p and not p.startswith("$")]
     if len(parts) <= 1:
         return "top"

@@ -28,6 +28,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `28-release-r15-upgrade` | efc6677 | upgrade | datapath 79.78 and 91.54 MHz on two finished seeds | status register in both images with capture bands (8428a00) |
 | `30-release-r16` | 8428a00 RTL, floorplans up to 08f3d07 | both | capture bands and carved regions stalled the static placer's legalisation; shipping without regions met on seeds 2 and 3, missed on 4, committed seed 1 ended by the time limit; no upgrade seed placed | rectangular upgrade regions again; the capture columns need another way |
 | `32-release-r17` | cbd3ae0 (RTL of 9e0ae3f) | both, `make release` from a clean clone | shipping met on seeds 1, 2 and 3, release rule passed; upgrade missed on both routed seeds (datapath 85.40 and 90.92 MHz), committed seed ended by the four-hour limit | capture and history cells to be legalised first (`34-legalisation-order`) |
+| `38-release-r18` | 662e305, `make release` from a clean clone | both | shipping met on seeds 1 and 4, release rule passed; upgrade met every clock on seed 2, committed seed 1 and seed 4 ended by the four-hour limit; four-state run failed on the link pin check | upgrade routing demand before any further sweep; snapshot writer load decisions split |
 
 ## Verification
 
