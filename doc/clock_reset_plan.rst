@@ -53,7 +53,7 @@ Phase relations
 
 PLL_REF closes its loop through CLKOP, so the datapath clock has a fixed phase to the reference pin, four datapath cycles to a reference period. CLKOS comes from the same VCO with zero phase. The link clock is divided from the edge clock by CLKDIVF, which can start on either edge of it, so after every lock the link clock is at one of two phases 5.43 ns apart. Four datapath cycles equal three link cycles, and a shift of 1.5 link cycles equals two datapath cycles, so the two phases look the same from the datapath clock unless the sampling point is fixed against the reference.
 
-``link_phase`` therefore counts datapath cycles modulo 4 from the synchronized ``ref_toggle`` and samples the link clock with one datapath flop only in cycle 3, whose edge lies 8.14 ns after a reference edge. On the wanted phase, whose rising edges lie 5.43 ns after the reference edges, the link clock is high there and both of its edges are 2.7 ns away. Four low samples in a row pulse ALIGNWD for four datapath cycles, which slips CLKDIVF by one edge-clock cycle, and sixteen high samples in a row (one per reference period) set ``phase_ok``. The check is reset only by the loss of PLL_REF lock, and ``phase_ok`` low holds the link domain in reset. ``output_link`` exports both the divided clock and ``phase_ok`` at its boundary, so the link reset and register crossing use the clock that the serializers use.
+``link_phase`` therefore counts datapath cycles modulo 4 from the synchronized ``ref_toggle`` and samples the link clock with one datapath flop only in cycle 3, whose edge lies 8.14 ns after a reference edge. On the wanted phase, whose rising edges lie 5.43 ns after the reference edges, the link clock is high there and both of its edges are 2.7 ns away. Four low samples in a row pulse ALIGNWD for four datapath cycles, which slips CLKDIVF by one edge-clock cycle, and sixteen high samples in a row (one per reference period) set ``phase_ok``. The same count marks the datapath cycle that ends on a reference edge (count 1, ``ref_slot``), which the frame strobe input uses below. The check is reset only by the loss of PLL_REF lock, and ``phase_ok`` low holds the link domain in reset. ``output_link`` exports both the divided clock and ``phase_ok`` at its boundary, so the link reset and register crossing use the clock that the serializers use.
 
 The capture clocks follow their ADCs and drift against the reference, and the oscillator clocks (``sdram``, ``ctrl``) are unrelated to both. Every path between those groups is a crossing.
 
@@ -93,18 +93,23 @@ Each row is one crossing as built. The bound is what must hold in the routed des
    * - ref → ctrl, ref → dp
      - ``ref_toggle`` (``ref_clk`` ÷ 2)
      - toggle from a flop on the reference pin clock, taken through a global buffer (DCCA) so that its clock arrival does not depend on where the flop is placed; two flops in the monitor and in ``link_phase``
-     - the toggle must change 0 to 7.5 ns after the reference edge at the PLL input (``link_phase`` counts its cycles from it): reference clock insertion plus clock-to-output plus path under 7.5 ns
+     - the toggle must change 1.6 to 6.5 ns after the reference edge at the PLL input, so that the datapath edge at 8.14 ns takes it first and the edge at 0 ns never does (``link_phase`` counts its cycles from it). With the datapath clock ±1.0 ns off the reference, ±0.3 ns of jitter and 0.3 ns of setup and of hold, that is 0 + 1.6 to 8.14 − 1.6 ns for the reference clock insertion plus clock-to-output plus path
      - path 0.94 ns in both, insertion not reported
-   * - pin → dp, pin → link
+   * - pin → dp
      - ``frame_strobe``
-     - one flop in each domain, as a synchronous input
-     - the arrival window of the interface timing budget
-     - pin to D 4.97 and 5.02 ns (dp), 3.07 and 3.41 ns (link)
-   * - pin → cap (×4)
-     - ``frame_strobe``
-     - two flops, marks the next sample
-     - none beyond the budget's ADC phase requirement
-     - 4.79 to 5.94 ns
+     - one I/O input register (``strobe_io``) in the pin's IOLOGIC, as a synchronous input
+     - the strobe window of the interface timing budget. The register must be packed into the IOLOGIC
+     - not placed
+   * - dp → link
+     - ``strobe_link_n``
+     - one link flop. The copy changes only at the datapath edge on a reference edge, and the link edges lie 5.43 ns after and before it
+     - path under 2.6 ns (5.43 ns less the 2.2 ns link clock offset of the link → dp row, setup and uncertainty)
+     - no full image placed; 1.23 to 1.36 ns in the small routed test (``runs/36-strobe-handover``)
+   * - dp → cap (×4)
+     - ``strobe_capture[a]``, the copy of ``strobe_ref`` for capture unit a
+     - two flops, marks the sample in progress. The copy changes only at the datapath edge on a reference edge and is held beside the ADC's pins
+     - path under 1.9 ns, the p of the budget's ADC phase requirement
+     - no full image placed; 0.79 to 0.94 ns in the small routed test
    * - link → dp
      - the link clock itself
      - sampled as data by one flop in the one datapath cycle where both link edges are 2.7 ns away
@@ -176,7 +181,7 @@ Each row is one crossing as built. The bound is what must hold in the routed des
      - every bit under two SDRAM periods (20 ns)
      - not placed
 
-The snapshot rows were added after the trial placements, so they have no trial figure. Both trial placements put every reported path between two clocks under 3.8 ns, inside each bound. The datapath clock reached 133.8 and 139.5 MHz there against 122.88 MHz, with the stand-in in place of the datapath. The rows marked "not reported" have no figure from nextpnr and must be checked by other means before release (the clock insertion delays of the routed design, or a board measurement).
+The snapshot rows and the strobe rows were added after the trial placements, so they have no trial figure. The trial placements put the strobe pin 4.97 and 5.02 ns from the datapath flop and 3.07 and 3.41 ns from the link flop of the RTL of that time. Both trial placements put every reported path between two clocks under 3.8 ns, inside each bound. The datapath clock reached 133.8 and 139.5 MHz there against 122.88 MHz, with the stand-in in place of the datapath. The rows marked "not reported" have no figure from nextpnr and must be checked by other means before release (the clock insertion delays of the routed design, or a board measurement).
 
 Resets
 ------
@@ -211,13 +216,13 @@ Host settings, the active allocation-table bank, the swap request and every RAM 
      - clears the QSPI slave, the register bus, the monitors, ``FAULT``, ``DOMAIN_RESET`` and ``ERROR_COUNT``, and holds every other domain in reset. ``SCRATCH`` and the crossings' request toggles and held fields are kept, and after the reset control reports a crossing ready only once its acknowledge matches the request
      - ``qspi_io`` released, ``host_irq_n`` high, ``status_led_n`` follows the synchronized PLL_REF lock because the loss flags read zero
    * - cap a
-     - clears the alignment (all delays back to tap 0, new eye scan and word lock), the FIFO write pointer and ``running``, and the pattern-error and alignment counts. The FIFO contents stay but are not read, and the activity divider keeps running for the monitor
+     - clears the alignment (all delays back to tap 0, new eye scan and word lock), the FIFO write pointer and ``running``, and the pattern-error and alignment counts. The FIFO contents stay but are not read, and the activity divider keeps running for the monitor. The strobe edge register starts as "strobe already high", so a strobe in progress at the release marks nothing
      - ``wr_gray`` zero and ``running`` low, so the reader drops the antenna, delivers zeros and waits for ``running`` and a frame start
    * - dp
-     - stops the timeline (it restarts at the next strobe), discards waiting and running passes, restarts the four capture readers, sets the frozen state with estimate bank 0, and clears ``PIVOT_COUNT``, ``SLIP_COUNT`` and the reader slip counts. Settings, table bank, swap request, retained RAMs, the history captures and the output slot tags are kept, and the link keeps running, sending the symbols whose passes did not run as invalid
+     - stops the timeline (it restarts at the next rise of ``strobe_ref`` after the release, and a strobe in progress at the release does not restart it), discards waiting and running passes, restarts the four capture readers, sets the frozen state with estimate bank 0, and clears ``PIVOT_COUNT``, ``SLIP_COUNT`` and the reader slip counts. Settings, table bank, swap request, retained RAMs, the history captures and the output slot tags are kept, and the link keeps running, sending the symbols whose passes did not run as invalid. The strobe input is not reset, so ``strobe_link_n`` does not change
      - no ``rq_valid`` and crossing not ready, ``out_valid`` low, capture readers deliver zeros
    * - link
-     - ends the link cycle in progress at the pins, then clears the link timeline (restarted by the next strobe), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F once zeros have reached the pins. Settings are kept, and until its timeline runs again the remembered slot epochs are reloaded from the slots, so that nothing written before it is sent as new
+     - ends the link cycle in progress at the pins, then clears the link timeline (restarted by the next rise of the strobe after the release, and not by a strobe in progress at it), the release timers, the sequencer, ``INVALID_COUNT`` and ``LINK_STATUS``, and resets the ten ODDRX2F once zeros have reached the pins. Settings are kept, and until its timeline runs again the remembered slot epochs are reloaded from the slots, so that nothing written before it is sent as new
      - all ten link pairs low (data, clock and frame), which the decoder board reads as no link, no ``rq_valid`` and crossing not ready
    * - sdram
      - resets the SDRAM controller, which repeats its power-up sequence, the SDRAM side of the snapshot unit and the forwarding ODDRX1F. Snapshot settings keep their values
@@ -267,13 +272,86 @@ A crossing whose domain is in reset is not ready. Control holds a new access to 
 Frame strobe sampling
 ---------------------
 
-The strobe is synchronous to ``ref_clk``. It is sampled three ways:
+The strobe is synchronous to ``ref_clk``. It is sampled once, in the I/O cell of its pin, and every domain takes it from that register (``strobe_input``):
 
-- The datapath takes it with one flop (``strobe_sync`` in ``cambric_top``). ``dp_timeline`` restarts on its rising edge, and frame position 0 is 32 datapath cycles (``CAPTURE_DELAY``, 16 samples) after the edge that first sees it high.
-- The link takes it with one flop in ``link_tx``. The timeline restarts on its rising edge, and position 0 reaches the pins 24 link cycles (260.4 ns) after the edge that first sees it high, the same time as in the datapath.
-- Each capture domain takes it through two flops and marks the next completed ADC sample, which becomes timeline position 0 because the reader runs ``CAPTURE_DELAY`` samples behind.
+.. list-table::
+   :header-rows: 1
 
-The first two are timed inputs. Their sampling edges are fixed against the reference by PLL_REF and the link phase check, and the strobe must arrive at both flops in the window derived in the interface timing budgets. The capture sampling is asynchronous, and the FIFO marks absorb its one-cycle uncertainty.
+   * - Flop
+     - Clock
+     - Loads
+     - Reset
+     - Feeds
+   * - ``strobe_io`` (``IFS1P3DX`` in the IOLOGIC of ``frame_strobe``)
+     - dp
+     - the pin, at every edge
+     - none (CD tied low, GSR disabled), 0 at power-up
+     - ``strobe_caught`` and ``strobe_taken``
+   * - ``strobe_caught``
+     - dp
+     - set when ``strobe_io`` is high, cleared at the edge on a reference edge (``ref_slot``)
+     - PLL_REF lock only (the reset of ``link_phase``), to 0
+     - ``strobe_taken``
+   * - ``strobe_taken``, beside the pin
+     - dp
+     - ``strobe_io`` or ``strobe_caught`` at the edge on a reference edge (``ref_slot``)
+     - none, 0 at power-up
+     - both chains
+   * - ``capture_near``, ``capture_middle``, ``capture_far``; ``stage[2:0]``
+     - dp
+     - the flop before, at every edge
+     - none, 0 at power-up
+     - the capture copies; ``strobe_ref`` and ``strobe_link_n``
+   * - ``strobe_ref``
+     - dp
+     - ``stage[2]``, at every edge
+     - none, 0 at power-up
+     - ``dp_timeline``
+   * - ``strobe_capture[a]`` (×4)
+     - dp
+     - ``capture_far``, at every edge, one placed beside the pins of each ADC
+     - none, 0 at power-up
+     - the strobe synchronizer of ``adc_capture`` a
+   * - ``strobe_link_n``
+     - dp
+     - the inverse of ``stage[2]``, at every edge
+     - none, 1 at power-up
+     - the strobe flop of ``link_tx`` only
+   * - strobe flop of ``link_tx`` and the flop behind it
+     - link
+     - ``strobe_link_n``, at every edge
+     - link reset, to "strobe already high"
+     - the link timeline
+   * - strobe registers of ``dp_timeline``
+     - dp
+     - ``strobe_ref``, at every edge
+     - datapath reset, to "strobe already high"
+     - the datapath timeline
+   * - strobe edge register of ``adc_capture``
+     - cap
+     - the synchronized copy, at every edge
+     - capture reset, to "strobe already high"
+     - the frame mark
+
+- Every copy changes four datapath cycles, one reference period, after ``strobe_taken``, so it too changes only at a reference edge R'. The chains split the route from the pin at the right edge to the capture units at the left edge into four timed hops (interface timing budgets, Frame strobe).
+- ``dp_timeline`` restarts on the rising edge of ``strobe_ref``. Frame position 0 is 32 datapath cycles (``CAPTURE_DELAY``, 16 samples) after R'.
+- The link takes ``strobe_link_n`` at R' + 5.43 ns, and position 0 reaches the pins 24 link cycles (260.4 ns) later, half a link cycle after the datapath's position 0.
+- Each capture domain takes its copy through its two flops and marks the ADC sample in progress when it arrives, which becomes timeline position 0 because the reader runs ``CAPTURE_DELAY`` samples behind. The synchronizers are unchanged, and only their source moves from the pin to a copy. They cannot stay on the pin, because nextpnr packs ``strobe_io`` into the I/O cell only when the pin's net has no other load.
+
+``strobe_caught`` keeps a high reading of ``strobe_io`` from the first three datapath edges of a reference period until ``strobe_taken`` loads, so a strobe read high at any of the four edges is passed on, and a strobe of one datapath cycle plus margins is enough (interface timing budgets, Frame strobe).
+
+``ref_slot`` comes from ``link_phase``, whose cycle count runs from the synchronized ``ref_toggle`` and is reset only by the loss of PLL_REF lock. It is a register, high in count 1, the cycle that ends on the datapath edge at a reference edge, two cycles ahead of the cycle whose edge samples the link clock. It stays low in the reset and until the count has been set by two changes of the toggle, because the first change after the reset can be the reset value of the edge detector rather than a reference edge. It therefore depends on the same ``ref_toggle`` bound (1.6 to 6.5 ns after the reference edge) as the phase check, and on nothing else.
+
+We chose the datapath clock for the I/O register because the datapath knows the reference phase and the link does not, and we chose the edge on the reference edge as the single hand-over point because the link edges lie 5.43 ns on either side of it, the largest margin both ways between the two PLL outputs. Taking the strobe at that edge and passing it to every copy over the same number of datapath cycles makes the datapath and link timelines and the capture marks start a fixed time apart for every strobe arrival, so the latency floor of the link section is one figure per layer count. The interface timing budgets give the window of strobe arrival and what happens outside it.
+
+Resets
+~~~~~~
+
+No domain reset reaches ``strobe_io``, ``strobe_taken``, the chains or the copies. ``strobe_taken`` changes only at ``ref_slot``, which is low while PLL_REF is unlocked, and the chains and copies follow it four datapath edges later, so they hold their values through every reset and never change asynchronously. A change of ``strobe_taken`` that is still in a chain when the reference is lost lands four datapath edges later whatever the clock does meanwhile, which can be away from a reference edge. The strobe is not sent without its reference, so this needs a reference loss within four datapath cycles of a change of ``strobe_taken``. A datapath reset alone (``DOMAIN_RESET[4]``) therefore leaves ``strobe_link_n`` as it was, and the running link sees no false strobe. ``strobe_caught`` is cleared by the loss of PLL_REF lock, so that a strobe read before the loss is not handed on after the relock. A strobe read after the relock but before ``ref_slot`` runs (up to about 120 ns) is handed on at the first reference edge of ``ref_slot``, up to three reference periods late. Every domain that is out of reset then follows the same late copy, which moves them together as a strobe in the excluded zone does.
+
+Every strobe edge detector resets to the state "strobe already high", so only a rise seen after its reset starts a timeline or marks a sample. A strobe that is high when a reset ends is ignored until it has fallen and risen again, and the timeline waits for the next strobe, as it does after any reset.
+
+The written count of the output slots crosses from the datapath to the link with no change. Its routed delay (under 8.1 ns, the slot tag row) may put its capture on either of two link edges, and the link section's floor has a cycle of margin and a rule below it, so both outcomes give the same result.
 
 Checks
 ------
@@ -284,3 +362,23 @@ Checks
               synth_ecp5 -top cambric_top -json top.json"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json top.json --lpf constraints/cambric.lpf \
         --placer static --threads 1 --seed 1 --report report.json --detailed-timing-report
+
+The same script checks the strobe's I/O register. The RTL instantiates ``IFS1P3DX`` (in ``strobe_input``) rather than marking a plain flop, so the attribute comes from the yosys cell library and not from the frontend's handling of attributes on variables. ``read_slang`` needs a blackbox port view of it (``flow/ecp5_io_bb.v``), since the ECP5 blackbox library of yosys does not declare it, and with one, yosys 0.69 maps it to a ``TRELLIS_FF`` that carries ``syn_useioff`` and ``ioff_dir`` = input. nextpnr-ecp5 0.11.1 packs such a flop into the IOLOGIC of the pin that drives its D when that net has no other load, and stops with "Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC" when it cannot, so ``make pack`` fails in CI if the register is not packed. The pack log shows it as ``IOLOGIC component u_strobe_input.u_io connected to PIO Bel ...``.
+
+``scripts/crossings.py`` then requires, on a synthesized netlist, one flop with ``syn_useioff`` as the only load of the ``frame_strobe`` net, clocked by PLL_REF CLKOP. On every routed seed it requires, from ``routed.json``, the IOLOGIC of the ``frame_strobe`` PIO (``frame_strobe$tr_io$IOL``) as the only load of the pin's net, with ``FF.INREGMODE`` = ``FF``, its input flop in use and its clock from PLL_REF CLKOP, and no fabric flop left with ``syn_useioff``.
+
+.. list-table:: Strobe register check, runs so far
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - Both images synthesized with ``flow/synth.tcl`` (netlists, RTL with the stages of 34327fd)
+     - passes in both, and every crossing row including the three strobe rows passes (106 passed, 0 failed)
+   * - ``strobe_input``, ``link_phase`` and ``clock_gen`` alone, placed and routed with the project's LPF
+     - passes: ``frame_strobe$tr_io$IOL`` at X126/Y89, ``FF.INREGMODE`` = ``FF``, clocked by CLKOP
+   * - ``tests/cases/strobe_route`` (the same with the link clocking, one ODDRX2F and the capture synchronizers), seed 1
+     - passes; capture copies to their synchronizers 0.91 to 0.94 ns against 1.9 ns. The rows of the units that the test leaves out match nothing there and fail, as they must
+   * - Shipping image of the previous RTL, routed (seed 2 of the fifteenth release run)
+     - fails: no input register on the pin's net and six fabric flops on it (the datapath, link and four capture synchronizer flops)
+
+No complete image with the strobe input has been placed and routed yet, so the routed bounds of the three strobe rows (2.6 ns into the link, 1.9 ns into each capture synchronizer, 6.5 ns for the toggle) are first checked in the next place-and-route run. The small routed test of ``tests/cases/strobe_route`` places the strobe input with its clocks and loads alone on the pins of the full design, with the copies held beside the ADC pins by ``flow/floorplan.py``. With the copies loaded straight from the pin register the datapath missed on all four seeds (9.16 to 9.70 ns from the pin register to a capture copy), and with the chains it met on all four, with a worst datapath path of 3.12 to 3.27 ns (interface timing budgets, Hand-over across the device). The full images with the chains have not been placed and routed.

@@ -207,3 +207,75 @@ The third combiner structure (combiner section: lockstep whitening pipelines, op
      - "A third above 122.88 MHz" is 163.84 MHz, but the runs use 163 MHz.
      - The target is stated as 163 MHz, 33% above.
      - Text only.
+
+Frame strobe review
+-------------------
+
+The frame strobe input (one ``IFS1P3DX`` in the pin's I/O cell on the datapath clock, handed on to every domain at the datapath edge on each reference edge) was reviewed against the requirements and its specification before its RTL was written. The review recomputed the latency floor, the maxima, the window edges and the 2.6 ns hand-over bound, and all of them held. A one-flop place-and-route test packed an ``IFS1P3DX`` on AC31, clocked by a PLL output, into the IOLOGIC. The faults it showed and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - ST-1
+     - major
+     - ``strobe_ref`` looked at ``strobe_io`` only at R + 24.41 ns, so the strobe had to stay high until 26.0 ns after its edge, a width the budget did not source. A pulse of one ``ref_clk`` high phase (16.28 ns) at t_s = 2 ns is low there in every frame, so ``strobe_ref`` never rises and nothing is sent after power-up, although the present RTL's fabric flops take it.
+     - ``strobe_caught``, set by ``strobe_io`` at any of the four datapath edges of a reference period, is handed on with it at ``ref_slot`` and cleared there. The hand-over boundary stays at 24.414 ns, and a strobe of 10.2 ns is enough (interface timing budgets, Frame strobe).
+     - ``strobe_width_768_1l`` (10.2 ns strobes at several delays) passes on f1cc4b1 and fails with ``strobe_caught`` taken out of a copy of the RTL. ``strobe_sweep_768_1l`` (16 strobe delays from 1.00 to 31.52 ns, each after a relock) passes on f1cc4b1.
+   * - ST-2
+     - major
+     - A reset that ends while the strobe is high starts a timeline from it. A link released by ``phase_ok`` after a relock sees ``strobe_ref``, risen at R', at R' + 27.13 ns and runs 21.7 ns late for the whole frame, so at ``LATENCY`` 3,621 the last word leaves 56,261 ns after the last sample. A datapath reset released while ``strobe_ref`` is high starts the timeline 1 to 3 cycles off a reference edge and counts a false slip.
+     - Every strobe edge detector (``link_tx``, ``dp_timeline``, the capture's edge register) resets to "strobe already high", so only a rise seen after the release starts a timeline or marks a sample. Stated in the reset tables of the clock and reset plan.
+     - ``strobe_reset_768_1l`` (a 4 µs strobe in progress at the link and datapath reset releases) passes on f1cc4b1. With the old reset values it fails: a false slip in ``SLIP_COUNT`` and every word of the next frames 119 link cycles late. A capture reset inside a strobe is covered by the argument only.
+   * - ST-3
+     - major
+     - The reset of ``strobe_io``, ``strobe_ref`` and ``strobe_link_n`` was not specified. With the datapath reset and value 0, a ``DOMAIN_RESET[4]`` write drives ``strobe_link_n`` low asynchronously, and the running link restarts its timeline at an arbitrary time. The asynchronous change also breaks the premise of the 2.6 ns single-flop crossing.
+     - No domain reset reaches the I/O register or the copies. They change only at ``ref_slot``, which the PLL-lock reset of ``link_phase`` holds low, and ``strobe_caught`` is cleared by the loss of lock only (clock and reset plan, Frame strobe sampling).
+     - By argument and by the RTL, whose copies have no reset input. ``dp_reset_768_1l`` and ``strobe_reset_768_1l`` reset the datapath alone while the link runs, where a false link strobe would move every later word, and both pass on f1cc4b1.
+   * - ST-4
+     - major
+     - The ADC phase requirement moved with every build: sample boundaries 2 + r to 10 + r ns after the reference edge, with r (``strobe_ref`` to the capture unit) anywhere under 5.4 ns. For r from 0.5 to 4.5 ns the windows overlap only over 6.5 to 10.5 ns, and the testbench's ADC 0 and 3 fall outside an r = 4.5 ns build. The window also left out the ±1.0 ns clock offset and the copy's clock-to-output.
+     - One copy of ``strobe_ref`` per capture unit, loaded at ``ref_slot`` over a datapath path from ``strobe_io`` and placed in that unit's floorplan band. Its path to the synchronizer is bounded at 0 to 1.9 ns, which gives ADC sample boundaries 4.9 to 9.0 ns after the reference edge for both images.
+     - The upper bound by the crossing check on every routed seed, a routed-design check that first runs in the next place-and-route run. The marks by the capture probe of ``strobe_sweep_768_1l``, which passes on f1cc4b1 with every delay zero. The 2 to 10 ns that the window starts from is a testbench figure, assumed for the board.
+   * - ST-5
+     - minor
+     - In the excluded zone a strobe exactly one period wide could be lost: its rise reaches the register just after the edge at 24.41 ns and its fall just before the edge at 56.97 ns, so ``strobe_ref`` never rises.
+     - ``strobe_caught`` (ST-1) keeps any high reading, so the strobe is taken at one of the two reference edges and never lost.
+     - By argument. In simulation every delay is zero and the excluded zone shrinks to one edge, so the race cannot be reproduced. ``strobe_width_768_1l`` covers the sticky flop itself and passes.
+   * - ST-6
+     - minor
+     - The ``ref_toggle`` bound of 0 to 7.5 ns contradicted the change's own figures. A toggle at 7.0 ns is taken at 8.14 or 16.28 ns from one relock to the next, so ``ref_slot`` moves by a cycle and the link takes the strobe 10.85 ns late, with the last word at 56,250.2 ns at the maximum latency. A toggle at 0.5 ns is taken a cycle early.
+     - The toggle must change 1.6 to 6.5 ns after the reference edge at the PLL input, including the clock insertion delay. ``ref_slot`` also waits for two toggle changes after its reset, so it never runs on a count set by the reset value.
+     - The crossing check's 6.5 ns bound on the toggle path, on every routed seed. nextpnr reports no insertion delay for the global network, so the insertion and the 1.6 ns lower bound are covered by argument only (README, known issues).
+
+The review did not check the input buffer delay, the PLL's static phase error, whether the 2.2 ns link clock bound holds at the ``link_tx`` clock pins, the ODDRX2F output delay against the margin of the latency maximum, the PLL output divider phase after a relock, zero-delay races in simulation between capture clock edges and the strobe copies, or the 1 ms recovery at 252-symbol frames. The input buffer delay and the PLL's phase error enter the interface timing budgets as assumed figures (0.8 to 1.6 ns and ±1.0 ns).
+
+Frame strobe hand-over
+----------------------
+
+The strobe input above loaded every copy at ``ref_slot`` straight from the register at the pin. The change below moves the copies one reference period later and adds flops between the pin and the copies. It has not had a review of its own by engineers outside the work. The rows record the failing case that led to it and one that it leaves, in the form of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - ST-7
+     - major
+     - The path from ``strobe_io`` at AC31 (right edge, x 126) through the ``strobe_caught`` LUT to the capture copies beside the ADC pins (left edge) had one datapath cycle. In a small routed test of the strobe input alone it took 8.85 ns with the copies unplaced, and 9.16 to 9.70 ns on seeds 1 to 4 with the copies held beside the ADC pins, against 8.14 ns. nextpnr-ecp5 takes no multicycle exception, and the pin is fixed by the boards in the field.
+     - ``strobe_taken`` takes the strobe at ``ref_slot`` beside the pin, and two chains of three free-running datapath flops carry it to the copies, so every copy changes four datapath cycles later, again on a reference edge, and no copy needs ``ref_slot``. The middle flop of the capture chain and each capture copy have single-flop regions. The timelines and the capture marks move together by one reference period, so the floor, the maxima and the windows are unchanged (interface timing budgets, Hand-over across the device).
+     - ``tests/cases/strobe_route/run.sh`` on seeds 1 to 4 meets the datapath clock with a worst path of 3.12 to 3.27 ns, and ``hops.py`` fails on the routed test of the previous structure (``runs/36-strobe-handover``). In the top-level cases 70 of 73 pass on 34327fd, including the sweep, width and reset cases of the strobe; the three misses are link resets that cut the link clock (README, known issue 7). The copy assertion fails when both chains are one flop shorter.
+   * - ST-8
+     - minor
+     - A change of ``strobe_taken`` that is still in a chain when the reference is lost reaches the copies four datapath edges later, and while PLL_REF is unlocked those edges need not lie on the reference grid. A copy can then change away from a reference edge.
+     - None. The strobe is not sent without its reference, so this needs a reference loss within four datapath cycles after a strobe edge or fall was taken, and the outputs are invalid until the relock in any case. The copies of the previous structure changed at ``ref_slot``, whose count also runs free while the reference is lost.
+     - By argument. In the cases that stop the reference the stop comes at least 37 µs after a strobe edge, and the copy assertion of ``tb_assert`` would report such a change.

@@ -79,7 +79,27 @@ Control signals between units cross up to 190 tiles, which is 5 to 8 ns of routi
 Regions
 -------
 
-``flow/floorplan.py`` puts units into regions before placement. ``flow/pnr.sh`` passes it to nextpnr with ``--pre-place`` for both images and names the image in ``FLOORPLAN_IMAGE``. The shipping image has no regions, and the script only reports its placement groups.
+``flow/floorplan.py`` puts units into regions before placement. ``flow/pnr.sh`` passes it to nextpnr with ``--pre-place`` for both images and names the image in ``FLOORPLAN_IMAGE``. Both images have the five single-flop regions of the frame strobe below, the upgrade also its unit regions, and the script reports the placement groups of both.
+
+Frame strobe regions
+~~~~~~~~~~~~~~~~~~~~
+
+The frame strobe is taken beside its pin at the right edge (x 126, y 89) and carried to a copy beside each ADC's pins by a chain of datapath flops (clock-reset plan, Frame strobe sampling). Five regions hold one flip-flop each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flip-flop
+     - Tiles (x, y)
+   * - ``strobe0`` to ``strobe3``
+     - ``u_strobe_input.g_capture[a].copy``
+     - x 2 to 15, rows 35 to 45 (ADC 0), 23 to 33 (ADC 1), 47 to 56 (ADC 2), 57 to 67 (ADC 3)
+   * - ``strobe_middle``
+     - ``u_strobe_input.capture_middle``
+     - x 58 to 72, y 56 to 76
+
+The copy's route to its capture unit's synchronizer crosses from the datapath clock to a capture clock, so nextpnr does not time it, and without a region the placer may leave the copy near the pin. The middle stage keeps the two hops on either side of it under half the device. A region of a single flip-flop leaves the capture logic free, unlike the capture bands below, and in the small routed test of ``tests/cases/strobe_route`` every seed placed at once. Whether they legalise as quickly in the full images has not been run.
 
 Upgrade regions
 ~~~~~~~~~~~~~~~
@@ -121,7 +141,7 @@ The front-end and covariance regions hold only their units' multipliers and bloc
 
 The static placer's analytic phase does not see regions, and its final legaliser places each constrained cell by a random search around the cell's analytic position, which may rip up the one cell at a chosen site but not the other cells of its slice. The two flip-flops of a slice share their clock, and the capture units run on their own clocks, so a capture flip-flop needs a slice whose other flip-flop is free or on the same clock. Once the front-end logic has filled the slices beside the pins such slices are rare there, which is the likely reason why the search did not end. With the bands and with the logic sites left out of the left regions, the final strict legalisation did not finish within 20 minutes on any upgrade seed (the bands let one shipping seed through in under five). With the same netlist, seed 1, the rectangular regions legalised within four minutes. The regions of hard blocks only legalised in about four minutes on seeds 1 and 2 of the same netlist and are those of the seventeenth run. In that run one capture clock missed on each finished upgrade seed, at 169.84 and 173.01 MHz against 139.30 to 167.39 MHz before, but the datapath fell to 85.40 and 90.92 MHz: single LUTs of the history buffers' level trigger were placed 35 to 73 tiles from their registers (``runs/32-release-r17``). The capture and history cells are among the last that the static placer legalises, because it takes single cells in reverse name order, and legalising them first improved the estimates of every placement tried (``runs/34-legalisation-order``).
 
-The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no regions.
+The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no unit regions, only the five frame strobe regions.
 
 Assignment
 ~~~~~~~~~~

@@ -192,7 +192,7 @@ I and Q are two's complement. The FPGA needs no word alignment from the ADC: aft
 Frame strobe
 ------------
 
-A rising edge of ``frame_strobe`` starts a frame. The ADC sample that completes first after the strobe edge becomes position 0 of the frame, and symbol m of a frame occupies samples 1,152·m to 1,152·m + 1,151. Strobes are expected every ``FRAME_LEN`` symbols. Without strobes both timelines run on, and a strobe away from the natural frame start restarts them and counts in ``SLIP_COUNT``. The strobe must change within the windows of the interface timing budgets.
+A rising edge of ``frame_strobe`` starts a frame. The strobe must stay high for at least 10.2 ns. A strobe that changes 0 to 21.2 ns after its ``ref_clk`` edge is taken at the next reference edge and passed on at the one after it, and the ADC sample in progress at that second edge becomes position 0 of the frame, provided each ADC's sample boundaries fall 4.9 to 9.0 ns after the reference edges. After any reset only a strobe that rises after the reset ends starts a frame. Symbol m of a frame occupies samples 1,152·m to 1,152·m + 1,151. A strobe 21.2 to 25.2 ns after its edge may be taken one reference period later, which moves position 0 by two samples and every output by 32.55 ns but leaves the latency from a symbol's last sample unchanged. Strobes are expected every ``FRAME_LEN`` symbols. Without strobes both timelines run on, and a strobe away from the natural frame start restarts them and counts in ``SLIP_COUNT``. The strobe must change within the windows of the interface timing budgets.
 
 Clock loss and recovery
 -----------------------
@@ -251,7 +251,7 @@ The frame lane sends ``0000`` ``0000`` in an idle word slot and ``1111`` ``hhhh`
    * - H[7:0]
      - H[31:24] xor H[23:16] xor H[15:8]
 
-A layer whose valid bit is clear sends all-zero words. Symbol s of a frame is sent with its bin 0 starting L link cycles after the symbol's end on the link timeline, where L is ``LATENCY`` as taken at the last frame start and clamped to 4 to 3,621 at 768 bins or 3,525 at 816 bins, so that the last word leaves within three symbol periods of the symbol's last sample at the ADC pins. Every symbol, pilots included, is sent, and a symbol that could not be sent valid is sent invalid. The release and validity rules, the lowest latency that gives valid symbols and the counting in ``INVALID_COUNT`` are in the link section.
+A layer whose valid bit is clear sends all-zero words. Symbol s of a frame is sent with its bin 0 starting L link cycles after the symbol's end on the link timeline, where L is ``LATENCY`` as taken at the last frame start and clamped to 4 to 3,621 at 768 bins or 3,525 at 816 bins, which keeps the last word within three symbol periods of the symbol's last sample. Below 1,894 link cycles with one layer or 1,919 with two, every symbol is sent invalid. Every symbol, pilots included, is sent, and a symbol that could not be sent valid is sent invalid. The release and validity rules, the lowest latency that gives valid symbols and the counting in ``INVALID_COUNT`` are in the link section.
 
 Each lane has its own source (``LANE_SOURCE``): data, a constant nibble, a seeded PRBS-31 or zeros. The PRBS is x^31 + x^28 + 1, restarted from ``PRBS_SEED`` xor a per-lane constant so that its first bit is the first bit of frame position 0 at the pins, and ``prbs_lane`` in ``model/cambric/link.py`` gives the bits (link section, Lane sources). The shipping image sends the PRBS on lanes 4 to 7 from power-up.
 

@@ -117,76 +117,178 @@ The ODDRX2F latency from ``D0`` to the pin is modelled as one link cycle in ``si
 Frame strobe
 ------------
 
-``frame_strobe`` (LVCMOS25, bank 3) changes shortly after a rising edge of ``ref_clk``. It is sampled by one fabric flop in the datapath domain and one in the link domain, and through a two-flop synchronizer in each capture domain. PLL_REF closes its loop through CLKOP, so the datapath clock has a fixed phase to the reference pin, and the link phase check holds the link clock on the phase whose rising edges lie half a link period after the reference edges. Within one reference period (32.552 ns) the sampling edges are therefore at fixed times after the reference edge:
+``frame_strobe`` (LVCMOS25, pin AC31 in bank 3) changes shortly after a rising edge of ``ref_clk``. The strobe is sampled exactly once, by the input register of its own I/O cell on the datapath clock, and every user takes it from there through flops whose timing is fixed by the PLL phases. The pin-to-register delay is then the same in every placement, and the datapath timeline, the link timeline and the four capture marks all start from one reference edge. The RTL before ``strobe_input`` sampled the pin with a fabric flop in each of the datapath and link domains, whose routed delays ranged from 1.19 to 8.32 ns over the release seeds (README).
+
+The sampling chain is:
+
+- ``strobe_io``, an ``IFS1P3DX`` in the IOLOGIC of ``frame_strobe``, clocked by ``dp_clk`` with its enable tied high and no reset. It samples the pin at every datapath edge. The pin's net has no other load, because nextpnr packs the register into the I/O cell only then.
+- ``strobe_caught``, a fabric flop that is set when ``strobe_io`` reads high at any datapath edge and cleared at the datapath edge that lies on a reference edge.
+- ``strobe_taken``, a fabric flop beside the pin that loads ``strobe_io`` or ``strobe_caught`` only at the datapath edge that lies on a reference edge, and holds otherwise. Its enable is ``ref_slot`` from the link phase check (clock-reset plan, Frame strobe sampling).
+- two chains of three free-running datapath flops from ``strobe_taken``, one to the capture copies (``capture_near``, ``capture_middle``, ``capture_far``) and one to the datapath and link copies (``stage``).
+- ``strobe_ref``, the copy that drives ``dp_timeline`` only.
+- ``strobe_capture[a]``, four copies placed beside the pins of their own ADC. Each drives the strobe synchronizer of its own unit only.
+- ``strobe_link_n``, one more copy, stored inverted. Its only load is the strobe flop of ``link_tx``.
+
+Each copy is loaded at every datapath edge from the last flop of its chain, so it changes exactly four datapath cycles (one reference period) after ``strobe_taken``, and that is again the edge on a reference edge.
+
+PLL_REF closes its loop through CLKOP, so the datapath clock has a fixed phase to the reference pin, and the link phase check holds the link clock on the phase whose rising edges lie half a link period after the reference edges. Within one reference period (32.552 ns) the edges are at fixed times after the reference edge R:
 
 .. list-table::
    :header-rows: 1
 
-   * - Flop
-     - Rising edges after the reference edge
+   * - Clock
+     - Rising edges after R
    * - datapath (122.88 MHz)
      - 0, 8.138, 16.276, 24.414 ns
    * - link (92.16 MHz, strobe phase)
      - 5.425, 16.276, 27.127 ns
 
-The testbench and the link latency floor assume that the strobe is first seen by the datapath edge at 8.138 ns and the link edge at 5.425 ns. Both timelines then put frame position 0 at the same instant to within a link cycle (260.4 ns after the sampling edge in each domain). A strobe that is first seen by the datapath and link edges at 16.276 ns also keeps the two timelines together, since position 0 then falls at the same instant in both. What must never happen is an arrival inside the setup and hold window of a sampling edge, because the strobe is then taken by either of two edges, and the latency moves by a whole link cycle (10.85 ns) or datapath cycle from one relock to the next.
+``strobe_taken`` rises at the first reference edge after the datapath edge at which ``strobe_io`` first reads the strobe high. ``strobe_caught`` keeps a high reading taken at the edges 0, 8.138 and 16.276 ns after R, and ``strobe_io`` itself holds the reading of the edge at 24.414 ns, so a strobe read high at any of the four edges is taken at R + 32.552 ns and reaches the copies at R + 65.104 ns. An arrival near the first three of these edges changes nothing. Only the edge at 24.414 ns matters: a strobe that reaches the register after it is taken at R + 32.552 ns itself and passed on a reference period later. A strobe that is read high at one edge is never lost, and the copies stay high for a whole number of reference periods.
 
-.. list-table:: Strobe arrival at the two flops
+The strobe must therefore be read high at one datapath edge at least. That takes one datapath cycle plus the setup and hold of the register, the jitter on either side and the difference between the rising and falling pin delays (10.14 ns in the table below), so the strobe must stay high for at least 10.2 ns at the FPGA pins. To fall again, ``strobe_taken`` needs a strobe read low at all four edges of one reference period, which a low time of 59 ns (a reference period plus the four edges and margins) always gives. Strobes are a frame apart.
+
+The link takes ``strobe_link_n`` at the link edge 5.425 ns after the reference edge at which it changed, and the previous link edge lies 5.425 ns before that reference edge. nextpnr does not time this path between two PLL outputs, so its bound comes from the fixed phases and is checked by ``scripts/crossings.py`` on every routed seed (clock-reset plan). The link clock may sit up to 2.2 ns off its nominal phase, the bound under which the phase check works (clock-reset plan), which leaves 5.425 − 2.2 − 0.3 (setup, assumed) − 0.3 (uncertainty, assumed) = 2.6 ns for the flop's clock-to-output and route. Hold needs no bound, since the launch comes 5.4 ns after the previous link edge.
+
+Both timelines then start at fixed times after the reference edge R' at which the copies rise: the datapath ticks frame position 0 32 datapath cycles (260.4 ns) after R', and the link sends position 0 at the pins 24 link cycles after R' + 5.425 ns, so the link's position 0 is half a link cycle after the datapath's in every build.
+
+Hand-over across the device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin (AC31, tile x 126, y 89) is at the right edge and the ADC pins are at the left edge (x 2, rows 26 to 62), about 124 tiles apart. A copy loaded at ``ref_slot`` straight from the register at the pin would have that whole distance and a LUT in one datapath cycle. In the small routed test of ``tests/cases/strobe_route`` that path took 9.16 to 9.70 ns on seeds 1 to 4, against the 8.14 ns cycle. nextpnr-ecp5 takes no multicycle exception, so the path must close in one cycle or not be there.
+
+The chains split the distance. Every flop of a chain is loaded at every edge, so each hop is an ordinary datapath path that nextpnr times in every build, and four hops take exactly one reference period, which keeps the copies on reference edges without ``ref_slot`` at the far end. The floorplan holds ``capture_middle`` halfway (x 58 to 72, y 56 to 76) and each capture copy beside its ADC's pins, so no hop of the capture chain spans the device. The strobe pin itself cannot move: the boards are in the field and the upgrade keeps every pin.
+
+.. list-table:: Hand-over figures, small routed test (``tests/cases/strobe_route/run.sh``, seeds 1 to 4)
+   :header-rows: 1
+
+   * - Path
+     - Copies loaded straight from the pin register
+     - Through the chains
+   * - Worst datapath path of the test design
+     - 9.16 to 9.70 ns, pin register to a capture copy
+     - 3.12 to 3.27 ns, pin register to ``strobe_caught`` or inside ``link_phase``
+   * - Longest route of a chain hop
+     - –
+     - 2.84 ns (``capture_far`` to a capture copy)
+   * - Capture copy to its synchronizer (bound 1.9 ns)
+     - –
+     - 0.79 to 0.94 ns
+   * - Link copy to the link strobe flop (bound 2.6 ns)
+     - –
+     - 1.23 to 1.36 ns
+
+The copies now change one reference period later than ``strobe_taken``. The datapath timeline, the link timeline and the four capture marks all follow the copies, so they move together: every output word leaves 32.55 ns (three link cycles) later against the strobe, and every capture mark falls two samples later against it. The latency from a symbol's last sample to its words, the link section's floor and the maxima stay as they were, because they are counted from R'.
+
+.. list-table:: Strobe at the I/O register
    :header-rows: 1
 
    * - Item
      - Value
      - Source
-   * - Flop setup and hold, each
+   * - Pin to D of the I/O input register (LVCMOS25 input buffer, no input delay)
+     - 0.8 to 1.6 ns
+     - assumed
+   * - Register setup and hold, each
      - 0.3 ns
      - assumed
-   * - Clock uncertainty at the flops (jitter, tree skew)
-     - ±0.3 ns
-     - assumed
-   * - Offset of the sampling clocks from the reference pin (PLL input path, link clock insertion, within what the phase check allows)
+   * - Datapath clock at the I/O register against the ``ref_clk`` edge at its pin (PLL input path, CLKOP compensation, primary clock insertion)
      - ±1.0 ns
      - assumed
-   * - Exclusion zone around each sampling edge
-     - ±1.6 ns
+   * - Clock uncertainty (jitter)
+     - ±0.3 ns
+     - assumed
+   * - Earliest strobe delay that the edge at 24.414 ns may miss, 24.414 − 1.0 − 0.3 − 0.3 − 1.6
+     - 21.21 ns
      - derived
-   * - Pin to D, datapath strobe flop
-     - 4.97 and 5.02 ns
-     - trial placements (clock-reset plan), seeds 1 and 2
-   * - Pin to D, link strobe flop
-     - 3.07 and 3.41 ns
-     - trial placements, seeds 1 and 2
+   * - Latest strobe delay that the edge at 24.414 ns may take, 24.414 + 1.0 + 0.3 + 0.3 − 0.8
+     - 25.21 ns
+     - derived
+   * - Shortest strobe read high at one edge at least, 8.138 + 0.3 + 0.3 + 2 × 0.3 + (1.6 − 0.8)
+     - 10.14 ns
+     - derived
 
-With the strobe leaving the site timing unit t_s after the ``ref_clk`` edge at the FPGA pins, the datapath flop sees it at t_s + 5.02 ns at the latest and the link flop at t_s + 3.41 ns. Keeping both arrivals out of every exclusion zone in both placements gives two windows for t_s:
+With the strobe changing t_s after the ``ref_clk`` edge R at the FPGA pins:
 
-.. list-table::
+.. list-table:: Strobe windows
    :header-rows: 1
 
    * - Strobe delay t_s
-     - Datapath edge
-     - Link edge
+     - The copies rise at
      - Result
-   * - 0 to 0.42 ns
-     - 8.138 ns
-     - 5.425 ns
-     - the pairing the testbench assumes
-   * - 0.42 to 4.77 ns
-     - –
-     - –
-     - one of the flops may take either of two edges
-   * - 4.77 to 9.66 ns
-     - 16.276 ns
-     - 16.276 ns
-     - both timelines start together
-   * - above 9.66 ns
-     - –
-     - –
-     - not considered
+   * - 0 to 21.21 ns
+     - R + 65.104 ns
+     - the window: word times are the same after every reset and relock, in every build
+   * - 21.21 to 25.21 ns
+     - R + 65.104 or R + 97.656 ns
+     - excluded: either reference edge, which may change from one strobe, reset or relock to the next. The strobe is never lost
+   * - 25.21 to 32.55 ns
+     - R + 97.656 ns
+     - fixed again, everything one reference period later
 
-Each capture domain takes the strobe through a two-flop synchronizer and marks the ADC sample that is in progress at the pins when the strobe rises. The top-level testbench shows this for sample boundaries 2 to 10 ns after the strobe edge (ADC phases 4 to 12 ns after the reference edge, with up to 0.8 ns of wander), on every antenna. Nearer a sample boundary the mark can move by one sample, which moves that antenna's FFT window. The window is assumed from simulation and has not been derived from the capture pipeline's register delays.
+.. list-table:: Strobe from the site timing unit
+   :header-rows: 1
 
-The testbench drives the strobe 2.0 ns after the reference edge with no pad delay, which lies in the gap for this routing. The pin-to-flop delays are not constrained by the flow and move with every placement, so the window has to be recomputed from each release run and agreed with the site timing unit's output delay. A strobe register in the I/O cell, shared by both domains through a fixed path, would make the window independent of placement. We record this as open.
+   * - Item
+     - Value
+     - Source
+   * - Strobe output delay after the unit's reference edge, at its pins
+     - 1.0 to 6.0 ns
+     - assumed (site timing unit)
+   * - Board skew of ``frame_strobe`` against ``ref_clk``
+     - ±0.2 ns
+     - assumed
+   * - t_s at the FPGA pins
+     - 0.8 to 6.2 ns
+     - derived
+   * - Strobe high time at the FPGA pins
+     - at least 10.2 ns
+     - required (about one reference period sent, assumed)
+   * - Margin to the end of the window (21.21 ns)
+     - 15.0 ns
+     - derived
 
-Each capture domain marks the first ADC sample completed after its synchronizer sees the strobe. With the synchronizer's one-cycle uncertainty (5.4 ns) in a 16.3 ns sample, the marked sample is the same in every frame only if the ADC's sample boundaries stay clear of the strobe's arrival by more than one bit-clock cycle. The testbench places sample boundaries 4 to 12 ns after the reference edge for a strobe at 2 ns, and we take that as the requirement on the ADC clocking (assumed). A boundary outside it can move the mark by one sample between frames, which the write side absorbs as clock drift by repeating or dropping one sample.
+The window is the reference period less 4.0 ns, and it holds for delays down to −7.34 ns as well, should the site timing unit ever send the strobe ahead of its edge. Because the capture marks, the datapath and the link all follow ``strobe_ref``, a strobe in the excluded zone moves them together: frame position 0 moves by two samples and every output word by 32.552 ns (three link cycles) against the strobe, while the latency from a symbol's last sample to its words stays the same. The FFT window then lies two samples differently within the cyclic prefix, so the words differ from those of the other outcome. A move between two frames restarts both timelines away from the natural frame start and counts in ``SLIP_COUNT``. Above 25.21 ns the position of the frame against the strobe is fixed again, one reference period later.
+
+Each capture unit takes its own copy ``strobe_capture[a]`` through its two-flop synchronizer, as it took the pin before, and marks the ADC sample in progress when the copy's edge reaches it. With the synchronizer's one-cycle uncertainty (5.4 ns) in a 16.3 ns sample, the mark is the same in every frame only if the ADC's sample boundaries stay clear of that arrival by more than one bit-clock cycle. The top-level testbench shows the mark for boundaries 2 to 10 ns after the strobe edge at the capture input, and we keep that as the requirement on the ADC clocking (assumed).
+
+The copy changes at the datapath edge on the reference edge R', like ``strobe_ref``. Its input comes from ``capture_far`` over a datapath path that nextpnr times at 8.14 ns, and the floorplan holds the copy beside its ADC's pins, so the path p from the copy's clock edge to the D of the synchronizer's first flop (clock-to-output and route) is short in every build. p is bounded both ways, at least 0 and at most 1.9 ns, and the upper bound is checked on every routed seed. The ADC phase requirement is then the same for both images and every build:
+
+.. list-table:: ADC phase against the strobe copies
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Datapath clock at the copy against the ``ref_clk`` edge at its pin
+     - ±1.0 ns
+     - assumed, as above
+   * - Path p from the copy to the synchronizer, clock-to-output and route
+     - 0 to 1.9 ns
+     - bound, checked in the routed design (clock-reset plan)
+   * - Sample boundary after the strobe edge at the synchronizer
+     - 2 to 10 ns
+     - shown by the top-level testbench, assumed
+   * - Earliest sample boundary after R', 2 + 1.0 + 1.9
+     - 4.9 ns
+     - derived
+   * - Latest sample boundary after R', 10 − 1.0 + 0
+     - 9.0 ns
+     - derived
+
+The ADC's sample boundaries must therefore fall 4.9 to 9.0 ns after the reference edge at the FPGA pins, and each ADC's clock drift must stay inside that window. In simulation every delay is zero, so the window there is 2 to 10 ns, and the testbench's ADC phases lie 2 to 10 ns after the reference edge, 2 ns earlier than for the pin-sampled strobe of before, to keep the relation that its cases show. A boundary outside the window can move the mark by one sample between frames, which the write side absorbs as clock drift by repeating or dropping one sample.
+
+Strobe arrival sweep
+~~~~~~~~~~~~~~~~~~~~
+
+The top-level case ``strobe_sweep_768_1l`` shows the window. It needs the following, none of which the present testbench has:
+
+- a strobe delay that the command script sets (``strobe_delay`` in ns, in place of the fixed 2.0 ns of ``tb_top``), logged with every strobe so that the checker knows it;
+- 16 steps of t_s = 1.00 + k · 2.0345 ns (k = 0 to 15, a quarter datapath cycle apart, 1.00 to 31.52 ns), so that no step falls on a datapath edge;
+- before every step a reference stop of 20 µs, during which the delay changes and no strobe is sent, and at every second step ``clkdivf_skip``, so that each step starts from a relock and half of them from a slip of the phase check;
+- in every step two strobes of pre-roll and the three frames of ``short_768_1l`` (8 symbols each) from the same ADC samples, with ``LATENCY`` at the one-layer floor (1,894), so that the floor's margin is crossed at every relock as well;
+- a probe on each capture unit's frame mark, logged with its ADC sample index, since a mark that moves is the only other way the words could follow the strobe.
+
+The case passes when, at every step, every symbol's first word leaves at position 1,728·(s + 1) + L of a link timeline whose position 0 reaches the pins 24 link cycles after R' + 5.43 ns, with R' = R + 65.10 ns for t_s below 24.414 ns and R + 97.66 ns above it. In simulation every delay is zero, so the excluded zone shrinks to the datapath edge at 24.414 ns, and the word times must be identical at steps 0 to 11 (1.00 to 23.38 ns) and identical at steps 12 to 15 (25.41 to 31.52 ns), the latter exactly three link cycles later. Steps 10 and 11 lie in the zone that the budget excludes for hardware (21.21 to 25.21 ns), and step 12 just above it. At steps 12 to 15 the marks must be two samples later, so that the time from each symbol's last sample to its first word is the same at all 16 steps. The words and flags must match the model at steps 0 to 11 and the model with position 0 two samples later at steps 12 to 15, every symbol after the third frame's pilots must be valid at the floor, and ``INVALID_COUNT`` must not count after the thaw. The case runs about 13 ms of simulated time, so it is split at step 8 into two runs that each start with step 0 as their reference, and neither is a main case.
 
 SDRAM
 -----
@@ -359,8 +461,17 @@ Routed delays to read
      - Routed figure
      - Bound
    * - Frame strobe
-     - pin to D of the datapath and link strobe flops
-     - strobe delay plus each figure outside ±1.6 ns of every sampling edge of that flop
+     - ``strobe_io`` packed into the IOLOGIC of ``frame_strobe``
+     - present in every routed seed (clock-reset plan, Checks)
+   * - Frame strobe
+     - ``strobe_link_n`` to the ``link_tx`` strobe flop
+     - under 2.6 ns
+   * - Frame strobe
+     - ``strobe_capture[a]`` to the first flop of its capture unit's synchronizer
+     - under 1.9 ns, the p of the ADC phase requirement above
+   * - Frame strobe
+     - every hop from ``strobe_taken`` to the copies
+     - one datapath cycle, timed by nextpnr as part of the datapath clock
    * - Link phase check
      - link clock at the ``link_phase`` sample flop against the datapath clock
      - ±2.2 ns of the nominal 2.7 ns quarter-period offset (clock-reset plan)

@@ -127,7 +127,7 @@ Timeline
 
 Each domain that needs it runs its own timeline: sample, symbol and frame counters restarted by every frame strobe. A symbol is 1,152 samples (18.75 µs), 2,304 datapath cycles or 1,728 link cycles. A sample is taken on every second datapath cycle. The frame length ``FRAME_LEN`` is a multiple of 4 symbols from 8 to 252 (default 32, 600 µs), and symbols 0 and 1 of a frame are pilots.
 
-The capture side marks the first ADC sample after each frame strobe, and every 1,152nd sample after it, in the FIFO word. The datapath timeline starts a frame ``CAPTURE_DELAY`` samples (16) after the datapath samples the strobe, and reads the FIFO by timeline position, so the marked ADC sample is at timeline position 0 and ADC sample ``n`` after it is at position ``n``. The symbol markers are checked at every symbol boundary, and a mismatch counts as a loss of that ADC.
+The frame strobe is sampled once, by the input register in its pin's I/O cell on the datapath clock, taken at the next reference edge and passed on one reference period later to a copy for each domain (``strobe_ref`` for the datapath), so every copy changes at the same reference edge (clock and reset plan, Frame strobe sampling). The capture side marks the ADC sample in progress when its copy arrives, and every 1,152nd sample after it, in the FIFO word. The datapath timeline starts a frame ``CAPTURE_DELAY`` samples (16) after ``strobe_ref`` rises, and reads the FIFO by timeline position, so the marked ADC sample is at timeline position 0 and ADC sample ``n`` after it is at position ``n``. The symbol markers are checked at every symbol boundary, and a mismatch counts as a loss of that ADC.
 
 Symbol m of a frame occupies timeline positions m·1152 to m·1152 + 1151. Its FFT window is positions m·1152 + 128 − a to m·1152 + 1151 − a, where a is the timing advance of that front end (0 to 127 samples).
 

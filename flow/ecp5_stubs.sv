@@ -1,5 +1,18 @@
 // Port-only views of the ECP5 primitives that the RTL instantiates, for lint.
 
+// INPUT REGISTER
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+  assign Q = 1'b0;
+endmodule
+
 // INPUT DELAY AND DDR
 module DELAYF #(
   parameter     DEL_MODE  = "USER_DEFINED",

@@ -3,6 +3,12 @@
 # multiplier rows are y 10, 34 and 58, and the block RAM rows y 22, 46, 70 and 82. The ADC pins
 # are on the left edge at rows 26 to 62.
 #
+# Both images. The four capture copies of the frame strobe are each held beside their ADC's pins,
+# so that the untimed route from a copy to its capture unit's synchronizer stays short, and the
+# middle stage of their chain from the strobe pin (x 126, y 89) is held halfway, so that no stage
+# of the chain spans the device. Each of these regions holds a single flip-flop and leaves the
+# capture logic free.
+#
 # Upgrade only. The device's 156 multipliers sit in three rows that span its width. Without
 # regions the two-layer combiner and the engines ahead of it spread their multipliers over the
 # whole width and routing does not converge. The data flow runs from the ADC pins on the left
@@ -34,9 +40,11 @@ if image not in ("ship", "upgrade"):
     raise RuntimeError(f"floorplan: FLOORPLAN_IMAGE is {image!r}, expected ship or upgrade")
 
 # name, cell name pattern, x0, y0, x1, y1
-REGIONS = []
+REGIONS = [(f"strobe{adc}", rf"u_strobe_input\.g_capture\[{adc}\]\.", 2, y0, 15, y1)
+           for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
+REGIONS.append(("strobe_middle", r"u_strobe_input\.capture_middle", 58, 56, 72, 76))
 if image == "upgrade":
-    REGIONS = [
+    REGIONS += [
         ("fft", r"u_datapath\.g_unit\[\d\]\.", 0, 0, 50, 95),
         ("cov", r"u_datapath\.u_cov\.", 0, 0, 60, 95),
         ("factor", r"u_datapath\.u_factor\.", 28, 0, 72, 95),

@@ -506,7 +506,7 @@ module adc_capture_ref
   // the ADC and the reference and is absorbed. A larger jump stops the FIFO until the next mark.
   always_ff @(posedge clk or posedge reset_write) begin
     if (reset_write) begin
-      strobe_seen      <= 1'b0;
+      strobe_seen      <= 1'b1;                // strobe already high
       mark_pending     <= 1'b0;
       word_frame_mark  <= 1'b0;
       word_symbol_mark <= 1'b0;

@@ -9,7 +9,7 @@ module adc_capture
   input  logic        rst,
   input  logic [3:0]  lane,             // data lane pads, MSB first, lane 0 carries I[11:6]
   input  logic        frame_lane,       // frame-clock lane pad
-  input  logic        strobe,           // frame strobe pin, asynchronous to clk
+  input  logic        strobe,           // own copy of strobe_ref, asynchronous to clk
 
   input  logic [4:0]  rd_addr,          // FIFO read port, reader clock
   output logic [25:0] rd_data,          // {frame_mark, symbol_mark, adc_sample_t}, asynchronous read
@@ -518,7 +518,7 @@ module adc_capture
   // the ADC and the reference and is absorbed. A larger jump stops the FIFO until the next mark.
   always_ff @(posedge clk or posedge reset_write) begin
     if (reset_write) begin
-      strobe_seen      <= 1'b0;
+      strobe_seen      <= 1'b1;                // strobe already high
       mark_pending     <= 1'b0;
       word_frame_mark  <= 1'b0;
       word_symbol_mark <= 1'b0;

@@ -108,6 +108,26 @@ package cambric_pkg;
   } dp_settings_t;
 
   localparam int PASS_OFFSET = 2400;    // datapath cycles from a symbol's end to its pass
+  localparam int STORE_READ  = 3;       // pair strobe to the store outputs at the combiner
+  localparam int OUTPUT_REGISTER = 1;   // combiner output to the output strobe
+  localparam int COUNT_STEP  = 15;      // first output strobe of a pass to the slot's first count step
+
+  // LINK LATENCY LIMITS
+  localparam int LATENCY_MAX_768 = 3621;  // last word three symbol periods after the last sample
+  localparam int LATENCY_MAX_816 = 3525;
+  localparam int COUNT_LEAD      = 9;     // link cycles from the count's first synchronizer flop to the pins
+
+  // The written count changes (F + COUNT_STEP) datapath cycles after the datapath symbol end, which
+  // is half a link cycle ahead of the link's. Counted in quarter link cycles, the lowest latency that
+  // takes the change at the first link edge after it is one cycle below the floor, and that cycle
+  // is kept as margin because the routed count path may move the capture to the next edge.
+  function automatic int latency_floor(input int combiner_latency);
+    int first_output;
+    int change;
+    first_output = PASS_OFFSET - 2 + STORE_READ + combiner_latency + OUTPUT_REGISTER;
+    change = 3 * (first_output + COUNT_STEP) - 2;
+    return change / 4 + COUNT_LEAD + 2;
+  endfunction
 
   // REGISTER MAP (word addresses)
   localparam logic [15:0] REG_ID            = 16'h0000;

@@ -8,7 +8,7 @@ module cambric_top
   input  logic [3:0]  adc_fco,          // frame-clock lanes
   input  logic [15:0] adc_data,         // lane 4*a + l of ADC a
   input  logic        ref_clk,          // 30.72 MHz from the site timing unit
-  input  logic        frame_strobe,     // synchronous to ref_clk
+  input  logic        frame_strobe,     // synchronous to ref_clk, into its I/O register only
   input  logic        osc_clk,          // 25 MHz local oscillator
   input  logic        qspi_sck,
   input  logic        qspi_cs_n,
@@ -77,6 +77,20 @@ module cambric_top
     .sdram_rst           (sdram_rst)
   );
 
+  // FRAME STROBE
+  logic       strobe_ref, strobe_link_n, ref_slot;
+  logic [3:0] strobe_capture;
+
+  strobe_input u_strobe_input (
+    .clk            (dp_clk),
+    .ref_locked     (ref_locked),
+    .pin            (frame_strobe),
+    .ref_slot       (ref_slot),
+    .strobe_ref     (strobe_ref),
+    .strobe_capture (strobe_capture),
+    .strobe_link_n  (strobe_link_n)
+  );
+
   // CAPTURE
   timeline_t         tl;
   adc_sample_t [3:0] sample;
@@ -96,7 +110,7 @@ module cambric_top
       .rst        (cap_rst[a]),
       .lane       (adc_data[4*a +: 4]),
       .frame_lane (adc_fco[a]),
-      .strobe     (frame_strobe),
+      .strobe     (strobe_capture[a]),
       .rd_addr    (fifo_addr[a]),
       .rd_data    (fifo_data[a]),
       .wr_gray    (fifo_gray[a]),
@@ -159,7 +173,6 @@ module cambric_top
   assign hist_rq_rdata = hist_rdata[0] | hist_rdata[1] | hist_rdata[2] | hist_rdata[3];
 
   // DATAPATH
-  logic                         strobe_sync;
   logic                         fault_freeze;
   logic [3:0]                   adc_lost;
   logic                         ref_lost;
@@ -173,9 +186,6 @@ module cambric_top
   logic                         dp_frozen;          // no consumer at the top level yet
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The strobe is taken by one flop at the pin in each domain that runs a timeline
-  always_ff @(posedge dp_clk) strobe_sync <= frame_strobe;
-
   // The loss flags are combined in their own domain, so the synchronizer sees one glitch-free flop
   logic any_loss;
 
@@ -186,7 +196,7 @@ module cambric_top
   datapath #(.LAYERS(LAYERS)) u_datapath (
     .clk           (dp_clk),
     .rst           (dp_rst),
-    .strobe_sync   (strobe_sync),
+    .strobe_ref    (strobe_ref),
     .tl            (tl),
     .sample        (sample),
     .antenna_ok    (antenna_ok),
@@ -221,12 +231,13 @@ module cambric_top
     .out_info       (out_info),
     .out_word       (out_word),
     .phase_ok       (link_phase_ok),
+    .ref_slot       (ref_slot),
     .edge_clk       (link_edge_clk),
     .link_clk       (link_domain_clk),
     .link_rst       (link_rst),
     .link_mute      (link_mute),
     .serializer_rst (link_serializer_rst),
-    .frame_strobe   (frame_strobe),
+    .strobe_link_n  (strobe_link_n),
     .rq_valid       (link_rq_valid),
     .rq_write       (link_rq_write),
     .rq_addr        (link_rq_addr),

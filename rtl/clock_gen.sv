@@ -95,7 +95,7 @@ module clock_gen (
   // Power-up value only: the monitor must see the reference pin itself, never the PLL.
   // The toggle flop takes the reference through a global buffer: routed through the fabric,
   // the reference reached the flop up to 7 ns late wherever the placer put it, and link_phase
-  // must see the toggle change within 7.5 ns of the reference edge (clock and reset plan).
+  // must see the toggle change 1.6 to 6.5 ns after the reference edge (clock and reset plan).
   logic ref_global;
 
   DCCA u_ref_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_global));

@@ -6,7 +6,7 @@ module datapath
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              strobe_sync,
+  input  logic              strobe_ref,
   output timeline_t         tl,
   input  adc_sample_t [3:0] sample,
   input  logic [3:0]        antenna_ok,
@@ -62,7 +62,7 @@ module datapath
 
   // TIMELINE
   dp_timeline u_timeline (
-    .clk, .rst, .strobe_sync, .frame_len(settings.frame_len), .tl, .slip
+    .clk, .rst, .strobe_ref, .frame_len(settings.frame_len), .tl, .slip
   );
 
   // FRONT ENDS AND FFTS

@@ -4,7 +4,7 @@ module dp_timeline
 (
   input  logic       clk,
   input  logic       rst,
-  input  logic       strobe_sync,
+  input  logic       strobe_ref,          // changes only at a reference edge
   input  logic [7:0] frame_len,           // FRAME_LEN register, taken at each frame start
   output timeline_t  tl,
   output logic       slip                 // one cycle: a strobe moved the timeline
@@ -13,8 +13,8 @@ module dp_timeline
   localparam int START_DELAY = 2 * CAPTURE_DELAY;
 
   // STROBE EDGE AND START DELAY
-  // The strobe comes from a flop at its pin, and the counters' logic may sit on the far side of
-  // the device. The strobe passes three registers before its edge is taken, and the restart reaches
+  // The strobe comes from a flop beside its pin, and the counters' logic may sit on the far side
+  // of the device. The strobe passes three registers before its edge is taken, and the restart reaches
   // the counters through two registers with nothing between them, so that the placer can spread
   // both hops and no logic shares a cycle with the long routes. The restart is decided three
   // cycles ahead from the start-delay count, and a strobe edge in any of those cycles cancels it,
@@ -33,17 +33,17 @@ module dp_timeline
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      strobe_d0     <= 1'b0;
-      strobe_d1     <= 1'b0;
-      strobe_d2     <= 1'b0;
-      strobe_last   <= 1'b0;
+      strobe_d0     <= 1'b1;                     // strobe already high
+      strobe_d1     <= 1'b1;
+      strobe_d2     <= 1'b1;
+      strobe_last   <= 1'b1;
       waiting       <= 1'b0;
       delay         <= '0;
       restart_early <= 1'b0;
       restart_late  <= 1'b0;
       restart       <= 1'b0;
     end else begin
-      strobe_d0     <= strobe_sync;
+      strobe_d0     <= strobe_ref;
       strobe_d1     <= strobe_d0;
       strobe_d2     <= strobe_d1;
       strobe_last   <= strobe_d2;

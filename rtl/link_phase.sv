@@ -10,7 +10,8 @@ module link_phase #(
   input  logic ref_toggle,
   input  logic link_clk,                           // sampled as data
   output logic alignwd,
-  output logic phase_ok
+  output logic phase_ok,
+  output logic ref_slot                            // dp cycle that ends on a reference edge
 );
 
   localparam int SLIP_CYCLES   = 4;
@@ -19,6 +20,10 @@ module link_phase #(
   logic       ref_sync;
   logic       ref_prev;
   logic [1:0] cycle;
+  logic [1:0] cycle_next;
+  logic       toggled;
+  logic       toggle_seen;
+  logic       aligned;
   logic       clk_sample;
   logic       take;
 
@@ -28,13 +33,33 @@ module link_phase #(
   always_ff @(posedge clk) clk_sample <= link_clk;
 
   // CYCLE MODULO 4 FROM THE REFERENCE
+  assign toggled    = ref_sync != ref_prev;
+  assign cycle_next = toggled ? 2'd1 : cycle + 2'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ref_prev <= 1'b0;
       cycle    <= '0;
     end else begin
       ref_prev <= ref_sync;
-      cycle    <= (ref_sync != ref_prev) ? 2'd1 : cycle + 2'd1;
+      cycle    <= cycle_next;
+    end
+  end
+
+  // REFERENCE SLOT FOR THE STROBE COPIES
+  // The first change after the reset may come from the reset value of ref_prev, so the slot
+  // starts only after the second change, when the count is known to follow the reference.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      toggle_seen <= 1'b0;
+      aligned     <= 1'b0;
+      ref_slot    <= 1'b0;
+    end else begin
+      if (toggled) begin
+        toggle_seen <= 1'b1;
+        aligned     <= toggle_seen;
+      end
+      ref_slot <= aligned && cycle_next == 2'd1;
     end
   end
 

@@ -1,13 +1,14 @@
 // Link timeline, symbol release, lane sources and link registers.
 module link_tx
   import cambric_pkg::*;
+  import combiner_pkg::latency;
 #(
   parameter int LAYERS = 1
 ) (
   input  logic        clk,                         // link, 92.16 MHz
   input  logic        rst,
   input  logic        mute,                        // rst as a synchronous clear of the nibbles
-  input  logic        frame_strobe,                // pin
+  input  logic        strobe_link_n,               // dp copy of the strobe, inverted
 
   // REGISTER PORT
   input  logic        rq_valid,
@@ -38,8 +39,9 @@ module link_tx
   localparam int STROBE_TO_ZERO = 24;              // link cycles, equal to CAPTURE_DELAY samples
   localparam int RESTART_COUNT  = STROBE_TO_ZERO - OUTPUT_PIPE - 2;
   localparam int RELEASE_LEAD   = 4;               // timer start, two decision stages and the sequencer start
-  localparam logic [11:0] LATENCY_MAX_768 = 12'd3621;
-  localparam logic [11:0] LATENCY_MAX_816 = 12'd3525;
+  localparam logic [11:0] LIMIT_768 = 12'(LATENCY_MAX_768);
+  localparam logic [11:0] LIMIT_816 = 12'(LATENCY_MAX_816);
+  localparam logic [11:0] FLOOR     = 12'(latency_floor(latency(LAYERS)));
   localparam logic [15:0] SOURCE_DEFAULT  = (LAYERS == 1) ? 16'hAA00 : 16'h0000;
 
   // SETTINGS, kept through a link reset
@@ -63,8 +65,8 @@ module link_tx
   end
 
   // STROBE AND TIMELINE
-  logic        strobe_pin;
-  logic        strobe_prev;
+  logic        strobe_now_n;
+  logic        strobe_prev_n;
   logic        restart_pending;
   logic [4:0]  restart_count;
   logic        restart;
@@ -88,8 +90,8 @@ module link_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      strobe_pin      <= 1'b0;
-      strobe_prev     <= 1'b0;
+      strobe_now_n    <= 1'b0;                     // strobe already high
+      strobe_prev_n   <= 1'b0;
       restart_pending <= 1'b0;
       restart_count   <= '0;
       running         <= 1'b0;
@@ -102,10 +104,10 @@ module link_tx
       ended_symbol    <= '0;
       ended_frame     <= '0;
     end else begin
-      strobe_pin  <= frame_strobe;
-      strobe_prev <= strobe_pin;
+      strobe_now_n  <= strobe_link_n;
+      strobe_prev_n <= strobe_now_n;
 
-      if (strobe_pin && !strobe_prev) begin
+      if (!strobe_now_n && strobe_prev_n) begin
         restart_pending <= 1'b1;
         restart_count   <= 5'(RESTART_COUNT);
       end else if (restart_count != '0) begin
@@ -152,7 +154,7 @@ module link_tx
   logic        straddle;
 
   always_comb begin
-    latency_limit = band ? LATENCY_MAX_816 : LATENCY_MAX_768;
+    latency_limit = band ? LIMIT_816 : LIMIT_768;
     latency_now   = frame_zero ? latency_reg : latency_active;
     straddle      = frame_zero && latency_set && latency_reg != latency_active;
   end
@@ -174,6 +176,7 @@ module link_tx
   logic [3:0][7:0]  expect_symbol;
   logic [3:0][7:0]  expect_frame;
   logic [3:0]       expect_straddle;
+  logic [3:0]       expect_low;                    // latency below the floor
   logic [3:0]       fire;
   logic [1:0]       ended_slot;
   logic [11:0]      limit_lead;
@@ -190,6 +193,7 @@ module link_tx
       expect_symbol   <= '0;
       expect_frame    <= '0;
       expect_straddle <= '0;
+      expect_low      <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         fire[j] <= 1'b0;
@@ -209,6 +213,7 @@ module link_tx
         expect_symbol[ended_slot]   <= ended_symbol;
         expect_frame[ended_slot]    <= ended_frame;
         expect_straddle[ended_slot] <= straddle;
+        expect_low[ended_slot]      <= latency_now < FLOOR;
       end
     end
   end
@@ -267,6 +272,7 @@ module link_tx
   logic [7:0] pick_symbol;
   logic [7:0] pick_frame;
   logic       pick_straddle;
+  logic       pick_low;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -283,6 +289,7 @@ module link_tx
       pick_symbol     <= '0;
       pick_frame      <= '0;
       pick_straddle   <= 1'b0;
+      pick_low        <= 1'b0;
     end else begin
       pick            <= fire_any;
       pick_extra      <= fire_extra;
@@ -297,13 +304,16 @@ module link_tx
       pick_symbol     <= expect_symbol[fire_slot];
       pick_frame      <= expect_frame[fire_slot];
       pick_straddle   <= expect_straddle[fire_slot];
+      pick_low        <= expect_low[fire_slot];
     end
   end
 
   logic match;
   logic good;
 
-  assign match = pick_fresh && pick_written && pick_tag_symbol == pick_symbol;
+  // Below the floor the count may or may not have reached the check, so the symbol fails the
+  // check whatever the slot shows, to keep the outcome the same in every build.
+  assign match = pick_fresh && pick_written && pick_tag_symbol == pick_symbol && !pick_low;
   assign good  = match && !pick_straddle;
 
   // SEQUENCER

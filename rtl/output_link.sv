@@ -13,6 +13,7 @@ module output_link
   input  pass_info_t  out_info,
   input  out_word_t [1:0][LAYERS-1:0] out_word,    // [bin in pair][layer]
   output logic        phase_ok,                    // dp domain, CLKDIVF on the strobe phase
+  output logic        ref_slot,                    // dp cycle that ends on a reference edge
 
   // LINK CLOCKS
   input  logic        edge_clk,                    // 184.32 MHz from PLL_REF, into ECLKSYNCB
@@ -20,7 +21,7 @@ module output_link
   input  logic        link_rst,                    // link domain reset, must include !phase_ok
   input  logic        link_mute,                   // link, link_rst for synchronous use, zero nibbles
   input  logic        serializer_rst,              // link, ODDRX2F reset, only while the nibbles are zero
-  input  logic        frame_strobe,                // pin, sampled here by one link flop
+  input  logic        strobe_link_n,               // dp copy, changed only at a reference edge
 
   // LINK REGISTER PORT (0x2000-0x2FFF)
   input  logic        rq_valid,
@@ -61,7 +62,8 @@ module output_link
     .ref_toggle (ref_toggle),
     .link_clk   (link_clk),
     .alignwd    (alignwd),
-    .phase_ok   (phase_ok)
+    .phase_ok   (phase_ok),
+    .ref_slot   (ref_slot)
   );
 
   // SLOTS
@@ -101,28 +103,28 @@ module output_link
   logic [3:0]      frame_nibble;
 
   link_tx #(.LAYERS(LAYERS)) u_tx (
-    .clk          (link_clk),
-    .rst          (link_rst),
-    .mute         (link_mute),
-    .frame_strobe (frame_strobe),
-    .rq_valid     (rq_valid),
-    .rq_write     (rq_write),
-    .rq_addr      (rq_addr),
-    .rq_wdata     (rq_wdata),
-    .rq_rdata     (rq_rdata),
-    .rd_addr      (rd_addr),
-    .rd_word      (rd_word),
-    .tag_symbol   (tag_symbol),
-    .tag_frame    (tag_frame),
-    .tag_epoch    (tag_epoch),
-    .tag_valid    (tag_valid),
-    .tag_pilot    (tag_pilot),
-    .tag_band     (tag_band),
-    .tag_pairs    (tag_pairs),
-    .band         (band),
-    .lane_nibble  (lane_nibble),
-    .clk_nibble   (clk_nibble),
-    .frame_nibble (frame_nibble)
+    .clk           (link_clk),
+    .rst           (link_rst),
+    .mute          (link_mute),
+    .strobe_link_n (strobe_link_n),
+    .rq_valid      (rq_valid),
+    .rq_write      (rq_write),
+    .rq_addr       (rq_addr),
+    .rq_wdata      (rq_wdata),
+    .rq_rdata      (rq_rdata),
+    .rd_addr       (rd_addr),
+    .rd_word       (rd_word),
+    .tag_symbol    (tag_symbol),
+    .tag_frame     (tag_frame),
+    .tag_epoch     (tag_epoch),
+    .tag_valid     (tag_valid),
+    .tag_pilot     (tag_pilot),
+    .tag_band      (tag_band),
+    .tag_pairs     (tag_pairs),
+    .band          (band),
+    .lane_nibble   (lane_nibble),
+    .clk_nibble    (clk_nibble),
+    .frame_nibble  (frame_nibble)
   );
 
   link_serializer u_serializer (

@@ -57,6 +57,10 @@ KINDS = {"direct", "logic", "ram", "ebr", "reset", "clock", "async", "*"}
 # First flops of a synchronizer by source, besides the two-flop chains found in the netlist
 SYNCHRONIZER_SOURCES = ("rtl/sync_bit.sv", "rtl/reset_sync.sv")
 
+# The frame strobe is sampled once, by an I/O register on the datapath clock
+STROBE_PIN = "frame_strobe"
+STROBE_CLOCK = "*u_pll_ref.CLKOP"
+
 
 class Design:
     def __init__(self, path):
@@ -531,7 +535,71 @@ def check_design(label, design, rules, used, arrivals=None):
         failed += 1
         print(f"{launch[-20:]:20s} {capture[-20:]:20s} {'?':6s} {cell[:40]:40s} {1:4d} {value:6.2f} pnr"
               f" {'-':>6s}  FAIL timed by nextpnr, not found by the trace")
+
+    # STROBE INPUT REGISTER
+    problems = strobe_register(design, tracer.clocks, routed)
+    where = "IOLOGIC" if routed else "I/O flop"
+    if problems:
+        failed += 1
+        print(f"{'pin ' + STROBE_PIN:20s} {STROBE_CLOCK[-20:]:20s} {'io':6s} {where:40s} {'-':>4s} {'-':>9s} "
+              f"{'-':>6s}  FAIL strobe register")
+        for problem in problems:
+            print(f"    {problem}")
+    else:
+        passed += 1
+        print(f"{'pin ' + STROBE_PIN:20s} {STROBE_CLOCK[-20:]:20s} {'io':6s} {where:40s} {1:4d} {'-':>9s} "
+              f"{'-':>6s}  ok")
     return passed, failed
+
+
+def strobe_register(design, clocks, routed):
+    """Problems with the frame strobe's input register, an empty list when it is right.
+
+    Routed, the register must be packed into the IOLOGIC of the pin with its input flop in use, and
+    in a netlist it must be a flop that carries syn_useioff. Either way it must be clocked by the
+    datapath clock and be the only load of the pin's net, and no fabric flop may keep syn_useioff.
+    """
+    pads = [name for name, cell in design.cells.items() if cell["type"] == "TRELLIS_IO"
+            and (name == STROBE_PIN + "$tr_io" or STROBE_PIN in design.all_names(design.pin(name, "B")))]
+    if pads:
+        net = design.pin(pads[0], "O")
+    else:
+        net = next((bit for bit, names in design.names.items() if any(n[2] == STROBE_PIN for n in names)), None)
+    if net is None:
+        return [f"pin {STROBE_PIN} not found"]
+
+    problems = []
+    loads = design.sinks.get(net, [])
+    if routed:
+        registers = [cell for cell, port in loads
+                     if design.cells[cell]["type"] in ("IOLOGIC", "SIOLOGIC") and port == "PADDI"]
+    else:
+        registers = [cell for cell, port in loads
+                     if design.cells[cell]["type"] == "TRELLIS_FF" and port == "DI"
+                     and "syn_useioff" in design.cells[cell]["attributes"]]
+    others = sorted({cell for cell, _ in loads if cell not in registers})
+    if len(registers) != 1:
+        problems.append(f"{len(registers)} input registers on the pin's net, expected 1")
+    if others:
+        problems.append(f"{len(others)} other loads on the pin's net ({', '.join(others[:3])})")
+
+    for cell in registers:
+        parameters = design.cells[cell]["parameters"]
+        if routed and parameters.get("FF.INREGMODE") != "FF":
+            problems.append(f"{cell} has FF.INREGMODE {parameters.get('FF.INREGMODE')}, expected FF")
+        if routed and design.pin(cell, "INFF") is None:
+            problems.append(f"{cell} does not use its input flop")
+        clock = design.pin(cell, "CLK")
+        root = clocks.root(clock) if clock is not None else None
+        if root is None or not matches(STROBE_CLOCK, clocks.aliases.get(root, {root})):
+            problems.append(f"{cell} is clocked by {root}, expected {STROBE_CLOCK}")
+
+    if routed:
+        left = [name for name, cell in design.cells.items()
+                if cell["type"] == "TRELLIS_FF" and "syn_useioff" in cell["attributes"]]
+        if left:
+            problems.append(f"fabric flop with syn_useioff left: {left[0]}")
+    return problems
 
 
 def check_run(run, rules, used):

@@ -16,12 +16,12 @@ sys.path.insert(0, str(ROOT / "tb"))
 sys.path.insert(0, str(ROOT / "model"))
 
 import linkcheck  # noqa: E402
+from cambric import link  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
 STARTED = time.time()
 CASES = ROOT / "tests" / "cases"
 SAMPLE_US = 1.0 / 61.44
-LATENCY_FLOOR = None                # link cycles, lowest LATENCY that gives valid symbols
 
 # The capture readers start at the second frame start after a reset and a symbol is clean only with
 # every antenna ok from its first sample, so the first clean pilots are those of the third frame.
@@ -72,13 +72,19 @@ def compile_verilator(layers, sources, folder, jobs, netlist=False):
 
 # CASES
 def load_specs(names, folder):
+    """Case descriptions; a case in parts gives one run per part, named case.1, case.2 and so on."""
     specs = []
     for path in sorted(folder.glob("*.json")):
         spec = json.loads(path.read_text())
         spec.setdefault("name", path.stem)
-        if not names or spec["name"] in names:
+        if names and spec["name"] not in names:
+            continue
+        if "sweep" in spec:
+            for number, steps in enumerate(spec["sweep"]["parts"], 1):
+                specs.append(dict(spec, name="%s.%d" % (spec["name"], number), steps=steps, part_of=spec["name"]))
+        else:
             specs.append(spec)
-    missing = set(names or []) - {spec["name"] for spec in specs}
+    missing = set(names or []) - {spec.get("part_of", spec["name"]) for spec in specs}
     for name in sorted(missing):
         specs.append({"name": name, "missing": True})
     return specs
@@ -116,10 +122,13 @@ def link_stimulus(spec, folder, source):
 
 def case_latency(spec, case):
     value = spec.get("latency", case.get("latency", 2400))
-    if value == "floor":
-        if LATENCY_FLOOR is None:
-            raise ValueError("the latency floor is not known")
-        value = LATENCY_FLOOR
+    # "floor", "max" or either with an offset ("floor-1"), resolved from the model
+    if isinstance(value, str):
+        found = re.fullmatch(r"(floor|max)([+-]\d+)?", value)
+        if not found:
+            raise ValueError("latency %r is neither a number nor floor or max" % value)
+        base = link.latency_floor(case["layers"]) if found.group(1) == "floor" else link.LATENCY_MAX[case["bins"]]
+        value = base + int(found.group(2) or 0)
     return value
 
 
@@ -153,7 +162,7 @@ def hex_lines(path):
 
 def write_commands(spec, case, folder):
     adc = spec.get("adc", {})
-    phases = adc.get("phase_ps", [6000.0, 8500.0, 10500.0, 7200.0])
+    phases = adc.get("phase_ps", [4000.0, 6500.0, 8500.0, 5200.0])
     drift = adc.get("drift_ps", [0.0, 0.0, 0.0, 0.0])
     period = adc.get("drift_period_us", [310.0, 270.0, 230.0, 190.0])
     skews = adc.get("skew_ps", [[120.0, -150.0, 60.0, -40.0, 0.0]] * 4)
@@ -178,14 +187,22 @@ def write_commands(spec, case, folder):
             written.append((address, data))
     lines.append("write 2000 %x" % case["latency"])
     written.append((0x2000, case["latency"]))
+    alignment = []
     if spec.get("wait_alignment", True):
         # HIST_STATUS of each antenna through the HIST_CTRL select, settings at their power-up values
         for a in range(4):
-            lines.append("write 100c %x" % (0x02000008 | (a << 4)))
-            lines.append("poll_any 100e ff000000 800.0")
-        lines.append("write 100c 2000008")
+            alignment.append("write 100c %x" % (0x02000008 | (a << 4)))
+            alignment.append("poll_any 100e ff000000 800.0")
+        alignment.append("write 100c 2000008")
+    lines += alignment
+    for command in spec.get("strobe_setup", []):
+        lines.append(command)
     frames = case["frames"]
     strobes = spec.get("strobes", frames + spec.get("tail_frames", 1))
+    if "steps" in spec:
+        lines += sweep_commands(spec, case, lead, strobes, preroll, alignment)
+        (folder / "commands.txt").write_text("\n".join(lines) + "\n")
+        return
     lines.append("frames %.2f %d %d %d" % (lead, case["frame_len"], strobes, preroll))
     actions = [(tuple(event["at"]), event["do"]) for event in spec.get("events", [])]
     for event in case.get("events", []):
@@ -198,6 +215,35 @@ def write_commands(spec, case, folder):
     lines.append("at %d %d 0.0" % (frames + spec.get("tail_frames", 1) - 1, spec.get("tail_symbols", 4)))
     lines.append("finish")
     (folder / "commands.txt").write_text("\n".join(lines) + "\n")
+
+
+def sweep_delay(step):
+    """Strobe delay of a sweep step in ns: 1.00 ns plus a quarter datapath cycle per step."""
+    return 1.0 + step * 1000.0 / 122.88 / 4.0
+
+
+def sweep_commands(spec, case, lead, strobes, preroll, alignment):
+    """Steps of a strobe sweep, each after a reference stop: strobes of the case's frames, with
+    INVALID_COUNT cleared after the thaw and read back once the last symbol has left. The stop
+    comes in the tail frame after its first pilot pass and before its second."""
+    sweep = spec["sweep"]
+    frames = case["frames"]
+    lines = []
+    for number, step in enumerate(spec["steps"]):
+        if number:
+            lines += ["mark step %d" % step, "ref_stop %.1f" % sweep["stop_us"], "poll 2 10 10 18.75",
+                      "strobe_delay %.4f" % sweep_delay(step)]
+            if step % 2:
+                lines.append("clkdivf_skip")
+            lines.append("recover 2 370 360 1000")
+            lines += alignment
+        else:
+            lines.append("strobe_delay %.4f" % sweep_delay(step))
+        lines.append("frames %.2f %d %d %d" % (lead, case["frame_len"], strobes, preroll))
+        lines += ["at 0 3 0.5", "write 2004 0", "at %d 2 2.0" % frames, "read 2004 ffffffff 0",
+                  "at %d %d %.1f" % (frames, sweep["stop"][0], sweep["stop"][1])]
+    lines += ["at %d %d 0.0" % (frames, spec.get("tail_symbols", 4)), "finish"]
+    return lines
 
 
 def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
@@ -218,18 +264,12 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
     elapsed = time.time() - start
     if not (folder / "tb.log").exists():
         return ["no testbench log"], []
+    if "steps" in spec:
+        errors, notes = check_sweep(spec, case, folder)
+        return errors, notes + ["%.0f s" % elapsed]
     log = linkcheck.read_log(folder / "tb.log")
     options = spec.get("check", {})
-    # Both timelines run on after the last strobe, so later frames are placed where their strobes
-    # would have been
-    if log.strobes and log.cycles:
-        index = max(log.strobes) + 1
-        while True:
-            edge = log.strobe_first + (index + log.preroll) * log.strobe_period
-            if edge * linkcheck.REF_PERIOD > log.cycles[-1].time:
-                break
-            log.strobes[index] = int(round(edge * linkcheck.REF_PERIOD))
-            index += 1
+    extend_strobes(log)
     if "recovery" in options:
         try:
             folder, note = derive_recovery(spec, case, log, folder, options["recovery"])
@@ -251,12 +291,110 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
         order = [key for key in order if key <= last]
         expected = {key: expected[key] for key in order}
     errors, notes = linkcheck.check_case(log, case, expected, order, options)
+    if options.get("timeline_starts"):
+        errors += linkcheck.check_timeline_starts(log)[0]
+    for kind in options.get("release_in_strobe", []):
+        found = [high for _, name, high in linkcheck.releases_in_strobe(log) if name == kind]
+        if not found or not found[-1]:
+            errors.append("%s not released while its strobe copy was high" % kind)
     if "recovery" in options:
         notes.append(note)
     if "recovery_note" in options:
         notes.append(options["recovery_note"])
     notes.append("%.0f s" % elapsed)
     return errors, notes
+
+
+def extend_strobes(log):
+    """Both timelines run on after the last strobe, so later frames are placed where their strobes
+    would have been."""
+    if log.strobes and log.cycles:
+        index = max(log.strobes) + 1
+        while True:
+            edge = log.strobe_first + (index + log.preroll) * log.strobe_period
+            if edge * linkcheck.REF_PERIOD > log.cycles[-1].time:
+                break
+            log.strobes[index] = int(round(edge * linkcheck.REF_PERIOD))
+            index += 1
+
+
+def sweep_expected(spec, folder):
+    """Expected output of every step of a sweep from one receiver run step after step.
+
+    The covariances and factors are kept through the reference stops, so each step starts from
+    the state that the one before left, with the pass controller reset as the datapath reset
+    leaves it. A step whose strobe is handed on a reference period later sees its frame marks
+    two samples later on every antenna.
+    """
+    from cambric import scenarios, stimulus, top
+    base = spec["stimulus"].get("same_as")
+    setup = spec["stimulus"] if base is None else next(
+        s for s in load_specs([base], CASES) if not s.get("missing"))["stimulus"]
+    scenario = scenarios.make(setup["scenario"], setup["bins"], frame_len=setup.get("frame_len", 8),
+                              frames=setup.get("frames", 3), quiet_frames=setup.get("quiet_frames", 0))
+    capture = scenarios.generate(scenario, first_sample=-4 * top.SYMBOL, post_samples=4 * top.SYMBOL)
+    receiver = top.Receiver(scenario.config(capture))
+    results = []
+    for step in spec["steps"]:
+        late = sweep_delay(step) * 1e3 >= linkcheck.LAST_TAKEN
+        receiver.cfg.events = [top.Event("antenna_slip", frame=0, antenna=a, samples=2) for a in range(4)] if late else []
+        receiver.passes.reset()
+        outputs = receiver.run(capture.adc, capture.first_sample, scenario.frames)
+        path = folder / ("expected_step%d.txt" % step)
+        path.write_text("\n".join(stimulus.expected_lines(outputs, setup["layers"])) + "\n")
+        results.append(linkcheck.read_expected(path, setup["bins"]))
+    return results
+
+
+def check_sweep(spec, case, folder):
+    """Every step checked as a case of its own against the model, word times, frame marks and
+    timeline starts compared with the first step of the run."""
+    full = linkcheck.read_log(folder / "tb.log")
+    errors = ["testbench: " + text for text in full.failures]
+    if not full.finished:
+        errors.append("simulation ended before the command script finished")
+    steps = linkcheck.read_steps(folder / "tb.log")
+    if len(steps) != len(spec["steps"]):
+        return errors + ["%d steps in the log, expected %d" % (len(steps), len(spec["steps"]))], []
+    expected = sweep_expected(spec, folder)
+    if expected[0][0] != linkcheck.read_expected(folder / "expected.txt", case["bins"])[0]:
+        errors.append("model: the first step differs from the case's own expected output")
+    notes = []
+    reference = None
+    for (table, order), step, log in zip(expected, spec["steps"], steps):
+        log.finished = full.finished
+        log.failures = []
+        extend_strobes(log)
+        where = "step %d (%.2f ns)" % (step, sweep_delay(step))
+        step_errors, _ = linkcheck.check_case(log, case, table, order, spec.get("check", {}))
+        symbols, _ = linkcheck.decode_symbols(log.cycles)
+        # the tail frame's symbols are cut by the next stop, or not, so only the case's symbols count
+        times = {key: time for key, time in linkcheck.first_word_times(log, symbols).items() if key in table}
+        marks = linkcheck.mark_offsets(log)
+        late = sweep_delay(step) * 1e3 >= linkcheck.LAST_TAKEN
+        if reference is None:
+            starts, link_offset = linkcheck.check_timeline_starts(log)
+            step_errors += starts
+            reference = (times, marks, link_offset)
+        else:
+            step_errors += linkcheck.check_timeline_starts(log, reference[2])[0]
+            move = 3 * linkcheck.LINK_PERIOD if late else 0.0
+            moved = [key for key in reference[0] if key in times and abs(times[key] - reference[0][key] - move) > 5]
+            if moved:
+                key = moved[0]
+                step_errors.append("%d first-word times differ from the first step, symbol %d.%d by %.3f ns"
+                                   % (len(moved), key[0], key[1], (times[key] - reference[0][key]) / 1e3))
+            if set(times) != set(reference[0]):
+                step_errors.append("symbols sent differ from the first step")
+            shift = 2 if late else 0
+            want = {a: [value + shift for value in values] for a, values in reference[1].items()}
+            if marks != want:
+                step_errors.append("frame marks %s, expected %s" % (marks, want))
+        if not marks:
+            step_errors.append("no frame mark logged")
+        errors += ["%s: %s" % (where, text) for text in step_errors]
+        notes.append("%d: %d symbols" % (step, len(times)))
+    return errors, ["steps " + ", ".join(notes)]
 
 
 class RecoveryError(Exception):

@@ -36,8 +36,9 @@ def synthesize(layers, folder, root):
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     script = folder / "hier.ys"
     script.write_text(
-        "read_slang -v %s/ecp5/cells_bb.v --keep-hierarchy -G LAYERS=%d --top cambric_top %s\n"
-        "synth_ecp5 -noflatten -top cambric_top -json %s\n" % (datdir, layers, " ".join(sources), netlist))
+        "read_slang -v %s/ecp5/cells_bb.v -v %s --keep-hierarchy -G LAYERS=%d --top cambric_top %s\n"
+        "synth_ecp5 -noflatten -top cambric_top -json %s\n"
+        % (datdir, root / "flow" / "ecp5_io_bb.v", layers, " ".join(sources), netlist))
     with open(folder / "yosys.log", "w") as log:
         result = subprocess.run(["yosys", "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT,
                                 cwd=root, env=dict(os.environ, TMPDIR="/tmp"))

@@ -1,14 +1,23 @@
 """Decoding and checking of the testbench log: link symbols, word times, lane sources, host accesses."""
 
+import sys
 from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from cambric import link as link_model  # noqa: E402
 
 REF_PERIOD = 1.0e6 / 30.72          # ps
 LINK_BIT = 1.0e6 / 368.64
 LINK_PERIOD = 4.0 * LINK_BIT
 SYMBOL_LINK = 1728
+DP_PERIOD = REF_PERIOD / 4.0
 ZERO_DELAY = 24                     # link cycles from the strobe's sampling edge to position 0
 SAMPLING_EDGE = LINK_PERIOD / 2.0   # first link edge after a reference edge
-MAX_LATENCY = {768: 3621, 816: 3525}
+LAST_TAKEN = 3 * DP_PERIOD          # latest strobe delay taken at the next reference edge
+DEFAULT_DELAY = 2000
+MAX_LATENCY = link_model.LATENCY_MAX
 
 
 @dataclass
@@ -51,6 +60,7 @@ class Symbol:
 @dataclass
 class Log:
     strobes: dict = field(default_factory=dict)          # index -> time of its ref_clk edge
+    delays: dict = field(default_factory=dict)           # index -> strobe delay after that edge, ps
     strobe_first: int = 0
     strobe_period: int = 0
     preroll: int = 0                                    # strobes ahead of stimulus frame 0
@@ -83,6 +93,8 @@ def read_log(path):
                                             int(fields[4], 16)))
             elif kind == "S":
                 log.strobes[int(fields[1]) - log.preroll] = int(fields[2])
+                if len(fields) > 3:
+                    log.delays[int(fields[1]) - log.preroll] = int(fields[3])
             elif kind == "P":
                 log.strobe_first, log.strobe_period = int(fields[1]), int(fields[2])
                 log.preroll = int(fields[4])
@@ -169,9 +181,24 @@ def decode_symbols(cycles):
     return symbols, errors
 
 
+def strobe_delay(log, frame):
+    """Delay of strobe `frame` after its reference edge, that of the last strobe sent for later ones."""
+    if frame in log.delays:
+        return log.delays[frame]
+    earlier = [index for index in log.delays if index < frame]
+    return log.delays[max(earlier)] if earlier else DEFAULT_DELAY
+
+
+def handover(log, frame):
+    """Reference edge R' at which the copies of strobe `frame` change, one period later when the
+    strobe comes after the last datapath edge of its reference period."""
+    periods = link_model.HANDOVER_PERIODS + (0 if strobe_delay(log, frame) < LAST_TAKEN else 1)
+    return log.strobes[frame] + periods * REF_PERIOD
+
+
 def position_zero(log, frame):
     """Time at the pins of frame position 0 of the link timeline for strobe `frame`."""
-    return log.strobes[frame] + SAMPLING_EDGE + ZERO_DELAY * LINK_PERIOD
+    return handover(log, frame) + SAMPLING_EDGE + ZERO_DELAY * LINK_PERIOD
 
 
 def place(log, symbol):
@@ -624,8 +651,8 @@ def check_case(log, case, expected, order, options):
             last = (symbol.time_last - symbol.time_first) / LINK_PERIOD
             if abs(last - 2 * (bins - 1)) > 0.25:
                 errors.append(where + ": last word %.2f link cycles after the first" % last)
-            if measured + 2 * (bins - 1) >= 3 * SYMBOL_LINK:
-                errors.append(where + ": last word beyond three symbol periods")
+            if measured + 2 * bins > link_model.LAST_WORD_END:
+                errors.append(where + ": last word beyond three symbol periods of the last sample")
 
         # content
         if key not in expected:
@@ -800,3 +827,109 @@ def check_reference_loss(log, symbols, options, notes):
         else:
             notes.append("phase slipped %.1f us after the return" % ((slips[0] - back) / 1e6))
     return errors
+
+
+# TIMELINE STARTS
+DP_START = 33 * DP_PERIOD           # R' to the edge that closes the cycle of tl.frame_start
+
+
+def owning_strobe(log, time):
+    """Strobe with the latest hand-over edge at or before `time`, or None."""
+    found = [index for index in log.strobes if handover(log, index) <= time]
+    return max(found, key=lambda index: handover(log, index)) if found else None
+
+
+def timeline_offsets(log, kind):
+    """(time, strobe, offset from its hand-over edge) of every logged start of one timeline."""
+    starts = []
+    for time, text in log.events:
+        if text == kind:
+            index = owning_strobe(log, time)
+            if index is not None:
+                starts.append((time, index, time - handover(log, index)))
+    return starts
+
+
+def check_timeline_starts(log, link_offset=None):
+    """Both timelines start only at a fixed time after a hand-over edge, and after a reset only at
+    a strobe handed on after the release. Returns (errors, link offset in ps)."""
+    errors = []
+    dp = timeline_offsets(log, "dp_start")
+    link = timeline_offsets(log, "link_start")
+    if not dp or not link:
+        return ["no timeline start in the log"], link_offset
+    for time, index, offset in dp:
+        if abs(offset - DP_START) > 5:
+            errors.append("datapath frame start at %.3f us, %.3f ns after the hand-over of strobe %d, expected %.3f"
+                          % (time / 1e6, offset / 1e3, index, DP_START / 1e3))
+    if link_offset is None:
+        offsets = sorted(offset for _, _, offset in link)
+        link_offset = offsets[len(offsets) // 2]
+    for time, index, offset in link:
+        if abs(offset - link_offset) > 5:
+            errors.append("link frame start at %.3f us, %.3f ns after the hand-over of strobe %d, expected %.3f"
+                          % (time / 1e6, offset / 1e3, index, link_offset / 1e3))
+    for release, kind, name in (("dp_release", dp, "datapath"), ("link_release", link, "link")):
+        for time, text in log.events:
+            if text.split()[0] != release:
+                continue
+            later = [index for index in log.strobes if handover(log, index) > time]
+            starts = [(start, index) for start, index, _ in kind if start > time]
+            if not later or not starts:
+                continue
+            first = min(later, key=lambda index: handover(log, index))
+            if starts[0][1] != first:
+                errors.append("%s reset released at %.3f us: first start for strobe %d, expected strobe %d, "
+                              "the first handed on after the release" % (name, time / 1e6, starts[0][1], first))
+    return errors, link_offset
+
+
+def releases_in_strobe(log):
+    """Reset releases of the datapath and link, and whether the domain's strobe copy was high."""
+    return [(time, text.split()[0], text.split()[1:] == ["1"]) for time, text in log.events
+            if text.split()[0] in ("dp_release", "link_release")]
+
+
+# STEPS OF ONE RUN
+def read_steps(path):
+    """One Log per frames command, holding what was logged from it up to the next one."""
+    chunks = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("P "):
+                chunks.append([])
+            if chunks:
+                chunks[-1].append(line)
+    steps = []
+    for number, lines in enumerate(chunks):
+        part = Path(path).with_name("%s.step%d" % (Path(path).name, number))
+        part.write_text("".join(lines))
+        steps.append(read_log(part))
+        part.unlink()
+    return steps
+
+
+def first_word_times(log, symbols):
+    """{(strobe, symbol): first word time after the strobe's reference edge} of whole symbols."""
+    times = {}
+    for symbol in symbols:
+        placed = place(log, symbol)
+        if placed is None or symbol.cut or symbol.stopped or placed[0] < 0:
+            continue
+        times[(placed[0], symbol.symbol)] = symbol.time_first - log.strobes[placed[0]]
+    return times
+
+
+def mark_offsets(log):
+    """{antenna: sorted set of marked ADC sample index less twice the strobe's reference edge}."""
+    found = {}
+    for time, text in log.events:
+        fields = text.split()
+        if fields[0] != "frame_mark":
+            continue
+        index = max((i for i in log.strobes if log.strobes[i] <= time), default=None)
+        if index is None:
+            continue
+        edge = round(log.strobes[index] / REF_PERIOD)
+        found.setdefault(int(fields[1]), set()).add(int(fields[2]) - 2 * edge)
+    return {antenna: sorted(values) for antenna, values in found.items()}

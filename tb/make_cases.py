@@ -8,33 +8,26 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from cambric import passes  # noqa: E402
+from cambric import link  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
-MAX_LATENCY = {768: 3621, 816: 3525}
+MAX_LATENCY = link.LATENCY_MAX
 LANE_DEFAULT = {1: 0xAA00, 2: 0x0000}   # LANE_SOURCE after power-up
 BANDS = ((768, 1), (816, 2))            # shipping band and image, the upgrade
-
-
-def latency_floor(layers):
-    # Lowest LATENCY that passes the link's slot check in the top level, from F datapath cycles
-    # between a symbol's end and its first output strobe (link section, Latency floor). The stage
-    # latencies come from the model's pass timing.
-    cycles = passes.first_output_cycles(layers)
-    return (3 * cycles + 1) // 4 + 21
 MIDDLE_LATENCY = 2800
 BELOW_FLOOR = 1200
 
-# Each ADC starts its samples 4 to 12 ns after a reference edge, so the strobe (2 ns after the edge)
-# always rises inside the same sample, which the capture marks. Drift keeps every phase inside that window.
-ADC_STEADY = {"phase_ps": [6000.0, 8500.0, 10500.0, 7200.0],
+# Each ADC starts its samples 2 to 10 ns after a reference edge, so the strobe copies, which change
+# on the reference edge, always reach the capture inside the same sample, which it marks. Drift keeps
+# every phase inside that window.
+ADC_STEADY = {"phase_ps": [4000.0, 6500.0, 8500.0, 5200.0],
               "drift_ps": [600.0, 800.0, 500.0, 700.0],
               "drift_period_us": [310.0, 270.0, 230.0, 190.0],
               "skew_ps": [[120.0, -150.0, 60.0, -40.0, 0.0], [-90.0, 30.0, 140.0, -120.0, 50.0],
                           [0.0, 80.0, -60.0, 110.0, -30.0], [70.0, -20.0, -140.0, 40.0, 90.0]]}
 
-ADC_DRIFTING = dict(ADC_STEADY, phase_ps=[8000.0, 8000.0, 8000.0, 8000.0],
+ADC_DRIFTING = dict(ADC_STEADY, phase_ps=[6000.0, 6000.0, 6000.0, 6000.0],
                     drift_ps=[3000.0, 2800.0, 3200.0, 2500.0],
                     drift_period_us=[120.0, 95.0, 150.0, 80.0])
 
@@ -71,11 +64,11 @@ def latency_cases():
         base = "short_%d_%dl" % (bins, layers)
         same = {"same_as": base, "layers": layers}
         tag = "%d_%dl" % (bins, layers)
-        cases.append(case("latency_floor_" + tag, same, 0, latency=latency_floor(layers)))
-        cases.append(case("latency_under_floor_" + tag, same, 1, latency=latency_floor(layers) - 1,
+        cases.append(case("latency_floor_" + tag, same, 0, latency="floor"))
+        cases.append(case("latency_under_floor_" + tag, same, 1, latency="floor-1",
                           check={"expect_invalid": True}))
         cases.append(case("latency_middle_" + tag, same, 1, latency=MIDDLE_LATENCY))
-        cases.append(case("latency_max_" + tag, same, 0, latency=MAX_LATENCY[bins]))
+        cases.append(case("latency_max_" + tag, same, 0, latency="max"))
         cases.append(case("latency_below_" + tag, same, 1, latency=BELOW_FLOOR,
                           check={"expect_invalid": True}))
     # raised in frame 0 and lowered by less than the skip margin in frame 1: the last symbol of
@@ -180,7 +173,7 @@ def frame32_cases():
     for bins, layers, start in ((768, 1, 1), (816, 2, 0)):
         setup = dict(stimulus(scenario_of(layers), bins, layers), frame_len=32, frames=2)
         cases.append(case("latency_max_frame32_%d_%dl" % (bins, layers), setup, start,
-                          latency=MAX_LATENCY[bins]))
+                          latency="max"))
 
     # Link reset alone in symbol 20 of frame 0 at the maximum latency. The link timeline restarts
     # at the strobe of frame 1, so the symbols of frame 0 not yet sent are lost, and every symbol
@@ -189,7 +182,7 @@ def frame32_cases():
     for bins, layers in BANDS:
         tag = "%d_%dl" % (bins, layers)
         cases.append(case("link_reset_frame32_" + tag, {"same_as": "latency_max_frame32_" + tag, "layers": layers},
-                          0, latency=MAX_LATENCY[bins],
+                          0, latency="max",
                           events=[{"at": [0, 20, 3.0], "do": "mark link reset\nwrite 4 20\nwrite 4 0\n"
                                                              "read 2001 ffff %x\nread 2000 fff %x"
                                                              % (LANE_DEFAULT[layers], MAX_LATENCY[bins])}],
@@ -206,10 +199,46 @@ def frame32_cases():
 
 
 def strobe_cases():
+    cases = []
     # Strobes stop after the one of frame 0. Both timelines must run on and start frames 1 to 3
     # at their natural frame starts, the link from the spacing of the last two strobes, so every
     # symbol goes out valid at the same times as with strobes.
-    return [case("strobe_stop_768_1l", {"same_as": "short_768_1l", "layers": 1}, 0, strobes=1)]
+    cases.append(case("strobe_stop_768_1l", {"same_as": "short_768_1l", "layers": 1}, 0, strobes=1))
+
+    # Strobe delays a quarter datapath cycle apart from 1.00 to 31.52 ns, each step after a
+    # reference stop, every second one with CLKDIVF on the other edge, at the one-layer floor.
+    # Steps 12 to 15 come after the last datapath edge of the reference period. Two runs of
+    # about 7 ms, each with step 0 as the reference of its word times and marks.
+    cases.append(case("strobe_sweep_768_1l", {"same_as": "short_768_1l", "layers": 1}, 0, latency="floor",
+                      sweep={"parts": [list(range(8)), [0] + list(range(8, 16))], "stop_us": 20.0,
+                             "stop": [2, 17.5]}))
+
+    # Strobes of 10.2 ns, one datapath cycle and the margins of the budget, at a new delay for each
+    # strobe, read high at one or two datapath edges, ahead of the edge at 24.414 ns in every case
+    delays = [1.0, 6.0, 9.0, 14.0, 17.0, 21.0]
+    cases.append(case("strobe_width_768_1l", {"same_as": "short_768_1l", "layers": 1}, 1,
+                      strobe_setup=["strobe_width 10.2", "strobe_delay %.1f" % delays[0]],
+                      events=[{"at": [frame, 4, 0.0], "do": "strobe_delay %.1f" % delay}
+                              for frame, delay in zip(range(-2, 4), delays[1:])]
+                      + [{"at": [3, 2, 0.0], "do": "read 1010 ffffffff 0"}],
+                      check={"timeline_starts": True}))
+
+    # A strobe of 4 us, high while the link and later the datapath leave reset: neither may start
+    # its timeline before the next strobe. The link reset covers the strobe of frame 1, the
+    # datapath reset the strobe of frame 3, after the pass of symbol 2.5 and before that of
+    # symbol 2.6, so the datapath restarts at frame 4 and SLIP_COUNT stays zero.
+    dp_events = [{"kind": "dp_reset", "frame": 2, "symbol": 6, "pair": 0}] + [
+        {"kind": "antenna_lost", "frame": 4, "symbol": 0, "antenna": a, "end_frame": 6} for a in range(4)]
+    lost = [[0, 5], [0, 6], [0, 7]] + [[1, s] for s in range(8)]
+    cases.append(case("strobe_reset_768_1l", dict(stimulus("neighbor", 768, 1, dp_events), frames=8), 0,
+                      strobe_setup=["strobe_width 4000"],
+                      events=[{"at": [0, 7, 17.0], "do": "mark link reset\nwrite 4 20\nwrite 4 0"},
+                              {"at": [2, 7, 17.5], "do": "mark dp reset\nwrite 4 10\nwrite 4 0"},
+                              {"at": [5, 4, 0.0], "do": "read 1010 ffffffff 0"}],
+                      check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True, "timeline_starts": True,
+                             "release_in_strobe": ["link_release", "dp_release"],
+                             "may_be_invalid": lost, "may_be_missing": lost}))
+    return cases
 
 
 def handover_cases():
@@ -262,12 +291,12 @@ def clock_loss_cases():
                       check={"recovery": [0], "frames_after_alignment": 1}))
 
     # ADC 0 runs 10 ppm fast from frame 0 on, so its sample boundaries move 1.5 ns per frame
-    # against the strobe. They start 3 ns before the reference edge, where the capture still marks
-    # the nominal sample, and reach the nominal window one sample later (4 ns after the edge)
+    # against the strobe. They start 5 ns before the reference edge, where the capture still marks
+    # the nominal sample, and reach the nominal window one sample later (2 ns after the edge)
     # within the seven frames, so the frame mark must move by one sample on the way. The capture
     # must absorb that as one dropped sample, without a loss of the antenna. Phase wander is off
     # on this ADC, so the mark moves once.
-    fast = dict(ADC_STEADY, phase_ps=[-3000.0] + ADC_STEADY["phase_ps"][1:],
+    fast = dict(ADC_STEADY, phase_ps=[-5000.0] + ADC_STEADY["phase_ps"][1:],
                 drift_ps=[0.0] + ADC_STEADY["drift_ps"][1:])
     cases.append(case("adc_offset_768_1l", dict(stimulus("neighbor", 768, 1), frames=7), 0, adc=fast,
                       events=[{"at": [0, 0, 0.0], "do": "adc_ppm 0 10.0"},

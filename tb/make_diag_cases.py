@@ -15,7 +15,7 @@ from make_cases import (ADC_STEADY, BANDS, LANE_DEFAULT, RESET_GAP_US, case, lin
 CASES = ROOT / "tests" / "cases"
 
 SYMBOL_US = 18.75
-CAPTURE_DELAY_US = 0.26             # datapath timeline behind the strobe
+CAPTURE_DELAY_US = 0.326            # datapath timeline behind the strobe edge, two reference periods included
 PASS_END_US = 35.16                 # last pair strobe of a pass after its symbol's end (4,320 cycles)
 NEXT_PASS_US = SYMBOL_US + 19.53    # first pair strobe of the next pass
 WRITE_US = 1.5                      # from the start of a QSPI write to its access
@@ -39,7 +39,7 @@ def lost_all(frame, end_frame):
 # DOMAIN RESETS
 # Pairs of the cut pass that reached the output slots, chunks in the covariance store and pairs in
 # the factor store at the reset edge of reset_dp_pass, as the testbench reported them for this design
-PASS_CUT = {(768, 1): {"output": 168, "cov": 669, "factor": 137},
+PASS_CUT = {(768, 1): {"output": 169, "cov": 672, "factor": 138},
             (816, 2): {"output": 162, "cov": 644, "factor": 131}}
 
 

@@ -14,7 +14,7 @@ module tb_adc #(
   localparam real TWO_PI = 6.283185307179586;
 
   // SETTINGS
-  real         phase = 8000.0;                // start of sample 0 after time zero, ps
+  real         phase = 6000.0;                // start of sample 0 after time zero, ps
   real         drift_amplitude = 0.0;         // sinusoidal phase wander, ps
   real         drift_period = 1.0e8;          // ps
   real         ppm = 0.0;                     // frequency offset, positive is fast

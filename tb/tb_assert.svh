@@ -212,6 +212,23 @@ for (genvar i = 0; i < 10; i++) begin : g_serializer
   end
 end
 
+// STROBE COPIES
+// strobe_ref, the capture copies and strobe_link_n may change only at the datapath edge that lies
+// on a reference edge. Reference edges stay on their grid through a stop, and the PLL model puts
+// the datapath edges on them, so the check needs no reference clock.
+int strobe_errors = 0;
+
+always @(dut.strobe_ref or dut.strobe_capture or dut.strobe_link_n) begin
+  real offset;
+  offset = $realtime - REF_PERIOD * $floor($realtime / REF_PERIOD + 0.5);
+  if ($realtime > 0.0 && (offset > 1.0 || offset < -1.0 || dut.dp_clk !== 1'b1)) begin
+    strobe_errors++;
+    if (strobe_errors <= 5)
+      fail($sformatf("strobe copies %b %b %b changed %0.3f ns from a reference edge", dut.strobe_ref,
+                     dut.strobe_capture, dut.strobe_link_n, offset / 1.0e3));
+  end
+end
+
 task automatic expect_reset_pairs(input int output_count, input int cov_count, input int factor_count);
   // output pairs, covariance chunks, factor pairs
   expect_pairs[0] = output_count;

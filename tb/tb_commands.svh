@@ -211,13 +211,16 @@ initial begin
       strobe_first = longint'($ceil(($realtime + value * 1.0e6) / REF_PERIOD));
       strobe_period = longint'(n) * 576;
       frame_period = strobe_period * REF_PERIOD;
-      // The capture marks the sample in progress at the pins when the strobe rises, which starts
-      // one sample before the first sample boundary after the strobe edge
-      first = 2 * (strobe_first + preroll * strobe_period) - 1 + stimulus_first;
+      // The copies change HANDOVER reference edges after the strobe's edge, and the capture marks
+      // the sample in progress there, which ends at the first sample boundary after that edge. A
+      // strobe later than 24.414 ns reaches the copies a reference period later, and the same
+      // samples then stay where they are, so its marks fall two samples later.
+      first = 2 * (strobe_first + preroll * strobe_period + HANDOVER) - 1 + stimulus_first;
       if (first * SAMPLE_PERIOD < $realtime + 20000.0)
         fail("frames: stimulus would start in the past");
       set_origin(first);
       $fwrite(log_file, "P %0d %0d %0d %0d %0d\n", strobe_first, strobe_period, a, preroll, now_ps());
+      strobes_sent = 0;
       strobe_count = a + preroll;
 
     end else if (command == "at") begin
@@ -241,6 +244,16 @@ initial begin
       code = $fscanf(file, "%d %f", a, value);
       $fwrite(log_file, "E %0d adc_ppm %0d %0.3f\n", now_ps(), a, value);
       adc_offset(a, value);
+
+    end else if (command == "strobe_delay") begin
+      code = $fscanf(file, "%f", value);
+      $fwrite(log_file, "E %0d strobe_delay %0.4f\n", now_ps(), value);
+      strobe_delay = value * 1.0e3;
+
+    end else if (command == "strobe_width") begin
+      code = $fscanf(file, "%f", value);
+      $fwrite(log_file, "E %0d strobe_width %0.4f\n", now_ps(), value);
+      strobe_width = value * 1.0e3;
 
     end else if (command == "ref_stop") begin
       code = $fscanf(file, "%f", value);

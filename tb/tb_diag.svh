@@ -35,10 +35,17 @@ function automatic longint stimulus_index(input int frame, input int symbol, inp
   return -tb_top.stimulus_first + (longint'(frame) * diag_frame_len() + symbol) * DIAG_SYMBOL + position;
 endfunction
 
+// Reference periods from a strobe's edge to the edge at which its copies change, one more when
+// the strobe comes after the last datapath edge of its reference period
+function automatic longint handover_periods();
+  return (strobe_delay < 0.75 * REF_PERIOD) ? HANDOVER : HANDOVER + 1;
+endfunction
+
 // Timeline position being delivered to the history buffers at time t, as a stimulus index. The
-// datapath timeline starts CAPTURE_DELAY samples after the strobe edge.
+// datapath timeline starts CAPTURE_DELAY samples after the hand-over edge.
 function automatic longint delivered_index(input real t);
-  return -tb_top.stimulus_first + longint'($floor((t - frame_time(0)) / DIAG_SAMPLE)) - 16;
+  return -tb_top.stimulus_first + longint'($floor((t - frame_time(0)) / DIAG_SAMPLE)) - 16
+         - 2 * handover_periods();
 endfunction
 
 // REGISTER ACCESS
@@ -231,7 +238,7 @@ function automatic logic [30:0] prbs_step(input logic [30:0] r);
 endfunction
 
 function automatic real position_zero(input longint k);
-  return (strobe_first + k * strobe_period) * REF_PERIOD + DIAG_LINK_PERIOD / 2.0
+  return (strobe_first + k * strobe_period + handover_periods()) * REF_PERIOD + DIAG_LINK_PERIOD / 2.0
          + DIAG_ZERO_DELAY * DIAG_LINK_PERIOD;
 endfunction
 

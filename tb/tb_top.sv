@@ -9,7 +9,7 @@ module tb_top #(
   localparam real REF_PERIOD  = 1.0e6 / 30.72;     // ps
   localparam real OSC_PERIOD  = 1.0e6 / 25.0 * (1.0 - 23.0e-6);  // 23 ppm fast, unrelated to the reference
   localparam real LINK_BIT    = 1.0e6 / 368.64;
-  localparam real STROBE_DELAY = 2000.0;           // strobe output delay after its ref_clk edge
+  localparam int  HANDOVER    = 2;                 // reference periods from a strobe's edge to its copies
 
   // PINS
   logic [3:0]  adc_dco;
@@ -112,27 +112,31 @@ module tb_top #(
   end
 
   // FRAME STROBES
-  // Strobe k rises STROBE_DELAY after ref_clk edge strobe_first + k * strobe_period and lasts one
-  // reference cycle. Sample 0 of each ADC starts at ADC phase (4 to 12 ns) after that edge, so the
-  // first frame-clock high phase that starts after the strobe edge is a sample boundary known here.
+  // Strobe k rises strobe_delay after ref_clk edge strobe_first + k * strobe_period. A frames
+  // command starts a new sequence, so a case can run several in turn.
   longint strobe_first = -1;                       // ref_clk edge of the first strobe
   longint strobe_period = 0;                       // ref_clk cycles
   int     strobe_count = 0;
   int     strobes_sent = 0;
+  real    strobe_delay = 2000.0;                   // after the ref_clk edge, as from an output register
+  real    strobe_width = REF_PERIOD;
 
   initial begin
     real t;
-    wait (strobe_count > 0);
-    while (strobes_sent < strobe_count) begin
+    forever begin
+      wait (strobes_sent < strobe_count);
       t = (strobe_first + strobes_sent * strobe_period) * REF_PERIOD;
-      #(t - $realtime);
-      // The site timing unit sends no strobe without its reference
-      if (!ref_stopped(t)) begin
-        $fwrite(log_file, "S %0d %0d\n", strobes_sent, now_ps());
-        #(STROBE_DELAY);
-        frame_strobe = 1'b1;
-        #(REF_PERIOD);
-        frame_strobe = 1'b0;
+      if (t >= $realtime) begin
+        #(t - $realtime);
+        // The site timing unit sends no strobe without its reference
+        if (!ref_stopped(t)) begin
+          $fwrite(log_file, "S %0d %0d %0d %0d\n", strobes_sent, now_ps(), longint'(strobe_delay),
+                  longint'(strobe_width));
+          #(strobe_delay);
+          frame_strobe = 1'b1;
+          #(strobe_width);
+          frame_strobe = 1'b0;
+        end
       end
       strobes_sent++;
     end
@@ -308,6 +312,32 @@ module tb_top #(
 `ifndef TB_NETLIST
   always @(posedge dut.u_output_link.u_phase.alignwd)
     $fwrite(log_file, "E %0d alignwd\n", now_ps());
+
+  // TIMELINE STARTS, RESET RELEASES AND FRAME MARKS
+  // Frame starts are logged at the edge that closes their cycle, reset releases with the strobe
+  // copy of their domain, and each capture unit's frame mark with the index of the ADC sample at
+  // its pins, so marks can be compared between runs.
+  always @(posedge dut.dp_clk)
+    if (dut.u_datapath.tl.frame_start) $fwrite(log_file, "E %0d dp_start\n", now_ps());
+
+  always @(posedge link_clk)
+    if (dut.u_output_link.u_tx.frame_zero) $fwrite(log_file, "E %0d link_start\n", now_ps());
+
+  always @(negedge dut.dp_rst) $fwrite(log_file, "E %0d dp_release %0d\n", now_ps(), dut.strobe_ref);
+  always @(negedge dut.link_rst) $fwrite(log_file, "E %0d link_release %0d\n", now_ps(), !dut.strobe_link_n);
+
+  always @(posedge adc_dco[0])
+    if (dut.g_adc[0].u_capture.word_valid && dut.g_adc[0].u_capture.word_frame_mark)
+      $fwrite(log_file, "E %0d frame_mark 0 %0d\n", now_ps(), g_adc[0].adc.sample_at($realtime));
+  always @(posedge adc_dco[1])
+    if (dut.g_adc[1].u_capture.word_valid && dut.g_adc[1].u_capture.word_frame_mark)
+      $fwrite(log_file, "E %0d frame_mark 1 %0d\n", now_ps(), g_adc[1].adc.sample_at($realtime));
+  always @(posedge adc_dco[2])
+    if (dut.g_adc[2].u_capture.word_valid && dut.g_adc[2].u_capture.word_frame_mark)
+      $fwrite(log_file, "E %0d frame_mark 2 %0d\n", now_ps(), g_adc[2].adc.sample_at($realtime));
+  always @(posedge adc_dco[3])
+    if (dut.g_adc[3].u_capture.word_valid && dut.g_adc[3].u_capture.word_frame_mark)
+      $fwrite(log_file, "E %0d frame_mark 3 %0d\n", now_ps(), g_adc[3].adc.sample_at($realtime));
 `endif
 
   // DIAGNOSTIC COMMANDS AND DESIGN ASSERTIONS

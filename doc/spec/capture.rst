@@ -26,14 +26,14 @@ The range of 128 taps of about 25 ps (3.2 ns) is more than one bit (2.713 ns), s
 Capture FIFO
 ------------
 
-The FIFO holds 32 words of 26 bits, ``{frame_mark, symbol_mark, adc_sample_t}``, in 14 TRELLIS_DPR16X4. The write side samples the frame strobe pin through a two-flop synchronizer and marks the first sample completed after each rising edge it sees. At the pins this is the sample in progress when the strobe rises, for the strobe timing that the interface timing budgets give. That sample gets ``frame_mark`` and ``symbol_mark``, is written at address 0, and sample n after it is written at address n mod 32. Every 1,152nd sample after a frame mark also gets ``symbol_mark``. Because 1,152 is a multiple of 32, a frame that is an exact number of symbols leaves the write pointer at 0 when the next mark comes.
+The FIFO holds 32 words of 26 bits, ``{frame_mark, symbol_mark, adc_sample_t}``, in 14 TRELLIS_DPR16X4. The write side samples its own copy of ``strobe_ref`` (``strobe_capture[a]``), the frame strobe as the datapath passes it on at a reference edge, through a two-flop synchronizer and marks the first sample completed after each rising edge it sees. The copy is held beside the ADC's pins by the floorplan, so its route to the synchronizer is short in every build. The edge register behind the synchronizer resets to "strobe already high", so after a capture reset only a rise seen after the release marks a sample. At the ADC pins this is the sample in progress when ``strobe_ref`` reaches the unit, for the ADC phases that the interface timing budgets give. The synchronizer cannot take the pin itself, because the strobe's I/O register is packed into the I/O cell only when the pin drives nothing else. That sample gets ``frame_mark`` and ``symbol_mark``, is written at address 0, and sample n after it is written at address n mod 32. Every 1,152nd sample after a frame mark also gets ``symbol_mark``. Because 1,152 is a multiple of 32, a frame that is an exact number of symbols leaves the write pointer at 0 when the next mark comes.
 
 * The FIFO starts (``running``) at the first frame mark after the lock. Nothing is written before it.
 * A mark that finds the write pointer one word away from 0 is clock drift between the ADC and the reference, and is absorbed. When the pointer is at 31 (one sample short), the sample before the mark is written again at address 31, so the reader repeats a sample instead of reading one from 32 samples back. When the pointer is at 1, one sample is dropped.
 * A mark that finds the pointer further away clears ``running`` until the next mark, so the reader restarts.
 * The write pointer leaves the domain in Gray code, from a register. ``running``, the pattern-error count and the alignment count leave it from registers too, the counts in Gray code. Each changes at most once per sample, which is slower than the reader clock.
 
-The read side reads the address ``(timeline position) mod 32``. The datapath timeline starts a frame ``CAPTURE_DELAY`` = 16 samples after the datapath samples the strobe, and the write side marks the frame about 1 to 2 samples after the strobe, so the reader normally runs 12 to 14 words behind the writer. The write-side enables are registered (see Resources and timing), so every FIFO write, the write pointer and ``running`` come one bit-clock cycle (5.43 ns, a third of a sample) after the word is complete. The marked sample is the same as without this register, because the strobe edge is delayed by the same cycle. The extra cycle takes a third of a word from the reader's distance to the writer, and the 12 to 14 words above have not been measured again with it.
+The read side reads the address ``(timeline position) mod 32``. The datapath timeline starts a frame ``CAPTURE_DELAY`` = 16 samples after ``strobe_ref`` rises, and the write side marks the frame about 1 to 2 samples after the strobe, so the reader normally runs 12 to 14 words behind the writer. The write-side enables are registered (see Resources and timing), so every FIFO write, the write pointer and ``running`` come one bit-clock cycle (5.43 ns, a third of a sample) after the word is complete. The marked sample is the same as without this register, because the strobe edge is delayed by the same cycle. The extra cycle takes a third of a word from the reader's distance to the writer, and the 12 to 14 words above have not been measured again with it.
 
 Capture reader
 --------------
@@ -70,8 +70,8 @@ Ports
      - LVDS data lanes and frame-clock lane, straight from the top-level ports
    * - ``strobe``
      - in
-     - ref
-     - frame strobe pin, synchronized inside
+     - dp
+     - the unit's copy of ``strobe_ref``, synchronized inside
    * - ``rd_addr[4:0]``
      - in
      - dp
@@ -245,6 +245,8 @@ Behavioural models of the input-side primitives are in ``sim/ecp5/``. Parameters
      - Q0 the bit taken on the rising edge, Q1 the bit taken on the next falling edge, both registered on the next rising edge. A data edge within ``SIM_SETUP_NS`` before or ``SIM_HOLD_NS`` after a clock edge (120 ps each) returns a random bit.
    * - ODDRX1F
      - D0 in the high half of SCLK, D1 in the low half.
+   * - IFS1P3DX
+     - Q takes D on the rising edge of SCLK while SP is high, CD clears it at once, and it starts at 0. It has no setup and hold window, and a strobe that changes on the same instant as a datapath edge can be taken by that edge or the next, so testbench strobes keep away from datapath edges.
 
 Edge times in testbenches should come from absolute times, and a strobe or other input synchronous to ``ref_clk`` should change a few ns after the clock edge, as from a real output register, because the PLL model puts its output edges at the same instant as the input edge.
 

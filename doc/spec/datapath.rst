@@ -10,13 +10,14 @@ Timeline
 
 ``dp_timeline`` drives ``timeline_t tl``, which every datapath unit sees.
 
-- A rising edge of ``strobe_sync`` (high in cycle S, low in cycle S − 1) restarts the timeline. The tick of frame position 0 (``tl.frame_start``) is in cycle S + 32, which is ``CAPTURE_DELAY`` = 16 samples later. A second strobe edge before that replaces the first.
+- A rising edge of ``strobe_ref`` (high in cycle S, low in cycle S − 1) restarts the timeline. The tick of frame position 0 (``tl.frame_start``) is in cycle S + 32, which is ``CAPTURE_DELAY`` = 16 samples later. A second strobe edge before that replaces the first.
+- ``strobe_ref`` is the frame strobe from the pin's I/O register, taken at the datapath edge on a reference edge and passed on four datapath cycles later, so it too changes only at a reference edge (clock-reset plan, Frame strobe sampling). The strobe registers reset to "strobe already high", so after a reset only a rise of ``strobe_ref`` seen after the release restarts the timeline, and a strobe in progress at the release is ignored. Cycle S therefore always begins on a reference edge, and so does the tick of sample 0 of every symbol, since a symbol is 2,304 cycles. That tick is the symbol end from which the link section counts F, and its latency floor relies on this.
 - After a frame start, ``tl.tick`` is high on every second cycle. Each tick advances ``tl.sample`` (0 to 1151) and then ``tl.symbol``. ``tl.symbol_end`` marks the tick of sample 1151.
 - Without strobes the timeline runs on, and a new frame starts on the tick after sample 1151 of the last symbol. The frame length is taken from ``FRAME_LEN`` at every frame start, with its two low bits ignored and values below 8 read as 8.
 - ``tl.frame`` is 0 for the first frame after a reset and counts frame starts modulo 256. A strobe restart that falls within symbol 0 of a frame, and is not itself the natural frame start, moves that frame and keeps its number, so a strobe that is a few cycles late does not count a frame twice.
 - ``tl.running`` is set by the first frame start after a reset. Before it there are no ticks.
 - A restart that does not coincide with the natural frame start is counted in ``SLIP_COUNT``.
-- The strobe passes three registers in ``dp_timeline`` before its edge is taken, and the start delay is three cycles shorter to match. The restart is decided three cycles ahead from the start-delay count and reaches the counters through two registers with no logic between them, so both long routes (from the strobe pin's flop and to the counters) are register to register. A strobe edge in any of those three cycles cancels the restart, as it reloads the count. The cycle of ``tl.frame_start`` is unchanged.
+- The strobe passes three registers in ``dp_timeline`` before its edge is taken, and the start delay is three cycles shorter to match. The restart is decided three cycles ahead from the start-delay count and reaches the counters through two registers with no logic between them, so both long routes (from ``strobe_ref`` in the strobe input and to the counters) are register to register. A strobe edge in any of those three cycles cancels the restart, as it reloads the count. The cycle of ``tl.frame_start`` is unchanged.
 - The counters run on registers of their own, and ``tl`` is a second register loaded with the same next value, so the output's fanout over the whole device does not stretch the counters' loop. Synthesis merges registers that share their input, so the counters' copy is stored inverted.
 
 Pass schedule
@@ -234,9 +235,9 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
    * - Port
      - Direction
      - Meaning
-   * - ``strobe_sync``
+   * - ``strobe_ref``
      - in
-     - frame strobe after one datapath flop
+     - frame strobe from the pin's I/O register, changed only at the datapath edge on a reference edge, one reference period after it was taken
    * - ``tl``
      - out
      - timeline

@@ -35,6 +35,10 @@ Ports
      - out
      - dp
      - the link clock is on the strobe phase
+   * - ``ref_slot``
+     - out
+     - dp
+     - high in the datapath cycle that ends on a reference edge, the enable of the strobe copies
    * - ``edge_clk``
      - in
      - 184.32 MHz
@@ -55,10 +59,10 @@ Ports
      - in
      - link
      - ODDRX2F ``RST``, asserted only while the pins have been low for a link cycle and released before ``link_rst``
-   * - ``frame_strobe``
+   * - ``strobe_link_n``
      - in
-     - pin
-     - frame strobe, sampled here by one link flop
+     - dp
+     - inverted copy of the frame strobe, changed only at the datapath edge on a reference edge and never reset, sampled here by one link flop
    * - ``rq_valid``, ``rq_write``, ``rq_addr[11:0]``, ``rq_wdata[31:0]``, ``rq_rdata[31:0]``
      - in, out
      - link
@@ -154,11 +158,11 @@ A layer's words are all zero whenever its valid bit is clear. When the slot chec
 Link timeline and release
 -------------------------
 
-The link samples ``frame_strobe`` with one flop on the rising edge of the link clock. The timeline restarts on every rising edge of the sampled strobe, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe high. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles), so both timelines put position 0 of a frame at the same instant to within one link cycle. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
+The link samples ``strobe_link_n`` with one flop on the rising edge of the link clock. That copy changes only at the datapath edge on a reference edge R', one reference period after the strobe was taken, and the link takes it 5.43 ns later (clock-reset plan, Frame strobe sampling). The timeline restarts on every strobe edge it sees, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles) from R', so the link's position 0 is always half a link cycle after the datapath's. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
 
 Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
 
-The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 at 816 bins or 3,621 at 768 bins. The clamp uses the band of the datapath's latest pass, and until the first pass after power-up the link assumes 768 bins.
+The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 at 816 bins or 3,621 at 768 bins (Latency floor, below). The clamp uses the band of the datapath's latest pass, and until the first pass after power-up the link assumes 768 bins.
 
 A write to ``LATENCY`` takes effect at the next frame start of the link timeline. When the active value changes there, the last symbol of the frame that just ended is sent marked invalid. A release that falls while the previous symbol, including its trailing idle word slot, is still being sent is skipped. That symbol is not sent at all, and ``INVALID_COUNT`` counts it. This can only happen when the latency is lowered by more than 1,728 − 2N − 2 link cycles (94 at 816 bins, 190 at 768 bins), or when a frame strobe arrives early.
 
@@ -166,18 +170,89 @@ A layer's symbol is sent valid only when all of these hold at its release:
 
 - the slot of the symbol (symbol in frame modulo 4) holds that symbol number, written by the datapath since the slot was last released, and the first bin pair of the symbol has been written (the slot check);
 - the datapath's pass record for the symbol had ``out_valid`` set;
+- the active latency is at least the floor (1,894 link cycles with one layer, 1,919 with two);
 - the symbol does not straddle a latency change.
 
-Otherwise the layer is sent with all-zero words and its valid bit clear. ``INVALID_COUNT`` counts symbols that fail the slot check, straddle a latency change or are skipped, but not those that the datapath marked invalid. A latency below the floor therefore gives invalid symbols and never stale data. A word whose bin pair has not been written when it is read is sent as zero and sets ``LINK_STATUS[3]``. That only happens when the datapath stops in mid-pass, and it keeps old data out of a symbol that was released valid.
+Otherwise the layer is sent with all-zero words and its valid bit clear. A latency below the floor is treated as a failed slot check, with the link's own frame count and the pilot bit clear in the header, whatever the slot holds. ``INVALID_COUNT`` counts symbols that fail the slot check, lie below the floor, straddle a latency change or are skipped, but not those that the datapath marked invalid. A latency below the floor therefore gives invalid symbols and never stale data. A word whose bin pair has not been written when it is read is sent as zero and sets ``LINK_STATUS[3]``. That only happens when the datapath stops in mid-pass, and it keeps old data out of a symbol that was released valid.
 
 Latency floor
 ~~~~~~~~~~~~~
 
-The slot check samples the tags 7 link cycles before the first nibble leaves the pins, and the written count reaches the link through a 12-cycle hold in the datapath clock, two synchronizer flops and one more link register. With F the number of datapath cycles from a symbol's end on the datapath timeline to its first ``out_valid`` strobe, the lowest latency that passes is ⌊3F/4⌋ + 22 link cycles. We measured it exactly at F = 2,456, 2,506 and 2,556 (floors 1,864, 1,901 and 1,939), with the link clock on its aligned phase. F is ``PASS_OFFSET`` plus the datapath's own pipeline to its output.
+The slot check reads the written count of pair 0 through two synchronizer flops and one more register, 7 link cycles before the first nibble leaves the pins, so the count must be captured by the first synchronizer flop 9 link cycles before that nibble. The datapath changes the count 15 datapath cycles after its first output strobe of the pass (the pair's two words, then the 12-cycle hold). F is the number of datapath cycles from a symbol's end on the datapath timeline to that strobe, which ``first_output_cycles`` in ``model/cambric/passes.py`` gives as ``PASS_OFFSET`` − 2 + 3 (store read) + the combiner latency (95 or 128) + 1 (output register): 2,497 with one layer and 2,530 with two.
 
-Those figures come from the link's unit bench, whose datapath clock stood at another phase to the link clock than in the top level, and the floor depends on that phase as well as on F. In the top level the datapath samples the strobe at 8.14 ns after the reference edge and the link at 5.43 ns, and the written count of pair 0 changes F + 15 datapath cycles after the symbol's end, on the datapath edge that lies (F mod 4) · 8.14 ns after a reference edge. The next link edge takes it, so the floor is ⌊(3F + 1)/4⌋ + 21 link cycles. The top-level testbench measured every stage of F at its documented latency: the pair strobe 2,400 cycles after the tick of sample 1151, the combiner input 3 cycles later, its output 61 cycles after that with one layer, and the datapath output one cycle later. That gives F = 2,463 and a floor of 1,868 with one layer, and F = 2,485 and 1,885 with two, which the floor and under-floor cases confirm. The earlier ⌊3F/4⌋ + 22 gives 1,869 with one layer, which was the one-cycle difference between the documented stages and the design.
+Both timelines start from the same reference edge R' (Link timeline and release, above). R' is the edge at which the strobe copies change, one reference period after the strobe was taken at the pin, and the capture marks follow the same copies. The stages that carry the strobe across the device therefore delay the datapath, the link and the marks alike, and F, the floor and the maxima below do not depend on them. The datapath's symbol end is 32 + 2,304·(s + 1) datapath cycles after R', and the link's position 1,728·(s + 1) reaches the pins 24 + 1,728·(s + 1) link cycles after R' + T_L/2. With 32 T_D = 24 T_L and 2,304 T_D = 1,728 T_L, the datapath's symbol end comes T_L/2 before the link's symbol end at the pins, and the count changes (F + 15)·T_D − T_L/2 after the latter. The first nibble leaves L link cycles after the link's symbol end, so the count must be captured by the link edge L − 9 cycles after it. With T_D = 3T_L/4 and no routing delay the lowest latency that passes is
 
-At F mod 4 = 3 (one layer) the count changes 2.71 ns before the link edge that takes it in simulation, and at F mod 4 = 2 both edges coincide. The simulation has no routing delay. A routed crossing path longer than that margin (the crossing bound allows 8.1 ns) takes the count one link cycle later, so in hardware the one-layer floor can be 1,869. With two layers the margin is 8.14 ns and the floor stays 1,885. The maximum follows from the requirement that a symbol's words leave within three symbol periods (5,184 link cycles, 56.25 µs) of its last sample at the ADC pins. The symbol's end on the link timeline reaches the pins later than that sample by the 24 link cycles from the strobe's sampling edge to position 0, the link's half cycle after the reference edge with the phase check's bound (5.43 + 2.2 ns), and one sample (16.28 ns) less the time from the reference edge to the end of the marked sample, taken as 2 ns (assumed, the least that keeps the ADC's sample boundary clear of the sampling edge): 282.32 ns, or 26.02 link cycles. A later sample boundary only shortens this. L + 2N may therefore be at most 5,157 link cycles, which gives 3,621 at 768 bins and 3,525 at 816, with 11 ns to spare at either layer count. The ODDRX2F latency enters the 24 link cycles as the modelled one cycle (assumed), and every further link cycle of it must come off both maxima.
+  L0 = ⌊(3F + 43)/4⌋ + 10 link cycles.
+
+The count crosses on the slot tag path, whose routed delay may be up to 8.1 ns (clock-reset plan). Its change can therefore be captured by the first link edge after it or by the next one, depending on the build, and a floor at L0 would pass in one build and fail in another. We take one link cycle of margin and make it a rule of the link:
+
+  floor = L0 + 1 = ⌊3(F + 1)/4⌋ + 21 link cycles.
+
+At the floor the count passes when it reaches the synchronizer up to g + T_L after its datapath edge, where g is the time from that edge to the next link edge, so at least 2.71 + 10.85 = 13.56 ns for any F. The longest arrival is 10.9 ns (8.1 ns of path, 2.2 ns of link clock offset, the phase check's bound, 0.6 ns of setup and uncertainty, assumed), so both capture edges pass at the floor. One cycle below the floor the rule marks the symbol invalid, whichever edge took the count. The floor is therefore the same after every reset and relock and in every build, and the count path needs no bound beyond its present one. The floor does not depend on the band, because the check needs only pair 0, and the link reads later pairs every 4 link cycles (5.33 datapath cycles) while the datapath writes them every 5 datapath cycles, so the margin grows along the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, layers
+     - F
+     - Count changes after a reference edge
+     - Time to the next link edge
+     - L0
+     - Floor
+     - Latest arrival that passes at the floor
+   * - 768, 1
+     - 2,497
+     - 0 ns
+     - 5.43 ns
+     - 1,893
+     - 1,894
+     - 16.28 ns
+   * - 816, 1
+     - 2,497
+     - 0 ns
+     - 5.43 ns
+     - 1,893
+     - 1,894
+     - 16.28 ns
+   * - 768, 2
+     - 2,530
+     - 8.14 ns
+     - 8.14 ns
+     - 1,918
+     - 1,919
+     - 18.99 ns
+   * - 816, 2
+     - 2,530
+     - 8.14 ns
+     - 8.14 ns
+     - 1,918
+     - 1,919
+     - 18.99 ns
+
+``link_tx`` takes the floor as a constant per ``LAYERS`` computed from the same stage latencies, and the model's ``latency_floor(layers)`` gives the same figure for the testbench. A change of any stage latency moves F and therefore the floor.
+
+The maximum is set by the requirement that a symbol's words leave within three symbol periods (5,184 link cycles, 56.25 µs) of its last sample. We measure from the end of the last sample at the ADC pins to the end of the last word at the link pins. The symbol's end on the link timeline reaches the pins later than that sample by 24 link cycles (260.42 ns), the link's half cycle after R' with the phase check's bound on its offset (5.43 + 2.2 ns), and one sample (16.28 ns) less the time β from R' to the end of the marked sample. β is at least 2 ns (interface timing budgets, Frame strobe). The excess is 282.32 ns, 26.02 link cycles, so L + 2N may be at most 5,184 − 26.02, that is 5,157 link cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Floor, 1 / 2 layers
+     - Maximum
+     - End of bin N − 1 after the link symbol end
+     - Last sample to last word, worst case
+   * - 768
+     - 1,894 / 1,919
+     - 3,621
+     - 3,621 + 1,536 = 5,157 link cycles
+     - 56,239 ns
+   * - 816
+     - 1,894 / 1,919
+     - 3,525
+     - 3,525 + 1,632 = 5,157 link cycles
+     - 56,239 ns
+
+Both leave 11 ns within the 56,250 ns of the requirement at either layer count, since the layer count moves only the floor. The earlier maxima of 3,648 and 3,552 put the last word exactly three symbol periods after the link timeline's symbol end, which is 282 ns beyond the requirement when measured from the sample. The ODDRX2F latency enters the 24 link cycles as the modelled one cycle (assumed), and every further link cycle of it must come off both maxima.
 
 Output slots
 ------------
@@ -235,10 +310,11 @@ Link clock phase
 
 CLKDIVF can start on either edge of the edge clock, so the link clock has two phases 5.43 ns apart. The strobe input is timed for the phase whose rising edges fall 5.43 ns after the rising edges of the reference (half a link period), which centres the strobe's sampling edge between two ``ref_clk`` edges. The two phases cannot be told apart by sampling the link clock at arbitrary datapath edges, so ``link_phase`` counts datapath cycles modulo 4 from ``ref_toggle`` and samples the link clock only in the cycle whose edge lies 8.14 ns after a reference edge. There the wanted phase reads high, and both link edges are 2.7 ns away.
 
-- ``ref_toggle`` passes a two-flop synchronizer, and its change restarts the cycle count. This assumes that ``ref_toggle`` changes between 0 and about 7.5 ns after the reference edge at the PLL input, which covers the clock insertion delay and the clock-to-out of the toggle flop.
+- ``ref_toggle`` passes a two-flop synchronizer, and its change restarts the cycle count. This assumes that ``ref_toggle`` changes 1.6 to 6.5 ns after the reference edge at the PLL input, including the clock insertion delay and the clock-to-out of the toggle flop (clock-reset plan, crossings).
 - 16 high samples in a row (one per reference period) set ``phase_ok``.
 - 4 low samples in a row pulse ``ALIGNWD`` for 4 datapath cycles, which slips CLKDIVF by one edge clock cycle, and the check then waits 64 datapath cycles before it samples again.
 - Any low sample clears ``phase_ok`` again.
+- ``ref_slot`` is a register, high in count 1, the cycle that ends on the datapath edge at a reference edge, two cycles ahead of the sample cycle. The strobe input loads its copies only at that edge. It stays low in the reset and until the count has been set by two changes of the toggle, since the first change after the reset can come from the reset value of the toggle's edge detector.
 - ``phase_ok`` leaves through a register of its own, one cycle after the decision, because its readers (control and the reset logic) are placed far from the link pins.
 
 The check is reset only by the loss of PLL_REF lock, so a datapath reset does not disturb the link.
@@ -246,7 +322,7 @@ The check is reset only by the loss of PLL_REF lock, so a datapath reset does no
 Resets
 ------
 
-A link reset alone stops the link after the link cycle in progress at the pins. The data, clock and frame pairs then go low and stay low, which the decoder board reads as no link, and the serializers are reset once the pins are low. The reset reaches the link on its own clock through ``link_reset``, so the serializer inputs change only at rising edges of the link clock, and the pins stop and start on whole link cycles (clock and reset plan, Link reset). The link timeline restarts at the next frame strobe after the reset, and from then on symbols are sent as usual. Symbols whose release timer was running at the reset are not sent, and a symbol cut in mid-transmission cannot be decoded. The settings registers keep their values.
+A link reset alone stops the link after the link cycle in progress at the pins. The data, clock and frame pairs then go low and stay low, which the decoder board reads as no link, and the serializers are reset once the pins are low. The reset reaches the link on its own clock through ``link_reset``, so the serializer inputs change only at rising edges of the link clock, and the pins stop and start on whole link cycles (clock and reset plan, Link reset). The link timeline restarts at the next frame strobe that rises after the reset, and from then on symbols are sent as usual. The strobe flop and the flop behind it reset to "strobe already high", so a strobe that is high when the reset ends does not start the timeline. Symbols whose release timer was running at the reset are not sent, and a symbol cut in mid-transmission cannot be decoded. The settings registers keep their values.
 
 A datapath reset alone leaves the link running. Symbols whose passes do not run are sent invalid, because their slots either hold another symbol number or hold a symbol that was already released, and a symbol whose pass is cut is sent with zeros after the last written pair.
 
@@ -285,12 +361,12 @@ Link registers are at 0x2000 to 0x2005. Settings keep their values through a lin
      - read/write
    * - 0x2004
      - ``INVALID_COUNT``
-     - ``[31:0]`` symbols failing the slot check, straddling a latency change or skipped, saturating
+     - ``[31:0]`` symbols failing the slot check, below the floor, straddling a latency change or skipped, saturating
      - 0
      - read, any write clears
    * - 0x2005
      - ``LINK_STATUS``
-     - ``[0]`` timeline running, ``[1]`` release skipped, ``[2]`` slot check failed, ``[3]`` underrun, ``[4]`` band of the datapath's last pass, ``[27:16]`` active latency after the clamp
+     - ``[0]`` timeline running, ``[1]`` release skipped, ``[2]`` slot check failed or latency below the floor, ``[3]`` underrun, ``[4]`` band of the datapath's last pass, ``[27:16]`` active latency after the clamp
      - 0
      - read, writing 1 clears bits 1 to 3
 
@@ -314,6 +390,8 @@ Model
      - every symbol found in a stream of nibbles, with its first link cycle, header, words and a framing flag
    * - ``latency_active(register, bins)``
      - the clamped latency
+   * - ``latency_floor(layers)``
+     - the lowest latency that gives valid symbols, from the stage latencies of ``passes.first_output_cycles``
    * - ``release_schedule(ends, latencies, bins)``
      - release cycles with the skip rule applied
 

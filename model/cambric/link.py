@@ -2,10 +2,16 @@
 
 import numpy as np
 
+from . import passes
+
 SYMBOL_LINK_CYCLES = 1728
 STROBE_TO_ZERO = 24
-LATENCY_MAX = {768: 3621, 816: 3525}
+HANDOVER_PERIODS = 2                # strobe's reference edge to the edge at which its copies change
+LAST_WORD_END = 5157               # link symbol end to the end of bin N - 1, at most
+LATENCY_MAX = {bins: LAST_WORD_END - 2 * bins for bins in (768, 816)}
 LATENCY_MIN = 4
+COUNT_STEP = 15                     # datapath cycles from a pass's first output strobe to its count step
+COUNT_LEAD = 9                      # link cycles from the count's first synchronizer flop to the pins
 PRBS_KEY = 0x2545F491
 SOURCE_DATA, SOURCE_CONSTANT, SOURCE_PRBS, SOURCE_ZERO = 0, 1, 2, 3
 
@@ -34,6 +40,17 @@ def prbs_lane(seed, lane, nbits):
 
 def latency_active(register, bins):
     return int(min(max(register, LATENCY_MIN), LATENCY_MAX[bins]))
+
+
+def latency_floor(layers):
+    """Lowest LATENCY whose symbols pass the slot check, with one link cycle of margin.
+
+    The count step comes (F + COUNT_STEP) datapath cycles after the datapath's symbol end, which
+    is half a link cycle ahead of the link's symbol end at the pins. Three datapath cycles are
+    four link cycles, so the step is counted in quarter link cycles.
+    """
+    quarters = 3 * (passes.first_output_cycles(layers) + COUNT_STEP) - 2
+    return quarters // 4 + COUNT_LEAD + 2
 
 
 def make_header(frame, symbol, valid, pilot, bins):

@@ -11,7 +11,7 @@ module tb_pass;
   always #5 clk = !clk;
 
   // INPUTS
-  logic       rst = 1'b1, strobe_sync = 1'b0, bad = 1'b0, band = 1'b0, swap_write = 1'b0;
+  logic       rst = 1'b1, strobe_ref = 1'b0, bad = 1'b0, band = 1'b0, swap_write = 1'b0;
   logic [7:0] frame_len = 8'd8, swap_frame_in = '0;
 
   // DUT
@@ -21,7 +21,7 @@ module tb_pass;
   pass_info_t lead_info, info;
   logic [7:0] swap_frame;
 
-  dp_timeline timeline (.clk, .rst, .strobe_sync, .frame_len, .tl, .slip);
+  dp_timeline timeline (.clk, .rst, .strobe_ref, .frame_len, .tl, .slip);
 
   pass_ctrl #(.LEAD(LEAD)) control (
     .clk, .rst, .tl, .band, .bad, .swap_write, .swap_frame_in,
@@ -59,7 +59,7 @@ module tb_pass;
   // Inputs of cycle n are applied and outputs of cycle n are sampled between its edges.
   always @(negedge clk) begin
     while (next_change < change_count && longint'(changes[next_change][52:21]) <= cycle) begin
-      {rst, strobe_sync, bad, band, frame_len, swap_write, swap_frame_in} = changes[next_change][20:0];
+      {rst, strobe_ref, bad, band, frame_len, swap_write, swap_frame_in} = changes[next_change][20:0];
       next_change++;
     end
 

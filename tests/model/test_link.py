@@ -1,7 +1,9 @@
+import math
+
 import numpy as np
 import pytest
 
-from cambric import link
+from cambric import link, passes
 
 
 # PRBS
@@ -114,6 +116,53 @@ def test_latency_clamp():
     assert link.latency_active(2400, 816) == 2400
     assert link.latency_active(4095, 768) == 3621
     assert link.latency_active(4095, 816) == 3525
+    assert link.latency_active(3622, 768) == 3621
+    assert link.latency_active(3525, 816) == 3525
+
+
+# Clock periods of the link section, in ns
+T_DP = 1e3 / 122.88
+T_LINK = 1e3 / 92.16
+
+
+@pytest.mark.parametrize("layers,first_output,floor", [(1, 2497, 1894), (2, 2530, 1919)])
+def test_latency_floor_figures(layers, first_output, floor):
+    assert passes.first_output_cycles(layers) == first_output
+    assert link.latency_floor(layers) == floor
+    assert link.latency_floor(layers) == 3 * (first_output + 1) // 4 + 21
+
+
+@pytest.mark.parametrize("layers", [1, 2])
+def test_latency_floor_from_timing(layers):
+    # The count steps 15 datapath cycles after the first output strobe, counted from the datapath
+    # symbol end, which lies half a link cycle ahead of the link's symbol end at the pins. The
+    # first synchronizer flop must take it 9 link cycles before the first nibble, and the floor
+    # keeps one link cycle above the lowest latency that passes with no routing delay.
+    first_output = passes.first_output_cycles(layers)
+    change = (first_output + 15) * T_DP - T_LINK / 2
+    lowest = next(latency for latency in range(1, 4096) if (latency - 9) * T_LINK > change + 1e-6)
+    assert link.latency_floor(layers) == lowest + 1
+
+    # at the floor both link edges that may take the count pass, the latest arrival being 10.9 ns
+    capture = (link.latency_floor(layers) - 9) * T_LINK
+    first_edge = math.ceil((change + 1e-6) / T_LINK) * T_LINK
+    assert capture - change >= 13.56 - 0.01
+    assert first_edge + T_LINK <= capture + 1e-6
+    assert capture - change > 10.9
+
+
+@pytest.mark.parametrize("bins", [768, 816])
+def test_latency_maximum(bins):
+    # last word within three symbol periods of the end of the last sample at the ADC pins: the link
+    # symbol end is 24 link cycles, 5.43 ns of link phase, 2.2 ns of phase bound and one sample less
+    # 2 ns after it
+    excess = 24 * T_LINK + T_LINK / 2 + 2.2 + 2 * T_DP - 2.0
+    assert abs(excess - 282.32) < 0.01
+    budget = 3 * 1728 - excess / T_LINK
+    assert link.LATENCY_MAX[bins] == math.floor(budget) - 2 * bins
+    last_word = (link.LATENCY_MAX[bins] + 2 * bins) * T_LINK + excess
+    assert 56250.0 - 11.0 - 1.0 < last_word <= 56250.0
+    assert link.LATENCY_MAX[bins] == {768: 3621, 816: 3525}[bins]
 
 
 @pytest.mark.parametrize("bins,drop", [(816, 94), (816, 95), (768, 190), (768, 191)])

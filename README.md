@@ -15,7 +15,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 | `sim/` | simulation models of the ECP5 primitives and of the SDRAM, written here |
 | `tests/model/` | model unit tests, the short scenario run and the run-summary tests (pytest) |
 | `tests/flash/` | tests of the configuration flash build and check (pytest) |
-| `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py` and `tb/make_diag_cases.py`, and small inputs of the run-summary tests |
+| `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py` and `tb/make_diag_cases.py`, small inputs of the run-summary tests, and two small place-and-route designs (`pnr_hold_demo`, `strobe_route`) |
 | `tests/mutants.csv` | planted-fault table, drawn by `scripts/mutate.py` |
 | `flow/` | synthesis, place-and-route, out-of-context and lint set-up, crossing list |
 | `formal/` | proofs of the capture unit's alignment state machine: equivalence with its enumerated predecessor, recovery from an illegal state |

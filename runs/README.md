@@ -40,3 +40,5 @@ Each folder records one run that decided something: its commit, the command, rep
 | `31-verification-8428a00` | 8428a00 and later, same RTL | every top-level case, the upgrade-band twins, coverage, gate-level and four-state runs, the test command |
 | `33-link-reset` | 2aec981, 0bde166 | the link reset taken on the link clock: the two new pin and serializer checks before and after, the reset, latency and main cases, unit benches, crossing structure |
 | `34-legalisation-order` | cbd3ae0 netlists | placement-only runs with the capture and history cells legalised first: better capture and datapath estimates on all four placements |
+| `35-strobe-input` | 7ef7054 to f1cc4b1 | the frame strobe's I/O register: synthesis, a small place-and-route test, the crossing check, the strobe cases |
+| `36-strobe-handover` | 34327fd | the strobe's stages from the pin to the copies: a small routed test on four seeds against the previous structure, synthesis and crossings of both images, the top-level cases, checks seen failing |
