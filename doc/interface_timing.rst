@@ -471,7 +471,7 @@ Routed delays to read
      - under 1.9 ns, the p of the ADC phase requirement above
    * - Frame strobe
      - every hop from ``strobe_taken`` to the copies
-     - one datapath cycle, timed by nextpnr as part of the datapath clock
+     - one datapath cycle, timed by nextpnr as part of the datapath clock. ``scripts/strobe_delay.py`` prints the routed delay of each stage for every seed of ``make release``, and fails a seed whose pin still drives a fabric net or that lacks a stage
    * - Link phase check
      - link clock at the ``link_phase`` sample flop against the datapath clock
      - ±2.2 ns of the nominal 2.7 ns quarter-period offset (clock-reset plan)

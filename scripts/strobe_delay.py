@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Routed delay from the frame strobe pin to each register that samples it, per seed.
+"""Routed delays of the frame strobe's stages from its I/O register to the copies, per seed.
 
-Reads the detailed net timing of report.json (nextpnr --detailed-timing-report). A run
-folder without the report, without the strobe's net or with a sink that is not a flip-flop
-input is an error.
+Reads the detailed net timing of report.json (nextpnr --detailed-timing-report). The pin must
+drive no fabric net, since its only load is the I/O register in the pin's IOLOGIC, and every
+stage must have its routed net. A run folder without the report, with a fabric net on the pin or
+with a stage missing is an error.
 """
 import argparse
 import glob
@@ -13,23 +14,44 @@ import sys
 
 PIN_NET = "frame_strobe$TRELLIS_IO_IN"
 
+# Nets of each stage by the register that drives them. nextpnr lists no net timing for the
+# IOLOGIC's output, so the hop from the pin register is seen only in the datapath clock's paths.
+STAGES = [
+    ("strobe_taken to the first stages", "u_strobe_input.strobe_taken_"),
+    ("capture chain, near to middle", "u_strobe_input.capture_near_"),
+    ("capture chain, middle to far", "u_strobe_input.capture_middle_"),
+    ("capture chain, far to the four copies", "u_strobe_input.capture_far_"),
+    ("capture copies to their synchronizers", "u_strobe_input.g_capture["),
+    ("link and datapath chain", "u_strobe_input.stage_"),
+    ("link copy to the link strobe flop", "u_strobe_input.link_copy_n_"),
+    ("datapath copy to the timeline", "u_strobe_input.ref_copy_"),
+]
 
-def strobe_sinks(report_path):
+
+def stage_delays(report_path):
     with open(report_path) as handle:
         report = json.load(handle)
-    nets = [net for net in report.get("detailed_net_timings", []) if net.get("net") == PIN_NET]
-    if len(nets) != 1:
-        raise ValueError(f"{report_path}: {len(nets)} nets named {PIN_NET}, expected one")
-    sinks = []
-    for endpoint in nets[0]["endpoints"]:
-        delay = endpoint["delay"]
-        if endpoint.get("port") not in ("M", "DI", "D") or not endpoint.get("event", "").startswith("posedge"):
-            raise ValueError(f"{report_path}: strobe sink {endpoint.get('cell')} port "
-                             f"{endpoint.get('port')} ({endpoint.get('event')}) is not a flip-flop input")
-        sinks.append((endpoint["cell"], endpoint["event"].split(" ", 1)[1], min(delay), max(delay)))
-    if not sinks:
-        raise ValueError(f"{report_path}: the strobe net has no sink")
-    return sinks
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        raise ValueError(f"{report_path}: no detailed net timing")
+    pin = [net for net in nets if net.get("net") == PIN_NET]
+    if pin:
+        loads = ", ".join(endpoint["cell"] for endpoint in pin[0]["endpoints"][:3])
+        raise ValueError(f"{report_path}: the strobe pin drives fabric loads ({loads}), "
+                         f"so its I/O register is not packed")
+
+    rows = []
+    missing = []
+    for label, driver in STAGES:
+        loads = [endpoint for net in nets if net.get("driver", "").startswith(driver)
+                 for endpoint in net["endpoints"]]
+        if not loads:
+            missing.append(driver)
+            continue
+        rows.append((label, max(endpoint["delay"][1] for endpoint in loads), len(loads)))
+    if missing:
+        raise ValueError(f"{report_path}: no routed net from {', '.join(missing)}")
+    return rows
 
 
 def main():
@@ -49,14 +71,14 @@ def main():
             failures += 1
             continue
         try:
-            sinks = strobe_sinks(report_path)
-        except (ValueError, KeyError, json.JSONDecodeError) as error:
+            rows = stage_delays(report_path)
+        except (ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
             print(f"== {run}: {error}")
             failures += 1
             continue
         print(f"== {run}")
-        for cell, clock, low, high in sorted(sinks):
-            print(f"   {low:6.3f} ns  {cell}  ({clock})")
+        for label, delay, count in rows:
+            print(f"   {delay:6.3f} ns  {label} ({count} loads)")
     return 1 if failures else 0
 
 
