@@ -99,7 +99,9 @@ The frame strobe is taken beside its pin at the right edge (x 126, y 89) and car
      - ``u_strobe_input.capture_middle``
      - x 58 to 72, y 56 to 76
 
-The copy's route to its capture unit's synchronizer crosses from the datapath clock to a capture clock, so nextpnr does not time it, and without a region the placer may leave the copy near the pin. The middle stage keeps the two hops on either side of it under half the device. A region of a single flip-flop leaves the capture logic free, unlike the capture bands below, and in the small routed test of ``tests/cases/strobe_route`` every seed placed at once. Whether they legalise as quickly in the full images has not been run.
+The copy's route to its capture unit's synchronizer crosses from the datapath clock to a capture clock, so nextpnr does not time it, and without a region the placer may leave the copy near the pin. The middle stage keeps the two hops on either side of it under half the device. A region of a single flip-flop leaves the capture logic free, unlike the capture bands below, and in the small routed test of ``tests/cases/strobe_route`` every seed placed at once. In both synthesized images each of the five regions takes exactly one cell by name, a ``TRELLIS_FF`` fed by another flip-flop, and each capture copy drives only the first flop of its unit's strobe synchronizer, so no LUT joins them by group or by fan-in. Whether they legalise as quickly in the full images has not been run.
+
+``flow/legalise_order.py`` renames the capture and history cells (``g_adc[*]``, ``g_history[*]``) so that the final legalisation gives them sites first, and leaves the strobe cells (``u_strobe_input.*``) to be placed after them. A capture copy runs on the datapath clock, so it needs a slice in its region whose other flip-flop is free or on the datapath clock. Where the capture cells have already taken every slice of the region with their own clocks, the random search has no site for the copy, which is the same failure as the capture bands below. The two steps have not been run together on a full image.
 
 Upgrade regions
 ~~~~~~~~~~~~~~~
