@@ -374,6 +374,8 @@ The same script checks the strobe's I/O register. The RTL instantiates ``IFS1P3D
      - Result
    * - Both images synthesized with ``flow/synth.tcl`` (netlists, RTL with the stages of 34327fd)
      - passes in both, and every crossing row including the three strobe rows passes (106 passed, 0 failed)
+   * - Both images synthesized with ``flow/synth.tcl`` and renamed by ``flow/legalise_order.py`` (netlists, RTL with the stages and the link reset, 9234626)
+     - passes in both, 53 passed and 0 failed in each image (``runs/37-strobe-link-reset``)
    * - ``strobe_input``, ``link_phase`` and ``clock_gen`` alone, placed and routed with the project's LPF
      - passes: ``frame_strobe$tr_io$IOL`` at X126/Y89, ``FF.INREGMODE`` = ``FF``, clocked by CLKOP
    * - ``tests/cases/strobe_route`` (the same with the link clocking, one ODDRX2F and the capture synchronizers), seed 1

@@ -3,7 +3,7 @@ Design review
 
 The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it, and two found by top-level cases.
 
-Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. The 70 cases other than the four 252-symbol rate cases were run on the RTL of commit 8428a00 under coverage and 69 passed. ``link_reset_frame32_816_2l`` failed because a link reset could cut the link clock's last cycle (row SR-6), and with the link reset of commit 0bde166 all 70 pass in plain runs, without coverage (``runs/33-link-reset``). ``reset_dp_pass_768_1l``, which had failed on two words after the datapath reset, passes since the testbench counts the writes that land after the reset edge and the model cuts the covariance store at chunk granularity (row SR-4). A row whose test does not exist says "not yet tested".
+Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. The 70 cases other than the four 252-symbol rate cases were run on the RTL of commit 8428a00 under coverage and 69 passed. ``link_reset_frame32_816_2l`` failed because a link reset could cut the link clock's last cycle (row SR-6), and with the link reset of commit 0bde166 all 70 pass in plain runs, without coverage (``runs/33-link-reset``). With the frame strobe input and its three new cases added to that RTL, all 73 of the 73 cases other than the rate cases pass (``runs/37-strobe-link-reset``). ``reset_dp_pass_768_1l``, which had failed on two words after the datapath reset, passes since the testbench counts the writes that land after the reset edge and the model cuts the covariance store at chunk granularity (row SR-4). A row whose test does not exist says "not yet tested".
 
 Architecture review
 -------------------
@@ -116,7 +116,7 @@ Later findings
      - serious
      - A link reset alone at an arbitrary point of a link cycle (``link_reset_frame32_816_2l``). The reset reached the ODDRX2F ``RST`` and the serializer nibbles asynchronously, so the pins stopped in the middle of a link cycle and ``link_clk`` showed a one-bit pulse, which the decoder board would take as a clock edge. The 768-bin link-reset cases passed only because their resets fell in the second half of a cycle, where ``link_clk`` is already low and only the data lanes were cut.
      - ``link_reset`` takes the reset on the link clock, clears the nibbles synchronously, resets the ODDRX2F only once the zeros have reached the pins and releases it four link cycles before the link logic (clock and reset plan, Link reset).
-     - Two testbench checks that every case runs: every change of ``RST`` or ``D0`` to ``D3`` of an ODDRX2F must fall in the time step of a rising ``SCLK`` edge (``tb/tb_assert.svh``), and every change of any of the ten link pins must fall on a bit boundary of the link cycle that ``link_clk`` started (``tb/tb_top.sv``). Both failed on ``link_reset_768_1l`` and ``link_reset_frame32_816_2l`` before the fix and pass after it.
+     - Two testbench checks that every case runs: every change of ``RST`` or ``D0`` to ``D3`` of an ODDRX2F must fall in the time step of a rising ``SCLK`` edge (``tb/tb_assert.svh``), and every change of any of the ten link pins must fall on a bit boundary of the link cycle that ``link_clk`` started (``tb/tb_top.sv``). Both failed on ``link_reset_768_1l`` and ``link_reset_frame32_816_2l`` before the fix and pass after it. With the strobe input, whose later timelines move the control resets of ``reset_ctrl_odd_768_1l`` and ``reset_ctrl_odd_816_2l`` into the first half of a link cycle, those two cases also pass, and the checks failed again on a copy of the RTL whose serializer reset bypasses ``link_reset`` (``runs/37-strobe-link-reset``).
 
 Combiner structure review
 -------------------------
@@ -273,9 +273,14 @@ The strobe input above loaded every copy at ``ref_slot`` straight from the regis
      - major
      - The path from ``strobe_io`` at AC31 (right edge, x 126) through the ``strobe_caught`` LUT to the capture copies beside the ADC pins (left edge) had one datapath cycle. In a small routed test of the strobe input alone it took 8.85 ns with the copies unplaced, and 9.16 to 9.70 ns on seeds 1 to 4 with the copies held beside the ADC pins, against 8.14 ns. nextpnr-ecp5 takes no multicycle exception, and the pin is fixed by the boards in the field.
      - ``strobe_taken`` takes the strobe at ``ref_slot`` beside the pin, and two chains of three free-running datapath flops carry it to the copies, so every copy changes four datapath cycles later, again on a reference edge, and no copy needs ``ref_slot``. The middle flop of the capture chain and each capture copy have single-flop regions. The timelines and the capture marks move together by one reference period, so the floor, the maxima and the windows are unchanged (interface timing budgets, Hand-over across the device).
-     - ``tests/cases/strobe_route/run.sh`` on seeds 1 to 4 meets the datapath clock with a worst path of 3.12 to 3.27 ns, and ``hops.py`` fails on the routed test of the previous structure (``runs/36-strobe-handover``). In the top-level cases 70 of 73 pass on 34327fd, including the sweep, width and reset cases of the strobe; the three misses are link resets that cut the link clock (README, known issue 7). The copy assertion fails when both chains are one flop shorter.
+     - ``tests/cases/strobe_route/run.sh`` on seeds 1 to 4 meets the datapath clock with a worst path of 3.12 to 3.27 ns, and ``hops.py`` fails on the routed test of the previous structure (``runs/36-strobe-handover``). In the top-level cases 70 of 73 passed on 34327fd, including the sweep, width and reset cases of the strobe; the three misses were link resets that cut the link clock, which ``link_reset`` settles, and with it all 73 pass (``runs/37-strobe-link-reset``). The copy assertion fails when both chains are one flop shorter.
    * - ST-8
      - minor
      - A change of ``strobe_taken`` that is still in a chain when the reference is lost reaches the copies four datapath edges later, and while PLL_REF is unlocked those edges need not lie on the reference grid. A copy can then change away from a reference edge.
      - None. The strobe is not sent without its reference, so this needs a reference loss within four datapath cycles after a strobe edge or fall was taken, and the outputs are invalid until the relock in any case. The copies of the previous structure changed at ``ref_slot``, whose count also runs free while the reference is lost.
      - By argument. In the cases that stop the reference the stop comes at least 37 µs after a strobe edge, and the copy assertion of ``tb_assert`` would report such a change.
+   * - ST-9
+     - minor
+     - With the strobe in the pin's IOLOGIC the pin drives no fabric net, so ``scripts/strobe_delay.py``, a step of ``make release``, finds no ``frame_strobe$TRELLIS_IO_IN`` net and stops, so that step would fail on every routed seed. Shown on the report of the small routed test (``0 nets named frame_strobe$TRELLIS_IO_IN, expected one``).
+     - The script now prints the routed delay of every stage from ``strobe_taken`` to the copies, and fails a seed whose pin still drives a fabric net or that lacks a stage.
+     - ``tests/model/test_strobe_delay.py``, with a pin that drives fabric flops and a missing stage among its inputs. The script on the small routed test's report of seed 1 (``runs/37-strobe-link-reset``).

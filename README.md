@@ -34,7 +34,7 @@ The test command is `make test`. It runs the model unit tests with the short sce
 | `make synth`, `make pack` | `synth_ecp5` of both images, `nextpnr-ecp5 --pack-only` and the pin check |
 | `make crossings-synth` | the crossing check on both synthesized netlists |
 | `make pnr` | place and route of both images on seeds 1 to 4, no allow-fail option, with the regions of `flow/floorplan.py` and a time limit per seed (`flow/pnr.sh`) |
-| `make release` | lint, tests and packing, then `flow/release.sh`: every seed, the run summary with hold and the release rule, the routed crossing check, the frame strobe delays, the bitstreams and placement pictures of the committed seed (`RELEASE_SEED`, 1), each step run even when one before it failed |
+| `make release` | lint, tests and packing, then `flow/release.sh`: every seed, the run summary with hold and the release rule, the routed crossing check, the routed delays of the frame strobe's stages, the bitstreams and placement pictures of the committed seed (`RELEASE_SEED`, 1), each step run even when one before it failed |
 | `make flash` | the factory and upgraded configuration flash files from the committed seeds, each checked by `scripts/check_flash.py` |
 | `make rates` | the four 252-symbol cases and the rates measured from their logs (`scripts/measure_rates.py`) |
 | `make scenarios` | the full-length model scenarios against the floating-point twin |
@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Main has one RTL change since, the link reset taken on the link clock (0bde166, merged in 2d2028a), which has passed every top-level case but the rate cases in simulation and has not been placed and routed. Each figure names the run that made it.
+Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Two RTL changes have come since, and neither has been placed and routed in a full image: the link reset taken on the link clock (0bde166, merged in 2d2028a) and the frame strobe input with its hand-over across the device (a851ea3 and 34327fd, applied in 9234626). Together they have passed every top-level case but the rate cases in simulation (`runs/37-strobe-link-reset`). Each figure names the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -58,8 +58,8 @@ Release 1.0 is not marked: the shipping image meets the release rule, the upgrad
 | Upgrade image: the same | not met: seeds 2 and 4 routed and missed the datapath (85.40 and 90.92 MHz) and one capture clock each (173.01 and 169.84 MHz), with no hold violation; the committed seed 1 and seed 3 were ended by the flow's four-hour limit with 57,828 and 1,265 arcs unrouted. The best upgrade datapath remains 126.65 MHz on the RTL before the status register (`runs/27-release-r14`) | `runs/32-release-r17`, cbd3ae0 |
 | Capture clocks, 184.32 MHz | shipping seeds 1 to 3: 213.54 to 311.82 MHz; missed on shipping seed 4 (178.06 and 181.09 MHz) and on one capture clock of each routed upgrade seed (169.84 and 173.01 MHz) | `runs/32-release-r17` |
 | Routed crossings clean in both images | clean on every routed seed: 47 groups on each of the four shipping and two routed upgrade seeds, 282 passed; the upgrade's were checked for the first time; seeds 1 and 3 of the upgrade have no routed design | `runs/32-release-r17` |
-| Frame strobe pin to its sampling flops | datapath 2.97 to 6.41 ns, link 1.07 to 5.20 ns over the routed seeds of both images, not constrained (known issue 3) | `runs/32-release-r17` |
-| Every top-level case bit-exact | on the release RTL 73 of the 74 cases pass, the miss being `link_reset_frame32_816_2l` (known issue 7); with the link reset of 0bde166 all 70 cases other than the rate cases pass | `runs/32-release-r17`, `runs/33-link-reset` |
+| Frame strobe pin to its sampling flops | release RTL: datapath 2.97 to 6.41 ns, link 1.07 to 5.20 ns over the routed seeds of both images, not constrained. With the strobe input the pin drives only its I/O register, which the crossing check finds in both synthesized images; its stages met the datapath clock in the small routed test (worst path 3.12 to 3.27 ns on seeds 1 to 4, 3.14 ns again on seed 1 with the RTL of 9234626), and no full image has been routed (known issue 3) | `runs/32-release-r17`, `runs/36-strobe-handover`, `runs/37-strobe-link-reset` |
+| Every top-level case bit-exact | on the release RTL 73 of the 74 cases pass, the miss being `link_reset_frame32_816_2l` (known issue 7); with the link reset of 0bde166 all 70 cases other than the rate cases pass; with the link reset and the strobe input together all 73 cases other than the rate cases pass, the three strobe cases among them | `runs/32-release-r17`, `runs/33-link-reset`, `runs/37-strobe-link-reset` |
 | Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,307.509 ns after the symbol's end at `LATENCY` 2,400, constant to 1 ps; the four rate cases pass again on the release RTL | `runs/29-rates-full-length`, `runs/32-release-r17` |
 | Latency at most three symbol periods from a symbol's last sample | met by the clamp: `LATENCY` is limited to 3,621 link cycles at 768 bins and 3,525 at 816, which puts the last word 11 ns inside the bound by the link section's arithmetic (assumed figures marked there); at the default 2,400 the last word leaves 2.29 and 2.35 symbol periods after the symbol's end | link section, `runs/29-rates-full-length`, `runs/31-verification-8428a00` |
 | Latency constant across resets and relocks | met in every reset, reference-loss and relock case; depends on the strobe window in hardware (known issue 3) | `runs/32-release-r17` |
@@ -69,7 +69,7 @@ Release 1.0 is not marked: the shipping image meets the release rule, the upgrad
 | Gate-level smoke run and four-state run | both pass on the release RTL, 1,942 s | `runs/32-release-r17` |
 | Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0 | `runs/05-ooc`, `runs/06-engines-ooc` |
 | Configuration flash with both images and a shipping fallback | `make flash` builds and checks both files; shown on the fourteenth run's routed designs; not built from the release, whose committed upgrade seed has no configuration; the fallback itself only on a board (known issue 21) | `tests/flash`, `doc/pin_plan.rst` |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of e5791bc (the link reset merged) with an empty HOME in 636 s; later commits change only documents and records | `.ci/run` |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of e5791bc (the link reset merged) with an empty HOME in 636 s; not run since the strobe input was applied (9234626), which changes RTL, flow and tests | `.ci/run` |
 
 `runs/README.md` lists every release attempt with what it decided.
 
@@ -102,28 +102,28 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow does not do it yet.
+1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow now does it (`flow/legalise_order.py`), which no routed run has used yet.
 2. **Upgrade image.** In the seventeenth run the two routed seeds missed the datapath (85.40 and 90.92 MHz) through single LUTs of the history buffers' level trigger placed 35 to 73 tiles from their registers, and one capture clock each (169.84 and 173.01 MHz); the committed seed did not finish routing within four hours (`runs/32-release-r17`). The front-end regions now hold only hard blocks, which helped the captures and cost the datapath against the fourteenth run (126.65 MHz, `runs/27-release-r14`); legalising the capture and history cells first is the next step (`runs/34-legalisation-order`).
-3. **Frame strobe window.** The strobe is sampled by a fabric flop in each of the datapath and link domains, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns in the seventeenth run, so a build can put it inside a sampling edge's window and a relock can then move every output by a link cycle (interface timing budgets, Frame strobe). A revision with the strobe in an I/O register and its copies reached over four timed datapath stages is kept in the history, not taken (branch strobe-io-2 at 46ab449, recorded by d90d1e8): it met in a small routed test (3.12 to 3.27 ns against 8.14 ns) and passed 70 of 73 cases, the three misses being the cut link clock that the link reset change settles, and it has not been combined with that change or placed and routed.
+3. **Frame strobe input, not yet routed in a full image.** On the release RTL a fabric flop in each of the datapath and link domains samples the strobe, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns, so a build could put it inside a sampling edge's window (interface timing budgets, Frame strobe). The present RTL samples it once, by an `IFS1P3DX` in the IOLOGIC of its pin on the datapath clock, takes it beside the pin at the datapath edge on each reference edge and carries it to the datapath, link and four capture copies over four datapath flops, so every copy changes one reference period later, on a reference edge (`strobe_input`). The small routed test met on seeds 1 to 4 (worst datapath path 3.12 to 3.27 ns against 8.14 ns, `runs/36-strobe-handover`). No full image with it has been placed and routed, so the register's packing on every seed, the routed bounds (2.6 ns into the link, 1.9 ns from each capture copy, 6.5 ns for the reference toggle) and the legalisation of the five single-flop strobe regions are open (known issue 22). The toggle's 1.6 ns lower bound rests on an unmeasured insertion delay, and the gate-level and four-state runs have not been run with the strobe input.
 4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD (`REGMODE` stays `NOREG` even for a register right behind the read), so the 4.26 ns clock-to-output shares a cycle with the route to the next register. The FFT, factor engine, covariance accumulator and combiner are each limited by it out of context (`runs/05-ooc`, `runs/06-engines-ooc`), and the factor store, history and pilot estimate reads are among the worst met paths in the full device.
 5. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on assumed figures: the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor). Every further link cycle of output latency comes off both maxima, and the 11 ns of margin cover no more.
-6. **Latency floor.** The floor of ⌊(3F + 1)/4⌋ + 21 link cycles (1,894 with one layer, 1,918 with two) assumes the datapath-to-link written count arrives in the link cycle that simulation shows. With two layers the count changes on the same instant as the link edge that takes it, so a routed delay moves the floor to 1,919.
-7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). Main now takes the reset on the link clock through `link_reset` (0bde166): all 70 non-rate cases pass with two new pin and serializer checks, but the change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset; `runs/33-link-reset`).
+6. **Latency floor.** The floor is a rule of the link: `link_tx` fails the slot check of a symbol whose latency is below ⌊3(F + 1)/4⌋ + 21 link cycles, whatever the written count shows, which is 1,894 with one layer and 1,919 with two at both bands (link section, Latency floor). The cycle of margin that covers the routed count path is shown by the arithmetic only, since no routed design has the rule yet. The stage latencies in `cambric_pkg` (`STORE_READ`, `OUTPUT_REGISTER`, `COUNT_STEP`) are not read by the units that make those delays, so a change of a stage must be carried to the package by hand.
+7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). The present RTL takes the reset on the link clock through `link_reset`, and the pin and serializer checks pass in every case, also in the three cases that cut the link clock on the strobe revision alone (`link_reset_frame32_816_2l`, `reset_ctrl_odd_768_1l`, `reset_ctrl_odd_816_2l`, `runs/37-strobe-link-reset`). The change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset).
 8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded; a dropped read can return the outstanding read's data with a good status; a snapshot trigger written within about 200 µs of an arm after an SDRAM reset is lost. The first two need a host beyond the QSPI limits or a stopped domain clock (interface document, Where requests meet).
 9. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10), for the causes under "Resources by unit". The upgrade uses 147 of the 156 multipliers.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 does not hold-check paths between PLL outputs and gives the global network no skew; on a design whose clock passes through fabric LUTs it reported the wrong path (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure the interface timing budgets record would not fit the 1 ms recovery after a reference loss.
-12. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins, so only `tb_reg_xing` does that. The 2^23-word snapshot ring wrap never runs at the top level. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and lane sources are followed only in the `diag_lanes` cases. In `dp_reset` and `ctrl_reset` the reset cuts the factor-store writes of the pass before it, which the model treats as complete; every pass rewrites the factors, so those cases do not test that the store keeps its contents.
+12. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins, so only `tb_reg_xing` does that. The 2^23-word snapshot ring wrap never runs at the top level. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and lane sources are followed only in the `diag_lanes` cases. In `dp_reset` and `ctrl_reset` the reset cuts the factor-store writes of the pass before it, which the model treats as complete; every pass rewrites the factors, so those cases do not test that the store keeps its contents. `strobe_reset_768_1l` releases the link and datapath resets inside a 4 µs strobe and `strobe_width_768_1l` sends 10.2 ns strobes, but no case resets a capture unit inside a strobe, and the strobe cases run at 768 bins and one layer only.
 13. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches and `reg_xing` (87.7%) misses accesses that only its unit bench reaches; the whole RTL is at 97.0% (`runs/32-release-r17`).
 14. **Runs outside CI.** The gate-level smoke run, the four-state Icarus run (35 minutes together), coverage, the 252-symbol rate cases and full-size place and route run only on request.
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions and have not been checked against silicon or data-sheet figures.
-16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, pin-to-domain crossings (`frame_strobe`) and PLL control inputs are not traced, the reference toggle's global-buffer insertion delay is not in nextpnr's figure, and the asynchronously set level that `link_reset` synchronizes comes from a flop on the same link clock, so no row lists it (crossing check).
+16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, the frame strobe pin is judged only by its I/O register (packed into the pin's IOLOGIC on the datapath clock with no other load on the pin), PLL control inputs are not traced, the reference toggle's global-buffer insertion delay is not in nextpnr's figure, and the asynchronously set level that `link_reset` synchronizes comes from a flop on the same link clock, so no row lists it (crossing check).
 17. **Link without strobes.** Without strobes the link timeline follows the spacing of the last two strobes, not `FRAME_LEN` (link section).
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start.
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Capture state machine proofs.** The equivalence and recovery proofs of `make formal` cover the default parameters only (capture section).
 21. **Configuration fallback.** The fallback to the shipping image can only be shown on a board: `make flash` builds both flash files and `scripts/check_flash.py` checks their layout, but no run here has loaded a damaged primary image into an ECP5. It relies on the ECP5 dual boot behaviour that the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature" describes in its Introduction. Only that Introduction could be read here, so the jump command's position and bytes follow Project Trellis `ecpmulti --golden`, the jump page assumes a 64-Mbit part, and the balls of the dedicated configuration pins are not in the Trellis database and are unchecked (pin and bank plan, Configuration flash).
-22. **Floorplan by name and connectivity.** The flow's synthesis flattens the design, so a LUT carries no instance (only `make units` keeps the hierarchy, with `read_slang --keep-hierarchy`); `flow/floorplan.py` assigns it by its placement group or the registers that feed it (floorplan document). Regions for the capture units, alone or carved out of the front-end region, made the static placer's final legalisation run without end, so the capture units are not constrained.
+22. **Floorplan by name and connectivity.** The flow's synthesis flattens the design, so a LUT carries no instance (only `make units` keeps the hierarchy, with `read_slang --keep-hierarchy`); `flow/floorplan.py` assigns it by its placement group or the registers that feed it (floorplan document). Regions for the capture units, alone or carved out of the front-end region, made the static placer's final legalisation run without end, so the capture units are not constrained. Both images now have five single-flop regions for the strobe copies, one cell each, and `flow/legalise_order.py` gives the capture cells their sites before those copies, which must then find a slice with a free flip-flop or one on the datapath clock in their region; the strobe regions have only been placed in the small routed test, which has no capture logic and no renamed cells (floorplan document, Frame strobe regions).
 23. **Time limit per seed.** `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed; the upgrade's committed seed has reached that limit in the seventeenth run (`runs/32-release-r17`).
 24. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 15 minutes because the unit benches catch the present faults first.
 25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives, and the history buffers' level-trigger paths of two units run through one threshold register, which suggests that synthesis merged their masked copies (`runs/32-release-r17`). Neither is fixed.

@@ -42,3 +42,4 @@ Each folder records one run that decided something: its commit, the command, rep
 | `34-legalisation-order` | cbd3ae0 netlists | placement-only runs with the capture and history cells legalised first: better capture and datapath estimates on all four placements |
 | `35-strobe-input` | 7ef7054 to f1cc4b1 | the frame strobe's I/O register: synthesis, a small place-and-route test, the crossing check, the strobe cases |
 | `36-strobe-handover` | 34327fd | the strobe's stages from the pin to the copies: a small routed test on four seeds against the previous structure, synthesis and crossings of both images, the top-level cases, checks seen failing |
+| `37-strobe-link-reset` | 9234626 | the strobe input combined with the link reset: every case but the rate cases, unit benches, synthesis and crossing structure of both images, the small routed test, the strobe regions' cells, every new check on a bad input |
