@@ -34,7 +34,7 @@ synth: $(addprefix synth-,$(IMAGES))
 synth-%:
 	mkdir -p build/synth/$*
 	LAYERS=$(LAYERS_$*) OUT=build/synth/$* STAGE_LAYERS=$(LAYERS_$*) $(PYTHON) scripts/stage.py \
-	  --stamp build/synth/$*/.stamp --inputs 'rtl/*.sv' flow/synth.tcl flow/legalise_order.py \
+	  --stamp build/synth/$*/.stamp --inputs 'rtl/*.sv' flow/synth.tcl flow/legalise_order.py tb/gate/primitive_stubs.py \
 	  --outputs build/synth/$*/cambric.json -- \
 	  sh -c 'LAYERS=$(LAYERS_$*) OUT=build/synth/$* yosys -q -l build/synth/$*/yosys.log -c flow/synth.tcl \
 	    && $(PYTHON) flow/legalise_order.py build/synth/$*/cambric.json'

@@ -7,7 +7,8 @@ if {[info exists ::env(PARAMS)]} {
   foreach p [split $::env(PARAMS) " "] { if {$p ne ""} { lappend params -G $p } }
 }
 set sources [lsort [glob rtl/*.sv]]
-set primitives [exec yosys-config --datdir]/ecp5/cells_bb.v
+set primitives $out/primitives.v
+exec python3 tb/gate/primitive_stubs.py $primitives {*}$sources
 
 read_slang -v $primitives {*}$params --top $top {*}$sources
 synth_ecp5 -top $top -json $out/$top.json

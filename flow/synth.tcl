@@ -3,7 +3,8 @@ yosys -import
 set layers $::env(LAYERS)
 set out $::env(OUT)
 set sources [lsort [glob rtl/*.sv]]
-set primitives [exec yosys-config --datdir]/ecp5/cells_bb.v
+set primitives $out/primitives.v
+exec python3 tb/gate/primitive_stubs.py $primitives {*}$sources
 
 read_slang -v $primitives -G LAYERS=$layers --top cambric_top {*}$sources
 synth_ecp5 -top cambric_top -json $out/cambric.json

@@ -179,7 +179,7 @@ module combiner
   localparam int LATE_WIDTH = 128 * (1 + LAYERS);
 
   logic [LAYERS-1:0][2:0] modulation_word, modulation;
-  logic [LATE_WIDTH-1:0]  late_word, late_out, late, late_write;
+  logic [LATE_WIDTH-1:0]  late_word, late, late_write;
   logic [5:0]             late_addr;
   logic                   late_bin, late_enable;
   pass_info_t             info_word;
@@ -197,20 +197,21 @@ module combiner
     .clk, .write(pulse[3] | pulse[4]), .write_addr({late_bin ? pulse_pair[4] : pulse_pair[3], late_bin}),
     .write_data(start_mod[late_bin]), .read_addr(tok_addr[SLICE-1]), .read_data(modulation_word));
 
-  combiner_ram #(.WIDTH(LATE_WIDTH), .DEPTH(64), .BLOCK(1'b1)) late_ram (
-    .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read_addr(tok_addr[TERMS-4]),
-    .read_data(late_word));
+  // A read never meets a write to its address, because the residual trails the write by less
+  // than the depth
+  block_ram #(.WIDTH(LATE_WIDTH), .DEPTH(64)) late_ram (
+    .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read(1'b1),
+    .read_addr(tok_addr[TERMS-4]), .read_data(late_word));
 
   combiner_ram #(.WIDTH($bits(pass_info_t)), .DEPTH(32)) info_ram (
     .clk, .write(pulse[1]), .write_addr(pulse_pair[1]), .write_data(start_info),
     .read_addr(tok_addr[RESIDUAL-1][5:1]), .read_data(info_word));
 
-  // The EBR output goes through two registers before any logic: its clock-to-output time leaves
-  // no room for routing, so the first register has no other load and is placed by the EBR.
+  // The EBR output register is followed by one more register before any logic, so the spread
+  // of the late operands over the residual is a route of its own
   always_ff @(posedge clk) begin
     modulation <= modulation_word;
-    late_out   <= late_word;
-    late       <= late_out;
+    late       <= late_word;
   end
 
   // SLICER

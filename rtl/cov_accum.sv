@@ -156,24 +156,13 @@ module cov_accum
   end
 
   // COVARIANCE STORE
-  // Word {pair, chunk} holds one bin-half, so the update runs one chunk per
-  // cycle on a single read and a single write port. A colliding read is
-  // skipped below, so synthesis is told to build no collision bypass, which
-  // would add registers and a multiplexer on every bit of both ports.
-  (* no_rw_check *)
-  logic [CHUNK_BITS-1:0] store [2048];
+  // Word {pair, chunk} holds one bin-half, so the update runs one chunk per cycle on a single read
+  // and a single write port. The contents power up to zero like the EBR, and survive every reset.
   logic [10:0]           read_addr;
-  logic [CHUNK_BITS-1:0] read_raw, read_q;
+  logic [CHUNK_BITS-1:0] read_q;
   logic [10:0]           write_addr;
   logic [CHUNK_BITS-1:0] write_data;
   logic                  write_en;
-
-  // Contents power up to zero like the EBR, and survive every reset.
-  initial for (int k = 0; k < 2048; k++) store[k] = '0;
-
-  always_ff @(posedge clk) begin
-    if (write_en && !freeze) store[write_addr] <= write_data;
-  end
 
   // A read that meets a write on its address is skipped and keeps the
   // previous data. Reads and writes of one pass never meet on an address.
@@ -184,9 +173,13 @@ module cov_accum
   always_ff @(posedge clk) begin
     read_addr <= {ctl1.pair, ctl1.chunk};
     read_skip <= ctl7.valid && ctl7.write && {ctl7.pair, ctl7.chunk} == {ctl1.pair, ctl1.chunk};
-    if (!read_skip) read_raw <= store[read_addr];
-    read_q <= read_raw;
   end
+
+  // read_q is the EBR output register
+  block_ram #(.WIDTH(CHUNK_BITS), .DEPTH(2048)) store (
+    .clk, .write(write_en && !freeze), .write_addr(write_addr), .write_data(write_data),
+    .read(!read_skip), .read_addr(read_addr), .read_data(read_q)
+  );
 
   // UNPACK STORED CHUNK
   logic signed [25:0] stored [VALUES];

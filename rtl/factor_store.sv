@@ -16,36 +16,26 @@ module factor_store
 
   localparam int WORD_BITS = 2 * FACTOR_BITS;
 
-  (* no_rw_check *) logic [WORD_BITS-1:0] store [512];
-
-  // Contents power up to zero like the EBR, and survive every reset.
-  initial for (int k = 0; k < 512; k++) store[k] = '0;
-
-  // WRITE
-  always_ff @(posedge clk) begin
-    if (wr_valid && !freeze) store[wr_pair[8:0]] <= wr_f;
-  end
-
-  // READ
-  // The address is registered twice and the EBR read register drives rd_f,
-  // with no fabric output register. The placer could not legalize 564 flops
-  // around the EBR row, and the consumer registers rd_f anyway.
-  // The read enable leaves a flop straight for the EBR clock enables. The pass
-  // reads a bin thousands of cycles before writing it, so a read never meets
-  // a write to its pair, which a testbench assertion checks in every case.
-  logic [8:0]           read_addr, read_addr_2;
-  logic                 read_en, read_en_2;
-  logic [WORD_BITS-1:0] read_raw;
+  // READ ADDRESS
+  // The pass reads a bin thousands of cycles before writing it, so a read never meets a write to
+  // its pair, which a testbench assertion checks in every case. The read enable leaves a flop
+  // straight for the EBR clock enables.
+  logic [8:0] read_addr;
+  logic       read_en;
 
   always_ff @(posedge clk) begin
-    read_addr   <= rd_pair[8:0];
-    read_en     <= rd_valid;
-    read_addr_2 <= read_addr;
-    read_en_2   <= read_en;
-    if (read_en_2) read_raw <= store[read_addr_2];
+    read_addr <= rd_pair[8:0];
+    read_en   <= rd_valid;
   end
 
-  assign rd_f = read_raw;
+  // STORE
+  // The EBR output register drives rd_f, so the route to the combiner's input register starts
+  // at a register. The contents power up to zero and survive every reset.
+  block_ram #(.WIDTH(WORD_BITS), .DEPTH(512)) store (
+    .clk,
+    .write(wr_valid && !freeze), .write_addr(wr_pair[8:0]), .write_data(wr_f),
+    .read(read_en), .read_addr(read_addr), .read_data(rd_f)
+  );
 
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */

@@ -37,22 +37,13 @@ module fft_bfly #(
   logic [ABITS-1:0]   write_addr;
 
   if (BLOCK) begin : g_block
-    // An address is written four cycles after its read and read again DELAY - 4 cycles after
-    // that, so no read meets a write and the collision bypass is left out
-    (* ram_style = "block", no_rw_check *)
-    logic [35:0] mem [DELAY];
-    logic [35:0] read_raw, read_q;
-
-    // Read two cycles ahead of the word, so the data register is the operand
-    always_ff @(posedge clk) begin
-      read_raw <= mem[ahead_pos[ABITS-1:0]];
-      read_q   <= read_raw;
-    end
-
-    // Written one cycle after the shaped difference is registered
-    always_ff @(posedge clk) if (write_en) mem[write_addr] <= write_data;
-
-    assign delayed = read_q;
+    // Read two cycles ahead of the word, so the EBR output register is the operand, and written
+    // one cycle after the shaped difference is registered. An address is written four cycles after
+    // its read and read again DELAY - 4 cycles after that, so no read meets a write.
+    block_ram #(.WIDTH(36), .DEPTH(DELAY)) line (
+      .clk, .write(write_en), .write_addr(write_addr), .write_data(write_data),
+      .read(1'b1), .read_addr(ahead_pos[ABITS-1:0]), .read_data(delayed)
+    );
 
   end else begin : g_small
     (* ram_style = "distributed" *)

@@ -155,25 +155,20 @@ module pilot_estimator
   end
 
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-    // The pass never reads the address it writes, so no collision logic is wanted
-    (* no_rw_check *) logic [WORD_BITS-1:0] ram [1024];
-    logic [WORD_BITS-1:0] ram_q, ram_qq;
+    logic [WORD_BITS-1:0] ram_qq;
     logic [WORD_BITS-1:0] word_in;
-
-    // Retained RAM: power-up contents are zero like the model's
-    initial for (int i = 0; i < 1024; i++) ram[i] = '0;
 
     for (genvar b = 0; b < 2; b++) begin : g_bin
       assign word_in[b*$bits(antvec_t) +: $bits(antvec_t)] = write_data[b][l];
     end
 
-    // One register right after the RAM, shared by both reads: it holds h in the third
-    // cycle after the strobe and y0 in the fourth.
-    always_ff @(posedge clk) begin
-      if (write_en) ram[write_addr] <= word_in;
-      ram_q  <= ram[read_addr];
-      ram_qq <= ram_q;
-    end
+    // The EBR output register is shared by both reads: it holds h in the third cycle after the
+    // strobe and y0 in the fourth. The pass never reads the address it writes, and the contents
+    // power up to zero like the model's.
+    block_ram #(.WIDTH(WORD_BITS), .DEPTH(1024)) ram (
+      .clk, .write(write_en), .write_addr(write_addr), .write_data(word_in),
+      .read(1'b1), .read_addr(read_addr), .read_data(ram_qq)
+    );
 
     for (genvar b = 0; b < 2; b++) begin : g_read
       assign rd_h[b][l] = ram_qq[b*$bits(antvec_t) +: $bits(antvec_t)];

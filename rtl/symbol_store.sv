@@ -70,12 +70,12 @@ module symbol_store
   end
 
   // RAMS
+  // The EBR output register is rd_y, so the route to the combiner starts at a register. The pass
+  // reads the other bank, so a read never meets a write.
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     localparam int UNIT = a / 2;
 
     for (genvar c = 0; c < 2; c++) begin : g_column
-      (* no_rw_check *) cplx16_t ram [1024];     // the pass reads the other bank
-      cplx16_t    ram_q;
       logic       write_here;
       logic [9:0] wr_addr;
 
@@ -83,12 +83,10 @@ module symbol_store
                           && column_of(wr_bin_q[UNIT]) == 1'(c);
       assign wr_addr    = {wr_bank_q[UNIT], row_of(wr_bin_q[UNIT])};
 
-      always_ff @(posedge clk) begin
-        if (write_here) ram[wr_addr] <= wr_data_q[UNIT];
-        ram_q <= ram[rd_addr];
-      end
-
-      always_ff @(posedge clk) rd_y[c][a] <= ram_q;
+      block_ram #(.WIDTH($bits(cplx16_t)), .DEPTH(1024)) ram (
+        .clk, .write(write_here), .write_addr(wr_addr), .write_data(wr_data_q[UNIT]),
+        .read(1'b1), .read_addr(rd_addr), .read_data(rd_y[c][a])
+      );
     end
   end
 

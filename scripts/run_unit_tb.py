@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "tb" / "unit"))
 BENCHES = {
     "tb_factor": ("tb_factor", ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_rsqrt.sv",
                                 "factor_lstep.sv", "factor_sstep.sv", "factor_lane.sv", "factor_engine.sv",
-                                "factor_store.sv"], []),
+                                "block_ram.sv", "factor_store.sv"], []),
     "tb_pass": ("tb_pass", ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"], []),
     "tb_reg_xing": ("tb_reg_xing", ["cambric_pkg.sv", "sync_bit.sv", "reset_sync.sv", "reg_bus.sv", "reg_xing.sv",
                                     "dp_regs.sv"], []),
@@ -28,7 +28,7 @@ TIMEOUT = 300
 def combiner_sources(rtl):
     # every combiner unit, packages first
     units = sorted(f.name for f in rtl.glob("combiner_*.sv") if f.name != "combiner_pkg.sv")
-    return ["cambric_pkg.sv", "combiner_pkg.sv"] + units + ["combiner.sv"]
+    return ["cambric_pkg.sv", "combiner_pkg.sv", "block_ram.sv"] + units + ["combiner.sv"]
 
 
 def run_bench(name, rtl, work, plusargs, cases):
@@ -41,6 +41,8 @@ def run_bench(name, rtl, work, plusargs, cases):
     top, files, options = BENCHES[name]
     files = combiner_sources(rtl) if files is None else files
     sources = [rtl / f for f in files] + [ROOT / "tb" / "unit" / (top + ".sv")]
+    if "block_ram.sv" in files:
+        sources.append(ROOT / "sim" / "ecp5" / "dp16kd.sv")
     missing = [str(f) for f in sources if not f.is_file()]
     if missing:
         return False, "missing " + ", ".join(missing)

@@ -33,11 +33,13 @@ def synthesize(layers, folder, root):
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / "hier.json"
     sources = sorted(str(path) for path in (root / "rtl").glob("*.sv"))
-    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    primitives = folder / "primitives.v"
+    subprocess.run([sys.executable, str(root / "tb" / "gate" / "primitive_stubs.py"), str(primitives)] + sources,
+                   check=True, stdout=subprocess.DEVNULL)
     script = folder / "hier.ys"
     script.write_text(
-        "read_slang -v %s/ecp5/cells_bb.v --keep-hierarchy -G LAYERS=%d --top cambric_top %s\n"
-        "synth_ecp5 -noflatten -top cambric_top -json %s\n" % (datdir, layers, " ".join(sources), netlist))
+        "read_slang -v %s --keep-hierarchy -G LAYERS=%d --top cambric_top %s\n"
+        "synth_ecp5 -noflatten -top cambric_top -json %s\n" % (primitives, layers, " ".join(sources), netlist))
     with open(folder / "yosys.log", "w") as log:
         result = subprocess.run(["yosys", "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT,
                                 cwd=root, env=dict(os.environ, TMPDIR="/tmp"))

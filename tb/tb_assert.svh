@@ -108,10 +108,10 @@ end
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin
-  if (dut.u_datapath.u_factor_store.read_en_2 && dut.u_datapath.u_factor_store.wr_valid
-      && dut.u_datapath.u_factor_store.wr_pair[8:0] == dut.u_datapath.u_factor_store.read_addr_2)
+  if (dut.u_datapath.u_factor_store.read_en && dut.u_datapath.u_factor_store.wr_valid
+      && dut.u_datapath.u_factor_store.wr_pair[8:0] == dut.u_datapath.u_factor_store.read_addr)
     fail($sformatf("factor store: read of pair %0d meets a write to it",
-                   dut.u_datapath.u_factor_store.read_addr_2));
+                   dut.u_datapath.u_factor_store.read_addr));
 end
 
 // PAIR STROBE SPACING

@@ -7,9 +7,10 @@ import sys
 from pathlib import Path
 
 
-def library_path():
+def library_paths():
+    # DP16KD is declared in the simulation library, as a blackbox
     share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
-    return Path(share) / "ecp5" / "cells_bb.v"
+    return [Path(share) / "ecp5" / "cells_bb.v", Path(share) / "ecp5" / "cells_sim.v"]
 
 
 def defined_modules(sources):
@@ -29,7 +30,9 @@ def library_modules(text):
 
 def main():
     output, sources = Path(sys.argv[1]), sys.argv[2:]
-    library = library_modules(library_path().read_text())
+    library = {}
+    for path in library_paths():
+        library.update(library_modules(path.read_text()))
     used = set()
     for path in sources:
         used.update(re.findall(r"^\s*([A-Z][A-Z0-9_]+)\s*(?:#\s*\(|\w+\s*\()", Path(path).read_text(), re.M))
