@@ -199,7 +199,7 @@ Resets
    * - sdram
      - ctrl reset, ``DOMAIN_RESET[6]``
 
-Host settings, the active allocation-table bank, the swap request and every RAM survive every domain reset. They have power-up values instead of a reset and are changed only by register writes. The address, data and enable registers of the retained RAMs (covariance, factor, estimate, allocation table) are never reset, and their writes are blocked by a ``freeze`` input taken from a flop that samples the domain reset, so an asynchronous reset can stop a write but never corrupt one.
+Host settings, the active allocation-table bank, the swap request and every RAM survive every domain reset. They have power-up values instead of a reset and are changed only by register writes. The address, data and enable registers of the retained RAMs (covariance, factor, estimate, allocation table) are never reset, and their writes are blocked by a ``freeze`` input taken from a flop that samples the domain reset, so an asynchronous reset can stop a write but never corrupt one. The EBR output registers of ``block_ram`` are never reset either. A reset in the cycle of a read lets the read finish and the output register load, and the valid bits that the reset clears keep that word from being used.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

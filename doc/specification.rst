@@ -145,6 +145,47 @@ Every unit on the pass takes a pair record with a one-cycle ``valid`` strobe tha
 
 The residual of data symbol n is therefore in R_n, which is factored during pass n+1 and applied to symbol n+2. Every bin reads its factor before the same bin's new factor is written, so one factor store copy is enough.
 
+Block RAM reads
+---------------
+
+Yosys leaves every inferred DP16KD without its output register, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR before its route starts. The memories whose read data crosses to another unit, or went through a plain copy register that the placer pulled away from the EBR, are instead built by ``block_ram``. It instantiates DP16KD in 512 x 36 (pseudo dual-port), 1,024 x 18 or 2,048 x 9 mode by depth, writes on port A, reads on port B and sets ``REGMODE_A`` and ``REGMODE_B`` to ``OUTREG``. Read data appears two cycles after the read address, and nextpnr-ecp5 times the EBR output at 0.74 ns clock to output instead of 4.26 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Mode
+     - EBR
+     - Register that the output register replaces
+   * - symbol store, each antenna and column
+     - 1,024 x 18
+     - 2
+     - ``rd_y``
+   * - estimate store, each layer
+     - 1,024 x 18
+     - 15
+     - the second read register (``rd_h``, ``y0``)
+   * - factor store
+     - 512 x 36
+     - 16
+     - the second read address register
+   * - covariance store
+     - 2,048 x 9
+     - 22
+     - ``read_q``
+   * - FFT delay lines, stages 0 to 5
+     - 1,024 x 18 (stage 0), 512 x 36
+     - 2, then 1 each
+     - the read data register
+   * - combiner residual vectors
+     - 512 x 36
+     - 8 (one layer), 11 (two layers)
+     - the first register behind the read
+
+Every latency of the pass is therefore unchanged. The output registers have no reset, and the write ports are the same as before, so a reset in the cycle of a read is harmless (clock and reset plan, Resets).
+
+The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the history buffers, the allocation table, the output slots and the snapshot FIFO are still inferred.
+
 Model
 -----
 

@@ -8,7 +8,7 @@ if {[info exists ::env(PARAMS)]} {
 }
 set sources [lsort [glob rtl/*.sv]]
 set primitives $out/primitives.v
-exec python3 tb/gate/primitive_stubs.py $primitives {*}$sources
+exec python3 [file dirname [file normalize [info script]]]/../tb/gate/primitive_stubs.py $primitives {*}$sources
 
 read_slang -v $primitives {*}$params --top $top {*}$sources
 synth_ecp5 -top $top -json $out/$top.json

@@ -116,7 +116,7 @@ In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at th
 
 Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, which the 32 pairs cover at both layer counts.
 
-The operand forms take two register stages after the input register, so the whitening memories are written in cycle 3 after ``in_valid``, both banks at once, and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products. ``y`` and ``h`` for the residual sit in EBR, which has one write port, so they are not banked: bin 0 is written in cycle 3 and bin 1 in cycle 4 at the address ``{pair, b}``, while the input register still holds both.
+The operand forms take two register stages after the input register, so the whitening memories are written in cycle 3 after ``in_valid``, both banks at once, and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products. ``y`` and ``h`` for the residual sit in EBR (a ``block_ram`` read through its output register and one fabric register), which has one write port, so they are not banked: bin 0 is written in cycle 3 and bin 1 in cycle 4 at the address ``{pair, b}``, while the input register still holds both.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +496,7 @@ The register behind each product of the three-product units and the early addres
      - 142.0 (missed)
      - 174.2
 
-On 9ef06d5 the worst two-layer path of seed 2 ran from a whitening product multiplier, through 3.4 ns of routing and a LUT, into the doubling and correction adder of ``combiner_op``. That of seed 1 ran through the two carry chains in series that formed the shift of ``p`` in the pair stage. The first is now broken by the fabric register after the product, the second by forming ``c_ρ + c_other`` and ``1 − n_other`` one stage ahead. The worst path at one layer is now the EBR read of the residual vectors (4.26 ns clock to output) into its fabric register, which leaves 0.8 ns of slack. At two layers the worst path of seed 1 is now the read of the row 3 head memory, from its own address copy through the LUT RAM and the bank select (0.6 ns of slack). That of seed 2 is an operand select of a row multiplier of the inner products (``second_mult``), whose LUT sits 3.5 ns of routing away from the multiplier (0.4 ns of slack).
+On 9ef06d5 the worst two-layer path of seed 2 ran from a whitening product multiplier, through 3.4 ns of routing and a LUT, into the doubling and correction adder of ``combiner_op``. That of seed 1 ran through the two carry chains in series that formed the shift of ``p`` in the pair stage. The first is now broken by the fabric register after the product, the second by forming ``c_ρ + c_other`` and ``1 − n_other`` one stage ahead. The worst path at one layer was then the EBR read of the residual vectors (4.26 ns clock to output) into its fabric register, which left 0.8 ns of slack. That read now goes through the EBR output register (``runs/37-block-ram-output-registers``). At two layers the worst path of seed 1 is now the read of the row 3 head memory, from its own address copy through the LUT RAM and the bank select (0.6 ns of slack). That of seed 2 is an operand select of a row multiplier of the inner products (``second_mult``), whose LUT sits 3.5 ns of routing away from the multiplier (0.4 ns of slack).
 
 The LUT count is above the 6,000 per layer of the parts list at both layer counts, and the LUT RAM adds about 6 LUT sites per DPR16X4, most of it for the whitening memories, which the banking by bin doubles. The EBR count is 9 at one layer, one above the parts list: 8 for ``y`` and ``h`` of the residual and one reciprocal table.
 

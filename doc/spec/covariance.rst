@@ -107,7 +107,7 @@ A pair is written only when ``in_info.cov_write`` was set with ``in_valid``, and
 Store
 -----
 
-The store holds 1,024 bin words of 396 bits as 2,048 chunk words of 198 bits at address {pair, bin, half}. Half 0 holds diagonal terms 0 and 1 and pairs (1,0), (2,0), (2,1). Half 1 holds diagonal terms 2 and 3 and pairs (3,0), (3,1), (3,2). Inside a chunk the diagonal terms are in the low 48 bits, lower antenna first, then the three pairs as {re, im} of 25 bits each. It maps to 22 DP16KD in 2048 x 9 mode, one read port and one write port, with a registered read address and a registered output.
+The store holds 1,024 bin words of 396 bits as 2,048 chunk words of 198 bits at address {pair, bin, half}. Half 0 holds diagonal terms 0 and 1 and pairs (1,0), (2,0), (2,1). Half 1 holds diagonal terms 2 and 3 and pairs (3,0), (3,1), (3,2). Inside a chunk the diagonal terms are in the low 48 bits, lower antenna first, then the three pairs as {re, im} of 25 bits each. It is a ``block_ram`` of 22 DP16KD in 2048 x 9 mode, one read port and one write port, with a registered read address and the EBR output register as the second read register (specification, Block RAM reads).
 
 The contents power up to zero and are never reset. Reads and writes of one pass never meet on an address, because a pair's chunks are written seven cycles after they are read and the next pair uses other addresses. A read that met a write on the same edge would keep the previous read data.
 
@@ -165,9 +165,9 @@ Resources and timing
 
 Each multiplier is a ``factor_mult`` with one client, which under synthesis uses the DSP's own input and output registers. The first run reached 131.6 MHz, limited by an adder that took the rounding constant and the stored term in one cycle, so that adder was split in two. The second reached 160.1 MHz, limited by the multiplier itself, because ``synth_ecp5`` leaves multiplier registers in the fabric and the fabric-to-DSP routing took 2.8 ns. Moving the registers into the DSP gave 166.6 MHz, and the code of that time reached 173.9 MHz.
 
-The run of commit 7db2e91 then gave 140.1 MHz on seed 1. Its worst path was the address compare that skips a colliding read: the registered read and write addresses were compared, and the result drove the read enable of all 22 block RAMs (7.14 ns, 5.77 ns of it routing). We now make the compare a cycle earlier on the addresses about to be registered, and count the chunk that selects the multiplier operands in a register of its own rather than decoding it from the sequencer. The next run reached 172.5 MHz, limited by the two saturation compares that synthesis chained behind the update adder (5.80 ns). Testing the limits on the upper bits of the sum in the same stage reached 178.7 and 180.8 MHz, but synthesis folded the test into every output bit at about 1,250 LUT4 more. The sum and two limit flags per term are therefore registered, and the saturation multiplexers sit between that register and the store's write port, so the write stays on the same edge. That design reached 179.0 and 181.5 MHz, limited by a multiplexer between the block RAM's read data and the fabric read register (5.59 ns). The multiplexer and 396 flip-flops were a collision bypass that synthesis had added to the store, because the early compare no longer shows it that a colliding read is skipped. The store is now marked ``no_rw_check``, which leaves the read data straight into its register.
+The run of commit 7db2e91 then gave 140.1 MHz on seed 1. Its worst path was the address compare that skips a colliding read: the registered read and write addresses were compared, and the result drove the read enable of all 22 block RAMs (7.14 ns, 5.77 ns of it routing). We now make the compare a cycle earlier on the addresses about to be registered, and count the chunk that selects the multiplier operands in a register of its own rather than decoding it from the sequencer. The next run reached 172.5 MHz, limited by the two saturation compares that synthesis chained behind the update adder (5.80 ns). Testing the limits on the upper bits of the sum in the same stage reached 178.7 and 180.8 MHz, but synthesis folded the test into every output bit at about 1,250 LUT4 more. The sum and two limit flags per term are therefore registered, and the saturation multiplexers sit between that register and the store's write port, so the write stays on the same edge. That design reached 179.0 and 181.5 MHz, limited by a multiplexer between the block RAM's read data and the fabric read register (5.59 ns). The multiplexer and 396 flip-flops were a collision bypass that synthesis had added to the store, because the early compare no longer shows it that a colliding read is skipped. The store was then marked ``no_rw_check``, which left the read data straight into its register.
 
-The worst path of the final runs is that read (5.16 ns, 4.26 ns of it the block RAM's clock-to-output, as the inferred RAMs have no output register). This revision uses 156 LUT4 more, 152 CCU2C fewer and 47 flip-flops more than commit 7db2e91.
+The worst path of those runs was that read (5.16 ns, 4.26 ns of it the block RAM's clock-to-output, as the inferred RAMs have no output register). The store now reads through the EBR output register (``runs/37-block-ram-output-registers``). This revision uses 156 LUT4 more, 152 CCU2C fewer and 47 flip-flops more than commit 7db2e91.
 
 The unit uses 13 multipliers against a budget of 11. With 11 multipliers the 52 products of a pair would leave the multipliers out of step with the chunks, and a gather stage of about 900 LUTs would have to hold and select them. We judged two multipliers cheaper than that.
 

@@ -112,7 +112,7 @@ Each antenna has two RAM columns of 1,024 words of 32 bits. Column c holds the b
 - a bin f < 512 goes to column ``!f[0]`` at row (f + 1) >> 1;
 - pair p reads row 512 − N/4 + p for p < N/4, and p − N/4 + 1 otherwise, in bank ``store_bank``.
 
-Every FFT bin is written. Bins outside the band land on rows the pass never reads. ``rd_y`` is valid 3 cycles after the pair strobe. A strobe restart that puts two consecutive symbols in the same bank (an odd number of symbols before the restart) lets the FFT overwrite the bank that the pass of the last symbol before the restart is reading, so that pass can read some bins of the new symbol 0.
+Every FFT bin is written. Bins outside the band land on rows the pass never reads. ``rd_y`` is valid 3 cycles after the pair strobe and is the output register of the EBR. A strobe restart that puts two consecutive symbols in the same bank (an odd number of symbols before the restart) lets the FFT overwrite the bank that the pass of the last symbol before the restart is reading, so that pass can read some bins of the new symbol 0.
 
 Pilot estimator
 ---------------
@@ -129,7 +129,7 @@ For each bin, antenna and real or imaginary part, with y0 and y1 the two pilot v
 
 Layer 1 takes s1 and layer 2 takes s2. The only value out of range is h = 32768, from r = 65535 or 65536, and it saturates to 32767. The RTL forms (t >> 1) plus a carry, with t the source term inverted where the rotation negates it, which is the same value. ``pilot.estimate`` in the model is the reference.
 
-The estimate store has, per layer, one RAM of 1,024 words of 256 bits (both bins of a pair, four antennas) addressed by {bank, pair}. Its read port serves the combiner in the cycle after the strobe and the y0 read in the cycle after that. Its write port is fed through registers that are never reset, gated by the synchronous ``freeze`` input. The combiner's ``rd_h`` is valid in the third cycle after the pair strobe, for that cycle only. A pilot pair's write is presented to the RAM in the seventh cycle after its strobe. The combiner reads bank ``est_bank`` while the estimator writes the other, so reads and writes never meet.
+The estimate store has, per layer, one RAM of 1,024 words of 256 bits (both bins of a pair, four antennas) addressed by {bank, pair}. Its read port serves the combiner in the cycle after the strobe and the y0 read in the cycle after that, and the EBR output register holds both words for the pass. Its write port is fed through registers that are never reset, gated by the synchronous ``freeze`` input. The combiner's ``rd_h`` is valid in the third cycle after the pair strobe, for that cycle only. A pilot pair's write is presented to the RAM in the seventh cycle after its strobe. The combiner reads bank ``est_bank`` while the estimator writes the other, so reads and writes never meet.
 
 Allocation table
 ----------------
@@ -338,6 +338,6 @@ Out of context, each module synthesized alone with ``yosys -p "read_slang [-G LA
 
 With ``--placer static`` the symbol store did not finish placement on seeds 1 and 2 (the analytic placer kept iterating for more than ten minutes on a design that is almost all EBR and registers), so its figure is from the same command with ``--placer heap``. The datapath top was synthesized only with stand-ins for the front end, FFT and combiner, so no figure is given for it here.
 
-The EBR output has a clock-to-output time of 4.26 ns, so every RAM output goes straight into a register, and the estimate and symbol RAMs carry ``no_rw_check`` because the pass never reads an address that is being written.
+The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table is still inferred, so its reads go straight from the EBR into a register.
 
 The estimate store takes 15 EBR per layer against the architecture's 8, because it keeps two banks of full-precision estimates. With the symbol store (16) and the allocation table (4 or 6), the unit needs 35 EBR in the shipping image and 52 in the upgrade, against 24 and 32 in the budget. No multipliers are used, against a budget of 4.

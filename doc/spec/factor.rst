@@ -126,9 +126,9 @@ That is 40 products and 10 multipliers per lane, 20 for the engine. A lane finis
 Factor store
 ------------
 
-``factor_store`` holds 512 pair words of 564 bits (both bins of a pair, bin 0 in the low 282 bits) in 16 DP16KD in 512 x 36 mode, which is 1,024 bin words. A read returns both factor words exactly three cycles after ``rd_valid``: the pair address is registered twice and the EBR's read register drives ``rd_f``, so the consumer should register ``rd_f`` before any logic. A version with a fabric output register closed at 183 MHz with the heap placer, but the static placer stalled at 54% flip-flop overlap for over twelve minutes, so the register was dropped.
+``factor_store`` holds 512 pair words of 564 bits (both bins of a pair, bin 0 in the low 282 bits) in 16 DP16KD in 512 x 36 mode, which is 1,024 bin words. A read returns both factor words exactly three cycles after ``rd_valid``: the pair address is registered once and the EBR output register drives ``rd_f`` (specification, Block RAM reads), so the route to the combiner's input register starts at a register. An earlier version with a fabric output register closed at 183 MHz with the heap placer, but the static placer stalled at 54% flip-flop overlap for over twelve minutes. The EBR output register needs no fabric flip-flop.
 
-A write lands on the edge that samples ``wr_valid``, and ``freeze`` on the same edge blocks it. The contents power up to zero and are never reset. The pass reads a bin several thousand cycles before writing it, so a read never meets a write to the same pair. The store carries the ``no_rw_check`` attribute, so synthesis adds no collision bypass, and the read enable goes from a flop straight to the EBR clock enables. An assertion of the top-level testbench checks in every case that no read meets a write to its pair.
+A write lands on the edge that samples ``wr_valid``, and ``freeze`` on the same edge blocks it. The contents power up to zero and are never reset. The pass reads a bin several thousand cycles before writing it, so a read never meets a write to the same pair. The store has no collision bypass, and the read enable goes from a flop straight to the EBR clock enables. An assertion of the top-level testbench checks in every case that no read meets a write to its pair.
 
 Out-of-context results
 ----------------------
