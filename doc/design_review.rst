@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it, and two found by top-level cases.
+The plan in "Receive combiner architecture" was reviewed against the requirements before design work, and the findings are kept in "Architecture review". The table below restates each finding with the fix now in the design and the test or run that covers it. A second table holds four cases found later by reading the plan, each of which held for it, two found by top-level cases and one found in the routed reports.
 
 Tests are named as they appear in the repository. The top-level cases are the JSON files in ``tests/cases/``, run by ``scripts/run_tb.py <name>``. The 70 cases other than the four 252-symbol rate cases were run on the RTL of commit 8428a00 under coverage and 69 passed. ``link_reset_frame32_816_2l`` failed because a link reset could cut the link clock's last cycle (row SR-6), and with the link reset of commit 0bde166 all 70 pass in plain runs, without coverage (``runs/33-link-reset``). ``reset_dp_pass_768_1l``, which had failed on two words after the datapath reset, passes since the testbench counts the writes that land after the reset edge and the model cuts the covariance store at chunk granularity (row SR-4). A row whose test does not exist says "not yet tested".
 
@@ -117,6 +117,11 @@ Later findings
      - A link reset alone at an arbitrary point of a link cycle (``link_reset_frame32_816_2l``). The reset reached the ODDRX2F ``RST`` and the serializer nibbles asynchronously, so the pins stopped in the middle of a link cycle and ``link_clk`` showed a one-bit pulse, which the decoder board would take as a clock edge. The 768-bin link-reset cases passed only because their resets fell in the second half of a cycle, where ``link_clk`` is already low and only the data lanes were cut.
      - ``link_reset`` takes the reset on the link clock, clears the nibbles synchronously, resets the ODDRX2F only once the zeros have reached the pins and releases it four link cycles before the link logic (clock and reset plan, Link reset).
      - Two testbench checks that every case runs: every change of ``RST`` or ``D0`` to ``D3`` of an ODDRX2F must fall in the time step of a rising ``SCLK`` edge (``tb/tb_assert.svh``), and every change of any of the ten link pins must fall on a bit boundary of the link cycle that ``link_clk`` started (``tb/tb_top.sv``). Both failed on ``link_reset_768_1l`` and ``link_reset_frame32_816_2l`` before the fix and pass after it.
+   * - SR-7
+     - moderate
+     - An inferred DP16KD read has no output register, so its 4.26 ns clock to output shares the 8.14 ns datapath cycle with the route behind it. On shipping seed 1 of the seventeenth run the reads of the symbol store, the estimate store and the factor store reached their registers after 7.34, 7.30 and 7.27 ns, the last of them at the combiner's input register. A datapath reset can also fall in the cycle of such a read.
+     - ``block_ram`` instantiates DP16KD with ``REGMODE`` ``OUTREG`` in place of the copy register behind each of these reads, and of those of the covariance store, the FFT delay lines and the combiner's residual vectors, at unchanged latencies (specification, Block RAM reads). The output registers are never reset, and the readers' valid bits, which the reset clears, keep a word read across a reset from being used.
+     - ``scripts/ebr_modes.py`` on both synthesized netlists, the out-of-context runs of the changed units, the unit benches and every top-level case but the rate cases, the ``dp_reset`` and ``reset_dp_pass`` cases among them (``runs/37-block-ram-output-registers``). Not yet placed and routed on the full device.
 
 Combiner structure review
 -------------------------

@@ -105,7 +105,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow does not do it yet.
 2. **Upgrade image.** In the seventeenth run the two routed seeds missed the datapath (85.40 and 90.92 MHz) through single LUTs of the history buffers' level trigger placed 35 to 73 tiles from their registers, and one capture clock each (169.84 and 173.01 MHz); the committed seed did not finish routing within four hours (`runs/32-release-r17`). The front-end regions now hold only hard blocks, which helped the captures and cost the datapath against the fourteenth run (126.65 MHz, `runs/27-release-r14`); legalising the capture and history cells first is the next step (`runs/34-legalisation-order`).
 3. **Frame strobe window.** The strobe is sampled by a fabric flop in each of the datapath and link domains, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns in the seventeenth run, so a build can put it inside a sampling edge's window and a relock can then move every output by a link cycle (interface timing budgets, Frame strobe). A revision with the strobe in an I/O register and its copies reached over four timed datapath stages is kept in the history, not taken (branch strobe-io-2 at 46ab449, recorded by d90d1e8): it met in a small routed test (3.12 to 3.27 ns against 8.14 ns) and passed 70 of 73 cases, the three misses being the cut link clock that the link reset change settles, and it has not been combined with that change or placed and routed.
-4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD (`REGMODE` stays `NOREG` even for a register right behind the read), so the 4.26 ns clock-to-output shares a cycle with the route to the next register. The FFT, factor engine, covariance accumulator and combiner are each limited by it out of context (`runs/05-ooc`, `runs/06-engines-ooc`), and the factor store, history and pilot estimate reads are among the worst met paths in the full device.
+4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR. The symbol, estimate, factor and covariance stores, the FFT delay lines and the combiner's residual vectors now use `block_ram`, a DP16KD instance with `REGMODE` `OUTREG` (0.74 ns clock to output in nextpnr-ecp5), at unchanged latencies (`runs/37-block-ram-output-registers`). The change has been simulated and timed out of context but not placed and routed on the full device. The history buffer reads (up to 8.18 ns with two LUT levels on upgrade seed 4 of the seventeenth run), the allocation table, the output slots, the snapshot FIFO and the read-only tables (reciprocal square root, twiddles, NCO, reciprocal) are still inferred.
 5. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on assumed figures: the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor). Every further link cycle of output latency comes off both maxima, and the 11 ns of margin cover no more.
 6. **Latency floor.** The floor of ⌊(3F + 1)/4⌋ + 21 link cycles (1,894 with one layer, 1,918 with two) assumes the datapath-to-link written count arrives in the link cycle that simulation shows. With two layers the count changes on the same instant as the link edge that takes it, so a routed delay moves the floor to 1,919.
 7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). Main now takes the reset on the link clock through `link_reset` (0bde166): all 70 non-rate cases pass with two new pin and serializer checks, but the change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset; `runs/33-link-reset`).
