@@ -1,4 +1,3 @@
-`timescale 1ns / 1ps
 // Behavioural DP16KD for simulation, used by the RTL, gate-level and four-state runs alike.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */

@@ -67,7 +67,7 @@ Release 1.0 is not marked: the shipping image meets the release rule, the upgrad
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
 | Line coverage of the top-level cases, 90% | 97.0% of 3,043 line points on the release RTL; four units under 90% (known issue 13) | `runs/32-release-r17` |
 | Gate-level smoke run and four-state run | both pass on the release RTL, 1,942 s | `runs/32-release-r17` |
-| Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0 | `runs/05-ooc`, `runs/06-engines-ooc` |
+| Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0; with the block RAM output registers combiner 188.6 at one layer, covariance 211.0, FFT 178.7, symbol store 194.8, estimator 237.7 at one layer | `runs/05-ooc`, `runs/06-engines-ooc`, `runs/37-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` builds and checks both files; shown on the fourteenth run's routed designs; not built from the release, whose committed upgrade seed has no configuration; the fallback itself only on a board (known issue 21) | `tests/flash`, `doc/pin_plan.rst` |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of e5791bc (the link reset merged) with an empty HOME in 636 s; later commits change only documents and records | `.ci/run` |
 

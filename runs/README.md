@@ -28,6 +28,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `28-release-r15-upgrade` | efc6677 | upgrade | datapath 79.78 and 91.54 MHz on two finished seeds | status register in both images with capture bands (8428a00) |
 | `30-release-r16` | 8428a00 RTL, floorplans up to 08f3d07 | both | capture bands and carved regions stalled the static placer's legalisation; shipping without regions met on seeds 2 and 3, missed on 4, committed seed 1 ended by the time limit; no upgrade seed placed | rectangular upgrade regions again; the capture columns need another way |
 | `32-release-r17` | cbd3ae0 (RTL of 9e0ae3f) | both, `make release` from a clean clone | shipping met on seeds 1, 2 and 3, release rule passed; upgrade missed on both routed seeds (datapath 85.40 and 90.92 MHz), committed seed ended by the four-hour limit | capture and history cells to be legalised first (`34-legalisation-order`) |
+| `37-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 
 ## Verification
 

@@ -66,10 +66,10 @@ and passed on both new netlists. On a netlist with an inferred RAM (the small te
 | `symbol_store` (heap placer) | 195.0 MHz | EBR read into `rd_y` (5.13 ns, 4.26 in the EBR) | 194.8 MHz | write address adder (5.13 ns) |
 | `pilot_estimator_1l` | 195.1 MHz | EBR read into `ram_qq` (5.12 ns, 4.26 in the EBR) | 237.7 MHz | sum and rotation into `half_q` (4.21 ns) |
 | `cov_accum` | 193.9 MHz | EBR read into `read_q` (5.16 ns, 4.26 in the EBR) | 211.0 MHz | update adder chain (4.74 ns) |
-| `combiner_1l` | 189.0 MHz | residual-vector EBR read into `late_out` (5.29 ns, 4.26 in the EBR) | COMBINER_AFTER | COMBINER_PATH |
+| `combiner_1l` | 189.0 MHz | residual-vector EBR read into `late_out` (5.29 ns, 4.26 in the EBR) | 188.6 MHz | sign run of the input scaling in the row 0 head of the whitening (5.30 ns, 4.01 of it routing) |
 | `factor_store` | no figure | static placer stalled at 68.8% RAM overlap | no figure | static placer stalled at 75.0% RAM overlap |
 
-None of the changed units is now limited by a block RAM read. In `fft1024` and `symbol_store` the next path is as slow as the read was, so their figures do not move. Out of context the cross-unit routes that motivated the change do not exist, because the read data leaves through a port. The factor store's placement showed the same overlap over several thousand iterations on both RTL versions, and both runs were stopped by hand after about three minutes of placement, before the unit's 20-minute limit. The heap placer was not tried on it. `pilot_estimator_2l` and `combiner_2l` were not run.
+None of the changed units is now limited by a block RAM read. In `fft1024`, `symbol_store` and `combiner_1l` the next path is as slow as the read was, so their figures do not move. The flip-flop counts fall by 216 (FFT), 256 (symbol store), 256 (estimator), 198 (covariance), 10 (factor store) and 256 (combiner). Out of context the cross-unit routes that motivated the change do not exist, because the read data leaves through a port. The factor store's placement showed the same overlap over several thousand iterations on both RTL versions, and both runs were stopped by hand after about three minutes of placement, before the unit's 20-minute limit. The heap placer was not tried on it. `pilot_estimator_2l` and `combiner_2l` were not run.
 
 ## Simulation
 
