@@ -34,8 +34,8 @@ module block_ram #(
   assign read_data = data_out[WIDTH-1:0];
 
   // COLUMNS
-  // The output registers are never reset, because every reader qualifies the data with a valid
-  // bit of its own, and a retained RAM must come out of a reset with its contents intact.
+  // The output registers have no reset, because every reader qualifies the data with a valid bit
+  // of its own
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [35:0] din;
     /* verilator lint_off UNUSEDSIGNAL */
