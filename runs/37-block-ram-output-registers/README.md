@@ -54,7 +54,7 @@ The count of block RAMs is unchanged, and the flip-flops that the output registe
 python3 scripts/ebr_modes.py cambric.json --outreg u_store. u_pilot. u_factor_store. u_cov. u_bfly. late_ram
 ```
 
-and passed on both new netlists. On a netlist with an inferred RAM (the small test's `NOREG` design) it fails with `mem.0.0: REGMODE_A/B NOREG/NOREG`, and it fails when a name matches no cell.
+and passed on both new netlists. On a netlist with an inferred RAM (the small test's `NOREG` design) it fails with `mem.0.0: REGMODE_A/B NOREG/NOREG`, and it fails when a name matches no cell. CI now runs the same command on both images after synthesis. That CI step has not been run here.
 
 ## Out of context
 
