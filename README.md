@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Main has one RTL change since, the link reset taken on the link clock (0bde166, merged in 2d2028a), which has passed every top-level case but the rate cases in simulation and has not been placed and routed. Each figure names the run that made it.
+Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Main has two RTL changes since, neither placed and routed. The link reset taken on the link clock (0bde166, merged in 2d2028a) has passed every top-level case but the rate cases in simulation. The block RAM reads through the EBR output register (`runs/37-block-ram-output-registers`) have passed lint, the unit benches and 63 of those 70 cases, the other seven not yet run. Each figure names the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|

@@ -78,9 +78,13 @@ None of the changed units is now limited by a block RAM read. In `fft1024`, `sym
 | Lint | 3cb5d6f | `make lint` | passed, both images |
 | Unit benches | 3cb5d6f | `scripts/run_unit_tb.py --jobs 2` | 7 of 7 passed (`tb_factor` checks 1,619 factor-store reads) |
 | Main cases | 3cb5d6f | `scripts/run_tb.py --main --jobs 2` | 8 of 8 passed, 744 s |
-| Other cases | 3cb5d6f | `scripts/run_tb.py --jobs 1` in three lists | CASES_RESULT |
+| Other cases, first list | 3cb5d6f | `scripts/run_tb.py --jobs 1` on 32 cases | 32 of 32 passed, 7,980 s |
+| Other cases, second list | 3cb5d6f | `scripts/run_tb.py --jobs 1` on 15 cases | 15 of 15 passed, 3,484 s |
+| Other cases, third list | 3cb5d6f with the DP16KD model of 38089d1 | `scripts/run_tb.py --jobs 1`, `reset_dp_pass_768_1l` alone and then 7 cases | 8 of 8 passed, 314 s and 1,641 s |
 
-The factor store's collision assertion in `tb/tb_assert.svh` now watches the single address register.
+That is 63 of the 70 cases other than the four rate cases, all passed, with every reset, latency, floor, reference-loss and link-reset case among them. Both `reset_dp_pass` cases reset the datapath in the middle of a pass and compare every later output with the model cut at the same points, and both latency-floor cases pass at 1,894 and 1,918 link cycles and fail the slot check one cycle below, so the floor is where it was. The model was not changed. The third list ran with the DP16KD model without its timescale line (38089d1), which has no delays, so the change cannot alter a result. The factor store's collision assertion in `tb/tb_assert.svh` now watches the single address register.
+
+Seven cases were not run because the time ran out: `adc_loss_frame32_768_1l`, `diag_hist_host_816_2l`, `diag_hist_level_a1_816_2l`, `diag_hist_level_a3_816_2l`, `diag_loss_816_2l`, `diag_snap_raw_768_1l` and `handover_816_1l`.
 
 ## Not run
 
