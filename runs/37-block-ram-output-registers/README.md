@@ -77,6 +77,7 @@ None of the changed units is now limited by a block RAM read. In `fft1024`, `sym
 |---|---|---|---|
 | Lint | 3cb5d6f | `make lint` | passed, both images |
 | Unit benches | 3cb5d6f | `scripts/run_unit_tb.py --jobs 2` | 7 of 7 passed (`tb_factor` checks 1,619 factor-store reads) |
+| Model and flash tests | bbac506 | `python3 -m pytest -q tests/model tests/flash` | 238 and 19 passed |
 | Main cases | 3cb5d6f | `scripts/run_tb.py --main --jobs 2` | 8 of 8 passed, 744 s |
 | Other cases, first list | 3cb5d6f | `scripts/run_tb.py --jobs 1` on 32 cases | 32 of 32 passed, 7,980 s |
 | Other cases, second list | 3cb5d6f | `scripts/run_tb.py --jobs 1` on 15 cases | 15 of 15 passed, 3,484 s |
