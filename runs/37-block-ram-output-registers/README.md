@@ -41,7 +41,7 @@ Yosys's `cells_bb.v` has no DP16KD, which is declared as a blackbox in `cells_si
 
 ## Synthesized netlists
 
-`scripts/ebr_modes.py` lists the DP16KD cells of a netlist by memory and mode and fails when a named memory has a cell without `OUTREG` on both ports. Before is the `synth_ecp5` netlist of the RTL of main (662e305, whose `rtl/` equals that of 716d33e), after is commit 2879e63, both from `yosys -c flow/synth.tcl`.
+`scripts/ebr_modes.py` lists the DP16KD cells of a netlist by memory and mode and fails when a named memory has a cell without `OUTREG` on both ports. Before is the `synth_ecp5` netlist of the RTL of main (662e305, whose `rtl/` equals that of 716d33e), after is the RTL of 3cb5d6f with the flow of f3b26d1, both from `yosys -c flow/synth.tcl`.
 
 | Image | DP16KD before | DP16KD after | `OUTREG` after | TRELLIS_FF before / after | LUT4 before / after |
 |---|---|---|---|---|---|
