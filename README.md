@@ -67,7 +67,7 @@ Release 1.0 is not marked: the shipping image meets the release rule, the upgrad
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
 | Line coverage of the top-level cases, 90% | 97.0% of 3,043 line points on the release RTL; four units under 90% (known issue 13) | `runs/32-release-r17` |
 | Gate-level smoke run and four-state run | both pass on the release RTL, 1,942 s | `runs/32-release-r17` |
-| Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0 | `runs/05-ooc`, `runs/06-engines-ooc` |
+| Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0; with the block RAM output registers combiner 188.6 at one layer, covariance 211.0, FFT 178.7, symbol store 194.8, estimator 237.7 at one layer | `runs/05-ooc`, `runs/06-engines-ooc`, `runs/39-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` builds and checks both files; shown on the fourteenth run's routed designs; not built from the release, whose committed upgrade seed has no configuration; the fallback itself only on a board (known issue 21) | `tests/flash`, `doc/pin_plan.rst` |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of e5791bc (the link reset merged) with an empty HOME in 636 s; not run since the strobe input was applied (9234626), which changes RTL, flow and tests | `.ci/run` |
 
@@ -105,7 +105,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow now does it (`flow/legalise_order.py`), which no routed run has used yet.
 2. **Upgrade image.** In the seventeenth run the two routed seeds missed the datapath (85.40 and 90.92 MHz) through single LUTs of the history buffers' level trigger placed 35 to 73 tiles from their registers, and one capture clock each (169.84 and 173.01 MHz); the committed seed did not finish routing within four hours (`runs/32-release-r17`). The front-end regions now hold only hard blocks, which helped the captures and cost the datapath against the fourteenth run (126.65 MHz, `runs/27-release-r14`); legalising the capture and history cells first is the next step (`runs/34-legalisation-order`).
 3. **Frame strobe input, not yet routed in a full image.** On the release RTL a fabric flop in each of the datapath and link domains samples the strobe, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns, so a build could put it inside a sampling edge's window (interface timing budgets, Frame strobe). The present RTL samples it once, by an `IFS1P3DX` in the IOLOGIC of its pin on the datapath clock, takes it beside the pin at the datapath edge on each reference edge and carries it to the datapath, link and four capture copies over four datapath flops, so every copy changes one reference period later, on a reference edge (`strobe_input`). The small routed test met on seeds 1 to 4 (worst datapath path 3.12 to 3.27 ns against 8.14 ns, `runs/36-strobe-handover`). No full image with it has been placed and routed, so the register's packing on every seed, the routed bounds (2.6 ns into the link, 1.9 ns from each capture copy, 6.5 ns for the reference toggle) and the legalisation of the five single-flop strobe regions are open (known issue 22). The toggle's 1.6 ns lower bound rests on an unmeasured insertion delay, and the gate-level and four-state runs have not been run with the strobe input.
-4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD (`REGMODE` stays `NOREG` even for a register right behind the read), so the 4.26 ns clock-to-output shares a cycle with the route to the next register. The FFT, factor engine, covariance accumulator and combiner are each limited by it out of context (`runs/05-ooc`, `runs/06-engines-ooc`), and the factor store, history and pilot estimate reads are among the worst met paths in the full device.
+4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR. The symbol, estimate, factor and covariance stores, the FFT delay lines and the combiner's residual vectors now use `block_ram`, a DP16KD instance with `REGMODE` `OUTREG` (0.74 ns clock to output in nextpnr-ecp5), at unchanged latencies (`runs/39-block-ram-output-registers`). The change has been simulated and timed out of context but not placed and routed on the full device. The history buffer reads (up to 8.18 ns with two LUT levels on upgrade seed 4 of the seventeenth run), the allocation table, the output slots, the snapshot FIFO and the read-only tables (reciprocal square root, twiddles, NCO, reciprocal) are still inferred.
 5. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on assumed figures: the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor). Every further link cycle of output latency comes off both maxima, and the 11 ns of margin cover no more.
 6. **Latency floor.** The floor is a rule of the link: `link_tx` fails the slot check of a symbol whose latency is below ⌊3(F + 1)/4⌋ + 21 link cycles, whatever the written count shows, which is 1,894 with one layer and 1,919 with two at both bands (link section, Latency floor). The cycle of margin that covers the routed count path is shown by the arithmetic only, since no routed design has the rule yet. The stage latencies in `cambric_pkg` (`STORE_READ`, `OUTPUT_REGISTER`, `COUNT_STEP`) are not read by the units that make those delays, so a change of a stage must be carried to the package by hand.
 7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). The present RTL takes the reset on the link clock through `link_reset`, and the pin and serializer checks pass in every case, also in the three cases that cut the link clock on the strobe revision alone (`link_reset_frame32_816_2l`, `reset_ctrl_odd_768_1l`, `reset_ctrl_odd_816_2l`, `runs/37-strobe-link-reset`). The change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset).
