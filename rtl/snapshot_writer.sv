@@ -52,6 +52,8 @@ module snapshot_writer
   // two registers, one that the placer can put near the datapath and one near the writer, and
   // the whole stream runs two cycles later. With the trigger delayed alike, the words and marks
   // are those of the unregistered inputs. The start events are decoded between the two.
+  // The queue words and the raw packing take copies of the valid and the raw start, stored
+  // inverted because synthesis merges registers that share their input.
   /* verilator lint_off UNUSEDSIGNAL */
   timeline_t                   tl;
   pass_info_t                  out_info;
@@ -61,6 +63,8 @@ module snapshot_writer
   out_word_t [1:0][LAYERS-1:0] out_word;
   logic                        level_trigger;
   logic                        layer_event, raw_event;   // start events, decoded on arrival
+  logic                        out_valid_n;              // queue words' copy
+  logic                        raw_event_n;              // raw packing's copy
 
   /* verilator lint_off UNUSEDSIGNAL */
   timeline_t                   tl_p;
@@ -70,6 +74,9 @@ module snapshot_writer
   logic                        out_valid_p;
   out_word_t [1:0][LAYERS-1:0] out_word_p;
   logic                        level_trigger_p;
+  logic                        raw_event_p;
+
+  assign raw_event_p = tl_p.tick && tl_p.running && tl_p.sample == '0;
 
   always_ff @(posedge clk) begin
     tl_p            <= tl_in;
@@ -82,11 +89,13 @@ module snapshot_writer
     tl            <= tl_p;
     sample        <= sample_p;
     out_valid     <= out_valid_p;
+    out_valid_n   <= !out_valid_p;
     out_info      <= out_info_p;
     out_word      <= out_word_p;
     level_trigger <= level_trigger_p;
     layer_event   <= out_valid_p && out_info_p.first;
-    raw_event     <= tl_p.tick && tl_p.running && tl_p.sample == '0;
+    raw_event     <= raw_event_p;
+    raw_event_n   <= !raw_event_p;
   end
 
   // CROSSINGS IN
@@ -113,12 +122,22 @@ module snapshot_writer
   logic [13:0] post_seen;
   logic        use_level;
   logic        raw_mode, layer_select;
+  logic        raw_source;
+
+  assign raw_source = !(source_seen == SOURCE_LAYER1 || source_seen == SOURCE_LAYER2);
 
   // WORD SOURCES
   // Layer stream: header, then bins 2p and 2p+1 of each pair. Pairs come 5 cycles apart, so
   // the three-word queue is always empty when a pair arrives.
+  // The queue words sit by the datapath inputs, the queue flags and the state by the FIFO. Each
+  // group decides its loads from its own registers, the state flags below being updated with the
+  // state, so that no decision is made between the two ends and sent back to both.
   wstate_t     state;
-  logic        start_now, take;
+  logic        layer_waiting, layer_running;      // W_WAIT_START or W_RUN with a layer source
+  logic        raw_waiting, raw_running;          // the same with a raw source
+  logic        layer_waiting_n, layer_running_n;  // queue words' copies
+  logic        raw_waiting_n;                     // raw packing's copy
+  logic        start_now, layer_load, queue_load, raw_take, raw_start;
   out_word_t   layer_word0, layer_word1;
   logic [31:0] header;
 
@@ -126,8 +145,9 @@ module snapshot_writer
   logic [2:0][31:0] queue_word;
   logic             queue_mark;
 
-  assign start_now   = state == W_WAIT_START && (raw_mode ? raw_event : layer_event);
-  assign take        = state == W_RUN || start_now;
+  assign start_now  = (layer_waiting && layer_event) || (raw_waiting && raw_event);
+  assign layer_load = out_valid && (layer_running || (layer_waiting && layer_event));
+  assign queue_load = !out_valid_n && (!layer_running_n || (!layer_waiting_n && out_info.first));
 
   if (LAYERS > 1) begin : g_two
     assign layer_word0 = out_word[0][layer_select];
@@ -154,12 +174,37 @@ module snapshot_writer
   logic [23:0] raw_sample;
 
   assign raw_sample = sample[raw_antenna];
+  assign raw_start  = !raw_waiting_n && !raw_event_n;
+  assign raw_take   = raw_running || raw_start;
 
+  // Queue flags, by the state. Under a load, layer_event is the pass's first flag.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      queue_valid    <= '0;
-      queue_word     <= '0;
-      queue_mark     <= 1'b0;
+      queue_valid <= '0;
+      queue_mark  <= 1'b0;
+    end else if (layer_load) begin
+      queue_valid <= {layer_event, 2'b11};
+      queue_mark  <= layer_event;
+    end else begin
+      queue_valid <= {1'b0, queue_valid[2:1]};
+      queue_mark  <= 1'b0;
+    end
+  end
+
+  // Queue words, by the inputs
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_word <= '0;
+    end else if (queue_load) begin
+      queue_word <= out_info.first ? {layer_word1, layer_word0, header} : {32'd0, layer_word1, layer_word0};
+    end else begin
+      queue_word <= {32'd0, queue_word[2:1]};
+    end
+  end
+
+  // Raw packing
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       raw_phase      <= '0;
       raw_carry      <= '0;
       raw_group_mark <= 1'b0;
@@ -167,30 +212,16 @@ module snapshot_writer
       raw_word       <= '0;
       raw_mark       <= 1'b0;
     end else begin
-      queue_valid <= {1'b0, queue_valid[2:1]};
-      queue_word  <= {32'd0, queue_word[2:1]};
-      queue_mark  <= 1'b0;
-      raw_valid   <= 1'b0;
-      raw_mark    <= 1'b0;
+      raw_valid <= 1'b0;
+      raw_mark  <= 1'b0;
 
-      if (take && !raw_mode && out_valid) begin
-        if (out_info.first) begin
-          queue_valid <= 3'b111;
-          queue_word  <= {layer_word1, layer_word0, header};
-          queue_mark  <= 1'b1;
-        end else begin
-          queue_valid <= 3'b011;
-          queue_word  <= {32'd0, layer_word1, layer_word0};
-        end
-      end
-
-      if (!take || !raw_mode) begin
+      if (!raw_take) begin
         raw_phase <= '0;
       end else if (tl.tick) begin
-        raw_phase <= (raw_event && start_now) ? 2'd1 : raw_phase + 1'b1;
-        case ((raw_event && start_now) ? 2'd0 : raw_phase)
+        raw_phase <= raw_start ? 2'd1 : raw_phase + 1'b1;
+        case (raw_start ? 2'd0 : raw_phase)
           2'd0: begin
-            raw_group_mark <= raw_event;
+            raw_group_mark <= !raw_event_n;
             raw_word[23:0] <= raw_sample;
           end
           2'd1: begin
@@ -237,6 +268,13 @@ module snapshot_writer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state           <= W_IDLE;
+      layer_waiting   <= 1'b0;
+      layer_running   <= 1'b0;
+      raw_waiting     <= 1'b0;
+      raw_running     <= 1'b0;
+      layer_waiting_n <= 1'b1;
+      layer_running_n <= 1'b1;
+      raw_waiting_n   <= 1'b1;
       source_seen     <= '0;
       raw_mode        <= 1'b0;
       layer_select    <= 1'b0;
@@ -264,7 +302,14 @@ module snapshot_writer
       fifo_data  <= word;
 
       if (state != W_IDLE && !enable_seen) begin
-        state <= W_IDLE;
+        state           <= W_IDLE;
+        layer_waiting   <= 1'b0;
+        layer_running   <= 1'b0;
+        raw_waiting     <= 1'b0;
+        raw_running     <= 1'b0;
+        layer_waiting_n <= 1'b1;
+        layer_running_n <= 1'b1;
+        raw_waiting_n   <= 1'b1;
       end else begin
         case (state)
           W_IDLE: if (enable_seen) begin
@@ -285,16 +330,29 @@ module snapshot_writer
           end
 
           W_ARM: begin
-            raw_mode     <= !(source_seen == SOURCE_LAYER1 || source_seen == SOURCE_LAYER2);
-            layer_select <= LAYERS > 1 && source_seen == SOURCE_LAYER2;
-            state        <= W_WAIT_START;
+            raw_mode        <= raw_source;
+            layer_select    <= LAYERS > 1 && source_seen == SOURCE_LAYER2;
+            layer_waiting   <= !raw_source;
+            layer_waiting_n <= raw_source;
+            raw_waiting     <= raw_source;
+            raw_waiting_n   <= !raw_source;
+            state           <= W_WAIT_START;
           end
 
           // The stop counts are first needed in W_RUN, a cycle after this state at the earliest
           W_WAIT_START: begin
             post_zero  <= post_seen == '0;
             post_first <= (post_seen == '0) ? '0 : {post_seen, 9'd0} - 1'b1;
-            if (start_now) state <= W_RUN;
+            if (start_now) begin
+              layer_waiting   <= 1'b0;
+              layer_waiting_n <= 1'b1;
+              raw_waiting     <= 1'b0;
+              raw_waiting_n   <= 1'b1;
+              layer_running   <= layer_waiting;
+              layer_running_n <= !layer_waiting;
+              raw_running     <= raw_waiting;
+              state           <= W_RUN;
+            end
           end
 
           W_RUN: begin
@@ -315,8 +373,11 @@ module snapshot_writer
                 remaining_low <= remaining <= 23'd2;
               end
               if (stop_now) begin
-                settle <= 4'(SETTLE);
-                state  <= W_STOPPING;
+                settle          <= 4'(SETTLE);
+                layer_running   <= 1'b0;
+                layer_running_n <= 1'b1;
+                raw_running     <= 1'b0;
+                state           <= W_STOPPING;
               end
             end
           end

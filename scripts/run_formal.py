@@ -11,22 +11,32 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FORMAL = os.path.join(ROOT, "formal")
 TOOLS = ("sby", "yosys", "yosys-smtbmc", "yices-smt2")
-MUTANT_FILE = os.path.join("rtl", "adc_capture.sv")
+CAPTURE = os.path.join("rtl", "adc_capture.sv")
+WRITER = os.path.join("rtl", "snapshot_writer.sv")
 
 # PROOFS AND THEIR PLANTED FAULTS
+# Each job names its sby file, the sby task (None for a file without tasks) and its fault.
 # equiv: the one-hot machine against the enumerated one. Its fault inverts the load state's own
 # wait, so the state is left after its first cycle.
 # recover: from any state, a legal state from the fourth cycle on. Its fault removes the
 # recovery, so a state with several flags is kept.
+# writer1, writer2: the snapshot writer against its predecessor at one and two layers. Their
+# fault drops the first-pair test from the queue words' start, so the words of a pair that is
+# not a symbol's first are loaded while the writer waits.
+WRITER_LINE = ("  assign queue_load = !out_valid_n && (!layer_running_n || "
+               "(!layer_waiting_n && out_info.first));\n")
+WRITER_FAULT = "  assign queue_load = !out_valid_n && (!layer_running_n || !layer_waiting_n);\n"
 JOBS = {
-    "equiv": ("adc_capture_equiv",
+    "equiv": ("adc_capture_equiv", None, CAPTURE,
               "      in_load        <= (in_load && !timer_at_load) || (in_centre && best_empty)\n",
               "      in_load        <= (in_load && timer_at_load) || (in_centre && best_empty)\n"),
-    "recover": ("adc_capture_recover",
+    "recover": ("adc_capture_recover", None, CAPTURE,
                 "    end else if (illegal) begin\n",
                 "    end else if (1'b0) begin\n"),
+    "writer1": ("snapshot_writer_equiv", "one", WRITER, WRITER_LINE, WRITER_FAULT),
+    "writer2": ("snapshot_writer_equiv", "two", WRITER, WRITER_LINE, WRITER_FAULT),
 }
-JOB, MUTANT_LINE, MUTANT_TEXT = JOBS["equiv"]
+JOB, TASK, MUTANT_FILE, MUTANT_LINE, MUTANT_TEXT = JOBS["equiv"]
 
 
 def fail(message, seconds=0.0):
@@ -75,7 +85,7 @@ def write_sby(sby, path, replacement=None):
 
 def run_sby(sby, workdir, log, timeout):
     # sby runs in its own process group, so that a time-out also ends its solvers
-    command = ["sby", "-f", "-j", "2", "-d", workdir, sby]
+    command = ["sby", "-f", "-j", "2", "-d", workdir, sby] + ([TASK] if TASK else [])
     start = time.monotonic()
     with open(log, "w") as f:
         process = subprocess.Popen(command, cwd=FORMAL, stdout=f, stderr=subprocess.STDOUT,
@@ -99,9 +109,10 @@ def read_result(log):
         trace = re.search(r"summary: counterexample trace \[(\w+)\]", line)
         if trace:
             kind = trace.group(1)
-        assertion = re.search(r"summary: +failed assertion \S+ at (\S+)(?: step (\d+))?", line)
+        # An assertion from a macro has no source location, so its cell name is given instead
+        assertion = re.search(r"summary: +failed assertion (\S+) at (\S*)(?: +step (\d+))?", line)
         if assertion:
-            failed.append((kind or "proof", assertion.group(1), assertion.group(2)))
+            failed.append((kind or "proof", assertion.group(2) or assertion.group(1), assertion.group(3)))
     return {
         "status": status,
         "code": code,
@@ -112,17 +123,19 @@ def read_result(log):
 
 
 def main():
-    global JOB, MUTANT_LINE, MUTANT_TEXT
+    global JOB, TASK, MUTANT_FILE, MUTANT_LINE, MUTANT_TEXT
     ap = argparse.ArgumentParser(description="k-induction proofs of the one-hot alignment state "
                                  "machine of adc_capture: equivalence with the enumerated machine "
-                                 "(equiv) and recovery from an illegal state (recover)")
+                                 "(equiv) and recovery from an illegal state (recover); "
+                                 "equivalence of snapshot_writer with its predecessor at one and "
+                                 "two layers (writer1, writer2)")
     ap.add_argument("--job", choices=sorted(JOBS), default="equiv")
     ap.add_argument("--build", default=os.path.join(ROOT, "build", "formal"))
     ap.add_argument("--timeout", type=float, default=20.0, help="minutes")
     ap.add_argument("--mutant", action="store_true",
                     help="prove a copy with one wrong transition, and expect a counterexample")
     args = ap.parse_args()
-    JOB, MUTANT_LINE, MUTANT_TEXT = JOBS[args.job]
+    JOB, TASK, MUTANT_FILE, MUTANT_LINE, MUTANT_TEXT = JOBS[args.job]
 
     for tool in TOOLS:
         if shutil.which(tool) is None:
@@ -141,7 +154,7 @@ def main():
     # RUN
     out = os.path.abspath(args.build)
     os.makedirs(out, exist_ok=True)
-    name = JOB + ("_mutant" if args.mutant else "")
+    name = JOB + ("_" + TASK if TASK else "") + ("_mutant" if args.mutant else "")
     mutant = plant_mutant(out) if args.mutant else None
     config = write_sby(sby, os.path.join(out, name + ".sby"), mutant)
     workdir = os.path.join(out, name)
