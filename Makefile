@@ -108,12 +108,17 @@ crossings-synth: synth
 mutants:
 	$(PYTHON) scripts/mutate.py run
 
-# PROOFS OF THE CAPTURE STATE MACHINE (EQUIVALENCE, RECOVERY), EACH WITH ITS PLANTED FAULT
+# PROOFS OF THE CAPTURE STATE MACHINE (EQUIVALENCE, RECOVERY) AND OF THE SNAPSHOT WRITER
+# (EQUIVALENCE AT ONE AND TWO LAYERS), EACH WITH ITS PLANTED FAULT
 formal:
 	$(PYTHON) scripts/run_formal.py --job equiv
 	$(PYTHON) scripts/run_formal.py --job equiv --mutant
 	$(PYTHON) scripts/run_formal.py --job recover
 	$(PYTHON) scripts/run_formal.py --job recover --mutant
+	$(PYTHON) scripts/run_formal.py --job writer1
+	$(PYTHON) scripts/run_formal.py --job writer1 --mutant
+	$(PYTHON) scripts/run_formal.py --job writer2
+	$(PYTHON) scripts/run_formal.py --job writer2 --mutant
 
 # EVERY RESULT FROM COMMITTED FILES
 results: release scenarios ooc units mutants formal rates

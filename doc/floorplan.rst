@@ -74,7 +74,7 @@ Without region constraints the placer arranges the shipping image's units along 
 Control signals between units cross up to 190 tiles, which is 5 to 8 ns of routing, most of a 8.14 ns cycle. Every release run until the ninth was limited by such a route with logic in the same cycle. The rule that came out of them:
 
 - A signal that leaves one unit for another far away goes from a register to a register, with no logic on the long route. Where the placer pulled a decision register towards its inputs and left the long route in front of the logic that reads it, a second register with nothing in front is added, so that the placer can split the route (timeline restart, snapshot writer inputs, link phase flag).
-- A value held identically in several units is not one register. Synthesis merges registers with the same input, so the copies are made different (stored inverted in some units) to keep one per region (FFT scale, timeline counters, history settings).
+- A value held identically in several units is not one register. Synthesis merges registers with the same input, so the copies are made different (stored inverted in some units) to keep one per region (FFT scale, timeline counters, history settings, snapshot writer's valid and state flags).
 
 Regions
 -------

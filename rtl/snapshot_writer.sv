@@ -195,8 +195,10 @@ module snapshot_writer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       queue_word <= '0;
+    end else if (queue_load && out_info.first) begin
+      queue_word <= {layer_word1, layer_word0, header};
     end else if (queue_load) begin
-      queue_word <= out_info.first ? {layer_word1, layer_word0, header} : {32'd0, layer_word1, layer_word0};
+      queue_word <= {32'd0, layer_word1, layer_word0};
     end else begin
       queue_word <= {32'd0, queue_word[2:1]};
     end

@@ -3,7 +3,7 @@ Snapshot capture and SDRAM controller
 
 The snapshot unit records one combined layer or one raw antenna into the 256-Mbit SDRAM as a ring, stops a set number of pages after a trigger and lets the host read the frozen ring over the register bus. It has three parts:
 
-- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so every datapath input (timeline, samples, output stream, history trigger) passes two registers, one the placer can put near the datapath and one near the writer, and its two start events are decoded between them; the whole stream runs two cycles later with the same words and marks. The source setting is decoded into registers in one cycle of its own (``W_ARM``) after enable is seen, so no decode sits in front of the stream's selects and the start test.
+- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so every datapath input (timeline, samples, output stream, history trigger) passes two registers, one the placer can put near the datapath and one near the writer, and its two start events are decoded between them; the whole stream runs two cycles later with the same words and marks. The source setting is decoded into registers in one cycle of its own (``W_ARM``) after enable is seen, so no decode sits in front of the stream's selects and the start test. The words of the layer queue sit by the inputs, while the queue's valid and mark flags sit with the state by the FIFO, so each of the two, and the raw packing, decides its loads from its own registers. The writer keeps the state decoded into flags that are updated with the state (waiting for a start or running, for a layer and for a raw source), and every group gets its own copy of these flags, of the input valid and of the raw start. The copies are stored inverted because synthesis merges registers with the same input.
 - ``snapshot_fifo`` carries the stream into the SDRAM clock, 1,024 words of 32 bits in two EBR with Gray-coded pointers.
 - ``snapshot`` (SDRAM clock) holds the registers, drains the FIFO a page at a time into ``sdram_ctrl`` and fetches words for readback.
 
@@ -366,6 +366,8 @@ The unit testbench drives both parts with a timeline, raw samples and 816-bin pa
 - Layer 2 capture with a host trigger and ``POST`` = 3, wrapping a 16-page ring (``PAGE_BITS`` = 4), and raw antenna 2 with a history-buffer trigger and ``POST`` = 2. The FIFO stream is compared with the source word for word, the stop point, end and trigger addresses are checked, and the whole ring is read back through ``SNAP_DATA`` and compared word for word.
 - Read error outcomes (read during a capture, read right after an address write), STOP before a trigger, and a datapath reset during a capture.
 - Round trips r of 3.5, 6.0 and 8.5 ns.
+
+**Writer equivalence.** The writer is proved equal, cycle for cycle at every port, to the writer of commit 4cb1899, which made one load decision for the whole queue and is kept as ``snapshot_writer_ref`` in ``formal/``. ``make formal`` runs the proof with SymbiYosys by k-induction over 12 cycles (``formal/snapshot_writer_equiv.sby``) at one and at two layers. Both writers get the same unconstrained inputs, including the settings, ``fifo_full`` and the reset, which is only forced in the first cycle, so resets during a capture are covered. The common registers, the inverted copies and the state flags are proved as invariants, the input registers from the third cycle on because they have no reset. The same target then runs the proof on a copy whose queue words also load a pair that is not a symbol's first while the writer waits, and passes only if that proof fails, which it does in the base case at step 5 for both layer counts.
 
 Not covered: an SDRAM-domain reset during a capture or a readback, FIFO overflow, full-size ring wrap (the 2^23-word ring is only exercised at 16 pages), 768 bins, and the whole top level.
 
