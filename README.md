@@ -18,7 +18,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 | `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py` and `tb/make_diag_cases.py`, and small inputs of the run-summary tests |
 | `tests/mutants.csv` | planted-fault table, drawn by `scripts/mutate.py` |
 | `flow/` | synthesis, place-and-route, out-of-context and lint set-up, crossing list |
-| `formal/` | proofs of the capture unit's alignment state machine: equivalence with its enumerated predecessor, recovery from an illegal state |
+| `formal/` | proofs of the capture unit's alignment state machine (equivalence with its enumerated predecessor, recovery from an illegal state) and of the snapshot writer's equivalence with its predecessor |
 | `scripts/` | runners and checks |
 | `doc/` | specification, interface, clock and reset plan, pin plan, floorplan, timing budgets, review table |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures; `runs/README.md` lists them |
@@ -41,7 +41,7 @@ The test command is `make test`. It runs the model unit tests with the short sce
 | `make ooc` | out-of-context timing of every per-bin engine and the capture unit |
 | `make units` | LUTs, LUT RAM, flip-flops, EBR and multipliers of every unit of both images |
 | `make mutants` | the planted faults of `tests/mutants.csv` |
-| `make formal` | the capture unit's equivalence and recovery proofs (SymbiYosys, k-induction), each also on a planted fault, which must fail |
+| `make formal` | the capture unit's equivalence and recovery proofs and the snapshot writer's equivalence proof at one and two layers (SymbiYosys, k-induction), each also on a planted fault, which must fail |
 | `make results` | every result above from committed files |
 
 CI (`.ci/run`) installs what it uses, lints, runs `make test`, synthesizes and packs both images, checks their crossings, checks that every planted fault is caught and runs `make formal`. Full-size place and route runs outside CI. `build/` may be a link to a scratch folder; every stage there reruns when the content of its inputs changes.
@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Main has one RTL change since, the link reset taken on the link clock (0bde166, merged in 2d2028a), which has passed every top-level case but the rate cases in simulation and has not been placed and routed. Each figure names the run that made it.
+Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Main has one RTL change since, the link reset taken on the link clock (0bde166, merged in 2d2028a), which has passed every top-level case but the rate cases in simulation and has not been placed and routed. The snapshot writer's split load decisions (known issue 26) are a second RTL change, not yet placed and routed either. Each figure names the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -127,3 +127,4 @@ Each item gives its cause and its record. Targets are the specification's, and n
 23. **Time limit per seed.** `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed; the upgrade's committed seed has reached that limit in the seventeenth run (`runs/32-release-r17`).
 24. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 15 minutes because the unit benches catch the present faults first.
 25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives, and the history buffers' level-trigger paths of two units run through one threshold register, which suggests that synthesis merged their masked copies (`runs/32-release-r17`). Neither is fixed.
+26. **Snapshot writer load decisions not placed and routed.** Shipping seeds 2 and 3 of the eighteenth release run (662e305) missed the datapath clock (121.83 and 106.91 MHz) on one path of 8.21 and 9.35 ns, where the writer's single queue load decision was placed between its state by the FIFO and its queue words by the inputs and fanned out to both. The queue words, the queue flags with the state and the raw packing now decide their loads from their own registers (snapshot section). `make formal` proves the writer equal to the previous one at its ports at one and two layers, but the change has not been placed and routed.
