@@ -34,7 +34,8 @@ synth: $(addprefix synth-,$(IMAGES))
 synth-%:
 	mkdir -p build/synth/$*
 	LAYERS=$(LAYERS_$*) OUT=build/synth/$* STAGE_LAYERS=$(LAYERS_$*) $(PYTHON) scripts/stage.py \
-	  --stamp build/synth/$*/.stamp --inputs 'rtl/*.sv' flow/synth.tcl flow/legalise_order.py \
+	  --stamp build/synth/$*/.stamp --inputs 'rtl/*.sv' flow/synth.tcl flow/ecp5_io_bb.v flow/legalise_order.py \
+	  tb/gate/primitive_stubs.py \
 	  --outputs build/synth/$*/cambric.json -- \
 	  sh -c 'LAYERS=$(LAYERS_$*) OUT=build/synth/$* yosys -q -l build/synth/$*/yosys.log -c flow/synth.tcl \
 	    && $(PYTHON) flow/legalise_order.py build/synth/$*/cambric.json'
@@ -108,12 +109,17 @@ crossings-synth: synth
 mutants:
 	$(PYTHON) scripts/mutate.py run
 
-# PROOFS OF THE CAPTURE STATE MACHINE (EQUIVALENCE, RECOVERY), EACH WITH ITS PLANTED FAULT
+# PROOFS OF THE CAPTURE STATE MACHINE (EQUIVALENCE, RECOVERY) AND OF THE SNAPSHOT WRITER
+# (EQUIVALENCE AT ONE AND TWO LAYERS), EACH WITH ITS PLANTED FAULT
 formal:
 	$(PYTHON) scripts/run_formal.py --job equiv
 	$(PYTHON) scripts/run_formal.py --job equiv --mutant
 	$(PYTHON) scripts/run_formal.py --job recover
 	$(PYTHON) scripts/run_formal.py --job recover --mutant
+	$(PYTHON) scripts/run_formal.py --job writer1
+	$(PYTHON) scripts/run_formal.py --job writer1 --mutant
+	$(PYTHON) scripts/run_formal.py --job writer2
+	$(PYTHON) scripts/run_formal.py --job writer2 --mutant
 
 # EVERY RESULT FROM COMMITTED FILES
 results: release scenarios ooc units mutants formal rates

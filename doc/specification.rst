@@ -127,7 +127,7 @@ Timeline
 
 Each domain that needs it runs its own timeline: sample, symbol and frame counters restarted by every frame strobe. A symbol is 1,152 samples (18.75 µs), 2,304 datapath cycles or 1,728 link cycles. A sample is taken on every second datapath cycle. The frame length ``FRAME_LEN`` is a multiple of 4 symbols from 8 to 252 (default 32, 600 µs), and symbols 0 and 1 of a frame are pilots.
 
-The capture side marks the first ADC sample after each frame strobe, and every 1,152nd sample after it, in the FIFO word. The datapath timeline starts a frame ``CAPTURE_DELAY`` samples (16) after the datapath samples the strobe, and reads the FIFO by timeline position, so the marked ADC sample is at timeline position 0 and ADC sample ``n`` after it is at position ``n``. The symbol markers are checked at every symbol boundary, and a mismatch counts as a loss of that ADC.
+The frame strobe is sampled once, by the input register in its pin's I/O cell on the datapath clock, taken at the next reference edge and passed on one reference period later to a copy for each domain (``strobe_ref`` for the datapath), so every copy changes at the same reference edge (clock and reset plan, Frame strobe sampling). The capture side marks the ADC sample in progress when its copy arrives, and every 1,152nd sample after it, in the FIFO word. The datapath timeline starts a frame ``CAPTURE_DELAY`` samples (16) after ``strobe_ref`` rises, and reads the FIFO by timeline position, so the marked ADC sample is at timeline position 0 and ADC sample ``n`` after it is at position ``n``. The symbol markers are checked at every symbol boundary, and a mismatch counts as a loss of that ADC.
 
 Symbol m of a frame occupies timeline positions m·1152 to m·1152 + 1151. Its FFT window is positions m·1152 + 128 − a to m·1152 + 1151 − a, where a is the timing advance of that front end (0 to 127 samples).
 
@@ -144,6 +144,47 @@ Every unit on the pass takes a pair record with a one-cycle ``valid`` strobe tha
 4. factors R_{m−1}[k] + δI into L[k] for symbol m+1.
 
 The residual of data symbol n is therefore in R_n, which is factored during pass n+1 and applied to symbol n+2. Every bin reads its factor before the same bin's new factor is written, so one factor store copy is enough.
+
+Block RAM reads
+---------------
+
+Yosys leaves every inferred DP16KD without its output register, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR before its route starts. The memories whose read data crosses to another unit, or went through a plain copy register that the placer pulled away from the EBR, are instead built by ``block_ram``. It instantiates DP16KD in 512 x 36 (pseudo dual-port), 1,024 x 18 or 2,048 x 9 mode by depth, writes on port A, reads on port B and sets ``REGMODE_A`` and ``REGMODE_B`` to ``OUTREG``. Read data appears two cycles after the read address, and nextpnr-ecp5 times the EBR output at 0.74 ns clock to output instead of 4.26 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Mode
+     - EBR
+     - Register that the output register replaces
+   * - symbol store, each antenna and column
+     - 1,024 x 18
+     - 2
+     - ``rd_y``
+   * - estimate store, each layer
+     - 1,024 x 18
+     - 15
+     - the second read register (``rd_h``, ``y0``)
+   * - factor store
+     - 512 x 36
+     - 16
+     - the second read address register
+   * - covariance store
+     - 2,048 x 9
+     - 22
+     - ``read_q``
+   * - FFT delay lines, stages 0 to 5
+     - 1,024 x 18 (stage 0), 512 x 36
+     - 2, then 1 each
+     - the read data register
+   * - combiner residual vectors
+     - 512 x 36
+     - 8 (one layer), 11 (two layers)
+     - the first register behind the read
+
+Every latency of the pass is therefore unchanged. The output registers have no reset, and the write ports are the same as before, so a reset in the cycle of a read is harmless (clock and reset plan, Resets).
+
+The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the history buffers, the allocation table, the output slots and the snapshot FIFO are still inferred.
 
 Model
 -----

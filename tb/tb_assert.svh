@@ -108,10 +108,10 @@ end
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin
-  if (dut.u_datapath.u_factor_store.read_en_2 && dut.u_datapath.u_factor_store.wr_valid
-      && dut.u_datapath.u_factor_store.wr_pair[8:0] == dut.u_datapath.u_factor_store.read_addr_2)
+  if (dut.u_datapath.u_factor_store.read_en && dut.u_datapath.u_factor_store.wr_valid
+      && dut.u_datapath.u_factor_store.wr_pair[8:0] == dut.u_datapath.u_factor_store.read_addr)
     fail($sformatf("factor store: read of pair %0d meets a write to it",
-                   dut.u_datapath.u_factor_store.read_addr_2));
+                   dut.u_datapath.u_factor_store.read_addr));
 end
 
 // PAIR STROBE SPACING
@@ -209,6 +209,23 @@ for (genvar i = 0; i < 10; i++) begin : g_serializer
                        dut.u_output_link.u_serializer.g_oddr[i].u_oddr.D1, dut.u_output_link.u_serializer.g_oddr[i].u_oddr.D2,
                        dut.u_output_link.u_serializer.g_oddr[i].u_oddr.D3, ($realtime - sclk_rise) / 1000.0));
     end
+  end
+end
+
+// STROBE COPIES
+// strobe_ref, the capture copies and strobe_link_n may change only at the datapath edge that lies
+// on a reference edge. Reference edges stay on their grid through a stop, and the PLL model puts
+// the datapath edges on them, so the check needs no reference clock.
+int strobe_errors = 0;
+
+always @(dut.strobe_ref or dut.strobe_capture or dut.strobe_link_n) begin
+  real offset;
+  offset = $realtime - REF_PERIOD * $floor($realtime / REF_PERIOD + 0.5);
+  if ($realtime > 0.0 && (offset > 1.0 || offset < -1.0 || dut.dp_clk !== 1'b1)) begin
+    strobe_errors++;
+    if (strobe_errors <= 5)
+      fail($sformatf("strobe copies %b %b %b changed %0.3f ns from a reference edge", dut.strobe_ref,
+                     dut.strobe_capture, dut.strobe_link_n, offset / 1.0e3));
   end
 end
 

@@ -29,6 +29,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `30-release-r16` | 8428a00 RTL, floorplans up to 08f3d07 | both | capture bands and carved regions stalled the static placer's legalisation; shipping without regions met on seeds 2 and 3, missed on 4, committed seed 1 ended by the time limit; no upgrade seed placed | rectangular upgrade regions again; the capture columns need another way |
 | `32-release-r17` | cbd3ae0 (RTL of 9e0ae3f) | both, `make release` from a clean clone | shipping met on seeds 1, 2 and 3, release rule passed; upgrade missed on both routed seeds (datapath 85.40 and 90.92 MHz), committed seed ended by the four-hour limit | capture and history cells to be legalised first (`34-legalisation-order`) |
 | `38-release-r18` | 662e305, `make release` from a clean clone | both | shipping met on seeds 1 and 4, release rule passed; upgrade met every clock on seed 2, committed seed 1 and seed 4 ended by the four-hour limit; four-state run failed on the link pin check | upgrade routing demand before any further sweep; snapshot writer load decisions split |
+| `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 
 ## Verification
 
@@ -41,3 +42,6 @@ Each folder records one run that decided something: its commit, the command, rep
 | `31-verification-8428a00` | 8428a00 and later, same RTL | every top-level case, the upgrade-band twins, coverage, gate-level and four-state runs, the test command |
 | `33-link-reset` | 2aec981, 0bde166 | the link reset taken on the link clock: the two new pin and serializer checks before and after, the reset, latency and main cases, unit benches, crossing structure |
 | `34-legalisation-order` | cbd3ae0 netlists | placement-only runs with the capture and history cells legalised first: better capture and datapath estimates on all four placements |
+| `35-strobe-input` | 7ef7054 to f1cc4b1 | the frame strobe's I/O register: synthesis, a small place-and-route test, the crossing check, the strobe cases |
+| `36-strobe-handover` | 34327fd | the strobe's stages from the pin to the copies: a small routed test on four seeds against the previous structure, synthesis and crossings of both images, the top-level cases, checks seen failing |
+| `37-strobe-link-reset` | 9234626 | the strobe input combined with the link reset: every case but the rate cases, unit benches, synthesis and crossing structure of both images, the small routed test, the strobe regions' cells, every new check on a bad input |
