@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural CLKDIVF for simulation, divide by 2 only, with a selectable start edge.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */

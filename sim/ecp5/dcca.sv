@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural DCCA (global clock buffer with enable) for simulation.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */

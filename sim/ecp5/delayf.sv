@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural DELAYF for simulation: 128 taps of about 25 ps on a transport delay.
 module DELAYF #(
   parameter        DEL_MODE    = "USER_DEFINED",

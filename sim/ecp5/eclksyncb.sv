@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural ECLKSYNCB for simulation: STOP takes effect while the clock is low.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */

@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural EHXPLLL for simulation: integer dividers, outputs phase-locked to CLKI by measuring its period.
 module EHXPLLL #(
   parameter int  CLKI_DIV         = 1,
@@ -127,7 +127,9 @@ module EHXPLLL #(
 
   // VCO
   // Each burst of VCO_PER_PFD ticks starts on a phase-detector edge. Without one, the VCO runs on
-  // at a slightly lower rate and LOCK drops.
+  // at a slightly lower rate and LOCK drops. The file keeps a 1 fs precision because Icarus rounds
+  // each tick delay to it. At 1 ps the ticks came out at 1,356 ps with a long one before every
+  // phase-detector edge, so link cycles were 10,848 or 10,856 ps long instead of 10,850.67 ps.
   task automatic vco_tick();
     int phase;
     for (int i = 0; i < 4; i++) begin

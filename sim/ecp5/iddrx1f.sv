@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural IDDRX1F for simulation, with a setup and hold window that returns random bits.
 module IDDRX1F #(
   parameter      GSR          = "ENABLED",

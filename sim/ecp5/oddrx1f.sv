@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural ODDRX1F for simulation: D0 in the high half of SCLK, D1 in the low half.
 module ODDRX1F #(
   parameter GSR = "ENABLED"

@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural ODDRX2F for simulation: D0 to D3 leave in that order one SCLK cycle after capture.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */
