@@ -40,3 +40,4 @@ Each folder records one run that decided something: its commit, the command, rep
 | `31-verification-8428a00` | 8428a00 and later, same RTL | every top-level case, the upgrade-band twins, coverage, gate-level and four-state runs, the test command |
 | `33-link-reset` | 2aec981, 0bde166 | the link reset taken on the link clock: the two new pin and serializer checks before and after, the reset, latency and main cases, unit benches, crossing structure |
 | `34-legalisation-order` | cbd3ae0 netlists | placement-only runs with the capture and history cells legalised first: better capture and datapath estimates on all four placements |
+| `35-fourstate-precision` | 662e305 and the fix after it | the four-state run failing on the PLL model's delays rounded to 1 ps, the models at 1 fs, gate-level and four-state runs, unit benches, the top-level cases |
