@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 // Behavioural IFS1P3DX for simulation: input register with clock enable and asynchronous clear.
 // Vendor primitive name, so the file name cannot match it
 /* verilator lint_off DECLFILENAME */
