@@ -516,6 +516,32 @@ def design_files():
     return packages_first(RTL.glob("*.sv"))
 
 
+def declared_parameters(text, module):
+    """{name: default} of a module's parameters, one declaration or a list of them per line."""
+    body = re.search(r"module\s+%s\b(.*?)endmodule" % module, text, re.S)
+    if body is None:
+        raise SystemExit("no module %s in the cell library or the simulation models" % module)
+    lines = [line for line in body.group(1).splitlines() if line.strip().startswith("parameter")]
+    return {name: value.strip('"') for line in lines
+            for name, value in re.findall(r"(\w+)\s*=\s*(\"[^\"]*\"|[^,;]+)", line)}
+
+
+def model_parameters():
+    """yosys commands that drop the DP16KD parameters which the simulation model does not declare.
+
+    read_slang gives an instance every parameter of the library's blackbox, so the netlists carry
+    names that only the vendor model knows. A dropped parameter must hold its library default.
+    """
+    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    library = declared_parameters((Path(share) / "ecp5" / "cells_sim.v").read_text(), "DP16KD")
+    model = declared_parameters((ROOT / "sim" / "ecp5" / "dp16kd.sv").read_text(), "DP16KD")
+    extra = sorted(set(library) - set(model))
+    if not extra:
+        return "select -assert-any *"
+    checks = "; ".join("select -assert-none t:DP16KD r:%s!=%s %%i" % (name, library[name]) for name in extra)
+    return checks + "; setparam %s t:DP16KD" % " ".join("-unset %s" % name for name in extra)
+
+
 def elaborated_rtl(folder, layers):
     """The RTL elaborated by yosys into one plain Verilog module, for Icarus.
 
@@ -526,7 +552,8 @@ def elaborated_rtl(folder, layers):
     sources = " ".join(str(path) for path in design_files())
     stubs = primitive_stubs(folder, design_files())
     if not yosys("read_slang -v %s %s --top cambric_top -G LAYERS=%d; proc; bwmuxmap; opt_clean; "
-                 "write_json %s" % (stubs, sources, layers, folder / "rtl.json"), folder / "elaborate.log"):
+                 "%s; write_json %s" % (stubs, sources, layers, model_parameters(), folder / "rtl.json"),
+                 folder / "elaborate.log"):
         return None
     subprocess.run([sys.executable, str(ROOT / "tb" / "gate" / "power_up.py"), str(folder / "rtl.json"),
                     str(folder / "rtl_init.json")], check=True, stdout=subprocess.DEVNULL)
@@ -542,7 +569,8 @@ def gate_netlist(folder, layers):
     stubs = primitive_stubs(folder, design_files())
     netlist = folder / "cambric_top_net.v"
     if not yosys("read_slang -v %s %s --top cambric_top -G LAYERS=%d; synth_ecp5 -top cambric_top; "
-                 "tee -o %s stat; write_verilog -noattr %s" % (stubs, sources, layers, folder / "stat.txt", netlist),
+                 "tee -o %s stat; %s; write_verilog -noattr %s"
+                 % (stubs, sources, layers, folder / "stat.txt", model_parameters(), netlist),
                  folder / "synth.log"):
         return None
     return netlist

@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The figures below are those of the seventeenth release run (`runs/32-release-r17`), `make release` from a clean clone of commit cbd3ae0, whose RTL is that of 8428a00 with the `LATENCY` maximum of 9e0ae3f. Two RTL changes have come since, and neither has been placed and routed in a full image: the link reset taken on the link clock (0bde166, merged in 2d2028a) and the frame strobe input with its hand-over across the device (a851ea3 and 34327fd, applied in 9234626). Together they have passed every top-level case but the rate cases in simulation (`runs/37-strobe-link-reset`). Each figure names the run that made it.
+Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The nineteenth release run on the present RTL (c38a8c4) met the shipping image on seeds 1, 2 and 4, and its committed upgrade seed routed with only the datapath missed at 117.41 MHz; the other upgrade seeds had not finished when it was read, and the four 252-symbol rate cases fail on this RTL (`runs/41-release-r19-partial`, known issue 27). The eighteenth run on 662e305 met the shipping image on seeds 1 and 4 and the upgrade on seed 2 only (`runs/38-release-r18`). The table below still gives the seventeenth run's figures where no later run replaces them. Each figure names the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -124,7 +124,8 @@ Each item gives its cause and its record. Targets are the specification's, and n
 20. **Capture state machine proofs.** The equivalence and recovery proofs of `make formal` cover the default parameters only (capture section).
 21. **Configuration fallback.** The fallback to the shipping image can only be shown on a board: `make flash` builds both flash files and `scripts/check_flash.py` checks their layout, but no run here has loaded a damaged primary image into an ECP5. It relies on the ECP5 dual boot behaviour that the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature" describes in its Introduction. Only that Introduction could be read here, so the jump command's position and bytes follow Project Trellis `ecpmulti --golden`, the jump page assumes a 64-Mbit part, and the balls of the dedicated configuration pins are not in the Trellis database and are unchecked (pin and bank plan, Configuration flash).
 22. **Floorplan by name and connectivity.** The flow's synthesis flattens the design, so a LUT carries no instance (only `make units` keeps the hierarchy, with `read_slang --keep-hierarchy`); `flow/floorplan.py` assigns it by its placement group or the registers that feed it (floorplan document). Regions for the capture units, alone or carved out of the front-end region, made the static placer's final legalisation run without end, so the capture units are not constrained. Both images now have five single-flop regions for the strobe copies, one cell each, and `flow/legalise_order.py` gives the capture cells their sites before those copies, which must then find a slice with a free flip-flop or one on the datapath clock in their region; the strobe regions have only been placed in the small routed test, which has no capture logic and no renamed cells (floorplan document, Frame strobe regions).
-23. **Time limit per seed.** `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed; the upgrade's committed seed has reached that limit in the seventeenth run (`runs/32-release-r17`).
+23. **Time limit per seed.** `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed. The upgrade's committed seed reached that limit in the seventeenth and eighteenth runs, the second time with 26,799 arcs unrouted after 12,391 s of routing, while the seeds that finished routed in 8,135 to 10,411 s (`runs/38-release-r18`).
 24. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 15 minutes because the unit benches catch the present faults first.
-25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives, and the history buffers' level-trigger paths of two units run through one threshold register, which suggests that synthesis merged their masked copies (`runs/32-release-r17`). Neither is fixed.
+25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives (`runs/32-release-r17`), which is not fixed. The level-trigger paths of two history buffers ran through one threshold register there; that is by design, since the buffers keep one copy of their settings for buffers 0 and 1 and one, stored inverted, for buffers 2 and 3 (`history_buffer`).
 26. **Snapshot writer load decisions not placed and routed.** Shipping seeds 2 and 3 of the eighteenth release run (662e305) missed the datapath clock (121.83 and 106.91 MHz) on one path of 8.21 and 9.35 ns, where the writer's single queue load decision was placed between its state by the FIFO and its queue words by the inputs and fanned out to both. The queue words, the queue flags with the state and the raw packing now decide their loads from their own registers (snapshot section). `make formal` proves the writer equal to the previous one at its ports at one and two layers, but the change has not been placed and routed.
+27. **Rate cases fail on the present RTL.** On c38a8c4 the four 252-symbol rate cases differ from the model from the second frame on, at both bands and layer counts, while every other top-level case passes (`runs/41-release-r19-partial`). The cause has not been found; the frame strobe input, the block RAM output registers and the split snapshot writer all came in since the rate cases last passed.

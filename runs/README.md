@@ -29,6 +29,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `30-release-r16` | 8428a00 RTL, floorplans up to 08f3d07 | both | capture bands and carved regions stalled the static placer's legalisation; shipping without regions met on seeds 2 and 3, missed on 4, committed seed 1 ended by the time limit; no upgrade seed placed | rectangular upgrade regions again; the capture columns need another way |
 | `32-release-r17` | cbd3ae0 (RTL of 9e0ae3f) | both, `make release` from a clean clone | shipping met on seeds 1, 2 and 3, release rule passed; upgrade missed on both routed seeds (datapath 85.40 and 90.92 MHz), committed seed ended by the four-hour limit | capture and history cells to be legalised first (`34-legalisation-order`) |
 | `38-release-r18` | 662e305, `make release` from a clean clone | both | shipping met on seeds 1 and 4, release rule passed; upgrade met every clock on seed 2, committed seed 1 and seed 4 ended by the four-hour limit; four-state run failed on the link pin check | upgrade routing demand before any further sweep; snapshot writer load decisions split |
+| `41-release-r19-partial` | c38a8c4, `make release` from a clean clone, read while routing | both | shipping met on seeds 1, 2 and 4, release rule passed; committed upgrade seed routed, datapath 117.41 MHz, other clocks met; upgrade seeds 2 to 4 unfinished when read; rate cases fail | rate-case cause, upgrade datapath path |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 
 ## Verification
