@@ -39,7 +39,7 @@ class MeasureError(Exception):
     pass
 
 
-LINE_FIELDS = {"L": 5, "S": 3, "P": 6, "W": 4, "R": 5}
+LINE_FIELDS = {"L": 5, "S": 5, "P": 6, "W": 4, "R": 5}
 
 
 def read_log(path):
@@ -121,7 +121,10 @@ def measure(case, log):
             * linkcheck.LINK_PERIOD
         for slot in range(item.slots):
             deviation.append(log.cycles[item.start + 2 * slot].time - nominal - 2 * slot * linkcheck.LINK_PERIOD)
-    nominal_first = linkcheck.SAMPLING_EDGE + (linkcheck.ZERO_DELAY + latency) * linkcheck.LINK_PERIOD
+    # The link timeline starts from the strobe's copies, which change HANDOVER_PERIODS reference
+    # edges after the strobe's own edge when it arrives before the last datapath edge of its period
+    nominal_first = linkcheck.link_model.HANDOVER_PERIODS * linkcheck.REF_PERIOD + linkcheck.SAMPLING_EDGE \
+        + (linkcheck.ZERO_DELAY + latency) * linkcheck.LINK_PERIOD
 
     # lane rate over the longest run of link cycles without a gap
     if not log.cycles:

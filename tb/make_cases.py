@@ -323,11 +323,21 @@ def clock_loss_cases():
     return cases
 
 
+def rate_cases():
+    # One 252-symbol frame at each band and layer count, with the steady ADC phases, for the rates
+    # measured by scripts/measure_rates.py (make rates)
+    cases = []
+    for bins, layers, start in ((768, 1, 0), (816, 1, 1), (768, 2, 1), (816, 2, 0)):
+        setup = dict(stimulus(scenario_of(layers), bins, layers), frames=1, frame_len=252)
+        cases.append(case("rates_frame252_%d_%dl" % (bins, layers), setup, start, tail_symbols=8, timeout=3600))
+    return cases
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers)]
     for spec in (main_cases() + latency_cases() + fault_cases() + resets + frame32_cases() + strobe_cases()
-                 + handover_cases() + reference_cases() + clock_loss_cases()):
+                 + handover_cases() + reference_cases() + clock_loss_cases() + rate_cases()):
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(CASES.parent.parent))
