@@ -10,7 +10,7 @@ The four 252-symbol rate cases failed from the second stimulus frame on after th
 | 14bcb17 | frame strobe input and hand-over | FAIL, symbol 2.2 on |
 | efe31b4 | strobe input and block RAM output registers | FAIL, symbol 2.2 on |
 
-The strobe input moved the testbench's ADC phase window from 4 to 12 ns after the reference edge to 2 to 10 ns (interface timing budgets, Frame strobe), and `tb/make_cases.py` moved the phases of every case it writes by 2 ns. The rate case files were written by hand before that and kept the old phases, so ADC 2 started its samples 10.5 ± 0.5 ns after the edge, outside the window. Its frame mark then fell one sample ahead of the other three in every frame (`frame_mark 2 84873` against 84874 in the log), and the words differed from the model by one or two LSBs once the weights learned from that antenna's pilots were in use.
+The strobe input moved the testbench's ADC phase window from 4 to 12 ns after the reference edge to 2 to 10 ns (interface timing budgets, Frame strobe), and `tb/make_cases.py` moved the phases of every case it writes by 2 ns. The rate case files were written by hand before that and kept the old phases, so ADC 2 started its samples 10.5 ± 0.5 ns after the edge, outside the window. Its frame mark then fell one sample ahead of the other three in every frame (`frame_mark 2 84873` against 84874 in the log), and from symbol 2.2 on the words differed from the model by one unit in a field (bin 3 `efe2889e` against `efe2879e`). Why the differences start only in the third frame was not traced. With the phases inside the window they are gone.
 
 `tb/make_cases.py` now writes the rate cases with the steady phases of every other case, and `scripts/measure_rates.py` reads the testbench's five-field strobe lines and adds the hand-over's two reference periods (65.104 ns) to the stated time of the first word, as the link section gives it. With the old figure the script failed all four cases on that time alone, which is how it was seen to fail.
 
