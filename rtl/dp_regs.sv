@@ -141,7 +141,19 @@ module dp_regs
   // The status inputs come from units all over the device, so they are registered here before
   // the read select, which then has only local inputs. A read shows them one cycle late. The
   // copy is stored inverted, because synthesis would otherwise merge it with other units'
-  // registers of the same signals and place the merged register far away.
+  // registers of the same signals and place the merged register far away. The read select
+  // decodes its own inverted copy of the address, because a decode shared with the setting
+  // writes was placed by the settings' users across the device.
+  logic [11:0] read_addr_n;
+  logic [11:0] read_addr;
+  logic        read_history, read_table;
+
+  always_ff @(posedge clk) read_addr_n <= ~rq_addr;
+
+  assign read_addr    = ~read_addr_n;
+  assign read_history = (read_addr >= 12'h00C && read_addr <= 12'h00E) || read_addr[11:10] == 2'b11;
+  assign read_table   = read_addr[11:10] == 2'b01 || read_addr[11:8] == 4'h8;
+
   logic [31:0] local_q;
   logic [1:0]  source_q;                  // 0 local, 1 table, 2 history
   logic [31:0] local_value;
@@ -158,7 +170,7 @@ module dp_regs
           swap_pending_q, swap_frame_q} = ~status_n;
 
   always_comb begin
-    case (rq_addr)
+    case (read_addr)
       A_FRAME_LEN:    local_value = 32'(settings_q.frame_len);
       A_BAND:         local_value = 32'(settings_q.band);
       A_TIMING_ADV:   local_value = {17'd0, settings_q.timing_adv1, 1'b0, settings_q.timing_adv0};
@@ -180,21 +192,16 @@ module dp_regs
   end
 
   // Every source arrives from a register 2 cycles after the request: the table's RAM output
-  // register, the history buffers' read registers (ORed across the four) and local_qq. The final
+  // register, the history buffers' read registers (ORed across the four) and local_q. The final
   // selection is registered once more, so no EBR output and no path from the history buffers at
   // the ADC banks reaches the crossing's capture register in the same cycle.
-  logic [31:0] local_qq;
-  logic [1:0]  source_qq;
-
   always_ff @(posedge clk) begin
-    local_q   <= local_value;
-    source_q  <= history ? 2'd2 : table_range ? 2'd1 : 2'd0;
-    local_qq  <= local_q;
-    source_qq <= source_q;
-    case (source_qq)
+    local_q  <= local_value;
+    source_q <= read_history ? 2'd2 : read_table ? 2'd1 : 2'd0;
+    case (source_q)
       2'd1:    rq_rdata <= table_rdata;
       2'd2:    rq_rdata <= hist_rq_rdata;
-      default: rq_rdata <= local_qq;
+      default: rq_rdata <= local_q;
     endcase
   end
 

@@ -220,7 +220,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
      - forwarded
      - to the history buffers
 
-History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 2 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. Every read source (local registers, allocation table, history) is a register 2 cycles after the request, and the selection is registered once more, so read data leaves ``dp_regs`` 3 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 3. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
+History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 2 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. Every read source (local registers, allocation table, history) is a register 2 cycles after the request, and the selection is registered once more, so read data leaves ``dp_regs`` 3 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 3. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
 
 Datapath top
 ------------
