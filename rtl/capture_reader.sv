@@ -24,9 +24,14 @@ module capture_reader
   output logic [7:0]  slips             // mark, fill and position errors seen here
 );
 
-  localparam logic [4:0] FILL_MIN   = 5'd4;
-  localparam logic [4:0] FILL_MAX   = 5'd28;
-  localparam logic [4:0] FILL_SLACK = 5'd3;
+  // FILL WINDOW
+  // A start needs a fill of 4 to 28 words, and a fill that moved by more than 3 from its value
+  // at the start, modulo 32, is an error, which is the same window for the offset. The test is
+  // written on the top bits, because the comparators' carry chain was placed 33 tiles from the
+  // reader in the upgrade image.
+  function automatic logic fill_window(input logic [4:0] value);    // 4 to 28
+    return !(value[4:2] == 3'b000 || (value[4:2] == 3'b111 && value[1:0] != 2'b00));
+  endfunction
 
   // SYNCHRONIZERS
   logic [4:0] wr_gray_sync;
@@ -120,8 +125,8 @@ module capture_reader
       position_ok <= (position == tl.sample[4:0]);
       symbol_ok   <= (symbol_mark == (tl.sample == 11'd0));
       frame_ok    <= !frame_mark || tl.frame_start;
-      fill_bad    <= (fill_offset > FILL_SLACK) && (fill_offset < 5'(-FILL_SLACK));
-      start_ok    <= tl.frame_start && frame_mark && fill >= FILL_MIN && fill <= FILL_MAX;
+      fill_bad    <= fill_window(fill_offset);
+      start_ok    <= tl.frame_start && frame_mark && fill_window(fill);
     end
   end
 
