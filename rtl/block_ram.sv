@@ -90,6 +90,15 @@ module block_ram #(
     );
   end
 
+`ifndef SYNTHESIS
+  // COLLISION CHECK
+  // A read of the address being written returns undefined data in the EBR, and no user has a
+  // bypass, so every user must keep its reads off its writes
+  always @(posedge clk)
+    if (write && read && write_addr == read_addr)
+      $error("block_ram: read and write of address %0d in one cycle", read_addr);
+`endif
+
   // Columns wider than the word leave their top bits unread
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;

@@ -198,9 +198,10 @@ module combiner
     .write_data(start_mod[late_bin]), .read_addr(tok_addr[SLICE-1]), .read_data(modulation_word));
 
   // A read never meets a write to its address, because the residual trails the write by less
-  // than the depth
+  // than the depth. Reads are taken for valid tokens only, since an idle token carries the address
+  // of the next pair.
   block_ram #(.WIDTH(LATE_WIDTH), .DEPTH(64)) late_ram (
-    .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read(1'b1),
+    .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read(tok_valid[TERMS-4]),
     .read_addr(tok_addr[TERMS-4]), .read_data(late_word));
 
   combiner_ram #(.WIDTH($bits(pass_info_t)), .DEPTH(32)) info_ram (

@@ -58,10 +58,12 @@ module symbol_store
   // READ ADDRESS
   logic [9:0] rd_addr;
   logic [8:0] quarter;
+  logic       rd_enable;                       // the cycle after rd_valid
 
   assign quarter = rd_band ? 9'd204 : 9'd192;
 
   always_ff @(posedge clk) begin
+    rd_enable <= rd_valid;
     if (rd_valid) begin
       rd_addr[9]   <= rd_bank;
       rd_addr[8:0] <= (rd_pair[8:0] < quarter) ? 9'(10'd512 - 10'(quarter) + 10'(rd_pair[8:0]))
@@ -71,7 +73,8 @@ module symbol_store
 
   // RAMS
   // The EBR output register is rd_y, so the route to the combiner starts at a register. The pass
-  // reads the other bank, so a read never meets a write.
+  // reads the other bank, so a read never meets a write. The read is enabled only for a pass read,
+  // because the held address of an idle store can be the one an FFT is writing.
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     localparam int UNIT = a / 2;
 
@@ -85,7 +88,7 @@ module symbol_store
 
       block_ram #(.WIDTH($bits(cplx16_t)), .DEPTH(1024)) ram (
         .clk, .write(write_here), .write_addr(wr_addr), .write_data(wr_data_q[UNIT]),
-        .read(1'b1), .read_addr(rd_addr), .read_data(rd_y[c][a])
+        .read(rd_enable), .read_addr(rd_addr), .read_data(rd_y[c][a])
       );
     end
   end
