@@ -218,10 +218,10 @@ module factor_lane (
     .pop  (cyc[L2 - 1]), .pop_data (a2_data)
   );
 
-  factor_delay #(.WIDTH(36), .DEPTH(depth(S2 + 10 - T2))) queue_b2 (
+  factor_queue #(.WIDTH(36), .DEPTH(depth(S2 + 10 - T2))) queue_b2 (
     .clk, .rst,
-    .push (cyc[T2]), .push_data (s1_diag[1]),
-    .pop  (cyc[S2 + 10]), .pop_data (b2_data)
+    .push  (cyc[T2]), .push_data (s1_diag[1]),
+    .fetch (cyc[S2 + 9]), .pop_data (b2_data)
   );
 
   logic [0:0]       l2_sel, s2_sel;
@@ -255,16 +255,16 @@ module factor_lane (
   logic [3:0][16:0] r1_data;
   logic [1:0][16:0] r2_data;
 
-  factor_delay #(.WIDTH(19), .DEPTH(depth(L3 - 1 - L0))) queue_p0 (
+  factor_queue #(.WIDTH(19), .DEPTH(depth(L3 - 1 - L0))) queue_p0 (
     .clk, .rst,
-    .push (cyc[L0]), .push_data ({rs_low, rs_inv}),
-    .pop  (cyc[L3 - 1]), .pop_data (pivot_data[0])
+    .push  (cyc[L0]), .push_data ({rs_low, rs_inv}),
+    .fetch (cyc[L3 - 2]), .pop_data (pivot_data[0])
   );
 
-  factor_delay #(.WIDTH(19), .DEPTH(depth(L3 - 1 - L1))) queue_p1 (
+  factor_queue #(.WIDTH(19), .DEPTH(depth(L3 - 1 - L1))) queue_p1 (
     .clk, .rst,
-    .push (cyc[L1]), .push_data ({rs_low, rs_inv}),
-    .pop  (cyc[L3 - 1]), .pop_data (pivot_data[1])
+    .push  (cyc[L1]), .push_data ({rs_low, rs_inv}),
+    .fetch (cyc[L3 - 2]), .pop_data (pivot_data[1])
   );
 
   factor_delay #(.WIDTH(19), .DEPTH(depth(L3 - 1 - L2))) queue_p2 (
@@ -273,10 +273,10 @@ module factor_lane (
     .pop  (cyc[L3 - 1]), .pop_data (pivot_data[2])
   );
 
-  factor_delay #(.WIDTH(102), .DEPTH(depth(L3 - 1 - S0))) queue_r0 (
+  factor_queue #(.WIDTH(102), .DEPTH(depth(L3 - 1 - S0))) queue_r0 (
     .clk, .rst,
-    .push (cyc[S0]), .push_data (l0_term),
-    .pop  (cyc[L3 - 1]), .pop_data (r0_data)
+    .push  (cyc[S0]), .push_data (l0_term),
+    .fetch (cyc[L3 - 2]), .pop_data (r0_data)
   );
 
   factor_delay #(.WIDTH(68), .DEPTH(depth(L3 - 1 - S1))) queue_r1 (
@@ -285,10 +285,10 @@ module factor_lane (
     .pop  (cyc[L3 - 1]), .pop_data (r1_data)
   );
 
-  factor_delay #(.WIDTH(34), .DEPTH(depth(L3 - 1 - S2))) queue_r2 (
+  factor_queue #(.WIDTH(34), .DEPTH(depth(L3 - 1 - S2))) queue_r2 (
     .clk, .rst,
-    .push (cyc[S2]), .push_data (l2_term),
-    .pop  (cyc[L3 - 1]), .pop_data (r2_data)
+    .push  (cyc[S2]), .push_data (l2_term),
+    .fetch (cyc[L3 - 2]), .pop_data (r2_data)
   );
 
   // OUTPUT

@@ -11,7 +11,8 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tb" / "unit"))
 
 BENCHES = {
-    "tb_factor": ("tb_factor", ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_rsqrt.sv",
+    "tb_factor": ("tb_factor", ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_queue.sv",
+                                "factor_rsqrt.sv",
                                 "factor_lstep.sv", "factor_sstep.sv", "factor_lane.sv", "factor_engine.sv",
                                 "block_ram.sv", "factor_store.sv"], []),
     "tb_pass": ("tb_pass", ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"], []),
