@@ -127,7 +127,7 @@ module combiner
   assign write_x = {start_h[1], start_y[1], start_h[0], start_y[0]};
 
   combiner_whiten #(.VECTORS(1 + LAYERS)) whiten (
-    .clk, .token_phase(token.phase), .token_addr(token.addr), .write(pulse[3]), .write_pair(pulse_pair[3][3:0]), .write_operands(operands),
+    .clk, .token_valid(token.valid), .token_phase(token.phase), .token_addr(token.addr), .write(pulse[3]), .write_pair(pulse_pair[3][3:0]), .write_operands(operands),
     .write_x, .v(white));
 
   // INNER PRODUCTS
@@ -182,7 +182,7 @@ module combiner
   logic [LATE_WIDTH-1:0]  late_word, late, late_write;
   logic [5:0]             late_addr;
   logic                   late_bin, late_enable;
-  pass_info_t             info_word;
+  pass_info_t             info;
 
   assign late_bin = pulse[4];
 
@@ -204,9 +204,11 @@ module combiner
     .clk, .write(late_enable), .write_addr(late_addr), .write_data(late_write), .read(tok_valid[TERMS-4]),
     .read_addr(tok_addr[TERMS-4]), .read_data(late_word));
 
-  combiner_ram #(.WIDTH($bits(pass_info_t)), .DEPTH(32)) info_ram (
+  // The pass record is read straight into the EBR output register. Its write in cycle 1 stays
+  // 32 pairs ahead of any read of the same address.
+  block_ram #(.WIDTH($bits(pass_info_t)), .DEPTH(32)) info_ram (
     .clk, .write(pulse[1]), .write_addr(pulse_pair[1]), .write_data(start_info),
-    .read_addr(tok_addr[RESIDUAL-1][5:1]), .read_data(info_word));
+    .read(tok_valid[RESIDUAL-2]), .read_addr(tok_addr[RESIDUAL-2][5:1]), .read_data(info));
 
   // The EBR output register is followed by one more register before any logic, so the spread
   // of the late operands over the residual is a route of its own
@@ -371,7 +373,6 @@ module combiner
   out_word_t [LAYERS-1:0] word_late, word_hold;
   antvec_t                residual_hold, residual_now;
   logic [3:0][15:0]       residual_d;
-  pass_info_t             info;
   logic                   hold, finish_info, finish_word, finish_e, finish;
 
   combiner_delay #(.WIDTH($bits(word)), .STAGES(RESIDUAL - SLICE - 2)) word_delay (
@@ -380,10 +381,7 @@ module combiner
   always_comb
     for (int ant = 0; ant < 4; ant++) residual_now[ant] = {residual_d[ant], residual_part[ant]};
 
-  always_ff @(posedge clk) begin
-    info <= info_word;
-    hold <= tok_phase[RESIDUAL-1] && !tok_addr[RESIDUAL-1][0];
-  end
+  always_ff @(posedge clk) hold <= tok_phase[RESIDUAL-1] && !tok_addr[RESIDUAL-1][0];
 
   // The strobes are cleared by the reset like the valid bits, so that no output moves under it.
   logic finish_next;

@@ -156,7 +156,7 @@ module combiner_pair
     end
   end
 
-  combiner_delay #(.WIDTH(108), .STAGES(P_OP - MANT - 2)) z_delay (.clk, .d(z_term), .q(z_late));
+  combiner_delay #(.WIDTH(108), .STAGES(P_OP - MANT - 2), .BLOCK(1'b1)) z_delay (.clk, .d(z_term), .q(z_late));
 
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
   logic signed [17:0] z1_re, z1_dif, z1_sum, z2_re, z2_im, z2_sum;
@@ -257,6 +257,11 @@ module combiner_pair
   always_ff @(posedge clk) p_first_d <= p_first;
   assign p_stream = {p_second, p_first_d};
 
+  // z of both layers waits in one block RAM
+  logic [1:0][37:0] z_wait;
+
+  combiner_delay #(.WIDTH(76), .STAGES(SHIFT + 5 - INNER), .BLOCK(1'b1)) z_delay_both (.clk, .d(z), .q(z_wait));
+
   for (genvar l = 0; l < 2; l++) begin : g_num
     logic signed [44:0] fine;
     logic signed [4:0]  high;
@@ -266,9 +271,8 @@ module combiner_pair
     logic signed [7:0]  sp;
     logic               sign, fits_a, fits_b;
 
-    assign sp = shift_p_late[l];
-
-    combiner_delay #(.WIDTH(38), .STAGES(SHIFT + 5 - INNER)) z_delay (.clk, .d(z[l]), .q(z_now));
+    assign sp    = shift_p_late[l];
+    assign z_now = z_wait[l];
 
     always_ff @(posedge clk) begin
       fine <= shift_fine(p_stream[l], sp[2:0]);

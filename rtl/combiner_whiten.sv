@@ -5,7 +5,8 @@ module combiner_whiten
   parameter int VECTORS = 2
 ) (
   input  logic                             clk,
-  input  logic                             token_phase,     // stage 0
+  input  logic                             token_valid,     // stage 0
+  input  logic                             token_phase,
   input  logic [5:0]                       token_addr,
   input  logic                             write,
   input  logic [3:0]                       write_pair,
@@ -16,16 +17,18 @@ module combiner_whiten
 
   localparam int LAST = row_out(3);
 
-  logic [LAST:1]      phase_chain;
+  logic [LAST:1]      valid_chain, phase_chain;
   logic [LAST:1][5:0] addr_chain;
-  logic [LAST:0]      phase;
+  logic [LAST:0]      valid, phase;
   logic [LAST:0][5:0] addr;
 
   always_ff @(posedge clk) begin
+    valid_chain <= {valid_chain[LAST-1:1], token_valid};
     phase_chain <= {phase_chain[LAST-1:1], token_phase};
     addr_chain  <= {addr_chain[LAST-1:1], token_addr};
   end
 
+  assign valid = {valid_chain, token_valid};
   assign phase = {phase_chain, token_phase};
   assign addr  = {addr_chain, token_addr};
 
@@ -37,6 +40,21 @@ module combiner_whiten
 
   for (genvar b = 0; b < 2; b++) begin : g_fields
     assign {scale_in[b], expo_in[b], pivot_in[b], re_in[b], dif_in[b], sum_in[b]} = write_operands[b];
+  end
+
+  // BLOCK RAM WRITES
+  // Every memory but row head 0 is a block RAM with one write port, so bin 0 is written in the
+  // cycle after the banks and bin 1 in the next, at {pair, bin}, from a register. Each memory
+  // takes its own copy of the bin select, because one copy would drive every data bit.
+  logic       write_1, block_write;
+  logic [3:0] pair_1;
+  logic [4:0] block_addr;
+
+  always_ff @(posedge clk) begin
+    write_1     <= write;
+    pair_1      <= write_pair;
+    block_write <= write | write_1;
+    block_addr  <= {write ? write_pair : pair_1, write_1};
   end
 
   // INPUT SCALING
@@ -62,14 +80,21 @@ module combiner_whiten
       end
     end
 
+    // Row head 0 is read in the cycle after its write, too early for a block RAM.
     if (H == 0) begin : g_first
       combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16)) ram (
         .clk, .write, .write_pair, .write_data(head_write),
         .read_addr(addr[H][4:0]), .read_data(head_word));
     end else begin : g_later
-      combiner_bank_ram #(.WIDTH(HEAD_WIDTH), .PAIRS(16), .EARLY(1'b1)) ram (
-        .clk, .write, .write_pair, .write_data(head_write),
-        .read_addr(addr[H-1][4:0]), .read_data(head_word));
+      logic                  bin;
+      logic [HEAD_WIDTH-1:0] block_data;
+
+      (* keep *) always_ff @(posedge clk) bin <= write;
+      always_ff @(posedge clk) block_data <= head_write[bin];
+
+      block_ram #(.WIDTH(HEAD_WIDTH), .DEPTH(32)) ram (
+        .clk, .write(block_write), .write_addr(block_addr), .write_data(block_data),
+        .read(valid[H-2]), .read_addr(addr[H-2][4:0]), .read_data(head_word));
     end
 
     always_ff @(posedge clk) begin
@@ -134,30 +159,40 @@ module combiner_whiten
   logic [3:0][17:0]      pivot;
 
   for (genvar j = 0; j < 3; j++) begin : g_terms
+    localparam int S = product_stage(j) - 1;
     logic [1:0][107:0] term_write;
-    logic [107:0]      term_word;
+    logic [107:0]      block_data, term_word;
+    logic              bin;
 
     for (genvar b = 0; b < 2; b++) begin : g_write
       assign term_write[b] = {sum_in[b][term_q(j)], sum_in[b][term_p(j)], dif_in[b][term_q(j)],
                               dif_in[b][term_p(j)], re_in[b][term_q(j)], re_in[b][term_p(j)]};
     end
 
-    combiner_bank_ram #(.WIDTH(108), .PAIRS(16), .EARLY(1'b1)) ram (
-      .clk, .write, .write_pair, .write_data(term_write),
-      .read_addr(addr[product_stage(j)-2][4:0]), .read_data(term_word));
+    (* keep *) always_ff @(posedge clk) bin <= write;
+    always_ff @(posedge clk) block_data <= term_write[bin];
+
+    block_ram #(.WIDTH(108), .DEPTH(32)) ram (
+      .clk, .write(block_write), .write_addr(block_addr), .write_data(block_data),
+      .read(valid[S-2]), .read_addr(addr[S-2][4:0]), .read_data(term_word));
 
     always_ff @(posedge clk) {term_sum[j], term_dif[j], term_re[j]} <= term_word;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_pivot
+    localparam int S = round_stage(i) + 1;
     logic [1:0][17:0] pivot_write;
-    logic [17:0]      pivot_word;
+    logic [17:0]      block_data, pivot_word;
+    logic             bin;
 
     assign pivot_write = {pivot_in[1][i], pivot_in[0][i]};
 
-    combiner_bank_ram #(.WIDTH(18), .PAIRS(16), .EARLY(1'b1)) ram (
-      .clk, .write, .write_pair, .write_data(pivot_write),
-      .read_addr(addr[round_stage(i)][4:0]), .read_data(pivot_word));
+    (* keep *) always_ff @(posedge clk) bin <= write;
+    always_ff @(posedge clk) block_data <= pivot_write[bin];
+
+    block_ram #(.WIDTH(18), .DEPTH(32)) ram (
+      .clk, .write(block_write), .write_addr(block_addr), .write_data(block_data),
+      .read(valid[S-2]), .read_addr(addr[S-2][4:0]), .read_data(pivot_word));
 
     always_ff @(posedge clk) pivot[i] <= pivot_word;
   end
@@ -169,6 +204,16 @@ module combiner_whiten
     total = 19'(re) + 19'(im);
     return {re, im, total[18:1], total[0]};
   endfunction
+
+  // v_0 of every pipeline waits in one block RAM for the last product stage
+  logic [VECTORS-1:0][17:0] v0, v0_late;
+
+  for (genvar vec = 0; vec < VECTORS; vec++) begin : g_v0
+    assign v0[vec] = v[vec][0];
+  end
+
+  combiner_delay #(.WIDTH(18 * VECTORS), .STAGES(product_stage(2) - 2 - row_out(0)), .BLOCK(1'b1)) v0_delay (
+    .clk, .d(v0), .q(v0_late));
 
   for (genvar vec = 0; vec < VECTORS; vec++) begin : g_vector
     logic [3:0][38:0]   row_in;             // D_i at round_stage(i)
@@ -219,8 +264,7 @@ module combiner_whiten
     logic [17:0]      v_late, v_late_d;
     logic [2:0][17:0] v_d;
 
-    combiner_delay #(.WIDTH(18), .STAGES(product_stage(2) - 2 - row_out(0))) v0_delay (
-      .clk, .d(v[vec][0]), .q(v_late));
+    assign v_late = v0_late[vec];
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < 3; j++) begin
