@@ -115,8 +115,8 @@ always @(posedge dut.dp_clk) begin
 end
 
 // PAIR STROBE SPACING
-// The per-bin engines keep their delay lines in LUT RAM written once per pair, which is only
-// safe while no pair strobe follows another within 5 cycles.
+// The per-bin engines keep their delay lines in LUT RAM and block RAM written once per pair, which
+// is only safe while no pair strobe follows another within 5 cycles.
 int since_pass = 100, since_combiner = 100, since_cov = 100;
 
 always @(posedge dut.dp_clk) begin

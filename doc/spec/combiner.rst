@@ -108,7 +108,7 @@ The whitening pipelines run in lockstep, so the ``y`` pipeline and each ``h`` pi
 Operand memories
 ~~~~~~~~~~~~~~~~
 
-In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at the pair address, a count of pair strobes. The memories are banked by bin, so both bins are written in the same cycle, and a stage reads the bank of the bin it holds. Each memory is as deep as its reader needs: 16 pairs (80 cycles) for the fields read by the whitening pipelines and 32 pairs (160 cycles) for those read by the slicer and the residual. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
+The pair's inputs are written into the operand memories at the pair address, a count of pair strobes. Each memory is as deep as its reader needs: 16 pairs (80 cycles) for the fields read by the whitening pipelines and 32 pairs (160 cycles) for those read by the slicer and the residual. The factor operands are stored in the form the multipliers take, worked out once per bin before the write:
 
 - for each pivot, ``p'_i`` (u18) and the exponent ``e_i − 10`` (3 bits), where ``p'_i = p_i · 2^(17 − e_i)``;
 - for each off-diagonal term ``o = c + jd``, ``c``, ``d − c`` and ``c + d`` (s18 each);
@@ -116,7 +116,9 @@ In the cycle after ``in_valid`` the pair's inputs are written into LUT RAM at th
 
 Every field lives in the memory of the stage that reads it, so each memory has one write and one read port. A field that two stages read (``y`` at the input scaling and at the residual, for example) is stored twice. The pass record, ``y``, ``h`` and the modulation codes are read again by the slicer and the residual, at most ``LATENCY`` cycles after the write, which the 32 pairs cover at both layer counts.
 
-The operand forms take two register stages after the input register, so the whitening memories are written in cycle 3 after ``in_valid``, both banks at once, and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products. ``y`` and ``h`` for the residual sit in EBR (a ``block_ram`` read through its output register and one fabric register), which has one write port, so they are not banked: bin 0 is written in cycle 3 and bin 1 in cycle 4 at the address ``{pair, b}``, while the input register still holds both.
+The operand forms take two register stages after the input register, so the whitening operands are ready in cycle 3 after ``in_valid`` and bin 0 reaches stage 0 in cycle 4. The multipliers that take ``p'`` and the reciprocal ``r`` use an unsigned B port, because both reach 2^17, so no correction term is added after those products.
+
+Row head 0 is read at stage 0, in the cycle after its write, so it is LUT RAM banked by bin: both banks are written in cycle 3, and a stage reads the bank of the bin it holds. Every other operand memory except the modulation codes is a ``block_ram`` with one write port, so it is not banked. The whitening memories write bin 0 in cycle 4 and bin 1 in cycle 5 at the address ``{pair, b}``, each from a register behind its own copy of the bin select, while the operand register still holds both bins. ``y`` and ``h`` for the residual are written the same way in cycles 3 and 4, and the pass record once per pair in cycle 1. A block RAM is read two stages before its word is used, and only for a valid token, because an idle token carries the address of the next pair and its read would meet that pair's write. The word waits in the EBR output register. The product terms and pivots keep the register that followed their LUT-RAM read, and the residual vectors keep theirs.
 
 .. list-table::
    :header-rows: 1
@@ -125,39 +127,44 @@ The operand forms take two register stages after the input register, so the whit
      - Fields per bin
      - Bits per bin
      - Depth
-     - Read at stage
-   * - row head ``i`` (4)
+     - Word at stage
+   * - row head 0
+     - ``x_0`` of ``y`` and every ``h``, input shift, ``e_0 − 10``
+     - 32 · (1 + ``LAYERS``) + 9
+     - 16 pairs, 2 banks of LUT RAM
+     - 0
+   * - row head ``i`` (3)
      - ``x_i`` of ``y`` and every ``h``, input shift, ``e_i − 10``
      - 32 · (1 + ``LAYERS``) + 9
-     - 16 pairs, 2 banks
-     - 0, 13, 14, 28
+     - 32 words, 3 DP16KD
+     - 13, 14, 28
    * - pivot ``i`` (4)
      - ``p'_i``
      - 18
-     - 16 pairs, 2 banks
+     - 32 words, 1 DP16KD
      - 5, 19, 33, 48
    * - product terms (3)
      - ``c``, ``d − c``, ``c + d`` of two terms
      - 108
-     - 16 pairs, 2 banks
+     - 32 words, 3 DP16KD
      - 11, 25, 39
    * - modulation
      - codes of every layer
      - 3 · ``LAYERS``
-     - 64 entries
+     - 64 entries of LUT RAM
      - ``SLICE − 1``
-   * - residual vectors (EBR)
+   * - residual vectors
      - ``y`` and every ``h``
      - 128 · (1 + ``LAYERS``)
-     - 64 entries
-     - ``SLICE``
+     - 64 words, 8 or 11 DP16KD
+     - ``SLICE + 2``
    * - pass record
      - ``pass_info_t``, per pair
      - 36
-     - 32 pairs
-     - ``RESIDUAL − 1``
+     - 32 pairs, 1 DP16KD
+     - ``RESIDUAL``
 
-Every whitening memory except row head 0 takes its read address one stage early and registers it once per bank and once for the bank select, so that no single address net reaches all the LUT RAM of a wide memory.
+Row head 0 takes its read address from the token at stage 0. The block RAMs take theirs from the token chain two stages ahead of the word, and each DP16KD column registers the address itself, so no address net reaches more than the three columns of a memory. A block RAM read never meets a write to its address. A pair is written in cycles 4 and 5 and last read in cycle 53 (bin 1 at stage 46, for pivot 3), and the pair 16 strobes later, at the same address, is written from cycle 84 on.
 
 The input shift is held as ``min(25 − t, 37) + 6``, so the scaling is also exact for ``t`` outside 3 to 16: it saturates ``X`` from the shift and the sign run of ``x``, which costs one compare.
 
@@ -421,8 +428,11 @@ Memories
      - Size
      - Use
    * - operand memories
-     - LUT RAM banked by bin, one memory per reading stage, and 64 × 128 · (1 + ``LAYERS``) of ``y`` and ``h`` in EBR (under Operand memories)
+     - one memory per reading stage, 22 DP16KD for the whitening, 8 or 11 for ``y`` and ``h`` of the residual and one for the pass record, LUT RAM for row head 0 and the modulation codes (under Operand memories)
      - factor operands, ``y``, ``h``, modulation codes and pass record
+   * - long delays (``combiner_delay``)
+     - LUT RAM rings from 6 stages and 8 bits, DP16KD rings for ``v_0`` of every whitening pipeline (1 or 2 DP16KD) and for the pair stage's ``z`` terms and ``z`` (3 DP16KD each)
+     - values carried to a later stage, the block RAM rings read two cycles ahead of their output
    * - reciprocal table
      - 1 DP16KD per divider, 1024 × 18 with 513 entries, two read ports
      - ``T[k]`` and ``T[k+1]`` in one cycle, two-cycle read
@@ -498,7 +508,36 @@ The register behind each product of the three-product units and the early addres
 
 On 9ef06d5 the worst two-layer path of seed 2 ran from a whitening product multiplier, through 3.4 ns of routing and a LUT, into the doubling and correction adder of ``combiner_op``. That of seed 1 ran through the two carry chains in series that formed the shift of ``p`` in the pair stage. The first is now broken by the fabric register after the product, the second by forming ``c_ρ + c_other`` and ``1 − n_other`` one stage ahead. The worst path at one layer was then the EBR read of the residual vectors (4.26 ns clock to output) into its fabric register, which left 0.8 ns of slack. That read now goes through the EBR output register (``runs/39-block-ram-output-registers``). At two layers the worst path of seed 1 is now the read of the row 3 head memory, from its own address copy through the LUT RAM and the bank select (0.6 ns of slack). That of seed 2 is an operand select of a row multiplier of the inner products (``second_mult``), whose LUT sits 3.5 ns of routing away from the multiplier (0.4 ns of slack).
 
-The LUT count is above the 6,000 per layer of the parts list at both layer counts, and the LUT RAM adds about 6 LUT sites per DPR16X4, most of it for the whitening memories, which the banking by bin doubles. The EBR count is 9 at one layer, one above the parts list: 8 for ``y`` and ``h`` of the residual and one reciprocal table.
+With most operand memories and the longest delays moved to block RAM (commit fa08599), the same runs on seed 1 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Fmax, MHz
+   * - one layer
+     - 8,350
+     - 2,429
+     - 16,518
+     - 152
+     - 33
+     - 192.7 (188.6 on the revision before)
+   * - two layers
+     - 15,466
+     - 4,795
+     - 30,569
+     - 327
+     - 44
+     - 166.7 (169.8 on the revision before)
+
+The worst path at one layer is now the carry chain of the SINR coder's threshold compare. At two layers the row 2 head read (0.95 ns of logic and 4.94 ns of routing through the LUT RAM and the bank select) has gone, and the worst path runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline, 5.38 ns of it routing. The term registers serve every pipeline, and a copy per pipeline would let each sit by its multipliers.
+
+The LUT count is above the 6,000 per layer of the parts list at both layer counts. LUT RAM adds about 6 LUT sites per DPR16X4, which is why the memories that give back the most of it per DP16KD are block RAM. The EBR count is 33 at one layer: 8 for ``y`` and ``h`` of the residual, 22 for the whitening memories, one each for the ``v_0`` delay, the pass record and the reciprocal table. At two layers it is 44, with 11 for the residual, 2 for ``v_0``, 6 for the pair stage's delays and a second reciprocal table.
 
 Limits
 ------

@@ -94,7 +94,60 @@ Cycles are counted from ``in_valid``. The engine loads the pair and finds both s
 
 Multiplier m of a Schur step takes diagonal term m in the first two cycles of the slot and pair m in the other three. Each term of the outer product is therefore formed from one multiplier's output as its products arrive, and only the first product of a term is held.
 
-Values that wait for a later step travel in LUT-RAM queues written and read once per bin. A queue is read without an output register. Its read pointer names the entry popped last, so the entry is seen from the cycle after the pop until the next pop. An entry is overwritten only after as many pushes as the queue is deep, and every queue is at least two entries deeper than its wait in slots, which covers that hold. Each step and each lane keeps its own phase and select registers (marked ``keep``), because synthesis would otherwise merge the identical strobes of the two lanes into one flip-flop that drives both.
+Values that wait for a later step travel in queues written and read once per bin. A queue shows its entry from the cycle after the pop until the next pop, and every queue is at least two entries deeper than its wait in slots. Each step and each lane keeps its own phase and select registers (marked ``keep``), because synthesis would otherwise merge the identical strobes of the two lanes into one flip-flop that drives both.
+
+Most queues are LUT RAM (``factor_delay``), read without an output register. The read pointer names the entry popped last, and an entry is overwritten only after as many pushes as the queue is deep, which the two spare entries cover while the entry is shown. The queues that give back the most LUT RAM per DP16KD are block RAM (``factor_queue``, a ``block_ram`` of 512 x 36 columns): the 32-deep result queues and the two queues that fill one 36-bit column. They are fetched in the cycle before the pop, so the word arrives in the EBR output register in the cycle after the pop and stays there until the next fetch, as the LUT-RAM read did. An entry then only has to last until its own fetch, and the depth rule keeps every fetch off the push to its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue (per lane)
+     - Bits
+     - Push to pop, cycles
+     - Depth
+     - Memory
+   * - ``queue_a0``, ``queue_a1``, ``queue_a2``
+     - 216, 144, 72
+     - 13
+     - 16
+     - LUT RAM
+   * - ``queue_b0``, ``queue_b1``
+     - 324, 144
+     - 39
+     - 16
+     - LUT RAM
+   * - ``queue_b2``
+     - 36
+     - 39
+     - 16
+     - 1 DP16KD
+   * - ``queue_p0``, ``queue_p1``
+     - 19
+     - 122, 81
+     - 32
+     - 1 DP16KD each
+   * - ``queue_p2``
+     - 19
+     - 40
+     - 16
+     - LUT RAM
+   * - ``queue_r0``
+     - 102
+     - 107
+     - 32
+     - 3 DP16KD
+   * - ``queue_r1``
+     - 68
+     - 66
+     - 16
+     - LUT RAM
+   * - ``queue_r2``
+     - 34
+     - 25
+     - 16
+     - 1 DP16KD
+
+The engine's normalization queue (208 bits, 16 deep), pass record queue (36 bits) and shift queue (12 bits, both 32 deep) are LUT RAM. The full design uses only the pair of the pass record, so a block RAM in its place would give back six DPR16X4.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +202,16 @@ Out-of-context results
      - Seed 1
      - Seed 2
    * - ``factor_engine``
+     - commit fa08599
+     - 5,698
+     - 1,658
+     - 546
+     - 10,523
+     - 20
+     - 16
+     - 189.1 MHz
+     - not run
+   * - ``factor_engine``
      - commit a7f3c8f
      - 5,991
      - 1,640
@@ -179,7 +242,7 @@ Out-of-context results
      - 272.9 MHz
      - not run
 
-The worst path on seed 1 is the clock-to-output of the reciprocal square root table's block RAM into its fabric register (5.28 ns, 4.26 ns of it in the RAM). On seed 2 it is the Schur step of column 0, from the read pointer of its matrix queue through the LUT RAM into the 36-bit subtraction (5.42 ns, 3.27 ns of it routing).
+The worst path on seed 1 is the clock-to-output of the reciprocal square root table's block RAM into its fabric register (5.28 ns, 4.26 ns of it in the RAM), and it still is with the queues in block RAM (5.29 ns). On seed 2 it is the Schur step of column 0, from the read pointer of its matrix queue through the LUT RAM into the 36-bit subtraction (5.42 ns, 3.27 ns of it routing).
 
 The engine was first closed in six runs, each fixing the worst path of the one before. The run of commit 7db2e91 then missed 163 MHz, and four more runs followed:
 

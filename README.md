@@ -75,26 +75,26 @@ Release 1.0 is not marked: the shipping image meets the release rule, the upgrad
 
 ## Resources by unit
 
-From `make units` on commit 2ac6ab3: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit 8180a8e: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,289 | 56 | 2,944 | 8 | 0 | 3,600, 8, 0 |
+| ADC lane capture, alignment, history buffer (x4) | 3,433 | 56 | 2,996 | 8 | 0 | 3,600, 8, 0 |
 | Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 8,210 | 80 | 6,468 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,768 / 2,814 | 0 | 2,570 / 3,691 | 35 / 52 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,146 / 3,153 | 0 | 4,154 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,313 | 750 | 10,996 | 18 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,152 / 27,628 | 506 / 806 | 17,259 / 32,216 | 9 / 13 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,525 / 4,777 | 0 | 2,687 / 2,881 | 10 / 18 | 0 | 4,000, 8, 0 |
-| Register bus, sync, clock and link monitors | 1,127 / 1,132 | 0 | 1,143 | 0 | 0 | 1,500, 0, 0 |
-| Top-level glue | 811 | 0 | 511 / 575 | 0 | 0 | |
-| Total | 48,528 / 63,314 | 1,392 / 1,692 | 49,951 / 66,287 | 126 / 155 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| 1,024-point FFT (x2) | 8,210 | 80 | 6,036 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,768 / 2,816 | 0 | 2,059 / 2,924 | 35 / 52 | 0 | 4,700, 32, 8 |
+| Covariance accumulator | 3,149 | 0 | 3,956 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,010 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,222 / 27,519 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,455 / 4,562 | 0 | 2,704 / 2,898 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Register bus, sync, clock and link monitors | 1,163 / 1,168 | 0 | 1,152 | 0 | 0 | 1,500, 0, 0 |
+| Top-level glue | 823 | 0 | 554 / 618 | 0 | 0 | |
+| Total | 48,420 / 62,877 | 858 / 1,033 | 49,164 / 64,990 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,152 LUTs and 39 multipliers per layer against about 6,000 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the banked LUT-RAM operand memories (about 6 LUT sites per DPR16X4), the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
-- **Cholesky and factor store**, 10,313 LUTs against 7,500: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and 750 LUT-RAM queues that carry values between steps.
+- **Combiner**, 14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/42-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,010 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 35 and 52 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
@@ -105,12 +105,12 @@ Each item gives its cause and its record. Targets are the specification's, and n
 1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow now does it (`flow/legalise_order.py`), which no routed run has used yet.
 2. **Upgrade image.** In the seventeenth run the two routed seeds missed the datapath (85.40 and 90.92 MHz) through single LUTs of the history buffers' level trigger placed 35 to 73 tiles from their registers, and one capture clock each (169.84 and 173.01 MHz); the committed seed did not finish routing within four hours (`runs/32-release-r17`). The front-end regions now hold only hard blocks, which helped the captures and cost the datapath against the fourteenth run (126.65 MHz, `runs/27-release-r14`); legalising the capture and history cells first is the next step (`runs/34-legalisation-order`).
 3. **Frame strobe input, not yet routed in a full image.** On the release RTL a fabric flop in each of the datapath and link domains samples the strobe, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns, so a build could put it inside a sampling edge's window (interface timing budgets, Frame strobe). The present RTL samples it once, by an `IFS1P3DX` in the IOLOGIC of its pin on the datapath clock, takes it beside the pin at the datapath edge on each reference edge and carries it to the datapath, link and four capture copies over four datapath flops, so every copy changes one reference period later, on a reference edge (`strobe_input`). The small routed test met on seeds 1 to 4 (worst datapath path 3.12 to 3.27 ns against 8.14 ns, `runs/36-strobe-handover`). No full image with it has been placed and routed, so the register's packing on every seed, the routed bounds (2.6 ns into the link, 1.9 ns from each capture copy, 6.5 ns for the reference toggle) and the legalisation of the five single-flop strobe regions are open (known issue 22). The toggle's 1.6 ns lower bound rests on an unmeasured insertion delay, and the gate-level and four-state runs have not been run with the strobe input.
-4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR. The symbol, estimate, factor and covariance stores, the FFT delay lines and the combiner's residual vectors now use `block_ram`, a DP16KD instance with `REGMODE` `OUTREG` (0.74 ns clock to output in nextpnr-ecp5), at unchanged latencies (`runs/39-block-ram-output-registers`). The change has been simulated and timed out of context but not placed and routed on the full device. The history buffer reads (up to 8.18 ns with two LUT levels on upgrade seed 4 of the seventeenth run), the allocation table, the output slots, the snapshot FIFO and the read-only tables (reciprocal square root, twiddles, NCO, reciprocal) are still inferred.
+4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR. The symbol, estimate, factor and covariance stores, the FFT delay lines and the combiner's residual vectors now use `block_ram`, a DP16KD instance with `REGMODE` `OUTREG` (0.74 ns clock to output in nextpnr-ecp5), at unchanged latencies (`runs/39-block-ram-output-registers`), and so do the memories moved out of LUT RAM (known issue 28). The change has been simulated and timed out of context but not placed and routed on the full device. The history buffer reads (up to 8.18 ns with two LUT levels on upgrade seed 4 of the seventeenth run), the allocation table, the output slots, the snapshot FIFO and the read-only tables (reciprocal square root, twiddles, NCO, reciprocal) are still inferred.
 5. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on assumed figures: the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor). Every further link cycle of output latency comes off both maxima, and the 11 ns of margin cover no more.
 6. **Latency floor.** The floor is a rule of the link: `link_tx` fails the slot check of a symbol whose latency is below ⌊3(F + 1)/4⌋ + 21 link cycles, whatever the written count shows, which is 1,894 with one layer and 1,919 with two at both bands (link section, Latency floor). The cycle of margin that covers the routed count path is shown by the arithmetic only, since no routed design has the rule yet. The stage latencies in `cambric_pkg` (`STORE_READ`, `OUTPUT_REGISTER`, `COUNT_STEP`) are not read by the units that make those delays, so a change of a stage must be carried to the package by hand.
 7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). The present RTL takes the reset on the link clock through `link_reset`, and the pin and serializer checks pass in every case, also in the three cases that cut the link clock on the strobe revision alone (`link_reset_frame32_816_2l`, `reset_ctrl_odd_768_1l`, `reset_ctrl_odd_816_2l`, `runs/37-strobe-link-reset`). The change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset).
 8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded; a dropped read can return the outstanding read's data with a good status; a snapshot trigger written within about 200 µs of an arm after an SDRAM reset is lost. The first two need a host beyond the QSPI limits or a stopped domain clock (interface document, Where requests meet).
-9. **Units over their estimates.** The combiner (14,152 LUTs and 39 multipliers per layer against about 6,000 and 18), the factor engine (10,313 LUTs against 7,500), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10), for the causes under "Resources by unit". The upgrade uses 147 of the 156 multipliers.
+9. **Units over their estimates.** The combiner (14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18), the factor engine (10,010 LUTs and 32 EBR against 7,500 and 18), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10), for the causes under "Resources by unit". The upgrade uses 147 of the 156 multipliers.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 does not hold-check paths between PLL outputs and gives the global network no skew; on a design whose clock passes through fabric LUTs it reported the wrong path (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure the interface timing budgets record would not fit the 1 ms recovery after a reference loss.
 12. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins, so only `tb_reg_xing` does that. The 2^23-word snapshot ring wrap never runs at the top level. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and lane sources are followed only in the `diag_lanes` cases. In `dp_reset` and `ctrl_reset` the reset cuts the factor-store writes of the pass before it, which the model treats as complete; every pass rewrites the factors, so those cases do not test that the store keeps its contents. `strobe_reset_768_1l` releases the link and datapath resets inside a 4 µs strobe and `strobe_width_768_1l` sends 10.2 ns strobes, but no case resets a capture unit inside a strobe, and the strobe cases run at 768 bins and one layer only.
@@ -129,3 +129,4 @@ Each item gives its cause and its record. Targets are the specification's, and n
 25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives (`runs/32-release-r17`), which is not fixed. The level-trigger paths of two history buffers ran through one threshold register there; that is by design, since the buffers keep one copy of their settings for buffers 0 and 1 and one, stored inverted, for buffers 2 and 3 (`history_buffer`).
 26. **Snapshot writer load decisions not placed and routed.** Shipping seeds 2 and 3 of the eighteenth release run (662e305) missed the datapath clock (121.83 and 106.91 MHz) on one path of 8.21 and 9.35 ns, where the writer's single queue load decision was placed between its state by the FIFO and its queue words by the inputs and fanned out to both. The queue words, the queue flags with the state and the raw packing now decide their loads from their own registers (snapshot section). `make formal` proves the writer equal to the previous one at its ports at one and two layers, but the change has not been placed and routed.
 27. **Rate cases fail on the present RTL.** On c38a8c4 the four 252-symbol rate cases differ from the model from the second frame on, at both bands and layer counts, while every other top-level case passes (`runs/41-release-r19-partial`). The cause has not been found; the frame strobe input, the block RAM output registers and the split snapshot writer all came in since the rate cases last passed.
+28. **LUT RAM moved to block RAM, not placed and routed.** Five queues of each factor lane, every whitening memory but row head 0, the combiner's pass record, the whitening's `v_0` delay and the pair stage's two `z` delays are now `block_ram`, read two cycles early through the output register at unchanged latencies (factor and combiner sections, specification, Block RAM reads). Flat synthesis goes from 1,356 to 822 DPR16X4 and 126 to 164 EBR in the shipping image and from 1,656 to 997 DPR16X4 and 155 to 200 EBR in the upgrade, which leaves 8 of the 208 EBR (`runs/42-ebr-queues`). No full image has been placed and routed with it, so its effect on the upgrade's routing time and datapath clock is not known. Out of context the two-layer combiner fell from 169.8 to 166.7 MHz on seed 1, its worst path now a product-term register to a multiplier input of the third whitening pipeline.
