@@ -67,3 +67,7 @@ The picture shows the committed upgrade seed, coloured by unit (`scripts/placeme
 ## What it decided
 
 The shipping image passes the release rule on this RTL. The upgrade fails it, because the committed seed misses the datapath by 0.58 ns, on a path whose cause is in the capture reader's RTL and whose fix needs no new cycle. Both fixes, with the block RAM queues of the factor engine and the combiner that cut the upgrade's LUT RAM, go into the next run.
+
+## Verification of the same RTL
+
+While the run routed, the coverage run took every top-level case but the four rate cases on the working tree of 0b4fb72 (`scripts/run_coverage.py --jobs 3 --timeout 3600`, 74 simulations, all passed, 4,811 s): 97.1% of 3,104 line points. Four units stay under 90%: `factor_rsqrt` (57.8%) and `factor_lane` (81.8%), which count their elaboration-time table functions, `fft_bfly` (88.2%), whose saturation branches no case reaches, and `reg_xing` (87.7%), whose error branches only its unit bench reaches. The four rate cases pass with their case files rewritten (`runs/42-rates-strobe-input`). The gate-level and four-state runs passed on this RTL with the fix of 0b4fb72 (`runs/41-release-r19-partial`).
