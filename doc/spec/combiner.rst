@@ -508,7 +508,7 @@ The register behind each product of the three-product units and the early addres
 
 On 9ef06d5 the worst two-layer path of seed 2 ran from a whitening product multiplier, through 3.4 ns of routing and a LUT, into the doubling and correction adder of ``combiner_op``. That of seed 1 ran through the two carry chains in series that formed the shift of ``p`` in the pair stage. The first is now broken by the fabric register after the product, the second by forming ``c_ρ + c_other`` and ``1 − n_other`` one stage ahead. The worst path at one layer was then the EBR read of the residual vectors (4.26 ns clock to output) into its fabric register, which left 0.8 ns of slack. That read now goes through the EBR output register (``runs/39-block-ram-output-registers``). At two layers the worst path of seed 1 is now the read of the row 3 head memory, from its own address copy through the LUT RAM and the bank select (0.6 ns of slack). That of seed 2 is an operand select of a row multiplier of the inner products (``second_mult``), whose LUT sits 3.5 ns of routing away from the multiplier (0.4 ns of slack).
 
-With most operand memories and the longest delays moved to block RAM (commit fa08599), the same runs on seed 1 give:
+With most operand memories and the longest delays moved to block RAM (commit cf65ee2), the same runs on seed 1 give:
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ With most operand memories and the longest delays moved to block RAM (commit fa0
      - 44
      - 166.7 (169.8 on the revision before)
 
-The worst path at one layer is now the carry chain of the SINR coder's threshold compare. At two layers the row 2 head read (0.95 ns of logic and 4.94 ns of routing through the LUT RAM and the bank select) has gone, and the worst path runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline, 5.38 ns of it routing. The term registers serve every pipeline, and a copy per pipeline would let each sit by its multipliers.
+The worst path at one layer is now the carry chain of the SINR coder's threshold compare. At two layers the row 2 head read (0.95 ns of logic and 4.94 ns of routing through the LUT RAM and the bank select) has gone, and the worst path runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline, 5.38 ns of it routing. The term registers serve every pipeline, and a copy per pipeline would let each sit by its multipliers. On seed 2 the two-layer combiner reaches 162.6 MHz and misses 163 MHz by 16 ps, on the carry chain of the pair stage's SINR coder with 3.76 ns of routing. The revision before did not finish routing on seed 2 within 120 minutes (``runs/42-ebr-queues``).
 
 The LUT count is above the 6,000 per layer of the parts list at both layer counts. LUT RAM adds about 6 LUT sites per DPR16X4, which is why the memories that give back the most of it per DP16KD are block RAM. The EBR count is 33 at one layer: 8 for ``y`` and ``h`` of the residual, 22 for the whitening memories, one each for the ``v_0`` delay, the pass record and the reciprocal table. At two layers it is 44, with 11 for the residual, 2 for ``v_0``, 6 for the pair stage's delays and a second reciprocal table.
 

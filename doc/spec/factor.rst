@@ -202,7 +202,7 @@ Out-of-context results
      - Seed 1
      - Seed 2
    * - ``factor_engine``
-     - commit fa08599
+     - commit cf65ee2
      - 5,698
      - 1,658
      - 546

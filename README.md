@@ -50,32 +50,33 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked: the shipping image meets the release rule, the upgrade image does not. The nineteenth release run on the present RTL (c38a8c4) met the shipping image on seeds 1, 2 and 4, and its committed upgrade seed routed with only the datapath missed at 117.41 MHz; the other upgrade seeds had not finished when it was read, and the four 252-symbol rate cases fail on this RTL (`runs/41-release-r19-partial`, known issue 27). The eighteenth run on 662e305 met the shipping image on seeds 1 and 4 and the upgrade on seed 2 only (`runs/38-release-r18`). The table below still gives the seventeenth run's figures where no later run replaces them. Each figure names the run that made it.
+Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet, because its committed seed has not met every clock on any RTL. Figures below are from the runs named beside them. The present RTL is that of cf3d8e5 (merged in 08edea6); later commits change only documents and records.
 
 | Target | Figure | Run |
 |---|---|---|
-| Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met: seeds 1, 2 and 3 met every clock with no hold violation (datapath 124.83, 137.76 and 137.85 MHz); seed 4 missed captures 2 and 3 (178.06 and 181.09 MHz) | `runs/32-release-r17`, cbd3ae0 |
-| Upgrade image: the same | not met: seeds 2 and 4 routed and missed the datapath (85.40 and 90.92 MHz) and one capture clock each (173.01 and 169.84 MHz), with no hold violation; the committed seed 1 and seed 3 were ended by the flow's four-hour limit with 57,828 and 1,265 arcs unrouted. The best upgrade datapath remains 126.65 MHz on the RTL before the status register (`runs/27-release-r14`) | `runs/32-release-r17`, cbd3ae0 |
-| Capture clocks, 184.32 MHz | shipping seeds 1 to 3: 213.54 to 311.82 MHz; missed on shipping seed 4 (178.06 and 181.09 MHz) and on one capture clock of each routed upgrade seed (169.84 and 173.01 MHz) | `runs/32-release-r17` |
-| Routed crossings clean in both images | clean on every routed seed: 47 groups on each of the four shipping and two routed upgrade seeds, 282 passed; the upgrade's were checked for the first time; seeds 1 and 3 of the upgrade have no routed design | `runs/32-release-r17` |
-| Frame strobe pin to its sampling flops | release RTL: datapath 2.97 to 6.41 ns, link 1.07 to 5.20 ns over the routed seeds of both images, not constrained. With the strobe input the pin drives only its I/O register, which the crossing check finds in both synthesized images; its stages met the datapath clock in the small routed test (worst path 3.12 to 3.27 ns on seeds 1 to 4, 3.14 ns again on seed 1 with the RTL of 9234626), and no full image has been routed (known issue 3) | `runs/32-release-r17`, `runs/36-strobe-handover`, `runs/37-strobe-link-reset` |
-| Every top-level case bit-exact | on the release RTL 73 of the 74 cases pass, the miss being `link_reset_frame32_816_2l` (known issue 7); with the link reset of 0bde166 all 70 cases other than the rate cases pass; with the link reset and the strobe input together all 73 cases other than the rate cases pass, the three strobe cases among them | `runs/32-release-r17`, `runs/33-link-reset`, `runs/37-strobe-link-reset` |
-| Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,307.509 ns after the symbol's end at `LATENCY` 2,400, constant to 1 ps; the four rate cases pass again on the release RTL | `runs/29-rates-full-length`, `runs/32-release-r17` |
-| Latency at most three symbol periods from a symbol's last sample | met by the clamp: `LATENCY` is limited to 3,621 link cycles at 768 bins and 3,525 at 816, which puts the last word 11 ns inside the bound by the link section's arithmetic (assumed figures marked there); at the default 2,400 the last word leaves 2.29 and 2.35 symbol periods after the symbol's end | link section, `runs/29-rates-full-length`, `runs/31-verification-8428a00` |
-| Latency constant across resets and relocks | met in every reset, reference-loss and relock case; depends on the strobe window in hardware (known issue 3) | `runs/32-release-r17` |
-| Recovery within 1 ms of a clock's return | alignment 294 to 296 µs after an ADC clock returns, 27.3 µs after a reference loss with the assumed PLL lock time | top-level cases, datapath section |
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met on all four seeds, datapath 134.93, 148.65, 130.51 and 133.23 MHz, captures 206.36 to 296.12 MHz, no hold violation | `runs/45-read-select-capture-ebr`, cf3d8e5, `make pnr` from an empty `build/` |
+| Upgrade image: the same | not met yet: seed 3 met every clock with no hold violation (datapath 124.61 MHz); the committed seed 1 and seeds 2 and 4 were still routing 5,000 s into routing when this was written | `runs/45-read-select-capture-ebr`, cf3d8e5 |
+| Both images from one `make release` on a clean checkout | on 0b4fb72: shipping passed (seeds 1, 2 and 4), upgrade failed (seed 4 met; the committed seed 117.41 MHz and seeds 2 and 3 at 117.65 and 122.80 MHz, on the two paths that cf3d8e5 fixes); every seed routed within its limit | `runs/43-release-r20`, 0b4fb72 |
+| Capture clocks, 184.32 MHz | met on every seed of both images: 195.05 to 281.37 MHz on 0b4fb72, 206.36 to 296.12 MHz on the shipping seeds of cf3d8e5 | `runs/43-release-r20`, `runs/45-read-select-capture-ebr` |
+| Routed crossings clean in both images | clean on all eight seeds of 0b4fb72 (424 groups passed); into the link 0.77 to 1.36 ns against 2.6 ns | `runs/43-release-r20` |
+| Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every seed); the routed stages behind it 0.97 to 3.93 ns, all timed by nextpnr in the datapath clock | `runs/43-release-r20` |
+| Every top-level case bit-exact | all 77 cases pass on cf3d8e5, the four 252-symbol rate cases among them | `runs/45-read-select-capture-ebr` |
+| Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400, constant to 1 ps | `runs/42-rates-strobe-input`, on the RTL of 0b4fb72 |
+| Latency at most three symbol periods from a symbol's last sample | met by the clamp of 3,621 link cycles at 768 bins and 3,525 at 816 (link section, assumed figures marked); at the default latency the last word leaves 43.0 and 44.1 µs after the symbol's end, 12.2 µs inside the bound | link section, `runs/42-rates-strobe-input` |
+| Latency constant across resets and relocks | met in every reset, reference-loss, relock and strobe-sweep case | `runs/45-read-select-capture-ebr` |
+| Recovery within 1 ms of a clock's return | alignment 294 µs after an ADC clock returns, 27.3 µs after a reference loss with the assumed PLL lock time | top-level cases, datapath section |
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
-| Line coverage of the top-level cases, 90% | 97.0% of 3,043 line points on the release RTL; four units under 90% (known issue 13) | `runs/32-release-r17` |
-| Gate-level smoke run and four-state run | both pass on the release RTL, 1,942 s | `runs/32-release-r17` |
-| Out of context, 163 MHz for every per-bin engine | combiner 189.0 / 181.5 MHz at one / two layers, factor engine 189.3, covariance 193.9, FFT 174.2, symbol store 195.0; with the block RAM output registers combiner 188.6 at one layer, covariance 211.0, FFT 178.7, symbol store 194.8, estimator 237.7 at one layer | `runs/05-ooc`, `runs/06-engines-ooc`, `runs/39-block-ram-output-registers` |
-| Configuration flash with both images and a shipping fallback | `make flash` builds and checks both files; shown on the fourteenth run's routed designs; not built from the release, whose committed upgrade seed has no configuration; the fallback itself only on a board (known issue 21) | `tests/flash`, `doc/pin_plan.rst` |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of e5791bc (the link reset merged) with an empty HOME in 636 s; not run since the strobe input was applied (9234626), which changes RTL, flow and tests | `.ci/run` |
+| Line coverage of the top-level cases, 90% | 97.1% of 3,104 line points on the RTL of 0b4fb72 (74 simulations, all passed); four units under 90% (known issue 12); not run on cf3d8e5 | `runs/43-release-r20` |
+| Gate-level smoke run and four-state run | both pass on cf3d8e5 (969 s) | `runs/45-read-select-capture-ebr` |
+| Out of context, 163 MHz for every per-bin engine | combiner 192.7 / 166.7 MHz at one / two layers and factor engine above 163 MHz with the block RAM queues; covariance 211.0, FFT 178.7, symbol store 194.8 with the EBR output registers | `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
+| Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the twentieth run's committed seeds (the upgrade seed misses the datapath); the fallback itself only on a board (known issue 20) | `runs/43-release-r20` |
+| CI from a clean checkout with an empty HOME | not yet run on the present RTL; last passed on a clean clone of c38a8c4 with an empty HOME in 1,301 s (`runs/41-release-r19-partial`) | `.ci/run` |
 
-`runs/README.md` lists every release attempt with what it decided.
+`runs/README.md` lists every release attempt and verification run with what it decided.
 
 ## Resources by unit
 
-From `make units` on commit 8180a8e: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit 8180a8e (the block RAM change with an unused bank option removed, which is not in the present RTL; the read select and the capture reader window of cf3d8e5 are not in these figures): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
@@ -93,7 +94,7 @@ From `make units` on commit 8180a8e: each image synthesized with the hierarchy k
 
 Units well over their line, and why:
 
-- **Combiner**, 14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/42-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Combiner**, 14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
 - **Cholesky and factor store**, 10,010 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 35 and 52 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
@@ -102,31 +103,29 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Shipping closure depends on the seed.** The seventeenth run met on the committed seed and two others, but the committed seed has 0.16 ns of slack on a 125-tile route out of the combiner's whitening, and seed 4 missed captures 2 and 3 with those capture units spread over the device (`runs/32-release-r17`). The static placer gives the capture and history cells their sites last, because it legalises single cells in reverse name order; legalising them first improved the capture and datapath estimates of all four placements tried (`runs/34-legalisation-order`), and the flow now does it (`flow/legalise_order.py`), which no routed run has used yet.
-2. **Upgrade image.** In the seventeenth run the two routed seeds missed the datapath (85.40 and 90.92 MHz) through single LUTs of the history buffers' level trigger placed 35 to 73 tiles from their registers, and one capture clock each (169.84 and 173.01 MHz); the committed seed did not finish routing within four hours (`runs/32-release-r17`). The front-end regions now hold only hard blocks, which helped the captures and cost the datapath against the fourteenth run (126.65 MHz, `runs/27-release-r14`); legalising the capture and history cells first is the next step (`runs/34-legalisation-order`).
-3. **Frame strobe input, not yet routed in a full image.** On the release RTL a fabric flop in each of the datapath and link domains samples the strobe, with routed pin delays of 2.97 to 6.41 ns and 1.07 to 5.20 ns, so a build could put it inside a sampling edge's window (interface timing budgets, Frame strobe). The present RTL samples it once, by an `IFS1P3DX` in the IOLOGIC of its pin on the datapath clock, takes it beside the pin at the datapath edge on each reference edge and carries it to the datapath, link and four capture copies over four datapath flops, so every copy changes one reference period later, on a reference edge (`strobe_input`). The small routed test met on seeds 1 to 4 (worst datapath path 3.12 to 3.27 ns against 8.14 ns, `runs/36-strobe-handover`). No full image with it has been placed and routed, so the register's packing on every seed, the routed bounds (2.6 ns into the link, 1.9 ns from each capture copy, 6.5 ns for the reference toggle) and the legalisation of the five single-flop strobe regions are open (known issue 22). The toggle's 1.6 ns lower bound rests on an unmeasured insertion delay, and the gate-level and four-state runs have not been run with the strobe input.
-4. **Block RAM clock to output.** Yosys maps no output register into the DP16KD, so an inferred read spends 4.26 ns of the 8.14 ns datapath cycle in the EBR. The symbol, estimate, factor and covariance stores, the FFT delay lines and the combiner's residual vectors now use `block_ram`, a DP16KD instance with `REGMODE` `OUTREG` (0.74 ns clock to output in nextpnr-ecp5), at unchanged latencies (`runs/39-block-ram-output-registers`), and so do the memories moved out of LUT RAM (known issue 28). The change has been simulated and timed out of context but not placed and routed on the full device. The history buffer reads (up to 8.18 ns with two LUT levels on upgrade seed 4 of the seventeenth run), the allocation table, the output slots, the snapshot FIFO and the read-only tables (reciprocal square root, twiddles, NCO, reciprocal) are still inferred.
-5. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on assumed figures: the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor). Every further link cycle of output latency comes off both maxima, and the 11 ns of margin cover no more.
-6. **Latency floor.** The floor is a rule of the link: `link_tx` fails the slot check of a symbol whose latency is below ⌊3(F + 1)/4⌋ + 21 link cycles, whatever the written count shows, which is 1,894 with one layer and 1,919 with two at both bands (link section, Latency floor). The cycle of margin that covers the routed count path is shown by the arithmetic only, since no routed design has the rule yet. The stage latencies in `cambric_pkg` (`STORE_READ`, `OUTPUT_REGISTER`, `COUNT_STEP`) are not read by the units that make those delays, so a change of a stage must be carried to the package by hand.
-7. **Link reset and the ODDRX2F start-up.** On the release RTL a link reset reaches the ODDRX2F serializers asynchronously and can cut a link cycle at the pins (`link_reset_frame32_816_2l` fails). The present RTL takes the reset on the link clock through `link_reset`, and the pin and serializer checks pass in every case, also in the three cases that cut the link clock on the strobe revision alone (`link_reset_frame32_816_2l`, `reset_ctrl_odd_768_1l`, `reset_ctrl_odd_816_2l`, `runs/37-strobe-link-reset`). The change has not been placed and routed, and its ODDRX2F start with the edge clock running and its stop with PLL_REF running on without input rest on the simulation models (clock and reset plan, Link reset).
-8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded; a dropped read can return the outstanding read's data with a good status; a snapshot trigger written within about 200 µs of an arm after an SDRAM reset is lost. The first two need a host beyond the QSPI limits or a stopped domain clock (interface document, Where requests meet).
-9. **Units over their estimates.** The combiner (14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18), the factor engine (10,010 LUTs and 32 EBR against 7,500 and 18), the pilot estimator and symbol store (35 and 52 EBR against 32) and the covariance accumulator (13 multipliers against 10), for the causes under "Resources by unit". The upgrade uses 147 of the 156 multipliers.
-10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 0.11.1 does not hold-check paths between PLL outputs and gives the global network no skew; on a design whose clock passes through fabric LUTs it reported the wrong path (`tests/cases/pnr_hold_demo`).
-11. **PLL lock time.** The ECP5 PLL lock time could not be found in the material at hand. The PLL model locks in an assumed 20 µs; the 15 ms figure the interface timing budgets record would not fit the 1 ms recovery after a reference loss.
-12. **Top-level limits of the reset and diagnostic cases.** An access cannot land in the first cycle after a domain reset from the pins, so only `tb_reg_xing` does that. The 2^23-word snapshot ring wrap never runs at the top level. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and lane sources are followed only in the `diag_lanes` cases. In `dp_reset` and `ctrl_reset` the reset cuts the factor-store writes of the pass before it, which the model treats as complete; every pass rewrites the factors, so those cases do not test that the store keeps its contents. `strobe_reset_768_1l` releases the link and datapath resets inside a 4 µs strobe and `strobe_width_768_1l` sends 10.2 ns strobes, but no case resets a capture unit inside a strobe, and the strobe cases run at 768 bins and one layer only.
-13. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (89.5%) misses its saturation branches and `reg_xing` (87.7%) misses accesses that only its unit bench reaches; the whole RTL is at 97.0% (`runs/32-release-r17`).
-14. **Runs outside CI.** The gate-level smoke run, the four-state Icarus run (35 minutes together), coverage, the 252-symbol rate cases and full-size place and route run only on request.
-15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions and have not been checked against silicon or data-sheet figures.
-16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, the frame strobe pin is judged only by its I/O register (packed into the pin's IOLOGIC on the datapath clock with no other load on the pin), PLL control inputs are not traced, the reference toggle's global-buffer insertion delay is not in nextpnr's figure, and the asynchronously set level that `link_reset` synchronizes comes from a flop on the same link clock, so no row lists it (crossing check).
+1. **Upgrade closure.** The upgrade has met every clock on one seed of each of the last two RTLs (seed 4 of 0b4fb72 at 132.66 MHz, seed 3 of cf3d8e5 at 124.61 MHz), but never on the committed seed. On 0b4fb72 the committed seed missed at 117.41 MHz on a capture reader's fill comparator chain placed 33 tiles from the reader, which cf3d8e5 removes (`runs/43-release-r20`); the committed seed of cf3d8e5 had not finished routing when this was written (`runs/45-read-select-capture-ebr`). The best upgrade datapath so far is 132.66 MHz (seed 4 of 0b4fb72).
+2. **Upgrade routing time.** The upgrade's seeds route in 1 to 2.5 hours on an otherwise busy machine, against 11 to 40 minutes for the shipping image, and moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), so the congestion's cause is still to be found. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
+3. **Thin shipping margins.** The shipping seeds of cf3d8e5 met the datapath with 0.48 to 1.41 ns of slack, on a 152-tile reset fan-out, a history buffer EBR read without its output register and a combiner coder register (`runs/45-read-select-capture-ebr`).
+4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
+5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
+6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
+7. **Latency floor by arithmetic.** The slot check's floor of 1,894 link cycles with one layer and 1,919 with two keeps one cycle of margin over the routed count path by the arithmetic only, and the stage latencies in `cambric_pkg` must be carried by hand when a unit's delay changes (link section, Latency floor).
+8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded, a dropped read can return the outstanding read's data with a good status, and a snapshot trigger within about 200 µs of an arm after an SDRAM reset is lost (interface document, Where requests meet).
+9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 200 of the 208 EBR.
+10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
+11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
+12. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (88.2%) misses its saturation branches and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; coverage was last run on the RTL of 0b4fb72 (`runs/43-release-r20`).
+13. **Top-level case limits.** No case lands an access in the first cycle after a domain reset (only `tb_reg_xing` does), runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe or runs the strobe cases in the upgrade. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
+14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
+15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.
+16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, PLL control inputs are not traced and the reference toggle's insertion delay is not in nextpnr's figure (crossing check).
 17. **Link without strobes.** Without strobes the link timeline follows the spacing of the last two strobes, not `FRAME_LEN` (link section).
-18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start.
+18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
-20. **Capture state machine proofs.** The equivalence and recovery proofs of `make formal` cover the default parameters only (capture section).
-21. **Configuration fallback.** The fallback to the shipping image can only be shown on a board: `make flash` builds both flash files and `scripts/check_flash.py` checks their layout, but no run here has loaded a damaged primary image into an ECP5. It relies on the ECP5 dual boot behaviour that the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature" describes in its Introduction. Only that Introduction could be read here, so the jump command's position and bytes follow Project Trellis `ecpmulti --golden`, the jump page assumes a 64-Mbit part, and the balls of the dedicated configuration pins are not in the Trellis database and are unchecked (pin and bank plan, Configuration flash).
-22. **Floorplan by name and connectivity.** The flow's synthesis flattens the design, so a LUT carries no instance (only `make units` keeps the hierarchy, with `read_slang --keep-hierarchy`); `flow/floorplan.py` assigns it by its placement group or the registers that feed it (floorplan document). Regions for the capture units, alone or carved out of the front-end region, made the static placer's final legalisation run without end, so the capture units are not constrained. Both images now have five single-flop regions for the strobe copies, one cell each, and `flow/legalise_order.py` gives the capture cells their sites before those copies, which must then find a slice with a free flip-flop or one on the datapath clock in their region; the strobe regions have only been placed in the small routed test, which has no capture logic and no renamed cells (floorplan document, Frame strobe regions).
-23. **Time limit per seed.** `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed. The upgrade's committed seed reached that limit in the seventeenth and eighteenth runs, the second time with 26,799 arcs unrouted after 12,391 s of routing, while the seeds that finished routed in 8,135 to 10,411 s (`runs/38-release-r18`).
-24. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the eight main cases for every testbench fault; CI stays near 15 minutes because the unit benches catch the present faults first.
-25. **Far registers inside the capture and history units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops whose resets it drives (`runs/32-release-r17`), which is not fixed. The level-trigger paths of two history buffers ran through one threshold register there; that is by design, since the buffers keep one copy of their settings for buffers 0 and 1 and one, stored inverted, for buffers 2 and 3 (`history_buffer`).
-26. **Snapshot writer load decisions not placed and routed.** Shipping seeds 2 and 3 of the eighteenth release run (662e305) missed the datapath clock (121.83 and 106.91 MHz) on one path of 8.21 and 9.35 ns, where the writer's single queue load decision was placed between its state by the FIFO and its queue words by the inputs and fanned out to both. The queue words, the queue flags with the state and the raw packing now decide their loads from their own registers (snapshot section). `make formal` proves the writer equal to the previous one at its ports at one and two layers, but the change has not been placed and routed.
-27. **Rate cases fail on the present RTL.** On c38a8c4 the four 252-symbol rate cases differ from the model from the second frame on, at both bands and layer counts, while every other top-level case passes (`runs/41-release-r19-partial`). The cause has not been found; the frame strobe input, the block RAM output registers and the split snapshot writer all came in since the rate cases last passed.
-28. **LUT RAM moved to block RAM, not placed and routed.** Five queues of each factor lane, every whitening memory but row head 0, the combiner's pass record, the whitening's `v_0` delay and the pair stage's two `z` delays are now `block_ram`, read two cycles early through the output register at unchanged latencies (factor and combiner sections, specification, Block RAM reads). Flat synthesis goes from 1,356 to 822 DPR16X4 and 126 to 164 EBR in the shipping image and from 1,656 to 997 DPR16X4 and 155 to 200 EBR in the upgrade, which leaves 8 of the 208 EBR (`runs/42-ebr-queues`). No full image has been placed and routed with it, so its effect on the upgrade's routing time and datapath clock is not known. Out of context the two-layer combiner fell from 169.8 to 166.7 MHz on seed 1, its worst path now a product-term register to a multiplier input of the third whitening pipeline.
+20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it, and the capture units have no regions, because capture regions stalled the static placer's legalisation (floorplan document). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
+23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
+24. **Far registers inside the capture units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops it drives (`runs/32-release-r17`); nothing constrains it.
+25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
+26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).

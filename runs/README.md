@@ -30,8 +30,10 @@ Each folder records one run that decided something: its commit, the command, rep
 | `32-release-r17` | cbd3ae0 (RTL of 9e0ae3f) | both, `make release` from a clean clone | shipping met on seeds 1, 2 and 3, release rule passed; upgrade missed on both routed seeds (datapath 85.40 and 90.92 MHz), committed seed ended by the four-hour limit | capture and history cells to be legalised first (`34-legalisation-order`) |
 | `38-release-r18` | 662e305, `make release` from a clean clone | both | shipping met on seeds 1 and 4, release rule passed; upgrade met every clock on seed 2, committed seed 1 and seed 4 ended by the four-hour limit; four-state run failed on the link pin check | upgrade routing demand before any further sweep; snapshot writer load decisions split |
 | `41-release-r19-partial` | c38a8c4, `make release` from a clean clone, read while routing | both | shipping met on seeds 1, 2 and 4, release rule passed; committed upgrade seed routed, datapath 117.41 MHz, other clocks met; upgrade seeds 2 to 4 unfinished when read; rate cases fail | rate-case cause, upgrade datapath path |
+| `43-release-r20` | 0b4fb72, `make release` from a clean clone | both | shipping met on seeds 1, 2 and 4, release rule passed; upgrade met every clock on seed 4 only, committed seed 117.41 MHz on a capture reader's comparator chain, seed 2 on the register read select; crossings clean on all eight seeds | read select and capture reader window fixed (cf3d8e5) |
+| `45-read-select-capture-ebr` | cf3d8e5, `make pnr` from an empty `build/` | both | shipping met every clock on all four seeds; upgrade seed 3 met, the others still routing when recorded; block RAM queues did not shorten the upgrade's routing | upgrade routing congestion |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
-| `42-ebr-queues` | 0b4fb72, fa08599 to 8180a8e | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
+| `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
 ## Verification
 
@@ -48,3 +50,4 @@ Each folder records one run that decided something: its commit, the command, rep
 | `36-strobe-handover` | 34327fd | the strobe's stages from the pin to the copies: a small routed test on four seeds against the previous structure, synthesis and crossings of both images, the top-level cases, checks seen failing |
 | `37-strobe-link-reset` | 9234626 | the strobe input combined with the link reset: every case but the rate cases, unit benches, synthesis and crossing structure of both images, the small routed test, the strobe regions' cells, every new check on a bad input |
 | `40-fourstate-precision` | 662e305 and the fix after it | the four-state run failing on the PLL model's delays rounded to 1 ps, the models at 1 fs, gate-level and four-state runs, unit benches, the top-level cases |
+| `42-rates-strobe-input` | ba6fd7e | the rate cases' stale ADC phases found by bisection, case writer and rate measurement fixed, all four rate cases and rates pass |
