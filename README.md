@@ -76,11 +76,11 @@ Release 1.0 is not marked. The shipping image meets the release rule; the upgrad
 
 ## Resources by unit
 
-From `make units` on commit 8180a8e (the block RAM change with an unused bank option removed, which is not in the present RTL; the read select and the capture reader window of cf3d8e5 are not in these figures): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit 84b9cbc, whose RTL is that of cf3d8e5: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,433 | 56 | 2,996 | 8 | 0 | 3,600, 8, 0 |
+| ADC lane capture, alignment, history buffer (x4) | 3,425 | 56 | 2,996 | 8 | 0 | 3,600, 8, 0 |
 | Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
 | 1,024-point FFT (x2) | 8,210 | 80 | 6,036 | 22 | 32 | 8,800, 28, 32 |
 | Pilot estimator, symbol store, allocation table, pass controller | 1,768 / 2,816 | 0 | 2,059 / 2,924 | 35 / 52 | 0 | 4,700, 32, 8 |
@@ -89,8 +89,8 @@ From `make units` on commit 8180a8e (the block RAM change with an unused bank op
 | Combiner (x1 / x2 layers) | 14,222 / 27,519 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
 | Output link, SDRAM capture | 4,455 / 4,562 | 0 | 2,704 / 2,898 | 10 / 18 | 0 | 4,000, 8, 0 |
 | Register bus, sync, clock and link monitors | 1,163 / 1,168 | 0 | 1,152 | 0 | 0 | 1,500, 0, 0 |
-| Top-level glue | 823 | 0 | 554 / 618 | 0 | 0 | |
-| Total | 48,420 / 62,877 | 858 / 1,033 | 49,164 / 64,990 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| Top-level glue | 768 | 0 | 532 / 596 | 0 | 0 | |
+| Total | 48,357 / 62,814 | 858 / 1,033 | 49,142 / 64,968 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
