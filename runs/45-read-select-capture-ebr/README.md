@@ -24,14 +24,14 @@ Every seed met every clock with no hold violation, for the first time in the pro
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| datapath | 122.88 | routing | routing | **124.61** | routing |
-| capture 0 to 3 | 184.32 |  |  | 222.57 to 261.57 |  |
-| link | 92.16 |  |  | 104.31 |  |
-| SDRAM | 100 |  |  | 133.73 |  |
-| control | 50 |  |  | 161.00 |  |
-| hold violations | 0 |  |  | 0 |  |
+| datapath | 122.88 | routing | routing | **124.61** | 119.96 |
+| capture 0 to 3 | 184.32 |  |  | 222.57 to 261.57 | 194.25 to 268.82 |
+| link | 92.16 |  |  | 104.31 | 113.83 |
+| SDRAM | 100 |  |  | 133.73 | 145.07 |
+| control | 50 |  |  | 161.00 | 154.54 |
+| hold violations | 0 |  |  | 0 | 0 |
 
-Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seeds 1, 2 and 4 were still routing when this was written, about 5,000 s into routing, with 14,371 to 31,051 overused wires left.
+Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seed 4 finished at 20:37 after 5,615 s and missed the datapath at 119.96 MHz on a new path of the allocation table: from its map register through the terminal address logic to the term RAM's address and 54 tiles on to its bank select (`alloc_table.sv:81`, 8.34 ns). The committed seed 1 and seed 2 were still routing when this was written, about 6,100 s into routing, with 17,211 and 3,432 overused wires left.
 
 Seed 3 met with 0.12 ns of slack; its worst path runs from an FFT butterfly output register 57 tiles to the saturation carry chain of the next stage at the device's left edge (`fft_bfly.sv:90` to `:111`, 8.02 ns). Flat synthesis: 64,620 LUT4 and 997 DPR16X4 with 200 of 208 EBR, against 69,353, 1,656 and 155.
 
