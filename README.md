@@ -70,7 +70,7 @@ Release 1.0 is not marked. The shipping image meets the release rule; the upgrad
 | Gate-level smoke run and four-state run | both pass on cf3d8e5 (969 s) | `runs/45-read-select-capture-ebr` |
 | Out of context, 163 MHz for every per-bin engine | combiner 192.7 / 166.7 MHz at one / two layers and factor engine above 163 MHz with the block RAM queues; covariance 211.0, FFT 178.7, symbol store 194.8 with the EBR output registers | `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the twentieth run's committed seeds (the upgrade seed misses the datapath); the fallback itself only on a board (known issue 20) | `runs/43-release-r20` |
-| CI from a clean checkout with an empty HOME | not yet run on the present RTL; last passed on a clean clone of c38a8c4 with an empty HOME in 1,301 s (`runs/41-release-r19-partial`) | `.ci/run` |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of 732ee1b (the present RTL) with an empty HOME in 463 s, with place and route on the machine | `.ci/run` |
 
 `runs/README.md` lists every release attempt and verification run with what it decided.
 
