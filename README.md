@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet, because its committed seed has not met every clock on any RTL. Figures below are from the runs named beside them. The present RTL is that of cf3d8e5 (merged in 08edea6); later commits change only documents and records.
+Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet, because its committed seed did not meet every clock in the last two runs. Figures below are from the runs named beside them. The present RTL is that of cf3d8e5 (merged in 08edea6); later commits change only documents and records.
 
 | Target | Figure | Run |
 |---|---|---|

@@ -24,12 +24,12 @@ Every seed met every clock with no hold violation, for the first time in the pro
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| datapath | 122.88 | routing | routing | **124.61** | 119.96 |
-| capture 0 to 3 | 184.32 |  |  | 222.57 to 261.57 | 194.25 to 268.82 |
-| link | 92.16 |  |  | 104.31 | 113.83 |
-| SDRAM | 100 |  |  | 133.73 | 145.07 |
-| control | 50 |  |  | 161.00 | 154.54 |
-| hold violations | 0 |  |  | 0 | 0 |
+| datapath | 122.88 | routing | 111.38 | **124.61** | 119.96 |
+| capture 0 to 3 | 184.32 |  | 177.49 to 264.48 | 222.57 to 261.57 | 194.25 to 268.82 |
+| link | 92.16 |  | 105.41 | 104.31 | 113.83 |
+| SDRAM | 100 |  | 124.35 | 133.73 | 145.07 |
+| control | 50 |  | 153.78 | 161.00 | 154.54 |
+| hold violations | 0 |  | 0 | 0 | 0 |
 
 Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seed 4 finished at 20:37 after 5,615 s and missed the datapath at 119.96 MHz on a new path of the allocation table: from its map register through the terminal address logic to the term RAM's address and 54 tiles on to its bank select (`alloc_table.sv:81`, 8.34 ns). The committed seed 1 and seed 2 were still routing when this was written, about 6,100 s into routing, with 17,211 and 3,432 overused wires left.
 
@@ -40,6 +40,10 @@ The block RAM move did not shorten the upgrade's routing. At about 3,600 s of ro
 ![placement of upgrade seed 3](placement_upgrade_seed3.png)
 
 The picture shows upgrade seed 3 coloured by unit (`scripts/placement_png.py`).
+
+## Crossings
+
+The routed crossing check (`scripts/crossings.py`) on the six seeds routed by 20:40 (shipping 1 to 4, upgrade 3 and 4) passed 318 groups with none failed; the link strobe crossing into `link_tx` was 0.77 to 1.32 ns against its 2.6 ns bound. The frame strobe stage delays were not run, as the script reads every seed of the folder.
 
 ## Verification of cf3d8e5
 
