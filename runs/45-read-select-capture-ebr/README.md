@@ -31,7 +31,7 @@ Every seed met every clock with no hold violation, for the first time in the pro
 | control | 50 |  | 153.78 | 161.00 | 154.54 |
 | hold violations | 0 |  | 0 | 0 | 0 |
 
-Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seed 4 finished at 20:37 after 5,615 s and missed the datapath at 119.96 MHz on a new path of the allocation table: from its map register through the terminal address logic to the term RAM's address and 54 tiles on to its bank select (`alloc_table.sv:81`, 8.34 ns). The committed seed 1 and seed 2 were still routing when this was written, about 6,100 s into routing, with 17,211 and 3,432 overused wires left.
+Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seeds 4 and 2 finished at 20:37 and 20:49 after 5,615 and 6,337 s and missed the datapath at 119.96 and 111.38 MHz on one new path of the allocation table: from the bin map's read register `map_q` through the terminal select to the terminal table's read address, then 54 and 65 tiles to the table's block RAMs and back to the register of their read select (`alloc_table.sv:81` to `:110`, 8.34 and 8.98 ns). The terminal table's address is a mux of `map_q` and two held map words with no register before the inferred RAM, so one cycle holds the mux, the route to the EBR column and the bank select. The committed seed 1 was still routing when this was written, about 6,500 s into routing.
 
 Seed 3 met with 0.12 ns of slack; its worst path runs from an FFT butterfly output register 57 tiles to the saturation carry chain of the next stage at the device's left edge (`fft_bfly.sv:90` to `:111`, 8.02 ns). Flat synthesis: 64,620 LUT4 and 997 DPR16X4 with 200 of 208 EBR, against 69,353, 1,656 and 155.
 
