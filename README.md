@@ -103,7 +103,7 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** The upgrade has met every clock on one seed of each of the last two RTLs (seed 4 of 0b4fb72 at 132.66 MHz, seed 3 of cf3d8e5 at 124.61 MHz), but never on the committed seed. On 0b4fb72 the committed seed missed at 117.41 MHz on a capture reader's fill comparator chain placed 33 tiles from the reader, which cf3d8e5 removes (`runs/43-release-r20`); on cf3d8e5 seeds 4 and 2 missed at 119.96 and 111.38 MHz, both on the allocation table's terminal table address, which is a mux of the bin map's read register with no register before the inferred RAM and routes 54 to 65 tiles to the EBR column, and the committed seed had not finished routing when this was written (`runs/45-read-select-capture-ebr`). Registering that address, with the step timing moved by a cycle, is the next fix. The best upgrade datapath so far is 132.66 MHz (seed 4 of 0b4fb72).
+1. **Upgrade closure.** The upgrade has met every clock on one seed of each of the last two RTLs (seed 4 of 0b4fb72 at 132.66 MHz, seed 3 of cf3d8e5 at 124.61 MHz), but never on the committed seed. On 0b4fb72 the committed seed missed at 117.41 MHz on a capture reader's fill comparator chain placed 33 tiles from the reader, which cf3d8e5 removes (`runs/43-release-r20`); on cf3d8e5 seeds 4 and 2 missed at 119.96 and 111.38 MHz, both on the allocation table's terminal table address, which is a mux of the bin map's read register with no register before the inferred RAM and routes 54 to 65 tiles to the EBR column, and the committed seed had not finished routing when this was written (`runs/45-read-select-capture-ebr`). The next fix registers that address and reads the RAM into the place of its second output register `term_q`, which keeps the latency; a host write to the active bank in the cycle between would then be seen one cycle earlier, which the interface document must allow or the write path must hold off. The best upgrade datapath so far is 132.66 MHz (seed 4 of 0b4fb72).
 2. **Upgrade routing time.** The upgrade's seeds route in 1 to 2.5 hours on an otherwise busy machine, against 11 to 40 minutes for the shipping image, and moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), so the congestion's cause is still to be found. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
 3. **Thin shipping margins.** The shipping seeds of cf3d8e5 met the datapath with 0.48 to 1.41 ns of slack, on a 152-tile reset fan-out, a history buffer EBR read without its output register and a combiner coder register (`runs/45-read-select-capture-ebr`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
