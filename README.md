@@ -55,9 +55,9 @@ Release 1.0 is not marked. The shipping image meets the release rule; the upgrad
 | Target | Figure | Run |
 |---|---|---|
 | Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met on all four seeds, datapath 134.93, 148.65, 130.51 and 133.23 MHz, captures 206.36 to 296.12 MHz, no hold violation | `runs/45-read-select-capture-ebr`, cf3d8e5, `make pnr` from an empty `build/` |
-| Upgrade image: the same | not met yet: seed 3 met every clock with no hold violation (datapath 124.61 MHz), seeds 4 and 2 missed the datapath at 119.96 and 111.38 MHz on the allocation table's terminal address, and the committed seed 1 was still routing 6,500 s into routing when this was written | `runs/45-read-select-capture-ebr`, cf3d8e5 |
+| Upgrade image: the same | not met yet: seed 3 met every clock with no hold violation (datapath 124.61 MHz), seeds 4 and 2 missed the datapath at 119.96 and 111.38 MHz on the allocation table's terminal address, seed 2 also capture 2 at 177.49 MHz on a capture flip-flop placed mid-device, and the committed seed 1 had 2,204 overused wires left after 9,918 s of routing when the run was stopped unfinished | `runs/45-read-select-capture-ebr`, cf3d8e5 |
 | Both images from one `make release` on a clean checkout | on 0b4fb72: shipping passed (seeds 1, 2 and 4), upgrade failed (seed 4 met; the committed seed 117.41 MHz and seeds 2 and 3 at 117.65 and 122.80 MHz, on the two paths that cf3d8e5 fixes); every seed routed within its limit | `runs/43-release-r20`, 0b4fb72 |
-| Capture clocks, 184.32 MHz | met on every seed of both images: 195.05 to 281.37 MHz on 0b4fb72, 206.36 to 296.12 MHz on the shipping seeds of cf3d8e5 | `runs/43-release-r20`, `runs/45-read-select-capture-ebr` |
+| Capture clocks, 184.32 MHz | met on every seed of both images of 0b4fb72 (195.05 to 281.37 MHz) and on every routed seed of cf3d8e5 but upgrade seed 2, whose capture 2 reached 177.49 MHz | `runs/43-release-r20`, `runs/45-read-select-capture-ebr` |
 | Routed crossings clean in both images | clean on all eight seeds of 0b4fb72 (424 groups passed); into the link 0.77 to 1.36 ns against 2.6 ns | `runs/43-release-r20` |
 | Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every seed); the routed stages behind it 0.97 to 3.93 ns, all timed by nextpnr in the datapath clock | `runs/43-release-r20` |
 | Every top-level case bit-exact | all 77 cases pass on cf3d8e5, the four 252-symbol rate cases among them | `runs/45-read-select-capture-ebr` |
@@ -103,7 +103,7 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** The upgrade has met every clock on one seed of each of the last two RTLs (seed 4 of 0b4fb72 at 132.66 MHz, seed 3 of cf3d8e5 at 124.61 MHz), but never on the committed seed. On 0b4fb72 the committed seed missed at 117.41 MHz on a capture reader's fill comparator chain placed 33 tiles from the reader, which cf3d8e5 removes (`runs/43-release-r20`); on cf3d8e5 seeds 4 and 2 missed at 119.96 and 111.38 MHz, both on the allocation table's terminal table address, which is a mux of the bin map's read register with no register before the inferred RAM and routes 54 to 65 tiles to the EBR column, and the committed seed had not finished routing when this was written (`runs/45-read-select-capture-ebr`). The next fix registers that address and reads the RAM into the place of its second output register `term_q`, which keeps the latency; a host write to the active bank in the cycle between would then be seen one cycle earlier, which the interface document must allow or the write path must hold off. The best upgrade datapath so far is 132.66 MHz (seed 4 of 0b4fb72).
+1. **Upgrade closure.** The upgrade has met every clock on one seed of each of the last two RTLs (seed 4 of 0b4fb72 at 132.66 MHz, seed 3 of cf3d8e5 at 124.61 MHz), but never on the committed seed. On 0b4fb72 the committed seed missed at 117.41 MHz on a capture reader's fill comparator chain placed 33 tiles from the reader, which cf3d8e5 removes (`runs/43-release-r20`); on cf3d8e5 seeds 4 and 2 missed at 119.96 and 111.38 MHz, both on the allocation table's terminal table address, which is a mux of the bin map's read register with no register before the inferred RAM and routes 54 to 65 tiles to the EBR column, and the committed seed had not finished routing after 9,918 s when the run was stopped (`runs/45-read-select-capture-ebr`). The next fix registers that address and reads the RAM into the place of its second output register `term_q`, which keeps the latency; a host write to the active bank in the cycle between would then be seen one cycle earlier, which the interface document must allow or the write path must hold off. The best upgrade datapath so far is 132.66 MHz (seed 4 of 0b4fb72).
 2. **Upgrade routing time.** The upgrade's seeds route in 1 to 2.5 hours on an otherwise busy machine, against 11 to 40 minutes for the shipping image, and moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), so the congestion's cause is still to be found. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
 3. **Thin shipping margins.** The shipping seeds of cf3d8e5 met the datapath with 0.48 to 1.41 ns of slack, on a 152-tile reset fan-out, a history buffer EBR read without its output register and a combiner coder register (`runs/45-read-select-capture-ebr`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
@@ -126,6 +126,6 @@ Each item gives its cause and its record. Targets are the specification's, and n
 21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it, and the capture units have no regions, because capture regions stalled the static placer's legalisation (floorplan document). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Far registers inside the capture units.** On upgrade seed 2 of the seventeenth run a capture unit's reset register was placed 110 tiles from the flip-flops it drives (`runs/32-release-r17`); nothing constrains it.
+24. **Far registers inside the capture units.** Single capture flip-flops are still placed in the middle of the device on some upgrade seeds, 110 tiles from their loads on seed 2 of the seventeenth run and 38 and 53 tiles on seed 2 of cf3d8e5, where capture 2 missed at 177.49 MHz (`runs/32-release-r17`, `runs/45-read-select-capture-ebr`); nothing constrains them.
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).

@@ -31,7 +31,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `38-release-r18` | 662e305, `make release` from a clean clone | both | shipping met on seeds 1 and 4, release rule passed; upgrade met every clock on seed 2, committed seed 1 and seed 4 ended by the four-hour limit; four-state run failed on the link pin check | upgrade routing demand before any further sweep; snapshot writer load decisions split |
 | `41-release-r19-partial` | c38a8c4, `make release` from a clean clone, read while routing | both | shipping met on seeds 1, 2 and 4, release rule passed; committed upgrade seed routed, datapath 117.41 MHz, other clocks met; upgrade seeds 2 to 4 unfinished when read; rate cases fail | rate-case cause, upgrade datapath path |
 | `43-release-r20` | 0b4fb72, `make release` from a clean clone | both | shipping met on seeds 1, 2 and 4, release rule passed; upgrade met every clock on seed 4 only, committed seed 117.41 MHz on a capture reader's comparator chain, seed 2 on the register read select; crossings clean on all eight seeds | read select and capture reader window fixed (cf3d8e5) |
-| `45-read-select-capture-ebr` | cf3d8e5, `make pnr` from an empty `build/` | both | shipping met every clock on all four seeds; upgrade seed 3 met, the others still routing when recorded; block RAM queues did not shorten the upgrade's routing | upgrade routing congestion |
+| `45-read-select-capture-ebr` | cf3d8e5, `make pnr` from an empty `build/` | both | shipping met every clock on all four seeds; upgrade seed 3 met, seeds 2 and 4 missed the datapath on the allocation table's terminal address, committed seed unfinished after 9,918 s of routing; block RAM queues did not shorten the upgrade's routing | terminal table address registered; upgrade routing congestion |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 

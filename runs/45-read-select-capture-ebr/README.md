@@ -2,7 +2,7 @@
 
 The twentieth release run (`runs/43-release-r20`) missed on two paths whose causes were in the RTL: the register read select shared its address decode with the setting writes, which was placed by the settings' users (shipping seed 3, upgrade seed 2), and a capture reader's fill window became a comparator carry chain placed 30 tiles from the reader (upgrade seeds 1 and 3). The read select now decodes its own registered copy of the address at the same read latency, and the window is written as logic on the fill's top bits, equal to the comparators for all 32 values. With them came the move of the factor engine's queues and most of the combiner's operand memories and long delays from LUT RAM to block RAM (`runs/44-ebr-queues`).
 
-We ran `make -j8 -k pnr` on commit cf3d8e5 in a fresh worktree with an empty `build/`, seeds 1 to 4 of both images, with the flow's limits and no allow-fail option. Place and route began at 18:42. This is not `make release`: the summary, crossing check, strobe delays and pictures below were run by hand on the folder, and this record was written while three upgrade seeds were still routing.
+We ran `make -j8 -k pnr` on commit cf3d8e5 in a fresh worktree with an empty `build/`, seeds 1 to 4 of both images, with the flow's limits and no allow-fail option. Place and route began at 18:42. This is not `make release`: the summary, crossing check and picture below were run by hand on the folder, and the record was closed while the committed upgrade seed was still routing.
 
 ## Shipping image
 
@@ -31,7 +31,7 @@ Every seed met every clock with no hold violation, for the first time in the pro
 | control | 50 |  | 153.78 | 161.00 | 154.54 |
 | hold violations | 0 |  | 0 | 0 | 0 |
 
-Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seeds 4 and 2 finished at 20:37 and 20:49 after 5,615 and 6,337 s and missed the datapath at 119.96 and 111.38 MHz on one new path of the allocation table: from the bin map's read register `map_q` through the terminal select to the terminal table's read address, then 54 and 65 tiles to the table's block RAMs and back to the register of their read select (`alloc_table.sv:81` to `:110`, 8.34 and 8.98 ns). The terminal table's address is a mux of `map_q` and two held map words with no register before the inferred RAM, so one cycle holds the mux, the route to the EBR column and the bank select. The committed seed 1 was still routing when this was written, about 6,500 s into routing.
+Seed 3 met every clock with no hold violation after 4,468 s of routing (at 20:20). Seeds 4 and 2 finished at 20:37 and 20:49 after 5,615 and 6,337 s and missed the datapath at 119.96 and 111.38 MHz on one new path of the allocation table: from the bin map's read register `map_q` through the terminal select to the terminal table's read address, then 54 and 65 tiles to the table's block RAMs and back to the register of their read select (`alloc_table.sv:81` to `:110`, 8.34 and 8.98 ns). Seed 2 also missed capture 2 at 177.49 MHz (5.63 ns): a capture flip-flop placed at (38, 66), 38 tiles from the LUT it feeds and 91 tiles from the alignment counter enable, the pattern of upgrade seed 3 in the eighteenth run. The terminal table's address is a mux of `map_q` and two held map words with no register before the inferred RAM, so one cycle holds the mux, the route to the EBR column and the bank select. The committed seed 1 was still routing at 21:50, when this record was closed, with 2,204 overused wires left after 9,918 s of routing; the session ended before it finished, so its result is not known.
 
 Seed 3 met with 0.12 ns of slack; its worst path runs from an FFT butterfly output register 57 tiles to the saturation carry chain of the next stage at the device's left edge (`fft_bfly.sv:90` to `:111`, 8.02 ns). Flat synthesis: 64,620 LUT4 and 997 DPR16X4 with 200 of 208 EBR, against 69,353, 1,656 and 155.
 
