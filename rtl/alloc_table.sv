@@ -51,7 +51,7 @@ module alloc_table
   logic [10:0]         map_waddr;
   logic [8:0]          term_waddr;
   logic [MAP_BITS-1:0] map_wdata;
-  logic [1:0]          term_wdata;
+  logic [2:0]          term_wdata;
   logic                term_read_q;
 
   assign map_host  = host_addr[11:10] == 2'b01;
@@ -63,7 +63,7 @@ module alloc_table
     map_waddr  <= {host_bank, host_addr[9:0]};
     term_waddr <= {host_bank, host_addr[7:0]};
     map_wdata  <= host_wdata[MAP_BITS-1:0];
-    term_wdata <= host_wdata[1:0];
+    term_wdata <= 3'(host_wdata[1:0]) + 3'd1;     // stored as its code, modulation + 1
     term_read_q <= term_host;
   end
 
@@ -86,51 +86,64 @@ module alloc_table
   end
 
   // TERMINAL TABLE
-  logic [1:0] term_ram [512];
-  logic [1:0] term_host_q, term_pass_q, term_q;
+  // The terminal table holds each terminal's code for an allocated bin, the modulation plus 1,
+  // so that a code is one LUT level behind the table's read register.
+  logic [2:0] term_ram [512];
+  logic [2:0] term_host_q, term_q;
   logic [8:0] term_host_addr, term_pass_addr;
-  logic [MAP_BITS-1:0] map_first, map_second;
+  logic [7:0]          map_first;               // layer 2 terminal of bin 2p, unused with one layer
+  logic [MAP_BITS-1:0] map_second;
   logic [7:0] terminal;
 
-  initial for (int i = 0; i < 512; i++) term_ram[i] = '0;
+  initial for (int i = 0; i < 512; i++) term_ram[i] = 3'd1;   // modulation 0
+
+  // Terminal 0 flags of each held map word
+  logic [LAYERS-1:0] first_zero, second_zero;
 
   always_ff @(posedge clk) begin
-    if (step[2]) map_first  <= map_q;
+    if (step[2]) map_first  <= map_q[MAP_BITS-1 -: 8];
     if (step[3]) map_second <= map_q;
+    for (int l = 0; l < LAYERS; l++) begin
+      if (step[2]) first_zero[l]  <= map_q[8*l +: 8] == 8'd0;
+      if (step[3]) second_zero[l] <= map_q[8*l +: 8] == 8'd0;
+    end
   end
 
   always_comb begin
     terminal = map_q[7:0];
-    if (LAYERS > 1 && step[3]) terminal = map_first[MAP_BITS-1 -: 8];
+    if (LAYERS > 1 && step[3]) terminal = map_first;
     if (step[4])               terminal = map_second[7:0];
     if (LAYERS > 1 && step[5]) terminal = map_second[MAP_BITS-1 -: 8];
   end
 
   assign term_host_addr = term_we ? term_waddr : {host_bank, host_addr[7:0]};
-  assign term_pass_addr = {bank_q, terminal};
+  // The pass address is registered before the RAM, so the terminal select and the route
+  // to the block RAM have a cycle of their own; the RAM reads straight into term_q, so
+  // term_q is valid two cycles after the terminal select, as it was with a second output
+  // register.
+  always_ff @(posedge clk) term_pass_addr <= {bank_q, terminal};
 
   always_ff @(posedge clk) begin
     if (term_we) term_ram[term_host_addr] <= term_wdata;
     term_host_q <= term_ram[term_host_addr];
-    term_pass_q <= term_ram[term_pass_addr];
-    term_q      <= term_pass_q;
+    term_q      <= term_ram[term_pass_addr];
   end
 
   // MODULATION CODES
-  function automatic logic [2:0] code(input logic [7:0] term, input logic [1:0] modulation);
-    return (term == 8'd0) ? 3'd0 : 3'(modulation) + 3'd1;
+  function automatic logic [2:0] code(input logic term_zero, input logic [2:0] stored);
+    return term_zero ? 3'd0 : stored;
   endfunction
 
   logic [1:0][1:0][2:0] codes;            // [bin][layer]
 
   always_ff @(posedge clk) begin
-    if (step[4]) codes[0][0] <= code(map_first[7:0], term_q);
-    if (step[5]) codes[0][1] <= code(map_first[MAP_BITS-1 -: 8], term_q);
-    if (step[6]) codes[1][0] <= code(map_second[7:0], term_q);
+    if (step[4]) codes[0][0] <= code(first_zero[0], term_q);
+    if (step[5]) codes[0][1] <= code(first_zero[LAYERS-1], term_q);
+    if (step[6]) codes[1][0] <= code(second_zero[0], term_q);
     if (step[7]) begin
       for (int l = 0; l < LAYERS; l++) begin
         rd_mod[0][l] <= codes[0][l];
-        rd_mod[1][l] <= (l == 0) ? codes[1][0] : code(map_second[MAP_BITS-1 -: 8], term_q);
+        rd_mod[1][l] <= (l == 0) ? codes[1][0] : code(second_zero[LAYERS-1], term_q);
       end
     end
   end
@@ -142,7 +155,7 @@ module alloc_table
 
   always_ff @(posedge clk) begin
     term_read_qq <= term_read_q;
-    term_host_qq <= term_host_q;
+    term_host_qq <= 2'(term_host_q - 3'd1);
     map_host_qq  <= map_host_q;
   end
 

@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from cambric import link  # noqa: E402
+from cambric import scenarios  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -246,10 +247,24 @@ def handover_cases():
     # a table load into the inactive bank and a TABLE_SWAP naming the frame. Loading 768 or 816 bin
     # map entries over QSPI takes about 1.3 ms, nine 8-symbol frames, so the load starts in symbol 5
     # of frame 0 and the swap names frame 10.
+    # After the swap the bank not in use holds the first table again, and the host reads its
+    # terminal entries back (modulation in bits 1:0, zero for a terminal never written) and two
+    # bin map entries.
     return [case("handover_%d_1l" % bins, dict(stimulus("handover", bins, 1), frames=12,
                                                table_swaps=[[0, 0], [10, 1]]), start,
-                 events=[{"at": [9, 4, 0.0], "do": "read 100b 3 3"}, {"at": [11, 4, 0.0], "do": "read 100b 3 0"}])
+                 events=[{"at": [9, 4, 0.0], "do": "read 100b 3 3"},
+                         {"at": [11, 4, 0.0], "do": "read 100b 3 0\n" + table_reads(bins)}])
             for bins, start in ((768, 0), (816, 1))]
+
+
+def table_reads(bins):
+    before = scenarios.make("handover", bins, 8, 12).tables[0]
+    reads = ["read %04x %08x 00000003" % (0x1800 + t, int(before.terminal_mod[t]) if t else 0)
+             for t in range(0, 7)]
+    for k in (0, len(before.bin_map) - 1):
+        first, second = before.bin_map[k]
+        reads.append("read %04x %08x 0000ffff" % (0x1400 + k, int(first) | (int(second) << 8)))
+    return "\n".join(reads)
 
 
 def reference_cases():

@@ -137,7 +137,7 @@ Allocation table
 
 ``alloc_table`` holds two banks of the bin map (pass index k to a terminal per layer, 8 bits each) and the terminal table (terminal to modulation, 2 bits). Host accesses reach the bank the pass is not using, ``!table_bank``, for both writes and reads. The host should wait for ``TABLE_ACTIVE[1]`` to clear before writing after a swap request. Both tables power up to zero, so every bin starts unallocated.
 
-The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1, and in cycles 2 to 5 the terminal table for bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 (only the layer-1 reads are used with one layer). The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
+The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1, and in cycles 2 to 5 the terminal of bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 is selected into a register that addresses the terminal table, which is read in the cycle after (only the layer-1 reads are used with one layer). The address register gives the select and the route to the table's block RAM a cycle of their own, and the table reads straight into its output register, so the codes are taken in the same cycles as with a select in front of the RAM and two output registers. The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
 
 Registers
 ---------
