@@ -259,11 +259,11 @@ def handover_cases():
 
 def table_reads(bins):
     before = scenarios.make("handover", bins, 8, 12).tables[0]
-    reads = ["read %04x %08x 00000003" % (0x1800 + t, int(before.terminal_mod[t]) if t else 0)
+    reads = ["read %04x 00000003 %08x" % (0x1800 + t, int(before.terminal_mod[t]) if t else 0)
              for t in range(0, 7)]
     for k in (0, len(before.bin_map) - 1):
         first, second = before.bin_map[k]
-        reads.append("read %04x %08x 0000ffff" % (0x1400 + k, int(first) | (int(second) << 8)))
+        reads.append("read %04x 0000ffff %08x" % (0x1400 + k, int(first) | (int(second) << 8)))
     return "\n".join(reads)
 
 
