@@ -17,7 +17,15 @@
 # placer's analytic phase does not see regions, and its strict legalisation did not finish when
 # a region had tiles left out (logic from x 16 only, to keep the columns beside the ADC pins for
 # the capture units) or was a small band beside the pins, or when the capture units had a
-# region of their own beside the pins (x 0-15 or 0-20) inside the front-end region.
+# region of their own beside the pins (x 0-15 or 0-20) inside the front-end region while the
+# front ends' logic was held there too.
+#
+# Upgrade only. Each capture unit has a region beside its own ADC's pins, x 0-26 and 11 rows
+# beyond its pins on each side. Without it, the upgrade's capture units spread over half the
+# device (capture 2 and 3 cells as far as y 93, their reset flip-flop at y 20 or 31), and the
+# reset's route to its 188 synchronous-reset loads missed capture 2 and 3 on seeds 3 and 4 of the
+# twenty-first release run (runs/46-release-r21). The front-end region now holds only hard
+# blocks, and these regions legalised on that run's netlist (placement only).
 #
 # The front-end/FFT and covariance regions hold only those units' multipliers and block RAMs;
 # their logic is free. With their logic held in the left part too, the front ends took the
@@ -50,6 +58,9 @@ if image == "upgrade":
         ("factor", r"u_datapath\.u_factor\.", 28, 0, 72, 95),
         ("combiner", r"u_datapath\.u_combiner\.", 52, 0, 126, 95),
     ]
+    # Each capture unit beside its own ADC's pins, 12 rows above and below them
+    REGIONS += [(f"capture{adc}", rf"~g_adc\[{adc}\]\.u_capture\.", 0, y0 - 11, 26, y1 + 11)
+                for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
 
 HARD_ONLY = {"fft", "cov"}              # regions that take only their units' hard blocks
 HARD_BLOCKS = {"MULT18X18D", "DP16KD"}
