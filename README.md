@@ -50,26 +50,26 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet, because its committed seed did not meet every clock in the last two runs. Figures below are from the runs named beside them. The present RTL is that of cf3d8e5 (merged in 08edea6); later commits change only documents and records.
+Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet: in the last release run no upgrade seed met every clock, two seeds missing capture clocks and two the datapath. Figures below are from the runs named beside them. The present RTL is that of c104f4f (the allocation table change); later commits change the upgrade floorplan (e055347), the handover cases' read-backs, documents and records.
 
 | Target | Figure | Run |
 |---|---|---|
-| Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met on all four seeds, datapath 134.93, 148.65, 130.51 and 133.23 MHz, captures 206.36 to 296.12 MHz, no hold violation | `runs/45-read-select-capture-ebr`, cf3d8e5, `make pnr` from an empty `build/` |
-| Upgrade image: the same | not met yet: seed 3 met every clock with no hold violation (datapath 124.61 MHz), seeds 4 and 2 missed the datapath at 119.96 and 111.38 MHz on the allocation table's terminal address, seed 2 also capture 2 at 177.49 MHz on a capture flip-flop placed mid-device, and the committed seed 1 had 2,204 overused wires left after 9,918 s of routing when the run was stopped unfinished | `runs/45-read-select-capture-ebr`, cf3d8e5 |
-| Both images from one `make release` on a clean checkout | on 0b4fb72: shipping passed (seeds 1, 2 and 4), upgrade failed (seed 4 met; the committed seed 117.41 MHz and seeds 2 and 3 at 117.65 and 122.80 MHz, on the two paths that cf3d8e5 fixes); every seed routed within its limit | `runs/43-release-r20`, 0b4fb72 |
-| Capture clocks, 184.32 MHz | met on every seed of both images of 0b4fb72 (195.05 to 281.37 MHz) and on every routed seed of cf3d8e5 but upgrade seed 2, whose capture 2 reached 177.49 MHz | `runs/43-release-r20`, `runs/45-read-select-capture-ebr` |
-| Routed crossings clean in both images | clean on all eight seeds of 0b4fb72 (424 groups passed); into the link 0.77 to 1.36 ns against 2.6 ns | `runs/43-release-r20` |
-| Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every seed); the routed stages behind it 0.97 to 3.93 ns, all timed by nextpnr in the datapath clock | `runs/43-release-r20` |
-| Every top-level case bit-exact | all 77 cases pass on cf3d8e5, the four 252-symbol rate cases among them | `runs/45-read-select-capture-ebr` |
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met on all four seeds, datapath 138.08, 140.21, 147.25 and 135.87 MHz, captures 201.05 to 279.88 MHz, no hold violation | `runs/46-release-r21`, c104f4f, `make release` on a clean clone |
+| Upgrade image: the same | not met: no seed met every clock. Seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) and missed capture 2 at 180.41 and capture 3 at 177.56 MHz on capture units spread over half the device; the committed seed 1 missed the datapath at 116.36 MHz on an FFT butterfly's saturation path and captures 2 and 3 at 178.38 and 183.82 MHz; seed 2 missed the datapath at 113.28 MHz on an FFT butterfly. Best datapath so far 132.66 MHz (seed 4 of 0b4fb72, `runs/43-release-r20`) | `runs/46-release-r21`, c104f4f |
+| Both images from one `make release` on a clean checkout | on c104f4f: shipping passed (all four seeds), upgrade failed (no seed met); every seed routed within its limit, the run took 162 minutes | `runs/46-release-r21`, c104f4f |
+| Capture clocks, 184.32 MHz | met on every shipping seed of c104f4f (201.05 to 279.88 MHz); missed by upgrade seeds 1, 3 and 4 of c104f4f (177.56 to 183.82 MHz), which the capture regions of e055347 address | `runs/46-release-r21` |
+| Routed crossings clean in both images | clean on all eight seeds of c104f4f (424 groups passed); into the link 0.91 to 1.36 ns against 2.6 ns | `runs/46-release-r21` |
+| Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every seed); the routed stages behind it 0.78 to 4.38 ns over the eight seeds, all timed by nextpnr in the datapath clock | `runs/46-release-r21` |
+| Every top-level case bit-exact | all 77 cases pass on c104f4f, the four 252-symbol rate cases among them (5,611 s); the handover cases with their corrected table read-backs (aec80d7) also pass | `runs/46-release-r21` |
 | Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400, constant to 1 ps | `runs/42-rates-strobe-input`, on the RTL of 0b4fb72 |
 | Latency at most three symbol periods from a symbol's last sample | met by the clamp of 3,621 link cycles at 768 bins and 3,525 at 816 (link section, assumed figures marked); at the default latency the last word leaves 43.0 and 44.1 µs after the symbol's end, 12.2 µs inside the bound | link section, `runs/42-rates-strobe-input` |
 | Latency constant across resets and relocks | met in every reset, reference-loss, relock and strobe-sweep case | `runs/45-read-select-capture-ebr` |
 | Recovery within 1 ms of a clock's return | alignment 294 µs after an ADC clock returns, 27.3 µs after a reference loss with the assumed PLL lock time | top-level cases, datapath section |
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
 | Line coverage of the top-level cases, 90% | 97.1% of 3,104 line points on the RTL of 0b4fb72 (74 simulations, all passed); four units under 90% (known issue 12); not run on cf3d8e5 | `runs/43-release-r20` |
-| Gate-level smoke run and four-state run | both pass on cf3d8e5 (969 s) | `runs/45-read-select-capture-ebr` |
+| Gate-level smoke run and four-state run | both pass on c104f4f (675 s) | `runs/46-release-r21` |
 | Out of context, 163 MHz for every per-bin engine | combiner 192.7 / 166.7 MHz at one / two layers and factor engine above 163 MHz with the block RAM queues; covariance 211.0, FFT 178.7, symbol store 194.8 with the EBR output registers | `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
-| Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the twentieth run's committed seeds (the upgrade seed misses the datapath); the fallback itself only on a board (known issue 20) | `runs/43-release-r20` |
+| Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the committed seeds of c104f4f (the upgrade seed misses its clocks); the fallback itself only on a board (known issue 20) | `runs/46-release-r21` |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of 732ee1b (the present RTL) with an empty HOME in 463 s, with place and route on the machine | `.ci/run` |
 
 `runs/README.md` lists every release attempt and verification run with what it decided.

@@ -1,0 +1,28 @@
+# Upgrade capture regions
+
+Every capture-clock miss of the twenty-first release run (`runs/46-release-r21`) came from capture units spread over half the device: on upgrade seed 4 the cells of capture 3 lay between y 5 and 93 while its pins are at y 57 to 67, and its reset register's route to 188 synchronous-reset inputs took 4.95 ns of a 5.43 ns period. The upgrade floorplan gave the capture units no region, because capture regions had stalled the static placer's legalisation when the front ends' logic was held in the same part of the device (floorplan document). The front-end region now holds only hard blocks, and the capture cells are legalised first (`runs/34-legalisation-order`), so regions were tried again.
+
+## Placement only
+
+`nextpnr-ecp5 --no-route` with the flow's other options, on the upgrade netlist that the twenty-first release run synthesized from c104f4f, with three shapes of one region per capture unit (cells `~g_adc[N].u_capture.*`). The figures without regions are the placer's own, from the same run's logs before routing. Placer estimates are not routed figures: without regions seed 3's capture 2 estimate was 119.47 MHz and its routed figure 180.41 MHz.
+
+| Regions | Seed | Legalised | Placed wirelength | Capture 0 / 1 / 2 / 3 estimate (MHz) | Datapath estimate (MHz) |
+|---|---|---|---|---|---|
+| none (release run 21) | 1 | yes | 755,863 | 201.61 / 194.33 / 124.77 / 125.74 | 82.26 |
+| none | 2 | yes | 809,437 | 217.96 / 211.01 / 142.73 / 146.63 | 82.77 |
+| none | 3 | yes | 763,932 | 196.27 / 228.57 / 119.47 / 158.13 | 89.57 |
+| none | 4 | yes | 780,750 | 231.86 / 246.00 / 143.66 / 123.12 | 93.83 |
+| A: x 0-26, 11 rows beyond the pins | 1, 2 | no, still legalising after 35 minutes, stopped | | | |
+| A | 3 | yes | 793,419 | 242.31 / 259.34 / 195.35 / 261.99 | 85.93 |
+| A | 4 | yes | 793,734 | 259.40 / 229.46 / 178.83 / 231.86 | 91.28 |
+| B: x 0-40, 20 rows beyond the pins | 1 | yes, within 7 minutes | 762,629 | 168.01 / 222.67 / 222.87 / 188.50 | 91.28 |
+| B | 2 | yes | 811,061 | 240.73 / 261.99 / 185.39 / 193.46 | 93.94 |
+| C: x 0-26, full height | 1 | yes, within 7 minutes | 758,201 | 176.52 / 236.46 / 226.30 / 175.32 | 85.30 |
+
+With B, every cell of a capture unit stayed within x 2 to 40 and 48 to 50 rows (seed 1: capture 3 at y 37 to 87, capture 1 at y 3 to 52); with C, capture 3 still spanned y 2 to 93. B kept the placed wirelength within 0.9% of the placement without regions and gave the best datapath estimates, so the upgrade floorplan takes B (e055347). The shipping image keeps no capture region: every shipping seed of the last two runs met every capture clock.
+
+## Place and route
+
+`flow/pnr.sh upgrade N` for seeds 1 to 4 on a clean clone of e055347 with the same netlist copied into its `build/synth/upgrade` (the RTL of e055347 is that of c104f4f), started at 01:37 beside other work on the machine. Seeds 3 and 4 had been started with regions A at 01:28 and were stopped when B was chosen.
+
+Results: routing.
