@@ -47,7 +47,7 @@ seed 3  capture 2  capture reset register (8, 20) -> 4.86 ns -> synchronous rese
 seed 4  capture 3  capture reset register (5, 31) -> 4.95 ns -> synchronous reset of a word register (43, 93)        5.63 ns
 ```
 
-The capture misses have one cause: the upgrade's placement spreads each capture unit over half the device. On seed 4 the cells of capture 3 lie between x 2 and 49 and y 5 and 93 (its pins are at y 57 to 67), and its reset register, whose route reaches 188 synchronous-reset inputs, sits at y 31; on seed 3 capture 2 spans y 13 to 93. The capture units have had no region since their regions stalled the placer's legalisation (floorplan document). The FFT misses are a butterfly whose input register and adder were placed 40 to 85 tiles apart, the pattern of seed 3 of the previous run.
+The capture misses have one cause: the upgrade's placement spreads each capture unit over half the device. On seed 4 the cells of capture 3 lie between x 2 and 49 and y 5 and 93 (its pins are at y 57 to 67), and its reset register, whose route reaches 188 synchronous-reset inputs, sits at y 31; on seed 3 capture 2 spans y 13 to 93. The capture units have had no region since their regions stalled the placer's legalisation (floorplan document). The FFT misses are a butterfly whose input register and adder were placed 63 to 85 tiles apart, the pattern of seed 3 of the previous run.
 
 ```
 ship: PASS (committed seed 1 met; seeds met: 1 2 3 4; 4 of 4 seeds reported)

@@ -18,8 +18,10 @@ Every capture-clock miss of the twenty-first release run (`runs/46-release-r21`)
 | B: x 0-40, 20 rows beyond the pins | 1 | yes, within 7 minutes | 762,629 | 168.01 / 222.67 / 222.87 / 188.50 | 91.28 |
 | B | 2 | yes | 811,061 | 240.73 / 261.99 / 185.39 / 193.46 | 93.94 |
 | C: x 0-26, full height | 1 | yes, within 7 minutes | 758,201 | 176.52 / 236.46 / 226.30 / 175.32 | 85.30 |
+| D: B, and the FFT logic held in the front-end region (x 0-50) | 1 | yes | 774,985 | 169.78 / 185.39 / 169.78 / 171.09 | 92.17 |
+| D | 2 | yes | 780,214 | 235.24 / 227.17 / 206.06 / 185.25 | 92.53 |
 
-With B, every cell of a capture unit stayed within x 2 to 40 and 48 to 50 rows (seed 1: capture 3 at y 37 to 87, capture 1 at y 3 to 52); with C, capture 3 still spanned y 2 to 93. B kept the placed wirelength within 0.9% of the placement without regions and gave the best datapath estimates, so the upgrade floorplan takes B (e055347). The shipping image keeps no capture region: every shipping seed of the last two runs met every capture clock.
+With B, every cell of a capture unit stayed within x 2 to 40 and 48 to 50 rows (seed 1: capture 3 at y 37 to 87, capture 1 at y 3 to 52); with C, capture 3 still spanned y 2 to 93. B kept the placed wirelength within 0.9% of the placement without regions and gave the best datapath estimates, so the upgrade floorplan takes B (e055347). The shipping image keeps no capture region: every shipping seed of the last two runs met every capture clock. D was tried after the choice, because the datapath misses of the release run were FFT butterflies placed 63 to 85 tiles apart: with the capture cells legalised first, holding the FFT logic beside the pins again legalised on both seeds, but it lengthened seed 1's placed wirelength by 1.6%, shortened seed 2's by 3.8% and lowered three capture estimates, so it is not in the flow; only a routed run can decide it.
 
 ## Place and route
 
