@@ -69,6 +69,7 @@ On a second clean clone of the same commit, alongside the place and route:
 - every top-level case passed (`scripts/run_tb.py --jobs 3 --timeout 3600`, 78 simulations of 77 cases, the four rate cases among them, 5,611 s);
 - the gate-level smoke run and the four-state run passed (`scripts/run_tb.py --no-cases --gate --icarus`, 675 s);
 - the unit benches and the eight main cases passed inside `make release`.
+- line coverage (`scripts/run_coverage.py --jobs 3`, at aec80d7, whose RTL is that of c104f4f and whose handover cases carry the corrected read-backs): 97.1% of 3,132 line points, all 78 simulations passed; under 90% are `factor_rsqrt` (57.8%), `factor_lane` (81.8%), `fft_bfly` (88.2%, its saturation branches) and `reg_xing` (87.7%), as on 0b4fb72; `alloc_table` 100%.
 
 The handover cases of that run carried read-backs of the terminal table whose mask and expected value were swapped, so they compared too few bits; with the order fixed (aec80d7) both handover cases passed on this RTL, and `handover_768_1l` failed on a copy whose host read path leaves out the code-to-modulation subtract, with seven terminal reads wrong.
 
