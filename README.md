@@ -103,8 +103,8 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** The upgrade has met every clock on one seed of each of 0b4fb72 (seed 4, datapath 132.66 MHz) and cf3d8e5 (seed 3, 124.61 MHz), but never on the committed seed. On c104f4f, whose allocation table change removed the previous limiting path from every seed, no seed met: seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) but missed capture 2 or 3 at 180.41 and 177.56 MHz because the capture units were spread over half the device, and seeds 1 and 2 missed the datapath at 116.36 and 113.28 MHz on FFT butterflies whose input register and saturating adder were placed 63 to 85 tiles apart (`runs/46-release-r21`). The upgrade floorplan now holds each capture unit beside its pins (e055347, `runs/47-capture-regions`); the FFT butterfly path has no fix yet.
-2. **Upgrade routing time.** The upgrade's seeds route in 1.6 to 2.3 hours (5,813 to 8,215 s on c104f4f, `runs/46-release-r21`), against 11 to 68 minutes for the shipping image; moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
+1. **Upgrade closure.** The upgrade has met every clock on one seed of each of 0b4fb72 (seed 4, datapath 132.66 MHz) and cf3d8e5 (seed 3, 124.61 MHz), but never on the committed seed. On c104f4f, whose allocation table change removed the previous limiting path from every seed, no seed met: seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) but missed capture 2 or 3 at 180.41 and 177.56 MHz because the capture units were spread over half the device, and seeds 1 and 2 missed the datapath at 116.36 and 113.28 MHz on FFT butterflies whose input register and saturating adder were placed 63 to 85 tiles apart (`runs/46-release-r21`). The upgrade floorplan now holds each capture unit beside its pins (e055347, `runs/47-capture-regions`), not yet routed to the end; the FFT butterfly path has no fix yet.
+2. **Upgrade routing time.** The upgrade's seeds route in 1.6 to 2.3 hours (5,813 to 8,215 s on c104f4f, `runs/46-release-r21`), against 11 to 68 minutes for the shipping image; moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), the capture regions of e055347 left every seed 6,000 to 33,000 arcs behind at the same routing time (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
 3. **Thin shipping margins.** The shipping seeds of c104f4f met the datapath with 0.78 to 1.35 ns of slack; their worst paths are a history buffer EBR read without its output register, a setting register to the factor engine's floor grid reset, a factor lane shifter and a covariance register to a multiplier input (`runs/46-release-r21`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
@@ -126,6 +126,6 @@ Each item gives its cause and its record. Targets are the specification's, and n
 21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The upgrade's capture units have regions of x 0 to 40 and 20 rows beyond their pins; narrower ones (x 0 to 26, 11 rows) did not legalise on two of four seeds (`runs/47-capture-regions`), and the shipping image's capture units have none (floorplan document). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture units spread in the upgrade.** Without regions the upgrade's placement spread capture units over half the device, up to 110 tiles from their loads (`runs/32-release-r17`, `runs/45-read-select-capture-ebr`), and on c104f4f three of four seeds missed a capture clock that way (`runs/46-release-r21`). The capture regions of e055347 keep every capture cell within x 2 to 40 in placement; their routed result is in `runs/47-capture-regions`.
+24. **Capture units spread in the upgrade.** Without regions the upgrade's placement spread capture units over half the device, up to 110 tiles from their loads (`runs/32-release-r17`, `runs/45-read-select-capture-ebr`), and on c104f4f three of four seeds missed a capture clock that way (`runs/46-release-r21`). The capture regions of e055347 keep every capture cell within x 2 to 40 in placement on all four seeds; a place and route of those seeds had not finished routing when this was written, so their routed result is not known (`runs/47-capture-regions`).
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).

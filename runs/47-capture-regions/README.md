@@ -27,4 +27,17 @@ With B, every cell of a capture unit stayed within x 2 to 40 and 48 to 50 rows (
 
 `flow/pnr.sh upgrade N` for seeds 1 to 4 on a clean clone of e055347 with the same netlist copied into its `build/synth/upgrade` (the RTL of e055347 is that of c104f4f), started at 01:37 beside other work on the machine. Seeds 3 and 4 had been started with regions A at 01:28 and were stopped when B was chosen.
 
-Results: routing.
+All four seeds legalised with regions B and went on to routing at about 01:53. Routing progress against the release run without regions, at about 4,800 s of routing:
+
+| Seed | Arcs left, regions B (e055347) | Arcs left, no capture regions (release run 21, at about 4,700 s) |
+|---|---|---|
+| 1 | 39,600 | 11,064 |
+| 2 | 53,612 | 34,208 |
+| 3 | 33,554 | 45 (at 5,191 s) |
+| 4 | 40,617 | 23,439 |
+
+The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 6,000 to 33,000 arcs, so the capture regions lengthen the upgrade's routing; placed wirelength after detailed placement was 1 to 3% longer (seed 3: 789,515 against 763,932 at iteration 20 of the detailed placer). SNAPSHOT_LINE
+
+## What it decided
+
+The upgrade floorplan holds each capture unit in region B, which legalised on all four seeds and keeps every capture cell within x 2 to 40. Whether it meets the capture clocks after routing, and what it costs the datapath, is not known from this record; it is the first thing the next place and route must show. Narrower regions (A) stall the legaliser on half the seeds, and a full-height column (C) leaves capture units spread over the height.
