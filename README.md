@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet: in the last release run no upgrade seed met every clock, two seeds missing capture clocks and two the datapath. Figures below are from the runs named beside them. The present RTL is that of c104f4f (the allocation table change); later commits change the upgrade floorplan (e055347), the handover cases' read-backs, documents and records.
+Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet: in the last release run no upgrade seed met every clock: three seeds missed a capture clock and two the datapath, one of them both. Figures below are from the runs named beside them. The present RTL is that of c104f4f (the allocation table change); later commits change the upgrade floorplan (e055347), the handover cases' read-backs, documents and records.
 
 | Target | Figure | Run |
 |---|---|---|
