@@ -70,7 +70,7 @@ Release 1.0 is not marked. The shipping image meets the release rule; the upgrad
 | Gate-level smoke run and four-state run | both pass on c104f4f (675 s) | `runs/46-release-r21` |
 | Out of context, 163 MHz for every per-bin engine | combiner 192.7 / 166.7 MHz at one / two layers and factor engine above 163 MHz with the block RAM queues; covariance 211.0, FFT 178.7, symbol store 194.8 with the EBR output registers | `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the committed seeds of c104f4f (the upgrade seed misses its clocks); the fallback itself only on a board (known issue 20) | `runs/46-release-r21` |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of e055347 (RTL of c104f4f, the upgrade capture regions) with an empty HOME in 404 s, with place and route on the machine | `.ci/run` |
+| CI from a clean checkout with an empty HOME | passed on clean clones of e055347 (RTL of c104f4f, the upgrade capture regions) in 404 s and of 3928fb8 (later commits change only documents and records) in 425 s, each with an empty HOME and with place and route on the machine | `.ci/run` |
 
 `runs/README.md` lists every release attempt and verification run with what it decided.
 

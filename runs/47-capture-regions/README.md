@@ -36,7 +36,7 @@ All four seeds legalised with regions B and went on to routing at about 01:53. R
 | 3 | 33,554 | 45 (at 5,191 s) |
 | 4 | 40,617 | 23,439 |
 
-The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 6,000 to 33,000 arcs, so the capture regions lengthen the upgrade's routing; placed wirelength after detailed placement was 1 to 3% longer (seed 3: 789,515 against 763,932 at iteration 20 of the detailed placer). SNAPSHOT_LINE
+The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 6,000 to 33,000 arcs, so the capture regions lengthen the upgrade's routing; placed wirelength after detailed placement was 1 to 3% longer (seed 3: 789,515 against 763,932 at iteration 20 of the detailed placer). At 03:23, after 5,311 to 5,425 s of routing, the four seeds still had 33,552, 47,502, 31,952 and 32,665 arcs to route, and seed 3 had gained only 1,600 arcs in the last 570 s. The record was closed then, before any seed finished; the flow's four-hour limit would end them at about 05:40.
 
 ## What it decided
 
