@@ -104,7 +104,7 @@ Units well over their line, and why:
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
 1. **Upgrade closure.** The upgrade has met every clock on one seed of each of 0b4fb72 (seed 4, datapath 132.66 MHz) and cf3d8e5 (seed 3, 124.61 MHz), but never on the committed seed. On c104f4f, whose allocation table change removed the previous limiting path from every seed, no seed met: seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) but missed capture 2 or 3 at 180.41 and 177.56 MHz because the capture units were spread over half the device, and seeds 1 and 2 missed the datapath at 116.36 and 113.28 MHz on FFT butterflies whose input register and saturating adder were placed 63 to 85 tiles apart (`runs/46-release-r21`). The upgrade floorplan now holds each capture unit beside its pins (e055347, `runs/47-capture-regions`), not yet routed to the end; the FFT butterfly path has no fix yet.
-2. **Upgrade routing time.** The upgrade's seeds route in 1.6 to 2.3 hours (5,813 to 8,215 s on c104f4f, `runs/46-release-r21`), against 11 to 68 minutes for the shipping image; moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), the capture regions of e055347 left every seed 6,000 to 33,000 arcs behind at the same routing time (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
+2. **Upgrade routing time.** The upgrade's seeds route in 1.6 to 2.3 hours (5,813 to 8,215 s on c104f4f, `runs/46-release-r21`), against 11 to 68 minutes for the shipping image; moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), the capture regions of e055347 left every seed 17,000 to 33,500 arcs behind at the same routing time (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
 3. **Thin shipping margins.** The shipping seeds of c104f4f met the datapath with 0.78 to 1.35 ns of slack; their worst paths are a history buffer EBR read without its output register, a setting register to the factor engine's floor grid reset, a factor lane shifter and a covariance register to a multiplier input (`runs/46-release-r21`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).

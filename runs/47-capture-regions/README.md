@@ -4,7 +4,7 @@ Every capture-clock miss of the twenty-first release run (`runs/46-release-r21`)
 
 ## Placement only
 
-`nextpnr-ecp5 --no-route` with the flow's other options, on the upgrade netlist that the twenty-first release run synthesized from c104f4f, with three shapes of one region per capture unit (cells `~g_adc[N].u_capture.*`). The figures without regions are the placer's own, from the same run's logs before routing. Placer estimates are not routed figures: without regions seed 3's capture 2 estimate was 119.47 MHz and its routed figure 180.41 MHz.
+`nextpnr-ecp5 --no-route` with the flow's other options, on the upgrade netlist that the twenty-first release run synthesized from c104f4f, with four shapes of one region per capture unit (cells `~g_adc[N].u_capture.*`). The figures without regions are the placer's own, from the same run's logs before routing. Placer estimates are not routed figures: without regions seed 3's capture 2 estimate was 119.47 MHz and its routed figure 180.41 MHz.
 
 | Regions | Seed | Legalised | Placed wirelength | Capture 0 / 1 / 2 / 3 estimate (MHz) | Datapath estimate (MHz) |
 |---|---|---|---|---|---|
@@ -36,7 +36,7 @@ All four seeds legalised with regions B and went on to routing at about 01:53. R
 | 3 | 33,554 | 45 (at 5,191 s) |
 | 4 | 40,617 | 23,439 |
 
-The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 6,000 to 33,000 arcs, so the capture regions lengthen the upgrade's routing; placed wirelength after detailed placement was 1 to 3% longer (seed 3: 789,515 against 763,932 at iteration 20 of the detailed placer). At 03:23, after 5,311 to 5,425 s of routing, the four seeds still had 33,552, 47,502, 31,952 and 32,665 arcs to route, and seed 3 had gained only 1,600 arcs in the last 570 s. The record was closed then, before any seed finished; the flow's four-hour limit would end them at about 05:40.
+The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 17,000 to 33,500 arcs, so the capture regions lengthen the upgrade's routing; the placed wirelength at iteration 20 of the detailed placer was 0.3 to 3.3% longer than the final figure without regions (seed 3: 789,515 against 763,932). At 03:23, after 5,311 to 5,425 s of routing, the four seeds still had 33,552, 47,502, 31,952 and 32,665 arcs to route, and seed 3 had gained only 1,600 arcs in the last 570 s. The record was closed then, before any seed finished; the flow's four-hour limit would end them at about 05:40.
 
 ## What it decided
 
