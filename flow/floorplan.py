@@ -20,14 +20,14 @@
 # region of their own beside the pins (x 0-15 or 0-20) inside the front-end region while the
 # front ends' logic was held there too.
 #
-# Upgrade only. Each capture unit has a region beside its own ADC's pins, x 0-40 and 20 rows
-# beyond its pins on each side. Without it, the upgrade's capture units spread over half the
-# device (capture 2 and 3 cells as far as y 93, their reset flip-flop at y 20 or 31), and the
-# reset's route to its 188 synchronous-reset loads missed capture 2 and 3 on seeds 3 and 4 of the
-# twenty-first release run (runs/46-release-r21). On that run's netlist (placement only) regions
-# of x 0-26 and 11 rows beyond the pins legalised on seeds 3 and 4 but not on seeds 1 and 2
-# within 35 minutes; these wider regions, and one region of x 0-26 over the full height,
-# legalised on seeds 1 and 2 within 7 minutes (runs/47-capture-regions).
+# Upgrade only, no capture regions. Without them the upgrade's capture units spread over half the
+# device, and the reset's route to its 188 synchronous-reset loads missed capture 2 and 3 on
+# seeds 3 and 4 of the twenty-first release run (runs/46-release-r21). Regions of x 0-40 and 20
+# rows beyond each unit's pins legalised on all four seeds of that run's netlist, but its place
+# and route was 17,000 to 33,500 arcs behind the run without them at the same routing time and
+# had not finished after 90 minutes of routing (runs/47-capture-regions); regions of x 0-26 and
+# 11 rows stalled the legaliser on two seeds. The capture unit instead splits its reset over
+# five kept flip-flops, one per register group, and registers its lock event.
 #
 # The front-end/FFT and covariance regions hold only those units' multipliers and block RAMs;
 # their logic is free. With their logic held in the left part too, the front ends took the
@@ -60,9 +60,6 @@ if image == "upgrade":
         ("factor", r"u_datapath\.u_factor\.", 28, 0, 72, 95),
         ("combiner", r"u_datapath\.u_combiner\.", 52, 0, 126, 95),
     ]
-    # Each capture unit beside its own ADC's pins, x 0-40 and 20 rows beyond them
-    REGIONS += [(f"capture{adc}", rf"~g_adc\[{adc}\]\.u_capture\.", 0, y0 - 20, 40, y1 + 20)
-                for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
 
 HARD_ONLY = {"fft", "cov"}              # regions that take only their units' hard blocks
 HARD_BLOCKS = {"MULT18X18D", "DP16KD"}

@@ -101,6 +101,10 @@ module adc_capture_equiv
     `SAME(reset_first)
     `SAME(reset)
     `SAME(reset_write)
+    // The unit's further reset copies are set and cleared like the first
+    assert (u_capture.reset_scan == u_reference.reset);
+    assert (u_capture.reset_count == u_reference.reset);
+    assert (u_capture.reset_data == u_reference.reset_write);
     `SAME(activity_count)
     `SAME(u_strobe_sync.stages)
     `SAME(history)
@@ -160,6 +164,7 @@ module adc_capture_equiv
     `SAME(error_count)
     `SAME(align_count)
     `SAME(locked_seen)
+    `SAME(align_event)
 
     // The recovery check of the one-hot machine sees a legal state in every reachable cycle
     assert (!u_capture.illegal);

@@ -596,6 +596,7 @@ module adc_capture_ref
   // COUNTERS
   logic [7:0] error_count, align_count;
   logic       locked_seen;
+  logic       align_event;                   // lock gained, counted one cycle later
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -604,10 +605,12 @@ module adc_capture_ref
       error_gray  <= '0;
       align_gray  <= '0;
       locked_seen <= 1'b0;
+      align_event <= 1'b0;
     end else begin
       locked_seen <= locked;
-      if (pattern_error)          error_count <= error_count + 8'd1;
-      if (locked && !locked_seen) align_count <= align_count + 8'd1;
+      align_event <= locked && !locked_seen;
+      if (pattern_error) error_count <= error_count + 8'd1;
+      if (align_event)   align_count <= align_count + 8'd1;
       error_gray <= error_count ^ (error_count >> 1);
       align_gray <= align_count ^ (align_count >> 1);
     end

@@ -41,8 +41,10 @@ module adc_capture
   // every reset net has two ends and the placer can spread the chain along the distance.
   // Assertion still passes through without a clock edge, and release comes two cycles after rst.
   // The alignment logic sits by the pins and the write side by the FIFO, so each group has its
-  // own kept copy of the second flop.
-  logic reset_first, reset, reset_write;
+  // own kept copy of the second flop. The state machine, the scan record, the counters, the
+  // write control and the write data each have a copy, so that no copy drives more than about
+  // a hundred resets and each can sit among its own loads.
+  logic reset_first, reset, reset_scan, reset_count, reset_write, reset_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) reset_first <= 1'b1;
@@ -59,6 +61,24 @@ module adc_capture
   always_ff @(posedge clk or posedge reset_first) begin
     if (reset_first) reset_write <= 1'b1;
     else             reset_write <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset_first) begin
+    if (reset_first) reset_scan <= 1'b1;
+    else             reset_scan <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset_first) begin
+    if (reset_first) reset_count <= 1'b1;
+    else             reset_count <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset_first) begin
+    if (reset_first) reset_data <= 1'b1;
+    else             reset_data <= 1'b0;
   end
 
   // ACTIVITY
@@ -357,8 +377,8 @@ module adc_capture
 
   assign length_difference = {1'b0, best_length} - {1'b0, run_length};
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_scan) begin
+    if (reset_scan) begin
       tap_bad       <= 1'b0;
       run_start     <= '0;
       run_length    <= '0;
@@ -408,8 +428,8 @@ module adc_capture
   end
 
   // Word phase and lock count
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_scan) begin
+    if (reset_scan) begin
       phase         <= '0;
       slip          <= 1'b0;
       tries         <= '0;
@@ -497,8 +517,8 @@ module adc_capture
 
   assign pointer_near_zero = (write_pointer == 5'd31) || (write_pointer == 5'd0) || (write_pointer == 5'd1);
 
-  always_ff @(posedge clk or posedge reset_write) begin
-    if (reset_write)            word_sample <= '0;
+  always_ff @(posedge clk or posedge reset_data) begin
+    if (reset_data)       word_sample <= '0;
     else if (take_sample) word_sample <= lane_sample;
   end
 
@@ -572,8 +592,8 @@ module adc_capture
 
   assign rd_data = fifo[rd_addr];
 
-  always_ff @(posedge clk or posedge reset_write) begin
-    if (reset_write) begin
+  always_ff @(posedge clk or posedge reset_data) begin
+    if (reset_data) begin
       last_sample   <= '0;
       repeat_sample <= '0;
     end else if (history_valid) begin
@@ -606,20 +626,25 @@ module adc_capture
   end
 
   // COUNTERS
+  // The lock gain is registered before it enables the count, so that neither the state flag nor
+  // its delayed copy has to reach the counter's enables in the same cycle as the decode.
   logic [7:0] error_count, align_count;
   logic       locked_seen;
+  logic       align_event;                   // lock gained, counted one cycle later
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset_count) begin
+    if (reset_count) begin
       error_count <= '0;
       align_count <= '0;
       error_gray  <= '0;
       align_gray  <= '0;
       locked_seen <= 1'b0;
+      align_event <= 1'b0;
     end else begin
       locked_seen <= locked;
-      if (pattern_error)          error_count <= error_count + 8'd1;
-      if (locked && !locked_seen) align_count <= align_count + 8'd1;
+      align_event <= locked && !locked_seen;
+      if (pattern_error) error_count <= error_count + 8'd1;
+      if (align_event)   align_count <= align_count + 8'd1;
       error_gray <= error_count ^ (error_count >> 1);
       align_gray <= align_count ^ (align_count >> 1);
     end

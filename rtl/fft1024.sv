@@ -31,9 +31,9 @@ module fft1024
 
   // Every word moves one register per cycle. A word's slot carries its input position t
   // (sample in bits 10:1, antenna in bit 0), and the delay lines change only for valid slots.
-  localparam int BUTTERFLY_LATENCY = 2;
+  localparam int BUTTERFLY_LATENCY = 3;   // operand, sum and shaped output registers
   localparam int TWIDDLE_LATENCY   = 4;
-  localparam int LAST = 2 + 9 * BUTTERFLY_LATENCY + 4 * TWIDDLE_LATENCY + 1;   // output tags
+  localparam int LAST = 2 + 10 * BUTTERFLY_LATENCY + 4 * TWIDDLE_LATENCY - 1;  // output tags
 
   // Slot offset of the input of butterfly stage
   function automatic int stage_offset(input int stage);

@@ -38,8 +38,8 @@ module fft_bfly #(
 
   if (BLOCK) begin : g_block
     // Read two cycles ahead of the word, so the EBR output register is the operand, and written
-    // one cycle after the shaped difference is registered. An address is written four cycles after
-    // its read and read again DELAY - 4 cycles after that, so no read meets a write.
+    // one cycle after the shaped difference is registered. An address is written five cycles after
+    // its read and read again DELAY - 5 cycles after that, so no read meets a write.
     block_ram #(.WIDTH(36), .DEPTH(DELAY)) line (
       .clk, .write(write_en), .write_addr(write_addr), .write_data(write_data),
       .read(1'b1), .read_addr(ahead_pos[ABITS-1:0]), .read_data(delayed)
@@ -129,40 +129,61 @@ module fft_bfly #(
     return half ? top[19] != top[18] : top[19:17] != {3{top[17]}};
   endfunction
 
+  // The sums and differences are registered before they are shaped, so that the carry chain
+  // and the saturation are in separate cycles. The adder's operand registers are fed from the
+  // previous stage and the delay line, which the placer can put far apart, and a route across
+  // the device then leaves no time for the overflow decode and the set and reset behind it.
+  logic signed [19:0] plus_re_q, plus_im_q;
+  logic               halve_qq;
+
+  always_ff @(posedge clk) begin
+    plus_re_q <= plus_re;
+    plus_im_q <= plus_im;
+    halve_qq  <= halve_q;
+  end
+
   // The negative limit is loaded through the registers' synchronous set and reset, which leaves
   // the data LUTs fewer inputs
   logic over_plus_re, over_plus_im;
 
-  assign over_plus_re = over(plus_re[19:17], halve_q);
-  assign over_plus_im = over(plus_im[19:17], halve_q);
+  assign over_plus_re = over(plus_re_q[19:17], halve_qq);
+  assign over_plus_im = over(plus_im_q[19:17], halve_qq);
 
   always_ff @(posedge clk) begin
-    if (over_plus_re && plus_re[19])       out_data[35:18] <= LOW;
+    if (over_plus_re && plus_re_q[19])     out_data[35:18] <= LOW;
     else if (over_plus_re)                 out_data[35:18] <= HIGH;
-    else                                   out_data[35:18] <= select(plus_re[18:0], halve_q);
-    if (over_plus_im && plus_im[19])       out_data[17:0] <= LOW;
+    else                                   out_data[35:18] <= select(plus_re_q[18:0], halve_qq);
+    if (over_plus_im && plus_im_q[19])     out_data[17:0] <= LOW;
     else if (over_plus_im)                 out_data[17:0] <= HIGH;
-    else                                   out_data[17:0] <= select(plus_im[18:0], halve_q);
+    else                                   out_data[17:0] <= select(plus_im_q[18:0], halve_qq);
   end
 
   if (BLOCK) begin : g_shaped
+    logic signed [19:0] minus_re_q, minus_im_q;
     logic over_minus_re, over_minus_im;
     logic [35:0] write_q;
-    logic [ABITS-1:0] write_q_addr;
-    logic write_q_en;
-
-    assign over_minus_re = over(minus_re[19:17], halve_q);
-    assign over_minus_im = over(minus_im[19:17], halve_q);
+    logic [ABITS-1:0] minus_q_addr, write_q_addr;
+    logic minus_q_en, write_q_en;
 
     always_ff @(posedge clk) begin
-      write_q_en   <= valid_q;
-      write_q_addr <= addr_q;
-      if (over_minus_re && minus_re[19])   write_q[35:18] <= LOW;
+      minus_q_en   <= valid_q;
+      minus_q_addr <= addr_q;
+      minus_re_q   <= minus_re;
+      minus_im_q   <= minus_im;
+    end
+
+    assign over_minus_re = over(minus_re_q[19:17], halve_qq);
+    assign over_minus_im = over(minus_im_q[19:17], halve_qq);
+
+    always_ff @(posedge clk) begin
+      write_q_en   <= minus_q_en;
+      write_q_addr <= minus_q_addr;
+      if (over_minus_re && minus_re_q[19]) write_q[35:18] <= LOW;
       else if (over_minus_re)              write_q[35:18] <= HIGH;
-      else                                 write_q[35:18] <= select(minus_re[18:0], halve_q);
-      if (over_minus_im && minus_im[19])   write_q[17:0] <= LOW;
+      else                                 write_q[35:18] <= select(minus_re_q[18:0], halve_qq);
+      if (over_minus_im && minus_im_q[19]) write_q[17:0] <= LOW;
       else if (over_minus_im)              write_q[17:0] <= HIGH;
-      else                                 write_q[17:0] <= select(minus_im[18:0], halve_q);
+      else                                 write_q[17:0] <= select(minus_im_q[18:0], halve_qq);
     end
 
     assign write_en   = write_q_en;
