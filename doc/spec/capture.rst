@@ -268,9 +268,12 @@ Everything in ``adc_capture`` runs on the 184.32 MHz bit clock, so the alignment
 * each wait has a timer that runs only in its own states and is preset in all others, so that its top bit rises in exactly the last cycle of the wait and is itself the flag (the check and find waits share one timer, and no wait follows another of the same timer);
 * the last-tap and seek-target compares are registered in two steps, and the try and lock-word compares in one, because each of those counters holds at least that long before its flag is read;
 * the seek target is also kept as ``target - 1`` and ``target == 0``, both registered in move phase 5 of each step, which is otherwise idle, and the run-length compare is the borrow of a subtraction, so it stays on the carry chain;
-* the domain reset passes through the two local flops described under Clocks and resets.
+* the domain reset is retimed by one local flop, which sets five kept copies: one each for the state machine (with its timers, tap and DELAYF controls), the scan record and word phase, the counters, the write control and the write data, so that no copy drives more than about a hundred resets and each can be placed among its own loads;
+* the lock gain is registered before it enables the alignment count, so the count changes one cycle later than the lock.
 
-The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a, which is kept as ``adc_capture_ref`` in ``formal/``. ``make formal`` proves this with SymbiYosys by k-induction (``formal/adc_capture_equiv.sby``, ten solver steps of half a bit clock each, of which six are enough for the induction). Both units start from the same reset and get the same pads, and the registers that have neither reset nor initial value (the FIFO, the repeat history and the lane words) start equal. Every output, the FIFO read data at a free address and the DELAYF controls are compared in every step. The equality of the common registers, the mapping of the one-hot flags onto the old state and move phase, and the old timer against the three new ones are proved as invariants. The same target then runs the proof on a copy whose load state is left after its first cycle, and passes only if that proof fails, which it does in the base case at step 7. The kept proof covers the default parameters of the top level. A run before the proof was kept also covered ``SCAN_SAMPLES`` of 8 and 1 (the last with ``LOCK_SAMPLES`` of 1).
+In the twenty-first release run (``runs/46-release-r21``) one copy drove 188 resets and another 140, and on two upgrade seeds the route from the first to its farthest load took 4.86 and 4.95 ns of the 5.43 ns cycle; on a third, the lock flag's delayed copy reached the count enables through a LUT 57 rows away.
+
+The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a, which is kept as ``adc_capture_ref`` in ``formal/``. ``make formal`` proves this with SymbiYosys by k-induction (``formal/adc_capture_equiv.sby``, ten solver steps of half a bit clock each, of which six are enough for the induction). Both units start from the same reset and get the same pads, and the registers that have neither reset nor initial value (the FIFO, the repeat history and the lane words) start equal. Every output, the FIFO read data at a free address and the DELAYF controls are compared in every step. The equality of the common registers (the added reset copies with the reference's own, and the registered lock gain, which the reference counts the same way), the mapping of the one-hot flags onto the old state and move phase, and the old timer against the three new ones are proved as invariants. The same target then runs the proof on a copy whose load state is left after its first cycle, and passes only if that proof fails, which it does in the base case at step 7. The kept proof covers the default parameters of the top level. A run before the proof was kept also covered ``SCAN_SAMPLES`` of 8 and 1 (the last with ``LOCK_SAMPLES`` of 1).
 
 A state with no flag or with several flags, as after an upset, cannot be reached from reset, but the machine leaves it on its own. The flags are summarised in groups of four on registers (any flag, two or more flags), a second register holds the verdict, and a set verdict loads the reset state in the next cycle, so the load state follows two cycles after the illegal state was first seen. Only the registered verdict enters the transitions, as one more input of each flag. ``formal/adc_capture_recover.sby`` proves by k-induction (two seconds), from any start state of every register, that the state is legal from the fourth bit clock cycle on and that a set verdict is followed by the load state alone. The same target runs it on a copy without the recovery, which must fail and does in the base case at step 8. The equivalence proof includes the recovery registers and proves that the verdict stays clear in every reachable state.
 

@@ -36,8 +36,8 @@ All four seeds legalised with regions B and went on to routing at about 01:53. R
 | 3 | 33,554 | 45 (at 5,191 s) |
 | 4 | 40,617 | 23,439 |
 
-The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 17,000 to 33,500 arcs, so the capture regions lengthen the upgrade's routing; the placed wirelength at iteration 20 of the detailed placer was 0.3 to 3.3% longer than the final figure without regions (seed 3: 789,515 against 763,932). At 03:23, after 5,311 to 5,425 s of routing, the four seeds still had 33,552, 47,502, 31,952 and 32,665 arcs to route, and seed 3 had gained only 1,600 arcs in the last 570 s. The record was closed then, before any seed finished; the flow's four-hour limit would end them at about 05:40.
+The release run's seeds finished routing after 5,813 to 8,215 s. With regions B every seed was behind, by 17,000 to 33,500 arcs, so the capture regions lengthen the upgrade's routing; the placed wirelength at iteration 20 of the detailed placer was 0.3 to 3.3% longer than the final figure without regions (seed 3: 789,515 against 763,932). At 03:23, after 5,311 to 5,425 s of routing, the four seeds still had 33,552, 47,502, 31,952 and 32,665 arcs to route, and seed 3 had gained only 1,600 arcs in the last 570 s. The record was closed then, before any seed finished; the flow's four-hour limit would have ended them at about 05:40. The machine stopped at about 03:25, which ended all four processes; the last lines of their logs (5,437 to 5,449 s of routing) show 33,414, 47,546, 30,948 and 32,632 arcs left. No seed of this place and route was routed, so its timing is not known.
 
 ## What it decided
 
-The upgrade floorplan holds each capture unit in region B, which legalised on all four seeds and keeps every capture cell within x 2 to 40. Whether it meets the capture clocks after routing, and what it costs the datapath, is not known from this record; it is the first thing the next place and route must show. Narrower regions (A) stall the legaliser on half the seeds, and a full-height column (C) leaves capture units spread over the height.
+The upgrade floorplan holds each capture unit in region B, which legalised on all four seeds and keeps every capture cell within x 2 to 40. Whether it meets the capture clocks after routing, and what it costs the datapath, is not known from this record. Because its routing lagged this far, 7e215fd took the regions out of the upgrade floorplan again and addressed the two capture paths in the RTL instead (five reset copies, a registered lock event); the twenty-second release run is the first with that change. Narrower regions (A) stall the legaliser on half the seeds, and a full-height column (C) leaves capture units spread over the height.
