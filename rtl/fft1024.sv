@@ -105,6 +105,7 @@ module fft1024
       .clk,
       .divide(stage_scale[STAGE]),
       .ahead_pos,
+      .ahead_valid(slot_valid[OFFSET-2]),
       .in_valid(slot_valid[OFFSET]),
       .in_pos(pos),
       .in_data(butterfly_in),

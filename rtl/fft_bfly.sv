@@ -10,6 +10,7 @@ module fft_bfly #(
   // stages read ahead, so the rest of both positions is left unused on purpose
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0] ahead_pos,        // position of the word that arrives two cycles later
+  input  logic        ahead_valid,      // that slot holds a word
   input  logic        in_valid,
   input  logic [10:0] in_pos,           // word position in the window at this stage
   /* verilator lint_on UNUSEDSIGNAL */
@@ -39,10 +40,11 @@ module fft_bfly #(
   if (BLOCK) begin : g_block
     // Read two cycles ahead of the word, so the EBR output register is the operand, and written
     // one cycle after the shaped difference is registered. An address is written five cycles after
-    // its read and read again DELAY - 5 cycles after that, so no read meets a write.
+    // its read and read again DELAY - 5 cycles after that. An idle slot is not read, because its
+    // position is not a word's and can be an address that is being written.
     block_ram #(.WIDTH(36), .DEPTH(DELAY)) line (
       .clk, .write(write_en), .write_addr(write_addr), .write_data(write_data),
-      .read(1'b1), .read_addr(ahead_pos[ABITS-1:0]), .read_data(delayed)
+      .read(ahead_valid), .read_addr(ahead_pos[ABITS-1:0]), .read_data(delayed)
     );
 
   end else begin : g_small

@@ -20,6 +20,8 @@ BENCHES = {
                                     "dp_regs.sv"], []),
     "tb_history": ("tb_history", ["cambric_pkg.sv", "history_buffer.sv"], []),
     "tb_snapshot_writer": ("tb_snapshot_writer", ["cambric_pkg.sv", "sync_bit.sv", "snapshot_writer.sv"], []),
+    "tb_fft": ("tb_fft", ["cambric_pkg.sv", "fft_tables_pkg.sv", "block_ram.sv", "fft_bfly.sv", "fft_twiddle.sv",
+                          "fft1024.sv"], []),
     "tb_combiner_1l": ("tb_combiner", None, ["-GLAYERS=1"]),
     "tb_combiner_2l": ("tb_combiner", None, ["-GLAYERS=2"]),
 }
@@ -68,7 +70,7 @@ def run_bench(name, rtl, work, plusargs, cases):
     passed = sim.returncode == 0 and ("PASS " + name) in log and "FAIL" not in log
     detail = summary[-1] if summary else "no summary line"
     if not passed:
-        errors = [line for line in log.splitlines() if line.startswith("ERROR")][:3]
+        errors = [line for line in log.splitlines() if line.startswith(("ERROR", "%Error"))][:3]
         detail += "".join("\n    " + line for line in errors)
     return passed, "%s (%.0f s)" % (detail, time.time() - start)
 
@@ -103,6 +105,10 @@ def main():
             jobs[name] = (["+seed=1"], [])
     if "tb_snapshot_writer" in args.benches:
         jobs["tb_snapshot_writer"] = ([], [])
+    if "tb_fft" in args.benches:
+        fft = unit_cases.fft_cases(work / "cases")
+        jobs["tb_fft"] = (["+runs=%d" % fft["runs"], "+words=%d" % fft["words"], "+checked=%d" % fft["checked"]],
+                          ["fft_runs.hex", "fft_stim.hex", "fft_expect.hex"])
     for layers in (1, 2):
         name = "tb_combiner_%dl" % layers
         if name in args.benches:

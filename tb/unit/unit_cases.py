@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from cambric import combiner, covariance, factor, formats, passes, scenarios, top  # noqa: E402
+from cambric import combiner, covariance, factor, fft, formats, passes, scenarios, top  # noqa: E402
 
 FACTOR_LATENCY = 151
 SYMBOL_CYCLES = passes.SYMBOL_CYCLES
@@ -594,6 +594,109 @@ def combiner_cases(out_dir, layers, seed=9):
     plan.add(*bins(8), [1] + [5] * 3)
     return plan.write(out_dir)
 
+
+# FFT CASES
+FFT_LATENCY = 48
+FFT_WINDOW = 2 * fft.POINTS                     # words, antenna 0 then antenna 1 of each sample
+FFT_PREFIX = SYMBOL_CYCLES - FFT_WINDOW         # idle cycles of the front end between windows
+FFT_GAPS = (0, 3, 7, FFT_PREFIX)
+FFT_SCALES = (fft.DEFAULT_SCALE, 0x000, 0x3FF, 0x3F8, 0x155, 0x2B6)
+FFT_KINDS = ("gauss12", "gauss14", "uniform", "tone", "full")
+FFT_MODES = ("continuous", "gaps", "idle")
+
+
+def fft_inputs(kind, rng, windows):
+    """Samples int64[windows, 2, 1024, 2] of one input kind, antenna on the second axis."""
+    shape = (windows, 2, fft.POINTS, 2)
+    if kind.startswith("gauss"):
+        sigma = 1 << int(kind[5:])
+        return np.clip(np.rint(rng.normal(0, sigma, shape)), -32768, 32767).astype(np.int64)
+    if kind == "uniform":
+        return rng.integers(-32768, 32768, shape)
+    n = np.arange(fft.POINTS)
+    if kind == "tone":
+        # whole bins in the first half of the windows, anywhere in between after that
+        frequency = rng.uniform(0, fft.POINTS, shape[:2])
+        frequency[: windows // 2] = np.floor(frequency[: windows // 2])
+        angle = 2 * np.pi * frequency[..., None] * n / fft.POINTS + rng.uniform(0, 2 * np.pi, shape[:2] + (1,))
+        return np.rint(32767 * np.stack([np.cos(angle), np.sin(angle)], axis=-1)).astype(np.int64)
+
+    # every part at +32767 or -32768: random, constant, square waves and blocks
+    positive = rng.integers(0, 2, shape).astype(bool)
+    for w in range(windows):
+        for antenna in range(2):
+            pattern = (2 * w + antenna) % 4
+            if pattern == 1:
+                positive[w, antenna] = rng.integers(0, 2, 2).astype(bool)
+            elif pattern == 2:
+                angle = 2 * np.pi * rng.integers(0, fft.POINTS) * n / fft.POINTS + rng.uniform(0, 2 * np.pi)
+                positive[w, antenna] = np.stack([np.cos(angle), -np.sin(angle)], axis=-1) >= 0
+            elif pattern == 3:
+                block = 1 << int(rng.integers(0, 10))
+                signs = rng.integers(0, 2, (fft.POINTS // block, 2)).astype(bool)
+                positive[w, antenna] = np.repeat(signs, block, axis=0)
+    return np.where(positive, 32767, -32768).astype(np.int64)
+
+
+def fft_idle(mode, rng, windows):
+    """Idle cycles ahead of every word of a run, those of the first word counted from the reset."""
+    idle = np.zeros((windows, FFT_WINDOW), dtype=np.int64)
+    if mode == "idle":
+        for w in range(windows):
+            rate = rng.uniform(0.05, 0.2)
+            idle[w] = rng.geometric(1 - rate, FFT_WINDOW) - 1
+        idle[1:, 0] = rng.choice(FFT_GAPS, windows - 1)
+    elif mode == "gaps":
+        idle[1:, 0] = np.resize(rng.permutation(FFT_GAPS), windows - 1)
+    else:
+        idle[1:, 0] = FFT_PREFIX
+    idle[0, 0] = rng.choice([0, 0, 1, 5, 300])
+    return idle.ravel()
+
+
+def fft_cases(out_dir, seed=3, windows=5):
+    rng = np.random.default_rng(seed)
+    # scale, input, timing, windows fed, words fed before a reset in mid-traffic (0 for none)
+    plan = [(scale, kind, FFT_MODES[(i + j) % 3], windows, 0)
+            for i, scale in enumerate(FFT_SCALES) for j, kind in enumerate(FFT_KINDS)]
+    plan.insert(4, (fft.DEFAULT_SCALE, "gauss14", "idle", 3, FFT_WINDOW + int(rng.integers(FFT_WINDOW))))
+    plan.insert(20, (0x3F8, "full", "continuous", 3, 2 * FFT_WINDOW - 1))
+
+    runs, stim, expect = [], [], []
+    checked = 0
+    for scale, kind, mode, count, cut in plan:
+        x = fft_inputs(kind, rng, count)
+        bins = fft.fft1024(x, scale)
+        for window in bins.reshape(-1, fft.POINTS, 2):
+            expect += [hex_line(((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF), 32) for re, im in window]
+
+        # words in stream order, symbol taken only with in_first
+        idle = fft_idle(mode, rng, count)
+        words = count * FFT_WINDOW
+        samples = x.transpose(0, 2, 1, 3).reshape(words, 2)
+        position = np.arange(words) % FFT_WINDOW
+        symbol = rng.integers(0, 256, words)
+        for k in range(words):
+            word = (int(idle[k]) << 42) | (int(position[k] == 0) << 41) | (int(position[k] & 1) << 40)
+            word |= (int(symbol[k]) << 32) | ((int(samples[k, 0]) & 0xFFFF) << 16) | (int(samples[k, 1]) & 0xFFFF)
+            stim.append(hex_line(word, 54))
+
+        # output words checked
+        # At a cut the reset is driven in the cycle after the last word, and words due in that cycle still count.
+        released = (position >= FFT_WINDOW - 2) | (np.arange(words) >= FFT_WINDOW)
+        if cut:
+            cycle = np.cumsum(idle + 1) - 1
+            released &= (np.arange(words) < cut) & (cycle + FFT_LATENCY <= cycle[cut - 1] + 1)
+        checked += int(released.sum())
+        reset = int(rng.choice([1, 4]))
+        runs.append(hex_line((reset << 64) | (cut << 40) | (words << 16) | scale, 72))
+
+    (out_dir / "fft_runs.hex").write_text("\n".join(runs) + "\n")
+    (out_dir / "fft_stim.hex").write_text("\n".join(stim) + "\n")
+    (out_dir / "fft_expect.hex").write_text("\n".join(expect) + "\n")
+    return {"runs": len(runs), "words": len(stim), "checked": checked}
+
+
 if __name__ == "__main__":
     target = Path(sys.argv[1])
     target.mkdir(parents=True, exist_ok=True)
@@ -601,3 +704,4 @@ if __name__ == "__main__":
     print(pass_cases(target))
     for layers in (1, 2):
         print(combiner_cases(target, layers))
+    print(fft_cases(target))

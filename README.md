@@ -25,7 +25,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 
 ## Building and testing
 
-The test command is `make test`. It runs the model unit tests with the short scenario run and the run-summary tests (`pytest tests/model`), the configuration flash tests (`pytest tests/flash`, which place, route and pack two small designs), the unit testbenches (`scripts/run_unit_tb.py`: factor engine, pass controller, register crossings, history buffer, snapshot writer and the combiner at one and two layers), then the eight main top-level cases (`scripts/run_tb.py --main`). The testbenches generate their stimulus and expected words from the model into `build/`. `scripts/run_tb.py` with no option runs every top-level case in `tests/cases/`.
+The test command is `make test`. It runs the model unit tests with the short scenario run and the run-summary tests (`pytest tests/model`), the configuration flash tests (`pytest tests/flash`, which place, route and pack two small designs), the unit testbenches (`scripts/run_unit_tb.py`: factor engine, pass controller, register crossings, history buffer, snapshot writer, FFT and the combiner at one and two layers), then the eight main top-level cases (`scripts/run_tb.py --main`). The testbenches generate their stimulus and expected words from the model into `build/`. `scripts/run_tb.py` with no option runs every top-level case in `tests/cases/`.
 
 | Target | What it does |
 |---|---|
