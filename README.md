@@ -76,26 +76,26 @@ Release 1.0 is not marked. The shipping image meets the release rule; the upgrad
 
 ## Resources by unit
 
-From `make units` on commit 84b9cbc, whose RTL is that of cf3d8e5: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit e94516a (the RTL of the twenty-second release run): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,425 | 56 | 2,996 | 8 | 0 | 3,600, 8, 0 |
+| ADC lane capture, alignment, history buffer (x4) | 3,425 | 56 | 3,016 | 8 | 0 | 3,600, 8, 0 |
 | Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 8,210 | 80 | 6,036 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,768 / 2,816 | 0 | 2,059 / 2,924 | 35 / 52 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,149 | 0 | 3,956 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,010 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,222 / 27,519 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,455 / 4,562 | 0 | 2,704 / 2,898 | 10 / 18 | 0 | 4,000, 8, 0 |
-| Register bus, sync, clock and link monitors | 1,163 / 1,168 | 0 | 1,152 | 0 | 0 | 1,500, 0, 0 |
+| 1,024-point FFT (x2) | 6,622 | 80 | 7,670 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,744 / 2,814 | 0 | 2,069 / 2,936 | 35 / 52 | 0 | 4,700, 32, 8 |
+| Covariance accumulator | 3,152 | 0 | 3,956 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,016 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,087 / 27,267 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,422 / 4,540 | 0 | 2,704 / 2,898 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Register bus, sync, clock and link monitors | 1,149 / 1,169 | 0 | 1,152 | 0 | 0 | 1,500, 0, 0 |
 | Top-level glue | 768 | 0 | 532 / 596 | 0 | 0 | |
-| Total | 48,357 / 62,814 | 858 / 1,033 | 49,142 / 64,968 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| Total | 46,572 / 60,960 | 858 / 1,033 | 50,806 / 66,634 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,222 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
-- **Cholesky and factor store**, 10,010 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
+- **Combiner**, 14,087 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,016 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 35 and 52 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
