@@ -289,3 +289,23 @@ The strobe input above loaded every copy at ``ref_slot`` straight from the regis
      - With the strobe in the pin's IOLOGIC the pin drives no fabric net, so ``scripts/strobe_delay.py``, a step of ``make release``, finds no ``frame_strobe$TRELLIS_IO_IN`` net and stops, so that step would fail on every routed seed. Shown on the report of the small routed test (``0 nets named frame_strobe$TRELLIS_IO_IN, expected one``).
      - The script now prints the routed delay of every stage from ``strobe_taken`` to the copies, and fails a seed whose pin still drives a fabric net or that lacks a stage.
      - ``tests/model/test_strobe_delay.py``, with a pin that drives fabric flops and a missing stage among its inputs. The script on the small routed test's report of seed 1 (``runs/37-strobe-link-reset``).
+
+FFT butterfly pipeline
+----------------------
+
+The butterflies took a third register in 7e215fd, so that the sum and difference are registered before saturation. The change has not had a review of its own by engineers outside the work. The row below was found by the FFT unit bench, which was written from the FFT section and the model alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - FT-1
+     - minor
+     - A block RAM delay line was read in every cycle at the position of its slot two cycles ahead. An idle slot carries the position of the last or next word rather than a word of its own, so with five or more idle cycles inside a window a line was read at the address being written in that cycle, which the EBR answers with undefined data. The data of an idle slot is never used, and the front end sends no idle cycle inside a window, so no top-level output changed.
+     - The delay-line read is enabled by the valid bit of the slot two cycles ahead (e94516a).
+     - ``tb_fft`` (idle cycles of 5 to 20% inside windows), which stopped on the block RAM model's collision check on 7e215fd and passes on e94516a.
