@@ -309,7 +309,7 @@ Most of the earlier LUTs were in the butterflies, 625 to 860 LUT4 each when synt
 
 - The upper-half multiplexers moved in front of the adders, into the operand registers. The incoming operand is zero in the lower half (a synchronous reset), and the base of the difference is the incoming word there, so no multiplexer follows the shaping.
 - The negative limit of the saturation is loaded through the synchronous set and reset of the output and write registers.
-- The sum and, in the block RAM stages, the difference are registered before they are shaped, so a butterfly takes three cycles: operand registers, sum register, shaped output register. Release run 21 (``runs/46-release-r21``) placed the operand registers of two butterflies of the upgrade 63 to 85 tiles from their adders, and the route, the 20-bit carry chain, the overflow decode and the synchronous set and reset behind it then took 8.59 and 8.83 ns in one cycle. Out of context the FFT went from 178.7 to 190.3 MHz with 3,666 flip-flops (was 3,100), 1,598 LUT4 and 788 CCU2C (``scripts/run_ooc.py``, seed 1, RTL of 7e215fd).
+- The sum and, in the block RAM stages, the difference are registered before they are shaped, so a butterfly takes three cycles: operand registers, sum register, shaped output register. Release run 21 (``runs/46-release-r21``) placed the operand registers of two butterflies of the upgrade 63 to 85 tiles from their adders, and the route, the 20-bit carry chain, the overflow decode and the synchronous set and reset behind it then took 8.59 and 8.83 ns in one cycle. Out of context the FFT went from 178.7 to 190.3 MHz with 3,666 flip-flops (was 3,100), 1,598 LUT4 and 788 CCU2C (``scripts/run_ooc.py``, seed 1, RTL of 7e215fd), and reached 194.1 MHz with the read enable of e94516a (Memories). In the twenty-second release run no butterfly path limited any seed (``runs/48-release-r22``).
 - The −j turn of BF2II feeds the inverted real part to the adders and supplies the missing one as their carry, so it needs no negation adder.
 - The LUT RAM lines of stages 6 to 9 hold exact differences, which removes their write shaping, and stages 6 and 8 (and the real part of stage 7) add the rounding half as the carry of the sum adder rather than by an adder of its own.
 - The delay lines of stages 4 and 5 moved into block RAM, and the block RAM lines lost their collision bypass (``no_rw_check``, see Memories).

@@ -50,27 +50,27 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Release 1.0 is not marked. The shipping image meets the release rule; the upgrade image does not yet: in the last release run no upgrade seed met every clock: three seeds missed a capture clock and two the datapath, one of them both. Figures below are from the runs named beside them. The present RTL is that of c104f4f (the allocation table change); later commits change the upgrade floorplan (e055347), the handover cases' read-backs, documents and records.
+**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. Both images meet the release rule from that commit. Later commits change only documents and run records. Figures below are from the runs named beside them.
 
 | Target | Figure | Run |
 |---|---|---|
-| Shipping image: every clock and hold met on the committed seed (1) and on one other of four | met on all four seeds, datapath 138.08, 140.21, 147.25 and 135.87 MHz, captures 201.05 to 279.88 MHz, no hold violation | `runs/46-release-r21`, c104f4f, `make release` on a clean clone |
-| Upgrade image: the same | not met: no seed met every clock. Seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) and missed capture 2 at 180.41 and capture 3 at 177.56 MHz on capture units spread over half the device; the committed seed 1 missed the datapath at 116.36 MHz on an FFT butterfly's saturation path and captures 2 and 3 at 178.38 and 183.82 MHz; seed 2 missed the datapath at 113.28 MHz on an FFT butterfly. Best datapath so far 132.66 MHz (seed 4 of 0b4fb72, `runs/43-release-r20`) | `runs/46-release-r21`, c104f4f |
-| Both images from one `make release` on a clean checkout | on c104f4f: shipping passed (all four seeds), upgrade failed (no seed met); every seed routed within its limit, the run took 162 minutes | `runs/46-release-r21`, c104f4f |
-| Capture clocks, 184.32 MHz | met on every shipping seed of c104f4f (201.05 to 279.88 MHz); missed by upgrade seeds 1, 3 and 4 of c104f4f (177.56 to 183.82 MHz), which the capture regions of e055347 address | `runs/46-release-r21` |
-| Routed crossings clean in both images | clean on all eight seeds of c104f4f (424 groups passed); into the link 0.91 to 1.36 ns against 2.6 ns | `runs/46-release-r21` |
-| Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every seed); the routed stages behind it 0.78 to 4.38 ns over the eight seeds, all timed by nextpnr in the datapath clock | `runs/46-release-r21` |
-| Every top-level case bit-exact | all 77 cases pass on c104f4f, the four 252-symbol rate cases among them (5,611 s); the handover cases with their corrected table read-backs (aec80d7) also pass | `runs/46-release-r21` |
-| Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400, constant to 1 ps | `runs/42-rates-strobe-input`, on the RTL of 0b4fb72 |
-| Latency at most three symbol periods from a symbol's last sample | met by the clamp of 3,621 link cycles at 768 bins and 3,525 at 816 (link section, assumed figures marked); at the default latency the last word leaves 43.0 and 44.1 µs after the symbol's end, 12.2 µs inside the bound | link section, `runs/42-rates-strobe-input` |
-| Latency constant across resets and relocks | met in every reset, reference-loss, relock and strobe-sweep case | `runs/45-read-select-capture-ebr` |
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | met on seeds 1, 3 and 4 (datapath 129.77, 142.19 and 129.42 MHz, captures 216.87 to 298.51 MHz, no hold violation); seed 2 ended by the flow's three-hour limit with 176 arcs left and reported as not routed | `runs/48-release-r22`, e94516a |
+| Upgrade image: the same | met on the committed seed 1 (datapath 133.58 MHz, captures 244.62 to 268.60 MHz) and on seed 4 (127.53 MHz, captures 206.74 to 247.52 MHz), no hold violation; seed 2 missed capture 3 (173.43 MHz) and the datapath (117.52 MHz), seed 3 captures 2 and 3 (166.61, 183.18 MHz) and the datapath (121.36 MHz) | `runs/48-release-r22`, e94516a |
+| Both images from one `make release` on a clean checkout | passed, every step, 189 minutes | `runs/48-release-r22`, e94516a |
+| Capture clocks, 184.32 MHz | met on every met seed above; the two upgrade seeds that missed did so on single capture reset flip-flops placed far from their unit (known issue 2) | `runs/48-release-r22` |
+| Routed crossings clean in both images | clean on the seven routed seeds (371 groups passed, none failed); into the link 0.76 to 1.26 ns against 2.6 ns | `runs/48-release-r22` |
+| Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every routed seed); the routed stages behind it 0.71 to 4.43 ns over the seven routed seeds, all timed by nextpnr in the datapath clock | `runs/48-release-r22` |
+| Every top-level case bit-exact | all 77 cases pass on e94516a, the four 252-symbol rate cases among them (78 simulations, 4,585 s) | `runs/48-release-r22` |
+| Stated rates at full length | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400, 0.0 ps spread | `runs/48-release-r22`, measured from the rate cases of e94516a |
+| Latency at most three symbol periods from a symbol's last sample | met by the clamp of 3,621 link cycles at 768 bins and 3,525 at 816 (link section, assumed figures marked); at the default latency the last word leaves 43.0 and 44.1 µs after the symbol's end, 12.2 µs inside the bound | link section, `runs/48-release-r22` |
+| Latency constant across resets and relocks | met in every reset, reference-loss, relock and strobe-sweep case | `runs/48-release-r22` |
 | Recovery within 1 ms of a clock's return | alignment 294 µs after an ADC clock returns, 27.3 µs after a reference loss with the assumed PLL lock time | top-level cases, datapath section |
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
-| Line coverage of the top-level cases, 90% | 97.1% of 3,132 line points on the RTL of c104f4f (78 simulations of every case at aec80d7, all passed); four units under 90% (known issue 12) | `runs/46-release-r21` |
-| Gate-level smoke run and four-state run | both pass on c104f4f (675 s) | `runs/46-release-r21` |
-| Out of context, 163 MHz for every per-bin engine | combiner 192.7 / 166.7 MHz at one / two layers and factor engine above 163 MHz with the block RAM queues; covariance 211.0, FFT 178.7, symbol store 194.8 with the EBR output registers | `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
-| Configuration flash with both images and a shipping fallback | `make flash` built and checked both files from the committed seeds of c104f4f (the upgrade seed misses its clocks); the fallback itself only on a board (known issue 20) | `runs/46-release-r21` |
-| CI from a clean checkout with an empty HOME | passed on clean clones of e055347 (RTL of c104f4f, the upgrade capture regions) in 404 s and of 3928fb8 (later commits change only documents and records) in 425 s, each with an empty HOME and with place and route on the machine | `.ci/run` |
+| Line coverage of the top-level cases, 90% | COVERAGE_FIGURE | `runs/48-release-r22` |
+| Gate-level smoke run and four-state run | both pass on e94516a (756 s) | `runs/48-release-r22` |
+| Out of context, 163 MHz for every per-bin engine | FFT 194.1 MHz and capture unit 325.5 MHz on the RTL of this release; combiner 192.7 / 166.7 MHz at one / two layers, factor engine above 163 MHz, covariance 211.0, symbol store 194.8 MHz on earlier RTL of those units | `runs/48-release-r22`, `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
+| Configuration flash with both images and a shipping fallback | `make flash` built and checked the factory and upgraded files from the committed seeds of e94516a; the fallback itself only on a board (known issue 20) | `runs/48-release-r22` |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of e94516a in 590 s, with place and route on the machine | `.ci/run` |
 
 `runs/README.md` lists every release attempt and verification run with what it decided.
 
@@ -103,9 +103,9 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** The upgrade has met every clock on one seed of each of 0b4fb72 (seed 4, datapath 132.66 MHz) and cf3d8e5 (seed 3, 124.61 MHz), but never on the committed seed. On c104f4f, whose allocation table change removed the previous limiting path from every seed, no seed met: seeds 3 and 4 met the datapath (131.89 and 124.86 MHz) but missed capture 2 or 3 at 180.41 and 177.56 MHz because the capture units were spread over half the device, and seeds 1 and 2 missed the datapath at 116.36 and 113.28 MHz on FFT butterflies whose input register and saturating adder were placed 63 to 85 tiles apart (`runs/46-release-r21`). The upgrade floorplan now holds each capture unit beside its pins (e055347, `runs/47-capture-regions`), not yet routed to the end; the FFT butterfly path has no fix yet.
-2. **Upgrade routing time.** The upgrade's seeds route in 1.6 to 2.3 hours (5,813 to 8,215 s on c104f4f, `runs/46-release-r21`), against 11 to 68 minutes for the shipping image; moving 659 DPR16X4 of LUT RAM into block RAM did not shorten it (`runs/45-read-select-capture-ebr`), the capture regions of e055347 left every seed 17,000 to 33,500 arcs behind at the same routing time (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
-3. **Thin shipping margins.** The shipping seeds of c104f4f met the datapath with 0.78 to 1.35 ns of slack; their worst paths are a history buffer EBR read without its output register, a setting register to the factor engine's floor grid reset, a factor lane shifter and a covariance register to a multiplier input (`runs/46-release-r21`).
+1. **Upgrade closure margin.** The upgrade met every clock on its committed seed and on seed 4 of e94516a, with 0.65 and 0.30 ns of datapath slack. Seeds 2 and 3 missed capture clocks on far-placed reset flip-flops (known issue 24) and the datapath on a pass controller decode (known issue 27) and a history buffer read (known issue 4) (`runs/48-release-r22`).
+2. **Place-and-route time.** The upgrade's seeds routed in 4,017 to 8,915 s on e94516a, and shipping seed 2 was ended by the flow's three-hour limit after 9,586 s of routing with 176 arcs left, while the other shipping seeds took 1,038 to 3,492 s (`runs/48-release-r22`). Moving LUT RAM into block RAM did not shorten the upgrade's routing (`runs/45-read-select-capture-ebr`), capture regions lengthened it (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
+3. **Thin shipping margins.** The shipping seeds of e94516a met the datapath with 0.41 to 1.11 ns of slack; their worst paths are a covariance register to a multiplier input and a history buffer EBR read without its output register (`runs/48-release-r22`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
 6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
@@ -123,9 +123,11 @@ Each item gives its cause and its record. Targets are the specification's, and n
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
-21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The upgrade's capture units have regions of x 0 to 40 and 20 rows beyond their pins; narrower ones (x 0 to 26, 11 rows) did not legalise on two of four seeds (`runs/47-capture-regions`), and the shipping image's capture units have none (floorplan document). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. Neither image has capture regions; regions of x 0 to 40 legalised but routed far more slowly in the upgrade, and narrower ones did not legalise on two of four seeds (`runs/47-capture-regions`). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture units spread in the upgrade.** Without regions the upgrade's placement spread capture units over half the device, up to 110 tiles from their loads (`runs/32-release-r17`, `runs/45-read-select-capture-ebr`), and on c104f4f three of four seeds missed a capture clock that way (`runs/46-release-r21`). The capture regions of e055347 keep every capture cell within x 2 to 40 in placement on all four seeds; a place and route of those seeds had not finished routing when this was written, so their routed result is not known (`runs/47-capture-regions`).
+24. **Capture reset flip-flops placed far in the upgrade.** The capture unit's reset flip-flop and its five copies have few connections, and the upgrade's placement left several of them 40 to 100 tiles from their unit, which missed capture clocks on upgrade seeds 2 and 3 by up to 0.58 ns (`runs/48-release-r22`). Holding all six beside their ADC's pins, as the strobe copies are held, has not been tried routed; a placement holding only the first flop there was stopped unrouted.
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).
+27. **Pass controller decode.** On upgrade seed 2 of e94516a the pass controller's slot register was placed 48 rows from the start decode it feeds, and the path through four LUTs to `lead_info` took 8.51 ns (`runs/48-release-r22`).
+28. **FFT unit limits.** The FFT's last word of a window leaves 46 cycles after the last input word of the next window, 2 cycles inside the limit of 48 since the butterflies took their third register (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist (FFT section, Verification).
