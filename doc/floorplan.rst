@@ -143,7 +143,7 @@ The front-end and covariance regions hold only their units' multipliers and bloc
 
 The static placer's analytic phase does not see regions, and its final legaliser places each constrained cell by a random search around the cell's analytic position, which may rip up the one cell at a chosen site but not the other cells of its slice. The two flip-flops of a slice share their clock, and the capture units run on their own clocks, so a capture flip-flop needs a slice whose other flip-flop is free or on the same clock. Once the front-end logic has filled the slices beside the pins such slices are rare there, which is the likely reason why the search did not end. With the bands and with the logic sites left out of the left regions, the final strict legalisation did not finish within 20 minutes on any upgrade seed (the bands let one shipping seed through in under five). With the same netlist, seed 1, the rectangular regions legalised within four minutes. The regions of hard blocks only legalised in about four minutes on seeds 1 and 2 of the same netlist and are those of the seventeenth run. In that run one capture clock missed on each finished upgrade seed, at 169.84 and 173.01 MHz against 139.30 to 167.39 MHz before, but the datapath fell to 85.40 and 90.92 MHz: single LUTs of the history buffers' level trigger were placed 35 to 73 tiles from their registers (``runs/32-release-r17``). The capture and history cells are among the last that the static placer legalises, because it takes single cells in reverse name order, and legalising them first improved the estimates of every placement tried (``runs/34-legalisation-order``).
 
-The upgrade's capture units had regions of their own in e055347: each capture unit (``~g_adc[a].u_capture.*``, not its history buffer) was held at x 0 to 40 and within 20 rows of its ADC's pins. With the front-end logic free and the capture cells legalised first (Legalisation order, below), these regions legalised on all four seeds of the twenty-first release run's netlist, while regions of x 0 to 26 and 11 rows beyond the pins legalised on seeds 3 and 4 but not on seeds 1 and 2 within 35 minutes. The place and route with the wider regions routed far more slowly than the same netlist without them (17,000 to 33,500 arcs behind at the same routing time, 31,952 to 47,502 arcs left after 90 minutes of routing) and had not finished when it was stopped (``runs/47-capture-regions``), so 7e215fd removed the regions again. Without them three of that run's four upgrade seeds missed a capture clock, because each capture unit spread over up to 90 rows and its reset register's route to 188 loads crossed the device (``runs/46-release-r21``). The capture unit now spreads its reset over five kept flip-flops, one per register group, and registers its lock event, so that no single route has to cross the unit within one cycle (capture section, Resources and timing). The twenty-second release run (e94516a) placed with exactly the regions of this document, the five frame strobe regions in both images and the four unit regions in the upgrade, and met every clock on shipping seeds 1, 3 and 4 and upgrade seeds 1 and 4. On upgrade seeds 2 and 3 single capture reset flip-flops were placed 40 to 100 tiles from their unit and two capture clocks missed on each (``runs/48-release-r22``).
+The upgrade's capture units had regions of their own in e055347: each capture unit (``~g_adc[a].u_capture.*``, not its history buffer) was held at x 0 to 40 and within 20 rows of its ADC's pins. With the front-end logic free and the capture cells legalised first (Legalisation order, below), these regions legalised on all four seeds of the twenty-first release run's netlist, while regions of x 0 to 26 and 11 rows beyond the pins legalised on seeds 3 and 4 but not on seeds 1 and 2 within 35 minutes. The place and route with the wider regions routed far more slowly than the same netlist without them (17,000 to 33,500 arcs behind at the same routing time, 31,952 to 47,502 arcs left after 90 minutes of routing) and had not finished when it was stopped (``runs/47-capture-regions``), so 7e215fd removed the regions again. Without them three of that run's four upgrade seeds missed a capture clock, because each capture unit spread over up to 90 rows and its reset register's route to 188 loads crossed the device (``runs/46-release-r21``). The capture unit now spreads its reset over five kept flip-flops, one per register group, and registers its lock event, so that no single route has to cross the unit within one cycle (capture section, Resources and timing). The twenty-second release run (e94516a) placed with exactly the regions of this document, the five frame strobe regions in both images and the four unit regions in the upgrade, and met every clock on shipping seeds 1, 3 and 4 and upgrade seeds 1 and 4. On upgrade seeds 2 and 3 single capture reset flip-flops were placed 40 to 100 tiles from their unit, and capture 3 missed on seed 2 and captures 2 and 3 on seed 3 (``runs/48-release-r22``).
 
 The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no unit regions, only the five frame strobe regions.
 
