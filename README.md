@@ -66,7 +66,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Latency constant across resets and relocks | met in every reset, reference-loss, relock and strobe-sweep case | `runs/48-release-r22` |
 | Recovery within 1 ms of a clock's return | alignment 294 µs after an ADC clock returns, 27.3 µs after a reference loss with the assumed PLL lock time | top-level cases, datapath section |
 | Fixed-point model within 0.5 dB of its twin | worst 0.38 dB (strong interferer, 816 bins) | `runs/02-scenarios`, 3ae4fee |
-| Line coverage of the top-level cases, 90% | COVERAGE_FIGURE | `runs/48-release-r22` |
+| Line coverage of the top-level cases, 90% | 97.1% of 3,152 line points on e94516a (78 simulations of every case, all passed, 7,724 s); three units under 90% (known issue 12) | `runs/48-release-r22` |
 | Gate-level smoke run and four-state run | both pass on e94516a (756 s) | `runs/48-release-r22` |
 | Out of context, 163 MHz for every per-bin engine | FFT 194.1 MHz and capture unit 325.5 MHz on the RTL of this release; combiner 192.7 / 166.7 MHz at one / two layers, factor engine above 163 MHz, covariance 211.0, symbol store 194.8 MHz on earlier RTL of those units | `runs/48-release-r22`, `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` built and checked the factory and upgraded files from the committed seeds of e94516a; the fallback itself only on a board (known issue 20) | `runs/48-release-r22` |
@@ -114,7 +114,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 200 of the 208 EBR.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
-12. **Coverage below 90% in four units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, `fft_bfly` (88.2%) misses its saturation branches and `reg_xing` (87.7%) misses error branches that only its unit bench reaches (coverage on the RTL of c104f4f, `runs/46-release-r21`).
+12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on e94516a, `runs/48-release-r22`).
 13. **Top-level case limits.** No case lands an access in the first cycle after a domain reset (only `tb_reg_xing` does), runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe or runs the strobe cases in the upgrade. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
 14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.

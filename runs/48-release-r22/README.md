@@ -73,6 +73,7 @@ On a second clean clone of the same commit, alongside the place and route:
 - the rates measured from the four rate cases' logs (`scripts/measure_rates.py`) are those of `runs/42-rates-strobe-input`: 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, the first word 26,372.613 ns after the symbol's end with 0.0 ps spread, the last 43.018 and 44.059 µs after it;
 - `make units` gave the resource table of the README;
 - CI (`.ci/run`) passed on a third clean clone with an empty HOME in 590 s.
+- line coverage (`scripts/run_coverage.py --jobs 3`): 97.1% of 3,152 line points, all 78 simulations passed (7,724 s); under 90% are `factor_rsqrt` (57.8%), `factor_lane` (81.8%) and `reg_xing` (87.7%), while `fft_bfly` rose from 88.2% to 90.7%.
 
 ```
 rates_frame252_768_1l  symbol rate, /s                        53333.333                53333.333        +0.0000 ppm        ok
