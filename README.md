@@ -50,13 +50,13 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. Both images meet the release rule from that commit. Later commits change only documents and run records. Figures below are from the runs named beside them.
+**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed (known issue 2). Later commits change only documents and run records. Figures below are from the runs named beside them.
 
 | Target | Figure | Run |
 |---|---|---|
 | Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | met on seeds 1, 3 and 4 (datapath 129.77, 142.19 and 129.42 MHz, captures 216.87 to 298.51 MHz, no hold violation); seed 2 ended by the flow's three-hour limit with 176 arcs left and reported as not routed | `runs/48-release-r22`, e94516a |
-| Upgrade image: the same | met on the committed seed 1 (datapath 133.58 MHz, captures 244.62 to 268.60 MHz) and on seed 4 (127.53 MHz, captures 206.74 to 247.52 MHz), no hold violation; seed 2 missed capture 3 (173.43 MHz) and the datapath (117.52 MHz), seed 3 captures 2 and 3 (166.61, 183.18 MHz) and the datapath (121.36 MHz) | `runs/48-release-r22`, e94516a |
-| Both images from one `make release` on a clean checkout | passed, every step, 189 minutes | `runs/48-release-r22`, e94516a |
+| Upgrade image: the same | met on the committed seed 1 (datapath 133.58 MHz, captures 244.62 to 268.60 MHz) and on seed 4 (127.53 MHz, captures 206.74 to 247.52 MHz), no hold violation; seed 2 missed capture 3 (173.43 MHz) and the datapath (117.52 MHz), seed 3 captures 2 and 3 (166.61, 183.18 MHz) and the datapath (121.36 MHz) | `runs/48-release-r22`, e94516a; on a second machine seeds 3 and 4 were ended by the four-hour limit, so only the committed seed met (`runs/50-release-r22-second-machine`) |
+| Both images from one `make release` on a clean checkout | passed, every step, 189 minutes, on the machine of run 22; failed on a second machine (upgrade: committed seed only, seeds 3 and 4 ended by the limit) | `runs/48-release-r22`, `runs/50-release-r22-second-machine`, e94516a and db3ec8a |
 | Capture clocks, 184.32 MHz | met on every met seed above; the two upgrade seeds that missed did so on single capture reset flip-flops placed far from their unit (known issue 2) | `runs/48-release-r22` |
 | Routed crossings clean in both images | clean on the seven routed seeds (371 groups passed, none failed); into the link 0.76 to 1.26 ns against 2.6 ns | `runs/48-release-r22` |
 | Frame strobe pin to its sampling register | the pin drives only its I/O register (`IFS1P3DX`, checked by the crossing check on every routed seed); the routed stages behind it 0.71 to 4.43 ns over the seven routed seeds, all timed by nextpnr in the datapath clock | `runs/48-release-r22` |
@@ -104,7 +104,7 @@ Units well over their line, and why:
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
 1. **Upgrade closure margin.** The upgrade met every clock on its committed seed and on seed 4 of e94516a, with 0.65 and 0.30 ns of datapath slack. Seeds 2 and 3 missed capture clocks on far-placed reset flip-flops (known issue 24) and the datapath on a pass controller decode (known issue 27) and a history buffer read (known issue 4) (`runs/48-release-r22`).
-2. **Place-and-route time.** The upgrade's seeds routed in 4,017 to 8,915 s on e94516a, and shipping seed 2 was ended by the flow's three-hour limit after 9,586 s of routing with 176 arcs left, while the other shipping seeds took 1,038 to 3,492 s (`runs/48-release-r22`). Moving LUT RAM into block RAM did not shorten the upgrade's routing (`runs/45-read-select-capture-ebr`), capture regions lengthened it (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
+2. **Place-and-route time.** The upgrade's seeds routed in 4,017 to 8,915 s on e94516a, and shipping seed 2 was ended by the flow's three-hour limit after 9,586 s of routing with 176 arcs left, while the other shipping seeds took 1,038 to 3,492 s (`runs/48-release-r22`). On a second machine of the same kind routing ran about 1.9 times slower over the same iterations, the four-hour limit ended upgrade seeds 3 and 4, and the release rule failed for the upgrade (`runs/50-release-r22-second-machine`), so the release verdict depends on the machine. Moving LUT RAM into block RAM did not shorten the upgrade's routing (`runs/45-read-select-capture-ebr`), capture regions lengthened it (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
 3. **Thin shipping margins.** The shipping seeds of e94516a met the datapath with 0.41 to 1.11 ns of slack; their worst paths are a covariance register to a multiplier input and a history buffer EBR read without its output register (`runs/48-release-r22`).
 4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
