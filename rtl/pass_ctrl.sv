@@ -62,12 +62,15 @@ module pass_ctrl
   // count 1, so that the wide compare is off the path through the start decisions; the
   // testbench asserts in every cycle that it equals active && count == 0.
   logic [1:0] slot_load;
+  logic [1:0] fire_next;
 
   for (genvar s = 0; s < 2; s++) begin : g_fire
+    assign fire_next[s] = !slot_load[s] && slot[s].active && !slot_fire[s]
+                          && slot[s].count == COUNT_BITS'(1);
+
     always_ff @(posedge clk or posedge rst) begin
       if (rst) slot_fire[s] <= 1'b0;
-      else     slot_fire[s] <= !slot_load[s] && slot[s].active && !slot_fire[s]
-                               && slot[s].count == COUNT_BITS'(1);
+      else     slot_fire[s] <= fire_next[s];
     end
   end
 
@@ -116,9 +119,31 @@ module pass_ctrl
   logic  [7:0] pilot0_frame;
   logic  armed;
 
+  // The firing slot is copied in the cycle before it fires, with the values that its ok and
+  // starts fields take at that edge, because the slot select and the pilot compare behind a far
+  // slot register took four LUT levels to lead_info. The other fields hold, since a slot never
+  // loads in the cycle before it fires.
+  logic  fire_select, fire_pilot;
+  slot_t fire_slot;
+
+  assign fire_select = fire_next[1];
+  assign fire_slot   = slot[fire_select];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_slot <= '0;
+      fire_pilot <= 1'b0;
+    end else begin
+      start_slot <= fire_slot;
+      fire_pilot <= fire_slot.symbol[7:1] == 7'd0;
+      if (symbol_start && fire_slot.starts != 2'd2) start_slot.starts <= fire_slot.starts + 2'd1;
+      if (bad && fire_slot.starts != 2'd2 && !(symbol_start && fire_slot.starts == 2'd1))
+        start_slot.ok <= 1'b0;
+    end
+  end
+
   assign start       = |slot_fire;
-  assign start_slot  = slot_fire[1] ? slot[1] : slot[0];
-  assign start_pilot = start_slot.symbol < 8'd2;
+  assign start_pilot = fire_pilot;
   assign start_ok    = start_slot.ok && !(bad && start_slot.starts != 2'd2);
 
   always_ff @(posedge clk or posedge rst) begin

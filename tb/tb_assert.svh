@@ -105,6 +105,20 @@ for (genvar s = 0; s < 2; s++) begin : g_slot_fire
   end
 end
 
+// The copy of the firing slot, taken a cycle ahead, must equal the slot in the cycle it fires
+always @(posedge dut.dp_clk) begin
+  if (!dut.dp_rst && dut.u_datapath.u_pass.start) begin
+    automatic int s = dut.u_datapath.u_pass.slot_fire[1] ? 1 : 0;
+    if (dut.u_datapath.u_pass.start_slot.symbol != dut.u_datapath.u_pass.slot[s].symbol
+        || dut.u_datapath.u_pass.start_slot.frame != dut.u_datapath.u_pass.slot[s].frame
+        || dut.u_datapath.u_pass.start_slot.band != dut.u_datapath.u_pass.slot[s].band
+        || dut.u_datapath.u_pass.start_slot.ok != dut.u_datapath.u_pass.slot[s].ok
+        || dut.u_datapath.u_pass.start_slot.starts != dut.u_datapath.u_pass.slot[s].starts
+        || dut.u_datapath.u_pass.start_pilot != (dut.u_datapath.u_pass.slot[s].symbol < 8'd2))
+      fail($sformatf("pass_ctrl: copy of firing slot %0d differs from the slot", s));
+  end
+end
+
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin

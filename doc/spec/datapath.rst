@@ -25,6 +25,8 @@ Pass schedule
 
 When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, with N = 768 (``BAND`` 0) or 816 (``BAND`` 1), where ``BAND`` is the value taken at the start of that symbol's frame. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
 
+In the cycle before a pass starts, the controller copies the waiting pass that will start (its symbol, frame, band, clean flag and symbol-start count, with the updates of that cycle) and its pilot flag into a register of its own, and the start decisions and the new record are taken from that copy. A slot never loads in the cycle before it starts, so the copy equals the slot in the start cycle, which the top-level testbench asserts at every start. The copy keeps the slot select and the pilot compare out of the start cycle, where they had been four LUT levels behind a slot register placed 48 rows from the record on upgrade seed 2 of the twenty-second release run (8.51 ns).
+
 ``pass_ctrl`` also sends a lead strobe 5 cycles before every pair strobe, with the same record. Only the allocation table uses it.
 
 The pass record ``pass_info_t`` is set at the start of each pass and changes only in ``pair``, ``first`` and ``last``:
@@ -338,6 +340,8 @@ Out of context, each module synthesized alone with ``yosys -p "read_slang [-G LA
      - 251.9
 
 With ``--placer static`` the symbol store did not finish placement on seeds 1 and 2 (the analytic placer kept iterating for more than ten minutes on a design that is almost all EBR and registers), so its figure is from the same command with ``--placer heap``. The datapath top was synthesized only with stand-ins for the front end, FFT and combiner, so no figure is given for it here.
+
+``scripts/run_ooc.py pass_ctrl`` (seed 1) gave 229.2 MHz with 177 LUT4 and 175 flops on db3ec8a, and 220.7 MHz with 191 LUT4 and 196 flops with the copy of the starting slot (RTL of the commit that adds it, on top of db3ec8a). The worst path now ends on the copy, through the slot's count compare and the slot select, which is the cycle before the start. Out of context the unit is small and placed compactly, so the figure does not show the distance that the change is for, which only the full device can show.
 
 The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table is still inferred, so its reads go straight from the EBR into a register.
 
