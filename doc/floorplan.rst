@@ -79,7 +79,7 @@ Control signals between units cross up to 190 tiles, which is 5 to 8 ns of routi
 Regions
 -------
 
-``flow/floorplan.py`` puts units into regions before placement. ``flow/pnr.sh`` passes it to nextpnr with ``--pre-place`` for both images and names the image in ``FLOORPLAN_IMAGE``. Both images have the five single-flop regions of the frame strobe below, the upgrade also its unit regions, and the script reports the placement groups of both.
+``flow/floorplan.py`` puts units into regions before placement. ``flow/pnr.sh`` passes it to nextpnr with ``--pre-place`` for both images and names the image in ``FLOORPLAN_IMAGE``. Both images have the five single-flop regions of the frame strobe and the four capture reset regions below, the upgrade also its unit regions, and the script reports the placement groups of both.
 
 Frame strobe regions
 ~~~~~~~~~~~~~~~~~~~~
@@ -102,6 +102,17 @@ The frame strobe is taken beside its pin at the right edge (x 126, y 89) and car
 The copy's route to its capture unit's synchronizer crosses from the datapath clock to a capture clock, so nextpnr does not time it, and without a region the placer may leave the copy near the pin. The middle stage keeps the two hops on either side of it under half the device. A region of a single flip-flop leaves the capture logic free, unlike the capture bands below, and in the small routed test of ``tests/cases/strobe_route`` every seed placed at once. In both synthesized images each of the five regions takes exactly one cell by name, a ``TRELLIS_FF`` fed by another flip-flop, and each capture copy drives only the first flop of its unit's strobe synchronizer, so no LUT joins them by group or by fan-in. Whether they legalise as quickly in the full images has not been run.
 
 ``flow/legalise_order.py`` renames the capture and history cells (``g_adc[*]``, ``g_history[*]``) so that the final legalisation gives them sites first, and leaves the strobe cells (``u_strobe_input.*``) to be placed after them. A capture copy runs on the datapath clock, so it needs a slice in its region whose other flip-flop is free or on the datapath clock. Where the capture cells have already taken every slice of the region with their own clocks, the random search has no site for the copy, which is the same failure as the capture bands below. The two steps have not been run together on a full image.
+
+Capture reset regions
+~~~~~~~~~~~~~~~~~~~~~
+
+Each capture unit retimes its reset in ``reset_first`` and five kept copies, one per register group (capture section). These six flip-flops have few connections, and without a region the upgrade's placer left single ones 40 to 100 tiles from their unit, which missed capture clocks on upgrade seeds 2 and 3 of the twenty-second release run (``runs/48-release-r22``). The shipping seeds of that run had them far out as well, the first flops of seed 3 at x 17 to 57 and y 5 to 16, below every ADC's pins.
+
+Four regions, ``reset0`` to ``reset3``, hold the six flip-flops of each unit by name (``~g_adc[a].u_capture.reset_first`` and ``reset``, ``reset_scan``, ``reset_count``, ``reset_write``, ``reset_data``) in the tiles of the unit's strobe copy region, x 2 to 15 beside its ADC's pins, in both images. They take these flip-flops only. A LUT never follows them by fan-in, and the script stops when a region does not hold exactly six cells. The copies share their clock and reset input, so they can pair up in slices, and the first flop needs one slice more. The rest of the capture unit stays free, unlike the broad capture regions that did not legalise or routed slowly (``runs/47-capture-regions``).
+
+Placement-only runs with the options of ``flow/pnr.sh`` legalised on seeds 1 and 2 of both images of db3ec8a, in 7 minutes (shipping) and 16 to 21 minutes (upgrade), and every one of the 24 reset flip-flops was placed in its region (``runs/49-capture-reset-regions``). The placed wirelength changed by −0.7% to +4.2% against the release run's placements of the same netlist. Routed figures have not been taken with these regions.
+
+The static placer's final refinement can move a held cell out of its region. When it moves a free cell onto the site of a held one, it swaps the two and checks the region of the moved cell only. In those four placements a strobe copy ended one to three rows outside its region three times, while no reset flip-flop moved out.
 
 Upgrade regions
 ~~~~~~~~~~~~~~~
@@ -143,9 +154,9 @@ The front-end and covariance regions hold only their units' multipliers and bloc
 
 The static placer's analytic phase does not see regions, and its final legaliser places each constrained cell by a random search around the cell's analytic position, which may rip up the one cell at a chosen site but not the other cells of its slice. The two flip-flops of a slice share their clock, and the capture units run on their own clocks, so a capture flip-flop needs a slice whose other flip-flop is free or on the same clock. Once the front-end logic has filled the slices beside the pins such slices are rare there, which is the likely reason why the search did not end. With the bands and with the logic sites left out of the left regions, the final strict legalisation did not finish within 20 minutes on any upgrade seed (the bands let one shipping seed through in under five). With the same netlist, seed 1, the rectangular regions legalised within four minutes. The regions of hard blocks only legalised in about four minutes on seeds 1 and 2 of the same netlist and are those of the seventeenth run. In that run one capture clock missed on each finished upgrade seed, at 169.84 and 173.01 MHz against 139.30 to 167.39 MHz before, but the datapath fell to 85.40 and 90.92 MHz: single LUTs of the history buffers' level trigger were placed 35 to 73 tiles from their registers (``runs/32-release-r17``). The capture and history cells are among the last that the static placer legalises, because it takes single cells in reverse name order, and legalising them first improved the estimates of every placement tried (``runs/34-legalisation-order``).
 
-The upgrade's capture units had regions of their own in e055347: each capture unit (``~g_adc[a].u_capture.*``, not its history buffer) was held at x 0 to 40 and within 20 rows of its ADC's pins. With the front-end logic free and the capture cells legalised first (Legalisation order, below), these regions legalised on all four seeds of the twenty-first release run's netlist, while regions of x 0 to 26 and 11 rows beyond the pins legalised on seeds 3 and 4 but not on seeds 1 and 2 within 35 minutes. The place and route with the wider regions routed far more slowly than the same netlist without them (17,000 to 33,500 arcs behind at the same routing time, 31,952 to 47,502 arcs left after 90 minutes of routing) and had not finished when it was stopped (``runs/47-capture-regions``), so 7e215fd removed the regions again. Without them three of that run's four upgrade seeds missed a capture clock, because each capture unit spread over up to 90 rows and its reset register's route to 188 loads crossed the device (``runs/46-release-r21``). The capture unit now spreads its reset over five kept flip-flops, one per register group, and registers its lock event, so that no single route has to cross the unit within one cycle (capture section, Resources and timing). The twenty-second release run (e94516a) placed with exactly the regions of this document, the five frame strobe regions in both images and the four unit regions in the upgrade, and met every clock on shipping seeds 1, 3 and 4 and upgrade seeds 1 and 4. On upgrade seeds 2 and 3 single capture reset flip-flops were placed 40 to 100 tiles from their unit, and capture 3 missed on seed 2 and captures 2 and 3 on seed 3 (``runs/48-release-r22``).
+The upgrade's capture units had regions of their own in e055347: each capture unit (``~g_adc[a].u_capture.*``, not its history buffer) was held at x 0 to 40 and within 20 rows of its ADC's pins. With the front-end logic free and the capture cells legalised first (Legalisation order, below), these regions legalised on all four seeds of the twenty-first release run's netlist, while regions of x 0 to 26 and 11 rows beyond the pins legalised on seeds 3 and 4 but not on seeds 1 and 2 within 35 minutes. The place and route with the wider regions routed far more slowly than the same netlist without them (17,000 to 33,500 arcs behind at the same routing time, 31,952 to 47,502 arcs left after 90 minutes of routing) and had not finished when it was stopped (``runs/47-capture-regions``), so 7e215fd removed the regions again. Without them three of that run's four upgrade seeds missed a capture clock, because each capture unit spread over up to 90 rows and its reset register's route to 188 loads crossed the device (``runs/46-release-r21``). The capture unit now spreads its reset over five kept flip-flops, one per register group, and registers its lock event, so that no single route has to cross the unit within one cycle (capture section, Resources and timing). The twenty-second release run (e94516a) placed with the five frame strobe regions in both images and the four unit regions in the upgrade, before the capture reset regions, and met every clock on shipping seeds 1, 3 and 4 and upgrade seeds 1 and 4. On upgrade seeds 2 and 3 single capture reset flip-flops were placed 40 to 100 tiles from their unit, and capture 3 missed on seed 2 and captures 2 and 3 on seed 3 (``runs/48-release-r22``).
 
-The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no unit regions, only the five frame strobe regions.
+The same four regions were tried on the shipping image, because on seed 3 of the twelfth release run a combiner multiplier was placed 133 tiles from its operand registers. They shortened its placed wirelength by about 15%, but the left region then holds the captures, history buffers, front ends, FFTs and covariance accumulator together, and the capture clocks missed on two of four seeds (173.46 and 173.76 MHz, ``runs/26-release-r13``). The shipping image has no unit regions, only the five frame strobe regions and the four capture reset regions.
 
 Legalisation order
 ~~~~~~~~~~~~~~~~~~

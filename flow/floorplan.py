@@ -9,6 +9,13 @@
 # of the chain spans the device. Each of these regions holds a single flip-flop and leaves the
 # capture logic free.
 #
+# Both images. The six reset flip-flops of each capture unit (reset_first and its five kept
+# copies) are held in the same tiles as their unit's strobe copy. They have few connections, and
+# without a region the upgrade's placer left single ones 40 to 100 tiles from their unit, which
+# missed capture clocks on seeds 2 and 3 of the twenty-second release run (runs/48-release-r22).
+# Only these six cells are held, because broader capture regions stalled the legaliser or slowed
+# routing (runs/47-capture-regions).
+#
 # Upgrade only. The device's 156 multipliers sit in three rows that span its width. Without
 # regions the two-layer combiner and the engines ahead of it spread their multipliers over the
 # whole width and routing does not converge. The data flow runs from the ADC pins on the left
@@ -53,6 +60,9 @@ if image not in ("ship", "upgrade"):
 REGIONS = [(f"strobe{adc}", rf"u_strobe_input\.g_capture\[{adc}\]\.", 2, y0, 15, y1)
            for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
 REGIONS.append(("strobe_middle", r"u_strobe_input\.capture_middle", 58, 56, 72, 76))
+RESET_FLOPS = r"(reset_first|reset|reset_scan|reset_count|reset_write|reset_data)_TRELLIS_FF_Q$"
+REGIONS += [(f"reset{adc}", rf"~g_adc\[{adc}\]\.u_capture\.{RESET_FLOPS}", 2, y0, 15, y1)
+            for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
 if image == "upgrade":
     REGIONS += [
         ("fft", r"u_datapath\.g_unit\[\d\]\.", 0, 0, 50, 95),
@@ -62,6 +72,8 @@ if image == "upgrade":
     ]
 
 HARD_ONLY = {"fft", "cov"}              # regions that take only their units' hard blocks
+RESET_REGIONS = {f"reset{adc}" for adc in range(4)}
+RESET_FLOP_COUNT = 6                    # flip-flops held in each reset region
 HARD_BLOCKS = {"MULT18X18D", "DP16KD"}
 SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D", "DP16KD"}
 PLACED_TYPES = SEQUENTIAL | {"TRELLIS_COMB"}
@@ -226,6 +238,12 @@ for cell_name, region in list(region_of.items()):
     if region in HARD_ONLY and cells[cell_name].type not in HARD_BLOCKS:
         assign(cell_name, None)
 
+# The reset regions hold their flip-flops only. A LUT that the reset flops feed stays free, and
+# one that is placed with a reset flop makes the link check below fail.
+for cell_name, region in list(region_of.items()):
+    if region in RESET_REGIONS and cells[cell_name].type != "TRELLIS_FF":
+        assign(cell_name, None)
+
 split = [(a, b) for a, b in links if region_of.get(a) != region_of.get(b)]
 if split:
     a, b = split[0]
@@ -270,3 +288,6 @@ for name, *_ in REGIONS:
     print(f"floorplan: {counts[name]} cells in region {name}")
     if counts[name] == 0:
         raise RuntimeError(f"floorplan: no cell is assigned to region {name}")
+    if name in RESET_REGIONS and counts[name] != RESET_FLOP_COUNT:
+        raise RuntimeError(f"floorplan: region {name} holds {counts[name]} cells, expected "
+                           f"the {RESET_FLOP_COUNT} reset flip-flops of its capture unit")
