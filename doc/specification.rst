@@ -181,8 +181,12 @@ Yosys leaves every inferred DP16KD without its output register, so an inferred r
      - 512 x 36
      - 8 (one layer), 11 (two layers)
      - the first register behind the read
+   * - history buffers, each antenna
+     - 1,024 x 18
+     - 2
+     - none, the register read takes one cycle more
 
-Every latency of the pass is therefore unchanged. The output registers have no reset, and the write ports are the same as before, so a reset in the cycle of a read is harmless (clock and reset plan, Resets).
+Every latency of the pass is therefore unchanged. The history buffers' samples are read only by the host, and the read latency of the datapath registers went from 3 to 4 cycles with them (datapath section, Registers). The output registers have no reset, and the write ports are the same as before, so a reset in the cycle of a read is harmless (clock and reset plan, Resets).
 
 LUT RAM is the largest routing demand that can move in the upgrade image, because each TRELLIS_DPR16X4 takes about six LUT sites with its address and data fan-out. The memories that give back the most LUT RAM per DP16KD were therefore moved from LUT RAM to ``block_ram`` as long as the upgrade keeps at least 8 of the 208 EBR free. A LUT-RAM read is asynchronous, so each of them issues its read two cycles before the word is needed and keeps its latency through the output register.
 
@@ -212,7 +216,7 @@ No memory needed the output register left out to keep its latency. Row head 0 of
 
 ``block_ram`` has no collision bypass, and a DP16KD read of the address that the other port writes in the same cycle returns undefined data. Every user keeps its reads off its writes. The symbol store, the residual vectors and every memory moved from LUT RAM read only when the word is used, because an idle read from a held address met a write in the first two. The FFT delay lines and the estimate store still read in every cycle, and no top-level case has shown a collision in them. In simulation ``block_ram`` stops with an error when a read and a write hit the same address in the same cycle. The check is left out of synthesis (``ifndef SYNTHESIS``).
 
-The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the history buffers, the allocation table, the output slots and the snapshot FIFO are still inferred.
+The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the allocation table, the output slots and the snapshot FIFO are still inferred.
 
 Model
 -----

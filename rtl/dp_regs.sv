@@ -10,14 +10,14 @@ module dp_regs
   input  logic         rq_write,
   input  logic [11:0]  rq_addr,
   input  logic [31:0]  rq_wdata,
-  output logic [31:0]  rq_rdata,              // 3 cycles after rq_valid, from a register
+  output logic [31:0]  rq_rdata,              // 4 cycles after rq_valid, from a register
 
   // HISTORY BUFFERS
   output logic         hist_rq_valid,
   output logic         hist_rq_write,
   output logic [11:0]  hist_rq_addr,
   output logic [31:0]  hist_rq_wdata,
-  input  logic [31:0]  hist_rq_rdata,         // 2 cycles after hist_rq_valid
+  input  logic [31:0]  hist_rq_rdata,         // 3 cycles after hist_rq_valid
 
   // ALLOCATION TABLE
   output logic         table_valid,
@@ -191,17 +191,24 @@ module dp_regs
     endcase
   end
 
-  // Every source arrives from a register 2 cycles after the request: the table's RAM output
-  // register, the history buffers' read registers (ORed across the four) and local_q. The final
-  // selection is registered once more, so no EBR output and no path from the history buffers at
-  // the ADC banks reaches the crossing's capture register in the same cycle.
+  // The history buffers answer from a register 3 cycles after the request, behind their EBR
+  // output registers. The table's RAM output register and local_q, 2 cycles after it, are
+  // registered once more to meet them. The final selection is registered again, so no path from
+  // the history buffers at the ADC banks reaches the crossing's capture register in the same
+  // cycle.
+  logic [31:0] local_qq, table_q;
+  logic [1:0]  source_qq;
+
   always_ff @(posedge clk) begin
-    local_q  <= local_value;
-    source_q <= read_history ? 2'd2 : read_table ? 2'd1 : 2'd0;
-    case (source_q)
-      2'd1:    rq_rdata <= table_rdata;
+    local_q   <= local_value;
+    source_q  <= read_history ? 2'd2 : read_table ? 2'd1 : 2'd0;
+    local_qq  <= local_q;
+    table_q   <= table_rdata;
+    source_qq <= source_q;
+    case (source_qq)
+      2'd1:    rq_rdata <= table_q;
       2'd2:    rq_rdata <= hist_rq_rdata;
-      default: rq_rdata <= local_q;
+      default: rq_rdata <= local_qq;
     endcase
   end
 

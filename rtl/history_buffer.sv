@@ -22,7 +22,7 @@ module history_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] rq_wdata,         // unassigned bits are ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0] rq_rdata          // 2 cycles after rq_valid from a register, zero when not addressed
+  output logic [31:0] rq_rdata          // 3 cycles after rq_valid from a register, zero when not addressed
 );
 
   localparam logic [11:0] ADDR_CTRL   = REG_HIST_CTRL[11:0];
@@ -172,35 +172,46 @@ module history_buffer
   end
 
   // SAMPLE MEMORY
-  // Two EBR, written on every tick until frozen. Host index 0 is the oldest sample.
-  adc_sample_t memory [1024];
+  // Two EBR, written on every tick until frozen. Host index 0 is the oldest sample. The read goes
+  // through the EBR output register, because the buffers' EBR are placed far from the register
+  // port and the 4.26 ns read without it left too little of the cycle for the route.
   adc_sample_t read_word;
-  logic        write_enable;
+  logic        selected, write_enable, sample_request, read_enable;
   logic [9:0]  read_address;
-
-  assign write_enable = tick && !frozen && !(triggered && remaining == 10'd0);
-  assign read_address = write_address + rq_addr[9:0];
-
-  // Reads and writes never meet on one address in use: the host reads a frozen buffer
-  always_ff @(posedge clk) begin
-    if (write_enable) memory[write_address] <= sample;
-  end
-
-  always_ff @(posedge clk) read_word <= memory[read_address];
-
-  // REGISTER READ
-  logic        selected, sample_read;
-  logic [31:0] register_word;
 
   assign selected = (select == ANTENNA);
 
+  assign write_enable   = tick && !frozen && !(triggered && remaining == 10'd0);
+  assign read_address   = write_address + rq_addr[9:0];
+  assign sample_request = rq_valid && !rq_write && selected && rq_addr[11:10] == 2'b11;
+
+  // The host reads a frozen buffer. A read of index 0 in a write cycle, which only an unfrozen
+  // buffer allows, would meet the write on one address, so it is dropped.
+  assign read_enable = sample_request && !(write_enable && rq_addr[9:0] == 10'd0);
+
+  block_ram #(.WIDTH(24), .DEPTH(1024)) u_memory (
+    .clk,
+    .write      (write_enable),
+    .write_addr (write_address),
+    .write_data (sample),
+    .read       (read_enable),
+    .read_addr  (read_address),
+    .read_data  (read_word)
+  );
+
+  // REGISTER READ
+  logic [1:0]  sample_read;
+  logic [31:0] register_word, register_word_q;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sample_read   <= 1'b0;
-      register_word <= '0;
+      sample_read     <= '0;
+      register_word   <= '0;
+      register_word_q <= '0;
     end else begin
-      sample_read   <= rq_valid && !rq_write && selected && rq_addr[11:10] == 2'b11;
-      register_word <= '0;
+      sample_read     <= {sample_read[0], sample_request};
+      register_word_q <= register_word;
+      register_word   <= '0;
       if (rq_valid && !rq_write && selected) begin
         case (rq_addr)
           ADDR_CTRL:   register_word <= {6'd0, post_count, 10'd0, select, loss_enable, level_enable, 2'b00};
@@ -212,7 +223,8 @@ module history_buffer
     end
   end
 
-  // The EBR output is registered before it leaves the unit, since the readers sit far away
-  always_ff @(posedge clk) rq_rdata <= sample_read ? {8'd0, read_word} : register_word;
+  // The EBR output is registered once more before it leaves the unit, since the readers sit far
+  // away
+  always_ff @(posedge clk) rq_rdata <= sample_read[1] ? {8'd0, read_word} : register_word_q;
 
 endmodule

@@ -18,7 +18,7 @@ BENCHES = {
     "tb_pass": ("tb_pass", ["cambric_pkg.sv", "dp_timeline.sv", "pass_ctrl.sv"], []),
     "tb_reg_xing": ("tb_reg_xing", ["cambric_pkg.sv", "sync_bit.sv", "reset_sync.sv", "reg_bus.sv", "reg_xing.sv",
                                     "dp_regs.sv"], []),
-    "tb_history": ("tb_history", ["cambric_pkg.sv", "history_buffer.sv"], []),
+    "tb_history": ("tb_history", ["cambric_pkg.sv", "block_ram.sv", "history_buffer.sv"], []),
     "tb_snapshot_writer": ("tb_snapshot_writer", ["cambric_pkg.sv", "sync_bit.sv", "snapshot_writer.sv"], []),
     "tb_fft": ("tb_fft", ["cambric_pkg.sv", "fft_tables_pkg.sv", "block_ram.sv", "fft_bfly.sv", "fft_twiddle.sv",
                           "fft1024.sv"], []),

@@ -147,7 +147,7 @@ Triggers:
 * antenna loss: ``antenna_ok`` falling, when enabled;
 * any other antenna's threshold or loss trigger.
 
-With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data two cycles after ``rq_valid``, from a register that follows the EBR output, since the datapath's register port lies far from the ADC banks. The threshold test ``|x| > T`` is made as ``x > T`` or ``x < −T`` on the signed sample, with ``−T`` stored when the threshold is written, which is the same test and puts one carry chain in the path instead of two. Every buffer holds the same settings, and synthesis merges registers with the same input, so buffers 2 and 3 store theirs inverted: one copy serves buffers 0 and 1 and one serves 2 and 3, instead of one copy for all four at both ends of the device. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
+With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data three cycles after ``rq_valid``. The samples are read through the EBR output register and then registered once more, since the datapath's register port lies far from the ADC banks. A sample read of index 0 in a cycle that writes, which only an unfrozen buffer allows, would meet the write on one address and is dropped, so it returns the previous read word. The threshold test ``|x| > T`` is made as ``x > T`` or ``x < −T`` on the signed sample, with ``−T`` stored when the threshold is written, which is the same test and puts one carry chain in the path instead of two. Every buffer holds the same settings, and synthesis merges registers with the same input, so buffers 2 and 3 store theirs inverted: one copy serves buffers 0 and 1 and one serves 2 and 3, instead of one copy for all four at both ends of the device. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
 
 .. list-table:: Registers (datapath domain, word addresses)
    :header-rows: 1
@@ -330,3 +330,5 @@ The commands were, with ``$F`` the module's files::
 with ``--freq 163`` for the reader and the history buffer. The ``adc_capture`` row comes from ``python3 scripts/run_ooc.py adc_capture`` on seed 1, for the RTL of the working tree on top of 05e12a1 with the registered write side. The same run on 05e12a1 itself gave 275.5 MHz, with 309 LUT4 and 352 flops. The extra flops are the 24 lane-word registers and the kept copies. Seeds 2 and 3 gave 263.2 and 255.0 MHz on 05e12a1, and 293.4 and 252.7 MHz with the registered write side, so the difference at seed 1 is placement spread. At seed 1 the worst path of both runs is in the alignment logic and ends on the enables of the timer and tap registers, which the change does not touch. The out-of-context figure therefore does not measure the write-side fix, which only the full device can show.
 
 In the full shipping image of 9860382 with this unit, seed 4 gave 211.28, 195.81, 186.29 and 168.95 MHz for capture 0 to 3 against 184.32 MHz, so the target was not met. Capture 3 was held by the enable of the word registers on the FIFO write side (``locked``, the word phase and ``frame_ok``), which fanned out over a placement about 30 columns wide. That enable is now registered as described above. The full image has not been placed and routed with it, so there is no full-device figure for the registered write side yet. The run is in the out-of-context run record.
+
+The history buffer's read went from the EBR data output, 4.26 ns after the clock, through the read multiplexer into ``rq_rdata``, which was the worst datapath path of shipping seed 3 and upgrade seed 3 of the twenty-second release run (8.24 ns with the EBR placed 40 tiles from the multiplexer). The sample memory is now a ``block_ram``, read through the EBR output register, and the register words wait a cycle to meet it, so a read takes one cycle more. With ``python3 scripts/run_ooc.py history_buffer`` (163 MHz, static placer, seed 1) the buffer reached 170.4 MHz with the EBR output on its worst path on db3ec8a (224 LUT4, 217 flops), and 234.6 MHz with the output register (182 LUT4, 190 flops, RTL of the commit that adds it), where the worst path ends on the read enable. The table above is the earlier figure.

@@ -144,7 +144,7 @@ The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map 
 Registers
 ---------
 
-Addresses are the low 12 bits of the datapath domain's register space. Settings have power-up values and are not changed by a datapath reset. Counters and status are cleared by it. Reads return their data 2 cycles after the request, and unused addresses read as zero.
+Addresses are the low 12 bits of the datapath domain's register space. Settings have power-up values and are not changed by a datapath reset. Counters and status are cleared by it. Reads return their data 4 cycles after the request, and unused addresses read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
      - forwarded
      - to the history buffers
 
-History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 2 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. Every read source (local registers, allocation table, history) is a register 2 cycles after the request, and the selection is registered once more, so read data leaves ``dp_regs`` 3 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 3. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
+History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 3 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. The history buffers answer from a register 3 cycles after the request, because their samples are read through the EBR output register (specification, Block RAM reads). The local registers and the allocation table answer from a register 2 cycles after the request and are registered once more to meet them. The selection is registered again, so read data leaves ``dp_regs`` 4 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 4. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
 
 Datapath top
 ------------
@@ -251,10 +251,10 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
      - reference or ADC lost, synchronized
    * - ``rq_*``
      - in, out
-     - register port, read data 3 cycles after ``rq_valid``
+     - register port, read data 4 cycles after ``rq_valid``
    * - ``hist_rq_*``
      - out, in
-     - forwarded register port, read data 2 cycles after ``hist_rq_valid``
+     - forwarded register port, read data 3 cycles after ``hist_rq_valid``
    * - ``out_valid``, ``out_info``, ``out_word``
      - out
      - output stream, one strobe per pair
@@ -342,6 +342,8 @@ Out of context, each module synthesized alone with ``yosys -p "read_slang [-G LA
 With ``--placer static`` the symbol store did not finish placement on seeds 1 and 2 (the analytic placer kept iterating for more than ten minutes on a design that is almost all EBR and registers), so its figure is from the same command with ``--placer heap``. The datapath top was synthesized only with stand-ins for the front end, FFT and combiner, so no figure is given for it here.
 
 ``scripts/run_ooc.py pass_ctrl`` (seed 1) gave 229.2 MHz with 177 LUT4 and 175 flops on db3ec8a, and 220.7 MHz with 191 LUT4 and 196 flops with the copy of the starting slot (RTL of the commit that adds it, on top of db3ec8a). The worst path now ends on the copy, through the slot's count compare and the slot select, which is the cycle before the start. Out of context the unit is small and placed compactly, so the figure does not show the distance that the change is for, which only the full device can show.
+
+``scripts/run_ooc.py dp_regs`` (seed 1) gave 192.9 MHz with 645 LUT4 and 297 flops on db3ec8a, and 187.3 MHz with 431 LUT4 and 363 flops with the fourth read cycle (RTL of the commit that adds it). Both worst paths run from the registered read address through the local read select into ``local_q``, which the change does not touch.
 
 The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table is still inferred, so its reads go straight from the EBR into a register.
 

@@ -89,9 +89,9 @@ module tb_history;
     rq_addr = address;
     @(negedge clk);
     rq_valid = 1'b0;
-    @(negedge clk);
-    value = rq_rdata;
     repeat (2) @(negedge clk);
+    value = rq_rdata;
+    @(negedge clk);
   endtask
 
   logic [31:0] control = 32'h0200_0008;

@@ -66,7 +66,7 @@ module tb_reg_xing;
   logic [3:1]       request_toggle;
 
   for (genvar d = 1; d < 4; d++) begin : g_xing
-    reg_xing #(.READ_DELAY(d == 1 ? 3 : 2)) u_xing (
+    reg_xing #(.READ_DELAY(d == 1 ? 4 : 2)) u_xing (
       .ctrl_clk (ctrl_clk), .ctrl_rst (ctrl_rst),
       .start (xq_start[d]), .write (xq_write), .addr (xq_addr), .wdata (xq_wdata),
       .ready (xq_ready[d]), .done (xq_done[d]), .error (xq_error[d]), .rdata (xq_rdata[d]),
@@ -79,7 +79,7 @@ module tb_reg_xing;
   end
 
   // DOMAIN PORTS
-  // Domain 1 is the datapath register port itself (three cycles), the others answer two cycles after rq_valid
+  // Domain 1 is the datapath register port itself (four cycles), the others answer two cycles after rq_valid
   /* verilator lint_off PINCONNECTEMPTY */
   dp_regs u_dp_regs (
     .clk (domain_clk[1]), .rst (domain_rst[1]),
