@@ -127,9 +127,20 @@ module cov_accum
   control_t ctl7;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Each multiplier has operand registers of its own for the placer to put beside it, because
+  // the select from the shared operand hold to the spread multipliers limited the full device.
+  // The products come a cycle later, and the update below takes the cycle back.
+  logic signed [17:0] op_a_q [SLOTS];
+  logic signed [17:0] op_b_q [SLOTS];
+
+  always_ff @(posedge clk) begin
+    op_a_q <= op_a;
+    op_b_q <= op_b;
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_mult
     factor_mult #(.CLIENTS(1)) mult (
-      .clk, .sel (1'b1), .a (op_a[s]), .b (op_b[s]), .product (product_q[s])
+      .clk, .sel (1'b1), .a (op_a_q[s]), .b (op_b_q[s]), .product (product_q[s])
     );
   end
 
@@ -213,9 +224,10 @@ module cov_accum
   end
 
   // UPDATE
-  // step = (e e^H - 64 R + 2^(mu+5)) >> (mu + 6), then R + step saturated.
+  // step = (e e^H - 64 R + 2^(mu+5)) >> (mu + 6), then R + step saturated. The rounding term
+  // and -64 R are added while the products are still in the multipliers.
   logic signed [35:0] half_step;
-  logic signed [35:0] rounded [VALUES];
+  logic signed [35:0] offset [VALUES];
   logic signed [35:0] diff [VALUES];
   logic signed [29:0] step [VALUES];
   logic signed [25:0] stored_5 [VALUES];
@@ -232,9 +244,9 @@ module cov_accum
   always_ff @(posedge clk) begin
     half_step <= 36'sd1 <<< (5'(ctl3.mu) + 5'd5);
     for (int v = 0; v < VALUES; v++) begin
-      rounded[v]  <= outer_term[v] + half_step;
+      offset[v]   <= half_step - (36'(stored[v]) <<< 6);
       stored_5[v] <= stored[v];
-      diff[v]     <= rounded[v] - (36'(stored_5[v]) <<< 6);
+      diff[v]     <= outer_term[v] + offset[v];
       stored_6[v] <= stored_5[v];
       step[v]     <= 30'((diff[v] >>> 6) >>> step_mu[v]);
       stored_7[v] <= stored_6[v];

@@ -123,6 +123,8 @@ Cycles are counted from ``in_valid`` (cycle 0).
      - Cycle
    * - chunk c (c = 0 to 3: bin 0 half 0, bin 0 half 1, bin 1 half 0, bin 1 half 1) operands select
      - 1 + c
+   * - chunk c operands in the registers beside the multipliers
+     - 2 + c
    * - chunk c read address registered
      - 3 + c
    * - ``out_valid``, ``out_r`` and ``out_info``
@@ -168,6 +170,8 @@ Each multiplier is a ``factor_mult`` with one client, which under synthesis uses
 The run of commit 7db2e91 then gave 140.1 MHz on seed 1. Its worst path was the address compare that skips a colliding read: the registered read and write addresses were compared, and the result drove the read enable of all 22 block RAMs (7.14 ns, 5.77 ns of it routing). We now make the compare a cycle earlier on the addresses about to be registered, and count the chunk that selects the multiplier operands in a register of its own rather than decoding it from the sequencer. The next run reached 172.5 MHz, limited by the two saturation compares that synthesis chained behind the update adder (5.80 ns). Testing the limits on the upper bits of the sum in the same stage reached 178.7 and 180.8 MHz, but synthesis folded the test into every output bit at about 1,250 LUT4 more. The sum and two limit flags per term are therefore registered, and the saturation multiplexers sit between that register and the store's write port, so the write stays on the same edge. That design reached 179.0 and 181.5 MHz, limited by a multiplexer between the block RAM's read data and the fabric read register (5.59 ns). The multiplexer and 396 flip-flops were a collision bypass that synthesis had added to the store, because the early compare no longer shows it that a colliding read is skipped. The store was then marked ``no_rw_check``, which left the read data straight into its register.
 
 The worst path of those runs was that read (5.16 ns, 4.26 ns of it the block RAM's clock-to-output, as the inferred RAMs have no output register). The store now reads through the EBR output register (``runs/39-block-ram-output-registers``). This revision uses 156 LUT4 more, 152 CCU2C fewer and 47 flip-flops more than commit 7db2e91.
+
+Each multiplier takes its two operands from fabric registers of its own, loaded from the operand select, and the placer can put them beside the multiplier. Without them the select from the shared operand hold went straight into the multipliers' input registers, and with the 13 multipliers spread along the device's multiplier rows that route was the worst datapath path of shipping seeds 1 and 4 of the twenty-second release run (``runs/48-release-r22``). The extra register makes every product one cycle later. The update takes the cycle back by forming the rounding term minus 64 R from the stored word while the products are in the multipliers, and adding it to the outer product term in the following stage, in place of the two additions in turn. The sum is the same modulo 2^36, so the stored words, the outputs and the write cycles are unchanged. ``scripts/run_ooc.py cov_accum`` (seed 1) gave 211.0 MHz with 1,796 LUT4, 667 CCU2C and 3,956 flops on db3ec8a, and 209.8 MHz with 1,841 LUT4, 659 CCU2C and 4,242 flops with the operand registers (RTL of the commit that adds them). Both worst paths run from the step register through the final adder, which the change does not touch. Out of context the multipliers sit close together, so the figure does not show the distance that the change is for.
 
 The unit uses 13 multipliers against a budget of 11. With 11 multipliers the 52 products of a pair would leave the multipliers out of step with the chunks, and a gather stage of about 900 LUTs would have to hold and select them. We judged two multipliers cheaper than that.
 
