@@ -33,11 +33,12 @@ module fft1024
   // (sample in bits 10:1, antenna in bit 0), and the delay lines change only for valid slots.
   localparam int BUTTERFLY_LATENCY = 3;   // operand, sum and shaped output registers
   localparam int TWIDDLE_LATENCY   = 4;
-  localparam int LAST = 2 + 10 * BUTTERFLY_LATENCY + 4 * TWIDDLE_LATENCY - 1;  // output tags
+  localparam int SPLIT_PAIR        = 2;   // twiddle with a rounding register, one cycle more
+  localparam int LAST = 2 + 10 * BUTTERFLY_LATENCY + 4 * TWIDDLE_LATENCY;  // output tags, split included
 
   // Slot offset of the input of butterfly stage
   function automatic int stage_offset(input int stage);
-    return 2 + stage * BUTTERFLY_LATENCY + (stage / 2) * TWIDDLE_LATENCY;
+    return 2 + stage * BUTTERFLY_LATENCY + (stage / 2) * TWIDDLE_LATENCY + int'(stage / 2 > SPLIT_PAIR);
   endfunction
 
   // Position of a word at the input of butterfly stage, from its input position t
@@ -117,7 +118,7 @@ module fft1024
 
       assign twiddle_pos = stage_pos(slot_pos[OFFSET + BUTTERFLY_LATENCY - 4], NEXT);
 
-      fft_twiddle #(.PAIR(PAIR)) u_twiddle (
+      fft_twiddle #(.PAIR(PAIR), .SPLIT(PAIR == SPLIT_PAIR)) u_twiddle (
         .clk,
         .ahead_pos(twiddle_pos),
         .in_data(butterfly_out),

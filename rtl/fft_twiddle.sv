@@ -1,6 +1,7 @@
 // Twiddle multiplier after a radix-2^2 stage pair, four real multiplies per word.
 module fft_twiddle #(
-  parameter int PAIR = 0                // 0..3, sub-transform of 1024 / 4**PAIR points
+  parameter int PAIR  = 0,              // 0..3, sub-transform of 1024 / 4**PAIR points
+  parameter bit SPLIT = 1'b0            // rounded sums registered before the saturation
 ) (
   input  logic        clk,
   // Position of the word that arrives four cycles later
@@ -8,7 +9,7 @@ module fft_twiddle #(
   input  logic [10:0] ahead_pos,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [35:0] in_data,          // {re, im}, s18 with two fractional bits
-  output logic [35:0] out_data          // four cycles after in_data
+  output logic [35:0] out_data          // four cycles after in_data, five with SPLIT
 );
 
   import fft_tables_pkg::*;
@@ -95,13 +96,27 @@ module fft_twiddle #(
 
   // ROUND AND SATURATE
   // |full| <= 2^34, so the rounded value needs 20 bits before it is clipped to s18
-  function automatic logic signed [17:0] round18(input logic signed [35:0] value);
-    logic signed [19:0] rounded;
-    rounded = 20'((value + 36'sd32768) >>> 16);
+  function automatic logic signed [19:0] round20(input logic signed [35:0] value);
+    return 20'((value + 36'sd32768) >>> 16);
+  endfunction
+
+  function automatic logic signed [17:0] clip18(input logic signed [19:0] rounded);
     if (rounded[19:17] != {3{rounded[17]}}) return rounded[19] ? -18'sd131072 : 18'sd131071;
     return rounded[17:0];
   endfunction
 
-  always_ff @(posedge clk) out_data <= {round18(full_re), round18(full_im)};
+  if (SPLIT) begin : g_split
+    // The rounded sums are registered beside the multipliers, because the placer can put the
+    // rounding carry chain with the next butterfly, far from the sum registers
+    logic signed [19:0] rounded_re, rounded_im;
+
+    always_ff @(posedge clk) begin
+      rounded_re <= round20(full_re);
+      rounded_im <= round20(full_im);
+      out_data   <= {clip18(rounded_re), clip18(rounded_im)};
+    end
+  end else begin : g_direct
+    always_ff @(posedge clk) out_data <= {clip18(round20(full_re)), clip18(round20(full_im))};
+  end
 
 endmodule

@@ -50,15 +50,15 @@ Ports
 Word order and latency
 ----------------------
 
-The pipeline advances only on valid words. A word's input position is t = 2n + antenna for window sample n. ``in_first`` sets n to 0, and n then follows the words, so a window may carry idle cycles anywhere. Every word moves one register per cycle through a fixed pipeline of 48 registers. The delay lines change only for valid words, so idle cycles do not disturb the transform.
+The pipeline advances only on valid words. A word's input position is t = 2n + antenna for window sample n. ``in_first`` sets n to 0, and n then follows the words, so a window may carry idle cycles anywhere. Every word moves one register per cycle through a fixed pipeline of 49 registers. The delay lines change only for valid words, so idle cycles do not disturb the transform.
 
 The output word released by the input word at position t has output position τ = t + 2 (mod 2,048). Output position τ holds antenna τ[0] and bin b = bitrev10(τ[10:1]). Hence the words of window m leave while window m + 1 is fed:
 
 - the first two (bin 0 of both antennas) leave with the last two input words of window m;
 - the last one (bin 1023, antenna 1) leaves with input word t = 2045 of window m + 1;
-- every output word leaves 48 cycles after the input word that releases it.
+- every output word leaves 49 cycles after the input word that releases it.
 
-With the front end's continuous windows, the last output word of window m leaves **46 cycles after the last input word of window m + 1**, within the limit of 48. Bins of symbol m are therefore complete 2,304 + 46 cycles after the end of window m.
+With the front end's continuous windows, the last output word of window m leaves **47 cycles after the last input word of window m + 1**, within the limit of 48. Bins of symbol m are therefore complete 2,304 + 47 cycles after the end of window m.
 
 ``out_symbol`` is the ``in_symbol`` of the window the word belongs to. ``out_valid`` is held low until the first window after a reset has started to leave, so the contents of the delay lines from before the reset never appear. The last window before the input stops stays in the pipeline until the next window pushes it out.
 
@@ -310,6 +310,7 @@ Most of the earlier LUTs were in the butterflies, 625 to 860 LUT4 each when synt
 - The upper-half multiplexers moved in front of the adders, into the operand registers. The incoming operand is zero in the lower half (a synchronous reset), and the base of the difference is the incoming word there, so no multiplexer follows the shaping.
 - The negative limit of the saturation is loaded through the synchronous set and reset of the output and write registers.
 - The sum and, in the block RAM stages, the difference are registered before they are shaped, so a butterfly takes three cycles: operand registers, sum register, shaped output register. Release run 21 (``runs/46-release-r21``) placed the operand registers of two butterflies of the upgrade 63 to 85 tiles from their adders, and the route, the 20-bit carry chain, the overflow decode and the synchronous set and reset behind it then took 8.59 and 8.83 ns in one cycle. Out of context the FFT went from 178.7 to 190.3 MHz with 3,666 flip-flops (was 3,100), 1,598 LUT4 and 788 CCU2C (``scripts/run_ooc.py``, seed 1, RTL of 7e215fd), and reached 194.1 MHz with the read enable of e94516a (Memories). In the twenty-second release run no butterfly path limited any seed (``runs/48-release-r22``).
+- The twiddle multiplier of pair 2 (behind stage 5) registers its rounded sums before it saturates them, so it takes five cycles instead of four and the FFT 49 instead of 48. In the twenty-second release run the worst path of upgrade seed 1 ran from that twiddle's sum register beside its multipliers at (30, 9) to the rounding carry chain at (32, 69), which the placer had put with the next butterfly (7.49 ns, 4.21 ns of it the route). The rounding register lets the route start and end at registers. Out of context the FFT reached 197.0 MHz with 3,718 flip-flops (194.1 MHz and 3,666 on db3ec8a, ``scripts/run_ooc.py``, seed 1), and its worst path is still a twiddle table read without the EBR output register. The other twiddles keep four cycles. The limit of 48 would take one more such register, with no cycle of margin left.
 - The −j turn of BF2II feeds the inverted real part to the adders and supplies the missing one as their carry, so it needs no negation adder.
 - The LUT RAM lines of stages 6 to 9 hold exact differences, which removes their write shaping, and stages 6 and 8 (and the real part of stage 7) add the rounding half as the carry of the sum adder rather than by an adder of its own.
 - The delay lines of stages 4 and 5 moved into block RAM, and the block RAM lines lost their collision bypass (``no_rw_check``, see Memories).
@@ -345,6 +346,6 @@ For the earlier design, a unit testbench (not part of the repository) fed random
 
 For this design, a unit testbench of the same kind (not part of the repository) compared every output word with ``fft1024`` of the model and, cycle by cycle, with the trace of the earlier RTL on the same input. It passed in Verilator on 18 runs of 3 to 8 windows at scales 0x07F, 0x000, 0x3FF, 0x3F8, 0x155, 0x2B6, 0x200 and 0x0AA, with Gaussian, uniform, full-scale tone and ±full-scale input, idle cycles of up to 20% and gaps of 0, 3, 7 and 256 cycles. The output words, their cycles, ``out_valid``, ``out_bin``, ``out_antenna`` and ``out_symbol`` were identical to the earlier RTL in every run, so the latency is unchanged. It also passed on the netlist of the out-of-context synthesis with the cell models of the gate-level smoke run, on four of those runs, and in Icarus on two (0x07F and 0x3F8, 3 windows each). Copies with a wrong positive limit in stages 0 to 8, without the rounding carry of the real part in stages 6 to 8, or with one wrong word in the table of pair 2 failed it (571, 1,226 and 1,536 wrong words). The top-level cases ``short_768_1l`` and ``short_816_2l`` pass with this design. The other top-level cases, the gate-level smoke run and the four-state run of the whole image were not repeated for it.
 
-The unit bench ``tb_fft`` (``scripts/run_unit_tb.py``, part of the test command) checks the unit against ``fft1024`` of the model word by word and cycle by cycle: every output word's data, antenna, bin and symbol in exactly the 48th cycle after the input word that releases it, and ``out_valid`` low in every other cycle after a reset. Its 32 runs cover scales 0x07F, 0x000, 0x3FF, 0x3F8, 0x155 and 0x2B6, with Gaussian (2^12 and 2^14), uniform s16, full-scale tone and ±full-scale input, continuous windows, gaps of 0, 3, 7 and 256 cycles, 5 to 20% idle cycles inside windows, and two resets in mid-traffic, 249,439 checked words in about 12 s. The ±full-scale runs reach the saturating value of halving stages at every scale that halves, and clip the full stages and stage 9 (counted with an instrumented copy of the model). On the RTL of 7e215fd it stopped on the block RAM model's collision check (read and write of one address in one cycle, in runs with idle cycles inside windows), which the read enable above removed. Copies with the positive limit of stages 0 to 8 lowered by one, or with every output one cycle late, failed it (26,962 and 249,439 wrong words). It does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, scales 0x200, 0x0AA and 0x03F, or Icarus and the netlist.
+The unit bench ``tb_fft`` (``scripts/run_unit_tb.py``, part of the test command) checks the unit against ``fft1024`` of the model word by word and cycle by cycle: every output word's data, antenna, bin and symbol in exactly the 49th cycle after the input word that releases it, and ``out_valid`` low in every other cycle after a reset. Its 32 runs cover scales 0x07F, 0x000, 0x3FF, 0x3F8, 0x155 and 0x2B6, with Gaussian (2^12 and 2^14), uniform s16, full-scale tone and ±full-scale input, continuous windows, gaps of 0, 3, 7 and 256 cycles, 5 to 20% idle cycles inside windows, and two resets in mid-traffic, 249,439 checked words in about 12 s. The ±full-scale runs reach the saturating value of halving stages at every scale that halves, and clip the full stages and stage 9 (counted with an instrumented copy of the model). On the RTL of 7e215fd it stopped on the block RAM model's collision check (read and write of one address in one cycle, in runs with idle cycles inside windows), which the read enable above removed. Copies with the positive limit of stages 0 to 8 lowered by one, or with every output one cycle late, failed it (26,962 and 249,439 wrong words). It does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, scales 0x200, 0x0AA and 0x03F, or Icarus and the netlist.
 
 Not covered: a reset or a restart by ``in_first`` in the middle of a window. After an early ``in_first`` the window it cuts short is not flagged, and the words of the window before it that have not yet left are replaced by wrong ones.

@@ -2,7 +2,7 @@
 module tb_fft;
   import cambric_pkg::*;
 
-  localparam int LATENCY     = 48;
+  localparam int LATENCY     = 49;
   localparam int WINDOW      = 2 * FFT_SIZE;   // words, antenna 0 then antenna 1 of each sample
   localparam int MAX_RUNS    = 64;
   localparam int MAX_WORDS   = 1 << 20;

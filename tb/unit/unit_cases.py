@@ -596,7 +596,7 @@ def combiner_cases(out_dir, layers, seed=9):
 
 
 # FFT CASES
-FFT_LATENCY = 48
+FFT_LATENCY = 49
 FFT_WINDOW = 2 * fft.POINTS                     # words, antenna 0 then antenna 1 of each sample
 FFT_PREFIX = SYMBOL_CYCLES - FFT_WINDOW         # idle cycles of the front end between windows
 FFT_GAPS = (0, 3, 7, FFT_PREFIX)
