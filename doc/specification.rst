@@ -185,6 +185,10 @@ Yosys leaves every inferred DP16KD without its output register, so an inferred r
      - 1,024 x 18
      - 2
      - none, the register read takes one cycle more
+   * - allocation table bin map (``block_ram_dual``)
+     - 2,048 x 9
+     - 1 (one layer), 2 (two layers)
+     - ``map_q`` on the pass port, ``map_host_qq`` on the host port
 
 Every latency of the pass is therefore unchanged. The history buffers' samples are read only by the host, and the read latency of the datapath registers went from 3 to 4 cycles with them (datapath section, Registers). The output registers have no reset, and the write ports are the same as before, so a reset in the cycle of a read is harmless (clock and reset plan, Resets).
 
@@ -216,7 +220,7 @@ No memory needed the output register left out to keep its latency. Row head 0 of
 
 ``block_ram`` has no collision bypass, and a DP16KD read of the address that the other port writes in the same cycle returns undefined data. Every user keeps its reads off its writes. The symbol store, the residual vectors and every memory moved from LUT RAM read only when the word is used, because an idle read from a held address met a write in the first two. The FFT delay lines and the estimate store still read in every cycle, and no top-level case has shown a collision in them. In simulation ``block_ram`` stops with an error when a read and a write hit the same address in the same cycle. The check is left out of synthesis (``ifndef SYNTHESIS``).
 
-The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the allocation table, the output slots and the snapshot FIFO are still inferred.
+The bin map of the allocation table is read by the pass and read and written by the host, so it is built by ``block_ram_dual``, which runs the DP16KD as a true dual-port RAM (port A reads and writes, port B reads) with both output registers. The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the allocation table's terminal table, the output slots and the snapshot FIFO are still inferred. The terminal table is read in the cycle after its address register, and an output register there would add a cycle to ``rd_mod``.
 
 Model
 -----

@@ -68,22 +68,25 @@ module alloc_table
   end
 
   // BIN MAP
-  // Retained RAMs: power-up contents are zero, every bin unallocated
-  logic [MAP_BITS-1:0] map_ram [2048];
-  logic [MAP_BITS-1:0] map_host_q, map_pass_q, map_q;
+  // Retained RAM: power-up contents are zero, every bin unallocated. Both ports read through the
+  // EBR output register, which takes the place of the second read register of each port. The
+  // pass port reads only for a pair's two bins.
+  logic [MAP_BITS-1:0] map_host_qq, map_q;
   logic [10:0]         map_host_addr, map_pass_addr;
-
-  initial for (int i = 0; i < 2048; i++) map_ram[i] = '0;
 
   assign map_host_addr = map_we ? map_waddr : {host_bank, host_addr[9:0]};
   assign map_pass_addr = step[1] ? {bank_q, pair_q, 1'b1} : {lead_info.table_bank, lead_info.pair[8:0], 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (map_we) map_ram[map_host_addr] <= map_wdata;
-    map_host_q <= map_ram[map_host_addr];
-    map_pass_q <= map_ram[map_pass_addr];
-    map_q      <= map_pass_q;
-  end
+  block_ram_dual #(.WIDTH(MAP_BITS), .DEPTH(2048)) map_ram (
+    .clk,
+    .a_write      (map_we),
+    .a_addr       (map_host_addr),
+    .a_write_data (map_wdata),
+    .a_read_data  (map_host_qq),
+    .b_read       (lead_valid || step[1]),
+    .b_addr       (map_pass_addr),
+    .b_read_data  (map_q)
+  );
 
   // TERMINAL TABLE
   // The terminal table holds each terminal's code for an allocated bin, the modulation plus 1,
@@ -149,14 +152,12 @@ module alloc_table
   end
 
   // HOST READ
-  logic                term_read_qq;
-  logic [1:0]          term_host_qq;
-  logic [MAP_BITS-1:0] map_host_qq;
+  logic       term_read_qq;
+  logic [1:0] term_host_qq;
 
   always_ff @(posedge clk) begin
     term_read_qq <= term_read_q;
     term_host_qq <= 2'(term_host_q - 3'd1);
-    map_host_qq  <= map_host_q;
   end
 
   assign host_rdata = term_read_qq ? {30'd0, term_host_qq} : 32'(map_host_qq);

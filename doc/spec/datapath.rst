@@ -345,6 +345,6 @@ With ``--placer static`` the symbol store did not finish placement on seeds 1 an
 
 ``scripts/run_ooc.py dp_regs`` (seed 1) gave 192.9 MHz with 645 LUT4 and 297 flops on db3ec8a, and 187.3 MHz with 431 LUT4 and 363 flops with the fourth read cycle (RTL of the commit that adds it). Both worst paths run from the registered read address through the local read select into ``local_q``, which the change does not touch.
 
-The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table is still inferred, so its reads go straight from the EBR into a register.
+The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table's bin map reads through the EBR output register on both ports (``block_ram_dual``), with the same latencies as the two read registers it replaces, and its pass port reads only in the two cycles of a pair's bins. The terminal table is still inferred, so its reads go straight from the EBR into a register. ``scripts/run_ooc.py`` (seed 1) gave 179.9 and 177.8 MHz with 4 and 6 DP16KD at one and two layers on db3ec8a, and 173.5 and 171.3 MHz with 3 and 4 DP16KD with the bin map in ``block_ram_dual`` (RTL of the commit that adds it). The worst path of all four runs is a terminal table read into its register, which the change does not touch, and the inferred bin map had taken one EBR more per 9 bits for its second read port.
 
-The estimate store takes 15 EBR per layer against the architecture's 8, because it keeps two banks of full-precision estimates. With the symbol store (16) and the allocation table (4 or 6), the unit needs 35 EBR in the shipping image and 52 in the upgrade, against 24 and 32 in the budget. No multipliers are used, against a budget of 4.
+The estimate store takes 15 EBR per layer against the architecture's 8, because it keeps two banks of full-precision estimates. With the symbol store (16) and the allocation table (3 or 4), the unit needs 34 EBR in the shipping image and 50 in the upgrade, against 24 and 32 in the budget. No multipliers are used, against a budget of 4.
