@@ -25,6 +25,8 @@ Pass schedule
 
 When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, with N = 768 (``BAND`` 0) or 816 (``BAND`` 1), where ``BAND`` is the value taken at the start of that symbol's frame. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
 
+In the cycle before a pass starts, the controller copies the waiting pass that will start (its symbol, frame, band, clean flag and symbol-start count, with the updates of that cycle) and its pilot flag into a register of its own, and the start decisions and the new record are taken from that copy. A slot never loads in the cycle before it starts, so the copy equals the slot in the start cycle, which the top-level testbench asserts at every start. The copy keeps the slot select and the pilot compare out of the start cycle, where they had been four LUT levels behind a slot register placed 48 rows from the record on upgrade seed 2 of the twenty-second release run (8.51 ns).
+
 ``pass_ctrl`` also sends a lead strobe 5 cycles before every pair strobe, with the same record. Only the allocation table uses it.
 
 The pass record ``pass_info_t`` is set at the start of each pass and changes only in ``pair``, ``first`` and ``last``:
@@ -142,7 +144,7 @@ The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map 
 Registers
 ---------
 
-Addresses are the low 12 bits of the datapath domain's register space. Settings have power-up values and are not changed by a datapath reset. Counters and status are cleared by it. Reads return their data 2 cycles after the request, and unused addresses read as zero.
+Addresses are the low 12 bits of the datapath domain's register space. Settings have power-up values and are not changed by a datapath reset. Counters and status are cleared by it. Reads return their data 4 cycles after the request, and unused addresses read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +222,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
      - forwarded
      - to the history buffers
 
-History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 2 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. Every read source (local registers, allocation table, history) is a register 2 cycles after the request, and the selection is registered once more, so read data leaves ``dp_regs`` 3 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 3. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
+History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 3 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. The history buffers answer from a register 3 cycles after the request, because their samples are read through the EBR output register (specification, Block RAM reads). The local registers and the allocation table answer from a register 2 cycles after the request and are registered once more to meet them. The selection is registered again, so read data leaves ``dp_regs`` 4 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 4. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
 
 Datapath top
 ------------
@@ -249,10 +251,10 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
      - reference or ADC lost, synchronized
    * - ``rq_*``
      - in, out
-     - register port, read data 3 cycles after ``rq_valid``
+     - register port, read data 4 cycles after ``rq_valid``
    * - ``hist_rq_*``
      - out, in
-     - forwarded register port, read data 2 cycles after ``hist_rq_valid``
+     - forwarded register port, read data 3 cycles after ``hist_rq_valid``
    * - ``out_valid``, ``out_info``, ``out_word``
      - out
      - output stream, one strobe per pair
@@ -339,6 +341,10 @@ Out of context, each module synthesized alone with ``yosys -p "read_slang [-G LA
 
 With ``--placer static`` the symbol store did not finish placement on seeds 1 and 2 (the analytic placer kept iterating for more than ten minutes on a design that is almost all EBR and registers), so its figure is from the same command with ``--placer heap``. The datapath top was synthesized only with stand-ins for the front end, FFT and combiner, so no figure is given for it here.
 
-The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table is still inferred, so its reads go straight from the EBR into a register.
+``scripts/run_ooc.py pass_ctrl`` (seed 1) gave 229.2 MHz with 177 LUT4 and 175 flops on db3ec8a, and 220.7 MHz with 191 LUT4 and 196 flops with the copy of the starting slot (RTL of the commit that adds it, on top of db3ec8a). The worst path now ends on the copy, through the slot's count compare and the slot select, which is the cycle before the start. Out of context the unit is small and placed compactly, so the figure does not show the distance that the change is for, which only the full device can show.
 
-The estimate store takes 15 EBR per layer against the architecture's 8, because it keeps two banks of full-precision estimates. With the symbol store (16) and the allocation table (4 or 6), the unit needs 35 EBR in the shipping image and 52 in the upgrade, against 24 and 32 in the budget. No multipliers are used, against a budget of 4.
+``scripts/run_ooc.py dp_regs`` (seed 1) gave 192.9 MHz with 645 LUT4 and 297 flops on db3ec8a, and 187.3 MHz with 431 LUT4 and 363 flops with the fourth read cycle (RTL of the commit that adds it). Both worst paths run from the registered read address through the local read select into ``local_q``, which the change does not touch.
+
+The symbol and estimate stores are read through the EBR output register (specification, Block RAM reads), and no collision logic is built for them because the pass never reads an address that is being written. The allocation table's bin map reads through the EBR output register on both ports (``block_ram_dual``), with the same latencies as the two read registers it replaces, and its pass port reads only in the two cycles of a pair's bins. The terminal table is still inferred, so its reads go straight from the EBR into a register. ``scripts/run_ooc.py`` (seed 1) gave 179.9 and 177.8 MHz with 4 and 6 DP16KD at one and two layers on db3ec8a, and 173.5 and 171.3 MHz with 3 and 4 DP16KD with the bin map in ``block_ram_dual`` (RTL of the commit that adds it). The worst path of all four runs is a terminal table read into its register, which the change does not touch, and the inferred bin map had taken one EBR more per 9 bits for its second read port.
+
+The estimate store takes 15 EBR per layer against the architecture's 8, because it keeps two banks of full-precision estimates. With the symbol store (16) and the allocation table (3 or 4), the unit needs 34 EBR in the shipping image and 50 in the upgrade, against 24 and 32 in the budget. No multipliers are used, against a budget of 4.
