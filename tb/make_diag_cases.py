@@ -103,6 +103,89 @@ def reset_cases(bins, layers):
     return cases
 
 
+# FIRST ACCESS AFTER A DOMAIN RESET
+# Each domain is held in reset twice from DOMAIN_RESET in mid-traffic. The first time a read of a
+# known value, the second time a write that is read back afterwards, reaches control in the first
+# control cycle after the reset ends. The host cannot clear the bit and reach control again within
+# one transaction, so the testbench keeps the reset request asserted past the clearing write
+# (hold_reset) and lets it go for first_read and first_write. FAULT[8] and ERROR_COUNT, set by the
+# read during the reset, are cleared before and must stay clear.
+BIN_MAP_SPARE = 0x1400 + 1000           # a bin map entry that no pass uses
+CLEAR_ERRORS = ["write 3 100", "write 5 0"]
+NO_ERRORS = ["read 3 100 0", "read 5 ffffffff 0"]
+
+
+def held_reset(bit, during=None):
+    lines = ["write 4 %x" % (1 << bit)] + (["read_error %x" % during] if during else [])
+    return lines + ["hold_reset %d" % bit, "write 4 0"]
+
+
+def first_access_cases(bins, layers):
+    cases = []
+    tag = "%d_%dl" % (bins, layers)
+    short = {"same_as": "short_" + tag, "layers": layers}
+    gap = RESET_GAP_US[(bins, layers)]
+
+    # Datapath between the passes of symbols 3 and 4 of frame 1, both holds ending before the
+    # strobe of frame 2, as dp_reset_768_1l
+    dp_events = [{"kind": "dp_reset", "frame": 1, "symbol": 4, "pair": 0}] + lost_all(2, 4)
+    commands = (["mark datapath reset, first access"] + held_reset(4, 0x1000) + CLEAR_ERRORS
+                + ["first_read 4 1000 ff 8"] + held_reset(4)
+                + ["first_write 4 %x 3c" % BIN_MAP_SPARE, "read %x ffff 3c" % BIN_MAP_SPARE] + NO_ERRORS
+                + ["read 2000 fff 960", "read 6 0 0"])
+    cases.append(case(
+        "first_access_dp_" + tag, dict(stimulus(scenario_of(layers), bins, layers, dp_events), frames=6), 0,
+        check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True},
+        events=[{"at": [1, 0, 75.25 + gap - WRITE_US], "do": "\n".join(commands)}]))
+
+    # Link in symbol 3 of frame 1, as link_reset_768_1l. LANE_CONSTANT drives no lane.
+    commands = (["mark link reset, first access"] + held_reset(5, 0x2000) + CLEAR_ERRORS
+                + ["first_read 5 2000 fff 960"] + held_reset(5)
+                + ["first_write 5 2002 13579bdf", "read 2002 ffffffff 13579bdf"] + NO_ERRORS
+                + ["read 2001 ffff %x" % LANE_DEFAULT[layers], "read 1000 ff 8"])
+    cases.append(case("first_access_link_" + tag, short, 1, check=link_reset_check(bins),
+                      events=[{"at": [1, 3, 5.0], "do": "\n".join(commands)}]))
+
+    # SDRAM domain: SNAP_CTRL keeps its power-up value, SNAP_ADDR is cleared by the reset
+    commands = (["mark sdram reset, first access"] + held_reset(6, 0x3000) + CLEAR_ERRORS
+                + ["first_read 6 3000 3fff0000 20000000"] + held_reset(6)
+                + ["first_write 6 3002 2aa", "read 3002 7fffff 2aa", "read 3001 80 0"] + NO_ERRORS
+                + ["read 1000 ff 8"])
+    cases.append(case("first_access_sdram_" + tag, short, 0,
+                      events=[{"at": [1, 3, 5.0], "do": "\n".join(commands)}]))
+
+    # Capture domains have no register port of their own. Their state is read through HIST_STATUS
+    # of the antenna that HIST_CTRL selects, over the datapath crossing, which stays ready: the
+    # reset has cleared the alignment and pattern-error counts and dropped the antenna. The write
+    # selects the antenna again with another POST, and the power-up HIST_CTRL is restored last.
+    for a in range(4):
+        lost = [{"kind": "antenna_lost", "frame": 0, "symbol": 5, "antenna": a, "end_frame": 5}]
+        select = 0x02000008 | (a << 4)
+        commands = (["mark capture %d reset, first access" % a, "write 100c %x" % select] + held_reset(a)
+                    + ["first_read %d 100e ffff0008 0" % a] + held_reset(a)
+                    + ["first_write %d 100c %x" % (a, select ^ 0x03000000), "read 100c 3ff003c %x" % (select ^ 0x03000000),
+                       "read 100e ffff0008 0", "write 100c 2000008"])
+        cases.append(case("first_access_cap%d_%s" % (a, tag),
+                          dict(stimulus(scenario_of(layers), bins, layers, lost), frames=7), a % 2,
+                          check={"recovery": 0},
+                          events=[{"at": [0, 5, 0.5], "do": "\n".join(commands)}]))
+
+    # Control reset twice in the gap after the pass of symbol 2 of frame 1, each oscillator stop
+    # followed by about 22 us without the control clock, so that both end before the strobe of
+    # frame 2. SCRATCH is kept through a control reset, and the reset clears FAULT and ERROR_COUNT.
+    ctrl_events = [{"kind": "dp_reset", "frame": 1, "symbol": 3, "pair": 0}] + lost_all(2, 4)
+    commands = ["write 6 5aa5c33c", "osc_stop 2000", "first_read ctrl 6 ffffffff 5aa5c33c",
+                "osc_stop 2000", "first_write ctrl 6 a55a3cc3", "read 6 ffffffff a55a3cc3",
+                "read 3 71f 0", "read 5 ffffffff 0", "read 2000 fff 960", "read 1000 ff 8"]
+    cases.append(case(
+        "first_access_ctrl_" + tag, dict(stimulus(scenario_of(layers), bins, layers, ctrl_events), frames=6), 1,
+        check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True,
+               "may_be_invalid": [[1, s] for s in range(2, 8)],
+               "may_be_missing": [[1, s] for s in range(2, 8)]},
+        events=[{"at": [1, 0, symbol_end(2) + gap - WRITE_US], "do": "\n".join(commands)}]))
+    return cases
+
+
 # HISTORY BUFFERS
 HIST_LOSS = 0x8
 HIST_LEVEL = 0x4
@@ -279,7 +362,8 @@ def snapshot_cases():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers) + hist_cases(bins, layers)]
-    for spec in resets + lane_cases() + status_cases() + snapshot_cases():
+    first = [spec for bins, layers in BANDS for spec in first_access_cases(bins, layers)]
+    for spec in resets + first + lane_cases() + status_cases() + snapshot_cases():
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(ROOT))

@@ -348,6 +348,211 @@ task automatic read_at_release(input logic [15:0] address, input logic [31:0] ex
 endtask
 `endif
 
+// FIRST ACCESS AFTER A DOMAIN RESET
+// Domains are numbered as the bits of DOMAIN_RESET, and control is 7. The host cannot clear a bit
+// of DOMAIN_RESET and reach control again sooner than one QSPI transaction later, so hold_reset
+// keeps the domain's reset request asserted past the clearing write. first_read and first_write
+// then let it go at the time that ends the reset in the control cycle before their access reaches
+// the register bus, and check that it did.
+`ifndef TB_NETLIST
+localparam int ACCESS_EDGES = 3;                   // control edges from the last SCK rise to the access strobe
+
+logic [6:0] request_held = '0;
+realtime    reset_end [8] = '{8{-1.0}};            // last fall of each domain's reset
+realtime    access_strobe = -1.0;                  // control edge of the last access strobe to the bus
+realtime    select_edge = -1.0;                    // control edge that last sampled qspi_cs_n low first
+realtime    select_fall = -1.0;                    // last fall of qspi_cs_n at the pin
+realtime    crossing_start = -1.0;                 // control edge of the last start to a crossing
+realtime    crossing_done = -1.0;                  // control edge that ended the last crossing access
+logic       crossing_error = 1'b0;
+
+always @(negedge dut.cap_rst[0]) reset_end[0] = $realtime;
+always @(negedge dut.cap_rst[1]) reset_end[1] = $realtime;
+always @(negedge dut.cap_rst[2]) reset_end[2] = $realtime;
+always @(negedge dut.cap_rst[3]) reset_end[3] = $realtime;
+always @(negedge dut.dp_rst)     reset_end[4] = $realtime;
+always @(negedge dut.link_rst)   reset_end[5] = $realtime;
+always @(negedge dut.sdram_rst)  reset_end[6] = $realtime;
+always @(negedge dut.ctrl_rst)   reset_end[7] = $realtime;
+
+always @(posedge dut.u_control.access) access_strobe = $realtime;
+always @(negedge dut.u_control.u_qspi.cs_sync[0]) select_edge = $realtime;
+always @(negedge qspi_cs_n) select_fall = $realtime;
+always @(posedge dut.xq_start[1] or posedge dut.xq_start[2] or posedge dut.xq_start[3]) crossing_start = $realtime;
+
+// Values before the edge, so the one-cycle done strobe is seen at the edge after it
+always @(posedge dut.ctrl_clk) begin
+  if (|dut.xq_done) begin
+    crossing_done = $realtime;
+    crossing_error = |(dut.xq_done & dut.xq_error);
+  end
+end
+
+// Domain edges from the fall of the request to the end of the reset: the three stages of
+// reset_sync, and for the link two more flops into link_reset, its start decision and four start
+// cycles.
+function automatic int release_edges(input int d);
+  return (d == 5) ? 10 : 3;
+endfunction
+
+task automatic domain_edge(input int d);
+  case (d)
+    0:       @(posedge adc_dco[0]);
+    1:       @(posedge adc_dco[1]);
+    2:       @(posedge adc_dco[2]);
+    3:       @(posedge adc_dco[3]);
+    4:       @(posedge dut.dp_clk);
+    5:       @(posedge dut.link_domain_clk);
+    default: @(posedge dut.sdram_clock);
+  endcase
+endtask
+
+task automatic hold_request(input int d, input logic hold);
+  case (d)
+    0:       if (hold) force dut.cap_reset_req[0] = 1'b1; else release dut.cap_reset_req[0];
+    1:       if (hold) force dut.cap_reset_req[1] = 1'b1; else release dut.cap_reset_req[1];
+    2:       if (hold) force dut.cap_reset_req[2] = 1'b1; else release dut.cap_reset_req[2];
+    3:       if (hold) force dut.cap_reset_req[3] = 1'b1; else release dut.cap_reset_req[3];
+    4:       if (hold) force dut.dp_reset_req = 1'b1; else release dut.dp_reset_req;
+    5:       if (hold) force dut.link_reset_req = 1'b1; else release dut.link_reset_req;
+    default: if (hold) force dut.sdram_reset_req = 1'b1; else release dut.sdram_reset_req;
+  endcase
+  request_held[d] = hold;
+  if (hold) $fwrite(log_file, "E %0d reset request of domain %0d held\n", now_ps(), d);
+  else      $fwrite(log_file, "E %0d reset request of domain %0d let go\n", now_ps(), d);
+endtask
+
+task automatic hold_reset(input int d);
+  if (d < 0 || d > 6) begin
+    fail($sformatf("hold_reset: no domain %0d", d));
+    return;
+  end
+  hold_request(d, 1'b1);
+endtask
+
+function automatic string access_kind(input logic write);
+  string kind;
+  kind = write ? "write" : "read";
+  return kind;
+endfunction
+
+task automatic access_at_release(input int d, input logic write, input logic [15:0] address,
+                                 input logic [31:0] data, input logic [31:0] mask);
+  realtime start, ctrl_period, domain_last, domain_period, strobe, end_edge, let_go;
+  realtime deadline;
+  logic [31:0] value;
+  logic error;
+  int   crossing, waited;
+  string name;
+  name = $sformatf("%s %04h after the reset of domain %0d", access_kind(write), address, d);
+  if (d < 0 || d > 6 || !request_held[d]) begin
+    fail($sformatf("%s: no reset request held", name));
+    return;
+  end
+
+  // clock phases, measured just before the access starts
+  domain_edge(d);
+  domain_last = $realtime;
+  domain_edge(d);
+  domain_period = $realtime - domain_last;
+  domain_last = $realtime;
+  @(posedge dut.ctrl_clk);
+  start = $realtime;
+  @(posedge dut.ctrl_clk);
+  ctrl_period = $realtime - start;
+  start = $realtime;
+
+  // Every SCK rise falls in the middle of a control cycle. The reset ends at the domain edge
+  // nearest the middle of the control cycle before the access strobe.
+  strobe = start + ($floor((write ? 13.5 : 5.5) * sck_period / ctrl_period) + ACCESS_EDGES) * ctrl_period;
+  end_edge = domain_last + $floor((strobe - ctrl_period / 2.0 - domain_last) / domain_period + 0.5) * domain_period;
+  let_go = end_edge - (release_edges(d) - 0.5) * domain_period;
+  fork
+    begin
+      if (write) qspi_write(address, data);
+      else       qspi_read(address, value, error);
+    end
+    begin
+      wait_until(let_go);
+      hold_request(d, 1'b0);
+    end
+  join
+
+  // a write reports nothing at the pins, so its end is taken from the bus
+  deadline = $realtime + 2.0e6;
+  while (crossing_done < access_strobe && $realtime < deadline) @(posedge dut.ctrl_clk);
+
+  $fwrite(log_file, "E %0d %s: reset ended %0d ps, access strobe %0d ps, crossing start %0d ps, end %0d ps, error %0d\n",
+          now_ps(), name, longint'(reset_end[d]), longint'(access_strobe), longint'(crossing_start),
+          longint'(crossing_done), crossing_error);
+  if (reset_end[d] < start || access_strobe < start)
+    fail($sformatf("%s: no reset end or no access strobe during the transaction", name));
+  else if (access_strobe <= reset_end[d] || access_strobe - reset_end[d] > ctrl_period + 0.5)
+    fail($sformatf("%s: access strobe %.2f ns after the reset ended, not in the first control cycle after it",
+                   name, (access_strobe - reset_end[d]) / 1.0e3));
+
+  // The access waits for its own domain's crossing: ready 9 domain cycles after the reset, seen by
+  // control up to three control cycles later and started at the next edge.
+  crossing = int'(address[15:12]);
+  if (crossing_done < access_strobe || crossing_start < access_strobe)
+    fail($sformatf("%s: the crossing access did not end", name));
+  else if (crossing_error)
+    fail($sformatf("%s: the crossing access ended with an error", name));
+  else if (crossing == d - 3) begin
+    waited = int'((crossing_start - access_strobe) / ctrl_period + 0.5) - 2;
+    $fwrite(log_file, "E %0d %s: held %0d control cycles for the crossing\n", now_ps(), name, waited);
+    if (waited < 1 || crossing_start - reset_end[d] > 9.0 * domain_period + 4.0 * ctrl_period + 0.5)
+      fail($sformatf("%s: started in the crossing after %0d control cycles, %.2f ns after the reset, expected to wait for ready, at most 9 domain and 4 control cycles",
+                     name, waited, (crossing_start - reset_end[d]) / 1.0e3));
+  end
+  if (!write && (error !== 1'b0 || ((value ^ data) & mask) !== 32'h0))
+    fail($sformatf("%s: %08h error %0d, expected %08h under mask %08h", name, value, error, data, mask));
+endtask
+
+// The control reset comes from PLL_OSC, so the transaction starts in the middle of the first
+// control cycle after it, and the slave samples qspi_cs_n low at the edge that ends that cycle.
+task automatic access_after_control_reset(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                          input logic [31:0] mask);
+  realtime deadline, ctrl_period;
+  logic [31:0] value;
+  logic error;
+  string name;
+  name = $sformatf("%s %04h after the control reset", access_kind(write), address);
+  ctrl_period = OSC_PERIOD / 2.0;
+  deadline = $realtime + 200.0e6;
+  while (dut.ctrl_rst !== 1'b1 && $realtime < deadline) @(posedge dut.ctrl_clk or posedge dut.ctrl_rst);
+  while (dut.ctrl_rst !== 1'b0 && $realtime < deadline) @(negedge dut.ctrl_rst or posedge dut.ctrl_clk);
+  if (dut.ctrl_rst !== 1'b0) begin
+    fail($sformatf("%s: the control reset did not end within 200 us", name));
+    return;
+  end
+  #(ctrl_period / 2.0);
+  if (write) qspi_write(address, data);
+  else       qspi_read(address, value, error);
+  $fwrite(log_file, "E %0d %s: reset ended %0d ps, qspi_cs_n fell %0d ps and was first sampled low %0d ps\n",
+          now_ps(), name, longint'(reset_end[7]), longint'(select_fall), longint'(select_edge));
+  if (select_fall <= reset_end[7] || select_fall >= reset_end[7] + ctrl_period)
+    fail($sformatf("%s: qspi_cs_n fell %.2f ns after the reset ended, not in the first control cycle after it",
+                   name, (select_fall - reset_end[7]) / 1.0e3));
+  else if (select_edge - reset_end[7] < ctrl_period - 0.5 || select_edge - reset_end[7] > ctrl_period + 0.5)
+    fail($sformatf("%s: qspi_cs_n low first sampled %.2f ns after the reset ended, not at the end of the first control cycle",
+                   name, (select_edge - reset_end[7]) / 1.0e3));
+  if (!write && (error !== 1'b0 || ((value ^ data) & mask) !== 32'h0))
+    fail($sformatf("%s: %08h error %0d, expected %08h under mask %08h", name, value, error, data, mask));
+endtask
+
+task automatic first_access(input string domain, input logic write, input logic [15:0] address,
+                            input logic [31:0] data, input logic [31:0] mask);
+  int d;
+  if (domain == "ctrl") begin
+    access_after_control_reset(write, address, data, mask);
+    return;
+  end
+  d = domain.atoi();
+  access_at_release(d, write, address, data, mask);
+endtask
+`endif
+
 // SNAPSHOTS
 // The SDRAM model sits behind board delays: clock and commands reach it 4.5 ns after the pins,
 // and read data comes back 1.5 ns later, a 6 ns round trip. The model sees the controller's data
@@ -570,6 +775,7 @@ task automatic diag_command(input string command, input int file, output logic h
   int          code, a, b, c, d;
   logic [31:0] x, y, z;
   real         value;
+  string       name;
   handled = 1'b1;
   if (command == "hist_spike") begin
     code = $fscanf(file, "%d %d %d %d", a, b, c, d);
@@ -604,6 +810,15 @@ task automatic diag_command(input string command, input int file, output logic h
   end else if (command == "expect_pairs") begin
     code = $fscanf(file, "%d %d %d", a, b, c);
     expect_reset_pairs(a, b, c);
+  end else if (command == "hold_reset") begin
+    code = $fscanf(file, "%d", a);
+    hold_reset(a);
+  end else if (command == "first_read") begin
+    code = $fscanf(file, "%s %h %h %h", name, x, y, z);
+    first_access(name, 1'b0, x[15:0], z, y);
+  end else if (command == "first_write") begin
+    code = $fscanf(file, "%s %h %h", name, x, y);
+    first_access(name, 1'b1, x[15:0], y, 32'h0);
 `endif
   end else if (command == "snap_wait") begin
     code = $fscanf(file, "%f", value);
