@@ -359,11 +359,83 @@ def snapshot_cases():
     return [layer, raw, stop]
 
 
+# UPGRADE TWINS
+# The counter, QSPI-fault, pivot-count and snapshot cases again at 816 bins in the two-layer image.
+# The two-layer scenario keeps every pivot above the power-up floor, so the pivot case raises it to
+# 0x4000, which puts up to 584 bins of a pass under it. The last factor output of a pass
+# comes about 1 us later than at 768 bins, so the count windows start 0.5 us later. The layer
+# snapshot takes layer 2, which only the upgrade has.
+UPGRADE_PIVOT_FLOOR = 0x4000
+UPGRADE_COUNT_GAP_US = 39.0
+
+
+def upgrade_pivot_counts():
+    from cambric import scenarios, top
+    scenario = scenarios.make("two_layer", 816, frame_len=8, frames=3, quiet_frames=0)
+    scenario.settings["pivot_floor"] = UPGRADE_PIVOT_FLOOR
+    capture = scenarios.generate(scenario, first_sample=-4 * 1152, post_samples=4 * 1152)
+    outputs = top.Receiver(scenario.config(capture)).run(capture.adc, capture.first_sample, scenario.frames)
+    return {output.index: output.below_floor for output in outputs}
+
+
+def upgrade_twin_cases():
+    cases = []
+    short = {"same_as": "short_816_2l", "layers": 2}
+
+    counts = upgrade_pivot_counts()
+    events = []
+    for first, last in [((0, 3), (0, 6)), ((1, 2), (2, 1))]:
+        clear_at = [first[0], 0, symbol_end(first[1] - 1) + UPGRADE_COUNT_GAP_US - WRITE_US]
+        read_at = [last[0], 0, symbol_end(last[1]) + UPGRADE_COUNT_GAP_US - READ_US]
+        total = sum(counts[key] for key in counts if first <= key <= last)
+        events.append({"at": clear_at, "do": "write 1009 0"})
+        events.append({"at": read_at, "do": "read 1009 ffffffff %x" % total})
+    setup = dict(stimulus("two_layer", 816, 2), settings={"pivot_floor": UPGRADE_PIVOT_FLOOR})
+    cases.append(case("diag_pivot_816_2l", setup, 0, events=events))
+
+    # 816 bins leave 96 link cycles between symbols, so the drop of 300 skips symbol 1.7 here too
+    cases.append(case(
+        "diag_counts_816_2l", short, 1, latency=2600,
+        events=[{"at": [0, 2, 0.0], "do": "write 2004 0\nwrite 2005 e\nwrite 3 71f\nwrite 5 0"},
+                {"at": [0, 3, 0.0], "do": "write 2000 %x" % 3000},
+                {"at": [1, 3, 0.0], "do": "write 2000 %x" % 2700},
+                {"at": [2, 7, 0.0], "do": "read 2004 ffffffff 2\nread 2005 6 2\nread 1010 ffff 0\n"
+                                        "read 3 71f 0\nread 5 ffffffff 0"}],
+        check={"may_be_missing": [[1, 7]]}))
+
+    cases.append(case(
+        "diag_qspi_816_2l", short, 0,
+        events=[{"at": [0, 2, 0.0], "do": "write 3 71f\nwrite 5 0\nwrite 6 c0ffee\nqspi_cut 9\nread 3 71f 200\n"
+                                        "read 5 ffffffff 1\nread 6 ffffffff c0ffee\nqspi_unknown 5a\n"
+                                        "read 3 71f 200\nread 5 ffffffff 2\nread 6 ffffffff c0ffee\n"
+                                        "read_error 4000\nread 3 71f 700\nread 5 ffffffff 3\n"
+                                        "write 3 200\nread 3 71f 500\nwrite 5 1\nread 5 ffffffff 0\n"
+                                        "write 3 71f\nread 3 71f 0\nread 1000 ff 8\nread 2000 fff 960"}]))
+
+    cases.append(case(
+        "diag_snap_layer_816_2l", short, 0, tail_frames=32,
+        events=[{"at": [0, 4, 0.0], "do": "write 3000 40011"},
+                {"at": [0, 4, 5.0], "do": "write 3000 40012"},
+                {"at": [0, 7, 0.0], "do": "snap_wait 200.0\nsnap_read 2048\nsnap_layer 816 1"}]))
+    cases.append(case(
+        "diag_snap_raw_816_2l", short, 1, tail_frames=20,
+        events=[{"at": [0, 2, 0.0], "do": "write 3000 20061"},
+                {"at": [0, 2, 5.0], "do": "write 3000 20062"},
+                {"at": [0, 5, 0.0], "do": "snap_wait 200.0\nsnap_read 1536\nsnap_raw 1"}]))
+    cases.append(case(
+        "diag_snap_stop_816_2l", short, 0,
+        events=[{"at": [0, 3, 0.0], "do": "write 3000 20001\nread 3001 1 1"},
+                {"at": [0, 5, 0.0], "do": "write 3002 10\nread 3003 ffffffff 0\nread 3002 7fffff 10\n"
+                                        "read 3001 41 41\nwrite 3000 20004\npoll 3001 13 12 50.0\nwrite 3001 0\n"
+                                        "read 3001 40 0\nread 3006 ffffffff 0\nread 1000 ff 8"}]))
+    return cases
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers) + hist_cases(bins, layers)]
     first = [spec for bins, layers in BANDS for spec in first_access_cases(bins, layers)]
-    for spec in resets + first + lane_cases() + status_cases() + snapshot_cases():
+    for spec in resets + first + lane_cases() + status_cases() + snapshot_cases() + upgrade_twin_cases():
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(ROOT))
