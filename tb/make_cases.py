@@ -242,6 +242,40 @@ def strobe_cases():
     return cases
 
 
+def strobe_upgrade_cases():
+    # The strobe cases of strobe_cases at 816 bins in the two-layer image. The pilot pass of symbol 0
+    # and the data passes end about 0.7 us later than at 768 bins and one layer (RESET_GAP_US), so
+    # the sweep's reference stop and the datapath reset of strobe_reset come 0.7 and 0.4 us later,
+    # still ahead of the next pass.
+    cases = []
+    short = {"same_as": "short_816_2l", "layers": 2}
+    cases.append(case("strobe_stop_816_2l", short, 1, strobes=1))
+    cases.append(case("strobe_sweep_816_2l", short, 1, latency="floor",
+                      sweep={"parts": [list(range(8)), [0] + list(range(8, 16))], "stop_us": 20.0,
+                             "stop": [2, 18.2]}))
+
+    delays = [1.0, 6.0, 9.0, 14.0, 17.0, 21.0]
+    cases.append(case("strobe_width_816_2l", short, 0,
+                      strobe_setup=["strobe_width 10.2", "strobe_delay %.1f" % delays[0]],
+                      events=[{"at": [frame, 4, 0.0], "do": "strobe_delay %.1f" % delay}
+                              for frame, delay in zip(range(-2, 4), delays[1:])]
+                      + [{"at": [3, 2, 0.0], "do": "read 1010 ffffffff 0"}],
+                      check={"timeline_starts": True}))
+
+    dp_events = [{"kind": "dp_reset", "frame": 2, "symbol": 6, "pair": 0}] + [
+        {"kind": "antenna_lost", "frame": 4, "symbol": 0, "antenna": a, "end_frame": 6} for a in range(4)]
+    lost = [[0, 5], [0, 6], [0, 7]] + [[1, s] for s in range(8)]
+    cases.append(case("strobe_reset_816_2l", dict(stimulus("two_layer", 816, 2, dp_events), frames=8), 1,
+                      strobe_setup=["strobe_width 4000"],
+                      events=[{"at": [0, 7, 17.0], "do": "mark link reset\nwrite 4 20\nwrite 4 0"},
+                              {"at": [2, 7, 17.9], "do": "mark dp reset\nwrite 4 10\nwrite 4 0"},
+                              {"at": [5, 4, 0.0], "do": "read 1010 ffffffff 0"}],
+                      check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True, "timeline_starts": True,
+                             "release_in_strobe": ["link_release", "dp_release"],
+                             "may_be_invalid": lost, "may_be_missing": lost}))
+    return cases
+
+
 def handover_cases():
     # Handover scenario: blocks move to a new terminal and one terminal changes modulation, through
     # a table load into the inactive bank and a TABLE_SWAP naming the frame. Loading 768 or 816 bin
@@ -352,7 +386,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers)]
     for spec in (main_cases() + latency_cases() + fault_cases() + resets + frame32_cases() + strobe_cases()
-                 + handover_cases() + reference_cases() + clock_loss_cases() + rate_cases()):
+                 + strobe_upgrade_cases() + handover_cases() + reference_cases() + clock_loss_cases() + rate_cases()):
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(CASES.parent.parent))
