@@ -362,11 +362,12 @@ def snapshot_cases():
 # UPGRADE TWINS
 # The counter, QSPI-fault, pivot-count and snapshot cases again at 816 bins in the two-layer image.
 # The two-layer scenario keeps every pivot above the power-up floor, so the pivot case raises it to
-# 0x4000, which puts up to 584 bins of a pass under it. The last factor output of a pass
-# comes about 1 us later than at 768 bins, so the count windows start 0.5 us later. The layer
-# snapshot takes layer 2, which only the upgrade has.
+# 0x4000, which puts up to 584 bins of a pass under it. The factor outputs of a pass end about
+# 38.6 us after its symbol's end, 1.3 us later than at 768 bins, and those of the next pass start 40.8 us
+# after it, so the count windows are aimed at 39.6 us. The layer snapshot takes layer 2, which
+# only the upgrade has.
 UPGRADE_PIVOT_FLOOR = 0x4000
-UPGRADE_COUNT_GAP_US = 39.0
+UPGRADE_COUNT_GAP_US = 39.6
 
 
 def upgrade_pivot_counts():
