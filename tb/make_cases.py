@@ -243,10 +243,9 @@ def strobe_cases():
 
 
 def strobe_upgrade_cases():
-    # The strobe cases of strobe_cases at 816 bins in the two-layer image. The pilot pass of symbol 0
-    # and the data passes end about 0.7 us later than at 768 bins and one layer (RESET_GAP_US), so
-    # the sweep's reference stop and the datapath reset of strobe_reset come 0.7 and 0.4 us later,
-    # still ahead of the next pass.
+    # The strobe cases of strobe_cases at 816 bins in the two-layer image. The passes end later than
+    # at 768 bins with one layer (RESET_GAP_US), so the sweep's reference stop and the datapath reset
+    # of strobe_reset come 0.7 and 0.4 us later, still ahead of the next pass.
     cases = []
     short = {"same_as": "short_816_2l", "layers": 2}
     cases.append(case("strobe_stop_816_2l", short, 1, strobes=1))
