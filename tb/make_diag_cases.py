@@ -103,6 +103,89 @@ def reset_cases(bins, layers):
     return cases
 
 
+# FIRST ACCESS AFTER A DOMAIN RESET
+# Each domain is held in reset twice from DOMAIN_RESET in mid-traffic. The first time a read of a
+# known value, the second time a write that is read back afterwards, reaches control in the first
+# control cycle after the reset ends. The host cannot clear the bit and reach control again within
+# one transaction, so the testbench keeps the reset request asserted past the clearing write
+# (hold_reset) and lets it go for first_read and first_write. FAULT[8] and ERROR_COUNT, set by the
+# read during the reset, are cleared before and must stay clear.
+BIN_MAP_SPARE = 0x1400 + 1000           # a bin map entry that no pass uses
+CLEAR_ERRORS = ["write 3 100", "write 5 0"]
+NO_ERRORS = ["read 3 100 0", "read 5 ffffffff 0"]
+
+
+def held_reset(bit, during=None):
+    lines = ["write 4 %x" % (1 << bit)] + (["read_error %x" % during] if during else [])
+    return lines + ["hold_reset %d" % bit, "write 4 0"]
+
+
+def first_access_cases(bins, layers):
+    cases = []
+    tag = "%d_%dl" % (bins, layers)
+    short = {"same_as": "short_" + tag, "layers": layers}
+    gap = RESET_GAP_US[(bins, layers)]
+
+    # Datapath between the passes of symbols 3 and 4 of frame 1, both holds ending before the
+    # strobe of frame 2, as dp_reset_768_1l
+    dp_events = [{"kind": "dp_reset", "frame": 1, "symbol": 4, "pair": 0}] + lost_all(2, 4)
+    commands = (["mark datapath reset, first access"] + held_reset(4, 0x1000) + CLEAR_ERRORS
+                + ["first_read 4 1000 ff 8"] + held_reset(4)
+                + ["first_write 4 %x 3c" % BIN_MAP_SPARE, "read %x ffff 3c" % BIN_MAP_SPARE] + NO_ERRORS
+                + ["read 2000 fff 960", "read 6 0 0"])
+    cases.append(case(
+        "first_access_dp_" + tag, dict(stimulus(scenario_of(layers), bins, layers, dp_events), frames=6), 0,
+        check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True},
+        events=[{"at": [1, 0, 75.25 + gap - WRITE_US], "do": "\n".join(commands)}]))
+
+    # Link in symbol 3 of frame 1, as link_reset_768_1l. LANE_CONSTANT drives no lane.
+    commands = (["mark link reset, first access"] + held_reset(5, 0x2000) + CLEAR_ERRORS
+                + ["first_read 5 2000 fff 960"] + held_reset(5)
+                + ["first_write 5 2002 13579bdf", "read 2002 ffffffff 13579bdf"] + NO_ERRORS
+                + ["read 2001 ffff %x" % LANE_DEFAULT[layers], "read 1000 ff 8"])
+    cases.append(case("first_access_link_" + tag, short, 1, check=link_reset_check(bins),
+                      events=[{"at": [1, 3, 5.0], "do": "\n".join(commands)}]))
+
+    # SDRAM domain: SNAP_CTRL keeps its power-up value, SNAP_ADDR is cleared by the reset
+    commands = (["mark sdram reset, first access"] + held_reset(6, 0x3000) + CLEAR_ERRORS
+                + ["first_read 6 3000 3fff0000 20000000"] + held_reset(6)
+                + ["first_write 6 3002 2aa", "read 3002 7fffff 2aa", "read 3001 80 0"] + NO_ERRORS
+                + ["read 1000 ff 8"])
+    cases.append(case("first_access_sdram_" + tag, short, 0,
+                      events=[{"at": [1, 3, 5.0], "do": "\n".join(commands)}]))
+
+    # Capture domains have no register port of their own. Their state is read through HIST_STATUS
+    # of the antenna that HIST_CTRL selects, over the datapath crossing, which stays ready: the
+    # reset has cleared the alignment and pattern-error counts and dropped the antenna. The write
+    # selects the antenna again with another POST, and the power-up HIST_CTRL is restored last.
+    for a in range(4):
+        lost = [{"kind": "antenna_lost", "frame": 0, "symbol": 5, "antenna": a, "end_frame": 5}]
+        select = 0x02000008 | (a << 4)
+        commands = (["mark capture %d reset, first access" % a, "write 100c %x" % select] + held_reset(a)
+                    + ["first_read %d 100e ffff0008 0" % a] + held_reset(a)
+                    + ["first_write %d 100c %x" % (a, select ^ 0x03000000), "read 100c 3ff003c %x" % (select ^ 0x03000000),
+                       "read 100e ffff0008 0", "write 100c 2000008"])
+        cases.append(case("first_access_cap%d_%s" % (a, tag),
+                          dict(stimulus(scenario_of(layers), bins, layers, lost), frames=7), a % 2,
+                          check={"recovery": 0},
+                          events=[{"at": [0, 5, 0.5], "do": "\n".join(commands)}]))
+
+    # Control reset twice in the gap after the pass of symbol 2 of frame 1, each oscillator stop
+    # followed by about 22 us without the control clock, so that both end before the strobe of
+    # frame 2. SCRATCH is kept through a control reset, and the reset clears FAULT and ERROR_COUNT.
+    ctrl_events = [{"kind": "dp_reset", "frame": 1, "symbol": 3, "pair": 0}] + lost_all(2, 4)
+    commands = ["write 6 5aa5c33c", "osc_stop 2000", "first_read ctrl 6 ffffffff 5aa5c33c",
+                "osc_stop 2000", "first_write ctrl 6 a55a3cc3", "read 6 ffffffff a55a3cc3",
+                "read 3 71f 0", "read 5 ffffffff 0", "read 2000 fff 960", "read 1000 ff 8"]
+    cases.append(case(
+        "first_access_ctrl_" + tag, dict(stimulus(scenario_of(layers), bins, layers, ctrl_events), frames=6), 1,
+        check={"recovery": [1, 2, 3, 4], "frame_count_restarts": True,
+               "may_be_invalid": [[1, s] for s in range(2, 8)],
+               "may_be_missing": [[1, s] for s in range(2, 8)]},
+        events=[{"at": [1, 0, symbol_end(2) + gap - WRITE_US], "do": "\n".join(commands)}]))
+    return cases
+
+
 # HISTORY BUFFERS
 HIST_LOSS = 0x8
 HIST_LEVEL = 0x4
@@ -276,10 +359,84 @@ def snapshot_cases():
     return [layer, raw, stop]
 
 
+# UPGRADE TWINS
+# The counter, QSPI-fault, pivot-count and snapshot cases again at 816 bins in the two-layer image.
+# The two-layer scenario keeps every pivot above the power-up floor, so the pivot case raises it to
+# 0x4000, which puts up to 584 bins of a pass under it. The factor outputs of a pass end about
+# 38.6 us after its symbol's end, 1.3 us later than at 768 bins, and those of the next pass start 40.8 us
+# after it, so the count windows are aimed at 39.6 us. The layer snapshot takes layer 2, which
+# only the upgrade has.
+UPGRADE_PIVOT_FLOOR = 0x4000
+UPGRADE_COUNT_GAP_US = 39.6
+
+
+def upgrade_pivot_counts():
+    from cambric import scenarios, top
+    scenario = scenarios.make("two_layer", 816, frame_len=8, frames=3, quiet_frames=0)
+    scenario.settings["pivot_floor"] = UPGRADE_PIVOT_FLOOR
+    capture = scenarios.generate(scenario, first_sample=-4 * 1152, post_samples=4 * 1152)
+    outputs = top.Receiver(scenario.config(capture)).run(capture.adc, capture.first_sample, scenario.frames)
+    return {output.index: output.below_floor for output in outputs}
+
+
+def upgrade_twin_cases():
+    cases = []
+    short = {"same_as": "short_816_2l", "layers": 2}
+
+    counts = upgrade_pivot_counts()
+    events = []
+    for first, last in [((0, 3), (0, 6)), ((1, 2), (2, 1))]:
+        clear_at = [first[0], 0, symbol_end(first[1] - 1) + UPGRADE_COUNT_GAP_US - WRITE_US]
+        read_at = [last[0], 0, symbol_end(last[1]) + UPGRADE_COUNT_GAP_US - READ_US]
+        total = sum(counts[key] for key in counts if first <= key <= last)
+        events.append({"at": clear_at, "do": "write 1009 0"})
+        events.append({"at": read_at, "do": "read 1009 ffffffff %x" % total})
+    setup = dict(stimulus("two_layer", 816, 2), settings={"pivot_floor": UPGRADE_PIVOT_FLOOR})
+    cases.append(case("diag_pivot_816_2l", setup, 0, events=events))
+
+    # 816 bins leave 96 link cycles between symbols, so the drop of 300 skips symbol 1.7 here too
+    cases.append(case(
+        "diag_counts_816_2l", short, 1, latency=2600,
+        events=[{"at": [0, 2, 0.0], "do": "write 2004 0\nwrite 2005 e\nwrite 3 71f\nwrite 5 0"},
+                {"at": [0, 3, 0.0], "do": "write 2000 %x" % 3000},
+                {"at": [1, 3, 0.0], "do": "write 2000 %x" % 2700},
+                {"at": [2, 7, 0.0], "do": "read 2004 ffffffff 2\nread 2005 6 2\nread 1010 ffff 0\n"
+                                        "read 3 71f 0\nread 5 ffffffff 0"}],
+        check={"may_be_missing": [[1, 7]]}))
+
+    cases.append(case(
+        "diag_qspi_816_2l", short, 0,
+        events=[{"at": [0, 2, 0.0], "do": "write 3 71f\nwrite 5 0\nwrite 6 c0ffee\nqspi_cut 9\nread 3 71f 200\n"
+                                        "read 5 ffffffff 1\nread 6 ffffffff c0ffee\nqspi_unknown 5a\n"
+                                        "read 3 71f 200\nread 5 ffffffff 2\nread 6 ffffffff c0ffee\n"
+                                        "read_error 4000\nread 3 71f 700\nread 5 ffffffff 3\n"
+                                        "write 3 200\nread 3 71f 500\nwrite 5 1\nread 5 ffffffff 0\n"
+                                        "write 3 71f\nread 3 71f 0\nread 1000 ff 8\nread 2000 fff 960"}]))
+
+    cases.append(case(
+        "diag_snap_layer_816_2l", short, 0, tail_frames=32,
+        events=[{"at": [0, 4, 0.0], "do": "write 3000 40011"},
+                {"at": [0, 4, 5.0], "do": "write 3000 40012"},
+                {"at": [0, 7, 0.0], "do": "snap_wait 200.0\nsnap_read 2048\nsnap_layer 816 1"}]))
+    cases.append(case(
+        "diag_snap_raw_816_2l", short, 1, tail_frames=20,
+        events=[{"at": [0, 2, 0.0], "do": "write 3000 20061"},
+                {"at": [0, 2, 5.0], "do": "write 3000 20062"},
+                {"at": [0, 5, 0.0], "do": "snap_wait 200.0\nsnap_read 1536\nsnap_raw 1"}]))
+    cases.append(case(
+        "diag_snap_stop_816_2l", short, 0,
+        events=[{"at": [0, 3, 0.0], "do": "write 3000 20001\nread 3001 1 1"},
+                {"at": [0, 5, 0.0], "do": "write 3002 10\nread 3003 ffffffff 0\nread 3002 7fffff 10\n"
+                                        "read 3001 41 41\nwrite 3000 20004\npoll 3001 13 12 50.0\nwrite 3001 0\n"
+                                        "read 3001 40 0\nread 3006 ffffffff 0\nread 1000 ff 8"}]))
+    return cases
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers) + hist_cases(bins, layers)]
-    for spec in resets + lane_cases() + status_cases() + snapshot_cases():
+    first = [spec for bins, layers in BANDS for spec in first_access_cases(bins, layers)]
+    for spec in resets + first + lane_cases() + status_cases() + snapshot_cases() + upgrade_twin_cases():
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(ROOT))
