@@ -199,7 +199,7 @@ Clock loss and recovery
 
 A stopped ADC bit clock or reference sets its bit of ``STATUS`` and ``FAULT`` within 1.43 µs, well inside one symbol period (18.75 µs). From then on the covariances are frozen and the outputs are sent invalid. A lost reference also holds the datapath and link in reset, so the link pairs go low, which the decoder board reads as invalid.
 
-When the clock returns, the alignment recovers without the host within 1 ms at every frame length. For an ADC that is its eye scan and word lock, seen as a step of the alignment count in ``HIST_STATUS``. For the reference it is the PLL_REF lock, the link clock phase and the two domain crossings, seen in ``STATUS``, and the PLL lock time is part of it (interface timing budgets, Reference loss and PLL lock). Outputs are valid again from the first frame whose two pilots were captured after the alignment: one to two frame periods after it for an ADC, two to three after it for the reference (datapath section, Recovery after a clock loss). Settings, both table banks and a pending swap are kept through either loss.
+When the clock returns, the alignment recovers without the host within 1 ms at every frame length. For an ADC that is its eye scan and word lock, seen as a step of the alignment count in ``HIST_STATUS``. For the reference it is the PLL_REF lock, the link clock phase and the two domain crossings, seen in ``STATUS``, and the PLL lock time is part of it (interface timing budgets, Reference loss and PLL lock). Outputs are valid again from the first frame whose two pilots were captured after the alignment: one to two frame periods after it for an ADC, two to three after it for the reference (datapath section, Recovery after a clock loss). Settings, both table banks, a pending swap and the band in use are kept through either loss.
 
 Link
 ----
@@ -245,13 +245,13 @@ The frame lane sends ``0000`` ``0000`` in an idle word slot and ``1111`` ``hhhh`
    * - H[13], H[12]
      - layer 2 valid, layer 2 pilot (zero in the shipping image)
    * - H[11]
-     - band, 816 bins when set
+     - band of the symbol, 816 bins when set
    * - H[10:8]
      - zero
    * - H[7:0]
      - H[31:24] xor H[23:16] xor H[15:8]
 
-A layer whose valid bit is clear sends all-zero words. Symbol s of a frame is sent with its bin 0 starting L link cycles after the symbol's end on the link timeline, where L is ``LATENCY`` as taken at the last frame start and clamped to 4 to 3,621 at 768 bins or 3,525 at 816 bins, which keeps the last word within three symbol periods of the symbol's last sample. Below 1,894 link cycles with one layer or 1,919 with two, every symbol is sent invalid. Every symbol, pilots included, is sent, and a symbol that could not be sent valid is sent invalid. The release and validity rules, the lowest latency that gives valid symbols and the counting in ``INVALID_COUNT`` are in the link section.
+A layer whose valid bit is clear sends all-zero words. Symbol s of a frame is sent with its bin 0 starting L link cycles after the symbol's end on the link timeline, where L is ``LATENCY`` as taken at the last frame start and clamped to 4 to 3,621 for a symbol at 768 bins or 3,525 for a symbol at 816 bins, which keeps the last word within three symbol periods of the symbol's last sample. Every symbol carries its own band in H[11] and is clamped and sized by it, also across a band change (Band change, below). Below 1,894 link cycles with one layer or 1,919 with two, every symbol is sent invalid. Every symbol, pilots included, is sent, and a symbol that could not be sent valid is sent invalid. The release and validity rules, the lowest latency that gives valid symbols and the counting in ``INVALID_COUNT`` are in the link section.
 
 Each lane has its own source (``LANE_SOURCE``): data, a constant nibble, a seeded PRBS-31 or zeros. The PRBS is x^31 + x^28 + 1, restarted from ``PRBS_SEED`` xor a per-lane constant so that its first bit is the first bit of frame position 0 at the pins, and ``prbs_lane`` in ``model/cambric/link.py`` gives the bits (link section, Lane sources). The shipping image sends the PRBS on lanes 4 to 7 from power-up.
 
@@ -374,7 +374,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - yes
    * - 0x1001
      - ``BAND``
-     - [0] 816 bins when set, taken at the next frame start
+     - [0] 816 bins when set, taken at the next frame start, or while a table swap is pending at the start of the frame that it names
      - RW
      - 0
      - yes
@@ -452,7 +452,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - [2:0] and [6:4] yes, slips no
    * - 0x100F
      - ``DP_STATUS``
-     - [0] timeline running, [1] frozen, [2] fault freeze, [3] estimate bank, [4] table bank, [5] swap pending, [11:8] antenna ok, [23:16] frame count
+     - [0] timeline running, [1] frozen, [2] fault freeze, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use (816 bins when set), [7] ``BAND`` not yet taken (it differs from the band in use), [11:8] antenna ok, [23:16] frame count
      - R
      - live
      - –
@@ -525,7 +525,7 @@ Terminal 0 is always unallocated, whatever its table entry says. The history cau
      - no
    * - 0x2005
      - ``LINK_STATUS``
-     - [0] timeline running, [1] release skipped, [2] slot check failed, [3] underrun, [4] band of the last pass, [27:16] active latency clamped to the band's maximum (the floor of 4 is not shown), zero until the first frame start after a link reset
+     - [0] timeline running, [1] release skipped, [2] slot check failed, [3] underrun, [4] band of the last symbol sent, zero until the first symbol after a link reset, [27:16] active latency clamped to the maximum of that band (the floor of 4 is not shown), zero until the first frame start after a link reset
      - R, write 1 clears [3:1]
      - 0
      - no
@@ -579,7 +579,7 @@ Terminal 0 is always unallocated, whatever its table entry says. The history cau
 
 The stream formats, the trigger word and the stop rule are in the snapshot section. ``SNAP_STATUS`` [2], [5] and [8] and ``SNAP_TRIGGER`` come from the datapath side of the unit, so an SDRAM-domain reset leaves them. The status bits are cleared when the next capture starts and by a datapath reset. ``SNAP_TRIGGER`` keeps the last trigger address until the next trigger and reads zero from a datapath reset until then, so during a capture that has not triggered it can show the address of an earlier one.
 
-Settings of every domain have power-up values from the bitstream and no reset, so a reference loss, which holds the datapath and link in reset, leaves them as the host set them. The bin map, terminal table and active table bank survive every reset in the same way. A history capture survives a datapath reset as well, because a capture of a fault is usually read after the fault has been cleared by that reset. A frozen buffer keeps its samples, indices and status through the reset and until the host arms it again, and the reset neither arms nor triggers the buffers. A buffer that triggered but had not yet frozen completes its post-trigger samples once the timeline runs again.
+Settings of every domain have power-up values from the bitstream and no reset, so a reference loss, which holds the datapath and link in reset, leaves them as the host set them. The bin map, terminal table, active table bank, a pending table swap and the band in use survive every reset in the same way. A history capture survives a datapath reset as well, because a capture of a fault is usually read after the fault has been cleared by that reset. A frozen buffer keeps its samples, indices and status through the reset and until the host arms it again, and the reset neither arms nor triggers the buffers. A buffer that triggered but had not yet frozen completes its post-trigger samples once the timeline runs again.
 
 Where requests meet
 -------------------
@@ -596,11 +596,11 @@ The register bus carries one access at a time and keeps their order. The rules b
 
 **Allocation table against the pass.** Host reads and writes of the bin map and terminal table go to the bank that the pass is not using, chosen in the cycle the access reaches the datapath. The pass reads the bank named in its own pass record, and the bank changes only at the start of the first data pass of the frame that ``TABLE_SWAP`` names, so host accesses and pass reads never meet on one bank in normal use. A write between the swap request and the swap goes to the bank that the swap will make active, which is how the host fills it. The host must not write again until ``TABLE_ACTIVE[1]`` clears. A write that reaches the datapath in the cycle of the swap still goes to the bank now becoming active, and may meet the read of the first pair, whose modulation is then undefined. A write one cycle later goes to the bank just left. The host cannot read the active bank.
 
-**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start), and a request that arrives later waits for the number to come round again, 256 frames on. A request naming the frame that ``DP_STATUS[23:16]`` shows is therefore only safe early in that frame, and the host normally names a later one.
+**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start), and a request that arrives later waits for the number to come round again, 256 frames on. A request naming the frame that ``DP_STATUS[23:16]`` shows is therefore only safe early in that frame, and the host normally names a later one. A request that was pending at the start of the frame it names is due from then on, and is taken by the first data pass whose symbol ended after that frame start, even if a datapath reset or a strobe restart has come between, so the table bank never stays behind a band taken at that frame start (datapath section, Band in use).
 
 **Latency writes.** A write to ``LATENCY`` is held until the next frame start of the link timeline and takes effect there. Of several writes in one frame the last wins, and a write in the same link cycle as the frame start waits for the following one. If the written value differs from the one in force at a frame start, the last symbol of the frame that just ended is sent invalid and counted. A lowered latency can make a release fall inside the previous symbol, and that symbol is then not sent at all and is counted. The first frame start after a link reset takes the value without marking a symbol.
 
-**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce, so the host should write them outside that time or discard those symbols' comparison.
+**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. While a table swap request is pending, ``BAND`` is taken only at the start of the frame that the request names, and a ``TABLE_SWAP`` write in the cycle of a frame start counts for this rule from the next frame start. ``DP_STATUS[7]`` is set from the write until ``BAND`` is taken, and ``DP_STATUS[6]`` shows the band in use. The band in use is kept through a datapath reset, and the first frame start after the reset applies the same rule. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce, so the host should write them outside that time or discard those symbols' comparison.
 
 **Link settings.** ``LANE_SOURCE`` and ``LANE_CONSTANT`` act from the next link cycle, with no alignment to a word slot or a symbol, so the lane's nibbles change source between two link cycles. Every lane's PRBS runs from each frame start whatever its source, so a lane switched to the PRBS in mid-frame joins the sequence where the frame has brought it. ``PRBS_SEED`` is used from the next reseeding at a frame start of the link timeline, and a write in the cycle of the reseeding waits for the following one.
 
@@ -625,6 +625,20 @@ The register bus carries one access at a time and keeps their order. The rules b
 **Counter clear against counting.** For ``ERROR_COUNT``, ``PIVOT_COUNT``, ``SLIP_COUNT`` and ``INVALID_COUNT`` the clearing write wins: an event in the same cycle is lost. For ``FAULT`` a new event wins over the clearing write of the same bit. ``FAULT`` [4:0] are set by the loss of a clock, not held by it, so a bit cleared while its clock is still lost stays clear, and ``STATUS`` shows the condition. A write to ``LINK_STATUS`` clears the bits it names and drops any new event of that link cycle, including events of bits it does not clear.
 
 **Domain resets from the host.** A bit of ``DOMAIN_RESET`` holds its domain in reset until it is written back to zero, with the effects given in the clock and reset plan. A cleared bit does not release a domain that a clock loss still holds. Holding the datapath in reset freezes the covariances and sends the link's symbols invalid, and the outputs return valid only after both pilots of one frame have been captured cleanly. Holding a capture domain in reset drops its antenna, which freezes the datapath in the same way. With the loss trigger enabled, as it is from power-up, the drop also triggers armed history buffers (cause 3 on that antenna and 4 on the others) and, when ``SNAP_CTRL[8]`` is set, a running snapshot capture.
+
+Band change
+-----------
+
+The band can be changed while terminals are being served. The bins that both bands use keep their learned covariance and factor, so terminals already served keep their interference suppression. The host changes the band together with a table swap:
+
+1. Read the frame count c from ``DP_STATUS[23:16]`` and choose a frame n that starts at least one whole frame later, normally n = c + 2 (modulo 256). ``TABLE_ACTIVE[1]`` must be clear.
+2. Write the bin map of the new band (pass index k = 0 to N − 1 of that band) and the terminal table into the bank not in use.
+3. Write ``TABLE_SWAP`` with n, then ``BAND``.
+4. Read ``DP_STATUS``. Before frame n starts, [5] and [7] are set and [6] shows the old band. From the start of frame n, [6] shows the new band and [7] is clear. [5] and ``TABLE_ACTIVE[1]`` clear at symbol 2 of frame n. If [7] is still set while the frame count shows n, a write reached the datapath too late. The table then swaps at symbol 2 of frame n if the request was in time, and the band follows at the start of frame n + 1. If ``TABLE_ACTIVE[1]`` is still set when the frame count shows n + 1, the request missed frame n and would wait 256 frames, so the host writes ``TABLE_SWAP`` again naming a later frame, at whose start the band then changes with it (datapath section, Band change).
+
+At the link, the symbols of frame n − 1 are the last ones in the old band. Symbol 0 of frame n is the first in the new band, with H[11] changed, N word slots of the new band and the latency clamp of the new band, and ``LINK_STATUS[4]`` changes when it is sent. No symbol is skipped or marked invalid by the change at any ``LATENCY``, and the idle time between symbols changes as the link section gives (Band change). After a change to 816 bins, the two pilot symbols of frame n carry all-zero words, symbol 0 and SINR code 0, in bins k = 0 to 23 and 792 to 815, the 48 bins that the 768-bin band does not use. Those bins start from the covariance left by the last period at 816 bins, or from zero, and converge over the following data symbols (covariance section, Stale words). The valid bits of the symbols follow the usual rules and are not changed by the band change.
+
+A datapath reset or a reference loss keeps the band in use, the table banks and a pending request. Frames count from 0 again after it, so a request that was pending at the reset names a frame of the new count, and the host may write ``TABLE_SWAP`` again to bring it earlier. If the reset came after the start of frame n, the band has already changed and the table bank follows at the first data pass after the reset.
 
 Upgrade procedure
 -----------------

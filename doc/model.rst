@@ -24,19 +24,23 @@ Structure
    * - ``frontend``, ``fft``, ``pilot``, ``passes``, ``covariance``, ``factor``, ``combiner``, ``link``
      - unit models, each bit-exact with its own RTL
 
-``Receiver.run(adc, first_sample, frames)`` takes ``adc`` as ``int64[4, samples, 2]`` (I, Q), where index 0 is timeline position ``first_sample`` of frame 0. Position n of frame F is ADC sample ``F · frame_len · 1152 + n`` after the first marked sample. It returns one ``SymbolOutput`` per symbol of every frame, in transmit order, with the frame count that the link sends, the symbol in frame, the valid and pilot flags, the words ``int64[layers, bins]`` (all zero when invalid) and the count of bins whose factorization hit the pivot floor. State carries over from pass to pass and frame to frame, and every store starts at zero.
+``Receiver.run(adc, first_sample, frames)`` takes ``adc`` as ``int64[4, samples, 2]`` (I, Q), where index 0 is timeline position ``first_sample`` of frame 0. Position n of frame F is ADC sample ``F · frame_len · 1152 + n`` after the first marked sample. It returns one ``SymbolOutput`` per symbol of every frame, in transmit order, with the frame count that the link sends, the symbol in frame, the valid and pilot flags, the band of the symbol, the words ``int64[layers, N]`` of that band (all zero when invalid) and the count of bins whose factorization hit the pivot floor. State carries over from pass to pass and frame to frame, and every store starts at zero.
+
+The band is taken per frame. The covariance, factor and estimate stores, and the stored first pilot, are arrays over the 816 bins of the grid (``cov[816, 16]``, ``fac[816, 17]``, ``est[2, layers, 816, 4, 2]``, ``first_pilot[2, 816, 4, 2]``), and a pass at N bins reads and writes grid bins g = k + 24 (768 bins) or g = k (816 bins), ``passes.grid_bin(k, band)``. The other grid bins are left as they are.
 
 For symbol m of a frame the model does the following:
 
 1. Cuts positions m·1152 to m·1152 + 1151 of each antenna, zeroes an antenna that is lost, and runs the two front ends (antennas 0 and 1, 2 and 3) and the FFTs. The front end cuts the window from the timing advance of its own unit.
-2. Takes the used bins in pass order ``k`` as ``y[bins, 4, 2]``.
-3. Steps the pass controller with the frame, the symbol, the band and the clean flag. A symbol is clean when every antenna is ok from its first sample to the first sample two symbols later, which covers its capture and its pass.
-4. Combines y with the factor store (factor of R_{m−2}), the estimate bank ``est_bank`` and the modulation codes of the table bank ``table_bank``.
+2. Takes the used bins of the symbol's band in pass order ``k`` as ``y[N, 4, 2]``.
+3. Steps the pass controller with the frame, the symbol, the band of the symbol's frame and the clean flag. A symbol is clean when every antenna is ok from its first sample to the first sample two symbols later, which covers its capture and its pass.
+4. Combines y with the factor store (factor of R_{m−2}), the estimate bank ``est_bank`` and the modulation codes of the table bank ``table_bank``, the stores taken at the grid bins of the band.
 5. Updates the covariance store with the residual when ``cov_write`` is set, and factors the old word R_{m−1} + δI into the factor store. The factor store is written on every pass.
 6. On pilot 0 stores y in the bank not in use. On pilot 1 writes the estimates of that bank from the stored y and this y.
-7. Sends the words when ``out_valid`` is set and zeros otherwise.
+7. Sends the words when ``out_valid`` is set and zeros otherwise. When ``edge_zero`` is set it also sends zeros for k = 0 to 23 and 792 to 815.
 
-The allocation tables are ``AllocationTable`` records with the bin map ``int64[bins, 2]`` (terminal of layer 1 and layer 2, 0 unallocated) and the terminal table ``int64[256]`` (0 QPSK to 3 256-QAM). ``ReceiverConfig.table_swaps`` lists ``(frame, table index)``. The model loads each table into the bank not in use and requests its swap once the previous swap has taken place, so only one request is pending at a time, as in the hardware.
+Before the passes of a frame's symbols L − 2 and L − 1 (L the frame length) the model applies the start of the next frame with ``PassController.frame_start``, which takes the ``BAND`` value written by then, because on an undisturbed timeline the next frame starts between the frame events of symbols L − 3 and L − 2. The passes of symbols L − 2 and L − 1 keep the band of their own frame.
+
+The allocation tables are ``AllocationTable`` records with the bin map ``int64[N, 2]`` of the band the table is meant for (terminal of layer 1 and layer 2, 0 unallocated) and the terminal table ``int64[256]`` (0 QPSK to 3 256-QAM). ``ReceiverConfig.table_swaps`` lists ``(frame, table index)``. The model loads each table into the bank not in use and requests its swap once the previous swap has taken place, so only one request is pending at a time, as in the hardware.
 
 Configuration
 -------------
@@ -49,7 +53,10 @@ Configuration
      - Meaning
    * - ``layers``, ``bins``, ``frame_len``
      - 1, 768, 32
-     - image, band (768 or 816) and symbols per frame
+     - image, ``BAND`` before the first frame (768 or 816) and symbols per frame
+   * - ``band_writes``
+     - empty
+     - ``(frame, symbol, bins)``, a ``BAND`` write made during that symbol
    * - ``fft_scale``
      - 0x07F, the FFT section's default
      - stage scaling, in register units
@@ -96,10 +103,19 @@ Events let the model follow the testbench's fault cases. Their frames count from
      - ``frame``, ``symbol``, ``writes``
      - register writes made by the testbench during that symbol (table loads before a later swap). The model already holds the tables in its configuration.
 
+Band change
+-----------
+
+A ``BAND`` write in ``band_writes`` at symbol s of frame f is made during that symbol on the timeline, so it is in the register at the start of frame f + 1, and ``frame_start`` takes it by the rule of the datapath section (Band in use): at the next frame start, or while a table swap is pending only at the start of the frame that it names. A swap request that was pending at the start of its frame becomes due and is taken by the first data pass whose symbol ended after that frame start, so ``step`` is told whether the frame start came before the pass's symbol end. ``reset()`` keeps the band in use, the due flag, the band of the last pass and the bands of the two estimate banks, and frame numbers restart at 0 as for the table swaps.
+
+For each pass the controller sets ``edge_zero`` when the pass is at 816 bins and either the pass before it ran at 768 bins or the estimate bank that it combines with was written by a pilot-1 pass at 768 bins. A change from 768 to 816 bins at frame n therefore gives zero words in bins 0 to 23 and 792 to 815 of the two pilot symbols of frame n, and the data symbols of frame n use the new table and the estimates of frame n. The edge bins of the grid keep their covariance and factor words while the band is 768 bins.
+
+The link follows each symbol's band. ``link.latency_active(register, bins)`` is taken with the symbol's own N, ``release_schedule`` takes one N per symbol, and the reference-loss gap uses the N of each symbol. ``expected.txt`` lines have the N words of their own symbol.
+
 Floating-point twin
 -------------------
 
-``FloatReceiver`` reads the same ADC samples, since the ADC is part of the channel. The front end rotates exactly, the FFT is exact with the same stage scaling as a single factor, the estimates are exact halves, the covariance is averaged in y units squared, the factorization is an exact Cholesky of R + δI with the loading and the floor rule of the fixed-point engine, and the combiner divides exactly. The twin's combiner is its own (``combine_exact``), because the unit's ``combine_float`` works from the integer factor word. It solves by forward substitution and uses the unbiased 2x2 MMSE of the combiner section, SINR_1 = β_1 − |ρ|²/(β_2 + 1) and ŝ_1 = (z_1 − ρ z_2/(β_2 + 1))/SINR_1, and the same slicer rule. Nothing is rounded or saturated. The pass lag, bank switching, freezing and events are shared code, so the two differ only in arithmetic. The twin's factor store starts at the identity, which only matters for passes whose outputs are invalid anyway.
+``FloatReceiver`` reads the same ADC samples, since the ADC is part of the channel. The front end rotates exactly, the FFT is exact with the same stage scaling as a single factor, the estimates are exact halves, the covariance is averaged in y units squared, the factorization is an exact Cholesky of R + δI with the loading and the floor rule of the fixed-point engine, and the combiner divides exactly. The twin's combiner is its own (``combine_exact``), because the unit's ``combine_float`` works from the integer factor word. It solves by forward substitution and uses the unbiased 2x2 MMSE of the combiner section, SINR_1 = β_1 − |ρ|²/(β_2 + 1) and ŝ_1 = (z_1 − ρ z_2/(β_2 + 1))/SINR_1, and the same slicer rule. Nothing is rounded or saturated. The pass lag, bank switching, freezing and events are shared code, so the two differ only in arithmetic. The twin's stores are on the same 816-bin grid, and its factor store starts at the identity, which only matters for passes whose outputs are invalid anyway or whose edge words are sent as zero.
 
 Scenarios
 ---------
@@ -204,4 +220,4 @@ Limits
 
 - The model works on whole symbols. It has no notion of cycles, so an event that depends on where within a symbol something happens is given at symbol or pair resolution, and a reset's gap follows the rules above.
 - Table swaps are given in frames of the run and requested in the datapath's frame count at the time of the request. A swap requested before a datapath reset that names a later frame therefore refers to a different frame than intended.
-- The reference-loss gap assumes the last word of a symbol leaves the link at ``latency + 2 · (bins − 1) + 2`` link cycles after its end.
+- The reference-loss gap assumes the last word of a symbol leaves the link at ``latency + 2 · (N − 1) + 2`` link cycles after its end, with the latency clamped and N taken in the symbol's own band.

@@ -122,6 +122,14 @@ Used bins
 
 Pass index ``k`` runs from 0 to N−1 over the used bins, N = 768 or 816 (register ``BAND``), from the lowest frequency to the highest, skipping DC. FFT bin ``f(k) = 1024 − N/2 + k`` for ``k < N/2`` and ``f(k) = k − N/2 + 1`` otherwise. Bins are processed in pairs (k = 2p, 2p+1).
 
+The band can change in operation, so every store that keeps a bin's state from one symbol to the next is addressed by the grid pair ``q``, the pair index on the 816-bin grid, and not by p:
+
+- q = p + 12 at 768 bins and q = p at 816 bins, from 0 to 407;
+- pass index k at 768 bins is bin k + 24 of the 816 grid, which is the same FFT bin, and 24 bins are 12 whole pairs, so both bins of pair q are the same two FFT bins in either band;
+- grid pairs 12 to 395 are used in both bands, and the 48 edge bins of grid pairs 0 to 11 and 396 to 407 only at 816 bins.
+
+The covariance store, factor store and estimate store are addressed by q, and so is the row of the symbol store. The allocation table and the output slots are addressed by k, because the host writes a bin map for the band it is meant for and the link sends bins in pass order. The pass controller computes q once per pair and carries it in the pass record (datapath section, Pass schedule), and a unit that needs p takes it as q − 12 at 768 bins. Bins common to both bands keep their covariance and factor across a band change (datapath section, Band change).
+
 Timeline
 --------
 
@@ -217,7 +225,7 @@ The read-only tables (reciprocal square root, twiddles, NCO, reciprocal), the hi
 Model
 -----
 
-The fixed-point model is the Python package ``model/cambric``. Complex fixed-point arrays are ``numpy.int64`` arrays whose last axis has length 2 (real, imaginary). Arrays over bins are in pass order ``k``. Each unit has its own module with functions that work on whole symbols and are vectorized over bins.
+The fixed-point model is the Python package ``model/cambric``. Complex fixed-point arrays are ``numpy.int64`` arrays whose last axis has length 2 (real, imaginary). Arrays over the bins of one symbol are in pass order ``k``, and the stores that keep state between symbols are arrays over the 816 bins of the grid (bin 2q + b). Each unit has its own module with functions that work on whole symbols and are vectorized over bins.
 
 .. list-table::
    :header-rows: 1

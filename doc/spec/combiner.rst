@@ -399,6 +399,8 @@ Output word
 
 ``out_word`` is ``{Re s[11:0], Im s[11:0], code[7:0]}``. When ``out_info.out_valid`` is 0 the word is forced to zero. ``combine()`` of the model returns the words before this gate, and the caller applies it.
 
+A factor store entry that no pass has written is all zero, because the store powers up to zero and the engine never writes an all-zero word (``t`` ≥ 3). With ``p_i`` = 0 every ``v_i`` and ``u_li`` is 0, so ``β``, ``z`` and ``ρ`` are 0, the SINR is 0 and every layer's word is zero: symbol 0 and code 0. The slicer then decides level +1 in both parts for an allocated layer, and the residual is formed from those decisions. A factor left by an earlier period at 816 bins gives an ordinary word instead. The datapath replaces the words of the edge bins after a change to 816 bins for that reason (datapath section, Band change), and the combiner itself does not look at the band.
+
 Model
 -----
 

@@ -34,7 +34,7 @@ Ports
    * - ``in_info``
      - in
      - ``pass_info_t``
-     - pair index and ``cov_write`` are used, the record is carried
+     - ``grid_pair`` and ``cov_write`` are used, the record is carried
    * - ``in_e``
      - in
      - 2 x ``antvec_t``
@@ -107,9 +107,44 @@ A pair is written only when ``in_info.cov_write`` was set with ``in_valid``, and
 Store
 -----
 
-The store holds 1,024 bin words of 396 bits as 2,048 chunk words of 198 bits at address {pair, bin, half}. Half 0 holds diagonal terms 0 and 1 and pairs (1,0), (2,0), (2,1). Half 1 holds diagonal terms 2 and 3 and pairs (3,0), (3,1), (3,2). Inside a chunk the diagonal terms are in the low 48 bits, lower antenna first, then the three pairs as {re, im} of 25 bits each. It is a ``block_ram`` of 22 DP16KD in 2048 x 9 mode, one read port and one write port, with a registered read address and the EBR output register as the second read register (specification, Block RAM reads).
+The store holds 1,024 bin words of 396 bits as 2,048 chunk words of 198 bits at address {q, bin, half}, where q is the grid pair of the record (specification, Used bins), so a bin keeps its word when the band changes. Grid pairs 0 to 407 are used. Half 0 holds diagonal terms 0 and 1 and pairs (1,0), (2,0), (2,1). Half 1 holds diagonal terms 2 and 3 and pairs (3,0), (3,1), (3,2). Inside a chunk the diagonal terms are in the low 48 bits, lower antenna first, then the three pairs as {re, im} of 25 bits each. It is a ``block_ram`` of 22 DP16KD in 2048 x 9 mode, one read port and one write port, with a registered read address and the EBR output register as the second read register (specification, Block RAM reads).
 
-The contents power up to zero and are never reset. Reads and writes of one pass never meet on an address, because a pair's chunks are written seven cycles after they are read and the next pair uses other addresses. A read that met a write on the same edge would keep the previous read data.
+The contents power up to zero and are never reset, and a band change clears nothing. Reads and writes of one pass never meet on an address, because a pair's chunks are written seven cycles after they are read and the next pair uses other addresses. Across passes, the last chunk of a pass is written at most 2,035 + 13 cycles after the pass's first ``in_valid``, and the next pass's first ``in_valid`` comes at least 2,303 cycles after it, so even when the band changes between two passes no read of the second meets a write of the first. A read that met a write on the same edge would keep the previous read data.
+
+Stale words
+-----------
+
+A word that no data pass has written for a while, such as an edge bin's word when the band widens to 816 bins again, is not cleared. Each data pass moves every term by 2^−μ of its distance to the new outer product, so after n data passes the old word is weighted by (1 − 2^−μ)^n, down to the dead zone of ±2^(μ−1) LSB of the rounding. Pilot passes and frozen passes do not count. The number of data passes after which the old word's weight has fallen to 1/e, 1/10 and 1/100 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COV_MU``
+     - 1/e
+     - 1/10
+     - 1/100
+   * - 0
+     - 1
+     - 1
+     - 1
+   * - 2
+     - 4
+     - 9
+     - 17
+   * - 4
+     - 16
+     - 36
+     - 72
+   * - 6
+     - 64
+     - 147
+     - 293
+   * - 8
+     - 256
+     - 589
+     - 1,177
+
+For μ of 2 or more the figure is close to 2^μ, 2.3 · 2^μ and 4.6 · 2^μ. A frame has ``FRAME_LEN`` − 2 data passes, so at the default μ = 4 and 32 symbols the old word falls to 1/10 within the second frame after the change. The factor follows one pass later (specification, Pass and bin pipeline).
 
 Timing of one pair
 ------------------

@@ -23,11 +23,11 @@ Timeline
 Pass schedule
 -------------
 
-When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, with N = 768 (``BAND`` 0) or 816 (``BAND`` 1), where ``BAND`` is the value taken at the start of that symbol's frame. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
+When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, which are grid pairs q = 12 to 395 at 768 bins (band 0) and q = 0 to 407 at 816 bins (band 1) (specification, Used bins). The band of a pass is the band in use at the start of that symbol's frame (Frame events), and the pass keeps it even when it starts after the next frame has taken another band. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
 
 ``pass_ctrl`` also sends a lead strobe 5 cycles before every pair strobe, with the same record. Only the allocation table uses it.
 
-The pass record ``pass_info_t`` is set at the start of each pass and changes only in ``pair``, ``first`` and ``last``:
+The pass record ``pass_info_t`` is set at the start of each pass and changes only in ``grid_pair``, ``first`` and ``last``:
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,43 @@ The pass record ``pass_info_t`` is set at the start of each pass and changes onl
    * - ``out_valid``
      - not frozen
    * - ``band``
-     - ``BAND`` taken at the frame start
+     - band in use at the start of the symbol's frame
+   * - ``grid_pair``
+     - q of the pair, 9 bits, from 12 (768 bins) or 0 (816 bins) up to 395 or 407
+   * - ``edge_zero``
+     - the pass sends zero words for the edge bins (Band change, below)
+
+The record carries no pass pair index. The allocation table and the output slots, which are addressed by k, take p = q − 12 at 768 bins and p = q at 816 bins (``pass_pair`` in ``cambric_pkg``). Every store that keeps state between symbols takes ``grid_pair`` as it is, so q is computed in one place. The record stays at 36 bits, the width of one DP16KD column of the combiner's pass record memory, because the 9-bit ``grid_pair`` replaces the 10-bit pair index and ``edge_zero`` takes the bit that frees.
 
 Frame events
 ------------
 
 The events follow the pass sequence, not the timeline. At the start of each pass, in this order:
 
-1. On a data pass (symbol 2 or later), the estimate bank flips if a pilot-1 pass has run since the last flip, and the table bank flips if a swap request is pending and names this pass's frame. The request is then cleared.
+1. On a data pass (symbol 2 or later), the estimate bank flips if a pilot-1 pass has run since the last flip, and the table bank flips if a swap request is pending and either names this pass's frame or is due for this pass (Band in use, below). The request is then cleared.
 2. The freeze state is updated from the pass's clean flag (below). A pass that is not clean freezes the state and drops any progress towards a thaw. A clean pilot-0 pass records its frame. A clean pilot-1 pass of the same frame as the recorded pilot-0 pass arms the thaw. A clean data pass thaws an armed state. Any other pass leaves the state, and a data pass always disarms it.
-3. The record takes the updated banks and state.
+3. The record takes the updated banks and state, and ``edge_zero`` (below).
+4. The band of the last pass takes the band of this pass. On a pilot-1 pass, the band of the estimate bank that the pass writes (``!est_bank``) takes it as well.
 
-A datapath reset sets the frozen state, estimate bank 0 and no pending flip. The table bank and the swap request are host state and are kept through a reset. The state is frozen from power-up, so the first outputs are valid from the first data pass after both pilots of one frame have been captured cleanly.
+A datapath reset sets the frozen state, estimate bank 0 and no pending flip. The table bank, the swap request with its due flag, and the band in use are host state and are kept through a reset. The band of the last pass and the bands of the two estimate banks describe retained RAM contents and are kept too. The state is frozen from power-up, so the first outputs are valid from the first data pass after both pilots of one frame have been captured cleanly.
 
 A symbol is clean when no cycle between the tick of its sample 0 and the cycle before the tick of sample 0 two symbol starts later has ``fault_freeze`` set or an ``antenna_ok`` bit clear. Symbol starts after a strobe restart count like any other. On an undisturbed timeline the window of the symbol that starts in cycle T is T to T + 4,607. It covers the symbol's own samples, the mark check at the next symbol boundary and one symbol period for a loss flag to arrive from the control domain, and it closes before the pass starts (E + 2395 at the earliest lead strobe).
 
 A frozen pass still runs. The symbol store, estimator and factor store are written as usual. Only the covariance update stops, and the outputs carry all-zero words with ``out_valid`` clear. The ``frozen`` output is the freeze state as of the last pass start.
+
+Band in use
+~~~~~~~~~~~
+
+The band in use is a register of the pass controller, 768 bins from power-up. At a frame start (``tl.frame_start``) it takes ``BAND``:
+
+- at every frame start while no table swap request is pending;
+- while a request is pending, only at the start of the frame that the request names.
+
+The values in the cycle of ``tl.frame_start`` decide, so a ``BAND`` or ``TABLE_SWAP`` write that reaches ``dp_regs`` in that cycle counts from the next frame start. A frame start that a strobe restart moves within symbol 0 (Timeline) applies the rule again with the same frame number. The first frame start after a datapath reset applies the same rule, with the request's frame now counted from 0 again.
+
+At the start of the frame that a pending request names, the request also becomes due, and it stays due until it is taken or a ``TABLE_SWAP`` write replaces it. Each waiting pass records whether the request was due at its symbol end. A data pass flips the table bank for a due request, whatever its frame number, when the request is still due at its start and was already due at its symbol end. The passes of the last two symbols of the frame before, which start after the frame start but whose symbols ended before it, therefore never take it. In normal operation the data pass that takes a due request is symbol 2 of the named frame, which the frame number alone would also select. The due flag matters only when a datapath reset, or a strobe restart before symbol 2, comes between that frame start and its first data pass. The band in use has then already changed, and without the flag the frame number alone would keep the old table bank until the number came round again, 256 frames on.
+
+A pass at 816 bins sets ``edge_zero`` when the last pass ran at 768 bins, or when the estimate bank that it combines with (``est_bank`` after step 1) was last written by a pilot-1 pass at 768 bins. Its combiner then reads, for the edge bins, a factor or an estimate that no pass at 816 bins has written since the band changed. In a change from 768 to 816 bins these are the two pilot passes of the changed frame (Band change, below). Frozen passes may set it too, and send zero words anyway.
 
 Recovery after a clock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,6 +123,81 @@ Until then the freeze rules above keep the covariances unchanged and every outpu
      - 9,737 µs
      - lock + 14,182 µs
 
+Band change
+-----------
+
+The operator widens or narrows the band on a working base station, and the terminals already served must keep their interference suppression. The band, the table bank and the estimate bank therefore change together, at one frame start, and every bin that both bands use keeps its covariance and factor, because the stores are addressed by the grid pair (specification, Used bins).
+
+The host prepares the change during frame n − 2 or earlier:
+
+1. It writes the bin map and terminal table of the new band into the bank not in use.
+2. It writes ``TABLE_SWAP`` naming frame n, and then ``BAND``. Both writes must reach the datapath before frame n starts. ``DP_STATUS[7]`` is then set.
+
+The datapath then does the following, shown for 768 to 816 bins with frame length L. Estimate bank A holds the estimates of frame n − 1 and B is the other bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Band
+     - Estimates combined
+     - Table bank
+     - Factor read, written by the pass of
+     - Edge bins
+   * - frame n − 1, every symbol
+     - 768
+     - A, the pilots B (frame n − 2)
+     - old
+     - the symbol before, at 768 bins
+     - not in the band
+   * - frame n, symbol 0 (pilot 0)
+     - 816
+     - A, taken at 768 bins
+     - old
+     - frame n − 1, symbol L − 1, at 768 bins
+     - zero words
+   * - frame n, symbol 1 (pilot 1)
+     - 816
+     - A, taken at 768 bins
+     - old
+     - frame n, symbol 0
+     - zero words
+   * - frame n, symbol 2
+     - 816
+     - B, flipped here, taken at 816 bins
+     - new, flipped here
+     - frame n, symbol 1
+     - as computed
+   * - frame n, symbols 3 to L − 1, and later frames
+     - 816
+     - B, then as usual
+     - new
+     - the symbol before
+     - as computed
+
+- At the start of frame n the band in use takes ``BAND``, the request becomes due, ``DP_STATUS[6]`` shows 816 bins and ``DP_STATUS[7]`` clears.
+- The passes of symbols L − 2 and L − 1 of frame n − 1 start after that frame start (their frame events are taken 88 and 2,392 cycles after the tick of the frame start on an undisturbed timeline) and still run at 768 bins, because each pass keeps the band of its own frame. They write their covariances and factors at grid pairs 12 to 395, where the passes of frame n read them.
+- The pilot passes of frame n run at 816 bins and write y0 and the estimates into bank B for all 408 grid pairs, so every estimate that frame n's data passes use was taken at 816 bins. They combine with bank A and slice with the old table bank, as every pilot pass combines with the estimates of the frame before.
+- The pass of symbol 2 flips the estimate bank by the usual rule and the table bank by the request, which is then cleared (``TABLE_ACTIVE[1]`` and ``DP_STATUS[5]`` clear).
+- Both pilot passes have ``edge_zero`` set. Pilot 0 reads factors and estimates that a 768-bin pass left, and pilot 1 still reads the estimates of bank A. Their words for grid pairs 0 to 11 and 396 to 407 (pass index k = 0 to 23 and 792 to 815, FFT bins 616 to 639 and 385 to 408) are sent as all-zero words, symbol 0 and SINR code 0, which the decoder takes as an unusable bin. The words of every other bin are as computed. From symbol 2 on every bin is as computed.
+- The edge bins start from what their stores hold, since no store is cleared. That is zero after power-up, or what the last period at 816 bins left. The pass of symbol 0 factors those covariance words, symbol 2 and every later data pass update them, and the stale part fades as the covariance section gives (Stale words). An edge bin's words in the first data symbols are computed from that factor, so they converge as every bin does after power-up. The valid bit of a symbol is set by the freeze rules alone, and a band change neither sets nor clears it.
+- The link sends frame n symbol 0 as the first symbol of 816 bins, with its own latency clamp (link section, Band change). The snapshot records follow the band of each pass (snapshot section, Stream formats).
+
+A change from 816 to 768 bins runs the same way. No pass sets ``edge_zero``, because every bin of the 768-bin band was written at 816 bins. The edge grid pairs are no longer read or written and keep their contents for a later change back.
+
+Special cases
+~~~~~~~~~~~~~
+
+- ``BAND`` written with no swap request pending is taken at the next frame start. The estimate bank follows as above, but the table bank stays, so the bin map of the old band is read by pass index k of the new one and every allocation moves by 24 bins. A band change should always come with a table swap, unless no bin is allocated.
+- ``TABLE_SWAP`` written after ``BAND``: if a frame start falls between the two writes, the band changes there without the table.
+- ``BAND`` written after frame n has started, or in the cycle of its frame start, while the request for frame n is pending: the write waits, the table bank flips at symbol 2 of frame n at 768 bins, and with no request pending any more the band changes at the start of frame n + 1. The data passes of frame n then slice with the new bin map at the old band. ``DP_STATUS[7]`` stays set through frame n and shows it.
+- A datapath reset before the start of frame n keeps the band in use and the pending request. Frames count from 0 again after the reset, so band and table change together at the frame of the new count that the request names. The host can write ``TABLE_SWAP`` again to name an earlier one.
+- A datapath reset after the start of frame n and before the pass of its symbol 2 starts keeps the band of 816 bins and the due request. The table bank flips at the first data pass after the reset, and the estimates of that pass are those of the first frame after the reset, taken at 816 bins. Outputs are frozen until the pilots of one frame have been captured cleanly, so no valid word is combined with a mixture of bands.
+- A datapath reset after the pass of symbol 2 has started finds the change complete.
+- A reference loss holds the datapath and link in reset and has the same outcome in the datapath. The link restarts at the next frame strobe (link section, Band change).
+- A strobe restart within symbol 0 of frame n moves the frame, which takes the band again. A restart later in frame n, before its symbol 2 has ended, starts a frame n + 1 at 816 bins, in which the due request flips the table at symbol 2. If frame n had no pilot-1 pass, bank A still holds 768-bin estimates, so both pilot passes of frame n + 1 set ``edge_zero`` again.
+- The model follows this sequence frame by frame (receiver model, Band change).
+
 Symbol store
 ------------
 
@@ -111,7 +207,7 @@ Each antenna has two RAM columns of 1,024 words of 32 bits. Column c holds the b
 
 - a bin f ≥ 512 goes to column ``f[0]`` at row f >> 1;
 - a bin f < 512 goes to column ``!f[0]`` at row (f + 1) >> 1;
-- pair p reads row 512 − N/4 + p for p < N/4, and p − N/4 + 1 otherwise, in bank ``store_bank``.
+- grid pair q reads row 308 + q for q < 204, and q − 203 otherwise, in bank ``store_bank``. That is row 512 − N/4 + p for p < N/4 and p − N/4 + 1 otherwise in either band, so the read needs no band.
 
 Every FFT bin is written. Bins outside the band land on rows the pass never reads. ``rd_y`` is valid 3 cycles after the pair strobe and is the output register of the EBR. A strobe restart that puts two consecutive symbols in the same bank (an odd number of symbols before the restart) lets the FFT overwrite the bank that the pass of the last symbol before the restart is reading, so that pass can read some bins of the new symbol 0.
 
@@ -130,14 +226,14 @@ For each bin, antenna and real or imaginary part, with y0 and y1 the two pilot v
 
 Layer 1 takes s1 and layer 2 takes s2. The only value out of range is h = 32768, from r = 65535 or 65536, and it saturates to 32767. The RTL forms (t >> 1) plus a carry, with t the source term inverted where the rotation negates it, which is the same value. ``pilot.estimate`` in the model is the reference.
 
-The estimate store has, per layer, one RAM of 1,024 words of 256 bits (both bins of a pair, four antennas) addressed by {bank, pair}. Its read port serves the combiner in the cycle after the strobe and the y0 read in the cycle after that, and the EBR output register holds both words for the pass. Its write port is fed through registers that are never reset, gated by the synchronous ``freeze`` input. The combiner's ``rd_h`` is valid in the third cycle after the pair strobe, for that cycle only. A pilot pair's write is presented to the RAM in the seventh cycle after its strobe. The combiner reads bank ``est_bank`` while the estimator writes the other, so reads and writes never meet.
+The estimate store has, per layer, one RAM of 1,024 words of 256 bits (both bins of a pair, four antennas) addressed by {bank, q}, so the estimates of a bin keep their address across a band change. The pilot sequence stays on the pass index k of the band in use, as the terminals send it. Its read port serves the combiner in the cycle after the strobe and the y0 read in the cycle after that, and the EBR output register holds both words for the pass. Its write port is fed through registers that are never reset, gated by the synchronous ``freeze`` input. The combiner's ``rd_h`` is valid in the third cycle after the pair strobe, for that cycle only. A pilot pair's write is presented to the RAM in the seventh cycle after its strobe. The combiner reads bank ``est_bank`` while the estimator writes the other, so reads and writes never meet.
 
 Allocation table
 ----------------
 
 ``alloc_table`` holds two banks of the bin map (pass index k to a terminal per layer, 8 bits each) and the terminal table (terminal to modulation, 2 bits). Host accesses reach the bank the pass is not using, ``!table_bank``, for both writes and reads. The host should wait for ``TABLE_ACTIVE[1]`` to clear before writing after a swap request. Both tables power up to zero, so every bin starts unallocated.
 
-The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1, and in cycles 2 to 5 the terminal of bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 is selected into a register that addresses the terminal table, which is read in the cycle after (only the layer-1 reads are used with one layer). The address register gives the select and the route to the table's block RAM a cycle of their own, and the table reads straight into its output register, so the codes are taken in the same cycles as with a select in front of the RAM and two output registers. The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
+The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1 (p from ``grid_pair`` by ``pass_pair``), and in cycles 2 to 5 the terminal of bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 is selected into a register that addresses the terminal table, which is read in the cycle after (only the layer-1 reads are used with one layer). The address register gives the select and the route to the table's block RAM a cycle of their own, and the table reads straight into its output register, so the codes are taken in the same cycles as with a select in front of the RAM and two output registers. The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
 
 Registers
 ---------
@@ -158,7 +254,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
    * - 0x001
      - ``BAND``
      - RW, 0
-     - [0] 816 bins when set, taken at the next frame start
+     - [0] 816 bins when set, taken at a frame start by the rule of Band in use
    * - 0x002
      - ``TIMING_ADV``
      - RW, 0
@@ -202,7 +298,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
    * - 0x00F
      - ``DP_STATUS``
      - R
-     - [0] running, [1] frozen, [2] ``fault_freeze``, [3] estimate bank, [4] table bank, [5] swap pending, [11:8] ``antenna_ok``, [23:16] frame count
+     - [0] running, [1] frozen, [2] ``fault_freeze``, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use, [7] ``BAND`` differs from the band in use, [11:8] ``antenna_ok``, [23:16] frame count
    * - 0x010
      - ``SLIP_COUNT``
      - R, write clears
@@ -225,7 +321,7 @@ History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_r
 Datapath top
 ------------
 
-``datapath`` wires the units in the order of the specification's pass chain. The symbol store, factor store, estimate store and allocation table all return 3 cycles after the pair strobe, so the pass record is delayed by 3 cycles to meet them at the combiner. The combiner's residual goes to ``cov_accum``, its output to ``factor_engine``, and the factor engine writes the factor store at the pair of its own output record. The words of a pass with ``out_valid`` clear are replaced by zero, one register after the combiner, so ``out_valid``, ``out_info`` and ``out_word`` lag the combiner by one cycle. ``PIVOT_COUNT`` adds the two ``out_below_floor`` bits of every factor-engine output.
+``datapath`` wires the units in the order of the specification's pass chain. The symbol store, factor store, estimate store and allocation table all return 3 cycles after the pair strobe, so the pass record is delayed by 3 cycles to meet them at the combiner. The combiner's residual goes to ``cov_accum``, its output to ``factor_engine``, and the factor engine writes the factor store at the ``grid_pair`` of its own output record. The words of a pass with ``out_valid`` clear are replaced by zero, one register after the combiner, and so are the words of both bins of a pair with q < 12 or q ≥ 396 in a pass with ``edge_zero`` set. ``out_valid``, ``out_info`` and ``out_word`` therefore lag the combiner by one cycle. The residual is not changed by either rule. ``PIVOT_COUNT`` adds the two ``out_below_floor`` bits of every factor-engine output.
 
 Retained RAMs are protected from the reset by two registers that sample ``rst`` and are never reset themselves. The estimate store, allocation table and factor store take the sampled reset as ``freeze``. ``cov_accum`` takes the sampled reset or the frozen state, so its writes also stop while frozen, besides its own ``cov_write`` gate.
 
@@ -263,7 +359,7 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
 Model
 -----
 
-``model/cambric/pilot.py`` gives ``pilot_sequence(n)``, ``estimate(y0, y1, seq, layers)`` on int64 arrays of shape ``[n, 4, 2]`` (returning ``[layers, n, 4, 2]``) and ``estimate_float`` on complex arrays. ``model/cambric/passes.py`` gives ``PassController``, whose ``step(frame, symbol, band, ok)`` returns the pass record of the next pass and applies the frame events above, with ``request_swap(frame)`` and ``reset()``. It also gives ``symbol_ok`` (clean flags of an undisturbed timeline from bad-cycle spans), ``pass_start_cycle`` and ``used_bin``. We compared the RTL with both modules bit for bit in unit testbenches, which are not part of the repository. The first runs the timeline and pass controller over 13 frame starts, with a changed frame length and band, a strobe restart in mid-frame, a strobe one cycle late, faults on the edges of the clean windows, two table swaps and a reset in mid-pass. The second runs the symbol store, estimator and allocation table over eight passes at both bands, with one and two layers and saturating inputs. Neither covers the datapath top, which waits for the front end, FFT and combiner.
+``model/cambric/pilot.py`` gives ``pilot_sequence(n)``, ``estimate(y0, y1, seq, layers)`` on int64 arrays of shape ``[n, 4, 2]`` (returning ``[layers, n, 4, 2]``) and ``estimate_float`` on complex arrays. ``model/cambric/passes.py`` gives ``PassController``, whose ``step(frame, symbol, band, ok)`` returns the pass record of the next pass and applies the frame events above, with ``request_swap(frame)`` and ``reset()``. Its ``frame_start(frame, band_register)`` applies the rule of Band in use and the due flag and returns the band of the frame, which the caller passes to ``step`` for every pass of that frame. The band in use, the due flag, the band of the last pass and the bands of the estimate banks are kept by ``reset()``. The record gives the first grid pair of the pass (12 or 0) and ``edge_zero``. It also gives ``symbol_ok`` (clean flags of an undisturbed timeline from bad-cycle spans), ``pass_start_cycle``, ``used_bin`` and ``grid_bin(k, band)``, which is k + 24 at 768 bins and k at 816. We compared the RTL with both modules bit for bit in unit testbenches, which are not part of the repository. The first runs the timeline and pass controller over 13 frame starts, with a changed frame length and band, a strobe restart in mid-frame, a strobe one cycle late, faults on the edges of the clean windows, two table swaps and a reset in mid-pass. The second runs the symbol store, estimator and allocation table over eight passes at both bands, with one and two layers and saturating inputs. Neither covers the datapath top, which waits for the front end, FFT and combiner.
 
 Resources and timing
 --------------------

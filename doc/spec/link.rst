@@ -153,7 +153,7 @@ A receiver finds the start of a symbol as the first ``1111`` nibble after an idl
    * - ``H[7:0]``
      - ``H[31:24] ^ H[23:16] ^ H[15:8]``
 
-A layer's words are all zero whenever its valid bit is clear. When the slot check at release passes (see below), the frame count and the pilot bit are the datapath's, taken from its pass record, even if the symbol is sent invalid for another reason. When the check fails, the frame count is the link timeline's own and the pilot bit is clear. The two frame counts are equal unless one domain was reset alone.
+A layer's words are all zero whenever its valid bit is clear. When the slot check at release passes (see below), the frame count, the pilot bit and the band are the datapath's, taken from its pass record, even if the symbol is sent invalid for another reason. When the check fails, the frame count is the link timeline's own, the pilot bit is clear and the band is that of the datapath's latest pass (768 bins until the first pass after power-up). The two frame counts are equal unless one domain was reset alone. The band of the header is the band of the symbol, which sets its number of word slots and its latency clamp (Band change, below).
 
 Link timeline and release
 -------------------------
@@ -162,9 +162,9 @@ The link samples ``strobe_link_n`` with one flop on the rising edge of the link 
 
 Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
 
-The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 at 816 bins or 3,621 at 768 bins (Latency floor, below). The clamp uses the band of the datapath's latest pass, and until the first pass after power-up the link assumes 768 bins.
+The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 for a symbol at 816 bins or 3,621 for a symbol at 768 bins (Latency floor, below). Each symbol is clamped by its own band (Band change, below).
 
-A write to ``LATENCY`` takes effect at the next frame start of the link timeline. When the active value changes there, the last symbol of the frame that just ended is sent marked invalid. A release that falls while the previous symbol, including its trailing idle word slot, is still being sent is skipped. That symbol is not sent at all, and ``INVALID_COUNT`` counts it. This can only happen when the latency is lowered by more than 1,728 − 2N − 2 link cycles (94 at 816 bins, 190 at 768 bins), or when a frame strobe arrives early.
+A write to ``LATENCY`` takes effect at the next frame start of the link timeline. When the active value changes there, the last symbol of the frame that just ended is sent marked invalid. A release that falls while the previous symbol, including its trailing idle word slot, is still being sent is skipped. That symbol is not sent at all, and ``INVALID_COUNT`` counts it. This can only happen when the clamped latency of a symbol is more than 1,728 − 2N − 2 link cycles below that of the symbol before, with N the band of the symbol before (94 at 816 bins, 190 at 768 bins), or when a frame strobe arrives early. A band change alone never does it.
 
 A layer's symbol is sent valid only when all of these hold at its release:
 
@@ -253,6 +253,45 @@ The maximum is set by the requirement that a symbol's words leave within three s
      - 56,239 ns
 
 Both leave 11 ns within the 56,250 ns of the requirement at either layer count, since the layer count moves only the floor. The earlier maxima of 3,648 and 3,552 put the last word exactly three symbol periods after the link timeline's symbol end, which is 282 ns beyond the requirement when measured from the sample. The ODDRX2F latency enters the 24 link cycles as the modelled one cycle (assumed), and every further link cycle of it must come off both maxima.
+
+Band change
+~~~~~~~~~~~
+
+Each symbol is sent in its own band, the band of its pass, which its slot tag carries. A symbol that fails the slot check takes the band of the datapath's latest pass instead. The band sets the symbol's header bit ``H[11]``, its N word slots and its latency clamp, so every symbol at 768 bins is released min(L, 3,621) and every symbol at 816 bins min(L, 3,525) link cycles after its end, with L the active ``LATENCY``, at least 4. The last word of every symbol therefore leaves at most 5,157 link cycles after the link symbol end, within three symbol periods of its last sample, in either band and at the change.
+
+The first symbol of a new band is symbol 0 of the frame at whose start the datapath took the band (datapath section, Band change). It is sent as N word slots with bins 0 to N − 1 of the new band and ``H[11]`` of the new band, the words of its edge bins all zero after a change to 816 bins, followed by idle link cycles until the next release. The last symbol of the old band is the last symbol of the frame before.
+
+The release of symbol s + 1 comes 1,728 + L_(s+1) − L_s link cycles after that of symbol s, where L_s is the clamped latency of symbol s, and symbol s takes 2N_s link cycles of word slots and 2 of its idle word slot. With no change of ``LATENCY`` at the frame start and no early strobe, the idle link cycles between the last word slot of symbol s and the first of symbol s + 1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band of s, s + 1
+     - L ≤ 3,525
+     - 3,525 < L < 3,621
+     - L ≥ 3,621
+   * - 768, 768
+     - 192
+     - 192
+     - 192
+   * - 768, 816
+     - 192
+     - 192 − (L − 3,525)
+     - 96
+   * - 816, 816
+     - 96
+     - 96
+     - 96
+   * - 816, 768
+     - 96
+     - 96 + (L − 3,525)
+     - 192
+
+The fewest are 96, well above the 2 of the idle word slot, so at every L from 4 to 4,095 no release falls inside the symbol before and no symbol is skipped. The straddle rule compares the ``LATENCY`` values taken at frame starts and not the clamped ones, so no symbol is marked invalid or counted by a band change. When ``LATENCY`` changes at the same frame start, the straddle and skip rules above apply to the clamped values. An odd number of idle link cycles moves the word slots of the later symbols by one link cycle, as a latency change does, and a receiver still finds each symbol by its first ``1111`` nibble after an idle word slot.
+
+The timer of each slot compares its count with the maximum of a band register of that slot. The register is loaded in every link cycle with the band of the slot tag when the tag's epoch differs from the one seen at the slot's last release and its symbol number is the one that the timer waits for, and with the band of the datapath's latest pass otherwise. A symbol's tag reaches the link about 1,900 link cycles after its end (F + 8 datapath cycles and the synchronizer), well before either maximum, and the next symbol's tag goes to another slot, so a symbol that passes the slot check is always clamped by its own band. The earlier clamp took the band of the latest pass for every symbol. That band changes when the next symbol's pass writes its first pair, 1,728 link cycles after this symbol's pass did, so it could release the last 768-bin symbol a few link cycles early when L was close to 3,621.
+
+``LINK_STATUS[4]`` shows the band of the last symbol released and ``LINK_STATUS[27:16]`` the active latency clamped to the maximum of that band. Both are loaded when the sequencer starts the first symbol of the new band, a few link cycles before its first word slot reaches the pins. A link reset, and so a reference loss, clears ``LINK_STATUS[4]`` until the first symbol after it is released, and the symbols after the restart are clamped by their own bands as above.
 
 Output slots
 ------------
@@ -366,7 +405,7 @@ Link registers are at 0x2000 to 0x2005. Settings keep their values through a lin
      - read, any write clears
    * - 0x2005
      - ``LINK_STATUS``
-     - ``[0]`` timeline running, ``[1]`` release skipped, ``[2]`` slot check failed or latency below the floor, ``[3]`` underrun, ``[4]`` band of the datapath's last pass, ``[27:16]`` active latency after the clamp
+     - ``[0]`` timeline running, ``[1]`` release skipped, ``[2]`` slot check failed or latency below the floor, ``[3]`` underrun, ``[4]`` band of the last symbol released, ``[27:16]`` active latency clamped to the maximum of that band
      - 0
      - read, writing 1 clears bits 1 to 3
 
@@ -389,11 +428,11 @@ Model
    * - ``decode_stream(lanes, frame, layers)``
      - every symbol found in a stream of nibbles, with its first link cycle, header, words and a framing flag
    * - ``latency_active(register, bins)``
-     - the clamped latency
+     - the clamped latency of a symbol of ``bins`` bins
    * - ``latency_floor(layers)``
      - the lowest latency that gives valid symbols, from the stage latencies of ``passes.first_output_cycles``
    * - ``release_schedule(ends, latencies, bins)``
-     - release cycles with the skip rule applied
+     - release cycles with the skip rule applied, with ``latencies`` clamped per symbol and ``bins`` one value per symbol
 
 Simulation models
 -----------------

@@ -19,7 +19,9 @@ Stream formats
 
 The source is set by ``SNAP_CTRL[5:4]``. A capture starts at the first symbol start after the arm, and the trigger takes effect at the first symbol start after the trigger event. The first word of that symbol is the trigger word.
 
-**Layer stream (source 0 or 1).** Every pass gives one header word and then the output word of every used bin in pass order ``k``, so a symbol is 769 words at 768 bins and 817 at 816. The output words are unchanged from the datapath (``out_word_t``). A symbol starts at a pass record with ``first`` set. Source 1 selects layer 2. In the one-layer image it captures layer 1 and the header says layer 1.
+**Layer stream (source 0 or 1).** Every pass gives one header word and then the output word of every used bin in pass order ``k``, so a symbol is 769 words at 768 bins and 817 at 816. The output words are unchanged from the datapath (``out_word_t``), so the edge bins of the two pilot passes after a change to 816 bins are recorded as the zero words that the link sends. A symbol starts at a pass record with ``first`` set. Source 1 selects layer 2. In the one-layer image it captures layer 1 and the header says layer 1.
+
+A capture that runs across a band change records every pass in its own band. The band bit of each header is the ``band`` of that pass record and the header is followed by exactly N words of that band, so the records of the frame before the change are 769 words with band 0 and those from symbol 0 of the changed frame on are 817 words with band 1 (for 768 to 816 bins). The last two passes of the frame before run after the frame start that changed the band and still give 769 words. A reader walks the ring by the band bit of each header. The trigger, the page count and the stop rule count words and are not affected by the band. The raw stream carries no band and is 864 words per symbol in either band.
 
 .. list-table:: Header word
    :header-rows: 1
