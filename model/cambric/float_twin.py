@@ -1,7 +1,7 @@
 import numpy as np
 
 from . import covariance, factor, fft, pilot
-from .top import Receiver
+from .top import GRID, Receiver
 
 
 def forward(L, b):
@@ -50,23 +50,23 @@ class FloatReceiver(Receiver):
     """The receiver's passes, banks and event rules in float64 arithmetic."""
 
     def init_state(self):
-        bins, layers = self.cfg.bins, self.cfg.layers
+        bins, layers = GRID, self.cfg.layers
         self.cov = np.zeros((bins, 4, 4), dtype=np.complex128)
         self.fac = np.tile(np.eye(4, dtype=np.complex128), (bins, 1, 1))
         self.est = np.zeros((2, layers, bins, 4), dtype=np.complex128)
         self.first_pilot = np.zeros((2, bins, 4), dtype=np.complex128)
 
-    def bins_of(self, adc_symbol, symbol):
+    def bins_of(self, adc_symbol, symbol, band):
         td = np.concatenate([self.front[u].symbol_float(adc_symbol[2 * u:2 * u + 2], symbol) for u in (0, 1)])
         spectrum = fft.fft1024_float(td, self.cfg.fft_scale)
-        return spectrum[:, self.fft_bins].T.copy()
+        return spectrum[:, self.fft_bins[band]].T.copy()
 
-    def combine(self, y, h, modulation):
-        symbols, sinr, e = combine_exact(y, self.fac, h, modulation, self.cfg.layers)
-        return self.zero_output(), symbols, sinr, e
+    def combine(self, y, fac, h, modulation):
+        symbols, sinr, e = combine_exact(y, fac, h, modulation, self.cfg.layers)
+        return np.zeros((self.cfg.layers, len(y)), dtype=np.int64), symbols, sinr, e
 
-    def estimate(self, y0, y1):
-        return pilot.estimate_float(y0, y1, self.sequence, self.cfg.layers)
+    def estimate(self, y0, y1, band):
+        return pilot.estimate_float(y0, y1, self.sequence[band], self.cfg.layers)
 
     def update(self, cov, e, enable):
         pairs = np.stack([e.real, e.imag], axis=-1) if np.iscomplexobj(e) else e

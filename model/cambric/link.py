@@ -140,16 +140,19 @@ def decode_stream(lanes, frame, layers):
 def release_schedule(ends, latency_by_end, bins):
     """Release positions of symbols, with the skip rule.
 
-    ends: absolute link cycle of each symbol's end, in order; latency_by_end: active latency
-    for each. Returns a list of (release cycle or None when skipped) in the same order.
+    ends: absolute link cycle of each symbol's end, in order; latency_by_end: LATENCY in force
+    for each, clamped here by the symbol's own band; bins: N of each symbol, or one N for all.
+    Returns a list of (release cycle or None when skipped) in the same order.
     """
+    if np.ndim(bins) == 0:
+        bins = [bins] * len(ends)
     busy_until = None
     out = []
-    for end, latency in zip(ends, latency_by_end):
-        start = end + latency
+    for end, register, n in zip(ends, latency_by_end, bins):
+        start = end + latency_active(register, n)
         if busy_until is not None and start <= busy_until:
             out.append(None)
             continue
         out.append(start)
-        busy_until = start + 2 * bins + 1
+        busy_until = start + 2 * n + 1
     return out

@@ -10,6 +10,8 @@ STROBE_TO_START = 2 * CAPTURE_DELAY    # strobe_sync first high to the tick of p
 PASS_OFFSET = 2400                     # tick of sample 1151 to the first pair strobe
 PAIR_CYCLES = 5
 PILOT_SYMBOLS = 2
+GRID_BINS = 816
+EDGE_BINS = 24                         # 816-bin grid bins below and above the 768-bin band
 STORE_READ = 3                         # pair strobe to the store outputs at the combiner
 COMBINER_LATENCY = {1: 95, 2: 128}     # combiner in_valid to out_valid, by layer count
 OUTPUT_REGISTER = 1                    # zeroing of invalid words
@@ -34,6 +36,11 @@ def used_bin(k, band):
     k = np.asarray(k, dtype=np.int64)
     half = bins_of_band(band) // 2
     return np.where(k < half, k - half + 1024, k - half + 1)
+
+
+def grid_bin(k, band):
+    """Bin of the 816-bin grid that holds the state of pass index k."""
+    return np.asarray(k, dtype=np.int64) + (0 if band else EDGE_BINS)
 
 
 def frame_length(register):
@@ -90,19 +97,28 @@ class PassInfo:
     table_bank: int
     cov_write: bool
     out_valid: bool
+    first_grid_pair: int = 0  # 12 at 768 bins, 0 at 816
+    edge_zero: bool = False   # zero words for grid pairs 0 to 11 and 396 to 407
 
 
 # PASS CONTROLLER
 class PassController:
     """Frame events of the pass sequence: estimate and table banks, freeze and valid flags.
 
-    step() is called once per pass, in pass order. A datapath reset discards the passes that
-    were pending or running (the caller drops them) and calls reset().
+    step() is called once per pass, in pass order, and frame_start() at every frame start of the
+    datapath timeline, between the passes as the timeline orders them. A datapath reset discards
+    the passes that were pending or running (the caller drops them) and calls reset().
     """
 
     def __init__(self):
-        self.table_bank = 0          # host state, kept through a reset
+        # host state and retained RAM contents, kept through a reset
+        self.table_bank = 0
         self.swap_frame = None
+        self.due = False
+        self.due_before_start = False
+        self.band = 0
+        self.last_band = 0
+        self.est_band = [0, 0]
         self.reset()
 
     def reset(self):
@@ -115,6 +131,18 @@ class PassController:
     def request_swap(self, frame):
         """TABLE_SWAP write: the banks swap at the first data pass of `frame`."""
         self.swap_frame = frame & 0xFF
+        self.due = False
+
+    def frame_start(self, frame, band_register):
+        """Band in use for the frame starting now, from BAND as the frame start sees it."""
+        frame &= 0xFF
+        self.due_before_start = self.due
+        if self.swap_frame is None:
+            self.band = int(band_register)
+        elif self.swap_frame == frame:
+            self.band = int(band_register)
+            self.due = True
+        return self.band
 
     @property
     def swap_pending(self):
@@ -124,18 +152,23 @@ class PassController:
         """Bank that host writes and reads of the allocation tables go to."""
         return 1 - self.table_bank
 
-    def step(self, frame, symbol, band, ok):
+    def step(self, frame, symbol, band, ok, after_start=True):
+        """Record of the next pass. after_start is False for a pass whose symbol ended before the
+        latest frame start, which is the case for the last two symbols of a frame."""
         frame &= 0xFF
+        band = int(band)
         pilot = symbol < PILOT_SYMBOLS
+        due_at_end = self.due if after_start else self.due_before_start
 
         # BANK CHANGES
         if not pilot:
             if self.flip_pending:
                 self.est_bank ^= 1
                 self.flip_pending = False
-            if self.swap_frame == frame:
+            if self.swap_frame is not None and (self.swap_frame == frame or (self.due and due_at_end)):
                 self.table_bank ^= 1
                 self.swap_frame = None
+                self.due = False
 
         # FREEZE
         if not ok:
@@ -156,10 +189,16 @@ class PassController:
         if symbol == 1:
             self.flip_pending = True
 
+        # EDGE BINS
+        edge_zero = bool(band and (self.last_band == 0 or self.est_band[self.est_bank] == 0))
+        self.last_band = band
+        if pilot and symbol & 1:
+            self.est_band[1 - self.est_bank] = band
+
         return PassInfo(
             frame=frame,
             symbol=symbol,
-            band=int(band),
+            band=band,
             pairs=pairs_of_band(band),
             pilot=pilot,
             pilot_index=symbol & 1 if pilot else 0,
@@ -169,6 +208,8 @@ class PassController:
             table_bank=self.table_bank,
             cov_write=not pilot and not self.frozen,
             out_valid=not self.frozen,
+            first_grid_pair=0 if band else EDGE_BINS // 2,
+            edge_zero=edge_zero,
         )
 
 

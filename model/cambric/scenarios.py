@@ -23,6 +23,7 @@ class Source:
     spread: int = 12                    # channel taps
     modulation: int = 2                 # interferer constellation, code 1..4
     schedule: tuple = ()                # interferer (symbols, on) spans repeated, empty is always on
+    grid: tuple = ()                    # interferer (first, stop) bins of the 816-bin grid, empty is the band
 
 
 @dataclass
@@ -37,6 +38,7 @@ class Scenario:
     sources: list = field(default_factory=list)
     tables: list = field(default_factory=list)
     table_swaps: list = field(default_factory=list)
+    band_writes: list = field(default_factory=list)     # (frame, symbol, bins)
     settings: dict = field(default_factory=dict)
     antenna_delay: tuple = (0, 0, 0, 0)
     carrier_step: int = 0               # carrier offset, 2^32 is one turn per sample
@@ -49,7 +51,7 @@ class Scenario:
         """Receiver settings. With the capture, the loading is set from its noise level, as
         the host would set it from a measured noise floor."""
         cfg = ReceiverConfig(layers=self.layers, bins=self.bins, frame_len=self.frame_len,
-                             tables=self.tables, table_swaps=self.table_swaps,
+                             tables=self.tables, table_swaps=self.table_swaps, band_writes=list(self.band_writes),
                              events=list(self.events), **self.settings)
         if capture is not None and "loading" not in self.settings:
             noise = capture.noise_adc * 64 * FFT_SIZE * fft.scale_gain(cfg.fft_scale) ** 2
@@ -64,6 +66,7 @@ class Capture:
     first_sample: int
     x: np.ndarray                       # complex[frames, frame_len, layers, bins], data symbols sent
     modulation: np.ndarray              # int64[frames, frame_len, layers, bins], 0 where nothing was sent
+                                        # (pass index k of the symbol's own band, 816 wide with band writes)
     noise_adc: float                    # noise power per ADC sample, LSB squared, quantization included
 
 
@@ -120,10 +123,11 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
     last_symbol = -(-stop // SYMBOL) + 1
     symbol_count = last_symbol - first_symbol
     fft_bins = formats.fft_bins(bins)
-    pilots = 1j ** pilot.pilot_sequence(bins)
+    width = 816 if scenario.band_writes else bins
+    grid_fft_bins = formats.fft_bins(816)
 
-    x = np.zeros((scenario.frames, frame_len, scenario.layers, bins), dtype=np.complex128)
-    modulation = np.zeros((scenario.frames, frame_len, scenario.layers, bins), dtype=np.int64)
+    x = np.zeros((scenario.frames, frame_len, scenario.layers, width), dtype=np.complex128)
+    modulation = np.zeros((scenario.frames, frame_len, scenario.layers, width), dtype=np.int64)
     margin = SYMBOL
     length = symbol_count * SYMBOL + 2 * margin
     received = np.zeros((4, length), dtype=np.complex128)
@@ -135,16 +139,27 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
             frame, symbol = divmod(absolute, frame_len)
             values = np.zeros(bins, dtype=np.complex128)
             if source.kind == "terminal":
+                # terminals send in the band of the table in force, by pass index k
                 table = scenario.tables[table_index(scenario, frame)]
+                used = len(table.bin_map)
+                values = np.zeros(used, dtype=np.complex128)
                 mask = table.bin_map[:, source.layer] == source.terminal
                 if symbol < 2:
-                    values[mask] = pilots[mask] * COVERS[source.layer][symbol]
+                    values[mask] = (1j ** pilot.pilot_sequence(used))[mask] * COVERS[source.layer][symbol]
                 else:
                     code = int(table.terminal_mod[source.terminal]) + 1
                     values[mask] = random_symbols(rng, code, int(mask.sum()))
                     if 0 <= frame < scenario.frames:
-                        x[frame, symbol, source.layer, mask] = values[mask]
-                        modulation[frame, symbol, source.layer, mask] = code
+                        sent = np.flatnonzero(mask)
+                        x[frame, symbol, source.layer, sent] = values[mask]
+                        modulation[frame, symbol, source.layer, sent] = code
+                grid[row, formats.fft_bins(used)] = values
+                continue
+            elif source.grid:
+                first, stop = source.grid
+                if schedule_on(source, absolute):
+                    grid[row, grid_fft_bins[first:stop]] = random_symbols(rng, source.modulation, stop - first)
+                continue
             elif schedule_on(source, absolute):
                 values = random_symbols(rng, source.modulation, bins)
             grid[row, fft_bins] = values
@@ -325,8 +340,9 @@ def measure_sinr(outputs, capture, scenario):
         if out.pilot or not out.valid:
             continue
         for layer in range(scenario.layers):
-            mask = capture.modulation[frame, symbol, layer] > 0
-            sent = capture.x[frame, symbol, layer, mask]
+            bins = out.symbols.shape[1]
+            mask = capture.modulation[frame, symbol, layer, :bins] > 0
+            sent = capture.x[frame, symbol, layer, :bins][mask]
             got = out.symbols[layer, mask]
             signal[layer] += np.sum(np.abs(sent) ** 2)
             error[layer] += np.sum(np.abs(got - sent) ** 2)

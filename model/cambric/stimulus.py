@@ -74,9 +74,14 @@ def write_case(folder, name, scenario, first_sample=-4 * SYMBOL, post_samples=4 
     swaps = sorted(scenario.table_swaps)
     writes = setting_writes(cfg) + table_writes(cfg.tables[swaps[0][1]], swaps[0][0])
     events = [event.as_dict() for event in cfg.events]
+    host = {}
     for (previous, _), (frame, table) in zip(swaps, swaps[1:]):
-        events.append(Event("write", frame=previous, symbol=5,
-                            writes=table_writes(cfg.tables[table], frame)).as_dict())
+        host.setdefault((previous, 5), []).extend(table_writes(cfg.tables[table], frame))
+    # BAND follows the table and its TABLE_SWAP when both fall in one symbol
+    for frame, symbol, bins in cfg.band_writes:
+        host.setdefault((frame, symbol), []).append([REG_BAND, 1 if bins == 816 else 0])
+    for (frame, symbol), host_writes in sorted(host.items()):
+        events.append(Event("write", frame=frame, symbol=symbol, writes=host_writes).as_dict())
 
     case = {
         "name": name,
@@ -88,6 +93,7 @@ def write_case(folder, name, scenario, first_sample=-4 * SYMBOL, post_samples=4 
         "samples": int(capture.adc.shape[1]),
         "latency": cfg.latency,
         "registers": writes,
+        **({"band_writes": [list(write) for write in cfg.band_writes]} if cfg.band_writes else {}),
         "events": events,
         "scenario": scenario.name,
         "seed": scenario.seed,

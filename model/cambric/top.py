@@ -2,10 +2,11 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import combiner, covariance, factor, fft, formats, frontend, passes, pilot
+from . import combiner, covariance, factor, fft, formats, frontend, link, passes, pilot
 
 SYMBOL = 1152
 LINK_SYMBOL = 1728
+GRID = passes.GRID_BINS
 
 
 @dataclass
@@ -13,10 +14,20 @@ class AllocationTable:
     bin_map: np.ndarray                 # int64[bins, 2], terminal of layer 1 and 2, 0 unallocated
     terminal_mod: np.ndarray            # int64[256], 0 QPSK .. 3 256-QAM
 
-    def modulation(self, layers):
-        """Modulation codes int64[layers, bins], 0 unallocated, 1 QPSK .. 4 256-QAM."""
-        codes = np.where(self.bin_map == 0, 0, self.terminal_mod[self.bin_map] + 1)
+    def modulation(self, layers, bins=None):
+        """Modulation codes int64[layers, bins] of pass index k, 0 unallocated, 1 QPSK .. 4 256-QAM."""
+        bin_map = self.bin_map[:bins]
+        codes = np.where(bin_map == 0, 0, self.terminal_mod[bin_map] + 1)
         return codes[:, :layers].T.copy()
+
+    def load(self, table):
+        """The host's writes of `table` into this bank: its rows of the bin map and the entries of
+        the terminals it uses. Rows and terminals it does not write keep their contents."""
+        rows = len(table.bin_map)
+        self.bin_map[:rows] = table.bin_map
+        used = np.unique(table.bin_map)
+        used = used[used != 0]
+        self.terminal_mod[used] = table.terminal_mod[used]
 
 
 def empty_table(bins):
@@ -71,6 +82,7 @@ class ReceiverConfig:
     latency: int = 2400                 # link cycles, first word after the symbol end
     tables: list = field(default_factory=list)
     table_swaps: list = field(default_factory=list)   # (frame, table index)
+    band_writes: list = field(default_factory=list)   # (frame, symbol, bins), BAND written during that symbol
     events: list = field(default_factory=list)
 
     @property
@@ -85,10 +97,15 @@ class SymbolOutput:
     symbol: int
     valid: bool
     pilot: bool
-    words: np.ndarray                   # int64[layers, bins], zero when invalid
+    words: np.ndarray                   # int64[layers, N], zero when invalid
     symbols: np.ndarray                 # complex[layers, bins]
     sinr: np.ndarray                    # SINR code (fixed point) or linear (twin)
     below_floor: int = 0
+    band: int = 0                       # 1 for 816 bins
+
+    @property
+    def bins(self):
+        return passes.bins_of_band(self.band)
 
 
 class Receiver:
@@ -96,13 +113,12 @@ class Receiver:
 
     def __init__(self, cfg):
         self.cfg = cfg
-        bins = cfg.bins
-        self.fft_bins = formats.fft_bins(bins)
-        self.sequence = pilot.pilot_sequence(bins)
+        self.fft_bins = {band: formats.fft_bins(passes.bins_of_band(band)) for band in (0, 1)}
+        self.sequence = {band: pilot.pilot_sequence(passes.bins_of_band(band)) for band in (0, 1)}
         self.passes = passes.PassController()
         self.front = [frontend.FrontEnd(unit=u, timing_adv=cfg.timing_adv[u], nco_freq=cfg.nco_freq[u])
                       for u in (0, 1)]
-        self.table_banks = [empty_table(bins), empty_table(bins)]
+        self.table_banks = [empty_table(GRID), empty_table(GRID)]
         self.swaps = sorted(cfg.table_swaps)
         self.pending_bank = None
         self.pivot_count = 0
@@ -111,26 +127,26 @@ class Receiver:
 
     # STATE
     def init_state(self):
-        bins, layers = self.cfg.bins, self.cfg.layers
+        bins, layers = GRID, self.cfg.layers
         self.cov = np.zeros((bins, 16), dtype=np.int64)
         self.fac = np.zeros((bins, 17), dtype=np.int64)
         self.est = np.zeros((2, layers, bins, 4, 2), dtype=np.int64)
         self.first_pilot = np.zeros((2, bins, 4, 2), dtype=np.int64)
 
     # ARITHMETIC
-    def bins_of(self, adc_symbol, symbol):
-        """adc_symbol int64[4, 1152, 2] -> y int64[bins, 4, 2]."""
+    def bins_of(self, adc_symbol, symbol, band):
+        """adc_symbol int64[4, 1152, 2] -> y int64[N, 4, 2] of the band."""
         td = np.concatenate([self.front[u].symbol(adc_symbol[2 * u:2 * u + 2], symbol) for u in (0, 1)])
         spectrum = fft.fft1024(td, self.cfg.fft_scale)
-        return np.transpose(spectrum[:, self.fft_bins], (1, 0, 2))
+        return np.transpose(spectrum[:, self.fft_bins[band]], (1, 0, 2))
 
-    def combine(self, y, h, modulation):
-        words, e = combiner.combine(y, self.fac, h, modulation, self.cfg.layers)
+    def combine(self, y, fac, h, modulation):
+        words, e = combiner.combine(y, fac, h, modulation, self.cfg.layers)
         _, _, code = formats.unpack_output(words)
         return words, formats.output_symbol(words), code, e
 
-    def estimate(self, y0, y1):
-        return pilot.estimate(y0, y1, self.sequence, self.cfg.layers)
+    def estimate(self, y0, y1, band):
+        return pilot.estimate(y0, y1, self.sequence[band], self.cfg.layers)
 
     def update(self, cov, e, enable):
         return covariance.update(cov, e, self.cfg.cov_mu, enable)
@@ -138,8 +154,8 @@ class Receiver:
     def factorize(self, cov):
         return factor.factor(cov, self.cfg.loading, self.cfg.pivot_floor)
 
-    def zero_output(self):
-        return np.zeros((self.cfg.layers, self.cfg.bins), dtype=np.int64)
+    def zero_output(self, band):
+        return np.zeros((self.cfg.layers, passes.bins_of_band(band)), dtype=np.int64)
 
     # TABLES
     def issue_swap(self, info_bank):
@@ -151,36 +167,40 @@ class Receiver:
             return
         frame, index = self.swaps.pop(0)
         inactive = 1 - info_bank
-        self.table_banks[inactive] = self.cfg.tables[index]
+        self.table_banks[inactive].load(self.cfg.tables[index])
         self.passes.request_swap(frame - self.dp_base)
         self.pending_bank = inactive
 
     # PASS
-    def run_pass(self, y, frame, symbol, clean, pairs=None):
-        """One pass. For a pass cut by a reset, pairs gives how far each stage got."""
-        info = self.passes.step(frame - self.dp_base, symbol, self.cfg.band, clean)
-        index = np.arange(self.cfg.bins)
-        limit = {stage: self.cfg.bins if pairs is None else 2 * pairs[stage]
+    def run_pass(self, y, frame, symbol, band, clean, pairs=None, after_start=True):
+        """One pass at the band of its frame. For a pass cut by a reset, pairs gives how far
+        each stage got."""
+        info = self.passes.step(frame - self.dp_base, symbol, band, clean, after_start)
+        bins = passes.bins_of_band(band)
+        index = np.arange(bins)
+        grid = passes.grid_bin(index, band)
+        limit = {stage: bins if pairs is None else 2 * pairs[stage]
                  for stage in ("output", "factor", "estimate")}
-        chunks = 2 * self.cfg.bins if pairs is None else pairs["cov_chunks"]
+        chunks = 2 * bins if pairs is None else pairs["cov_chunks"]
 
-        h = self.est[info.est_bank]
-        modulation = self.table_banks[info.table_bank].modulation(self.cfg.layers)
-        words, symbols, sinr, e = self.combine(y, h, modulation)
+        h = self.est[info.est_bank][:, grid]
+        modulation = self.table_banks[info.table_bank].modulation(self.cfg.layers, bins)
+        words, symbols, sinr, e = self.combine(y, self.fac[grid], h, modulation)
 
         # covariance and factor stores
-        previous = self.cov
+        previous = self.cov[grid]
         updated = self.update(previous, e, bool(info.cov_write))
         new_factor, below = self.factorize(previous)
         # The covariance store takes two chunks per bin: diagonal terms 0 and 1 with off-diagonal
         # terms 0 to 2 first, then the rest, so a cut may leave one bin half written.
         keep = index < chunks // 2
-        self.cov = np.where(self.expand(keep, updated), updated, previous)
-        if chunks % 2 and chunks // 2 < self.cfg.bins:
+        written = np.where(self.expand(keep, updated), updated, previous)
+        if chunks % 2 and chunks // 2 < bins:
             half = np.r_[0:2, 4:10]
-            self.cov[chunks // 2, half] = updated[chunks // 2, half]
+            written[chunks // 2, half] = updated[chunks // 2, half]
+        self.cov[grid] = written
         keep = index < limit["factor"]
-        self.fac = np.where(self.expand(keep, new_factor), new_factor, self.fac)
+        self.fac[grid] = np.where(self.expand(keep, new_factor), new_factor, self.fac[grid])
         below_count = int(np.sum(np.asarray(below)[keep]))
         self.pivot_count += below_count
 
@@ -189,17 +209,24 @@ class Receiver:
             keep = index < limit["estimate"]
             bank = 1 - info.est_bank
             if info.pilot_index == 0:
-                self.first_pilot[bank] = np.where(self.expand(keep, y), y, self.first_pilot[bank])
+                stored = self.first_pilot[bank, grid]
+                self.first_pilot[bank, grid] = np.where(self.expand(keep, y), y, stored)
             else:
-                h_new = self.estimate(self.first_pilot[bank], y)
-                self.est[bank] = np.where(self.expand(keep, h_new[0])[None], h_new, self.est[bank])
+                h_new = self.estimate(self.first_pilot[bank, grid], y, band)
+                stored = self.est[bank][:, grid]
+                self.est[bank][:, grid] = np.where(self.expand(keep, h_new[0])[None], h_new, stored)
 
         # the link sends zeros for the bins of a cut pass that never reached the slot
         self.issue_swap(info.table_bank)
         valid = bool(info.out_valid)
         if not valid:
-            words = self.zero_output()
+            words = self.zero_output(band)
         words = np.where(index < limit["output"], words, 0)
+        if info.edge_zero:
+            edge = (grid < passes.EDGE_BINS) | (grid >= passes.GRID_BINS - passes.EDGE_BINS)
+            words = np.where(edge, 0, words)
+            symbols = np.where(edge, 0, symbols)
+            sinr = np.where(edge, 0, sinr)
         return info, valid, words, symbols, sinr, below_count
 
     @staticmethod
@@ -208,7 +235,8 @@ class Receiver:
 
     # EVENTS
     def plan_events(self, total_symbols):
-        """Per absolute symbol: antenna ok mask, samples to zero, held passes, link gaps."""
+        """Per absolute symbol: antenna ok mask, samples to zero, held passes, link gaps, and the
+        frames whose start the datapath does not see."""
         frame_len = self.cfg.frame_len
         ok = np.ones((total_symbols + 3, 4), dtype=bool)
         held = np.zeros(total_symbols + 3, dtype=bool)
@@ -216,6 +244,8 @@ class Receiver:
         resets = {}
         restarts = []
         dp_restarts = []
+        losses = []
+        no_start = set()
         for event in self.cfg.events:
             start = event.frame * frame_len + event.symbol
             if event.kind == "antenna_lost":
@@ -229,16 +259,36 @@ class Receiver:
             elif event.kind == "reference_lost":
                 restart = event.end_frame * frame_len
                 held[max(start - 2, 0):restart] = True
-                last_cycle = self.cfg.latency + 2 * (self.cfg.bins - 1) + 2
-                for s in range(max(start - 4, 0), start):
-                    if (s + 1) * LINK_SYMBOL + last_cycle > start * LINK_SYMBOL:
-                        silent[s] = True
+                losses.append(start)
                 silent[start:restart] = True
+                no_start.update(f for f in range(event.frame, event.end_frame) if f * frame_len > start)
                 restarts.append(event.end_frame)
                 dp_restarts.append(event.end_frame)
             elif event.kind not in ("write", "antenna_slip"):
                 raise ValueError("unknown event %r" % event.kind)
-        return ok, held, silent, resets, restarts, dp_restarts
+        return ok, held, silent, resets, restarts, dp_restarts, losses, no_start
+
+    def cut_by_loss(self, absolute, band, losses):
+        """A symbol whose last word would leave after a reference loss has begun is never sent.
+        Its span on the link is set by its own band."""
+        last_cycle = link.latency_active(self.cfg.latency, passes.bins_of_band(band)) \
+            + 2 * (passes.bins_of_band(band) - 1) + 2
+        return any(start - 4 <= absolute < start and (absolute + 1) * LINK_SYMBOL + last_cycle > start * LINK_SYMBOL
+                   for start in losses)
+
+    def band_register(self, frame):
+        """BAND as the start of `frame` sees it: the last write made in an earlier frame."""
+        band = self.cfg.band
+        for write_frame, _, bins in sorted(self.cfg.band_writes, key=lambda write: write[:2]):
+            if write_frame < frame:
+                band = 1 if bins == 816 else 0
+        return band
+
+    def apply_frame_start(self, frame, dp_restarts, no_start):
+        if frame in no_start:
+            return
+        base = max([restart for restart in dp_restarts if restart <= frame], default=0)
+        self.frame_band[frame] = self.passes.frame_start(frame - base, self.band_register(frame))
 
     def sample_shift(self, frame):
         """ADC samples each antenna's timeline is moved by, from frame marks that slipped."""
@@ -255,9 +305,14 @@ class Receiver:
         frame_samples = frame_len * SYMBOL
         available = (adc.shape[1] + first_sample) // frame_samples
         frames = available if frames is None else min(frames, available)
-        ok, held, silent, resets, restarts, dp_restarts = self.plan_events(frames * frame_len)
+        ok, held, silent, resets, restarts, dp_restarts, losses, no_start = self.plan_events(frames * frame_len)
         self.issue_swap(0)
         outputs = []
+
+        # The passes of a frame's last two symbols start after the next frame start, and keep the
+        # band of their own frame.
+        self.frame_band = {}
+        self.apply_frame_start(0, dp_restarts, no_start)
 
         # Both timelines count frames from their first strobe after a reset. A datapath reset
         # alone restarts only the datapath count, which the swap requests and passes follow.
@@ -269,6 +324,9 @@ class Receiver:
                 self.dp_base = frame
             for symbol in range(frame_len):
                 absolute = frame * frame_len + symbol
+                if symbol == frame_len - 2:
+                    self.apply_frame_start(frame + 1, dp_restarts, no_start)
+                band = self.frame_band.get(frame, self.passes.band)
                 start = absolute * SYMBOL - first_sample
                 samples = adc[:, start:start + SYMBOL].copy()
                 # a frame mark one sample late puts the next ADC sample at every position
@@ -276,24 +334,26 @@ class Receiver:
                     if shift:
                         samples[antenna] = adc[antenna, start + shift:start + shift + SYMBOL]
                 samples[~ok[absolute]] = 0
-                # a symbol that passes the slot check carries the datapath's frame count
+                # a symbol that fails the slot check takes the band of the datapath's latest pass
+                last_band = self.passes.last_band
                 out = SymbolOutput(index=(frame, symbol), frame=(frame - link_base) % 256, symbol=symbol,
-                                   valid=False, pilot=symbol < 2, words=self.zero_output(),
-                                   symbols=np.zeros((self.cfg.layers, self.cfg.bins), dtype=np.complex128),
-                                   sinr=np.zeros((self.cfg.layers, self.cfg.bins)))
+                                   valid=False, pilot=symbol < 2, words=self.zero_output(last_band),
+                                   symbols=self.zero_output(last_band).astype(np.complex128),
+                                   sinr=self.zero_output(last_band).astype(float), band=last_band)
                 if held[absolute]:
                     if absolute in resets:
                         raise ValueError("dp reset inside a held span")
                     self.passes.reset()
                     out.pilot = False           # no pass record, so the slot tag never matches
-                    if not silent[absolute]:
+                    if not silent[absolute] and not self.cut_by_loss(absolute, out.band, losses):
                         outputs.append(out)
                     continue
-                y = self.bins_of(samples, symbol)
+                y = self.bins_of(samples, symbol, band)
                 # clean from the symbol's first sample to the first sample two symbols on
                 clean = bool(ok[absolute:absolute + 2].all())
                 pairs = resets.get(absolute)
-                info, valid, words, symbols, sinr, below = self.run_pass(y, frame, symbol, clean, pairs=pairs)
+                info, valid, words, symbols, sinr, below = self.run_pass(
+                    y, frame, symbol, band, clean, pairs=pairs, after_start=symbol < frame_len - 2)
                 if pairs is not None:
                     self.passes.reset()
                 out.frame = (frame - self.dp_base) % 256
@@ -303,11 +363,16 @@ class Receiver:
                     valid = False
                     out.pilot = False
                     out.frame = (frame - link_base) % 256
+                else:
+                    out.band = band
+                    out.words = self.zero_output(band)
+                    out.symbols = out.words.astype(np.complex128)
+                    out.sinr = out.words.astype(float)
                 out.valid = valid
-                out.words = words
+                out.words = words if out.band == band else out.words
                 out.symbols = symbols if valid else out.symbols
                 out.sinr = sinr if valid else out.sinr
                 out.below_floor = below
-                if not silent[absolute]:
+                if not silent[absolute] and not self.cut_by_loss(absolute, out.band, losses):
                     outputs.append(out)
         return outputs

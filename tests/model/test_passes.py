@@ -233,9 +233,9 @@ class RecordingReceiver(top.Receiver):
         super().__init__(cfg)
         self.modulations = []
 
-    def combine(self, y, h, modulation):
+    def combine(self, y, fac, h, modulation):
         self.modulations.append(np.array(modulation))
-        return super().combine(y, h, modulation)
+        return super().combine(y, fac, h, modulation)
 
 
 def test_table_swap_in_receiver():
