@@ -156,9 +156,9 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
                 grid[row, formats.fft_bins(used)] = values
                 continue
             elif source.grid:
-                first, stop = source.grid
+                low, high = source.grid
                 if schedule_on(source, absolute):
-                    grid[row, grid_fft_bins[first:stop]] = random_symbols(rng, source.modulation, stop - first)
+                    grid[row, grid_fft_bins[low:high]] = random_symbols(rng, source.modulation, high - low)
                 continue
             elif schedule_on(source, absolute):
                 values = random_symbols(rng, source.modulation, bins)
