@@ -292,3 +292,16 @@ def test_expected_lines_follow_the_band(widened):
     _, out = widened
     lengths = [len(line.split()) - 4 for line in stimulus.expected_lines(out, 1)]
     assert lengths == [768] * 16 + [816] * 16
+
+
+# SCENARIO
+def test_band_change_scenario_short():
+    from cambric import band_scenario
+    scenario, sinr, spans, fixed = band_scenario.run(frame_len=8, before=3, after=2)
+    for frame in range(scenario.settle_frames, scenario.frames):
+        for name, value in sinr["fixed"][frame].items():
+            assert abs(sinr["twin"][frame][name] - value) <= band_scenario.BAR_DB
+    # an edge bin after the change computes exactly as after a fresh start at 816 bins
+    for frame in (3, 4):
+        assert sinr["fresh"][frame]["edge"] == sinr["fixed"][frame]["edge"]
+        assert sinr["fixed"][frame]["common"] > sinr["fresh"][frame]["common"]
