@@ -40,7 +40,7 @@ For symbol m of a frame the model does the following:
 
 Before the passes of a frame's symbols L − 2 and L − 1 (L the frame length) the model applies the start of the next frame with ``PassController.frame_start``, which takes the ``BAND`` value written by then, because on an undisturbed timeline the next frame starts between the frame events of symbols L − 3 and L − 2. The passes of symbols L − 2 and L − 1 keep the band of their own frame.
 
-The allocation tables are ``AllocationTable`` records with the bin map ``int64[N, 2]`` of the band the table is meant for (terminal of layer 1 and layer 2, 0 unallocated) and the terminal table ``int64[256]`` (0 QPSK to 3 256-QAM). ``ReceiverConfig.table_swaps`` lists ``(frame, table index)``. The model loads each table into the bank not in use and requests its swap once the previous swap has taken place, so only one request is pending at a time, as in the hardware.
+The allocation tables are ``AllocationTable`` records with the bin map ``int64[N, 2]`` of the band the table is meant for (terminal of layer 1 and layer 2, 0 unallocated) and the terminal table ``int64[256]`` (0 QPSK to 3 256-QAM). The two banks are 816 rows deep and take a table as the host's writes do (``AllocationTable.load``): the table's own rows and the entries of the terminals it uses, so a 768-bin table leaves rows 768 to 815 as they were. ``ReceiverConfig.table_swaps`` lists ``(frame, table index)``. The model loads each table into the bank not in use and requests its swap once the previous swap has taken place, so only one request is pending at a time, as in the hardware.
 
 Configuration
 -------------
@@ -56,7 +56,7 @@ Configuration
      - image, ``BAND`` before the first frame (768 or 816) and symbols per frame
    * - ``band_writes``
      - empty
-     - ``(frame, symbol, bins)``, a ``BAND`` write made during that symbol
+     - ``(frame, symbol, bins)``, a ``BAND`` write that reaches the datapath during that symbol, after the frame's start. A write in the cycle of the start of frame f is given as ``(f, 0, bins)``, because that start does not see it either.
    * - ``fft_scale``
      - 0x07F, the FFT section's default
      - stage scaling, in register units
@@ -110,7 +110,7 @@ A ``BAND`` write in ``band_writes`` at symbol s of frame f is made during that s
 
 For each pass the controller sets ``edge_zero`` when the pass is at 816 bins and either the pass before it ran at 768 bins or the estimate bank that it combines with was written by a pilot-1 pass at 768 bins. A change from 768 to 816 bins at frame n therefore gives zero words in bins 0 to 23 and 792 to 815 of the two pilot symbols of frame n, and the data symbols of frame n use the new table and the estimates of frame n. The edge bins of the grid keep their covariance and factor words while the band is 768 bins.
 
-The link follows each symbol's band. ``link.latency_active(register, bins)`` is taken with the symbol's own N, ``release_schedule`` takes one N per symbol, and the reference-loss gap uses the N of each symbol. ``expected.txt`` lines have the N words of their own symbol.
+The band of each symbol is ``SymbolOutput.band`` (``bins`` gives N). A symbol without a pass, or whose pass was cut before its first pair reached the output slot, fails the slot check and takes the band of the latest pass that ran, 768 bins before the first. The link follows each symbol's band. ``link.latency_active(register, bins)`` is taken with the symbol's own N, ``release_schedule`` takes one N per symbol, and the reference-loss gap uses the N of each symbol. ``expected.txt`` lines have the N words of their own symbol.
 
 Floating-point twin
 -------------------
@@ -182,6 +182,38 @@ With the unit models as they stand, every scenario meets the bar except ``strong
 - The FFT at ``FFT_SCALE`` = 0x07F adds rounding noise of about 7.5 y² per bin, equal to 1.9 ADC LSB² at its input, eleven times the ADC's own quantization noise. Feeding the twin with the fixed-point y costs it 0.4 to 0.7 dB in ``strong``. At 0x155 the same noise is 3.2 y² against 64 y² per ADC LSB², and the loss falls to 0.15 dB in the short run, at the cost of the FFT's headroom.
 - The combiner saturates whitened components (``u``, ``v``, ±256) 536 times and row residuals (18 bits) 6,431 times in a short run at 768 bins. Replacing only its combined symbol by its own ``combine_float`` on the same inputs recovers 0.36 to 0.38 dB in the full run.
 
+Band change in operation
+------------------------
+
+``python3 -m cambric.band_scenario`` runs four terminals at 768 bins with an interferer in the common bins (grid bins 300 to 419) and one in the upper edge bins (792 to 815), both 18 dB above the noise and always on, and changes to 816 bins with a table swap at frame 6 of 12 (32-symbol frames, ``COV_MU`` = 4). ``Source.grid`` places an interferer on bins of the 816-bin grid whatever the band, and ``Scenario.band_writes`` passes the ``BAND`` writes on. The script gives the output SINR of the common and the edge bins per frame, and per 6 data symbols in frames 5 and 6, for the fixed-point model, the twin and a fixed-point model started at 816 bins from power-up on the samples from frame 6 on. On the model of fadd230 (7.6 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames, symbols
+     - Common bins, model / twin / fresh (dB)
+     - Edge bins, model / twin / fresh (dB)
+   * - 1 to 5, every data symbol at 768 bins
+     - 27.50 to 27.55 / same to 0.01 dB / –
+     - –
+   * - 6, symbols 2 to 7
+     - 27.08 / 27.08 / 17.36
+     - 21.66 / 21.66 / 21.66
+   * - 6, symbols 8 to 13
+     - 27.48 / 27.49 / 19.62
+     - 31.50 / 31.50 / 31.50
+   * - 6, every data symbol
+     - 27.41 / 27.42 / 19.59
+     - 27.24 / 27.24 / 27.24
+   * - 7
+     - 27.45 / 27.45 / 22.64
+     - 31.64 / 31.64 / 31.64
+   * - 11
+     - 27.41 / 27.41 / 27.11
+     - 32.01 / 32.01 / 32.01
+
+The fixed-point model is within 0.01 dB of the twin in every row. The common bins keep their covariance and lose nothing measurable at the change (27.08 dB in the first six data symbols against 27.39 dB in the same symbols of frame 5, within the spread between frames), while a fresh start needs six frames to come within 0.5 dB of them. The edge bins start from an empty covariance, so they compute exactly as after a fresh start. They reach 31.5 dB from symbol 8 of the changed frame on, against 31.6 to 32.0 dB in the later frames. Their two pilot symbols carry zero words. The test command runs a 5-frame version with 8-symbol frames.
+
 Testbench cases
 ---------------
 
@@ -207,17 +239,20 @@ Testbench cases
    * - ``registers``
      - ``[address, data]`` writes applied in order before the first frame strobe
    * - ``events``
-     - the events above, with ``write`` events for tables after the first
+     - the events above, with ``write`` events for tables after the first and for ``BAND``
+   * - ``band_writes``
+     - only when the band changes, the ``band_writes`` of the configuration
 
-The register writes set every datapath setting and ``LATENCY`` explicitly, load the first table into the bank not in use (``BIN_MAP`` for every bin, ``TERMINAL`` for every terminal used) and end with ``TABLE_SWAP`` naming frame 0.
+The register writes set every datapath setting and ``LATENCY`` explicitly, load the first table into the bank not in use (``BIN_MAP`` for every bin, ``TERMINAL`` for every terminal used) and end with ``TABLE_SWAP`` naming frame 0. A later table and a ``BAND`` write in the same symbol go in one ``write`` event, table first, so ``TABLE_SWAP`` reaches the datapath before ``BAND``.
 
 ``adc.hex`` has one line per ADC sample from ``first_sample`` on, four 6-digit hex words ``{I[11:0], Q[11:0]}`` separated by spaces, antenna 0 first. The frame strobe must mark the sample of line ``−first_sample`` and every ``frame_len · 1152`` samples after it.
 
-``expected.txt`` has one line per symbol and layer in transmit order: ``frame symbol layer flags w0 w1 ... wN−1``. ``frame`` is the link frame count (decimal, modulo 256), ``symbol`` the symbol in frame, ``layer`` 1 or 2, ``flags`` bit 0 valid and bit 1 pilot, and the N words are 8-digit hex output words in pass order. Pilot symbols are flagged on every frame, valid or not.
+``expected.txt`` has one line per symbol and layer in transmit order: ``frame symbol layer flags w0 w1 ... wN−1``. ``frame`` is the link frame count (decimal, modulo 256), ``symbol`` the symbol in frame, ``layer`` 1 or 2, ``flags`` bit 0 valid and bit 1 pilot, and the N words are 8-digit hex output words in pass order, N of that symbol's own band, so lines differ in length across a band change. Pilot symbols are flagged on every frame, valid or not.
 
 Limits
 ------
 
 - The model works on whole symbols. It has no notion of cycles, so an event that depends on where within a symbol something happens is given at symbol or pair resolution, and a reset's gap follows the rules above.
 - Table swaps are given in frames of the run and requested in the datapath's frame count at the time of the request. A swap requested before a datapath reset that names a later frame therefore refers to a different frame than intended.
+- A symbol that fails the slot check takes the band of the last pass that the model ran before it. In the hardware the band of a pass reaches the link when that pass writes its first pair, so with ``LATENCY`` within a few link cycles of 3,621 a held symbol just before a restart could take the band of the pass after it. The two differ only when the band changed at the frame start before the reset.
 - The reference-loss gap assumes the last word of a symbol leaves the link at ``latency + 2 · (N − 1) + 2`` link cycles after its end, with the latency clamped and N taken in the symbol's own band.

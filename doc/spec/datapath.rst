@@ -69,7 +69,7 @@ The events follow the pass sequence, not the timeline. At the start of each pass
 3. The record takes the updated banks and state, and ``edge_zero`` (below).
 4. The band of the last pass takes the band of this pass. On a pilot-1 pass, the band of the estimate bank that the pass writes (``!est_bank``) takes it as well.
 
-A datapath reset sets the frozen state, estimate bank 0 and no pending flip. The table bank, the swap request with its due flag, and the band in use are host state and are kept through a reset. The band of the last pass and the bands of the two estimate banks describe retained RAM contents and are kept too. The state is frozen from power-up, so the first outputs are valid from the first data pass after both pilots of one frame have been captured cleanly.
+A datapath reset sets the frozen state, estimate bank 0 and no pending flip. The table bank, the swap request with its due flag, and the band in use are host state and are kept through a reset. The band of the last pass and the bands of the two estimate banks describe retained RAM contents and are kept too. They are 768 bins from power-up, so the two pilot passes after power-up at 816 bins set ``edge_zero``, which changes nothing because they are frozen. The state is frozen from power-up, so the first outputs are valid from the first data pass after both pilots of one frame have been captured cleanly.
 
 A symbol is clean when no cycle between the tick of its sample 0 and the cycle before the tick of sample 0 two symbol starts later has ``fault_freeze`` set or an ``antenna_ok`` bit clear. Symbol starts after a strobe restart count like any other. On an undisturbed timeline the window of the symbol that starts in cycle T is T to T + 4,607. It covers the symbol's own samples, the mark check at the next symbol boundary and one symbol period for a loss flag to arrive from the control domain, and it closes before the pass starts (E + 2395 at the earliest lead strobe).
 
