@@ -30,8 +30,8 @@ def make(frame_len=32, before=6, after=6, seed=51):
     return scenario
 
 
-def fresh_config(scenario, capture, start):
-    """The same settings at 816 bins from power-up, on the samples from frame `start` on."""
+def fresh_config(scenario, capture):
+    """The same settings at 816 bins from power-up, with the table of the wide band."""
     cfg = scenario.config(capture)
     cfg.bins = 816
     cfg.band_writes = []
@@ -74,7 +74,7 @@ def run(frame_len=32, before=6, after=6):
     twin = float_twin.FloatReceiver(scenario.config(capture)).run(capture.adc, capture.first_sample,
                                                                   scenario.frames)
     offset = before * frame_len * top.SYMBOL - capture.first_sample
-    fresh = top.Receiver(fresh_config(scenario, capture, before)).run(capture.adc[:, offset:], 0, after)
+    fresh = top.Receiver(fresh_config(scenario, capture)).run(capture.adc[:, offset:], 0, after)
     sinr = {"fixed": group_sinr(fixed, capture), "twin": group_sinr(twin, capture),
             "fresh": group_sinr(fresh, capture, before)}
     spans = {"fixed": group_sinr(fixed, capture, span=6), "twin": group_sinr(twin, capture, span=6),

@@ -365,13 +365,10 @@ class Receiver:
                     out.frame = (frame - link_base) % 256
                 else:
                     out.band = band
-                    out.words = self.zero_output(band)
-                    out.symbols = out.words.astype(np.complex128)
-                    out.sinr = out.words.astype(float)
+                    out.words = words
+                    out.symbols = symbols if valid else np.zeros_like(words, dtype=np.complex128)
+                    out.sinr = sinr if valid else np.zeros_like(words, dtype=float)
                 out.valid = valid
-                out.words = words if out.band == band else out.words
-                out.symbols = symbols if valid else out.symbols
-                out.sinr = sinr if valid else out.sinr
                 out.below_floor = below
                 if not silent[absolute] and not self.cut_by_loss(absolute, out.band, losses):
                     outputs.append(out)
