@@ -4,7 +4,7 @@ import time
 
 import numpy as np
 
-from . import float_twin, passes, scenarios, top
+from . import float_twin, scenarios, top
 
 BAR_DB = 0.5
 EDGE = np.r_[0:24, 792:816]             # pass index k at 816 bins
