@@ -452,7 +452,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - [2:0] and [6:4] yes, slips no
    * - 0x100F
      - ``DP_STATUS``
-     - [0] timeline running, [1] frozen, [2] fault freeze, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use (816 bins when set), [7] ``BAND`` not yet taken (it differs from the band in use), [11:8] antenna ok, [23:16] frame count
+     - [0] timeline running, [1] frozen, [2] fault freeze, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use (816 bins when set), [7] ``BAND`` not yet taken (the register differs from the band in use; neither is cleared by a reset), [11:8] antenna ok, [23:16] frame count
      - R
      - live
      - –
@@ -596,7 +596,7 @@ The register bus carries one access at a time and keeps their order. The rules b
 
 **Allocation table against the pass.** Host reads and writes of the bin map and terminal table go to the bank that the pass is not using, chosen in the cycle the access reaches the datapath. The pass reads the bank named in its own pass record, and the bank changes only at the start of the first data pass of the frame that ``TABLE_SWAP`` names, so host accesses and pass reads never meet on one bank in normal use. A write between the swap request and the swap goes to the bank that the swap will make active, which is how the host fills it. The host must not write again until ``TABLE_ACTIVE[1]`` clears. A write that reaches the datapath in the cycle of the swap still goes to the bank now becoming active, and may meet the read of the first pair, whose modulation is then undefined. A write one cycle later goes to the bank just left. The host cannot read the active bank.
 
-**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start), and a request that arrives later waits for the number to come round again, 256 frames on. A request naming the frame that ``DP_STATUS[23:16]`` shows is therefore only safe early in that frame, and the host normally names a later one. A request that was pending at the start of the frame it names is due from then on, and is taken by the first data pass whose symbol ended after that frame start, even if a datapath reset or a strobe restart has come between, so the table bank never stays behind a band taken at that frame start (datapath section, Band in use).
+**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request that is not yet due, and is ignored while the pending request is due (below), which ``TABLE_SWAP[9]`` shows. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start), and a request that arrives later waits for the number to come round again, 256 frames on. A request naming the frame that ``DP_STATUS[23:16]`` shows is therefore only safe early in that frame, and the host normally names a later one. A request that was pending at the start of the frame it names is due from then on, and is taken by the first data pass whose symbol ended after that frame start, even if a datapath reset or a strobe restart has come between, so the table bank never stays behind a band taken at that frame start (datapath section, Band in use).
 
 **Latency writes.** A write to ``LATENCY`` is held until the next frame start of the link timeline and takes effect there. Of several writes in one frame the last wins, and a write in the same link cycle as the frame start waits for the following one. If the written value differs from the one in force at a frame start, the last symbol of the frame that just ended is sent invalid and counted. A lowered latency can make a release fall inside the previous symbol, and that symbol is then not sent at all and is counted. The first frame start after a link reset takes the value without marking a symbol.
 
@@ -631,14 +631,14 @@ Band change
 
 The band can be changed while terminals are being served. The bins that both bands use keep their learned covariance and factor, so terminals already served keep their interference suppression. The host changes the band together with a table swap:
 
-1. Read the frame count c from ``DP_STATUS[23:16]`` and choose a frame n that starts at least one whole frame later, normally n = c + 2 (modulo 256). ``TABLE_ACTIVE[1]`` must be clear.
-2. Write the bin map of the new band (pass index k = 0 to N − 1 of that band) and the terminal table into the bank not in use.
-3. Write ``TABLE_SWAP`` with n, then ``BAND``.
-4. Read ``DP_STATUS``. Before frame n starts, [5] and [7] are set and [6] shows the old band. From the start of frame n, [6] shows the new band and [7] is clear. [5] and ``TABLE_ACTIVE[1]`` clear at symbol 2 of frame n. If [7] is still set while the frame count shows n, a write reached the datapath too late. The table then swaps at symbol 2 of frame n if the request was in time, and the band follows at the start of frame n + 1. If ``TABLE_ACTIVE[1]`` is still set when the frame count shows n + 1, the request missed frame n and would wait 256 frames, so the host writes ``TABLE_SWAP`` again naming a later frame, at whose start the band then changes with it (datapath section, Band change).
+1. Check that ``TABLE_ACTIVE[1]`` is clear, and write the bin map of the new band (pass index k = 0 to N − 1 of that band) and the terminal table into the bank not in use. The 1,072 writes take at least 1.6 ms, longer than a frame of 8 or 32 symbols.
+2. Then read the frame count c from ``DP_STATUS[23:16]`` and choose a frame n that starts at least one whole frame later, normally n = c + 2 (modulo 256).
+3. Write ``TABLE_SWAP`` with n and then ``BAND``, one straight after the other.
+4. Read ``DP_STATUS``. Before frame n starts, [5] and [7] are set and [6] shows the old band. From the start of frame n, [6] shows the new band and [7] is clear. [5] and ``TABLE_ACTIVE[1]`` clear at symbol 2 of frame n. If [7] is still set while the frame count shows n, a write reached the datapath too late. The table then swaps at symbol 2 of frame n if the request was in time, and the band follows at the start of frame n + 1. If ``TABLE_ACTIVE[1]`` is still set when the frame count shows n + 1, the request missed frame n and would wait 256 frames, so the host writes ``TABLE_SWAP`` again naming a later frame, which is only taken while the request is not due (``TABLE_SWAP[9]`` clear), at whose start the band then changes with it (datapath section, Band change).
 
 At the link, the symbols of frame n − 1 are the last ones in the old band. Symbol 0 of frame n is the first in the new band, with H[11] changed, N word slots of the new band and the latency clamp of the new band, and ``LINK_STATUS[4]`` changes when it is sent. No symbol is skipped or marked invalid by the change at any ``LATENCY``, and the idle time between symbols changes as the link section gives (Band change). After a change to 816 bins, the two pilot symbols of frame n carry all-zero words, symbol 0 and SINR code 0, in bins k = 0 to 23 and 792 to 815, the 48 bins that the 768-bin band does not use. Those bins start from the covariance left by the last period at 816 bins, or from zero, and converge over the following data symbols (covariance section, Stale words). The valid bits of the symbols follow the usual rules and are not changed by the band change.
 
-A datapath reset or a reference loss keeps the band in use, the table banks and a pending request. Frames count from 0 again after it, so a request that was pending at the reset names a frame of the new count, and the host may write ``TABLE_SWAP`` again to bring it earlier. If the reset came after the start of frame n, the band has already changed and the table bank follows at the first data pass after the reset.
+A datapath reset or a reference loss keeps the band in use, the table banks and a pending request. Frames count from 0 again after it, so a request that was pending at the reset names a frame of the new count, and the host may write ``TABLE_SWAP`` again to bring it earlier, which is taken only while the request is not due. If the reset came after the start of frame n, the band has already changed and the table bank follows at the first data pass after the reset.
 
 Upgrade procedure
 -----------------

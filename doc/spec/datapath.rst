@@ -85,7 +85,7 @@ The band in use is a register of the pass controller, 768 bins from power-up. At
 
 The values in the cycle of ``tl.frame_start`` decide, so a ``BAND`` or ``TABLE_SWAP`` write that reaches ``dp_regs`` in that cycle counts from the next frame start. A frame start that a strobe restart moves within symbol 0 (Timeline) applies the rule again with the same frame number. The first frame start after a datapath reset applies the same rule, with the request's frame now counted from 0 again.
 
-At the start of the frame that a pending request names, the request also becomes due, and it stays due until it is taken or a ``TABLE_SWAP`` write replaces it. Each waiting pass records whether the request was due at its symbol end. A data pass flips the table bank for a due request, whatever its frame number, when the request is still due at its start and was already due at its symbol end. The passes of the last two symbols of the frame before, which start after the frame start but whose symbols ended before it, therefore never take it. In normal operation the data pass that takes a due request is symbol 2 of the named frame, which the frame number alone would also select. The due flag matters only when a datapath reset, or a strobe restart before symbol 2, comes between that frame start and its first data pass. The band in use has then already changed, and without the flag the frame number alone would keep the old table bank until the number came round again, 256 frames on.
+At the start of the frame that a pending request names, the request also becomes due, and it stays due until it is taken. A ``TABLE_SWAP`` write is ignored while the request is due, because a band taken at that frame start must never run with the old bin map, and ``TABLE_SWAP[9]`` shows the due state. Each waiting pass records whether the request was due at its symbol end. A data pass flips the table bank for a due request, whatever its frame number, when the request is still due at its start and was already due at its symbol end. The passes of the last two symbols of the frame before, which start after the frame start but whose symbols ended before it, therefore never take it. In normal operation the data pass that takes a due request is symbol 2 of the named frame, which the frame number alone would also select. The due flag matters only when a datapath reset, or a strobe restart before symbol 2, comes between that frame start and its first data pass. The band in use has then already changed, and without the flag the frame number alone would keep the old table bank until the number came round again, 256 frames on.
 
 A pass at 816 bins sets ``edge_zero`` when the last pass ran at 768 bins, or when the estimate bank that it combines with (``est_bank`` after step 1) was last written by a pilot-1 pass at 768 bins. Its combiner then reads, for the edge bins, a factor or an estimate that no pass at 816 bins has written since the band changed. In a change from 768 to 816 bins these are the two pilot passes of the changed frame (Band change, below). Frozen passes may set it too, and send zero words anyway.
 
@@ -128,10 +128,10 @@ Band change
 
 The operator widens or narrows the band on a working base station, and the terminals already served must keep their interference suppression. The band, the table bank and the estimate bank therefore change together, at one frame start, and every bin that both bands use keeps its covariance and factor, because the stores are addressed by the grid pair (specification, Used bins).
 
-The host prepares the change during frame n − 2 or earlier:
+The host prepares the change as follows:
 
 1. It writes the bin map and terminal table of the new band into the bank not in use.
-2. It writes ``TABLE_SWAP`` naming frame n, and then ``BAND``. Both writes must reach the datapath before frame n starts. ``DP_STATUS[7]`` is then set.
+2. It then reads the frame count c and writes ``TABLE_SWAP`` naming frame n = c + 2, and straight after it ``BAND``. Both writes must reach the datapath before frame n starts. ``DP_STATUS[7]`` is then set.
 
 The datapath then does the following, shown for 768 to 816 bins with frame length L. Estimate bank A holds the estimates of frame n − 1 and B is the other bank.
 
@@ -286,7 +286,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
    * - 0x00A
      - ``TABLE_SWAP``
      - RW
-     - write: [7:0] frame number, sets the request. Read: [7:0] frame, [8] request pending
+     - write: [7:0] frame number, sets the request, ignored while a request is due. Read: [7:0] frame, [8] request pending, [9] request due
    * - 0x00B
      - ``TABLE_ACTIVE``
      - R
@@ -298,7 +298,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
    * - 0x00F
      - ``DP_STATUS``
      - R
-     - [0] running, [1] frozen, [2] ``fault_freeze``, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use, [7] ``BAND`` differs from the band in use, [11:8] ``antenna_ok``, [23:16] frame count
+     - [0] running, [1] frozen, [2] ``fault_freeze``, [3] estimate bank, [4] table bank, [5] swap pending, [6] band in use, [7] ``BAND`` differs from the band in use (both kept through a reset), [11:8] ``antenna_ok``, [23:16] frame count
    * - 0x010
      - ``SLIP_COUNT``
      - R, write clears

@@ -181,7 +181,7 @@ Factor store
 
 ``factor_store`` holds 512 pair words of 564 bits (both bins of a pair, bin 0 in the low 282 bits) in 16 DP16KD in 512 x 36 mode, which is 1,024 bin words. Reads and writes are addressed by the grid pair q of the pass record (``grid_pair``), the read by the pair strobe's record and the write by the engine's output record, so a bin keeps its factor when the band changes (specification, Used bins). Grid pairs 0 to 407 are used. A read returns both factor words exactly three cycles after ``rd_valid``: the pair address is registered once and the EBR output register drives ``rd_f`` (specification, Block RAM reads), so the route to the combiner's input register starts at a register. An earlier version with a fabric output register closed at 183 MHz with the heap placer, but the static placer stalled at 54% flip-flop overlap for over twelve minutes. The EBR output register needs no fabric flip-flop.
 
-A write lands on the edge that samples ``wr_valid``, and ``freeze`` on the same edge blocks it. The contents power up to zero and are never reset. The pass reads a bin several thousand cycles before writing it, so a read never meets a write to the same pair. A pass writes pair q at most 291 cycles after it read it (3 + 128 + 9 + 151 at two layers), and the next pass reads q at least 2,303 − 60 cycles after the one before read it, the 60 being the 12 pairs by which the start of a 768-bin pass is shifted against a pass at 816 bins, so a band change between two passes does not bring a read onto a write either. The store has no collision bypass, and the read enable goes from a flop straight to the EBR clock enables. An assertion of the top-level testbench checks in every case that no read meets a write to its pair.
+A write lands on the edge that samples ``wr_valid``, and ``freeze`` on the same edge blocks it. The contents power up to zero and are never reset. A pass writes pair q at most 291 cycles after it read it (3 + 128 + 9 + 151 at two layers), and the next pass reads q at least 2,303 − 60 cycles after the one before read it, the 60 being the 12 pairs by which the start of a 768-bin pass is shifted against a pass at 816 bins, so a band change between two passes does not bring a read onto a write either. The store has no collision bypass, and the read enable goes from a flop straight to the EBR clock enables. An assertion of the top-level testbench checks in every case that no read meets a write to its pair.
 
 Out-of-context results
 ----------------------
