@@ -600,7 +600,7 @@ The register bus carries one access at a time and keeps their order. The rules b
 
 **Latency writes.** A write to ``LATENCY`` is held until the next frame start of the link timeline and takes effect there. Of several writes in one frame the last wins, and a write in the same link cycle as the frame start waits for the following one. If the written value differs from the one in force at a frame start, the last symbol of the frame that just ended is sent invalid and counted. A lowered latency can make a release fall inside the previous symbol, and that symbol is then not sent at all and is counted. The first frame start after a link reset takes the value without marking a symbol.
 
-**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. While a table swap request is pending, ``BAND`` is taken only at the start of the frame that the request names, and a ``TABLE_SWAP`` write in the cycle of a frame start counts for this rule from the next frame start. ``DP_STATUS[7]`` is set from the write until ``BAND`` is taken, and ``DP_STATUS[6]`` shows the band in use. The band in use is kept through a datapath reset, and the first frame start after the reset applies the same rule. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce, so the host should write them outside that time or discard those symbols' comparison.
+**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. While a table swap request is pending, ``BAND`` is taken only at the start of the frame that the request names, and a ``TABLE_SWAP`` write in the cycle of a frame start counts for this rule from the next frame start. ``DP_STATUS[6]`` shows the band in use, and ``DP_STATUS[7]`` is set while the ``BAND`` register differs from it. Neither is changed by a datapath reset, so writing ``BAND`` back to the band in use clears bit 7 and cancels a change not yet taken. The band in use is kept through a datapath reset, and the first frame start after the reset applies the same rule. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce, so the host should write them outside that time or discard those symbols' comparison.
 
 **Link settings.** ``LANE_SOURCE`` and ``LANE_CONSTANT`` act from the next link cycle, with no alignment to a word slot or a symbol, so the lane's nibbles change source between two link cycles. Every lane's PRBS runs from each frame start whatever its source, so a lane switched to the PRBS in mid-frame joins the sequence where the frame has brought it. ``PRBS_SEED`` is used from the next reseeding at a frame start of the link timeline, and a write in the cycle of the reseeding waits for the following one.
 
