@@ -129,9 +129,14 @@ class PassController:
         self.armed = False
 
     def request_swap(self, frame):
-        """TABLE_SWAP write: the banks swap at the first data pass of `frame`."""
+        """TABLE_SWAP write: the banks swap at the first data pass of `frame`.
+
+        The write is ignored while the pending request is due."""
+        if self.swap_frame is not None and self.due:
+            return False
         self.swap_frame = frame & 0xFF
         self.due = False
+        return True
 
     def frame_start(self, frame, band_register):
         """Band in use for the frame starting now, from BAND as the frame start sees it."""

@@ -305,3 +305,17 @@ def test_band_change_scenario_short():
     for frame in (3, 4):
         assert sinr["fresh"][frame]["edge"] == sinr["fixed"][frame]["edge"]
         assert sinr["fixed"][frame]["common"] > sinr["fresh"][frame]["common"]
+
+
+def test_table_swap_write_ignored_while_due():
+    ctrl = passes.PassController()
+    assert ctrl.request_swap(3)
+    assert ctrl.frame_start(3, 1) == 1 and ctrl.due
+    # a rewrite naming a later frame must not drop the due request
+    assert not ctrl.request_swap(9)
+    assert ctrl.swap_frame == 3 and ctrl.due
+    ctrl.step(3, 0, 1, True)
+    ctrl.step(3, 1, 1, True)
+    assert ctrl.step(3, 2, 1, True).table_bank == 1
+    # once taken, a write sets a new request again
+    assert ctrl.request_swap(9) and ctrl.swap_frame == 9 and not ctrl.due
