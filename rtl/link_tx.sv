@@ -27,7 +27,7 @@ module link_tx
   input  logic [3:0]  tag_pilot,
   input  logic [3:0]  tag_band,
   input  logic [3:0][8:0] tag_pairs,
-  input  logic        band,
+  input  logic        band,                        // band of the datapath's latest pass
 
   // SERIALIZER NIBBLES, bit 3 leaves first
   output logic [7:0][3:0] lane_nibble,
@@ -145,18 +145,20 @@ module link_tx
   end
 
   // ACTIVE LATENCY
-  // The clamp to the band's maximum is applied while a release is pending, because the band is
-  // only known once the datapath has written its first pass.
-  logic [11:0] latency_limit;
+  // The clamp to the band's maximum is applied while a release is pending, because a symbol's
+  // band is only known once its slot tag has arrived.
   logic [11:0] latency_active;                     // register value taken at the last frame start
   logic        latency_set;
   logic [11:0] latency_now;
   logic        straddle;
 
+  function automatic logic [11:0] latency_limit(input logic symbol_band);
+    return symbol_band ? LIMIT_816 : LIMIT_768;
+  endfunction
+
   always_comb begin
-    latency_limit = band ? LIMIT_816 : LIMIT_768;
-    latency_now   = frame_zero ? latency_reg : latency_active;
-    straddle      = frame_zero && latency_set && latency_reg != latency_active;
+    latency_now = frame_zero ? latency_reg : latency_active;
+    straddle    = frame_zero && latency_set && latency_reg != latency_active;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -179,10 +181,16 @@ module link_tx
   logic [3:0]       expect_low;                    // latency below the floor
   logic [3:0]       fire;
   logic [1:0]       ended_slot;
-  logic [11:0]      limit_lead;
+  logic [3:0]       slot_band;                     // band that clamps the symbol the timer waits for
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0][1:0]  last_epoch = '0;               // epochs seen at each slot's last release
+  /* verilator lint_on PROCASSINIT */
+
+  function automatic logic [11:0] limit_lead(input logic symbol_band);
+    return symbol_band ? LIMIT_816 - 12'(RELEASE_LEAD) : LIMIT_768 - 12'(RELEASE_LEAD);
+  endfunction
 
   assign ended_slot = ended_symbol[1:0];
-  assign limit_lead = latency_limit - 12'(RELEASE_LEAD);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -198,7 +206,7 @@ module link_tx
       for (int j = 0; j < 4; j++) begin
         fire[j] <= 1'b0;
         if (timer_on[j]) begin
-          if (elapsed[j] >= target[j] || elapsed[j] >= limit_lead) begin
+          if (elapsed[j] >= target[j] || elapsed[j] >= limit_lead(slot_band[j])) begin
             fire[j]     <= 1'b1;
             timer_on[j] <= 1'b0;
           end else begin
@@ -218,6 +226,17 @@ module link_tx
     end
   end
 
+  // Each slot's band comes from its tag once the tag of the awaited symbol has arrived, and from
+  // the latest pass before that or when the slot check would fail.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_band <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++)
+        slot_band[j] <= (tag_epoch[j] != last_epoch[j] && tag_symbol[j] == expect_symbol[j]) ? tag_band[j] : band;
+    end
+  end
+
   // RELEASE DECISION, selection then check
   logic       fire_any;
   logic [1:0] fire_slot;
@@ -227,9 +246,6 @@ module link_tx
   // timeline runs, so that nothing written before its first strobe looks new. A reload only when
   // the reset ends is not enough: a long frame can write a slot four times before that strobe,
   // and the 2-bit epoch then comes round to the value last seen.
-  /* verilator lint_off PROCASSINIT */
-  logic [3:0][1:0] last_epoch = '0;
-  /* verilator lint_on PROCASSINIT */
   logic booting;
 
   always_comb begin
@@ -327,6 +343,7 @@ module link_tx
   logic [9:0]  word_index;
   logic        word_on;
   logic [3:0]  frame_now;
+  logic        sent_band;                          // band of the last symbol released
 
   assign word_index = step[10:1];
 
@@ -338,6 +355,7 @@ module link_tx
       slot        <= '0;
       header      <= '0;
       layer_valid <= '0;
+      sent_band   <= 1'b0;
     end else if (pick && !active) begin
       logic [7:0] flags;
       logic [7:0] frame_number;
@@ -353,6 +371,7 @@ module link_tx
       slot        <= pick_slot;
       header      <= {frame_number, pick_symbol, flags, frame_number ^ pick_symbol ^ flags};
       layer_valid <= {flags[5], flags[7]};
+      sent_band   <= symbol_band;
     end else if (active) begin
       step <= step + 11'd1;
       if (step == last_step) active <= 1'b0;
@@ -482,7 +501,7 @@ module link_tx
   // REGISTER READ, held until the next request
   logic [11:0] latency_shown;
 
-  assign latency_shown = (latency_active > latency_limit) ? latency_limit : latency_active;
+  assign latency_shown = (latency_active > latency_limit(sent_band)) ? latency_limit(sent_band) : latency_active;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -494,7 +513,7 @@ module link_tx
         REG_LANE_CONSTANT[11:0]: rq_rdata <= lane_constant;
         REG_PRBS_SEED[11:0]:     rq_rdata <= {1'b0, prbs_seed};
         REG_INVALID_COUNT[11:0]: rq_rdata <= invalid_count;
-        REG_LINK_STATUS[11:0]:   rq_rdata <= {4'd0, latency_shown, 11'd0, band, seen_under,
+        REG_LINK_STATUS[11:0]:   rq_rdata <= {4'd0, latency_shown, 11'd0, sent_band, seen_under,
                                               seen_mismatch, seen_skip, running};
         default:                 rq_rdata <= '0;
       endcase
