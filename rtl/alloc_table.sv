@@ -11,7 +11,7 @@ module alloc_table
   // PASS READ PORT, strobed 5 cycles ahead of the pair strobe
   input  logic        lead_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  pass_info_t  lead_info,                  // only the pair and table bank
+  input  pass_info_t  lead_info,                  // only the pair, band and table bank
   input  logic [31:0] host_wdata,                 // bin map [15:0], terminal [1:0]
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0][LAYERS-1:0][2:0] rd_mod,     // 8 cycles after lead_valid
@@ -31,6 +31,8 @@ module alloc_table
   // table for each bin and layer. The next pair starts at cycle 5, so no port is used twice.
   logic [7:1] step;
   logic [8:0] pair_q;
+  logic [8:0] pair_next;                          // p of the next lead strobe within the pass
+  logic [8:0] pair_now;
   logic       bank_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -38,10 +40,15 @@ module alloc_table
     else     step <= {step[6:1], lead_valid};
   end
 
+  // The read of bin 2p takes p from registers, 0 on the first pair and the previous p plus one
+  // after it, so the subtraction of pass_pair is not in front of the RAM address.
+  assign pair_now = lead_info.first ? 9'd0 : pair_next;
+
   always_ff @(posedge clk) begin
     if (lead_valid) begin
-      pair_q <= lead_info.pair[8:0];
-      bank_q <= lead_info.table_bank;
+      pair_q    <= pass_pair(lead_info.grid_pair, lead_info.band);
+      pair_next <= pass_pair(lead_info.grid_pair, lead_info.band) + 9'd1;
+      bank_q    <= lead_info.table_bank;
     end
   end
 
@@ -76,7 +83,7 @@ module alloc_table
   initial for (int i = 0; i < 2048; i++) map_ram[i] = '0;
 
   assign map_host_addr = map_we ? map_waddr : {host_bank, host_addr[9:0]};
-  assign map_pass_addr = step[1] ? {bank_q, pair_q, 1'b1} : {lead_info.table_bank, lead_info.pair[8:0], 1'b0};
+  assign map_pass_addr = step[1] ? {bank_q, pair_q, 1'b1} : {lead_info.table_bank, pair_now, 1'b0};
 
   always_ff @(posedge clk) begin
     if (map_we) map_ram[map_host_addr] <= map_wdata;

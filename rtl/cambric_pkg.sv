@@ -63,7 +63,7 @@ package cambric_pkg;
   typedef struct packed {
     logic       first;                  // first pair of the pass
     logic       last;                   // last pair of the pass
-    logic [9:0] pair;                   // pair index p, bins 2p and 2p+1
+    logic [8:0] grid_pair;              // pair q on the 816-bin grid
     logic [7:0] symbol;                 // symbol in frame
     logic [7:0] frame;                  // frame count modulo 256
     logic       pilot;                  // pilot pass, no covariance update
@@ -74,7 +74,15 @@ package cambric_pkg;
     logic       cov_write;              // data pass with covariance writes enabled
     logic       out_valid;              // outputs of this pass are valid
     logic       band;                   // 0: 768 bins, 1: 816 bins
+    logic       edge_zero;              // edge bins of this pass are sent as zero words
   } pass_info_t;
+
+  localparam int EDGE_PAIRS = 12;       // grid pairs below the 768-bin band, and above it
+
+  // Pass pair p of grid pair q, for the units addressed by pass index k
+  function automatic logic [8:0] pass_pair(input logic [8:0] q, input logic band);
+    return band ? q : q - 9'(EDGE_PAIRS);
+  endfunction
 
   function automatic logic [9:0] fft_bin(input logic [9:0] k, input logic band);
     logic [9:0] half;

@@ -77,7 +77,7 @@ module cov_accum
   always_comb begin
     ctl0.valid = |chunk_on;
     ctl0.chunk = chunk_on[3] ? 2'd3 : chunk_on[2] ? 2'd2 : chunk_on[1] ? 2'd1 : 2'd0;
-    ctl0.pair  = info_hold.pair[8:0];
+    ctl0.pair  = info_hold.grid_pair;
     ctl0.mu    = mu_hold;
     ctl0.write = info_hold.cov_write;
     ctl0.info  = info_hold;

@@ -119,8 +119,8 @@ module datapath
     .clk, .rst,
     .wr_valid(fft_valid), .wr_antenna(fft_antenna), .wr_bin(fft_out_bin), .wr_bank(fft_bank),
     .wr_data(fft_data),
-    .rd_valid(pass_valid), .rd_pair(pass_info.pair), .rd_bank(pass_info.store_bank),
-    .rd_band(pass_info.band), .rd_y(y)
+    .rd_valid(pass_valid), .rd_pair(pass_info.grid_pair), .rd_bank(pass_info.store_bank),
+    .rd_y(y)
   );
 
   pilot_estimator #(.LAYERS(LAYERS)) u_pilot (
@@ -137,15 +137,15 @@ module datapath
   // Factor store write side, from the factor engine below
   logic               factor_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  pass_info_t         factor_info;        // only the pair is used here
+  pass_info_t         factor_info;        // only the grid pair is used here
   /* verilator lint_on UNUSEDSIGNAL */
   factor_word_t [1:0] factor_f;
   logic [1:0]         factor_below;
 
   factor_store u_factor_store (
     .clk, .freeze(guard),
-    .rd_valid(pass_valid), .rd_pair(pass_info.pair), .rd_f(f),
-    .wr_valid(factor_valid), .wr_pair(factor_info.pair), .wr_f(factor_f)
+    .rd_valid(pass_valid), .rd_pair(pass_info.grid_pair), .rd_f(f),
+    .wr_valid(factor_valid), .wr_pair(factor_info.grid_pair), .wr_f(factor_f)
   );
 
   // Pass record delayed to the read data

@@ -1,16 +1,14 @@
-// Factor store, one word per bin pair, read three cycles after the request.
-// Pair indices stay below 408, so bit 9 of the pair ports is unused.
-/* verilator lint_off UNUSEDSIGNAL */
+// Factor store, one word per grid pair, read three cycles after the request.
 module factor_store
   import cambric_pkg::*;
 (
   input  logic               clk,
   input  logic               freeze,
   input  logic               rd_valid,
-  input  logic [9:0]         rd_pair,
+  input  logic [8:0]         rd_pair,
   output factor_word_t [1:0] rd_f,
   input  logic               wr_valid,
-  input  logic [9:0]         wr_pair,
+  input  logic [8:0]         wr_pair,
   input  factor_word_t [1:0] wr_f
 );
 
@@ -24,7 +22,7 @@ module factor_store
   logic       read_en;
 
   always_ff @(posedge clk) begin
-    read_addr <= rd_pair[8:0];
+    read_addr <= rd_pair;
     read_en   <= rd_valid;
   end
 
@@ -33,9 +31,8 @@ module factor_store
   // at a register. The contents power up to zero and survive every reset.
   block_ram #(.WIDTH(WORD_BITS), .DEPTH(512)) store (
     .clk,
-    .write(wr_valid && !freeze), .write_addr(wr_pair[8:0]), .write_data(wr_f),
+    .write(wr_valid && !freeze), .write_addr(wr_pair), .write_data(wr_f),
     .read(read_en), .read_addr(read_addr), .read_data(rd_f)
   );
 
 endmodule
-/* verilator lint_on UNUSEDSIGNAL */

@@ -58,6 +58,9 @@ module output_slots
   logic                  ram_we;
   logic [11:0]           ram_waddr;
   out_word_t [LAYERS-1:0] ram_wdata;
+  logic [8:0]            out_pair;                 // pass pair p of the record
+
+  assign out_pair = pass_pair(out_info.grid_pair, out_info.band);
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
@@ -83,11 +86,11 @@ module output_slots
       // first word of a pair now, second word next cycle
       if (out_valid) begin
         ram_we         <= 1'b1;
-        ram_waddr      <= {out_info.symbol[1:0], out_info.pair[8:0], 1'b0};
+        ram_waddr      <= {out_info.symbol[1:0], out_pair, 1'b0};
         ram_wdata      <= out_word[0];
         second_pending <= 1'b1;
-        second_addr    <= {out_info.symbol[1:0], out_info.pair[8:0]};
-        second_pair    <= out_info.pair[8:0];
+        second_addr    <= {out_info.symbol[1:0], out_pair};
+        second_pair    <= out_pair;
         second_word    <= out_word[1];
         if (out_info.first) begin
           active    <= 1'b1;

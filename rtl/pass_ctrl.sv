@@ -204,12 +204,13 @@ module pass_ctrl
     start_info.cov_write   = !start_pilot && !next_frozen;
     start_info.out_valid   = !next_frozen;
     start_info.band        = start_slot.band;
+    start_info.grid_pair   = start_slot.band ? 9'd0 : 9'(EDGE_PAIRS);
   end
 
   // PAIR SEQUENCE
   logic       running;
   logic [2:0] phase;
-  logic [9:0] last_pair;
+  logic [8:0] last_pair;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -223,7 +224,7 @@ module pass_ctrl
       if (start) begin
         running    <= 1'b1;
         phase      <= '0;
-        last_pair  <= start_slot.band ? 10'(MAX_PAIRS - 1) : 10'd383;
+        last_pair  <= start_slot.band ? 9'(MAX_PAIRS - 1) : 9'(MAX_PAIRS - 1 - EDGE_PAIRS);
         lead_valid <= 1'b1;
         lead_info  <= start_info;
       end else if (running) begin
@@ -234,8 +235,8 @@ module pass_ctrl
           end else begin
             lead_valid      <= 1'b1;
             lead_info.first <= 1'b0;
-            lead_info.pair  <= lead_info.pair + 10'd1;
-            lead_info.last  <= lead_info.pair + 10'd1 == last_pair;
+            lead_info.grid_pair <= lead_info.grid_pair + 9'd1;
+            lead_info.last      <= lead_info.grid_pair + 9'd1 == last_pair;
           end
         end
       end

@@ -9,7 +9,7 @@ module pilot_estimator
   input  logic          freeze,               // synchronous, blocks estimate-store writes
   input  logic          in_valid,             // pair strobe
   /* verilator lint_off UNUSEDSIGNAL */
-  input  pass_info_t    in_info,              // only the pair, bank and pilot fields
+  input  pass_info_t    in_info,              // only the grid pair, bank and pilot fields
   /* verilator lint_on UNUSEDSIGNAL */
   input  antvec_t [1:0] in_y,                 // 3 cycles after in_valid
   output antvec_t [1:0][LAYERS-1:0] rd_h      // bank in_info.est_bank, 3 cycles after in_valid
@@ -37,8 +37,8 @@ module pilot_estimator
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      combine_addr <= {in_info.est_bank, in_info.pair[8:0]};
-      pilot_addr   <= {!in_info.est_bank, in_info.pair[8:0]};
+      combine_addr <= {in_info.est_bank, in_info.grid_pair};
+      pilot_addr   <= {!in_info.est_bank, in_info.grid_pair};
     end
     if (valid_d[5]) pilot_addr_d <= pilot_addr;
   end

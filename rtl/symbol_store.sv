@@ -14,11 +14,8 @@ module symbol_store
 
   // PASS READ PORT
   input  logic            rd_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]      rd_pair,             // below MAX_PAIRS
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]      rd_pair,             // grid pair q, below MAX_PAIRS
   input  logic            rd_bank,
-  input  logic            rd_band,
   output antvec_t [1:0]   rd_y                 // 3 cycles after rd_valid
 );
 
@@ -56,18 +53,18 @@ module symbol_store
   endfunction
 
   // READ ADDRESS
-  logic [9:0] rd_addr;
-  logic [8:0] quarter;
-  logic       rd_enable;                       // the cycle after rd_valid
+  // Grid pair q holds the same two FFT bins in either band, so its row needs no band.
+  localparam int HALF_PAIRS = MAX_PAIRS / 2;
 
-  assign quarter = rd_band ? 9'd204 : 9'd192;
+  logic [9:0] rd_addr;
+  logic       rd_enable;                       // the cycle after rd_valid
 
   always_ff @(posedge clk) begin
     rd_enable <= rd_valid;
     if (rd_valid) begin
       rd_addr[9]   <= rd_bank;
-      rd_addr[8:0] <= (rd_pair[8:0] < quarter) ? 9'(10'd512 - 10'(quarter) + 10'(rd_pair[8:0]))
-                                               : rd_pair[8:0] - quarter + 9'd1;
+      rd_addr[8:0] <= (rd_pair < 9'(HALF_PAIRS)) ? rd_pair + 9'(512 - HALF_PAIRS)
+                                                 : rd_pair - 9'(HALF_PAIRS - 1);
     end
   end
 

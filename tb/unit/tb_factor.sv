@@ -29,12 +29,12 @@ module tb_factor;
   );
 
   logic               rd_valid;
-  logic [9:0]         rd_pair;
+  logic [8:0]         rd_pair;
   factor_word_t [1:0] rd_f;
 
   factor_store store (
     .clk, .freeze(1'b0), .rd_valid, .rd_pair, .rd_f,
-    .wr_valid(out_valid), .wr_pair(out_info.pair), .wr_f(out_f)
+    .wr_valid(out_valid), .wr_pair(out_info.grid_pair), .wr_f(out_f)
   );
 
   // CASES
@@ -67,7 +67,7 @@ module tb_factor;
     if (out_valid) begin
       strobes_out++;
       if (queue.size() == 0) begin
-        fail($sformatf("out_valid with no pair in flight, pair %0d", out_info.pair));
+        fail($sformatf("out_valid with no pair in flight, pair %0d", out_info.grid_pair));
       end else begin
         automatic pending_t head = queue.pop_front();
         automatic logic [EXP_BITS-1:0] want = expect_word[head.index];
@@ -82,7 +82,7 @@ module tb_factor;
         if (out_below_floor != want[2*FACTOR_BITS+1:2*FACTOR_BITS])
           fail($sformatf("record %0d below %b, want %b", head.index, out_below_floor,
                          want[2*FACTOR_BITS+1:2*FACTOR_BITS]));
-        shadow[out_info.pair[8:0]] = {want[2*FACTOR_BITS-1:FACTOR_BITS], want[FACTOR_BITS-1:0]};
+        shadow[out_info.grid_pair] = {want[2*FACTOR_BITS-1:FACTOR_BITS], want[FACTOR_BITS-1:0]};
         if (!stim[head.index][STIM_BITS-7]) below_count += out_below_floor[0] + out_below_floor[1];
         checked++;
       end
@@ -116,8 +116,8 @@ module tb_factor;
     in_info     = s[2*COV_BITS +: 36];
     in_r        = s[2*COV_BITS-1:0];
     rd_valid    = 1'b1;
-    rd_pair     = in_info.pair;
-    read_want.push_back('{cycle: cycle + 3, word: shadow[in_info.pair[8:0]]});
+    rd_pair     = in_info.grid_pair;
+    read_want.push_back('{cycle: cycle + 3, word: shadow[in_info.grid_pair]});
     queue.push_back('{index: index, cycle: cycle, info: in_info});
     strobes_in++;
     @(negedge clk);

@@ -47,7 +47,7 @@ module tb_pass;
     int pairs;
     want  = passes[index][35:0];
     pairs = int'(passes[index][47:36]);
-    want.pair  = 10'(p);
+    want.grid_pair = want.grid_pair + 9'(p);
     want.first = p == 0;
     want.last  = p == pairs - 1;
     return want;

@@ -13,11 +13,11 @@ SYMBOL_CYCLES = passes.SYMBOL_CYCLES
 
 
 # PASS RECORD LAYOUT
-def pack_info(first, last, pair, symbol, frame, pilot, pilot_index, store_bank, est_bank,
-              table_bank, cov_write, out_valid, band):
-    fields = ((first, 1), (last, 1), (pair, 10), (symbol, 8), (frame, 8), (pilot, 1),
+def pack_info(first, last, grid_pair, symbol, frame, pilot, pilot_index, store_bank, est_bank,
+              table_bank, cov_write, out_valid, band, edge_zero=0):
+    fields = ((first, 1), (last, 1), (grid_pair, 9), (symbol, 8), (frame, 8), (pilot, 1),
               (pilot_index, 1), (store_bank, 1), (est_bank, 1), (table_bank, 1), (cov_write, 1),
-              (out_valid, 1), (band, 1))
+              (out_valid, 1), (band, 1), (edge_zero, 1))
     word = 0
     for value, bits in fields:
         word = (word << bits) | (int(value) & ((1 << bits) - 1))
@@ -273,7 +273,7 @@ def pass_cases(out_dir):
         while pending and pending[0][0] < pass_start - 10:
             ctrl.request_swap(pending.pop(0)[1])
         info = ctrl.step(frame, symbol, band, clean(starts.index(start)))
-        word = pack_info(1, info.pairs == 1, 0, info.symbol, info.frame, info.pilot, info.pilot_index,
+        word = pack_info(1, info.pairs == 1, 0 if band else 12, info.symbol, info.frame, info.pilot, info.pilot_index,
                          info.store_bank, info.est_bank, info.table_bank, info.cov_write,
                          info.out_valid, info.band)
         records.append(hex_line(pass_start, 32) + hex_line(info.pairs, 12) + hex_line(word, 36))
@@ -434,7 +434,7 @@ class CombinerPlan:
         h = np.concatenate(self.h, axis=1)
         modulation = np.concatenate(self.mod, axis=1)
         words, e = combiner.combine(y, F, h, modulation, self.layers)
-        valid = np.repeat([(word >> 1) & 1 for word in self.info], 2)
+        valid = np.repeat([(word >> 2) & 1 for word in self.info], 2)
         words = np.where(valid[None] == 1, words, 0)
 
         ys = pack_vectors(y)
