@@ -47,7 +47,7 @@ module datapath
   logic         table_valid;
   logic [31:0]  table_rdata;
   logic [1:0]   below_floor_count;
-  logic         est_bank, table_bank, swap_pending;
+  logic         est_bank, table_bank, swap_pending, band_in_use;
   logic [7:0]   swap_frame;
 
   dp_regs u_regs (
@@ -57,7 +57,7 @@ module datapath
     .table_valid, .table_rdata,
     .settings, .swap_write, .below_floor_valid(below_floor_count), .slip,
     .running(tl.running), .frame(tl.frame), .frozen, .fault_freeze, .antenna_ok,
-    .est_bank, .table_bank, .swap_pending, .swap_frame
+    .est_bank, .table_bank, .swap_pending, .swap_frame, .band_in_use
   );
 
   // TIMELINE
@@ -106,7 +106,7 @@ module datapath
     .clk, .rst, .tl, .band(settings.band), .bad,
     .swap_write, .swap_frame_in(rq_wdata[7:0]),
     .lead_valid, .lead_info, .valid(pass_valid), .info(pass_info),
-    .frozen, .est_bank, .table_bank, .swap_pending, .swap_frame
+    .frozen, .est_bank, .table_bank, .swap_pending, .swap_frame, .band_in_use
   );
 
   // PASS READS
@@ -172,7 +172,20 @@ module datapath
     .out_valid(comb_valid), .out_info(comb_info), .out_word(comb_word), .out_e(comb_e)
   );
 
-  // Invalid symbols carry all-zero words
+  // OUTPUT WORDS
+  // Invalid symbols carry all-zero words, and so do the edge pairs of a pass with edge_zero.
+  // The edge test is registered from the record of the pair before, whose q + 1 is the next
+  // pair's q within a pass, so it is not in front of the word register. The first pair of a
+  // pass with edge_zero is q = 0 and always an edge pair, because only a pass at 816 bins sets
+  // it. The words are loaded with comb_valid alone, since the test moves on after it.
+  logic next_edge, send_word;
+
+  always_ff @(posedge clk)
+    next_edge <= comb_info.grid_pair < 9'(EDGE_PAIRS - 1)
+                 || comb_info.grid_pair >= 9'(MAX_PAIRS - EDGE_PAIRS - 1);
+
+  assign send_word = comb_info.out_valid && !(comb_info.edge_zero && (comb_info.first || next_edge));
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) out_valid <= 1'b0;
     else     out_valid <= comb_valid;
@@ -180,7 +193,7 @@ module datapath
 
   always_ff @(posedge clk) begin
     out_info <= comb_info;
-    out_word <= comb_info.out_valid ? comb_word : '0;
+    if (comb_valid) out_word <= send_word ? comb_word : '0;
   end
 
   // COVARIANCE AND FACTORIZATION

@@ -9,7 +9,7 @@ module pass_ctrl
   /* verilator lint_off UNUSEDSIGNAL */
   input  timeline_t  tl,                  // all but running
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic       band,                // BAND register, taken at each frame start
+  input  logic       band,                // BAND register, taken at a frame start
   input  logic       bad,                 // an antenna not ok, or the fault input
   input  logic       swap_write,          // TABLE_SWAP written
   input  logic [7:0] swap_frame_in,
@@ -21,25 +21,34 @@ module pass_ctrl
   output logic       est_bank,
   output logic       table_bank,
   output logic       swap_pending,
-  output logic [7:0] swap_frame
+  output logic [7:0] swap_frame,
+  output logic       band_in_use
 );
 
   localparam int COUNT_BITS = $clog2(PASS_OFFSET);
   localparam logic [COUNT_BITS-1:0] START_COUNT = COUNT_BITS'(PASS_OFFSET - LEAD - 2);
 
+  // HOST STATE
+  // Kept through a datapath reset like the settings registers
+  /* verilator lint_off PROCASSINIT */
+  logic       table_bank_q   = 1'b0;
+  logic       swap_pending_q = 1'b0;
+  logic [7:0] swap_frame_q   = 8'd0;
+  logic       swap_due       = 1'b0;      // the request's frame has started
+  logic       band_frame     = 1'b0;      // band in use
+  /* verilator lint_on PROCASSINIT */
+
   // SYMBOL CLEAN FLAGS
-  logic symbol_start, clean_current, band_frame;
+  logic symbol_start, clean_current;
 
   assign symbol_start = tl.tick && tl.sample == '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clean_current <= 1'b0;
-      band_frame    <= 1'b0;
     end else begin
       if (symbol_start)  clean_current <= !bad;
       else if (bad)      clean_current <= 1'b0;
-      if (tl.frame_start) band_frame <= band;
     end
   end
 
@@ -50,6 +59,7 @@ module pass_ctrl
     logic [7:0]            symbol;
     logic [7:0]            frame;
     logic                  band;
+    logic                  due;           // swap request due at the symbol end
     logic                  ok;
     logic [1:0]            starts;        // symbol starts seen since the symbol end
   } slot_t;
@@ -92,6 +102,7 @@ module pass_ctrl
         slot[s].symbol <= tl.symbol;
         slot[s].frame  <= tl.frame;
         slot[s].band   <= band_frame;
+        slot[s].due    <= swap_due;
         slot[s].ok     <= clean_current && !bad;
         slot[s].starts <= 2'd0;
       end else begin
@@ -154,16 +165,24 @@ module pass_ctrl
     end
   end
 
-  // TABLE SWAP
-  // Host state: kept through a datapath reset like the settings registers
-  /* verilator lint_off PROCASSINIT */
-  logic       table_bank_q   = 1'b0;
-  logic       swap_pending_q = 1'b0;
-  logic [7:0] swap_frame_q   = 8'd0;
-  /* verilator lint_on PROCASSINIT */
-  logic       swap_now;
+  // TABLE SWAP AND BAND IN USE
+  logic       swap_now, start_due, frame_named, swap_due_next;
 
-  assign swap_now = start && !start_pilot && swap_pending_q && swap_frame_q == start_slot.frame;
+  // due_ready[s] is slot[s].due && swap_due, kept as a register from the next values of both, so
+  // that the due request adds only a select of two flops to the swap decision.
+  logic [1:0] due_ready;
+
+  assign start_due = |(slot_fire & due_ready);
+  assign swap_now  = start && !start_pilot && swap_pending_q
+                     && (swap_frame_q == start_slot.frame || start_due);
+
+  assign frame_named = swap_pending_q && swap_frame_q == tl.frame;
+
+  always_comb begin
+    swap_due_next = swap_due;
+    if (tl.frame_start && frame_named) swap_due_next = 1'b1;
+    if (swap_write || swap_now)        swap_due_next = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (swap_now) table_bank_q <= !table_bank_q;
@@ -173,11 +192,49 @@ module pass_ctrl
     end else if (swap_now) begin
       swap_pending_q <= 1'b0;
     end
+    swap_due <= swap_due_next;
+    if (tl.frame_start && (!swap_pending_q || frame_named)) band_frame <= band;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_due
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) due_ready[s] <= 1'b0;
+      else     due_ready[s] <= (slot_load[s] ? swap_due : slot[s].due) && swap_due_next;
+    end
   end
 
   assign table_bank   = table_bank_q;
   assign swap_pending = swap_pending_q;
   assign swap_frame   = swap_frame_q;
+  assign band_in_use  = band_frame;
+
+  // EDGE BINS
+  // Bands of the last pass and of the pilot-1 pass that last wrote each estimate bank. They
+  // describe retained RAM contents, so a reset keeps them.
+  /* verilator lint_off PROCASSINIT */
+  logic       last_band = 1'b0;
+  logic [1:0] bank_band = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0] slot_edge;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_band <= start_slot.band;
+      if (start_pilot && start_slot.symbol[0]) bank_band[!est_bank] <= start_slot.band;
+    end
+  end
+
+  // Each slot's edge_zero is registered from the state as it stands, a cycle before it is used.
+  // That state changes only at a pass start, and two starts are over 2,000 cycles apart, so the
+  // flag is current whenever its slot fires.
+  for (genvar s = 0; s < 2; s++) begin : g_edge
+    logic slot_pilot, slot_bank;
+
+    assign slot_pilot = slot[s].symbol < 8'd2;
+    assign slot_bank  = (!slot_pilot && est_flip) ? !est_bank : est_bank;
+
+    always_ff @(posedge clk) slot_edge[s] <= slot[s].band && (!last_band || !bank_band[slot_bank]);
+  end
 
   // NEW PASS RECORD
   // Same decisions as the frame-event block above, so the record of the starting pass
@@ -205,6 +262,7 @@ module pass_ctrl
     start_info.out_valid   = !next_frozen;
     start_info.band        = start_slot.band;
     start_info.grid_pair   = start_slot.band ? 9'd0 : 9'(EDGE_PAIRS);
+    start_info.edge_zero   = slot_fire[1] ? slot_edge[1] : slot_edge[0];
   end
 
   // PAIR SEQUENCE

@@ -105,6 +105,19 @@ for (genvar s = 0; s < 2; s++) begin : g_slot_fire
   end
 end
 
+// The due and edge flags of each slot are registered ahead as well.
+for (genvar s = 0; s < 2; s++) begin : g_slot_flags
+  always @(posedge dut.dp_clk) begin
+    if (!dut.dp_rst && dut.u_datapath.u_pass.due_ready[s]
+        != (dut.u_datapath.u_pass.slot[s].due && dut.u_datapath.u_pass.swap_due))
+      fail($sformatf("pass_ctrl: slot %0d due flag differs from the request", s));
+    if (!dut.dp_rst && dut.u_datapath.u_pass.slot_fire[s] && dut.u_datapath.u_pass.slot_edge[s]
+        != (dut.u_datapath.u_pass.slot[s].band && (!dut.u_datapath.u_pass.last_band
+            || !dut.u_datapath.u_pass.bank_band[dut.u_datapath.u_pass.next_est_bank])))
+      fail($sformatf("pass_ctrl: slot %0d edge flag differs at its start", s));
+  end
+end
+
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin

@@ -186,15 +186,16 @@ class Stimulus:
 
 
 def timeline_symbols(strobes, stim, end):
-    """Symbol starts and ends of the timeline restarted by `strobes` (strobe_sync rising cycles)."""
-    starts, ends = [], []
+    """Symbol starts, symbol ends and frame starts of the timeline restarted by `strobes`
+    (strobe_sync rising cycles)."""
+    starts, ends, frames = [], [], []
     restarts = sorted(s + 2 * passes.CAPTURE_DELAY for s in strobes)
     frame_start = restarts[0]
     frame = 0
     pending = restarts[1:]
     while frame_start < end:
+        frames.append((frame_start, frame))
         length = passes.frame_length(stim.value(frame_start - 1, "frame_len")["frame_len"])
-        band = stim.value(frame_start, "band")["band"]
         natural = frame_start + SYMBOL_CYCLES * length
         cut = pending[0] if pending and pending[0] <= natural else None
         stop = natural if cut is None else cut
@@ -204,7 +205,7 @@ def timeline_symbols(strobes, stim, end):
                 break
             starts.append(start)
             if start + 2 * (passes.SYMBOL_SAMPLES - 1) < stop:
-                ends.append((start + 2 * (passes.SYMBOL_SAMPLES - 1), frame, symbol, band, start))
+                ends.append((start + 2 * (passes.SYMBOL_SAMPLES - 1), frame, symbol, start))
         if cut is not None:
             pending.pop(0)
             in_symbol0 = (cut - 1 - frame_start) // SYMBOL_CYCLES == 0
@@ -212,7 +213,45 @@ def timeline_symbols(strobes, stim, end):
         else:
             frame += 1
         frame_start = stop
-    return starts, ends
+    return starts, ends, frames
+
+
+class BandPassController(passes.PassController):
+    """Pass model with the band in use, the due swap request and edge_zero of the datapath
+    section (Band in use), which the pass bench needs cycle by cycle."""
+
+    def __init__(self):
+        self.band_in_use = 0          # host state and retained-RAM state, kept through a reset
+        self.due = False
+        self.last_band = 0
+        self.bank_band = [0, 0]
+        super().__init__()
+
+    def request_swap(self, frame):
+        super().request_swap(frame)
+        self.due = False
+
+    def frame_start(self, frame, band_register):
+        """Applies the rule of a frame start and returns the band of the frame."""
+        named = self.swap_pending and self.swap_frame == frame & 0xFF
+        if not self.swap_pending or named:
+            self.band_in_use = band_register
+        if named:
+            self.due = True
+        return self.band_in_use
+
+    def step(self, frame, symbol, band, ok, due_at_end=False):
+        # a due request is taken by the first data pass whose symbol ended while it was due
+        if symbol >= passes.PILOT_SYMBOLS and self.swap_pending and self.due and due_at_end:
+            self.swap_frame = frame & 0xFF
+        info = super().step(frame, symbol, band, ok)
+        if not self.swap_pending:
+            self.due = False
+        info.edge_zero = band == 1 and (self.last_band == 0 or self.bank_band[info.est_bank] == 0)
+        self.last_band = band
+        if symbol == 1:
+            self.bank_band[info.est_write_bank] = band
+        return info
 
 
 def pass_cases(out_dir):
@@ -227,8 +266,6 @@ def pass_cases(out_dir):
     strobes.append(first + 4 * frame_cycles + 1)
     restart = first + 5 * frame_cycles + 1 + 4 * SYMBOL_CYCLES + 777
     strobes.append(restart)
-    for s in strobes:
-        stim.pulse(s, length=20, strobe=1)
 
     # band 1 from frame 2, frame length 12 from the frame after the restart
     stim.set(first + frame_cycles + 5000, band=1)
@@ -238,12 +275,28 @@ def pass_cases(out_dir):
 
     # swap requests naming later frames
     swaps = [(first + 700, 2), (first + 2 * frame_cycles + 9000, 4), (restart + 3000, 8)]
+
+    # Frames 9 to 13 have 8 symbols from the restart on. A band of 816 bins written in frame 9
+    # waits for frame 11, which a swap request names. A strobe in symbol 1 of frame 11 starts
+    # frame 12 before the swap, which the due request then takes at its symbol 2, and both of
+    # its pilot passes send zero edge words again. A band written in frame 13 with no request
+    # pending is taken at the next frame start.
+    frame9 = restart + 3 * 12 * SYMBOL_CYCLES
+    swaps.append((frame9 + SYMBOL_CYCLES + 300, 11))
+    stim.set(frame9 + 3 * SYMBOL_CYCLES, band=1)
+    frame11 = frame9 + 2 * frame_cycles
+    strobes.append(frame11 + SYMBOL_CYCLES + 400 - 2 * passes.CAPTURE_DELAY)
+    frame13 = frame11 + SYMBOL_CYCLES + 400 + frame_cycles
+    stim.set(frame13 + 5 * SYMBOL_CYCLES, band=0)
+
+    for s in strobes:
+        stim.pulse(s, length=20, strobe=1)
     for cycle, frame in swaps:
         stim.pulse(cycle, swap_write=1, swap_frame=frame)
         stim.set(cycle + 1, swap_frame=0)
 
-    end = restart + 5 * 12 * SYMBOL_CYCLES
-    starts, ends = timeline_symbols(strobes, stim, end)
+    end = frame13 + frame_cycles + 3 * SYMBOL_CYCLES
+    starts, ends, frames = timeline_symbols(strobes, stim, end)
 
     # antenna loss across a frame boundary, then faults on the clean-window edges
     bad_spans = [(first + 3 * frame_cycles + 5 * SYMBOL_CYCLES + 999,
@@ -261,22 +314,41 @@ def pass_cases(out_dir):
         hi = starts[index + 2] - 1 if index + 2 < len(starts) else lo + 2 * SYMBOL_CYCLES - 1
         return not any(a <= hi and b >= lo for a, b in bad_spans)
 
-    ctrl = passes.PassController()
-    pending = sorted(swaps)
+    # Events in cycle order. Within a cycle every event sees the state before the cycle's edge:
+    # frame starts and pass starts first, then symbol ends, then TABLE_SWAP writes.
+    events = [(cycle, 0, "frame", frame) for cycle, frame in frames]
+    events += [(cycle + passes.PASS_OFFSET, 1, "pass", (cycle, frame, symbol, start))
+               for cycle, frame, symbol, start in ends]
+    events += [(cycle, 2, "end", cycle) for cycle, _, _, _ in ends]
+    events += [(cycle, 3, "swap", frame) for cycle, frame in swaps]
+    events.sort(key=lambda e: (e[0], e[1]))
+    frame_cycles_seen = {cycle for cycle, _ in frames}
+    assert not any(e[2] == "pass" and e[0] in frame_cycles_seen for e in events), \
+        "a pass starts in the cycle of a frame start"
+
+    ctrl = BandPassController()
+    frame_band = {}
+    due_at_end = {}
     records = []
     finish = 0
-    for cycle, frame, symbol, band, start in ends:
-        pass_start = cycle + passes.PASS_OFFSET
-        if pass_start + passes.PAIR_CYCLES * passes.pairs_of_band(band) >= end:
-            break
-        finish = pass_start + passes.PAIR_CYCLES * passes.pairs_of_band(band)
-        while pending and pending[0][0] < pass_start - 10:
-            ctrl.request_swap(pending.pop(0)[1])
-        info = ctrl.step(frame, symbol, band, clean(starts.index(start)))
-        word = pack_info(1, info.pairs == 1, 0 if band else 12, info.symbol, info.frame, info.pilot, info.pilot_index,
-                         info.store_bank, info.est_bank, info.table_bank, info.cov_write,
-                         info.out_valid, info.band)
-        records.append(hex_line(pass_start, 32) + hex_line(info.pairs, 12) + hex_line(word, 36))
+    for cycle, _, kind, value in events:
+        if kind == "frame":
+            frame_band[cycle] = ctrl.frame_start(value, stim.value(cycle, "band")["band"])
+        elif kind == "end":
+            due_at_end[value] = ctrl.due
+        elif kind == "swap":
+            ctrl.request_swap(value)
+        else:
+            end_cycle, frame, symbol, start = value
+            band = frame_band[max(c for c in frame_band if c <= start)]
+            if cycle + passes.PAIR_CYCLES * passes.pairs_of_band(band) >= end:
+                break
+            finish = cycle + passes.PAIR_CYCLES * passes.pairs_of_band(band)
+            info = ctrl.step(frame, symbol, band, clean(starts.index(start)), due_at_end[end_cycle])
+            word = pack_info(1, info.pairs == 1, 0 if band else 12, info.symbol, info.frame, info.pilot,
+                             info.pilot_index, info.store_bank, info.est_bank, info.table_bank,
+                             info.cov_write, info.out_valid, info.band, info.edge_zero)
+            records.append(hex_line(cycle, 32) + hex_line(info.pairs, 12) + hex_line(word, 36))
     (out_dir / "pass_stim.hex").write_text("\n".join(stim.lines()) + "\n")
     (out_dir / "pass_expect.hex").write_text("\n".join(records) + "\n")
     # the bench stops before the next pass could start
