@@ -87,7 +87,9 @@ The values in the cycle of ``tl.frame_start`` decide, so a ``BAND`` or ``TABLE_S
 
 At the start of the frame that a pending request names, the request also becomes due, and it stays due until it is taken or a ``TABLE_SWAP`` write replaces it. Each waiting pass records whether the request was due at its symbol end. A data pass flips the table bank for a due request, whatever its frame number, when the request is still due at its start and was already due at its symbol end. The passes of the last two symbols of the frame before, which start after the frame start but whose symbols ended before it, therefore never take it. In normal operation the data pass that takes a due request is symbol 2 of the named frame, which the frame number alone would also select. The due flag matters only when a datapath reset, or a strobe restart before symbol 2, comes between that frame start and its first data pass. The band in use has then already changed, and without the flag the frame number alone would keep the old table bank until the number came round again, 256 frames on.
 
-A pass at 816 bins sets ``edge_zero`` when the last pass ran at 768 bins, or when the estimate bank that it combines with (``est_bank`` after step 1) was last written by a pilot-1 pass at 768 bins. Its combiner then reads, for the edge bins, a factor or an estimate that no pass at 816 bins has written since the band changed. In a change from 768 to 816 bins these are the two pilot passes of the changed frame (Band change, below). Frozen passes may set it too, and send zero words anyway.
+A pass at 816 bins sets ``edge_zero`` when the last pass ran at 768 bins, or when the estimate bank that it combines with (``est_bank`` after step 1) was last written by a pilot-1 pass at 768 bins. Its combiner then reads, for the edge bins, a factor or an estimate that no pass at 816 bins has written since the band changed. In a change from 768 to 816 bins these are the two pilot passes of the changed frame (Band change, below). Frozen passes may set it too, and send zero words anyway. The band of the last pass and the bands of the estimate banks power up as 768 bins, which can set it only on passes that are frozen.
+
+The pass controller keeps the due flag of each waiting pass, combined with the request's own, and its ``edge_zero`` in registers, so that neither adds logic in front of the start decision. ``edge_zero`` is registered a cycle ahead from state that changes only at a pass start. The testbench asserts both against the rule.
 
 Recovery after a clock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +235,7 @@ Allocation table
 
 ``alloc_table`` holds two banks of the bin map (pass index k to a terminal per layer, 8 bits each) and the terminal table (terminal to modulation, 2 bits). Host accesses reach the bank the pass is not using, ``!table_bank``, for both writes and reads. The host should wait for ``TABLE_ACTIVE[1]`` to clear before writing after a swap request. Both tables power up to zero, so every bin starts unallocated.
 
-The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1 (p from ``grid_pair`` by ``pass_pair``), and in cycles 2 to 5 the terminal of bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 is selected into a register that addresses the terminal table, which is read in the cycle after (only the layer-1 reads are used with one layer). The address register gives the select and the route to the table's block RAM a cycle of their own, and the table reads straight into its output register, so the codes are taken in the same cycles as with a select in front of the RAM and two output registers. The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
+The pass read starts at the lead strobe. In cycles 0 and 1 after it the bin map is read for bins 2p and 2p + 1 (p from ``grid_pair`` by ``pass_pair``). The read of bin 2p takes p from registers, 0 at the first pair of a pass and the previous p plus 1 after it, so that the subtraction is not in front of the RAM address. In cycles 2 to 5 the terminal of bin 2p layer 1, bin 2p layer 2, bin 2p + 1 layer 1 and bin 2p + 1 layer 2 is selected into a register that addresses the terminal table, which is read in the cycle after (only the layer-1 reads are used with one layer). The address register gives the select and the route to the table's block RAM a cycle of their own, and the table reads straight into its output register, so the codes are taken in the same cycles as with a select in front of the RAM and two output registers. The modulation code is 0 for terminal 0 and the table's modulation plus 1 otherwise (1 QPSK to 4 256-QAM). ``rd_mod`` is valid 8 cycles after the lead strobe, 3 cycles after the pair strobe.
 
 Registers
 ---------
@@ -321,7 +323,7 @@ History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_r
 Datapath top
 ------------
 
-``datapath`` wires the units in the order of the specification's pass chain. The symbol store, factor store, estimate store and allocation table all return 3 cycles after the pair strobe, so the pass record is delayed by 3 cycles to meet them at the combiner. The combiner's residual goes to ``cov_accum``, its output to ``factor_engine``, and the factor engine writes the factor store at the ``grid_pair`` of its own output record. The words of a pass with ``out_valid`` clear are replaced by zero, one register after the combiner, and so are the words of both bins of a pair with q < 12 or q ≥ 396 in a pass with ``edge_zero`` set. ``out_valid``, ``out_info`` and ``out_word`` therefore lag the combiner by one cycle. The residual is not changed by either rule. ``PIVOT_COUNT`` adds the two ``out_below_floor`` bits of every factor-engine output.
+``datapath`` wires the units in the order of the specification's pass chain. The symbol store, factor store, estimate store and allocation table all return 3 cycles after the pair strobe, so the pass record is delayed by 3 cycles to meet them at the combiner. The combiner's residual goes to ``cov_accum``, its output to ``factor_engine``, and the factor engine writes the factor store at the ``grid_pair`` of its own output record. The words of a pass with ``out_valid`` clear are replaced by zero, one register after the combiner, and so are the words of both bins of a pair with q < 12 or q ≥ 396 in a pass with ``edge_zero`` set. ``out_valid``, ``out_info`` and ``out_word`` therefore lag the combiner by one cycle. The edge test of a pair is registered from the record of the pair before, and the first pair of a pass with ``edge_zero`` set is always an edge pair (q = 0), so the test is not in front of the word register, which loads only with the combiner's ``out_valid``. The residual is not changed by either rule. ``PIVOT_COUNT`` adds the two ``out_below_floor`` bits of every factor-engine output.
 
 Retained RAMs are protected from the reset by two registers that sample ``rst`` and are never reset themselves. The estimate store, allocation table and factor store take the sampled reset as ``freeze``. ``cov_accum`` takes the sampled reset or the frozen state, so its writes also stop while frozen, besides its own ``cov_write`` gate.
 
