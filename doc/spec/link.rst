@@ -287,7 +287,7 @@ The release of symbol s + 1 comes 1,728 + L_(s+1) − L_s link cycles after that
      - 96 + (L − 3,525)
      - 192
 
-The fewest are 96, well above the 2 of the idle word slot, so at every L from 4 to 4,095 no release falls inside the symbol before and no symbol is skipped. The straddle rule compares the ``LATENCY`` values taken at frame starts and not the clamped ones, so no symbol is marked invalid or counted by a band change. When ``LATENCY`` changes at the same frame start, the straddle and skip rules above apply to the clamped values. An odd number of idle link cycles moves the word slots of the later symbols by one link cycle, as a latency change does, and a receiver still finds each symbol by its first ``1111`` nibble after an idle word slot.
+The fewest are 96, well above the 2 of the idle word slot, so at every L from 4 to 4,095 no release falls inside the symbol before and no symbol is skipped. The straddle rule compares the ``LATENCY`` values taken at frame starts and not the clamped ones, so no symbol is marked invalid or counted by a band change. When ``LATENCY`` changes at the same frame start, the straddle rule still compares the register values, and the skip rule applies to the clamped latencies of the two symbols. An odd number of idle link cycles moves the word slots of the later symbols by one link cycle, as a latency change does, and a receiver still finds each symbol by its first ``1111`` nibble after an idle word slot.
 
 The timer of each slot compares its count with the maximum of a band register of that slot. The register is loaded in every link cycle with the band of the slot tag when the tag's epoch differs from the one seen at the slot's last release and its symbol number is the one that the timer waits for, and with the band of the datapath's latest pass otherwise. A symbol's tag reaches the link about 1,900 link cycles after its end (F + 8 datapath cycles and the synchronizer), well before either maximum, and the next symbol's tag goes to another slot, so a symbol that passes the slot check is always clamped by its own band. The earlier clamp took the band of the latest pass for every symbol. That band changes when the next symbol's pass writes its first pair, 1,728 link cycles after this symbol's pass did, so it could release the last 768-bin symbol a few link cycles early when L was close to 3,621.
 
