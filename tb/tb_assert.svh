@@ -118,6 +118,19 @@ for (genvar s = 0; s < 2; s++) begin : g_slot_flags
   end
 end
 
+// OUTPUT WORD GATE
+// The datapath registers its edge test from the pair before; the words it sends must follow the
+// rule on the record itself. The combiner holds its word and record for the cycle after out_valid.
+always @(posedge dut.dp_clk) begin
+  if (!dut.dp_rst && dut.u_datapath.out_valid) begin
+    automatic logic [8:0] q = dut.u_datapath.out_info.grid_pair;
+    automatic logic keep = dut.u_datapath.out_info.out_valid
+                           && !(dut.u_datapath.out_info.edge_zero && (q < 9'd12 || q >= 9'd396));
+    if (dut.u_datapath.out_word !== (keep ? dut.u_datapath.comb_word : '0))
+      fail($sformatf("datapath: words of grid pair %0d do not follow out_valid and edge_zero", q));
+  end
+end
+
 // FACTOR STORE
 // The store has no collision bypass, so a read must never meet a write to its pair.
 always @(posedge dut.dp_clk) begin
