@@ -42,6 +42,7 @@ module link_tx
   localparam logic [11:0] LIMIT_768 = 12'(LATENCY_MAX_768);
   localparam logic [11:0] LIMIT_816 = 12'(LATENCY_MAX_816);
   localparam logic [11:0] FLOOR     = 12'(latency_floor(latency(LAYERS)));
+  localparam logic [11:0] HOLD_ELAPSED = 12'd2999;  // timer count 3,000 link cycles after the symbol end
   localparam logic [15:0] SOURCE_DEFAULT  = (LAYERS == 1) ? 16'hAA00 : 16'h0000;
 
   // SETTINGS, kept through a link reset
@@ -181,7 +182,8 @@ module link_tx
   logic [3:0]       expect_low;                    // latency below the floor
   logic [3:0]       fire;
   logic [1:0]       ended_slot;
-  logic [3:0]       slot_band;                     // band that clamps the symbol the timer waits for
+  logic [3:0]       slot_band;                     // band that clamps and sizes the symbol the timer waits for
+  logic [3:0]       band_hold;                     // slot_band no longer loaded
   /* verilator lint_off PROCASSINIT */
   logic [3:0][1:0]  last_epoch = '0;               // epochs seen at each slot's last release
   /* verilator lint_on PROCASSINIT */
@@ -202,20 +204,24 @@ module link_tx
       expect_frame    <= '0;
       expect_straddle <= '0;
       expect_low      <= '0;
+      band_hold       <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         fire[j] <= 1'b0;
         if (timer_on[j]) begin
           if (elapsed[j] >= target[j] || elapsed[j] >= limit_lead(slot_band[j])) begin
-            fire[j]     <= 1'b1;
-            timer_on[j] <= 1'b0;
+            fire[j]      <= 1'b1;
+            timer_on[j]  <= 1'b0;
+            band_hold[j] <= 1'b1;
           end else begin
             elapsed[j] <= elapsed[j] + 12'd1;
           end
+          if (elapsed[j] == HOLD_ELAPSED) band_hold[j] <= 1'b1;
         end
       end
       if (ended) begin
         timer_on[ended_slot]        <= 1'b1;
+        band_hold[ended_slot]       <= 1'b0;
         elapsed[ended_slot]         <= '0;
         target[ended_slot]          <= (latency_now > 12'(RELEASE_LEAD)) ? latency_now - 12'(RELEASE_LEAD) : '0;
         expect_symbol[ended_slot]   <= ended_symbol;
@@ -227,13 +233,17 @@ module link_tx
   end
 
   // Each slot's band comes from its tag once the tag of the awaited symbol has arrived, and from
-  // the latest pass before that or when the slot check would fail.
+  // the latest pass before that or when the slot check would fail. It is held from the release or
+  // from 3,000 link cycles after the symbol end, so that a symbol failing the check cannot take
+  // 816 bins from the next pass after its timer has passed the 816-bin maximum and leave at once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_band <= '0;
     end else begin
-      for (int j = 0; j < 4; j++)
-        slot_band[j] <= (tag_epoch[j] != last_epoch[j] && tag_symbol[j] == expect_symbol[j]) ? tag_band[j] : band;
+      for (int j = 0; j < 4; j++) begin
+        if (!band_hold[j])
+          slot_band[j] <= (tag_epoch[j] != last_epoch[j] && tag_symbol[j] == expect_symbol[j]) ? tag_band[j] : band;
+      end
     end
   end
 
@@ -316,7 +326,7 @@ module link_tx
       pick_written    <= pairs[fire_slot] != '0;
       pick_valid      <= tag_valid[fire_slot];
       pick_pilot      <= tag_pilot[fire_slot];
-      pick_band       <= tag_band[fire_slot];
+      pick_band       <= slot_band[fire_slot];
       pick_symbol     <= expect_symbol[fire_slot];
       pick_frame      <= expect_frame[fire_slot];
       pick_straddle   <= expect_straddle[fire_slot];
@@ -360,7 +370,7 @@ module link_tx
       logic [7:0] flags;
       logic [7:0] frame_number;
       logic       symbol_band;
-      symbol_band  = match ? pick_band : band;
+      symbol_band  = pick_band;
       frame_number = match ? pick_tag_frame : pick_frame;
       flags = {good && pick_valid, match && pick_pilot,
                (LAYERS == 2) && good && pick_valid, (LAYERS == 2) && match && pick_pilot,
