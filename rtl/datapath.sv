@@ -47,7 +47,7 @@ module datapath
   logic         table_valid;
   logic [31:0]  table_rdata;
   logic [1:0]   below_floor_count;
-  logic         est_bank, table_bank, swap_pending, band_in_use;
+  logic         est_bank, table_bank, swap_pending, swap_due, band_in_use;
   logic [7:0]   swap_frame;
 
   dp_regs u_regs (
@@ -57,7 +57,7 @@ module datapath
     .table_valid, .table_rdata,
     .settings, .swap_write, .below_floor_valid(below_floor_count), .slip,
     .running(tl.running), .frame(tl.frame), .frozen, .fault_freeze, .antenna_ok,
-    .est_bank, .table_bank, .swap_pending, .swap_frame, .band_in_use
+    .est_bank, .table_bank, .swap_pending, .swap_frame, .swap_due, .band_in_use
   );
 
   // TIMELINE
@@ -106,7 +106,7 @@ module datapath
     .clk, .rst, .tl, .band(settings.band), .bad,
     .swap_write, .swap_frame_in(rq_wdata[7:0]),
     .lead_valid, .lead_info, .valid(pass_valid), .info(pass_info),
-    .frozen, .est_bank, .table_bank, .swap_pending, .swap_frame, .band_in_use
+    .frozen, .est_bank, .table_bank, .swap_pending, .swap_frame, .swap_due, .band_in_use
   );
 
   // PASS READS

@@ -39,6 +39,7 @@ module dp_regs
   input  logic         table_bank,
   input  logic         swap_pending,
   input  logic [7:0]   swap_frame,
+  input  logic         swap_due,
   input  logic         band_in_use
 );
 
@@ -158,18 +159,18 @@ module dp_regs
   logic [31:0] local_q;
   logic [1:0]  source_q;                  // 0 local, 1 table, 2 history
   logic [31:0] local_value;
-  logic        running_q, frozen_q, fault_freeze_q, est_bank_q, table_bank_q, swap_pending_q;
+  logic        running_q, frozen_q, fault_freeze_q, est_bank_q, table_bank_q, swap_pending_q, swap_due_q;
   logic        band_q, band_waiting_q;
   logic [7:0]  frame_q, swap_frame_q;
   logic [3:0]  antenna_ok_q;
-  logic [27:0] status_n;
+  logic [28:0] status_n;
 
   always_ff @(posedge clk)
     status_n <= ~{running, frame, frozen, fault_freeze, antenna_ok, est_bank, table_bank,
-                  swap_pending, swap_frame, band_in_use, settings_q.band != band_in_use};
+                  swap_pending, swap_due, swap_frame, band_in_use, settings_q.band != band_in_use};
 
   assign {running_q, frame_q, frozen_q, fault_freeze_q, antenna_ok_q, est_bank_q, table_bank_q,
-          swap_pending_q, swap_frame_q, band_q, band_waiting_q} = ~status_n;
+          swap_pending_q, swap_due_q, swap_frame_q, band_q, band_waiting_q} = ~status_n;
 
   always_comb begin
     case (read_addr)
@@ -183,7 +184,7 @@ module dp_regs
       A_LOADING:      local_value = 32'(settings_q.loading);
       A_PIVOT_FLOOR:  local_value = 32'(settings_q.pivot_floor);
       A_PIVOT_COUNT:  local_value = pivot_count;
-      A_TABLE_SWAP:   local_value = {23'd0, swap_pending_q, swap_frame_q};
+      A_TABLE_SWAP:   local_value = {22'd0, swap_due_q, swap_pending_q, swap_frame_q};
       A_TABLE_ACTIVE: local_value = {30'd0, swap_pending_q, table_bank_q};
       A_DP_STATUS:    local_value = {8'd0, frame_q, 4'd0, antenna_ok_q, band_waiting_q, band_q,
                                      swap_pending_q, table_bank_q, est_bank_q, fault_freeze_q,

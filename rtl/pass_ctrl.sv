@@ -22,6 +22,7 @@ module pass_ctrl
   output logic       table_bank,
   output logic       swap_pending,
   output logic [7:0] swap_frame,
+  output logic       swap_due,            // the pending request's frame has started
   output logic       band_in_use
 );
 
@@ -34,7 +35,7 @@ module pass_ctrl
   logic       table_bank_q   = 1'b0;
   logic       swap_pending_q = 1'b0;
   logic [7:0] swap_frame_q   = 8'd0;
-  logic       swap_due       = 1'b0;      // the request's frame has started
+  logic       swap_due_q     = 1'b0;
   logic       band_frame     = 1'b0;      // band in use
   /* verilator lint_on PROCASSINIT */
 
@@ -102,7 +103,7 @@ module pass_ctrl
         slot[s].symbol <= tl.symbol;
         slot[s].frame  <= tl.frame;
         slot[s].band   <= band_frame;
-        slot[s].due    <= swap_due;
+        slot[s].due    <= swap_due_q;
         slot[s].ok     <= clean_current && !bad;
         slot[s].starts <= 2'd0;
       end else begin
@@ -166,9 +167,9 @@ module pass_ctrl
   end
 
   // TABLE SWAP AND BAND IN USE
-  logic       swap_now, start_due, frame_named, swap_due_next;
+  logic       swap_now, start_due, frame_named, swap_due_next, swap_take;
 
-  // due_ready[s] is slot[s].due && swap_due, kept as a register from the next values of both, so
+  // due_ready[s] is slot[s].due && swap_due_q, kept as a register from the next values of both, so
   // that the due request adds only a select of two flops to the swap decision.
   logic [1:0] due_ready;
 
@@ -178,34 +179,39 @@ module pass_ctrl
 
   assign frame_named = swap_pending_q && swap_frame_q == tl.frame;
 
+  // A write is ignored while the request is due, so a band already taken never runs with the old
+  // bin map. In the cycle of the swap the due request is done and the write is taken.
+  assign swap_take = swap_write && (!swap_due_q || swap_now);
+
   always_comb begin
-    swap_due_next = swap_due;
+    swap_due_next = swap_due_q;
     if (tl.frame_start && frame_named) swap_due_next = 1'b1;
-    if (swap_write || swap_now)        swap_due_next = 1'b0;
+    if (swap_take || swap_now)         swap_due_next = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (swap_now) table_bank_q <= !table_bank_q;
-    if (swap_write) begin
+    if (swap_take) begin
       swap_pending_q <= 1'b1;
       swap_frame_q   <= swap_frame_in;
     end else if (swap_now) begin
       swap_pending_q <= 1'b0;
     end
-    swap_due <= swap_due_next;
+    swap_due_q <= swap_due_next;
     if (tl.frame_start && (!swap_pending_q || frame_named)) band_frame <= band;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_due
     always_ff @(posedge clk or posedge rst) begin
       if (rst) due_ready[s] <= 1'b0;
-      else     due_ready[s] <= (slot_load[s] ? swap_due : slot[s].due) && swap_due_next;
+      else     due_ready[s] <= (slot_load[s] ? swap_due_q : slot[s].due) && swap_due_next;
     end
   end
 
   assign table_bank   = table_bank_q;
   assign swap_pending = swap_pending_q;
   assign swap_frame   = swap_frame_q;
+  assign swap_due     = swap_due_q;
   assign band_in_use  = band_frame;
 
   // EDGE BINS
