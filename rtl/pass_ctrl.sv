@@ -9,7 +9,7 @@ module pass_ctrl
   /* verilator lint_off UNUSEDSIGNAL */
   input  timeline_t  tl,                  // all but running
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic       band,                // BAND register, taken at each frame start
+  input  logic       band,                // BAND register, taken at a frame start
   input  logic       bad,                 // an antenna not ok, or the fault input
   input  logic       swap_write,          // TABLE_SWAP written
   input  logic [7:0] swap_frame_in,
@@ -21,25 +21,35 @@ module pass_ctrl
   output logic       est_bank,
   output logic       table_bank,
   output logic       swap_pending,
-  output logic [7:0] swap_frame
+  output logic [7:0] swap_frame,
+  output logic       swap_due,            // the pending request's frame has started
+  output logic       band_in_use
 );
 
   localparam int COUNT_BITS = $clog2(PASS_OFFSET);
   localparam logic [COUNT_BITS-1:0] START_COUNT = COUNT_BITS'(PASS_OFFSET - LEAD - 2);
 
+  // HOST STATE
+  // Kept through a datapath reset like the settings registers
+  /* verilator lint_off PROCASSINIT */
+  logic       table_bank_q   = 1'b0;
+  logic       swap_pending_q = 1'b0;
+  logic [7:0] swap_frame_q   = 8'd0;
+  logic       swap_due_q     = 1'b0;
+  logic       band_frame     = 1'b0;      // band in use
+  /* verilator lint_on PROCASSINIT */
+
   // SYMBOL CLEAN FLAGS
-  logic symbol_start, clean_current, band_frame;
+  logic symbol_start, clean_current;
 
   assign symbol_start = tl.tick && tl.sample == '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clean_current <= 1'b0;
-      band_frame    <= 1'b0;
     end else begin
       if (symbol_start)  clean_current <= !bad;
       else if (bad)      clean_current <= 1'b0;
-      if (tl.frame_start) band_frame <= band;
     end
   end
 
@@ -50,6 +60,7 @@ module pass_ctrl
     logic [7:0]            symbol;
     logic [7:0]            frame;
     logic                  band;
+    logic                  due;           // swap request due at the symbol end
     logic                  ok;
     logic [1:0]            starts;        // symbol starts seen since the symbol end
   } slot_t;
@@ -95,6 +106,7 @@ module pass_ctrl
         slot[s].symbol <= tl.symbol;
         slot[s].frame  <= tl.frame;
         slot[s].band   <= band_frame;
+        slot[s].due    <= swap_due_q;
         slot[s].ok     <= clean_current && !bad;
         slot[s].starts <= 2'd0;
       end else begin
@@ -179,30 +191,81 @@ module pass_ctrl
     end
   end
 
-  // TABLE SWAP
-  // Host state: kept through a datapath reset like the settings registers
-  /* verilator lint_off PROCASSINIT */
-  logic       table_bank_q   = 1'b0;
-  logic       swap_pending_q = 1'b0;
-  logic [7:0] swap_frame_q   = 8'd0;
-  /* verilator lint_on PROCASSINIT */
-  logic       swap_now;
+  // TABLE SWAP AND BAND IN USE
+  logic       swap_now, start_due, frame_named, swap_due_next, swap_take;
 
-  assign swap_now = start && !start_pilot && swap_pending_q && swap_frame_q == start_slot.frame;
+  // due_ready[s] is slot[s].due && swap_due_q, kept as a register from the next values of both, so
+  // that the due request adds only a select of two flops to the swap decision.
+  logic [1:0] due_ready;
+
+  assign start_due = |(slot_fire & due_ready);
+  assign swap_now  = start && !start_pilot && swap_pending_q
+                     && (swap_frame_q == start_slot.frame || start_due);
+
+  assign frame_named = swap_pending_q && swap_frame_q == tl.frame;
+
+  // A write is ignored while the request is due, so a band already taken never runs with the old
+  // bin map. In the cycle of the swap the due request is done and the write is taken.
+  assign swap_take = swap_write && (!swap_due_q || swap_now);
+
+  always_comb begin
+    swap_due_next = swap_due_q;
+    if (tl.frame_start && frame_named) swap_due_next = 1'b1;
+    if (swap_take || swap_now)         swap_due_next = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (swap_now) table_bank_q <= !table_bank_q;
-    if (swap_write) begin
+    if (swap_take) begin
       swap_pending_q <= 1'b1;
       swap_frame_q   <= swap_frame_in;
     end else if (swap_now) begin
       swap_pending_q <= 1'b0;
+    end
+    swap_due_q <= swap_due_next;
+    if (tl.frame_start && (!swap_pending_q || frame_named)) band_frame <= band;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_due
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) due_ready[s] <= 1'b0;
+      else     due_ready[s] <= (slot_load[s] ? swap_due_q : slot[s].due) && swap_due_next;
     end
   end
 
   assign table_bank   = table_bank_q;
   assign swap_pending = swap_pending_q;
   assign swap_frame   = swap_frame_q;
+  assign swap_due     = swap_due_q;
+  assign band_in_use  = band_frame;
+
+  // EDGE BINS
+  // Bands of the last pass and of the pilot-1 pass that last wrote each estimate bank. They
+  // describe retained RAM contents, so a reset keeps them.
+  /* verilator lint_off PROCASSINIT */
+  logic       last_band = 1'b0;
+  logic [1:0] bank_band = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0] slot_edge;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_band <= start_slot.band;
+      if (start_pilot && start_slot.symbol[0]) bank_band[!est_bank] <= start_slot.band;
+    end
+  end
+
+  // Each slot's edge_zero is registered from the state as it stands, a cycle before it is used.
+  // That state changes only at a pass start, and two starts are over 2,000 cycles apart, so the
+  // flag is current whenever its slot fires.
+  for (genvar s = 0; s < 2; s++) begin : g_edge
+    logic slot_pilot, slot_bank;
+
+    assign slot_pilot = slot[s].symbol < 8'd2;
+    assign slot_bank  = (!slot_pilot && est_flip) ? !est_bank : est_bank;
+
+    always_ff @(posedge clk) slot_edge[s] <= slot[s].band && (!last_band || !bank_band[slot_bank]);
+  end
 
   // NEW PASS RECORD
   // Same decisions as the frame-event block above, so the record of the starting pass
@@ -229,12 +292,14 @@ module pass_ctrl
     start_info.cov_write   = !start_pilot && !next_frozen;
     start_info.out_valid   = !next_frozen;
     start_info.band        = start_slot.band;
+    start_info.grid_pair   = start_slot.band ? 9'd0 : 9'(EDGE_PAIRS);
+    start_info.edge_zero   = slot_fire[1] ? slot_edge[1] : slot_edge[0];
   end
 
   // PAIR SEQUENCE
   logic       running;
   logic [2:0] phase;
-  logic [9:0] last_pair;
+  logic [8:0] last_pair;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -248,7 +313,7 @@ module pass_ctrl
       if (start) begin
         running    <= 1'b1;
         phase      <= '0;
-        last_pair  <= start_slot.band ? 10'(MAX_PAIRS - 1) : 10'd383;
+        last_pair  <= start_slot.band ? 9'(MAX_PAIRS - 1) : 9'(MAX_PAIRS - 1 - EDGE_PAIRS);
         lead_valid <= 1'b1;
         lead_info  <= start_info;
       end else if (running) begin
@@ -259,8 +324,8 @@ module pass_ctrl
           end else begin
             lead_valid      <= 1'b1;
             lead_info.first <= 1'b0;
-            lead_info.pair  <= lead_info.pair + 10'd1;
-            lead_info.last  <= lead_info.pair + 10'd1 == last_pair;
+            lead_info.grid_pair <= lead_info.grid_pair + 9'd1;
+            lead_info.last      <= lead_info.grid_pair + 9'd1 == last_pair;
           end
         end
       end

@@ -113,9 +113,36 @@ always @(posedge dut.dp_clk) begin
         || dut.u_datapath.u_pass.start_slot.frame != dut.u_datapath.u_pass.slot[s].frame
         || dut.u_datapath.u_pass.start_slot.band != dut.u_datapath.u_pass.slot[s].band
         || dut.u_datapath.u_pass.start_slot.ok != dut.u_datapath.u_pass.slot[s].ok
+        || dut.u_datapath.u_pass.start_slot.due != dut.u_datapath.u_pass.slot[s].due
         || dut.u_datapath.u_pass.start_slot.starts != dut.u_datapath.u_pass.slot[s].starts
         || dut.u_datapath.u_pass.start_pilot != (dut.u_datapath.u_pass.slot[s].symbol < 8'd2))
       fail($sformatf("pass_ctrl: copy of firing slot %0d differs from the slot", s));
+  end
+end
+
+// The due and edge flags of each slot are registered ahead as well.
+for (genvar s = 0; s < 2; s++) begin : g_slot_flags
+  always @(posedge dut.dp_clk) begin
+    if (!dut.dp_rst && dut.u_datapath.u_pass.due_ready[s]
+        != (dut.u_datapath.u_pass.slot[s].due && dut.u_datapath.u_pass.swap_due))
+      fail($sformatf("pass_ctrl: slot %0d due flag differs from the request", s));
+    if (!dut.dp_rst && dut.u_datapath.u_pass.slot_fire[s] && dut.u_datapath.u_pass.slot_edge[s]
+        != (dut.u_datapath.u_pass.slot[s].band && (!dut.u_datapath.u_pass.last_band
+            || !dut.u_datapath.u_pass.bank_band[dut.u_datapath.u_pass.next_est_bank])))
+      fail($sformatf("pass_ctrl: slot %0d edge flag differs at its start", s));
+  end
+end
+
+// OUTPUT WORD GATE
+// The datapath registers its edge test from the pair before; the words it sends must follow the
+// rule on the record itself. The combiner holds its word and record for the cycle after out_valid.
+always @(posedge dut.dp_clk) begin
+  if (!dut.dp_rst && dut.u_datapath.out_valid) begin
+    automatic logic [8:0] q = dut.u_datapath.out_info.grid_pair;
+    automatic logic keep = dut.u_datapath.out_info.out_valid
+                           && !(dut.u_datapath.out_info.edge_zero && (q < 9'd12 || q >= 9'd396));
+    if (dut.u_datapath.out_word !== (keep ? dut.u_datapath.comb_word : '0))
+      fail($sformatf("datapath: words of grid pair %0d do not follow out_valid and edge_zero", q));
   end
 end
 
