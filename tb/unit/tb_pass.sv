@@ -17,7 +17,7 @@ module tb_pass;
   // DUT
   timeline_t  tl;
   logic       slip;
-  logic       lead_valid, valid, frozen, est_bank, table_bank, swap_pending, band_in_use;
+  logic       lead_valid, valid, frozen, est_bank, table_bank, swap_pending, swap_due, band_in_use;
   pass_info_t lead_info, info;
   logic [7:0] swap_frame;
 
@@ -26,7 +26,7 @@ module tb_pass;
   pass_ctrl #(.LEAD(LEAD)) control (
     .clk, .rst, .tl, .band, .bad, .swap_write, .swap_frame_in,
     .lead_valid, .lead_info, .valid, .info, .frozen, .est_bank, .table_bank,
-    .swap_pending, .swap_frame, .band_in_use
+    .swap_pending, .swap_frame, .swap_due, .band_in_use
   );
 
   // CASES

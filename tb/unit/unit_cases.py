@@ -10,6 +10,7 @@ from cambric import combiner, covariance, factor, fft, formats, passes, scenario
 
 FACTOR_LATENCY = 151
 SYMBOL_CYCLES = passes.SYMBOL_CYCLES
+PASS_START = passes.PASS_OFFSET - 6     # frame events of a pass, LEAD + 1 cycles before its first pair strobe
 
 
 # PASS RECORD LAYOUT
@@ -227,7 +228,11 @@ class BandPassController(passes.PassController):
         self.bank_band = [0, 0]
         super().__init__()
 
-    def request_swap(self, frame):
+    def request_swap(self, frame, due=False):
+        """TABLE_SWAP write, ignored when `due`: the request was due at the start of the write's cycle
+        and no swap took it in that cycle."""
+        if due:
+            return
         super().request_swap(frame)
         self.due = False
 
@@ -274,7 +279,7 @@ def pass_cases(out_dir):
     stim.set(restart + 60000, frame_len=9)
 
     # swap requests naming later frames
-    swaps = [(first + 700, 2), (first + 2 * frame_cycles + 9000, 4), (restart + 3000, 8)]
+    swaps = [(first + 700, 2), (restart + 3000, 8)]
 
     # Frames 9 to 13 have 8 symbols from the restart on. A band of 816 bins written in frame 9
     # waits for frame 11, which a swap request names. A strobe in symbol 1 of frame 11 starts
@@ -291,12 +296,21 @@ def pass_cases(out_dir):
 
     for s in strobes:
         stim.pulse(s, length=20, strobe=1)
-    for cycle, frame in swaps:
-        stim.pulse(cycle, swap_write=1, swap_frame=frame)
-        stim.set(cycle + 1, swap_frame=0)
 
     end = frame13 + frame_cycles + 3 * SYMBOL_CYCLES
     starts, ends, frames = timeline_symbols(strobes, stim, end)
+
+    # The request for frame 2 is due from that frame start, so a write naming frame 5 before its
+    # symbol 2 pass is ignored, while a write naming frame 4 in the cycle of that pass start is
+    # taken after the swap. A request for frame 7, written in frame 5, is replaced in frame 6 by
+    # the one for frame 8 because it is not yet due.
+    swap2 = [cycle for cycle, frame, symbol, _ in ends if frame == 2 and symbol == 2][0] + PASS_START
+    frame5 = [cycle for cycle, frame in frames if frame == 5][0]
+    swaps += [(swap2 - 300, 5), (swap2, 4), (frame5 + 2000, 7)]
+    swaps.sort()                        # a change carries on to the later ones, so in cycle order
+    for cycle, frame in swaps:
+        stim.pulse(cycle, swap_write=1, swap_frame=frame)
+        stim.set(cycle + 1, swap_frame=0)
 
     # antenna loss across a frame boundary, then faults on the clean-window edges
     bad_spans = [(first + 3 * frame_cycles + 5 * SYMBOL_CYCLES + 999,
@@ -317,7 +331,7 @@ def pass_cases(out_dir):
     # Events in cycle order. Within a cycle every event sees the state before the cycle's edge:
     # frame starts and pass starts first, then symbol ends, then TABLE_SWAP writes.
     events = [(cycle, 0, "frame", frame) for cycle, frame in frames]
-    events += [(cycle + passes.PASS_OFFSET, 1, "pass", (cycle, frame, symbol, start))
+    events += [(cycle + PASS_START, 1, "pass", (cycle, frame, symbol, start))
                for cycle, frame, symbol, start in ends]
     events += [(cycle, 2, "end", cycle) for cycle, _, _, _ in ends]
     events += [(cycle, 3, "swap", frame) for cycle, frame in swaps]
@@ -331,24 +345,30 @@ def pass_cases(out_dir):
     due_at_end = {}
     records = []
     finish = 0
+    event_cycle = None
     for cycle, _, kind, value in events:
+        if cycle != event_cycle:
+            event_cycle, due_before, swapped = cycle, ctrl.due, False
         if kind == "frame":
             frame_band[cycle] = ctrl.frame_start(value, stim.value(cycle, "band")["band"])
         elif kind == "end":
             due_at_end[value] = ctrl.due
         elif kind == "swap":
-            ctrl.request_swap(value)
+            ctrl.request_swap(value, due=due_before and not swapped)
         else:
             end_cycle, frame, symbol, start = value
             band = frame_band[max(c for c in frame_band if c <= start)]
-            if cycle + passes.PAIR_CYCLES * passes.pairs_of_band(band) >= end:
+            strobe = end_cycle + passes.PASS_OFFSET
+            if strobe + passes.PAIR_CYCLES * passes.pairs_of_band(band) >= end:
                 break
-            finish = cycle + passes.PAIR_CYCLES * passes.pairs_of_band(band)
+            finish = strobe + passes.PAIR_CYCLES * passes.pairs_of_band(band)
+            bank = ctrl.table_bank
             info = ctrl.step(frame, symbol, band, clean(starts.index(start)), due_at_end[end_cycle])
+            swapped = swapped or ctrl.table_bank != bank
             word = pack_info(1, info.pairs == 1, 0 if band else 12, info.symbol, info.frame, info.pilot,
                              info.pilot_index, info.store_bank, info.est_bank, info.table_bank,
                              info.cov_write, info.out_valid, info.band, info.edge_zero)
-            records.append(hex_line(cycle, 32) + hex_line(info.pairs, 12) + hex_line(word, 36))
+            records.append(hex_line(strobe, 32) + hex_line(info.pairs, 12) + hex_line(word, 36))
     (out_dir / "pass_stim.hex").write_text("\n".join(stim.lines()) + "\n")
     (out_dir / "pass_expect.hex").write_text("\n".join(records) + "\n")
     # the bench stops before the next pass could start
