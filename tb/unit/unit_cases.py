@@ -218,45 +218,21 @@ def timeline_symbols(strobes, stim, end):
 
 
 class BandPassController(passes.PassController):
-    """Pass model with the band in use, the due swap request and edge_zero of the datapath
-    section (Band in use), which the pass bench needs cycle by cycle."""
-
-    def __init__(self):
-        self.band_in_use = 0          # host state and retained-RAM state, kept through a reset
-        self.due = False
-        self.last_band = 0
-        self.bank_band = [0, 0]
-        super().__init__()
+    """The model's pass controller with the due flag of each pass and the TABLE_SWAP writes
+    decided in the cycle where the bench puts them."""
 
     def request_swap(self, frame, due=False):
         """TABLE_SWAP write, ignored when `due`: the request was due at the start of the write's cycle
         and no swap took it in that cycle."""
         if due:
-            return
-        super().request_swap(frame)
+            return False
+        self.swap_frame = frame & 0xFF
         self.due = False
-
-    def frame_start(self, frame, band_register):
-        """Applies the rule of a frame start and returns the band of the frame."""
-        named = self.swap_pending and self.swap_frame == frame & 0xFF
-        if not self.swap_pending or named:
-            self.band_in_use = band_register
-        if named:
-            self.due = True
-        return self.band_in_use
+        return True
 
     def step(self, frame, symbol, band, ok, due_at_end=False):
-        # a due request is taken by the first data pass whose symbol ended while it was due
-        if symbol >= passes.PILOT_SYMBOLS and self.swap_pending and self.due and due_at_end:
-            self.swap_frame = frame & 0xFF
-        info = super().step(frame, symbol, band, ok)
-        if not self.swap_pending:
-            self.due = False
-        info.edge_zero = band == 1 and (self.last_band == 0 or self.bank_band[info.est_bank] == 0)
-        self.last_band = band
-        if symbol == 1:
-            self.bank_band[info.est_write_bank] = band
-        return info
+        self.due_before_start = due_at_end
+        return super().step(frame, symbol, band, ok, after_start=False)
 
 
 def pass_cases(out_dir):
@@ -478,9 +454,9 @@ def scenario_passes(name, bins, passes_wanted):
     grabbed = []
     combine = receiver.combine
 
-    def grab(y, h, modulation):
-        grabbed.append((y.copy(), receiver.fac.copy(), h.copy(), modulation.copy()))
-        return combine(y, h, modulation)
+    def grab(y, fac, h, modulation):
+        grabbed.append((y.copy(), fac.copy(), h.copy(), modulation.copy()))
+        return combine(y, fac, h, modulation)
 
     receiver.combine = grab
     receiver.run(capture.adc, capture.first_sample, 2)
