@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import dataclasses
 import json
 import os
 import re
@@ -92,7 +93,7 @@ def load_specs(names, folder):
 
 def generate_stimulus(spec, folder):
     """Case folder from the model: case.json, adc.hex, expected.txt."""
-    from cambric import scenarios, stimulus, top
+    from cambric import passes, scenarios, stimulus, top
     # a folder that took another case's stimulus holds links, which must not be written through
     for name in ("case.json", "adc.hex", "expected.txt"):
         if (folder / name).is_symlink():
@@ -101,8 +102,16 @@ def generate_stimulus(spec, folder):
     scenario = scenarios.make(setup["scenario"], setup["bins"], frame_len=setup.get("frame_len", 8),
                               frames=setup.get("frames", 3), quiet_frames=setup.get("quiet_frames", 0))
     scenario.events = [top.Event(**event) for event in setup.get("events", [])]
+    if "band_tables" in setup:
+        # the scenario's allocation at each band, with every interferer across the 816-bin grid
+        scenario.tables = [scenarios.make(setup["scenario"], bins, frame_len=scenario.frame_len, frames=1,
+                                          quiet_frames=0).tables[0] for bins in setup["band_tables"]]
+        scenario.sources = [source if source.kind == "terminal" or source.grid
+                            else dataclasses.replace(source, grid=(0, passes.GRID_BINS))
+                            for source in scenario.sources]
     if "table_swaps" in setup:
         scenario.table_swaps = [tuple(swap) for swap in setup["table_swaps"]]
+    scenario.band_writes = [tuple(write) for write in setup.get("band_writes", [])]
     for name, value in setup.get("settings", {}).items():
         scenario.settings[name] = tuple(value) if isinstance(value, list) else value
     case = stimulus.write_case(str(folder), spec["name"], scenario)
@@ -127,7 +136,10 @@ def case_latency(spec, case):
         found = re.fullmatch(r"(floor|max)([+-]\d+)?", value)
         if not found:
             raise ValueError("latency %r is neither a number nor floor or max" % value)
-        base = link.latency_floor(case["layers"]) if found.group(1) == "floor" else link.LATENCY_MAX[case["bins"]]
+        # with a band change, the maximum is that of the widest clamp among the bands of the run
+        bands = {case["bins"]} | {bins for _, _, bins in case.get("band_writes", [])}
+        base = link.latency_floor(case["layers"]) if found.group(1) == "floor" else \
+            max(link.LATENCY_MAX[bins] for bins in bands)
         value = base + int(found.group(2) or 0)
     return value
 
@@ -207,14 +219,32 @@ def write_commands(spec, case, folder):
     actions = [(tuple(event["at"]), event["do"]) for event in spec.get("events", [])]
     for event in case.get("events", []):
         if event["kind"] == "write":
-            actions.append(((event["frame"], event["symbol"], 0.0),
-                            "\n".join(register_write(address, data, preroll) for address, data in event["writes"])))
+            actions.append(host_writes(spec, case, event, preroll))
     for (frame, symbol, offset), action in sorted(actions):
         lines.append("at %d %d %.3f" % (frame, symbol, offset))
         lines.append(action.replace("readback", readback(written)) if "readback" in action.split("\n") else action)
     lines.append("at %d %d 0.0" % (frames + spec.get("tail_frames", 1) - 1, spec.get("tail_symbols", 4)))
     lines.append("finish")
     (folder / "commands.txt").write_text("\n".join(lines) + "\n")
+
+
+def host_writes(spec, case, event, preroll):
+    """(at, commands) of the model's register writes in one symbol.
+
+    With host_procedure, the frame count is read ahead of every TABLE_SWAP, which must name a frame
+    at least two frame starts later (interface, Band change). With band_at_frame_start, a lone
+    BAND write in symbol 0 of a frame is made in the cycle of that frame's start instead.
+    """
+    frame, symbol = event["frame"], event["symbol"]
+    writes = event["writes"]
+    if spec.get("band_at_frame_start") and symbol == 0 and [address for address, _ in writes] == [0x1001]:
+        return ((frame - 1, case["frame_len"] - 1, 5.0), "write_at_frame_start %d 1001 %x" % (frame, writes[0][1]))
+    lines = []
+    for address, data in writes:
+        if address == 0x100A and spec.get("host_procedure"):
+            lines.append("frame_margin %x 2" % ((data + preroll) & 0xFF))
+        lines.append(register_write(address, data, preroll))
+    return (frame, symbol, 0.0), "\n".join(lines)
 
 
 def sweep_delay(step):
@@ -284,13 +314,17 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
     if (folder / "case.json").exists():
         case = dict(json.loads((folder / "case.json").read_text()), latency=case["latency"])
     restarts = [event["end_frame"] for event in case.get("events", []) if event.get("kind") == "reference_lost"]
-    expected, order = linkcheck.read_expected(folder / "expected.txt", case["bins"], restarts)
+    expected, order = linkcheck.read_expected(folder / "expected.txt", restarts)
     if "last_symbol" in options:
         # the run ends inside a long frame, so the model's later symbols are never sent
         last = tuple(options["last_symbol"])
         order = [key for key in order if key <= last]
         expected = {key: expected[key] for key in order}
     errors, notes = linkcheck.check_case(log, case, expected, order, options)
+    if "snapshot" in options:
+        snap_errors, snap_notes = linkcheck.check_snapshot(log, expected, **options["snapshot"])
+        errors += snap_errors
+        notes += snap_notes
     if options.get("timeline_starts"):
         errors += linkcheck.check_timeline_starts(log)[0]
     for kind in options.get("release_in_strobe", []):
@@ -342,7 +376,7 @@ def sweep_expected(spec, folder):
         outputs = receiver.run(capture.adc, capture.first_sample, scenario.frames)
         path = folder / ("expected_step%d.txt" % step)
         path.write_text("\n".join(stimulus.expected_lines(outputs, setup["layers"])) + "\n")
-        results.append(linkcheck.read_expected(path, setup["bins"]))
+        results.append(linkcheck.read_expected(path))
     return results
 
 
@@ -357,7 +391,7 @@ def check_sweep(spec, case, folder):
     if len(steps) != len(spec["steps"]):
         return errors + ["%d steps in the log, expected %d" % (len(steps), len(spec["steps"]))], []
     expected = sweep_expected(spec, folder)
-    if expected[0][0] != linkcheck.read_expected(folder / "expected.txt", case["bins"])[0]:
+    if expected[0][0] != linkcheck.read_expected(folder / "expected.txt")[0]:
         errors.append("model: the first step differs from the case's own expected output")
     notes = []
     reference = None
@@ -418,7 +452,7 @@ def find_slip(spec, case, log, folder, options):
         target = folder / ("slip%d" % frame)
         target.mkdir(exist_ok=True)
         generate_stimulus(derived, target)
-        expected, order = linkcheck.read_expected(target / "expected.txt", case["bins"])
+        expected, order = linkcheck.read_expected(target / "expected.txt")
         errors, _ = linkcheck.check_case(log, case, expected, order, options)
         if not errors:
             return target, "ADC %d marks one sample later from frame %d" % (search["antenna"], frame)

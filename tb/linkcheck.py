@@ -70,6 +70,7 @@ class Log:
     events: list = field(default_factory=list)
     failures: list = field(default_factory=list)
     finished: bool = False
+    snapshot: list = field(default_factory=list)        # words read back from the snapshot ring
 
 
 def hex_value(text):
@@ -108,6 +109,10 @@ def read_log(path):
                     log.finished = True
             elif kind == "F":
                 log.failures.append(" ".join(fields[2:]))
+            elif kind == "D":
+                if int(fields[1]) != len(log.snapshot):
+                    log.failures.append("snapshot word %s logged out of order" % fields[1])
+                log.snapshot.append(hex_value(fields[2]))
     return log
 
 
@@ -508,12 +513,14 @@ def check_lane_sources(log, case, schedule, symbols):
 
 
 # EXPECTED OUTPUT
-def read_expected(path, bins, restarts=()):
+def read_expected(path, restarts=()):
     """{(frame, symbol): {layer: (flags, words)}} and the keys in file order.
 
-    The file's frame column is a frame count that restarts with the timelines, so frames are
-    counted here from the stimulus start instead: a new frame begins where the symbol number goes
-    back, and at a frame count of 0 after a restart (the frames in between are not sent).
+    Each symbol has the N words of its own band, so N is taken from the line, and every layer of
+    a symbol must have the same N. The file's frame column is a frame count that restarts with the
+    timelines, so frames are counted here from the stimulus start instead: a new frame begins where
+    the symbol number goes back, and at a frame count of 0 after a restart (the frames in between
+    are not sent).
     """
     table = {}
     order = []
@@ -528,8 +535,8 @@ def read_expected(path, bins, restarts=()):
             count, symbol, layer, flags = (int(x) for x in fields[:4])
             layer -= 1
             words = [int(x, 16) for x in fields[4:]]
-            if len(words) != bins:
-                raise ValueError("%s line %d: %d words, expected %d" % (path, number, len(words), bins))
+            if len(words) not in MAX_LATENCY:
+                raise ValueError("%s line %d: %d words, not a band" % (path, number, len(words)))
             if layer == 0:
                 if last_symbol is None or symbol <= last_symbol:
                     frame += 1
@@ -542,22 +549,38 @@ def read_expected(path, bins, restarts=()):
             if key not in table:
                 table[key] = {}
                 order.append(key)
+            elif any(len(other) != len(words) for _, other in table[key].values()):
+                raise ValueError("%s line %d: layer %d has %d words, the other layer %d"
+                                 % (path, number, layer + 1, len(words), len(next(iter(table[key].values()))[1])))
             table[key][layer] = (flags, words)
     return table, order
 
 
-def active_latency(log, frame, initial, bins):
+def expected_bins(expected, key):
+    """N of an expected symbol, None if the symbol is not expected."""
+    if key not in expected:
+        return None
+    return len(next(iter(expected[key].values()))[1])
+
+
+def latency_register(log, frame, initial):
     """LATENCY in force for the symbols of strobe `frame`: the last write before that frame's start."""
     value = initial
     for time, address, data in log.writes:
         if address == 0x2000 and time < position_zero(log, frame) - 2.0e6:
             value = data & 0xFFF
-    return min(value, MAX_LATENCY[bins])
+    return value
+
+
+def active_latency(log, frame, initial, bins):
+    """The latency of a symbol of strobe `frame`, clamped by the symbol's own band."""
+    return link_model.latency_active(latency_register(log, frame, initial), bins)
 
 
 def check_case(log, case, expected, order, options):
     """All link checks of one case; returns (errors, notes)."""
-    bins, layers = case["bins"], case["layers"]
+    layers = case["layers"]
+    band_changes = bool(case.get("band_writes"))
     frame_len = case["frame_len"]
     latency = case.get("latency", 2400)
     errors = ["testbench: " + text for text in log.failures]
@@ -622,32 +645,39 @@ def check_case(log, case, expected, order, options):
         if frame < 0:
             # start-up frames ahead of the stimulus: only the invalid-word rule applies
             continue
+        # Each symbol has its own band, the model's for an expected symbol. Any other symbol is
+        # sized by its header, which must show the case's band unless the band changes.
+        key = (frame, symbol.symbol)
+        bins = expected_bins(expected, key)
+        if bins is None:
+            bins = 816 if symbol.band else 768
+            if not band_changes and bins != case["bins"]:
+                errors.append(where + ": band bit %d" % symbol.band)
+        elif symbol.band != (1 if bins == 816 else 0):
+            errors.append(where + ": band bit %d, expected %d bins" % (symbol.band, bins))
         if symbol.slots != bins:
             errors.append(where + ": %d word slots, expected %d" % (symbol.slots, bins))
-        if symbol.band != (1 if bins == 816 else 0):
-            errors.append(where + ": band bit %d" % symbol.band)
         if layers == 1 and (symbol.header >> 12) & 3:
             errors.append(where + ": layer 2 flags set in the shipping image")
         if symbol.symbol >= frame_len:
             errors.append(where + ": symbol number beyond the frame")
-        key = (frame, symbol.symbol)
         if key in received:
             errors.append(where + ": symbol sent twice")
         received[key] = symbol
 
-        # word times
+        # word times, clamped by the symbol's band; the straddle rule compares register values
         want = active_latency(log, frame, latency, bins)
         straddles = (symbol.symbol == frame_len - 1 and frame + 1 in log.strobes
-                     and active_latency(log, frame + 1, latency, bins) != want)
+                     and latency_register(log, frame + 1, latency) != latency_register(log, frame, latency))
         if options.get("expect_invalid") and any(symbol.flags(layer) & 1 for layer in range(layers)):
             errors.append(where + ": valid, expected invalid")
         if straddles:
             if any(symbol.flags(layer) & 1 for layer in range(layers)):
                 errors.append(where + ": valid although it straddles a latency change")
         else:
-            latencies.add(measured)
+            latencies.add((bins, measured))
             if measured != want:
-                errors.append(where + ": first word at latency %d, LATENCY %d" % (measured, want))
+                errors.append(where + ": first word at latency %d, expected %d at %d bins" % (measured, want, bins))
             last = (symbol.time_last - symbol.time_first) / LINK_PERIOD
             if abs(last - 2 * (bins - 1)) > 0.25:
                 errors.append(where + ": last word %.2f link cycles after the first" % last)
@@ -686,7 +716,7 @@ def check_case(log, case, expected, order, options):
                                                         words[k] & mask[k], mask[k]))
 
     if options.get("reference_loss"):
-        errors.extend(check_reference_loss(log, symbols, options, notes))
+        errors.extend(check_reference_loss(log, symbols, options, notes, latency))
 
     # completeness and order
     for key in options.get("must_be_missing", []):
@@ -737,7 +767,11 @@ def check_case(log, case, expected, order, options):
             fields = text.split()
             notes.append("%s back %.1f us after the clock's return" % (fields[1], (time - int(fields[2])) / 1e6))
 
-    notes.append("%d symbols, latency %s, grid %.2f" % (len(received), sorted(latencies), worst_fraction))
+    if band_changes:
+        shown = ", ".join("%d at %d bins" % (value, bins) for bins, value in sorted(latencies))
+    else:
+        shown = str(sorted(value for _, value in latencies))
+    notes.append("%d symbols, latency %s, grid %.2f" % (len(received), shown, worst_fraction))
     return errors, notes
 
 
@@ -779,7 +813,7 @@ def first_frame_after_gap(log):
     return None
 
 
-def check_reference_loss(log, symbols, options, notes):
+def check_reference_loss(log, symbols, options, notes, latency=2400):
     """Link stopped through the loss, same word times and a link phase search after it."""
     errors = []
     stop = reference_stop(log)
@@ -799,16 +833,21 @@ def check_reference_loss(log, symbols, options, notes):
         notes.append("link stopped %.2f us after the loss, back %.1f us after the return"
                      % ((before[-1] - lost) / 1e6 if before else 0.0, (after[0] - back) / 1e6))
 
-    # first-word times of the symbols on either side, as fractions of a link cycle and latencies
+    # First-word times of the symbols on either side, as fractions of a link cycle and latencies.
+    # A symbol's latency is taken back from its band's clamp to the register value, so that the
+    # sides compare when the band differs across the loss.
     sides = ([], [])
     for item in symbols if options.get("compare_word_times", True) else []:
         placed = place(log, item)
         if placed is None or item.cut or item.stopped:
             continue
+        frame = placed[0]
+        unclamped = placed[1] - active_latency(log, frame, latency, 816 if item.band else 768) \
+            + latency_register(log, frame, latency)
         if item.time_first < lost:
-            sides[0].append((placed[1], placed[2]))
+            sides[0].append((unclamped, placed[2]))
         elif item.time_first > back:
-            sides[1].append((placed[1], placed[2]))
+            sides[1].append((unclamped, placed[2]))
     if not options.get("compare_word_times", True):
         pass
     elif not sides[0] or not sides[1]:
@@ -827,6 +866,69 @@ def check_reference_loss(log, symbols, options, notes):
         else:
             notes.append("phase slipped %.1f us after the return" % ((slips[0] - back) / 1e6))
     return errors
+
+
+# LAYER SNAPSHOTS
+def check_snapshot(log, expected, layer, bands):
+    """Records of a layer snapshot read back from address 0, walked by the band bit of each header.
+
+    Every record must be a header with the fixed fields and the layer, followed by the N words of
+    its band. A valid record must equal the expected symbol of the same symbol number, band and
+    pilot flag, at one fixed offset between the header's frame count and the stimulus frame. An
+    invalid record must be all zeros. The last record may be cut by the end of the read. Every band
+    in `bands` must have a whole record checked. Returns (errors, notes).
+    """
+    errors = []
+    words = log.snapshot
+    if not words:
+        return ["snapshot: no words read back"], []
+    if any(word is None for word in words):
+        return ["snapshot: unknown bits in the words read back"], []
+    offset = None
+    whole = {0: 0, 1: 0}
+    records = []
+    position = 0
+    while position < len(words):
+        header = words[position]
+        where = "snapshot record %d at word %d (header %08x)" % (len(records), position, header)
+        if (header >> 8) & 0xFF != 0x5A or header & 0xF or (header >> 4) & 1 != layer:
+            errors.append(where + ": not a header of layer %d" % (layer + 1))
+            break
+        band = (header >> 5) & 1
+        bins = 816 if band else 768
+        body = words[position + 1:position + 1 + bins]
+        cut = len(body) < bins
+        records.append((header >> 24, (header >> 16) & 0xFF, band, len(body)))
+        if not (header >> 7) & 1:
+            if any(body):
+                errors.append(where + ": invalid record with nonzero words")
+        else:
+            symbol, pilot = (header >> 16) & 0xFF, (header >> 6) & 1
+            candidates = [key for key in expected if key[1] == symbol and layer in expected[key]
+                          and expected[key][layer][0] & 1 and expected_bins(expected, key) == bins
+                          and (expected[key][layer][0] >> 1) & 1 == pilot
+                          and (offset is None or (key[0] + offset) & 0xFF == header >> 24)]
+            match = [key for key in candidates if expected[key][layer][1][:len(body)] == body]
+            if not match:
+                near = candidates[0] if len(candidates) == 1 else None
+                detail = ""
+                if near is not None:
+                    wrong = [k for k in range(len(body)) if body[k] != expected[near][layer][1][k]]
+                    detail = ", %d words differ from symbol %d.%d, first bin %d" % (len(wrong), near[0], near[1],
+                                                                                    wrong[0])
+                errors.append(where + ": valid record at %d bins matches no expected symbol%s" % (bins, detail))
+            else:
+                if offset is None:
+                    offset = ((header >> 24) - match[0][0]) & 0xFF
+                if not cut:
+                    whole[band] += 1
+        position += 1 + bins
+    for band in bands:
+        if not whole[band]:
+            errors.append("snapshot: no whole valid record at %d bins checked" % (816 if band else 768))
+    shown = ", ".join("%d.%d %d bins %d words" % (frame, symbol, 816 if band else 768, count)
+                      for frame, symbol, band, count in records)
+    return errors, ["snapshot %d words: %s" % (len(words), shown)]
 
 
 # TIMELINE STARTS

@@ -770,6 +770,75 @@ task automatic snap_check_layer(input int bin_count, input int layer);
           layer + 1, passes, checked, errors);
 endtask
 
+// Words read by snap_read, one line each, for the checker to walk by the band of each record
+task automatic snap_dump();
+  for (int i = 0; i < snap_count; i++) $fwrite(log_file, "D %0d %08h\n", i, snap_words[i]);
+endtask
+
+// HOST PROCEDURE OF A BAND CHANGE
+// The frame count that the host reads before TABLE_SWAP must leave at least `margin` frame starts
+// ahead of the frame it names.
+task automatic frame_margin(input logic [7:0] named, input int margin);
+  logic [31:0] value;
+  diag_read(16'h100F, value);
+  $fwrite(log_file, "E %0d frame count %0d before TABLE_SWAP naming %0d\n", now_ps(), value[23:16], named);
+  if (int'(named - value[23:16]) < margin)
+    fail($sformatf("frame_margin: frame count %0d, too close to frame %0d", value[23:16], named));
+endtask
+
+// WRITE IN THE CYCLE OF A FRAME START
+// The synchronizer of the datapath crossing is held at the old request while the QSPI write goes
+// out, and let go at the time that puts rq_valid in the cycle of tl.frame_start, because the
+// crossing alone lands a write anywhere within a few datapath cycles. The landing cycle is then
+// compared with the frame start seen in the design.
+`ifndef TB_NETLIST
+realtime     frame_start_edge = -1.0;              // edge that closed the last cycle of tl.frame_start
+realtime     landing_edge = -1.0;                  // edge that closed the cycle of the watched write
+logic [11:0] landing_address = '0;
+
+always @(posedge dut.dp_clk) begin
+  if (dut.u_datapath.tl.frame_start) frame_start_edge = $realtime;
+  if (dut.rq_valid[1] && dut.rq_write[1] && dut.rq_addr[1] == landing_address) landing_edge = $realtime;
+end
+
+task automatic write_at_frame_start(input int frame, input logic [15:0] address, input logic [31:0] data);
+  realtime dp_period, close, let_go;
+  logic    request;
+  dp_period = REF_PERIOD / 4.0;
+  // closing edge of the frame start, as logged with dp_start
+  close = frame_time(frame) + handover_periods() * REF_PERIOD + 33.0 * dp_period;
+  if (address[15:12] != 4'h1 || $realtime > close - 2.6e6) begin
+    fail($sformatf("write_at_frame_start: %04h is not a datapath register or frame %0d starts too soon",
+                   address, frame));
+    return;
+  end
+  wait_until(close - 2.6e6);
+  request = dut.g_xing[1].u_xing.req;
+  landing_address = address[11:0];
+  landing_edge = -1.0;
+  force dut.g_xing[1].u_xing.u_req.stages = {request, request};
+
+  // The stages take the toggle at the first edge after the let-go and pass it on at the second,
+  // and the third raises rq_valid, which must be the edge that opens the frame-start cycle.
+  let_go = close - 3.5 * dp_period;
+  fork
+    qspi_write(address, data);
+    begin
+      wait_until(let_go);
+      if (dut.g_xing[1].u_xing.req === request)
+        fail("write_at_frame_start: the write had not reached the crossing when it was let go");
+      release dut.g_xing[1].u_xing.u_req.stages;
+    end
+  join
+  wait_until(close + 4.0 * dp_period);
+  $fwrite(log_file, "E %0d write %04h %08h at frame start %0d: landed %0d ps, frame start %0d ps\n", now_ps(),
+          address, data, frame, longint'(landing_edge), longint'(frame_start_edge));
+  if (landing_edge < 0.0 || landing_edge != frame_start_edge || frame_start_edge < close - dp_period / 2.0)
+    fail($sformatf("write_at_frame_start: %04h landed %.3f ns after the frame start, not in its cycle",
+                   address, (landing_edge - frame_start_edge) / 1.0e3));
+endtask
+`endif
+
 // COMMANDS
 task automatic diag_command(input string command, input int file, output logic handled);
   int          code, a, b, c, d;
@@ -833,6 +902,16 @@ task automatic diag_command(input string command, input int file, output logic h
   end else if (command == "snap_raw") begin
     code = $fscanf(file, "%d", a);
     snap_check_raw(a);
+  end else if (command == "snap_dump") begin
+    snap_dump();
+  end else if (command == "frame_margin") begin
+    code = $fscanf(file, "%h %d", x, a);
+    frame_margin(x[7:0], a);
+`ifndef TB_NETLIST
+  end else if (command == "write_at_frame_start") begin
+    code = $fscanf(file, "%d %h %h", a, x, y);
+    write_at_frame_start(a, x[15:0], y);
+`endif
   end else if (command == "snap_layer") begin
     code = $fscanf(file, "%d %d", a, b);
     snap_check_layer(a, b);
