@@ -309,3 +309,53 @@ The butterflies took a third register in 7e215fd, so that the sum and difference
      - A block RAM delay line was read in every cycle at the position of its slot two cycles ahead. An idle slot carries the position of the last or next word rather than a word of its own, so with five or more idle cycles inside a window a line was read at the address being written in that cycle, which the EBR answers with undefined data. The data of an idle slot is never used, and the front end sends no idle cycle inside a window, so no top-level output changed.
      - The delay-line read is enabled by the valid bit of the slot two cycles ahead (e94516a).
      - ``tb_fft`` (idle cycles of 5 to 20% inside windows), which stopped on the block RAM model's collision check on 7e215fd and passes on e94516a.
+
+Band change
+-----------
+
+The change of band in operation (datapath section, Band change) was reviewed before its RTL. The rows below are its findings with the fix in the specification and design, and the band change case that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - BC-1
+     - serious
+     - A symbol failing the slot check took the band of the datapath's latest pass at its release. The next pass writes its first pair about 3,600 link cycles after the symbol's end, so at a ``LATENCY`` between 3,525 and 3,621 a 768-bin symbol could widen to 816 bins after its timer had passed 3,525 and leave with its last word beyond 5,157 link cycles.
+     - The band register of each slot is held from the release, or from 3,000 link cycles after the symbol's end if that is earlier, and sizes the symbol, its header and its clamp.
+     - ``band_latency_1l``, ``band_latency_2l`` and ``band_ref_loss_1l``, ``band_ref_loss_2l`` at ``LATENCY`` 3,600 check the clamp and N of every symbol by its own band. No case builds a symbol that fails the slot check while the next pass, at the other band, writes inside that window.
+   * - BC-2
+     - serious
+     - A ``TABLE_SWAP`` write replaced a request that was already due, so a band taken at the named frame start could run with the old bin map until the new frame number came round, 256 frames on.
+     - A ``TABLE_SWAP`` write is ignored while the request is due, and ``TABLE_SWAP[9]`` shows the due state.
+     - ``tb_pass`` (writes while the request is due, in the cycle of its swap and over a request not yet due); ``band_up_*``, ``band_down_*`` and ``band_dp_reset_*`` read ``TABLE_SWAP[9:8]`` before, during and after the due state.
+   * - BC-3
+     - moderate
+     - The host procedure read the frame count before loading the tables. The load takes about 1.6 ms, longer than a frame of 8 or 32 symbols, so the frame named from that count could start before ``TABLE_SWAP`` was written, and the request waited 256 frames.
+     - The tables are written first, then the frame count is read and ``TABLE_SWAP`` and ``BAND`` are written straight after.
+     - Every band change case: the frame count is read after the 1.3 ms table load and must be at least two frames short of the named frame (``frame_margin``).
+   * - BC-4
+     - minor
+     - ``DP_STATUS[7]`` was defined both as a ``BAND`` write not yet taken and as the register differing from the band in use, which disagree after a reset or a write back to the band in use.
+     - It is the compare of the two kept registers, ``BAND`` against the band in use.
+     - ``band_up_*``, ``band_down_*`` (set after the writes, clear from the named frame) and ``band_frame_start_*`` (set through the named frame when ``BAND`` waits).
+   * - BC-5
+     - minor
+     - A ``LATENCY`` change at the same frame start as a band change had no defined straddle rule, since the clamped values differ by the band alone.
+     - The straddle rule compares the ``LATENCY`` values taken at the frame starts, and the skip rule is judged on the actual releases with the clamped values.
+     - ``band_latency_1l``, ``band_latency_2l``: the checker compares register values, so the last symbol of the frame before each change must come out valid at 3,600 with no straddle. No case changes ``LATENCY`` at the frame of a band change.
+   * - BC-6
+     - minor
+     - ``LINK_STATUS[27:16]`` had no defined value after a link reset, before the first symbol told the band.
+     - It is clamped to the 768-bin maximum until the first symbol after the reset is released.
+     - ``band_ref_loss_1l``, ``band_ref_loss_2l``: 3,600 read after the restart of a link at 816 bins, then 3,525.
+   * - BC-7
+     - minor
+     - A sentence of the factor section contradicted the band change on which factor words a pass at the new band reads.
+     - The sentence was corrected.
+     - By reading. No test.
