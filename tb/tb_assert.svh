@@ -163,6 +163,40 @@ always @(posedge dut.dp_clk) begin
   end
 end
 
+// SLOT BAND HOLD
+// The band register of a link slot sets the clamp, the word slots and the header band of its
+// symbol. It may load for the last time at the end of the cycle in which the timer decides the
+// release, or 3,000 link cycles after the symbol end, and must then keep its value until the
+// slot's next symbol end.
+for (genvar j = 0; j < 4; j++) begin : g_slot_band
+  int   since_end = -1;                            // link cycles since the symbol end, -1 before one
+  logic released = 1'b0;
+  logic held = 1'b0;
+  logic band_before = 1'b0;
+
+  always @(posedge dut.u_output_link.u_tx.clk or posedge dut.u_output_link.u_tx.rst) begin
+    if (dut.u_output_link.u_tx.rst) begin
+      since_end = -1;
+      released  = 1'b0;
+      held      = 1'b0;
+    end else begin
+      if (held && dut.u_output_link.u_tx.slot_band[j] !== band_before)
+        fail($sformatf("link slot %0d: band changed to %0b %0d link cycles after the symbol end%s", j,
+                       dut.u_output_link.u_tx.slot_band[j], since_end, released ? ", after the release" : ""));
+      band_before = dut.u_output_link.u_tx.slot_band[j];
+
+      if (dut.u_output_link.u_tx.ended && dut.u_output_link.u_tx.ended_slot == 2'(j)) begin
+        since_end = 0;
+        released  = 1'b0;
+      end else if (since_end >= 0) begin
+        since_end++;
+      end
+      if (dut.u_output_link.u_tx.fire[j]) released = 1'b1;
+      held = since_end >= 0 && (released || since_end >= 3001);
+    end
+  end
+end
+
 // FIRST ACCESS AFTER A DOMAIN RESET
 // No request reaches a domain while it is in reset, and the first one after the release lands no
 // earlier than the cycle after the crossing reports ready (READY_GAP + 2 domain cycles).
