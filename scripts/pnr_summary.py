@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 runs: setup and hold per clock, utilization, exit status.
+"""Summarize nextpnr-ecp5 runs: setup and hold per clock, utilization, exit status, routing effort.
 
 Every run folder must hold report.json, nextpnr.log, exit_status and version. A missing
-file, a clock without a figure, a log without the post-route timing report or
-an unparsed hold report is an error, never a pass.
+file, a clock without a figure, a log without the post-route timing report or the router's
+progress table, or an unparsed hold report is an error, never a pass.
 """
 import argparse
 import glob
@@ -26,6 +26,7 @@ SEGMENT = re.compile(r"^Info: +([a-z-]+) +(-?\d+\.\d+) +(-?\d+\.\d+) (Source|Net
 PATH_END = re.compile(r"^Info: -?\d+\.\d+ ns logic, -?\d+\.\d+ ns routing$")
 CONTINUATION = re.compile(r"^Info: {20,}\S")
 HOLD_WORD = re.compile(r"hold/min", re.IGNORECASE)
+ROUTER_ROW = re.compile(r"^Info: +(\d+) \| +\d+ +\d+ \| +\d+ +\d+ \| +(\d+)\| +[\d.]+ +([\d.]+)\|$")
 
 
 class SummaryError(Exception):
@@ -38,6 +39,29 @@ class EndedByFlow(SummaryError):
 
 def clock_name(event):
     return re.sub(r"^(posedge|negedge) ", "", event)
+
+
+def routing_progress(lines):
+    """Iterations, seconds and arcs left in router1's last progress row, or None without a row.
+
+    The iteration count depends only on the netlist, seed and flow, so it tells a harder
+    netlist from a slower machine, which shows in the seconds per iteration instead.
+    """
+    last = None
+    for line in lines:
+        row = ROUTER_ROW.match(line)
+        if row:
+            last = row
+    if last is None:
+        return None
+    return int(last.group(1)), float(last.group(3)), int(last.group(2))
+
+
+def routing_text(progress):
+    iterations, seconds, remaining = progress
+    per_iteration = 1000.0 * seconds / iterations if iterations else 0.0
+    text = f"{iterations:,} iterations in {seconds:,.0f} s ({per_iteration:.2f} ms per iteration)"
+    return text + (f", {remaining:,} arcs left" if remaining else "")
 
 
 def parse_hold(lines, run):
@@ -117,7 +141,12 @@ def summarize(run):
     if os.path.exists(timed_out_path):
         with open(timed_out_path) as handle:
             limit = handle.read().strip()
-        raise EndedByFlow(f"{run}: ended by the flow after its limit of {limit}, not routed")
+        progress = None
+        if os.path.exists(log_path):
+            with open(log_path) as handle:
+                progress = routing_progress(handle.read().splitlines())
+        reached = f"; routing reached {routing_text(progress)}" if progress else ""
+        raise EndedByFlow(f"{run}: ended by the flow after its limit of {limit}, not routed{reached}")
     for path in (report_path, log_path, status_path, version_path):
         if not os.path.exists(path):
             raise SummaryError(f"{path} is missing")
@@ -150,11 +179,16 @@ def summarize(run):
     for launch, capture, slack in violations:
         hold.setdefault(capture, []).append((launch, slack))
 
+    # ROUTING EFFORT
+    progress = routing_progress(lines)
+    if progress is None:
+        raise SummaryError(f"{run}: no router progress row in nextpnr.log")
+
     util = {k: report["utilization"][k] for k in RESOURCES if k in report.get("utilization", {})}
-    return status, clocks, hold, total, util
+    return status, clocks, hold, total, util, progress
 
 
-def print_run(run, status, clocks, hold, total, util):
+def print_run(run, status, clocks, hold, total, util, progress):
     setup_met = all(achieved >= target for achieved, target in clocks.values())
     met = setup_met and total == 0 and status == 0
     print(f"== {run}: {'met' if met else 'NOT MET'} (nextpnr exit {status})")
@@ -179,6 +213,7 @@ def print_run(run, status, clocks, hold, total, util):
     else:
         print(f"   hold: {total} violations after routing")
     print("   " + ", ".join(f"{k} {v['used']}/{v['available']}" for k, v in util.items()))
+    print(f"   routing: {routing_text(progress)}")
     return met
 
 

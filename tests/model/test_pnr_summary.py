@@ -58,9 +58,14 @@ def test_hold_warning_fails_although_nextpnr_exits_zero(monkeypatch, capsys):
     assert clock_rows and "hold no violation" in clock_rows[0]
 
 
+def test_routing_effort_is_reported(monkeypatch, capsys):
+    status, out = run_summary(os.path.join(CASES, "clean"), monkeypatch, capsys)
+    assert "routing: 52 iterations in 0 s (0.19 ms per iteration)" in out
+
+
 def test_violations_are_grouped_by_capture_clock():
     run = os.path.join(CASES, "hold_path_warning", "tiny", "seed1")
-    status, clocks, hold, total, util = pnr_summary.summarize(run)
+    status, clocks, hold, total, util, progress = pnr_summary.summarize(run)
     assert total == 1
     assert hold == {"clk$TRELLIS_IO_IN": [("clk_late", -4.36)]}
 
@@ -92,6 +97,14 @@ def test_hold_analysis_not_shown_fails(tmp_path, monkeypatch, capsys, old, new, 
     assert status == 1
     assert message in out
     assert "summary error" in out
+
+
+def test_missing_router_table_fails(tmp_path, monkeypatch, capsys):
+    root, run = copy_case("clean", tmp_path)
+    edit_log(run, "Info:         52 |        0         52 |    0    52 |         0|       0.01       0.01|\n", "")
+    status, out = run_summary(root, monkeypatch, capsys)
+    assert status == 1
+    assert "no router progress row in nextpnr.log" in out
 
 
 def test_count_above_listed_paths_fails(tmp_path, monkeypatch, capsys):
@@ -242,6 +255,19 @@ def test_seed_ended_by_the_flow_fails(tmp_path, monkeypatch, capsys):
     status, out = run_summary(root, monkeypatch, capsys)
     assert status == 1
     assert "ended by the flow after its limit of 4h, not routed" in out
+
+
+def test_seed_ended_by_the_flow_reports_its_routing(tmp_path, monkeypatch, capsys):
+    root, run = copy_case("clean", tmp_path)
+    (run / "report.json").unlink()
+    (run / "exit_status").write_text("124\n")
+    (run / "timed_out").write_text("3h\n")
+    edit_log(run, "Info:         52 |        0         52 |    0    52 |         0|       0.01       0.01|\n",
+             "Info:     818000 |   288963     517550 |  550   450 |       176|      26.92    9586.40|\n")
+    status, out = run_summary(root, monkeypatch, capsys)
+    assert status == 1
+    assert "not routed; routing reached 818,000 iterations in 9,586 s (11.72 ms per iteration), " \
+           "176 arcs left" in out
 
 
 def test_committed_seed_ended_by_the_flow_fails_the_image(tmp_path, monkeypatch, capsys):
