@@ -270,3 +270,135 @@ for name, *_ in REGIONS:
     print(f"floorplan: {counts[name]} cells in region {name}")
     if counts[name] == 0:
         raise RuntimeError(f"floorplan: no cell is assigned to region {name}")
+
+
+# HARD BLOCKS
+# With FLOORPLAN_FIRST_PLACEMENT set to a placed netlist of the same netlist and seed, every
+# multiplier and block RAM is given a fixed site before placement. Each block goes to the site
+# that is closest to the logic it connects to in that first placement, all blocks of a type at
+# once by a minimum-cost assignment, inside its region where it has one. The static placer
+# otherwise legalises these blocks one at a time while its logic is still overlapped, and a
+# block whose row is full near its solver position is moved to the nearest free site in any
+# direction, up to the far side of the device.
+HARD_TYPES = ("MULT18X18D", "DP16KD")
+SKIP_FANOUT = 64                        # clock, reset and constant nets do not pull a block
+
+
+def min_cost_assignment(cost):
+    """Column for each row of cost (rows <= columns) with the least total, by shortest paths."""
+    import numpy as np
+    rows, columns = cost.shape
+    row_price = np.zeros(rows + 1)
+    column_price = np.zeros(columns + 1)
+    owner = np.zeros(columns + 1, dtype=int)
+    way = np.zeros(columns + 1, dtype=int)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        reach = np.full(columns + 1, np.inf)
+        done = np.zeros(columns + 1, dtype=bool)
+        while True:
+            done[column] = True
+            current = owner[column]
+            reduced = cost[current - 1] - row_price[current] - column_price[1:]
+            open_columns = ~done[1:]
+            better = open_columns & (reduced < reach[1:])
+            reach[1:][better] = reduced[better]
+            way[1:][better] = column
+            candidates = np.where(open_columns, reach[1:], np.inf)
+            following = int(np.argmin(candidates)) + 1
+            step = candidates[following - 1]
+            row_price[owner[done]] += step
+            column_price[done] -= step
+            reach[1:][open_columns] -= step
+            column = following
+            if owner[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    result = np.zeros(rows, dtype=int)
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
+
+
+def place_hard_blocks(path):
+    import json
+    import numpy as np
+    with open(path) as handle:
+        first = json.load(handle)
+    module = next(m for m in first["modules"].values() if m.get("cells"))
+    position = {}
+    for cell_name, cell in module["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        found = re.match(r"X(\d+)/Y(\d+)/", bel or "")
+        if found:
+            position[cell_name] = (int(found.group(1)), int(found.group(2)))
+    del first, module
+
+    sites = {kind: [] for kind in HARD_TYPES}
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind in sites:
+            loc = ctx.getBelLocation(bel)
+            sites[kind].append((bel, loc.x, loc.y))
+
+    region_box = {name: (x0, y0, x1, y1) for name, _, x0, y0, x1, y1 in REGIONS}
+    for kind in HARD_TYPES:
+        blocks = sorted(name for name, cell in cells.items() if cell.type == kind)
+        missing = [name for name in blocks if name not in position]
+        if missing:
+            raise RuntimeError(f"floorplan: {path} does not place {len(missing)} {kind} cells, "
+                               f"first {missing[0]}; it must come from the same netlist")
+        site_x = np.array([x for _, x, _ in sites[kind]], dtype=float)
+        site_y = np.array([y for _, _, y in sites[kind]], dtype=float)
+        cost = np.zeros((len(blocks), len(site_x)))
+        before = 0.0
+        for index, name in enumerate(blocks):
+            # Bounding box of every other pin of each net, at its first position
+            boxes = []
+            for _, port in cells[name].ports:
+                net = port.net
+                if net is None or net.driver.cell is None or len(net.users) > SKIP_FANOUT:
+                    continue
+                # The users are walked in a plain loop: a comprehension cannot iterate them
+                ends = [net.driver.cell.name]
+                for user in net.users:
+                    if user.cell is not None:
+                        ends.append(user.cell.name)
+                points = [position[end] for end in ends if end != name and end in position]
+                if points:
+                    xs, ys = zip(*points)
+                    boxes.append((min(xs), max(xs), min(ys), max(ys)))
+            if boxes:
+                x0, x1, y0, y1 = (np.array(column, dtype=float)[:, None] for column in zip(*boxes))
+                cost[index] = (np.maximum(0, x0 - site_x) + np.maximum(0, site_x - x1) +
+                               np.maximum(0, y0 - site_y) + np.maximum(0, site_y - y1)).sum(axis=0)
+                fx, fy = position[name]
+                before += float((np.maximum(0, x0 - fx) + np.maximum(0, fx - x1) +
+                                 np.maximum(0, y0 - fy) + np.maximum(0, fy - y1)).sum())
+            region = region_of.get(name)
+            if region is not None:
+                rx0, ry0, rx1, ry1 = region_box[region]
+                outside = (site_x < rx0) | (site_x > rx1) | (site_y < ry0) | (site_y > ry1)
+                cost[index][outside] = 1e9
+        chosen = min_cost_assignment(cost)
+        after = float(cost[np.arange(len(blocks)), chosen].sum())
+        if after >= 1e9:
+            raise RuntimeError(f"floorplan: no assignment of the {kind} cells inside their regions")
+        for index, name in enumerate(blocks):
+            bel = sites[kind][chosen[index]][0]
+            ctx.bindBel(bel, cells[name], STRENGTH_USER)
+        invalid = [name for name in blocks if not ctx.isBelLocationValid(cells[name].bel, False)]
+        if invalid:
+            raise RuntimeError(f"floorplan: {len(invalid)} {kind} cells on invalid sites, first {invalid[0]}")
+        print(f"floorplan: {len(blocks)} {kind} cells fixed on {len(site_x)} sites, wire length to "
+              f"their logic {before:.0f} tiles in the first placement, {after:.0f} on the fixed sites")
+
+
+first_placement = os.environ.get("FLOORPLAN_FIRST_PLACEMENT")
+if first_placement:
+    place_hard_blocks(first_placement)
