@@ -2,14 +2,15 @@
 # Place and route one image with one seed.
 #
 # A seed that has not finished within its image's limit is ended, and its folder says so in
-# timed_out, so a release run finishes unattended. The limits come from the run times recorded
-# so far: shipping seeds finished in 1.0 to 1.5 hours, except seed 1 of the sixteenth run, which
-# had 32 arcs left when a two-hour limit ended it (runs/30-release-r16); the upgrade's placement
-# took about 45 minutes and its routing 2.4 to 3.3 hours with twelve runs at once (runs/25 to
-# runs/28). Both images run side by side in a release, so the upgrade's limit bounds the run.
+# timed_out, so a release run finishes unattended. The limit covers both placements and the
+# routing. Each is two and a half times the slowest seed of its image, rounded up to the hour, so
+# that a machine twice as slow still finishes every seed: on the netlists of release run 22,
+# with six runs on the machine, shipping seeds took 1,710 to 2,153 s and upgrade seeds 3,530 to
+# 5,227 s (runs/49-routing-time). Both images run side by side in a release, so the upgrade's
+# limit bounds the run.
 set -euo pipefail
 
-PNR_LIMIT_ship=${PNR_LIMIT_ship:-3h}
+PNR_LIMIT_ship=${PNR_LIMIT_ship:-2h}
 PNR_LIMIT_upgrade=${PNR_LIMIT_upgrade:-4h}
 
 image=$1
@@ -19,6 +20,11 @@ synth=build/synth/$image
 out=build/pnr/$image/seed$seed
 limit_var=PNR_LIMIT_$image
 limit=${!limit_var:?no time limit for image $image}
+case $limit in
+  *h) limit_seconds=$(( ${limit%h} * 3600 )) ;;
+  *m) limit_seconds=$(( ${limit%m} * 60 )) ;;
+  *) limit_seconds=${limit%s} ;;
+esac
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -29,8 +35,39 @@ if [ "$mode" = explore ]; then
   extra+=(--timing-allow-fail)
 fi
 
+ended() {
+  echo "$limit" > "$out/timed_out"
+  echo "pnr: $image seed $seed ended by the flow after $limit, not routed"
+}
+
+# FIRST PLACEMENT
+# Only its multiplier and block RAM sites are used: flow/floorplan.py reads them from first.json
+# and fixes every such block near its logic before the second placement. Its timing is no result,
+# hence the allow-fail option here.
+started=$(date +%s)
 set +e
-FLOORPLAN_IMAGE=$image timeout --signal=TERM --kill-after=60 "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+FLOORPLAN_IMAGE=$image timeout --signal=TERM --kill-after=60 "$limit_seconds" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json "$synth/cambric.json" \
+  --lpf constraints/cambric.lpf \
+  --placer static --seed "$seed" --threads 1 \
+  --pre-place flow/floorplan.py --no-route --timing-allow-fail \
+  --write "$out/first.json" > "$out/first.log" 2>&1
+status=$?
+set -e
+first_seconds=$(( $(date +%s) - started ))
+if [ "$status" != 0 ]; then
+  echo "$status" > "$out/exit_status"
+  if [ "$status" = 124 ] || [ "$status" = 137 ]; then
+    ended
+  fi
+  echo "pnr: $image seed $seed first placement failed (exit $status), see $out/first.log"
+  exit "$status"
+fi
+
+# PLACE AND ROUTE
+set +e
+FLOORPLAN_IMAGE=$image FLOORPLAN_FIRST_PLACEMENT=$out/first.json \
+  timeout --signal=TERM --kill-after=60 "$(( limit_seconds - first_seconds ))" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/cambric.json" \
   --lpf constraints/cambric.lpf \
   --placer static --seed "$seed" --threads 1 \
@@ -41,9 +78,10 @@ FLOORPLAN_IMAGE=$image timeout --signal=TERM --kill-after=60 "$limit" nextpnr-ec
 status=$?
 set -e
 echo "$status" > "$out/exit_status"
+echo "first placement $first_seconds s, seed $(( $(date +%s) - started )) s of $limit_seconds s" > "$out/seconds"
+rm -f "$out/first.json"
 if [ "$status" = 124 ] || [ "$status" = 137 ]; then
-  echo "$limit" > "$out/timed_out"
-  echo "pnr: $image seed $seed ended by the flow after $limit, not routed"
+  ended
 fi
 grep -E "Max frequency for clock|Max delay|ERROR|Critical path" "$out/nextpnr.log" | tail -40 || true
 exit "$status"
