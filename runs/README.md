@@ -35,6 +35,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `46-release-r21` | c104f4f, `make release` from a clean clone | both | shipping met every clock on all four seeds, release rule passed; allocation table path gone; upgrade seeds 3 and 4 met the datapath but missed a capture clock on capture units spread over half the device, seeds 1 and 2 missed the datapath on FFT butterflies; crossings clean on all eight seeds; every case, gate-level and four-state runs pass | capture regions in the upgrade floorplan (e055347); FFT butterfly placement open |
 | `47-capture-regions` | e055347 floorplan on the netlist of c104f4f | upgrade | placement-only trials of four region shapes: narrow capture regions stalled the legaliser on seeds 1 and 2, regions of x 0-40 and 20 rows beyond the pins legalised on all four seeds with every capture cell within x 2-40; their place and route routed more slowly than without and was ended unrouted by a machine stop | capture regions taken out of the upgrade floorplan again in 7e215fd, the capture reset split in the RTL instead |
 | `48-release-r22` | e94516a, `make release` from a clean clone | both | release rule passed for both images: shipping met on seeds 1, 3 and 4 (seed 2 ended by the three-hour limit, 176 arcs left), the upgrade on its committed seed 1 (datapath 133.58 MHz) and on seed 4 (127.53 MHz); seeds 2 and 3 missed capture clocks on far-placed reset flip-flops and the datapath on a pass controller path and a history read; crossings clean on seven routed seeds, flash built and checked | release 1.0 marked on e94516a; capture reset flip-flops to be held beside their pins |
+| `49-routing-time` | e94516a netlists, flow after it | both, seeds 1 to 4 | router1's search went to arcs into the full multiplier and block RAM rows, fed from blocks the static placer had legalised across the device; with every multiplier and block RAM fixed near its logic from a first placement the slowest seed took 2,153 s (shipping) and 5,227 s (upgrade) against 10,800 s (ended) and 10,264 s, every shipping seed met, the upgrade on seeds 1 and 4 | two placements per seed, limits of 2 h and 4 h; the datapath reset's single flop now limits upgrade seeds 1 and 2 |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
