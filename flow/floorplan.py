@@ -244,6 +244,12 @@ for cell_name, region in list(region_of.items()):
     if region in RESET_REGIONS and cells[cell_name].type != "TRELLIS_FF":
         assign(cell_name, None)
 
+# The packer may put the constant driver of a reset copy's data input in its slice, and that
+# constant cell then goes with the flip-flop.
+for a, b in links:
+    if region_of.get(b) in RESET_REGIONS and a.startswith("$PACKER_") and region_of.get(a) is None:
+        region_of[a] = region_of[b]
+
 split = [(a, b) for a, b in links if region_of.get(a) != region_of.get(b)]
 if split:
     a, b = split[0]
@@ -255,7 +261,8 @@ demand = Counter()
 for cell_name, region in region_of.items():
     if region is not None:
         ctx.constrainCellToRegion(cell_name, region)
-        counts[region] += 1
+        if region not in RESET_REGIONS or cells[cell_name].type == "TRELLIS_FF":
+            counts[region] += 1
         demand[(region, cells[cell_name].type)] += 1
 
 # CAPACITY
