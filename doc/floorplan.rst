@@ -114,6 +114,13 @@ Placement-only runs with the options of ``flow/pnr.sh`` legalised on seeds 1 and
 
 The static placer's final refinement can move a held cell out of its region. When it moves a free cell onto the site of a held one, it swaps the two and checks the region of the moved cell only. In those four placements a strobe copy ended one to three rows outside its region three times, while no reset flip-flop moved out.
 
+Hard block sites
+~~~~~~~~~~~~~~~~
+
+Every seed is placed twice. ``flow/pnr.sh`` first places the netlist without routing and with ``--timing-allow-fail``, and only the logic positions of that placement are used. ``flow/floorplan.py`` (with ``FLOORPLAN_FIRST_PLACEMENT``) then fixes every multiplier and block RAM at a site before the second placement, which is the one that is routed and signed off. The sites of each block type are chosen together by a minimum-cost assignment, where the cost of a site is its distance from the bounding box of each net's other pins in the first placement. Nets of more than 64 loads (clocks, resets, constants) are left out, and a block with a region stays inside it.
+
+The static placer fixes the hard blocks first, one at a time, while the logic is still overlapping, and a block whose row is full near its solver position goes to the nearest free site in any direction. On the netlists of the twenty-second release run this had put single multipliers across the device from their operands (a combiner multiplier at (18, 34) with its operands near (90, 57) on shipping seed 2), and router1 spent 60 to 85% of its search on the arcs into the rows beside the full multiplier row. With the assigned sites the mean distance from a multiplier input to its driver fell from 23.1 to 11.3 tiles on shipping seed 1, and the slowest seed routed in 2,153 s (shipping) and 5,227 s (upgrade) instead of more than 9,586 and 8,915 s (``runs/52-routing-time``).
+
 Upgrade regions
 ~~~~~~~~~~~~~~~
 

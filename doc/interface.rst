@@ -422,7 +422,7 @@ In the "Kept" column, *yes* means that the value survives a reset of the registe
      - no
    * - 0x100A
      - ``TABLE_SWAP``
-     - write: [7:0] frame number, sets the request. Read: [7:0] frame, [8] request pending
+     - write: [7:0] frame number, sets the request, ignored while a request is due. Read: [7:0] frame, [8] request pending, [9] request due
      - RW
      - 0
      - yes

@@ -291,7 +291,7 @@ The fewest are 96, well above the 2 of the idle word slot, so at every L from 4 
 
 The timer of each slot compares its count with the maximum of a band register of that slot. The register is loaded in every link cycle with the band of the slot tag when the tag's epoch differs from the one seen at the slot's last release and its symbol number is the one that the timer waits for, and with the band of the datapath's latest pass otherwise. It stops loading at the release or 3,000 link cycles after the symbol's end, whichever comes first, and the sequencer takes the symbol's N from the same register. A symbol's tag reaches the link about 1,900 link cycles after its end (F + 8 datapath cycles and the synchronizer), well before either maximum, and the next symbol's tag goes to another slot, so a symbol that passes the slot check is always clamped by its own band. A symbol that fails the check keeps the band that the latest pass had 3,000 link cycles after its end. The next symbol's pass writes its first pair about 3,600 link cycles after that end, within the window of 3,525 to 3,621, so without the hold a symbol that failed the check could change from 768 to 816 bins after its timer had passed 3,525 and be released at once with 816 word slots, ending beyond 5,157 link cycles. The earlier clamp took the band of the latest pass for every symbol. That band changes when the next symbol's pass writes its first pair, 1,728 link cycles after this symbol's pass did, so it could release the last 768-bin symbol a few link cycles early when L was close to 3,621.
 
-``LINK_STATUS[4]`` shows the band of the last symbol released and ``LINK_STATUS[27:16]`` the active latency clamped to the maximum of that band. Both are loaded when the sequencer starts the first symbol of the new band, a few link cycles before its first word slot reaches the pins. A link reset, and so a reference loss, clears ``LINK_STATUS[4]`` until the first symbol after it is released, and until then ``LINK_STATUS[27:16]`` is clamped to the 768-bin maximum, and the symbols after the restart are clamped by their own bands as above.
+``LINK_STATUS[4]`` shows the band of the last symbol released and ``LINK_STATUS[27:16]`` the active latency clamped to the maximum of that band. Both are loaded when the sequencer starts the first symbol of the new band, a few link cycles before its first word slot reaches the pins. A link reset, and so a reference loss, clears ``LINK_STATUS[4]`` until the first symbol after it is released, and from the first frame start after the reset until then ``LINK_STATUS[27:16]`` is clamped to the 768-bin maximum (it reads zero before that frame start), and the symbols after the restart are clamped by their own bands as above.
 
 Output slots
 ------------

@@ -37,6 +37,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `48-release-r22` | e94516a, `make release` from a clean clone | both | release rule passed for both images: shipping met on seeds 1, 3 and 4 (seed 2 ended by the three-hour limit, 176 arcs left), the upgrade on its committed seed 1 (datapath 133.58 MHz) and on seed 4 (127.53 MHz); seeds 2 and 3 missed capture clocks on far-placed reset flip-flops and the datapath on a pass controller path and a history read; crossings clean on seven routed seeds, flash built and checked | release 1.0 marked on e94516a; capture reset flip-flops to be held beside their pins |
 | `49-capture-reset-regions` | floorplan of the commit that adds this record, netlists of db3ec8a | both | placement only, seeds 1 and 2: the six reset flip-flops of every capture unit held beside its pins legalised on all four placements, with all 24 in their regions; capture estimates up on 13 of 16 clocks; one strobe copy left its region on three placements | reset regions kept in the floorplan; routed run still to be made |
 | `50-release-r22-second-machine` | db3ec8a (RTL of e94516a), `make release` from a clean checkout on a second machine | both | same figures on every finished seed, routing about 1.9 times slower; the four-hour limit ended upgrade seeds 3 and 4, so the upgrade met on its committed seed only and the release rule failed there | the release 1.0 verdict depends on the machine; routing time made part of closure |
+| `51-band-change-scenario` | fadd230 (model) | model | the band change 768 to 816 bins in a scenario with interferers in the common and the edge bins: the common bins keep 27.1 to 27.5 dB through the change where a fresh start at 816 bins needs six frames, the edge bins converge within one frame, every figure within 0.01 dB of the twin | grid-pair store addressing kept |
 | `52-routing-time` | e94516a netlists, flow after it | both, seeds 1 to 4 | router1's search went to arcs into the full multiplier and block RAM rows, fed from blocks the static placer had legalised across the device; with every multiplier and block RAM fixed near its logic from a first placement the slowest seed took 2,153 s (shipping) and 5,227 s (upgrade) against 10,800 s (ended) and 10,264 s, every shipping seed met, the upgrade on seeds 1 and 4 | two placements per seed, limits of 2 h and 4 h; the datapath reset's single flop now limits upgrade seeds 1 and 2 |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
