@@ -82,6 +82,7 @@ flash:
 # MODEL SCENARIOS (full length, outside CI)
 scenarios:
 	$(PYTHON) scripts/run_scenarios.py
+	cd model && $(PYTHON) -m cambric.band_scenario
 
 # STATED RATES FROM FULL-LENGTH FRAMES (outside CI, about 15 minutes a case)
 RATE_CASES := rates_frame252_768_1l rates_frame252_816_1l rates_frame252_768_2l rates_frame252_816_2l

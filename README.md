@@ -37,7 +37,7 @@ The test command is `make test`. It runs the model unit tests with the short sce
 | `make release` | lint, tests and packing, then `flow/release.sh`: every seed, the run summary with hold and the release rule, the routed crossing check, the routed delays of the frame strobe's stages, the bitstreams and placement pictures of the committed seed (`RELEASE_SEED`, 1), each step run even when one before it failed |
 | `make flash` | the factory and upgraded configuration flash files from the committed seeds, each checked by `scripts/check_flash.py` |
 | `make rates` | the four 252-symbol cases and the rates measured from their logs (`scripts/measure_rates.py`) |
-| `make scenarios` | the full-length model scenarios against the floating-point twin |
+| `make scenarios` | the full-length model scenarios against the floating-point twin, and the band change scenario (`model/cambric/band_scenario.py`) |
 | `make ooc` | out-of-context timing of every per-bin engine and the capture unit |
 | `make units` | LUTs, LUT RAM, flip-flops, EBR and multipliers of every unit of both images |
 | `make mutants` | the planted faults of `tests/mutants.csv` |
