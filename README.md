@@ -15,7 +15,7 @@ All RTL is SystemVerilog in `rtl/`. The fixed-point model in `model/cambric/` is
 | `sim/` | simulation models of the ECP5 primitives and of the SDRAM, written here |
 | `tests/model/` | model unit tests, the short scenario run and the run-summary tests (pytest) |
 | `tests/flash/` | tests of the configuration flash build and check (pytest) |
-| `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py` and `tb/make_diag_cases.py`, small inputs of the run-summary tests, and two small place-and-route designs (`pnr_hold_demo`, `strobe_route`) |
+| `tests/cases/` | top-level testbench cases, written by `tb/make_cases.py`, `tb/make_diag_cases.py` and `tb/make_band_cases.py`, small inputs of the run-summary tests, and two small place-and-route designs (`pnr_hold_demo`, `strobe_route`) |
 | `tests/mutants.csv` | planted-fault table, drawn by `scripts/mutate.py` |
 | `flow/` | synthesis, place-and-route, out-of-context and lint set-up, crossing list |
 | `formal/` | proofs of the capture unit's alignment state machine (equivalence with its enumerated predecessor, recovery from an illegal state) and of the snapshot writer's equivalence with its predecessor |
@@ -50,7 +50,9 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed (known issue 2). Later commits change only documents and run records. Figures below are from the runs named beside them.
+Main holds, since release 1.0, the band change in operation (768 to 816 bins and back in mid-traffic, with per-bin state addressed by FFT bin), timing fixes of the pass controller, history buffer, bin map, covariance accumulator and FFT, the capture reset regions and hard block sites taken from a first placement. Release 1.1 has not been run. The second table gives what was run on the RTL of main (commit a67db40 and later, the same RTL as main's last commit).
+
+**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed (known issue 2). Figures in the first table are from the runs named beside them.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -71,6 +73,22 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Out of context, 163 MHz for every per-bin engine | FFT 194.1 MHz and capture unit 325.5 MHz on the RTL of this release; combiner 192.7 / 166.7 MHz at one / two layers, factor engine above 163 MHz, covariance 211.0, symbol store 194.8 MHz on earlier RTL of those units | `runs/48-release-r22`, `runs/44-ebr-queues`, `runs/39-block-ram-output-registers` |
 | Configuration flash with both images and a shipping fallback | `make flash` built and checked the factory and upgraded files from the committed seeds of e94516a; the fallback itself only on a board (known issue 20) | `runs/48-release-r22` |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of e94516a in 590 s, with place and route on the machine | `.ci/run` |
+
+On the RTL of main:
+
+| Target | Figure | Run |
+|---|---|---|
+| Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); the model takes the band per frame, and its band change tests pass | `tests/model/test_band_change.py` |
+| Band change cost to the common bins | none measurable: 27.08 dB in the first data symbols after the change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames; the edge bins reach 31.5 dB within the changed frame; every figure within 0.01 dB of the twin | `runs/51-band-change-scenario` |
+| Band change cases, one and two layers | all 14 `band_*` cases pass (768 to 816 and back with the table swap, `LATENCY` 3,600 both ways, a write in the frame-start cycle, datapath reset and reference loss in the changed frame, a layer snapshot across the change); coverage limits in known issue 30 | band cases on 49d389b |
+| Known issue 13 gaps | accesses in the first control cycle after every domain reset, and the 816-bin two-layer twins of the snapshot, counter, QSPI-fault, pivot-count and strobe cases: 39 cases with the main cases passed on the merge before the band change RTL, and the band cases on the final RTL | `first_access_*`, `*_816_2l` |
+| Every top-level case on the final RTL | FULL_RUN_RESULT | FULL_RUN_NAME |
+| Routing time | on the netlists of e94516a, slowest seed 2,153 s (shipping) and 5,227 s (upgrade) with the hard block sites, against a seed ended by the limit and 10,264 s; limits 2 h and 4 h | `runs/52-routing-time` |
+| Shipping image on the RTL of main | datapath 140.08 and 132.77 MHz on seeds 1 and 2, every clock and hold met; seed 3 missed the datapath (117.47 MHz) on the history read enable; seed 4 stopped in legalisation; routing 674 to 1,258 s | `runs/53-pnr-band-change` |
+| Upgrade image on the RTL of main | UPGRADE_RESULT | `runs/53-pnr-band-change` |
+| Out of context | `pass_ctrl` 194.3 MHz, `output_link` 155.9 / 148.7 MHz at one / two layers (link clock), history buffer 234.6 MHz, covariance 209.8 MHz, FFT 197.0 MHz, allocation table 173.5 / 171.3 MHz, each on its own branch's RTL before the merge; not repeated on the merged RTL, and the other per-bin engines not rerun | unit sections |
+| Resources, coverage, rates, flash | not run on this RTL; the resource table below is from e94516a | |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of a67db40 (758 s) | `.ci/run` |
 
 `runs/README.md` lists every release attempt and verification run with what it decided.
 
@@ -103,10 +121,10 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure margin.** The upgrade met every clock on its committed seed and on seed 4 of e94516a, with 0.65 and 0.30 ns of datapath slack. Seeds 2 and 3 missed capture clocks on far-placed reset flip-flops (known issue 24) and the datapath on a pass controller decode (known issue 27) and a history buffer read (known issue 4) (`runs/48-release-r22`).
-2. **Place-and-route time.** The upgrade's seeds routed in 4,017 to 8,915 s on e94516a, and shipping seed 2 was ended by the flow's three-hour limit after 9,586 s of routing with 176 arcs left, while the other shipping seeds took 1,038 to 3,492 s (`runs/48-release-r22`). On a second machine of the same kind routing ran about 1.9 times slower over the same iterations, the four-hour limit ended upgrade seeds 3 and 4, and the release rule failed for the upgrade (`runs/50-release-r22-second-machine`), so the release verdict depends on the machine. Moving LUT RAM into block RAM did not shorten the upgrade's routing (`runs/45-read-select-capture-ebr`), capture regions lengthened it (`runs/47-capture-regions`), and the congestion's cause is not known. `flow/pnr.sh` ends a seed after 3 hours (shipping) or 4 hours (upgrade) and reports it as not routed.
-3. **Thin shipping margins.** The shipping seeds of e94516a met the datapath with 0.41 to 1.11 ns of slack; their worst paths are a covariance register to a multiplier input and a history buffer EBR read without its output register (`runs/48-release-r22`).
-4. **Inferred block RAM reads.** The history buffer reads, the allocation table, the output slots, the snapshot FIFO and the read-only tables still spend the DP16KD's 4.26 ns clock to output in a datapath cycle, and one of them is the worst path of shipping seed 3 of cf3d8e5; every other store, delay line and queue in block RAM reads through the EBR output register (`runs/39-block-ram-output-registers`, `runs/44-ebr-queues`).
+1. **Upgrade closure margin.** On e94516a the upgrade met every clock on its committed seed and on seed 4, with 0.65 and 0.30 ns of datapath slack (`runs/48-release-r22`). With the hard block sites on the same netlist it met on seeds 1 and 4 again (129.43 and 128.95 MHz) and missed the datapath on seeds 2 and 3 (119.27 and 117.10 MHz), on the datapath reset fanout (known issue 29) and an output-link slot path (`runs/52-routing-time`). The RTL of main has no routed upgrade result (`runs/53-pnr-band-change`).
+2. **Place-and-route time.** Router1 had spent most of its search on arcs into multipliers and block RAMs that the static placer had put far from their logic when their row was full near the solver position. `flow/pnr.sh` now places every seed twice and fixes the hard blocks by a minimum-cost assignment from the first placement (floorplan document, Hard block sites). On the netlists of e94516a the slowest seed then routed in 2,153 s (shipping, against a seed ended by the three-hour limit) and 5,227 s (upgrade, against 10,264 s), which sets the limits to 2 h and 4 h, two and a half times the slowest seed (`runs/52-routing-time`). Those times were taken with six runs on one machine, and the limits have not been tried on a slower machine. A release on e94516a had failed the release rule on a second machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist. The assignment routine was compared with a brute-force search on 300 random matrices outside the test command and has no test in it.
+3. **History read path in the shipping image.** On the RTL of main the shipping image met on seeds 1 and 2 (140.08 and 132.77 MHz) and missed on seed 3 (117.47 MHz) on the path from the datapath crossing's address register through the history address compare to the history EBR's read enable, 8.51 ns. The worst paths of seeds 1 and 2 are history paths as well, so the history read request must be decoded into a register before the block RAM (`runs/53-pnr-band-change`). Shipping seed 4 did not finish its second placement's strict legalisation within 33 minutes and was stopped; the cause was not found.
+4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
 6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
 7. **Latency floor by arithmetic.** The slot check's floor of 1,894 link cycles with one layer and 1,919 with two keeps one cycle of margin over the routed count path by the arithmetic only, and the stage latencies in `cambric_pkg` must be carried by hand when a unit's delay changes (link section, Latency floor).
@@ -115,7 +133,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
 12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on e94516a, `runs/48-release-r22`).
-13. **Top-level case limits.** No case lands an access in the first cycle after a domain reset (only `tb_reg_xing` does), runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe or runs the strobe cases in the upgrade. The snapshot, counter, QSPI-fault and pivot-count cases run at 768 bins and one layer only, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
+13. **Top-level case limits.** The cases that land an access in the first control cycle after a domain reset ends (`first_access_*`) hold the domain's reset request by a testbench force and release it in the cycle before the access, because over QSPI the host's next access reaches control about 0.75 µs after the write that ends a `DOMAIN_RESET`. They run on the RTL only, and the capture units are reached through the datapath registers, as they have no port. No case runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe, or ends a control reset in the middle of a QSPI transaction, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
 14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.
 16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, PLL control inputs are not traced and the reference toggle's insertion delay is not in nextpnr's figure (crossing check).
@@ -123,11 +141,15 @@ Each item gives its cause and its record. Targets are the specification's, and n
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
-21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. Neither image has capture regions; regions of x 0 to 40 legalised but routed far more slowly in the upgrade, and narrower ones did not legalise on two of four seeds (`runs/47-capture-regions`). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. Both images hold the six reset flip-flops of each capture unit in a region beside its pins, and a constant cell that the packer puts in a reset copy's slice goes with it. The static placer's final refinement can still move a held cell out of its region, which moved a strobe copy by one to three rows in three of four placement-only runs (`runs/49-capture-reset-regions`). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture reset flip-flops placed far in the upgrade.** The capture unit's reset flip-flop and its five copies have few connections, and the upgrade's placement left several of them 40 to 100 tiles from their unit, which missed capture clocks on upgrade seeds 2 and 3 by up to 0.58 ns (`runs/48-release-r22`). Holding all six beside their ADC's pins, as the strobe copies are held, has not been tried routed; a placement holding only the first flop there was stopped unrouted.
+24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit are held beside their ADC's pins (floorplan document, Capture reset regions). Placement-only runs put all 24 in their regions on seeds 1 and 2 of both images (`runs/49-capture-reset-regions`); routed figures with these regions are in `runs/53-pnr-band-change` only as far as that run went.
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).
-27. **Pass controller decode.** On upgrade seed 2 of e94516a the pass controller's slot register was placed 48 rows from the start decode it feeds, and the path through four LUTs to `lead_info` took 8.51 ns (`runs/48-release-r22`).
-28. **FFT unit limits.** The FFT's last word of a window leaves 46 cycles after the last input word of the next window, 2 cycles inside the limit of 48 since the butterflies took their third register (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist (FFT section, Verification).
+27. **Pass controller decode.** The slot about to start is now copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 194.3 MHz out of context with the band change, and the path of upgrade seed 2 of release run 22 has not been routed again.
+28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist.
+29. **Datapath reset fanout.** After the hard block fix the worst datapath path of upgrade seeds 1 and 2 on the netlist of e94516a was the single synchronized datapath reset flip-flop driving 2,298 loads across the device (7.04 and 7.70 ns of routing), and the reset nets took much of the early router search (`runs/52-routing-time`). Splitting it into kept copies per unit, as the capture reset was split, has not been done.
+30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model has no strobe-restart event and cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.
+31. **Planted-fault table.** The two `pass_ctrl` rows of `tests/mutants.csv` no longer match their lines after the pass controller changes and are reported as gone, leaving three live rows, the minimum that the run accepts.
+32. **History read in a write cycle.** With the history buffer read through the EBR output register, a read of index 0 in a cycle in which an unfrozen buffer writes returns the previous word, to avoid a read-write collision in the block RAM (capture section).
