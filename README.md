@@ -82,10 +82,10 @@ On the RTL of main:
 | Band change cost to the common bins | none measurable: 27.08 dB in the first data symbols after the change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames; the edge bins reach 31.5 dB within the changed frame; every figure within 0.01 dB of the twin | `runs/51-band-change-scenario` |
 | Band change cases, one and two layers | all 14 `band_*` cases pass (768 to 816 and back with the table swap, `LATENCY` 3,600 both ways, a write in the frame-start cycle, datapath reset and reference loss in the changed frame, a layer snapshot across the change); coverage limits in known issue 30 | band cases on 49d389b |
 | Known issue 13 gaps | accesses in the first control cycle after every domain reset, and the 816-bin two-layer twins of the snapshot, counter, QSPI-fault, pivot-count and strobe cases: 39 cases with the main cases passed on the merge before the band change RTL, and the band cases on the final RTL | `first_access_*`, `*_816_2l` |
-| Every top-level case on the final RTL | FULL_RUN_RESULT | FULL_RUN_NAME |
+| Every top-level case on the final RTL | 90 of the 117 cases finished within the session and were checked: 89 passed and `latency_below_816_2l` failed (known issue 33); the other 27, among them the four rate cases, the strobe, sweep and odd-cycle reset cases, and the gate-level and four-state runs, had not finished. The eight main cases passed in CI on the same RTL | `scripts/run_tb.py --gate --icarus` on a67db40, checked with `--check-only` |
 | Routing time | on the netlists of e94516a, slowest seed 2,153 s (shipping) and 5,227 s (upgrade) with the hard block sites, against a seed ended by the limit and 10,264 s; limits 2 h and 4 h | `runs/52-routing-time` |
 | Shipping image on the RTL of main | datapath 140.08 and 132.77 MHz on seeds 1 and 2, every clock and hold met; seed 3 missed the datapath (117.47 MHz) on the history read enable; seed 4 stopped in legalisation; routing 674 to 1,258 s | `runs/53-pnr-band-change` |
-| Upgrade image on the RTL of main | UPGRADE_RESULT | `runs/53-pnr-band-change` |
+| Upgrade image on the RTL of main | no routed result: all four seeds were routing (36,075 to 117,255 arcs left after 1,235 to 1,602 s) when the session ended | `runs/53-pnr-band-change` |
 | Out of context | `pass_ctrl` 194.3 MHz, `output_link` 155.9 / 148.7 MHz at one / two layers (link clock), history buffer 234.6 MHz, covariance 209.8 MHz, FFT 197.0 MHz, allocation table 173.5 / 171.3 MHz, each on its own branch's RTL before the merge; not repeated on the merged RTL, and the other per-bin engines not rerun | unit sections |
 | Resources, coverage, rates, flash | not run on this RTL; the resource table below is from e94516a | |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of a67db40 (758 s) | `.ci/run` |
@@ -153,3 +153,4 @@ Each item gives its cause and its record. Targets are the specification's, and n
 30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model has no strobe-restart event and cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.
 31. **Planted-fault table.** The two `pass_ctrl` rows of `tests/mutants.csv` no longer match their lines after the pass controller changes and are reported as gone, leaving three live rows, the minimum that the run accepts.
 32. **History read in a write cycle.** With the history buffer read through the EBR output register, a read of index 0 in a cycle in which an unfrozen buffer writes returns the previous word, to avoid a read-write collision in the block RAM (capture section).
+33. **Band of a symbol sent below the floor.** In `latency_below_816_2l` (816 bins, two layers, `LATENCY` 1,200, every symbol invalid) the RTL sent symbol 2.0 with the band bit clear and 768 word slots, where the link section gives the band of the datapath's latest pass, 816 bins. Every other symbol of the case and all other finished cases passed. The case passed on release 1.0, so the per-slot band register and its hold are the likely cause; it has not been traced.

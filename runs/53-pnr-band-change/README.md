@@ -37,7 +37,7 @@ Shipping seed 1 coloured by unit (`scripts/placement_png.py`).
 
 ## Upgrade image
 
-All four upgrade seeds had finished their first placement and were in their second placement or routing when the session ended, and none reached a routed result, so the upgrade has no figure from this RTL.
+All four upgrade seeds finished both placements and were routing when the session ended, and none reached a routed result, so the upgrade has no timing figure from this RTL. At 18:47 they had 92,071, 36,075, 117,255 and 89,519 arcs left after 1,331, 1,550, 1,602 and 1,235 s of routing (402,000, 476,000, 323,000 and 420,000 iterations).
 
 ## What it decided
 
