@@ -85,7 +85,7 @@ On the RTL of main:
 | Every top-level case on the final RTL | 90 of the 117 cases finished within the session and were checked: 89 passed and `latency_below_816_2l` failed (known issue 33); the other 27, among them the four rate cases, the strobe, sweep and odd-cycle reset cases, and the gate-level and four-state runs, had not finished. The eight main cases passed in CI on the same RTL | `scripts/run_tb.py --gate --icarus` on a67db40, checked with `--check-only` |
 | Routing time | on the netlists of e94516a, slowest seed 2,153 s (shipping) and 5,227 s (upgrade) with the hard block sites, against a seed ended by the limit and 10,264 s; limits 2 h and 4 h | `runs/52-routing-time` |
 | Shipping image on the RTL of main | datapath 140.08 and 132.77 MHz on seeds 1 and 2, every clock and hold met; seed 3 missed the datapath (117.47 MHz) on the history read enable; seed 4 stopped in legalisation; routing 674 to 1,258 s | `runs/53-pnr-band-change` |
-| Upgrade image on the RTL of main | no routed result: all four seeds were routing (36,075 to 117,255 arcs left after 1,235 to 1,602 s) when the session ended | `runs/53-pnr-band-change` |
+| Upgrade image on the RTL of main | seed 2 routed in 2,310 s, met every capture clock and hold, missed the datapath at 113.90 MHz on a history read enable; seeds 1, 3 and 4 were still routing when the session ended (51,406 to 63,825 arcs left) | `runs/53-pnr-band-change` |
 | Out of context | `pass_ctrl` 194.3 MHz, `output_link` 155.9 / 148.7 MHz at one / two layers (link clock), history buffer 234.6 MHz, covariance 209.8 MHz, FFT 197.0 MHz, allocation table 173.5 / 171.3 MHz, each on its own branch's RTL before the merge; not repeated on the merged RTL, and the other per-bin engines not rerun | unit sections |
 | Resources, coverage, rates, flash | not run on this RTL; the resource table below is from e94516a | |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of a67db40 (758 s) | `.ci/run` |
@@ -121,7 +121,7 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure margin.** On e94516a the upgrade met every clock on its committed seed and on seed 4, with 0.65 and 0.30 ns of datapath slack (`runs/48-release-r22`). With the hard block sites on the same netlist it met on seeds 1 and 4 again (129.43 and 128.95 MHz) and missed the datapath on seeds 2 and 3 (119.27 and 117.10 MHz), on the datapath reset fanout (known issue 29) and an output-link slot path (`runs/52-routing-time`). The RTL of main has no routed upgrade result (`runs/53-pnr-band-change`).
+1. **Upgrade closure margin.** On e94516a the upgrade met every clock on its committed seed and on seed 4, with 0.65 and 0.30 ns of datapath slack (`runs/48-release-r22`). With the hard block sites on the same netlist it met on seeds 1 and 4 again (129.43 and 128.95 MHz) and missed the datapath on seeds 2 and 3 (119.27 and 117.10 MHz), on the datapath reset fanout (known issue 29) and an output-link slot path (`runs/52-routing-time`). On the RTL of main only seed 2 was routed, and it missed the datapath at 113.90 MHz on a history read enable (`runs/53-pnr-band-change`).
 2. **Place-and-route time.** Router1 had spent most of its search on arcs into multipliers and block RAMs that the static placer had put far from their logic when their row was full near the solver position. `flow/pnr.sh` now places every seed twice and fixes the hard blocks by a minimum-cost assignment from the first placement (floorplan document, Hard block sites). On the netlists of e94516a the slowest seed then routed in 2,153 s (shipping, against a seed ended by the three-hour limit) and 5,227 s (upgrade, against 10,264 s), which sets the limits to 2 h and 4 h, two and a half times the slowest seed (`runs/52-routing-time`). Those times were taken with six runs on one machine, and the limits have not been tried on a slower machine. A release on e94516a had failed the release rule on a second machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist. The assignment routine was compared with a brute-force search on 300 random matrices outside the test command and has no test in it.
 3. **History read path in the shipping image.** On the RTL of main the shipping image met on seeds 1 and 2 (140.08 and 132.77 MHz) and missed on seed 3 (117.47 MHz) on the path from the datapath crossing's address register through the history address compare to the history EBR's read enable, 8.51 ns. The worst paths of seeds 1 and 2 are history paths as well, so the history read request must be decoded into a register before the block RAM (`runs/53-pnr-band-change`). Shipping seed 4 did not finish its second placement's strict legalisation within 33 minutes and was stopped; the cause was not found.
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).

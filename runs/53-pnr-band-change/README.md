@@ -37,8 +37,8 @@ Shipping seed 1 coloured by unit (`scripts/placement_png.py`).
 
 ## Upgrade image
 
-All four upgrade seeds finished both placements and were routing when the session ended, and none reached a routed result, so the upgrade has no timing figure from this RTL. At 18:47 they had 92,071, 36,075, 117,255 and 89,519 arcs left after 1,331, 1,550, 1,602 and 1,235 s of routing (402,000, 476,000, 323,000 and 420,000 iterations).
+Seed 2 finished after the record's first version: it routed in 2,310 s (seed 5,184 s with both placements, against 5,367 s for seed 2 on the netlist of e94516a in `runs/52-routing-time`), met every capture clock (194.44 to 274.50 MHz) with no hold violation, and missed the datapath at 113.90 MHz. Its worst path is again a history buffer read enable, from the trigger's `remaining` count to the EBR's `CEB`, 8.78 ns with 6.91 ns of routing. Seeds 1, 3 and 4 were routing when the session ended, with 51,406, 63,825 and 51,712 arcs left after 2,296, 2,516 and 2,170 s of routing, so the upgrade's committed seed has no figure from this RTL.
 
 ## What it decided
 
-The hard block sites keep the shipping image's routing well inside its limit on the new RTL, and the committed shipping seed meets with more margin than release 1.0. The history buffer's read enable path has to be registered before the next release run, and the stall of shipping seed 4 has to be understood. Crossings, strobe delays and packing were not run on these seeds.
+The hard block sites keep the shipping image's routing well inside its limit on the new RTL, and the committed shipping seed meets with more margin than release 1.0. The history buffer's read enable path, which limits three shipping seeds and the routed upgrade seed, has to be registered before the next release run, and the stall of shipping seed 4 has to be understood. Crossings, strobe delays and packing were not run on these seeds.
