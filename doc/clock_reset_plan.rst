@@ -188,6 +188,8 @@ Resets
 
 ``reset_ctrl`` makes every domain reset from one ``reset_sync`` per domain. A domain stays in reset while any of its causes is present and leaves it on the second clock edge after the last cause goes away. The link adds the sequence of ``link_reset`` behind its ``reset_sync``, described below. Control's reset is added to every other domain's, because their requests from control are not valid before control runs.
 
+The datapath reset reaches several thousand flip-flops, and one net from the synchronizer to all of them limited the datapath clock in routed runs. The synchronizer's output therefore sets one flop (``dp_rst_first``), and kept copies of that flop (``reset_copy``) reset each unit: the register crossing, each capture reader, each history buffer, the output link's datapath side, the snapshot writer's datapath side and, inside the datapath, the registers, timeline, each front end, each FFT, the pass controller, the symbol store, the estimator, the allocation table, the combiner, the covariance accumulator, the factor engine and the pass chain's own registers. Every copy is set asynchronously through ``dp_rst_first`` and released on the same edge, two datapath cycles after the synchronizer, so the whole domain still leaves reset in one cycle. ``dp_rst`` is the copy of the register crossing.
+
 .. list-table::
    :header-rows: 1
 

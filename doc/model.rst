@@ -110,7 +110,7 @@ A ``BAND`` write in ``band_writes`` at symbol s of frame f is made during that s
 
 For each pass the controller sets ``edge_zero`` when the pass is at 816 bins and either the pass before it ran at 768 bins or the estimate bank that it combines with was written by a pilot-1 pass at 768 bins. A change from 768 to 816 bins at frame n therefore gives zero words in bins 0 to 23 and 792 to 815 of the two pilot symbols of frame n, and the data symbols of frame n use the new table and the estimates of frame n. The edge bins of the grid keep their covariance and factor words while the band is 768 bins.
 
-The band of each symbol is ``SymbolOutput.band`` (``bins`` gives N). A symbol without a pass, or whose pass was cut before its first pair reached the output slot, fails the slot check and takes the band of the latest pass that ran, 768 bins before the first. The link follows each symbol's band. ``link.latency_active(register, bins)`` is taken with the symbol's own N, ``release_schedule`` takes one N per symbol, and the reference-loss gap uses the N of each symbol. ``expected.txt`` lines have the N words of their own symbol.
+The band of each symbol is ``SymbolOutput.band`` (``bins`` gives N). A symbol without a pass, or whose pass was cut before its first pair reached the output slot, fails the slot check and takes the band of the latest pass that ran, 768 bins before the first. Below the latency floor every symbol fails the check and is released before its own count reaches the link; ``link.release_band`` gives the band of the latest pass whose band the link has seen at the release. That band reaches the link 14 datapath cycles ahead of the count step, so the pass of a symbol a is seen when L + 1,728·(s − a) is at least ``link.band_floor`` (10 or 11 link cycles under the latency floor). One cycle under that the routed delay decides, and the model raises an error there instead of guessing. The link checker applies the same rule to the expected symbols of a case run below the floor. The link follows each symbol's band. ``link.latency_active(register, bins)`` is taken with the symbol's own N, ``release_schedule`` takes one N per symbol, and the reference-loss gap uses the N of each symbol. ``expected.txt`` lines have the N words of their own symbol.
 
 Floating-point twin
 -------------------

@@ -48,7 +48,7 @@ module cambric_top
   );
 
   // RESETS
-  logic       ctrl_rst, dp_rst, link_rst, sdram_rst;
+  logic       ctrl_rst, dp_rst_sync, link_rst, sdram_rst;
   logic       link_mute, link_serializer_rst;
   logic [3:0] cap_rst;
   logic [3:0] cap_reset_req;
@@ -70,12 +70,30 @@ module cambric_top
     .sdram_reset_req     (sdram_reset_req),
     .ctrl_rst            (ctrl_rst),
     .cap_rst             (cap_rst),
-    .dp_rst              (dp_rst),
+    .dp_rst              (dp_rst_sync),
     .link_rst            (link_rst),
     .link_mute           (link_mute),
     .link_serializer_rst (link_serializer_rst),
     .sdram_rst           (sdram_rst)
   );
+
+  // DATAPATH RESET TREE
+  // The synchronized datapath reset reaches several thousand flip-flops across the device, and
+  // a single net to all of them limited the datapath clock. One flop takes it, and kept copies of
+  // that flop reset each unit, so every unit of the domain leaves reset on the same edge, two
+  // cycles after the synchronizer. The datapath makes its own copies from dp_rst_first.
+  logic       dp_rst_first, dp_rst, dp_rst_link, dp_rst_snap;
+  logic [3:0] dp_rst_hist, dp_rst_reader;
+
+  reset_copy u_dp_rst_first (.clk(dp_clk), .src(dp_rst_sync),  .rst(dp_rst_first));
+  reset_copy u_dp_rst       (.clk(dp_clk), .src(dp_rst_first), .rst(dp_rst));
+  reset_copy u_dp_rst_link  (.clk(dp_clk), .src(dp_rst_first), .rst(dp_rst_link));
+  reset_copy u_dp_rst_snap  (.clk(dp_clk), .src(dp_rst_first), .rst(dp_rst_snap));
+
+  for (genvar a = 0; a < 4; a++) begin : g_dp_rst
+    reset_copy u_hist   (.clk(dp_clk), .src(dp_rst_first), .rst(dp_rst_hist[a]));
+    reset_copy u_reader (.clk(dp_clk), .src(dp_rst_first), .rst(dp_rst_reader[a]));
+  end
 
   // FRAME STROBE
   logic       strobe_ref, strobe_link_n, ref_slot;
@@ -122,7 +140,7 @@ module cambric_top
 
     capture_reader u_reader (
       .clk            (dp_clk),
-      .rst            (dp_rst),
+      .rst            (dp_rst_reader[a]),
       .tl             (tl),
       .rd_addr        (fifo_addr[a]),
       .rd_data        (fifo_data[a]),
@@ -153,7 +171,7 @@ module cambric_top
   for (genvar a = 0; a < 4; a++) begin : g_history
     history_buffer #(.ANTENNA(2'(a))) u_history (
       .clk            (dp_clk),
-      .rst            (dp_rst),
+      .rst            (dp_rst_hist[a]),
       .tick           (tl.tick),
       .sample         (sample[a]),
       .antenna_ok     (antenna_ok[a]),
@@ -195,7 +213,7 @@ module cambric_top
 
   datapath #(.LAYERS(LAYERS)) u_datapath (
     .clk           (dp_clk),
-    .rst           (dp_rst),
+    .rst_first     (dp_rst_first),
     .strobe_ref    (strobe_ref),
     .tl            (tl),
     .sample        (sample),
@@ -224,7 +242,7 @@ module cambric_top
 
   output_link #(.LAYERS(LAYERS)) u_output_link (
     .dp_clk         (dp_clk),
-    .dp_rst         (dp_rst),
+    .dp_rst         (dp_rst_link),
     .ref_locked     (ref_locked),
     .ref_toggle     (ref_toggle),
     .out_valid      (out_valid),
@@ -305,7 +323,7 @@ module cambric_top
   assign domain_rst = {sdram_rst, link_rst, dp_rst};
 
   for (genvar d = 1; d < 4; d++) begin : g_xing
-    reg_xing #(.READ_DELAY(d == 1 ? 4 : 2)) u_xing (
+    reg_xing #(.READ_DELAY(d == 1 ? 5 : 2)) u_xing (
       .ctrl_clk (ctrl_clk),
       .ctrl_rst (ctrl_rst),
       .start    (xq_start[d]),
@@ -350,7 +368,7 @@ module cambric_top
 
   snapshot #(.LAYERS(LAYERS)) u_snapshot (
     .dp_clk        (dp_clk),
-    .dp_rst        (dp_rst),
+    .dp_rst        (dp_rst_snap),
     .tl            (tl),
     .sample        (sample),
     .out_valid     (out_valid),

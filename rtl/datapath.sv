@@ -5,7 +5,7 @@ module datapath
   parameter int LAYERS = 1
 ) (
   input  logic              clk,
-  input  logic              rst,
+  input  logic              rst_first,      // first flop of the datapath reset tree
   input  logic              strobe_ref,
   output timeline_t         tl,
   input  adc_sample_t [3:0] sample,
@@ -29,6 +29,30 @@ module datapath
 
   localparam int READ_LATENCY = 3;
 
+  // RESET COPIES
+  // Each unit takes a kept copy of the reset tree's first flop, placed among its own loads, so
+  // no single net reaches the whole datapath. All copies leave reset on the same edge as the
+  // copies of the other datapath-domain units at the top level.
+  logic       rst;                        // the pass chain's own registers here
+  logic       rst_regs, rst_tl, rst_pass, rst_store, rst_pilot, rst_table, rst_comb, rst_cov, rst_factor;
+  logic [1:0] rst_fe, rst_fft;
+
+  reset_copy u_rst        (.clk, .src(rst_first), .rst(rst));
+  reset_copy u_rst_regs   (.clk, .src(rst_first), .rst(rst_regs));
+  reset_copy u_rst_tl     (.clk, .src(rst_first), .rst(rst_tl));
+  reset_copy u_rst_pass   (.clk, .src(rst_first), .rst(rst_pass));
+  reset_copy u_rst_store  (.clk, .src(rst_first), .rst(rst_store));
+  reset_copy u_rst_pilot  (.clk, .src(rst_first), .rst(rst_pilot));
+  reset_copy u_rst_table  (.clk, .src(rst_first), .rst(rst_table));
+  reset_copy u_rst_comb   (.clk, .src(rst_first), .rst(rst_comb));
+  reset_copy u_rst_cov    (.clk, .src(rst_first), .rst(rst_cov));
+  reset_copy u_rst_factor (.clk, .src(rst_first), .rst(rst_factor));
+
+  for (genvar u = 0; u < 2; u++) begin : g_rst
+    reset_copy u_fe  (.clk, .src(rst_first), .rst(rst_fe[u]));
+    reset_copy u_fft (.clk, .src(rst_first), .rst(rst_fft[u]));
+  end
+
   // RETAINED RAM WRITE GUARDS
   // Sampled copies of the reset: they block retained-RAM writes from the first edge of a
   // reset, through registers that the reset itself never clears.
@@ -51,7 +75,7 @@ module datapath
   logic [7:0]   swap_frame;
 
   dp_regs u_regs (
-    .clk, .rst,
+    .clk, .rst(rst_regs),
     .rq_valid, .rq_write, .rq_addr, .rq_wdata, .rq_rdata,
     .hist_rq_valid, .hist_rq_write, .hist_rq_addr, .hist_rq_wdata, .hist_rq_rdata,
     .table_valid, .table_rdata,
@@ -62,7 +86,7 @@ module datapath
 
   // TIMELINE
   dp_timeline u_timeline (
-    .clk, .rst, .strobe_ref, .frame_len(settings.frame_len), .tl, .slip
+    .clk, .rst(rst_tl), .strobe_ref, .frame_len(settings.frame_len), .tl, .slip
   );
 
   // FRONT ENDS AND FFTS
@@ -77,7 +101,7 @@ module datapath
 
   for (genvar u = 0; u < 2; u++) begin : g_unit
     front_end #(.UNIT(u)) u_front_end (
-      .clk, .rst, .tl,
+      .clk, .rst(rst_fe[u]), .tl,
       .sample(sample[2*u+1 -: 2]),
       .timing_adv(u == 0 ? settings.timing_adv0 : settings.timing_adv1),
       .nco_freq(u == 0 ? settings.nco_freq0 : settings.nco_freq1),
@@ -86,7 +110,7 @@ module datapath
     );
 
     fft1024 #(.UNIT(1'(u))) u_fft (
-      .clk, .rst,
+      .clk, .rst(rst_fft[u]),
       .in_valid(fe_valid[u]), .in_antenna(fe_antenna[u]), .in_first(fe_first[u]),
       .in_symbol(fe_symbol[u]), .in_data(fe_data[u]), .scale(settings.fft_scale),
       .out_valid(fft_valid[u]), .out_antenna(fft_antenna[u]), .out_bin(fft_out_bin[u]),
@@ -103,7 +127,7 @@ module datapath
   assign bad = fault_freeze || !(&antenna_ok);
 
   pass_ctrl u_pass (
-    .clk, .rst, .tl, .band(settings.band), .bad,
+    .clk, .rst(rst_pass), .tl, .band(settings.band), .bad,
     .swap_write, .swap_frame_in(rq_wdata[7:0]),
     .lead_valid, .lead_info, .valid(pass_valid), .info(pass_info),
     .frozen, .est_bank, .table_bank, .swap_pending, .swap_frame, .swap_due, .band_in_use
@@ -116,7 +140,7 @@ module datapath
   logic [1:0][LAYERS-1:0][2:0]    modulation;
 
   symbol_store u_store (
-    .clk, .rst,
+    .clk, .rst(rst_store),
     .wr_valid(fft_valid), .wr_antenna(fft_antenna), .wr_bin(fft_out_bin), .wr_bank(fft_bank),
     .wr_data(fft_data),
     .rd_valid(pass_valid), .rd_pair(pass_info.grid_pair), .rd_bank(pass_info.store_bank),
@@ -124,12 +148,12 @@ module datapath
   );
 
   pilot_estimator #(.LAYERS(LAYERS)) u_pilot (
-    .clk, .rst, .freeze(guard), .in_valid(pass_valid), .in_info(pass_info), .in_y(y),
+    .clk, .rst(rst_pilot), .freeze(guard), .in_valid(pass_valid), .in_info(pass_info), .in_y(y),
     .rd_h(h)
   );
 
   alloc_table #(.LAYERS(LAYERS)) u_table (
-    .clk, .rst, .freeze(guard), .lead_valid, .lead_info, .rd_mod(modulation),
+    .clk, .rst(rst_table), .freeze(guard), .lead_valid, .lead_info, .rd_mod(modulation),
     .host_bank(!table_bank), .host_valid(table_valid), .host_write(rq_write),
     .host_addr(rq_addr), .host_wdata(rq_wdata), .host_rdata(table_rdata)
   );
@@ -166,7 +190,7 @@ module datapath
   antvec_t [1:0]      comb_e;
 
   combiner #(.LAYERS(LAYERS)) u_combiner (
-    .clk, .rst,
+    .clk, .rst(rst_comb),
     .in_valid(read_valid[READ_LATENCY]), .in_info(read_info[READ_LATENCY]),
     .in_y(y), .in_f(f), .in_h(h), .in_mod(modulation),
     .out_valid(comb_valid), .out_info(comb_info), .out_word(comb_word), .out_e(comb_e)
@@ -202,13 +226,13 @@ module datapath
   cov_word_t [1:0] cov_r;
 
   cov_accum u_cov (
-    .clk, .rst, .freeze(cov_freeze), .mu(settings.cov_mu),
+    .clk, .rst(rst_cov), .freeze(cov_freeze), .mu(settings.cov_mu),
     .in_valid(comb_valid), .in_info(comb_info), .in_e(comb_e),
     .out_valid(cov_valid), .out_info(cov_info), .out_r(cov_r)
   );
 
   factor_engine u_factor (
-    .clk, .rst, .loading(settings.loading), .pivot_floor(settings.pivot_floor),
+    .clk, .rst(rst_factor), .loading(settings.loading), .pivot_floor(settings.pivot_floor),
     .in_valid(cov_valid), .in_info(cov_info), .in_r(cov_r),
     .out_valid(factor_valid), .out_info(factor_info), .out_f(factor_f),
     .out_below_floor(factor_below)

@@ -22,7 +22,7 @@ module history_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] rq_wdata,         // unassigned bits are ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0] rq_rdata          // 3 cycles after rq_valid from a register, zero when not addressed
+  output logic [31:0] rq_rdata          // 4 cycles after rq_valid from a register, zero when not addressed
 );
 
   localparam logic [11:0] ADDR_CTRL   = REG_HIST_CTRL[11:0];
@@ -172,22 +172,35 @@ module history_buffer
   end
 
   // SAMPLE MEMORY
-  // Two EBR, written on every tick until frozen. Host index 0 is the oldest sample. The read goes
-  // through the EBR output register, because the buffers' EBR are placed far from the register
-  // port and the 4.26 ns read without it left too little of the cycle for the route.
+  // Two EBR, written on every tick until frozen. Host index 0 is the oldest sample. The request
+  // is registered before it reaches the EBR, so the read enable is a flop beside the EBR and the
+  // read address is formed from local flops: the request comes from the register port's crossing
+  // across the device, and its decode into the EBR's CEB in the same cycle limited the datapath
+  // clock. The read then goes through the EBR output register, since the buffers' EBR are placed
+  // far from the register port and the 4.26 ns read without it left too little of the cycle for
+  // the route.
   adc_sample_t read_word;
-  logic        selected, write_enable, sample_request, read_enable;
+  logic        selected, write_enable, sample_request;
+  logic        read_enable;                 // registered request, drives CEB
+  logic [9:0]  read_index;                  // registered host index
   logic [9:0]  read_address;
 
   assign selected = (select == ANTENNA);
 
   assign write_enable   = tick && !frozen && !(triggered && remaining == 10'd0);
-  assign read_address   = write_address + rq_addr[9:0];
   assign sample_request = rq_valid && !rq_write && selected && rq_addr[11:10] == 2'b11;
 
-  // The host reads a frozen buffer. A read of index 0 in a write cycle, which only an unfrozen
-  // buffer allows, would meet the write on one address, so it is dropped.
-  assign read_enable = sample_request && !(write_enable && rq_addr[9:0] == 10'd0);
+  // The host reads a frozen buffer. A read of index 0 from a buffer that is not frozen when the
+  // request arrives could meet a write on one address, so it is dropped. A buffer only freezes
+  // or is armed between requests, so frozen is the same one cycle later, at the read.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_enable <= 1'b0;
+    else     read_enable <= sample_request && !(rq_addr[9:0] == 10'd0 && !frozen);
+  end
+
+  always_ff @(posedge clk) read_index <= rq_addr[9:0];
+
+  assign read_address = write_address + read_index;
 
   block_ram #(.WIDTH(24), .DEPTH(1024)) u_memory (
     .clk,
@@ -200,18 +213,20 @@ module history_buffer
   );
 
   // REGISTER READ
-  logic [1:0]  sample_read;
-  logic [31:0] register_word, register_word_q;
+  logic [2:0]  sample_read;
+  logic [31:0] register_word, register_word_q, register_word_qq;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sample_read     <= '0;
-      register_word   <= '0;
-      register_word_q <= '0;
+      sample_read      <= '0;
+      register_word    <= '0;
+      register_word_q  <= '0;
+      register_word_qq <= '0;
     end else begin
-      sample_read     <= {sample_read[0], sample_request};
-      register_word_q <= register_word;
-      register_word   <= '0;
+      sample_read      <= {sample_read[1:0], sample_request};
+      register_word_q  <= register_word;
+      register_word_qq <= register_word_q;
+      register_word    <= '0;
       if (rq_valid && !rq_write && selected) begin
         case (rq_addr)
           ADDR_CTRL:   register_word <= {6'd0, post_count, 10'd0, select, loss_enable, level_enable, 2'b00};
@@ -225,6 +240,6 @@ module history_buffer
 
   // The EBR output is registered once more before it leaves the unit, since the readers sit far
   // away
-  always_ff @(posedge clk) rq_rdata <= sample_read[1] ? {8'd0, read_word} : register_word_q;
+  always_ff @(posedge clk) rq_rdata <= sample_read[2] ? {8'd0, read_word} : register_word_qq;
 
 endmodule

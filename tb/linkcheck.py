@@ -609,6 +609,7 @@ def check_case(log, case, expected, order, options):
     latencies = set()
     worst_fraction = 0.0
     invalid_allowed = {tuple(x) for x in options.get("may_be_invalid", [])}
+    written = sorted((k[0] * frame_len + k[1], 1 if expected_bins(expected, k) == 816 else 0) for k in expected)
     missing_allowed = {tuple(x) for x in options.get("may_be_missing", [])}
     for symbol in symbols:
         where = "symbol %d.%d at %.3f us" % (symbol.frame, symbol.symbol, symbol.time_first / 1e6)
@@ -649,6 +650,13 @@ def check_case(log, case, expected, order, options):
         # sized by its header, which must show the case's band unless the band changes.
         key = (frame, symbol.symbol)
         bins = expected_bins(expected, key)
+        # Below the floor the symbol fails the slot check and leaves before its own band is known
+        # at the link, so it takes the band of the latest pass seen there (link section, Band
+        # change), 768 bins before the first pass; the expected symbols are the passes that ran.
+        register = latency_register(log, frame, latency)
+        if bins is not None and register < link_model.latency_floor(layers):
+            band = link_model.release_band(written, frame * frame_len + symbol.symbol, register, layers)
+            bins = 816 if band else 768
         if bins is None:
             bins = 816 if symbol.band else 768
             if not band_changes and bins != case["bins"]:

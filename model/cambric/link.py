@@ -53,6 +53,38 @@ def latency_floor(layers):
     return quarters // 4 + COUNT_LEAD + 2
 
 
+def band_floor(layers):
+    """Lowest LATENCY at which a symbol below the floor is released with the band of its own pass.
+
+    The datapath's latest band changes one datapath cycle after the first output strobe of a pass,
+    14 cycles ahead of the count step, and reaches the release decision through as many flops as
+    the count, so the latency floor's arithmetic holds with a step of 1 and the same margin.
+    """
+    quarters = 3 * (passes.first_output_cycles(layers) + 1) - 2
+    return quarters // 4 + COUNT_LEAD + 2
+
+
+def release_band(written, absolute, latency, layers):
+    """Band of a symbol released below the latency floor, when its slot check has failed.
+
+    written lists (absolute symbol, band) of the passes whose first pair reached the output, in
+    order; the link takes the band of the latest one seen at the release, 768 bins (band 0) before
+    the first. A pass of symbol a is seen when L + 1728 (absolute - a) is at least band_floor; one
+    cycle below that the routing decides, which the model cannot, so it raises.
+    """
+    floor = band_floor(layers)
+    band = 0
+    for index, pass_band in written:
+        if index > absolute:
+            break
+        reach = max(latency, LATENCY_MIN) + SYMBOL_LINK_CYCLES * (absolute - index)
+        if floor - 2 <= reach < floor:
+            raise ValueError("band of symbol %d at LATENCY %d depends on routing" % (absolute, latency))
+        if reach >= floor:
+            band = pass_band
+    return band
+
+
 def make_header(frame, symbol, valid, pilot, bins):
     """32-bit header; valid and pilot are per layer (length 1 or 2)."""
     flags = (VALID_1 if valid[0] else 0) | (PILOT_1 if pilot[0] else 0)

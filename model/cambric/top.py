@@ -312,6 +312,8 @@ class Receiver:
         # The passes of a frame's last two symbols start after the next frame start, and keep the
         # band of their own frame.
         self.frame_band = {}
+        self.written = []                   # (absolute symbol, band) of passes whose first pair was written
+        self.latency_floor = link.latency_floor(self.cfg.layers)
         self.apply_frame_start(0, dp_restarts, no_start)
 
         # Both timelines count frames from their first strobe after a reset. A datapath reset
@@ -368,6 +370,18 @@ class Receiver:
                     out.words = words
                     out.symbols = symbols if valid else np.zeros_like(words, dtype=np.complex128)
                     out.sinr = sinr if valid else np.zeros_like(words, dtype=float)
+                if pairs is None or pairs["output"] > 0:
+                    self.written.append((absolute, band))
+                # Below the latency floor every symbol fails the slot check at its release, which
+                # comes before its count and mostly before its band reach the link.
+                if self.cfg.latency < self.latency_floor:
+                    valid = False
+                    out.pilot = False
+                    out.frame = (frame - link_base) % 256
+                    out.band = link.release_band(self.written, absolute, self.cfg.latency, self.cfg.layers)
+                    out.words = self.zero_output(out.band)
+                    out.symbols = out.words.astype(np.complex128)
+                    out.sinr = out.words.astype(float)
                 out.valid = valid
                 out.below_floor = below
                 if not silent[absolute] and not self.cut_by_loss(absolute, out.band, losses):

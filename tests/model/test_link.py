@@ -173,3 +173,22 @@ def test_release_skip_rule(bins, drop):
     skipped = drop > 1728 - 2 * bins - 2
     assert releases[0] == ends[0] + 2400
     assert releases[1] == (None if skipped else ends[1] + 2400 - drop)
+
+
+@pytest.mark.parametrize("layers", [1, 2])
+def test_release_band_below_floor(layers):
+    # The latest band reaches the link 14 datapath cycles ahead of the count step, so the band
+    # floor lies 10 or 11 link cycles under the latency floor; below the floor a symbol takes the
+    # band of the latest pass seen at its release, 768 bins before the first.
+    floor = link.band_floor(layers)
+    assert 10 <= link.latency_floor(layers) - floor <= 11
+    written = [(0, 1), (1, 1), (2, 0)]
+    assert link.release_band([], 0, 1200, layers) == 0
+    assert link.release_band(written, 0, 1200, layers) == 0          # own pass not yet seen
+    assert link.release_band(written, 1, 1200, layers) == 1          # symbol 0's pass
+    assert link.release_band(written, 2, 1200, layers) == 1          # symbol 1's pass, not its own
+    assert link.release_band(written, 2, floor, layers) == 0         # its own pass at the band floor
+    assert link.release_band(written, 2, floor - 1728 - 3, layers) == 1  # symbol 0's, not 1's
+    for latency in (floor - 2, floor - 1, floor - 1728 - 1):
+        with pytest.raises(ValueError):
+            link.release_band(written, 2, latency, layers)
