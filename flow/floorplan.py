@@ -6,8 +6,9 @@
 # Both images. The four capture copies of the frame strobe are each held beside their ADC's pins,
 # so that the untimed route from a copy to its capture unit's synchronizer stays short, and the
 # middle stage of their chain from the strobe pin (x 126, y 89) is held halfway, so that no stage
-# of the chain spans the device. Each of these regions holds a single flip-flop and leaves the
-# capture logic free.
+# of the chain spans the device. Each of these regions names a single flip-flop and leaves the
+# capture logic free. These flip-flops and the reset flip-flops below are bound to sites at their
+# region's centre rather than constrained to it (Fixed flip-flops, below).
 #
 # Both images. The six reset flip-flops of each capture unit (reset_first and its five kept
 # copies) are held in the same tiles as their unit's strobe copy. They have few connections, and
@@ -72,6 +73,7 @@ if image == "upgrade":
     ]
 
 HARD_ONLY = {"fft", "cov"}              # regions that take only their units' hard blocks
+FIXED_REGIONS = {name for name, *_ in REGIONS if name.startswith(("strobe", "reset"))}
 RESET_REGIONS = {f"reset{adc}" for adc in range(4)}
 RESET_FLOP_COUNT = 6                    # flip-flops held in each reset region
 HARD_BLOCKS = {"MULT18X18D", "DP16KD"}
@@ -260,7 +262,8 @@ counts = Counter()
 demand = Counter()
 for cell_name, region in region_of.items():
     if region is not None:
-        ctx.constrainCellToRegion(cell_name, region)
+        if region not in FIXED_REGIONS:
+            ctx.constrainCellToRegion(cell_name, region)
         if region not in RESET_REGIONS or cells[cell_name].type == "TRELLIS_FF":
             counts[region] += 1
         demand[(region, cells[cell_name].type)] += 1
@@ -298,6 +301,74 @@ for name, *_ in REGIONS:
     if name in RESET_REGIONS and counts[name] != RESET_FLOP_COUNT:
         raise RuntimeError(f"floorplan: region {name} holds {counts[name]} cells, expected "
                            f"the {RESET_FLOP_COUNT} reset flip-flops of its capture unit")
+
+
+# FIXED FLIP-FLOPS
+# The strobe copies, the middle strobe stage and the reset flip-flops of each capture unit are not
+# left to the placer inside their regions: each is bound to a site in a logic tile at its region's
+# centre, in both placements. Every flip-flop of a tile shares the tile's clock and LSR net, and
+# the static placer's strict legalisation only rips up the one cell on the site it tries, so a
+# cell held to a few tiles whose flip-flops all belong to other clock or reset nets is never
+# placed and the legalisation does not end. That stalled four of the eight first placements of
+# the netlist with the datapath reset tree and one second placement before it. A bound cell is not
+# legalised. Each clock and LSR pair takes a tile of its own: the strobe copy (datapath clock, no
+# reset), reset_first (capture clock, the capture reset) and its five copies (capture clock,
+# reset_first).
+def fixed_groups():
+    """(region, [cell names]) per tile to fill, in the order the tiles are taken."""
+    by_region = {}
+    for cell_name, region in region_of.items():
+        if region in FIXED_REGIONS and cells[cell_name].type == "TRELLIS_FF":
+            by_region.setdefault(region, []).append(cell_name)
+    order = []
+    for name, *_ in REGIONS:
+        if name not in FIXED_REGIONS:
+            continue
+        members = sorted(by_region.get(name, []))
+        if name in RESET_REGIONS:
+            first = [cell for cell in members if re.search(r"\.reset_first_TRELLIS_FF_Q$", cell)]
+            order.append((name, first))
+            order.append((name, [cell for cell in members if cell not in first]))
+        else:
+            order.append((name, members))
+    return order
+
+
+def bind_fixed_flops():
+    ff_sites = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+            loc = ctx.getBelLocation(bel)
+            ff_sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+    region_box = {name: (x0, y0, x1, y1) for name, _, x0, y0, x1, y1 in REGIONS}
+    fixed = {name for _, members in fixed_groups() for name in members}
+    linked = [(a, b) for a, b in links if a in fixed or b in fixed]
+    if linked:
+        raise RuntimeError(f"floorplan: {linked[0][1]} is placed with {linked[0][0]} in its slice, "
+                           f"so it cannot be fixed alone")
+    used = set()
+    for region, members in fixed_groups():
+        if not members:
+            raise RuntimeError(f"floorplan: no flip-flop to fix in region {region}")
+        x0, y0, x1, y1 = region_box[region]
+        cx, cy = (x0 + x1) / 2.0, (y0 + y1) / 2.0
+        candidates = sorted((abs(x - cx) + abs(y - cy), x, y) for (x, y), bels in ff_sites.items()
+                            if x0 <= x <= x1 and y0 <= y <= y1 and (x, y) not in used
+                            and len(bels) >= len(members))
+        if not candidates:
+            raise RuntimeError(f"floorplan: no free logic tile in region {region}")
+        _, x, y = candidates[0]
+        used.add((x, y))
+        bels = [bel for _, bel in sorted(ff_sites[(x, y)], key=lambda item: str(item[1]))]
+        for cell_name, bel in zip(members, bels):
+            ctx.bindBel(bel, cells[cell_name], STRENGTH_USER)
+        invalid = [name for name in members if not ctx.isBelLocationValid(cells[name].bel, False)]
+        if invalid:
+            raise RuntimeError(f"floorplan: {invalid[0]} on an invalid site in tile ({x}, {y})")
+        print(f"floorplan: {len(members)} flip-flops of region {region} fixed in tile ({x}, {y})")
+
+
+bind_fixed_flops()
 
 
 # HARD BLOCKS
