@@ -323,7 +323,7 @@ module cambric_top
   assign domain_rst = {sdram_rst, link_rst, dp_rst};
 
   for (genvar d = 1; d < 4; d++) begin : g_xing
-    reg_xing #(.READ_DELAY(d == 1 ? 5 : 2)) u_xing (
+    reg_xing #(.READ_DELAY(d == 1 ? 6 : 2)) u_xing (
       .ctrl_clk (ctrl_clk),
       .ctrl_rst (ctrl_rst),
       .start    (xq_start[d]),

@@ -10,14 +10,14 @@ module dp_regs
   input  logic         rq_write,
   input  logic [11:0]  rq_addr,
   input  logic [31:0]  rq_wdata,
-  output logic [31:0]  rq_rdata,              // 5 cycles after rq_valid, from a register
+  output logic [31:0]  rq_rdata,              // 6 cycles after rq_valid, from a register
 
   // HISTORY BUFFERS
   output logic         hist_rq_valid,
   output logic         hist_rq_write,
   output logic [11:0]  hist_rq_addr,
   output logic [31:0]  hist_rq_wdata,
-  input  logic [31:0]  hist_rq_rdata,         // 4 cycles after hist_rq_valid
+  input  logic [31:0]  hist_rq_rdata,         // 5 cycles after hist_rq_valid
 
   // ALLOCATION TABLE
   output logic         table_valid,
@@ -194,27 +194,24 @@ module dp_regs
     endcase
   end
 
-  // The history buffers answer from a register 4 cycles after the request, behind their
-  // registered request and EBR output registers. The table's RAM output register and local_q,
-  // 2 cycles after it, are registered twice more to meet them. The final selection is registered
-  // again, so no path from the history buffers at the ADC banks reaches the crossing's capture
-  // register in the same cycle.
-  logic [31:0] local_qq, local_qqq, table_q, table_qq;
-  logic [1:0]  source_qq, source_qqq;
+  // The history buffers answer from a register 5 cycles after the request, behind their own
+  // copy of the request, their registered read enable and their EBR output registers. The
+  // table's RAM output register and local_q, 2 cycles after it, are registered three times more
+  // to meet them. The final selection is registered again, so no path from the history buffers
+  // at the ADC banks reaches the crossing's capture register in the same cycle.
+  logic [2:0][31:0] local_d, table_d;
+  logic [2:0][1:0]  source_d;
 
   always_ff @(posedge clk) begin
-    local_q    <= local_value;
-    source_q   <= read_history ? 2'd2 : read_table ? 2'd1 : 2'd0;
-    local_qq   <= local_q;
-    local_qqq  <= local_qq;
-    table_q    <= table_rdata;
-    table_qq   <= table_q;
-    source_qq  <= source_q;
-    source_qqq <= source_qq;
-    case (source_qqq)
-      2'd1:    rq_rdata <= table_qq;
+    local_q  <= local_value;
+    source_q <= read_history ? 2'd2 : read_table ? 2'd1 : 2'd0;
+    local_d  <= {local_d[1:0], local_q};
+    table_d  <= {table_d[1:0], table_rdata};
+    source_d <= {source_d[1:0], source_q};
+    case (source_d[2])
+      2'd1:    rq_rdata <= table_d[2];
       2'd2:    rq_rdata <= hist_rq_rdata;
-      default: rq_rdata <= local_qqq;
+      default: rq_rdata <= local_d[2];
     endcase
   end
 

@@ -22,7 +22,7 @@ module history_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] rq_wdata,         // unassigned bits are ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0] rq_rdata          // 4 cycles after rq_valid from a register, zero when not addressed
+  output logic [31:0] rq_rdata          // 5 cycles after rq_valid from a register, zero when not addressed
 );
 
   localparam logic [11:0] ADDR_CTRL   = REG_HIST_CTRL[11:0];
@@ -181,6 +181,26 @@ module history_buffer
   // the route.
   adc_sample_t read_word;
   logic        selected, write_enable, sample_request;
+
+  // Reads are decoded from this buffer's own registered copy of the request. Kept, because the
+  // four buffers' copies would otherwise be merged into one, and synthesis then shared the decode
+  // with the register port's own: that decode, placed by the crossing, reached the read enable
+  // flop of a buffer at the far ADC bank in one cycle and limited the datapath clock.
+  (* keep *) logic        rd_valid_q;
+  (* keep *) logic        rd_write_q;
+  (* keep *) logic [11:0] rd_addr_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rd_valid_q <= 1'b0;
+      rd_write_q <= 1'b0;
+    end else begin
+      rd_valid_q <= rq_valid;
+      rd_write_q <= rq_write;
+    end
+  end
+
+  always_ff @(posedge clk) rd_addr_q <= rq_addr;
   logic        read_enable;                 // registered request, drives CEB
   logic [9:0]  read_index;                  // registered host index
   logic [9:0]  read_address;
@@ -188,17 +208,17 @@ module history_buffer
   assign selected = (select == ANTENNA);
 
   assign write_enable   = tick && !frozen && !(triggered && remaining == 10'd0);
-  assign sample_request = rq_valid && !rq_write && selected && rq_addr[11:10] == 2'b11;
+  assign sample_request = rd_valid_q && !rd_write_q && selected && rd_addr_q[11:10] == 2'b11;
 
   // The host reads a frozen buffer. A read of index 0 from a buffer that is not frozen when the
-  // request arrives could meet a write on one address, so it is dropped. A buffer only freezes
+  // request is decoded could meet a write on one address, so it is dropped. A buffer only freezes
   // or is armed between requests, so frozen is the same one cycle later, at the read.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) read_enable <= 1'b0;
-    else     read_enable <= sample_request && !(rq_addr[9:0] == 10'd0 && !frozen);
+    else     read_enable <= sample_request && !(rd_addr_q[9:0] == 10'd0 && !frozen);
   end
 
-  always_ff @(posedge clk) read_index <= rq_addr[9:0];
+  always_ff @(posedge clk) read_index <= rd_addr_q[9:0];
 
   assign read_address = write_address + read_index;
 
@@ -227,8 +247,8 @@ module history_buffer
       register_word_q  <= register_word;
       register_word_qq <= register_word_q;
       register_word    <= '0;
-      if (rq_valid && !rq_write && selected) begin
-        case (rq_addr)
+      if (rd_valid_q && !rd_write_q && selected) begin
+        case (rd_addr_q)
           ADDR_CTRL:   register_word <= {6'd0, post_count, 10'd0, select, loss_enable, level_enable, 2'b00};
           ADDR_THRESH: register_word <= {20'd0, threshold};
           ADDR_STATUS: register_word <= {alignments, pattern_errors, slips, 1'b0, cause, antenna_ok, full, triggered, frozen};

@@ -389,10 +389,11 @@ always @(posedge dut.ctrl_clk) begin
 end
 
 // Domain edges from the fall of the request to the end of the reset: the three stages of
-// reset_sync, and for the link two more flops into link_reset, its start decision and four start
-// cycles.
+// reset_sync, for the datapath two more flops of its reset tree (dp_rst_first and the copies, of
+// which dp_rst is one), and for the link two more flops into link_reset, its start decision and
+// four start cycles.
 function automatic int release_edges(input int d);
-  return (d == 5) ? 10 : 3;
+  return (d == 5) ? 10 : (d == 4) ? 5 : 3;
 endfunction
 
 task automatic domain_edge(input int d);

@@ -147,7 +147,7 @@ Triggers:
 * antenna loss: ``antenna_ok`` falling, when enabled;
 * any other antenna's threshold or loss trigger.
 
-With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data four cycles after ``rq_valid``. A sample read is registered before it reaches the EBR, so the read enable is a flop and the read address is formed from local flops (the decode of the request from the datapath crossing straight into the EBR's read enable limited the datapath clock in routed runs). The samples are then read through the EBR output register and registered once more, since the datapath's register port lies far from the ADC banks. A sample read of index 0 from a buffer that is not frozen when the request arrives could meet a write on one address and is dropped, so it returns the previous read word. A buffer freezes or is armed only between requests, so the frozen state is the same one cycle later, at the read. The host reads frozen buffers, so a dropped read never carries a wanted sample. The threshold test ``|x| > T`` is made as ``x > T`` or ``x < −T`` on the signed sample, with ``−T`` stored when the threshold is written, which is the same test and puts one carry chain in the path instead of two. Every buffer holds the same settings, and synthesis merges registers with the same input, so buffers 2 and 3 store theirs inverted: one copy serves buffers 0 and 1 and one serves 2 and 3, instead of one copy for all four at both ends of the device. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
+With the threshold trigger and ``POST`` = P, the triggering sample is at index 1023 − P. Writes act one cycle after ``rq_valid``, decoded from registered copies of the request, and reads return data five cycles after ``rq_valid``. Each buffer takes its own registered copy of the request (kept, so that synthesis does not merge the four copies), decodes reads from it into a registered read enable, and forms the read address from local flops. A decode of the request from the datapath crossing into the EBR's read enable in one cycle limited the datapath clock in routed runs, first straight into the read enable and then, shared by synthesis with the register port's own decode, into the read enable flop. The samples are then read through the EBR output register and registered once more, since the datapath's register port lies far from the ADC banks. A sample read of index 0 from a buffer that is not frozen when the request is decoded could meet a write on one address and is dropped, so it returns the previous read word. A buffer freezes or is armed only between requests, so the frozen state is the same one cycle later, at the read. The host reads frozen buffers, so a dropped read never carries a wanted sample. The threshold test ``|x| > T`` is made as ``x > T`` or ``x < −T`` on the signed sample, with ``−T`` stored when the threshold is written, which is the same test and puts one carry chain in the path instead of two. Every buffer holds the same settings, and synthesis merges registers with the same input, so buffers 2 and 3 store theirs inverted: one copy serves buffers 0 and 1 and one serves 2 and 3, instead of one copy for all four at both ends of the device. Only the buffer of the selected antenna answers, and the others return zero, so the top level ORs the four read buses.
 
 .. list-table:: Registers (datapath domain, word addresses)
    :header-rows: 1

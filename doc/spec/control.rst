@@ -142,7 +142,7 @@ Crossings
      - write data
    * - ``rq_rdata[31:0]``
      - in
-     - read data, sampled exactly ``READ_DELAY`` domain cycles after ``rq_valid``: 5 for the datapath, 2 for the link and SDRAM domains
+     - read data, sampled exactly ``READ_DELAY`` domain cycles after ``rq_valid``: 6 for the datapath, 2 for the link and SDRAM domains
 
 The control side starts an access with a one-cycle ``start`` and gets a one-cycle ``done``, with ``error`` and ``rdata`` valid in the same cycle. A ``start`` while ``ready`` is low ends at once with an error, because ready can fall between the caller's test and its start.
 

@@ -320,7 +320,7 @@ Addresses are the low 12 bits of the datapath domain's register space. Settings 
      - forwarded
      - to the history buffers
 
-History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 4 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. The history buffers answer from a register 4 cycles after the request, because they register the request before their EBR and read their samples through the EBR output register (specification, Block RAM reads; capture section). The local registers and the allocation table answer from a register 2 cycles after the request and are registered twice more to meet them. The selection is registered again, so read data leaves ``dp_regs`` 5 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 5. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
+History requests are forwarded combinationally on ``hist_rq_*``, and ``hist_rq_rdata`` is taken 5 cycles later. The status inputs (``DP_STATUS``, ``TABLE_SWAP``, ``TABLE_ACTIVE``) are registered in ``dp_regs`` before the read select, so a read shows them one cycle late and the select has only local inputs. The select decodes its own registered copy of the address, apart from the decode of the setting writes, so its logic stays by ``dp_regs``. The history buffers answer from a register 5 cycles after the request, because each registers its own copy of the request and its read enable before its EBR and reads its samples through the EBR output register (specification, Block RAM reads; capture section). The local registers and the allocation table answer from a register 2 cycles after the request and are registered three times more to meet them. The selection is registered again, so read data leaves ``dp_regs`` 6 cycles after ``rq_valid`` and its crossing samples it with ``READ_DELAY`` = 6. ``FFT_SCALE``, ``LOADING`` and ``PIVOT_FLOOR`` defaults are placeholders until the FFT and factor sections fix them.
 
 Datapath top
 ------------
@@ -352,7 +352,7 @@ Retained RAMs are protected from the reset by two registers that sample ``rst`` 
      - register port, read data 4 cycles after ``rq_valid``
    * - ``hist_rq_*``
      - out, in
-     - forwarded register port, read data 4 cycles after ``hist_rq_valid``
+     - forwarded register port, read data 5 cycles after ``hist_rq_valid``
    * - ``out_valid``, ``out_info``, ``out_word``
      - out
      - output stream, one strobe per pair

@@ -89,7 +89,7 @@ module tb_history;
     rq_addr = address;
     @(negedge clk);
     rq_valid = 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (4) @(negedge clk);
     value = rq_rdata;
     @(negedge clk);
   endtask

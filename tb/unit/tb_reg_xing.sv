@@ -66,7 +66,7 @@ module tb_reg_xing;
   logic [3:1]       request_toggle;
 
   for (genvar d = 1; d < 4; d++) begin : g_xing
-    reg_xing #(.READ_DELAY(d == 1 ? 5 : 2)) u_xing (
+    reg_xing #(.READ_DELAY(d == 1 ? 6 : 2)) u_xing (
       .ctrl_clk (ctrl_clk), .ctrl_rst (ctrl_rst),
       .start (xq_start[d]), .write (xq_write), .addr (xq_addr), .wdata (xq_wdata),
       .ready (xq_ready[d]), .done (xq_done[d]), .error (xq_error[d]), .rdata (xq_rdata[d]),
