@@ -50,9 +50,26 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-Main holds, since release 1.0, the band change in operation (768 to 816 bins and back in mid-traffic, with per-bin state addressed by FFT bin), timing fixes of the pass controller, history buffer, bin map, covariance accumulator and FFT, the capture reset regions and hard block sites taken from a first placement. Release 1.1 has not been run. The second table gives what was run on the RTL of main (commit a67db40 and later, the same RTL as main's last commit).
+**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on seeds 2 to 4 (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 was still routing when this was written (43,697 arcs left after 4,000 s of routing). Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change documents and run records only.
 
-**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed (known issue 2). Figures in the first table are from the runs named beside them.
+| Target | Figure on 53b189c | Run |
+|---|---|---|
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on seeds 1, 3 and 4 (datapath 146.39, 145.75 and 146.71 MHz, captures 239.92 to 283.05 MHz, no hold violation); seed 2 ended by the two-hour limit with 54 arcs left | `runs/55-release-1.1` |
+| Upgrade image: the same | **not met**: committed seed 1 still routing when this was written; seeds 2, 3 and 4 missed the datapath (111.46, 116.33, 88.50 MHz) and seed 3 capture 0 (136.78 MHz), no hold violation on any (known issue 1) | `runs/55-release-1.1` |
+| Both images from one `make release` on a clean checkout | lint, the test command and packing passed; place and route as above; the seed summary passes the shipping image and fails the upgrade; the routed crossing check failed on upgrade seed 3 (a strobe copy on its fixed site 4.38 ns from its synchronizer against 1.90 ns, known issue 21); upgrade seed 1 had no routed design for the crossing and strobe checks, and no bitstream | `runs/55-release-1.1` |
+| Routing time within half the flow's limit on every seed | shipping 632 to 1,483 s of routing (whole seeds 2,424 to 3,427 s of the 7,200 s limit), but seed 2 ended by the limit in a congestion tail; upgrade 3,557 to 4,315 s of routing (whole seeds 6,631 to 7,363 s of 14,400 s) (seed 1 still routing), with 16 to 20 processes on 15 cores; release 1.0: up to 10,264 s and seeds ended by the limit (known issue 2) | `runs/55-release-1.1`, `runs/48-release-r22` |
+| Every top-level case bit-exact, the band change cases among them | every case of `tests/cases` was run under the coverage build (the SDRAM model behind the pins) on 53b189c; 115 of 119 simulations had finished when this was written, the strobe sweep cases still running | `scripts/run_coverage.py` on 53b189c |
+| Gate-level smoke run and four-state run | both pass (1,055 s) | `scripts/run_tb.py --gate --icarus --no-cases` on 53b189c |
+| Unit benches and the test command | all pass (the release run's `make test`; CI) | `runs/55-release-1.1`, `.ci/run` |
+| Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.0 (768 bins) and 44.1 µs (816 bins) after it: every figure ok | `scripts/measure_rates.py` on the four rate cases of the coverage run of 53b189c |
+| Line coverage of the top-level cases, 90% | not yet merged when this was written | `scripts/run_coverage.py` on 53b189c |
+| Out of context, 163 MHz for every per-bin engine | met by every unit: front end 207.2, FFT 197.0, symbol store 208.4, estimator 233.6 / 209.9, allocation table 178.4 / 174.2, pass controller 227.2, covariance 219.0, factor engine 191.2, factor store 377.8, combiner 193.5 / 168.1 MHz (one / two layers), register port 203.0, history buffer 237.3 MHz; capture unit 325.5 MHz against 245 MHz; output link 214.7 / 211.6 MHz (datapath clock) and 155.9 / 148.7 MHz (link clock) | `make ooc` units on 53b189c, seed 1 (the factor store with the heap placer, below) |
+| Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
+| Resources | one layer 46,858 LUTs, 858 LUT RAM blocks, 51,553 FF, 163 EBR, 110 multipliers; two layers 61,098, 1,033, 67,349, 198, 147 (table below) | `make units` on 53b189c |
+| Configuration flash with both images and a shipping fallback | not built: `make flash` needs the committed seed of both images | |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of 53b189c in 598 s | `.ci/run` |
+
+**Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed. Figures in this table are from the runs named beside them.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -74,66 +91,50 @@ Main holds, since release 1.0, the band change in operation (768 to 816 bins and
 | Configuration flash with both images and a shipping fallback | `make flash` built and checked the factory and upgraded files from the committed seeds of e94516a; the fallback itself only on a board (known issue 20) | `runs/48-release-r22` |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of e94516a in 590 s, with place and route on the machine | `.ci/run` |
 
-On the RTL of main:
-
-| Target | Figure | Run |
-|---|---|---|
-| Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); the model takes the band per frame, and its band change tests pass | `tests/model/test_band_change.py` |
-| Band change cost to the common bins | none measurable: 27.08 dB in the first data symbols after the change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames; the edge bins reach 31.5 dB within the changed frame; every figure within 0.01 dB of the twin | `runs/51-band-change-scenario` |
-| Band change cases, one and two layers | all 14 `band_*` cases pass (768 to 816 and back with the table swap, `LATENCY` 3,600 both ways, a write in the frame-start cycle, datapath reset and reference loss in the changed frame, a layer snapshot across the change); coverage limits in known issue 30 | band cases on 49d389b |
-| Known issue 13 gaps | accesses in the first control cycle after every domain reset, and the 816-bin two-layer twins of the snapshot, counter, QSPI-fault, pivot-count and strobe cases: 39 cases with the main cases passed on the merge before the band change RTL, and the band cases on the final RTL | `first_access_*`, `*_816_2l` |
-| Every top-level case on the final RTL | 90 of the 117 cases finished within the session and were checked: 89 passed and `latency_below_816_2l` failed (known issue 33); the other 27, among them the four rate cases, the strobe, sweep and odd-cycle reset cases, and the gate-level and four-state runs, had not finished. The eight main cases passed in CI on the same RTL | `scripts/run_tb.py --gate --icarus` on a67db40, checked with `--check-only` |
-| Routing time | on the netlists of e94516a, slowest seed 2,153 s (shipping) and 5,227 s (upgrade) with the hard block sites, against a seed ended by the limit and 10,264 s; limits 2 h and 4 h | `runs/52-routing-time` |
-| Shipping image on the RTL of main | datapath 140.08 and 132.77 MHz on seeds 1 and 2, every clock and hold met; seed 3 missed the datapath (117.47 MHz) on the history read enable; seed 4 stopped in legalisation; routing 674 to 1,258 s | `runs/53-pnr-band-change` |
-| Upgrade image on the RTL of main | seed 2 routed in 2,310 s, met every capture clock and hold, missed the datapath at 113.90 MHz on a history read enable; seeds 1, 3 and 4 were still routing when the session ended (51,406 to 63,825 arcs left) | `runs/53-pnr-band-change` |
-| Out of context | `pass_ctrl` 194.3 MHz, `output_link` 155.9 / 148.7 MHz at one / two layers (link clock), history buffer 234.6 MHz, covariance 209.8 MHz, FFT 197.0 MHz, allocation table 173.5 / 171.3 MHz, each on its own branch's RTL before the merge; not repeated on the merged RTL, and the other per-bin engines not rerun | unit sections |
-| Resources, coverage, rates, flash | not run on this RTL; the resource table below is from e94516a | |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of a67db40 (758 s) | `.ci/run` |
-
 `runs/README.md` lists every release attempt and verification run with what it decided.
 
 ## Resources by unit
 
-From `make units` on commit e94516a (the RTL of the twenty-second release run): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit 53b189c (the RTL of the release 1.1 run): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,425 | 56 | 3,016 | 8 | 0 | 3,600, 8, 0 |
+| ADC lane capture, alignment, history buffer (x4) | 3,317 / 3,313 | 56 | 3,140 | 8 | 0 | 3,600, 8, 0 |
 | Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 6,622 | 80 | 7,670 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,744 / 2,814 | 0 | 2,069 / 2,936 | 35 / 52 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,152 | 0 | 3,956 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,016 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,087 / 27,267 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,422 / 4,540 | 0 | 2,704 / 2,898 | 10 / 18 | 0 | 4,000, 8, 0 |
-| Register bus, sync, clock and link monitors | 1,149 / 1,169 | 0 | 1,152 | 0 | 0 | 1,500, 0, 0 |
-| Top-level glue | 768 | 0 | 532 / 596 | 0 | 0 | |
-| Total | 46,572 / 60,960 | 858 / 1,033 | 50,806 / 66,634 | 164 / 200 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| 1,024-point FFT (x2) | 6,625 | 80 | 7,776 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,763 / 2,818 | 0 | 2,063 / 2,898 | 34 / 50 | 0 | 4,700, 32, 8 |
+| Covariance accumulator | 3,156 | 0 | 4,242 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,023 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,248 / 27,258 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,557 / 4,716 | 0 | 2,712 / 2,906 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Register bus, sync, clock and link monitors | 1,146 / 1,166 | 0 | 1,155 | 0 | 0 | 1,500, 0, 0 |
+| Top-level glue | 836 | 0 | 758 / 822 | 0 | 0 | |
+| Total | 46,858 / 61,098 | 858 / 1,033 | 51,553 / 67,349 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,087 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
-- **Cholesky and factor store**, 10,016 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
-- **Pilot estimator and symbol store**, 35 and 52 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
+- **Combiner**, 14,248 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,023 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
+- **Pilot estimator and symbol store**, 34 and 50 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
 ## Known issues
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure margin.** On e94516a the upgrade met every clock on its committed seed and on seed 4, with 0.65 and 0.30 ns of datapath slack (`runs/48-release-r22`). With the hard block sites on the same netlist it met on seeds 1 and 4 again (129.43 and 128.95 MHz) and missed the datapath on seeds 2 and 3 (119.27 and 117.10 MHz), on the datapath reset fanout (known issue 29) and an output-link slot path (`runs/52-routing-time`). On the RTL of main only seed 2 was routed, and it missed the datapath at 113.90 MHz on a history read enable (`runs/53-pnr-band-change`).
-2. **Place-and-route time.** Router1 had spent most of its search on arcs into multipliers and block RAMs that the static placer had put far from their logic when their row was full near the solver position. `flow/pnr.sh` now places every seed twice and fixes the hard blocks by a minimum-cost assignment from the first placement (floorplan document, Hard block sites). On the netlists of e94516a the slowest seed then routed in 2,153 s (shipping, against a seed ended by the three-hour limit) and 5,227 s (upgrade, against 10,264 s), which sets the limits to 2 h and 4 h, two and a half times the slowest seed (`runs/52-routing-time`). Those times were taken with six runs on one machine, and the limits have not been tried on a slower machine. A release on e94516a had failed the release rule on a second machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist. The assignment routine was compared with a brute-force search on 300 random matrices outside the test command and has no test in it.
-3. **History read path in the shipping image.** On the RTL of main the shipping image met on seeds 1 and 2 (140.08 and 132.77 MHz) and missed on seed 3 (117.47 MHz) on the path from the datapath crossing's address register through the history address compare to the history EBR's read enable, 8.51 ns. The worst paths of seeds 1 and 2 are history paths as well, so the history read request must be decoded into a register before the block RAM (`runs/53-pnr-band-change`). Shipping seed 4 did not finish its second placement's strict legalisation within 33 minutes and was stopped; the cause was not found.
+1. **Upgrade closure.** In the release 1.1 run (53b189c) the upgrade missed the datapath on seeds 2, 3 and 4 (111.46, 116.33 and 88.50 MHz) and capture 0 on seed 3 (136.78 MHz) while committed seed 1 was still routing (`runs/55-release-1.1`). Every worst path is a small control unit whose few cells the placer pulled across the device: history buffer 3's trigger state (8.97 ns, 7.43 ns of routing), history buffer 1's `triggered` (8.60 ns), capture 0's strobe synchronizer placed 73 tiles from its unit (7.31 ns) and the datapath register crossing's request state (11.30 ns, 10.54 ns of routing). The upgrade's regions hold the front ends, covariance, factor engine and combiner, but not the history buffers, the register crossing or the capture synchronizers, and its logic fills 77% of the device. On e94516a the upgrade had met on its committed seed and seed 4 with 0.65 and 0.30 ns of slack (`runs/48-release-r22`). The next step is to hold each history buffer's logic beside its block RAM and the crossing beside the register port, for example by sites taken from the first placement as for the hard blocks; it has not been tried.
+2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). In the release 1.1 run the shipping seeds routed in 632 to 1,483 s and the upgrade seeds in 3,557 to 4,315 s, with 333k to 400k and 772k to 863k router iterations, on a machine carrying 16 to 20 processes on 15 cores (`runs/55-release-1.1`). Shipping seed 2 was ended by the two-hour limit with 54 arcs left, its last 1,000 iterations taking 1,451 s; seed 2 was also the seed that release 1.0's limit ended, and its router log has not been analysed. The whole upgrade seeds took 6,631 to 7,363 s of their 14,400 s limit, so a machine twice as slow would reach the limit. The limits (2 h and 4 h) come from the quieter runs of `runs/52-routing-time` and have not been tried on a slower machine; a release on e94516a had failed the release rule on a machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist.
+3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). In 53b189c each buffer decodes its reads from its own kept copy of the request, reads answer 5 datapath cycles after the request and the crossing samples at 6; the shipping seeds' worst paths are now 6.8 ns (capture reader to history level trigger). The history buffers' own trigger state still limits the upgrade (known issue 1).
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
 6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
 7. **Latency floor by arithmetic.** The slot check's floor of 1,894 link cycles with one layer and 1,919 with two keeps one cycle of margin over the routed count path by the arithmetic only, and the stage latencies in `cambric_pkg` must be carried by hand when a unit's delay changes (link section, Latency floor).
 8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded, a dropped read can return the outstanding read's data with a good status, and a snapshot trigger within about 200 µs of an arm after an SDRAM reset is lost (interface document, Where requests meet).
-9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 200 of the 208 EBR.
+9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 198 of the 208 EBR.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
 12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on e94516a, `runs/48-release-r22`).
-13. **Top-level case limits.** The cases that land an access in the first control cycle after a domain reset ends (`first_access_*`) hold the domain's reset request by a testbench force and release it in the cycle before the access, because over QSPI the host's next access reaches control about 0.75 µs after the write that ends a `DOMAIN_RESET`. They run on the RTL only, and the capture units are reached through the datapath registers, as they have no port. No case runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe, or ends a control reset in the middle of a QSPI transaction, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
+13. **Top-level case limits.** The cases that land an access in the first control cycle after a domain reset ends (`first_access_*`) hold the domain's reset request by a testbench force and release it in the cycle before the access, because over QSPI the host's next access reaches control about 0.75 µs after the write that ends a `DOMAIN_RESET`. The testbench counts the edges from the request to the end of each reset, which for the datapath are the synchronizer's three and the reset tree's two. They run on the RTL only, and the capture units are reached through the datapath registers, as they have no port. No case runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe, or ends a control reset in the middle of a QSPI transaction, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
 14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.
 16. **Crossing check limits.** A row of `flow/crossings.csv` matches the destination only, logic in front of an asynchronous reset input is not judged, PLL control inputs are not traced and the reference toggle's insertion delay is not in nextpnr's figure (crossing check).
@@ -141,16 +142,17 @@ Each item gives its cause and its record. Targets are the specification's, and n
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
-21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. Both images hold the six reset flip-flops of each capture unit in a region beside its pins, and a constant cell that the packer puts in a reset copy's slice goes with it. The static placer's final refinement can still move a held cell out of its region, which moved a strobe copy by one to three rows in three of four placement-only runs (`runs/49-capture-reset-regions`). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops and the six reset flip-flops of each capture unit are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. On upgrade seed 3 of the release 1.1 run capture 3's strobe synchronizer was placed away from its copy's fixed tile, and the copy's untimed route took 4.38 ns against the crossing check's 1.90 ns bound, which fails that seed's crossing check (`runs/55-release-1.1`). Taking these sites from the first placement, as for the hard blocks, has not been tried. Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit are held beside their ADC's pins (floorplan document, Capture reset regions). Placement-only runs put all 24 in their regions on seeds 1 and 2 of both images (`runs/49-capture-reset-regions`); routed figures with these regions are in `runs/53-pnr-band-change` only as far as that run went.
+24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every routed seed of the runs of 5099e94 and 53b189c (`runs/54-release-1.1-first-attempts`, `runs/55-release-1.1`).
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).
-27. **Pass controller decode.** The slot about to start is now copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 194.3 MHz out of context with the band change, and the path of upgrade seed 2 of release run 22 has not been routed again.
+27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 227.2 MHz out of context on 53b189c. On upgrade seed 2 of 5099e94 the `lead_info` enable logic and flops were placed at (72 to 74, 47), 47 tiles from the rest of the pass controller, and missed the datapath at 104.30 MHz (9.59 ns, `runs/54-release-1.1-first-attempts`); it was not on a worst path in the release 1.1 run.
 28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist.
-29. **Datapath reset fanout.** After the hard block fix the worst datapath path of upgrade seeds 1 and 2 on the netlist of e94516a was the single synchronized datapath reset flip-flop driving 2,298 loads across the device (7.04 and 7.70 ns of routing), and the reset nets took much of the early router search (`runs/52-routing-time`). Splitting it into kept copies per unit, as the capture reset was split, has not been done.
+29. **Datapath reset tree.** The synchronized datapath reset now sets one flop, and kept copies of it reset each unit, all released on one edge two cycles after the synchronizer (clock and reset plan, Resets). The largest datapath reset net has 389 loads (the factor engine's copy) against 2,298 before, and no reset copy is on a worst path of the runs of 5099e94 and 53b189c. Every flip-flop of an ECP5 logic tile shares one reset net, so the split leaves fewer compatible tiles for cells held near the capture units, which stalled placements until those cells were given fixed sites (known issue 21).
 30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model has no strobe-restart event and cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.
 31. **Planted-fault table.** The two `pass_ctrl` rows of `tests/mutants.csv` no longer match their lines after the pass controller changes and are reported as gone, leaving three live rows, the minimum that the run accepts.
-32. **History read in a write cycle.** With the history buffer read through the EBR output register, a read of index 0 in a cycle in which an unfrozen buffer writes returns the previous word, to avoid a read-write collision in the block RAM (capture section).
-33. **Band of a symbol sent below the floor.** In `latency_below_816_2l` (816 bins, two layers, `LATENCY` 1,200, every symbol invalid) the RTL sent symbol 2.0 with the band bit clear and 768 word slots, where the link section gives the band of the datapath's latest pass, 816 bins. Every other symbol of the case and all other finished cases passed. The case passed on release 1.0, so the per-slot band register and its hold are the likely cause; it has not been traced.
+32. **History read of index 0.** A sample read of index 0 from a buffer that is not frozen when the request is decoded is dropped and returns the previous word, to avoid a read-write collision in the block RAM; the host reads frozen buffers (capture section). History reads take 5 datapath cycles and the datapath crossing samples at 6, which raises the register bus read latency to an estimated 15 control cycles, within the 10 MHz SCK bound by arithmetic and not measured (interface timing budgets).
+33. **Band of a symbol below the latency floor.** Below the floor a symbol is released before its own band reaches the link, so it takes the band of the latest pass seen there (link section); `latency_below_816_2l` had failed because the link checker took the symbol's own band, and the model (`link.release_band`) and the checker now follow the RTL. One link cycle under `link.band_floor` the routed delay decides which pass is seen, and the model raises an error there rather than predict it; no case runs at those latencies.
+34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 377.8 MHz.

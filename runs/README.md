@@ -39,6 +39,9 @@ Each folder records one run that decided something: its commit, the command, rep
 | `50-release-r22-second-machine` | db3ec8a (RTL of e94516a), `make release` from a clean checkout on a second machine | both | same figures on every finished seed, routing about 1.9 times slower; the four-hour limit ended upgrade seeds 3 and 4, so the upgrade met on its committed seed only and the release rule failed there | the release 1.0 verdict depends on the machine; routing time made part of closure |
 | `51-band-change-scenario` | fadd230 (model) | model | the band change 768 to 816 bins in a scenario with interferers in the common and the edge bins: the common bins keep 27.1 to 27.5 dB through the change where a fresh start at 816 bins needs six frames, the edge bins converge within one frame, every figure within 0.01 dB of the twin | grid-pair store addressing kept |
 | `52-routing-time` | e94516a netlists, flow after it | both, seeds 1 to 4 | router1's search went to arcs into the full multiplier and block RAM rows, fed from blocks the static placer had legalised across the device; with every multiplier and block RAM fixed near its logic from a first placement the slowest seed took 2,153 s (shipping) and 5,227 s (upgrade) against 10,800 s (ended) and 10,264 s, every shipping seed met, the upgrade on seeds 1 and 4 | two placements per seed, limits of 2 h and 4 h; the datapath reset's single flop now limits upgrade seeds 1 and 2 |
+| `53-pnr-band-change` | c97e78d (band change and timing fixes, two placements per seed) | both | shipping seeds 1 and 2 met (140.08, 132.77 MHz), seed 3 missed on the history read enable, seed 4 stalled in legalisation; upgrade seed 2 missed (113.90 MHz) on a history read enable, seeds 1, 3 and 4 unfinished | history read request to be registered before the EBR |
+| `54-release-1.1-first-attempts` | 178f41f, 5099e94, `make release` from clean clones | both | 178f41f: four of eight first placements stalled in strict legalisation (held flip-flops with no tile of their clock and reset), stopped; 5099e94 with those flip-flops on fixed sites: every placement legalised, shipping seeds 2 to 4 met (134.16 to 148.99 MHz) and the committed seed 1 missed (120.79 MHz) on a history read decode shared by synthesis; upgrade figures in the record | each history buffer decodes from its own kept copy of the request; release run of 53b189c |
+| `55-release-1.1` | 53b189c, `make release` from a clean clone | both | shipping met on seeds 1, 3 and 4 (146.39 to 146.71 MHz), seed 2 ended by the two-hour limit; upgrade missed the datapath on seeds 2 to 4 (88.50 to 116.33 MHz) on history buffer, register crossing and capture synchronizer cells pulled across the device, seed 1 still routing when recorded; crossing check failed on upgrade seed 3 (strobe copy on its fixed site) | upgrade control units to be held by their logic |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
