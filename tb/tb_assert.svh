@@ -75,10 +75,12 @@ endfunction
 always @(posedge dut.dp_clk) begin
   if (!dut.dp_rst) cut_slot = int'(dut.u_output_link.u_slots.slot);
   output_pairs = gray_value(int'(dut.u_output_link.u_slots.count_dp[cut_slot]));
+  // The stores are addressed by grid pair q, which is the pass pair p + 12 at 768 bins, so the
+  // counts are taken back to pass pairs (four covariance chunks a pair) for the model's cut pass.
   if (dut.u_datapath.u_cov.write_en && !dut.u_datapath.u_cov.freeze)
-    cov_chunks = int'(dut.u_datapath.u_cov.write_addr) + 1;
+    cov_chunks = int'(dut.u_datapath.u_cov.write_addr) + 1 - (dut.u_datapath.band_in_use ? 0 : 48);
   if (dut.u_datapath.u_factor_store.wr_valid && !dut.u_datapath.u_factor_store.freeze)
-    factor_pairs = int'(dut.u_datapath.u_factor_store.wr_pair[8:0]) + 1;
+    factor_pairs = int'(dut.u_datapath.u_factor_store.wr_pair[8:0]) + 1 - (dut.u_datapath.band_in_use ? 0 : 12);
   if (dut.u_datapath.u_pilot.write_en)
     estimate_pairs = int'(dut.u_datapath.u_pilot.write_addr[8:0]) + 1;
 

@@ -58,11 +58,11 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Upgrade image: the same | **not met**: committed seed 1 still routing when this was written; seeds 2, 3 and 4 missed the datapath (111.46, 116.33, 88.50 MHz) and seed 3 capture 0 (136.78 MHz), no hold violation on any (known issue 1) | `runs/55-release-1.1` |
 | Both images from one `make release` on a clean checkout | lint, the test command and packing passed; place and route as above; the seed summary passes the shipping image and fails the upgrade; the routed crossing check failed on upgrade seed 3 (a strobe copy on its fixed site 4.38 ns from its synchronizer against 1.90 ns, known issue 21); upgrade seed 1 had no routed design for the crossing and strobe checks, and no bitstream | `runs/55-release-1.1` |
 | Routing time within half the flow's limit on every seed | shipping 632 to 1,483 s of routing (whole seeds 2,424 to 3,427 s of the 7,200 s limit), but seed 2 ended by the limit in a congestion tail; upgrade 3,557 to 4,315 s of routing (whole seeds 6,631 to 7,363 s of 14,400 s) (seed 1 still routing), with 16 to 20 processes on 15 cores; release 1.0: up to 10,264 s and seeds ended by the limit (known issue 2) | `runs/55-release-1.1`, `runs/48-release-r22` |
-| Every top-level case bit-exact, the band change cases among them | every case of `tests/cases` was run under the coverage build (the SDRAM model behind the pins) on 53b189c; 115 of 119 simulations had finished when this was written, the strobe sweep cases still running | `scripts/run_coverage.py` on 53b189c |
+| Every top-level case bit-exact, the band change cases among them | every case of `tests/cases` (119 simulations, the 14 band change cases, the first-access cases and the four rate cases among them) ran under the coverage build, which has the SDRAM model behind the pins, on 53b189c in 8,404 s: 118 passed; `reset_dp_pass_768_1l` failed only on the testbench's own count of the store writes at the reset edge, which took grid-pair addresses for pass pairs (12 pairs off at 768 bins since the band change), and passes with the count corrected, as does its 816-bin two-layer twin (`scripts/run_tb.py` on 53b189c with the corrected testbench). The plain Verilator regression of every case was not repeated on 53b189c; the eight main cases passed in its test command and CI | `scripts/run_coverage.py` on 53b189c |
 | Gate-level smoke run and four-state run | both pass (1,055 s) | `scripts/run_tb.py --gate --icarus --no-cases` on 53b189c |
 | Unit benches and the test command | all pass (the release run's `make test`; CI) | `runs/55-release-1.1`, `.ci/run` |
 | Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.0 (768 bins) and 44.1 µs (816 bins) after it: every figure ok | `scripts/measure_rates.py` on the four rate cases of the coverage run of 53b189c |
-| Line coverage of the top-level cases, 90% | not yet merged when this was written | `scripts/run_coverage.py` on 53b189c |
+| Line coverage of the top-level cases, 90% | 97.2% of 3,223 line points (118 of 119 simulations passed, above); `factor_rsqrt` 57.8%, `factor_lane` 81.8% and `reg_xing` 87.7% under 90% (known issue 12) | `scripts/run_coverage.py` on 53b189c |
 | Out of context, 163 MHz for every per-bin engine | met by every unit: front end 207.2, FFT 197.0, symbol store 208.4, estimator 233.6 / 209.9, allocation table 178.4 / 174.2, pass controller 227.2, covariance 219.0, factor engine 191.2, factor store 377.8, combiner 193.5 / 168.1 MHz (one / two layers), register port 203.0, history buffer 237.3 MHz; capture unit 325.5 MHz against 245 MHz; output link 214.7 / 211.6 MHz (datapath clock) and 155.9 / 148.7 MHz (link clock) | `make ooc` units on 53b189c, seed 1 (the factor store with the heap placer, below) |
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
 | Resources | one layer 46,858 LUTs, 858 LUT RAM blocks, 51,553 FF, 163 EBR, 110 multipliers; two layers 61,098, 1,033, 67,349, 198, 147 (table below) | `make units` on 53b189c |
@@ -133,7 +133,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 198 of the 208 EBR.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
-12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on e94516a, `runs/48-release-r22`).
+12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on 53b189c, 97.2% over all RTL).
 13. **Top-level case limits.** The cases that land an access in the first control cycle after a domain reset ends (`first_access_*`) hold the domain's reset request by a testbench force and release it in the cycle before the access, because over QSPI the host's next access reaches control about 0.75 µs after the write that ends a `DOMAIN_RESET`. The testbench counts the edges from the request to the end of each reset, which for the datapath are the synchronizer's three and the reset tree's two. They run on the RTL only, and the capture units are reached through the datapath registers, as they have no port. No case runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe, or ends a control reset in the middle of a QSPI transaction, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
 14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.
