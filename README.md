@@ -50,7 +50,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on seeds 2 to 4 (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 was still routing when this was written (43,697 arcs left after 4,000 s of routing). Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change documents and run records only.
+**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on seeds 2 to 4 (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 was still routing when this was written (43,697 arcs left after 4,000 s of routing). Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change no RTL: documents, run records, the testbench's count of the datapath reset cut, and the out-of-context placer of the factor store.
 
 | Target | Figure on 53b189c | Run |
 |---|---|---|
