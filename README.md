@@ -50,14 +50,14 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on seeds 2 to 4 (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 was still routing when this was written (43,697 arcs left after 4,000 s of routing). Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change no RTL: documents, run records, the testbench's count of the datapath reset cut, and the out-of-context placer of the factor store.
+**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on all four seeds (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 missed as well (100.48 MHz, on the register crossing), so no seed of the upgrade met. Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change no RTL: documents, run records, the testbench's count of the datapath reset cut, and the out-of-context placer of the factor store.
 
 | Target | Figure on 53b189c | Run |
 |---|---|---|
 | Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on seeds 1, 3 and 4 (datapath 146.39, 145.75 and 146.71 MHz, captures 239.92 to 283.05 MHz, no hold violation); seed 2 ended by the two-hour limit with 54 arcs left | `runs/55-release-1.1` |
-| Upgrade image: the same | **not met**: committed seed 1 still routing when this was written; seeds 2, 3 and 4 missed the datapath (111.46, 116.33, 88.50 MHz) and seed 3 capture 0 (136.78 MHz), no hold violation on any (known issue 1) | `runs/55-release-1.1` |
-| Both images from one `make release` on a clean checkout | lint, the test command and packing passed; place and route as above; the seed summary passes the shipping image and fails the upgrade; the routed crossing check failed on upgrade seed 3 (a strobe copy on its fixed site 4.38 ns from its synchronizer against 1.90 ns, known issue 21); upgrade seed 1 had no routed design for the crossing and strobe checks, and no bitstream | `runs/55-release-1.1` |
-| Routing time within half the flow's limit on every seed | shipping 632 to 1,483 s of routing (whole seeds 2,424 to 3,427 s of the 7,200 s limit), but seed 2 ended by the limit in a congestion tail; upgrade 3,557 to 4,315 s of routing (whole seeds 6,631 to 7,363 s of 14,400 s) (seed 1 still routing), with 16 to 20 processes on 15 cores; release 1.0: up to 10,264 s and seeds ended by the limit (known issue 2) | `runs/55-release-1.1`, `runs/48-release-r22` |
+| Upgrade image: the same | **not met**: seeds 1 to 4 missed the datapath (100.48, 111.46, 116.33, 88.50 MHz) and seed 3 capture 0 (136.78 MHz), no hold violation on any (known issue 1) | `runs/55-release-1.1` |
+| Both images from one `make release` on a clean checkout | lint, the test command and packing passed; place and route as above; the seed summary passes the shipping image and fails the upgrade; the routed crossing check failed on upgrade seed 3 (a strobe copy on its fixed site 4.38 ns from its synchronizer against 1.90 ns, known issue 21); 368 groups passed and 3 failed, the strobe copy bound also on upgrade seed 1 (2.26 and 3.46 ns); the strobe delays, both bitstreams and both pictures were made; `make release` exited 2 | `runs/55-release-1.1` |
+| Routing time within half the flow's limit on every seed | shipping 632 to 1,483 s of routing (whole seeds 2,424 to 3,427 s of the 7,200 s limit), but seed 2 ended by the limit in a congestion tail; upgrade 3,557 to 4,315 s of routing (seeds 2 to 4, whole seeds 6,631 to 7,363 s of 14,400 s) and 6,471 s for seed 1 (10,068 s, beyond half the limit), with 16 to 20 processes on 15 cores; release 1.0: up to 10,264 s and seeds ended by the limit (known issue 2) | `runs/55-release-1.1`, `runs/48-release-r22` |
 | Every top-level case bit-exact, the band change cases among them | every case of `tests/cases` (119 simulations, the 14 band change cases, the first-access cases and the four rate cases among them) ran under the coverage build, which has the SDRAM model behind the pins, on 53b189c in 8,404 s: 118 passed; `reset_dp_pass_768_1l` failed only on the testbench's own count of the store writes at the reset edge, which took grid-pair addresses for pass pairs (12 pairs off at 768 bins since the band change), and passes with the count corrected, as does its 816-bin two-layer twin (`scripts/run_tb.py` on 53b189c with the corrected testbench). The plain Verilator regression of every case was not repeated on 53b189c; the eight main cases passed in its test command and CI | `scripts/run_coverage.py` on 53b189c |
 | Gate-level smoke run and four-state run | both pass (1,055 s) | `scripts/run_tb.py --gate --icarus --no-cases` on 53b189c |
 | Unit benches and the test command | all pass (the release run's `make test`; CI) | `runs/55-release-1.1`, `.ci/run` |
@@ -66,7 +66,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Out of context, 163 MHz for every per-bin engine | met by every unit: front end 207.2, FFT 197.0, symbol store 208.4, estimator 233.6 / 209.9, allocation table 178.4 / 174.2, pass controller 227.2, covariance 219.0, factor engine 191.2, factor store 377.8, combiner 193.5 / 168.1 MHz (one / two layers), register port 203.0, history buffer 237.3 MHz; capture unit 325.5 MHz against 245 MHz; output link 214.7 / 211.6 MHz (datapath clock) and 155.9 / 148.7 MHz (link clock) | `make ooc` units on 53b189c, seed 1 (the factor store with the heap placer, below) |
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
 | Resources | one layer 46,858 LUTs, 858 LUT RAM blocks, 51,553 FF, 163 EBR, 110 multipliers; two layers 61,098, 1,033, 67,349, 198, 147 (table below) | `make units` on 53b189c |
-| Configuration flash with both images and a shipping fallback | not built: `make flash` needs the committed seed of both images | |
+| Configuration flash with both images and a shipping fallback | not built: the upgrade's committed seed missed; release 1.0's flash stands (`runs/48-release-r22`) | |
 | CI from a clean checkout with an empty HOME | passed on a clean clone of 53b189c in 598 s | `.ci/run` |
 
 **Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed. Figures in this table are from the runs named beside them.
@@ -122,8 +122,8 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** In the release 1.1 run (53b189c) the upgrade missed the datapath on seeds 2, 3 and 4 (111.46, 116.33 and 88.50 MHz) and capture 0 on seed 3 (136.78 MHz) while committed seed 1 was still routing (`runs/55-release-1.1`). Every worst path is a small control unit whose few cells the placer pulled across the device: history buffer 3's trigger state (8.97 ns, 7.43 ns of routing), history buffer 1's `triggered` (8.60 ns), capture 0's strobe synchronizer placed 73 tiles from its unit (7.31 ns) and the datapath register crossing's request state (11.30 ns, 10.54 ns of routing). The upgrade's regions hold the front ends, covariance, factor engine and combiner, but not the history buffers, the register crossing or the capture synchronizers, and its logic fills 77% of the device. On e94516a the upgrade had met on its committed seed and seed 4 with 0.65 and 0.30 ns of slack (`runs/48-release-r22`). The next step is to hold each history buffer's logic beside its block RAM and the crossing beside the register port, for example by sites taken from the first placement as for the hard blocks; it has not been tried.
-2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). In the release 1.1 run the shipping seeds routed in 632 to 1,483 s and the upgrade seeds in 3,557 to 4,315 s, with 333k to 400k and 772k to 863k router iterations, on a machine carrying 16 to 20 processes on 15 cores (`runs/55-release-1.1`). Shipping seed 2 was ended by the two-hour limit with 54 arcs left, its last 1,000 iterations taking 1,451 s; seed 2 was also the seed that release 1.0's limit ended, and its router log has not been analysed. The whole upgrade seeds took 6,631 to 7,363 s of their 14,400 s limit, so a machine twice as slow would reach the limit. The limits (2 h and 4 h) come from the quieter runs of `runs/52-routing-time` and have not been tried on a slower machine; a release on e94516a had failed the release rule on a machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist.
+1. **Upgrade closure.** In the release 1.1 run (53b189c) the upgrade missed the datapath on seeds 2, 3 and 4 (111.46, 116.33 and 88.50 MHz) and capture 0 on seed 3 (136.78 MHz), and committed seed 1 at 100.48 MHz (`runs/55-release-1.1`). Every worst path is a small control unit whose few cells the placer pulled across the device: history buffer 3's trigger state (8.97 ns, 7.43 ns of routing), history buffer 1's `triggered` (8.60 ns), capture 0's strobe synchronizer placed 73 tiles from its unit (7.31 ns) and the datapath register crossing's request state (9.95 ns on seed 1, 11.30 ns on seed 4, over 9 ns of routing). The upgrade's regions hold the front ends, covariance, factor engine and combiner, but not the history buffers, the register crossing or the capture synchronizers, and its logic fills 77% of the device. On e94516a the upgrade had met on its committed seed and seed 4 with 0.65 and 0.30 ns of slack (`runs/48-release-r22`). The next step is to hold each history buffer's logic beside its block RAM and the crossing beside the register port, for example by sites taken from the first placement as for the hard blocks; it has not been tried.
+2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). In the release 1.1 run the shipping seeds routed in 632 to 1,483 s and the upgrade seeds in 3,557 to 6,471 s, with 333k to 400k and 772k to 1,084k router iterations, on a machine carrying 16 to 20 processes on 15 cores (`runs/55-release-1.1`). Shipping seed 2 was ended by the two-hour limit with 54 arcs left, its last 1,000 iterations taking 1,451 s; seed 2 was also the seed that release 1.0's limit ended, and its router log has not been analysed. The whole upgrade seeds took 6,631 to 10,068 s of their 14,400 s limit, so a machine twice as slow would reach the limit: the aim of half the limit is not met. The limits (2 h and 4 h) come from the quieter runs of `runs/52-routing-time` and have not been tried on a slower machine; a release on e94516a had failed the release rule on a machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist.
 3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). In 53b189c each buffer decodes its reads from its own kept copy of the request, reads answer 5 datapath cycles after the request and the crossing samples at 6; the shipping seeds' worst paths are now 6.8 ns (capture reader to history level trigger). The history buffers' own trigger state still limits the upgrade (known issue 1).
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
@@ -142,7 +142,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
-21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops and the six reset flip-flops of each capture unit are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. On upgrade seed 3 of the release 1.1 run capture 3's strobe synchronizer was placed away from its copy's fixed tile, and the copy's untimed route took 4.38 ns against the crossing check's 1.90 ns bound, which fails that seed's crossing check (`runs/55-release-1.1`). Taking these sites from the first placement, as for the hard blocks, has not been tried. Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops and the six reset flip-flops of each capture unit are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. On upgrade seed 3 of the release 1.1 run capture 3's strobe synchronizer was placed away from its copy's fixed tile, and the copy's untimed route took 4.38 ns against the crossing check's 1.90 ns bound, which fails that seed's crossing check; upgrade seed 1 failed it for captures 1 and 3 (2.26 and 3.46 ns) (`runs/55-release-1.1`). Taking these sites from the first placement, as for the hard blocks, has not been tried. Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
 24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every routed seed of the runs of 5099e94 and 53b189c (`runs/54-release-1.1-first-attempts`, `runs/55-release-1.1`).
