@@ -64,6 +64,9 @@ REGIONS.append(("strobe_middle", r"u_strobe_input\.capture_middle", 58, 56, 72, 
 RESET_FLOPS = r"(reset_first|reset|reset_scan|reset_count|reset_write|reset_data)_TRELLIS_FF_Q$"
 REGIONS += [(f"reset{adc}", rf"~g_adc\[{adc}\]\.u_capture\.{RESET_FLOPS}", 2, y0, 15, y1)
             for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
+SYNC_FLOPS = r"(u_strobe_sync\.stages|strobe_sync)_TRELLIS_FF_Q$"
+REGIONS += [(f"sync{adc}", rf"~g_adc\[{adc}\]\.u_capture\.{SYNC_FLOPS}", 2, y0, 15, y1)
+            for adc, y0, y1 in ((1, 23, 33), (0, 35, 45), (2, 47, 56), (3, 57, 67))]
 if image == "upgrade":
     REGIONS += [
         ("fft", r"u_datapath\.g_unit\[\d\]\.", 0, 0, 50, 95),
@@ -73,9 +76,11 @@ if image == "upgrade":
     ]
 
 HARD_ONLY = {"fft", "cov"}              # regions that take only their units' hard blocks
-FIXED_REGIONS = {name for name, *_ in REGIONS if name.startswith(("strobe", "reset"))}
+FIXED_REGIONS = {name for name, *_ in REGIONS if name.startswith(("strobe", "reset", "sync"))}
 RESET_REGIONS = {f"reset{adc}" for adc in range(4)}
 RESET_FLOP_COUNT = 6                    # flip-flops held in each reset region
+SYNC_REGIONS = {f"sync{adc}" for adc in range(4)}
+SYNC_FLOP_COUNT = 2                     # both stages of the strobe synchronizer
 HARD_BLOCKS = {"MULT18X18D", "DP16KD"}
 SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D", "DP16KD"}
 PLACED_TYPES = SEQUENTIAL | {"TRELLIS_COMB"}
@@ -240,10 +245,10 @@ for cell_name, region in list(region_of.items()):
     if region in HARD_ONLY and cells[cell_name].type not in HARD_BLOCKS:
         assign(cell_name, None)
 
-# The reset regions hold their flip-flops only. A LUT that the reset flops feed stays free, and
-# one that is placed with a reset flop makes the link check below fail.
+# The reset and synchronizer regions hold their flip-flops only. A LUT that these flops feed stays
+# free, and one that is placed with such a flop makes the link check below fail.
 for cell_name, region in list(region_of.items()):
-    if region in RESET_REGIONS and cells[cell_name].type != "TRELLIS_FF":
+    if region in RESET_REGIONS | SYNC_REGIONS and cells[cell_name].type != "TRELLIS_FF":
         assign(cell_name, None)
 
 # The packer may put the constant driver of a reset copy's data input in its slice, and that
@@ -264,7 +269,7 @@ for cell_name, region in region_of.items():
     if region is not None:
         if region not in FIXED_REGIONS:
             ctx.constrainCellToRegion(cell_name, region)
-        if region not in RESET_REGIONS or cells[cell_name].type == "TRELLIS_FF":
+        if region not in RESET_REGIONS | SYNC_REGIONS or cells[cell_name].type == "TRELLIS_FF":
             counts[region] += 1
         demand[(region, cells[cell_name].type)] += 1
 
@@ -301,6 +306,9 @@ for name, *_ in REGIONS:
     if name in RESET_REGIONS and counts[name] != RESET_FLOP_COUNT:
         raise RuntimeError(f"floorplan: region {name} holds {counts[name]} cells, expected "
                            f"the {RESET_FLOP_COUNT} reset flip-flops of its capture unit")
+    if name in SYNC_REGIONS and counts[name] != SYNC_FLOP_COUNT:
+        raise RuntimeError(f"floorplan: region {name} holds {counts[name]} cells, expected "
+                           f"the {SYNC_FLOP_COUNT} strobe synchronizer flip-flops of its capture unit")
 
 
 # FIXED FLIP-FLOPS

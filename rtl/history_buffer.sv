@@ -46,6 +46,7 @@ module history_buffer
   logic        loss_enable;            // HIST_CTRL[3]
   logic [1:0]  select;                 // HIST_CTRL[5:4]
   logic [9:0]  post_count;             // HIST_CTRL[25:16]
+  logic        post_zero;              // post_count == 0
   logic [11:0] threshold;
   logic [12:0] threshold_neg;          // -threshold, for the level compare
 
@@ -54,6 +55,7 @@ module history_buffer
   logic        loss_enable_s   = 1'b1 ^ MASK[0];
   logic [1:0]  select_s        = 2'd0 ^ MASK[1:0];
   logic [9:0]  post_count_s    = 10'd512 ^ MASK[9:0];
+  logic        post_zero_s     = 1'b0 ^ MASK[0];
   logic [11:0] threshold_s     = 12'd2047 ^ MASK[11:0];
   logic [12:0] threshold_neg_s = 13'h1801 ^ MASK[12:0];
   /* verilator lint_on PROCASSINIT */
@@ -62,6 +64,7 @@ module history_buffer
   assign loss_enable   = loss_enable_s ^ MASK[0];
   assign select        = select_s ^ MASK[1:0];
   assign post_count    = post_count_s ^ MASK[9:0];
+  assign post_zero     = post_zero_s ^ MASK[0];
   assign threshold     = threshold_s ^ MASK[11:0];
   assign threshold_neg = threshold_neg_s ^ MASK[12:0];
 
@@ -94,6 +97,7 @@ module history_buffer
       loss_enable_s  <= wdata_q[3] ^ MASK[0];
       select_s       <= wdata_q[5:4] ^ MASK[1:0];
       post_count_s   <= wdata_q[25:16] ^ MASK[9:0];
+      post_zero_s    <= (wdata_q[25:16] == 10'd0) ^ MASK[0];
     end
     if (thresh_write) begin
       threshold_s     <= wdata_q[11:0] ^ MASK[11:0];
@@ -133,10 +137,15 @@ module history_buffer
   // state has power-up values and no reset, so a frozen capture survives a datapath reset and
   // only the host re-arms it. The reset stops tick, the triggers and the register port, so these
   // flops simply hold while it lasts.
+  //
+  // last_write is triggered && remaining == 0, kept as a flop of its own. The write enable and the
+  // next state then come from flops, because the trigger inputs pull some of these flops away
+  // from the buffer's EBR, and the compare placed between them limited the datapath clock.
   /* verilator lint_off PROCASSINIT */
   logic [9:0] write_address = '0;
   logic [9:0] remaining     = '0;
   logic       triggered     = 1'b0;
+  logic       last_write    = 1'b0;
   logic       frozen        = 1'b0;
   logic       full          = 1'b0;
   logic [2:0] cause         = CAUSE_NONE;
@@ -146,26 +155,31 @@ module history_buffer
     if (arm) begin
       write_address <= '0;
       triggered     <= 1'b0;
+      last_write    <= 1'b0;
       frozen        <= 1'b0;
       full          <= 1'b0;
       cause         <= CAUSE_NONE;
     end else begin
       if (!triggered && (host_trigger || trigger_in)) begin
-        triggered <= 1'b1;
-        remaining <= post_count;
-        cause     <= host_trigger ? CAUSE_HOST
-                   : level_hit    ? CAUSE_LEVEL
-                   : loss_hit     ? CAUSE_LOSS
-                   :                CAUSE_OTHER;
+        triggered  <= 1'b1;
+        remaining  <= post_count;
+        last_write <= post_zero;
+        cause      <= host_trigger ? CAUSE_HOST
+                    : level_hit    ? CAUSE_LEVEL
+                    : loss_hit     ? CAUSE_LOSS
+                    :                CAUSE_OTHER;
       end
 
       if (tick && !frozen) begin
-        if (triggered && remaining == 10'd0) begin
+        if (last_write) begin
           frozen <= 1'b1;
         end else begin
           write_address <= write_address + 10'd1;
           if (write_address == 10'h3FF) full <= 1'b1;
-          if (triggered) remaining <= remaining - 10'd1;
+          if (triggered) begin
+            remaining  <= remaining - 10'd1;
+            last_write <= (remaining == 10'd1);
+          end
         end
       end
     end
@@ -207,7 +221,7 @@ module history_buffer
 
   assign selected = (select == ANTENNA);
 
-  assign write_enable   = tick && !frozen && !(triggered && remaining == 10'd0);
+  assign write_enable   = tick && !frozen && !last_write;
   assign sample_request = rd_valid_q && !rd_write_q && selected && rd_addr_q[11:10] == 2'b11;
 
   // The host reads a frozen buffer. A read of index 0 from a buffer that is not frozen when the

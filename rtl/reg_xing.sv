@@ -104,6 +104,8 @@ module reg_xing #(
   // DOMAIN SIDE
   logic       req_seen;
   logic [3:0] wake;                                // domain cycles since reset release, saturating
+  logic       issue;                               // request taken, rq_valid next cycle
+  logic       accept;
   logic [READ_DELAY-1:0] pending;                  // rq_valid delayed, read data taken at the last stage
 
   /* verilator lint_off PROCASSINIT */
@@ -123,10 +125,16 @@ module reg_xing #(
   assign epoch = epoch_q;
   assign ack   = ack_q;
 
+  // A new request is taken one cycle before rq_valid, so that the enable of the rq_* registers is
+  // a flop. The register port fans out over the whole device, and the decision decoded in the
+  // same cycle reached those enables through two routes across it.
+  assign accept = domain_ready && req_seen != last_seen && pending == '0 && !rq_valid && !issue;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wake         <= '0;
       domain_ready <= 1'b0;
+      issue        <= 1'b0;
       pending      <= '0;
       rq_valid     <= 1'b0;
       rq_write     <= 1'b0;
@@ -138,8 +146,9 @@ module reg_xing #(
       if (wake == 4'(READY_GAP)) domain_ready <= 1'b1;
 
       rq_valid <= 1'b0;
+      issue    <= accept;
       pending  <= {pending[READ_DELAY-2:0], rq_valid};
-      if (domain_ready && req_seen != last_seen && pending == '0 && !rq_valid) begin
+      if (issue) begin
         rq_valid <= 1'b1;
         rq_write <= held_write;
         rq_addr  <= held_addr;
@@ -156,7 +165,7 @@ module reg_xing #(
     if (!rst && !domain_ready && wake >= 4'(START_GAP)) begin
       last_seen <= req_seen;
       ack_q     <= req_seen;
-    end else if (!rst && domain_ready && req_seen != last_seen && pending == '0 && !rq_valid) begin
+    end else if (!rst && accept) begin
       last_seen <= req_seen;
     end else if (!rst && pending[READ_DELAY-1]) begin
       ack_q <= last_seen;

@@ -277,10 +277,10 @@ module tb_reg_xing;
       shadow_known[d] = 1'b1;
     end
 
-    // ready 8 cycles after the release, seen by control through two flops, one cycle to start
-    // and the request through two domain flops
-    low = 12 + int'($floor(2.0 * CTRL_PERIOD / domain_period[d]));
-    bound = 9 + 3 + int'($ceil(4.0 * CTRL_PERIOD / domain_period[d]));
+    // ready 8 cycles after the release, seen by control through two flops, one cycle to start,
+    // the request through two domain flops and one cycle to take it
+    low = 13 + int'($floor(2.0 * CTRL_PERIOD / domain_period[d]));
+    bound = 9 + 4 + int'($ceil(4.0 * CTRL_PERIOD / domain_period[d]));
     if (first_access[d] < low || first_access[d] > bound)
       fail($sformatf("domain %0d: first access after the reset landed in cycle %0d, expected %0d to %0d", d,
                      first_access[d], low, bound));
