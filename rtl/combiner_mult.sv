@@ -12,6 +12,13 @@ module combiner_mult #(
 );
 
 `ifdef SYNTHESIS
+  // The reset comes from a zero LUT of its own and the unused controls are left open. On the
+  // shared constant net these pins were routed last from one far LUT and stalled router1.
+  logic reset_tie;
+
+  (* keep *)
+  LUT4 #(.INIT(16'h0000)) u_reset_tie (.A(), .B(), .C(), .D(), .Z(reset_tie));
+
   // synth_ecp5 leaves multiplier registers in the fabric, so the cell is placed by hand
   MULT18X18D #(
     .REG_INPUTA_CLK   (REG_A ? "CLK0" : "NONE"),
@@ -20,9 +27,9 @@ module combiner_mult #(
     .REG_OUTPUT_CLK   ("CLK0"),
     .GSR              ("DISABLED")
   ) dsp (
-    .CLK0 (clk), .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
-    .CE0 (1'b1), .CE1 (1'b1), .CE2 (1'b1), .CE3 (1'b1),
-    .RST0 (1'b0), .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+    .CLK0 (clk), .CLK1 (), .CLK2 (), .CLK3 (),
+    .CE0 (1'b1), .CE1 (), .CE2 (), .CE3 (),
+    .RST0 (reset_tie), .RST1 (), .RST2 (), .RST3 (),
     .SIGNEDA (SIGNED_A), .SIGNEDB (SIGNED_B), .SOURCEA (1'b0), .SOURCEB (1'b0),
     .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]),
     .A8(a[8]), .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]),

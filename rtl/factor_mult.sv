@@ -31,6 +31,13 @@ module factor_mult #(
   // then misses 163 MHz.
   logic [35:0] product_dsp;
 
+  // The reset comes from a zero LUT of its own and the unused controls are left open. On the
+  // shared constant net these pins were routed last from one far LUT and stalled router1.
+  logic reset_tie;
+
+  (* keep *)
+  LUT4 #(.INIT(16'h0000)) u_reset_tie (.A(), .B(), .C(), .D(), .Z(reset_tie));
+
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTB_CLK   ("CLK0"),
@@ -38,9 +45,9 @@ module factor_mult #(
     .REG_OUTPUT_CLK   ("CLK0"),
     .GSR              ("DISABLED")
   ) dsp (
-    .CLK0 (clk), .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
-    .CE0 (1'b1), .CE1 (1'b1), .CE2 (1'b1), .CE3 (1'b1),
-    .RST0 (1'b0), .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+    .CLK0 (clk), .CLK1 (), .CLK2 (), .CLK3 (),
+    .CE0 (1'b1), .CE1 (), .CE2 (), .CE3 (),
+    .RST0 (reset_tie), .RST1 (), .RST2 (), .RST3 (),
     .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
     .A0(a_sel[0]), .A1(a_sel[1]), .A2(a_sel[2]), .A3(a_sel[3]), .A4(a_sel[4]), .A5(a_sel[5]),
     .A6(a_sel[6]), .A7(a_sel[7]), .A8(a_sel[8]), .A9(a_sel[9]), .A10(a_sel[10]),

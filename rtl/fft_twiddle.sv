@@ -49,6 +49,13 @@ module fft_twiddle #(
   // The DSP's own input and output registers are used, because synth_ecp5 leaves multiplier
   // registers in the fabric and the fabric-to-DSP routing then misses 163 MHz
   for (genvar m = 0; m < 4; m++) begin : g_dsp
+    // The reset comes from a zero LUT of its own and the unused controls are left open. On the
+    // shared constant net these pins were routed last from one far LUT and stalled router1.
+    logic reset_tie;
+
+    (* keep *)
+    LUT4 #(.INIT(16'h0000)) u_reset_tie (.A(), .B(), .C(), .D(), .Z(reset_tie));
+
     MULT18X18D #(
       .REG_INPUTA_CLK   ("CLK0"),
       .REG_INPUTB_CLK   ("CLK0"),
@@ -56,9 +63,9 @@ module fft_twiddle #(
       .REG_OUTPUT_CLK   ("CLK0"),
       .GSR              ("DISABLED")
     ) dsp (
-      .CLK0 (clk), .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
-      .CE0 (1'b1), .CE1 (1'b1), .CE2 (1'b1), .CE3 (1'b1),
-      .RST0 (1'b0), .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+      .CLK0 (clk), .CLK1 (), .CLK2 (), .CLK3 (),
+      .CE0 (1'b1), .CE1 (), .CE2 (), .CE3 (),
+      .RST0 (reset_tie), .RST1 (), .RST2 (), .RST3 (),
       .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
       .A0(operand_a[m][0]), .A1(operand_a[m][1]), .A2(operand_a[m][2]), .A3(operand_a[m][3]), .A4(operand_a[m][4]), .A5(operand_a[m][5]),
       .A6(operand_a[m][6]), .A7(operand_a[m][7]), .A8(operand_a[m][8]), .A9(operand_a[m][9]), .A10(operand_a[m][10]), .A11(operand_a[m][11]),
