@@ -56,7 +56,7 @@ Architecture review
      - serious
      - A datapath reset clears the toggle receiver's last-seen bit while the request is 1, so the next write is reported done but never executed, or the last one is repeated. A capture reset moves the Gray write pointer from 22 to 0 in one step, and the reader can see 31.
      - Receivers load last-seen from the synchronized request when their reset ends. Control tracks each domain's ready state, holds accesses until it is ready and ends an access caught by a reset with an error. The datapath runs the FIFO restart from the settled write pointer.
-     - ``cap_reset_768_1l``, ``dp_reset_768_1l``, ``link_reset_768_1l``, ``sdram_reset_768_1l`` and ``ctrl_reset_768_1l`` reset one domain alone in mid-traffic, read during the reset (error bit expected) and access the domain right after the release. The ``first_access_*`` cases (datapath, link, SDRAM, each capture unit and control, at 768 bins with one layer and 816 bins with two) land a read of a known value and a write, each in the first control cycle after a reset of that domain ends, and require both to complete normally with the traffic around them bit-exact. A release by a host write is followed by the host's next access only one QSPI transaction later, so the testbench holds the domain's reset request past the clearing write, lets it go so that the reset ends in the control cycle before the access, and asserts that it did. The testbench also asserts in every case that no request reaches a domain during its reset and that the first one after the release lands at least 10 domain cycles after it (19 to 22 in the ``first_access_*`` cases), and the unit bench ``tb_reg_xing`` (register bus, crossings and the datapath register port) presents an access in the first control cycle after each domain's release at random reset phases, which completes normally 18 to 22 domain cycles later. ``reset_dp_pass_768_1l`` resets the datapath in the middle of a pass, and ``reset_ctrl_odd_768_1l`` starts a QSPI read in the first control cycle after a control reset.
+     - ``cap_reset_768_1l``, ``dp_reset_768_1l``, ``link_reset_768_1l``, ``sdram_reset_768_1l`` and ``ctrl_reset_768_1l`` reset one domain alone in mid-traffic, read during the reset (error bit expected) and access the domain right after the release. The ``first_access_*`` cases (datapath, link, SDRAM, each capture unit and control, at 768 bins with one layer and 816 bins with two) land a read of a known value and a write, each in the first control cycle after a reset of that domain ends, and require both to complete normally with the traffic around them bit-exact. A release by a host write is followed by the host's next access only one QSPI transaction later, so the testbench holds the domain's reset request past the clearing write, lets it go so that the reset ends in the control cycle before the access, and asserts that it did. The testbench also asserts in every case that no request reaches a domain during its reset and that the first one after the release lands at least 10 domain cycles after it (20 to 23 in the ``first_access_*`` cases), and the unit bench ``tb_reg_xing`` (register bus, crossings and the datapath register port) presents an access in the first control cycle after each domain's release at random reset phases, which completes normally 19 to 23 domain cycles later. ``reset_dp_pass_768_1l`` resets the datapath in the middle of a pass, and ``reset_ctrl_odd_768_1l`` starts a QSPI read in the first control cycle after a control reset.
    * - DR-9
      - serious
      - Slots indexed by symbol mod 3 are reused after two symbols at a frame wrap and lose symbols 30 and 31 at long latencies. With a free-running index, a link reset alone sends symbol n − 1 as symbol n, marked valid.

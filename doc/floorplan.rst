@@ -128,6 +128,13 @@ Every seed is placed twice. ``flow/pnr.sh`` first places the netlist without rou
 
 The static placer fixes the hard blocks first, one at a time, while the logic is still overlapping, and a block whose row is full near its solver position goes to the nearest free site in any direction. On the netlists of the twenty-second release run this had put single multipliers across the device from their operands (a combiner multiplier at (18, 34) with its operands near (90, 57) on shipping seed 2), and router1 spent 60 to 85% of its search on the arcs into the rows beside the full multiplier row. With the assigned sites the mean distance from a multiplier input to its driver fell from 23.1 to 11.3 tiles on shipping seed 1, and the slowest seed routed in 2,153 s (shipping) and 5,227 s (upgrade) instead of more than 9,586 and 8,915 s (``runs/52-routing-time``).
 
+Multiplier control pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every multiplier clocks, enables and resets its registers from CLK0, CE0 and RST0. CLK1 to CLK3, CE1 to CE3 and RST1 to RST3 are left open, and RST0 is driven by a kept LUT4 with INIT 0 of its own (``u_reset_tie``) rather than by the constant. RST0 stays driven because nextpnr ties off no open clock, enable or reset pin of a DSP in the bitstream.
+
+With the pins tied to constants, the packer drove RST0, CLK1, SOURCEA and SOURCEB of every multiplier from the one constant-0 net (1,656 sinks from a single LUT). router1 routes a net without timing last, so the arcs into the multiplier rows came at the very end, when rows 34 and 58 were full at x 80 to 120, and each search flooded the net's whole tree across the device. On shipping seed 2 of 53b189c, whose constant LUT was placed at (10, 17), these arcs took 99.7% of the router's search from iteration 401,000, the DSP tiles' JLSR0 and JCLK1 wires were fought over, and the last 1,000 iterations took 1,451 s before the flow's limit ended the seed with 54 arcs left. The same netlist with each RST0 tied locally routed that seed in 422 s (346,601 iterations, datapath 146.82 MHz). SOURCEA, SOURCEB, SIGNEDA, SIGNEDB and CE0 stay on the shared constants, which routed without trouble there.
+
 Upgrade regions
 ~~~~~~~~~~~~~~~
 

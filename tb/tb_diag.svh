@@ -820,8 +820,9 @@ task automatic write_at_frame_start(input int frame, input logic [15:0] address,
   force dut.g_xing[1].u_xing.u_req.stages = {request, request};
 
   // The stages take the toggle at the first edge after the let-go and pass it on at the second,
-  // and the third raises rq_valid, which must be the edge that opens the frame-start cycle.
-  let_go = close - 3.5 * dp_period;
+  // the crossing takes the request at the third, and the fourth raises rq_valid, which must be
+  // the edge that opens the frame-start cycle.
+  let_go = close - 4.5 * dp_period;
   fork
     qspi_write(address, data);
     begin
