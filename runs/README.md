@@ -42,6 +42,8 @@ Each folder records one run that decided something: its commit, the command, rep
 | `53-pnr-band-change` | c97e78d (band change and timing fixes, two placements per seed) | both | shipping seeds 1 and 2 met (140.08, 132.77 MHz), seed 3 missed on the history read enable, seed 4 stalled in legalisation; upgrade seed 2 missed (113.90 MHz) on a history read enable, seeds 1, 3 and 4 unfinished | history read request to be registered before the EBR |
 | `54-release-1.1-first-attempts` | 178f41f, 5099e94, `make release` from clean clones | both | 178f41f: four of eight first placements stalled in strict legalisation (held flip-flops with no tile of their clock and reset), stopped; 5099e94 with those flip-flops on fixed sites: every placement legalised, shipping seeds 2 to 4 met (134.16 to 148.99 MHz) and the committed seed 1 missed (120.79 MHz) on a history read decode shared by synthesis; upgrade figures in the record | each history buffer decodes from its own kept copy of the request; release run of 53b189c |
 | `55-release-1.1` | 53b189c, `make release` from a clean clone | both | shipping met on seeds 1, 3 and 4 (146.39 to 146.71 MHz), seed 2 ended by the two-hour limit; upgrade missed the datapath on all four seeds (88.50 to 116.33 MHz, committed seed 100.48 MHz) on history buffer, register crossing and capture synchronizer cells pulled across the device; crossing check failed on upgrade seeds 1 and 3 (strobe copies on their fixed sites) | upgrade control units to be held by their logic |
+| `56-ship-seed2-routing-tail` | 53b189c netlist, shipping seed 2 repeated with the router's debug output | shipping | the tail that ended seed 2 is the constant-0 net's arcs into the multipliers' RST0 and CLK1, routed last from one LUT at (10, 17) into the full rows 34 and 58 (99.7% of the search after iteration 401,000); the same netlist with a local zero LUT on each RST0 routed in 422 s | multiplier resets from local zero LUTs, unused controls open (fabca38) |
+| `57-release-1.1-f5ef68d` | f5ef68d, `make release` from a clean clone | both | shipping met on all four seeds (139.84 to 149.30 MHz, routing 498 to 716 s); upgrade missed the datapath on all four (95.99 to 119.39 MHz) and captures 1 and 2 on seed 4, each on a single register that the legaliser put 63 to 129 tiles from its logic; crossing check clean (424 groups) | crossing, history trigger and strobe synchronizer fixes kept; upgrade legalisation displacement open |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
