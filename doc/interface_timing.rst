@@ -390,7 +390,7 @@ The slave samples ``qspi_sck``, ``qspi_cs_n`` and ``qspi_io`` with two flops eac
      -
      - T ≥ 100 ns, SCK at most 10 MHz, duty cycle 45 % to 55 %
 
-The read latency L, from the bus access to the slave's read data, was measured at 10 to 11 control cycles for the datapath, link and SDRAM crossings in a testbench of ``control`` and three ``reg_xing`` with the domain clocks at 122.88, 92.16 and 100 MHz. Synchronizer metastability can add one domain cycle and one control cycle, so we budget 13. The datapath crossing has since taken its read data three datapath cycles later (``READ_DELAY`` 6 instead of 3), which is 24.41 ns, up to two 20 ns control cycles. This was not measured again. With L = 15 the read bound gives T > 90 ns, so the result below is unchanged. The same testbench, sweeping the SCK period with the assumed pad delays, made 150 writes and 300 reads without an error at 78 and 100 ns and failed at 74 ns and below, which agrees with the 75 ns response bound. At 10 MHz the margins are 20 ns on the read latency (4 control cycles) and 25 ns on the response. The control section counts a whole control cycle more for a metastable SCK flop and gets T > 93 ns for the response. A flop can only go metastable when the edge falls inside its aperture, so the extra cycle is not needed, but both bounds give the same 10 MHz.
+The read latency L, from the bus access to the slave's read data, was measured at 10 to 11 control cycles for the datapath, link and SDRAM crossings in a testbench of ``control`` and three ``reg_xing`` with the domain clocks at 122.88, 92.16 and 100 MHz. Synchronizer metastability can add one domain cycle and one control cycle, so we budget 13. The datapath crossing has since taken its read data four datapath cycles later (``READ_DELAY`` 6 instead of 3, and a cycle to take the request before ``rq_valid``), which is 32.55 ns and still up to two 20 ns control cycles, and the link and SDRAM crossings one domain cycle later (10.85 and 10 ns, one control cycle). This was not measured again. With L = 15 the read bound gives T > 90 ns, so the result below is unchanged. The same testbench, sweeping the SCK period with the assumed pad delays, made 150 writes and 300 reads without an error at 78 and 100 ns and failed at 74 ns and below, which agrees with the 75 ns response bound. At 10 MHz the margins are 20 ns on the read latency (4 control cycles) and 25 ns on the response. The control section counts a whole control cycle more for a metastable SCK flop and gets T > 93 ns for the response. A flop can only go metastable when the edge falls inside its aperture, so the extra cycle is not needed, but both bounds give the same 10 MHz.
 
 ``qspi_cs_n`` must stay high for at least 100 ns between transactions, and an access that waits longer than 16 control cycles for its domain ends with an error, as the control section describes.
 

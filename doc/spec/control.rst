@@ -147,7 +147,7 @@ Crossings
 The control side starts an access with a one-cycle ``start`` and gets a one-cycle ``done``, with ``error`` and ``rdata`` valid in the same cycle. A ``start`` while ``ready`` is low ends at once with an error, because ready can fall between the caller's test and its start.
 
 - Control holds the address, data and direction in flops and flips a request toggle. These flops are never reset.
-- The domain synchronizes the toggle with two flops. When it differs from its last-seen value, the domain registers the held fields and strobes ``rq_valid``. ``READ_DELAY`` cycles later it takes ``rq_rdata`` into a holding register and sets its acknowledge toggle equal to the request.
+- The domain synchronizes the toggle with two flops. When it differs from its last-seen value, the domain takes the request, and one cycle later it registers the held fields and strobes ``rq_valid``. The enables of the request registers therefore come from a flop, because the register port reaches units across the whole device. ``READ_DELAY`` cycles later it takes ``rq_rdata`` into a holding register and sets its acknowledge toggle equal to the request.
 - Control synchronizes the acknowledge. When it equals the request, control takes the held read data, which has been stable since before the acknowledge changed, and ends the access.
 - The domain also sends a ready level and an epoch toggle. Ready is cleared by the domain reset and set 8 domain cycles after it ends. The epoch flips on the first cycle after the reset ends, and 4 cycles later the last-seen value and the acknowledge are loaded from the synchronized request. They hold their values during the reset.
 - Control ends an access with an error when it sees ready low or an epoch change during the access, or after 200 control cycles (4 µs) without an acknowledge.
