@@ -135,6 +135,13 @@ Every multiplier clocks, enables and resets its registers from CLK0, CE0 and RST
 
 With the pins tied to constants, the packer drove RST0, CLK1, SOURCEA and SOURCEB of every multiplier from the one constant-0 net (1,656 sinks from a single LUT). router1 routes a net without timing last, so the arcs into the multiplier rows came at the very end, when rows 34 and 58 were full at x 80 to 120, and each search flooded the net's whole tree across the device. On shipping seed 2 of 53b189c, whose constant LUT was placed at (10, 17), these arcs took 99.7% of the router's search from iteration 401,000, the DSP tiles' JLSR0 and JCLK1 wires were fought over, and the last 1,000 iterations took 1,451 s before the flow's limit ended the seed with 54 arcs left. The same netlist with each RST0 tied locally routed that seed in 422 s (346,601 iterations, datapath 146.82 MHz). SOURCEA, SOURCEB, SIGNEDA, SIGNEDB and CE0 stay on the shared constants, which routed without trouble there.
 
+Control sets
+~~~~~~~~~~~~
+
+An ECP5 logic slice holds one clock, one clock enable and one LSR net for both of its flip-flops, and the static placer's strict legalisation rips up only the cell on the site that it tries. The RTL resets its registers asynchronously from kept reset copies (clock and reset plan, Resets), and ``synth_ecp5``'s flip-flop mapping also turns every conditional load of a constant, such as a counter's clear or a flag's set, into a synchronous set or reset on LSR. Each such condition is an LSR net of its own: 433 in the upgrade of fabca38, 237 of them with 8 loads or fewer. A flip-flop whose LSR net is rare near its solver position finds no compatible slice there and is moved until one is found. In the release run of fabca38 strict legalisation added 202,578 to 234,037 to the upgrade's placed wirelength, 1,204 flip-flops of seed 1 ended 40 tiles or more from the cell that drives them, and every upgrade seed missed the datapath on one such register (``runs/58-release-1.1-fabca38``).
+
+``flow/synth.tcl`` and ``flow/ooc.tcl`` therefore run ``synth_ecp5`` up to its ``map_ffs`` step, legalise the flip-flops with ``dfflegalize`` to the cells that step allows except ``$_SDFF_`` and ``$_SDFFE_``, and run the rest of ``synth_ecp5``. A synchronous set or reset becomes logic in front of D, and only the asynchronous resets reach LSR: 68 LSR nets in both images of 38185f0, 21 of them with 8 loads or fewer. The RTL and its behaviour are unchanged. The gate-level netlist, the unit resource count and the out-of-context stand-in synthesis use the same step. On the upgrade netlist of fabca38 the mapping added 2,462 LUT4 and 251 CCU2C, and placement-only runs gave 116,955 to 124,896 of added wirelength on four first placements and 654 far flip-flops on seed 1, whose placer estimate rose from 76.30 to 94.98 MHz (``runs/59-upgrade-sync-reset-trial``).
+
 Upgrade regions
 ~~~~~~~~~~~~~~~
 

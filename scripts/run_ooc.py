@@ -83,7 +83,10 @@ def synthesize(unit, src, out, timeout):
         sources = " ".join(sorted(glob.glob(os.path.join(src, "rtl", "*.sv"))))
         script = (f"read_slang {os.path.join(ROOT, 'flow', 'ooc_stand_ins.sv')} {params} "
                   f"--top {unit['top']} {sources}; "
-                  f"synth_ecp5 -top {unit['top']} -nowidelut -json {netlist}; "
+                  f"synth_ecp5 -top {unit['top']} -nowidelut -run :map_ffs; "
+                  # the flip-flop mapping of flow/ooc.tcl: synchronous resets as logic in front of D
+                  "dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r; "
+                  f"synth_ecp5 -top {unit['top']} -nowidelut -run map_ffs: -json {netlist}; "
                   f"tee -q -o {os.path.join(out, 'stat.txt')} stat")
         status = run(["yosys", "-q", "-p", script], src, log, timeout)
     else:

@@ -602,7 +602,10 @@ def gate_netlist(folder, layers):
     sources = " ".join(str(path) for path in design_files())
     stubs = primitive_stubs(folder, design_files())
     netlist = folder / "cambric_top_net.v"
-    if not yosys("read_slang -v %s %s --top cambric_top -G LAYERS=%d; synth_ecp5 -top cambric_top; "
+    # The flip-flop mapping of flow/synth.tcl: synchronous resets as logic in front of D.
+    if not yosys("read_slang -v %s %s --top cambric_top -G LAYERS=%d; synth_ecp5 -top cambric_top -run :map_ffs; "
+                 "dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r; "
+                 "synth_ecp5 -top cambric_top -run map_ffs:; "
                  "tee -o %s stat; %s; write_verilog -noattr %s"
                  % (stubs, sources, layers, folder / "stat.txt", model_parameters(), netlist),
                  folder / "synth.log"):

@@ -39,7 +39,10 @@ def synthesize(layers, folder, root):
     script = folder / "hier.ys"
     script.write_text(
         "read_slang -v %s --keep-hierarchy -G LAYERS=%d --top cambric_top %s\n"
-        "synth_ecp5 -noflatten -top cambric_top -json %s\n" % (primitives, layers, " ".join(sources), netlist))
+        # the flip-flop mapping of flow/synth.tcl: synchronous resets as logic in front of D
+        "synth_ecp5 -noflatten -top cambric_top -run :map_ffs\n"
+        "dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r\n"
+        "synth_ecp5 -noflatten -top cambric_top -run map_ffs: -json %s\n" % (primitives, layers, " ".join(sources), netlist))
     with open(folder / "yosys.log", "w") as log:
         result = subprocess.run(["yosys", "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT,
                                 cwd=root, env=dict(os.environ, TMPDIR="/tmp"))
