@@ -114,6 +114,47 @@ def region_by_name(cell_name):
 cells = {}
 for cell_name, cell in ctx.cells:
     cells[cell_name] = cell
+
+# CONSTANT DATA
+# The packer gives each constant's flip-flops their data on M, except the first flip-flop that it
+# finds on the constant's net, which keeps the constant's LUT on DI and so must share that LUT's
+# slice. Which flip-flop that is changes with the netlist: in the shipping image of 38185f0 it was
+# a capture reset copy that is fixed alone in its tile below. Each such flip-flop takes its
+# constant on M like the others, which leaves the constant LUTs free.
+CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+
+
+def constant_on_di(cell):
+    for port_name, port in cell.ports:
+        if str(port_name) == "DI" and port.net is not None and port.net.name in CONSTANT_NETS:
+            return port.net.name
+    return None
+
+
+def port_net(cell, wanted):
+    for port_name, port in cell.ports:
+        if str(port_name) == wanted:
+            return port.net
+    return None
+
+
+for cell_name, cell in cells.items():
+    if cell.type != "TRELLIS_FF":
+        continue
+    constant = constant_on_di(cell)
+    if constant is None:
+        continue
+    if port_net(cell, "M") is not None:
+        raise RuntimeError(f"floorplan: {cell_name} has a constant on DI and a net on M")
+    ctx.disconnectPort(cell_name, "DI")
+    has_m = False
+    for port_name, _ in cell.ports:
+        has_m = has_m or str(port_name) == "M"
+    if not has_m:
+        cell.addInput("M")
+    ctx.connectPort(constant, cell_name, "M")
+    print(f"floorplan: {cell_name} takes {constant} on M instead of DI")
+
 region_of = {}
 for cell_name, cell in cells.items():
     if cell.type in PLACED_TYPES:
