@@ -117,7 +117,7 @@ The static placer's final refinement can move a held cell out of its region. Whe
 Fixed flip-flops
 ~~~~~~~~~~~~~~~~
 
-The five strobe flip-flops, the 24 capture reset flip-flops and the eight strobe synchronizer flip-flops are no longer constrained to their regions. ``flow/floorplan.py`` binds each of them to a site before both placements of a seed, in the logic tile nearest its region's centre that no other fixed group has taken: one tile for each strobe copy (datapath clock, no reset), one for each unit's ``reset_first`` (its capture clock and the capture reset) and one for the unit's five copies (its capture clock and ``reset_first`` as reset). nextpnr accepts only one clock net and one LSR net for all eight flip-flops of a logic tile, and the static placer's strict legalisation rips up only the cell on the site that it tries, not the other flip-flops of that tile. A cell held to a region whose tiles all carry flip-flops of other clock or reset nets therefore has no legal site, and the search for it does not end. On the netlist with the datapath reset tree (clock and reset plan, Resets), which gives the datapath units near the ADC pins reset nets of their own, four of the eight first placements of a release attempt stayed in strict legalisation for more than 20 minutes and were stopped, and one second placement of the run before had stalled the same way (``runs/54-release-1.1-first-attempts``). A bound cell is not legalised, so this cannot happen to it. The tiles are fixed by the regions above, at x 7 to 9 in the middle rows of each ADC's pin range and at (65, 66) for the middle strobe stage, whatever the seed. The script stops if a fixed flip-flop shares a slice group with another cell, which it does not in either image, since the copies take their constant data on the M input.
+The five strobe flip-flops, the 24 capture reset flip-flops and the eight strobe synchronizer flip-flops are no longer constrained to their regions. ``flow/floorplan.py`` binds each of them to a site before both placements of a seed, in the logic tile nearest its region's centre that no other fixed group has taken: one tile for each strobe copy (datapath clock, no reset), one for each unit's ``reset_first`` (its capture clock and the capture reset) and one for the unit's five copies (its capture clock and ``reset_first`` as reset). nextpnr accepts only one clock net and one LSR net for all eight flip-flops of a logic tile, and the static placer's strict legalisation rips up only the cell on the site that it tries, not the other flip-flops of that tile. A cell held to a region whose tiles all carry flip-flops of other clock or reset nets therefore has no legal site, and the search for it does not end. On the netlist with the datapath reset tree (clock and reset plan, Resets), which gives the datapath units near the ADC pins reset nets of their own, four of the eight first placements of a release attempt stayed in strict legalisation for more than 20 minutes and were stopped, and one second placement of the run before had stalled the same way (``runs/54-release-1.1-first-attempts``). A bound cell is not legalised, so this cannot happen to it. The tiles are fixed by the regions above, at x 7 to 9 in the middle rows of each ADC's pin range and at (65, 66) for the middle strobe stage, whatever the seed. The script stops if a fixed flip-flop shares a slice group with another cell. The copies take constant data, which nextpnr's packer puts on the M input of every such flip-flop but one per constant: that one keeps the constant's LUT on DI and must share its slice. In the shipping image of 38185f0 it was capture 3's ``reset_data``, and every shipping placement stopped there. The script therefore fixes the constant's LUT in the same slice as such a flip-flop (``$PACKER_GND`` beside capture 3's ``reset_data`` in the shipping image of 38185f0), so that the pair stays together as the packer made it. Moving the flip-flop's constant to M instead, after packing, left the packer's pairing in place and stopped every shipping placement in the annealer with a site bound twice.
 
 Both stages of each capture unit's strobe synchronizer (``u_strobe_sync.stages`` and the second stage, named ``strobe_sync`` after its output) are fixed as well, in a tile of their own next to the unit's strobe copy (their capture clock, no reset), and the script stops unless each region ``sync0`` to ``sync3`` holds exactly these two flip-flops. Left to the placer, the first stage ended 2.26 to 4.38 ns of route from its copy on upgrade seeds 1 and 3 of the release 1.1 run of 53b189c, above the crossing bound of 1.90 ns (``runs/55-release-1.1``). The second stage then pulls the capture unit's strobe edge logic towards the unit's pins.
 

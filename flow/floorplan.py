@@ -115,46 +115,6 @@ cells = {}
 for cell_name, cell in ctx.cells:
     cells[cell_name] = cell
 
-# CONSTANT DATA
-# The packer gives each constant's flip-flops their data on M, except the first flip-flop that it
-# finds on the constant's net, which keeps the constant's LUT on DI and so must share that LUT's
-# slice. Which flip-flop that is changes with the netlist: in the shipping image of 38185f0 it was
-# a capture reset copy that is fixed alone in its tile below. Each such flip-flop takes its
-# constant on M like the others, which leaves the constant LUTs free.
-CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
-
-
-def constant_on_di(cell):
-    for port_name, port in cell.ports:
-        if str(port_name) == "DI" and port.net is not None and port.net.name in CONSTANT_NETS:
-            return port.net.name
-    return None
-
-
-def port_net(cell, wanted):
-    for port_name, port in cell.ports:
-        if str(port_name) == wanted:
-            return port.net
-    return None
-
-
-for cell_name, cell in cells.items():
-    if cell.type != "TRELLIS_FF":
-        continue
-    constant = constant_on_di(cell)
-    if constant is None:
-        continue
-    if port_net(cell, "M") is not None:
-        raise RuntimeError(f"floorplan: {cell_name} has a constant on DI and a net on M")
-    ctx.disconnectPort(cell_name, "DI")
-    has_m = False
-    for port_name, _ in cell.ports:
-        has_m = has_m or str(port_name) == "M"
-    if not has_m:
-        cell.addInput("M")
-    ctx.connectPort(constant, cell_name, "M")
-    print(f"floorplan: {cell_name} takes {constant} on M instead of DI")
-
 region_of = {}
 for cell_name, cell in cells.items():
     if cell.type in PLACED_TYPES:
@@ -363,6 +323,9 @@ for name, *_ in REGIONS:
 # legalised. Each clock and LSR pair takes a tile of its own: the strobe copy (datapath clock, no
 # reset), reset_first (capture clock, the capture reset) and its five copies (capture clock,
 # reset_first).
+CONSTANT_LUTS = ("$PACKER_GND", "$PACKER_VCC")
+
+
 def fixed_groups():
     """(region, [cell names]) per tile to fill, in the order the tiles are taken."""
     by_region = {}
@@ -385,13 +348,26 @@ def fixed_groups():
 
 def bind_fixed_flops():
     ff_sites = {}
+    comb_bels = {}
     for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        bel_type = str(ctx.getBelType(bel))
+        if bel_type == "TRELLIS_FF":
             loc = ctx.getBelLocation(bel)
             ff_sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+        elif bel_type == "TRELLIS_COMB":
+            comb_bels[str(bel)] = bel
     region_box = {name: (x0, y0, x1, y1) for name, _, x0, y0, x1, y1 in REGIONS}
     fixed = {name for _, members in fixed_groups() for name in members}
-    linked = [(a, b) for a, b in links if a in fixed or b in fixed]
+    # The packer gives the flip-flops of a constant their data on M, except one per constant, which
+    # keeps the constant's LUT on DI and so shares that LUT's slice. Which flip-flop it is changes
+    # with the netlist; if it is a fixed one, the constant's LUT is fixed beside it.
+    partner = {}
+    linked = []
+    for a, b in links:
+        if b in fixed and a in CONSTANT_LUTS and cells[a].type == "TRELLIS_COMB":
+            partner[b] = a
+        elif a in fixed or b in fixed:
+            linked.append((a, b))
     if linked:
         raise RuntimeError(f"floorplan: {linked[0][1]} is placed with {linked[0][0]} in its slice, "
                            f"so it cannot be fixed alone")
@@ -409,9 +385,15 @@ def bind_fixed_flops():
         _, x, y = candidates[0]
         used.add((x, y))
         bels = [bel for _, bel in sorted(ff_sites[(x, y)], key=lambda item: str(item[1]))]
+        bound = list(members)
         for cell_name, bel in zip(members, bels):
             ctx.bindBel(bel, cells[cell_name], STRENGTH_USER)
-        invalid = [name for name in members if not ctx.isBelLocationValid(cells[name].bel, False)]
+            if cell_name in partner:
+                comb_bel = comb_bels[str(bel).replace(".FF", ".K")]
+                ctx.bindBel(comb_bel, cells[partner[cell_name]], STRENGTH_USER)
+                bound.append(partner[cell_name])
+                print(f"floorplan: {partner[cell_name]} fixed at {comb_bel} with {cell_name}")
+        invalid = [name for name in bound if not ctx.isBelLocationValid(cells[name].bel, False)]
         if invalid:
             raise RuntimeError(f"floorplan: {invalid[0]} on an invalid site in tile ({x}, {y})")
         print(f"floorplan: {len(members)} flip-flops of region {region} fixed in tile ({x}, {y})")
