@@ -171,6 +171,7 @@ module adc_capture_equiv
     assert (u_capture.group_multi == '0);
     assert (u_capture.group_any != '0);
     assert ((u_capture.group_any & (u_capture.group_any - 6'd1)) == '0);
+    assert (!u_capture.group_pair);
 
     for (int address = 0; address < CAPTURE_DEPTH; address++)
       `SAME(fifo[address])

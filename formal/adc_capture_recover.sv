@@ -59,6 +59,13 @@ module adc_capture_recover
     illegal_1 <= u_capture.illegal && !u_capture.reset;
   end
 
+  // group_pair is registered from the next value of group_any, so from the second cycle on it
+  // equals "two or more bits of group_any set", reset included.
+  always_comb begin
+    if (cycles >= 4'd2)
+      assert (u_capture.group_pair == ((u_capture.group_any & (u_capture.group_any - 6'd1)) != '0));
+  end
+
   always_comb begin
     if (cycles >= 4'd4) begin
       assert (legal);

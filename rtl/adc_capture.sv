@@ -223,25 +223,40 @@ module adc_capture
   // transitions, and only the registered verdict reaches them.
   logic [23:0] flags;
   logic [5:0]  group_any, group_multi;
+  logic [5:0]  group_any_next;
+  logic        group_pair, group_pair_next;  // two or more groups, a register beside group_any
   logic        illegal;
 
   assign flags = {2'b00, in_load, in_settle, in_check, in_step, in_centre, in_seek_load,
                   in_seek_step, in_seek_end, in_seek_settle, in_find, in_verify, locked};
 
+  // group_pair is registered from the same next value as group_any, so in every cycle it equals
+  // "two or more bits of group_any set". Taken from group_any itself, that test was a subtract on
+  // a carry chain in front of two LUTs, the capture clock's worst path in every routed seed of the
+  // two-layer image.
+  always_comb begin
+    for (int g = 0; g < 6; g++) group_any_next[g] = |flags[4*g +: 4];
+    group_pair_next = 1'b0;
+    for (int i = 0; i < 5; i++)
+      for (int j = i + 1; j < 6; j++)
+        group_pair_next = group_pair_next || (group_any_next[i] && group_any_next[j]);
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       group_any   <= 6'b100000;               // the load state's group
+      group_pair  <= 1'b0;
       group_multi <= '0;
       illegal     <= 1'b0;
     end else begin
+      group_any  <= group_any_next;
+      group_pair <= group_pair_next;
       for (int g = 0; g < 6; g++) begin
-        group_any[g]   <= |flags[4*g +: 4];
         group_multi[g] <= (flags[4*g] && flags[4*g+1]) || (flags[4*g] && flags[4*g+2])
                        || (flags[4*g] && flags[4*g+3]) || (flags[4*g+1] && flags[4*g+2])
                        || (flags[4*g+1] && flags[4*g+3]) || (flags[4*g+2] && flags[4*g+3]);
       end
-      illegal <= (group_any == '0) || (group_multi != '0)
-              || ((group_any & (group_any - 6'd1)) != '0);
+      illegal <= (group_any == '0) || (group_multi != '0) || group_pair;
     end
   end
 
