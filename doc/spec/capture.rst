@@ -275,7 +275,7 @@ In the twenty-first release run (``runs/46-release-r21``) one copy drove 188 res
 
 The behaviour at the ports is cycle for cycle that of the enumerated state machine of commit d69d88a, which is kept as ``adc_capture_ref`` in ``formal/``. ``make formal`` proves this with SymbiYosys by k-induction (``formal/adc_capture_equiv.sby``, ten solver steps of half a bit clock each, of which six are enough for the induction). Both units start from the same reset and get the same pads, and the registers that have neither reset nor initial value (the FIFO, the repeat history and the lane words) start equal. Every output, the FIFO read data at a free address and the DELAYF controls are compared in every step. The equality of the common registers (the added reset copies with the reference's own, and the registered lock gain, which the reference counts the same way), the mapping of the one-hot flags onto the old state and move phase, and the old timer against the three new ones are proved as invariants. The same target then runs the proof on a copy whose load state is left after its first cycle, and passes only if that proof fails, which it does in the base case at step 7. The kept proof covers the default parameters of the top level. A run before the proof was kept also covered ``SCAN_SAMPLES`` of 8 and 1 (the last with ``LOCK_SAMPLES`` of 1).
 
-A state with no flag or with several flags, as after an upset, cannot be reached from reset, but the machine leaves it on its own. The flags are summarised in groups of four on registers (any flag, two or more flags), a second register holds the verdict, and a set verdict loads the reset state in the next cycle, so the load state follows two cycles after the illegal state was first seen. Only the registered verdict enters the transitions, as one more input of each flag. ``formal/adc_capture_recover.sby`` proves by k-induction (two seconds), from any start state of every register, that the state is legal from the fourth bit clock cycle on and that a set verdict is followed by the load state alone. The same target runs it on a copy without the recovery, which must fail and does in the base case at step 8. The equivalence proof includes the recovery registers and proves that the verdict stays clear in every reachable state.
+A state with no flag or with several flags, as after an upset, cannot be reached from reset, but the machine leaves it on its own. The flags are summarised in groups of four on registers (any flag, two or more flags), with a register beside them that holds whether two or more groups have a flag, taken from the same next values so that no subtract or carry chain stands in front of the verdict; a second register holds the verdict, and a set verdict loads the reset state in the next cycle, so the load state follows two cycles after the illegal state was first seen. Only the registered verdict enters the transitions, as one more input of each flag. ``formal/adc_capture_recover.sby`` proves by k-induction (two seconds), from any start state of every register, that the state is legal from the fourth bit clock cycle on, that a set verdict is followed by the load state alone, and that the two-or-more-groups register agrees with the group register from the second cycle on (a copy that leaves one pair of groups out of it fails at step 4). The same target runs it on a copy without the recovery, which must fail and does in the base case at step 8. The equivalence proof includes the recovery registers and proves that the verdict stays clear in every reachable state.
 
 In a synthesis of the shipping image (``synth_ecp5`` as in the flow) no alignment register of the four capture units is more than three LUT levels (PFUMX and L6MUX21 counted) from a flop, against up to six in d69d88a.
 
