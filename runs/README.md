@@ -46,6 +46,8 @@ Each folder records one run that decided something: its commit, the command, rep
 | `57-release-1.1-f5ef68d` | f5ef68d, `make release` from a clean clone | both | shipping met on all four seeds (139.84 to 149.30 MHz, routing 498 to 716 s); upgrade missed the datapath on all four (95.99 to 119.39 MHz) and captures 1 and 2 on seed 4, each on a single register that the legaliser put 63 to 129 tiles from its logic; crossing check clean (424 groups) | crossing, history trigger and strobe synchronizer fixes kept; upgrade legalisation displacement open |
 | `58-release-1.1-fabca38` | fabca38, `make release` from a clean clone | both | every seed of both images routed within half its limit (slowest whole seed 2,363 s shipping, 7,039 s upgrade, no routing tail); shipping met on seeds 1 and 3 (125.52, 132.43 MHz), seeds 2 and 4 missed (111.00, 111.59 MHz) on the pass controller's start slot; upgrade missed on all four (105.11 to 121.11 MHz) on single registers displaced by legalisation; crossing check clean | local multiplier resets kept; legaliser's control sets to be cut |
 | `59-upgrade-sync-reset-trial` | fabca38 RTL, upgrade synthesized with synchronous sets and resets as logic, placement only | upgrade | LSR nets 433 to 68; strict legalisation's added wirelength about 208,000 to 215,000 down to 116,955 to 124,896 on first placements; seed 1: far flip-flops 1,204 to 654, placer estimate 76.30 to 94.98 MHz, for 2,462 more LUT4; not routed | mapping adopted in the flow for both images (38185f0) |
+| `60-verification-release-1.1` | f5ef68d, a0ca24f and ca87c5c (release RTL) | both | coverage, every top-level case, rates, gate-level and four-state runs, units and out-of-context timing of the release RTL | figures of the README's status |
+| `61-release-1.1-bd1b4f0` | bd1b4f0, `make release` from a clean clone | both | shipping met on all four seeds (140.88 to 147.34 MHz); upgrade datapath met on all four (127.08 to 145.37 MHz), capture 1 missed on the committed seed 1 (157.11 MHz) on the capture unit's state check through a carry chain; every seed routed within a third of its limit; crossings clean | flip-flop mapping kept; capture state check registered without a subtract (ca87c5c) |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
