@@ -95,26 +95,26 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Resources by unit
 
-From `make units` on commit 53b189c (the RTL of the release 1.1 run): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries.
+From `make units` on commit a0ca24f (the RTL and synthesis mapping of the release 1.1 run of 38185f0 and 320ede8): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and with the flow's flip-flop mapping, which turns synchronous sets and resets into logic (floorplan document, Control sets), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries. The flip-flop mapping added 1,853 LUTs at one layer and 2,336 at two against fabca38 (46,979 and 61,260), most of them in the FFT (1,283).
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,317 / 3,313 | 56 | 3,140 | 8 | 0 | 3,600, 8, 0 |
-| Timing, frequency correction, prefix strip (x2) | 1,187 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 6,625 | 80 | 7,776 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,763 / 2,818 | 0 | 2,063 / 2,898 | 34 / 50 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,156 | 0 | 4,242 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,023 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,248 / 27,258 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,557 / 4,716 | 0 | 2,712 / 2,906 | 10 / 18 | 0 | 4,000, 8, 0 |
-| Register bus, sync, clock and link monitors | 1,146 / 1,166 | 0 | 1,155 | 0 | 0 | 1,500, 0, 0 |
-| Top-level glue | 836 | 0 | 758 / 822 | 0 | 0 | |
-| Total | 46,858 / 61,098 | 858 / 1,033 | 51,553 / 67,349 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| ADC lane capture, alignment, history buffer (x4) | 3,388 | 56 | 3,148 | 8 | 0 | 3,600, 8, 0 |
+| Timing, frequency correction, prefix strip (x2) | 1,126 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
+| 1,024-point FFT (x2) | 7,940 | 80 | 7,776 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,769 / 3,078 | 0 | 2,063 / 2,898 | 34 / 50 | 0 | 4,700, 32, 8 |
+| Covariance accumulator | 3,148 | 0 | 4,242 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,421 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,460 / 27,858 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,661 / 4,697 | 0 | 2,712 / 2,906 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Register bus, sync, clock and link monitors | 1,165 / 1,122 | 0 | 1,158 | 0 | 0 | 1,500, 0, 0 |
+| Top-level glue | 754 / 818 | 0 | 758 / 822 | 0 | 0 | |
+| Total | 48,832 / 63,596 | 858 / 1,033 | 51,564 / 67,360 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,248 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
-- **Cholesky and factor store**, 10,023 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
+- **Combiner**, 14,460 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,421 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 34 and 50 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
@@ -124,7 +124,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 
 1. **Upgrade closure.** In the release 1.1 run (53b189c) the upgrade missed the datapath on seeds 2, 3 and 4 (111.46, 116.33 and 88.50 MHz) and capture 0 on seed 3 (136.78 MHz), and committed seed 1 at 100.48 MHz (`runs/55-release-1.1`). Every worst path is a small control unit whose few cells the placer pulled across the device: history buffer 3's trigger state (8.97 ns, 7.43 ns of routing), history buffer 1's `triggered` (8.60 ns), capture 0's strobe synchronizer placed 73 tiles from its unit (7.31 ns) and the datapath register crossing's request state (9.95 ns on seed 1, 11.30 ns on seed 4, over 9 ns of routing). The upgrade's regions hold the front ends, covariance, factor engine and combiner, but not the history buffers, the register crossing or the capture synchronizers, and its logic fills 77% of the device. On e94516a the upgrade had met on its committed seed and seed 4 with 0.65 and 0.30 ns of slack (`runs/48-release-r22`). The next step is to hold each history buffer's logic beside its block RAM and the crossing beside the register port, for example by sites taken from the first placement as for the hard blocks; it has not been tried.
 2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). In the release 1.1 run the shipping seeds routed in 632 to 1,483 s and the upgrade seeds in 3,557 to 6,471 s, with 333k to 400k and 772k to 1,084k router iterations, on a machine carrying 16 to 20 processes on 15 cores (`runs/55-release-1.1`). Shipping seed 2 was ended by the two-hour limit with 54 arcs left, its last 1,000 iterations taking 1,451 s; seed 2 was also the seed that release 1.0's limit ended, and its router log has not been analysed. The whole upgrade seeds took 6,631 to 10,068 s of their 14,400 s limit, so a machine twice as slow would reach the limit: the aim of half the limit is not met. The limits (2 h and 4 h) come from the quieter runs of `runs/52-routing-time` and have not been tried on a slower machine; a release on e94516a had failed the release rule on a machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist.
-3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). In 53b189c each buffer decodes its reads from its own kept copy of the request, reads answer 5 datapath cycles after the request and the crossing samples at 6; the shipping seeds' worst paths are now 6.8 ns (capture reader to history level trigger). The history buffers' own trigger state still limits the upgrade (known issue 1).
+3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). Since 53b189c each buffer decodes its reads from its own kept copy of the request, and since f5ef68d it keeps `triggered && remaining == 0` in a flop of its own, so that its write enable and next state come from flops. No history buffer path was among the worst paths of the release runs of f5ef68d and fabca38 (`runs/57-release-1.1-f5ef68d`, `runs/58-release-1.1-fabca38`).
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
 6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
@@ -133,7 +133,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 9. **Units over their estimates.** The combiner, the factor engine, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 198 of the 208 EBR.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
-12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (87.7%) misses error branches that only its unit bench reaches; `fft_bfly` is at 90.7% (coverage on 53b189c, 97.2% over all RTL).
+12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (88.0%) misses error branches that only its unit bench reaches (coverage run of f5ef68d, 97.2% of 3,232 line points over all RTL, `runs/60-verification-release-1.1`).
 13. **Top-level case limits.** The cases that land an access in the first control cycle after a domain reset ends (`first_access_*`) hold the domain's reset request by a testbench force and release it in the cycle before the access, because over QSPI the host's next access reaches control about 0.75 µs after the write that ends a `DOMAIN_RESET`. The testbench counts the edges from the request to the end of each reset, which for the datapath are the synchronizer's three and the reset tree's two. They run on the RTL only, and the capture units are reached through the datapath registers, as they have no port. No case runs the 2^23-word snapshot ring wrap, resets a capture unit inside a strobe, or ends a control reset in the middle of a QSPI transaction, and the datapath and control reset cases cut factor-store writes that every pass rewrites anyway (testbench document).
 14. **Runs outside CI.** The gate-level smoke run, the four-state run, coverage, the rate cases and full-size place and route run only on request (`make results`).
 15. **Primitive behaviour assumed.** The ODDRX2F latency, the CLKDIVF slip on ALIGNWD and the DELAYF step are modelled from their descriptions, not from silicon or data-sheet figures.
@@ -142,17 +142,17 @@ Each item gives its cause and its record. Targets are the specification's, and n
 18. **Capture readers after a datapath reset.** The readers rejoin one frame late because they miss the first frame start (datapath section).
 19. **Combiner limits.** The whitened `y` saturates from `|u_i|` = 193 (45.7 dB on one antenna), and the SINR code is taken against the pilot energy, 1.8 to 3.0 dB above a data symbol's (combiner section, review rows CR-2 and CR-10).
 20. **Configuration fallback not shown.** The fallback to the shipping image can only be shown on a board. It relies on the ECP5 dual boot behaviour of the Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature", Introduction, the jump command follows Project Trellis `ecpmulti --golden`, and the configuration pins' balls are not in the Trellis database (pin and bank plan, Configuration flash).
-21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops and the six reset flip-flops of each capture unit are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. On upgrade seed 3 of the release 1.1 run capture 3's strobe synchronizer was placed away from its copy's fixed tile, and the copy's untimed route took 4.38 ns against the crossing check's 1.90 ns bound, which fails that seed's crossing check; upgrade seed 1 failed it for captures 1 and 3 (2.26 and 3.46 ns) (`runs/55-release-1.1`). Taking these sites from the first placement, as for the hard blocks, has not been tried. Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
+21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops, the six reset flip-flops of each capture unit and both stages of each strobe synchronizer are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. With the synchronizers fixed, the routed crossing check passed all 424 groups on every seed of both images in the release runs of f5ef68d and fabca38, the strobe copy to synchronizer route at 0.967 ns against 1.90 ns. A fixed flip-flop must not share a slice with another cell, and the packer pairs one flip-flop per constant with the constant's LUT, which on 38185f0 was a capture reset copy; the script now fixes the constant's LUT in that flip-flop's slice (floorplan document, Fixed flip-flops). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
 24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every routed seed of the runs of 5099e94 and 53b189c (`runs/54-release-1.1-first-attempts`, `runs/55-release-1.1`).
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
-26. **Two-layer combiner out of context.** With its memories in block RAM the two-layer combiner reached 166.7 MHz on seed 1 and 162.6 MHz on seed 2, 16 ps short of the 163 MHz target, on the pair stage's SINR coder compare; the worst path of seed 1 runs from a product-term register behind its block RAM to a multiplier input of the third whitening pipeline (`runs/44-ebr-queues`).
+26. **Out-of-context figures vary with the seed.** On fabca38 the two-layer combiner reached 155.2 MHz on seed 1 and 163.7 MHz on seed 2 out of context, and the factor engine 164.0 and 179.7 MHz; with the flow's flip-flop mapping (a0ca24f, same RTL) seed 1 gave 169.5 and 190.0 MHz. The figures move by up to 15 MHz between seeds and small netlist changes, so a unit near 163 MHz on one seed is not shown to hold a third of its clock in hand; only seed 1 is run by `make ooc`.
 27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 227.2 MHz out of context on 53b189c. On upgrade seed 2 of 5099e94 the `lead_info` enable logic and flops were placed at (72 to 74, 47), 47 tiles from the rest of the pass controller, and missed the datapath at 104.30 MHz (9.59 ns, `runs/54-release-1.1-first-attempts`); it was not on a worst path in the release 1.1 run.
 28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist.
-29. **Datapath reset tree.** The synchronized datapath reset now sets one flop, and kept copies of it reset each unit, all released on one edge two cycles after the synchronizer (clock and reset plan, Resets). The largest datapath reset net has 389 loads (the factor engine's copy) against 2,298 before, and no reset copy is on a worst path of the runs of 5099e94 and 53b189c. Every flip-flop of an ECP5 logic tile shares one reset net, so the split leaves fewer compatible tiles for cells held near the capture units, which stalled placements until those cells were given fixed sites (known issue 21).
+29. **Datapath reset tree.** The synchronized datapath reset sets one flop, and kept copies of it reset each unit, all released on one edge two cycles after the synchronizer (clock and reset plan, Resets). The largest datapath reset net has 389 loads (the factor engine's copy) against 2,298 before. Every flip-flop of an ECP5 logic slice shares one LSR net, so each reset copy and each synchronous set or reset is a control set that the legaliser must fit; since 38185f0 synthesis turns the synchronous ones into logic and 68 LSR nets remain (floorplan document, Control sets).
 30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model has no strobe-restart event and cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.
 31. **Planted-fault table.** The two `pass_ctrl` rows of `tests/mutants.csv` no longer match their lines after the pass controller changes and are reported as gone, leaving three live rows, the minimum that the run accepts.
-32. **History read of index 0.** A sample read of index 0 from a buffer that is not frozen when the request is decoded is dropped and returns the previous word, to avoid a read-write collision in the block RAM; the host reads frozen buffers (capture section). History reads take 5 datapath cycles and the datapath crossing samples at 6, which raises the register bus read latency to an estimated 15 control cycles, within the 10 MHz SCK bound by arithmetic and not measured (interface timing budgets).
+32. **History read of index 0.** A sample read of index 0 from a buffer that is not frozen when the request is decoded is dropped and returns the previous word, to avoid a read-write collision in the block RAM; the host reads frozen buffers (capture section). History reads take 5 datapath cycles, the datapath crossing takes its request a cycle before `rq_valid` and samples the read data 6 cycles after it, which raises the register bus read latency to an estimated 15 control cycles, within the 10 MHz SCK bound by arithmetic and not measured (interface timing budgets).
 33. **Band of a symbol below the latency floor.** Below the floor a symbol is released before its own band reaches the link, so it takes the band of the latest pass seen there (link section); `latency_below_816_2l` had failed because the link checker took the symbol's own band, and the model (`link.release_band`) and the checker now follow the RTL. One link cycle under `link.band_floor` the routed delay decides which pass is seen, and the model raises an error there rather than predict it; no case runs at those latencies.
 34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 377.8 MHz.
