@@ -7,7 +7,12 @@
 # that a machine twice as slow still finishes every seed: on the netlists of release run 22,
 # with six runs on the machine, shipping seeds took 1,710 to 2,153 s and upgrade seeds 3,530 to
 # 5,227 s (runs/52-routing-time). Both images run side by side in a release, so the upgrade's
-# limit bounds the run.
+# limit bounds the run. With the flip-flop mapping of flow/synth.tcl the whole seeds took 1,843 to
+# 2,274 s (shipping) and 4,028 to 5,998 s (upgrade) in the release runs of bd1b4f0 and ca87c5c,
+# the latter on a machine with 12 to 16 processes on 15 cores (runs/61-release-1.1-bd1b4f0,
+# runs/62-release-1.1-ca87c5c). Both are within half of these limits, which are therefore kept;
+# the seed summary prints each seed's router iterations beside its seconds, so that a slower
+# machine is told apart from a harder netlist.
 set -euo pipefail
 
 PNR_LIMIT_ship=${PNR_LIMIT_ship:-2h}

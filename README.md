@@ -50,24 +50,26 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**Release 1.1 was run from commit 53b189c and does not meet the release rule in the upgrade image.** `make release` on a clean clone of 53b189c with an empty `build/` and `RELEASE_SEED` 1 (`runs/55-release-1.1`): the shipping image met every clock and hold on the committed seed and two others, with the committed seed's datapath at 146.39 MHz against 129.77 MHz in release 1.0; the upgrade image missed the datapath on all four seeds (88.50 to 116.33 MHz), on control paths of the history buffers, the register crossing and a capture synchronizer pulled across the device. The committed upgrade seed 1 missed as well (100.48 MHz, on the register crossing), so no seed of the upgrade met. Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from commit 53b189c, which holds the band change in operation and the timing and flow changes listed in the run record; later commits change no RTL: documents, run records, the testbench's count of the datapath reset cut, and the out-of-context placer of the factor store.
+**Release 1.1 was run from commit ca87c5c and does not meet the requirements' release rule in the upgrade image; it meets the release 1.1 aim of every clock and hold on at least three of four seeds in both images, each seed routed within half the flow's limit.** `make release` on a clean clone of ca87c5c with an empty `build/` and `RELEASE_SEED` 1 (`runs/62-release-1.1-ca87c5c`): the shipping image met every clock and hold on all four seeds; the upgrade met on seeds 2, 3 and 4 and missed the datapath on its committed seed 1 by 0.11 ns (121.20 MHz), on a request address register of the datapath crossing 43 tiles from the register port's decode (known issue 1). The seed summary therefore passes the shipping image and fails the upgrade, and `make release` exited 2. Release 1.0 (e94516a) remains the last release that met the rule for both images, and only on the machine of its run (second table). The figures of the first table come from ca87c5c unless a row names another commit; later commits change documents, run records and comments only.
 
-| Target | Figure on 53b189c | Run |
+| Target | Figure on ca87c5c | Run |
 |---|---|---|
-| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on seeds 1, 3 and 4 (datapath 146.39, 145.75 and 146.71 MHz, captures 239.92 to 283.05 MHz, no hold violation); seed 2 ended by the two-hour limit with 54 arcs left | `runs/55-release-1.1` |
-| Upgrade image: the same | **not met**: seeds 1 to 4 missed the datapath (100.48, 111.46, 116.33, 88.50 MHz) and seed 3 capture 0 (136.78 MHz), no hold violation on any (known issue 1) | `runs/55-release-1.1` |
-| Both images from one `make release` on a clean checkout | lint, the test command and packing passed; place and route as above; the seed summary passes the shipping image and fails the upgrade; the routed crossing check failed on upgrade seed 3 (a strobe copy on its fixed site 4.38 ns from its synchronizer against 1.90 ns, known issue 21); 368 groups passed and 3 failed, the strobe copy bound also on upgrade seed 1 (2.26 and 3.46 ns); the strobe delays, both bitstreams and both pictures were made; `make release` exited 2 | `runs/55-release-1.1` |
-| Routing time within half the flow's limit on every seed | shipping 632 to 1,483 s of routing (whole seeds 2,424 to 3,427 s of the 7,200 s limit), but seed 2 ended by the limit in a congestion tail; upgrade 3,557 to 4,315 s of routing (seeds 2 to 4, whole seeds 6,631 to 7,363 s of 14,400 s) and 6,471 s for seed 1 (10,068 s, beyond half the limit), with 16 to 20 processes on 15 cores; release 1.0: up to 10,264 s and seeds ended by the limit (known issue 2) | `runs/55-release-1.1`, `runs/48-release-r22` |
-| Every top-level case bit-exact, the band change cases among them | every case of `tests/cases` (119 simulations, the 14 band change cases, the first-access cases and the four rate cases among them) ran under the coverage build, which has the SDRAM model behind the pins, on 53b189c in 8,404 s: 118 passed; `reset_dp_pass_768_1l` failed only on the testbench's own count of the store writes at the reset edge, which took grid-pair addresses for pass pairs (12 pairs off at 768 bins since the band change), and passes with the count corrected, as does its 816-bin two-layer twin (`scripts/run_tb.py` on 53b189c with the corrected testbench). The plain Verilator regression of every case was not repeated on 53b189c; the eight main cases passed in its test command and CI | `scripts/run_coverage.py` on 53b189c |
-| Gate-level smoke run and four-state run | both pass (1,055 s) | `scripts/run_tb.py --gate --icarus --no-cases` on 53b189c |
-| Unit benches and the test command | all pass (the release run's `make test`; CI) | `runs/55-release-1.1`, `.ci/run` |
-| Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.0 (768 bins) and 44.1 µs (816 bins) after it: every figure ok | `scripts/measure_rates.py` on the four rate cases of the coverage run of 53b189c |
-| Line coverage of the top-level cases, 90% | 97.2% of 3,223 line points (118 of 119 simulations passed, above); `factor_rsqrt` 57.8%, `factor_lane` 81.8% and `reg_xing` 87.7% under 90% (known issue 12) | `scripts/run_coverage.py` on 53b189c |
-| Out of context, 163 MHz for every per-bin engine | met by every unit: front end 207.2, FFT 197.0, symbol store 208.4, estimator 233.6 / 209.9, allocation table 178.4 / 174.2, pass controller 227.2, covariance 219.0, factor engine 191.2, factor store 377.8, combiner 193.5 / 168.1 MHz (one / two layers), register port 203.0, history buffer 237.3 MHz; capture unit 325.5 MHz against 245 MHz; output link 214.7 / 211.6 MHz (datapath clock) and 155.9 / 148.7 MHz (link clock) | `make ooc` units on 53b189c, seed 1 (the factor store with the heap placer, below) |
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on all four seeds: datapath 148.92, 139.90, 144.26 and 144.18 MHz (0.99 to 1.42 ns of slack), captures 238.44 to 299.13 MHz, no hold violation | `runs/62-release-1.1-ca87c5c` |
+| Upgrade image: the same | **not met**: seeds 2, 3 and 4 met every clock (datapath 141.00, 147.25 and 126.77 MHz, captures 230.89 to 283.61 MHz); the committed seed 1 missed the datapath at 121.20 MHz (known issue 1); no hold violation on any | `runs/62-release-1.1-ca87c5c` |
+| Release 1.1 aim: both images meet every clock and hold on at least three of four seeds | **met**: shipping four, upgrade three | `runs/62-release-1.1-ca87c5c` |
+| Both images from one `make release` on a clean checkout | lint, the test command and packing passed; the seed summary passes the shipping image and fails the upgrade; the routed crossing check passed all 424 groups on all eight seeds; the frame strobe delays passed; both bitstreams and both placement pictures were made; `make release` exited 2 on the seed summary alone; `make flash` was not run, since the committed upgrade seed missed | `runs/62-release-1.1-ca87c5c` |
+| Routing time within half the flow's limit on every seed | **met**: whole seeds 1,843 to 2,077 s of the shipping image's 7,200 s and 4,546 to 5,998 s of the upgrade's 14,400 s, with 12 to 16 processes on 15 cores; routing 441 to 666 s over 329,740 to 375,748 iterations (shipping) and 2,085 to 3,426 s over 636,413 to 871,291 (upgrade). On bd1b4f0, the same flow and the capture RTL before ca87c5c, on a quieter machine: 1,953 to 2,274 s and 4,028 to 4,316 s (`runs/61-release-1.1-bd1b4f0`). Cause and fix: the legaliser's control sets (floorplan document, Control sets; known issue 2) | `runs/62-release-1.1-ca87c5c`, `runs/61-release-1.1-bd1b4f0` |
+| Every top-level case bit-exact, the band change cases among them | all 115 simulations of the 113 cases other than the rate cases pass (6,511 s); the four rate cases pass under `make rates` | `runs/60-verification-release-1.1` |
+| Capture unit proofs | equivalence and recovery proved by k-induction, and the recovery proof fails on a planted fault in the new register | `runs/60-verification-release-1.1`, CI |
+| Gate-level smoke run and four-state run | both pass (786 s) | `runs/60-verification-release-1.1` |
+| Unit benches and the test command | all pass (the release run's `make test`; CI) | `runs/62-release-1.1-ca87c5c`, `.ci/run` |
+| Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.018 µs (768 bins) and 44.059 µs (816 bins) after it: every figure ok | `make rates`, `runs/60-verification-release-1.1` |
+| Line coverage of the top-level cases, 90% | 97.2% of 3,232 line points on f5ef68d, whose RTL differs from ca87c5c in the multiplier wrappers' synthesis branch and the capture unit's state check; `factor_rsqrt` 57.8%, `factor_lane` 81.8% and `reg_xing` 88.0% under 90% (known issue 12); not run again on ca87c5c | `runs/60-verification-release-1.1` |
+| Out of context, 163 MHz for every per-bin engine | met by every unit on seed 1: front end 203.9, FFT 190.0, symbol store 207.9, estimator 239.8 / 225.5, allocation table 177.8 / 168.9, pass controller 234.3, covariance 200.3, factor engine 190.0, factor store 370.2, combiner 176.9 / 169.5 MHz (one / two layers), register port 199.9, history buffer 217.5 MHz; capture unit 306.7 MHz against 245 MHz; output link 203.4 / 209.4 MHz (datapath clock) and 149.7 / 152.8 MHz (link clock) | `make ooc` on ca87c5c, `runs/60-verification-release-1.1` |
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
-| Resources | one layer 46,858 LUTs, 858 LUT RAM blocks, 51,553 FF, 163 EBR, 110 multipliers; two layers 61,098, 1,033, 67,349, 198, 147 (table below) | `make units` on 53b189c |
+| Resources | one layer 48,914 LUTs, 858 LUT RAM blocks, 51,568 FF, 163 EBR, 110 multipliers; two layers 63,710, 1,033, 67,364, 198, 147 (table below) | `make units` on ca87c5c |
 | Configuration flash with both images and a shipping fallback | not built: the upgrade's committed seed missed; release 1.0's flash stands (`runs/48-release-r22`) | |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of 53b189c in 598 s | `.ci/run` |
+| CI from a clean checkout with an empty HOME | see the closing line of this section | `.ci/run` |
 
 **Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed. Figures in this table are from the runs named beside them.
 
@@ -95,26 +97,26 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Resources by unit
 
-From `make units` on commit a0ca24f (the RTL and synthesis mapping of the release 1.1 run of 38185f0 and 320ede8): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and with the flow's flip-flop mapping, which turns synchronous sets and resets into logic (floorplan document, Control sets), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries. The flip-flop mapping added 1,853 LUTs at one layer and 2,336 at two against fabca38 (46,979 and 61,260), most of them in the FFT (1,283).
+From `make units` on commit ca87c5c (the release 1.1 RTL): each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and with the flow's flip-flop mapping, which turns synchronous sets and resets into logic (floorplan document, Control sets), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries. The flip-flop mapping added 1,853 LUTs at one layer and 2,336 at two against fabca38 (46,979 and 61,260; `make units` on a0ca24f, the same RTL with the mapping), most of them in the FFT (1,283); the capture unit's state check register of ca87c5c added 52 more, and the other differences against a0ca24f, up to 87 LUTs per unit, come from synthesis of unchanged RTL.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
-| ADC lane capture, alignment, history buffer (x4) | 3,388 | 56 | 3,148 | 8 | 0 | 3,600, 8, 0 |
+| ADC lane capture, alignment, history buffer (x4) | 3,440 | 56 | 3,152 | 8 | 0 | 3,600, 8, 0 |
 | Timing, frequency correction, prefix strip (x2) | 1,126 | 0 | 1,219 | 2 | 6 | 3,600, 4, 8 |
 | 1,024-point FFT (x2) | 7,940 | 80 | 7,776 | 22 | 32 | 8,800, 28, 32 |
 | Pilot estimator, symbol store, allocation table, pass controller | 1,769 / 3,078 | 0 | 2,063 / 2,898 | 34 / 50 | 0 | 4,700, 32, 8 |
-| Covariance accumulator | 3,148 | 0 | 4,242 | 22 | 13 | 3,200, 24, 10 |
-| Cholesky, regularization, factor store | 10,421 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
-| Combiner (x1 / x2 layers) | 14,460 / 27,858 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,661 / 4,697 | 0 | 2,712 / 2,906 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Covariance accumulator | 3,156 | 0 | 4,242 | 22 | 13 | 3,200, 24, 10 |
+| Cholesky, regularization, factor store | 10,401 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
+| Combiner (x1 / x2 layers) | 14,475 / 27,945 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
+| Output link, SDRAM capture | 4,688 / 4,684 | 0 | 2,712 / 2,906 | 10 / 18 | 0 | 4,000, 8, 0 |
 | Register bus, sync, clock and link monitors | 1,165 / 1,122 | 0 | 1,158 | 0 | 0 | 1,500, 0, 0 |
 | Top-level glue | 754 / 818 | 0 | 758 / 822 | 0 | 0 | |
-| Total | 48,832 / 63,596 | 858 / 1,033 | 51,564 / 67,360 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| Total | 48,914 / 63,710 | 858 / 1,033 | 51,568 / 67,364 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
-- **Combiner**, 14,460 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
-- **Cholesky and factor store**, 10,421 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
+- **Combiner**, 14,475 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
+- **Cholesky and factor store**, 10,401 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 34 and 50 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
@@ -122,8 +124,8 @@ Units well over their line, and why:
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure.** In the release 1.1 run (53b189c) the upgrade missed the datapath on seeds 2, 3 and 4 (111.46, 116.33 and 88.50 MHz) and capture 0 on seed 3 (136.78 MHz), and committed seed 1 at 100.48 MHz (`runs/55-release-1.1`). Every worst path is a small control unit whose few cells the placer pulled across the device: history buffer 3's trigger state (8.97 ns, 7.43 ns of routing), history buffer 1's `triggered` (8.60 ns), capture 0's strobe synchronizer placed 73 tiles from its unit (7.31 ns) and the datapath register crossing's request state (9.95 ns on seed 1, 11.30 ns on seed 4, over 9 ns of routing). The upgrade's regions hold the front ends, covariance, factor engine and combiner, but not the history buffers, the register crossing or the capture synchronizers, and its logic fills 77% of the device. On e94516a the upgrade had met on its committed seed and seed 4 with 0.65 and 0.30 ns of slack (`runs/48-release-r22`). The next step is to hold each history buffer's logic beside its block RAM and the crossing beside the register port, for example by sites taken from the first placement as for the hard blocks; it has not been tried.
-2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). In the release 1.1 run the shipping seeds routed in 632 to 1,483 s and the upgrade seeds in 3,557 to 6,471 s, with 333k to 400k and 772k to 1,084k router iterations, on a machine carrying 16 to 20 processes on 15 cores (`runs/55-release-1.1`). Shipping seed 2 was ended by the two-hour limit with 54 arcs left, its last 1,000 iterations taking 1,451 s; seed 2 was also the seed that release 1.0's limit ended, and its router log has not been analysed. The whole upgrade seeds took 6,631 to 10,068 s of their 14,400 s limit, so a machine twice as slow would reach the limit: the aim of half the limit is not met. The limits (2 h and 4 h) come from the quieter runs of `runs/52-routing-time` and have not been tried on a slower machine; a release on e94516a had failed the release rule on a machine that routed 1.9 times slower (`runs/50-release-r22-second-machine`). The seed summary gives each seed's router iterations beside its seconds, so a slower machine is told apart from a harder netlist.
+1. **Upgrade closure: committed seed 0.11 ns short.** In the release 1.1 run of ca87c5c the upgrade met every clock on seeds 2, 3 and 4 and missed the datapath on the committed seed 1 at 121.20 MHz (8.25 ns), so the requirements' release rule fails for the upgrade (`runs/62-release-1.1-ca87c5c`). The path starts at a request address register of the datapath crossing at (52, 6), 43 tiles from the register port's decode, and runs through four LUTs spread over 26, 16 and 6 tiles to history buffer 1's settings enable; 6.96 ns of it is routing. The same kind of path, a crossing request register far from the decode, was the worst of upgrade seed 1 in the runs of fabca38 (8.74 ns) and bd1b4f0 (7.68 ns, met), and front end 0's window register 60 tiles from its carry chain left seed 4 of bd1b4f0 0.27 ns. The control-set change of 38185f0 halved the strict legaliser's added wirelength (109,735 to 131,001 against 187,137 to 234,037) and took the upgrade from no met seed to three, but single registers still end far from their logic. Not tried: a copy of the crossing's request registered beside the register port's decode, and the shipping image's slack of 0.99 to 1.42 ns shows what the upgrade lacks.
+2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). Three causes of slow routing were found and fixed: hard blocks legalised across the device (`runs/52-routing-time`), the constant-0 net's arcs into the multipliers' RST0 and CLK1 routed last into full rows (`runs/56-ship-seed2-routing-tail`, fabca38), and single registers pulled far from their logic by strict legalisation with 433 LSR nets (`runs/59-upgrade-sync-reset-trial`, 38185f0). In the release 1.1 run of ca87c5c the whole seeds took 1,843 to 2,077 s of the shipping image's 7,200 s limit and 4,546 to 5,998 s of the upgrade's 14,400 s, with 12 to 16 processes on 15 cores; on bd1b4f0, on a quieter machine, 1,953 to 2,274 s and 4,028 to 4,316 s. The limits (`flow/pnr.sh`) are kept and were not tried on a slower machine; a machine 2.4 times slower than the loaded one would reach the upgrade's limit on seed 2. The seed summary gives each seed's router iterations beside its seconds.
 3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). Since 53b189c each buffer decodes its reads from its own kept copy of the request, and since f5ef68d it keeps `triggered && remaining == 0` in a flop of its own, so that its write enable and next state come from flops. No history buffer path was among the worst paths of the release runs of f5ef68d and fabca38 (`runs/57-release-1.1-f5ef68d`, `runs/58-release-1.1-fabca38`).
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
@@ -145,10 +147,10 @@ Each item gives its cause and its record. Targets are the specification's, and n
 21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops, the six reset flip-flops of each capture unit and both stages of each strobe synchronizer are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. With the synchronizers fixed, the routed crossing check passed all 424 groups on every seed of both images in the release runs of f5ef68d and fabca38, the strobe copy to synchronizer route at 0.967 ns against 1.90 ns. A fixed flip-flop must not share a slice with another cell, and the packer pairs one flip-flop per constant with the constant's LUT, which on 38185f0 was a capture reset copy; the script now fixes the constant's LUT in that flip-flop's slice (floorplan document, Fixed flip-flops). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every routed seed of the runs of 5099e94 and 53b189c (`runs/54-release-1.1-first-attempts`, `runs/55-release-1.1`).
+24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every seed of both images in the release 1.1 run of ca87c5c (220.99 to 299.13 MHz, `runs/62-release-1.1-ca87c5c`). Before ca87c5c, capture 1 of the upgrade was limited on every seed by the alignment check's subtract on a carry chain placed apart from the unit's LUTs, and missed on seed 1 of bd1b4f0 (157.11 MHz, `runs/61-release-1.1-bd1b4f0`); on f5ef68d capture 2's `take_sample` register was placed 129 tiles from its unit on upgrade seed 4 (`runs/57-release-1.1-f5ef68d`).
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Out-of-context figures vary with the seed.** On fabca38 the two-layer combiner reached 155.2 MHz on seed 1 and 163.7 MHz on seed 2 out of context, and the factor engine 164.0 and 179.7 MHz; with the flow's flip-flop mapping (a0ca24f, same RTL) seed 1 gave 169.5 and 190.0 MHz. The figures move by up to 15 MHz between seeds and small netlist changes, so a unit near 163 MHz on one seed is not shown to hold a third of its clock in hand; only seed 1 is run by `make ooc`.
-27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 227.2 MHz out of context on 53b189c. On upgrade seed 2 of 5099e94 the `lead_info` enable logic and flops were placed at (72 to 74, 47), 47 tiles from the rest of the pass controller, and missed the datapath at 104.30 MHz (9.59 ns, `runs/54-release-1.1-first-attempts`); it was not on a worst path in the release 1.1 run.
+27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy (datapath section); `pass_ctrl` reached 234.3 MHz out of context on ca87c5c. Shipping seeds 2 and 4 of fabca38 missed at 9.01 and 8.96 ns on the copy's `ok` field, which takes `bad` from each capture reader's `antenna_ok` and the fault flag through two levels of LUTs spread over 27 to 48 tiles (`runs/58-release-1.1-fabca38`). With the control-set change no pass controller path was among the worst of the runs of bd1b4f0 and ca87c5c. Registering `bad` at its sources has not been tried.
 28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, or the netlist.
 29. **Datapath reset tree.** The synchronized datapath reset sets one flop, and kept copies of it reset each unit, all released on one edge two cycles after the synchronizer (clock and reset plan, Resets). The largest datapath reset net has 389 loads (the factor engine's copy) against 2,298 before. Every flip-flop of an ECP5 logic slice shares one LSR net, so each reset copy and each synchronous set or reset is a control set that the legaliser must fit; since 38185f0 synthesis turns the synchronous ones into logic and 68 LSR nets remain (floorplan document, Control sets).
 30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model has no strobe-restart event and cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.

@@ -48,6 +48,7 @@ Each folder records one run that decided something: its commit, the command, rep
 | `59-upgrade-sync-reset-trial` | fabca38 RTL, upgrade synthesized with synchronous sets and resets as logic, placement only | upgrade | LSR nets 433 to 68; strict legalisation's added wirelength about 208,000 to 215,000 down to 116,955 to 124,896 on first placements; seed 1: far flip-flops 1,204 to 654, placer estimate 76.30 to 94.98 MHz, for 2,462 more LUT4; not routed | mapping adopted in the flow for both images (38185f0) |
 | `60-verification-release-1.1` | f5ef68d, a0ca24f and ca87c5c (release RTL) | both | coverage, every top-level case, rates, gate-level and four-state runs, units and out-of-context timing of the release RTL | figures of the README's status |
 | `61-release-1.1-bd1b4f0` | bd1b4f0, `make release` from a clean clone | both | shipping met on all four seeds (140.88 to 147.34 MHz); upgrade datapath met on all four (127.08 to 145.37 MHz), capture 1 missed on the committed seed 1 (157.11 MHz) on the capture unit's state check through a carry chain; every seed routed within a third of its limit; crossings clean | flip-flop mapping kept; capture state check registered without a subtract (ca87c5c) |
+| `62-release-1.1-ca87c5c` | ca87c5c, `make release` from a clean clone | both | shipping met on all four seeds (139.90 to 148.92 MHz); upgrade met on seeds 2 to 4 (126.77 to 147.25 MHz) and missed the datapath on the committed seed 1 by 0.11 ns (121.20 MHz) on the crossing's request decode; every capture clock met; every seed within half its limit; crossings clean | release rule not met for the upgrade; crossing request to be copied beside the register port's decode |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
