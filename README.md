@@ -69,7 +69,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
 | Resources | one layer 48,914 LUTs, 858 LUT RAM blocks, 51,568 FF, 163 EBR, 110 multipliers; two layers 63,710, 1,033, 67,364, 198, 147 (table below) | `make units` on ca87c5c |
 | Configuration flash with both images and a shipping fallback | not built: the upgrade's committed seed missed; release 1.0's flash stands (`runs/48-release-r22`) | |
-| CI from a clean checkout with an empty HOME | see the closing line of this section | `.ci/run` |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of 52776a5 (the release RTL and flow with this status) in 528 s | `.ci/run` |
 
 **Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed. Figures in this table are from the runs named beside them.
 
@@ -157,4 +157,4 @@ Each item gives its cause and its record. Targets are the specification's, and n
 31. **Planted-fault table.** The two `pass_ctrl` rows of `tests/mutants.csv` no longer match their lines after the pass controller changes and are reported as gone, leaving three live rows, the minimum that the run accepts.
 32. **History read of index 0.** A sample read of index 0 from a buffer that is not frozen when the request is decoded is dropped and returns the previous word, to avoid a read-write collision in the block RAM; the host reads frozen buffers (capture section). History reads take 5 datapath cycles, the datapath crossing takes its request a cycle before `rq_valid` and samples the read data 6 cycles after it, which raises the register bus read latency to an estimated 15 control cycles, within the 10 MHz SCK bound by arithmetic and not measured (interface timing budgets).
 33. **Band of a symbol below the latency floor.** Below the floor a symbol is released before its own band reaches the link, so it takes the band of the latest pass seen there (link section); `latency_below_816_2l` had failed because the link checker took the symbol's own band, and the model (`link.release_band`) and the checker now follow the RTL. One link cycle under `link.band_floor` the routed delay decides which pass is seen, and the model raises an error there rather than predict it; no case runs at those latencies.
-34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 377.8 MHz.
+34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 370.2 MHz on ca87c5c.
