@@ -113,7 +113,7 @@ Each row is one crossing as built. The bound is what must hold in the routed des
    * - link → dp
      - the link clock itself
      - sampled as data by one flop in the one datapath cycle where both link edges are 2.7 ns away
-     - link clock at the flop within ±2.2 ns of that position, so at least 0.5 ns from each edge. nextpnr does not time a clock used as data, so this must be read from the clock insertion delays
+     - link clock at the flop within ±2.2 ns of that position, so at least 0.5 ns from each edge. nextpnr times neither a clock used as data nor a clock's insertion, so the crossing check adds up both paths from PLL_REF in ``routed.json`` with the Project Trellis timing database: CLKOS through ECLKSYNCB and CLKDIVF to the flop's D, and CLKOP through its DCCA to the flop's clock pin. The database has no figure for these cells, the PLL or any pip outside the general fabric routing, so the row fails on every seed and prints only the timed fabric part
      - not reported
    * - dp → link edge
      - ALIGNWD
@@ -206,7 +206,14 @@ The datapath reset reaches several thousand flip-flops, and one net from the syn
    * - sdram
      - ctrl reset, ``DOMAIN_RESET[6]``
 
-Host settings, the active allocation-table bank, the swap request and every RAM survive every domain reset. They have power-up values instead of a reset and are changed only by register writes. The address, data and enable registers of the retained RAMs (covariance, factor, estimate, allocation table) are never reset, and their writes are blocked by a ``freeze`` input taken from a flop that samples the domain reset, so an asynchronous reset can stop a write but never corrupt one. The EBR output registers of ``block_ram`` are never reset either. A reset in the cycle of a read lets the read finish and the output register load, and the valid bits that the reset clears keep that word from being used.
+Host settings, the active allocation-table bank, the swap request and every RAM survive every domain reset. They have power-up values instead of a reset and are changed only by register writes. The asynchronous reset reaches its flops over routes of different delay, so a write into anything that survives it is decided only from registers that it never clears, and the write itself is blocked by a flop that samples the domain reset (``freeze`` or ``guard``), which is high from the first edge after the reset reaches it. A reset can therefore stop a write, or let it finish whole, but never write a partly cleared address or word. This covers:
+
+- the request registers on the domain side of every register crossing (``rq_valid``, ``rq_write``, ``rq_addr``, ``rq_wdata``) and the register bus's local and crossing requests, which have no reset;
+- the host settings of the datapath, history buffers, link, snapshot and control, whose writes the sampled reset blocks;
+- the address, data and enable registers of the retained RAMs (covariance, factor, estimate, allocation table, output slots), with the block at the RAM's write enable. In the covariance accumulator only the valid bits of the pipeline are reset, and the factor engine's output strobe has no reset;
+- the history buffers' capture state, whose tick (the timeline's output register) and trigger hits have no reset, and the output slots' tags and counts, whose write stream the sampled reset clears.
+
+The EBR output registers of ``block_ram`` are never reset either. A reset in the cycle of a read lets the read finish and the output register load, and the valid bits that the reset clears keep that word from being used.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

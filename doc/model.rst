@@ -24,7 +24,7 @@ Structure
    * - ``frontend``, ``fft``, ``pilot``, ``passes``, ``covariance``, ``factor``, ``combiner``, ``link``
      - unit models, each bit-exact with its own RTL
 
-``Receiver.run(adc, first_sample, frames)`` takes ``adc`` as ``int64[4, samples, 2]`` (I, Q), where index 0 is timeline position ``first_sample`` of frame 0. Position n of frame F is ADC sample ``F · frame_len · 1152 + n`` after the first marked sample. It returns one ``SymbolOutput`` per symbol of every frame, in transmit order, with the frame count that the link sends, the symbol in frame, the valid and pilot flags, the band of the symbol, the words ``int64[layers, N]`` of that band (all zero when invalid) and the count of bins whose factorization hit the pivot floor. State carries over from pass to pass and frame to frame, and every store starts at zero.
+``Receiver.run(adc, first_sample, frames)`` takes ``adc`` as ``int64[4, samples, 2]`` (I, Q), where index 0 is timeline position ``first_sample`` of frame 0. Position n of frame F is ADC sample ``F · frame_len · 1152 + n`` after the first marked sample, or, with ``frame_lens``, the sample after the symbols of the frames before F, in either case moved by the strobe restarts among the events. It returns one ``SymbolOutput`` per symbol of every frame, in transmit order, with the frame count that the link sends, the symbol in frame, the valid and pilot flags, the band of the symbol, the words ``int64[layers, N]`` of that band (all zero when invalid) and the count of bins whose factorization hit the pivot floor. State carries over from pass to pass and frame to frame, and every store starts at zero.
 
 The band is taken per frame. The covariance, factor and estimate stores, and the stored first pilot, are arrays over the 816 bins of the grid (``cov[816, 16]``, ``fac[816, 17]``, ``est[2, layers, 816, 4, 2]``, ``first_pilot[2, 816, 4, 2]``), and a pass at N bins reads and writes grid bins g = k + 24 (768 bins) or g = k (816 bins), ``passes.grid_bin(k, band)``. The other grid bins are left as they are.
 
@@ -37,6 +37,8 @@ For symbol m of a frame the model does the following:
 5. Updates the covariance store with the residual when ``cov_write`` is set, and factors the old word R_{m−1} + δI into the factor store. The factor store is written on every pass.
 6. On pilot 0 stores y in the bank not in use. On pilot 1 writes the estimates of that bank from the stored y and this y.
 7. Sends the words when ``out_valid`` is set and zeros otherwise. When ``edge_zero`` is set it also sends zeros for k = 0 to 23 and 792 to 815.
+
+Every frame of the run starts at a strobe. With ``frame_lens`` each frame has its own length, the strobe that ends a frame shorter than ``FRAME_LEN`` is a strobe restart (``passes.strobe_restarts`` counts them as ``SLIP_COUNT`` does), and a frame longer than ``FRAME_LEN`` is refused, because the datapath would start a frame by itself there. The link numbers the symbols by its own timeline (``link.timeline_starts`` and ``link.timeline_numbers``), which starts a frame at every strobe and, between strobes, after as many symbols as lay between the last two strobes (link section, Link timeline and release). A symbol whose number there differs from the datapath's fails the slot check. It is sent invalid with zero words, without the pilot flag, and with the link's frame count and symbol number. With equal strobe spacing the two timelines never part.
 
 Before the passes of a frame's symbols L − 2 and L − 1 (L the frame length) the model applies the start of the next frame with ``PassController.frame_start``, which takes the ``BAND`` value written by then, because on an undisturbed timeline the next frame starts between the frame events of symbols L − 3 and L − 2. The passes of symbols L − 2 and L − 1 keep the band of their own frame.
 
@@ -54,6 +56,12 @@ Configuration
    * - ``layers``, ``bins``, ``frame_len``
      - 1, 768, 32
      - image, ``BAND`` before the first frame (768 or 816) and symbols per frame
+   * - ``frame_lens``
+     - empty
+     - symbols from the strobe of each frame to the next, the last one for every later frame, and ``frame_len`` for all frames when empty. Fault events cannot be combined with it
+   * - ``frame_len_writes``
+     - empty
+     - ``(frame, symbol, value)``, a ``FRAME_LEN`` write during that symbol, taken at the next frame start
    * - ``band_writes``
      - empty
      - ``(frame, symbol, bins)``, a ``BAND`` write that reaches the datapath during that symbol, after the frame's start. A write in the cycle of the start of frame f is given as ``(f, 0, bins)``, because that start does not see it either.
@@ -99,6 +107,9 @@ Events let the model follow the testbench's fault cases. Their frames count from
    * - ``reference_lost``
      - ``frame``, ``symbol``, ``end_frame``
      - both domains are held from the passes that would run after the loss until the start of ``end_frame``. Symbols whose last word the link has not sent by the loss are missing from the output, and the link frame count restarts at 0 at ``end_frame``.
+   * - ``strobe_restart``
+     - ``frame``, ``symbol``, ``samples``
+     - a strobe away from the natural frame start restarts both timelines at that sample of that symbol, and the next frame starts there. With ``symbol`` 0 the frame itself moves and keeps its number. Later frames follow at the frame length. A symbol that the restart cuts short gets no pass and is not sent. The terminals keep the natural frame starts, so a frame may move by less than half a symbol (``strobe_positions`` in ``top.py``). Moves by whole symbols are given with ``frame_lens`` instead, which this event cannot be combined with.
    * - ``write``
      - ``frame``, ``symbol``, ``writes``
      - register writes made by the testbench during that symbol (table loads before a later swap). The model already holds the tables in its configuration.
@@ -242,12 +253,14 @@ Testbench cases
      - the events above, with ``write`` events for tables after the first and for ``BAND``
    * - ``band_writes``
      - only when the band changes, the ``band_writes`` of the configuration
+   * - ``frame_lens``
+     - only when the frames have lengths of their own, the ``frame_lens`` of the configuration
 
-The register writes set every datapath setting and ``LATENCY`` explicitly, load the first table into the bank not in use (``BIN_MAP`` for every bin, ``TERMINAL`` for every terminal used) and end with ``TABLE_SWAP`` naming frame 0. A later table and a ``BAND`` write in the same symbol go in one ``write`` event, table first, so ``TABLE_SWAP`` reaches the datapath before ``BAND``.
+The register writes set every datapath setting and ``LATENCY`` explicitly, load the first table into the bank not in use (``BIN_MAP`` for every bin, ``TERMINAL`` for every terminal used) and end with ``TABLE_SWAP`` naming frame 0. A later table and a ``BAND`` write in the same symbol go in one ``write`` event, table first, so ``TABLE_SWAP`` reaches the datapath before ``BAND``. ``FRAME_LEN`` writes follow in the same event.
 
-``adc.hex`` has one line per ADC sample from ``first_sample`` on, four 6-digit hex words ``{I[11:0], Q[11:0]}`` separated by spaces, antenna 0 first. The frame strobe must mark the sample of line ``−first_sample`` and every ``frame_len · 1152`` samples after it.
+``adc.hex`` has one line per ADC sample from ``first_sample`` on, four 6-digit hex words ``{I[11:0], Q[11:0]}`` separated by spaces, antenna 0 first. The frame strobe must mark the sample of line ``−first_sample`` and every ``frame_len · 1152`` samples after it, or the first sample of every frame of ``frame_lens``.
 
-``expected.txt`` has one line per symbol and layer in transmit order: ``frame symbol layer flags w0 w1 ... wN−1``. ``frame`` is the link frame count (decimal, modulo 256), ``symbol`` the symbol in frame, ``layer`` 1 or 2, ``flags`` bit 0 valid and bit 1 pilot, and the N words are 8-digit hex output words in pass order, N of that symbol's own band, so lines differ in length across a band change. Pilot symbols are flagged on every frame, valid or not.
+``expected.txt`` has one line per symbol and layer in transmit order: ``frame symbol layer flags w0 w1 ... wN−1``. ``frame`` is the frame count of the header (decimal, modulo 256), ``symbol`` the symbol number of the header, ``layer`` 1 or 2, ``flags`` bit 0 valid and bit 1 pilot, and the N words are 8-digit hex output words in pass order, N of that symbol's own band, so lines differ in length across a band change. Pilot symbols are flagged on every frame, valid or not.
 
 Limits
 ------

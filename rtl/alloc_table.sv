@@ -6,7 +6,7 @@ module alloc_table
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        freeze,                     // synchronous, blocks host writes
+  input  logic        freeze,                     // sampled reset, blocks host writes at the RAM
 
   // PASS READ PORT, strobed 5 cycles ahead of the pair strobe
   input  logic        lead_valid,
@@ -65,8 +65,8 @@ module alloc_table
   assign term_host = host_addr[11:8] == 4'h8;
 
   always_ff @(posedge clk) begin
-    map_we     <= host_valid && host_write && map_host && !freeze;
-    term_we    <= host_valid && host_write && term_host && !freeze;
+    map_we     <= host_valid && host_write && map_host;
+    term_we    <= host_valid && host_write && term_host;
     map_waddr  <= {host_bank, host_addr[9:0]};
     term_waddr <= {host_bank, host_addr[7:0]};
     map_wdata  <= host_wdata[MAP_BITS-1:0];
@@ -86,7 +86,7 @@ module alloc_table
 
   block_ram_dual #(.WIDTH(MAP_BITS), .DEPTH(2048)) map_ram (
     .clk,
-    .a_write      (map_we),
+    .a_write      (map_we && !freeze),
     .a_addr       (map_host_addr),
     .a_write_data (map_wdata),
     .a_read_data  (map_host_qq),
@@ -134,7 +134,7 @@ module alloc_table
   always_ff @(posedge clk) term_pass_addr <= {bank_q, terminal};
 
   always_ff @(posedge clk) begin
-    if (term_we) term_ram[term_host_addr] <= term_wdata;
+    if (term_we && !freeze) term_ram[term_host_addr] <= term_wdata;
     term_host_q <= term_ram[term_host_addr];
     term_q      <= term_ram[term_pass_addr];
   end

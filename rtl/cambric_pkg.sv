@@ -98,6 +98,7 @@ package cambric_pkg;
     logic [10:0] sample;                // sample in symbol
     logic [7:0]  symbol;                // symbol in frame
     logic [7:0]  frame;                 // frame count modulo 256
+    logic        store_bank;            // symbol-store bank, flips after every whole symbol
     logic        running;               // a strobe has been seen since reset
   } timeline_t;
 

@@ -142,11 +142,15 @@ module control
 
   /* verilator lint_off PROCASSINIT */
   logic [31:0] scratch = '0;                       // host setting, kept through a control reset
+  logic        guard   = 1'b1;                     // sampled reset, blocks the kept write
   /* verilator lint_on PROCASSINIT */
 
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    if (local_valid && local_write && local_addr == REG_SCRATCH[11:0]) scratch <= local_wdata;
+    guard <= rst;
+    if (local_valid && local_write && !guard && local_addr == REG_SCRATCH[11:0]) scratch <= local_wdata;
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -144,14 +144,18 @@ module cov_accum
     );
   end
 
+  // Only the valid bits are reset. The pair, chunk and write flag that decide a store write
+  // must never be partly cleared by a reset that reaches them with skew.
+  logic [7:1] ctl_valid;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      ctl1 <= '0; ctl2 <= '0; ctl3 <= '0; ctl4 <= '0;
-      ctl5 <= '0; ctl6 <= '0; ctl7 <= '0;
-    end else begin
-      ctl1 <= ctl0; ctl2 <= ctl1; ctl3 <= ctl2; ctl4 <= ctl3;
-      ctl5 <= ctl4; ctl6 <= ctl5; ctl7 <= ctl6;
-    end
+    if (rst) ctl_valid <= '0;
+    else     ctl_valid <= {ctl_valid[6:1], ctl0.valid};
+  end
+
+  always_ff @(posedge clk) begin
+    ctl1 <= ctl0; ctl2 <= ctl1; ctl3 <= ctl2; ctl4 <= ctl3;
+    ctl5 <= ctl4; ctl6 <= ctl5; ctl7 <= ctl6;
   end
 
   // OUTER PRODUCT TERMS
@@ -183,7 +187,7 @@ module cov_accum
 
   always_ff @(posedge clk) begin
     read_addr <= {ctl1.pair, ctl1.chunk};
-    read_skip <= ctl7.valid && ctl7.write && {ctl7.pair, ctl7.chunk} == {ctl1.pair, ctl1.chunk};
+    read_skip <= ctl_valid[7] && ctl7.write && {ctl7.pair, ctl7.chunk} == {ctl1.pair, ctl1.chunk};
   end
 
   // read_q is the EBR output register
@@ -206,7 +210,7 @@ module cov_accum
 
   // OUTPUT WORDS
   always_ff @(posedge clk) begin
-    if (ctl4.valid) begin
+    if (ctl_valid[4]) begin
       if (ctl4.chunk[0]) begin
         out_r[ctl4.chunk[1]].diag[3:2] <= read_q[47:0];
         out_r[ctl4.chunk[1]].off[5:3]  <= read_q[197:48];
@@ -215,12 +219,12 @@ module cov_accum
         out_r[ctl4.chunk[1]].off[2:0]  <= read_q[197:48];
       end
     end
-    if (ctl4.valid && ctl4.chunk == 2'd3) out_info <= ctl4.info;
+    if (ctl_valid[4] && ctl4.chunk == 2'd3) out_info <= ctl4.info;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) out_valid <= 1'b0;
-    else     out_valid <= ctl4.valid && ctl4.chunk == 2'd3;
+    else     out_valid <= ctl_valid[4] && ctl4.chunk == 2'd3;
   end
 
   // UPDATE
@@ -272,7 +276,7 @@ module cov_accum
       below_8[v] <= (v < 2) ? sum[v][30] : sum[v][30] && !(&sum[v][29:24]);
     end
     write_addr <= {ctl7.pair, ctl7.chunk};
-    write_en   <= ctl7.valid && ctl7.write;
+    write_en   <= ctl_valid[7] && ctl7.write;
   end
 
   // SATURATE

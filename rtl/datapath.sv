@@ -75,7 +75,7 @@ module datapath
   logic [7:0]   swap_frame;
 
   dp_regs u_regs (
-    .clk, .rst(rst_regs),
+    .clk, .rst(rst_regs), .freeze(guard),
     .rq_valid, .rq_write, .rq_addr, .rq_wdata, .rq_rdata,
     .hist_rq_valid, .hist_rq_write, .hist_rq_addr, .hist_rq_wdata, .hist_rq_rdata,
     .table_valid, .table_rdata,
@@ -91,7 +91,7 @@ module datapath
 
   // FRONT ENDS AND FFTS
   logic    [1:0]      fe_valid, fe_antenna, fe_first;
-  logic    [1:0][7:0] fe_symbol;
+  logic    [1:0]      fe_bank;
   cplx16_t [1:0]      fe_data;
   logic    [1:0]      fft_valid, fft_antenna;
   logic    [1:0][9:0] fft_out_bin;
@@ -106,18 +106,18 @@ module datapath
       .timing_adv(u == 0 ? settings.timing_adv0 : settings.timing_adv1),
       .nco_freq(u == 0 ? settings.nco_freq0 : settings.nco_freq1),
       .out_valid(fe_valid[u]), .out_antenna(fe_antenna[u]), .out_first(fe_first[u]),
-      .out_symbol(fe_symbol[u]), .out_data(fe_data[u])
+      .out_bank(fe_bank[u]), .out_data(fe_data[u])
     );
 
     fft1024 #(.UNIT(1'(u))) u_fft (
       .clk, .rst(rst_fft[u]),
       .in_valid(fe_valid[u]), .in_antenna(fe_antenna[u]), .in_first(fe_first[u]),
-      .in_symbol(fe_symbol[u]), .in_data(fe_data[u]), .scale(settings.fft_scale),
+      .in_symbol(8'(fe_bank[u])), .in_data(fe_data[u]), .scale(settings.fft_scale),
       .out_valid(fft_valid[u]), .out_antenna(fft_antenna[u]), .out_bin(fft_out_bin[u]),
       .out_symbol(fft_symbol[u]), .out_data(fft_data[u])
     );
 
-    assign fft_bank[u] = fft_symbol[u][0];
+    assign fft_bank[u] = fft_symbol[u][0];      // the FFT's symbol tag carries the store bank
   end
 
   // PASS CONTROL
@@ -210,13 +210,16 @@ module datapath
 
   assign send_word = comb_info.out_valid && !(comb_info.edge_zero && (comb_info.first || next_edge));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= comb_valid;
-  end
+  // No reset on the pair strobe, which writes the output slots' kept tags and counts
+  /* verilator lint_off PROCASSINIT */
+  logic out_valid_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign out_valid = out_valid_q;
 
   always_ff @(posedge clk) begin
-    out_info <= comb_info;
+    out_valid_q <= comb_valid;
+    out_info    <= comb_info;
     if (comb_valid) out_word <= send_word ? comb_word : '0;
   end
 

@@ -4,6 +4,7 @@ module dp_regs
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         freeze,                // sampled reset, blocks the kept settings' writes
 
   // REQUEST PORT
   input  logic         rq_valid,
@@ -88,7 +89,7 @@ module dp_regs
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (write && !freeze) begin
       case (rq_addr)
         A_FRAME_LEN:   settings_q.frame_len   <= rq_wdata[7:0];
         A_BAND:        settings_q.band        <= rq_wdata[0];
@@ -108,7 +109,7 @@ module dp_regs
   end
 
   assign settings   = settings_q;
-  assign swap_write = write && rq_addr == A_TABLE_SWAP;
+  assign swap_write = write && !freeze && rq_addr == A_TABLE_SWAP;
 
   // COUNTERS
   // The factor engine's flags are registered here before the count, because the engine may be

@@ -82,6 +82,8 @@ module dp_timeline
     return (value < 8'd8) ? 8'd8 : {value[7:2], 2'b00};
   endfunction
 
+  // The store bank flips only after a whole symbol, so a restart that cuts a symbol short writes
+  // the new symbol over the cut one and never into the bank that the last whole symbol's pass reads.
   always_comb begin
     tl_next             = tl_q;
     tl_next.tick        = 1'b0;
@@ -101,12 +103,14 @@ module dp_timeline
       symbols_next        = legal_length(frame_len);
       phase_next          = 1'b0;
       slip_next           = restart && tl_q.running && !wrap;
+      if (last_sample) tl_next.store_bank = !tl_q.store_bank;
     end else if (advance) begin
       tl_next.tick       = 1'b1;
       tl_next.symbol_end = tl_q.sample == 11'(SYMBOL_SAMPLES - 2);
       if (last_sample) begin
-        tl_next.sample = '0;
-        tl_next.symbol = tl_q.symbol + 8'd1;
+        tl_next.sample     = '0;
+        tl_next.symbol     = tl_q.symbol + 8'd1;
+        tl_next.store_bank = !tl_q.store_bank;
       end else begin
         tl_next.sample = tl_q.sample + 11'd1;
       end
@@ -129,12 +133,13 @@ module dp_timeline
 
   assign tl_q = ~tl_q_n;
 
-  timeline_t tl_out;
+  // No reset on the output: its tick drives kept state in the history buffers, which must see it
+  // change only at clock edges. tl_next is all zero from the first edge of a reset.
+  /* verilator lint_off PROCASSINIT */
+  timeline_t tl_out = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) tl_out <= '0;
-    else     tl_out <= tl_next;
-  end
+  always_ff @(posedge clk) tl_out <= tl_next;
 
   assign tl = tl_out;
 

@@ -199,14 +199,19 @@ module factor_engine
   logic lane_done_1;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      lane_done_1 <= 1'b0;
-      out_valid   <= 1'b0;
-    end else begin
-      lane_done_1 <= lane_done[0];
-      out_valid   <= lane_done_1;
-    end
+    if (rst) lane_done_1 <= 1'b0;
+    else     lane_done_1 <= lane_done[0];
   end
+
+  // No reset on the factor store's write enable: a reset asserting near an edge must not reach
+  // some of the store's EBR before it and others after it.
+  /* verilator lint_off PROCASSINIT */
+  logic out_valid_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) out_valid_q <= lane_done_1;
+
+  assign out_valid = out_valid_q;
 
   always_ff @(posedge clk) begin
     if (lane_done_1) begin

@@ -155,6 +155,24 @@ module fft1024
     end
   end
 
+  // CUT WINDOWS
+  // A strobe restart can end a window early, and the next window's first word then arrives with
+  // the count short of its end. The cut window never reaches position 2046, so the words that
+  // follow it out would still carry the window before and its store bank, which that window's
+  // pass may be reading. They are dropped until the next window's tags are released.
+  logic            in_cut;
+  logic [LAST-1:0] cut_q;
+  logic [LAST:0]   slot_cut;
+
+  assign in_cut = in_valid && in_first && sample_count != '0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) cut_q <= '0;
+    else     cut_q <= {cut_q[LAST-2:0], in_cut};
+  end
+
+  assign slot_cut = {cut_q, in_cut};
+
   // OUTPUT
   logic [10:0] last_pos;
 
@@ -171,8 +189,10 @@ module fft1024
       if (slot_valid[LAST] && last_pos == 11'd0) begin
         output_good <= pending_good;
         out_symbol  <= pending_symbol;
+      end else if (slot_valid[LAST] && slot_cut[LAST]) begin
+        output_good <= 1'b0;
       end
-      out_valid   <= slot_valid[LAST] && (last_pos == 11'd0 ? pending_good : output_good);
+      out_valid   <= slot_valid[LAST] && (last_pos == 11'd0 ? pending_good : output_good && !slot_cut[LAST]);
       out_antenna <= last_pos[0];
       for (int b = 0; b < 10; b++) out_bin[b] <= last_pos[10 - b];
     end

@@ -10,7 +10,7 @@ module front_end
   input  logic              clk,
   input  logic              rst,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  timeline_t         tl,         // symbol_end and frame are not needed here
+  input  timeline_t         tl,         // tick, sample, store_bank and running
   /* verilator lint_on UNUSEDSIGNAL */
   input  adc_sample_t [1:0] sample,
   input  logic [6:0]        timing_adv,
@@ -18,7 +18,7 @@ module front_end
   output logic              out_valid,
   output logic              out_antenna,
   output logic              out_first,
-  output logic [7:0]        out_symbol,
+  output logic              out_bank,
   output cplx16_t           out_data
 );
 
@@ -164,10 +164,10 @@ module front_end
   endfunction
 
   // FLAGS
-  // Window, first and symbol of each sample travel with it to the output
+  // Window, first and store bank of each sample travel with it to the output
   logic [8:0] window_d;
   logic [7:0] first_d;
-  logic [7:0] symbol_d [9];
+  logic [8:0] bank_d;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -179,10 +179,7 @@ module front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    symbol_d[0] <= tl.symbol;
-    for (int k = 1; k < 9; k++) symbol_d[k] <= symbol_d[k-1];
-  end
+  always_ff @(posedge clk) bank_d <= {bank_d[7:0], tl.store_bank};
 
   // OUTPUT
   // Antenna 0 leaves 9 cycles after its tick, antenna 1 one cycle later
@@ -191,12 +188,12 @@ module front_end
       out_valid   <= 1'b0;
       out_antenna <= 1'b0;
       out_first   <= 1'b0;
-      out_symbol  <= '0;
+      out_bank    <= 1'b0;
     end else begin
       out_valid   <= window_d[7] || window_d[8];
       out_antenna <= window_d[8];
       out_first   <= first_d[7];
-      out_symbol  <= window_d[7] ? symbol_d[7] : symbol_d[8];
+      out_bank    <= window_d[7] ? bank_d[7] : bank_d[8];
     end
   end
 

@@ -70,36 +70,41 @@ module history_buffer
 
   // Writes are decoded from registered copies of the request and act one cycle later, because
   // the request comes combinationally from the register port across the device and the arm
-  // reaches every capture register of the four buffers.
-  logic        ctrl_write, thresh_write, arm, host_trigger;
+  // reaches every capture register of the four buffers. The write registers have no reset, and
+  // a sampled copy of the reset blocks the write itself, so that a reset reaching them with
+  // skew can stop a write into the kept settings and capture state but never split one.
+  /* verilator lint_off PROCASSINIT */
+  logic        ctrl_write   = 1'b0;
+  logic        thresh_write = 1'b0;
+  logic        guard        = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        arm, host_trigger;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [25:0] wdata_q;                // bits 15:12 and 31:26 are not fields
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      ctrl_write   <= 1'b0;
-      thresh_write <= 1'b0;
-    end else begin
-      ctrl_write   <= rq_valid && rq_write && rq_addr == ADDR_CTRL;
-      thresh_write <= rq_valid && rq_write && rq_addr == ADDR_THRESH;
-    end
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    guard        <= rst;
+    ctrl_write   <= rq_valid && rq_write && rq_addr == ADDR_CTRL;
+    thresh_write <= rq_valid && rq_write && rq_addr == ADDR_THRESH;
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk) wdata_q <= rq_wdata[25:0];
 
-  assign arm          = ctrl_write && wdata_q[0];
-  assign host_trigger = ctrl_write && wdata_q[1];
+  assign arm          = ctrl_write && !guard && wdata_q[0];
+  assign host_trigger = ctrl_write && !guard && wdata_q[1];
 
   always_ff @(posedge clk) begin
-    if (ctrl_write) begin
+    if (ctrl_write && !guard) begin
       level_enable_s <= wdata_q[2] ^ MASK[0];
       loss_enable_s  <= wdata_q[3] ^ MASK[0];
       select_s       <= wdata_q[5:4] ^ MASK[1:0];
       post_count_s   <= wdata_q[25:16] ^ MASK[9:0];
       post_zero_s    <= (wdata_q[25:16] == 10'd0) ^ MASK[0];
     end
-    if (thresh_write) begin
+    if (thresh_write && !guard) begin
       threshold_s     <= wdata_q[11:0] ^ MASK[11:0];
       threshold_neg_s <= (13'd0 - {1'b0, wdata_q[11:0]}) ^ MASK[12:0];
     end
@@ -108,8 +113,14 @@ module history_buffer
   // TRIGGER SOURCES
   // |x| > threshold is tested as x > threshold or x < -threshold on the signed sample, which
   // is the same test for every 12-bit x and puts one carry chain, not two, in the path.
-  logic        level_hit, loss_hit, ok_seen;
+  logic        ok_seen;
   logic [3:0]  over;
+
+  // The hits have no reset, so that the trigger every buffer's capture state sees is a flop output
+  /* verilator lint_off PROCASSINIT */
+  logic        level_hit = 1'b0;
+  logic        loss_hit  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_comb begin
     over[0] = $signed({sample.i[11], sample.i}) > $signed({1'b0, threshold});
@@ -119,15 +130,13 @@ module history_buffer
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      level_hit   <= 1'b0;
-      loss_hit    <= 1'b0;
-      ok_seen     <= 1'b0;
-    end else begin
-      ok_seen   <= antenna_ok;
-      level_hit <= level_enable && tick && antenna_ok && |over;
-      loss_hit  <= loss_enable && ok_seen && !antenna_ok;
-    end
+    if (rst) ok_seen <= 1'b0;
+    else     ok_seen <= antenna_ok;
+  end
+
+  always_ff @(posedge clk) begin
+    level_hit <= level_enable && tick && antenna_ok && |over;
+    loss_hit  <= loss_enable && ok_seen && !antenna_ok;
   end
 
   assign trigger_out = level_hit || loss_hit;
@@ -135,8 +144,8 @@ module history_buffer
   // CAPTURE AND FREEZE
   // After a trigger, post_count more samples are written and the buffer then holds. The capture
   // state has power-up values and no reset, so a frozen capture survives a datapath reset and
-  // only the host re-arms it. The reset stops tick, the triggers and the register port, so these
-  // flops simply hold while it lasts.
+  // only the host re-arms it. The sampled reset stops every change but an arm, so these flops
+  // hold from the first edge of a reset.
   //
   // last_write is triggered && remaining == 0, kept as a flop of its own. The write enable and the
   // next state then come from flops, because the trigger inputs pull some of these flops away
@@ -149,7 +158,12 @@ module history_buffer
   logic       frozen        = 1'b0;
   logic       full          = 1'b0;
   logic [2:0] cause         = CAUSE_NONE;
+  logic       arm_last      = 1'b0;
   /* verilator lint_on PROCASSINIT */
+
+  // The hits seen in the cycle after an arm come from the arm's own sample, which was not written
+  // and was judged with the old enables, so they are dropped there, in every buffer alike.
+  always_ff @(posedge clk) arm_last <= arm;
 
   always_ff @(posedge clk) begin
     if (arm) begin
@@ -159,8 +173,8 @@ module history_buffer
       frozen        <= 1'b0;
       full          <= 1'b0;
       cause         <= CAUSE_NONE;
-    end else begin
-      if (!triggered && (host_trigger || trigger_in)) begin
+    end else if (!guard) begin
+      if (!triggered && (host_trigger || (trigger_in && !arm_last))) begin
         triggered  <= 1'b1;
         remaining  <= post_count;
         last_write <= post_zero;
@@ -221,7 +235,7 @@ module history_buffer
 
   assign selected = (select == ANTENNA);
 
-  assign write_enable   = tick && !frozen && !last_write;
+  assign write_enable   = tick && !guard && !frozen && !last_write;
   assign sample_request = rd_valid_q && !rd_write_q && selected && rd_addr_q[11:10] == 2'b11;
 
   // The host reads a frozen buffer. A read of index 0 from a buffer that is not frozen when the

@@ -51,10 +51,15 @@ module link_tx
   logic [15:0] lane_source   = SOURCE_DEFAULT;
   logic [31:0] lane_constant = 32'h0;
   logic [30:0] prbs_seed     = 31'h1;
+  logic        guard         = 1'b1;               // sampled reset, blocks the settings' writes
   /* verilator lint_on PROCASSINIT */
 
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) guard <= rst;
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk) begin
-    if (rq_valid && rq_write) begin
+    if (rq_valid && rq_write && !guard) begin
       case (rq_addr)
         REG_LATENCY[11:0]:       latency_reg   <= rq_wdata[11:0];
         REG_LANE_SOURCE[11:0]:   lane_source   <= rq_wdata[15:0];
@@ -80,12 +85,15 @@ module link_tx
   logic [7:0]  ended_symbol;
   logic [7:0]  ended_frame;
   logic [7:0]  frame_symbols;                      // symbols between the last two strobes, 0 unknown
+  logic [8:0]  half_count;                         // half symbols since the last strobe, plus one
   logic        wrap;
 
   assign restart = restart_pending && restart_count == '0;
 
   // Without strobes the timeline starts a frame after as many symbols as the last two strobes
   // were apart, since FRAME_LEN lives in the datapath domain. A strobe on its way always wins.
+  // The spacing is counted in half symbols across the link's own frame starts, so that it rounds
+  // to whole symbols for a strobe a few cycles early or late.
   assign wrap = running && !restart_pending && frame_symbols != '0
              && position == 11'(SYMBOL_LINK_CYCLES - 1) && symbol == frame_symbols - 8'd1;
 
@@ -101,6 +109,7 @@ module link_tx
       frame           <= '0;
       frame_zero      <= 1'b0;
       frame_symbols   <= '0;
+      half_count      <= '0;
       ended           <= 1'b0;
       ended_symbol    <= '0;
       ended_frame     <= '0;
@@ -128,8 +137,9 @@ module link_tx
         position      <= '0;
         symbol        <= '0;
         frame         <= !running ? 8'd0 : (symbol == '0) ? frame : frame + 8'd1;
-        if (!running)            frame_symbols <= '0;
-        else if (symbol != '0)   frame_symbols <= symbol + 8'd1;
+        half_count    <= 9'd1;
+        if (!running)                   frame_symbols <= '0;
+        else if (half_count[8:1] != '0) frame_symbols <= half_count[8:1];
       end else if (wrap) begin
         position <= '0;
         symbol   <= '0;
@@ -142,6 +152,10 @@ module link_tx
           position <= position + 11'd1;
         end
       end
+
+      if (!restart && running && half_count != '1
+          && (position == 11'(SYMBOL_LINK_CYCLES / 2 - 1) || position == 11'(SYMBOL_LINK_CYCLES - 1)))
+        half_count <= half_count + 9'd1;
     end
   end
 

@@ -44,26 +44,36 @@ module output_slots
   endfunction
 
   // WRITE STREAM
-  logic                  active;                   // a pass is being written into slot
-  logic [1:0]            slot;
-  logic [3:0]            age;                      // dp cycles since the pass's first pair, saturating
-  logic [COUNT_BITS-1:0] written;
-  logic [COUNT_BITS-1:0] published;
-  logic [TAG_BITS-2-1:0] pending;                  // {frame, symbol, valid, pilot, band}
-  logic                  second_pending;
-  out_word_t [LAYERS-1:0] second_word;
-  logic [10:0]           second_addr;              // {slot, pair}
-  logic [8:0]            second_pair;
+  // The stream is cleared by a sampled copy of the reset rather than by the reset itself, and
+  // the same copy blocks the kept tags and counts. A reset reaching the slot, count and tag
+  // registers with skew could otherwise write a partly cleared count or tag into a slot.
+  /* verilator lint_off PROCASSINIT */
+  logic                  guard          = 1'b1;
+  logic                  active         = 1'b0;    // a pass is being written into slot
+  logic [1:0]            slot           = '0;
+  logic [3:0]            age            = '1;      // dp cycles since the pass's first pair, saturating
+  logic [COUNT_BITS-1:0] written        = '0;
+  logic [COUNT_BITS-1:0] published      = '0;
+  logic [TAG_BITS-2-1:0] pending        = '0;      // {frame, symbol, valid, pilot, band}
+  logic                  second_pending = 1'b0;
+  out_word_t [LAYERS-1:0] second_word   = '0;
+  logic [10:0]           second_addr    = '0;      // {slot, pair}
+  logic [8:0]            second_pair    = '0;
 
-  logic                  ram_we;
-  logic [11:0]           ram_waddr;
-  out_word_t [LAYERS-1:0] ram_wdata;
+  logic                  ram_we         = 1'b0;
+  logic [11:0]           ram_waddr      = '0;
+  out_word_t [LAYERS-1:0] ram_wdata     = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [8:0]            out_pair;                 // pass pair p of the record
 
   assign out_pair = pass_pair(out_info.grid_pair, out_info.band);
 
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) begin
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge dp_clk) guard <= dp_rst;
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge dp_clk) begin
+    if (guard) begin
       active         <= 1'b0;
       slot           <= '0;
       age            <= '1;
@@ -71,12 +81,7 @@ module output_slots
       published      <= '0;
       pending        <= '0;
       second_pending <= 1'b0;
-      second_word    <= '0;
-      second_addr    <= '0;
-      second_pair    <= '0;
       ram_we         <= 1'b0;
-      ram_waddr      <= '0;
-      ram_wdata      <= '0;
     end else begin
       ram_we         <= 1'b0;
       second_pending <= 1'b0;
@@ -129,14 +134,16 @@ module output_slots
   assign epoch_next  = tag_current[TAG_BITS-1:TAG_BITS-2] + 2'd1;
 
   always_ff @(posedge dp_clk) begin
-    if (out_valid && out_info.first) begin
-      count_dp[out_info.symbol[1:0]] <= '0;
-      band_dp <= out_info.band;
-    end else if (active) begin
-      count_dp[slot] <= to_gray(published);
-    end
-    if (active && age == 4'(TAG_DELAY)) begin
-      tag_dp[slot] <= {epoch_next, pending};
+    if (!guard) begin
+      if (out_valid && out_info.first) begin
+        count_dp[out_info.symbol[1:0]] <= '0;
+        band_dp <= out_info.band;
+      end else if (active) begin
+        count_dp[slot] <= to_gray(published);
+      end
+      if (active && age == 4'(TAG_DELAY)) begin
+        tag_dp[slot] <= {epoch_next, pending};
+      end
     end
   end
 
@@ -149,7 +156,7 @@ module output_slots
     out_word_t memory [4096];
 
     always_ff @(posedge dp_clk) begin
-      if (ram_we) memory[ram_waddr] <= ram_wdata[l];
+      if (ram_we && !guard) memory[ram_waddr] <= ram_wdata[l];
     end
 
     always_ff @(posedge link_clk) rd_word[l] <= memory[rd_addr_q];

@@ -59,6 +59,7 @@ module pass_ctrl
     logic [COUNT_BITS-1:0] count;
     logic [7:0]            symbol;
     logic [7:0]            frame;
+    logic                  store_bank;
     logic                  band;
     logic                  due;           // swap request due at the symbol end
     logic                  ok;
@@ -105,6 +106,7 @@ module pass_ctrl
         slot[s].count  <= START_COUNT;
         slot[s].symbol <= tl.symbol;
         slot[s].frame  <= tl.frame;
+        slot[s].store_bank <= tl.store_bank;
         slot[s].band   <= band_frame;
         slot[s].due    <= swap_due_q;
         slot[s].ok     <= clean_current && !bad;
@@ -286,7 +288,7 @@ module pass_ctrl
     start_info.frame       = start_slot.frame;
     start_info.pilot       = start_pilot;
     start_info.pilot_index = start_pilot && start_slot.symbol[0];
-    start_info.store_bank  = start_slot.symbol[0];
+    start_info.store_bank  = start_slot.store_bank;
     start_info.est_bank    = next_est_bank;
     start_info.table_bank  = swap_now ? !table_bank_q : table_bank_q;
     start_info.cov_write   = !start_pilot && !next_frozen;

@@ -6,7 +6,7 @@ module pilot_estimator
 ) (
   input  logic          clk,
   input  logic          rst,
-  input  logic          freeze,               // synchronous, blocks estimate-store writes
+  input  logic          freeze,               // sampled reset, blocks estimate-store writes
   input  logic          in_valid,             // pair strobe
   /* verilator lint_off UNUSEDSIGNAL */
   input  pass_info_t    in_info,              // only the grid pair, bank and pilot fields
@@ -150,7 +150,7 @@ module pilot_estimator
   assign read_addr = valid_d[2] ? pilot_addr : combine_addr;
 
   always_ff @(posedge clk) begin
-    write_en   <= valid_d[6] && pilot_d[6] && !freeze;
+    write_en   <= valid_d[6] && pilot_d[6];
     write_addr <= pilot_addr_d;
   end
 
@@ -166,7 +166,7 @@ module pilot_estimator
     // strobe and y0 in the fourth. The pass never reads the address it writes, and the contents
     // power up to zero like the model's.
     block_ram #(.WIDTH(WORD_BITS), .DEPTH(1024)) ram (
-      .clk, .write(write_en), .write_addr(write_addr), .write_data(word_in),
+      .clk, .write(write_en && !freeze), .write_addr(write_addr), .write_data(word_in),
       .read(1'b1), .read_addr(read_addr), .read_data(ram_qq)
     );
 

@@ -51,21 +51,11 @@ module reg_bus #(
       resp_rdata    <= '0;
       access_failed <= 1'b0;
       bad_domain    <= 1'b0;
-      local_valid   <= 1'b0;
-      local_write   <= 1'b0;
-      local_addr    <= '0;
-      local_wdata   <= '0;
-      xq_start      <= '0;
-      xq_write      <= 1'b0;
-      xq_addr       <= '0;
-      xq_wdata      <= '0;
     end else begin
       resp_valid    <= 1'b0;
       resp_error    <= 1'b0;
       access_failed <= 1'b0;
       bad_domain    <= 1'b0;
-      local_valid   <= 1'b0;
-      xq_start      <= '0;
 
       // an access that arrives while another is outstanding is dropped
       if (access && state != IDLE) access_failed <= 1'b1;
@@ -74,15 +64,8 @@ module reg_bus #(
         IDLE: if (access) begin
           is_write <= access_write;
           domain   <= access_addr[13:12];
-          xq_write <= access_write;
-          xq_addr  <= access_addr[11:0];
-          xq_wdata <= access_wdata;
           hold     <= '0;
           if (access_addr[15:12] == 4'd0) begin
-            local_valid <= 1'b1;
-            local_write <= access_write;
-            local_addr  <= access_addr[11:0];
-            local_wdata <= access_wdata;
             state       <= LOCAL;
           end else if (access_addr[15:12] > 4'd3) begin
             bad_domain    <= 1'b1;
@@ -106,7 +89,6 @@ module reg_bus #(
         WAIT_READY: begin
           hold <= hold + 7'd1;
           if (xq_ready[domain]) begin
-            xq_start[domain] <= 1'b1;
             state            <= WAIT_DONE;
           end else if (hold == 7'(HOLD_LIMIT)) begin
             resp_valid    <= !is_write;
@@ -129,5 +111,32 @@ module reg_bus #(
       endcase
     end
   end
+
+  // REQUEST REGISTERS
+  // No reset, so that a control reset reaching them with skew stops a request whole or not at
+  // all. The strobes are single flops decided from the state, which the reset holds in IDLE.
+  /* verilator lint_off PROCASSINIT */
+  logic        local_valid_q = 1'b0;
+  logic [3:1]  xq_start_q    = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign local_valid = local_valid_q;
+  assign xq_start    = xq_start_q;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    local_valid_q <= !rst && state == IDLE && access && access_addr[15:12] == 4'd0;
+    xq_start_q    <= '0;
+    if (!rst && state == WAIT_READY && xq_ready[domain]) xq_start_q[domain] <= 1'b1;
+    if (state == IDLE && access) begin
+      xq_write    <= access_write;
+      xq_addr     <= access_addr[11:0];
+      xq_wdata    <= access_wdata;
+      local_write <= access_write;
+      local_addr  <= access_addr[11:0];
+      local_wdata <= access_wdata;
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -125,6 +125,20 @@ module reg_xing #(
   assign epoch = epoch_q;
   assign ack   = ack_q;
 
+  // The request registers have no reset, so that a reset asserting with any skew across them
+  // either leaves a write whole or stops it, and never writes a partly cleared address or word.
+  /* verilator lint_off PROCASSINIT */
+  logic        rq_valid_q = 1'b0;
+  logic        rq_write_q = 1'b0;
+  logic [11:0] rq_addr_q  = '0;
+  logic [31:0] rq_wdata_q = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign rq_valid = rq_valid_q;
+  assign rq_write = rq_write_q;
+  assign rq_addr  = rq_addr_q;
+  assign rq_wdata = rq_wdata_q;
+
   // A new request is taken one cycle before rq_valid, so that the enable of the rq_* registers is
   // a flop. The register port fans out over the whole device, and the decision decoded in the
   // same cycle reached those enables through two routes across it.
@@ -136,25 +150,23 @@ module reg_xing #(
       domain_ready <= 1'b0;
       issue        <= 1'b0;
       pending      <= '0;
-      rq_valid     <= 1'b0;
-      rq_write     <= 1'b0;
-      rq_addr      <= '0;
-      rq_wdata     <= '0;
       held_rdata   <= '0;
     end else begin
       if (wake != '1) wake <= wake + 4'd1;
       if (wake == 4'(READY_GAP)) domain_ready <= 1'b1;
 
-      rq_valid <= 1'b0;
-      issue    <= accept;
-      pending  <= {pending[READ_DELAY-2:0], rq_valid};
-      if (issue) begin
-        rq_valid <= 1'b1;
-        rq_write <= held_write;
-        rq_addr  <= held_addr;
-        rq_wdata <= held_wdata;
-      end
+      issue   <= accept;
+      pending <= {pending[READ_DELAY-2:0], rq_valid};
       if (pending[READ_DELAY-1]) held_rdata <= rq_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rq_valid_q <= issue;
+    if (issue) begin
+      rq_write_q <= held_write;
+      rq_addr_q  <= held_addr;
+      rq_wdata_q <= held_wdata;
     end
   end
 

@@ -59,6 +59,7 @@ module snapshot
   logic [1:0]  antenna      = 2'd0;               // SNAP_CTRL[7:6]
   logic        level_enable = 1'b0;               // SNAP_CTRL[8]
   logic [13:0] post_pages   = 14'd8192;           // SNAP_CTRL[29:16]
+  logic        guard        = 1'b1;               // sampled reset, blocks the settings' write
   /* verilator lint_on PROCASSINIT */
 
   logic ctrl_write, arm, host_trigger, stop;
@@ -68,8 +69,12 @@ module snapshot
   assign host_trigger = ctrl_write && rq_wdata[1];
   assign stop         = ctrl_write && rq_wdata[2];
 
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) guard <= rst;
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk) begin
-    if (ctrl_write) begin
+    if (ctrl_write && !guard) begin
       source       <= rq_wdata[5:4];
       antenna      <= rq_wdata[7:6];
       level_enable <= rq_wdata[8];

@@ -74,9 +74,13 @@ class Design:
         module = tops[0]
         self.cells = {n: c for n, c in module["cells"].items() if c["type"] not in IGNORED}
         self.packed = any(c["type"] == "TRELLIS_COMB" for c in self.cells.values())
+        self.settings = module.get("settings", {})
+        self.routing = {}
         self.names = defaultdict(list)
         for name, net in module["netnames"].items():
             bits = net["bits"]
+            if "ROUTING" in net.get("attributes", {}) and bits and isinstance(bits[0], int):
+                self.routing[bits[0]] = net["attributes"]["ROUTING"]
             offset = net.get("offset", 0)
             upto = net.get("upto", 0)
             for i, bit in enumerate(bits):
@@ -413,13 +417,22 @@ def read_rules(path):
             if entry["kind"] not in KINDS:
                 errors.append(f"{path}:{number}: unknown kind '{entry['kind']}'")
                 continue
+            text = entry["bound_ns"]
+            offset = None
             try:
-                bound = None if entry["bound_ns"] == "none" else float(entry["bound_ns"])
+                if text.startswith("offset "):
+                    bound, offset = None, float(text.split(None, 1)[1])
+                else:
+                    bound = None if text == "none" else float(text)
             except ValueError:
-                errors.append(f"{path}:{number}: bound '{entry['bound_ns']}' is neither a number nor none")
+                errors.append(f"{path}:{number}: bound '{text}' must be a number, 'offset' and a number, or none")
+                continue
+            if offset is not None and entry["kind"] != "clock":
+                errors.append(f"{path}:{number}: an offset bound needs kind clock, not {entry['kind']}")
                 continue
             rules.append({"line": number, "from": entry["from"], "to": entry["to"], "kind": entry["kind"],
-                          "destination": entry["destination"], "method": entry["method"], "bound": bound})
+                          "destination": entry["destination"], "method": entry["method"], "bound": bound,
+                          "offset": offset})
     return rules, errors
 
 
@@ -506,13 +519,18 @@ def check_design(label, design, rules, used, arrivals=None):
         worst = max((m for m in members if m["delay"] is not None), key=lambda m: m["delay"], default=None)
         figure = f"{worst['delay']:6.2f} {worst['source']}" if worst else "     -"
         synchronized = [m for m in members if m["synchronizer"]]
+        details = []
         if rule is None:
             destination, bound, result = key[3], "-", "FAIL no row"
         else:
             used.add(rule["line"])
             destination = rule["destination"]
             bound = "none" if rule["bound"] is None else f"{rule['bound']:.2f}"
-            if not routed or rule["bound"] is None:
+            if rule["offset"] is not None:
+                bound = f"+-{rule['offset']:.2f}"
+            if routed and rule["offset"] is not None:
+                result, figure, details = clock_offsets(design, members, rule["offset"])
+            elif not routed or rule["bound"] is None:
                 result = "ok"
             elif any(m["delay"] is None for m in members):
                 result = "FAIL no delay"
@@ -528,7 +546,9 @@ def check_design(label, design, rules, used, arrivals=None):
         failed += not ok
         print(f"{key[0][-20:]:20s} {key[1][-20:]:20s} {key[2]:6s} {destination[:40]:40s} {len(members):4d} "
               f"{figure:>9s} {bound:>6s}  {result}")
-        if not ok and worst:
+        for line in details:
+            print(f"    {line}")
+        if not ok and worst and not details:
             print(f"    worst: {worst['launch']} -> {worst['cell']}.{worst['port']} "
                   f"({design.source(worst['cell']) or 'no source'})")
     for launch, capture, cell, port, value in missed:
@@ -600,6 +620,254 @@ def strobe_register(design, clocks, routed):
         if left:
             problems.append(f"fabric flop with syn_useioff left: {left[0]}")
     return problems
+
+
+# LINK CLOCK AT THE PHASE SAMPLE FLOP
+# nextpnr 0.11 reports no net from CLKDIVF to the sample flop and no clock insertion, so both
+# clocks are walked back to PLL_REF in routed.json and timed from the Project Trellis tables.
+TRELLIS_ROOTS = ("/usr/local/share/trellis/database", "/usr/share/trellis/database",
+                 "/opt/trellis/share/trellis/database")
+CLOCK_INPUTS = dict(CLOCK_BUFFERS, CLKDIVF="CLKI")
+PLL_INPUT = "CLKI"
+PIP = re.compile(r"^X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\S+)->(-?\d+)_(-?\d+)_(\S+)$")
+LC_INPUT = re.compile(r"(J?[ABCDM]|CLK|LSR|CE)\d")
+LC_OUTPUT = re.compile(r"J?[FQ]|CLK\d")
+_timing = {}
+
+
+def timing_database(speed):
+    """Cell and interconnect tables of one speed grade, read once."""
+    if speed not in _timing:
+        roots = [os.environ["TRELLIS_DB"]] if os.environ.get("TRELLIS_DB") else list(TRELLIS_ROOTS)
+        folders = [os.path.join(root, "ECP5", "timing", f"speed_{speed}") for root in roots]
+        found = [f for f in folders if os.path.isfile(os.path.join(f, "cells.json"))
+                 and os.path.isfile(os.path.join(f, "interconnect.json"))]
+        if not found:
+            raise ValueError(f"no Trellis timing database, looked in {', '.join(folders)}")
+        with open(os.path.join(found[0], "cells.json")) as f:
+            cells = json.load(f)
+        with open(os.path.join(found[0], "interconnect.json")) as f:
+            pips = json.load(f)
+        _timing[speed] = (cells, pips)
+    return _timing[speed]
+
+
+def span(wire):
+    if wire[:1] in ("H", "V") and wire[1:3].isdigit() and len(wire) > 3:
+        return f"span{wire[2]}{wire[0].lower()}{wire[3].lower()}"
+    return None
+
+
+def pip_class(source, sink):
+    """Class of a fabric pip as named in the Trellis interconnect table, None for other pips.
+
+    source and sink are (column, row, wire). Clock network, PLL and edge clock pips have no class.
+    """
+    (sx, sy, a), (dx, dy, b) = source, sink
+    for wire in (a, b):
+        if (wire.startswith(("H06", "V06")) and not wire.endswith("03")) or \
+                (wire.startswith(("H02", "V02")) and not wire.endswith("01")):
+            return None
+    if a.endswith("_SLICE") or a.startswith("MUX") or b.endswith("_SLICE"):
+        return "slice_internal"
+    if a.endswith("_EBR") or b.endswith("_EBR"):
+        return "ebr_internal"
+
+    # Span classes carry the step from source to sink tile, rows first
+    rel = ""
+    if dy != sy:
+        rel += f"{'n' if dy < sy else 's'}{abs(dy - sy)}"
+    if dx != sx:
+        rel += f"{'w' if dx < sx else 'e'}{abs(dx - sx)}"
+    rel = "_" + rel if rel else ""
+    if LC_INPUT.match(b):
+        if LC_OUTPUT.match(a):
+            return f"{a[:-1].lower()}_to_{b[:-1].lower()}"
+        if span(a):
+            return f"{span(a)}_to_{b[:-1].lower()}{rel}"
+        return None
+    if span(b):
+        if LC_OUTPUT.match(a):
+            return f"{a[:-1].lower()}_to_{span(b)}{rel}"
+        if span(a):
+            return f"{span(a)}_to_{span(b)}{rel}"
+        return None
+    if a.startswith("LSR") and b.startswith("MUXLSR"):
+        return "lsr_to_muxlsr"
+    return None
+
+
+def routed_wires(text):
+    """Each bound wire of a ROUTING attribute with the (source, sink) of the pip that drives it."""
+    fields = text.split(";")
+    if len(fields) % 3:
+        raise ValueError("ROUTING attribute is not in wire;pip;strength triples")
+    wires = {}
+    for wire, pip in zip(fields[0::3], fields[1::3]):
+        if not pip:
+            wires[wire] = None
+            continue
+        match = PIP.match(pip)
+        if not match:
+            raise ValueError(f"pip '{pip}' cannot be read")
+        x, y, sdx, sdy, a, ddx, ddy, b = match.groups()
+        x, y = int(x), int(y)
+        wires[wire] = ((x + int(sdx), y + int(sdy), a), (x + int(ddx), y + int(ddy), b))
+    return wires
+
+
+def pin_wire(design, cell, port, wires):
+    """The routed wire of a cell's input pin."""
+    bel = design.cells[cell]["attributes"].get("NEXTPNR_BEL", "")
+    if "/" not in bel:
+        raise ValueError(f"{cell} is not placed")
+    tile, site = bel.rsplit("/", 1)
+    if design.cells[cell]["type"] == "TRELLIS_FF":
+        match = re.match(r"SLICE([A-D])\.FF([01])$", site)
+        if not match or port not in ("CLK", "DI", "M"):
+            raise ValueError(f"no wire known for {cell}.{port} at {bel}")
+        slice_index, ff = "ABCD".index(match.group(1)), int(match.group(2))
+        wire = f"{tile}/{port}{slice_index if port == 'CLK' else 2 * slice_index + ff}_SLICE"
+        if wire not in wires:
+            raise ValueError(f"{wire} of {cell}.{port} is not in the routing of its net")
+        return wire
+    sources = {f"X{s[0]}/Y{s[1]}/{s[2]}" for s, _ in filter(None, wires.values())}
+    leaves = [w for w in wires if w not in sources]
+    named = [w for w in leaves if w.endswith(f"{port}_{site.split('_')[0]}")]
+    if len(named) == 1:
+        return named[0]
+    if len(leaves) == 1:
+        return leaves[0]
+    raise ValueError(f"no single routed wire for {cell}.{port} among {len(leaves)} ends of its net")
+
+
+def route_part(design, bit, cell, port, pips):
+    """Routed delay of one net from its driver to one pin, as (label, (early, late), complete)."""
+    net = design.net_name(bit)
+    label = f"route {net} to {cell}.{port}"
+    if bit not in design.routing:
+        raise ValueError(f"net {net} has no routing in routed.json")
+    wires = routed_wires(design.routing[bit])
+    fanout = defaultdict(int)
+    for ends in filter(None, wires.values()):
+        fanout[ends[0]] += 1
+
+    # Walk from the pin back to the first wire bound without a pip
+    wire, steps, untimed, early, late = pin_wire(design, cell, port, wires), 0, 0, 0.0, 0.0
+    while wires.get(wire) is not None:
+        source, sink = wires[wire]
+        entry = pips.get(pip_class(source, sink) or "")
+        if entry is None:
+            untimed += 1
+        else:
+            low = entry["delay"][0] + fanout[source] * entry["fanout"][0]
+            high = entry["delay"][2] + fanout[source] * entry["fanout"][2]
+            early += min(low, high) / 1000
+            late += max(low, high) / 1000
+        steps += 1
+        wire = f"X{source[0]}/Y{source[1]}/{source[2]}"
+        if steps > len(wires):
+            raise ValueError(f"routing of {net} loops at {wire}")
+
+    # Global and bank clock wires are bound without the pips that join them to their driver
+    timed = f"{steps - untimed} of {steps} pips timed"
+    if wire not in wires or sum(1 for ends in wires.values() if ends is None) > 1:
+        return f"{label}: {timed}, the route back from {wire} is not recorded pip by pip", (early, late), False
+    return f"{label}: {timed}", (early, late), untimed == 0
+
+
+def cell_part(cells, cell, kind, source, target):
+    """A cell's delay from the Trellis cell table, as (label, (early, late), found)."""
+    label = f"{kind} {cell} {source} to {target}"
+    for name, entries in cells.items():
+        if name != kind and not name.startswith(kind + ":"):
+            continue
+        for entry in entries:
+            if entry.get("type") == "IOPath" and entry.get("from_pin") == source and entry.get("to_pin") == target:
+                corners = entry["rising"] + entry["falling"]
+                return label, (min(corners) / 1000, max(corners) / 1000), True
+    return f"{label}: not in the cell table", (0.0, 0.0), False
+
+
+def clock_path(design, cell, port, database):
+    """Parts of one clock's path from the PLL input to a flop pin, and the PLL with its output."""
+    cells, pips = database
+    parts = []
+    bit = design.pin(cell, port)
+    while True:
+        if bit is None or bit not in design.driver:
+            raise ValueError(f"{cell}.{port} has no driver")
+        parts.append(route_part(design, bit, cell, port, pips))
+        cell, output = design.driver[bit]
+        kind = design.cells[cell]["type"]
+        if kind == "EHXPLLL":
+            parts.append(cell_part(cells, cell, kind, PLL_INPUT, output))
+            return parts[::-1], (cell, output)
+        if kind not in CLOCK_INPUTS:
+            raise ValueError(f"clock traced to {kind} {cell}.{output}, not to a PLL")
+        port = CLOCK_INPUTS[kind]
+        parts.append(cell_part(cells, cell, kind, port, output))
+        bit = design.pin(cell, port)
+
+
+def judge_offset(link_parts, datapath_parts, bound):
+    """Offset of the link clock at the sample flop's D pin from the datapath clock at its clock pin.
+
+    A part is (label, (early, late) in ns, complete). Both clocks leave one VCO with zero phase,
+    so the nominal offset is zero, and the early and late sums of the two paths bound it both ways.
+    Returns (ok, figure or None, lines).
+    """
+    lines = []
+    for name, parts in (("link", link_parts), ("datapath", datapath_parts)):
+        for label, delay, complete in parts:
+            figure = f", {delay[0]:.3f} to {delay[1]:.3f} ns" if complete or delay[1] else ""
+            lines.append(f"  {name:9s} {label}{figure}{'' if complete else ' (incomplete)'}")
+    link = [sum(d[i] for _, d, _ in link_parts) for i in (0, 1)]
+    datapath = [sum(d[i] for _, d, _ in datapath_parts) for i in (0, 1)]
+    sums = f"link {link[0]:.3f} to {link[1]:.3f} ns, datapath {datapath[0]:.3f} to {datapath[1]:.3f} ns"
+    missing = sum(1 for _, _, complete in link_parts + datapath_parts if not complete)
+    if missing:
+        lines.append(f"  offset not formed, {missing} parts incomplete. Timed parts alone: {sums}")
+        return False, None, lines
+    low, high = link[0] - datapath[1], link[1] - datapath[0]
+    lines.append(f"  offset from nominal {low:+.3f} to {high:+.3f} ns against +-{bound:.2f} ns ({sums})")
+    return -bound <= low and high <= bound, max(abs(low), abs(high)), lines
+
+
+def clock_offsets(design, members, bound):
+    """Result, figure and detail lines of an offset row over its sample flops."""
+    speed = design.settings.get("arch.speed")
+    try:
+        if not speed:
+            raise ValueError("routed.json names no speed grade (arch.speed)")
+        database = timing_database(speed.strip())
+    except (ValueError, OSError, json.JSONDecodeError) as error:
+        return "FAIL no figure", "     -", [str(error)]
+
+    lines, figures, failed = [], [], False
+    for member in sorted(members, key=lambda m: (m["cell"], m["port"])):
+        cell, port = member["cell"], member["port"]
+        lines.append(f"link clock at {cell}.{port} against the datapath clock at its CLK")
+        try:
+            link_parts, link_source = clock_path(design, cell, port, database)
+            datapath_parts, datapath_source = clock_path(design, cell, "CLK", database)
+        except (ValueError, KeyError, IndexError, TypeError) as error:
+            lines.append(f"  {error}")
+            failed = True
+            continue
+        if link_source[0] != datapath_source[0]:
+            lines.append(f"  the clocks come from {link_source[0]} and {datapath_source[0]}, not one PLL")
+            failed = True
+            continue
+        ok, figure, text = judge_offset(link_parts, datapath_parts, bound)
+        lines += text
+        failed |= not ok
+        if figure is not None:
+            figures.append(figure)
+    figure = f"{max(figures):6.2f} ofs" if figures else "     -"
+    if failed:
+        return ("FAIL over bound" if figures and max(figures) > bound else "FAIL no figure"), figure, lines
+    return "ok", figure, lines
 
 
 def check_run(run, rules, used):

@@ -112,6 +112,8 @@ def generate_stimulus(spec, folder):
     if "table_swaps" in setup:
         scenario.table_swaps = [tuple(swap) for swap in setup["table_swaps"]]
     scenario.band_writes = [tuple(write) for write in setup.get("band_writes", [])]
+    scenario.frame_lens = tuple(setup.get("frame_lens", ()))
+    scenario.frame_len_writes = [tuple(write) for write in setup.get("frame_len_writes", [])]
     for name, value in setup.get("settings", {}).items():
         scenario.settings[name] = tuple(value) if isinstance(value, list) else value
     case = stimulus.write_case(str(folder), spec["name"], scenario)
@@ -216,6 +218,8 @@ def write_commands(spec, case, folder):
         (folder / "commands.txt").write_text("\n".join(lines) + "\n")
         return
     lines.append("frames %.2f %d %d %d" % (lead, case["frame_len"], strobes, preroll))
+    if case.get("frame_lens"):
+        lines.append("frame_symbols %d %s" % (len(case["frame_lens"]), " ".join(str(n) for n in case["frame_lens"])))
     actions = [(tuple(event["at"]), event["do"]) for event in spec.get("events", [])]
     for event in case.get("events", []):
         if event["kind"] == "write":
@@ -300,6 +304,8 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
     log = linkcheck.read_log(folder / "tb.log")
     options = spec.get("check", {})
     extend_strobes(log)
+    if options.get("link_timeline"):
+        linkcheck.follow_link_timeline(log)
     if "recovery" in options:
         try:
             folder, note = derive_recovery(spec, case, log, folder, options["recovery"])
@@ -314,7 +320,10 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
     if (folder / "case.json").exists():
         case = dict(json.loads((folder / "case.json").read_text()), latency=case["latency"])
     restarts = [event["end_frame"] for event in case.get("events", []) if event.get("kind") == "reference_lost"]
-    expected, order = linkcheck.read_expected(folder / "expected.txt", restarts)
+    counts = {}
+    expected, order = linkcheck.read_expected(folder / "expected.txt", restarts, counts)
+    if options.get("link_timeline"):
+        options = dict(options, expected_counts=counts)
     if "last_symbol" in options:
         # the run ends inside a long frame, so the model's later symbols are never sent
         last = tuple(options["last_symbol"])
@@ -341,11 +350,14 @@ def run_case(spec, binary, folder, timeout, plusargs, check_only=False):
 
 def extend_strobes(log):
     """Both timelines run on after the last strobe, so later frames are placed where their strobes
-    would have been."""
+    would have been, as far apart as the last two strobes."""
     if log.strobes and log.cycles:
         index = max(log.strobes) + 1
+        period = log.strobe_period
+        if index - 2 in log.strobes:
+            period = round((log.strobes[index - 1] - log.strobes[index - 2]) / linkcheck.REF_PERIOD)
         while True:
-            edge = log.strobe_first + (index + log.preroll) * log.strobe_period
+            edge = round(log.strobes[index - 1] / linkcheck.REF_PERIOD) + period
             if edge * linkcheck.REF_PERIOD > log.cycles[-1].time:
                 break
             log.strobes[index] = int(round(edge * linkcheck.REF_PERIOD))

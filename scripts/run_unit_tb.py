@@ -9,6 +9,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tb" / "unit"))
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import run_reset_skew  # noqa: E402
 
 BENCHES = {
     "tb_factor": ("tb_factor", ["cambric_pkg.sv", "factor_mult.sv", "factor_delay.sv", "factor_queue.sv",
@@ -77,12 +80,13 @@ def run_bench(name, rtl, work, plusargs, cases):
 
 def main():
     parser = argparse.ArgumentParser(description="Unit testbenches")
-    parser.add_argument("benches", nargs="*", default=list(BENCHES), help="benches to run (default: all)")
+    parser.add_argument("benches", nargs="*", default=list(BENCHES) + list(run_reset_skew.CASES),
+                        help="benches and reset skew cases to run (default: all)")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL directory under test")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "unit_tb", help="scratch directory")
     parser.add_argument("--jobs", type=int, default=2, help="benches built and run at the same time")
     args = parser.parse_args()
-    unknown = [name for name in args.benches if name not in BENCHES]
+    unknown = [name for name in args.benches if name not in BENCHES and name not in run_reset_skew.CASES]
     if unknown:
         parser.error("unknown bench %s" % ", ".join(unknown))
     rtl = args.rtl.resolve()
@@ -100,9 +104,11 @@ def main():
         passes = unit_cases.pass_cases(work / "cases")
         jobs["tb_pass"] = (["+changes=%d" % passes["changes"], "+passes=%d" % passes["passes"],
                             "+cycles=%d" % passes["cycles"]], ["pass_stim.hex", "pass_expect.hex"])
-    for name in ("tb_reg_xing", "tb_history"):
-        if name in args.benches:
-            jobs[name] = (["+seed=1"], [])
+    if "tb_reg_xing" in args.benches:
+        jobs["tb_reg_xing"] = (["+seed=1"], [])
+    if "tb_history" in args.benches:
+        history = unit_cases.history_cases(work / "cases")
+        jobs["tb_history"] = (["+seed=1", "+arms=%d" % history["arms"]], ["history_arms.hex"])
     if "tb_snapshot_writer" in args.benches:
         jobs["tb_snapshot_writer"] = ([], [])
     if "tb_fft" in args.benches:
@@ -125,6 +131,10 @@ def main():
                 results[name] = future.result()
             except Exception as error:          # a crash of the runner counts against the bench
                 results[name] = (False, "error: %s" % error)
+
+    # RESET SKEW ON GATE NETLISTS
+    skew = [name for name in args.benches if name in run_reset_skew.CASES]
+    results.update(run_reset_skew.run_all(skew, rtl, work / "reset_skew", args.jobs))
 
     failed = 0
     for name, (passed, detail) in results.items():

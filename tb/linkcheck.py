@@ -206,6 +206,43 @@ def position_zero(log, frame):
     return handover(log, frame) + SAMPLING_EDGE + ZERO_DELAY * LINK_PERIOD
 
 
+def follow_link_timeline(log):
+    """Number log.strobes by the frame starts of the link timeline instead of the strobes.
+
+    Between two strobes the link starts a frame after as many symbols as lay between the two
+    strobes before (link section, Link timeline and release), so such starts are added where they
+    fall, with the delay of the strobe before them. The strobe of stimulus frame 0 keeps index 0.
+    """
+    symbol_time = SYMBOL_LINK * LINK_PERIOD
+    indices = sorted(log.strobes)
+    origin = log.strobes[indices[0]]
+    positions = []
+    for index in indices:
+        offset = (log.strobes[index] - origin) / symbol_time
+        if abs(offset - round(offset)) > 1e-6:
+            raise ValueError("strobe %d is not a whole number of symbols after the first" % index)
+        positions.append(round(offset))
+    starts = link_model.timeline_starts(positions, positions[-1] + 1)
+    first = starts.index(positions[indices.index(0)])
+    strobes = {}
+    delays = {}
+    delay = strobe_delay(log, indices[0])
+    for number, start in enumerate(starts):
+        if start in positions:
+            delay = strobe_delay(log, indices[positions.index(start)])
+        strobes[number - first] = int(round(origin + start * symbol_time))
+        delays[number - first] = delay
+    log.strobes = strobes
+    log.delays = delays
+
+
+def frame_symbols(log, frame, default):
+    """Symbols from the frame start of strobe `frame` to the next, default after the last one."""
+    if frame + 1 not in log.strobes or frame not in log.strobes:
+        return default
+    return round((log.strobes[frame + 1] - log.strobes[frame]) / (SYMBOL_LINK * LINK_PERIOD))
+
+
 def place(log, symbol):
     """(strobe index, latency, fraction) of a received symbol from its first word time."""
     best = None
@@ -513,14 +550,14 @@ def check_lane_sources(log, case, schedule, symbols):
 
 
 # EXPECTED OUTPUT
-def read_expected(path, restarts=()):
+def read_expected(path, restarts=(), counts=None):
     """{(frame, symbol): {layer: (flags, words)}} and the keys in file order.
 
     Each symbol has the N words of its own band, so N is taken from the line, and every layer of
     a symbol must have the same N. The file's frame column is a frame count that restarts with the
     timelines, so frames are counted here from the stimulus start instead: a new frame begins where
     the symbol number goes back, and at a frame count of 0 after a restart (the frames in between
-    are not sent).
+    are not sent). A dictionary given as counts receives the frame column of every key.
     """
     table = {}
     order = []
@@ -546,6 +583,8 @@ def read_expected(path, restarts=()):
                         frame = pending.pop(0)
                 last_symbol = symbol
             key = (frame, symbol)
+            if counts is not None:
+                counts[key] = count
             if key not in table:
                 table[key] = {}
                 order.append(key)
@@ -630,10 +669,15 @@ def check_case(log, case, expected, order, options):
                 sent = [word & mask for word, mask in zip(sent, masks[layer])]
             if not symbol.flags(layer) & 1 and any(sent):
                 errors.append(where + ": layer %d invalid with nonzero words" % (layer + 1))
-        if frame_offset is None:
-            frame_offset = (symbol.frame - frame) % 256
-        elif (symbol.frame - frame) % 256 != frame_offset and not options.get("frame_count_restarts"):
-            errors.append(where + ": header frame count %d for strobe %d" % (symbol.frame, frame))
+        # the header frame count follows the strobes, or the model's counts where given, at a fixed offset
+        counts = options.get("expected_counts")
+        reference = frame if counts is None else counts.get((frame, symbol.symbol))
+        if reference is not None and frame_offset is None:
+            frame_offset = (symbol.frame - reference) % 256
+        elif reference is not None and (symbol.frame - reference) % 256 != frame_offset \
+                and not options.get("frame_count_restarts"):
+            errors.append(where + ": header frame count %d for %s %d"
+                          % (symbol.frame, "strobe" if counts is None else "model count", reference))
         if symbol.cut:
             if (frame, symbol.symbol) in expected:
                 errors.append(where + ": still being sent when the run ended")
@@ -667,7 +711,7 @@ def check_case(log, case, expected, order, options):
             errors.append(where + ": %d word slots, expected %d" % (symbol.slots, bins))
         if layers == 1 and (symbol.header >> 12) & 3:
             errors.append(where + ": layer 2 flags set in the shipping image")
-        if symbol.symbol >= frame_len:
+        if symbol.symbol >= frame_symbols(log, frame, frame_len):
             errors.append(where + ": symbol number beyond the frame")
         if key in received:
             errors.append(where + ": symbol sent twice")
@@ -675,7 +719,7 @@ def check_case(log, case, expected, order, options):
 
         # word times, clamped by the symbol's band; the straddle rule compares register values
         want = active_latency(log, frame, latency, bins)
-        straddles = (symbol.symbol == frame_len - 1 and frame + 1 in log.strobes
+        straddles = (symbol.symbol == frame_symbols(log, frame, frame_len) - 1 and frame + 1 in log.strobes
                      and latency_register(log, frame + 1, latency) != latency_register(log, frame, latency))
         if options.get("expect_invalid") and any(symbol.flags(layer) & 1 for layer in range(layers)):
             errors.append(where + ": valid, expected invalid")
@@ -753,7 +797,8 @@ def check_case(log, case, expected, order, options):
     # PRBS lanes of the shipping image
     if schedule is None and layers == 1 and options.get("prbs", True):
         seed = options.get("prbs_seed", case.get("prbs_seed", 1))
-        frames, prbs_errors = check_prbs(log, seed, options.get("prbs_lanes", range(4, 8)), frame_len * SYMBOL_LINK)
+        longest = max([frame_len] + [frame_symbols(log, frame, frame_len) for frame in log.strobes])
+        frames, prbs_errors = check_prbs(log, seed, options.get("prbs_lanes", range(4, 8)), longest * SYMBOL_LINK)
         errors.extend(prbs_errors)
         if frames == 0:
             errors.append("PRBS lanes: no complete frame to check")

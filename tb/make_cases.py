@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from cambric import link  # noqa: E402
+from cambric import passes  # noqa: E402
 from cambric import scenarios  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -275,6 +276,72 @@ def strobe_upgrade_cases():
     return cases
 
 
+def link_counts(setup):
+    """INVALID_COUNT and SLIP_COUNT that the strobes of a case give: symbols whose numbers on the
+    link timeline differ from the datapath's, and frames that their next strobe cuts short."""
+    frame_len, lengths = setup["frame_len"], setup["frame_lens"]
+    starts = passes.frame_starts(len(lengths), frame_len, lengths)
+    numbers = link.timeline_numbers(link.timeline_starts(starts, starts[-1], spacing=frame_len), starts[-1])
+    invalid = sum(1 for absolute, (_, symbol) in enumerate(numbers)
+                  if symbol != passes.locate(absolute, frame_len, lengths)[1])
+    return invalid, passes.strobe_restarts(frame_len, lengths, setup.get("frame_len_writes", []))
+
+
+def spacing_cases():
+    # FRAME_LEN goes from 8 to 16 in symbol 4 of frame 0, and the strobes follow from frame 1 on.
+    # The link last saw strobes 8 symbols apart, so it starts a frame of its own at symbol 8 of
+    # frame 1, whose symbols 8 to 15 fail the slot check. From the strobe of frame 2 on it must keep
+    # 16-symbol frames with every symbol valid.
+    # An early strobe two whole symbols after the strobe of frame 1 restarts both timelines and
+    # counts one slip. The link then starts a frame every two symbols until the next strobe, so
+    # symbols 2 to 7 of frame 2 fail the check, and from the strobe of frame 3 on every symbol must
+    # go out valid in 8-symbol frames again.
+    # A strobe three whole symbols after the strobe of frame 1 restarts both timelines after an odd
+    # number of symbols. The FFT then writes symbol 0 of frame 2 while the pass of symbol 2 of
+    # frame 1 still reads its bank, which the symbol store's bank must keep apart, and the
+    # covariance carries any error into the later frames. The link starts a frame every three
+    # symbols until the next strobe, so symbols 3 to 7 of frame 2 fail the check.
+    # Both counters are cleared in frame 0 and read once the last symbol of the run has left.
+    cases = []
+    for bins, layers, start in ((768, 1, 0), (816, 2, 1)):
+        tag = "%d_%dl" % (bins, layers)
+        change = dict(stimulus(scenario_of(layers), bins, layers), frame_lens=[8, 16, 16],
+                      frame_len_writes=[[0, 4, 16]])
+        early = dict(stimulus(scenario_of(layers), bins, layers), frames=4, frame_lens=[8, 2, 8, 8])
+        odd = dict(stimulus(scenario_of(layers), bins, layers), frames=5, frame_lens=[8, 3, 8, 8, 8])
+        for name, setup, edge in (("frame_len_change_", change, start), ("strobe_early_whole_", early, 1 - start),
+                                  ("strobe_restart_odd_", odd, start)):
+            invalid, slips = link_counts(setup)
+            cases.append(case(name + tag, setup, edge, check={"link_timeline": True},
+                              events=[{"at": [0, 2, 0.0], "do": "write 2004 0\nwrite 1010 0"},
+                                      {"at": [setup["frames"], 3, 0.0],
+                                       "do": "read 2004 ffffffff %x\nread 1010 ffff %x" % (invalid, slips)}]))
+    return cases
+
+
+def strobe_late_cases():
+    # The strobe of frame 1 at 25.0 ns, inside the 21.2 to 25.2 ns that the interface lets the
+    # design take a reference period late, and after the last datapath edge of its period, so the
+    # simulation takes it late. The strobe of frame 2 at 2.0 ns is then two samples early, so
+    # frame 1 ends after seven whole symbols and cuts the FFT window of symbol 1.7 short while the
+    # pass of symbol 1.6 reads the symbol store. Both frame marks find the capture write pointer
+    # two words from 0, so every antenna restarts, and the model is run again with the frame in
+    # which the design had them back (see the runner).
+    timing = [{"kind": "strobe_restart", "frame": 1, "symbol": 0, "samples": 2},
+              {"kind": "strobe_restart", "frame": 1, "symbol": 7, "samples": 1150}] + [
+        {"kind": "antenna_lost", "frame": 0, "symbol": 7, "antenna": a, "end_frame": 4} for a in range(4)]
+    cases = []
+    for bins, layers, start in ((768, 1, 1), (816, 2, 0)):
+        cases.append(case("strobe_restart_late_%d_%dl" % (bins, layers),
+                          dict(stimulus(scenario_of(layers), bins, layers, timing), frames=5), start,
+                          events=[{"at": [0, 4, 0.0], "do": "strobe_delay 25.0"},
+                                  {"at": [1, 0, 0.0], "do": "mark strobe of frame 1 taken a reference period late"},
+                                  {"at": [1, 4, 0.0], "do": "strobe_delay 2.0"},
+                                  {"at": [3, 4, 0.0], "do": "read 1010 ffffffff 2"}],
+                          check={"recovery": [2, 3, 4, 5]}))
+    return cases
+
+
 def handover_cases():
     # Handover scenario: blocks move to a new terminal and one terminal changes modulation, through
     # a table load into the inactive bank and a TABLE_SWAP naming the frame. Loading 768 or 816 bin
@@ -385,7 +452,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers)]
     for spec in (main_cases() + latency_cases() + fault_cases() + resets + frame32_cases() + strobe_cases()
-                 + strobe_upgrade_cases() + handover_cases() + reference_cases() + clock_loss_cases() + rate_cases()):
+                 + strobe_upgrade_cases() + spacing_cases() + strobe_late_cases() + handover_cases() + reference_cases()
+                 + clock_loss_cases() + rate_cases()):
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(CASES.parent.parent))

@@ -5,11 +5,26 @@ localparam real SAMPLE_PERIOD = REF_PERIOD / 2.0;
 real    frame_period;                              // ps
 longint stimulus_first = 0;
 int     preroll = 0;                               // strobes ahead of stimulus frame 0
+int     frame_symbols[$];                          // symbols from each stimulus strobe to the next
+
+// Reference edge of strobe k. Without frame_symbols the strobes are strobe_period apart. With them
+// the stimulus frames take their own lengths, and the last length holds for later strobes.
+function automatic longint strobe_edge(input longint index);
+  longint edge_number;
+  int     count;
+  int     length;
+  edge_number = strobe_first + index * strobe_period;
+  count = frame_symbols.size();
+  for (int k = 0; k < index - preroll && count > 0; k++) begin
+    if (k < count) length = frame_symbols[k];
+    else           length = frame_symbols[count - 1];
+    edge_number += 576 * length - strobe_period;
+  end
+  return edge_number;
+endfunction
 
 function automatic real frame_time(input int index);
-  longint edge_number;
-  edge_number = strobe_first + (index + preroll) * strobe_period;
-  return edge_number * REF_PERIOD;
+  return strobe_edge(index + preroll) * REF_PERIOD;
 endfunction
 
 task automatic load_adc(input string path, input int count, input longint first_sample);
@@ -220,8 +235,26 @@ initial begin
         fail("frames: stimulus would start in the past");
       set_origin(first);
       $fwrite(log_file, "P %0d %0d %0d %0d %0d\n", strobe_first, strobe_period, a, preroll, now_ps());
+      frame_symbols.delete();
       strobes_sent = 0;
       strobe_count = a + preroll;
+
+    end else if (command == "frame_symbols") begin
+      // count, then the symbols from each stimulus strobe to the next, given right after frames
+      code = $fscanf(file, "%d", n);
+      if (code != 1 || n < 1) begin
+        fail("frame_symbols: no frame count");
+        $finish;
+      end
+      for (int i = 0; i < n; i++) begin
+        code = $fscanf(file, "%d", a);
+        if (code != 1 || a < 2) begin
+          fail("frame_symbols: unreadable or shorter than two symbols");
+          $finish;
+        end
+        frame_symbols.push_back(a);
+      end
+      $fwrite(log_file, "E %0d frame_symbols %0d\n", now_ps(), n);
 
     end else if (command == "at") begin
       // frame, symbol, offset in us from that symbol's first sample at the strobe edge

@@ -112,8 +112,9 @@ module tb_top #(
   end
 
   // FRAME STROBES
-  // Strobe k rises strobe_delay after ref_clk edge strobe_first + k * strobe_period. A frames
-  // command starts a new sequence, so a case can run several in turn.
+  // Strobe k rises strobe_delay after ref_clk edge strobe_first + k * strobe_period, or after the
+  // edge that frame_symbols gives for the stimulus frames (strobe_edge). A frames command starts a
+  // new sequence, so a case can run several in turn.
   longint strobe_first = -1;                       // ref_clk edge of the first strobe
   longint strobe_period = 0;                       // ref_clk cycles
   int     strobe_count = 0;
@@ -125,7 +126,7 @@ module tb_top #(
     real t;
     forever begin
       wait (strobes_sent < strobe_count);
-      t = (strobe_first + strobes_sent * strobe_period) * REF_PERIOD;
+      t = strobe_edge(strobes_sent) * REF_PERIOD;
       if (t >= $realtime) begin
         #(t - $realtime);
         // The site timing unit sends no strobe without its reference

@@ -255,7 +255,7 @@ Verification
 
 The capture testbench (ADC serializer model, ``adc_capture``, ``capture_reader``, ``dp_timeline`` and the PLL model, 8-symbol frames) starts each run with a random board skew between the bit clock and the data, checks every delivered sample (Q follows I, I steps by one), checks that the ADC sample at position 1 of every frame keeps its offset, and runs a 504 ns dropout of 31 whole samples and a 103 ns dropout that returns 2 bits into a word. We ran 16 seeds with ``SCAN_SAMPLES`` = 8, 3 seeds with 128, and 12 runs with the ADC clock ±10 and ±50 ppm off the reference. All passed, with no data error, and every frequency-offset run showed only single repeated or dropped samples at frame edges. The same testbench fails when lanes 0 and 1 are swapped in a copy of ``adc_capture``.
 
-The history unit bench (``tb/unit/tb_history.sv``, four buffers with a sample that names its own tick) checks a host trigger with POST = 100, the order and content of all 1,024 readback indices of every antenna, a threshold trigger on each antenna with POST = 0, 100, 512 and 1,023 and the spike at index 1,023 − POST, the cause seen from the other antennas, a frozen capture read back unchanged after three datapath resets of random length and phase with the timeline running after each, a trigger whose post-trigger samples straddle a reset, an armed buffer that a reset and an antenna loss during it leave untriggered, and ARM clearing the status. The same bench fails its frozen-capture checks on a buffer whose capture state is cleared by the reset.
+The history unit bench (``tb/unit/tb_history.sv``, four buffers with a sample that names its own tick) checks a host trigger with POST = 100, the order and content of all 1,024 readback indices of every antenna, a threshold trigger on each antenna with POST = 0, 100, 512 and 1,023 and the spike at index 1,023 − POST, the cause seen from the other antennas, a frozen capture read back unchanged after three datapath resets of random length and phase with the timeline running after each, a trigger whose post-trigger samples straddle a reset, an armed buffer that a reset and an antenna loss during it leave untriggered, and ARM clearing the status. The same bench fails its frozen-capture checks on a buffer whose capture state is cleared by the reset. It then arms buffers that a host trigger froze, 85 times from the cases of ``tb/unit/unit_cases.py``, at each phase of the request against ``tick`` and with POST from 0 to 63. The threshold is crossed on every antenna or on one, so that the others trigger through ``trigger_in``, and an antenna is lost from the cycle before the request to the third cycle after it. With the arm's enable clear, no trigger may come before the host's own, which must then be taken. With it set, the first sample written since the arm that exceeds HIST_THRESH must be at index 1023 − POST, and a loss before or in the cycle of the arm must not trigger.
 
 At the top level, ``diag_hist_host_768_1l`` and ``diag_hist_level_a0_768_1l`` to ``diag_hist_level_a3_768_1l`` read the buffers over QSPI and compare them with the samples the testbench drove, and ``diag_loss_768_1l`` checks the loss trigger.
 

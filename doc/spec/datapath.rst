@@ -43,7 +43,7 @@ The pass record ``pass_info_t`` is set at the start of each pass and changes onl
    * - ``pilot_index``
      - 1 for symbol 1, else 0
    * - ``store_bank``
-     - ``symbol[0]``, the symbol-store bank that the FFTs wrote
+     - ``tl.store_bank`` at the symbol end, the symbol-store bank that the FFTs wrote (Symbol store)
    * - ``est_bank``
      - estimate bank used for combining (below)
    * - ``table_bank``
@@ -205,7 +205,7 @@ Special cases
 Symbol store
 ------------
 
-``symbol_store`` holds two banks of 1,024 bins for the four antennas. FFT ``u`` writes antennas 2u and 2u + 1 through its own port, one word per cycle, into bank ``out_symbol[0]``, with a register stage before the RAM. The pass reads both bins of a pair at once.
+``symbol_store`` holds two banks of 1,024 bins for the four antennas. FFT ``u`` writes antennas 2u and 2u + 1 through its own port, one word per cycle, with a register stage before the RAM. The bank is ``tl.store_bank``, which the front end takes with every sample and the FFT carries as its symbol tag. The timeline flips it whenever it leaves sample 1,151, by a tick or by a restart, and never when a restart cuts a symbol short. Whole symbols therefore alternate banks across a strobe restart. A symbol that a restart cuts short shares its bank with the next one, and the FFT drops the output that follows a cut window (FFT section), so no write reaches the bank that the last whole symbol's pass reads. The pass reads both bins of a pair at once.
 
 Each antenna has two RAM columns of 1,024 words of 32 bits. Column c holds the bins whose pass index k has k mod 2 = c, and both bins of a pair sit at the same row, so neither band needs a reorder after the read:
 
@@ -213,7 +213,7 @@ Each antenna has two RAM columns of 1,024 words of 32 bits. Column c holds the b
 - a bin f < 512 goes to column ``!f[0]`` at row (f + 1) >> 1;
 - grid pair q reads row 308 + q for q < 204, and q − 203 otherwise, in bank ``store_bank``. That is row 512 − N/4 + p for p < N/4 and p − N/4 + 1 otherwise in either band, so the read needs no band.
 
-Every FFT bin is written. Bins outside the band land on rows the pass never reads. ``rd_y`` is valid 3 cycles after the pair strobe and is the output register of the EBR. A strobe restart that puts two consecutive symbols in the same bank (an odd number of symbols before the restart) lets the FFT overwrite the bank that the pass of the last symbol before the restart is reading, so that pass can read some bins of the new symbol 0.
+Every FFT bin is written. Bins outside the band land on rows the pass never reads. ``rd_y`` is valid 3 cycles after the pair strobe and is the output register of the EBR.
 
 Pilot estimator
 ---------------

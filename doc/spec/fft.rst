@@ -60,6 +60,8 @@ The output word released by the input word at position t has output position τ 
 
 With the front end's continuous windows, the last output word of window m leaves **47 cycles after the last input word of window m + 1**, within the limit of 48. Bins of symbol m are therefore complete 2,304 + 47 cycles after the end of window m.
 
+A strobe restart can cut window m + 1 short, and ``in_first`` then arrives with n short of 1,024. Window m + 1 never reaches t = 2,046, where a window's symbol tag is taken, so the words released after the cut would leave with the tag of window m and be written into its bank of the symbol store while its pass reads it. From the word that carries that ``in_first`` to the release of the next window's tag, ``out_valid`` is held low. For a cut of k samples the last 2k − 2 output words of window m, which the missing input words would have released, never leave, so the store keeps an older symbol's words there. A restart that cuts a window also moves the capture marks by k samples, which drops the antennas unless k is a multiple of 32 (capture section), so the pass of symbol m is then frozen and sends no words.
+
 ``out_symbol`` is the ``in_symbol`` of the window the word belongs to. ``out_valid`` is held low until the first window after a reset has started to leave, so the contents of the delay lines from before the reset never appear. The last window before the input stops stays in the pipeline until the next window pushes it out.
 
 Butterflies

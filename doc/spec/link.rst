@@ -160,7 +160,7 @@ Link timeline and release
 
 The link samples ``strobe_link_n`` with one flop on the rising edge of the link clock. That copy changes only at the datapath edge on a reference edge R', one reference period after the strobe was taken, and the link takes it 5.43 ns later (clock-reset plan, Frame strobe sampling). The timeline restarts on every strobe edge it sees, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles) from R', so the link's position 0 is always half a link cycle after the datapath's. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
 
-Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
+Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. That spacing is counted across the link's own frame starts and rounded to whole symbols, so a strobe a few cycles early or late does not change it. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
 
 The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 for a symbol at 816 bins or 3,621 for a symbol at 768 bins (Latency floor, below). Each symbol is clamped by its own band (Band change, below).
 
@@ -433,6 +433,10 @@ Model
      - the lowest latency that gives valid symbols, from the stage latencies of ``passes.first_output_cycles``
    * - ``release_schedule(ends, latencies, bins)``
      - release cycles with the skip rule applied, with ``latencies`` clamped per symbol and ``bins`` one value per symbol
+   * - ``timeline_starts(strobes, stop, spacing)``
+     - frame starts of the link timeline from strobes at whole symbols, with the frames it starts by itself between them (Link timeline and release)
+   * - ``timeline_numbers(starts, stop)``
+     - frame count and symbol number of every symbol on that timeline
 
 Simulation models
 -----------------

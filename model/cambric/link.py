@@ -53,6 +53,39 @@ def latency_floor(layers):
     return quarters // 4 + COUNT_LEAD + 2
 
 
+def timeline_starts(strobes, stop, spacing=None):
+    """Frame starts of the link timeline before symbol `stop`, from strobes at whole symbols.
+
+    Every strobe starts a frame. Without one the timeline starts a frame after as many symbols as
+    lay between the last two strobes, and until it has seen two it counts on without a frame start.
+    spacing gives the symbols from the strobe before strobes[0] to it, None when there was none.
+    """
+    starts = []
+    for number, strobe in enumerate(strobes):
+        if number:
+            spacing = strobe - strobes[number - 1]
+        # a strobe within symbol 0 moves the frame and keeps its number, which whole symbols cannot show
+        if starts and strobe - starts[-1] < 2:
+            raise ValueError("strobe at symbol %d within symbol 0 of the frame before" % strobe)
+        following = strobes[number + 1] if number + 1 < len(strobes) else stop
+        starts.append(strobe)
+        if spacing:
+            starts.extend(range(strobe + spacing, following, spacing))
+    return [start for start in starts if start < stop]
+
+
+def timeline_numbers(starts, stop):
+    """(frame count, symbol in frame) on the link timeline of symbols starts[0] to stop - 1, the
+    count from 0 at starts[0]."""
+    numbers = []
+    count = 0
+    for index in range(starts[0], stop):
+        if count + 1 < len(starts) and starts[count + 1] == index:
+            count += 1
+        numbers.append((count, index - starts[count]))
+    return numbers
+
+
 def band_floor(layers):
     """Lowest LATENCY at which a symbol below the floor is released with the band of its own pass.
 

@@ -48,6 +48,54 @@ def frame_length(register):
     return max(register & 0xFC, 8)
 
 
+# FRAMES OF THEIR OWN LENGTHS
+def frame_size(frame, frame_len, lengths=()):
+    """Symbols from the strobe of `frame` to the next: lengths[frame] from frame 0 on, the last
+    length after them, and frame_len before frame 0 or without lengths."""
+    if frame < 0 or not lengths:
+        return frame_len
+    return lengths[min(frame, len(lengths) - 1)]
+
+
+def frame_starts(frames, frame_len, lengths=()):
+    """First symbol of frames 0 to `frames`, counted from the start of frame 0."""
+    starts = [0]
+    for frame in range(frames):
+        starts.append(starts[-1] + frame_size(frame, frame_len, lengths))
+    return starts
+
+
+def locate(absolute, frame_len, lengths=()):
+    """(frame, symbol) of a symbol counted from the start of frame 0."""
+    if absolute < 0 or not lengths:
+        return divmod(absolute, frame_len)
+    frame = 0
+    while absolute >= frame_size(frame, frame_len, lengths):
+        absolute -= frame_size(frame, frame_len, lengths)
+        frame += 1
+    return frame, absolute
+
+
+def strobe_restarts(frame_len, lengths, writes=()):
+    """Frames that their next strobe cuts short, which SLIP_COUNT counts.
+
+    Every frame is started by a strobe and takes FRAME_LEN at its start, frame_len before the first
+    of the (frame, symbol, value) writes made during earlier frames. A frame longer than FRAME_LEN
+    would be ended by the timeline itself, which is not described here.
+    """
+    restarts = 0
+    for frame, length in enumerate(lengths):
+        register = frame_len
+        for write_frame, _, value in sorted(writes):
+            if write_frame < frame:
+                register = value
+        natural = frame_length(register)
+        if length > natural:
+            raise ValueError("frame %d has %d symbols, FRAME_LEN allows %d" % (frame, length, natural))
+        restarts += length < natural
+    return restarts
+
+
 def symbol_start_cycle(index):
     """Tick of sample 0 of the symbol with running index `index` on an undisturbed timeline,
     counted from the tick of position 0 of the first frame."""
@@ -124,6 +172,7 @@ class PassController:
     def reset(self):
         self.frozen = True
         self.est_bank = 0
+        self.store_bank = 0
         self.flip_pending = False
         self.pilot0_frame = None
         self.armed = False
@@ -166,6 +215,9 @@ class PassController:
         due_at_end = self.due if after_start else self.due_before_start
 
         # BANK CHANGES
+        # The symbol store alternates banks over whole symbols, across restarts
+        store_bank = self.store_bank
+        self.store_bank ^= 1
         if not pilot:
             if self.flip_pending:
                 self.est_bank ^= 1
@@ -207,7 +259,7 @@ class PassController:
             pairs=pairs_of_band(band),
             pilot=pilot,
             pilot_index=symbol & 1 if pilot else 0,
-            store_bank=symbol & 1,
+            store_bank=store_bank,
             est_bank=self.est_bank,
             est_write_bank=1 - self.est_bank if pilot else -1,
             table_bank=self.table_bank,

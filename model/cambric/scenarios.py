@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import covariance, fft, formats, pilot
+from . import covariance, fft, formats, passes, pilot
 from .top import AllocationTable, ReceiverConfig, empty_table
 
 SAMPLE_RATE = 61.44e6
@@ -39,6 +39,8 @@ class Scenario:
     tables: list = field(default_factory=list)
     table_swaps: list = field(default_factory=list)
     band_writes: list = field(default_factory=list)     # (frame, symbol, bins)
+    frame_lens: tuple = ()                              # symbols from each frame's strobe to the next
+    frame_len_writes: list = field(default_factory=list)  # (frame, symbol, value)
     settings: dict = field(default_factory=dict)
     antenna_delay: tuple = (0, 0, 0, 0)
     carrier_step: int = 0               # carrier offset, 2^32 is one turn per sample
@@ -52,6 +54,7 @@ class Scenario:
         the host would set it from a measured noise floor."""
         cfg = ReceiverConfig(layers=self.layers, bins=self.bins, frame_len=self.frame_len,
                              tables=self.tables, table_swaps=self.table_swaps, band_writes=list(self.band_writes),
+                             frame_lens=tuple(self.frame_lens), frame_len_writes=list(self.frame_len_writes),
                              events=list(self.events), **self.settings)
         if capture is not None and "loading" not in self.settings:
             noise = capture.noise_adc * 64 * FFT_SIZE * fft.scale_gain(cfg.fft_scale) ** 2
@@ -64,8 +67,8 @@ class Scenario:
 class Capture:
     adc: np.ndarray                     # int64[4, samples, 2] from first_sample on
     first_sample: int
-    x: np.ndarray                       # complex[frames, frame_len, layers, bins], data symbols sent
-    modulation: np.ndarray              # int64[frames, frame_len, layers, bins], 0 where nothing was sent
+    x: np.ndarray                       # complex[frames, longest frame, layers, bins], data symbols sent
+    modulation: np.ndarray              # int64[frames, longest frame, layers, bins], 0 where nothing was sent
                                         # (pass index k of the symbol's own band, 816 wide with band writes)
     noise_adc: float                    # noise power per ADC sample, LSB squared, quantization included
 
@@ -117,8 +120,8 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
     rng = np.random.default_rng(scenario.seed)
     bins = scenario.bins
     frame_len = scenario.frame_len
-    frame_samples = frame_len * SYMBOL
-    stop = scenario.frames * frame_samples + post_samples
+    lengths = scenario.frame_lens
+    stop = passes.frame_starts(scenario.frames, frame_len, lengths)[-1] * SYMBOL + post_samples
     first_symbol = first_sample // SYMBOL - 1
     last_symbol = -(-stop // SYMBOL) + 1
     symbol_count = last_symbol - first_symbol
@@ -126,8 +129,9 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
     width = 816 if scenario.band_writes else bins
     grid_fft_bins = formats.fft_bins(816)
 
-    x = np.zeros((scenario.frames, frame_len, scenario.layers, width), dtype=np.complex128)
-    modulation = np.zeros((scenario.frames, frame_len, scenario.layers, width), dtype=np.int64)
+    longest = max(lengths, default=frame_len)
+    x = np.zeros((scenario.frames, longest, scenario.layers, width), dtype=np.complex128)
+    modulation = np.zeros((scenario.frames, longest, scenario.layers, width), dtype=np.int64)
     margin = SYMBOL
     length = symbol_count * SYMBOL + 2 * margin
     received = np.zeros((4, length), dtype=np.complex128)
@@ -136,7 +140,7 @@ def generate(scenario, first_sample=-4 * SYMBOL, post_samples=4 * SYMBOL):
         grid = np.zeros((symbol_count, FFT_SIZE), dtype=np.complex128)
         for row in range(symbol_count):
             absolute = first_symbol + row
-            frame, symbol = divmod(absolute, frame_len)
+            frame, symbol = passes.locate(absolute, frame_len, lengths)
             values = np.zeros(bins, dtype=np.complex128)
             if source.kind == "terminal":
                 # terminals send in the band of the table in force, by pass index k

@@ -80,6 +80,8 @@ def write_case(folder, name, scenario, first_sample=-4 * SYMBOL, post_samples=4 
     # BAND follows the table and its TABLE_SWAP when both fall in one symbol
     for frame, symbol, bins in cfg.band_writes:
         host.setdefault((frame, symbol), []).append([REG_BAND, 1 if bins == 816 else 0])
+    for frame, symbol, value in cfg.frame_len_writes:
+        host.setdefault((frame, symbol), []).append([REG_FRAME_LEN, value])
     for (frame, symbol), host_writes in sorted(host.items()):
         events.append(Event("write", frame=frame, symbol=symbol, writes=host_writes).as_dict())
 
@@ -94,6 +96,7 @@ def write_case(folder, name, scenario, first_sample=-4 * SYMBOL, post_samples=4 
         "latency": cfg.latency,
         "registers": writes,
         **({"band_writes": [list(write) for write in cfg.band_writes]} if cfg.band_writes else {}),
+        **({"frame_lens": list(cfg.frame_lens)} if cfg.frame_lens else {}),
         "events": events,
         "scenario": scenario.name,
         "seed": scenario.seed,

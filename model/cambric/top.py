@@ -34,9 +34,44 @@ def empty_table(bins):
     return AllocationTable(np.zeros((bins, 2), dtype=np.int64), np.zeros(256, dtype=np.int64))
 
 
+def strobe_positions(starts, events):
+    """ADC sample of timeline position 0 of each frame start in `starts` (whole symbols from frame
+    0), moved by the strobe restarts among the events.
+
+    A restart at sample n of symbol s of frame f starts frame f + 1 there. With s = 0 it moves
+    frame f instead, which keeps its number. The frames after a restart follow it at their own
+    lengths. The terminals keep the natural frame starts, so a restart may move a frame by less
+    than half a symbol, and whole-symbol moves are given as frame lengths.
+    """
+    restarts = {}
+    for event in events:
+        if event.kind != "strobe_restart":
+            continue
+        frame = event.frame + (1 if event.symbol else 0)
+        if frame == 0 or not (event.symbol or event.samples) or not 0 <= event.samples < SYMBOL:
+            raise ValueError("strobe restart at %d.%d, sample %d, is not away from the start of a frame after frame 0"
+                             % (event.frame, event.symbol, event.samples))
+        if frame in restarts:
+            raise ValueError("two strobe restarts start frame %d" % frame)
+        restarts[frame] = event
+    positions = [0]
+    for frame in range(1, len(starts)):
+        position = positions[-1] + (starts[frame] - starts[frame - 1]) * SYMBOL
+        event = restarts.get(frame)
+        if event is not None and event.symbol:
+            position = positions[-1] + event.symbol * SYMBOL + event.samples
+        elif event is not None:
+            position += event.samples
+        if 2 * abs(position - starts[frame] * SYMBOL) >= SYMBOL:
+            raise ValueError("strobe restarts move frame %d by %d samples, half a symbol or more"
+                             % (frame, position - starts[frame] * SYMBOL))
+        positions.append(position)
+    return positions
+
+
 @dataclass
 class Event:
-    kind: str                           # dp_reset, antenna_lost, reference_lost
+    kind: str                           # dp_reset, antenna_lost, reference_lost, strobe_restart
     frame: int                          # frame and symbol where it starts
     symbol: int = 0
     pair: int = 0                       # dp_reset: pairs written to the output slots
@@ -47,11 +82,12 @@ class Event:
     antenna: int = 0                    # antenna_lost, antenna_slip
     end_frame: int = 0                  # antenna_lost, reference_lost: first frame after the return
     writes: list = field(default_factory=list)
-    samples: int = 0                    # antenna_slip: ADC samples the frame marks moved by
+    samples: int = 0                    # antenna_slip: ADC samples the frame marks moved by,
+                                        # strobe_restart: samples into the symbol
 
     FIELDS = {"dp_reset": ("pair", "cov_chunks", "factor_pairs", "estimate_pairs"),
               "antenna_lost": ("antenna", "end_frame"), "antenna_slip": ("antenna", "samples"),
-              "reference_lost": ("end_frame",), "write": ("writes",)}
+              "reference_lost": ("end_frame",), "strobe_restart": ("samples",), "write": ("writes",)}
 
     def as_dict(self):
         record = {"kind": self.kind, "frame": self.frame, "symbol": self.symbol}
@@ -83,6 +119,8 @@ class ReceiverConfig:
     tables: list = field(default_factory=list)
     table_swaps: list = field(default_factory=list)   # (frame, table index)
     band_writes: list = field(default_factory=list)   # (frame, symbol, bins), BAND written during that symbol
+    frame_lens: tuple = ()                            # symbols from each frame's strobe to the next
+    frame_len_writes: list = field(default_factory=list)  # (frame, symbol, value), FRAME_LEN written then
     events: list = field(default_factory=list)
 
     @property
@@ -264,7 +302,7 @@ class Receiver:
                 no_start.update(f for f in range(event.frame, event.end_frame) if f * frame_len > start)
                 restarts.append(event.end_frame)
                 dp_restarts.append(event.end_frame)
-            elif event.kind not in ("write", "antenna_slip"):
+            elif event.kind not in ("write", "antenna_slip", "strobe_restart"):
                 raise ValueError("unknown event %r" % event.kind)
         return ok, held, silent, resets, restarts, dp_restarts, losses, no_start
 
@@ -302,10 +340,25 @@ class Receiver:
     def run(self, adc, first_sample=0, frames=None):
         """adc int64[4, samples, 2], sample 0 is timeline position first_sample of frame 0."""
         frame_len = self.cfg.frame_len
-        frame_samples = frame_len * SYMBOL
-        available = (adc.shape[1] + first_sample) // frame_samples
-        frames = available if frames is None else min(frames, available)
-        ok, held, silent, resets, restarts, dp_restarts, losses, no_start = self.plan_events(frames * frame_len)
+        lengths = self.cfg.frame_lens
+        if lengths and (min(lengths) < 2 or any(event.kind != "write" for event in self.cfg.events)):
+            raise ValueError("frames of their own lengths need at least 2 symbols and no fault events")
+        starts = [0]
+        while frames is None or len(starts) <= frames:
+            following = starts[-1] + passes.frame_size(len(starts) - 1, frame_len, lengths)
+            if following * SYMBOL > adc.shape[1] + first_sample:
+                break
+            starts.append(following)
+        frames = len(starts) - 1
+        positions = strobe_positions(starts, self.cfg.events)
+        if lengths or self.cfg.frame_len_writes:
+            passes.strobe_restarts(frame_len, lengths or [frame_len] * frames, self.cfg.frame_len_writes)
+        ok, held, silent, resets, restarts, dp_restarts, losses, no_start = self.plan_events(starts[frames])
+
+        # Every frame of the run starts at a strobe, and the link timeline starts its own frames in
+        # between from the spacing of the last two strobes.
+        link_starts = link.timeline_starts(starts, starts[frames], spacing=frame_len)
+        link_numbers = link.timeline_numbers(link_starts, starts[frames]) if frames else []
         self.issue_swap(0)
         outputs = []
 
@@ -324,12 +377,17 @@ class Receiver:
                 link_base = frame
             if frame in dp_restarts:
                 self.dp_base = frame
-            for symbol in range(frame_len):
-                absolute = frame * frame_len + symbol
-                if symbol == frame_len - 2:
+            # A strobe restart that cuts the last symbol short leaves it without a tick of sample
+            # 1151, so it gets no pass and the link never releases it.
+            length = starts[frame + 1] - starts[frame]
+            whole = min(length, (positions[frame + 1] - positions[frame]) // SYMBOL)
+            for symbol in range(whole):
+                absolute = starts[frame] + symbol
+                link_frame, link_symbol = link_numbers[absolute]
+                if symbol == length - 2:
                     self.apply_frame_start(frame + 1, dp_restarts, no_start)
                 band = self.frame_band.get(frame, self.passes.band)
-                start = absolute * SYMBOL - first_sample
+                start = positions[frame] + symbol * SYMBOL - first_sample
                 samples = adc[:, start:start + SYMBOL].copy()
                 # a frame mark one sample late puts the next ADC sample at every position
                 for antenna, shift in enumerate(self.sample_shift(frame)):
@@ -338,7 +396,7 @@ class Receiver:
                 samples[~ok[absolute]] = 0
                 # a symbol that fails the slot check takes the band of the datapath's latest pass
                 last_band = self.passes.last_band
-                out = SymbolOutput(index=(frame, symbol), frame=(frame - link_base) % 256, symbol=symbol,
+                out = SymbolOutput(index=(frame, symbol), frame=(link_frame - link_base) % 256, symbol=link_symbol,
                                    valid=False, pilot=symbol < 2, words=self.zero_output(last_band),
                                    symbols=self.zero_output(last_band).astype(np.complex128),
                                    sinr=self.zero_output(last_band).astype(float), band=last_band)
@@ -355,7 +413,7 @@ class Receiver:
                 clean = bool(ok[absolute:absolute + 2].all())
                 pairs = resets.get(absolute)
                 info, valid, words, symbols, sinr, below = self.run_pass(
-                    y, frame, symbol, band, clean, pairs=pairs, after_start=symbol < frame_len - 2)
+                    y, frame, symbol, band, clean, pairs=pairs, after_start=symbol < length - 2)
                 if pairs is not None:
                     self.passes.reset()
                 out.frame = (frame - self.dp_base) % 256
@@ -364,7 +422,7 @@ class Receiver:
                 if pairs is not None and pairs["output"] == 0:
                     valid = False
                     out.pilot = False
-                    out.frame = (frame - link_base) % 256
+                    out.frame = (link_frame - link_base) % 256
                 else:
                     out.band = band
                     out.words = words
@@ -372,12 +430,21 @@ class Receiver:
                     out.sinr = sinr if valid else np.zeros_like(words, dtype=float)
                 if pairs is None or pairs["output"] > 0:
                     self.written.append((absolute, band))
+                # Where the link timeline has parted from the datapath's, the slot holds another
+                # symbol number, so the check fails and the header carries the link's numbers.
+                if link_symbol != symbol:
+                    valid = False
+                    out.pilot = False
+                    out.frame = (link_frame - link_base) % 256
+                    out.words = self.zero_output(band)
+                    out.symbols = out.words.astype(np.complex128)
+                    out.sinr = out.words.astype(float)
                 # Below the latency floor every symbol fails the slot check at its release, which
                 # comes before its count and mostly before its band reach the link.
                 if self.cfg.latency < self.latency_floor:
                     valid = False
                     out.pilot = False
-                    out.frame = (frame - link_base) % 256
+                    out.frame = (link_frame - link_base) % 256
                     out.band = link.release_band(self.written, absolute, self.cfg.latency, self.cfg.layers)
                     out.words = self.zero_output(out.band)
                     out.symbols = out.words.astype(np.complex128)

@@ -765,6 +765,43 @@ def fft_cases(out_dir, seed=3, windows=5):
     return {"runs": len(runs), "words": len(stim), "checked": checked}
 
 
+# HISTORY ARM CASES
+HISTORY_THRESHOLDS = (40, 100, 150)
+
+
+def history_cases(out_dir):
+    """Arms of frozen buffers at each tick phase, with the arm's own trigger enable set or clear."""
+    arms = []
+
+    def add(loss, loud, antenna, phase, loss_cycle, level_enable, loss_enable, threshold, anchor, post):
+        word = (loss << 60) | (loud << 56) | (antenna << 52) | (phase << 48) | ((loss_cycle + 4) << 44)
+        word |= (level_enable << 41) | (loss_enable << 40) | (threshold << 28) | (anchor << 16) | post
+        arms.append(hex_line(word, 64))
+
+    # threshold trigger of every antenna or of one, which reaches the others through trigger_in
+    masks = (0xF, 0x1, 0x2, 0x4, 0x8)
+    for level_enable, posts in ((0, (0, 9, 31, 63)), (1, (8, 21, 47, 63))):
+        for m, loud in enumerate(masks):
+            for phase in range(4):
+                add(0, loud, 0, phase, 0, level_enable, (m + phase // 2) % 2, HISTORY_THRESHOLDS[(m + phase) % 3],
+                    500, posts[(m + phase) % 4])
+
+    # The arm lands just after the samples wrap to 0, so the first samples written stay under the
+    # threshold and a later one triggers.
+    for m, loud in enumerate(masks):
+        add(0, loud, 0, m % 4, 0, 1, 1, HISTORY_THRESHOLDS[m % 3], 0, (8, 33, 63)[m % 3])
+
+    # antenna loss from the cycle before the request to the third cycle after it
+    for loss_enable, posts in ((0, (0, 9, 31, 63)), (1, (8, 21, 47, 63))):
+        for antenna in range(4):
+            for loss_cycle in range(-1, 4):
+                add(1, 0, antenna, (antenna + loss_cycle) % 4, loss_cycle, 0, loss_enable, 4095, 500,
+                    posts[(antenna + loss_cycle + 1) % 4])
+
+    (out_dir / "history_arms.hex").write_text("\n".join(arms) + "\n")
+    return {"arms": len(arms)}
+
+
 if __name__ == "__main__":
     target = Path(sys.argv[1])
     target.mkdir(parents=True, exist_ok=True)
@@ -773,3 +810,4 @@ if __name__ == "__main__":
     for layers in (1, 2):
         print(combiner_cases(target, layers))
     print(fft_cases(target))
+    print(history_cases(target))

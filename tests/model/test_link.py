@@ -192,3 +192,35 @@ def test_release_band_below_floor(layers):
     for latency in (floor - 2, floor - 1, floor - 1728 - 1):
         with pytest.raises(ValueError):
             link.release_band(written, 2, latency, layers)
+
+
+# LINK TIMELINE
+def test_timeline_follows_last_two_strobes():
+    # strobes 8 apart, then 16 apart: the frame after the first 16-symbol gap still has 8 symbols
+    assert link.timeline_starts([0, 8, 24, 40], 72, spacing=8) == [0, 8, 16, 24, 40, 56]
+    numbers = link.timeline_numbers([0, 8, 16, 24, 40, 56], 40)
+    assert [symbol for _, symbol in numbers[8:24]] == list(range(8)) * 2
+    assert [symbol for _, symbol in numbers[24:40]] == list(range(16))
+    assert numbers[24][0] == 3
+
+
+def test_timeline_after_early_strobe():
+    # a strobe two symbols after the one before gives two-symbol frames until the next strobe
+    assert link.timeline_starts([0, 8, 10, 18, 26], 34, spacing=8) == [0, 8, 10, 12, 14, 16, 18, 26]
+
+
+def test_timeline_without_spacing_counts_on():
+    assert link.timeline_starts([5], 40) == [5]
+    assert link.timeline_numbers([5], 9) == [(0, 0), (0, 1), (0, 2), (0, 3)]
+
+
+def test_timeline_strobe_within_symbol_zero_raises():
+    with pytest.raises(ValueError):
+        link.timeline_starts([0, 8, 9], 20, spacing=8)
+
+
+def test_strobe_restarts():
+    assert passes.strobe_restarts(8, [8, 2, 8, 8]) == 1
+    assert passes.strobe_restarts(8, [8, 16, 16], [(0, 4, 16)]) == 0
+    with pytest.raises(ValueError):
+        passes.strobe_restarts(8, [8, 16])

@@ -263,3 +263,62 @@ def test_pivot_floor_count_per_pass():
     assert receiver.pivot_count == 768 * FRAME_LEN
     receiver, out = run(adc, 1)
     assert receiver.pivot_count == 0
+
+
+def test_link_timeline_after_early_strobe():
+    # frames of 8, 2, 8 and 8 symbols: the link starts a frame every two symbols until the strobe
+    # of frame 3, so symbols 2 to 7 of frame 2 fail the slot check with the link's numbers
+    rng = np.random.default_rng(5)
+    adc = noise(rng, 300, 26 * SYMBOL)
+    _, out = run(adc, None, frame_lens=(8, 2, 8, 8))
+    assert [o.index for o in out] == [(0, s) for s in range(8)] + [(1, 0), (1, 1)] + [
+        (2, s) for s in range(8)] + [(3, s) for s in range(8)]
+    failing = out[12:18]
+    assert [(o.frame, o.symbol) for o in failing] == [(3, 0), (3, 1), (4, 0), (4, 1), (5, 0), (5, 1)]
+    assert not any(o.valid or o.pilot or o.words.any() for o in failing)
+    assert all(o.valid for o in out[20:]) and [o.frame for o in out[18:]] == [3] * 8
+
+
+class SampleReceiver(top.Receiver):
+    """Receiver that keeps the ADC samples of every pass."""
+
+    def __init__(self, cfg):
+        super().__init__(cfg)
+        self.samples = []
+
+    def bins_of(self, adc_symbol, symbol, band):
+        self.samples.append(adc_symbol)
+        return super().bins_of(adc_symbol, symbol, band)
+
+
+def test_strobe_taken_late():
+    # the strobe of frame 1 two samples late and the next one on time: frame 1 moves by two
+    # samples and ends after seven whole symbols, so symbol 1.7 gets no pass and is never sent
+    late = [top.Event("strobe_restart", frame=1, samples=2),
+            top.Event("strobe_restart", frame=1, symbol=7, samples=1150)]
+    assert top.strobe_positions([0, 8, 16, 24], late) == [0, 9218, 18432, 27648]
+    assert top.strobe_positions([0, 8, 16], []) == [0, 9216, 18432]
+    rng = np.random.default_rng(6)
+    adc = noise(rng, 300, 26 * SYMBOL)
+    receiver, out = run(adc, 3, cls=SampleReceiver, events=late)
+    assert [o.index for o in out] == [(0, s) for s in range(8)] + [(1, s) for s in range(7)] + [
+        (2, s) for s in range(8)]
+    assert [(o.frame, o.symbol) for o in out] == [o.index for o in out]
+    assert all(o.valid for o in out[2:])
+    assert np.array_equal(receiver.samples[8], adc[:, 9218:9218 + SYMBOL])
+    assert np.array_equal(receiver.samples[15], adc[:, 18432:18432 + SYMBOL])
+
+    # a move by half a symbol or more, a move of frame 0 and two starts of one frame are refused
+    for events in ([top.Event("strobe_restart", frame=1, symbol=3)], [top.Event("strobe_restart", frame=0, samples=2)],
+                   late + [top.Event("strobe_restart", frame=2, samples=1)]):
+        with pytest.raises(ValueError):
+            run(adc, 3, events=events)
+
+
+def test_frame_len_change_needs_strobes_that_follow():
+    adc = np.zeros((4, 40 * SYMBOL, 2), dtype=np.int64)
+    with pytest.raises(ValueError):
+        run(adc, None, frame_lens=(8, 16, 16))
+    _, out = run(adc, None, frame_lens=(8, 16, 16), frame_len_writes=[(0, 4, 16)])
+    assert [o.symbol for o in out[16:24]] == list(range(8))
+    assert [o.index[1] for o in out[16:24]] == list(range(8, 16))
