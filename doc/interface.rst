@@ -519,7 +519,7 @@ Terminal 0 is always unallocated, whatever its table entry says. The history cau
      - yes
    * - 0x2004
      - ``INVALID_COUNT``
-     - [31:0] symbols failing the slot check, straddling a latency change or skipped, saturating
+     - [31:0] symbols failing the slot check, below the latency floor, straddling a latency change or skipped, saturating
      - R, any write clears
      - 0
      - no
@@ -594,20 +594,20 @@ The register bus carries one access at a time and keeps their order. The rules b
 
 **Control reset.** A control reset (PLL_OSC unlocked) releases ``qspi_io`` at once, so a read in progress sees no status nibble, and it resets every other domain, so an access already passed to a domain may or may not have taken effect. If ``qspi_cs_n`` is still low when the reset ends, the slave takes the rest of that transaction as a new one, which normally ends cut short and sets ``FAULT[9]``. The host must raise ``qspi_cs_n``, read ``STATUS`` until the crossings are ready and repeat the access.
 
-**Allocation table against the pass.** Host reads and writes of the bin map and terminal table go to the bank that the pass is not using, chosen in the cycle the access reaches the datapath. The pass reads the bank named in its own pass record, and the bank changes only at the start of the first data pass of the frame that ``TABLE_SWAP`` names, so host accesses and pass reads never meet on one bank in normal use. A write between the swap request and the swap goes to the bank that the swap will make active, which is how the host fills it. The host must not write again until ``TABLE_ACTIVE[1]`` clears. A write that reaches the datapath in the cycle of the swap still goes to the bank now becoming active, and may meet the read of the first pair, whose modulation is then undefined. A write one cycle later goes to the bank just left. The host cannot read the active bank.
+**Allocation table against the pass.** Host reads and writes of the bin map and terminal table go to the bank that the pass is not using, chosen in the cycle the access reaches the datapath. The pass reads the bank named in its own pass record, and the bank changes only at the start of a data pass of the frame that ``TABLE_SWAP`` names, so host accesses and pass reads never meet on one bank in normal use. A write between the swap request and the swap goes to the bank that the swap will make active, which is how the host fills it. The host must not write again until ``TABLE_ACTIVE[1]`` clears. A write that reaches the datapath in the cycle of the swap still goes to the bank now becoming active, and may meet the read of the first pair, whose modulation is then undefined. A write one cycle later goes to the bank just left. The host cannot read the active bank.
 
-**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request that is not yet due, and is ignored while the pending request is due (below), which ``TABLE_SWAP[9]`` shows. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start), and a request that arrives later waits for the number to come round again, 256 frames on. A request naming the frame that ``DP_STATUS[23:16]`` shows is therefore only safe early in that frame, and the host normally names a later one. A request that was pending at the start of the frame it names is due from then on, and is taken by the first data pass whose symbol ended after that frame start, even if a datapath reset or a strobe restart has come between, so the table bank never stays behind a band taken at that frame start (datapath section, Band in use).
+**Table swap requests.** A write to ``TABLE_SWAP`` replaces a pending request that is not yet due, and is ignored while the pending request is due (below), which ``TABLE_SWAP[9]`` shows. A write in the same cycle as a swap leaves the swap done and the new request pending. The frame number counts frame starts of the datapath timeline modulo 256, from 0 after a datapath reset. The swap is made at the start of the pass of symbol 2 of the named frame, 2,394 datapath cycles after the tick of that symbol's last sample (about 75.7 µs after the frame start). A request for the current frame that arrives later is taken by that frame's next data pass. A request naming the frame that ``DP_STATUS[23:16]`` shows therefore changes the table within that frame, and the host normally names a later one. A request that was pending at the start of the frame it names is due from then on, and is taken by the first data pass whose symbol ended after that frame start, even if a datapath reset or a strobe restart has come between, so the table bank never stays behind a band taken at that frame start (datapath section, Band in use).
 
-**Latency writes.** A write to ``LATENCY`` is held until the next frame start of the link timeline and takes effect there. Of several writes in one frame the last wins, and a write in the same link cycle as the frame start waits for the following one. If the written value differs from the one in force at a frame start, the last symbol of the frame that just ended is sent invalid and counted. A lowered latency can make a release fall inside the previous symbol, and that symbol is then not sent at all and is counted. The first frame start after a link reset takes the value without marking a symbol.
+**Latency writes.** A write to ``LATENCY`` is held until the next frame start of the link timeline and takes effect there. Of several writes in one frame the last wins, and a write in the same link cycle as the frame start waits for the following one. The frame start comes 5 link cycles before frame position 0 leaves the pins, and a write reaches the link register at most 175 ns after the rising ``qspi_sck`` edge of its last nibble, so a write whose last rising edge comes at least 230 ns before position 0 leaves the pins is taken at that frame start. If the written value differs from the one in force at a frame start, the last symbol of the frame that just ended is sent invalid and counted. A lowered latency can make a release fall inside the previous symbol, and that symbol is then not sent at all and is counted. The first frame start after a link reset takes the value without marking a symbol.
 
-**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. While a table swap request is pending, ``BAND`` is taken only at the start of the frame that the request names, and a ``TABLE_SWAP`` write in the cycle of a frame start counts for this rule from the next frame start. ``DP_STATUS[6]`` shows the band in use, and ``DP_STATUS[7]`` is set while the ``BAND`` register differs from it. Neither is changed by a datapath reset, so writing ``BAND`` back to the band in use clears bit 7 and cancels a change not yet taken. The band in use is kept through a datapath reset, and the first frame start after the reset applies the same rule. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce, so the host should write them outside that time or discard those symbols' comparison.
+**Datapath settings.** ``FRAME_LEN`` and ``BAND`` are taken at the next frame start of the datapath timeline, and a write in the cycle of the frame start waits for the following one. While a table swap request is pending, ``BAND`` is taken only at the start of the frame that the request names, and a ``TABLE_SWAP`` write in the cycle of a frame start counts for this rule from the next frame start. ``DP_STATUS[6]`` shows the band in use, and ``DP_STATUS[7]`` is set while the ``BAND`` register differs from it. Neither is changed by a datapath reset, so writing ``BAND`` back to the band in use clears bit 7 and cancels a change not yet taken. The band in use is kept through a datapath reset, and the first frame start after the reset applies the same rule. Without strobes a new ``FRAME_LEN`` reaches the datapath timeline but not the link's, which keeps the spacing of the last two strobes (link section). The symbol numbers of the two timelines then part, and a symbol whose numbers differ fails the slot check and is sent invalid until the strobes return. ``TIMING_ADV`` is taken at sample 0 of every symbol, so a window always uses one advance, and ``NCO_FREQ0`` and ``NCO_FREQ1`` at every frame start. ``FFT_SCALE`` acts on the FFT stages from the next cycle. ``COV_MU`` is taken with every bin pair, and ``LOADING`` and ``PIVOT_FLOOR`` at every bin and pivot. A write of ``FFT_SCALE`` gives the windows then in the FFT pipeline, and a write of the last three a pass, a mixture of old and new values, which the model does not reproduce. A pass uses the last three from 2,403 + C to 4,462 + C datapath cycles after the tick of its symbol's last sample at 768 bins, and to 4,582 + C at 816 bins, with the combiner latency C of 95 cycles with one layer and 128 with two. That leaves 245 cycles (2.0 µs) before the next pass uses them at 768 bins and 125 cycles (1.0 µs) at 816 bins, so the host should write them in that gap or discard those symbols' comparison.
 
-**Link settings.** ``LANE_SOURCE`` and ``LANE_CONSTANT`` act from the next link cycle, with no alignment to a word slot or a symbol, so the lane's nibbles change source between two link cycles. Every lane's PRBS runs from each frame start whatever its source, so a lane switched to the PRBS in mid-frame joins the sequence where the frame has brought it. ``PRBS_SEED`` is used from the next reseeding at a frame start of the link timeline, and a write in the cycle of the reseeding waits for the following one.
+**Link settings.** ``LANE_SOURCE`` and ``LANE_CONSTANT`` act from the next link cycle, with no alignment to a word slot or a symbol, so the lane's nibbles change source between two link cycles. Every lane's PRBS runs from each frame start whatever its source, so a lane switched to the PRBS in mid-frame joins the sequence where the frame has brought it. ``PRBS_SEED`` is used from the next reseeding at a frame start of the link timeline, and a write in the cycle of the reseeding waits for the following one. The reseeding comes 4 link cycles before position 0 leaves the pins, so a seed written with its last rising edge at least 220 ns before that is used from that frame.
 
 **History buffers.** Writes of ``HIST_CTRL`` act one cycle after they reach the datapath, and ``HIST_THRESH`` likewise. A history sample read is coherent only after ``HIST_STATUS`` has shown the buffer frozen. Until then the index counts from the moving write position and a read returns whatever sample is there. A trigger that fires while the host reads does not disturb the read, but the samples go on changing for the post-trigger count. A buffer that froze before it was full (n samples written since the arm) holds them at indices 1,024 − n to 1,023, and the lower indices hold what was there before the arm.
 
 - Arm takes precedence. Writing ``HIST_CTRL`` with both arm and trigger set arms the buffers and ignores the trigger, and a threshold or loss trigger in the cycle of an arm is lost. Arming a triggered buffer that has not yet frozen restarts it.
-- The post-trigger count is taken at the trigger, so a later write of ``HIST_CTRL`` changes only the next capture. A write without arm or trigger changes the enables, the antenna for reads and ``POST`` and nothing else.
+- The post-trigger count is taken at the trigger, so a later write of ``HIST_CTRL`` changes only the next capture. A host trigger takes the ``POST`` in force before its own write. A write without arm or trigger changes the enables, the antenna for reads and ``POST`` and nothing else.
 - A trigger is taken once per arming, and the four buffers always freeze together. Of triggers in one cycle, a host trigger gives every buffer cause 1. Otherwise each antenna with its own trigger shows cause 2 or 3 (threshold before loss) and the others cause 4.
 - Threshold and loss triggers also drive the snapshot's history-buffer trigger, whether or not the buffers are armed. The host trigger of ``HIST_CTRL`` does not.
 
@@ -626,6 +626,27 @@ The register bus carries one access at a time and keeps their order. The rules b
 
 **Domain resets from the host.** A bit of ``DOMAIN_RESET`` holds its domain in reset until it is written back to zero, with the effects given in the clock and reset plan. A cleared bit does not release a domain that a clock loss still holds. Holding the datapath in reset freezes the covariances and sends the link's symbols invalid, and the outputs return valid only after both pilots of one frame have been captured cleanly. Holding a capture domain in reset drops its antenna, which freezes the datapath in the same way. With the loss trigger enabled, as it is from power-up, the drop also triggers armed history buffers (cause 3 on that antenna and 4 on the others) and, when ``SNAP_CTRL[8]`` is set, a running snapshot capture.
 
+A write of ``DOMAIN_RESET`` acts within these times of the rising ``qspi_sck`` edge of its last nibble:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Bit set
+     - Bit cleared
+   * - capture a
+     - in reset by 100 ns, antenna dropped by 133 ns
+     - released by 127 ns
+   * - datapath
+     - in reset by 100 ns
+     - released by 141 ns. A strobe passed on 149 ns or more after the edge starts the timeline
+   * - link
+     - in reset by 133 ns, pairs low by 176 ns
+     - released by 209 ns. A strobe passed on 225 ns or more after the edge starts the timeline
+   * - SDRAM
+     - in reset by 100 ns
+     - released by 130 ns
+
 Band change
 -----------
 
@@ -634,7 +655,7 @@ The band can be changed while terminals are being served. The bins that both ban
 1. Check that ``TABLE_ACTIVE[1]`` is clear, and write the bin map of the new band (pass index k = 0 to N − 1 of that band) and the terminal table into the bank not in use. The 1,072 writes take at least 1.6 ms, longer than a frame of 8 or 32 symbols.
 2. Then read the frame count c from ``DP_STATUS[23:16]`` and choose a frame n that starts at least one whole frame later, normally n = c + 2 (modulo 256).
 3. Write ``TABLE_SWAP`` with n and then ``BAND``, one straight after the other.
-4. Read ``DP_STATUS``. Before frame n starts, [5] and [7] are set and [6] shows the old band. From the start of frame n, [6] shows the new band and [7] is clear. [5] and ``TABLE_ACTIVE[1]`` clear at symbol 2 of frame n. If [7] is still set while the frame count shows n, a write reached the datapath too late. The table then swaps at symbol 2 of frame n if the request was in time, and the band follows at the start of frame n + 1. If ``TABLE_ACTIVE[1]`` is still set when the frame count shows n + 1, the request missed frame n and would wait 256 frames, so the host writes ``TABLE_SWAP`` again naming a later frame, which is only taken while the request is not due (``TABLE_SWAP[9]`` clear), at whose start the band then changes with it (datapath section, Band change).
+4. Read ``DP_STATUS``. Before frame n starts, [5] and [7] are set and [6] shows the old band. From the start of frame n, [6] shows the new band and [7] is clear. [5] and ``TABLE_ACTIVE[1]`` clear at symbol 2 of frame n. If [7] is still set while the frame count shows n, a write reached the datapath too late. The table then swaps at symbol 2 of frame n if the request was in time, and the band follows at the start of frame n + 1. If ``TABLE_ACTIVE[1]`` is still set two symbols after the frame count shows n + 1, when the last data pass of frame n has started, the request missed frame n and would wait 256 frames, so the host writes ``TABLE_SWAP`` again naming a later frame, which is only taken while the request is not due (``TABLE_SWAP[9]`` clear), at whose start the band then changes with it (datapath section, Band change).
 
 At the link, the symbols of frame n − 1 are the last ones in the old band. Symbol 0 of frame n is the first in the new band, with H[11] changed, N word slots of the new band and the latency clamp of the new band, and ``LINK_STATUS[4]`` changes when it is sent. No symbol is skipped or marked invalid by the change at any ``LATENCY``, and the idle time between symbols changes as the link section gives (Band change). After a change to 816 bins, the two pilot symbols of frame n carry all-zero words, symbol 0 and SINR code 0, in bins k = 0 to 23 and 792 to 815, the 48 bins that the 768-bin band does not use. Those bins start from the covariance left by the last period at 816 bins, or from zero, and converge over the following data symbols (covariance section, Stale words). The valid bits of the symbols follow the usual rules and are not changed by the band change.
 

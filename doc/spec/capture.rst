@@ -30,7 +30,7 @@ The FIFO holds 32 words of 26 bits, ``{frame_mark, symbol_mark, adc_sample_t}``,
 
 * The FIFO starts (``running``) at the first frame mark after the lock. Nothing is written before it.
 * A mark that finds the write pointer one word away from 0 is clock drift between the ADC and the reference, and is absorbed. When the pointer is at 31 (one sample short), the sample before the mark is written again at address 31, so the reader repeats a sample instead of reading one from 32 samples back. When the pointer is at 1, one sample is dropped.
-* A mark that finds the pointer further away clears ``running`` until the next mark, so the reader restarts.
+* A mark that finds the pointer further away clears ``running`` until the next mark, and the reader rejoins at the frame start of that mark.
 * The write pointer leaves the domain in Gray code, from a register. ``running``, the pattern-error count and the alignment count leave it from registers too, the counts in Gray code. Each changes at most once per sample, which is slower than the reader clock.
 
 The read side reads the address ``(timeline position) mod 32``. The datapath timeline starts a frame ``CAPTURE_DELAY`` = 16 samples after ``strobe_ref`` rises, and the write side marks the frame about 1 to 2 samples after the strobe, so the reader normally runs 12 to 14 words behind the writer. The write-side enables are registered (see Resources and timing), so every FIFO write, the write pointer and ``running`` come one bit-clock cycle (5.43 ns, a third of a sample) after the word is complete. The marked sample is the same as without this register, because the strobe edge is delayed by the same cycle. The extra cycle takes a third of a word from the reader's distance to the writer, and the 12 to 14 words above have not been measured again with it.

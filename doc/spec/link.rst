@@ -160,9 +160,9 @@ Link timeline and release
 
 The link samples ``strobe_link_n`` with one flop on the rising edge of the link clock. That copy changes only at the datapath edge on a reference edge R', one reference period after the strobe was taken, and the link takes it 5.43 ns later (clock-reset plan, Frame strobe sampling). The timeline restarts on every strobe edge it sees, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles) from R', so the link's position 0 is always half a link cycle after the datapath's. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
 
-Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. That spacing is counted across the link's own frame starts and rounded to whole symbols, so a strobe a few cycles early or late does not change it. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
+Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. That spacing is counted across the link's own frame starts and rounded to whole symbols, so a strobe a few cycles early or late does not change it. A natural frame start within the 17 link cycles before the frame start of a sampled strobe is skipped. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
 
-The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 for a symbol at 816 bins or 3,621 for a symbol at 768 bins (Latency floor, below). Each symbol is clamped by its own band (Band change, below).
+The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 for a symbol at 816 bins or 3,621 for a symbol at 768 bins (Latency floor, below). Each symbol uses the latency active at its end, and is clamped by its own band (Band change, below).
 
 A write to ``LATENCY`` takes effect at the next frame start of the link timeline. When the active value changes there, the last symbol of the frame that just ended is sent marked invalid. A release that falls while the previous symbol, including its trailing idle word slot, is still being sent is skipped. That symbol is not sent at all, and ``INVALID_COUNT`` counts it. This can only happen when the clamped latency of a symbol is more than 1,728 − 2N − 2 link cycles below that of the symbol before, with N the band of the symbol before (94 at 816 bins, 190 at 768 bins), or when a frame strobe arrives early. A band change alone never does it.
 
@@ -173,7 +173,7 @@ A layer's symbol is sent valid only when all of these hold at its release:
 - the active latency is at least the floor (1,894 link cycles with one layer, 1,919 with two);
 - the symbol does not straddle a latency change.
 
-Otherwise the layer is sent with all-zero words and its valid bit clear. A latency below the floor is treated as a failed slot check, with the link's own frame count and the pilot bit clear in the header, whatever the slot holds. ``INVALID_COUNT`` counts symbols that fail the slot check, lie below the floor, straddle a latency change or are skipped, but not those that the datapath marked invalid. A latency below the floor therefore gives invalid symbols and never stale data. A word whose bin pair has not been written when it is read is sent as zero and sets ``LINK_STATUS[3]``. That only happens when the datapath stops in mid-pass, and it keeps old data out of a symbol that was released valid.
+Otherwise the layer is sent with all-zero words and its valid bit clear. A latency below the floor is treated as a failed slot check, with the link's own frame count and the pilot bit clear in the header, whatever the slot holds. ``INVALID_COUNT`` counts symbols that fail the slot check, lie below the floor, straddle a latency change or are skipped, but not those that the datapath marked invalid. A latency below the floor therefore gives invalid symbols and never stale data. A word whose bin pair has not been written when it is read is sent as zero, and in a layer sent valid it sets ``LINK_STATUS[3]``. That only happens when the datapath stops in mid-pass, and it keeps old data out of a symbol that was released valid.
 
 Latency floor
 ~~~~~~~~~~~~~
@@ -342,7 +342,7 @@ Each lane has its own source, selected by ``LANE_SOURCE[2i+1:2i]`` for lane ``i`
 
 The frame and clock pairs never change with the lane sources. The power-up value of ``LANE_SOURCE`` is ``0x0000AA00`` in the shipping image (lanes 4 to 7 PRBS) and ``0x00000000`` in the upgrade.
 
-The PRBS is PRBS-31, x^31 + x^28 + 1, run as a Fibonacci register. With the 31-bit state ``r``, each step outputs ``b = r[30] ^ r[27]`` and shifts ``r = {r[29:0], b}``. Lane ``i`` is seeded with ``r = PRBS_SEED[30:0] ^ K_i``, where ``K_i`` is the low 31 bits of ``0x2545F491 · (i + 1)``, and with ``0x7FFFFFFF`` instead if that is zero. The register is reseeded so that the first output bit after seeding is the first bit of frame position 0 at the pins, at every frame start of the link timeline, and it steps four times per link cycle. A new ``PRBS_SEED`` is used from the next reseeding. Before the first frame strobe after a link reset the PRBS lanes run from the same seeding, started at reset release. ``prbs_lane(seed, lane, nbits)`` in ``model/cambric/link.py`` gives the bits.
+The PRBS is PRBS-31, x^31 + x^28 + 1, run as a Fibonacci register. With the 31-bit state ``r``, each step outputs ``b = r[30] ^ r[27]`` and shifts ``r = {r[29:0], b}``. Lane ``i`` is seeded with ``r = PRBS_SEED[30:0] ^ K_i``, where ``K_i`` is the low 31 bits of ``0x2545F491 · (i + 1)``, and with ``0x7FFFFFFF`` instead if that is zero. The register is reseeded so that the first output bit after seeding is the first bit of frame position 0 at the pins, at every frame start of the link timeline, and it steps four times per link cycle. A new ``PRBS_SEED`` is used from the next reseeding. Before the first frame strobe after a link reset the PRBS lanes run from the same seeding, started at reset release. The first link cycle after a link reset carries zeros on the PRBS lanes, and the seeded sequence starts with the second. ``prbs_lane(seed, lane, nbits)`` in ``model/cambric/link.py`` gives the bits.
 
 Link clock phase
 ----------------
