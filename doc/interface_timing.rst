@@ -474,7 +474,7 @@ Routed delays to read
      - one datapath cycle, timed by nextpnr as part of the datapath clock. ``scripts/strobe_delay.py`` prints the routed delay of each stage for every seed of ``make release``, and fails a seed whose pin still drives a fabric net or that lacks a stage
    * - Link phase check
      - link clock at the ``link_phase`` sample flop against the datapath clock
-     - ±2.2 ns of the nominal 2.7 ns quarter-period offset (clock-reset plan)
+     - ±2.2 ns of the nominal 2.7 ns quarter-period offset (clock-reset plan). ``scripts/crossings.py`` adds both clock paths up from every routed seed and fails the row when a part of them has no delay in the timing database, which the installed database lacks for the PLL and the clock cells, so the bound is not shown
    * - ADC inputs
      - pin to IDDRX1F skew across the five lanes of one ADC
      - ±0.1 ns
