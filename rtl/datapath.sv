@@ -90,7 +90,7 @@ module datapath
   );
 
   // FRONT ENDS AND FFTS
-  logic    [1:0]      fe_valid, fe_antenna, fe_first;
+  logic    [1:0]      fe_valid, fe_antenna, fe_first, fe_stop;
   logic    [1:0]      fe_bank;
   cplx16_t [1:0]      fe_data;
   logic    [1:0]      fft_valid, fft_antenna;
@@ -106,12 +106,14 @@ module datapath
       .timing_adv(u == 0 ? settings.timing_adv0 : settings.timing_adv1),
       .nco_freq(u == 0 ? settings.nco_freq0 : settings.nco_freq1),
       .out_valid(fe_valid[u]), .out_antenna(fe_antenna[u]), .out_first(fe_first[u]),
+      .out_stop(fe_stop[u]),
       .out_bank(fe_bank[u]), .out_data(fe_data[u])
     );
 
     fft1024 #(.UNIT(1'(u))) u_fft (
       .clk, .rst(rst_fft[u]),
       .in_valid(fe_valid[u]), .in_antenna(fe_antenna[u]), .in_first(fe_first[u]),
+      .in_stop(fe_stop[u]),
       .in_symbol(8'(fe_bank[u])), .in_data(fe_data[u]), .scale(settings.fft_scale),
       .out_valid(fft_valid[u]), .out_antenna(fft_antenna[u]), .out_bin(fft_out_bin[u]),
       .out_symbol(fft_symbol[u]), .out_data(fft_data[u])

@@ -9,6 +9,7 @@ module fft1024
   input  logic        in_valid,
   input  logic        in_antenna,
   input  logic        in_first,
+  input  logic        in_stop,           // with the last word of a window that stops short
   input  logic [7:0]  in_symbol,
   input  cplx16_t     in_data,
   input  logic [9:0]  scale,
@@ -60,21 +61,73 @@ module fft1024
     else if (in_valid) sample_count <= position[10:1] + 10'(in_antenna);
   end
 
-  // SLOTS
-  logic [LAST+1:0]       slot_valid;    // slot k: k cycles after the input
-  logic [LAST+1:0][10:0] slot_pos;
-  logic [LAST:0]         valid_q;
-  logic [LAST:0][10:0]   pos_q;
+  // CUT WINDOWS
+  // A restart can stop a window early, and the window before it would then never leave whole.
+  // The cut window's missing positions go on as flush slots, one per cycle, so that window
+  // leaves on time. The window after the cut leaves each stage untouched until its stream
+  // reaches it, and its writes come after the flush's reads (FFT section, Cut windows).
+  logic in_cut, window_after, flush_on;
+  logic [10:0] flush_count;
+
+  assign in_cut = in_valid && in_first && sample_count != '0;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) valid_q <= '0;
-    else     valid_q <= {valid_q[LAST-1:0], in_valid};
+    if (rst) begin
+      window_after <= 1'b0;
+      flush_on     <= 1'b0;
+      flush_count  <= '0;
+    end else begin
+      if (in_valid && in_first) window_after <= in_cut;
+      if (in_valid && in_stop && position[10:1] < 10'd1022 && !window_after && !flush_on) begin
+        flush_on    <= 1'b1;
+        flush_count <= {position[10:1] + 10'd1, 1'b0};
+      end else if (flush_on) begin
+        flush_on    <= flush_count != 11'd2045;
+        flush_count <= flush_count + 11'd1;
+      end
+    end
   end
 
-  always_ff @(posedge clk) pos_q <= {pos_q[LAST-1:0], position};
+  // SLOTS
+  // Slot k is k cycles after the input: the input word, whether its window follows a cut, and
+  // the flush slot
+  logic [LAST+1:0]       slot_valid, slot_after, flush_valid;
+  logic [LAST+1:0][10:0] slot_pos, flush_pos;
+  logic [LAST:0]         valid_q, after_q, flush_valid_q;
+  logic [LAST:0][10:0]   pos_q, flush_pos_q;
 
-  assign slot_valid = {valid_q, in_valid};
-  assign slot_pos   = {pos_q, position};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      valid_q       <= '0;
+      after_q       <= '0;
+      flush_valid_q <= '0;
+    end else begin
+      valid_q       <= {valid_q[LAST-1:0], in_valid};
+      after_q       <= {after_q[LAST-1:0], slot_after[0]};
+      flush_valid_q <= {flush_valid_q[LAST-1:0], flush_on};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pos_q       <= {pos_q[LAST-1:0], position};
+    flush_pos_q <= {flush_pos_q[LAST-1:0], flush_count};
+  end
+
+  assign slot_valid  = {valid_q, in_valid};
+  assign slot_pos    = {pos_q, position};
+  assign slot_after  = {after_q, in_first ? in_cut : window_after};
+  assign flush_valid = {flush_valid_q, flush_on};
+  assign flush_pos   = {flush_pos_q, flush_count};
+
+  // Flush slot k owns a stage's read and output below end and its write below start. An input
+  // slot of a window after a cut acts in a stage only from the stage's start.
+  function automatic logic flush_owns(input int k, input logic [10:0] end_pos);
+    return flush_valid[k] && flush_pos[k] < end_pos;
+  endfunction
+
+  function automatic logic main_acts(input int k, input logic [10:0] start);
+    return slot_valid[k] && !(slot_after[k] && slot_pos[k] < start);
+  endfunction
 
   // INPUT REGISTERS
   cplx16_t input_d1, input_d2;
@@ -95,28 +148,69 @@ module fft1024
     localparam int OFFSET = stage_offset(STAGE);
     localparam int PAIR   = STAGE / 2;
     localparam int NEXT   = STAGE + 1;
+    localparam logic [10:0] START = 11'(2048 - (2048 >> STAGE));   // window stream reaches the stage
+    localparam logic [10:0] END   = 11'(2048 - (1024 >> STAGE));   // and has left it
     logic [35:0] butterfly_in, butterfly_out, stage_out;
-    logic [10:0] pos, ahead_pos;
+    logic [10:0] pos, ahead_pos, write_pos;
+    logic        ahead_flush, ahead_main, slot_flush, write_flush, write_main;
+
+    // The slot decisions are registered one slot ahead, except stage 0's read, which has only
+    // the input and the flush counter before it
+    if (STAGE == 0) begin : g_input_read
+      assign ahead_flush = flush_on && !flush_count[10];
+      assign ahead_main  = in_valid;
+    end else begin : g_ahead_read
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          ahead_flush <= 1'b0;
+          ahead_main  <= 1'b0;
+        end else begin
+          ahead_flush <= flush_owns(OFFSET - 3, END);
+          ahead_main  <= main_acts(OFFSET - 3, START);
+        end
+      end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        slot_flush  <= 1'b0;
+        write_flush <= 1'b0;
+        write_main  <= 1'b0;
+      end else begin
+        slot_flush  <= flush_owns(OFFSET - 1, END);
+        write_flush <= flush_owns(OFFSET - 1, START);
+        write_main  <= main_acts(OFFSET - 1, START);
+      end
+    end
 
     assign butterfly_in = stage_in[STAGE];
-    assign pos          = stage_pos(slot_pos[OFFSET], STAGE);
-    assign ahead_pos    = stage_pos(slot_pos[OFFSET-2], STAGE);
+    assign pos          = stage_pos(slot_flush ? flush_pos[OFFSET] : slot_pos[OFFSET], STAGE);
+    assign ahead_pos    = stage_pos(ahead_flush ? flush_pos[OFFSET-2] : slot_pos[OFFSET-2], STAGE);
+    assign write_pos    = stage_pos(write_flush ? flush_pos[OFFSET] : slot_pos[OFFSET], STAGE);
 
     fft_bfly #(.DELAY(1 << (10 - STAGE)), .SECOND(STAGE % 2 == 1), .FINAL(STAGE == 9)) u_bfly (
       .clk,
       .divide(stage_scale[STAGE]),
       .ahead_pos,
-      .ahead_valid(slot_valid[OFFSET-2]),
-      .in_valid(slot_valid[OFFSET]),
+      .ahead_valid(ahead_flush || ahead_main),
       .in_pos(pos),
+      .write_valid(write_flush || write_main),
+      .write_pos,
       .in_data(butterfly_in),
       .out_data(butterfly_out)
     );
 
     if (STAGE % 2 == 1 && STAGE < 9) begin : g_twiddle
+      localparam int AHEAD = OFFSET + BUTTERFLY_LATENCY - 4;
       logic [10:0] twiddle_pos;
+      logic        twiddle_flush;
 
-      assign twiddle_pos = stage_pos(slot_pos[OFFSET + BUTTERFLY_LATENCY - 4], NEXT);
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) twiddle_flush <= 1'b0;
+        else     twiddle_flush <= flush_owns(AHEAD - 1, END);
+      end
+
+      assign twiddle_pos = stage_pos(twiddle_flush ? flush_pos[AHEAD] : slot_pos[AHEAD], NEXT);
 
       fft_twiddle #(.PAIR(PAIR), .SPLIT(PAIR == SPLIT_PAIR)) u_twiddle (
         .clk,
@@ -155,28 +249,15 @@ module fft1024
     end
   end
 
-  // CUT WINDOWS
-  // A strobe restart can end a window early, and the next window's first word then arrives with
-  // the count short of its end. The cut window never reaches position 2046, so the words that
-  // follow it out would still carry the window before and its store bank, which that window's
-  // pass may be reading. They are dropped until the next window's tags are released.
-  logic            in_cut;
-  logic [LAST-1:0] cut_q;
-  logic [LAST:0]   slot_cut;
-
-  assign in_cut = in_valid && in_first && sample_count != '0;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) cut_q <= '0;
-    else     cut_q <= {cut_q[LAST-2:0], in_cut};
-  end
-
-  assign slot_cut = {cut_q, in_cut};
-
   // OUTPUT
+  // A flush slot leaves with the tags of the window before the cut. A slot of the window after
+  // a cut leaves nothing before its position 2046, where that window's own output starts.
   logic [10:0] last_pos;
+  logic        last_flush, last_main;
 
-  assign last_pos = 11'(slot_pos[LAST] + 11'd2);
+  assign last_flush = flush_valid[LAST];
+  assign last_main  = slot_valid[LAST] && !(slot_after[LAST] && slot_pos[LAST] < 11'd2046);
+  assign last_pos   = 11'((last_flush ? flush_pos[LAST] : slot_pos[LAST]) + 11'd2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -186,13 +267,12 @@ module fft1024
       out_bin     <= '0;
       out_symbol  <= '0;
     end else begin
-      if (slot_valid[LAST] && last_pos == 11'd0) begin
+      if (!last_flush && slot_valid[LAST] && last_pos == 11'd0) begin
         output_good <= pending_good;
         out_symbol  <= pending_symbol;
-      end else if (slot_valid[LAST] && slot_cut[LAST]) begin
-        output_good <= 1'b0;
       end
-      out_valid   <= slot_valid[LAST] && (last_pos == 11'd0 ? pending_good : output_good && !slot_cut[LAST]);
+      out_valid   <= last_flush ? output_good
+                                : last_main && (last_pos == 11'd0 ? pending_good : output_good);
       out_antenna <= last_pos[0];
       for (int b = 0; b < 10; b++) out_bin[b] <= last_pos[10 - b];
     end

@@ -9,10 +9,11 @@ module fft_bfly #(
   // A stage uses only the position bits at and below its own control bits, and only block RAM
   // stages read ahead, so the rest of both positions is left unused on purpose
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [10:0] ahead_pos,        // position of the word that arrives two cycles later
-  input  logic        ahead_valid,      // that slot holds a word
-  input  logic        in_valid,
-  input  logic [10:0] in_pos,           // word position in the window at this stage
+  input  logic [10:0] ahead_pos,        // read position of the slot that arrives two cycles later
+  input  logic        ahead_valid,      // that slot reads the line
+  input  logic [10:0] in_pos,           // position of the word that leaves this stage, and its read
+  input  logic        write_valid,      // the slot writes the line
+  input  logic [10:0] write_pos,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [35:0] in_data,          // {re, im}, s18 with two fractional bits
   output logic [35:0] out_data
@@ -90,8 +91,8 @@ module fft_bfly #(
   // Turning by -j gives x + jy = im - j re. y holds ~re there and the carry of both adders
   // supplies the missing one.
   always_ff @(posedge clk) begin
-    valid_q      <= in_valid;
-    addr_q       <= in_pos[ABITS-1:0];
+    valid_q      <= write_valid;
+    addr_q       <= write_pos[ABITS-1:0];
     turn_q       <= turn;
     halve_q      <= halve;
     sum_base_re  <= base_re;

@@ -18,6 +18,7 @@ module front_end
   output logic              out_valid,
   output logic              out_antenna,
   output logic              out_first,
+  output logic              out_stop,   // with the last word of a window that stops short
   output logic              out_bank,
   output cplx16_t           out_data
 );
@@ -164,18 +165,27 @@ module front_end
   endfunction
 
   // FLAGS
-  // Window, first and store bank of each sample travel with it to the output
+  // Window, first and store bank of each sample travel with it to the output. A window that a
+  // restart or a stop ends before its last sample is marked at the tick that would have carried
+  // its next sample, and the mark leaves with the antenna-1 word of the sample before. Sample 0
+  // is never in a window, so a new window cannot follow at that tick.
   logic [8:0] window_d;
   logic [7:0] first_d;
+  logic [6:0] stop_d;
   logic [8:0] bank_d;
+  logic       window_open;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      window_d <= '0;
-      first_d  <= '0;
+      window_d    <= '0;
+      first_d     <= '0;
+      stop_d      <= '0;
+      window_open <= 1'b0;
     end else begin
       window_d <= {window_d[7:0], tl.tick && in_window};
       first_d  <= {first_d[6:0], tl.tick && in_window && window_first};
+      stop_d   <= {stop_d[5:0], tl.tick && window_open && !in_window};
+      if (tl.tick) window_open <= in_window && shifted != 12'(SYMBOL_SAMPLES - 1);
     end
   end
 
@@ -188,11 +198,13 @@ module front_end
       out_valid   <= 1'b0;
       out_antenna <= 1'b0;
       out_first   <= 1'b0;
+      out_stop    <= 1'b0;
       out_bank    <= 1'b0;
     end else begin
       out_valid   <= window_d[7] || window_d[8];
       out_antenna <= window_d[8];
       out_first   <= first_d[7];
+      out_stop    <= stop_d[6];
       out_bank    <= window_d[7] ? bank_d[7] : bank_d[8];
     end
   end

@@ -186,7 +186,11 @@ module link_tx
     end
   end
 
-  // RELEASE TIMERS, ONE PER SLOT
+  // RELEASE TIMERS
+  // Symbol ends take the four timers in turn and the datapath's passes take the four slots in
+  // turn, so a restart, which sets the symbol number back, never reuses a timer or a slot that
+  // still waits for its release. A symbol's slot is the one whose tag carries its number and is
+  // new since that slot was last released.
   logic [3:0]       timer_on;
   logic [3:0][11:0] elapsed;
   logic [3:0][11:0] target;
@@ -195,7 +199,7 @@ module link_tx
   logic [3:0]       expect_straddle;
   logic [3:0]       expect_low;                    // latency below the floor
   logic [3:0]       fire;
-  logic [1:0]       ended_slot;
+  logic [1:0]       ended_timer;
   logic [3:0]       slot_band;                     // band that clamps and sizes the symbol the timer waits for
   logic [3:0]       band_hold;                     // slot_band no longer loaded
   /* verilator lint_off PROCASSINIT */
@@ -206,7 +210,10 @@ module link_tx
     return symbol_band ? LIMIT_816 - 12'(RELEASE_LEAD) : LIMIT_768 - 12'(RELEASE_LEAD);
   endfunction
 
-  assign ended_slot = ended_symbol[1:0];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)        ended_timer <= '0;
+    else if (ended) ended_timer <= ended_timer + 2'd1;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -234,35 +241,66 @@ module link_tx
         end
       end
       if (ended) begin
-        timer_on[ended_slot]        <= 1'b1;
-        band_hold[ended_slot]       <= 1'b0;
-        elapsed[ended_slot]         <= '0;
-        target[ended_slot]          <= (latency_now > 12'(RELEASE_LEAD)) ? latency_now - 12'(RELEASE_LEAD) : '0;
-        expect_symbol[ended_slot]   <= ended_symbol;
-        expect_frame[ended_slot]    <= ended_frame;
-        expect_straddle[ended_slot] <= straddle;
-        expect_low[ended_slot]      <= latency_now < FLOOR;
+        timer_on[ended_timer]        <= 1'b1;
+        band_hold[ended_timer]       <= 1'b0;
+        elapsed[ended_timer]         <= '0;
+        target[ended_timer]          <= (latency_now > 12'(RELEASE_LEAD)) ? latency_now - 12'(RELEASE_LEAD) : '0;
+        expect_symbol[ended_timer]   <= ended_symbol;
+        expect_frame[ended_timer]    <= ended_frame;
+        expect_straddle[ended_timer] <= straddle;
+        expect_low[ended_timer]      <= latency_now < FLOOR;
       end
     end
   end
 
-  // Each slot's band comes from its tag once the tag of the awaited symbol has arrived, and from
-  // the latest pass before that or when the slot check would fail. It is held from the release or
-  // from 3,000 link cycles after the symbol end, so that a symbol failing the check cannot take
-  // 816 bins from the next pass after its timer has passed the 816-bin maximum and leave at once.
+  // SLOT SEARCH
+  logic [3:0]       fresh;                         // slot written since its last release
+  logic [3:0][3:0]  hit;                           // [timer][slot]
+  logic [3:0]       found, found_q;
+  logic [3:0][1:0]  found_slot, found_slot_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) fresh[k] = tag_epoch[k] != last_epoch[k];
+    for (int j = 0; j < 4; j++) begin
+      found[j]      = 1'b0;
+      found_slot[j] = '0;
+      for (int k = 3; k >= 0; k--) begin
+        hit[j][k] = fresh[k] && tag_symbol[k] == expect_symbol[j];
+        if (hit[j][k]) begin
+          found[j]      = 1'b1;
+          found_slot[j] = 2'(k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      found_q      <= '0;
+      found_slot_q <= '0;
+    end else begin
+      found_q      <= found;
+      found_slot_q <= found_slot;
+    end
+  end
+
+  // Each timer's band comes from the tag of its symbol once that has arrived, and from the latest
+  // pass before that or when the slot check would fail. It is held from the release or from 3,000
+  // link cycles after the symbol end, so that a symbol failing the check cannot take 816 bins
+  // from the next pass after its timer has passed the 816-bin maximum and leave at once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_band <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        if (!band_hold[j])
-          slot_band[j] <= (tag_epoch[j] != last_epoch[j] && tag_symbol[j] == expect_symbol[j]) ? tag_band[j] : band;
+        if (!band_hold[j]) slot_band[j] <= found[j] ? tag_band[found_slot[j]] : band;
       end
     end
   end
 
   // RELEASE DECISION, selection then check
   logic       fire_any;
+  logic [1:0] fire_timer;
   logic [1:0] fire_slot;
   logic       fire_extra;                          // a second timer in the same cycle
 
@@ -274,15 +312,16 @@ module link_tx
 
   always_comb begin
     fire_any   = 1'b0;
-    fire_slot  = '0;
+    fire_timer = '0;
     fire_extra = 1'b0;
     for (int j = 3; j >= 0; j--) begin
       if (fire[j]) begin
         fire_extra = fire_any;
         fire_any   = 1'b1;
-        fire_slot  = 2'(j);
+        fire_timer = 2'(j);
       end
     end
+    fire_slot = found_slot_q[fire_timer];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -290,9 +329,18 @@ module link_tx
     else     booting <= 1'b0;
   end
 
+  // A slot is released by its symbol's timer, and a tag that still carries the number of a symbol
+  // just ended on the link is an old one, because that symbol's pass has not started yet
   always_ff @(posedge clk) begin
-    if (booting || !running) last_epoch <= tag_epoch;
-    else if (fire_any) last_epoch[fire_slot] <= tag_epoch[fire_slot];
+    if (booting || !running) begin
+      last_epoch <= tag_epoch;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if ((fire_any && found_q[fire_timer] && fire_slot == 2'(k))
+            || (ended && fresh[k] && tag_symbol[k] == ended_symbol))
+          last_epoch[k] <= tag_epoch[k];
+      end
+    end
   end
 
   logic [3:0][8:0] pairs;
@@ -334,17 +382,17 @@ module link_tx
       pick            <= fire_any;
       pick_extra      <= fire_extra;
       pick_slot       <= fire_slot;
-      pick_fresh      <= tag_epoch[fire_slot] != last_epoch[fire_slot];
+      pick_fresh      <= found_q[fire_timer] && fresh[fire_slot];
       pick_tag_symbol <= tag_symbol[fire_slot];
       pick_tag_frame  <= tag_frame[fire_slot];
       pick_written    <= pairs[fire_slot] != '0;
       pick_valid      <= tag_valid[fire_slot];
       pick_pilot      <= tag_pilot[fire_slot];
-      pick_band       <= slot_band[fire_slot];
-      pick_symbol     <= expect_symbol[fire_slot];
-      pick_frame      <= expect_frame[fire_slot];
-      pick_straddle   <= expect_straddle[fire_slot];
-      pick_low        <= expect_low[fire_slot];
+      pick_band       <= slot_band[fire_timer];
+      pick_symbol     <= expect_symbol[fire_timer];
+      pick_frame      <= expect_frame[fire_timer];
+      pick_straddle   <= expect_straddle[fire_timer];
+      pick_low        <= expect_low[fire_timer];
     end
   end
 

@@ -47,6 +47,9 @@ module output_slots
   // The stream is cleared by a sampled copy of the reset rather than by the reset itself, and
   // the same copy blocks the kept tags and counts. A reset reaching the slot, count and tag
   // registers with skew could otherwise write a partly cleared count or tag into a slot.
+  // Passes take the slots in turn, also across a reset, and the link finds a symbol's slot by
+  // its tag. A slot chosen by the symbol number would be taken again one symbol later by the
+  // first symbol after a restart, while its symbol still waits for its release.
   /* verilator lint_off PROCASSINIT */
   logic                  guard          = 1'b1;
   logic                  active         = 1'b0;    // a pass is being written into slot
@@ -65,8 +68,10 @@ module output_slots
   out_word_t [LAYERS-1:0] ram_wdata     = '0;
   /* verilator lint_on PROCASSINIT */
   logic [8:0]            out_pair;                 // pass pair p of the record
+  logic [1:0]            pass_slot;
 
-  assign out_pair = pass_pair(out_info.grid_pair, out_info.band);
+  assign out_pair  = pass_pair(out_info.grid_pair, out_info.band);
+  assign pass_slot = out_info.first ? slot + 2'd1 : slot;
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge dp_clk) guard <= dp_rst;
@@ -75,7 +80,6 @@ module output_slots
   always_ff @(posedge dp_clk) begin
     if (guard) begin
       active         <= 1'b0;
-      slot           <= '0;
       age            <= '1;
       written        <= '0;
       published      <= '0;
@@ -91,15 +95,15 @@ module output_slots
       // first word of a pair now, second word next cycle
       if (out_valid) begin
         ram_we         <= 1'b1;
-        ram_waddr      <= {out_info.symbol[1:0], out_pair, 1'b0};
+        ram_waddr      <= {pass_slot, out_pair, 1'b0};
         ram_wdata      <= out_word[0];
         second_pending <= 1'b1;
-        second_addr    <= {out_info.symbol[1:0], out_pair};
+        second_addr    <= {pass_slot, out_pair};
         second_pair    <= out_pair;
         second_word    <= out_word[1];
         if (out_info.first) begin
           active    <= 1'b1;
-          slot      <= out_info.symbol[1:0];
+          slot      <= pass_slot;
           age       <= '0;
           written   <= '0;
           published <= '0;
@@ -136,7 +140,7 @@ module output_slots
   always_ff @(posedge dp_clk) begin
     if (!guard) begin
       if (out_valid && out_info.first) begin
-        count_dp[out_info.symbol[1:0]] <= '0;
+        count_dp[pass_slot] <= '0;
         band_dp <= out_info.band;
       end else if (active) begin
         count_dp[slot] <= to_gray(published);

@@ -40,16 +40,27 @@ module pass_ctrl
   /* verilator lint_on PROCASSINIT */
 
   // SYMBOL CLEAN FLAGS
-  logic symbol_start, clean_current;
+  // The symbol start and bad are taken into registers together, so the clean and ok flags
+  // follow both one cycle late. The timeline register and the antenna flags lie far apart, and
+  // the path through the sample compare and bad to the slots' ok flags missed the clock.
+  logic symbol_start, bad_q, clean_current;
 
-  assign symbol_start = tl.tick && tl.sample == '0;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      symbol_start <= 1'b0;
+      bad_q        <= 1'b0;
+    end else begin
+      symbol_start <= tl.tick && tl.sample == '0;
+      bad_q        <= bad;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clean_current <= 1'b0;
     end else begin
-      if (symbol_start)  clean_current <= !bad;
-      else if (bad)      clean_current <= 1'b0;
+      if (symbol_start)  clean_current <= !bad_q;
+      else if (bad_q)    clean_current <= 1'b0;
     end
   end
 
@@ -109,7 +120,7 @@ module pass_ctrl
         slot[s].store_bank <= tl.store_bank;
         slot[s].band   <= band_frame;
         slot[s].due    <= swap_due_q;
-        slot[s].ok     <= clean_current && !bad;
+        slot[s].ok     <= clean_current && !bad_q;
         slot[s].starts <= 2'd0;
       end else begin
         if (slot[s].active) begin
@@ -117,7 +128,7 @@ module pass_ctrl
           if (slot_fire[s]) slot[s].active <= 1'b0;
         end
         if (symbol_start && slot[s].starts != 2'd2) slot[s].starts <= slot[s].starts + 2'd1;
-        if (bad && slot[s].starts != 2'd2 && !(symbol_start && slot[s].starts == 2'd1))
+        if (bad_q && slot[s].starts != 2'd2 && !(symbol_start && slot[s].starts == 2'd1))
           slot[s].ok <= 1'b0;
       end
     end
@@ -151,14 +162,14 @@ module pass_ctrl
       start_slot <= fire_slot;
       fire_pilot <= fire_slot.symbol[7:1] == 7'd0;
       if (symbol_start && fire_slot.starts != 2'd2) start_slot.starts <= fire_slot.starts + 2'd1;
-      if (bad && fire_slot.starts != 2'd2 && !(symbol_start && fire_slot.starts == 2'd1))
+      if (bad_q && fire_slot.starts != 2'd2 && !(symbol_start && fire_slot.starts == 2'd1))
         start_slot.ok <= 1'b0;
     end
   end
 
   assign start       = |slot_fire;
   assign start_pilot = fire_pilot;
-  assign start_ok    = start_slot.ok && !(bad && start_slot.starts != 2'd2);
+  assign start_ok    = start_slot.ok && !(bad_q && start_slot.starts != 2'd2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

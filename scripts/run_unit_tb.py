@@ -113,8 +113,9 @@ def main():
         jobs["tb_snapshot_writer"] = ([], [])
     if "tb_fft" in args.benches:
         fft = unit_cases.fft_cases(work / "cases")
-        jobs["tb_fft"] = (["+runs=%d" % fft["runs"], "+words=%d" % fft["words"], "+checked=%d" % fft["checked"]],
-                          ["fft_runs.hex", "fft_stim.hex", "fft_expect.hex"])
+        jobs["tb_fft"] = (["+runs=%d" % fft["runs"], "+words=%d" % fft["words"], "+windows=%d" % fft["windows"],
+                           "+checked=%d" % fft["checked"]],
+                          ["fft_runs.hex", "fft_stim.hex", "fft_windows.hex", "fft_expect.hex"])
     for layers in (1, 2):
         name = "tb_combiner_%dl" % layers
         if name in args.benches:

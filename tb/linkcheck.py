@@ -212,25 +212,25 @@ def follow_link_timeline(log):
     Between two strobes the link starts a frame after as many symbols as lay between the two
     strobes before (link section, Link timeline and release), so such starts are added where they
     fall, with the delay of the strobe before them. The strobe of stimulus frame 0 keeps index 0.
+    The link rounds the spacing of strobes away from whole symbols, so their frame starts are
+    numbered at the nearest symbol, and the starts that follow keep the strobe's own time.
     """
     symbol_time = SYMBOL_LINK * LINK_PERIOD
     indices = sorted(log.strobes)
     origin = log.strobes[indices[0]]
-    positions = []
-    for index in indices:
-        offset = (log.strobes[index] - origin) / symbol_time
-        if abs(offset - round(offset)) > 1e-6:
-            raise ValueError("strobe %d is not a whole number of symbols after the first" % index)
-        positions.append(round(offset))
+    positions = [round((log.strobes[index] - origin) / symbol_time) for index in indices]
     starts = link_model.timeline_starts(positions, positions[-1] + 1)
     first = starts.index(positions[indices.index(0)])
     strobes = {}
     delays = {}
     delay = strobe_delay(log, indices[0])
+    base, time = 0, origin
     for number, start in enumerate(starts):
         if start in positions:
-            delay = strobe_delay(log, indices[positions.index(start)])
-        strobes[number - first] = int(round(origin + start * symbol_time))
+            index = indices[positions.index(start)]
+            delay = strobe_delay(log, index)
+            base, time = start, log.strobes[index]
+        strobes[number - first] = int(round(time + (start - base) * symbol_time))
         delays[number - first] = delay
     log.strobes = strobes
     log.delays = delays

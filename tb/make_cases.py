@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from cambric import link  # noqa: E402
 from cambric import passes  # noqa: E402
 from cambric import scenarios  # noqa: E402
+from cambric import top  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -342,6 +343,32 @@ def strobe_late_cases():
     return cases
 
 
+def strobe_cut_cases():
+    # One strobe s whole symbols and n samples after the strobe of frame 1, then strobes 8 symbols
+    # apart again. The model takes it as a frame of round(s + n / 1152) symbols whose next strobe
+    # moves by less than half a symbol, and the testbench shifts the strobes from frame 2 on by the
+    # same samples. A cut at 480 or 736 samples falls in the FFT window of symbol s on a multiple
+    # of 32 and keeps every antenna. After 5 symbols, or 5 and 192 samples, the last whole symbol
+    # of the frame has the slot of symbol 0. The link starts a frame of its own one frame length
+    # after the restart, and the symbols from there to the next strobe fail the slot check.
+    cases = []
+    for name, bins, layers, edge, whole, samples in (
+            ("strobe_cut32_768_1l", 768, 1, 0, 6, 480), ("strobe_cut32_816_2l", 816, 2, 1, 5, 736),
+            ("strobe_whole5_768_1l", 768, 1, 0, 5, 0), ("strobe_whole5_816_2l", 816, 2, 1, 5, 0),
+            ("strobe_whole5_late_768_1l", 768, 1, 1, 5, 192)):
+        length = whole + (2 * samples >= top.SYMBOL)
+        setup = dict(stimulus(scenario_of(layers), bins, layers), frame_lens=[8, length, 8])
+        events = [{"at": [0, 2, 0.0], "do": "write 2004 0\nwrite 1010 0"}]
+        if samples:
+            setup["events"] = [{"kind": "strobe_restart", "frame": 1, "symbol": whole, "samples": samples}]
+            shift = (whole * top.SYMBOL + samples - length * top.SYMBOL) // 2
+            events = [{"at": [0, 0, 0.0], "do": "strobe_shift 2 %d" % shift}] + events + [
+                {"at": [2, 1, 0.0], "do": "read 100f f00 f00"}]
+        events.append({"at": [3, 3, 0.0], "do": "read 2004 ffffffff %x\nread 1010 ffff 1" % (8 - length)})
+        cases.append(case(name, setup, edge, check={"link_timeline": True}, events=events))
+    return cases
+
+
 def handover_cases():
     # Handover scenario: blocks move to a new terminal and one terminal changes modulation, through
     # a table load into the inactive bank and a TABLE_SWAP naming the frame. Loading 768 or 816 bin
@@ -452,8 +479,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers)]
     for spec in (main_cases() + latency_cases() + fault_cases() + resets + frame32_cases() + strobe_cases()
-                 + strobe_upgrade_cases() + spacing_cases() + strobe_late_cases() + handover_cases() + reference_cases()
-                 + clock_loss_cases() + rate_cases()):
+                 + strobe_upgrade_cases() + spacing_cases() + strobe_late_cases() + strobe_cut_cases() + handover_cases()
+                 + reference_cases() + clock_loss_cases() + rate_cases()):
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(CASES.parent.parent))

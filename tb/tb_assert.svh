@@ -181,10 +181,10 @@ always @(posedge dut.dp_clk) begin
 end
 
 // SLOT BAND HOLD
-// The band register of a link slot sets the clamp, the word slots and the header band of its
-// symbol. It may load for the last time at the end of the cycle in which the timer decides the
-// release, or 3,000 link cycles after the symbol end, and must then keep its value until the
-// slot's next symbol end.
+// The band register of a link release timer sets the clamp, the word slots and the header band
+// of its symbol. It may load for the last time at the end of the cycle in which the timer decides
+// the release, or 3,000 link cycles after the symbol end, and must then keep its value until the
+// timer's next symbol end.
 for (genvar j = 0; j < 4; j++) begin : g_slot_band
   int   since_end = -1;                            // link cycles since the symbol end, -1 before one
   logic released = 1'b0;
@@ -198,11 +198,11 @@ for (genvar j = 0; j < 4; j++) begin : g_slot_band
       held      = 1'b0;
     end else begin
       if (held && dut.u_output_link.u_tx.slot_band[j] !== band_before)
-        fail($sformatf("link slot %0d: band changed to %0b %0d link cycles after the symbol end%s", j,
+        fail($sformatf("link timer %0d: band changed to %0b %0d link cycles after the symbol end%s", j,
                        dut.u_output_link.u_tx.slot_band[j], since_end, released ? ", after the release" : ""));
       band_before = dut.u_output_link.u_tx.slot_band[j];
 
-      if (dut.u_output_link.u_tx.ended && dut.u_output_link.u_tx.ended_slot == 2'(j)) begin
+      if (dut.u_output_link.u_tx.ended && dut.u_output_link.u_tx.ended_timer == 2'(j)) begin
         since_end = 0;
         released  = 1'b0;
       end else if (since_end >= 0) begin

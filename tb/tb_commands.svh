@@ -6,9 +6,12 @@ real    frame_period;                              // ps
 longint stimulus_first = 0;
 int     preroll = 0;                               // strobes ahead of stimulus frame 0
 int     frame_symbols[$];                          // symbols from each stimulus strobe to the next
+int     shift_frames[$];                           // stimulus frame from which a strobe shift holds
+longint shift_periods[$];                          // reference periods of that shift
 
 // Reference edge of strobe k. Without frame_symbols the strobes are strobe_period apart. With them
-// the stimulus frames take their own lengths, and the last length holds for later strobes.
+// the stimulus frames take their own lengths, and the last length holds for later strobes. A strobe
+// shift moves the strobes of its frame and all later ones by whole reference periods.
 function automatic longint strobe_edge(input longint index);
   longint edge_number;
   int     count;
@@ -20,6 +23,8 @@ function automatic longint strobe_edge(input longint index);
     else           length = frame_symbols[count - 1];
     edge_number += 576 * length - strobe_period;
   end
+  foreach (shift_frames[i])
+    if (index - preroll >= shift_frames[i]) edge_number += shift_periods[i];
   return edge_number;
 endfunction
 
@@ -236,6 +241,8 @@ initial begin
       set_origin(first);
       $fwrite(log_file, "P %0d %0d %0d %0d %0d\n", strobe_first, strobe_period, a, preroll, now_ps());
       frame_symbols.delete();
+      shift_frames.delete();
+      shift_periods.delete();
       strobes_sent = 0;
       strobe_count = a + preroll;
 
@@ -255,6 +262,17 @@ initial begin
         frame_symbols.push_back(a);
       end
       $fwrite(log_file, "E %0d frame_symbols %0d\n", now_ps(), n);
+
+    end else if (command == "strobe_shift") begin
+      // stimulus frame, reference periods; strobe_edge takes the shift when the strobe before is sent
+      code = $fscanf(file, "%d %d", n, a);
+      if (code != 2 || n < 1 || frame_time(n - 1) <= $realtime) begin
+        fail("strobe_shift: unreadable or too late for its frame");
+        $finish;
+      end
+      shift_frames.push_back(n);
+      shift_periods.push_back(a);
+      $fwrite(log_file, "E %0d strobe_shift %0d %0d\n", now_ps(), n, a);
 
     end else if (command == "at") begin
       // frame, symbol, offset in us from that symbol's first sample at the strobe edge

@@ -73,7 +73,7 @@ The events follow the pass sequence, not the timeline. At the start of each pass
 
 A datapath reset sets the frozen state, estimate bank 0 and no pending flip. The table bank, the swap request with its due flag, and the band in use are host state and are kept through a reset. The band of the last pass and the bands of the two estimate banks describe retained RAM contents and are kept too. They are 768 bins from power-up, so the two pilot passes after power-up at 816 bins set ``edge_zero``, which changes nothing because they are frozen. The state is frozen from power-up, so the first outputs are valid from the first data pass after both pilots of one frame have been captured cleanly.
 
-A symbol is clean when no cycle between the tick of its sample 0 and the cycle before the tick of sample 0 two symbol starts later has ``fault_freeze`` set or an ``antenna_ok`` bit clear. Symbol starts after a strobe restart count like any other. On an undisturbed timeline the window of the symbol that starts in cycle T is T to T + 4,607. It covers the symbol's own samples, the mark check at the next symbol boundary and one symbol period for a loss flag to arrive from the control domain, and it closes before the pass starts (E + 2395 at the earliest lead strobe).
+A symbol is clean when no cycle between the tick of its sample 0 and the cycle before the tick of sample 0 two symbol starts later has ``fault_freeze`` set or an ``antenna_ok`` bit clear. Symbol starts after a strobe restart count like any other. On an undisturbed timeline the window of the symbol that starts in cycle T is T to T + 4,607. The controller registers the symbol start and the fault flags together and applies both one cycle later, because the timeline register and the capture readers lie far apart and the path from the sample compare through the fault flags into the waiting passes' clean flags missed the clock on upgrade seeds 2 and 4 of the release run of 6cfd657 (8.67 and 8.63 ns). The window in the flags' own cycles is unchanged. It covers the symbol's own samples, the mark check at the next symbol boundary and one symbol period for a loss flag to arrive from the control domain, and it closes before the pass starts (E + 2395 at the earliest lead strobe).
 
 A frozen pass still runs. The symbol store, estimator and factor store are written as usual. Only the covariance update stops, and the outputs carry all-zero words with ``out_valid`` clear. The ``frozen`` output is the freeze state as of the last pass start.
 
@@ -205,7 +205,7 @@ Special cases
 Symbol store
 ------------
 
-``symbol_store`` holds two banks of 1,024 bins for the four antennas. FFT ``u`` writes antennas 2u and 2u + 1 through its own port, one word per cycle, with a register stage before the RAM. The bank is ``tl.store_bank``, which the front end takes with every sample and the FFT carries as its symbol tag. The timeline flips it whenever it leaves sample 1,151, by a tick or by a restart, and never when a restart cuts a symbol short. Whole symbols therefore alternate banks across a strobe restart. A symbol that a restart cuts short shares its bank with the next one, and the FFT drops the output that follows a cut window (FFT section), so no write reaches the bank that the last whole symbol's pass reads. The pass reads both bins of a pair at once.
+``symbol_store`` holds two banks of 1,024 bins for the four antennas. FFT ``u`` writes antennas 2u and 2u + 1 through its own port, one word per cycle, with a register stage before the RAM. The bank is ``tl.store_bank``, which the front end takes with every sample and the FFT carries as its symbol tag. The timeline flips it whenever it leaves sample 1,151, by a tick or by a restart, and never when a restart cuts a symbol short. Whole symbols therefore alternate banks across a strobe restart. A symbol that a restart cuts short shares its bank with the next one. The FFT sends no word of a cut window and sends the window before it whole and on time (FFT section, Cut windows), so the last whole symbol's pass reads all of its own words and no write of a later symbol reaches its bank. The pass reads both bins of a pair at once.
 
 Each antenna has two RAM columns of 1,024 words of 32 bits. Column c holds the bins whose pass index k has k mod 2 = c, and both bins of a pair sit at the same row, so neither band needs a reorder after the read:
 

@@ -168,7 +168,7 @@ A write to ``LATENCY`` takes effect at the next frame start of the link timeline
 
 A layer's symbol is sent valid only when all of these hold at its release:
 
-- the slot of the symbol (symbol in frame modulo 4) holds that symbol number, written by the datapath since the slot was last released, and the first bin pair of the symbol has been written (the slot check);
+- a slot holds that symbol number, written by the datapath since the slot was last released, and the first bin pair of the symbol has been written there (the slot check, Output slots below);
 - the datapath's pass record for the symbol had ``out_valid`` set;
 - the active latency is at least the floor (1,894 link cycles with one layer, 1,919 with two);
 - the symbol does not straddle a latency change.
@@ -289,7 +289,7 @@ The release of symbol s + 1 comes 1,728 + L_(s+1) − L_s link cycles after that
 
 The fewest are 96, well above the 2 of the idle word slot, so at every L from 4 to 4,095 no release falls inside the symbol before and no symbol is skipped. The straddle rule compares the ``LATENCY`` values taken at frame starts and not the clamped ones, so no symbol is marked invalid or counted by a band change. When ``LATENCY`` changes at the same frame start, the straddle rule still compares the register values, and the skip rule is judged on the actual releases, which use the clamped values. An odd number of idle link cycles moves the word slots of the later symbols by one link cycle, as a latency change does, and a receiver still finds each symbol by its first ``1111`` nibble after an idle word slot.
 
-The timer of each slot compares its count with the maximum of a band register of that slot. The register is loaded in every link cycle with the band of the slot tag when the tag's epoch differs from the one seen at the slot's last release and its symbol number is the one that the timer waits for, and with the band of the datapath's latest pass otherwise. It stops loading at the release or 3,000 link cycles after the symbol's end, whichever comes first, and the sequencer takes the symbol's N from the same register. A symbol's tag reaches the link about 1,900 link cycles after its end (F + 8 datapath cycles and the synchronizer), well before either maximum, and the next symbol's tag goes to another slot, so a symbol that passes the slot check is always clamped by its own band. A symbol that fails the check keeps the band that the latest pass had 3,000 link cycles after its end. The next symbol's pass writes its first pair about 3,600 link cycles after that end, within the window of 3,525 to 3,621, so without the hold a symbol that failed the check could change from 768 to 816 bins after its timer had passed 3,525 and be released at once with 816 word slots, ending beyond 5,157 link cycles. The earlier clamp took the band of the latest pass for every symbol. That band changes when the next symbol's pass writes its first pair, 1,728 link cycles after this symbol's pass did, so it could release the last 768-bin symbol a few link cycles early when L was close to 3,621.
+Each release timer compares its count with the maximum of a band register of that timer. The register is loaded in every link cycle with the band of the slot that holds the timer's symbol (Output slots, below) when there is one, and with the band of the datapath's latest pass otherwise. It stops loading at the release or 3,000 link cycles after the symbol's end, whichever comes first, and the sequencer takes the symbol's N from the same register. A symbol's tag reaches the link about 1,900 link cycles after its end (F + 8 datapath cycles and the synchronizer), well before either maximum, and the next symbol's tag goes to another slot, so a symbol that passes the slot check is always clamped by its own band. A symbol that fails the check keeps the band that the latest pass had 3,000 link cycles after its end. The next symbol's pass writes its first pair about 3,600 link cycles after that end, within the window of 3,525 to 3,621, so without the hold a symbol that failed the check could change from 768 to 816 bins after its timer had passed 3,525 and be released at once with 816 word slots, ending beyond 5,157 link cycles. The earlier clamp took the band of the latest pass for every symbol. That band changes when the next symbol's pass writes its first pair, 1,728 link cycles after this symbol's pass did, so it could release the last 768-bin symbol a few link cycles early when L was close to 3,621.
 
 ``LINK_STATUS[4]`` shows the band of the last symbol released and ``LINK_STATUS[27:16]`` the active latency clamped to the maximum of that band. Both are loaded when the sequencer starts the first symbol of the new band, a few link cycles before its first word slot reaches the pins. A link reset, and so a reference loss, clears ``LINK_STATUS[4]`` until the first symbol after it is released, and from the first frame start after the reset until then ``LINK_STATUS[27:16]`` is clamped to the 768-bin maximum (it reads zero before that frame start), and the symbols after the restart are clamped by their own bands as above.
 
@@ -319,7 +319,9 @@ Every slot has a tag and a written count, both held in datapath flops that a dat
      - 9, Gray-coded
      - bin pairs written
 
-The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A symbol is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots in every cycle from its reset until its timeline runs, so that nothing written before its first strobe is taken as new. Loading them only when the reset ends is not enough, because a slot can be written four times before a late strobe and its 2-bit epoch then comes round.
+The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A slot is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots in every cycle from its reset until its timeline runs, so that nothing written before its first strobe is taken as new. Loading them only when the reset ends is not enough, because a slot can be written four times before a late strobe and its 2-bit epoch then comes round.
+
+Passes take the four slots in turn, and the turn is kept through a datapath reset. Symbol ends on the link take the four release timers in turn. A slot or a timer is therefore reused only four symbols later, also across a strobe restart, which sets the symbol number back to 0. A slot chosen by the symbol number in frame would be taken again one symbol later by the first symbol after a restart that follows a whole number of symbols n with n mod 4 = 1, while the symbol before it still waited for its release. At its release a symbol takes the lowest-numbered slot that is new and whose tag carries its symbol number, and the release marks that slot as seen. When a symbol ends on the link, every new slot whose tag carries that symbol number is marked as seen as well. That symbol's pass cannot have started yet, so such a tag is left over from an earlier frame, for example after the two timelines' symbol numbers have parted. The search is registered, so a tag counts for the release one link cycle after it reaches the link. The symbol numbers of the two timelines are equal unless the strobes are absent or one domain was reset alone, so after a datapath or link reset the slot check finds the symbols again from the next strobe.
 
 Lane sources
 ------------
@@ -363,7 +365,7 @@ Resets
 
 A link reset alone stops the link after the link cycle in progress at the pins. The data, clock and frame pairs then go low and stay low, which the decoder board reads as no link, and the serializers are reset once the pins are low. The reset reaches the link on its own clock through ``link_reset``, so the serializer inputs change only at rising edges of the link clock, and the pins stop and start on whole link cycles (clock and reset plan, Link reset). The link timeline restarts at the next frame strobe that rises after the reset, and from then on symbols are sent as usual. The strobe flop and the flop behind it reset to "strobe already high", so a strobe that is high when the reset ends does not start the timeline. Symbols whose release timer was running at the reset are not sent, and a symbol cut in mid-transmission cannot be decoded. The settings registers keep their values.
 
-A datapath reset alone leaves the link running. Symbols whose passes do not run are sent invalid, because their slots either hold another symbol number or hold a symbol that was already released, and a symbol whose pass is cut is sent with zeros after the last written pair.
+A datapath reset alone leaves the link running. Symbols whose passes do not run are sent invalid, because no new slot carries their symbol number, and a symbol whose pass is cut is sent with zeros after the last written pair.
 
 Registers
 ---------

@@ -341,8 +341,8 @@ class Receiver:
         """adc int64[4, samples, 2], sample 0 is timeline position first_sample of frame 0."""
         frame_len = self.cfg.frame_len
         lengths = self.cfg.frame_lens
-        if lengths and (min(lengths) < 2 or any(event.kind != "write" for event in self.cfg.events)):
-            raise ValueError("frames of their own lengths need at least 2 symbols and no fault events")
+        if lengths and (min(lengths) < 2 or any(event.kind not in ("write", "strobe_restart") for event in self.cfg.events)):
+            raise ValueError("frames of their own lengths need at least 2 symbols and no events but writes and strobe restarts")
         starts = [0]
         while frames is None or len(starts) <= frames:
             following = starts[-1] + passes.frame_size(len(starts) - 1, frame_len, lengths)

@@ -4,8 +4,8 @@ module tb_fft;
 
   localparam int LATENCY     = 49;
   localparam int WINDOW      = 2 * FFT_SIZE;   // words, antenna 0 then antenna 1 of each sample
-  localparam int MAX_RUNS    = 64;
-  localparam int MAX_WORDS   = 1 << 20;
+  localparam int MAX_RUNS    = 128;
+  localparam int MAX_WORDS   = 1 << 21;
   localparam int MAX_WINDOWS = MAX_WORDS / WINDOW;
 
   logic clk = 1'b0;
@@ -14,7 +14,7 @@ module tb_fft;
 
   // DUT
   logic       rst = 1'b1;
-  logic       in_valid = 1'b0, in_antenna = 1'b0, in_first = 1'b0;
+  logic       in_valid = 1'b0, in_antenna = 1'b0, in_first = 1'b0, in_stop = 1'b0;
   logic [7:0] in_symbol = '0;
   cplx16_t    in_data = '0;
   logic [9:0] scale = '0;
@@ -24,15 +24,16 @@ module tb_fft;
   cplx16_t    out_data;
 
   fft1024 dut (
-    .clk, .rst, .in_valid, .in_antenna, .in_first, .in_symbol, .in_data, .scale,
+    .clk, .rst, .in_valid, .in_antenna, .in_first, .in_stop, .in_symbol, .in_data, .scale,
     .out_valid, .out_antenna, .out_bin, .out_symbol, .out_data
   );
 
   // CASES
-  logic [71:0] runs [MAX_RUNS];                 // reset cycles, cut, words, scale
+  logic [95:0] runs [MAX_RUNS];                 // reset cycles, cut, words, windows, by symbol, scale
   logic [53:0] stim [MAX_WORDS];                // idle cycles, first, antenna, symbol, re, im
+  logic [11:0] window_length [MAX_WINDOWS];     // words fed, fewer in a short window
   cplx16_t     expect_word [MAX_WORDS];         // window, antenna, natural bin
-  int run_count, word_count, expected_checked;
+  int run_count, word_count, window_count, expected_checked;
 
   // EXPECTATION QUEUE
   typedef struct {
@@ -45,7 +46,27 @@ module tb_fft;
   logic [7:0] window_symbol [MAX_WINDOWS];
   longint cycle = 0;
   bit started = 1'b0;                          // outputs are unknown before the first reset
-  int errors = 0, wrong_words = 0, checked = 0, dropped = 0, released = 0, fed = 0;
+  int errors = 0, wrong_words = 0, checked = 0, missing = 0, dropped = 0, released = 0, fed = 0;
+
+  // WORDS DUE AFTER A SHORT WINDOW
+  // A short window stops the words that would release the rest of the window before it. Those
+  // words must still leave, each in the cycle that the rest of the short window would have given
+  // it. They are matched by position, and SPAN_LATE would allow them that many cycles more.
+  localparam int SPAN_LATE = 0;
+  int         span_window = -1;
+  longint     span_start [WINDOW];
+  bit         span_open [WINDOW];
+  int         span_order [$];
+  int         span_missing = 0;
+  string      span_note;
+
+  // WINDOWS BY SYMBOL
+  // In runs with two short windows in a row only the values are checked. Every window of such a
+  // run has its own symbol, and no word of a short window may leave.
+  bit         by_symbol = 1'b0;
+  int         symbol_window [256];
+  bit         symbol_seen [int];
+  int         symbol_checked = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -58,9 +79,87 @@ module tb_fft;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  task automatic open_span(input int owner, input int at, input longint due);
+    if (owner != span_window) begin
+      if (span_order.size() != 0) $fatal(1, "window %0d opens spans while window %0d has some", owner, span_window);
+      span_window  = owner;
+      span_missing = 0;
+    end
+    span_start[at] = due;
+    span_open[at]  = 1'b1;
+    span_order.push_back(at);
+    released++;
+  endtask
+
+  task automatic close_spans(input longint now);
+    while (span_order.size() != 0 && span_start[span_order[0]] + SPAN_LATE < now) begin
+      automatic int at = span_order.pop_front();
+      checked++;
+      if (span_open[at]) begin
+        span_open[at] = 1'b0;
+        span_missing++;
+        missing++;
+      end
+      if (at == WINDOW - 1 && span_missing != 0)
+        fail($sformatf("window %0d: %0d of %0d words missing, %s", span_window, span_missing, WINDOW, span_note));
+    end
+  endtask
+
+  task automatic take_span(output bit taken);
+    automatic logic [10:0] at = {bit_reverse(out_bin), out_antenna};
+    automatic cplx16_t     want;
+    taken = span_window >= 0 && span_open[at] && cycle >= span_start[at];
+    if (!taken) return;
+    want          = expect_word[span_window * WINDOW + int'(out_antenna) * FFT_SIZE + int'(out_bin)];
+    span_open[at] = 1'b0;
+    if (out_symbol != window_symbol[span_window] || out_data != want) begin
+      wrong_words++;
+      fail($sformatf("window %0d antenna %0d bin %0d: symbol %0d (%0d, %0d), want symbol %0d (%0d, %0d)",
+                     span_window, out_antenna, out_bin, out_symbol, out_data.re, out_data.im,
+                     window_symbol[span_window], want.re, want.im));
+    end
+  endtask
+
+  task automatic check_by_symbol();
+    automatic int owner = symbol_window[out_symbol];
+    automatic int index = owner * WINDOW + int'(out_antenna) * FFT_SIZE + int'(out_bin);
+    automatic int previous_errors = errors;
+    symbol_checked++;
+    if (owner < 0) begin
+      fail($sformatf("antenna %0d bin %0d: symbol %0d of no window", out_antenna, out_bin, out_symbol));
+    end else if (window_length[owner] != WINDOW) begin
+      fail($sformatf("antenna %0d bin %0d: symbol %0d of short window %0d", out_antenna, out_bin, out_symbol, owner));
+    end else if (symbol_seen.exists(index)) begin
+      fail($sformatf("window %0d antenna %0d bin %0d left twice", owner, out_antenna, out_bin));
+    end else begin
+      symbol_seen[index] = 1'b1;
+      if (out_data != expect_word[index])
+        fail($sformatf("window %0d antenna %0d bin %0d: (%0d, %0d), want (%0d, %0d)", owner, out_antenna,
+                       out_bin, out_data.re, out_data.im, expect_word[index].re, expect_word[index].im));
+    end
+    if (errors != previous_errors) wrong_words++;
+  endtask
+
+  // STAGE SHARING
+  // A flush slot and an input slot may share a stage in one cycle only with the flush reading and
+  // the input slot writing, both in the lower half
+  for (genvar i = 0; i < 10; i++) begin : g_share
+    always @(posedge clk) begin
+      if (started && dut.g_stage[i].write_flush && dut.g_stage[i].write_main)
+        fail($sformatf("stage %0d: flush and input slot write in one cycle", i));
+      if (started && dut.g_stage[i].slot_flush && dut.g_stage[i].write_main
+          && (dut.g_stage[i].pos[10 - i] || dut.g_stage[i].write_pos[10 - i]))
+        fail($sformatf("stage %0d: flush read and input write outside the lower half", i));
+    end
+  end
+
   // OUTPUT CHECK
   task automatic check_output();
-    if (queue.size() != 0 && queue[0].cycle == cycle) begin
+    automatic bit taken;
+    close_spans(cycle);
+    if (by_symbol) begin
+      if (out_valid && started) check_by_symbol();
+    end else if (queue.size() != 0 && queue[0].cycle == cycle) begin
       automatic pending_t   head = queue.pop_front();
       automatic logic       antenna = head.position[0];
       automatic logic [9:0] bin = bit_reverse(head.position[10:1]);
@@ -68,6 +167,7 @@ module tb_fft;
       automatic int         previous_errors = errors;
       checked++;
       if (!out_valid) begin
+        missing++;
         fail($sformatf("window %0d antenna %0d bin %0d missing", head.window, antenna, bin));
       end else begin
         if (out_antenna != antenna || out_bin != bin)
@@ -82,7 +182,8 @@ module tb_fft;
       end
       if (errors != previous_errors) wrong_words++;
     end else if (out_valid && started) begin
-      fail($sformatf("unexpected word, antenna %0d bin %0d symbol %0d", out_antenna, out_bin, out_symbol));
+      take_span(taken);
+      if (!taken) fail($sformatf("unexpected word, antenna %0d bin %0d symbol %0d", out_antenna, out_bin, out_symbol));
     end
   endtask
 
@@ -95,33 +196,64 @@ module tb_fft;
     rst        = 1'b0;
     in_valid   = 1'b0;
     in_first   = 1'b0;
+    in_stop    = 1'b0;
     in_antenna = 1'($urandom);
     in_symbol  = 8'($urandom);
     in_data    = $urandom;
   endtask
 
-  int window = -1, position = 0;
+  int window = -1, position = 0, run_windows = 0;
 
-  task automatic drive(input logic [53:0] word, input int window_base);
+  // Words of a window ahead of a short window go to a span, the others are due in one cycle
+  task automatic schedule(input int owner, input int at, input bit late);
+    if (late) begin
+      open_span(owner, at, cycle + LATENCY);
+    end else begin
+      queue.push_back('{cycle: cycle + LATENCY, window: owner, position: at});
+      released++;
+    end
+  endtask
+
+  task automatic drive(input logic [53:0] word, input int window_base, input int gap);
+    automatic int current;
     in_valid = 1'b1;
     {in_first, in_antenna, in_symbol, in_data} = word[41:0];
     fed++;
     if (in_first) begin
+      if (window >= 0 && position + 1 != int'(window_length[window_base + window]))
+        $fatal(1, "window %0d has %0d words, listed with %0d", window_base + window, position + 1,
+               window_length[window_base + window]);
       window++;
       position = 0;
       window_symbol[window_base + window] = in_symbol;
+      if (by_symbol && window < run_windows) begin
+        if (symbol_window[in_symbol] >= 0) $fatal(1, "symbol %0d names two windows", in_symbol);
+        symbol_window[in_symbol] = window_base + window;
+      end
     end else begin
       position++;
     end
-    if (window < 0 || position >= WINDOW) $fatal(1, "stimulus word %0d outside a window", fed);
+    current = window_base + window;
+    if (window < 0 || window >= run_windows || position >= int'(window_length[current]))
+      $fatal(1, "stimulus word %0d outside a window", fed);
+    // The front end marks a stop with the last word of a short window
+    in_stop = position + 1 == int'(window_length[current]) && position + 1 != WINDOW;
+    if (by_symbol) return;
 
     // position t releases output position t + 2 of the window before, or bin 0 of its own
     if (position >= WINDOW - 2) begin
-      queue.push_back('{cycle: cycle + LATENCY, window: window_base + window, position: position - (WINDOW - 2)});
-      released++;
-    end else if (window > 0) begin
-      queue.push_back('{cycle: cycle + LATENCY, window: window_base + window - 1, position: position + 2});
-      released++;
+      schedule(current, position - (WINDOW - 2), window + 1 < run_windows && window_length[current + 1] != WINDOW);
+    end else if (window > 0 && window_length[current - 1] == WINDOW) begin
+      schedule(current - 1, position + 2, window_length[current] != WINDOW);
+    end
+
+    // SHORT WINDOW
+    // The words that the rest of the window would have released, one per cycle from the next
+    if (position + 1 == int'(window_length[current]) && position + 1 != WINDOW) begin
+      if (window == 0 || window_length[current - 1] != WINDOW || (window > 1 && window_length[current - 2] != WINDOW))
+        $fatal(1, "short window %0d without two whole windows ahead of it", current);
+      for (int t = position + 1; t < WINDOW - 2; t++) open_span(current - 1, t + 2, cycle + (t - position) + LATENCY);
+      span_note = $sformatf("short window %0d of %0d words and a gap of %0d after it", current, position + 1, gap);
     end
   endtask
 
@@ -129,16 +261,22 @@ module tb_fft;
     automatic int next = 0, window_base = 0;
     if (!$value$plusargs("runs=%d", run_count)) $fatal(1, "runs plusarg missing");
     if (!$value$plusargs("words=%d", word_count)) $fatal(1, "words plusarg missing");
+    if (!$value$plusargs("windows=%d", window_count)) $fatal(1, "windows plusarg missing");
     if (!$value$plusargs("checked=%d", expected_checked)) $fatal(1, "checked plusarg missing");
+    if (run_count > MAX_RUNS || word_count > MAX_WORDS || window_count > MAX_WINDOWS)
+      $fatal(1, "%0d runs, %0d words and %0d windows exceed the bench", run_count, word_count, window_count);
     $readmemh("fft_runs.hex", runs, 0, run_count - 1);
     $readmemh("fft_stim.hex", stim, 0, word_count - 1);
-    $readmemh("fft_expect.hex", expect_word, 0, word_count - 1);
+    $readmemh("fft_windows.hex", window_length, 0, window_count - 1);
+    $readmemh("fft_expect.hex", expect_word, 0, window_count * WINDOW - 1);
 
     for (int r = 0; r < run_count; r++) begin
-      automatic int reset_cycles = int'(runs[r][71:64]);
-      automatic int cut = int'(runs[r][63:40]);
-      automatic int words = int'(runs[r][39:16]);
+      automatic int reset_cycles = int'(runs[r][95:88]);
+      automatic int cut = int'(runs[r][87:64]);
+      automatic int words = int'(runs[r][63:40]);
       automatic int feed = cut != 0 ? cut : words;
+      automatic int short_windows = 0, run_errors = errors, run_missing = missing;
+      automatic string heading;
 
       // RESET
       // Words still in flight at a reset in mid-traffic are dropped, and out_valid must stay low in
@@ -155,8 +293,17 @@ module tb_fft;
         step();
         rst = 1'b1;
       end
-      $display("tb_fft: run %0d, scale %h, %0d words%s", r, scale, words,
-               cut != 0 ? $sformatf(", reset after word %0d", cut) : "");
+      run_windows = int'(runs[r][39:24]);
+      by_symbol   = runs[r][16];
+      symbol_window = '{default: -1};
+      symbol_seen.delete();
+      for (int w = 0; w < run_windows; w++) short_windows += window_length[window_base + w] != WINDOW;
+      if (cut != 0 && short_windows != 0) $fatal(1, "run %0d: reset in a run with short windows", r);
+      heading = $sformatf("tb_fft: run %0d, scale %h, %0d windows, %0d words", r, scale, run_windows, words);
+      if (cut != 0) heading = {heading, $sformatf(", reset after word %0d", cut)};
+      if (short_windows != 0) heading = {heading, $sformatf(", %0d short windows", short_windows)};
+      if (by_symbol) heading = {heading, ", checked by symbol"};
+      $display("%s", heading);
 
       // WINDOWS
       window = -1;
@@ -164,16 +311,22 @@ module tb_fft;
         automatic logic [53:0] word = stim[next + k];
         repeat (int'(word[53:42])) step();
         step();
-        drive(word, window_base);
+        drive(word, window_base, k + 1 < words ? int'(stim[next + k + 1][53:42]) : 0);
       end
       next += words;
-      window_base += words / WINDOW;
+      window_base += run_windows;
 
       if (cut == 0) begin
+        if (window + 1 != run_windows || position + 1 != int'(window_length[window_base - 1]))
+          $fatal(1, "run %0d ends in window %0d after %0d words", r, window, position + 1);
         repeat (LATENCY + 8) step();
         if (queue.size() != 0) fail($sformatf("run %0d: %0d words never came out", r, queue.size()));
+        if (span_order.size() != 0) fail($sformatf("run %0d: %0d spans still open", r, span_order.size()));
         queue.delete();
       end
+      if (errors != run_errors)
+        $display("tb_fft: run %0d failed, %0d errors, %0d words missing", r, errors - run_errors,
+                 missing - run_missing);
     end
     repeat (LATENCY + 8) step();
 
@@ -182,8 +335,9 @@ module tb_fft;
     if (checked != expected_checked) fail($sformatf("%0d words checked, want %0d", checked, expected_checked));
     if (checked + dropped != released)
       fail($sformatf("%0d checked and %0d dropped of %0d", checked, dropped, released));
-    $display("tb_fft: %0d runs, %0d windows, %0d words in, %0d checked, %0d dropped at resets, %0d wrong, %0d errors",
-             run_count, window_base, fed, checked, dropped, wrong_words, errors);
+    if (window_base != window_count) fail($sformatf("%0d of %0d windows used", window_base, window_count));
+    $display("tb_fft: %0d runs, %0d windows, %0d words in, %0d checked, %0d missing, %0d dropped at resets, %0d checked by symbol, %0d wrong, %0d errors",
+             run_count, window_base, fed, checked, missing, dropped, symbol_checked, wrong_words, errors);
     if (errors == 0) begin
       $display("PASS tb_fft");
       $finish;

@@ -671,6 +671,11 @@ FFT_GAPS = (0, 3, 7, FFT_PREFIX)
 FFT_SCALES = (fft.DEFAULT_SCALE, 0x000, 0x3FF, 0x3F8, 0x155, 0x2B6)
 FFT_KINDS = ("gauss12", "gauss14", "uniform", "tone", "full")
 FFT_MODES = ("continuous", "gaps", "idle")
+FFT_SHORT_COUNTS = (2, 64, 128, 512, 768, 1000, 1024, 1026, 1536, 1984, 2046)  # words fed of a short window
+FFT_SHORT_GAPS = (1, 2, 7, 256, 300)           # idle cycles after a short window
+# first short window, idle cycles, second short window, idle cycles
+FFT_DOUBLE_SHORT = ((64, 1, 64, 1), (2, 2, 1000, 7), (1000, 1, 512, 2), (512, 7, 2, 256), (1536, 2, 128, 300),
+                    (128, 300, 1026, 1), (1984, 1, 2, 1), (1984, 2, 64, 7))
 
 
 def fft_inputs(kind, rng, windows):
@@ -722,6 +727,68 @@ def fft_idle(mode, rng, windows):
     return idle.ravel()
 
 
+def fft_emit(cases, x, scale, lengths, idle, symbol, reset, cut=0, by_symbol=False):
+    """Append one run: model bins of every window, the words fed and the count of words checked."""
+    for window in fft.fft1024(x, scale).reshape(-1, fft.POINTS, 2):
+        cases["expect"] += [hex_line(((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF), 32) for re, im in window]
+    cases["windows"] += [hex_line(length, 12) for length in lengths]
+
+    # words in stream order, symbol taken only with in_first
+    fed = np.concatenate([w * FFT_WINDOW + np.arange(length) for w, length in enumerate(lengths)])
+    samples = x.transpose(0, 2, 1, 3).reshape(-1, 2)[fed]
+    position = fed % FFT_WINDOW
+    window = fed // FFT_WINDOW
+    word = (idle << 42) | ((position == 0).astype(np.int64) << 41) | ((position & 1) << 40) | (symbol << 32)
+    word |= ((samples[:, 0] & 0xFFFF) << 16) | (samples[:, 1] & 0xFFFF)
+    cases["stim"] += [hex_line(int(w), 54) for w in word]
+
+    # output words checked
+    # At a cut the reset is driven in the cycle after the last word, and words due in that cycle still count.
+    # The rest of a short window would have released the last words of the window before it.
+    whole = np.asarray(lengths) == FFT_WINDOW
+    released = (position >= FFT_WINDOW - 2) | ((window > 0) & whole[np.maximum(window - 1, 0)])
+    if cut:
+        cycle = np.cumsum(idle + 1) - 1
+        released &= (np.arange(len(fed)) < cut) & (cycle + FFT_LATENCY <= cycle[cut - 1] + 1)
+    checked = int(released.sum()) + sum(FFT_WINDOW - 2 - length for length in lengths if length < FFT_WINDOW)
+    cases["checked"] += 0 if by_symbol else checked
+    cases["runs"].append(hex_line((reset << 88) | (cut << 64) | (len(fed) << 40) | (len(lengths) << 24)
+                                  | (int(by_symbol) << 16) | scale, 96))
+
+
+def fft_short_runs(cases, rng):
+    """Short windows after every listed count of words, each followed by every listed gap."""
+    counts = sorted(set(FFT_SHORT_COUNTS) | set(range(64, FFT_WINDOW - 63, 64)))
+    for r, count in enumerate(counts):
+        gaps = np.roll(FFT_SHORT_GAPS, r)
+        lengths = [FFT_WINDOW, count, FFT_WINDOW] * len(gaps) + [FFT_WINDOW]
+        starts = np.cumsum([0] + lengths[:-1])
+        idle = np.zeros(sum(lengths), dtype=np.int64)
+        idle[starts] = rng.choice(FFT_GAPS, len(lengths))
+        idle[0] = rng.choice([0, 1, 5])
+        idle[starts[2::3]] = gaps
+
+        scale, kind = FFT_SCALES[r % len(FFT_SCALES)], FFT_KINDS[r % len(FFT_KINDS)]
+        x = fft_inputs(kind, rng, len(lengths))
+        symbol = rng.integers(0, 256, len(idle))
+        fft_emit(cases, x, scale, lengths, idle, symbol, int(rng.choice([1, 4])))
+
+    # Two short windows in a row, the second one ending before the words of the window ahead of
+    # the first could all have left. Words are checked only by the window their symbol names.
+    for r, (first, first_gap, second, second_gap) in enumerate(FFT_DOUBLE_SHORT):
+        assert first_gap + second < FFT_WINDOW - 2 - first + FFT_LATENCY
+        lengths = [FFT_WINDOW, FFT_WINDOW, first, second, FFT_WINDOW, FFT_WINDOW]
+        starts = np.cumsum([0] + lengths[:-1])
+        idle = np.zeros(sum(lengths), dtype=np.int64)
+        idle[starts[1:]] = (rng.choice(FFT_GAPS), 0, first_gap, second_gap, rng.choice(FFT_GAPS))
+
+        x = fft_inputs(FFT_KINDS[r % len(FFT_KINDS)], rng, len(lengths))
+        symbol = rng.integers(0, 256, len(idle))
+        symbol[starts] = rng.permutation(256)[: len(lengths)]
+        fft_emit(cases, x, FFT_SCALES[r % len(FFT_SCALES)], lengths, idle, symbol, int(rng.choice([1, 4])),
+                 by_symbol=True)
+
+
 def fft_cases(out_dir, seed=3, windows=5):
     rng = np.random.default_rng(seed)
     # scale, input, timing, windows fed, words fed before a reset in mid-traffic (0 for none)
@@ -730,39 +797,18 @@ def fft_cases(out_dir, seed=3, windows=5):
     plan.insert(4, (fft.DEFAULT_SCALE, "gauss14", "idle", 3, FFT_WINDOW + int(rng.integers(FFT_WINDOW))))
     plan.insert(20, (0x3F8, "full", "continuous", 3, 2 * FFT_WINDOW - 1))
 
-    runs, stim, expect = [], [], []
-    checked = 0
+    cases = {"runs": [], "stim": [], "expect": [], "windows": [], "checked": 0}
     for scale, kind, mode, count, cut in plan:
         x = fft_inputs(kind, rng, count)
-        bins = fft.fft1024(x, scale)
-        for window in bins.reshape(-1, fft.POINTS, 2):
-            expect += [hex_line(((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF), 32) for re, im in window]
-
-        # words in stream order, symbol taken only with in_first
         idle = fft_idle(mode, rng, count)
-        words = count * FFT_WINDOW
-        samples = x.transpose(0, 2, 1, 3).reshape(words, 2)
-        position = np.arange(words) % FFT_WINDOW
-        symbol = rng.integers(0, 256, words)
-        for k in range(words):
-            word = (int(idle[k]) << 42) | (int(position[k] == 0) << 41) | (int(position[k] & 1) << 40)
-            word |= (int(symbol[k]) << 32) | ((int(samples[k, 0]) & 0xFFFF) << 16) | (int(samples[k, 1]) & 0xFFFF)
-            stim.append(hex_line(word, 54))
+        symbol = rng.integers(0, 256, count * FFT_WINDOW)
+        fft_emit(cases, x, scale, [FFT_WINDOW] * count, idle, symbol, int(rng.choice([1, 4])), cut)
+    fft_short_runs(cases, np.random.default_rng(seed + 1))
 
-        # output words checked
-        # At a cut the reset is driven in the cycle after the last word, and words due in that cycle still count.
-        released = (position >= FFT_WINDOW - 2) | (np.arange(words) >= FFT_WINDOW)
-        if cut:
-            cycle = np.cumsum(idle + 1) - 1
-            released &= (np.arange(words) < cut) & (cycle + FFT_LATENCY <= cycle[cut - 1] + 1)
-        checked += int(released.sum())
-        reset = int(rng.choice([1, 4]))
-        runs.append(hex_line((reset << 64) | (cut << 40) | (words << 16) | scale, 72))
-
-    (out_dir / "fft_runs.hex").write_text("\n".join(runs) + "\n")
-    (out_dir / "fft_stim.hex").write_text("\n".join(stim) + "\n")
-    (out_dir / "fft_expect.hex").write_text("\n".join(expect) + "\n")
-    return {"runs": len(runs), "words": len(stim), "checked": checked}
+    for name in ("runs", "stim", "expect", "windows"):
+        (out_dir / ("fft_%s.hex" % name)).write_text("\n".join(cases[name]) + "\n")
+    return {"runs": len(cases["runs"]), "words": len(cases["stim"]), "windows": len(cases["windows"]),
+            "checked": cases["checked"]}
 
 
 # HISTORY ARM CASES
