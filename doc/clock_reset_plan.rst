@@ -211,7 +211,7 @@ Host settings, the active allocation-table bank, the swap request and every RAM 
 - the request registers on the domain side of every register crossing (``rq_valid``, ``rq_write``, ``rq_addr``, ``rq_wdata``) and the register bus's local and crossing requests, which have no reset;
 - the host settings of the datapath, history buffers, link, snapshot and control, whose writes the sampled reset blocks;
 - the address, data and enable registers of the retained RAMs (covariance, factor, estimate, allocation table, output slots), with the block at the RAM's write enable. In the covariance accumulator only the valid bits of the pipeline are reset, and the factor engine's output strobe has no reset;
-- the history buffers' capture state, whose tick (the timeline's output register) and trigger hits have no reset, and the output slots' tags and counts, whose write stream the sampled reset clears.
+- the history buffers' capture state, whose tick (the timeline's output register) and trigger hits have no reset, and the output slots' tags, counts and the turn in which passes take the slots, whose write stream the sampled reset clears.
 
 The EBR output registers of ``block_ram`` are never reset either. A reset in the cycle of a read lets the read finish and the output register load, and the valid bits that the reset clears keep that word from being used.
 

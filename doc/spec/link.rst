@@ -321,7 +321,7 @@ Every slot has a tag and a written count, both held in datapath flops that a dat
 
 The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A slot is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots in every cycle from its reset until its timeline runs, so that nothing written before its first strobe is taken as new. Loading them only when the reset ends is not enough, because a slot can be written four times before a late strobe and its 2-bit epoch then comes round.
 
-Passes take the four slots in turn, and the turn is kept through a datapath reset. Symbol ends on the link take the four release timers in turn. A slot or a timer is therefore reused only four symbols later, also across a strobe restart, which sets the symbol number back to 0. A slot chosen by the symbol number in frame would be taken again one symbol later by the first symbol after a restart that follows a whole number of symbols n with n mod 4 = 1, while the symbol before it still waited for its release. At its release a symbol takes the lowest-numbered slot that is new and whose tag carries its symbol number, and the release marks that slot as seen. When a symbol ends on the link, every new slot whose tag carries that symbol number is marked as seen as well. That symbol's pass cannot have started yet, so such a tag is left over from an earlier frame, for example after the two timelines' symbol numbers have parted. The search is registered, so a tag counts for the release one link cycle after it reaches the link. The symbol numbers of the two timelines are equal unless the strobes are absent or one domain was reset alone, so after a datapath or link reset the slot check finds the symbols again from the next strobe.
+Passes take the four slots in turn, and the turn is kept through a datapath reset. Symbol ends on the link take the four release timers in turn. A slot or a timer is therefore reused only four symbols later, also across a strobe restart, which sets the symbol number back to 0. A slot chosen by the symbol number in frame would be taken again one symbol later by the first symbol after a restart that follows a whole number of symbols n with n mod 4 = 1, while the symbol before it still waited for its release. At its release a symbol takes the lowest-numbered slot that is new and whose tag carries its symbol number, and the release marks that slot as seen. When a symbol ends on the link, every new slot whose tag carries that symbol number is marked as seen as well. That symbol's pass cannot have started yet, so such a tag is left over from an earlier frame, for example after the two timelines' symbol numbers have parted. The search is registered, so a tag counts for the release one link cycle after it reaches the link. The tag bits cross one by one, so a tag that changes in the link cycle of a symbol end could be marked as seen with a mixture of old and new bits, and its symbol could then be sent invalid, but never with the words of another symbol. On a timeline without restarts a tag changes about 170 link cycles after a symbol end, so this needs an end moved by a restart. The symbol numbers of the two timelines are equal unless the strobes are absent or one domain was reset alone, so after a datapath or link reset the slot check finds the symbols again from the next strobe.
 
 Lane sources
 ------------
