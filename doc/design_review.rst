@@ -60,8 +60,8 @@ Architecture review
    * - DR-9
      - serious
      - Slots indexed by symbol mod 3 are reused after two symbols at a frame wrap and lose symbols 30 and 31 at long latencies. With a free-running index, a link reset alone sends symbol n − 1 as symbol n, marked valid.
-     - Four slots, taken in turn by the passes, and four release timers, taken in turn by the symbol ends on the link, so each is reused only four symbols later, also across a strobe restart. At release the link finds the symbol's slot by the symbol number in the slot tags, so a reset of either domain alone cannot send one symbol as another. Both timelines are restarted by every strobe.
-     - ``latency_max_768_1l`` and ``latency_max_816_2l`` at 8-symbol frames, ``latency_max_frame32_768_1l`` and ``latency_max_frame32_816_2l`` at 32-symbol frames, ``link_reset_frame32_768_1l``, a link reset alone at the maximum latency in a 32-symbol frame (see SR-5), and ``strobe_whole1_768_1l``, ``strobe_whole5_816_2l`` and ``strobe_whole5_late_768_1l``, restarts after one and five whole symbols.
+     - Four slots, taken in turn by the passes, and four release timers, taken in turn by the symbol ends on the link, so each is reused only four symbols later, also across a strobe restart. The link binds a new slot tag to the waiting symbol whose end lies the pass's fixed delay before the tag's arrival and whose number the tag carries, so neither a restart that repeats a symbol number nor a reset of either domain alone can send one symbol as another. Both timelines are restarted by every strobe.
+     - ``latency_max_768_1l`` and ``latency_max_816_2l`` at 8-symbol frames, ``latency_max_frame32_768_1l`` and ``latency_max_frame32_816_2l`` at 32-symbol frames, ``link_reset_frame32_768_1l``, a link reset alone at the maximum latency in a 32-symbol frame (see SR-5), ``strobe_whole5_768_1l``, ``strobe_whole5_816_2l`` and ``strobe_whole5_late_768_1l``, restarts after five whole symbols, ``strobe_one_768_1l``, ``strobe_one_816_2l`` and ``strobe_one_turns_768_1l``, restarts after one, and ``strobe_one_cut192_768_1l``, ``strobe_one_cut416_816_2l``, ``strobe_two_max_768_1l`` and ``strobe_two_max_816_2l``, restarts that repeat a symbol number while the symbol before still waits for its release.
    * - DR-10
      - moderate
      - Lowering the latency by more than 96 link cycles while traffic runs releases a symbol before the previous one ends (52 bins cut for a 200-cycle drop).

@@ -62,7 +62,8 @@ module dp_timeline
 
   // COUNTERS
   // A strobe that restarts the timeline within the first symbol of a frame moves that frame
-  // and keeps its number, so a late strobe does not count a frame twice.
+  // and keeps its number, so a late strobe does not count a frame twice. A restart in place of
+  // the tick after sample 1,151 comes after a whole symbol 0 and starts the next frame.
   // The counters run on their own registers (tl_q) and the output is a second register loaded
   // with the same next value, so that the output's fanout across the device does not pull the
   // counters' own loop apart. The counters' copy is stored inverted, because synthesis merges
@@ -97,8 +98,8 @@ module dp_timeline
       tl_next.frame_start = 1'b1;
       tl_next.sample      = '0;
       tl_next.symbol      = '0;
-      tl_next.frame       = !tl_q.running ? 8'd0 : (restart && !wrap && tl_q.symbol == '0) ? tl_q.frame
-                                                                                      : tl_q.frame + 8'd1;
+      tl_next.frame       = !tl_q.running ? 8'd0 : (restart && !wrap && tl_q.symbol == '0 && !last_sample)
+                                                   ? tl_q.frame : tl_q.frame + 8'd1;
       tl_next.running     = 1'b1;
       symbols_next        = legal_length(frame_len);
       phase_next          = 1'b0;

@@ -9,7 +9,7 @@ module fft1024
   input  logic        in_valid,
   input  logic        in_antenna,
   input  logic        in_first,
-  input  logic        in_stop,           // with the last word of a window that stops short
+  input  logic        in_stop,           // window stops short, or never starts when in_valid is low
   input  logic [7:0]  in_symbol,
   input  cplx16_t     in_data,
   input  logic [9:0]  scale,
@@ -62,25 +62,34 @@ module fft1024
   end
 
   // CUT WINDOWS
-  // A restart can stop a window early, and the window before it would then never leave whole.
-  // The cut window's missing positions go on as flush slots, one per cycle, so that window
-  // leaves on time. The window after the cut leaves each stage untouched until its stream
-  // reaches it, and its writes come after the flush's reads (FFT section, Cut windows).
-  logic in_cut, window_after, flush_on;
+  // A restart can stop a window early or delay the next one, and the window before would then
+  // not leave on time. The missing positions of the cut or missing window go on as flush slots,
+  // one per cycle, so that window leaves on time. The window after leaves each stage untouched
+  // until its stream reaches it, and its writes come after the flush's reads (FFT section, Cut
+  // windows).
+  logic in_cut, window_after, window_missing, flush_on;
   logic [10:0] flush_count;
 
-  assign in_cut = in_valid && in_first && sample_count != '0;
+  assign in_cut = in_valid && in_first && (sample_count != '0 || window_missing);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      window_after <= 1'b0;
-      flush_on     <= 1'b0;
-      flush_count  <= '0;
+      window_after   <= 1'b0;
+      window_missing <= 1'b0;
+      flush_on       <= 1'b0;
+      flush_count    <= '0;
     end else begin
-      if (in_valid && in_first) window_after <= in_cut;
+      if (in_valid && in_first) begin
+        window_after   <= in_cut;
+        window_missing <= 1'b0;
+      end
       if (in_valid && in_stop && position[10:1] < 10'd1022 && !window_after && !flush_on) begin
         flush_on    <= 1'b1;
         flush_count <= {position[10:1] + 10'd1, 1'b0};
+      end else if (!in_valid && in_stop && !flush_on) begin
+        flush_on       <= 1'b1;
+        flush_count    <= '0;
+        window_missing <= 1'b1;
       end else if (flush_on) begin
         flush_on    <= flush_count != 11'd2045;
         flush_count <= flush_count + 11'd1;

@@ -18,7 +18,7 @@ module front_end
   output logic              out_valid,
   output logic              out_antenna,
   output logic              out_first,
-  output logic              out_stop,   // with the last word of a window that stops short
+  output logic              out_stop,   // window stops short or never starts, see FLAGS
   output logic              out_bank,
   output cplx16_t           out_data
 );
@@ -169,11 +169,23 @@ module front_end
   // restart or a stop ends before its last sample is marked at the tick that would have carried
   // its next sample, and the mark leaves with the antenna-1 word of the sample before. Sample 0
   // is never in a window, so a new window cannot follow at that tick.
+  // A restart in the gap after a whole window delays the next window. The tick at which that
+  // window would have started is then marked as well, with no word, one cycle before its first
+  // word would have left. The gap is counted in ticks from the last sample of the whole window,
+  // 128 with the advance unchanged, and a new advance taken at sample 0 moves its end.
   logic [8:0] window_d;
   logic [7:0] first_d;
   logic [6:0] stop_d;
   logic [8:0] bank_d;
   logic       window_open;
+  logic       gap_on;
+  logic [7:0] gap_count;
+  logic [6:0] gap_advance;                // advance in force at the last whole window
+  logic [7:0] gap_end;
+  logic       missing;
+
+  assign gap_end = 8'(PREFIX_SAMPLES) + 8'(gap_advance) - 8'(advance);
+  assign missing = gap_on && gap_count == gap_end && !in_window;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -181,11 +193,24 @@ module front_end
       first_d     <= '0;
       stop_d      <= '0;
       window_open <= 1'b0;
+      gap_on      <= 1'b0;
+      gap_count   <= '0;
+      gap_advance <= '0;
     end else begin
       window_d <= {window_d[7:0], tl.tick && in_window};
       first_d  <= {first_d[6:0], tl.tick && in_window && window_first};
-      stop_d   <= {stop_d[5:0], tl.tick && window_open && !in_window};
-      if (tl.tick) window_open <= in_window && shifted != 12'(SYMBOL_SAMPLES - 1);
+      stop_d   <= {stop_d[5:0], tl.tick && ((window_open && !in_window) || missing)};
+      if (tl.tick) begin
+        window_open <= in_window && shifted != 12'(SYMBOL_SAMPLES - 1);
+        gap_count   <= gap_count + 8'd1;
+        if (in_window) begin
+          gap_on      <= shifted == 12'(SYMBOL_SAMPLES - 1);
+          gap_count   <= '0;
+          gap_advance <= advance;
+        end else if (missing) begin
+          gap_on <= 1'b0;
+        end
+      end
     end
   end
 

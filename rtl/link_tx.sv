@@ -131,12 +131,14 @@ module link_tx
       ended_frame  <= frame;
       frame_zero   <= restart || wrap;
 
-      // A strobe within symbol 0 of a frame started without one moves that frame and keeps its number
+      // A strobe that cuts symbol 0 of a frame started without one moves that frame and keeps its
+      // number. A restart in place of position 0 of symbol 1 follows a whole symbol 0.
       if (restart) begin
         running       <= 1'b1;
         position      <= '0;
         symbol        <= '0;
-        frame         <= !running ? 8'd0 : (symbol == '0) ? frame : frame + 8'd1;
+        frame         <= !running ? 8'd0
+                       : (symbol == '0 && position != 11'(SYMBOL_LINK_CYCLES - 1)) ? frame : frame + 8'd1;
         half_count    <= 9'd1;
         if (!running)                   frame_symbols <= '0;
         else if (half_count[8:1] != '0) frame_symbols <= half_count[8:1];
@@ -189,8 +191,7 @@ module link_tx
   // RELEASE TIMERS
   // Symbol ends take the four timers in turn and the datapath's passes take the four slots in
   // turn, so a restart, which sets the symbol number back, never reuses a timer or a slot that
-  // still waits for its release. A symbol's slot is the one whose tag carries its number and is
-  // new since that slot was last released.
+  // still waits for its release.
   logic [3:0]       timer_on;
   logic [3:0][11:0] elapsed;
   logic [3:0][11:0] target;
@@ -202,9 +203,6 @@ module link_tx
   logic [1:0]       ended_timer;
   logic [3:0]       slot_band;                     // band that clamps and sizes the symbol the timer waits for
   logic [3:0]       band_hold;                     // slot_band no longer loaded
-  /* verilator lint_off PROCASSINIT */
-  logic [3:0][1:0]  last_epoch = '0;               // epochs seen at each slot's last release
-  /* verilator lint_on PROCASSINIT */
 
   function automatic logic [11:0] limit_lead(input logic symbol_band);
     return symbol_band ? LIMIT_816 - 12'(RELEASE_LEAD) : LIMIT_768 - 12'(RELEASE_LEAD);
@@ -253,34 +251,65 @@ module link_tx
     end
   end
 
-  // SLOT SEARCH
-  logic [3:0]       fresh;                         // slot written since its last release
-  logic [3:0][3:0]  hit;                           // [timer][slot]
-  logic [3:0]       found, found_q;
-  logic [3:0][1:0]  found_slot, found_slot_q;
+  // SLOT BINDING
+  // A pass writes its tag a fixed time after its symbol's end, and the link takes it 8 link
+  // cycles before the floor. A new tag is bound to the waiting timer whose elapsed count lies
+  // within 64 cycles of the floor and whose symbol carries the tag's number. Symbol ends are at
+  // least 1,728 link cycles apart, so the window holds one end at most, and a symbol number that
+  // a restart repeats cannot lead a release to another symbol's slot. The tag bits cross one by
+  // one, so a tag is taken only after a link cycle without change.
+  localparam logic [11:0] BIND_FIRST = FLOOR - 12'd64;
+  localparam logic [11:0] BIND_LAST  = FLOOR + 12'd64;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0][20:0] tag_last    = '0;
+  logic [3:0][1:0]  taken_epoch = '0;              // epoch of each slot's last tag taken
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0][20:0] tag_now;
+  logic [3:0]       arrive;
+  logic [3:0]       bind_window;                   // [timer]
+  logic [3:0]       bound;
+  logic [3:0][1:0]  bound_slot;
+  logic [3:0][1:0]  bound_epoch;
+  logic             booting;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) fresh[k] = tag_epoch[k] != last_epoch[k];
-    for (int j = 0; j < 4; j++) begin
-      found[j]      = 1'b0;
-      found_slot[j] = '0;
-      for (int k = 3; k >= 0; k--) begin
-        hit[j][k] = fresh[k] && tag_symbol[k] == expect_symbol[j];
-        if (hit[j][k]) begin
-          found[j]      = 1'b1;
-          found_slot[j] = 2'(k);
-        end
-      end
+    for (int k = 0; k < 4; k++) begin
+      tag_now[k] = {tag_epoch[k], tag_frame[k], tag_symbol[k], tag_valid[k], tag_pilot[k], tag_band[k]};
+      arrive[k]  = tag_now[k] == tag_last[k] && tag_epoch[k] != taken_epoch[k];
+    end
+  end
+
+  // Epochs are taken from the slots until the timeline runs, so nothing written before its
+  // first strobe is bound
+  always_ff @(posedge clk) begin
+    tag_last <= tag_now;
+    for (int k = 0; k < 4; k++) begin
+      if (booting || !running || arrive[k]) taken_epoch[k] <= tag_epoch[k];
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      found_q      <= '0;
-      found_slot_q <= '0;
+      bind_window <= '0;
+      bound       <= '0;
+      bound_slot  <= '0;
+      bound_epoch <= '0;
     end else begin
-      found_q      <= found;
-      found_slot_q <= found_slot;
+      for (int j = 0; j < 4; j++) begin
+        bind_window[j] <= timer_on[j] && elapsed[j] >= BIND_FIRST && elapsed[j] <= BIND_LAST;
+        if (ended && ended_timer == 2'(j)) begin
+          bound[j] <= 1'b0;
+        end else begin
+          for (int k = 3; k >= 0; k--) begin
+            if (arrive[k] && bind_window[j] && tag_symbol[k] == expect_symbol[j]) begin
+              bound[j]       <= 1'b1;
+              bound_slot[j]  <= 2'(k);
+              bound_epoch[j] <= tag_epoch[k];
+            end
+          end
+        end
+      end
     end
   end
 
@@ -293,7 +322,7 @@ module link_tx
       slot_band <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        if (!band_hold[j]) slot_band[j] <= found[j] ? tag_band[found_slot[j]] : band;
+        if (!band_hold[j]) slot_band[j] <= bound[j] ? tag_band[bound_slot[j]] : band;
       end
     end
   end
@@ -303,12 +332,6 @@ module link_tx
   logic [1:0] fire_timer;
   logic [1:0] fire_slot;
   logic       fire_extra;                          // a second timer in the same cycle
-
-  // Epochs seen at the last release of each slot. They are reloaded from the slots until the
-  // timeline runs, so that nothing written before its first strobe looks new. A reload only when
-  // the reset ends is not enough: a long frame can write a slot four times before that strobe,
-  // and the 2-bit epoch then comes round to the value last seen.
-  logic booting;
 
   always_comb begin
     fire_any   = 1'b0;
@@ -321,26 +344,12 @@ module link_tx
         fire_timer = 2'(j);
       end
     end
-    fire_slot = found_slot_q[fire_timer];
+    fire_slot = bound_slot[fire_timer];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) booting <= 1'b1;
     else     booting <= 1'b0;
-  end
-
-  // A slot is released by its symbol's timer, and a tag that still carries the number of a symbol
-  // just ended on the link is an old one, because that symbol's pass has not started yet
-  always_ff @(posedge clk) begin
-    if (booting || !running) begin
-      last_epoch <= tag_epoch;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if ((fire_any && found_q[fire_timer] && fire_slot == 2'(k))
-            || (ended && fresh[k] && tag_symbol[k] == ended_symbol))
-          last_epoch[k] <= tag_epoch[k];
-      end
-    end
   end
 
   logic [3:0][8:0] pairs;
@@ -382,7 +391,7 @@ module link_tx
       pick            <= fire_any;
       pick_extra      <= fire_extra;
       pick_slot       <= fire_slot;
-      pick_fresh      <= found_q[fire_timer] && fresh[fire_slot];
+      pick_fresh      <= bound[fire_timer] && tag_epoch[fire_slot] == bound_epoch[fire_timer];
       pick_tag_symbol <= tag_symbol[fire_slot];
       pick_tag_frame  <= tag_frame[fire_slot];
       pick_written    <= pairs[fire_slot] != '0;

@@ -27,7 +27,7 @@ module pass_ctrl
 );
 
   localparam int COUNT_BITS = $clog2(PASS_OFFSET);
-  localparam logic [COUNT_BITS-1:0] START_COUNT = COUNT_BITS'(PASS_OFFSET - LEAD - 2);
+  localparam logic [COUNT_BITS-1:0] START_COUNT = COUNT_BITS'(PASS_OFFSET - LEAD - 3);
 
   // HOST STATE
   // Kept through a datapath reset like the settings registers
@@ -97,9 +97,22 @@ module pass_ctrl
     end
   end
 
-  logic symbol_done;
+  // The symbol end is registered before it selects a slot, so that the far timeline register
+  // drives one flop and not the slot select behind the start record. The slot loads one cycle
+  // after the end tick with a count one shorter. Ticks are two cycles apart, so the timeline
+  // fields still hold the end tick's values in that cycle, and the due flag is taken from the
+  // end tick's cycle.
+  logic symbol_done, due_at_end;
 
-  assign symbol_done = tl.tick && tl.symbol_end;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      symbol_done <= 1'b0;
+      due_at_end  <= 1'b0;
+    end else begin
+      symbol_done <= tl.tick && tl.symbol_end;
+      due_at_end  <= swap_due_q;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)              slot_next <= 1'b0;
@@ -119,7 +132,7 @@ module pass_ctrl
         slot[s].frame  <= tl.frame;
         slot[s].store_bank <= tl.store_bank;
         slot[s].band   <= band_frame;
-        slot[s].due    <= swap_due_q;
+        slot[s].due    <= due_at_end;
         slot[s].ok     <= clean_current && !bad_q;
         slot[s].starts <= 2'd0;
       end else begin
@@ -242,7 +255,7 @@ module pass_ctrl
   for (genvar s = 0; s < 2; s++) begin : g_due
     always_ff @(posedge clk or posedge rst) begin
       if (rst) due_ready[s] <= 1'b0;
-      else     due_ready[s] <= (slot_load[s] ? swap_due_q : slot[s].due) && swap_due_next;
+      else     due_ready[s] <= (slot_load[s] ? due_at_end : slot[s].due) && swap_due_next;
     end
   end
 

@@ -113,6 +113,7 @@ def generate_stimulus(spec, folder):
         scenario.table_swaps = [tuple(swap) for swap in setup["table_swaps"]]
     scenario.band_writes = [tuple(write) for write in setup.get("band_writes", [])]
     scenario.frame_lens = tuple(setup.get("frame_lens", ()))
+    scenario.natural_starts = tuple(setup.get("natural_starts", ()))
     scenario.frame_len_writes = [tuple(write) for write in setup.get("frame_len_writes", [])]
     for name, value in setup.get("settings", {}).items():
         scenario.settings[name] = tuple(value) if isinstance(value, list) else value
@@ -220,6 +221,7 @@ def write_commands(spec, case, folder):
     lines.append("frames %.2f %d %d %d" % (lead, case["frame_len"], strobes, preroll))
     if case.get("frame_lens"):
         lines.append("frame_symbols %d %s" % (len(case["frame_lens"]), " ".join(str(n) for n in case["frame_lens"])))
+    lines += ["strobe_skip %d" % frame for frame in case.get("natural_starts", [])]
     actions = [(tuple(event["at"]), event["do"]) for event in spec.get("events", [])]
     for event in case.get("events", []):
         if event["kind"] == "write":

@@ -213,7 +213,9 @@ def follow_link_timeline(log):
     strobes before (link section, Link timeline and release), so such starts are added where they
     fall, with the delay of the strobe before them. The strobe of stimulus frame 0 keeps index 0.
     The link rounds the spacing of strobes away from whole symbols, so their frame starts are
-    numbered at the nearest symbol, and the starts that follow keep the strobe's own time.
+    numbered at the nearest symbol, and the starts that follow keep the strobe's own time. A strobe
+    that comes less than a symbol after the frame start before it, which moves that frame, cannot
+    be told from one that starts the next frame in whole symbols, so it is refused.
     """
     symbol_time = SYMBOL_LINK * LINK_PERIOD
     indices = sorted(log.strobes)
@@ -224,14 +226,18 @@ def follow_link_timeline(log):
     strobes = {}
     delays = {}
     delay = strobe_delay(log, indices[0])
-    base, time = 0, origin
+    base, time, taken = 0, origin, handover(log, indices[0])
+    previous = None
     for number, start in enumerate(starts):
         if start in positions:
             index = indices[positions.index(start)]
+            if previous is not None and handover(log, index) - previous < symbol_time - LINK_PERIOD:
+                raise ValueError("strobe %d within symbol 0 of the link frame before" % index)
             delay = strobe_delay(log, index)
-            base, time = start, log.strobes[index]
+            base, time, taken = start, log.strobes[index], handover(log, index)
         strobes[number - first] = int(round(time + (start - base) * symbol_time))
         delays[number - first] = delay
+        previous = taken + (start - base) * symbol_time
     log.strobes = strobes
     log.delays = delays
 
@@ -243,15 +249,23 @@ def frame_symbols(log, frame, default):
     return round((log.strobes[frame + 1] - log.strobes[frame]) / (SYMBOL_LINK * LINK_PERIOD))
 
 
-def place(log, symbol):
-    """(strobe index, latency, fraction) of a received symbol from its first word time."""
-    best = None
+def place(log, symbol, register=None):
+    """(strobe index, latency, fraction) of a received symbol from its first word time.
+
+    The symbol is taken at the latest strobe that gives it a latency below 4,096 link cycles. After
+    a frame of one or two symbols it can fit more than one, so with the LATENCY written before the
+    run it is taken where its latency comes nearest to the active one.
+    """
+    found = []
     for frame in sorted(log.strobes):
         cycles = (symbol.time_first - position_zero(log, frame)) / LINK_PERIOD - SYMBOL_LINK * (symbol.symbol + 1)
         if -0.5 <= cycles < 4096:
             latency = round(cycles)
-            best = (frame, latency, cycles - latency)
-    return best
+            found.append((frame, latency, cycles - latency))
+    if not found or register is None:
+        return found[-1] if found else None
+    bins = 816 if symbol.band else 768
+    return min(reversed(found), key=lambda item: abs(item[1] - active_latency(log, item[0], register, bins)))
 
 
 # PRBS
@@ -290,7 +304,10 @@ def check_prbs(log, seed, lanes, frame_cycles):
             continue
         count = frame_cycles
         if frame + 1 in log.strobes:
-            count = min(count, round((position_zero(log, frame + 1) - zero) / LINK_PERIOD))
+            # The link starts a frame of its own after whole symbols, also ahead of a strobe that
+            # comes later by part of a symbol, so only the whole symbols are checked.
+            whole = round((position_zero(log, frame + 1) - zero) / LINK_PERIOD) // SYMBOL_LINK
+            count = min(count, whole * SYMBOL_LINK)
         count = min(count, len(times) - first)
         while count > 0 and not contiguous(log.cycles, first, first + count - 1):
             count //= 2
@@ -652,7 +669,7 @@ def check_case(log, case, expected, order, options):
     missing_allowed = {tuple(x) for x in options.get("may_be_missing", [])}
     for symbol in symbols:
         where = "symbol %d.%d at %.3f us" % (symbol.frame, symbol.symbol, symbol.time_first / 1e6)
-        placed = place(log, symbol)
+        placed = place(log, symbol, latency)
         if placed is None:
             errors.append(where + ": no strobe it can belong to")
             continue

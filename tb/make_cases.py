@@ -279,13 +279,18 @@ def strobe_upgrade_cases():
 
 def link_counts(setup):
     """INVALID_COUNT and SLIP_COUNT that the strobes of a case give: symbols whose numbers on the
-    link timeline differ from the datapath's, and frames that their next strobe cuts short."""
-    frame_len, lengths = setup["frame_len"], setup["frame_lens"]
+    link timeline differ from the datapath's, and frames that their next strobe cuts short or
+    moves."""
+    frame_len = setup["frame_len"]
+    lengths = setup.get("frame_lens") or [frame_len] * setup["frames"]
+    natural = setup.get("natural_starts", [])
     starts = passes.frame_starts(len(lengths), frame_len, lengths)
-    numbers = link.timeline_numbers(link.timeline_starts(starts, starts[-1], spacing=frame_len), starts[-1])
+    strobes = [start for frame, start in enumerate(starts) if frame not in natural]
+    numbers = link.timeline_numbers(link.timeline_starts(strobes, starts[-1], spacing=frame_len), starts[-1])
     invalid = sum(1 for absolute, (_, symbol) in enumerate(numbers)
                   if symbol != passes.locate(absolute, frame_len, lengths)[1])
-    return invalid, passes.strobe_restarts(frame_len, lengths, setup.get("frame_len_writes", []))
+    moved = sum(1 for event in setup.get("events", []) if event["kind"] == "strobe_restart" and not event["symbol"])
+    return invalid, passes.strobe_restarts(frame_len, lengths, setup.get("frame_len_writes", []), natural) + moved
 
 
 def spacing_cases():
@@ -366,6 +371,73 @@ def strobe_cut_cases():
                 {"at": [2, 1, 0.0], "do": "read 100f f00 f00"}]
         events.append({"at": [3, 3, 0.0], "do": "read 2004 ffffffff %x\nread 1010 ffff 1" % (8 - length)})
         cases.append(case(name, setup, edge, check={"link_timeline": True}, events=events))
+    return cases
+
+
+def restart_case(name, bins, layers, edge, restarts, lengths, latency=None):
+    """A case whose strobes follow `lengths`, with no strobe at the natural start of each frame f
+    of `restarts` and one s whole symbols and n samples after it for every (f, s, n) there.
+
+    The model takes the restart as the end of frame f after s symbols, or as a move of frame f by
+    n samples when s is 0, and the testbench shifts the later strobes by the same samples. Every
+    shift by 32 samples keeps the capture marks, so every antenna stays ok.
+    """
+    setup = dict(stimulus(scenario_of(layers), bins, layers), frames=len(lengths), frame_lens=list(lengths))
+    natural = [frame for frame, whole, _ in restarts if whole]
+    if natural:
+        setup["natural_starts"] = natural
+    moves = [{"kind": "strobe_restart", "frame": frame, "symbol": whole, "samples": samples}
+             for frame, whole, samples in restarts if samples]
+    if moves:
+        setup["events"] = moves
+    events = [{"at": [0, 2, 0.0], "do": "write 2004 0\nwrite 1010 0"}]
+    for frame, whole, samples in restarts:
+        if samples:
+            shifted = frame + (whole > 0)
+            events.append({"at": [shifted - 2, 4, 0.0], "do": "strobe_shift %d %d" % (shifted, samples // 2)})
+    last = max(frame for frame, _, _ in restarts) + 1
+    events.append({"at": [last, 1, 0.0], "do": "read 100f f00 f00"})
+    invalid, slips = link_counts(setup)
+    frames = len(lengths)
+    events.append({"at": [frames, 3, 0.0], "do": "read 2004 ffffffff %x\nread 1010 ffff %x" % (invalid, slips)})
+    fields = {} if latency is None else {"latency": latency}
+    return case(name, setup, edge, check={"link_timeline": True}, events=events, **fields)
+
+
+def restart_cases():
+    # No strobe at the natural start of frame 1, and one s whole symbols and 32q samples after it,
+    # then strobes 8 symbols apart. A restart of 96 or 128 samples falls in the cyclic prefix of
+    # symbol s, whose FFT window never starts, and at s = 0 the strobe comes late and moves frame 1.
+    # The last whole symbol before it, 1.(s - 1) or 0.7, must be sent valid with its own words.
+    cases = [
+        restart_case("strobe_prefix_4_128_768_1l", 768, 1, 0, [(1, 4, 128)], [8, 4, 8]),
+        restart_case("strobe_prefix_2_128_816_2l", 816, 2, 1, [(1, 2, 128)], [8, 2, 8]),
+        restart_case("strobe_prefix_5_96_816_2l", 816, 2, 0, [(1, 5, 96)], [8, 5, 8]),
+        restart_case("strobe_late128_768_1l", 768, 1, 1, [(1, 0, 128)], [8, 8, 8]),
+    ]
+
+    # A restart one whole symbol and 192 or 416 samples after the natural start of frame 1 cuts the
+    # FFT window of symbol 1.1 by a multiple of 32, and one two whole symbols after it at the highest
+    # latency ends frame 1 there. Symbol 1.0 is whole and must be sent valid at its own time.
+    cases += [
+        restart_case("strobe_one_cut192_768_1l", 768, 1, 1, [(1, 1, 192)], [8, 1, 8]),
+        restart_case("strobe_one_cut416_816_2l", 816, 2, 0, [(1, 1, 416)], [8, 1, 8]),
+        restart_case("strobe_two_max_768_1l", 768, 1, 0, [(1, 2, 0)], [8, 2, 8], latency=0xFFF),
+        restart_case("strobe_two_max_816_2l", 816, 2, 1, [(1, 2, 0)], [8, 2, 8], latency=0xFFF),
+    ]
+
+    # A restart exactly one whole symbol after the natural start of frame 1 starts frame 2, which the
+    # header must number as such. With a strobe two symbols later the link then starts frames of its
+    # own, whose symbols fail the slot check and carry the link's frame count. Four restarts at the
+    # highest latency, each followed by 16 symbols, move the turn of the output slots against the
+    # symbol number by one each time.
+    cases += [
+        restart_case("strobe_one_768_1l", 768, 1, 0, [(1, 1, 0)], [8, 1, 8]),
+        restart_case("strobe_one_816_2l", 816, 2, 1, [(1, 1, 0)], [8, 1, 8]),
+        restart_case("strobe_one_early_768_1l", 768, 1, 1, [(1, 1, 0)], [8, 1, 2, 8]),
+        restart_case("strobe_one_turns_768_1l", 768, 1, 1, [(frame, 1, 0) for frame in (1, 4, 7, 10)],
+                     [8] + [1, 8, 8] * 4, latency=0xFFF),
+    ]
     return cases
 
 
@@ -479,8 +551,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     resets = [spec for bins, layers in BANDS for spec in reset_cases(bins, layers)]
     for spec in (main_cases() + latency_cases() + fault_cases() + resets + frame32_cases() + strobe_cases()
-                 + strobe_upgrade_cases() + spacing_cases() + strobe_late_cases() + strobe_cut_cases() + handover_cases()
-                 + reference_cases() + clock_loss_cases() + rate_cases()):
+                 + strobe_upgrade_cases() + spacing_cases() + strobe_late_cases() + strobe_cut_cases() + restart_cases()
+                 + handover_cases() + reference_cases() + clock_loss_cases() + rate_cases()):
         path = CASES / (spec["name"] + ".json")
         path.write_text(json.dumps(spec, indent=1) + "\n")
         print(path.relative_to(CASES.parent.parent))

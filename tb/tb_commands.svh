@@ -8,6 +8,7 @@ int     preroll = 0;                               // strobes ahead of stimulus 
 int     frame_symbols[$];                          // symbols from each stimulus strobe to the next
 int     shift_frames[$];                           // stimulus frame from which a strobe shift holds
 longint shift_periods[$];                          // reference periods of that shift
+int     skip_frames[$];                            // stimulus frames sent without a strobe
 
 // Reference edge of strobe k. Without frame_symbols the strobes are strobe_period apart. With them
 // the stimulus frames take their own lengths, and the last length holds for later strobes. A strobe
@@ -26,6 +27,12 @@ function automatic longint strobe_edge(input longint index);
   foreach (shift_frames[i])
     if (index - preroll >= shift_frames[i]) edge_number += shift_periods[i];
   return edge_number;
+endfunction
+
+function automatic logic strobe_skipped(input longint index);
+  foreach (skip_frames[i])
+    if (index - preroll == skip_frames[i]) return 1'b1;
+  return 1'b0;
 endfunction
 
 function automatic real frame_time(input int index);
@@ -243,6 +250,7 @@ initial begin
       frame_symbols.delete();
       shift_frames.delete();
       shift_periods.delete();
+      skip_frames.delete();
       strobes_sent = 0;
       strobe_count = a + preroll;
 
@@ -255,8 +263,8 @@ initial begin
       end
       for (int i = 0; i < n; i++) begin
         code = $fscanf(file, "%d", a);
-        if (code != 1 || a < 2) begin
-          fail("frame_symbols: unreadable or shorter than two symbols");
+        if (code != 1 || a < 1) begin
+          fail("frame_symbols: unreadable or shorter than one symbol");
           $finish;
         end
         frame_symbols.push_back(a);
@@ -273,6 +281,16 @@ initial begin
       shift_frames.push_back(n);
       shift_periods.push_back(a);
       $fwrite(log_file, "E %0d strobe_shift %0d %0d\n", now_ps(), n, a);
+
+    end else if (command == "strobe_skip") begin
+      // stimulus frame whose strobe is not sent, so both timelines start it by themselves
+      code = $fscanf(file, "%d", n);
+      if (code != 1 || n < 1 || frame_time(n) <= $realtime) begin
+        fail("strobe_skip: unreadable or too late for its frame");
+        $finish;
+      end
+      skip_frames.push_back(n);
+      $fwrite(log_file, "E %0d strobe_skip %0d\n", now_ps(), n);
 
     end else if (command == "at") begin
       // frame, symbol, offset in us from that symbol's first sample at the strobe edge

@@ -130,7 +130,7 @@ module tb_top #(
       if (t >= $realtime) begin
         #(t - $realtime);
         // The site timing unit sends no strobe without its reference
-        if (!ref_stopped(t)) begin
+        if (!ref_stopped(t) && !strobe_skipped(strobes_sent)) begin
           $fwrite(log_file, "S %0d %0d %0d %0d\n", strobes_sent, now_ps(), longint'(strobe_delay),
                   longint'(strobe_width));
           #(strobe_delay);

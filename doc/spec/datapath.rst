@@ -14,7 +14,7 @@ Timeline
 - ``strobe_ref`` is the frame strobe from the pin's I/O register, taken at the datapath edge on a reference edge and passed on four datapath cycles later, so it too changes only at a reference edge (clock-reset plan, Frame strobe sampling). The strobe registers reset to "strobe already high", so after a reset only a rise of ``strobe_ref`` seen after the release restarts the timeline, and a strobe in progress at the release is ignored. Cycle S therefore always begins on a reference edge, and so does the tick of sample 0 of every symbol, since a symbol is 2,304 cycles. That tick is the symbol end from which the link section counts F, and its latency floor relies on this.
 - After a frame start, ``tl.tick`` is high on every second cycle. Each tick advances ``tl.sample`` (0 to 1151) and then ``tl.symbol``. ``tl.symbol_end`` marks the tick of sample 1151.
 - Without strobes the timeline runs on, and a new frame starts on the tick after sample 1151 of the last symbol. The frame length is taken from ``FRAME_LEN`` at every frame start, with its two low bits ignored and values below 8 read as 8.
-- ``tl.frame`` is 0 for the first frame after a reset and counts frame starts modulo 256. A strobe restart that falls within symbol 0 of a frame, and is not itself the natural frame start, moves that frame and keeps its number, so a strobe that is a few cycles late does not count a frame twice.
+- ``tl.frame`` is 0 for the first frame after a reset and counts frame starts modulo 256. A strobe restart that cuts symbol 0 of a frame short, and is not itself the natural frame start, moves that frame and keeps its number, so a strobe that is a few cycles late does not count a frame twice. A restart in place of the tick after sample 1,151 of symbol 0 comes after a whole symbol 0, whose pass runs, and starts the next frame.
 - ``tl.running`` is set by the first frame start after a reset. Before it there are no ticks.
 - A restart that does not coincide with the natural frame start is counted in ``SLIP_COUNT``.
 - The strobe passes three registers in ``dp_timeline`` before its edge is taken, and the start delay is three cycles shorter to match. The restart is decided three cycles ahead from the start-delay count and reaches the counters through two registers with no logic between them, so both long routes (from ``strobe_ref`` in the strobe input and to the counters) are register to register. A strobe edge in any of those three cycles cancels the restart, as it reloads the count. The cycle of ``tl.frame_start`` is unchanged.
@@ -24,6 +24,8 @@ Pass schedule
 -------------
 
 When ``tl.symbol_end`` is ticked in cycle E, the pass of that symbol starts with its first pair strobe in cycle E + ``PASS_OFFSET`` = E + 2400. The pass sends one pair strobe every 5 cycles for pairs p = 0 to N/2 − 1, which are grid pairs q = 12 to 395 at 768 bins (band 0) and q = 0 to 407 at 816 bins (band 1) (specification, Used bins). The band of a pass is the band in use at the start of that symbol's frame (Frame events), and the pass keeps it even when it starts after the next frame has taken another band. Symbol ends are at least 2,303 cycles apart and a pass lasts at most 2,040 cycles, so passes never overlap, and at most two passes wait at any time. A datapath reset discards waiting and running passes. Each waiting pass has a down-counter, and its start flag is a register set when the counter reaches 1, so that the counter's compare is not in front of the start decisions; the testbench asserts that the flag equals the compare in every cycle.
+
+The controller registers the symbol end before it selects a slot for the waiting pass, so that the timeline register on the far side of the device drives a single flop, and loads the slot in cycle E + 1 with a count one shorter, so the start cycle stays E + 2400. Ticks are two cycles apart, so the timeline fields still hold their values of cycle E in that cycle, and the due flag is taken as it was in cycle E.
 
 In the cycle before a pass starts, the controller copies the waiting pass that will start (its symbol, frame, band, clean flag and symbol-start count, with the updates of that cycle) and its pilot flag into a register of its own, and the start decisions and the new record are taken from that copy. A slot never loads in the cycle before it starts, so the copy equals the slot in the start cycle, which the top-level testbench asserts at every start. The copy keeps the slot select and the pilot compare out of the start cycle, where they had been four LUT levels behind a slot register placed 48 rows from the record on upgrade seed 2 of the twenty-second release run (8.51 ns).
 

@@ -66,11 +66,11 @@ With the front end's continuous windows, the last output word of window m leaves
 Cut windows
 -----------
 
-A strobe restart, or a stop of the timeline, can end window m + 1 after P < 2,046 words. The front end then raises ``in_stop`` in the cycle that would have carried word P. From the next cycle the FFT runs flush slots, one per cycle, that take the positions t = P … 2,045 that window m + 1 would have fed. The output words of window m therefore all leave, with the tag of window m, one cycle later than with window m + 1 whole, and the bins of symbol m are complete on the usual schedule. No word of window m + 1 leaves.
+The output words of window m leave while the words of window m + 1 go in. A strobe restart, or a stop of the timeline, can end window m + 1 after P < 2,046 words. The front end then raises ``in_stop`` in the cycle that would have carried word P. A restart in the gap between the windows, after window m has ended whole, delays window m + 1 instead, and the front end counts the gap from the last sample of window m and raises ``in_stop`` with ``in_valid`` low in the cycle before word 0 of window m + 1 would have come. The gap is 128 ticks with the advance unchanged and moves with a new advance taken at sample 0. In both cases the FFT runs flush slots from the next cycle, one per cycle, that take the positions t = P … 2,045 that window m + 1 would have fed, with P = 0 for a window that never started, and window m + 1 counts as cut. The output words of window m therefore all leave, with the tag of window m, in the cycles that window m + 1 fed on time would have given them, and the bins of symbol m are complete on the usual schedule whatever follows. No word of a cut window leaves.
 
 The stream of a window reaches stage i at position S_i = 2,048 − 2^(11−i) of the next window's feed and has left it at S_(i+1), with S_10 = 2,046 at the output. A flush slot at position t writes stage i only while t < S_i, since only then does it carry a word of window m into the stage, and it holds the stage's read and output while t < S_(i+1). The slots of the window after the cut, window m + 2, leave stage i untouched before their position S_i, so its early slots cannot overwrite what window m still needs, and no word of window m + 2 leaves before its position t = 2,046, where its own tag is released. A flush read of a stage address always comes more than P cycles before window m + 2 writes that address. Where a flush slot and a slot of window m + 2 meet in one stage in one cycle, both are in the lower half, the flush uses the read port and the output, and window m + 2 uses the write port.
 
-Flush slots run only after the cut of a window that followed a whole window. When the window after a cut is cut in turn, no flush runs, since the window before it was itself cut and has nothing to send. The flush needs ``in_stop``. A window that stops without it, or a new ``in_first`` in mid-window, leaves the earlier window's last words in the pipeline, and they never leave. A restart that cuts a window by k samples also moves the capture marks by k samples, which drops the antennas unless k is a multiple of 32 (capture section), so the pass of symbol m is then frozen and sends no words.
+Flush slots run only after the cut of a window that followed a whole window. When the window after a cut is cut in turn, no flush runs, since the window before it was itself cut and has nothing to send. A window that never starts is always flushed, as it follows a whole window. The flush needs ``in_stop``. A window that stops without it, or a new ``in_first`` in mid-window, leaves the earlier window's last words in the pipeline, and they never leave. A restart that cuts a window by k samples also moves the capture marks by k samples, which drops the antennas unless k is a multiple of 32 (capture section), so the pass of symbol m is then frozen and sends no words.
 
 ``out_symbol`` is the ``in_symbol`` of the window the word belongs to. ``out_valid`` is held low until the first window after a reset has started to leave, so the contents of the delay lines from before the reset never appear. The last window before the input stops at a window end stays in the pipeline until the next window pushes it out.
 
@@ -360,6 +360,10 @@ For this design, a unit testbench of the same kind (not part of the repository) 
 
 The unit bench ``tb_fft`` (``scripts/run_unit_tb.py``, part of the test command) checks the unit against ``fft1024`` of the model word by word and cycle by cycle: every output word's data, antenna, bin and symbol in exactly the 49th cycle after the input word that releases it, and ``out_valid`` low in every other cycle after a reset. Its first 32 runs cover scales 0x07F, 0x000, 0x3FF, 0x3F8, 0x155 and 0x2B6, with Gaussian (2^12 and 2^14), uniform s16, full-scale tone and ±full-scale input, continuous windows, gaps of 0, 3, 7 and 256 cycles, 5 to 20% idle cycles inside windows, and two resets in mid-traffic. The ±full-scale runs reach the saturating value of halving stages at every scale that halves, and clip the full stages and stage 9 (counted with an instrumented copy of the model). On the RTL of 7e215fd it stopped on the block RAM model's collision check (read and write of one address in one cycle, in runs with idle cycles inside windows), which the read enable above removed. Copies with the positive limit of stages 0 to 8 lowered by one, or with every output one cycle late, failed it (26,962 and 249,439 wrong words). It does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, scales 0x200, 0x0AA and 0x03F, or Icarus and the netlist.
 
-Its other 43 runs cut windows short, with ``in_stop`` on the last word as the front end gives it. Each of 35 runs cuts five windows, each after two whole windows, at one of the cut points P = 2, 64, 128, 512, 768, 1,000, 1,024, 1,026, 1,536, 1,984 and 2,046 words and every multiple of 64 up to 1,984, with gaps of 1, 2, 7, 256 and 300 idle cycles before the next window. Every word of the window before the cut must leave with its symbol in the cycle that the cut window's later words would have given it, and no word of the cut window may leave. Eight runs cut two windows in a row and check every word that leaves against the model's word of the window whose symbol it carries. Every cycle it also checks that a flush slot and an input slot never both write a stage, and that where a flush read and an input write share a stage both are in the lower half. The same runs without ``in_stop``, on the RTL of 6cfd657, which has no flush, failed with 178,960 words of the windows before the cuts missing, and a copy of the new RTL whose flush slots also write where they should only read failed the stage check. The bench checks 966,307 words one by one and 49,168 by symbol in about 15 s.
+Its other 43 runs cut windows short, with ``in_stop`` on the last word as the front end gives it. Each of 35 runs cuts five windows, each after two whole windows, at one of the cut points P = 2, 64, 128, 512, 768, 1,000, 1,024, 1,026, 1,536, 1,984 and 2,046 words and every multiple of 64 up to 1,984, with gaps of 1, 2, 7, 256 and 300 idle cycles before the next window. Every word of the window before the cut must leave with its symbol in the cycle that the cut window's later words would have given it, and no word of the cut window may leave. Eight runs cut two windows in a row and check every word that leaves against the model's word of the window whose symbol it carries. Every cycle it also checks that a flush slot and an input slot never both write a stage, and that where a flush read and an input write share a stage both are in the lower half. The same runs without ``in_stop``, on the RTL of 6cfd657, which has no flush, failed with 178,960 words of the windows before the cuts missing, and a copy of the new RTL whose flush slots also write where they should only read failed the stage check.
 
-Not covered: a stop without ``in_stop`` (Cut windows).
+Nine more runs leave out 14 windows altogether, each after a whole window. In the cycle before the missing window's word 0 would have come, the bench raises ``in_stop`` with ``in_valid`` low, and the next window starts 1, 2, 64, 128, 192 or 256 cycles after that word 0, or 16, 173, 283, 311, 379, 404, 484 or 486 cycles after it (drawn at random up to 600). The stop takes the last cycle of the run's usual gap between windows, which is 256 idle cycles in six runs and 1, 3 or 7 in the others, and two runs have 5 to 20% idle cycles inside windows. Three runs leave out the window right after the first one after a reset, and five leave out two windows, with one whole window between them in two runs and two or three in the others. Every word of the window before a missing one must leave with its symbol in the cycle that a window of 2,048 words starting in the cycle after the stop would have given it, no word may leave for the missing window, and the window after it must leave whole with its own symbol at its usual cycles. The stage check applies to these runs as well.
+
+The bench checks 1,035,957 words one by one and 49,168 by symbol in about 15 s.
+
+Not covered: a stop without ``in_stop`` (Cut windows), and a missing window right after a short or missing one.

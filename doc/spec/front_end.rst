@@ -33,6 +33,9 @@ Ports
    * - ``out_first``
      - out
      - antenna-0 word of sample 0 of a window
+   * - ``out_stop``
+     - out
+     - with the last word of a window that a restart cuts short, or, with ``out_valid`` low, one cycle before the first word of a window that a restart delays (FFT section, Cut windows)
    * - ``out_symbol[7:0]``
      - out
      - symbol in frame of the window
@@ -45,7 +48,7 @@ Window
 
 The window of symbol m is timeline positions m·1152 + 128 − a to m·1152 + 1151 − a, so it always lies inside the symbol's own 1,152 positions (a is at most 127). A tick is in the window when ``tl.running`` is set and ``tl.sample + a`` lies in 128 to 1151. The advance is taken from ``timing_adv`` on the tick of sample 0 of each symbol, which is never in a window, so a new value acts from the next whole window and a window always has 1,024 samples.
 
-The word of window sample n (n = 0 to 1023, ADC sample ``tl.sample = n + 128 − a``) leaves for antenna 0 exactly 9 cycles after its tick and for antenna 1 one cycle later. A window therefore fills 2,048 consecutive cycles and is followed by 256 idle cycles.
+The word of window sample n (n = 0 to 1023, ADC sample ``tl.sample = n + 128 − a``) leaves for antenna 0 exactly 9 cycles after its tick and for antenna 1 one cycle later. A window therefore fills 2,048 consecutive cycles and is followed by 256 idle cycles. After a whole window the front end counts the ticks of the gap, and when the next window has not started at the tick at which it would start, 128 ticks after the window's last sample with the advance unchanged, a restart has delayed it, and ``out_stop`` marks that tick.
 
 NCO
 ---

@@ -160,7 +160,7 @@ Link timeline and release
 
 The link samples ``strobe_link_n`` with one flop on the rising edge of the link clock. That copy changes only at the datapath edge on a reference edge R', one reference period after the strobe was taken, and the link takes it 5.43 ns later (clock-reset plan, Frame strobe sampling). The timeline restarts on every strobe edge it sees, and its frame position 0 reaches the pins 24 link cycles after the link clock edge that first samples the strobe. That is 260.4 ns, the same time as the datapath's ``CAPTURE_DELAY`` of 16 samples (32 datapath cycles) from R', so the link's position 0 is always half a link cycle after the datapath's. Symbol ``s`` of a frame occupies positions 1728·s to 1728·s + 1727, and its end is position 1728·(s + 1).
 
-Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. That spacing is counted across the link's own frame starts and rounded to whole symbols, so a strobe a few cycles early or late does not change it. A natural frame start within the 17 link cycles before the frame start of a sampled strobe is skipped. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe within symbol 0 of a frame started that way moves the frame and keeps its number, as in the datapath. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
+Without strobes the timeline runs on and starts a frame after as many symbols as lay between the last two strobes, because ``FRAME_LEN`` is a datapath setting. That spacing is counted across the link's own frame starts and rounded to whole symbols, so a strobe a few cycles early or late does not change it. A natural frame start within the 17 link cycles before the frame start of a sampled strobe is skipped. Until two strobes have been seen after a link reset it counts symbols on without a frame start. A strobe that cuts symbol 0 of a frame started that way short moves the frame and keeps its number, as in the datapath. A restart in place of position 0 of symbol 1 follows a whole symbol 0, which is released, and starts the next frame. A new ``FRAME_LEN`` written while the strobes are absent reaches the datapath timeline but not the link's, which follows the strobes again from the second one.
 
 The first link cycle of bin 0 of symbol ``s`` leaves the pins at position 1728·(s + 1) + L, where L is the active latency in link cycles, and bin ``k`` follows 2·k link cycles later. Positions beyond the end of the frame count on into the next frame. The latency is the value of ``LATENCY`` taken at the last frame start, clamped to at least 4 and at most 3,525 for a symbol at 816 bins or 3,621 for a symbol at 768 bins (Latency floor, below). Each symbol uses the latency active at its end, and is clamped by its own band (Band change, below).
 
@@ -168,7 +168,7 @@ A write to ``LATENCY`` takes effect at the next frame start of the link timeline
 
 A layer's symbol is sent valid only when all of these hold at its release:
 
-- a slot holds that symbol number, written by the datapath since the slot was last released, and the first bin pair of the symbol has been written there (the slot check, Output slots below);
+- a slot's tag reached the link at the time that the symbol's own pass gives, carrying that symbol number and unchanged since, and the first bin pair of the symbol has been written there (the slot check, Output slots below);
 - the datapath's pass record for the symbol had ``out_valid`` set;
 - the active latency is at least the floor (1,894 link cycles with one layer, 1,919 with two);
 - the symbol does not straddle a latency change.
@@ -321,7 +321,7 @@ Every slot has a tag and a written count, both held in datapath flops that a dat
 
 The order of updates keeps every value that the link can sample consistent. On the first pair of a pass (``out_info.first``) the slot's count is set to zero while the old tag is still in place. Eight datapath cycles later the new tag and epoch are written, and from twelve cycles after the first pair the count steps by one per cycle until it reaches the number of pairs written, so the link never sees the new tag with the old count, and it sees every later count change as a single Gray step. A slot is new for the link when its epoch differs from the epoch it saw at the slot's last release. The link loads these remembered epochs from the slots in every cycle from its reset until its timeline runs, so that nothing written before its first strobe is taken as new. Loading them only when the reset ends is not enough, because a slot can be written four times before a late strobe and its 2-bit epoch then comes round.
 
-Passes take the four slots in turn, and the turn is kept through a datapath reset. Symbol ends on the link take the four release timers in turn. A slot or a timer is therefore reused only four symbols later, also across a strobe restart, which sets the symbol number back to 0. A slot chosen by the symbol number in frame would be taken again one symbol later by the first symbol after a restart that follows a whole number of symbols n with n mod 4 = 1, while the symbol before it still waited for its release. At its release a symbol takes the lowest-numbered slot that is new and whose tag carries its symbol number, and the release marks that slot as seen. When a symbol ends on the link, every new slot whose tag carries that symbol number is marked as seen as well. That symbol's pass cannot have started yet, so such a tag is left over from an earlier frame, for example after the two timelines' symbol numbers have parted. The search is registered, so a tag counts for the release one link cycle after it reaches the link. The tag bits cross one by one, so a tag that changes in the link cycle of a symbol end could be marked as seen with a mixture of old and new bits, and its symbol could then be sent invalid, but never with the words of another symbol. On a timeline without restarts a tag changes about 170 link cycles after a symbol end, so this needs an end moved by a restart. The symbol numbers of the two timelines are equal unless the strobes are absent or one domain was reset alone, so after a datapath or link reset the slot check finds the symbols again from the next strobe.
+Passes take the four slots in turn, and the turn is kept through a datapath reset. Symbol ends on the link take the four release timers in turn. A slot or a timer is therefore reused only four symbols later, also across a strobe restart, which sets the symbol number back to 0. A slot chosen by the symbol number in frame would be taken again one symbol later by the first symbol after a restart that follows a whole number of symbols n with n mod 4 = 1, while the symbol before it still waited for its release. A slot's tag is bound to a symbol when it reaches the link, by the time of its arrival. A pass writes its tag F + 9 datapath cycles after its symbol's end on the datapath, six datapath cycles before the count step (Latency floor, above), and in simulation the link takes it when the count of the symbol's release timer is 8 link cycles below the floor, one cycle later where routing delays the capture. A new tag is bound to the release timer whose count lies within 64 link cycles of the floor, when the timer's symbol number equals the tag's. Symbol ends are at least 1,728 link cycles apart, so at most one timer lies in that window, and a restart that repeats a symbol number within one latency cannot lead a release to the slot of another symbol. A tag that binds no timer, such as one written before the link's first strobe or while the two timelines' symbol numbers have parted, is never sent. The release takes the bound slot and checks that its epoch has not changed since. The tag bits cross one by one, so a tag is taken only after a link cycle in which none of its bits changed, and a tag is never bound with a mixture of old and new bits. A tag is bound two link cycles after its last bit reaches the second synchronizer flop, at least three link cycles before a release at the floor decides. The symbol numbers of the two timelines are equal unless the strobes are absent or one domain was reset alone, so after a datapath or link reset the slot check finds the symbols again from the next strobe.
 
 Lane sources
 ------------

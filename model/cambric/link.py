@@ -64,8 +64,9 @@ def timeline_starts(strobes, stop, spacing=None):
     for number, strobe in enumerate(strobes):
         if number:
             spacing = strobe - strobes[number - 1]
-        # a strobe within symbol 0 moves the frame and keeps its number, which whole symbols cannot show
-        if starts and strobe - starts[-1] < 2:
+        # A strobe within symbol 0 moves the frame and keeps its number, which whole symbols cannot
+        # show. One at the end of a whole symbol 0 starts the next frame.
+        if starts and strobe - starts[-1] < 1:
             raise ValueError("strobe at symbol %d within symbol 0 of the frame before" % strobe)
         following = strobes[number + 1] if number + 1 < len(strobes) else stop
         starts.append(strobe)

@@ -76,12 +76,14 @@ def locate(absolute, frame_len, lengths=()):
     return frame, absolute
 
 
-def strobe_restarts(frame_len, lengths, writes=()):
+def strobe_restarts(frame_len, lengths, writes=(), natural_starts=()):
     """Frames that their next strobe cuts short, which SLIP_COUNT counts.
 
-    Every frame is started by a strobe and takes FRAME_LEN at its start, frame_len before the first
-    of the (frame, symbol, value) writes made during earlier frames. A frame longer than FRAME_LEN
-    would be ended by the timeline itself, which is not described here.
+    Every frame takes FRAME_LEN at its start, frame_len before the first of the (frame, symbol,
+    value) writes made during earlier frames. A frame is started by a strobe, or by the timeline
+    itself for the frames in natural_starts, whose frame before must then have the length that
+    FRAME_LEN gives. A frame longer than FRAME_LEN would be ended by the timeline itself, which is
+    not described here.
     """
     restarts = 0
     for frame, length in enumerate(lengths):
@@ -92,6 +94,9 @@ def strobe_restarts(frame_len, lengths, writes=()):
         natural = frame_length(register)
         if length > natural:
             raise ValueError("frame %d has %d symbols, FRAME_LEN allows %d" % (frame, length, natural))
+        if frame + 1 in natural_starts and length != natural:
+            raise ValueError("frame %d starts without a strobe after %d symbols, FRAME_LEN gives %d"
+                             % (frame + 1, length, natural))
         restarts += length < natural
     return restarts
 

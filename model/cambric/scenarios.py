@@ -40,6 +40,7 @@ class Scenario:
     table_swaps: list = field(default_factory=list)
     band_writes: list = field(default_factory=list)     # (frame, symbol, bins)
     frame_lens: tuple = ()                              # symbols from each frame's strobe to the next
+    natural_starts: tuple = ()                          # frames of frame_lens that start without a strobe
     frame_len_writes: list = field(default_factory=list)  # (frame, symbol, value)
     settings: dict = field(default_factory=dict)
     antenna_delay: tuple = (0, 0, 0, 0)
@@ -54,7 +55,8 @@ class Scenario:
         the host would set it from a measured noise floor."""
         cfg = ReceiverConfig(layers=self.layers, bins=self.bins, frame_len=self.frame_len,
                              tables=self.tables, table_swaps=self.table_swaps, band_writes=list(self.band_writes),
-                             frame_lens=tuple(self.frame_lens), frame_len_writes=list(self.frame_len_writes),
+                             frame_lens=tuple(self.frame_lens), natural_starts=tuple(self.natural_starts),
+                             frame_len_writes=list(self.frame_len_writes),
                              events=list(self.events), **self.settings)
         if capture is not None and "loading" not in self.settings:
             noise = capture.noise_adc * 64 * FFT_SIZE * fft.scale_gain(cfg.fft_scale) ** 2

@@ -97,6 +97,7 @@ def write_case(folder, name, scenario, first_sample=-4 * SYMBOL, post_samples=4 
         "registers": writes,
         **({"band_writes": [list(write) for write in cfg.band_writes]} if cfg.band_writes else {}),
         **({"frame_lens": list(cfg.frame_lens)} if cfg.frame_lens else {}),
+        **({"natural_starts": list(cfg.natural_starts)} if cfg.natural_starts else {}),
         "events": events,
         "scenario": scenario.name,
         "seed": scenario.seed,

@@ -120,6 +120,7 @@ class ReceiverConfig:
     table_swaps: list = field(default_factory=list)   # (frame, table index)
     band_writes: list = field(default_factory=list)   # (frame, symbol, bins), BAND written during that symbol
     frame_lens: tuple = ()                            # symbols from each frame's strobe to the next
+    natural_starts: tuple = ()                        # frames of frame_lens that start without a strobe
     frame_len_writes: list = field(default_factory=list)  # (frame, symbol, value), FRAME_LEN written then
     events: list = field(default_factory=list)
 
@@ -341,8 +342,16 @@ class Receiver:
         """adc int64[4, samples, 2], sample 0 is timeline position first_sample of frame 0."""
         frame_len = self.cfg.frame_len
         lengths = self.cfg.frame_lens
-        if lengths and (min(lengths) < 2 or any(event.kind not in ("write", "strobe_restart") for event in self.cfg.events)):
-            raise ValueError("frames of their own lengths need at least 2 symbols and no events but writes and strobe restarts")
+        if lengths and (min(lengths) < 1 or any(event.kind not in ("write", "strobe_restart") for event in self.cfg.events)):
+            raise ValueError("frames of their own lengths need at least 1 symbol and no events but writes and strobe restarts")
+        natural = set(self.cfg.natural_starts)
+        if natural and (not lengths or min(natural) < 1):
+            raise ValueError("only a frame after frame 0 of frames of their own lengths can start without a strobe")
+        # The pass of the last symbol before a frame of one symbol starts after the frame start that
+        # follows it, and the due flag that it records at its symbol end is not kept here.
+        short = {frame for frame, length in enumerate(lengths) if length == 1}
+        if any(frame in short for frame, _ in self.cfg.table_swaps):
+            raise ValueError("a table swap names a frame of one symbol")
         starts = [0]
         while frames is None or len(starts) <= frames:
             following = starts[-1] + passes.frame_size(len(starts) - 1, frame_len, lengths)
@@ -352,12 +361,16 @@ class Receiver:
         frames = len(starts) - 1
         positions = strobe_positions(starts, self.cfg.events)
         if lengths or self.cfg.frame_len_writes:
-            passes.strobe_restarts(frame_len, lengths or [frame_len] * frames, self.cfg.frame_len_writes)
+            passes.strobe_restarts(frame_len, lengths or [frame_len] * frames, self.cfg.frame_len_writes, natural)
+        moved = {event.frame for event in self.cfg.events if event.kind == "strobe_restart" and not event.symbol}
+        if natural & moved:
+            raise ValueError("a frame that starts without a strobe is moved by one")
         ok, held, silent, resets, restarts, dp_restarts, losses, no_start = self.plan_events(starts[frames])
 
-        # Every frame of the run starts at a strobe, and the link timeline starts its own frames in
-        # between from the spacing of the last two strobes.
-        link_starts = link.timeline_starts(starts, starts[frames], spacing=frame_len)
+        # Every frame of the run starts at a strobe unless it starts naturally, and the link timeline
+        # starts its own frames in between from the spacing of the last two strobes.
+        strobes = [start for frame, start in enumerate(starts) if frame not in natural]
+        link_starts = link.timeline_starts(strobes, starts[frames], spacing=frame_len)
         link_numbers = link.timeline_numbers(link_starts, starts[frames]) if frames else []
         self.issue_swap(0)
         outputs = []
@@ -368,6 +381,7 @@ class Receiver:
         self.written = []                   # (absolute symbol, band) of passes whose first pair was written
         self.latency_floor = link.latency_floor(self.cfg.layers)
         self.apply_frame_start(0, dp_restarts, no_start)
+        applied = 1
 
         # Both timelines count frames from their first strobe after a reset. A datapath reset
         # alone restarts only the datapath count, which the swap requests and passes follow.
@@ -384,8 +398,10 @@ class Receiver:
             for symbol in range(whole):
                 absolute = starts[frame] + symbol
                 link_frame, link_symbol = link_numbers[absolute]
-                if symbol == length - 2:
-                    self.apply_frame_start(frame + 1, dp_restarts, no_start)
+                # a pass starts after the tick of sample 0 two symbols on, so frame starts up to there come first
+                while applied <= frames and starts[applied] <= absolute + 2:
+                    self.apply_frame_start(applied, dp_restarts, no_start)
+                    applied += 1
                 band = self.frame_band.get(frame, self.passes.band)
                 start = positions[frame] + symbol * SYMBOL - first_sample
                 samples = adc[:, start:start + SYMBOL].copy()

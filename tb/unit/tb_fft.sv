@@ -31,7 +31,9 @@ module tb_fft;
   // CASES
   logic [95:0] runs [MAX_RUNS];                 // reset cycles, cut, words, windows, by symbol, scale
   logic [53:0] stim [MAX_WORDS];                // idle cycles, first, antenna, symbol, re, im
-  logic [11:0] window_length [MAX_WINDOWS];     // words fed, fewer in a short window
+  logic [23:0] window_list [MAX_WINDOWS];       // lateness of the next window, words fed
+  logic [11:0] window_length [MAX_WINDOWS];     // words fed, fewer in a short window, 0 in a missing one
+  logic [11:0] window_late [MAX_WINDOWS];       // cycles from a missing window's word 0 to the next window's
   cplx16_t     expect_word [MAX_WORDS];         // window, antenna, natural bin
   int run_count, word_count, window_count, expected_checked;
 
@@ -48,17 +50,19 @@ module tb_fft;
   bit started = 1'b0;                          // outputs are unknown before the first reset
   int errors = 0, wrong_words = 0, checked = 0, missing = 0, dropped = 0, released = 0, fed = 0;
 
-  // WORDS DUE AFTER A SHORT WINDOW
-  // A short window stops the words that would release the rest of the window before it. Those
-  // words must still leave, each in the cycle that the rest of the short window would have given
-  // it. They are matched by position, and SPAN_LATE would allow them that many cycles more.
+  // WORDS DUE AFTER A SHORT OR MISSING WINDOW
+  // A short window stops the words that would release the rest of the window before it, and a
+  // missing window has none. Those words must still leave, each in the cycle that the rest of a
+  // whole window would have given it. They are matched by window and position, and SPAN_LATE
+  // would allow them that many cycles more.
   localparam int SPAN_LATE = 0;
-  int         span_window = -1;
-  longint     span_start [WINDOW];
-  bit         span_open [WINDOW];
+  longint     span_start [int];                 // by window and position
+  bit         span_open [int];
   int         span_order [$];
-  int         span_missing = 0;
-  string      span_note;
+  int         span_windows [$];
+  int         span_left [int];                  // by window
+  int         span_missing [int];
+  string      span_note [int];
 
   // WINDOWS BY SYMBOL
   // In runs with two short windows in a row only the values are checked. Every window of such a
@@ -80,43 +84,69 @@ module tb_fft;
   always @(posedge clk) cycle <= cycle + 1;
 
   task automatic open_span(input int owner, input int at, input longint due);
-    if (owner != span_window) begin
-      if (span_order.size() != 0) $fatal(1, "window %0d opens spans while window %0d has some", owner, span_window);
-      span_window  = owner;
-      span_missing = 0;
+    automatic int key = owner * WINDOW + at;
+    if (span_start.exists(key)) $fatal(1, "window %0d position %0d opened twice", owner, at);
+    if (span_order.size() != 0 && span_start[span_order[$]] > due)
+      $fatal(1, "window %0d position %0d due ahead of an earlier span", owner, at);
+    if (!span_left.exists(owner)) begin
+      span_windows.push_back(owner);
+      span_left[owner]    = 0;
+      span_missing[owner] = 0;
     end
-    span_start[at] = due;
-    span_open[at]  = 1'b1;
-    span_order.push_back(at);
+    span_left[owner]++;
+    span_start[key] = due;
+    span_open[key]  = 1'b1;
+    span_order.push_back(key);
     released++;
   endtask
 
   task automatic close_spans(input longint now);
     while (span_order.size() != 0 && span_start[span_order[0]] + SPAN_LATE < now) begin
-      automatic int at = span_order.pop_front();
+      automatic int key = span_order.pop_front();
+      automatic int owner = key / WINDOW;
       checked++;
-      if (span_open[at]) begin
-        span_open[at] = 1'b0;
-        span_missing++;
+      if (span_open[key]) begin
+        span_missing[owner]++;
         missing++;
       end
-      if (at == WINDOW - 1 && span_missing != 0)
-        fail($sformatf("window %0d: %0d of %0d words missing, %s", span_window, span_missing, WINDOW, span_note));
+      span_start.delete(key);
+      span_open.delete(key);
+
+      // window done
+      span_left[owner]--;
+      if (span_left[owner] == 0) begin
+        if (span_missing[owner] != 0)
+          fail($sformatf("window %0d: %0d words missing, %s", owner, span_missing[owner], span_note[owner]));
+        span_left.delete(owner);
+        span_missing.delete(owner);
+        foreach (span_windows[i])
+          if (span_windows[i] == owner) begin
+            span_windows.delete(i);
+            break;
+          end
+      end
     end
   endtask
 
   task automatic take_span(output bit taken);
     automatic logic [10:0] at = {bit_reverse(out_bin), out_antenna};
     automatic cplx16_t     want;
-    taken = span_window >= 0 && span_open[at] && cycle >= span_start[at];
+    automatic int          owner, key;
+    taken = 1'b0;
+    foreach (span_windows[i]) begin
+      owner = span_windows[i];
+      key   = owner * WINDOW + int'(at);
+      taken = span_open.exists(key) && span_open[key] && cycle >= span_start[key];
+      if (taken) break;
+    end
     if (!taken) return;
-    want          = expect_word[span_window * WINDOW + int'(out_antenna) * FFT_SIZE + int'(out_bin)];
-    span_open[at] = 1'b0;
-    if (out_symbol != window_symbol[span_window] || out_data != want) begin
+    want           = expect_word[owner * WINDOW + int'(out_antenna) * FFT_SIZE + int'(out_bin)];
+    span_open[key] = 1'b0;
+    if (out_symbol != window_symbol[owner] || out_data != want) begin
       wrong_words++;
       fail($sformatf("window %0d antenna %0d bin %0d: symbol %0d (%0d, %0d), want symbol %0d (%0d, %0d)",
-                     span_window, out_antenna, out_bin, out_symbol, out_data.re, out_data.im,
-                     window_symbol[span_window], want.re, want.im));
+                     owner, out_antenna, out_bin, out_symbol, out_data.re, out_data.im,
+                     window_symbol[owner], want.re, want.im));
     end
   endtask
 
@@ -224,6 +254,7 @@ module tb_fft;
         $fatal(1, "window %0d has %0d words, listed with %0d", window_base + window, position + 1,
                window_length[window_base + window]);
       window++;
+      while (window < run_windows && window_length[window_base + window] == 0) window++;
       position = 0;
       window_symbol[window_base + window] = in_symbol;
       if (by_symbol && window < run_windows) begin
@@ -253,8 +284,33 @@ module tb_fft;
       if (window == 0 || window_length[current - 1] != WINDOW || (window > 1 && window_length[current - 2] != WINDOW))
         $fatal(1, "short window %0d without two whole windows ahead of it", current);
       for (int t = position + 1; t < WINDOW - 2; t++) open_span(current - 1, t + 2, cycle + (t - position) + LATENCY);
-      span_note = $sformatf("short window %0d of %0d words and a gap of %0d after it", current, position + 1, gap);
+      span_note[current - 1] = $sformatf("short window %0d of %0d words and a gap of %0d after it", current,
+                                         position + 1, gap);
     end
+  endtask
+
+  // MISSING WINDOW
+  // A window that never starts is marked by in_stop alone in the cycle before its word 0. The
+  // window before it must still leave as if the missing window had started in the next cycle.
+  function automatic int missing_stop(input int window_base, input int idle);
+    automatic int current = window_base + window;
+    automatic int late = int'(window_late[current + 1]);
+    if (window < 0 || window_length[current] != WINDOW || position + 1 != WINDOW)
+      $fatal(1, "missing window %0d without a whole window ahead of it", current + 1);
+    if (window + 2 >= run_windows || window_length[current + 2] == 0)
+      $fatal(1, "missing window %0d without a window after it", current + 1);
+    if (late < 1 || late >= idle)
+      $fatal(1, "missing window %0d: next window %0d cycles late with %0d idle cycles", current + 1, late, idle);
+    return idle - late;
+  endfunction
+
+  task automatic stop_missing(input int window_base);
+    automatic int current = window_base + window;
+    in_stop = 1'b1;
+    if (by_symbol) return;
+    for (int t = 0; t < WINDOW - 2; t++) open_span(current, t + 2, cycle + 1 + t + LATENCY);
+    span_note[current] = $sformatf("missing window %0d and the next window %0d cycles late", current + 1,
+                                   window_late[current + 1]);
   endtask
 
   initial begin
@@ -267,7 +323,8 @@ module tb_fft;
       $fatal(1, "%0d runs, %0d words and %0d windows exceed the bench", run_count, word_count, window_count);
     $readmemh("fft_runs.hex", runs, 0, run_count - 1);
     $readmemh("fft_stim.hex", stim, 0, word_count - 1);
-    $readmemh("fft_windows.hex", window_length, 0, window_count - 1);
+    $readmemh("fft_windows.hex", window_list, 0, window_count - 1);
+    for (int w = 0; w < window_count; w++) {window_late[w], window_length[w]} = window_list[w];
     $readmemh("fft_expect.hex", expect_word, 0, window_count * WINDOW - 1);
 
     for (int r = 0; r < run_count; r++) begin
@@ -275,7 +332,7 @@ module tb_fft;
       automatic int cut = int'(runs[r][87:64]);
       automatic int words = int'(runs[r][63:40]);
       automatic int feed = cut != 0 ? cut : words;
-      automatic int short_windows = 0, run_errors = errors, run_missing = missing;
+      automatic int short_windows = 0, missing_windows = 0, run_errors = errors, run_missing = missing;
       automatic string heading;
 
       // RESET
@@ -297,11 +354,16 @@ module tb_fft;
       by_symbol   = runs[r][16];
       symbol_window = '{default: -1};
       symbol_seen.delete();
-      for (int w = 0; w < run_windows; w++) short_windows += window_length[window_base + w] != WINDOW;
-      if (cut != 0 && short_windows != 0) $fatal(1, "run %0d: reset in a run with short windows", r);
+      for (int w = 0; w < run_windows; w++) begin
+        short_windows   += window_length[window_base + w] != WINDOW && window_length[window_base + w] != 0;
+        missing_windows += window_length[window_base + w] == 0;
+      end
+      if (cut != 0 && short_windows + missing_windows != 0)
+        $fatal(1, "run %0d: reset in a run with short or missing windows", r);
       heading = $sformatf("tb_fft: run %0d, scale %h, %0d windows, %0d words", r, scale, run_windows, words);
       if (cut != 0) heading = {heading, $sformatf(", reset after word %0d", cut)};
       if (short_windows != 0) heading = {heading, $sformatf(", %0d short windows", short_windows)};
+      if (missing_windows != 0) heading = {heading, $sformatf(", %0d missing windows", missing_windows)};
       if (by_symbol) heading = {heading, ", checked by symbol"};
       $display("%s", heading);
 
@@ -309,7 +371,14 @@ module tb_fft;
       window = -1;
       for (int k = 0; k < feed; k++) begin
         automatic logic [53:0] word = stim[next + k];
-        repeat (int'(word[53:42])) step();
+        automatic int idle = int'(word[53:42]);
+        automatic int stop_at = 0;
+        if (word[41] && window + 1 < run_windows && window_length[window_base + window + 1] == 0)
+          stop_at = missing_stop(window_base, idle);
+        for (int i = 1; i <= idle; i++) begin
+          step();
+          if (i == stop_at) stop_missing(window_base);
+        end
         step();
         drive(word, window_base, k + 1 < words ? int'(stim[next + k + 1][53:42]) : 0);
       end

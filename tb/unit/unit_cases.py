@@ -676,6 +676,17 @@ FFT_SHORT_GAPS = (1, 2, 7, 256, 300)           # idle cycles after a short windo
 # first short window, idle cycles, second short window, idle cycles
 FFT_DOUBLE_SHORT = ((64, 1, 64, 1), (2, 2, 1000, 7), (1000, 1, 512, 2), (512, 7, 2, 256), (1536, 2, 128, 300),
                     (128, 300, 1026, 1), (1984, 1, 2, 1), (1984, 2, 64, 7))
+FFT_MISSING_LATE = (1, 2, 64, 128, 192, 256)  # cycles from a missing window's word 0 to the next window's
+# windows of a run (0 for a missing one), idle cycles between windows, idle cycles inside windows
+FFT_MISSING_RUNS = (((1, 0, 1, 1), FFT_PREFIX, False),
+                    ((1, 0, 1, 1), 3, False),
+                    ((1, 1, 0, 1, 1, 0, 1, 1), FFT_PREFIX, False),
+                    ((1, 1, 0, 1, 0, 1, 1), FFT_PREFIX, False),
+                    ((1, 1, 0, 1, 1, 0, 1, 1), 7, False),
+                    ((1, 0, 1, 0, 1, 1), 1, False),
+                    ((1, 1, 1, 0, 1, 1), FFT_PREFIX, True),
+                    ((1, 1, 0, 1, 1, 1, 0, 1, 1), FFT_PREFIX, False),
+                    ((1, 1, 0, 1, 1), FFT_PREFIX, True))
 
 
 def fft_inputs(kind, rng, windows):
@@ -727,11 +738,13 @@ def fft_idle(mode, rng, windows):
     return idle.ravel()
 
 
-def fft_emit(cases, x, scale, lengths, idle, symbol, reset, cut=0, by_symbol=False):
-    """Append one run: model bins of every window, the words fed and the count of words checked."""
+def fft_emit(cases, x, scale, lengths, idle, symbol, reset, cut=0, by_symbol=False, late=None):
+    """Append one run: model bins of every window, the words fed and the count of words checked.
+    A window of length 0 is missing, and `late` gives the cycles from its word 0 to the next window's."""
     for window in fft.fft1024(x, scale).reshape(-1, fft.POINTS, 2):
         cases["expect"] += [hex_line(((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF), 32) for re, im in window]
-    cases["windows"] += [hex_line(length, 12) for length in lengths]
+    late = [0] * len(lengths) if late is None else late
+    cases["windows"] += [hex_line((int(delay) << 12) | length, 24) for length, delay in zip(lengths, late)]
 
     # words in stream order, symbol taken only with in_first
     fed = np.concatenate([w * FFT_WINDOW + np.arange(length) for w, length in enumerate(lengths)])
@@ -789,6 +802,34 @@ def fft_short_runs(cases, rng):
                  by_symbol=True)
 
 
+def fft_missing_runs(cases, rng):
+    """Windows that never start, each after a whole window, with the next window late by every listed
+    count of cycles and by random counts up to 600."""
+    late_choices = list(FFT_MISSING_LATE) + list(rng.integers(3, 601, 8))
+    for r, (present, lead, inside) in enumerate(FFT_MISSING_RUNS):
+        lengths = [FFT_WINDOW * p for p in present]
+        late = [0] * len(lengths)
+        idle = []
+        for w, length in enumerate(lengths):
+            if not length:
+                assert w > 0 and lengths[w - 1] and lengths[w + 1]
+                late[w] = int(late_choices.pop(0))
+                continue
+            words = rng.geometric(1 - rng.uniform(0.05, 0.2), length) - 1 if inside else np.zeros(length, np.int64)
+            # The stop takes the last idle cycle of the usual gap, and the next window comes later still
+            words[0] = rng.choice([0, 1, 5]) if w == 0 else lead + late[w - 1]
+            idle.append(words)
+        idle = np.concatenate(idle)
+        starts = np.arange(sum(present)) * FFT_WINDOW
+
+        x = fft_inputs(FFT_KINDS[r % len(FFT_KINDS)], rng, len(lengths))
+        symbol = rng.integers(0, 256, len(idle))
+        symbol[starts] = rng.permutation(256)[: len(starts)]
+        fft_emit(cases, x, FFT_SCALES[r % len(FFT_SCALES)], lengths, idle, symbol, int(rng.choice([1, 4])),
+                 late=late)
+    assert not late_choices
+
+
 def fft_cases(out_dir, seed=3, windows=5):
     rng = np.random.default_rng(seed)
     # scale, input, timing, windows fed, words fed before a reset in mid-traffic (0 for none)
@@ -804,6 +845,7 @@ def fft_cases(out_dir, seed=3, windows=5):
         symbol = rng.integers(0, 256, count * FFT_WINDOW)
         fft_emit(cases, x, scale, [FFT_WINDOW] * count, idle, symbol, int(rng.choice([1, 4])), cut)
     fft_short_runs(cases, np.random.default_rng(seed + 1))
+    fft_missing_runs(cases, np.random.default_rng(seed + 2))
 
     for name in ("runs", "stim", "expect", "windows"):
         (out_dir / ("fft_%s.hex" % name)).write_text("\n".join(cases[name]) + "\n")

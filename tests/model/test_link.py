@@ -216,11 +216,21 @@ def test_timeline_without_spacing_counts_on():
 
 def test_timeline_strobe_within_symbol_zero_raises():
     with pytest.raises(ValueError):
-        link.timeline_starts([0, 8, 9], 20, spacing=8)
+        link.timeline_starts([0, 8, 8], 20, spacing=8)
+
+
+def test_timeline_strobe_after_one_symbol():
+    # a strobe at the end of a whole symbol 0 starts the next frame, here after a natural start
+    assert link.timeline_starts([0, 9, 17], 25, spacing=8) == [0, 8, 9, 17]
+    numbers = link.timeline_numbers([0, 8, 9, 17], 18)
+    assert numbers[7:] == [(0, 7), (1, 0)] + [(2, s) for s in range(8)] + [(3, 0)]
 
 
 def test_strobe_restarts():
     assert passes.strobe_restarts(8, [8, 2, 8, 8]) == 1
+    assert passes.strobe_restarts(8, [8, 1, 8], natural_starts=(1,)) == 1
+    with pytest.raises(ValueError):
+        passes.strobe_restarts(8, [8, 2, 8], natural_starts=(2,))
     assert passes.strobe_restarts(8, [8, 16, 16], [(0, 4, 16)]) == 0
     with pytest.raises(ValueError):
         passes.strobe_restarts(8, [8, 16])

@@ -279,6 +279,35 @@ def test_link_timeline_after_early_strobe():
     assert all(o.valid for o in out[20:]) and [o.frame for o in out[18:]] == [3] * 8
 
 
+def test_frame_of_one_symbol():
+    # no strobe at the natural start of frame 1 and one a whole symbol later: symbol 1.0 is sent
+    # as usual and the restart starts frame 2, on the link timeline as well
+    rng = np.random.default_rng(7)
+    adc = noise(rng, 300, 20 * SYMBOL)
+    _, out = run(adc, None, frame_lens=(8, 1, 8), natural_starts=(1,))
+    assert [o.index for o in out] == [(0, s) for s in range(8)] + [(1, 0)] + [(2, s) for s in range(8)]
+    assert [(o.frame, o.symbol) for o in out] == [o.index for o in out]
+    assert all(o.valid for o in out[2:])
+    # with a strobe there, the link starts a frame every symbol until the next strobe
+    _, strobed = run(adc, None, frame_lens=(8, 1, 8))
+    assert all(np.array_equal(a.words, b.words) for a, b in zip(out[:10], strobed[:10]))
+    assert not any(o.valid for o in strobed[10:])
+
+    # a restart 192 samples into symbol 1 cuts it, and frame 2 follows the strobe
+    cut = [top.Event("strobe_restart", frame=1, symbol=1, samples=192)]
+    receiver, out = run(adc, None, cls=SampleReceiver, frame_lens=(8, 1, 8), natural_starts=(1,), events=cut)
+    assert [o.index for o in out][8:10] == [(1, 0), (2, 0)]
+    assert np.array_equal(receiver.samples[9], adc[:, 9 * SYMBOL + 192:10 * SYMBOL + 192])
+
+    # a natural start must follow a whole frame and cannot be moved, and no swap may name a frame of one symbol
+    for settings in ({"frame_lens": (8, 1, 8), "table_swaps": [(1, 0)]},
+                     {"frame_lens": (8, 2, 8), "natural_starts": (2,)},
+                     {"frame_lens": (8, 8, 8), "natural_starts": (1,),
+                      "events": [top.Event("strobe_restart", frame=1, samples=64)]}):
+        with pytest.raises(ValueError):
+            run(adc, None, **settings)
+
+
 class SampleReceiver(top.Receiver):
     """Receiver that keeps the ADC samples of every pass."""
 

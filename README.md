@@ -162,7 +162,7 @@ Each item gives its cause and its record. Targets are the specification's, and n
 33. **Band of a symbol below the latency floor.** Below the floor a symbol is released before its own band reaches the link, so it takes the band of the latest pass seen there (link section); `latency_below_816_2l` had failed because the link checker took the symbol's own band, and the model (`link.release_band`) and the checker now follow the RTL. One link cycle under `link.band_floor` the routed delay decides which pass is seen, and the model raises an error there rather than predict it; no case runs at those latencies.
 34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 370.2 MHz on ca87c5c.
 35. **Link clock sample not bounded.** The routed crossing check must bound the link clock at `link_phase`'s sample flip-flop within 2.2 ns of its nominal position (clock and reset plan, crossing table). nextpnr-ecp5 times neither clock insertion nor a clock used as data, and the installed Project Trellis database has no delay for the PLL, ECLKSYNCB, CLKDIVF, DCCA or any global or edge-clock pip, so the check forms no figure and fails that row on every seed; it prints the fabric part it can time, the link clock's route from CLKDIVF into the flip-flop, which was 0.547 to 2.728 ns over the eight seeds of the release run of d554802 (`runs/66-release-1.1-d554802`) and 0.523 to 4.213 ns in the run of 6cfd657 (`runs/64-release-1.1-6cfd657`), a spread close to the whole window, so the bound may not hold on every seed. `make release` therefore fails this step on every run. In the same routed design nextpnr feeds PLL_REF's feedback input from its datapath clock output through general routing rather than the global tree, so the PLL aligns that copy with the reference and not the clock that the flip-flops receive, which bears on the ±1.0 ns assumed between the datapath clock and the reference (interface timing budgets).
-36. **Cut FFT windows.** A window that a restart cuts short sends nothing, and the window before it leaves whole and on time through the FFT's flush slots, which run only when the cut window followed a whole one and need `in_stop` from the front end (FFT section, Cut windows). A cut by k samples that is not a multiple of 32 also moves the capture marks and drops the antennas, which freezes the passes until the readers rejoin. The cases cut by multiples of 32 (`strobe_cut32_*`); none cuts a window by another k while the antennas stay up, or cuts the window right after a cut. A restart one whole symbol after a strobe, the other count of whole symbols with n mod 4 = 1, is not run, because the model takes no frame of one symbol, and a restart after which the link starts a frame of its own one symbol before the next strobe is not run, because the model's link timeline raises an error there (testbench document).
+36. **Cut and missing FFT windows.** A window that a restart cuts short sends nothing, and the window before it leaves whole and on time through the FFT's flush slots, which run only when the cut window followed a whole one and need `in_stop` from the front end. A restart in the gap after a whole window delays the next window, and the front end marks the tick at which that window would have started, so the FFT flushes it as a window cut before its first word (FFT section, Cut windows). A cut by k samples that is not a multiple of 32 also moves the capture marks and drops the antennas, which freezes the passes until the readers rejoin. The top-level cases cut by multiples of 32 (`strobe_cut32_*`, `strobe_one_cut*`) or restart in the prefix (`strobe_prefix_*`, `strobe_late128_768_1l`); none cuts a window by another k while the antennas stay up, cuts the window right after a cut, or restarts in the prefix with a new `TIMING_ADV`. The FFT unit bench covers missing windows after gaps of 1 to 486 cycles and two missing windows one whole window apart.
 37. **Reset skew bench scope.** `scripts/run_reset_skew.py` models a skewed asynchronous reset on the host-written state: the datapath settings, bin map and terminal table, the history settings, the link and snapshot settings and `SCRATCH`. The retained RAMs that the passes write (estimate, covariance, factor store, output slots) and the history capture state were changed by the same rule (clock and reset plan, Resets) but are not in that bench.
 38. **SDRAM refresh after an SDRAM-domain reset.** In the ten cases that reset the SDRAM domain, directly or through a control reset (`ctrl_reset_*`, `reset_ctrl_odd_*`, `reset_sdram_odd_*`, `first_access_ctrl_*`, `first_access_sdram_*`), the SDRAM model reports one gap across the reset (9.4 to 30.2 µs) and then a refresh interval of 7,819.8 ns against its 7,812.5 ns until it stops reporting after 20 reports, on the RTL of f1adaa9 (`ctrl_reset_768_1l`) as on 6cfd657; the cases were not inspected for these reports on d554802. The top-level cases do not fail on SDRAM model reports, so all of them pass. Whether the controller stops refreshing after the reset or the model misses its new initialization has not been looked into.
 39. **Small routed strobe test.** `tests/cases/strobe_route/run.sh` stops in `flow/floorplan.py` ("no cell is assigned to region reset1"), since the floorplan gained the capture reset regions that its design does not have; the hand-over figures of the interface timing budgets come from earlier runs of it.
