@@ -52,8 +52,8 @@ module snapshot_writer
   // two registers, one that the placer can put near the datapath and one near the writer, and
   // the whole stream runs two cycles later. With the trigger delayed alike, the words and marks
   // are those of the unregistered inputs. The start events are decoded between the two.
-  // The queue words and the raw packing take copies of the valid and the raw start, stored
-  // inverted because synthesis merges registers that share their input.
+  // The queue words and the raw packing take copies of the valid, the first flag and the raw
+  // start, stored inverted because synthesis merges registers that share their input.
   /* verilator lint_off UNUSEDSIGNAL */
   timeline_t                   tl;
   pass_info_t                  out_info;
@@ -64,6 +64,7 @@ module snapshot_writer
   logic                        level_trigger;
   logic                        layer_event, raw_event;   // start events, decoded on arrival
   logic                        out_valid_n;              // queue words' copy
+  logic                        first_n;                  // queue words' copy of out_info.first
   logic                        raw_event_n;              // raw packing's copy
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -90,6 +91,7 @@ module snapshot_writer
     sample        <= sample_p;
     out_valid     <= out_valid_p;
     out_valid_n   <= !out_valid_p;
+    first_n       <= !out_info_p.first;
     out_info      <= out_info_p;
     out_word      <= out_word_p;
     level_trigger <= level_trigger_p;
@@ -147,7 +149,7 @@ module snapshot_writer
 
   assign start_now  = (layer_waiting && layer_event) || (raw_waiting && raw_event);
   assign layer_load = out_valid && (layer_running || (layer_waiting && layer_event));
-  assign queue_load = !out_valid_n && (!layer_running_n || (!layer_waiting_n && out_info.first));
+  assign queue_load = !out_valid_n && (!layer_running_n || (!layer_waiting_n && !first_n));
 
   if (LAYERS > 1) begin : g_two
     assign layer_word0 = out_word[0][layer_select];

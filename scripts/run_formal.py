@@ -24,7 +24,7 @@ WRITER = os.path.join("rtl", "snapshot_writer.sv")
 # fault drops the first-pair test from the queue words' start, so the words of a pair that is
 # not a symbol's first are loaded while the writer waits.
 WRITER_LINE = ("  assign queue_load = !out_valid_n && (!layer_running_n || "
-               "(!layer_waiting_n && out_info.first));\n")
+               "(!layer_waiting_n && !first_n));\n")
 WRITER_FAULT = "  assign queue_load = !out_valid_n && (!layer_running_n || !layer_waiting_n);\n"
 JOBS = {
     "equiv": ("adc_capture_equiv", None, CAPTURE,

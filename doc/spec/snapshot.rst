@@ -3,7 +3,7 @@ Snapshot capture and SDRAM controller
 
 The snapshot unit records one combined layer or one raw antenna into the 256-Mbit SDRAM as a ring, stops a set number of pages after a trigger and lets the host read the frozen ring over the register bus. It has three parts:
 
-- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so every datapath input (timeline, samples, output stream, history trigger) passes two registers, one the placer can put near the datapath and one near the writer, and its two start events are decoded between them; the whole stream runs two cycles later with the same words and marks. The source setting is decoded into registers in one cycle of its own (``W_ARM``) after enable is seen, so no decode sits in front of the stream's selects and the start test. The words of the layer queue sit by the inputs, while the queue's valid and mark flags sit with the state by the FIFO, so each of the two, and the raw packing, decides its loads from its own registers. The writer keeps the state decoded into flags that are updated with the state (waiting for a start or running, for a layer and for a raw source), and every group gets its own copy of these flags, of the input valid and of the raw start. The copies are stored inverted because synthesis merges registers with the same input.
+- ``snapshot_writer`` (datapath clock) selects and formats the stream, applies the trigger and decides where the capture ends. It sits by the SDRAM pins, away from the datapath, so every datapath input (timeline, samples, output stream, history trigger) passes two registers, one the placer can put near the datapath and one near the writer, and its two start events are decoded between them; the whole stream runs two cycles later with the same words and marks. The source setting is decoded into registers in one cycle of its own (``W_ARM``) after enable is seen, so no decode sits in front of the stream's selects and the start test. The words of the layer queue sit by the inputs, while the queue's valid and mark flags sit with the state by the FIFO, so each of the two, and the raw packing, decides its loads from its own registers. The writer keeps the state decoded into flags that are updated with the state (waiting for a start or running, for a layer and for a raw source), and every group gets its own copy of these flags, of the input valid and of the raw start, and the queue words also a copy of the first-pair flag. The copies are stored inverted because synthesis merges registers with the same input.
 - ``snapshot_fifo`` carries the stream into the SDRAM clock, 1,024 words of 32 bits in two EBR with Gray-coded pointers.
 - ``snapshot`` (SDRAM clock) holds the registers, drains the FIFO a page at a time into ``sdram_ctrl`` and fetches words for readback.
 
