@@ -50,28 +50,28 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 
 ## Status
 
-**The RTL of d554802, with the second repairs, was laid out in one release run (`runs/66-release-1.1-d554802`), and it meets the release 1.1 aim in both images: every clock and hold on all four shipping seeds and on three of four upgrade seeds, every seed routed within half the flow's limit. It does not meet every release check: the routed crossing check cannot bound the link clock sampled by the link phase check (known issue 35), so `make release` exits 2 on that step alone.** `make release` on a clean clone of d554802 with an empty `build/` and `RELEASE_SEED` 1: the shipping image met every clock and hold on all four seeds; the upgrade met on its committed seed 1 and on seeds 2 and 4, and missed the datapath on seed 3 by 0.08 ns on the pass controller's `symbol_done` to `fire_select` path (known issue 27). The seed summary passes both images. `make flash` built and checked both flash files from the committed seeds. Release 1.0 (e94516a) remains the last release that passed every step of `make release`, and only on the machine of its run (second table). The figures of the first table come from d554802 unless a row names another commit; later commits change documents, run records and comments only.
+**The RTL of ac4e2dd, with the third repairs, and of 7576405, which adds one copy register to the snapshot writer, were each laid out in a release run (`runs/68-release-1.1-ac4e2dd`, `runs/70-release-1.1-7576405`). Neither meets the release 1.1 aim: both met every clock and hold on all four shipping seeds and on upgrade seeds 1 and 2 only, every seed routed within half the flow's limit (known issue 1). Both pass the seed summary's release rule, and `make release` exits 2 on the routed crossing check alone, which cannot bound the link clock sampled by the link phase check (known issue 35).** `make release` on a clean clone of 7576405 with an empty `build/` and `RELEASE_SEED` 1: the shipping image met every clock and hold on all four seeds; the upgrade met on its committed seed 1 and on seed 2, and missed the datapath on seed 3 by 0.33 ns on the pass controller's start path (known issue 27) and on seed 4 by 1.31 ns on the front end's gap count (known issue 40), where it also missed capture 1 by 0.04 ns on a frame lane history bit placed 50 columns from its capture unit (known issue 42). In the run of ac4e2dd upgrade seed 3 missed by 0.21 ns on the snapshot writer's queue load, which 7576405 gives inputs of its own, and seed 4 missed capture 1 on the same history bit. `make flash` built and checked both flash files from the committed seeds of 7576405. Release 1.0 (e94516a) remains the last release that passed every step of `make release`, and only on the machine of its run (second table). The figures of the first table come from 7576405 unless a row names another commit; the RTL of HEAD is that of 7576405, and later commits change documents, run records and comments only.
 
-| Target | Figure on d554802 | Run |
+| Target | Figure on 7576405 | Run |
 |---|---|---|
-| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on all four seeds: datapath 140.06, 143.72, 146.46 and 152.49 MHz, captures 243.72 to 307.41 MHz, no hold violation | `runs/66-release-1.1-d554802` |
-| Upgrade image: the same | **met**: the committed seed 1 (datapath 136.31 MHz, 0.80 ns of slack), seed 2 (127.67 MHz) and seed 4 (134.92 MHz) met every clock; seed 3 missed the datapath at 121.65 MHz (known issue 27); captures 201.13 to 302.02 MHz on all four; no hold violation | `runs/66-release-1.1-d554802` |
-| Release 1.1 aim: both images meet every clock and hold on at least three of four seeds, each seed routed within half the flow's limit | **met**: shipping four seeds, upgrade three; shipping seeds 2,078 to 2,201 s of 7,200 s, upgrade seeds 5,041 to 6,878 s of 14,400 s | `runs/66-release-1.1-d554802` |
-| Both images from one `make release` on a clean checkout | **not met**: lint, the test command and packing passed; the seed summary passes both images; the routed crossing check failed the link clock sample row on every seed with no figure (416 groups passed, 8 failed); the frame strobe delays passed; both bitstreams and both placement pictures were made; `make release` exited 2 on the crossing check alone | `runs/66-release-1.1-d554802` |
-| Routed crossings bounded in both images | **not met**: the link clock sample row of `link_phase` fails on every routed seed with no figure, since the installed timing database has no delay for the PLL and the clock cells (known issue 35); every other group passed (416 passed, 8 failed over the eight seeds) | `runs/66-release-1.1-d554802` |
-| Every top-level case bit-exact, the band change cases among them | all 128 simulations of the 126 cases other than the rate cases pass (5,633 s), the five new restart cases among them, each seen failing on 5309c2c; the four rate cases pass under `make rates` | `runs/67-verification-d554802` |
-| Capture unit and snapshot writer proofs | equivalence and recovery proved by k-induction, each proof failing on its planted fault (`make formal`); no proved unit changed since 6cfd657 | `runs/65-verification-6cfd657`, CI |
-| Gate-level smoke run and four-state run | both pass (786 s) | `runs/67-verification-d554802` |
-| Unit benches, the reset-skew bench and the test command | all pass (the release run's `make test`; CI) | `runs/66-release-1.1-d554802`, `.ci/run` |
-| Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.018 µs (768 bins) and 44.059 µs (816 bins) after it: every figure ok | `make rates`, `runs/67-verification-d554802` |
-| Line coverage of the top-level cases, 90% | 97.2% of 3,232 line points on f5ef68d; `factor_rsqrt` 57.8%, `factor_lane` 81.8% and `reg_xing` 88.0% under 90% (known issue 12); not run again on ca87c5c, 6cfd657 or d554802 | `runs/60-verification-release-1.1` |
-| Out of context, 163 MHz for every per-bin engine | met by every unit on seed 1: front end 202.8, FFT 171.8, symbol store 207.9, estimator 244.6 / 226.9, allocation table 171.4 / 179.3, pass controller 240.4, covariance 213.9, factor engine 180.9, factor store 370.2, combiner 176.9 / 169.5 MHz (one / two layers), register port 185.2, history buffer 227.3 MHz; capture unit 306.7 MHz against 245 MHz; output link 203.8 / 209.4 MHz (datapath clock) and 150.7 / 149.7 MHz (link clock) | `make ooc` on d554802, `runs/67-verification-d554802` |
+| Shipping image: every clock and hold met on the committed seed (1) and on one other of four, all four reported | **met** on all four seeds: datapath 146.74, 137.72, 136.05 and 136.13 MHz, captures 251.51 to 321.96 MHz, no hold violation; on ac4e2dd also all four (132.61 to 145.54 MHz) | `runs/70-release-1.1-7576405`, `runs/68-release-1.1-ac4e2dd` |
+| Upgrade image: the same | **met**: the committed seed 1 (datapath 139.65 MHz, 0.98 ns of slack) and seed 2 (133.30 MHz) met every clock; seed 3 missed the datapath at 118.13 MHz (known issue 27), seed 4 the datapath at 105.84 MHz (known issue 40) and capture 1 at 183.05 MHz (known issue 42); no hold violation; on ac4e2dd seeds 1 and 2 met (137.36, 138.20 MHz), seed 3 missed the datapath at 119.72 MHz and seed 4 capture 1 at 180.51 MHz | `runs/70-release-1.1-7576405`, `runs/68-release-1.1-ac4e2dd` |
+| Release 1.1 aim: both images meet every clock and hold on at least three of four seeds, each seed routed within half the flow's limit | **not met**: shipping four seeds, upgrade two, in both runs (known issue 1); shipping seeds 1,598 to 2,113 s of 7,200 s, upgrade seeds 4,047 to 5,421 s of 14,400 s on 7576405 (1,808 to 2,803 s and 4,585 to 4,900 s on ac4e2dd) | `runs/70-release-1.1-7576405`, `runs/68-release-1.1-ac4e2dd` |
+| Both images from one `make release` on a clean checkout | **not met**: lint, the test command and packing passed; the seed summary passes both images; the routed crossing check failed the link clock sample row on every seed with no figure (416 groups passed, 8 failed); the frame strobe delays passed; both bitstreams and both placement pictures were made; `make release` exited 2 on the crossing check alone, on 7576405 as on ac4e2dd | `runs/70-release-1.1-7576405` |
+| Routed crossings bounded in both images | **not met**: the link clock sample row of `link_phase` fails on every routed seed with no figure, since the installed timing database has no delay for the PLL and the clock cells (known issue 35); every other group passed (416 passed, 8 failed over the eight seeds) | `runs/70-release-1.1-7576405` |
+| Every top-level case bit-exact, the band change cases among them | all 138 cases other than the rate cases pass on the RTL of ac4e2dd, the twelve new restart cases among them, each seen failing on 804bc79; the four rate cases pass under the commands of `make rates`; the eight snapshot cases pass again on 7576405 | `runs/69-verification-ac4e2dd` |
+| Capture unit and snapshot writer proofs | equivalence and recovery proved by k-induction, each proof failing on its planted fault (`make formal`); the writer's equivalence proved again on 7576405 at one and two layers, failing on its planted fault | `runs/69-verification-ac4e2dd`, CI |
+| Gate-level smoke run and four-state run | both pass on ac4e2dd (763 s) | `runs/69-verification-ac4e2dd` |
+| Unit benches, the reset-skew bench and the test command | all pass on ac4e2dd, `tb_snapshot_writer` again on 7576405 (the release run's `make test`; CI) | `runs/69-verification-ac4e2dd`, `.ci/run` |
+| Stated rates at full length, both bands and both layer counts | 53,333.333 symbols/s, 768 or 816 words per symbol and layer, 1,310.72 or 1,392.64 Mb/s per layer, 368.64 Mb/s per lane, first word 26,372.613 ns after the symbol's end at `LATENCY` 2,400 with 0.0 ps spread, last word 43.018 µs (768 bins) and 44.059 µs (816 bins) after it: every figure ok | `make rates`, `runs/69-verification-ac4e2dd` |
+| Line coverage of the top-level cases, 90% | 97.2% of 3,232 line points on f5ef68d; `factor_rsqrt` 57.8%, `factor_lane` 81.8% and `reg_xing` 88.0% under 90% (known issue 12); not run again on ca87c5c, 6cfd657, d554802, ac4e2dd or 7576405 | `runs/60-verification-release-1.1` |
+| Out of context, 163 MHz for every per-bin engine | met by every unit on seed 1: front end 192.3, FFT 172.1, symbol store 207.9, estimator 244.6 / 226.9, allocation table 171.4 / 179.3, pass controller 229.4, covariance 213.9, factor engine 180.9, factor store 370.2, combiner 176.9 / 169.5 MHz (one / two layers), register port 185.2, history buffer 227.3 MHz; capture unit 306.7 MHz against 245 MHz; output link 209.5 / 191.5 MHz (datapath clock) and 151.0 / 150.4 MHz (link clock) | `make ooc` on ac4e2dd, `runs/69-verification-ac4e2dd` |
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
-| Resources | one layer 50,577 LUTs, 858 LUT RAM blocks, 52,811 FF, 163 EBR, 110 multipliers; two layers 65,407, 1,033, 68,607, 198, 147 (table below) | `make units` on d554802 |
-| Configuration flash with both images and a shipping fallback | `make flash` built the factory and upgraded files from the committed seeds, and `scripts/check_flash.py` passed both; the fallback itself only on a board (known issue 20) | `runs/66-release-1.1-d554802` |
-| CI from a clean checkout with an empty HOME | passed on a clean clone of 7c9cb10 (the RTL, flow and tests of this status; the commit after it fills in this row only) in 636 s, the mutant proofs failing as planted | `.ci/run` |
+| Resources | one layer 50,953 LUTs, 858 LUT RAM blocks, 52,943 FF, 163 EBR, 110 multipliers; two layers 65,811, 1,033, 68,739, 198, 147 (table below) | `make units` on ac4e2dd |
+| Configuration flash with both images and a shipping fallback | `make flash` built the factory and upgraded files from the committed seeds of 7576405, and `scripts/check_flash.py` passed both; the fallback itself only on a board (known issue 20) | `runs/70-release-1.1-7576405` |
+| CI from a clean checkout with an empty HOME | CIRESULT | `.ci/run` |
 
-The release run of 6cfd657 (`runs/64-release-1.1-6cfd657`), before these repairs, met on all four shipping seeds and on upgrade seeds 1 and 3 only, missing seeds 2 and 4 on the pass controller's `bad` path, and two upgrade seeds took more than half the routing limit. The release run of ca87c5c (`runs/62-release-1.1-ca87c5c`), before the repairs, met every clock on all four shipping seeds and on upgrade seeds 2, 3 and 4, and missed the datapath on the committed upgrade seed by 0.11 ns.
+The release run of d554802 (`runs/66-release-1.1-d554802`), before the third repairs, met the release 1.1 aim: all four shipping seeds and upgrade seeds 1, 2 and 4, missing seed 3 by 0.08 ns on the pass controller's start path. The release run of 6cfd657 (`runs/64-release-1.1-6cfd657`), before these repairs, met on all four shipping seeds and on upgrade seeds 1 and 3 only, missing seeds 2 and 4 on the pass controller's `bad` path, and two upgrade seeds took more than half the routing limit. The release run of ca87c5c (`runs/62-release-1.1-ca87c5c`), before the repairs, met every clock on all four shipping seeds and on upgrade seeds 2, 3 and 4, and missed the datapath on the committed upgrade seed by 0.11 ns.
 
 **Release 1.0 is commit e94516a.** `make release` on a clean clone of e94516a with an empty `build/` passed every step in 189 minutes (`runs/48-release-r22`), and `make flash` passed on its committed seeds. That verdict held on the machine of that run only. The same `make release` from a clean checkout of db3ec8a (the same RTL, flow and constraints) on a second machine of the same kind gave the same figures on every seed that finished, but routed about 1.9 times slower over the same iteration counts, so the flow's four-hour limit ended upgrade seeds 3 and 4. The upgrade then met on its committed seed only, the seed summary failed it, and `make release` exited 1 (`runs/50-release-r22-second-machine`). The release 1.0 verdict therefore depends on the wall-clock limit and the build machine's speed. Figures in this table are from the runs named beside them.
 
@@ -99,43 +99,44 @@ The release run of 6cfd657 (`runs/64-release-1.1-6cfd657`), before these repairs
 
 ## Resources by unit
 
-From `make units` on commit d554802: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and with the flow's flip-flop mapping, which turns synchronous sets and resets into logic (floorplan document, Control sets), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries. The flip-flop mapping added 1,853 LUTs at one layer and 2,336 at two against fabca38 (46,979 and 61,260; `make units` on a0ca24f, the same RTL with the mapping), most of them in the FFT (1,283). The repairs of d554802 added 1,553 LUTs at one layer and 1,456 at two against 6cfd657 (49,024 and 63,951): 1,458 in the two FFTs, whose flush slots carry a second position pipeline and a read, write and output owner per stage (FFT section, Cut windows), 62 in the front ends, whose stop mark is a new flag pipeline, 19 in the pass controller's group, +10 / −71 in the output link, whose slot search is new and whose slot write address no longer comes from the record, and +4 / −12 in the combiner, which did not change.
+From `make units` on commit ac4e2dd: each image synthesized with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and with the flow's flip-flop mapping, which turns synchronous sets and resets into logic (floorplan document, Control sets), cells added up under each unit's instances. LUTs count a CCU2C as two; LUT RAM is counted apart, in 16 × 4 blocks (TRELLIS_DPR16X4). The estimate is the requirements' parts list times the instance count. The specification's own budget is the same list, except where its arithmetic recounts a line (the combiner's multipliers, below). The totals are a little above the flat synthesis of `make synth`, which optimizes across unit boundaries. The flip-flop mapping added 1,853 LUTs at one layer and 2,336 at two against fabca38 (46,979 and 61,260; `make units` on a0ca24f, the same RTL with the mapping), most of them in the FFT (1,283). The repairs of d554802 added 1,553 LUTs at one layer and 1,456 at two against 6cfd657 (49,024 and 63,951): 1,458 in the two FFTs, whose flush slots carry a second position pipeline and a read, write and output owner per stage (FFT section, Cut windows), 62 in the front ends, whose stop mark is a new flag pipeline, 19 in the pass controller's group, +10 / −71 in the output link, whose slot search is new and whose slot write address no longer comes from the record, and +4 / −12 in the combiner, which did not change.
 
 | Unit | LUTs 1 / 2 layers | LUT RAM 1 / 2 layers | FF 1 / 2 layers | EBR 1 / 2 layers | MULT 1 / 2 layers | Estimate (LUTs, RAMs, mults), 1 / 2 layers |
 |---|---|---|---|---|---|---|
 | ADC lane capture, alignment, history buffer (x4) | 3,469 | 56 | 3,160 | 8 | 0 | 3,600, 8, 0 |
-| Timing, frequency correction, prefix strip (x2) | 1,204 | 0 | 1,099 | 2 | 6 | 3,600, 4, 8 |
-| 1,024-point FFT (x2) | 9,428 | 80 | 9,150 | 22 | 32 | 8,800, 28, 32 |
-| Pilot estimator, symbol store, allocation table, pass controller | 1,773 / 3,086 | 0 | 2,070 / 2,905 | 34 / 50 | 0 | 4,700, 32, 8 |
+| Timing, frequency correction, prefix strip (x2) | 1,243 | 0 | 1,131 | 2 | 6 | 3,600, 4, 8 |
+| 1,024-point FFT (x2) | 9,433 | 80 | 9,152 | 22 | 32 | 8,800, 28, 32 |
+| Pilot estimator, symbol store, allocation table, pass controller | 1,737 / 3,050 | 0 | 2,072 / 2,907 | 34 / 50 | 0 | 4,700, 32, 8 |
 | Covariance accumulator | 3,151 | 0 | 4,231 | 22 | 13 | 3,200, 24, 10 |
 | Cholesky, regularization, factor store | 10,422 | 570 | 10,986 | 32 | 20 | 7,500, 18, 20 |
 | Combiner (x1 / x2 layers) | 14,468 / 27,929 | 152 / 327 | 17,502 / 32,205 | 33 / 44 | 39 / 76 | 6,000, 8, 18 / 12,000, 16, 36 |
-| Output link, SDRAM capture | 4,639 / 4,715 | 0 | 2,740 / 2,934 | 10 / 18 | 0 | 4,000, 8, 0 |
+| Output link, SDRAM capture | 5,011 / 5,107 | 0 | 2,836 / 3,030 | 10 / 18 | 0 | 4,000, 8, 0 |
 | Register bus, sync, clock and link monitors | 1,181 / 1,097 | 0 | 1,115 | 0 | 0 | 1,500, 0, 0 |
 | Top-level glue | 842 / 906 | 0 | 758 / 822 | 0 | 0 | |
-| Total | 50,577 / 65,407 | 858 / 1,033 | 52,811 / 68,607 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
+| Total | 50,953 / 65,811 | 858 / 1,033 | 52,943 / 68,739 | 163 / 198 | 110 / 147 | 42,900, 130, 96 / 48,900, 138, 114 |
 
 Units well over their line, and why:
 
 - **Combiner**, 14,464 LUTs, 33 EBR and 39 multipliers at one layer against about 6,000, 8 and 18. The multiplier count is set by the work per bin (whitening of `y` and each `h`, inner products, division) and the rule that a multiplier does at most two operations of one bin with at most two sources, which the specification recounts as 39 and 76. The LUTs are mostly the input scaling shifters of the whitening, the post-adders with their 19-bit corrections and the registers behind every product. Most operand memories and the longest delays are block RAM, which takes LUT RAM (about 6 LUT sites per DPR16X4) off the routing and accounts for the EBR above the estimate (`runs/44-ebr-queues`). The flip-flops are the pipeline of 95 or 128 cycles; at two layers the largest groups are the whitening's operand and product registers, the input register (1,380) and the residual's copies of `h` and `−h` held for three cycles (1,620).
 - **Cholesky and factor store**, 10,422 LUTs and 32 EBR against 7,500 and 18: two factor lanes with a reciprocal square root table, interpolation and the normalizing shifters each (factor section), and the queues that carry values between steps, 570 DPR16X4 of LUT RAM and 14 EBR.
 - **Pilot estimator and symbol store**, 34 and 50 EBR against 32: the estimate store takes 15 EBR per layer (datapath section), where the architecture review had counted 8.
-- **FFT**, 9,428 LUTs against 8,800 for the two: the flip-flop mapping's logic (1,283 LUTs against fabca38) and the flush slots of d554802 (1,458), which carry a second position pipeline and three owner selects per stage. The stage compares are written as magnitude compares and map partly to carry chains; written as bit tests they would cost less, which was not tried.
+- **FFT**, 9,433 LUTs against 8,800 for the two: the flip-flop mapping's logic (1,283 LUTs against fabca38) and the flush slots of d554802 (1,458), which carry a second position pipeline and three owner selects per stage. The stage compares are written as magnitude compares and map partly to carry chains; written as bit tests they would cost less, which was not tried.
+- **Output link and SDRAM capture**, 5,011 LUTs against 4,000 at one layer: the link's slot binding of ac4e2dd (a tag compare per slot for the link cycle without change, a symbol compare per timer and slot and a window compare per timer) took the unit from 4,639 LUTs on d554802.
 - **Covariance accumulator**, 13 multipliers against 10: the outer product of a residual takes 32 real products per bin (four squared magnitudes and six complex products), and at 2.5 cycles per bin that is 12.8 multipliers.
 
 ## Known issues
 
 Each item gives its cause and its record. Targets are the specification's, and none has been eased.
 
-1. **Upgrade closure margin.** In the release run of d554802 the upgrade met every clock on its committed seed 1 (datapath 136.31 MHz, 0.80 ns of slack) and on seeds 2 and 4 (127.67 and 134.92 MHz), and missed the datapath on seed 3 by 0.08 ns (121.65 MHz) on the pass controller's `symbol_done` to `fire_select` path (known issue 27), so the release 1.1 aim of three met seeds per image is reached with no seed to spare (`runs/66-release-1.1-d554802`). Seed 2 had 0.30 ns of slack. In the run of 6cfd657 upgrade seeds 2 and 4 had missed on the `bad` path, which d554802 registers (`runs/64-release-1.1-6cfd657`), and in the run of ca87c5c the committed seed had missed by 0.11 ns on a request address register of the datapath crossing (`runs/62-release-1.1-ca87c5c`); neither path was among the worst paths of d554802. The shipping image met on all four seeds with 1.00 to 1.58 ns of slack. Not tried: a copy of the crossing's request beside the register port's decode.
-2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). Three causes of slow routing were found and fixed: hard blocks legalised across the device (`runs/52-routing-time`), the constant-0 net's arcs into the multipliers' RST0 and CLK1 routed last into full rows (`runs/56-ship-seed2-routing-tail`, fabca38), and single registers pulled far from their logic by strict legalisation with 433 LSR nets (`runs/59-upgrade-sync-reset-trial`, 38185f0). In the release run of d554802 the whole shipping seeds took 2,078 to 2,201 s of their 7,200 s limit and the upgrade seeds 5,041, 5,332, 5,669 and 6,878 s of 14,400 s, all within half the limit; upgrade seed 4 came within 322 s of it, its router averaging 5.24 ms per iteration over 807,084 iterations against 2.92 to 3.60 ms on the others, with verification runs beside it (`runs/66-release-1.1-d554802`). In the run of 6cfd657 upgrade seeds 2 and 4 took 8,735 and 8,512 s with the machine more heavily loaded (`runs/64-release-1.1-6cfd657`). The limits (`flow/pnr.sh`) are kept and were not tried on a slower machine. The seed summary gives each seed's router iterations beside its seconds.
+1. **Upgrade closure, release 1.1 aim missed.** In the release runs of ac4e2dd and 7576405 the upgrade met every clock on seeds 1 and 2 only, so the aim of three met seeds per image is missed, where d554802 had met it on seeds 1, 2 and 4 (`runs/66-release-1.1-d554802`). The misses: on ac4e2dd, seed 3 by 0.21 ns on the snapshot writer's queue load, which took one input from the far end of the writer, and seed 4 capture 1 by 0.12 ns (`runs/68-release-1.1-ac4e2dd`); on 7576405, which gives that load inputs of its own, seed 3 by 0.33 ns on the pass controller's start path (known issue 27), and seed 4 by 1.31 ns on the front end's gap count (known issue 40) and capture 1 by 0.04 ns (`runs/70-release-1.1-7576405`). Both capture misses are a frame lane history bit of capture unit 1 placed 40 to 50 columns away (known issue 42). The shipping image met on all four seeds in both runs with 0.60 to 1.32 ns of slack. Two layouts of these repairs were run, one more than the repairs asked for, and no further one; not tried: the fixes named under known issues 27, 40 and 42.
+2. **Place-and-route time.** Each seed is placed twice and its multipliers and block RAMs are fixed from the first placement (floorplan document, Hard block sites). Three causes of slow routing were found and fixed: hard blocks legalised across the device (`runs/52-routing-time`), the constant-0 net's arcs into the multipliers' RST0 and CLK1 routed last into full rows (`runs/56-ship-seed2-routing-tail`, fabca38), and single registers pulled far from their logic by strict legalisation with 433 LSR nets (`runs/59-upgrade-sync-reset-trial`, 38185f0). In the release run of 7576405 the whole shipping seeds took 1,598 to 2,113 s of their 7,200 s limit and the upgrade seeds 4,047 to 5,421 s of 14,400 s, and in that of ac4e2dd 1,808 to 2,803 s and 4,585 to 4,900 s, all within half the limit (`runs/70-release-1.1-7576405`, `runs/68-release-1.1-ac4e2dd`). In the run of d554802 upgrade seed 4 came within 322 s of half the limit, its router averaging 5.24 ms per iteration against 2.92 to 3.60 ms on the others, with verification runs beside it (`runs/66-release-1.1-d554802`). In the run of 6cfd657 upgrade seeds 2 and 4 took 8,735 and 8,512 s with the machine more heavily loaded (`runs/64-release-1.1-6cfd657`). The limits (`flow/pnr.sh`) are kept and were not tried on a slower machine. The seed summary gives each seed's router iterations beside its seconds.
 3. **History read path.** The history buffer's read decode limited shipping seeds of `runs/53-pnr-band-change` and the committed shipping seed of the 5099e94 attempt (120.79 MHz, `runs/54-release-1.1-first-attempts`). Since 53b189c each buffer decodes its reads from its own kept copy of the request, and since f5ef68d it keeps `triggered && remaining == 0` in a flop of its own, so that its write enable and next state come from flops. No history buffer path was among the worst paths of the release runs of f5ef68d and fabca38 (`runs/57-release-1.1-f5ef68d`, `runs/58-release-1.1-fabca38`).
 4. **Inferred block RAM reads.** The history buffer and the bin map now read through the EBR output register. The terminal table, the output slots, the snapshot FIFO and the read-only tables (the FFT twiddle table among them, the FFT's worst path out of context) still spend the DP16KD's 4.26 ns clock to output in a cycle (`runs/39-block-ram-output-registers`, datapath and FFT sections).
 5. **Frame strobe timing rests on assumed figures.** The toggle's 1.6 ns lower bound rests on an unmeasured global-buffer insertion delay, and the 2 to 10 ns ADC phase window is a testbench figure assumed for the board (interface timing budgets, Frame strobe). `scripts/strobe_delay.py` labels the net into the link copy's flip-flop as the link copy's output, because it matches nets by the flop name they were derived from (`runs/43-release-r20`).
 6. **Latency maximum.** The clamp of 3,621 and 3,525 link cycles rests on the modelled one-cycle ODDRX2F latency, the phase check's 2.2 ns bound and at least 2 ns from the reference edge to the end of the marked ADC sample (link section, Latency floor).
 7. **Latency floor by arithmetic.** The slot check's floor of 1,894 link cycles with one layer and 1,919 with two keeps one cycle of margin over the routed count path by the arithmetic only, and the stage latencies in `cambric_pkg` must be carried by hand when a unit's delay changes (link section, Latency floor).
 8. **Register bus and snapshot limits.** A second access dropped in the control cycle where an access ends without error is not recorded, a dropped read can return the outstanding read's data with a good status, and a snapshot trigger within about 200 µs of an arm after an SDRAM reset is lost (interface document, Where requests meet).
-9. **Units over their estimates.** The combiner, the factor engine, the FFT, the pilot estimator with the symbol store and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 198 of the 208 EBR.
+9. **Units over their estimates.** The combiner, the factor engine, the FFT, the pilot estimator with the symbol store, the output link and the covariance accumulator exceed their lines of the parts list, for the causes under "Resources by unit"; the upgrade uses 147 of the 156 multipliers and 198 of the 208 EBR.
 10. **Hold is checked by nextpnr's own analysis only.** nextpnr-ecp5 does not hold-check paths between PLL outputs and gives the global network no skew (`tests/cases/pnr_hold_demo`).
 11. **PLL lock time.** The ECP5 PLL lock time was not found in the material at hand; the model locks in an assumed 20 µs, and a 15 ms lock would not fit the 1 ms recovery after a reference loss (interface timing budgets).
 12. **Coverage below 90% in three units.** `factor_rsqrt` (57.8%) and `factor_lane` (81.8%) count their elaboration-time table functions as unrun lines, and `reg_xing` (88.0%) misses error branches that only its unit bench reaches (coverage run of f5ef68d, 97.2% of 3,232 line points over all RTL, `runs/60-verification-release-1.1`).
@@ -150,20 +151,23 @@ Each item gives its cause and its record. Targets are the specification's, and n
 21. **Floorplan by name and connectivity.** The flattened netlist carries no instance, so `flow/floorplan.py` assigns a LUT by its placement group or the registers that feed it. The five strobe flip-flops, the six reset flip-flops of each capture unit and both stages of each strobe synchronizer are bound to sites in fixed tiles at their regions' centres (floorplan document, Fixed flip-flops), whatever the seed, because held to their regions they stalled the static placer's strict legalisation (`runs/54-release-1.1-first-attempts`); the tiles are not chosen from the placement of the capture logic around them. With the synchronizers fixed, the routed crossing check passed all 424 groups on every seed of both images in the release runs of f5ef68d and fabca38, the strobe copy to synchronizer route at 0.967 ns against 1.90 ns. A fixed flip-flop must not share a slice with another cell, and the packer pairs one flip-flop per constant with the constant's LUT, which on 38185f0 was a capture reset copy; the script now fixes the constant's LUT in that flip-flop's slice (floorplan document, Fixed flip-flops). Cells that nextpnr adds in packing, such as carry feed-out cells, keep no prefix of `flow/legalise_order.py` (`runs/43-release-r20`).
 22. **Capture state machine proofs at default parameters.** The equivalence and recovery proofs cover the default parameters only (capture section).
 23. **Planted-fault run time.** `scripts/mutate.py` runs the unit benches and then the main cases for every testbench fault, so CI time grows with each fault that only a case catches.
-24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every seed of both images in the release runs of ca87c5c (220.99 to 299.13 MHz, `runs/62-release-1.1-ca87c5c`), of 6cfd657 (210.75 to 307.31 MHz, `runs/64-release-1.1-6cfd657`) and of d554802 (201.13 to 307.41 MHz, `runs/66-release-1.1-d554802`). Before ca87c5c, capture 1 of the upgrade was limited on every seed by the alignment check's subtract on a carry chain placed apart from the unit's LUTs, and missed on seed 1 of bd1b4f0 (157.11 MHz, `runs/61-release-1.1-bd1b4f0`); on f5ef68d capture 2's `take_sample` register was placed 129 tiles from its unit on upgrade seed 4 (`runs/57-release-1.1-f5ef68d`).
+24. **Capture reset flip-flops.** The six reset flip-flops of each capture unit sit in two fixed tiles beside their ADC's pins (x 7 to 9 in the middle rows of the pin range). Every capture clock met on every seed of both images in the release runs of ca87c5c (220.99 to 299.13 MHz, `runs/62-release-1.1-ca87c5c`), of 6cfd657 (210.75 to 307.31 MHz, `runs/64-release-1.1-6cfd657`) and of d554802 (201.13 to 307.41 MHz, `runs/66-release-1.1-d554802`). In the runs of ac4e2dd and 7576405 capture 1 missed on upgrade seed 4 of each, on a history flip-flop rather than a reset one (known issue 42), and every other capture clock met. Before ca87c5c, capture 1 of the upgrade was limited on every seed by the alignment check's subtract on a carry chain placed apart from the unit's LUTs, and missed on seed 1 of bd1b4f0 (157.11 MHz, `runs/61-release-1.1-bd1b4f0`); on f5ef68d capture 2's `take_sample` register was placed 129 tiles from its unit on upgrade seed 4 (`runs/57-release-1.1-f5ef68d`).
 25. **Unused block RAM bank option.** `combiner_bank_ram` keeps an early-address option that no instance uses since the whitening memories moved to block RAM.
 26. **Out-of-context figures vary with the seed.** On fabca38 the two-layer combiner reached 155.2 MHz on seed 1 and 163.7 MHz on seed 2 out of context, and the factor engine 164.0 and 179.7 MHz; with the flow's flip-flop mapping (a0ca24f, same RTL) seed 1 gave 169.5 and 190.0 MHz. The figures move by up to 15 MHz between seeds and small netlist changes, so a unit near 163 MHz on one seed is not shown to hold a third of its clock in hand; only seed 1 is run by `make ooc`.
-27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy, and since d554802 the symbol start and `bad` are registered together before the clean and ok flags (datapath section); `pass_ctrl` reached 240.4 MHz out of context on d554802. Two paths of the controller have limited seeds. The `bad` path, from the timeline's sample count and the capture readers' `antenna_ok` to the slots' `ok` flags, missed shipping seeds 2 and 4 of fabca38 (`runs/58-release-1.1-fabca38`) and upgrade seeds 2 and 4 of 6cfd657 at 8.67 and 8.63 ns (`runs/64-release-1.1-6cfd657`), and was not among the worst paths of d554802. The start path, from the timeline's `symbol_end` through `symbol_done` and `slot_load` to `fire_select` and back to the start record, missed the committed shipping seed of the stopped run at 8.48 ns (`runs/63-release-repairs-stopped`) and upgrade seed 3 of d554802 at 8.22 ns, 6.80 ns of it routing between (6, 42), (11, 76) and (3, 37) (`runs/66-release-1.1-d554802`). Not tried: taking `symbol_done` from a timeline flag registered a cycle ahead, so that `fire_select` no longer waits for `slot_load`.
-28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section); the flush slots of a cut window keep that schedule. Out of context the FFT fell from 195.7 MHz on 6cfd657 to 171.8 MHz on d554802, its worst path from the input sample count through the compare of position 2,046 to the window tag registers (`runs/67-verification-d554802`). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, a stop without `in_stop`, or the netlist.
+27. **Pass controller decode.** The slot about to start is copied a cycle ahead with its pilot flag, so the start decisions and `lead_info` come from that copy, the symbol start and `bad` are registered together before the clean and ok flags, and since ac4e2dd the symbol end is registered before it selects a slot, which loads a cycle later with a count one shorter (datapath section, Pass schedule); `pass_ctrl` reached 229.4 MHz out of context on ac4e2dd. The `bad` path had missed shipping seeds 2 and 4 of fabca38 and upgrade seeds 2 and 4 of 6cfd657 (`runs/58-release-1.1-fabca38`, `runs/64-release-1.1-6cfd657`), and the start path, from the timeline's `symbol_end` through `slot_load` to `fire_select` and the start record, the committed shipping seed of the stopped run at 8.48 ns and upgrade seed 3 of d554802 at 8.22 ns (`runs/63-release-repairs-stopped`, `runs/66-release-1.1-d554802`). Neither path was the worst of any seed in the release run of ac4e2dd (`runs/68-release-1.1-ac4e2dd`), but in that of 7576405 the start path without the symbol end, from a slot's count register through `fire_next` and `fire_select` to the fault freeze state's enable, missed upgrade seed 3 at 8.47 ns, 6.98 ns of it routing (`runs/70-release-1.1-7576405`). Not tried: a registered fire select for the freeze state's enable.
+28. **FFT unit limits.** With the registered stage 5 twiddle sums the FFT's last word of a window leaves 47 cycles after the last input word of the next window, one cycle inside the limit of 48, so one more register in the FFT would use the last cycle (FFT section); the flush slots of a cut window keep that schedule. Out of context the FFT fell from 195.7 MHz on 6cfd657 to 171.8 MHz on d554802 (172.1 MHz on ac4e2dd, `runs/69-verification-ac4e2dd`), its worst path from the input sample count through the compare of position 2,046 to the window tag registers (`runs/67-verification-d554802`). The FFT unit bench does not cover the second unit's inverted scale register, a scale change with windows in the pipeline, a stop without `in_stop`, or the netlist.
 29. **Datapath reset tree.** The synchronized datapath reset sets one flop, and kept copies of it reset each unit, all released on one edge two cycles after the synchronizer (clock and reset plan, Resets). The largest datapath reset net has 389 loads (the factor engine's copy) against 2,298 before. Every flip-flop of an ECP5 logic slice shares one LSR net, so each reset copy and each synchronous set or reset is a control set that the legaliser must fit; since 38185f0 synthesis turns the synchronous ones into logic and 68 LSR nets remain (floorplan document, Control sets).
 30. **Band change coverage.** The band change runs in fourteen top-level cases at one and two layers (`band_*`). No case builds the sequence that the slot band hold guards against, a symbol that fails the slot check while the next pass at the other band writes 3,525 to 3,621 link cycles after its end; it is covered by a testbench assertion and by the link section's arithmetic only. No case changes `LATENCY` at the frame start of a band change. The edge words are zero without the `edge_zero` rule after power-up, so only `band_latency_2l` (816 to 768 to 816 bins) shows the rule. The model describes strobe restarts by whole symbols (`frame_lens`) and a strobe taken one reference period late (`strobe_restart`), but neither together with a band change, and it cannot describe a `TABLE_SWAP` written after `BAND` in a later frame, so those special cases of the datapath section are specified but not run. `band_frame_start_*` lands its write by a testbench force on the datapath crossing and runs on the RTL only.
 31. **Planted-fault table.** The two `pass_ctrl` rows and the factor engine's reset row of `tests/mutants.csv` no longer match their lines and are reported as gone. Two rows were drawn with seed 2612 to keep the minimum of three live rows: the timeline's tick is caught, and the factor engine's loop bound `p <= 4` survives and is listed as equivalent, since the extra iteration writes outside the array.
 32. **History read of index 0.** A sample read of index 0 from a buffer that is not frozen when the request is decoded is dropped and returns the previous word, to avoid a read-write collision in the block RAM; the host reads frozen buffers (capture section). History reads take 5 datapath cycles, the datapath crossing takes its request a cycle before `rq_valid` and samples the read data 6 cycles after it, which raises the register bus read latency to an estimated 15 control cycles, within the 10 MHz SCK bound by arithmetic and not measured (interface timing budgets).
 33. **Band of a symbol below the latency floor.** Below the floor a symbol is released before its own band reaches the link, so it takes the band of the latest pass seen there (link section); `latency_below_816_2l` had failed because the link checker took the symbol's own band, and the model (`link.release_band`) and the checker now follow the RTL. One link cycle under `link.band_floor` the routed delay decides which pass is seen, and the model raises an error there rather than predict it; no case runs at those latencies.
 34. **Factor store out of context.** With the static placer the factor store (16 block RAMs, one LUT) did not finish placement within its 20-minute limit on 53b189c: the analytic placer's block RAM overlap stayed at 75% over 46,360 iterations. `flow/ooc_units.csv` now places it with the heap placer, as the symbol store already was, and it reached 370.2 MHz on ca87c5c.
-35. **Link clock sample not bounded.** The routed crossing check must bound the link clock at `link_phase`'s sample flip-flop within 2.2 ns of its nominal position (clock and reset plan, crossing table). nextpnr-ecp5 times neither clock insertion nor a clock used as data, and the installed Project Trellis database has no delay for the PLL, ECLKSYNCB, CLKDIVF, DCCA or any global or edge-clock pip, so the check forms no figure and fails that row on every seed; it prints the fabric part it can time, the link clock's route from CLKDIVF into the flip-flop, which was 0.547 to 2.728 ns over the eight seeds of the release run of d554802 (`runs/66-release-1.1-d554802`) and 0.523 to 4.213 ns in the run of 6cfd657 (`runs/64-release-1.1-6cfd657`), a spread close to the whole window, so the bound may not hold on every seed. `make release` therefore fails this step on every run. In the same routed design nextpnr feeds PLL_REF's feedback input from its datapath clock output through general routing rather than the global tree, so the PLL aligns that copy with the reference and not the clock that the flip-flops receive, which bears on the ±1.0 ns assumed between the datapath clock and the reference (interface timing budgets).
+35. **Link clock sample not bounded.** The routed crossing check must bound the link clock at `link_phase`'s sample flip-flop within 2.2 ns of its nominal position (clock and reset plan, crossing table). nextpnr-ecp5 times neither clock insertion nor a clock used as data, and the installed Project Trellis database has no delay for the PLL, ECLKSYNCB, CLKDIVF, DCCA or any global or edge-clock pip, so the check forms no figure and fails that row on every seed; it prints the fabric part it can time, the link clock's route from CLKDIVF into the flip-flop, which was 0.620 to 2.668 ns over the eight seeds of the release run of 7576405 (`runs/70-release-1.1-7576405`), 1.144 to 3.157 ns in that of ac4e2dd, 0.547 to 2.728 ns in that of d554802 and 0.523 to 4.213 ns in that of 6cfd657 (`runs/64-release-1.1-6cfd657`), a spread close to the whole window, so the bound may not hold on every seed. `make release` therefore fails this step on every run. In the same routed design nextpnr feeds PLL_REF's feedback input from its datapath clock output through general routing rather than the global tree, so the PLL aligns that copy with the reference and not the clock that the flip-flops receive, which bears on the ±1.0 ns assumed between the datapath clock and the reference (interface timing budgets).
 36. **Cut and missing FFT windows.** A window that a restart cuts short sends nothing, and the window before it leaves whole and on time through the FFT's flush slots, which run only when the cut window followed a whole one and need `in_stop` from the front end. A restart in the gap after a whole window delays the next window, and the front end marks the tick at which that window would have started, so the FFT flushes it as a window cut before its first word (FFT section, Cut windows). A cut by k samples that is not a multiple of 32 also moves the capture marks and drops the antennas, which freezes the passes until the readers rejoin. The top-level cases cut by multiples of 32 (`strobe_cut32_*`, `strobe_one_cut*`) or restart in the prefix (`strobe_prefix_*`, `strobe_late128_768_1l`); none cuts a window by another k while the antennas stay up, cuts the window right after a cut, or restarts in the prefix with a new `TIMING_ADV`. The FFT unit bench covers missing windows after gaps of 1 to 486 cycles and two missing windows one whole window apart.
 37. **Reset skew bench scope.** `scripts/run_reset_skew.py` models a skewed asynchronous reset on the host-written state: the datapath settings, bin map and terminal table, the history settings, the link and snapshot settings and `SCRATCH`. The retained RAMs that the passes write (estimate, covariance, factor store, output slots) and the history capture state were changed by the same rule (clock and reset plan, Resets) but are not in that bench.
 38. **SDRAM refresh after an SDRAM-domain reset.** In the ten cases that reset the SDRAM domain, directly or through a control reset (`ctrl_reset_*`, `reset_ctrl_odd_*`, `reset_sdram_odd_*`, `first_access_ctrl_*`, `first_access_sdram_*`), the SDRAM model reports one gap across the reset (9.4 to 30.2 µs) and then a refresh interval of 7,819.8 ns against its 7,812.5 ns until it stops reporting after 20 reports, on the RTL of f1adaa9 (`ctrl_reset_768_1l`) as on 6cfd657; the cases were not inspected for these reports on d554802. The top-level cases do not fail on SDRAM model reports, so all of them pass. Whether the controller stops refreshing after the reset or the model misses its new initialization has not been looked into.
 39. **Small routed strobe test.** `tests/cases/strobe_route/run.sh` stops in `flow/floorplan.py` ("no cell is assigned to region reset1"), since the floorplan gained the capture reset regions that its design does not have; the hand-over figures of the interface timing budgets come from earlier runs of it.
+40. **Front-end gap count.** The mark of a window that a restart delays compares `gap_count` with 128 plus the advance of the last whole window less the advance in force, through a carry chain behind the `advance` register. It was the worst datapath path of shipping seed 4 and upgrade seeds 1 and 2 in the release run of ac4e2dd (7.28 ns on upgrade seed 1), all of which met (`runs/68-release-1.1-ac4e2dd`), and of upgrade seeds 1 and 4 in that of 7576405, where seed 4 missed by 1.31 ns with the `advance` register placed 41 columns from the carry chain (`runs/70-release-1.1-7576405`), and the front end fell from 202.8 to 192.3 MHz out of context. Not tried: forming the gap's end in a register when the advance is taken.
+41. **Model limits at short frames.** The model applies a frame start before the pass of the symbol two before it. After a restart more than about 48 samples into a symbol that pass starts first, which matters only for a band change or a table swap at that frame start, and no case combines them. The model refuses a table swap that names a frame of one symbol, whose due flag it does not model.
+42. **Capture history bit placed far away.** On upgrade seed 4 of both the run of ac4e2dd and that of 7576405, one flip-flop of the frame lane history of capture unit 1, fed by its IOLOGIC on the left edge and read only by the scan logic beside it, was placed 40 to 50 columns away, at (41, 55) and (50, 54), and capture 1 missed by 0.12 and 0.04 ns (`runs/68-release-1.1-ac4e2dd`, `runs/70-release-1.1-7576405`). The floorplan holds only the capture units' reset, synchronizer and strobe flip-flops (floorplan document), and the cause in the placer was not found. Not tried: holding the history flip-flops in the capture regions.
 

@@ -52,6 +52,8 @@ Each folder records one run that decided something: its commit, the command, rep
 | `63-release-repairs-stopped` | RTL of 6cfd657 without the FFT's cut-window change, `make release` from a clean clone, stopped | both | shipping seeds 2 to 4 met, the committed seed 1 missed at 117.98 MHz on the pass controller; stopped while the upgrade routed, when the late-strobe case showed the FFT's tag of a cut window as a second cause of the symbol-store fault | FFT mended, release run again on 6cfd657 |
 | `64-release-1.1-6cfd657` | 6cfd657 (clone of 274c15c), `make release` from a clean clone | both | shipping met on all four seeds (135.23 to 145.03 MHz); upgrade met on the committed seed 1 and seed 3 (133.48, 146.03 MHz), seeds 2 and 4 missed on the pass controller's `bad` path; seed summary passes both images; routed crossing check fails the link clock sample row with no figure on every seed; upgrade seeds 2 and 4 over half the routing limit; flash built | release rule of the seed summary met, release run failed on the crossing check |
 | `66-release-1.1-d554802` | d554802, `make release` from a clean clone | both | shipping met on all four seeds (140.06 to 152.49 MHz); upgrade met on seeds 1, 2 and 4 (127.67 to 136.31 MHz), seed 3 missed the datapath by 0.08 ns on the pass controller's `symbol_done` to `fire_select` path; every seed within half its routing limit; seed summary passes both images; routed crossing check fails the link clock sample row with no figure on every seed; flash built | release 1.1 aim met in both images, release run failed on the crossing check |
+| `68-release-1.1-ac4e2dd` | ac4e2dd, `make release` from a clean clone | both | shipping met on all four seeds (132.61 to 145.54 MHz); upgrade met on seeds 1 and 2 (137.36, 138.20 MHz), seed 3 missed the datapath by 0.21 ns in the snapshot writer's queue load, seed 4 capture 1 by 0.12 ns on a history bit placed 40 columns away; every seed within half its routing limit; seed summary passes both images; routed crossing check fails the link clock sample row with no figure on every seed; flash built | release 1.1 aim missed in the upgrade image, the snapshot writer's load given its own inputs for the next layout |
+| `70-release-1.1-7576405` | 7576405, `make release` from a clean clone | both | shipping met on all four seeds (136.05 to 146.74 MHz); upgrade met on seeds 1 and 2 (139.65, 133.30 MHz), seed 3 missed the datapath by 0.33 ns on the pass controller's start path, seed 4 the datapath by 1.31 ns on the front end's gap count and capture 1 by 0.04 ns on the capture history bit placed far away; every seed within half its routing limit; seed summary passes both images; routed crossing check fails the link clock sample row with no figure; flash built | release 1.1 aim missed again in the upgrade image; the gap count, the history bit and the start path are the fixes for a next layout |
 | `39-block-ram-output-registers` | 3cb5d6f and later | changed units alone, synthesized netlists of both images | the symbol, estimate and factor store reads had reached their registers after up to 7.34 ns in the seventeenth run; with the EBR output registers no changed unit is limited by a block RAM read out of context, and no latency moved | not placed and routed on the full device |
 | `44-ebr-queues` | 0b4fb72, 937d779 to 2bf4b19 | changed units alone, synthesized netlists of both images | the factor queues and combiner memories that give back the most LUT RAM per EBR moved to block RAM at unchanged latencies: upgrade 1,656 to 997 DPR16X4 and 155 to 200 EBR, shipping 1,356 to 822 and 126 to 164; every unit above 163 MHz out of context; every non-rate case passes | not placed and routed on the full device |
 
@@ -73,3 +75,4 @@ Each folder records one run that decided something: its commit, the command, rep
 | `42-rates-strobe-input` | ba6fd7e | the rate cases' stale ADC phases found by bisection, case writer and rate measurement fixed, all four rate cases and rates pass |
 | `65-verification-6cfd657` | f1adaa9 and 6cfd657 | the new tests of the repairs seen failing before and passing after, every top-level case, rates, gate-level and four-state runs, proofs, units and out-of-context timing |
 | `67-verification-d554802` | 5309c2c and d554802 | the new tests of the second repairs seen failing before and passing after, every top-level case, rates, gate-level and four-state runs, unit benches, units and out-of-context timing |
+| `69-verification-ac4e2dd` | 804bc79, ac4e2dd and 7576405 | the new tests of the third repairs seen failing before and passing after, every top-level case, rates, gate-level and four-state runs, unit benches, units and out-of-context timing; the snapshot writer's proof and cases on 7576405 |
