@@ -69,7 +69,7 @@ The tools are the ones installed on the project's machines: Yosys with `read_sla
 | Band change specified, reviewed and modelled | datapath, covariance, factor, link, snapshot and interface sections; the review's seven faults fixed before the RTL (review table, rows BC-1 to BC-7); model band change tests pass; common bins 27.08 dB right after a change against 27.39 dB before, where a fresh start at 816 bins gives 17.36 dB and needs six frames | `tests/model/test_band_change.py`, `runs/51-band-change-scenario` |
 | Resources | one layer 50,953 LUTs, 858 LUT RAM blocks, 52,943 FF, 163 EBR, 110 multipliers; two layers 65,811, 1,033, 68,739, 198, 147 (table below) | `make units` on ac4e2dd |
 | Configuration flash with both images and a shipping fallback | `make flash` built the factory and upgraded files from the committed seeds of 7576405, and `scripts/check_flash.py` passed both; the fallback itself only on a board (known issue 20) | `runs/70-release-1.1-7576405` |
-| CI from a clean checkout with an empty HOME | CIRESULT | `.ci/run` |
+| CI from a clean checkout with an empty HOME | passed on a clean clone of 5ccf05a (the RTL, flow and tests of this status; the commit after it fills in this row only) in 668 s, the proofs failing on their planted faults; three rows of the planted-fault table live, four gone with their lines (runs/69-verification-ac4e2dd) | `.ci/run` |
 
 The release run of d554802 (`runs/66-release-1.1-d554802`), before the third repairs, met the release 1.1 aim: all four shipping seeds and upgrade seeds 1, 2 and 4, missing seed 3 by 0.08 ns on the pass controller's start path. The release run of 6cfd657 (`runs/64-release-1.1-6cfd657`), before these repairs, met on all four shipping seeds and on upgrade seeds 1 and 3 only, missing seeds 2 and 4 on the pass controller's `bad` path, and two upgrade seeds took more than half the routing limit. The release run of ca87c5c (`runs/62-release-1.1-ca87c5c`), before the repairs, met every clock on all four shipping seeds and on upgrade seeds 2, 3 and 4, and missed the datapath on the committed upgrade seed by 0.11 ns.
 
